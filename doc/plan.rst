@@ -1,0 +1,695 @@
+.. ======================================================================
+.. plan.rst   irlc specification, floorplan and clocking
+.. ======================================================================
+
+=====================================================
+irlc Inter-Reticle Link Throttling Controller
+=====================================================
+
+1 Description
+=============
+
+irlc joins the on-wafer fabric of one reticle to the fabric of its
+neighbour across a reticle boundary. One copy sits on each side of the
+boundary and talks to its mirror copy. Each copy carries N logical
+channels of 128-bit flits in each direction, one flit per channel per
+core cycle, protects every flit with a SEC-DED code on the boundary
+wires, keeps every flit until the far side has delivered it to its
+fabric, and can close channels and gate physical lanes under supply
+droop without losing, duplicating or reordering a flit.
+
+The block is one flat level named ``irlc`` in ASAP7 at 1.47 GHz
+(680 ps). N is 8 in this implementation and may be set from 5 to 10.
+
+The table below gives the main figures at N = 8.
+
+================================  ===============================
+Figure                            Value
+================================  ===============================
+Channels per direction            8 logical, 8 physical lanes
+Flit                              128 bits
+Lane word                         137 bits (128 data, 9 check)
+Throughput per direction          1,505 Gb/s at 680 ps
+Outbound latency                  4 core cycles
+Inbound latency                   8 or 9 core cycles, fixed after training
+Hold buffer                       128 flits per channel and direction
+Sideband                          8 bits per cycle each way
+Change of a channel               at most 400 core cycles
+Regional clock gates              4N = 32
+SRAM macros                       4N = 32 fakeregfile_128x64
+================================  ===============================
+
+2 Terms
+=======
+
+A logical channel (channel) is a fabric port. A physical lane (lane)
+is one set of 137 boundary wires in one direction. The remap crossbar
+of each direction maps every open channel to a distinct lane. A closed
+channel has no lane and its fabric port takes no new flits. A free
+lane carries no channel and is gated. Outbound means from the local
+fabric to the link, inbound from the link to the local fabric. The
+mirror is the irlc copy on the other side of the boundary. Counts are
+taken modulo 256 and compared within a window of 128.
+
+3 Data flow
+===========
+
+3.1 Outbound
+------------
+
+The outbound path of channel c is four registers long.
+
+======  ====================  ==========================================
+Stage   Unit                  Content
+======  ====================  ==========================================
+O1      irlc_ob_slice c       fabric input register at the west edge
+O2      irlc_ob_slice c       slice output register (bypass, replay or marker)
+O3      irlc_tx_lane l        crossbar register at the row of lane l
+O4      irlc_tx_lane l        encoded output register at the east edge
+======  ====================  ==========================================
+
+O1 writes each accepted flit into the channel's hold buffer at the
+address given by its sequence number. O2 takes the flit of O1 directly
+when nothing is waiting to be sent, and otherwise reads the hold
+buffer, so a flit waits only behind a replay or a reopen. The hold
+buffer keeps a flit until the mirror acknowledges its delivery.
+
+3.2 Inbound
+-----------
+
+The inbound path of lane l and channel c is the following.
+
+=========  ====================  =======================================
+Stage      Unit                  Content
+=========  ====================  =======================================
+capture    irlc_rx_lane l        capture register on rx_clk
+elastic    irlc_rx_lane l        4-entry elastic buffer, written on rx_clk
+I1         irlc_rx_lane l        elastic read register on core_clk
+I2         irlc_rx_lane l        syndrome and idle-distance register
+I3         irlc_rx_lane l        class and corrected word register
+I4         irlc_ib_slice c       crossbar register at the row of channel c
+I5         irlc_ib_slice c       fabric output register at the west edge
+=========  ====================  =======================================
+
+I4 decides whether a word of channel c is taken, and sends a taken
+flit to I5 when the hold buffer is empty and the fabric holds a
+buffer for it. Otherwise the flit is written into the inbound hold
+buffer, which drains into I5 in order as fabric credits arrive.
+
+3.3 Control
+-----------
+
+irlc_throttle holds the channel maps of both directions, runs the
+changes of its own outbound channels, answers the mirror's requests
+for its inbound channels, applies the throttle policy and drives the
+enable of every regional clock gate. irlc_sideband frames, encodes and
+decodes the sideband. irlc_elastic_ctrl holds the shared elastic-buffer
+pointers. irlc_monitor synchronizes and filters the droop alarms and
+measures the occupancy of every channel. irlc_apb_regs holds the
+register file and its bus interface.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The table lists the clocks.
+
+=========  ====================================  ===========  ===========
+Clock      Source                                func         shift
+=========  ====================================  ===========  ===========
+core_clk   south-edge port, middle               680 ps       10 ns
+rx_clk     east-edge port, middle                680 ps       core_clk
+apb_clk    south-edge port                       10 ns        core_clk
+tx_clk     core_clk inverted, east-edge port     680 ps       10 ns
+=========  ====================================  ===========  ===========
+
+rx_clk is the mirror's tx_clk. It has the frequency of core_clk and an
+unknown, fixed phase, and is crossed as an asynchronous clock. A test
+clock mux at the rx_clk root and one at the apb_clk root select
+core_clk while ``scan_mode`` is high. tx_clk is taken from the clock
+branch that drives the transmit-lane output registers and is delayed
+so that the outbound data changes near the middle of the window that
+the mirror needs (section 14).
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core and link domains (core_clk and rx_clk).
+``apb_rst_n`` resets the bus interface (apb_clk). Each reset is
+asserted at once in every domain that it resets, and released in each
+domain after two edges of that domain's clock, then distributed by a
+registered pipeline of two stages. Every flip-flop outside the reset
+synchronizers has a synchronous reset or none. All regional clock
+gates are held open during a reset, so the synchronous resets reach
+every region.
+
+The table gives each reset's minimum length and what a reset of that
+domain alone does.
+
+===========  =====================================  ============================================
+Reset        Minimum low time                       Effect when asserted alone
+===========  =====================================  ============================================
+rst_n        8 core_clk cycles and 8 rx_clk         All flits in the block are discarded, all
+             cycles, both clocks running            channels close, counters and registers
+                                                    return to their reset values, and the link
+                                                    retrains. The mirror sees the restart and
+                                                    restarts its own link state (section 7.8).
+                                                    The APB interface stays out of reset.
+apb_rst_n    4 apb_clk cycles, apb_clk running      The bus interface returns to idle. An
+                                                    access in progress is abandoned. Registers
+                                                    and traffic are not affected.
+===========  =====================================  ============================================
+
+While rst_n is low and until the core domain has left reset, the
+block accepts no transfer. ``fab_in_open`` and ``fab_in_credit`` are
+low, ``fab_out_valid`` and ``fab_out_ready`` are low, every lane
+carries the idle word and the sideband carries zero. The fabric ports
+then follow their rules for a closed channel (section 5). An APB
+access that starts while the core domain is in reset ends with
+PSLVERR and has no effect.
+
+The 8-cycle minimum of rst_n covers the two synchronizer edges, the two
+pipeline stages, the gate-enable flop and the clock gate's latch, and
+leaves one edge of reset at every leaf. The 4-cycle minimum of
+apb_rst_n covers its synchronizer and one edge of reset.
+
+4.3 Modes
+---------
+
+In the functional mode ``func``, ``scan_mode`` and ``scan_en`` are low.
+In the scan shift mode ``shift``, both are high. Every chain then
+shifts on core_clk at 100 MHz through the test muxes, and every
+regional clock gate is held open through its test pin.
+
+5 Fabric interface
+==================
+
+5.1 Outbound ports
+------------------
+
+The fabric sends a flit on channel c by raising ``fab_in_valid[c]`` with
+the flit on ``fab_in_data[c*128 +: 128]`` for one cycle. It may send
+only while it holds a credit for c, and uses one credit a flit. The
+block returns a credit by raising ``fab_in_credit[c]`` for one cycle.
+
+``fab_in_open[c]`` high means that channel c is open. When it falls,
+the fabric drops every credit that it holds for c and stops sending.
+A flit on c is accepted in the cycle in which ``fab_in_open[c]`` is
+first seen low and in the three cycles after it. The fabric sends
+none after that. ``fab_in_credit[c]`` is never high while
+``fab_in_open[c]`` is low.
+
+The block keeps one credit count for c across a close and a reopen.
+When c reopens, the block first sends the flits that it parked, then
+raises ``fab_in_open[c]``, and from the next cycle returns one credit
+per cycle for every free entry of c's hold buffer. Further credits
+follow, one per cycle, as acknowledgements free entries. After a
+reset every entry is free, so the fabric receives 128 credits per
+channel once the link has trained.
+
+5.2 Inbound ports
+-----------------
+
+The block delivers a flit on channel c by raising ``fab_out_valid[c]``
+with the flit on ``fab_out_data[c*128 +: 128]`` for one cycle. It does
+so only while it holds a credit for c from the fabric, and uses one
+credit a flit. The fabric returns a credit by raising
+``fab_out_credit[c]`` for one cycle, after each flit that it takes from
+a buffer.
+
+``fab_out_ready`` is a registered output that is low during rst_n and
+rises once the credit counters have left reset. While it is low the
+fabric sends no credits, and a credit sent then is ignored. After each
+rise the fabric returns one credit for every free buffer that it has
+for each channel, and from then on one for each buffer that it frees.
+The block counts up to 255 credits per channel. The credit inputs and
+their counters run on the ungated core clock, so credits returned
+while an inbound slice is gated are kept (DR-4).
+
+6 Link words and symbols
+========================
+
+6.1 Lane words
+--------------
+
+Each lane carries one 137-bit word per cycle on
+``lnk_tx_data[l*137 +: 137]``, with data in bits 127 to 0 and check
+bits in bits 136 to 128. The code is a Hsiao SEC-DED code. The column
+of data bit i, for i from 0, is the i-th 9-bit vector in the list of
+all vectors of weight three in increasing numeric order (84 vectors)
+followed by the first 44 vectors of weight five in increasing numeric
+order. Check bit j has the unit column with only bit j set. Check bit
+j of a flit word is the XOR of the data bits whose column has bit j
+set.
+
+Three kinds of word are sent.
+
+==========  =========================================  ==========================
+Word        Data bits 127 to 0                         Check bits 136 to 128
+==========  =========================================  ==========================
+flit        the flit                                   code check bits
+idle        zero                                       code check bits XOR 0x1FF
+marker      bits 7 to 0 = count, bits 15 to 8 = the    code check bits XOR 0x1FF
+            inverted count, bits 127 to 16 zero
+==========  =========================================  ==========================
+
+The idle word is therefore data zero with all nine check bits set.
+Idle and marker words have the syndrome 0x1FF, which is no column of
+the code.
+
+6.2 Word classes
+----------------
+
+The receiver computes the syndrome of each word and the number of
+ones in data bits 127 to 16, and classifies the word by the first
+rule of the table that applies.
+
+====  ================================================  =================
+Rule  Condition                                         Class
+====  ================================================  =================
+1     syndrome zero                                     flit
+2     syndrome 0x1FF, data bits 127 to 0 zero           idle
+3     syndrome 0x1FF, data bits 127 to 16 zero, bits    marker
+      15 to 8 the inverse of bits 7 to 0
+4     syndrome not zero, at most two ones in data       uncorrectable
+      bits 127 to 16
+5     syndrome equal to the column of data bit i        flit, bit i corrected
+6     syndrome of weight one                            flit, check bit corrected
+7     any other                                         uncorrectable
+====  ================================================  =================
+
+Rule 4 places every word within two bits of idle or of a marker in
+the uncorrectable class, so that such a word is never corrected into a
+flit (DR-1). It also makes a single-bit error uncorrectable in a flit
+whose bits 127 to 16 hold fewer than four ones. Such a flit is
+replayed instead of corrected, which costs time and not data.
+
+6.3 Sideband symbols
+--------------------
+
+The sideband carries one 16-bit symbol every two cycles in each
+direction on ``lnk_tx_sb[7:0]``, bits 7 to 0 of the symbol in the first
+cycle and bits 15 to 8 in the second. A symbol holds an 11-bit payload
+in bits 10 to 0 and five check bits in bits 15 to 11, under a Hsiao
+(16,11) code. The column of payload bit i is the i-th entry of the
+list 0x07, 0x0B, 0x0D, 0x0E, 0x13, 0x15, 0x16, 0x19, 0x1A, 0x1C,
+0x1F. Check bit j is the XOR of the payload bits whose column has bit
+j set.
+
+A syndrome of zero gives a good symbol. A syndrome equal to a payload
+column corrects that bit, and one of weight one corrects a check bit.
+Every other syndrome drops the symbol. Corrected and dropped symbols
+are counted.
+
+6.4 Frame
+---------
+
+Symbols form a frame of N slots, 2N cycles long. Slot s takes cycles
+2s and 2s+1 of the frame and belongs to channel s. Frames alternate
+between request frames (even) and answer frames (odd). The transmit
+frame runs freely from the release of the core reset. The receiver
+learns the mirror's frame from training symbols (section 7.1).
+
+6.5 Messages
+------------
+
+A symbol's payload holds an opcode in bits 10 to 8 and an argument in
+bits 7 to 0. The channel is the slot's. The table lists the messages.
+Requests concern the sender's outbound channel s, acknowledgements
+and NAKs the sender's inbound channel s, and a grant answers a request
+about the receiver's outbound channel s.
+
+======  =======  ============================================  ===========
+Opcode  Message  Argument                                      Kind
+======  =======  ============================================  ===========
+0       ACK      count of channel s flits delivered            answer
+1       NAK      count of the next channel s flit expected     answer
+2       MOVE     bits 3 to 0 lane                              request
+3       CLOSE    zero                                          request
+4       DONE     bits 3 to 0 lane                              request
+5       GRANT    bits 6 to 4 opcode answered, 3 to 0 lane      answer
+6       TRAIN    bit 7 ready, bits 6 to 3 slot, bits 2 to 0    training
+                 equal to 5
+7       none     reserved, dropped and counted
+======  =======  ============================================  ===========
+
+7 Link protocol
+===============
+
+7.1 Training
+------------
+
+After the core reset is released and the elastic buffer runs, each
+side is in the TRAINING state and sends TRAIN in every slot, with
+ready set once it has received a TRAIN. While not ACTIVE, the receiver
+decodes every cycle the byte received in that cycle together with the
+one before, and every TRAIN received with a zero syndrome and a slot
+below N locks the receive frame: that cycle is the second cycle of the
+named slot. A side becomes ACTIVE when it has received a TRAIN and
+then receives a TRAIN with ready set, or any good or corrected
+non-TRAIN symbol in the locked frame.
+
+Two frames (4N cycles) after a side becomes ACTIVE, it opens every
+channel in both directions on the identity map (channel c on lane c)
+and starts its acknowledgements. The delay lets the mirror become
+ACTIVE before the first flit arrives. Both sides train within 300 core
+cycles of the later reset release.
+
+7.2 Sequence numbers and acknowledgements
+-----------------------------------------
+
+Each outbound channel numbers its accepted flits from zero after the
+link opens. It keeps three counts: written (flits accepted), sent
+(next flit to send) and acked (flits acknowledged). Hold-buffer entry
+n mod 128 holds flit n from its acceptance until the acked count
+passes it.
+
+Each inbound channel keeps the expected count (next flit to take), the
+incoming count (number of the next word of the channel in the stream)
+and the delivered count (flits given to the fabric). It acknowledges
+with ACK carrying the delivered count. The acked count of the sender
+follows each ACK whose count lies between the acked and the written
+counts. Because acknowledgements count delivery to the fabric, the
+sender's 128 entries also bound the flits held by the mirror's inbound
+hold buffer, which can therefore never overflow. Counts are eight bits
+wide, which covers 128 outstanding flits without aliasing.
+
+7.3 Errors, NAK and replay
+--------------------------
+
+Each inbound channel is in the state SYNC or DROP, and handles each
+word that arrives on its lanes as follows.
+
+===============  ===========================================================
+Word             Action
+===============  ===========================================================
+idle             none
+flit, SYNC       if incoming equals expected, take it and advance both. If
+                 incoming is behind expected, discard it as a duplicate and
+                 advance incoming. If incoming is ahead, enter DROP.
+flit, DROP       discard
+marker(n)        if n is not ahead of expected, set incoming to n and enter
+                 SYNC. Otherwise enter DROP.
+uncorrectable    enter DROP
+===============  ===========================================================
+
+While in DROP, the channel sends NAK with its expected count in place
+of ACK. When the sender receives a NAK whose count lies between its
+acked and written counts, it sets its sent count to that count and
+sends a marker word carrying it before the next flit. Every start of
+sending on a lane, after a NAK or a reopen, begins with a marker. A
+NAK repeated before the marker arrives causes a second rewind, and the
+receiver then discards the flits that it has already taken as
+duplicates. A NAK for a closed channel rewinds its sent count, and the
+replay follows the reopen.
+
+7.4 Slot use
+------------
+
+In slot s each side sends exactly one symbol, chosen as follows.
+
+1. GRANT, if a request from the mirror for channel s has arrived since
+   the last GRANT that was sent in slot s.
+2. In a request frame, the side's own request for channel s, if its
+   current change concerns channel s.
+3. Otherwise NAK if inbound channel s is in DROP, else ACK.
+
+A side answers the mirror's request even while its own change is
+pending, because the two directions are independent. A request is
+repeated in every request frame until its GRANT arrives. Each message
+is idempotent, so a dropped symbol delays a change and never breaks
+it, and simultaneous changes on both sides cannot deadlock.
+
+7.5 Changes made by the sender
+------------------------------
+
+Only one change of the outbound direction runs at a time. A change
+ends when its last GRANT is received. A GRANT counts only if its
+opcode and lane match the request in progress.
+
+Move of open channel c from lane p to free lane q, made before the old
+lane is broken (DR-6):
+
+1. Ungate transmit lane q and send MOVE(q) until GRANT(MOVE, q).
+2. Switch c from lane p to lane q between two flits. Each flit goes
+   exactly to one lane, and both lanes have the same latency.
+3. Two cycles later lane p carries idle, and it is gated.
+4. Send DONE(q) until GRANT(DONE, q).
+
+Close of open channel c on lane p:
+
+1. Lower ``fab_in_open[c]`` and stop sending c. Flits of the window and
+   unsent flits are parked in the hold buffer.
+2. Two cycles after the last word of c, unmap c from lane p. Two cycles
+   later lane p carries idle, and it is gated.
+3. Send CLOSE until GRANT(CLOSE).
+
+Open of closed channel c on free lane q:
+
+1. Ungate the outbound slice c and transmit lane q, and send MOVE(q)
+   until GRANT(MOVE, q).
+2. Map c to lane q and send a marker, then the parked flits.
+3. When every parked flit has been sent, raise ``fab_in_open[c]`` and
+   return the credits of the free entries (section 5.1).
+
+A change takes at most 400 core cycles from its first request symbol
+to its last GRANT, with any one symbol dropped each way (section
+7.7). Nothing in a change waits for delivery to a fabric.
+
+7.6 Changes answered by the receiver
+------------------------------------
+
+The receiver keeps, for each inbound channel, its lane and, during a
+move, a second lane. It answers each request in slot s by GRANT with
+the request's opcode and lane.
+
+======  ==================  ==============================================
+Request Inbound channel s   Action before the GRANT
+======  ==================  ==============================================
+MOVE q  open on lane p      ungate receive lane q, and four cycles later
+                            take channel s from lane p or lane q,
+                            whichever carries a word other than idle
+MOVE q  closed              ungate inbound slice s and receive lane q,
+                            and four cycles later take s from lane q
+MOVE q  already on q        none
+DONE q  on lanes p and q    take s from lane q only, gate receive lane p
+DONE q  on lane q only      none
+CLOSE   open on lane p      stop taking s, gate receive lane p
+CLOSE   closed              none
+======  ==================  ==============================================
+
+While a channel is taken from two lanes and both carry a non-idle
+word in one cycle, the word is uncorrectable. An inbound slice is
+gated once its channel is closed, its hold buffer is empty and no
+word of it is in the pipeline. A receive lane that carries no channel
+is gated, and its words are ignored.
+
+7.7 Timing of a change
+----------------------
+
+A request waits up to two frames (4N cycles) for a request frame's
+slot. A symbol crosses the link in about 15 cycles (output register,
+boundary, capture, elastic buffer, decode). The mirror answers in its
+next slot s, within one frame plus one symbol. One handshake therefore
+takes at most about 4N + 15 + 2N + 2 + 15, or 80 cycles at N = 8. A
+move has two handshakes and a short drain, about 165 cycles, and one
+dropped symbol adds two frames. A change thus ends well within the
+400-cycle limit.
+
+7.8 Link restart
+----------------
+
+A side that is ACTIVE restarts its link when it receives a TRAIN
+without ready in the locked frame, or four consecutive dropped
+symbols. The second case covers a mirror whose frame moved when it
+was reset. A restart does the following on the restarting side.
+
+- Every channel closes at once in both directions, and every lane
+  returns to idle.
+- All flits in the hold buffers of both directions are discarded, and
+  all counts return to zero. Flits that the fabric sends in the window
+  after ``fab_in_open`` falls are discarded.
+- Any change in progress is abandoned.
+- The fabric credit counters, ``fab_out_ready``, the registers and the
+  error counters keep their values. LINK_RESTARTS counts the restart.
+- The side returns to TRAINING and opens its channels after training,
+  as after a reset.
+
+A reset of one side thus loses the flits that cross the link at that
+moment in both directions, and both sides resume on the identity map.
+
+8 Throttle policy
+=================
+
+The monitor synchronizes each ``droop_alarm[k]`` with two flip-flops.
+An alarm becomes active after it has been high for ASSERT consecutive
+cycles and inactive after it has been low for RELEASE consecutive
+cycles (register ALARM_FILTER). Each active alarm k marks the lanes of
+ALARM_LANES[k] for gating. By default alarm k covers the lanes whose
+stripes lie in the k-th quarter of the block's height.
+
+While the policy is enabled (CTRL.POLICY_EN), the link is ACTIVE and
+no change or software command is pending, the throttle starts at most
+one change, by the first rule that applies. Ties go to the lowest
+channel and the lowest lane.
+
+1. An open channel with its FORCE_CLOSE bit set is closed.
+2. An open channel on a marked lane is moved to the lowest free
+   unmarked lane. If there is no such lane, the open channel with the
+   lowest outbound occupancy (OB_OCC) is closed.
+3. A closed channel without its FORCE_CLOSE bit is opened on the lowest
+   free unmarked lane.
+
+A software command written to CMD is executed before any policy
+change. A move or open is rejected unless the lane is free, and a
+close is rejected unless the channel is open. The policy may undo a
+software change, so directed tests clear POLICY_EN.
+
+9 Clock gating
+==============
+
+There are 4N regional gates: one for each outbound slice, inbound
+slice, transmit lane and receive lane. Each is an ICG cell behind a
+wrapper, driven by its own enable flip-flop beside it, with no logic
+between. The enable rules are the following.
+
+==================  ====================================================
+Region              Enabled while
+==================  ====================================================
+transmit lane l     l carries a channel, or a change is preparing or
+                    draining it
+receive lane l      l is taken for a channel, or a MOVE is preparing it
+outbound slice c    c is open, or not every sent flit of c is acked,
+                    or fewer than 8 cycles have passed since c closed,
+                    or a change concerns c
+inbound slice c     c is open, or its hold buffer or pipeline holds a
+                    flit of c
+==================  ====================================================
+
+Every gate is open during a reset, a link restart and training, and
+in the shift mode. The fabric credit counters of the inbound slices,
+the monitor, the sideband, the throttle and the registers are not
+gated. A lane is gated only while its output register holds the idle
+word, so a gated transmit lane sends idle.
+
+10 Latency
+==========
+
+A flit that the fabric presents in cycle t on an open channel with
+nothing waiting leaves on ``lnk_tx_data`` in cycle t + 4 (launched by the
+core_clk edge that ends cycle t + 3).
+
+The elastic buffer starts reading two entries behind its writer at
+training and then runs freely, since rx_clk and core_clk have the
+same frequency. The inbound latency, from the rx_clk edge that
+captures a word at the pins to the core_clk edge that presents its
+flit on ``fab_out_data``, is therefore 8 or 9 core cycles, fixed once
+the link trains, when the fabric holds a credit and the hold buffer is
+empty.
+
+11 Memories
+===========
+
+Each slice holds 128 flits in two fakeregfile_128x64 macros, one for
+data bits 63 to 0 and one for bits 127 to 64, so the block has 4N = 32
+macros. Each macro has a write port and a read port on the slice's
+gated clock. Write masks are tied high. A read returns the entry as it
+was before a write to the same address in the same cycle, and the
+slices never rely on that case. The kit's model of this macro has
+other ports, so the project uses its own model. The macro's Liberty
+view is typical only (218 ps read) and is derated by 10%, so figures
+that rest on it are estimates.
+
+12 Monitor and counters
+=======================
+
+The monitor counts, for every channel, the flits accepted from the
+fabric (outbound) and delivered to the fabric (inbound) over a window
+of 2^WINDOW cycles, and keeps the counts of the last complete window
+in OB_OCC and IB_OCC. Error and event counters are 16 bits wide and
+saturate. They are cleared only by rst_n.
+
+13 Floorplan
+============
+
+The outline is a rectangle about 2.5 times as tall as it is wide.
+A south band holds the registers, throttle, monitor, sideband,
+elastic-buffer pointers, synchronizers and the core_clk entry. Above
+it, N channel stripes of equal height stack from south to north, with
+channel c in stripe c. A stripe holds slices c on its west side and
+lanes c on its east side, with the pins of channel c at the stripe's
+height on both edges.
+
+The SRAMs stand upright (R0 or MY), never turned by 90 degrees,
+because the gates of a FinFET process run in one direction across the
+die. An upright macro is 33.6 um tall, so the stripe height is set by
+one macro height plus rows for taps. Each stripe's four macros stand
+in columns with standard-cell channels between them, with their pins
+facing the slice logic. Horizontal wiring crosses them on M6. The two
+crossbars run vertically on M5 and M7 over the whole width. M8 and M9
+carry only power. The outline, stripe height and pin pitches are
+derived in the flow's floorplan script, and the placed figures are
+recorded in runs/.
+
+14 Timing budgets
+=================
+
+The setup uncertainty is 20 ps and the hold uncertainty 8 ps, with 5%
+derates on cells and nets and 10% on the SRAMs. The table gives the
+port budgets (minimum and maximum external delay).
+
+==============================  ========  ==============  ==============  ==============
+Ports                           Clock     Input (ps)      Output (ps)     Against
+==============================  ========  ==============  ==============  ==============
+``lnk_rx_*``                    rx_clk    200 to 340                      rx_clk pin
+``lnk_tx_*``                    tx_clk                    -200 to 340     tx_clk pin
+``fab_*``                       core_clk  0 to 300        0 to 300        mean arrival
+``apb_*``, ``scan_*``, shift    own       0 to 4,500      0 to 4,500      mean arrival
+==============================  ========  ==============  ==============  ==============
+
+Input ports are driven by BUFx4_ASAP7_75t_R. Loads are 4 fF on the
+west edge, 15 fF on the east edge and 5 fF on the south edge.
+
+Inbound data changes 200 to 340 ps after rx_clk rises at the pins, so
+the capture registers stand in a column at the east edge on their own
+rx_clk spine, with an insertion delay below about 185 ps at SS, test
+mux included. tx_clk is core_clk inverted and leaves from the branch
+that clocks the transmit-lane output registers, delayed about 90 ps
+beyond the data path, so that outbound data changes about 250 ps after
+each tx_clk rise at SS and about 285 ps at FF (DR-7).
+
+Every crossing between asynchronous clocks has a maximum delay of one
+core period and no hold check. The crossings are the elastic buffer
+(data held behind synchronized Gray pointers), the reset
+synchronizers, the APB request and acknowledge handshake and the
+droop-alarm synchronizers.
+
+15 Verification plan
+====================
+
+The self-checking testbench drives the fabric ports of the block and
+a behavioural mirror on the link ports. The table lists its runs.
+
+============  ===========================================================
+Run           Content
+============  ===========================================================
+workload      all channels at full rate both ways, throughput and latency
+              figures, activity for power
+changes       moves, closes and reopens under full load, order and loss
+              checks, 400-cycle limit, simultaneous changes on both sides
+errors        single and double errors on lanes and sideband, during
+              changes and replays, double errors on idle lanes (DR-1),
+              dropped NAK and GRANT (DR-2)
+credits       reopen with a stalled far fabric (DR-3), credits returned
+              while an inbound slice is gated (DR-4)
+resets        each reset alone in mid-traffic, at minimum length, alone
+              and together, from a random state, in each cycle of an APB
+              transfer, and an access in the first cycle after each
+              reset
+policy        droop alarms driving closes and moves, and register access
+============  ===========================================================
+
+Each review finding and each counterexample of the protocol models has
+a directed test, listed in the design review table.

@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------
+# irlc.limits.toml   sign-off limits of the irlc block
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 170000                    # ceiling, twice the planned 85,000 placed instances
+
+[limits]
+ir_drop_pct = 3.0
+
+[timing]
+max_delay_ns = 0.680              # crossings and asynchronous inputs, one core period
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name           = ["apb_clk"]
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["func"]
+period_ns      = 0.680
+uncertainty_ns = [0.008, 0.020]
+
+# ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+
+# Inbound link, source-synchronous to rx_clk at the pins
+[[timing.port]]
+name     = ["lnk_rx_*"]
+modes    = ["func"]
+input_ns = [0.200, 0.340]
+against  = "pin"
+
+# Outbound link, against the forwarded tx_clk at the pins
+[[timing.port]]
+name      = ["lnk_tx_*"]
+modes     = ["func"]
+output_ns = [-0.200, 0.340]
+against   = "pin"
+load_ff   = 15.0
+
+# Fabric router, abutting on the west edge
+[[timing.port]]
+name      = ["fab_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+load_ff   = 4.0
+
+# APB and scan on the south edge, and every port in shift
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.2     # estimate per SRAM
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_outbound_gbps"
+min    = 1500
+
+[[goal]]
+figure = "bench_inbound_gbps"
+min    = 1500
+
+[[goal]]
+figure = "bench_outbound_latency_cycles"
+max    = 6
+
+[[goal]]
+figure = "bench_inbound_latency_cycles"
+max    = 10
