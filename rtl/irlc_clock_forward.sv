@@ -1,0 +1,12 @@
+// ======================================================================
+// irlc_clock_forward.sv   forwarded clock, inverted
+// ======================================================================
+
+module irlc_clock_forward (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  assign clk_out = ~clk_in;
+
+endmodule
