@@ -28,6 +28,21 @@ set_dont_touch [get_cells -hierarchical {*u_cg_*.u_icg *u_cg_*.enable_q*}]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# gatesyn keeps case analysis at the pin it names, so the test muxes would
+# also clock the rx_clk and apb_clk registers from core_clk. Synthesis
+# alone takes the clocks apart; layout and sign-off time the crossings by
+# the SDC's bounds.
+set_clock_groups -asynchronous -group {core_clk tx_clk} -group rx_clk -group apb_clk
+set_false_path -from [get_clocks core_clk] -to [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# Port budgets count from the registers' mean clock arrival once the tree
+# is built, so synthesis takes them from the register edge
+set_clock_latency 0 [get_clocks {core_clk rx_clk apb_clk}]
+
+# Each lnk_tx output is a register and a buffer, and its window against
+# tx_clk is set by the clock tree, which synthesis does not see
+set_false_path -to [get_ports {lnk_tx_data* lnk_tx_sb*}]
+
 synthesize -effort medium
 
 # Reports
