@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------
+# irlc_func.sdc   functional mode constraints of irlc
+# ----------------------------------------------------------------------
+# Times in ps, capacitances in fF.
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+set core_period 680
+set rx_period   680
+set apb_period  10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name rx_clk   -period $rx_period   [get_ports rx_clk]
+create_clock -name apb_clk  -period $apb_period  [get_ports apb_clk]
+
+# Forwarded clock, so that lnk_tx_* are timed from the pin that the mirror samples with
+create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 1 -invert [get_ports tx_clk]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Test muxes pass the functional clocks and every regional gate follows its enable
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The hold-buffer SRAM has a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set west_outputs  [get_ports {fab_in_credit* fab_in_open* fab_out_valid* fab_out_data* fab_out_ready}]
+set east_outputs  [get_ports {lnk_tx_data* lnk_tx_sb* tx_clk}]
+set south_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out*}]
+
+set_load 4  $west_outputs
+set_load 15 $east_outputs
+set_load 5  $south_outputs
+
+# ----------------------------------------------------------------------
+# core_clk: fabric router on the west edge
+# ----------------------------------------------------------------------
+
+set fabric_inputs  [get_ports {fab_in_valid* fab_in_data* fab_out_credit*}]
+set fabric_outputs $west_outputs
+set core_outside   [at_mean_arrival core_clk]
+
+set_input_delay  {*}$core_outside -max 300 $fabric_inputs
+set_input_delay  {*}$core_outside -min 0   $fabric_inputs
+set_output_delay {*}$core_outside -max 300 $fabric_outputs
+set_output_delay {*}$core_outside -min 0   $fabric_outputs
+
+# ----------------------------------------------------------------------
+# rx_clk and tx_clk: link wires on the east edge, timed at the pins
+# ----------------------------------------------------------------------
+
+set link_inputs  [get_ports {lnk_rx_data* lnk_rx_sb*}]
+set link_outputs [get_ports {lnk_tx_data* lnk_tx_sb*}]
+
+set_input_delay  -clock rx_clk -max 340  $link_inputs
+set_input_delay  -clock rx_clk -min 200  $link_inputs
+set_output_delay -clock tx_clk -max 340  $link_outputs
+set_output_delay -clock tx_clk -min -200 $link_outputs
+
+# ----------------------------------------------------------------------
+# apb_clk: register port on the south edge
+# ----------------------------------------------------------------------
+
+set apb_inputs  [get_ports {apb_psel apb_penable}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_outside [at_mean_arrival apb_clk]
+
+set_input_delay  {*}$apb_outside -max 4500 $apb_inputs
+set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+set_output_delay {*}$apb_outside -max 4500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# ----------------------------------------------------------------------
+# Scan ports, idle in this mode
+# ----------------------------------------------------------------------
+
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+set_input_delay  {*}$core_outside -max 4500 $scan_inputs
+set_input_delay  {*}$core_outside -min 0    $scan_inputs
+set_output_delay {*}$core_outside -max 4500 $scan_outputs
+set_output_delay {*}$core_outside -min 0    $scan_outputs
+
+# ----------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------
+
+set async_inputs [get_ports {rst_n apb_rst_n droop_alarm*}]
+
+# Resets are asserted at once and released through irlc_reset_sync, and the
+# droop alarms enter through 2-flop synchronizers. Each keeps a bound of one
+# core period to its first stage, and has no hold relation to any clock.
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+set apb_held_inputs [get_ports {apb_pwrite apb_paddr* apb_pwdata*}]
+
+# The APB address, write data and direction are sampled on core_clk only
+# after the synchronized request, while the bus holds them stable until
+# the acknowledge returns. They are bounded like the asynchronous inputs.
+set_max_delay $core_period -ignore_clock_latency -from $apb_held_inputs
+set_false_path -hold -from $apb_held_inputs
+
+# ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+
+# rx_clk is mesochronous to core_clk with an unknown phase. The elastic
+# buffer entries are read only behind synchronized Gray pointers, so the
+# crossing needs a bound of one core period and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+
+# apb_clk is asynchronous to core_clk. Register writes and reads cross by
+# request and acknowledge through 2-flop synchronizers, with data held
+# stable while the request is up.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

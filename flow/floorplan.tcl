@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl   outline, macros, pins, taps and grid of irlc
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+read_design_libraries
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(FLOW_SDC)
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $core_margin}]
+set die_y1  [expr {$core_y1 + $core_margin}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+set_design_wires
+
+puts [format "outline: die %.3f x %.3f, core %.3f x %.3f, height over width %.2f" \
+    $die_x1 $die_y1 $core_width $core_height [expr {$die_y1 / $die_x1}]]
+
+# ----------------------------------------------------------------------
+# Hold-buffer SRAMs
+# ----------------------------------------------------------------------
+# Four upright SRAMs per stripe, each slice's pair facing the channel that
+# holds its logic: the west one mirrored (MY), so its pins face east.
+
+set pair_width [expr {2 * $macro_width + $slice_channel}]
+set ob_x       [expr {$core_x0 + $west_strip}]
+set ib_x       [expr {$ob_x + $pair_width + $pair_gap}]
+set east_x     [expr {$ib_x + $pair_width}]
+set macro_y    [expr {($stripe_height - $macro_height) / 2}]
+
+proc stripe_y {c} {
+    global core_y0 band_height stripe_height
+    expr {$core_y0 + $band_height + $c * $stripe_height}
+}
+
+proc place_pair {c slice x} {
+    global macro_width slice_channel macro_y
+    set y [expr {[stripe_y $c] + $macro_y}]
+    set east [expr {$x + $macro_width + $slice_channel}]
+    place_macro -macro_name "g_ch\[$c\].$slice.u_hold.u_ram_lo" -location [list $x $y]    -orientation MY -exact
+    place_macro -macro_name "g_ch\[$c\].$slice.u_hold.u_ram_hi" -location [list $east $y] -orientation R0 -exact
+}
+
+set sram_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} { incr sram_count }
+}
+if {$sram_count != 4 * $channels} { error "found $sram_count SRAMs, planned [expr {4 * $channels}]" }
+
+for {set c 0} {$c < $channels} {incr c} {
+    place_pair $c u_ob_slice $ob_x
+    place_pair $c u_ib_slice $ib_x
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# ----------------------------------------------------------------------
+# Taps and keep-outs
+# ----------------------------------------------------------------------
+
+# Rows stop short of every macro, which is the keep-out for cells
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+# Channel c's pins stand at stripe c's height. West and east pins alternate
+# between M4 and M6, south pins stand on M5.
+
+proc spread_pins {names side layers y0 y1} {
+    global die_x1 die_y1
+    set count [llength $names]
+    set step  [expr {($y1 - $y0) / $count}]
+    set index 0
+    foreach name $names {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set along [expr {$y0 + ($index + 0.5) * $step}]
+        switch $side {
+            west  { set location [list 0 $along] }
+            east  { set location [list $die_x1 $along] }
+            south { set location [list $along 0] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+proc bus_bits {name low count} {
+    set bits {}
+    for {set i $low} {$i < $low + $count} {incr i} { lappend bits "$name\[$i\]" }
+    return $bits
+}
+
+for {set c 0} {$c < $channels} {incr c} {
+    set y0  [expr {[stripe_y $c] + 0.3}]
+    set mid [expr {[stripe_y $c] + $stripe_height / 2}]
+    set y1  [expr {[stripe_y $c] + $stripe_height - 0.3}]
+
+    set fabric_in  [concat "fab_in_valid\[$c\]" [bus_bits fab_in_data [expr {$c * 128}] 128] \
+                        "fab_in_credit\[$c\]" "fab_in_open\[$c\]"]
+    set fabric_out [concat "fab_out_valid\[$c\]" [bus_bits fab_out_data [expr {$c * 128}] 128] \
+                        "fab_out_credit\[$c\]"]
+    spread_pins $fabric_in  west {M4 M6} $y0 $mid
+    spread_pins $fabric_out west {M4 M6} $mid $y1
+
+    spread_pins [bus_bits lnk_tx_data [expr {$c * 137}] 137] east {M4 M6} $y0 $mid
+    spread_pins [bus_bits lnk_rx_data [expr {$c * 137}] 137] east {M4 M6} $mid $y1
+}
+
+# Control band: sideband on the east, fabric ready on the west
+set band_y0 [expr {$core_y0 + 0.3}]
+set band_y1 [expr {$core_y0 + $band_height - 0.3}]
+spread_pins [concat [bus_bits lnk_tx_sb 0 8] [bus_bits lnk_rx_sb 0 8]] east {M4 M6} $band_y0 $band_y1
+spread_pins {fab_out_ready} west {M4} $band_y0 $band_y1
+
+# Forwarded clocks at the middle of the east edge
+set middle [expr {$core_y0 + $core_height / 2}]
+place_pin -pin_name rx_clk -layer M6 -location [list $die_x1 [expr {$middle - 0.64}]] -force_to_die_boundary
+place_pin -pin_name tx_clk -layer M6 -location [list $die_x1 [expr {$middle + 0.64}]] -force_to_die_boundary
+
+# South edge: APB west of the clock, scan east of it
+set centre [expr {$die_x1 / 2}]
+set apb_pins [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus_bits apb_paddr 0 12] \
+                  [bus_bits apb_pwdata 0 32] [bus_bits apb_prdata 0 32] apb_pready apb_pslverr]
+set scan_pins [concat scan_en scan_mode [bus_bits scan_in 0 16] [bus_bits scan_out 0 16]]
+spread_pins $apb_pins south {M5} [expr {$core_x0 + 2}] [expr {$centre - 4}]
+spread_pins [concat rst_n [bus_bits droop_alarm 0 4]] south {M5} [expr {$centre - 3.5}] [expr {$centre - 0.5}]
+place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -force_to_die_boundary
+spread_pins $scan_pins south {M5} [expr {$centre + 4}] [expr {$core_x1 - 2}]
+
+# ----------------------------------------------------------------------
+# Scan flops, power grid
+# ----------------------------------------------------------------------
+
+swap_scan_flops
+source $flow_dir/power_grid.tcl
+
+run_hook floorplan_end
+save_stage 2_floorplan

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------
+# flow.mk   stages of the irlc layout flow
+# ----------------------------------------------------------------------
+# Each stage keeps a signature of its inputs (files, settings) and runs
+# again only when that content changes, whatever the files' dates.
+
+DESIGN_TOP   := irlc
+FLOW_BUILD   := build/flow
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_VTS     ?= RVT LVT
+FLOW_SDC     := constraints/irlc_func.sdc
+SHIFT_SDC    := constraints/irlc_shift.sdc
+
+# Flops without a scan twin and cells that congest, never used
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp33*_ASAP7* DFFHQx4* DFFLQ* SDF* ICGx1_* ICGx3* ICGx4* ICGx5* \
+                  ICGx6* ICGx8* ICGx2p67* *DC_ASAP7*
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+LIB_DIR     := $(PLATFORM_DIR)/lib/NLDM
+LEF_TAG_RVT := R
+LEF_TAG_LVT := L
+LEF_TAG_SLVT:= SL
+SLOW_LIB_FILES := $(foreach vt,$(FLOW_VTS),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(LEF_TAG_$(vt))_1x_220121a.lef)
+MACRO_LEFS           := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_SLOW_LIB_FILES := $(LIB_DIR)/fakeregfile_128x64.lib
+
+SYNTH_DIR     := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/irlc_synth.v
+LOG_DIR       := $(FLOW_BUILD)/logs
+
+export DESIGN_TOP FLOW_BUILD PLATFORM_DIR FLOW_VTS FLOW_SDC DONT_USE_CELLS RTL_FILES THREADS
+export SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS MACRO_SLOW_LIB_FILES SYNTH_DIR SYNTH_NETLIST FLOW_HOOKS
+
+FLOW_TCL := flow/setup.tcl flow/settings.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+INPUTS_synth     := $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
+INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_TCL) flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl $(FLOW_SDC)
+INPUTS_place     := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/place.tcl flow/report.tcl $(FLOW_SDC)
+SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
+
+.PHONY: synth floorplan place cts eco picture check-floorplan early clean-flow FORCE
+
+synth:     $(SYNTH_NETLIST)
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place:     $(FLOW_BUILD)/3_place.odb
+
+# ----------------------------------------------------------------------
+# Signatures
+# ----------------------------------------------------------------------
+
+$(FLOW_BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D) $(LOG_DIR)
+	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(FLOW_BUILD)/floorplan.inputs: $(SYNTH_NETLIST)
+$(FLOW_BUILD)/place.inputs:     $(FLOW_BUILD)/2_floorplan.odb
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json)"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^registers|^area" $(LOG_DIR)/1_synth.log
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
+	FLOW_SDC=$(FLOW_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) $(PNR_RUN) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/2_floorplan.log; exit 1; }
+	@grep -E "^outline|^scan:" $(LOG_DIR)/2_floorplan.log
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.inputs
+	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -20 $(LOG_DIR)/3_place.log; exit 1; }
+	@grep -E "^3_place:|GRT-0096|Total  " $(LOG_DIR)/3_place.log
+
+# ----------------------------------------------------------------------
+# Views and checks
+# ----------------------------------------------------------------------
+
+picture: $(FLOW_BUILD)/3_place.odb
+	STAGE=3_place $(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/3_place.def --settings flow/settings.tcl \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+early: $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/irlc.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff-flow-early
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------
+# place.tcl   placement and repair of irlc
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_design_libraries
+read_db $build_dir/2_floorplan.odb
+read_sdc $::env(FLOW_SDC)
+set_design_wires
+set_dont_use $dont_use_cells
+run_hook place_start
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+
+buffer_ports
+global_placement -timing_driven -routability_driven -density $place_density
+run_hook global_place_end
+
+# ----------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+run_hook place_end
+save_stage 3_place
+
+source $flow_dir/report.tcl
+report_stage 3_place
+report_congestion 3_place

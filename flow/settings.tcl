@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------
+# settings.tcl   floorplan and flow settings of irlc
+# ----------------------------------------------------------------------
+# Lengths in um. The floorplan check reads this file too.
+
+# Kit
+set site_name        asap7sc7p5t
+set row_height       0.27
+set site_width       0.054
+set tap_master       TAPCELL_ASAP7_75t_R
+set tap_distance     25
+set macro_master     fakeregfile_128x64
+set macro_width      8.36
+set macro_height     33.6
+
+# Routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer  M4
+set top_supply_layer M9
+
+# Outline
+set channels         8
+set band_rows        75
+set stripe_rows      130
+set core_sites       2168
+set core_margin      1.08
+
+# Stripe columns, west to east
+set west_strip       8.1
+set slice_channel    14.04
+set pair_gap         0.54
+
+# Keep-outs round the macros
+set halo_x           1.08
+set halo_y           0.81
+
+# Placement
+set place_density    0.62
+set utilization_max  0.70
+
+# Flops that have a scan twin, and the twin
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# Flops that stay without scan: reset synchronizers, whose clear is asynchronous
+set scan_exempt_pattern {u_rst_*}
+
+# Derived sizes
+set band_height      [expr {$band_rows * $row_height}]
+set stripe_height    [expr {$stripe_rows * $row_height}]
+set core_width       [expr {$core_sites * $site_width}]
+set core_height      [expr {$band_height + $channels * $stripe_height}]
