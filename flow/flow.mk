@@ -84,6 +84,13 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.inputs
 	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -20 $(LOG_DIR)/3_place.log; exit 1; }
 	@grep -E "^3_place:|GRT-0096|Total  " $(LOG_DIR)/3_place.log
 
+# Not built yet: each stops with its reason
+cts: $(FLOW_BUILD)/3_place.odb
+	$(PNR_RUN) flow/clock.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -3 $(LOG_DIR)/4_cts.log; exit 1; }
+
+eco:
+	$(PNR_RUN) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -3 $(LOG_DIR)/eco.log; exit 1; }
+
 # ----------------------------------------------------------------------
 # Views and checks
 # ----------------------------------------------------------------------
