@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------
+# place_start.tcl   repair settings of laypnr for placement
+# ----------------------------------------------------------------------
+
+# Close every end that can meet, even where others are out of reach
+set_opt_config -close_reachable 1
