@@ -4,3 +4,4 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/tests.mk
