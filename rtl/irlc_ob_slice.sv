@@ -268,5 +268,6 @@ module irlc_ob_slice
   // ----------------------------------------------------------------------
   hold_buffer_free : assert property (@(posedge clk) disable iff (rst) !(o1_valid && held[COUNT_BITS-1]));
   credits_bounded  : assert property (@(posedge clk) disable iff (rst) owed <= ENTRIES);
+  entry_apart      : assert property (@(posedge clk) disable iff (rst) !(read_enable && o1_valid && read_address == written[ADDR_BITS-1:0]));
 
 endmodule

@@ -24,10 +24,11 @@ module irlc_datapath_tb
   int error_two  = 0;        // double-bit errors per 10,000 words
   int stall      = 0;        // fabric sink holds its buffers up to this many cycles
   int buffers    = 16;       // fabric sink buffers per channel
-  int closes     = 0;        // close and reopen channels at random
+  int closes     = 0;        // close and reopen a channel once in this many cycles on average
   int moves      = 0;        // move channel 1 between lanes 0 and 1
   int sparse     = 10;       // percent of flits with at most three ones in bits 127 to 16
   int check_time = 0;        // check exact latencies (clean runs)
+  int restart    = 0;        // link restart at this traffic cycle, 0 for none
 
   initial begin
     void'($value$plusargs("phase=%d", phase));
@@ -41,6 +42,7 @@ module irlc_datapath_tb
     void'($value$plusargs("moves=%d", moves));
     void'($value$plusargs("sparse=%d", sparse));
     void'($value$plusargs("check_time=%d", check_time));
+    void'($value$plusargs("restart=%d", restart));
   end
 
   // ----------------------------------------------------------------------
@@ -50,7 +52,12 @@ module irlc_datapath_tb
   logic rx_clk   = 1'b0;
   logic rst      = 1'b1;
   logic rx_rst   = 1'b1;
+  logic link_rst;
+  logic restarting = 1'b0;
   int   cycle    = 0;
+
+  // A link restart resets the slices and transmit lanes only
+  assign link_rst = rst | restarting;
 
   initial begin
     forever #(PERIOD / 2) core_clk = ~core_clk;
@@ -137,7 +144,7 @@ module irlc_datapath_tb
   for (genvar c = 0; c < N; c++) begin : g_ch
     irlc_ob_slice u_ob (
       .clk             (core_clk),
-      .rst             (rst),
+      .rst             (link_rst),
       .fab_valid       (fab_in_valid[c]),
       .fab_data        (fab_in_data[c*FLIT_BITS +: FLIT_BITS]),
       .fab_credit      (fab_in_credit[c]),
@@ -159,7 +166,7 @@ module irlc_datapath_tb
       .N (N)
     ) u_tx (
       .clk         (core_clk),
-      .rst         (rst),
+      .rst         (link_rst),
       .in_valid    (ob_valid),
       .in_marker   (ob_marker),
       .in_data     (ob_data),
@@ -187,7 +194,7 @@ module irlc_datapath_tb
     ) u_ib (
       .clk             (core_clk),
       .clk_free        (core_clk),
-      .rst             (rst),
+      .rst             (link_rst),
       .rst_credit      (rst),
       .lane_class      (lane_class),
       .lane_data       (lane_data),
@@ -274,6 +281,7 @@ module irlc_datapath_tb
   localparam int SIDEBAND_DELAY = 24;
 
   int  start_cycle;
+  int  restart_end;
   bit  started      = 0;
   int  closing      = -1;
   int  close_at     = 0;
@@ -309,6 +317,23 @@ module irlc_datapath_tb
       end
     end else begin
       fab_ready <= 1'b1;
+
+      // link restart: close everything, drop messages, open again later
+      if (restart != 0 && started && cycle == start_cycle + restart) begin
+        restarting  <= 1'b1;
+        restart_end <= cycle + 6;
+        restart     <= 0;
+        ctl_open    <= '0;
+        ctl_send    <= '0;
+        sel_valid   <= '0;
+        arm_a_valid <= '0;
+        start_cycle <= cycle + 60;
+        messages.delete();
+      end
+      if (restarting && cycle == restart_end) begin
+        restarting <= 1'b0;
+        for (int c = 0; c < N; c++) sent_head[c] = sent_tail[c];
+      end
 
       // open every channel on its own lane once the elastic buffer runs
       if (running && !started) begin
@@ -347,7 +372,7 @@ module irlc_datapath_tb
 
       // close and reopen one channel at a time
       if (closes != 0 && started && cycle > start_cycle + 100 && cycle < start_cycle + cycles - 400) begin
-        if (closing < 0 && $urandom_range(0, 299) == 0) begin
+        if (closing < 0 && $urandom_range(1, closes) == 1) begin
           closing  <= $urandom_range(0, N - 1);
           close_at <= cycle + 1;
         end
@@ -355,7 +380,12 @@ module irlc_datapath_tb
       if (closing >= 0 && cycle == close_at) begin
         ctl_open[closing] <= 1'b0;
         ctl_send[closing] <= 1'b0;
-        reopen_at         <= cycle + $urandom_range(20, 200);
+        // some reopens fall inside the fabric's window after the close
+        if ($urandom_range(0, 3) == 0) begin
+          reopen_at <= cycle + $urandom_range(1, 7);
+        end else begin
+          reopen_at <= cycle + $urandom_range(8, 200);
+        end
       end
       if (closing >= 0 && cycle == close_at + 3) begin
         sel_valid[closing] <= 1'b0;
@@ -496,6 +526,8 @@ module irlc_datapath_tb
   // Fabric sinks
   // ----------------------------------------------------------------------
   int sink_return [N];
+  int sink_returned_total [N];
+  int sink_delivered_total [N];
   int sink_free_at [N][256];
   int sink_head [N];
   int sink_tail [N];
@@ -512,9 +544,11 @@ module irlc_datapath_tb
     ready_q        <= fab_ready;
     for (int c = 0; c < N; c++) begin
       if (rst) begin
-        sink_return[c] = 0;
-        sink_head[c]   = 0;
-        sink_tail[c]   = 0;
+        sink_return[c]          = 0;
+        sink_head[c]            = 0;
+        sink_tail[c]            = 0;
+        sink_returned_total[c]  = 0;
+        sink_delivered_total[c] = 0;
       end else begin
         if (fab_ready && !ready_q) sink_return[c] = buffers;
         if (fab_out_valid[c]) begin
@@ -539,6 +573,7 @@ module irlc_datapath_tb
             if (inbound > in_max) in_max = inbound;
           end
           flits_delivered++;
+          sink_delivered_total[c]++;
           sink_free_at[c][sink_tail[c] % 256] = cycle + (stall > 0 ? $urandom_range(0, stall) : 0);
           sink_tail[c]++;
         end
@@ -549,6 +584,7 @@ module irlc_datapath_tb
         if (sink_return[c] > 0) begin
           fab_out_credit[c] <= 1'b1;
           sink_return[c]--;
+          sink_returned_total[c]++;
         end
       end
     end
@@ -636,6 +672,13 @@ module irlc_datapath_tb
     end
   end
 
+  // Inbound credit counters, for the end-of-run balance
+  logic [7:0] ib_credits [N];
+
+  for (genvar c = 0; c < N; c++) begin : g_credit
+    assign ib_credits[c] = g_ch[c].u_ib.credits;
+  end
+
   // ----------------------------------------------------------------------
   // DROP entries
   // ----------------------------------------------------------------------
@@ -684,6 +727,20 @@ module irlc_datapath_tb
       end
       corrected_total     += ref_corrected[l];
       uncorrectable_total += ref_uncorrectable[l];
+    end
+    // every credit is accounted for on both fabric ports
+    repeat (300) @(posedge core_clk);
+    for (int c = 0; c < N; c++) begin
+      int inbound_credits;
+      inbound_credits = (sink_returned_total[c] - sink_delivered_total[c]) % 256;
+      if (int'(ib_credits[c]) != inbound_credits) begin
+        $error("channel %0d: inbound credit counter %0d, fabric gave %0d", c, ib_credits[c], inbound_credits);
+        errors++;
+      end
+      if (ctl_open[c] && source_credits[c] != HOLD_DEPTH) begin
+        $error("channel %0d: fabric holds %0d outbound credits after the acks", c, source_credits[c]);
+        errors++;
+      end
     end
     if (drop_entries > uncorrectable_total) begin
       $error("%0d DROP entries for %0d uncorrectable words", drop_entries, uncorrectable_total);
