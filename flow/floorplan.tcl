@@ -145,10 +145,43 @@ place_pin -pin_name core_clk -layer M5 -location [list $centre 0] -force_to_die_
 spread_pins $scan_pins south {M5} [expr {$centre + 4}] [expr {$core_x1 - 2}]
 
 # ----------------------------------------------------------------------
-# Scan flops, power grid
+# Scan flops
 # ----------------------------------------------------------------------
 
 swap_scan_flops
+
+# ----------------------------------------------------------------------
+# Link register column
+# ----------------------------------------------------------------------
+# The lnk_tx output registers and the lnk_rx capture registers stand in a
+# fenced column at the east edge, next to their pins, so that each set
+# hangs on one short clock branch.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set link_region [odb::dbRegion_create $block link_column]
+odb::dbBox_create $link_region \
+    [expr {round(($core_x1 - $link_column) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+$link_region setRegionType EXCLUSIVE
+set link_group [odb::dbGroup_create $link_region link_column]
+
+set link_count 0
+foreach inst [$block getInsts] {
+    foreach pattern $link_registers {
+        if {[string match $pattern [$inst getName]]} {
+            $link_group addInst $inst
+            incr link_count
+            break
+        }
+    }
+}
+puts "link column: $link_count registers"
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
 source $flow_dir/power_grid.tcl
 
 run_hook floorplan_end

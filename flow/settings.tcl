@@ -31,6 +31,11 @@ set west_strip       8.1
 set slice_channel    14.04
 set pair_gap         0.54
 
+# Column of link port registers at the east edge
+set link_column      5.4
+set link_registers   {*.u_tx_lane.lnk_word* *.u_rx_lane.capture* u_throttle.u_sideband.lnk_tx_sb*
+                      u_throttle.u_sideband.rx_capture*}
+
 # Keep-outs round the macros
 set halo_x           1.08
 set halo_y           0.81
