@@ -1,0 +1,7 @@
+run,date,rtl,flow,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,core_to_core_wns_ps,lnk_tx_wns_ps,gr_overflow,drc,cell_area_um2,placed_cells,synth_cells,start_util_pct,record
+place-01,2026-12-24,work tree after 5becd4c with kit-cell test muxes,before f4a3780,place,-3925.9,-485933.9,-9.8,26.1,-200.2,0,not routed,12469.8,91961,not kept,not kept,02_apb_held_inputs.rst
+place-02,2026-12-24,work tree after 5becd4c with kit-cell test muxes,f4a3780,place,-168.7,-161170.9,-9.2,37.1,-168.7,0,not routed,12517.8,92550,not kept,not kept,02_apb_held_inputs.rst
+place-03,2026-12-24,5becd4c,1d7af4c,place,-4077.1,-634372.8,-9.4,-172.1,-242.8,0,not routed,12312.9,92225,75915,58.2,01_test_clock_mux.rst
+place-04,2026-12-24,5becd4c,5819227,place,-4074.7,-582847.7,-9.4,2.7,-202.6,0,not routed,12484.0,93070,75915,58.2,01_test_clock_mux.rst
+place-05,2026-12-24,5becd4c,a9910eb less the regrouping,place,-4075.6,-586017.2,-1.7,-64.4,-196.5,0,not routed,12559.5,93722,75915,58.2,04_link_column.rst
+place-06,2026-12-24,5becd4c,a9910eb,place,-4076.5,-588618.4,-1.6,7.6,-165.2,0,not routed,12490.9,92759,75915,58.2,04_link_column.rst
