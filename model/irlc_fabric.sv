@@ -18,7 +18,7 @@ module irlc_fabric
 
   input  logic [N-1:0]     out_valid,
   input  logic [N*128-1:0] out_data,
-  output logic [N-1:0]     out_credit,
+  output logic [N-1:0]     out_credit,    // credits, and others sent against the rules on request
   input  logic             out_ready
 );
 
@@ -28,6 +28,7 @@ module irlc_fabric
 
   int  seed;
   bit  source_enable [N];
+  int  source_limit  [N];    // flits to present in all, -1 without limit
   int  source_gap    [N];
   int  reaction      [N];
   int  sink_buffers  [N];
@@ -48,6 +49,7 @@ module irlc_fabric
   int     owed      [N];
   int     granted   [N];
   bit     ready_q;
+  logic [N-1:0] credit_q;
   int     error_count;
   int     ready_rises;
   int     ignored_credits;
@@ -72,6 +74,7 @@ module irlc_fabric
     check_credits = 1'b1;
     for (int c = 0; c < N; c++) begin
       source_enable[c] = 1'b0;
+      source_limit[c]  = -1;
       source_gap[c]    = 0;
       reaction[c]      = 3;
       sink_buffers[c]  = 32;
@@ -86,8 +89,13 @@ module irlc_fabric
     end
     in_valid   = '0;
     in_data    = '0;
-    out_credit = '0;
+    credit_q   = '0;
   end
+
+  // Credits sent while out_ready is low, which the block must ignore
+  assign out_credit = credit_q | ((credit_while_not_ready && !out_ready) ? '1 : '0);
+
+  always @(posedge clk) if (credit_while_not_ready && !out_ready) ignored_credits++;
 
   // ====================================================================
   // Cycle
@@ -117,7 +125,7 @@ module irlc_fabric
       end
 
       // After the fall, flits go out for reaction[c] more cycles
-      send = source_enable[c] && credits[c] > 0 && (in_open[c] || window[c] > 0)
+      send = source_enable[c] && credits[c] > 0 && (source_limit[c] < 0 || presented[c] < source_limit[c]) && (in_open[c] || window[c] > 0)
              && ((int'(cycle) + 5 * c) % 16) >= source_gap[c];
       if (send) begin
         valid_next[c] = 1'b1;
@@ -131,7 +139,16 @@ module irlc_fabric
       end
     end
 
-    // Sink
+    // Sink. A flit in the cycle in which out_ready first reads low still
+    // uses a credit that the block held.
+    for (int c = 0; c < N; c++) begin
+      if (out_valid[c]) begin
+        if (granted[c] == 0) report_error($sformatf("flit on channel %0d without a credit", c));
+        else granted[c]--;
+        occupied[c]++;
+        if (occupied[c] > sink_buffers[c]) report_error($sformatf("channel %0d buffer overflow", c));
+      end
+    end
     if (out_ready && !ready_q) begin
       ready_rises++;
       for (int c = 0; c < N; c++) begin
@@ -147,12 +164,6 @@ module irlc_fabric
     end
     ready_q = out_ready;
     for (int c = 0; c < N; c++) begin
-      if (out_valid[c]) begin
-        if (granted[c] == 0) report_error($sformatf("flit on channel %0d without a credit", c));
-        else granted[c]--;
-        occupied[c]++;
-        if (occupied[c] > sink_buffers[c]) report_error($sformatf("channel %0d buffer overflow", c));
-      end
       if (!sink_stall[c] && occupied[c] > 0) begin
         occupied[c]--;
         owed[c]++;
@@ -161,15 +172,12 @@ module irlc_fabric
         credit_next[c] = 1'b1;
         owed[c]--;
         granted[c]++;
-      end else if (!ready_q && credit_while_not_ready) begin
-        credit_next[c] = 1'b1;
-        ignored_credits++;
       end
     end
 
     in_valid   <= valid_next;
     in_data    <= data_next;
-    out_credit <= credit_next;
+    credit_q   <= credit_next;
   end
 
 endmodule

@@ -51,8 +51,7 @@ module irlc_mirror
   localparam int CHANGE_CLOSE = 2;
   localparam int CHANGE_OPEN  = 3;
 
-  localparam int KIND_ANY    = -1;
-  localparam int KIND_SPARSE = 4;
+  localparam int KIND_ANY = -1;
 
   assign tx_clk = ~clk;
 
@@ -126,6 +125,8 @@ module irlc_mirror
   int          far_request_opcode[$];
   int          far_request_lane  [$];
   bit          far_request_open  [$];
+  int          far_request_from  [$];
+  logic [N-1:0] far_request_used [$];
 
   // Error injection, one armed entry per lane and per direction
   bit          tx_word_armed [N];
@@ -172,6 +173,7 @@ module irlc_mirror
   int          rx_symbol_hits;
   int          free_lane_errors;
   bit          quiet;
+  bit          verbose;
 
   // ====================================================================
   // Reports
@@ -184,6 +186,10 @@ module irlc_mirror
 
   function automatic void note(string text);
     if (!quiet) $display("NOTE %s cycle %0d: %s", NAME, cycle, text);
+  endfunction
+
+  function automatic void detail(string text);
+    if (verbose) $display("DETAIL %s cycle %0d: %s", NAME, cycle, text);
   endfunction
 
   // Count a lies within [low, high] in the window of 256
@@ -253,6 +259,11 @@ module irlc_mirror
     pending = tx_symbol_armed | rx_symbol_armed;
     for (int l = 0; l < N; l++) pending |= tx_word_armed[l] | rx_word_armed[l];
     return pending;
+  endfunction
+
+  function automatic bit far_change_busy();
+    for (int c = 0; c < N; c++) if (far_change_start[c] >= 0) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit link_active();
@@ -358,6 +369,17 @@ module irlc_mirror
     grant_argument[slot] = {1'b0, 3'(opcode), 4'(lane)};
   endfunction
 
+  function automatic logic [N-1:0] lanes_used();
+    logic [N-1:0] used;
+    used = '0;
+    for (int c = 0; c < N; c++) begin
+      if (ib_taken[c]) used[ib_lane[c]] = 1'b1;
+      if (ib_taken[c] && ib_second[c] >= 0) used[ib_second[c]] = 1'b1;
+      if (ib_arm_timer[c] > 0) used[ib_arm_lane[c]] = 1'b1;
+    end
+    return used;
+  endfunction
+
   task automatic receive_request(int slot, int opcode, int lane);
     // A change starts with its first request that changes the state
     if (far_change_start[slot] < 0
@@ -369,6 +391,8 @@ module irlc_mirror
       far_request_opcode.push_back(opcode);
       far_request_lane.push_back(lane);
       far_request_open.push_back(ib_taken[slot]);
+      far_request_from.push_back(ib_taken[slot] ? ib_lane[slot] : -1);
+      far_request_used.push_back(lanes_used());
     end
     if (opcode != OP_CLOSE && lane >= N) begin
       report_error($sformatf("request %0d for lane %0d in slot %0d", opcode, lane, slot));
@@ -458,6 +482,8 @@ module irlc_mirror
       end
       OP_NAK: begin
         naks_received++;
+        detail($sformatf("NAK %0d received for channel %0d, acked %0d sent %0d written %0d", argument, slot,
+                         ob_acked[slot], ob_sent[slot], ob_written[slot]));
         if (in_window(argument, ob_acked[slot], ob_written[slot])) begin
           ob_sent[slot]   = argument;
           ob_marker[slot] = 1'b1;
@@ -574,6 +600,9 @@ module irlc_mirror
         end
       end
 
+      if (!ib_drop[c] && (word_class == CLASS_UNCORR || (word_class == CLASS_MARKER
+                          && !not_ahead(word_data[7:0], ib_expected[c]))))
+        detail($sformatf("channel %0d enters DROP, class %0d on lanes %0d and %0d", c, word_class, p, q));
       case (word_class)
         CLASS_FLIT: begin
           if (!ib_drop[c]) begin
@@ -586,6 +615,7 @@ module irlc_mirror
             end else if (8'(ib_expected[c] - ib_incoming[c]) <= 8'd128) begin
               ib_incoming[c]++;
             end else begin
+              detail($sformatf("channel %0d enters DROP, flit %0d ahead of %0d", c, ib_incoming[c], ib_expected[c]));
               ib_drop[c] = 1'b1;
             end
           end
@@ -709,6 +739,7 @@ module irlc_mirror
     rx_symbol_hits  = 0;
     free_lane_errors = 0;
     quiet           = 1'b0;
+    verbose         = 1'b0;
     tx_symbol_armed = 1'b0;
     rx_symbol_armed = 1'b0;
     link_state      = LINK_RESET;
@@ -749,6 +780,7 @@ module irlc_mirror
     flit_t             corrected_data;
     bit                corrected;
     logic [10:0]       payload;
+    int                symbol_status;
     int                slot;
 
     cycle++;
@@ -901,12 +933,18 @@ module irlc_mirror
             && (tx_symbol_slot == KIND_ANY || tx_symbol_slot == slot)) begin
           tx_symbol_armed = 1'b0;
           tx_symbol_hits++;
+          detail($sformatf("symbol %h in slot %0d sent as %h", tx_symbol, slot, tx_symbol ^ tx_symbol_mask));
           tx_symbol = tx_symbol ^ tx_symbol_mask;
           if (symbol_decode(tx_symbol, payload) == SYMBOL_DROPPED) tx_symbol_inject_dropped++;
           else tx_symbol_inject_corrected++;
         end
-        if (symbol_decode(tx_symbol, payload) != SYMBOL_DROPPED && payload[10:8] == 3'(OP_NAK))
+        // The decode and the test of its payload stay two statements, so
+        // that the payload is the one just decoded.
+        symbol_status = symbol_decode(tx_symbol, payload);
+        if (symbol_status != SYMBOL_DROPPED && payload[10:8] == 3'(OP_NAK)) begin
           naks_sent_intact++;
+          detail($sformatf("NAK %0d sent in slot %0d", payload[7:0], slot));
+        end
         lnk_tx_sb <= tx_symbol[7:0];
       end else begin
         lnk_tx_sb <= tx_symbol[15:8];

@@ -15,6 +15,7 @@ package irlc_model_pkg;
   localparam int CLASS_IDLE   = 1;
   localparam int CLASS_MARKER = 2;
   localparam int CLASS_UNCORR = 3;
+  localparam int KIND_SPARSE  = 4;    // injection target, a flit with few ones above bit 15
 
   localparam int OP_ACK   = 0;
   localparam int OP_NAK   = 1;

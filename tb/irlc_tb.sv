@@ -1,0 +1,1796 @@
+// ======================================================================
+// irlc_tb.sv   self-checking top-level testbench of irlc
+// ======================================================================
+
+`timescale 1ns/1ps
+
+module irlc_tb;
+  import irlc_model_pkg::*;
+
+  localparam int N   = 8;
+  localparam int ALL = (1 << N) - 1;
+
+  // ====================================================================
+  // Register map
+  // ====================================================================
+
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_PARAM          = 12'h004;
+  localparam logic [11:0] REG_CTRL           = 12'h008;
+  localparam logic [11:0] REG_ALARM_FILTER   = 12'h00C;
+  localparam logic [11:0] REG_ALARM_LANES    = 12'h010;
+  localparam logic [11:0] REG_FORCE_CLOSE    = 12'h020;
+  localparam logic [11:0] REG_WINDOW         = 12'h024;
+  localparam logic [11:0] REG_STATUS         = 12'h030;
+  localparam logic [11:0] REG_CMD            = 12'h034;
+  localparam logic [11:0] REG_TX_CHANNEL     = 12'h040;
+  localparam logic [11:0] REG_RX_CHANNEL     = 12'h080;
+  localparam logic [11:0] REG_LANE_GATES     = 12'h0C0;
+  localparam logic [11:0] REG_ALARMS         = 12'h0C4;
+  localparam logic [11:0] REG_OB_OCC         = 12'h100;
+  localparam logic [11:0] REG_IB_OCC         = 12'h140;
+  localparam logic [11:0] REG_LANE_CORRECTED = 12'h180;
+  localparam logic [11:0] REG_LANE_UNCORR    = 12'h1C0;
+  localparam logic [11:0] REG_SB_CORRECTED   = 12'h200;
+  localparam logic [11:0] REG_SB_DROPPED     = 12'h204;
+  localparam logic [11:0] REG_NAK_SENT       = 12'h208;
+  localparam logic [11:0] REG_NAK_RECEIVED   = 12'h20C;
+  localparam logic [11:0] REG_CHANGES        = 12'h210;
+  localparam logic [11:0] REG_LINK_RESTARTS  = 12'h214;
+
+  localparam logic [31:0] ID_VALUE = 32'h49524C43;
+
+  localparam int OP_CMD_MOVE  = 1;
+  localparam int OP_CMD_CLOSE = 2;
+
+  localparam int CMD_DONE     = 1;
+  localparam int CMD_REJECTED = 2;
+
+  // ====================================================================
+  // Clocks, resets and ports
+  // ====================================================================
+
+  logic             core_clk;
+  logic             apb_clk;
+  logic             mirror_clk;
+  logic             rst_n;
+  logic             apb_rst_n;
+  logic             mirror_rst_n;
+
+  logic [N-1:0]     fab_in_valid;
+  logic [N*128-1:0] fab_in_data;
+  logic [N-1:0]     fab_in_credit;
+  logic [N-1:0]     fab_in_open;
+  logic [N-1:0]     fab_out_valid;
+  logic [N*128-1:0] fab_out_data;
+  logic [N-1:0]     fab_out_credit;
+  logic             fab_out_ready;
+
+  logic [N*137-1:0] lnk_tx_data;
+  logic [7:0]       lnk_tx_sb;
+  logic             tx_clk;
+  logic [N*137-1:0] lnk_rx_data;
+  logic [7:0]       lnk_rx_sb;
+  logic             rx_clk;
+
+  logic [3:0]       droop_alarm;
+  logic             apb_psel;
+  logic             apb_penable;
+  logic             apb_pwrite;
+  logic [11:0]      apb_paddr;
+  logic [31:0]      apb_pwdata;
+  logic [31:0]      apb_prdata;
+  logic             apb_pready;
+  logic             apb_pslverr;
+  logic             scan_en;
+  logic             scan_mode;
+  logic [15:0]      scan_in;
+  logic [15:0]      scan_out;
+
+  logic [N-1:0]     far_in_valid;
+  logic [N*128-1:0] far_in_data;
+  logic [N-1:0]     far_in_credit;
+  logic [N-1:0]     far_in_open;
+  logic [N-1:0]     far_out_valid;
+  logic [N*128-1:0] far_out_data;
+  logic [N-1:0]     far_out_credit;
+  logic             far_out_ready;
+
+  // ====================================================================
+  // Design, mirror, fabrics and scoreboards
+  // ====================================================================
+
+  irlc dut (
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .fab_in_valid   (fab_in_valid),
+    .fab_in_data    (fab_in_data),
+    .fab_in_credit  (fab_in_credit),
+    .fab_in_open    (fab_in_open),
+    .fab_out_valid  (fab_out_valid),
+    .fab_out_data   (fab_out_data),
+    .fab_out_credit (fab_out_credit),
+    .fab_out_ready  (fab_out_ready),
+    .lnk_tx_data    (lnk_tx_data),
+    .lnk_tx_sb      (lnk_tx_sb),
+    .tx_clk         (tx_clk),
+    .lnk_rx_data    (lnk_rx_data),
+    .lnk_rx_sb      (lnk_rx_sb),
+    .rx_clk         (rx_clk),
+    .droop_alarm    (droop_alarm),
+    .apb_clk        (apb_clk),
+    .apb_rst_n      (apb_rst_n),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  irlc_mirror #(.N(N), .NAME("mirror")) u_mirror (
+    .clk            (mirror_clk),
+    .rst_n          (mirror_rst_n),
+    .lnk_tx_data    (lnk_rx_data),
+    .lnk_tx_sb      (lnk_rx_sb),
+    .tx_clk         (rx_clk),
+    .lnk_rx_data    (lnk_tx_data),
+    .lnk_rx_sb      (lnk_tx_sb),
+    .rx_clk         (tx_clk),
+    .fab_in_valid   (far_in_valid),
+    .fab_in_data    (far_in_data),
+    .fab_in_credit  (far_in_credit),
+    .fab_in_open    (far_in_open),
+    .fab_out_valid  (far_out_valid),
+    .fab_out_data   (far_out_data),
+    .fab_out_credit (far_out_credit),
+    .fab_out_ready  (far_out_ready)
+  );
+
+  irlc_fabric #(.N(N), .DIRECTION(0), .NAME("near_fabric")) u_near (
+    .clk        (core_clk),
+    .in_valid   (fab_in_valid),
+    .in_data    (fab_in_data),
+    .in_credit  (fab_in_credit),
+    .in_open    (fab_in_open),
+    .out_valid  (fab_out_valid),
+    .out_data   (fab_out_data),
+    .out_credit (fab_out_credit),
+    .out_ready  (fab_out_ready)
+  );
+
+  irlc_fabric #(.N(N), .DIRECTION(1), .NAME("far_fabric")) u_far (
+    .clk        (mirror_clk),
+    .in_valid   (far_in_valid),
+    .in_data    (far_in_data),
+    .in_credit  (far_in_credit),
+    .in_open    (far_in_open),
+    .out_valid  (far_out_valid),
+    .out_data   (far_out_data),
+    .out_credit (far_out_credit),
+    .out_ready  (far_out_ready)
+  );
+
+  irlc_scoreboard #(.N(N), .DIRECTION(0), .NAME("outbound")) u_outbound (
+    .source_clk   (core_clk),
+    .source_open  (fab_in_open),
+    .source_valid (fab_in_valid),
+    .source_data  (fab_in_data),
+    .sink_clk     (mirror_clk),
+    .sink_valid   (far_out_valid),
+    .sink_data    (far_out_data)
+  );
+
+  irlc_scoreboard #(.N(N), .DIRECTION(1), .NAME("inbound")) u_inbound (
+    .source_clk   (mirror_clk),
+    .source_open  (far_in_open),
+    .source_valid (far_in_valid),
+    .source_data  (far_in_data),
+    .sink_clk     (core_clk),
+    .sink_valid   (fab_out_valid),
+    .sink_data    (fab_out_data)
+  );
+
+  // ====================================================================
+  // Run settings and reports
+  // ====================================================================
+
+  real    period_ns;
+  int     mirror_phase_ps;
+  int     seed;
+  string  test_name;
+  longint core_cycle;
+  longint watchdog_cycles;
+  int     tb_errors;
+  longint last_release;
+  longint later_release;
+  longint mirror_last_release;
+  bit     strict_latency;
+  bit     check_credit_bound;
+  bit     far_traffic_on;
+  bit     far_released [N];
+  bit     far_channel_on [N];
+  int     apb_wait_max;
+  int     apb_wait_limit;
+  int     dut_changes_done;
+
+  function automatic void fail(string text);
+    tb_errors++;
+    if (tb_errors <= 40) $display("ERROR tb cycle %0d: %s", core_cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE tb cycle %0d: %s", core_cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return tb_errors + u_mirror.error_count + u_near.error_count + u_far.error_count
+         + u_outbound.error_count + u_inbound.error_count;
+  endfunction
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // Cycle trace of the ports, for +trace_from and +trace_to
+  longint trace_from;
+  longint trace_to;
+
+  always @(posedge core_clk) begin
+    if (core_cycle >= trace_from && core_cycle <= trace_to)
+      $display("TRACE %0d rst %b apb_rst %b open %b credit %b valid %b ready %b out_credit %b sb %h psel %b pen %b pready %b err %b",
+               core_cycle, rst_n, apb_rst_n, fab_in_open, fab_in_credit, fab_out_valid, fab_out_ready,
+               fab_out_credit, lnk_tx_sb, apb_psel, apb_penable, apb_pready, apb_pslverr);
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // ====================================================================
+  // Latency monitors
+  // ====================================================================
+
+  // Outbound: from the cycle a flit is presented to the cycle its word
+  // is on lnk_tx_data, seen at the rising edge of tx_clk.
+  longint present_cycle [N][$];
+  bit     present_open  [N][$];
+  int     wire_next     [N];
+  longint last_fall     [N];
+  bit     open_seen     [N];
+  int     outbound_latency_max;
+  int     outbound_latency_flits;
+
+  always @(posedge core_clk) begin
+    for (int c = 0; c < N; c++) begin
+      if (fab_in_valid[c]) begin
+        present_cycle[c].push_back(core_cycle);
+        present_open[c].push_back(fab_in_open[c]);
+      end
+      if (!fab_in_open[c] && open_seen[c]) last_fall[c] = core_cycle;
+      open_seen[c] = fab_in_open[c];
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    word_t  word;
+    int     channel;
+    int     sequence_number;
+    longint presented;
+    bit     was_open;
+    int     latency;
+    for (int l = 0; l < N; l++) begin
+      word = lnk_tx_data[l*137 +: 137];
+      if (word[136:128] != check_bits(word[127:0])) continue;
+      channel = int'(word[15:12]);
+      if (channel >= N) continue;
+      sequence_number = resolve_sequence(word[11:0], wire_next[channel]);
+      if (sequence_number < wire_next[channel]) continue;
+      if (sequence_number >= wire_next[channel] + present_cycle[channel].size()) continue;
+      while (wire_next[channel] < sequence_number) begin
+        void'(present_cycle[channel].pop_front());
+        void'(present_open[channel].pop_front());
+        wire_next[channel]++;
+      end
+      presented = present_cycle[channel].pop_front();
+      was_open  = present_open[channel].pop_front();
+      wire_next[channel]++;
+      latency = int'(core_cycle - presented);
+      if (was_open && last_fall[channel] < presented) begin
+        outbound_latency_flits++;
+        if (latency > outbound_latency_max) outbound_latency_max = latency;
+        if (strict_latency && latency != 4)
+          fail($sformatf("channel %0d flit %0d on lane %0d after %0d cycles, 4 expected",
+                         channel, sequence_number, l, latency));
+      end
+    end
+  end
+
+  // Inbound: from the rx_clk edge that captures the word at the pins to
+  // the core_clk edge that presents the flit on fab_out_data.
+  longint capture_count [N][$];
+  int     capture_base  [N];
+  int     capture_next  [N];
+  int     deliver_next  [N];
+  int     inbound_latency_max;
+  int     inbound_latency_min;
+  int     inbound_latency_flits;
+
+  always @(posedge rx_clk) begin
+    word_t word;
+    int    channel;
+    int    sequence_number;
+    for (int l = 0; l < N; l++) begin
+      word = lnk_rx_data[l*137 +: 137];
+      if (word[136:128] != check_bits(word[127:0])) continue;
+      channel = int'(word[15:12]);
+      if (channel >= N) continue;
+      sequence_number = resolve_sequence(word[11:0], capture_next[channel]);
+      if (sequence_number < capture_next[channel]) continue;
+      while (capture_next[channel] < sequence_number) begin
+        capture_count[channel].push_back(-1);
+        capture_next[channel]++;
+      end
+      capture_count[channel].push_back(core_cycle);
+      capture_next[channel]++;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    int     sequence_number;
+    longint captured;
+    int     latency;
+    for (int c = 0; c < N; c++) begin
+      if (!fab_out_valid[c]) continue;
+      sequence_number = resolve_sequence(fab_out_data[c*128 +: 12], capture_base[c]);
+      while (capture_base[c] < sequence_number && capture_count[c].size() != 0) begin
+        void'(capture_count[c].pop_front());
+        capture_base[c]++;
+      end
+      if (capture_base[c] != sequence_number || capture_count[c].size() == 0) continue;
+      captured = capture_count[c].pop_front();
+      capture_base[c]++;
+      if (captured < 0) continue;
+      latency = int'(core_cycle - captured);
+      inbound_latency_flits++;
+      if (latency > inbound_latency_max) inbound_latency_max = latency;
+      if (latency < inbound_latency_min) inbound_latency_min = latency;
+    end
+  end
+
+  function automatic void reset_latency_figures();
+    outbound_latency_max   = 0;
+    outbound_latency_flits = 0;
+    inbound_latency_max    = 0;
+    inbound_latency_min    = 1000000;
+    inbound_latency_flits  = 0;
+  endfunction
+
+  // ====================================================================
+  // Credit bound and far traffic gate
+  // ====================================================================
+
+  // Credits held by a fabric plus flits not yet delivered on the far side
+  // never exceed the 128 entries of a hold buffer (DR-3). From a reset
+  // until the channel opens again the bound is not judged, because the
+  // side that is still active reads the zero sideband as ACK 0.
+  always @(negedge core_clk) begin
+    if (check_credit_bound) begin
+      for (int c = 0; c < N; c++) begin
+        if (u_outbound.loss_armed[c] || u_inbound.loss_armed[c]) continue;
+        if (u_near.credits[c] + u_outbound.pending(c) > 128)
+          fail($sformatf("channel %0d: %0d credits held with %0d flits outstanding",
+                         c, u_near.credits[c], u_outbound.pending(c)));
+        if (u_far.credits[c] + u_inbound.pending(c) > 128)
+          fail($sformatf("mirror channel %0d: %0d credits held with %0d flits outstanding",
+                         c, u_far.credits[c], u_inbound.pending(c)));
+      end
+    end
+  end
+
+  // The far fabric starts once the block has opened the channel, so that
+  // no flit reaches an inbound channel that has not opened yet.
+  always @(negedge mirror_clk) begin
+    for (int c = 0; c < N; c++) begin
+      if (fab_in_open[c]) far_released[c] = 1'b1;
+      u_far.source_enable[c] = far_traffic_on && far_released[c] && far_channel_on[c];
+    end
+  end
+
+  // ====================================================================
+  // Register bus
+  // ====================================================================
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output bit error, output bit done);
+    int waited;
+    done      = 1'b0;
+    error     = 1'b0;
+    read_data = '0;
+    @(posedge apb_clk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= write_data;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) break;
+      waited++;
+      if (apb_pready) begin
+        done      = 1'b1;
+        read_data = apb_prdata;
+        error     = apb_pslverr;
+        break;
+      end
+      if (waited > 64) break;
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    if (done && waited > apb_wait_max) apb_wait_max = waited;
+    if (done && waited > apb_wait_limit)
+      fail($sformatf("access to 0x%03h took %0d apb_clk cycles", address, waited));
+    if (!done && apb_rst_n) fail($sformatf("access to 0x%03h never completed", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit done;
+    apb_transfer(1'b0, address, 32'd0, data, error, done);
+    if (done && error) fail($sformatf("read of 0x%03h ended with PSLVERR", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    bit          done;
+    apb_transfer(1'b1, address, data, unused, error, done);
+    if (done && error) fail($sformatf("write of 0x%03h ended with PSLVERR", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s (0x%03h) reads 0x%08h, 0x%08h expected", name, address, data & mask, expected & mask));
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [11:0] address, input string name);
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    apb_transfer(write, address, 32'hFFFF_FFFF, data, error, done);
+    if (done && !error) fail($sformatf("%s of 0x%03h (%s) ended without PSLVERR", write ? "write" : "read", address, name));
+  endtask
+
+  // Command through CMD, then CMD polled until DONE or REJECTED
+  task automatic dut_command(input int op, input int channel, input int lane, output int status);
+    logic [31:0] data;
+    longint      start;
+    reg_write(REG_CMD, op | (channel << 4) | (lane << 8));
+    start  = core_cycle;
+    status = 0;
+    while (core_cycle - start < 4000) begin
+      reg_read(REG_CMD, data);
+      if (!data[0] && data[1]) begin
+        status = CMD_DONE;
+        dut_changes_done++;
+        break;
+      end
+      if (!data[0] && data[2]) begin
+        status = CMD_REJECTED;
+        break;
+      end
+    end
+    if (status == 0) fail($sformatf("command %0d of channel %0d to lane %0d never completed", op, channel, lane));
+  endtask
+
+  task automatic dut_command_done(input int op, input int channel, input int lane);
+    int status;
+    dut_command(op, channel, lane, status);
+    if (status == CMD_REJECTED) fail($sformatf("command %0d of channel %0d to lane %0d rejected", op, channel, lane));
+  endtask
+
+  task automatic mirror_command(input int kind, input int channel, input int lane);
+    longint start;
+    @(negedge mirror_clk);
+    u_mirror.command(kind, channel, lane);
+    start = core_cycle;
+    @(negedge mirror_clk);
+    while (u_mirror.change_busy() && core_cycle - start < 4000) @(negedge mirror_clk);
+    if (u_mirror.change_busy()) fail($sformatf("mirror command %0d of channel %0d never completed", kind, channel));
+  endtask
+
+  // ====================================================================
+  // Link and traffic
+  // ====================================================================
+
+  function automatic bit outputs_quiet();
+    bit quiet;
+    quiet = fab_in_open == '0 && fab_in_credit == '0 && fab_out_valid == '0 && !fab_out_ready
+            && lnk_tx_sb == 8'd0;
+    for (int l = 0; l < N; l++) quiet &= lnk_tx_data[l*137 +: 137] == idle_word();
+    return quiet;
+  endfunction
+
+  function automatic string outputs_text();
+    return $sformatf("open %b credit %b valid %b ready %b sideband %h", fab_in_open, fab_in_credit,
+                     fab_out_valid, fab_out_ready, lnk_tx_sb);
+  endfunction
+
+  task automatic wait_link(input int limit, input string what);
+    longint start;
+    start = core_cycle;
+    while (!(fab_in_open == ALL && u_mirror.link_active()) && core_cycle - start < limit) cycles(1);
+    if (!(fab_in_open == ALL && u_mirror.link_active()))
+      fail($sformatf("link not open %0d cycles after %s (open %b, mirror state %0d)", limit, what,
+                     fab_in_open, u_mirror.link_state));
+  endtask
+
+  // Training within 300 cycles of the later release, and opening two frames later
+  task automatic wait_training(input string what);
+    longint limit;
+    limit = later_release + 300 + 4 * N + 8;
+    while (!(fab_in_open == ALL && u_mirror.link_active()) && core_cycle < limit + 200) cycles(1);
+    if (!(fab_in_open == ALL && u_mirror.link_active()))
+      fail($sformatf("link not open after %s (open %b, mirror state %0d)", what, fab_in_open, u_mirror.link_state));
+    else if (core_cycle > limit)
+      fail($sformatf("channels opened %0d cycles after the later release of %s", core_cycle - later_release, what));
+    else note($sformatf("channels open %0d cycles after %s", core_cycle - later_release, what));
+  endtask
+
+  task automatic near_traffic(bit enable);
+    @(negedge core_clk);
+    for (int c = 0; c < N; c++) u_near.source_enable[c] = enable;
+  endtask
+
+  task automatic far_traffic(bit enable);
+    @(negedge mirror_clk);
+    far_traffic_on = enable;
+  endtask
+
+  task automatic traffic(bit enable);
+    near_traffic(enable);
+    far_traffic(enable);
+  endtask
+
+  task automatic set_gaps(int near_gap[N], int far_gap[N]);
+    @(negedge core_clk);
+    for (int c = 0; c < N; c++) begin
+      u_near.source_gap[c] = near_gap[c];
+      u_far.source_gap[c]  = far_gap[c];
+    end
+  endtask
+
+  // Every flit presented is delivered, apart from those a reset discards
+  task automatic drain(input int limit);
+    longint start;
+    traffic(1'b0);
+    start = core_cycle;
+    while ((u_outbound.total_pending() != 0 || u_inbound.total_pending() != 0) && core_cycle - start < limit)
+      cycles(1);
+    for (int c = 0; c < N; c++) begin
+      if (u_outbound.pending(c) != 0)
+        fail($sformatf("outbound channel %0d: %0d flits never delivered", c, u_outbound.pending(c)));
+      if (u_inbound.pending(c) != 0)
+        fail($sformatf("inbound channel %0d: %0d flits never delivered", c, u_inbound.pending(c)));
+    end
+  endtask
+
+  function automatic void allow_loss();
+    u_outbound.allow_loss();
+    u_inbound.allow_loss();
+    for (int c = 0; c < N; c++) begin
+      far_released[c] = 1'b0;
+      policy_lane[c]  = c;
+    end
+  endfunction
+
+  // ====================================================================
+  // Resets
+  // ====================================================================
+
+  // Every release of rst_n lies an even number of cycles after the one
+  // before, so that the mirror's locked frame still fits the block's
+  // new frame. With an odd shift the restart rule of the specification
+  // is not met by the far side (see the restart_odd run).
+  task automatic core_reset(input int length, input bit check_outputs);
+    @(negedge core_clk);
+    while ((core_cycle + length - last_release) % 2 != 0) @(negedge core_clk);
+    allow_loss();
+    rst_n = 1'b0;
+    repeat (length) @(negedge core_clk);
+    if (check_outputs && !outputs_quiet()) fail($sformatf("outputs during rst_n: %s", outputs_text()));
+    rst_n        = 1'b1;
+    last_release = core_cycle;
+    later_release = core_cycle;
+    @(negedge core_clk);
+    if (check_outputs && !outputs_quiet()) fail($sformatf("outputs after rst_n rises: %s", outputs_text()));
+  endtask
+
+  task automatic mirror_reset(input int length);
+    @(negedge mirror_clk);
+    while ((u_mirror.cycle + length + 1 - u_mirror.release_cycle) % 2 != 0) @(negedge mirror_clk);
+    allow_loss();
+    mirror_rst_n = 1'b0;
+    repeat (length) @(negedge mirror_clk);
+    mirror_rst_n  = 1'b1;
+    later_release = core_cycle;
+  endtask
+
+  task automatic apb_reset(input int length);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (length) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // Power-up from whatever state the simulator starts in
+  task automatic power_up();
+    int core_length;
+    int mirror_length;
+    rst_n        = 1'b0;
+    apb_rst_n    = 1'b0;
+    mirror_rst_n = 1'b0;
+    core_length   = 8 + $urandom_range(0, 8);
+    mirror_length = 8 + $urandom_range(0, 8);
+    fork
+      begin
+        repeat (core_length) @(negedge core_clk);
+        rst_n        = 1'b1;
+        last_release = core_cycle;
+      end
+      begin
+        repeat (mirror_length) @(negedge mirror_clk);
+        mirror_rst_n = 1'b1;
+        mirror_last_release = core_cycle;
+      end
+      begin
+        repeat (4) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+      end
+    join
+    later_release = last_release > mirror_last_release ? last_release : mirror_last_release;
+  endtask
+
+  task automatic start_link(input string what);
+    power_up();
+    wait_training(what);
+  endtask
+
+  // ====================================================================
+  // Register snapshots
+  // ====================================================================
+
+  int lane_corrected_base [N];
+  int lane_uncorr_base    [N];
+  int sb_corrected_base;
+  int sb_dropped_base;
+  int nak_sent_base;
+  int nak_received_base;
+  int mirror_corrected_base [N];
+  int mirror_uncorr_base    [N];
+  int mirror_symbol_corrected_base;
+  int mirror_symbol_dropped_base;
+  int mirror_naks_intact_base;
+  int mirror_naks_seen_base;
+
+  task automatic read_counter(input logic [11:0] address, output int value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = int'(data[15:0]);
+  endtask
+
+  task automatic snapshot_counters();
+    for (int l = 0; l < N; l++) begin
+      read_counter(REG_LANE_CORRECTED + 12'(4 * l), lane_corrected_base[l]);
+      read_counter(REG_LANE_UNCORR + 12'(4 * l), lane_uncorr_base[l]);
+      mirror_corrected_base[l] = u_mirror.tx_inject_corrected[l];
+      mirror_uncorr_base[l]    = u_mirror.tx_inject_uncorrectable[l];
+    end
+    read_counter(REG_SB_CORRECTED, sb_corrected_base);
+    read_counter(REG_SB_DROPPED, sb_dropped_base);
+    read_counter(REG_NAK_SENT, nak_sent_base);
+    read_counter(REG_NAK_RECEIVED, nak_received_base);
+    mirror_symbol_corrected_base = u_mirror.tx_symbol_inject_corrected;
+    mirror_symbol_dropped_base   = u_mirror.tx_symbol_inject_dropped;
+    mirror_naks_intact_base      = u_mirror.naks_sent_intact;
+    mirror_naks_seen_base        = u_mirror.naks_seen;
+  endtask
+
+  // Counter deltas against what the mirror injected and sent
+  task automatic compare_counters(input string phase);
+    int value;
+    for (int l = 0; l < N; l++) begin
+      read_counter(REG_LANE_CORRECTED + 12'(4 * l), value);
+      if (value - lane_corrected_base[l] != u_mirror.tx_inject_corrected[l] - mirror_corrected_base[l])
+        fail($sformatf("%s: LANE_CORRECTED[%0d] rose by %0d, %0d corrected words injected", phase, l,
+                       value - lane_corrected_base[l], u_mirror.tx_inject_corrected[l] - mirror_corrected_base[l]));
+      read_counter(REG_LANE_UNCORR + 12'(4 * l), value);
+      if (value - lane_uncorr_base[l] != u_mirror.tx_inject_uncorrectable[l] - mirror_uncorr_base[l])
+        fail($sformatf("%s: LANE_UNCORR[%0d] rose by %0d, %0d uncorrectable words injected", phase, l,
+                       value - lane_uncorr_base[l], u_mirror.tx_inject_uncorrectable[l] - mirror_uncorr_base[l]));
+    end
+    read_counter(REG_SB_CORRECTED, value);
+    if (value - sb_corrected_base != u_mirror.tx_symbol_inject_corrected - mirror_symbol_corrected_base)
+      fail($sformatf("%s: SB_CORRECTED rose by %0d, %0d correctable symbols injected", phase,
+                     value - sb_corrected_base, u_mirror.tx_symbol_inject_corrected - mirror_symbol_corrected_base));
+    read_counter(REG_SB_DROPPED, value);
+    if (value - sb_dropped_base != u_mirror.tx_symbol_inject_dropped - mirror_symbol_dropped_base)
+      fail($sformatf("%s: SB_DROPPED rose by %0d, %0d uncorrectable symbols injected", phase,
+                     value - sb_dropped_base, u_mirror.tx_symbol_inject_dropped - mirror_symbol_dropped_base));
+    read_counter(REG_NAK_SENT, value);
+    if (value - nak_sent_base != u_mirror.naks_seen - mirror_naks_seen_base)
+      fail($sformatf("%s: NAK_SENT rose by %0d, the mirror saw %0d NAK symbols", phase,
+                     value - nak_sent_base, u_mirror.naks_seen - mirror_naks_seen_base));
+    read_counter(REG_NAK_RECEIVED, value);
+    if (value - nak_received_base != u_mirror.naks_sent_intact - mirror_naks_intact_base)
+      fail($sformatf("%s: NAK_RECEIVED rose by %0d, the mirror sent %0d readable NAK symbols", phase,
+                     value - nak_received_base, u_mirror.naks_sent_intact - mirror_naks_intact_base));
+  endtask
+
+  // Channel maps as the registers and the mirror see them
+  task automatic check_map(input int tx_lane[N], input int rx_lane[N], input string phase);
+    logic [31:0] data;
+    for (int c = 0; c < N; c++) begin
+      reg_read(REG_TX_CHANNEL + 12'(4 * c), data);
+      if (tx_lane[c] >= 0 && (data[4] != 1'b1 || int'(data[3:0]) != tx_lane[c]))
+        fail($sformatf("%s: TX_CHANNEL[%0d] reads 0x%0h, open on lane %0d expected", phase, c, data, tx_lane[c]));
+      if (tx_lane[c] < 0 && data[4] != 1'b0)
+        fail($sformatf("%s: TX_CHANNEL[%0d] reads 0x%0h, closed expected", phase, c, data));
+      if (u_mirror.rx_lane_of(c) != tx_lane[c])
+        fail($sformatf("%s: mirror takes channel %0d from lane %0d, %0d expected", phase, c,
+                       u_mirror.rx_lane_of(c), tx_lane[c]));
+      reg_read(REG_RX_CHANNEL + 12'(4 * c), data);
+      if (rx_lane[c] >= 0 && (data[4] != 1'b1 || int'(data[3:0]) != rx_lane[c] || data[12] != 1'b0))
+        fail($sformatf("%s: RX_CHANNEL[%0d] reads 0x%0h, open on lane %0d expected", phase, c, data, rx_lane[c]));
+      if (rx_lane[c] < 0 && data[4] != 1'b0)
+        fail($sformatf("%s: RX_CHANNEL[%0d] reads 0x%0h, closed expected", phase, c, data));
+    end
+  endtask
+
+  // ====================================================================
+  // Run: workload
+  // ====================================================================
+
+  task automatic run_workload();
+    int     window;
+    int     outbound_start;
+    int     inbound_start;
+    int     outbound_flits;
+    int     inbound_flits;
+    real    outbound_gbps;
+    real    inbound_gbps;
+    longint start;
+    logic [31:0] data;
+
+    start_link("power-up");
+    strict_latency = 1'b1;
+    traffic(1'b1);
+    cycles(300);
+
+    // Steady window
+    reset_latency_figures();
+    window = 2000;
+    @(negedge core_clk);
+    outbound_start = u_outbound.total_delivered();
+    inbound_start  = u_inbound.total_delivered();
+    start = core_cycle;
+    fork
+      cycles(window);
+      begin
+        reg_expect(REG_STATUS, 32'h0000_000D, 32'h0000_000F, "STATUS");
+        reg_expect(REG_LANE_GATES, 32'h00FF_00FF, 32'hFFFF_FFFF, "LANE_GATES");
+        for (int c = 0; c < N; c++) begin
+          reg_expect(REG_TX_CHANNEL + 12'(4 * c), 32'h30 | c, 32'hFFFF_FFFF, $sformatf("TX_CHANNEL[%0d]", c));
+          reg_expect(REG_RX_CHANNEL + 12'(4 * c), 32'h4010 | c, 32'hFFFF_FFFF, $sformatf("RX_CHANNEL[%0d]", c));
+        end
+        for (int c = 0; c < N; c++) begin
+          reg_expect(REG_OB_OCC + 12'(4 * c), 32'd256, 32'hFFFF_FFFF, $sformatf("OB_OCC[%0d] at full rate", c));
+          reg_expect(REG_IB_OCC + 12'(4 * c), 32'd256, 32'hFFFF_FFFF, $sformatf("IB_OCC[%0d] at full rate", c));
+        end
+      end
+    join
+    @(negedge core_clk);
+    outbound_flits = u_outbound.total_delivered() - outbound_start;
+    inbound_flits  = u_inbound.total_delivered() - inbound_start;
+    outbound_gbps  = 128.0 * outbound_flits / ((core_cycle - start) * period_ns);
+    inbound_gbps   = 128.0 * inbound_flits / ((core_cycle - start) * period_ns);
+
+    $display("FIGURE outbound_gbps %0.1f", outbound_gbps);
+    $display("FIGURE inbound_gbps %0.1f", inbound_gbps);
+    $display("FIGURE outbound_latency_cycles %0d", outbound_latency_max);
+    $display("FIGURE inbound_latency_cycles %0d", inbound_latency_max);
+    note($sformatf("window %0d cycles, %0d flits out and %0d in, latency measured on %0d and %0d flits",
+                   core_cycle - start, outbound_flits, inbound_flits, outbound_latency_flits, inbound_latency_flits));
+    if (outbound_gbps < 1500.0) fail($sformatf("outbound throughput %0.1f Gb/s", outbound_gbps));
+    if (inbound_gbps < 1500.0) fail($sformatf("inbound throughput %0.1f Gb/s", inbound_gbps));
+    if (outbound_latency_flits == 0 || outbound_latency_max > 6)
+      fail($sformatf("outbound latency %0d cycles", outbound_latency_max));
+    if (inbound_latency_flits == 0 || inbound_latency_max > 10)
+      fail($sformatf("inbound latency %0d cycles", inbound_latency_max));
+    if (inbound_latency_min != inbound_latency_max)
+      fail($sformatf("inbound latency varies from %0d to %0d cycles", inbound_latency_min, inbound_latency_max));
+
+    drain(2000);
+    reg_expect(REG_LINK_RESTARTS, 32'd0, 32'hFFFF, "LINK_RESTARTS");
+    reg_expect(REG_NAK_SENT, 32'd0, 32'hFFFF, "NAK_SENT");
+    reg_expect(REG_NAK_RECEIVED, 32'd0, 32'hFFFF, "NAK_RECEIVED");
+    $display("FIGURE cycles %0d", core_cycle);
+  endtask
+
+  // ====================================================================
+  // Run: changes
+  // ====================================================================
+
+  task automatic run_changes();
+    int tx_lane [N];
+    int rx_lane [N];
+    int status;
+    int changes;
+    bit two_closed;
+    logic [31:0] data;
+
+    start_link("power-up");
+    strict_latency = 1'b1;
+    reg_write(REG_CTRL, 32'd0);
+    traffic(1'b1);
+    cycles(200);
+    changes = 0;
+
+    // Close, two moves and a reopen on each side at once
+    fork
+      begin
+        dut_command_done(OP_CMD_CLOSE, 7, 0);
+        dut_command_done(OP_CMD_MOVE, 3, 7);
+        dut_command_done(OP_CMD_MOVE, 0, 3);
+        dut_command_done(OP_CMD_MOVE, 7, 0);
+      end
+      begin
+        mirror_command(2, 5, 0);
+        mirror_command(1, 2, 5);
+        mirror_command(1, 6, 2);
+        mirror_command(1, 5, 6);
+      end
+    join
+    tx_lane = '{3, 1, 2, 7, 4, 5, 6, 0};
+    rx_lane = '{0, 1, 5, 3, 4, 6, 2, 7};
+    cycles(100);
+    check_map(tx_lane, rx_lane, "after the first changes");
+
+    // Both sides change the same channel at once
+    fork
+      dut_command_done(OP_CMD_CLOSE, 4, 0);
+      mirror_command(2, 4, 0);
+    join
+    fork
+      dut_command_done(OP_CMD_MOVE, 1, 4);
+      mirror_command(1, 1, 4);
+    join
+    fork
+      dut_command_done(OP_CMD_MOVE, 4, 1);
+      mirror_command(1, 4, 1);
+    join
+    tx_lane = '{3, 4, 2, 7, 1, 5, 6, 0};
+    rx_lane = '{0, 4, 5, 3, 1, 6, 2, 7};
+    cycles(100);
+    check_map(tx_lane, rx_lane, "after the changes of one channel");
+
+    // Refused commands
+    dut_command(OP_CMD_MOVE, 2, 3, status);
+    if (status != CMD_REJECTED) fail("move to a busy lane not rejected");
+    dut_command_done(OP_CMD_CLOSE, 6, 0);
+    dut_command(OP_CMD_CLOSE, 6, 0, status);
+    if (status != CMD_REJECTED) fail("close of a closed channel not rejected");
+
+    // A command written while another runs waits, and a newer one replaces it
+    reg_write(REG_CMD, OP_CMD_MOVE | (6 << 4) | (6 << 8));
+    reg_write(REG_CMD, OP_CMD_CLOSE | (2 << 4));
+    reg_read(REG_CMD, data);
+    if (data[2]) fail($sformatf("CMD reads 0x%0h while a command waits", data));
+    reg_write(REG_CMD, OP_CMD_CLOSE | (5 << 4));
+    cycles(600);
+    reg_read(REG_CMD, data);
+    if (data[2:0] != 3'b010) fail($sformatf("CMD reads 0x%0h after the last command", data));
+
+    // Channel 2 closed only if its command was taken before the third write
+    two_closed = !fab_in_open[2];
+    dut_changes_done += two_closed ? 3 : 2;
+    tx_lane = '{3, 4, 2, 7, 1, -1, 6, 0};
+    if (two_closed) tx_lane[2] = -1;
+    check_map(tx_lane, rx_lane, "after the replaced command");
+    note($sformatf("the close of channel 2 was %s", two_closed ? "taken" : "replaced"));
+
+    // Parked flits leave after a reopen
+    if (two_closed) dut_command_done(OP_CMD_MOVE, 2, 2);
+    dut_command_done(OP_CMD_MOVE, 5, 5);
+
+    drain(3000);
+    read_counter(REG_CHANGES, changes);
+    if (changes != dut_changes_done) fail($sformatf("CHANGES reads %0d, %0d changes made", changes, dut_changes_done));
+    reg_expect(REG_LINK_RESTARTS, 32'd0, 32'hFFFF, "LINK_RESTARTS");
+    $display("FIGURE change_cycles %0d", u_mirror.far_change_cycles_max + 30);
+    $display("FIGURE mirror_change_cycles %0d", u_mirror.change_cycles_max);
+  endtask
+
+  // ====================================================================
+  // Run: errors
+  // ====================================================================
+
+  function automatic int random_bit(int exclude);
+    int value;
+    do value = $urandom_range(0, 136); while (value == exclude);
+    return value;
+  endfunction
+
+  task automatic wait_injections(input int limit);
+    longint start;
+    start = core_cycle;
+    while (u_mirror.injections_pending() && core_cycle - start < limit) cycles(1);
+    if (u_mirror.injections_pending()) begin
+      fail("an armed injection never found its word or symbol");
+      for (int l = 0; l < N; l++) begin
+        if (u_mirror.tx_word_armed[l]) note($sformatf("lane %0d toward the block, kind %0d", l, u_mirror.tx_word_kind[l]));
+        if (u_mirror.rx_word_armed[l]) note($sformatf("lane %0d from the block, kind %0d", l, u_mirror.rx_word_kind[l]));
+      end
+      if (u_mirror.tx_symbol_armed) note($sformatf("symbol toward the block, opcode %0d", u_mirror.tx_symbol_opcode));
+      if (u_mirror.rx_symbol_armed) note($sformatf("symbol from the block, opcode %0d", u_mirror.rx_symbol_opcode));
+    end
+    @(negedge mirror_clk);
+    u_mirror.tx_symbol_armed = 1'b0;
+    u_mirror.rx_symbol_armed = 1'b0;
+    for (int l = 0; l < N; l++) begin
+      u_mirror.tx_word_armed[l] = 1'b0;
+      u_mirror.rx_word_armed[l] = 1'b0;
+    end
+  endtask
+
+  task automatic run_errors();
+    int near_gap [N];
+    int far_gap  [N];
+    int bit0;
+
+    near_gap = '{0, 0, 0, 0, 4, 4, 4, 4};
+    far_gap  = '{0, 0, 0, 0, 4, 4, 4, 4};
+    set_gaps(near_gap, far_gap);
+    start_link("power-up");
+    traffic(1'b1);
+    cycles(200);
+    snapshot_counters();
+
+    // Errors on the words that the block receives
+    for (int round = 0; round < 6; round++) begin
+      @(negedge mirror_clk);
+      for (int l = 4; l < N; l++) begin
+        // Data bits 0 and 19 turn the idle syndrome into column 6, 7, 8 (DR-1)
+        if (round == 0) u_mirror.inject_tx_word(l, CLASS_IDLE, 0, 19);
+        else begin
+          bit0 = random_bit(-1);
+          u_mirror.inject_tx_word(l, CLASS_IDLE, bit0, random_bit(bit0));
+        end
+      end
+      wait_injections(400);
+      cycles(150);
+    end
+    @(negedge mirror_clk);
+    for (int l = 4; l < N; l++) u_mirror.inject_tx_word(l, CLASS_IDLE, random_bit(-1), -1);
+    wait_injections(400);
+    cycles(150);
+    @(negedge mirror_clk);
+    for (int l = 0; l < N; l++) u_mirror.inject_tx_word(l, CLASS_FLIT, random_bit(-1), -1);
+    wait_injections(400);
+    cycles(50);
+    @(negedge mirror_clk);
+    for (int l = 0; l < 4; l++) begin
+      bit0 = random_bit(-1);
+      u_mirror.inject_tx_word(l, CLASS_FLIT, bit0, random_bit(bit0));
+    end
+    wait_injections(400);
+    cycles(150);
+
+    // A marker hit once and twice while the block waits for it
+    for (int round = 0; round < 2; round++) begin
+      @(negedge mirror_clk);
+      for (int l = 0; l < 4; l++) u_mirror.inject_tx_word(l, CLASS_FLIT, 130, 131);
+      wait_injections(400);
+      @(negedge mirror_clk);
+      for (int l = 0; l < 4; l++) begin
+        bit0 = random_bit(-1);
+        u_mirror.inject_tx_word(l, CLASS_MARKER, bit0, round == 0 ? -1 : random_bit(bit0));
+      end
+      wait_injections(400);
+      cycles(200);
+    end
+
+    // Flits with few ones above bit 15
+    @(negedge mirror_clk);
+    for (int l = 0; l < N; l++) u_mirror.inject_tx_word(l, KIND_SPARSE, random_bit(-1), -1);
+    wait_injections(1000);
+    cycles(200);
+
+    // Sideband symbols that the block receives
+    for (int round = 0; round < 4; round++) begin
+      @(negedge mirror_clk);
+      bit0 = $urandom_range(0, 15);
+      u_mirror.inject_tx_symbol(OP_ACK, -1, bit0, round < 2 ? -1 : (bit0 + 1) % 16);
+      wait_injections(200);
+      cycles(40);
+    end
+    for (int round = 0; round < 3; round++) begin
+      @(negedge mirror_clk);
+      bit0 = $urandom_range(0, 15);
+      u_mirror.inject_tx_symbol(OP_NAK, -1, bit0, round == 0 ? -1 : (bit0 + 5) % 16);
+      u_mirror.inject_rx_word(round, CLASS_FLIT, 3, 77);
+      wait_injections(400);
+      cycles(250);
+    end
+    cycles(200);
+    compare_counters("errors toward the block");
+
+    // Errors on the words and symbols that the block sends
+    snapshot_counters();
+    @(negedge mirror_clk);
+    for (int l = 0; l < N; l++) u_mirror.inject_rx_word(l, CLASS_FLIT, random_bit(-1), -1);
+    wait_injections(400);
+    cycles(50);
+    for (int round = 0; round < 3; round++) begin
+      @(negedge mirror_clk);
+      for (int l = 0; l < N; l++) begin
+        bit0 = random_bit(-1);
+        u_mirror.inject_rx_word(l, round == 1 && l >= 4 ? CLASS_IDLE : CLASS_FLIT, bit0, random_bit(bit0));
+      end
+      wait_injections(400);
+      if (round == 2) begin
+        @(negedge mirror_clk);
+        for (int l = 0; l < N; l++) u_mirror.inject_rx_word(l, CLASS_MARKER, 20, 40);
+        wait_injections(400);
+      end
+      cycles(250);
+    end
+    for (int round = 0; round < 2; round++) begin
+      @(negedge mirror_clk);
+      u_mirror.inject_rx_symbol(OP_NAK, -1, 2, round == 0 ? -1 : 9);
+      u_mirror.inject_tx_word(5, CLASS_FLIT, 100, 101);
+      wait_injections(400);
+      cycles(250);
+    end
+    @(negedge mirror_clk);
+    u_mirror.inject_rx_symbol(OP_ACK, -1, 4, 12);
+    wait_injections(200);
+    cycles(200);
+    compare_counters("errors from the block");
+
+    // Errors during changes and replays
+    reg_write(REG_CTRL, 32'd0);
+    fork
+      begin
+        @(negedge mirror_clk);
+        u_mirror.inject_tx_symbol(OP_GRANT, 7, 0, 6);
+        dut_command_done(OP_CMD_CLOSE, 7, 0);
+        @(negedge mirror_clk);
+        u_mirror.inject_rx_symbol(OP_MOVE, 7, 1, 3);
+        u_mirror.inject_tx_symbol(OP_GRANT, 7, 5, -1);
+        dut_command_done(OP_CMD_MOVE, 7, 7);
+        @(negedge mirror_clk);
+        u_mirror.inject_rx_symbol(OP_CLOSE, 6, 8, 10);
+        dut_command_done(OP_CMD_CLOSE, 6, 0);
+        @(negedge mirror_clk);
+        u_mirror.inject_tx_word(6, CLASS_IDLE, 0, 19);
+        u_mirror.inject_rx_word(2, CLASS_FLIT, 55, 56);
+        u_mirror.inject_tx_symbol(OP_GRANT, 2, 1, 2);
+        dut_command_done(OP_CMD_MOVE, 2, 6);
+        dut_command_done(OP_CMD_MOVE, 6, 2);
+      end
+      begin
+        mirror_command(2, 3, 0);
+        @(negedge mirror_clk);
+        u_mirror.inject_rx_symbol(OP_GRANT, 1, 0, 15);
+        u_mirror.inject_tx_word(1, CLASS_FLIT, 9, 99);
+        mirror_command(1, 1, 3);
+        @(negedge mirror_clk);
+        u_mirror.inject_tx_word(5, CLASS_IDLE, 4, 120);
+        u_mirror.inject_rx_symbol(OP_GRANT, 3, 3, -1);
+        mirror_command(1, 3, 1);
+      end
+    join
+    wait_injections(2000);
+
+    // A replay hit again: the marker and a NAK lost
+    for (int round = 0; round < 3; round++) begin
+      @(negedge mirror_clk);
+      if (round == 1) u_mirror.inject_tx_symbol(OP_NAK, 0, 4, 11);
+      u_mirror.inject_rx_word(0, CLASS_FLIT, 7, 8);
+      wait_injections(400);
+      @(negedge mirror_clk);
+      if (round == 0) u_mirror.inject_rx_word(0, CLASS_MARKER, 3, -1);
+      if (round == 2) u_mirror.inject_rx_word(0, CLASS_FLIT, 60, -1);
+      wait_injections(400);
+      @(negedge mirror_clk);
+      u_mirror.inject_tx_word(4, CLASS_FLIT, 60, 61);
+      wait_injections(400);
+      @(negedge mirror_clk);
+      u_mirror.inject_tx_word(4, CLASS_MARKER, 12, 13);
+      wait_injections(400);
+      cycles(300);
+    end
+
+    drain(4000);
+    reg_expect(REG_LINK_RESTARTS, 32'd0, 32'hFFFF, "LINK_RESTARTS");
+    note($sformatf("mirror sent %0d NAK symbols and received %0d, %0d words and %0d symbols hit",
+                   u_mirror.naks_sent, u_mirror.naks_received, u_mirror.tx_word_hits + u_mirror.rx_word_hits,
+                   u_mirror.tx_symbol_hits + u_mirror.rx_symbol_hits));
+    $display("FIGURE change_cycles %0d", u_mirror.far_change_cycles_max + 30);
+  endtask
+
+  // ====================================================================
+  // Run: credits
+  // ====================================================================
+
+  task automatic run_credits();
+    logic [31:0] data;
+    int          credits_seen;
+    int          rises;
+
+    // Near sink: 8 buffers on channel 0, 4 on channel 2. Far sink: 16 on channel 5.
+    u_near.sink_buffers[0] = 8;
+    u_near.sink_buffers[2] = 4;
+    u_far.sink_buffers[5]  = 16;
+    far_channel_on[2]      = 1'b0;
+    u_near.credit_while_not_ready = 1'b1;
+    start_link("power-up");
+    u_near.credit_while_not_ready = 1'b0;
+    reg_write(REG_CTRL, 32'd0);
+
+    // Credits sent while fab_out_ready was low are ignored
+    @(negedge core_clk);
+    u_near.sink_stall[0] = 1'b1;
+    traffic(1'b1);
+    cycles(400);
+    if (u_near.occupied[0] != 8)
+      fail($sformatf("channel 0 sink holds %0d flits, its 8 buffers expected full", u_near.occupied[0]));
+    @(negedge core_clk);
+    u_near.sink_stall[0] = 1'b0;
+
+    // DR-3: far fabric stalls channel 5 until the hold buffer is full
+    @(negedge mirror_clk);
+    u_far.sink_stall[5] = 1'b1;
+    cycles(800);
+    if (u_outbound.pending(5) != 128 || u_near.credits[5] != 0)
+      fail($sformatf("channel 5 has %0d flits outstanding and %0d credits, a full hold buffer expected",
+                     u_outbound.pending(5), u_near.credits[5]));
+    dut_command_done(OP_CMD_CLOSE, 5, 0);
+    cycles(300);
+    dut_command_done(OP_CMD_MOVE, 5, 5);
+    credits_seen = 0;
+    repeat (200) begin
+      @(negedge core_clk);
+      if (fab_in_credit[5]) credits_seen++;
+    end
+    if (credits_seen != 0) fail($sformatf("reopen with a full hold buffer returned %0d credits", credits_seen));
+    @(negedge mirror_clk);
+    u_far.sink_stall[5] = 1'b0;
+    cycles(400);
+    if (u_outbound.pending(5) >= 128) fail("channel 5 never resumed after its far fabric freed buffers");
+
+    // DR-4: credits come back while inbound slice 2 is gated
+    @(negedge core_clk);
+    u_near.sink_stall[2] = 1'b1;
+    @(negedge mirror_clk);
+    u_far.source_limit[2] = u_far.presented[2] + 4;
+    far_channel_on[2]     = 1'b1;
+    cycles(200);
+    if (u_near.occupied[2] != 4) fail($sformatf("channel 2 sink holds %0d flits, 4 expected", u_near.occupied[2]));
+    mirror_command(2, 2, 0);
+    cycles(100);
+    reg_read(REG_RX_CHANNEL + 12'(4 * 2), data);
+    if (data[4] != 1'b0 || data[14] != 1'b0)
+      fail($sformatf("RX_CHANNEL[2] reads 0x%0h, closed and gated expected", data));
+    @(negedge core_clk);
+    u_near.sink_stall[2] = 1'b0;
+    cycles(100);
+    mirror_command(1, 2, 2);
+    @(negedge mirror_clk);
+    u_far.source_limit[2] = -1;
+    cycles(300);
+    if (u_inbound.pending(2) > 40) fail($sformatf("channel 2 delivers nothing after its reopen (%0d waiting)",
+                                                  u_inbound.pending(2)));
+
+    // After a reset the credits sent while fab_out_ready was low are ignored again
+    rises = u_near.ready_rises;
+    @(negedge core_clk);
+    u_near.credit_while_not_ready = 1'b1;
+    core_reset(12, 1'b1);
+    wait_training("rst_n");
+    @(negedge core_clk);
+    u_near.credit_while_not_ready = 1'b0;
+    u_near.sink_stall[0] = 1'b1;
+    cycles(300);
+    if (u_near.occupied[0] != 8)
+      fail($sformatf("channel 0 sink holds %0d flits after the reset, 8 expected", u_near.occupied[0]));
+    @(negedge core_clk);
+    u_near.sink_stall[0] = 1'b0;
+    if (u_near.ready_rises != rises + 1)
+      fail($sformatf("fab_out_ready rose %0d times in a reset", u_near.ready_rises - rises));
+
+    drain(4000);
+  endtask
+
+  // ====================================================================
+  // Run: resets
+  // ====================================================================
+
+  // rst_n or apb_rst_n at a chosen apb_clk cycle of a write to WINDOW
+  task automatic reset_in_transfer(input bit core, input int offset, input logic [31:0] value,
+                                   output bit done, output bit error);
+    logic [31:0] unused;
+    fork
+      apb_transfer(1'b1, REG_WINDOW, value, unused, error, done);
+      begin
+        repeat (offset) @(posedge apb_clk);
+        #(1.3 + $urandom_range(0, 8000) * 0.001);
+        if (core) core_reset(8, 1'b0);
+        else apb_reset(4);
+      end
+    join
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    bit          done;
+    bit          error;
+    int          restarts;
+    int          mirror_restarts;
+
+    start_link("power-up from the simulator's start state");
+    traffic(1'b1);
+    cycles(200);
+
+    // rst_n alone at its minimum length, then an access as it ends
+    mirror_restarts = u_mirror.restart_count;
+    reg_write(REG_WINDOW, 32'd5);
+    fork
+      core_reset(8, 1'b1);
+      begin
+        @(negedge rst_n);
+        @(posedge rst_n);
+        reg_expect(REG_WINDOW, 32'd8, 32'hFFFF_FFFF, "WINDOW in the first access after rst_n");
+      end
+    join
+    wait_training("rst_n alone");
+    if (u_mirror.restart_count != mirror_restarts + 1)
+      fail("the mirror did not restart its link after the block's reset");
+    cycles(200);
+
+    // A longer rst_n with an access that starts three apb_clk cycles into it
+    fork
+      core_reset(160, 1'b1);
+      begin
+        @(negedge rst_n);
+        repeat (3) @(posedge apb_clk);
+        apb_transfer(1'b1, REG_WINDOW, 32'd4, data, error, done);
+        if (!error) fail("a write that starts while the core is in reset ended without PSLVERR");
+      end
+    join
+    apb_transfer(1'b0, REG_WINDOW, 32'd0, data, error, done);
+    if (error) fail("first access after a long rst_n ended with PSLVERR");
+    else if (data != 32'd8) fail($sformatf("WINDOW reads %0d after a write during rst_n, 8 expected", data));
+    wait_training("a long rst_n");
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    cycles(100);
+
+    // apb_rst_n alone in mid-traffic, in each cycle of a transfer
+    reg_write(REG_WINDOW, 32'd7);
+    apb_wait_limit = 24;
+    for (int offset = 0; offset < 12; offset++) begin
+      reset_in_transfer(1'b0, offset, 32'd3 + (offset % 2), done, error);
+      reg_read(REG_WINDOW, data);
+      if (data != 32'd7 && data != 32'd3 + (offset % 2))
+        fail($sformatf("WINDOW reads %0d after apb_rst_n in cycle %0d of its write", data, offset));
+      reg_write(REG_WINDOW, 32'd7);
+    end
+    apb_wait_limit = 10;
+    if (u_mirror.restart_count != mirror_restarts + 2) fail("apb_rst_n disturbed the link");
+
+    // rst_n in each cycle of a transfer between the clocks
+    apb_wait_limit = 24;
+    for (int offset = 0; offset < 10; offset++) begin
+      reset_in_transfer(1'b1, offset, 32'd2, done, error);
+      if (!done) fail($sformatf("write with rst_n in apb_clk cycle %0d never completed", offset));
+      apb_transfer(1'b0, REG_WINDOW, 32'd0, data, error, done);
+      if (error) fail($sformatf("first access after rst_n in cycle %0d of a write ended with PSLVERR", offset));
+      else if (data != 32'd8 && data != 32'd2)
+        fail($sformatf("WINDOW reads %0d after rst_n in cycle %0d of its write", data, offset));
+    end
+    apb_wait_limit = 10;
+    wait_training("rst_n in a transfer");
+    cycles(200);
+
+    // Both resets at once, at their minimum lengths
+    fork
+      core_reset(8, 1'b1);
+      apb_reset(4);
+      begin
+        @(posedge apb_rst_n);
+        reg_expect(REG_CTRL, 32'd1, 32'hFFFF_FFFF, "CTRL in the first access after both resets");
+      end
+    join
+    wait_training("both resets");
+    cycles(200);
+
+    // The mirror alone: the block sees a link restart and keeps its registers
+    reg_read(REG_LINK_RESTARTS, data);
+    restarts = int'(data[15:0]);
+    reg_write(REG_WINDOW, 32'd6);
+    fork
+      mirror_reset(8);
+      begin
+        repeat (60) begin
+          @(negedge core_clk);
+          if (!fab_out_ready) fail("fab_out_ready fell in a link restart");
+        end
+      end
+    join
+    wait_link(600, "the mirror's reset");
+    reg_expect(REG_LINK_RESTARTS, restarts + 1, 32'hFFFF, "LINK_RESTARTS after the mirror's reset");
+    reg_expect(REG_WINDOW, 32'd6, 32'hFFFF_FFFF, "WINDOW after a link restart");
+    for (int c = 0; c < N; c++)
+      reg_expect(REG_TX_CHANNEL + 12'(4 * c), 32'h30 | c, 32'h1F, $sformatf("TX_CHANNEL[%0d] after a link restart", c));
+    cycles(300);
+
+    drain(4000);
+    note($sformatf("lost %0d outbound and %0d inbound flits in resets", u_outbound.total_lost(), u_inbound.total_lost()));
+  endtask
+
+  // The far side's frame moved by an odd number of cycles
+  task automatic run_restart_odd();
+    start_link("power-up");
+    traffic(1'b1);
+    cycles(200);
+    @(negedge mirror_clk);
+    while ((u_mirror.cycle + 9 - u_mirror.release_cycle) % 2 == 0) @(negedge mirror_clk);
+    allow_loss();
+    mirror_rst_n = 1'b0;
+    repeat (8) @(negedge mirror_clk);
+    mirror_rst_n = 1'b1;
+    wait_link(1500, "a reset of the mirror that moved its frame by an odd number of cycles");
+    drain(3000);
+  endtask
+
+  // ====================================================================
+  // Run: policy and registers
+  // ====================================================================
+
+  // Alarm state as the bench drives it, and the lanes each alarm marks
+  logic [N-1:0] alarm_lanes [4];
+  longint       alarm_change [4];
+  int           alarm_assert;
+  int           alarm_release;
+  logic [N-1:0] force_close;
+  bit           policy_check;
+  int           policy_lane [N];    // outbound lanes, as the mirror's requests left them
+  longint       open_since [N];
+  int           policy_changes;
+
+  // Lanes surely marked, and lanes that may be marked near a transition
+  function automatic void marked_lanes(output logic [N-1:0] sure, output logic [N-1:0] maybe);
+    sure  = '0;
+    maybe = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (droop_alarm[k] && core_cycle - alarm_change[k] > alarm_assert + 60) sure |= alarm_lanes[k];
+      else if (!droop_alarm[k] && core_cycle - alarm_change[k] > alarm_release + 60) ;
+      else maybe |= alarm_lanes[k];
+    end
+  endfunction
+
+  always @(negedge mirror_clk) begin
+    for (int c = 0; c < N; c++) if (!fab_in_open[c]) open_since[c] = core_cycle;
+    while (u_mirror.far_request_slot.size() != 0) begin
+      int           channel;
+      int           opcode;
+      int           lane;
+      bit           was_open;
+      int           from;
+      logic [N-1:0] used;
+      channel  = u_mirror.far_request_slot.pop_front();
+      opcode   = u_mirror.far_request_opcode.pop_front();
+      lane     = u_mirror.far_request_lane.pop_front();
+      was_open = u_mirror.far_request_open.pop_front();
+      from     = u_mirror.far_request_from.pop_front();
+      used     = u_mirror.far_request_used.pop_front();
+      if (policy_check) check_policy_change(channel, opcode, lane, was_open, from, used);
+      else policy_lane[channel] = opcode == OP_CLOSE ? -1 : lane;
+    end
+  end
+
+  // Each change the block starts must be the one that section 8 picks
+  function automatic void check_policy_change(int channel, int opcode, int lane, bit was_open, int from,
+                                              logic [N-1:0] used);
+    logic [N-1:0] sure;
+    logic [N-1:0] maybe;
+    logic [N-1:0] on_marked;
+    int           lowest_free;
+    int           lowest_free_maybe;
+    int           victim;
+    int           lowest_closed;
+    bit           any_forced;
+    string        text;
+
+    policy_changes++;
+    marked_lanes(sure, maybe);
+    on_marked = '0;
+    for (int c = 0; c < N; c++)
+      if (policy_lane[c] >= 0 && (sure[policy_lane[c]] || maybe[policy_lane[c]])) on_marked[c] = 1'b1;
+    lowest_free       = -1;
+    lowest_free_maybe = -1;
+    for (int l = N - 1; l >= 0; l--) begin
+      if (!used[l] && !sure[l] && !maybe[l]) lowest_free = l;
+      if (!used[l] && !sure[l]) lowest_free_maybe = l;
+    end
+    any_forced = 1'b0;
+    for (int c = 0; c < N; c++) if (force_close[c] && policy_lane[c] >= 0) any_forced = 1'b1;
+    text = $sformatf("policy change %0d of channel %0d to lane %0d (%s), marked %b, maybe %b, used %b, forced %b",
+                     opcode, channel, lane, was_open ? "open" : "closed", sure, maybe, used, force_close);
+    note(text);
+
+    if (opcode == OP_CLOSE && force_close[channel]) begin
+      // rule 1
+    end else if (opcode == OP_CLOSE) begin
+      if (any_forced) fail({text, ": a FORCE_CLOSE channel goes first"});
+      if (on_marked == '0) fail({text, ": no channel on a marked lane"});
+      if (lowest_free >= 0) fail({text, ": a free unmarked lane exists, so a move is due"});
+      victim = -1;
+      for (int c = N - 1; c >= 0; c--)
+        if (policy_lane[c] >= 0 && core_cycle - open_since[c] > 600) begin
+          if (victim < 0 || u_near.source_gap[c] > u_near.source_gap[victim]) victim = c;
+        end
+      if (victim >= 0 && u_near.source_gap[channel] < u_near.source_gap[victim])
+        fail($sformatf("%s: channel %0d has the lowest occupancy", text, victim));
+    end else if (was_open) begin
+      if (any_forced) fail({text, ": a FORCE_CLOSE channel goes first"});
+      if (!on_marked[channel]) fail({text, ": the channel is not on a marked lane"});
+      if (lane != lowest_free && lane != lowest_free_maybe) fail({text, ": not the lowest free unmarked lane"});
+    end else begin
+      if (force_close[channel]) fail({text, ": the channel is kept closed by FORCE_CLOSE"});
+      if (lane != lowest_free && lane != lowest_free_maybe) fail({text, ": not the lowest free unmarked lane"});
+      lowest_closed = -1;
+      for (int c = N - 1; c >= 0; c--) if (policy_lane[c] < 0 && !force_close[c]) lowest_closed = c;
+      if (lowest_closed != channel) fail({text, $sformatf(": channel %0d is the lowest closed one", lowest_closed)});
+    end
+    if (from != policy_lane[channel]) fail($sformatf("%s: the bench had channel %0d on lane %0d", text, channel, policy_lane[channel]));
+    policy_lane[channel] = opcode == OP_CLOSE ? -1 : lane;
+  endfunction
+
+  task automatic set_alarm(input int index, input bit value);
+    @(negedge core_clk);
+    droop_alarm[index]  = value;
+    alarm_change[index] = core_cycle;
+  endtask
+
+  task automatic wait_policy_quiet(input int quiet_cycles, input int limit);
+    longint start;
+    longint last;
+    int     seen;
+    start = core_cycle;
+    last  = core_cycle;
+    seen  = policy_changes;
+    while (core_cycle - last < quiet_cycles && core_cycle - start < limit) begin
+      cycles(10);
+      if (policy_changes != seen || u_mirror.far_change_busy()) begin
+        seen = policy_changes;
+        last = core_cycle;
+      end
+    end
+    if (core_cycle - start >= limit) fail("the policy never settled");
+  endtask
+
+  task automatic check_registers_at_reset();
+    logic [31:0] data;
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(REG_PARAM, N, 32'hFFFF_FFFF, "PARAM");
+    reg_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL");
+    reg_expect(REG_ALARM_FILTER, 32'h0400_0008, 32'hFFFF_FFFF, "ALARM_FILTER");
+    for (int k = 0; k < 4; k++)
+      reg_expect(REG_ALARM_LANES + 12'(4 * k), 32'h3 << (2 * k), 32'hFFFF_FFFF, $sformatf("ALARM_LANES[%0d]", k));
+    reg_expect(REG_FORCE_CLOSE, 32'd0, 32'hFFFF_FFFF, "FORCE_CLOSE");
+    reg_expect(REG_WINDOW, 32'd8, 32'hFFFF_FFFF, "WINDOW");
+    // The mirror is held in reset, so the link trains no further
+    reg_expect(REG_STATUS, 32'h0000_000C, 32'hFFFF_FFFF, "STATUS before training");
+    reg_expect(REG_CMD, 32'd0, 32'hFFFF_FFFF, "CMD");
+    for (int c = 0; c < N; c++) begin
+      reg_expect(REG_TX_CHANNEL + 12'(4 * c), 32'h20 | c, 32'hFFFF_FFFF, $sformatf("TX_CHANNEL[%0d] before training", c));
+      reg_expect(REG_RX_CHANNEL + 12'(4 * c), 32'h4000 | c, 32'hFFFF_FFFF, $sformatf("RX_CHANNEL[%0d] before training", c));
+      reg_expect(REG_OB_OCC + 12'(4 * c), 32'd0, 32'hFFFF_FFFF, $sformatf("OB_OCC[%0d]", c));
+      reg_expect(REG_IB_OCC + 12'(4 * c), 32'd0, 32'hFFFF_FFFF, $sformatf("IB_OCC[%0d]", c));
+      reg_expect(REG_LANE_CORRECTED + 12'(4 * c), 32'd0, 32'hFFFF_FFFF, $sformatf("LANE_CORRECTED[%0d]", c));
+      reg_expect(REG_LANE_UNCORR + 12'(4 * c), 32'd0, 32'hFFFF_FFFF, $sformatf("LANE_UNCORR[%0d]", c));
+    end
+    reg_expect(REG_LANE_GATES, 32'h00FF_00FF, 32'hFFFF_FFFF, "LANE_GATES before training");
+    reg_expect(REG_ALARMS, 32'd0, 32'hFFFF_FFFF, "ALARMS");
+    reg_expect(REG_SB_CORRECTED, 32'd0, 32'hFFFF_FFFF, "SB_CORRECTED");
+    reg_expect(REG_NAK_SENT, 32'd0, 32'hFFFF_FFFF, "NAK_SENT");
+    reg_expect(REG_NAK_RECEIVED, 32'd0, 32'hFFFF_FFFF, "NAK_RECEIVED");
+    reg_expect(REG_CHANGES, 32'd0, 32'hFFFF_FFFF, "CHANGES");
+    reg_expect(REG_LINK_RESTARTS, 32'd0, 32'hFFFF_FFFF, "LINK_RESTARTS");
+  endtask
+
+  task automatic check_register_access();
+    logic [11:0] read_only [$];
+    logic [31:0] data;
+
+    // Read and write masks
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after all ones");
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after zero");
+    reg_write(REG_ALARM_FILTER, 32'hFFFF_FFFF);
+    reg_expect(REG_ALARM_FILTER, 32'hFFFF_00FF, 32'hFFFF_FFFF, "ALARM_FILTER after all ones");
+    reg_write(REG_ALARM_FILTER, 32'h1234_5678);
+    reg_expect(REG_ALARM_FILTER, 32'h1234_0078, 32'hFFFF_FFFF, "ALARM_FILTER after a pattern");
+    for (int k = 0; k < 4; k++) begin
+      reg_write(REG_ALARM_LANES + 12'(4 * k), 32'hFFFF_FF00 | (8'hA5 ^ 8'(k)));
+      reg_expect(REG_ALARM_LANES + 12'(4 * k), 32'hA5 ^ k, 32'hFFFF_FFFF, $sformatf("ALARM_LANES[%0d] after a pattern", k));
+    end
+    reg_write(REG_FORCE_CLOSE, 32'hFFFF_FF5A);
+    reg_expect(REG_FORCE_CLOSE, 32'h5A, 32'hFFFF_FFFF, "FORCE_CLOSE after a pattern");
+    reg_write(REG_WINDOW, 32'hFFFF_FFF3);
+    reg_expect(REG_WINDOW, 32'h3, 32'hFFFF_FFFF, "WINDOW after a pattern");
+
+    // Writes to read-only registers, and addresses outside the map
+    read_only = '{REG_ID, REG_PARAM, REG_STATUS, REG_LANE_GATES, REG_ALARMS, REG_SB_CORRECTED, REG_SB_DROPPED,
+                  REG_NAK_SENT, REG_NAK_RECEIVED, REG_CHANGES, REG_LINK_RESTARTS};
+    for (int c = 0; c < N; c++) begin
+      read_only.push_back(REG_TX_CHANNEL + 12'(4 * c));
+      read_only.push_back(REG_RX_CHANNEL + 12'(4 * c));
+      read_only.push_back(REG_OB_OCC + 12'(4 * c));
+      read_only.push_back(REG_IB_OCC + 12'(4 * c));
+      read_only.push_back(REG_LANE_CORRECTED + 12'(4 * c));
+      read_only.push_back(REG_LANE_UNCORR + 12'(4 * c));
+    end
+    foreach (read_only[i]) reg_expect_error(1'b1, read_only[i], "read-only");
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    reg_expect(REG_PARAM, N, 32'hFFFF_FFFF, "PARAM after a write");
+    reg_expect(REG_CHANGES, 32'd0, 32'hFFFF_FFFF, "CHANGES after a write");
+    foreach (read_only[i]) if (read_only[i] >= REG_OB_OCC) reg_expect(read_only[i], 32'd0, 32'hFFFF, "a counter after a write");
+    reg_expect_error(1'b0, 12'h028, "outside the map");
+    reg_expect_error(1'b1, 12'h02C, "outside the map");
+    reg_expect_error(1'b0, 12'h038, "outside the map");
+    reg_expect_error(1'b0, REG_TX_CHANNEL + 12'(4 * N), "channel beyond N");
+    reg_expect_error(1'b0, REG_RX_CHANNEL + 12'(4 * N), "channel beyond N");
+    reg_expect_error(1'b0, REG_LANE_UNCORR + 12'(4 * N), "lane beyond N");
+    reg_expect_error(1'b0, 12'h218, "outside the map");
+    reg_expect_error(1'b1, 12'hFFC, "outside the map");
+    reg_expect_error(1'b0, REG_CTRL + 12'd1, "misaligned");
+    reg_expect_error(1'b1, REG_WINDOW + 12'd2, "misaligned");
+    reg_expect(REG_WINDOW, 32'h3, 32'hFFFF_FFFF, "WINDOW after a misaligned write");
+
+    // Defaults back
+    reg_write(REG_ALARM_FILTER, 32'h0400_0008);
+    for (int k = 0; k < 4; k++) reg_write(REG_ALARM_LANES + 12'(4 * k), 32'h3 << (2 * k));
+    reg_write(REG_FORCE_CLOSE, 32'd0);
+    reg_write(REG_WINDOW, 32'd8);
+    reg_write(REG_CTRL, 32'd1);
+  endtask
+
+  task automatic run_policy();
+    int near_gap [N];
+    int far_gap  [N];
+    int tx_lane  [N];
+    logic [31:0] data;
+
+    // Registers while the mirror is held in reset and the link cannot train
+    mirror_rst_n = 1'b0;
+    rst_n        = 1'b0;
+    apb_rst_n    = 1'b0;
+    fork
+      begin
+        repeat (10) @(negedge core_clk);
+        rst_n        = 1'b1;
+        last_release = core_cycle;
+      end
+      begin
+        repeat (4) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+      end
+    join
+    cycles(20);
+    check_registers_at_reset();
+    check_register_access();
+
+    // Rates fall with the channel number, so OB_OCC orders the channels
+    for (int c = 0; c < N; c++) begin
+      near_gap[c] = c;
+      far_gap[c]  = 0;
+    end
+    set_gaps(near_gap, far_gap);
+    @(negedge mirror_clk);
+    mirror_rst_n = 1'b1;
+    later_release = core_cycle;
+    wait_training("the mirror's release");
+    traffic(1'b1);
+
+    alarm_assert  = 8;
+    alarm_release = 64;
+    reg_write(REG_ALARM_FILTER, 32'h0040_0008);
+    reg_write(REG_WINDOW, 32'd6);
+    for (int k = 0; k < 4; k++) alarm_lanes[k] = N'(3 << (2 * k));
+    cycles(700);
+    policy_check = 1'b1;
+
+    // A glitch shorter than ASSERT does nothing
+    @(negedge core_clk);
+    droop_alarm[1] = 1'b1;
+    repeat (4) @(negedge core_clk);
+    droop_alarm[1] = 1'b0;
+    cycles(200);
+    if (policy_changes != 0) fail("a short alarm glitch started a change");
+    reg_expect(REG_ALARMS, 32'd0, 32'hFF, "ALARMS after a glitch");
+
+    // Alarm 0 marks lanes 0 and 1: two closes and two moves
+    set_alarm(0, 1'b1);
+    cycles(40);
+    reg_expect(REG_ALARMS, 32'h11, 32'hFF, "ALARMS with alarm 0 high");
+    wait_policy_quiet(600, 4000);
+    if (policy_changes != 4) fail($sformatf("%0d policy changes under alarm 0, 4 expected", policy_changes));
+    tx_lane = '{7, 6, 2, 3, 4, 5, -1, -1};
+    check_map(tx_lane, '{0, 1, 2, 3, 4, 5, 6, 7}, "under alarm 0");
+
+    // Release: the closed channels reopen on the lowest free lanes
+    set_alarm(0, 1'b0);
+    wait_policy_quiet(600, 4000);
+    tx_lane = '{7, 6, 2, 3, 4, 5, 0, 1};
+    check_map(tx_lane, '{0, 1, 2, 3, 4, 5, 6, 7}, "after alarm 0");
+
+    // FORCE_CLOSE closes a channel, and clearing it reopens the channel
+    force_close = N'(1 << 3);
+    reg_write(REG_FORCE_CLOSE, 32'(force_close));
+    wait_policy_quiet(400, 3000);
+    if (fab_in_open[3]) fail("FORCE_CLOSE left channel 3 open");
+    force_close = '0;
+    reg_write(REG_FORCE_CLOSE, 32'd0);
+    wait_policy_quiet(400, 3000);
+    if (!fab_in_open[3]) fail("channel 3 stayed closed after FORCE_CLOSE was cleared");
+
+    // A software command goes before the policy, which may then undo it
+    reg_write(REG_CTRL, 32'd0);
+    policy_check = 1'b0;
+    dut_command_done(OP_CMD_CLOSE, 2, 0);
+    cycles(300);
+    if (fab_in_open[2]) fail("channel 2 reopened while the policy was off");
+    policy_check = 1'b1;
+    reg_write(REG_CTRL, 32'd1);
+    wait_policy_quiet(400, 3000);
+    if (!fab_in_open[2]) fail("the policy did not reopen channel 2");
+
+    drain(4000);
+    reg_read(REG_CHANGES, data);
+    note($sformatf("%0d policy changes checked, CHANGES reads %0d", policy_changes, data[15:0]));
+    $display("FIGURE change_cycles %0d", u_mirror.far_change_cycles_max + 30);
+  endtask
+
+  // ====================================================================
+  // Main
+  // ====================================================================
+
+  initial begin
+    core_clk      = 1'b0;
+    apb_clk       = 1'b0;
+    mirror_clk    = 1'b0;
+    rst_n         = 1'b0;
+    apb_rst_n     = 1'b0;
+    mirror_rst_n  = 1'b0;
+    droop_alarm   = '0;
+    apb_psel      = 1'b0;
+    apb_penable   = 1'b0;
+    apb_pwrite    = 1'b0;
+    apb_paddr     = '0;
+    apb_pwdata    = '0;
+    scan_en       = 1'b0;
+    scan_mode     = 1'b0;
+    scan_in       = '0;
+    core_cycle    = 0;
+    tb_errors     = 0;
+    last_release  = 0;
+    later_release = 0;
+    mirror_last_release = 0;
+    strict_latency     = 1'b0;
+    check_credit_bound = 1'b1;
+    far_traffic_on     = 1'b0;
+    apb_wait_max   = 0;
+    apb_wait_limit = 10;
+    dut_changes_done = 0;
+    policy_check   = 1'b0;
+    policy_changes = 0;
+    force_close    = '0;
+    alarm_assert   = 8;
+    alarm_release  = 1024;
+    for (int k = 0; k < 4; k++) begin
+      alarm_lanes[k]  = N'(3 << (2 * k));
+      alarm_change[k] = 0;
+    end
+    for (int c = 0; c < N; c++) begin
+      far_released[c]   = 1'b0;
+      far_channel_on[c] = 1'b1;
+      wire_next[c]      = 0;
+      last_fall[c]      = -1;
+      open_seen[c]      = 1'b0;
+      capture_base[c]   = 0;
+      capture_next[c]   = 0;
+      deliver_next[c]   = 0;
+      open_since[c]     = 0;
+      policy_lane[c]    = c;
+    end
+    reset_latency_figures();
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.68;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
+    u_mirror.verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    u_near.seed     = seed;
+    u_far.seed      = seed;
+    u_outbound.seed = seed;
+    u_inbound.seed  = seed;
+
+    // The mirror's clock has its own phase, away from every core_clk edge
+    mirror_phase_ps = 68 + (seed * 7919) % 545;
+    if (mirror_phase_ps > 290 && mirror_phase_ps < 390) mirror_phase_ps += 120;
+    if ((mirror_phase_ps - 137) % 20 == 0) mirror_phase_ps += 3;
+    $display("NOTE tb: test %s, seed %0d, period %0.3f ns, mirror phase %0d ps", test_name, seed, period_ns,
+             mirror_phase_ps);
+
+    fork
+      forever #(period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #(mirror_phase_ps * 0.001);
+        forever #(period_ns / 2.0) mirror_clk = ~mirror_clk;
+      end
+      begin
+        #(0.137);
+        forever #(5.0) apb_clk = ~apb_clk;
+      end
+    join_none
+
+    case (test_name)
+      "workload":    begin watchdog_cycles = 20000;  run_workload();    end
+      "changes":     begin watchdog_cycles = 40000;  run_changes();     end
+      "errors":      begin watchdog_cycles = 40000;  run_errors();      end
+      "credits":     begin watchdog_cycles = 40000;  run_credits();     end
+      "resets":      begin watchdog_cycles = 60000;  run_resets();      end
+      "policy":      begin watchdog_cycles = 80000;  run_policy();      end
+      "restart_odd": begin watchdog_cycles = 20000;  run_restart_odd(); end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    cycles(20);
+    note($sformatf("%0d outbound and %0d inbound flits delivered, %0d and %0d lost in resets, longest access %0d apb_clk cycles",
+                   u_outbound.total_delivered(), u_inbound.total_delivered(), u_outbound.total_lost(),
+                   u_inbound.total_lost(), apb_wait_max));
+    if (total_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", total_errors());
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    watchdog_cycles = 100000;
+    forever begin
+      #(1000.0);
+      if (core_cycle > watchdog_cycles) begin
+        $display("ERROR tb cycle %0d: watchdog, the run did not finish", core_cycle);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    end
+  end
+
+endmodule
