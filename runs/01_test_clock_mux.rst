@@ -44,13 +44,13 @@ clocks the bridge from core_clk too. Its APB input then reaches a
 input delay in front. u_rx_clk_mux has the same form.
 
 The router's repair took the target to be out of reach and stopped
-early (RSZ-9960), which left the core_clk paths at -172 ps.
+early, which left the core_clk paths at -172 ps.
 
 4 Fix
 -----
 
-In place-04 the placement hook sets ``set_opt_config -close_reachable
-1``, so repair closes every end that can meet. The test muxes need kit
+In place-04 the placement hook (tools/hooks/place_start.tcl) has the
+repair close every end that can meet, whatever the others miss. The test muxes need kit
 cells in the RTL (an inverter and AO22x2_ASAP7_75t_R, instantiated like
 the clock gate's ICG), after which case analysis selects one clock. That
 change belongs to the RTL and is open. Runs place-01 and place-02, with
