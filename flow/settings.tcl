@@ -23,7 +23,7 @@ set top_supply_layer M9
 set channels         8
 set band_rows        75
 set stripe_rows      130
-set core_sites       2168
+set core_sites       2124
 set core_margin      1.08
 
 # Stripe columns, west to east
