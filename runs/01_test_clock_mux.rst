@@ -22,15 +22,15 @@ view, so they are estimates. Nothing was routed, so no DRC count exists.
 place-03 ended at -4,077 ps. The report of failing paths by register
 (build/flow/reports/3_place.failing.tsv) gave these lines.
 
-====================================  ===========  =======  =======  ========
-End                                   Start        Launch   Capture  Slack ps
-====================================  ===========  =======  =======  ========
-u_apb.u_bridge.read_data_q[21]/D      apb_psel     apb_clk  core_clk -4,077.1
-u_apb.u_bridge.request_q/D            apb_psel     apb_clk  core_clk -4,053.1
-apb_pslverr                           error_q/CLK  core_clk apb_clk  -3,945.9
-g_ch[7].u_tx_lane.lnk_word[128]/D     o3_valid     core_clk core_clk   -172.1
-u_throttle.gate_ob[5]/D               o1_valid     core_clk core_clk   -154.2
-====================================  ===========  =======  =======  ========
+==================================  ===========  ========  ========  ========
+End                                 Start        Launch    Capture   Slack ps
+==================================  ===========  ========  ========  ========
+u_apb.u_bridge.read_data_q[21]/D    apb_psel     apb_clk   core_clk  -4,077.1
+u_apb.u_bridge.request_q/D          apb_psel     apb_clk   core_clk  -4,053.1
+apb_pslverr                         error_q/CLK  core_clk  apb_clk   -3,945.9
+g_ch[7].u_tx_lane.lnk_word[128]/D   o3_valid     core_clk  core_clk  -172.1
+u_throttle.gate_ob[5]/D             o1_valid     core_clk  core_clk  -154.2
+==================================  ===========  ========  ========  ========
 
 3 Diagnosis
 -----------

@@ -16,26 +16,25 @@ one column with no rows between them, and the 1.5 um between two macros
 stays free for M2 and M4 wires. The south band is 75 rows (20.25 um).
 The table gives the columns of a stripe from west to east.
 
-=============================  ========  ===================================
-Column                         Width um  Holds
-=============================  ========  ===================================
-West strip                     8.10      fabric port registers, taps
-SRAM u_ob_slice.u_hold.u_ram_lo  8.36    mirrored (MY), pins to the east
-Outbound slice channel         14.04     slice logic, taps, repeaters
-SRAM u_ob_slice.u_hold.u_ram_hi  8.36    upright (R0), pins to the west
-Gap                            0.54      nothing
-SRAM u_ib_slice.u_hold.u_ram_lo  8.36    mirrored (MY), pins to the east
-Inbound slice channel          14.04     slice logic, taps, repeaters
-SRAM u_ib_slice.u_hold.u_ram_hi  8.36    upright (R0), pins to the west
-Lanes                          39.14     transmit and receive lanes
-Link column                    5.40      lnk_tx and lnk_rx pin registers
-=============================  ========  ===================================
+=================================  ========  =================================
+Column                             Width um  Holds
+=================================  ========  =================================
+West strip                         8.10      fabric port registers, taps
+SRAM u_ob_slice.u_hold.u_ram_lo    8.36      mirrored (MY), pins to the east
+Outbound slice channel             14.04     slice logic, taps, repeaters
+SRAM u_ob_slice.u_hold.u_ram_hi    8.36      upright (R0), pins to the west
+Gap                                0.54      nothing
+SRAM u_ib_slice.u_hold.u_ram_lo    8.36      mirrored (MY), pins to the east
+Inbound slice channel              14.04     slice logic, taps, repeaters
+SRAM u_ib_slice.u_hold.u_ram_hi    8.36      upright (R0), pins to the west
+Lanes                              39.14     transmit and receive lanes
+Link column                        5.40      lnk_tx and lnk_rx pin registers
+=================================  ========  =================================
 
 The core is 114.696 by 301.050 um (2,124 sites by 1,115 rows) with a
 1.08 um margin, so the die is 116.856 by 303.210 um, 2.59 times as tall
-as it is wide. Eight stripes of 261 west pins and 274 east pins put
-about 7.6 and 7.8 pins per um on each edge, alternating between M4 and
-M6.
+as it is wide. Each stripe carries 261 west pins and 274 east pins,
+about 7.4 and 7.8 pins per um, alternating between M4 and M6.
 
 2 Run
 -----
