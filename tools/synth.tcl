@@ -30,7 +30,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # gatesyn keeps case analysis at the pin it names, so the test muxes would
 # also clock the rx_clk and apb_clk registers from core_clk. Synthesis
-# alone takes the clocks apart; layout and sign-off time the crossings by
+# alone takes the clocks apart, and layout and sign-off time the crossings by
 # the SDC's bounds.
 set_clock_groups -asynchronous -group {core_clk tx_clk} -group rx_clk -group apb_clk
 set_false_path -from [get_clocks core_clk] -to [get_ports {apb_prdata* apb_pready apb_pslverr}]
