@@ -86,7 +86,7 @@ module irlc_throttle
 );
 
   localparam int OPEN_DELAY    = 4 * N;
-  localparam int SETTLE_CYCLES = 2 * N + 8;
+  localparam int SETTLE_CYCLES = 4 * N + 8;
   localparam int CLEAR_CYCLES  = 8;
   localparam int WARM_CYCLES   = 4;
   localparam int OPEN_BITS     = $clog2(OPEN_DELAY);
@@ -645,7 +645,7 @@ module irlc_throttle
       proposal_channel <= first_marked;
       proposal_lane    <= first_free;
     end else if (any_marked) begin
-      proposal_valid   <= min_valid;
+      proposal_valid   <= min_valid && pick_bit(tx_open, min_channel);
       proposal_kind    <= KIND_CLOSE;
       proposal_channel <= min_channel;
       proposal_lane    <= '0;
@@ -659,23 +659,25 @@ module irlc_throttle
     end
   end
 
-  // Lowest occupancy among open channels, by a scan of one channel a cycle.
-  // A full result is ready every N cycles, well inside SETTLE_CYCLES.
+  // Lowest occupancy among open channels, by a scan that loads one
+  // channel in one cycle and compares it in the next, so a full result
+  // is ready every 2N cycles, well inside SETTLE_CYCLES.
+  logic                 scan_compare;
   logic [LANE_BITS-1:0] scan_index;
   logic [LANE_BITS-1:0] scan_channel;
   logic [15:0]          scan_occupancy;
   logic                 scan_open;
   logic                 scan_first;
   logic                 scan_last;
+  logic                 scan_better;
+  logic                 scan_better_last;
   logic                 best_valid;
   logic [15:0]          best_occupancy;
   logic [LANE_BITS-1:0] best_channel;
-  logic                 next_valid;
-  logic [15:0]          next_occupancy;
-  logic [LANE_BITS-1:0] next_channel;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      scan_compare   <= 1'b0;
       scan_index     <= '0;
       scan_channel   <= '0;
       scan_occupancy <= '0;
@@ -683,44 +685,42 @@ module irlc_throttle
       scan_first     <= 1'b0;
       scan_last      <= 1'b0;
     end else begin
-      scan_index     <= 32'(scan_index) == N - 1 ? '0 : scan_index + 1'b1;
-      scan_channel   <= scan_index;
-      scan_occupancy <= '0;
-      for (int c = 0; c < N; c++) begin
-        if (LANE_BITS'(c) == scan_index) scan_occupancy <= ob_occupancy[c*16 +: 16];
+      scan_compare <= !scan_compare;
+      if (!scan_compare) begin
+        scan_index     <= 32'(scan_index) == N - 1 ? '0 : scan_index + 1'b1;
+        scan_channel   <= scan_index;
+        scan_occupancy <= '0;
+        for (int c = 0; c < N; c++) begin
+          if (LANE_BITS'(c) == scan_index) scan_occupancy <= ob_occupancy[c*16 +: 16];
+        end
+        scan_open      <= pick_bit(tx_open, scan_index);
+        scan_first     <= scan_index == '0;
+        scan_last      <= 32'(scan_index) == N - 1;
       end
-      scan_open      <= pick_bit(tx_open, scan_index);
-      scan_first     <= scan_index == '0;
-      scan_last      <= 32'(scan_index) == N - 1;
-    end
-  end
-
-  always_comb begin
-    if (scan_first || (scan_open && (!best_valid || scan_occupancy < best_occupancy))) begin
-      next_valid     = scan_open;
-      next_occupancy = scan_occupancy;
-      next_channel   = scan_channel;
-    end else begin
-      next_valid     = best_valid;
-      next_occupancy = best_occupancy;
-      next_channel   = best_channel;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      best_valid     <= 1'b0;
-      best_occupancy <= '0;
-      best_channel   <= '0;
-      min_valid      <= 1'b0;
-      min_channel    <= '0;
+      scan_better      <= 1'b0;
+      scan_better_last <= 1'b0;
+      best_valid       <= 1'b0;
+      best_occupancy   <= '0;
+      best_channel     <= '0;
+      min_valid        <= 1'b0;
+      min_channel      <= '0;
+    end else if (scan_compare) begin
+      scan_better      <= scan_first || (scan_open && (!best_valid || scan_occupancy < best_occupancy));
+      scan_better_last <= scan_last;
     end else begin
-      best_valid     <= next_valid;
-      best_occupancy <= next_occupancy;
-      best_channel   <= next_channel;
-      if (scan_last) begin
-        min_valid   <= next_valid;
-        min_channel <= next_channel;
+      if (scan_better) begin
+        best_valid     <= scan_open;
+        best_occupancy <= scan_occupancy;
+        best_channel   <= scan_channel;
+      end
+      if (scan_better_last) begin
+        min_valid   <= scan_better ? scan_open : best_valid;
+        min_channel <= scan_better ? scan_channel : best_channel;
       end
     end
   end
