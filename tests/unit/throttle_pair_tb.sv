@@ -226,11 +226,33 @@ module throttle_pair_tb;
     sb_flip_to_b = '0;
   endtask
 
+  // moves back and forth at random phases of the frames
+  task automatic move_loop(input string what);
+    fork
+      begin
+        command(0, 2'd2, 0, 0, 1'b0);
+        for (int k = 0; k < 8; k++) begin
+          repeat ($urandom_range(0, 40)) @(posedge clk);
+          command(0, 2'd1, 1, k % 2 == 0 ? 0 : 1, 1'b0);
+        end
+        command(0, 2'd1, 0, 0, 1'b0);
+      end
+      begin
+        command(1, 2'd2, 1, 0, 1'b0);
+        for (int k = 0; k < 8; k++) begin
+          repeat ($urandom_range(0, 40)) @(posedge clk);
+          command(1, 2'd1, 0, k % 2 == 0 ? 1 : 0, 1'b0);
+        end
+        command(1, 2'd1, 1, 1, 1'b0);
+      end
+    join
+    repeat (200) @(posedge clk);
+    check_maps({"move loop ", what});
+  endtask
+
   // ----------------------------------------------------------------------
   // Test
   // ----------------------------------------------------------------------
-  int reset_cycles;
-
   initial begin
     failures        = 0;
     injected        = 0;
@@ -249,7 +271,7 @@ module throttle_pair_tb;
     sb_flip_to_b    = '0;
     repeat (12) @(negedge clk);
     rst_a = 1'b0;
-    repeat (5) @(negedge clk);
+    repeat ($urandom_range(1, 2 * N)) @(negedge clk);
     rst_b = 1'b0;
 
     // training
@@ -275,6 +297,8 @@ module throttle_pair_tb;
     join
     repeat (200) @(posedge clk);
     check_maps("after commands");
+
+    move_loop("after commands");
 
     // lane error toward b, replay by NAK
     inject_lane_error(1);
@@ -329,22 +353,27 @@ module throttle_pair_tb;
              delivered_a, delivered_b, b.count_nak_sent, b.count_sb_corrected, b.count_sb_dropped,
              a.count_changes, b.count_changes);
 
-    // reset of b alone in mid-traffic, for an odd or even frame shift
-    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 10;
-    traffic = 1'b1;
-    repeat (300) @(posedge clk);
-    @(negedge clk);
-    rst_b = 1'b1;
-    repeat (reset_cycles) @(negedge clk);
-    rst_b = 1'b0;
-    wait_open(600, "restart");
-    $display("restart: a %0d, shift detections %0d", a.count_restarts, shifted_a);
-    if (a.count_restarts != 1) fail($sformatf("a counted %0d restarts", a.count_restarts));
-    check_maps("after restart");
-    repeat (600) @(posedge clk);
-    traffic = 1'b0;
-    repeat (1500) @(posedge clk);
-    check_drained("after restart");
+    // resets of b alone in mid-traffic, one for each parity of the frame shift
+    for (int k = 0; k < 2; k++) begin
+      traffic = 1'b1;
+      repeat (300) @(posedge clk);
+      @(negedge clk);
+      while (b.u_throttle.u_sideband.prepare_cycle != 0) @(negedge clk);
+      rst_b = 1'b1;
+      repeat (10 + k) @(negedge clk);
+      rst_b = 1'b0;
+      wait_open(600, "restart");
+      $display("restart: a %0d, shift detections %0d", a.count_restarts, shifted_a);
+      if (a.count_restarts != 16'(k + 1)) fail($sformatf("a counted %0d restarts", a.count_restarts));
+      check_maps("after restart");
+      repeat (300) @(posedge clk);
+      move_loop("after restart");
+      repeat (300) @(posedge clk);
+      traffic = 1'b0;
+      repeat (1500) @(posedge clk);
+      check_drained("after restart");
+    end
+    if (shifted_a != 1) fail($sformatf("%0d restarts by a moved frame, 1 expected", shifted_a));
 
     if (longest_change >= CHANGE_LIMIT) fail($sformatf("a change took %0d cycles", longest_change));
     $display("longest change %0d cycles", longest_change);

@@ -342,6 +342,68 @@ module throttle_side
   end
 
   // ----------------------------------------------------------------------
+  // Ordering rules between the throttle's outputs
+  // ----------------------------------------------------------------------
+  int           send_low_cycles [N];
+  int           unmapped_cycles [N];
+  logic [N-1:0] sel_valid_q;
+  logic [N-1:0] gate_tx_q;
+
+  always_ff @(posedge clk) begin
+    sel_valid_q <= tx_sel_valid;
+    gate_tx_q   <= gate_tx;
+    for (int c = 0; c < N; c++) begin
+      send_low_cycles[c] <= ob_send[c] ? 0 : send_low_cycles[c] + 1;
+    end
+    for (int l = 0; l < N; l++) begin
+      unmapped_cycles[l] <= tx_sel_valid[l] ? 0 : unmapped_cycles[l] + 1;
+    end
+    if (!slice_rst && !link_clear && u_throttle.opened) begin
+      for (int c = 0; c < N; c++) begin
+        int takers;
+        takers = 0;
+        for (int l = 0; l < N; l++) begin
+          if (tx_sel_valid[l] && tx_sel_channel[l] == 4'(c)) takers++;
+        end
+        if (ob_send[c] && takers != 1) begin
+          $error("channel %0d sends on %0d lanes", c, takers);
+          errors = errors + 1;
+        end
+      end
+      for (int l = 0; l < N; l++) begin
+        int channel;
+        bit moved;
+        channel = int'(tx_sel_channel[l]);
+        moved   = 1'b0;
+        for (int k = 0; k < N; k++) begin
+          if (k != l && tx_sel_valid[k] && !sel_valid_q[k] && tx_sel_channel[k] == tx_sel_channel[l]) moved = 1'b1;
+        end
+        if (sel_valid_q[l] && !tx_sel_valid[l] && !moved && send_low_cycles[channel] < 2) begin
+          $error("lane %0d unmapped %0d cycles after channel %0d stopped sending", l, send_low_cycles[channel], channel);
+          errors = errors + 1;
+        end
+        if (gate_tx_q[l] && !gate_tx[l] && unmapped_cycles[l] < 2) begin
+          $error("lane %0d gated %0d cycles after it was unmapped", l, unmapped_cycles[l]);
+          errors = errors + 1;
+        end
+      end
+    end
+  end
+
+  // a GRANT of a MOVE leaves only once the channel takes the new lane
+  always_ff @(posedge clk) begin
+    if (u_throttle.c1_valid && u_throttle.opened && u_throttle.c1_grant && u_throttle.c1_grant_op == OP_MOVE) begin
+      int channel;
+      channel = int'(u_throttle.c1_slot);
+      if (!(arm_a_valid[channel] && arm_a_lane[channel] == u_throttle.c1_grant_lane) &&
+          !(arm_b_valid[channel] && arm_b_lane[channel] == u_throttle.c1_grant_lane)) begin
+        $error("GRANT of MOVE to lane %0d for channel %0d before the lane is armed", u_throttle.c1_grant_lane, channel);
+        errors = errors + 1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Receive lanes
   // ----------------------------------------------------------------------
   logic [N-1:0][9:0]      capture;
@@ -362,6 +424,11 @@ module throttle_side
         i1[l] <= entry[l][rd_ptr];
         i2[l] <= i1[l];
         i3[l] <= i2[l];
+      end else begin
+        // contents of a stopped region are not to be trusted
+        i1[l] <= {KIND_ERROR, 8'hEE};
+        i2[l] <= {KIND_ERROR, 8'hEE};
+        i3[l] <= {KIND_ERROR, 8'hEE};
       end
     end
   end
