@@ -29,6 +29,7 @@ module irlc_datapath_tb
   int sparse     = 10;       // percent of flits with at most three ones in bits 127 to 16
   int check_time = 0;        // check exact latencies (clean runs)
   int restart    = 0;        // link restart at this traffic cycle, 0 for none
+  int restart_length = 6;    // cycles of link reset
 
   initial begin
     void'($value$plusargs("phase=%d", phase));
@@ -43,6 +44,7 @@ module irlc_datapath_tb
     void'($value$plusargs("sparse=%d", sparse));
     void'($value$plusargs("check_time=%d", check_time));
     void'($value$plusargs("restart=%d", restart));
+    void'($value$plusargs("restart_length=%d", restart_length));
   end
 
   // ----------------------------------------------------------------------
@@ -276,12 +278,22 @@ module irlc_datapath_tb
   endfunction
 
   // ----------------------------------------------------------------------
+  // Scoreboard of flits sent on each channel
+  // ----------------------------------------------------------------------
+  logic [127:0] sent_store [N][SEQ_SIZE];
+  int           sent_head [N];
+  int           sent_tail [N];
+  int           discard_tail [N];
+
+  // ----------------------------------------------------------------------
   // Throttle model: maps, ACK and NAK slots
   // ----------------------------------------------------------------------
   localparam int SIDEBAND_DELAY = 24;
 
   int  start_cycle;
-  int  restart_end;
+  int  restart_at   = -1;
+  int  restart_end  = -1;
+  int  reopen_cycle = -1;
   bit  started      = 0;
   int  closing      = -1;
   int  close_at     = 0;
@@ -318,27 +330,30 @@ module irlc_datapath_tb
     end else begin
       fab_ready <= 1'b1;
 
-      // link restart: close everything, drop messages, open again later
-      if (restart != 0 && started && cycle == start_cycle + restart) begin
-        restarting  <= 1'b1;
-        restart_end <= cycle + 6;
-        restart     <= 0;
-        ctl_open    <= '0;
-        ctl_send    <= '0;
-        sel_valid   <= '0;
-        arm_a_valid <= '0;
-        start_cycle <= cycle + 60;
+      // Link restart: close everything, drop messages, open again later.
+      // The lanes are unmapped one cycle into the reset, which must turn
+      // them idle by itself.
+      restarting <= cycle >= restart_at && cycle < restart_end;
+      if (cycle == restart_at) begin
+        ctl_open     <= '0;
+        ctl_send     <= '0;
+        arm_a_valid  <= '0;
+        start_cycle  <= cycle + 60;
+        reopen_cycle <= cycle + 60;
         messages.delete();
       end
-      if (restarting && cycle == restart_end) begin
-        restarting <= 1'b0;
-        for (int c = 0; c < N; c++) sent_head[c] = sent_tail[c];
+      if (cycle == restart_at + 1) begin
+        sel_valid <= '0;
       end
 
       // open every channel on its own lane once the elastic buffer runs
       if (running && !started) begin
         started     <= 1;
         start_cycle <= cycle + 20;
+        if (restart != 0) begin
+          restart_at  <= cycle + 20 + restart;
+          restart_end <= cycle + 20 + restart + restart_length;
+        end
       end
       if (started && cycle == start_cycle) begin
         ctl_open    <= '1;
@@ -459,9 +474,6 @@ module irlc_datapath_tb
   // ----------------------------------------------------------------------
   // Fabric sources
   // ----------------------------------------------------------------------
-  logic [127:0] sent_store [N][SEQ_SIZE];
-  int           sent_head [N];
-  int           sent_tail [N];
   int           send_cycle [N][SEQ_SIZE];
   int           link_cycle [N][SEQ_SIZE];
   int           source_credits [N];
@@ -504,7 +516,9 @@ module irlc_datapath_tb
           source_credits[c] = 0;
         end
         if (source_credits[c] > 128) $error("channel %0d: %0d credits", c, source_credits[c]);
+        if (cycle == restart_at) discard_tail[c] = sent_tail[c];
         if (source_credits[c] > 0 && low_cycles[c] < 4 && cycle < start_cycle + cycles
+            && !(cycle >= restart_at && cycle < restart_end)
             && $urandom_range(0, 99) < rate) begin
           logic [127:0] flit;
           flit = make_flit(c, seq[c] % SEQ_SIZE);
@@ -532,6 +546,7 @@ module irlc_datapath_tb
   int sink_head [N];
   int sink_tail [N];
   int flits_delivered = 0;
+  int flits_discarded = 0;
   int out_min = 1 << 30;
   int out_max = 0;
   int in_min  = 1 << 30;
@@ -577,6 +592,10 @@ module irlc_datapath_tb
           sink_free_at[c][sink_tail[c] % 256] = cycle + (stall > 0 ? $urandom_range(0, stall) : 0);
           sink_tail[c]++;
         end
+        if (cycle == restart_at + 1) begin
+          flits_discarded += discard_tail[c] - sent_head[c];
+          sent_head[c]     = discard_tail[c];
+        end
         if (sink_head[c] != sink_tail[c] && sink_free_at[c][sink_head[c] % 256] <= cycle) begin
           sink_head[c]++;
           sink_return[c]++;
@@ -609,6 +628,10 @@ module irlc_datapath_tb
           errors++;
         end
         if (word_class == WORD_MARKER) markers_seen++;
+        if (restart_at >= 0 && cycle - 1 > restart_at && cycle - 1 <= reopen_cycle + 2 && word != {9'h1FF, 128'b0}) begin
+          $error("lane %0d: word %h during the link restart", l, word);
+          errors++;
+        end
         if (word_class == WORD_FLIT) begin
           int channel;
           int number;
@@ -677,6 +700,47 @@ module irlc_datapath_tb
 
   for (genvar c = 0; c < N; c++) begin : g_credit
     assign ib_credits[c] = g_ch[c].u_ib.credits;
+  end
+
+  // ----------------------------------------------------------------------
+  // Known control outputs after reset, in a four-state simulator
+  // ----------------------------------------------------------------------
+  always @(posedge core_clk) begin
+    if (!rst && cycle > 16) begin
+      if ($isunknown({fab_in_credit, fab_in_open, ob_valid, ob_parked_empty, ob_idle, ob_accept, lnk_tx,
+                      fab_out_valid, delivered, expected, drop, ib_empty, ib_deliver, running, rd_ptr,
+                      lane_corrected, lane_uncorrectable})) begin
+        $error("control output unknown after reset");
+        errors++;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Reset values in the first cycle after each reset
+  // ----------------------------------------------------------------------
+  logic link_rst_q   = 1'b1;
+  int   reset_checks = 0;
+
+  always @(posedge core_clk) begin
+    link_rst_q <= link_rst;
+    if (!link_rst && link_rst_q) begin
+      reset_checks++;
+      for (int c = 0; c < N; c++) begin
+        if (drop[c] || expected[c*8 +: 8] != 0 || delivered[c*8 +: 8] != 0 || fab_out_valid[c] || !ib_empty[c]) begin
+          $error("channel %0d: inbound slice not in its reset state after reset", c);
+          errors++;
+        end
+        if (!ob_parked_empty[c] || ob_accept[c] || fab_in_open[c] || fab_in_credit[c] || ob_valid[c]) begin
+          $error("channel %0d: outbound slice not in its reset state after reset", c);
+          errors++;
+        end
+        if (lnk_tx[c*WORD_BITS +: WORD_BITS] != {9'h1FF, 128'b0}) begin
+          $error("lane %0d: not idle after reset", c);
+          errors++;
+        end
+      end
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -756,11 +820,12 @@ module irlc_datapath_tb
         errors++;
       end
     end
-    $display("N %0d phase %0d: sent %0d delivered %0d left %0d, markers %0d, NAKs %0d",
-             N, phase, flits_sent, flits_delivered, left, markers_seen, naks_sent);
+    $display("N %0d phase %0d: sent %0d delivered %0d discarded %0d left %0d, markers %0d, NAKs %0d",
+             N, phase, flits_sent, flits_delivered, flits_discarded, left, markers_seen, naks_sent);
     $display("errors injected %0d single %0d double, words corrected %0d uncorrectable %0d, decoded %0d, DROP entries %0d",
              injected_one, injected_two, corrected_total, uncorrectable_total, decoded, drop_entries);
-    $display("latency outbound %0d to %0d, inbound %0d to %0d cycles", out_min, out_max, in_min, in_max);
+    $display("latency outbound %0d to %0d, inbound %0d to %0d cycles, reset checks %0d", out_min, out_max, in_min, in_max,
+             reset_checks);
     if (errors == 0 && left == 0 && flits_delivered > 0) begin
       $display("PASS");
     end else begin
