@@ -8,7 +8,7 @@ module irlc_rx_lane
   // rx_clk side
   input  logic                   rx_clk,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                   rx_rst,           // unused: capture and entries hold data only
+  input  logic                   rx_rst,           // capture and entries need no reset
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [WORD_BITS-1:0]   lnk_word,         // east-edge pins
   input  logic [1:0]             wr_ptr,           // shared write entry
