@@ -32,11 +32,11 @@ module irlc_sideband
   output logic                   rx_shifted,       // the mirror's frame has moved
 
   // received symbols, one per slot of the locked frame
-  output logic                   ev_valid,
-  output logic [LANE_BITS-1:0]   ev_slot,
-  output logic [2:0]             ev_opcode,
-  output logic [7:0]             ev_argument,
-  output logic                   ev_dropped,
+  output logic                   rx_valid,
+  output logic [LANE_BITS-1:0]   rx_slot,
+  output logic [2:0]             rx_opcode,
+  output logic [7:0]             rx_argument,
+  output logic                   rx_dropped,
 
   // saturating counters
   output logic [15:0]            count_corrected,
@@ -272,25 +272,25 @@ module irlc_sideband
   // ----------------------------------------------------------------------
   // Events
   // ----------------------------------------------------------------------
-  logic ev_corrected;
+  logic rx_corrected;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_lock      <= 1'b0;
-      ev_valid     <= 1'b0;
-      ev_slot      <= '0;
-      ev_opcode    <= '0;
-      ev_argument  <= '0;
-      ev_corrected <= 1'b0;
-      ev_dropped   <= 1'b0;
+      rx_valid     <= 1'b0;
+      rx_slot      <= '0;
+      rx_opcode    <= '0;
+      rx_argument  <= '0;
+      rx_corrected <= 1'b0;
+      rx_dropped   <= 1'b0;
     end else begin
       rx_lock      <= lock_hit;
-      ev_valid     <= at_slot;
-      ev_slot      <= slot_here;
-      ev_opcode    <= payload[10:8];
-      ev_argument  <= payload[7:0];
-      ev_corrected <= corrected && !dropped;
-      ev_dropped   <= dropped;
+      rx_valid     <= at_slot;
+      rx_slot      <= slot_here;
+      rx_opcode    <= payload[10:8];
+      rx_argument  <= payload[7:0];
+      rx_corrected <= corrected && !dropped;
+      rx_dropped   <= dropped;
     end
   end
 
@@ -302,10 +302,10 @@ module irlc_sideband
       count_corrected <= '0;
       count_dropped   <= '0;
     end else begin
-      if (ev_valid && ev_corrected && count_corrected != 16'hFFFF) begin
+      if (rx_valid && rx_corrected && count_corrected != 16'hFFFF) begin
         count_corrected <= count_corrected + 1'b1;
       end
-      if (ev_valid && ev_dropped && count_dropped != 16'hFFFF) begin
+      if (rx_valid && rx_dropped && count_dropped != 16'hFFFF) begin
         count_dropped <= count_dropped + 1'b1;
       end
     end

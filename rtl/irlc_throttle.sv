@@ -161,11 +161,11 @@ module irlc_throttle
   logic                 active;
   logic                 rx_lock;
   logic                 rx_shifted;
-  logic                 ev_valid;
-  logic [LANE_BITS-1:0] ev_slot;
-  logic [2:0]           ev_opcode;
-  logic [7:0]           ev_argument;
-  logic                 ev_dropped;
+  logic                 rx_valid;
+  logic [LANE_BITS-1:0] rx_slot;
+  logic [2:0]           rx_opcode;
+  logic [7:0]           rx_argument;
+  logic                 rx_dropped;
 
   irlc_sideband #(
     .N (N)
@@ -187,29 +187,29 @@ module irlc_throttle
     .relock           (!active),
     .rx_lock          (rx_lock),
     .rx_shifted       (rx_shifted),
-    .ev_valid         (ev_valid),
-    .ev_slot          (ev_slot),
-    .ev_opcode        (ev_opcode),
-    .ev_argument      (ev_argument),
-    .ev_dropped       (ev_dropped),
+    .rx_valid         (rx_valid),
+    .rx_slot          (rx_slot),
+    .rx_opcode        (rx_opcode),
+    .rx_argument      (rx_argument),
+    .rx_dropped       (rx_dropped),
     .count_corrected  (count_sb_corrected),
     .count_dropped    (count_sb_dropped)
   );
 
   // received messages
-  logic ev_good;
-  logic ev_train;
-  logic ev_ack;
-  logic ev_nak;
-  logic ev_grant;
-  logic ev_request;
+  logic rx_good;
+  logic rx_train;
+  logic rx_ack;
+  logic rx_nak;
+  logic rx_grant;
+  logic rx_request;
 
-  assign ev_good    = ev_valid && !ev_dropped;
-  assign ev_train   = ev_good && ev_opcode == OP_TRAIN;
-  assign ev_ack     = ev_good && ev_opcode == OP_ACK;
-  assign ev_nak     = ev_good && ev_opcode == OP_NAK;
-  assign ev_grant   = ev_good && ev_opcode == OP_GRANT;
-  assign ev_request = ev_good && (ev_opcode == OP_MOVE || ev_opcode == OP_CLOSE || ev_opcode == OP_DONE);
+  assign rx_good    = rx_valid && !rx_dropped;
+  assign rx_train   = rx_good && rx_opcode == OP_TRAIN;
+  assign rx_ack     = rx_good && rx_opcode == OP_ACK;
+  assign rx_nak     = rx_good && rx_opcode == OP_NAK;
+  assign rx_grant   = rx_good && rx_opcode == OP_GRANT;
+  assign rx_request = rx_good && (rx_opcode == OP_MOVE || rx_opcode == OP_CLOSE || rx_opcode == OP_DONE);
 
   // ----------------------------------------------------------------------
   // Link state
@@ -224,10 +224,13 @@ module irlc_throttle
   logic                 open_now;
   logic                 gates_forced;
 
-  assign restart       = active && ((ev_train && !ev_argument[7]) ||
-                                    (ev_valid && ev_dropped && drop_run == 2'd3) ||
+  // link_clear stays high for CLEAR_CYCLES so that the link reset, which
+  // the top registers once more, outlasts the fabric's four-cycle window
+  // after fab_in_open falls and reaches every region through its gate.
+  assign restart       = active && ((rx_train && !rx_argument[7]) ||
+                                    (rx_valid && rx_dropped && drop_run == 2'd3) ||
                                     rx_shifted);
-  assign become_active = !active && !link_clear && train_seen && ev_good && (ev_opcode != OP_TRAIN || ev_argument[7]);
+  assign become_active = !active && !link_clear && train_seen && rx_good && (rx_opcode != OP_TRAIN || rx_argument[7]);
   assign open_now      = active && !opened && open_timer == OPEN_BITS'(OPEN_DELAY - 1);
   assign gates_forced  = restart || link_clear || !opened;
 
@@ -265,8 +268,8 @@ module irlc_throttle
         clear_timer <= clear_timer - 1'b1;
       end
       link_clear <= clear_timer != 3'd0;
-      if (ev_valid) begin
-        drop_run <= !ev_dropped ? 2'd0 : drop_run == 2'd3 ? 2'd3 : drop_run + 1'b1;
+      if (rx_valid) begin
+        drop_run <= !rx_dropped ? 2'd0 : drop_run == 2'd3 ? 2'd3 : drop_run + 1'b1;
       end
     end
   end
@@ -277,29 +280,29 @@ module irlc_throttle
   // Outbound maps and change sequencer
   // ----------------------------------------------------------------------
   typedef enum logic [2:0] {
-    SEQ_IDLE,
-    SEQ_ASK_MOVE,
-    SEQ_SWITCH_DRAIN,
-    SEQ_ASK_DONE,
-    SEQ_CLOSE_DRAIN,
-    SEQ_ASK_CLOSE
-  } seq_state_t;
+    CHANGE_IDLE,
+    CHANGE_ASK_MOVE,
+    CHANGE_SWITCH_DRAIN,
+    CHANGE_ASK_DONE,
+    CHANGE_CLOSE_DRAIN,
+    CHANGE_ASK_CLOSE
+  } change_state_t;
 
   logic [N-1:0]                tx_open;
   logic [N-1:0][LANE_BITS-1:0] tx_lane;
   logic [N-1:0]                sel_valid;
   logic [N-1:0][LANE_BITS-1:0] sel_channel;
 
-  seq_state_t           seq_state;
-  logic [1:0]           seq_kind;
-  logic [LANE_BITS-1:0] seq_channel;
-  logic [LANE_BITS-1:0] seq_lane_new;
-  logic [LANE_BITS-1:0] seq_lane_old;
-  logic [2:0]           seq_timer;
-  logic                 seq_asking;
-  logic [2:0]           seq_ask_op;
-  logic [LANE_BITS-1:0] seq_ask_lane;
-  logic                 seq_end;
+  change_state_t        change_state;
+  logic [1:0]           change_kind;
+  logic [LANE_BITS-1:0] change_channel;
+  logic [LANE_BITS-1:0] change_lane_new;
+  logic [LANE_BITS-1:0] change_lane_old;
+  logic [2:0]           change_timer;
+  logic                 change_asking;
+  logic [2:0]           change_ask_op;
+  logic [LANE_BITS-1:0] change_ask_lane;
+  logic                 change_end;
   logic                 grant_hit;
 
   logic                 start_valid;
@@ -307,11 +310,15 @@ module irlc_throttle
   logic [LANE_BITS-1:0] start_channel;
   logic [LANE_BITS-1:0] start_lane;
 
-  assign seq_asking   = seq_state == SEQ_ASK_MOVE || seq_state == SEQ_ASK_DONE || seq_state == SEQ_ASK_CLOSE;
-  assign seq_ask_op   = seq_state == SEQ_ASK_CLOSE ? OP_CLOSE : seq_state == SEQ_ASK_DONE ? OP_DONE : OP_MOVE;
-  assign seq_ask_lane = seq_state == SEQ_ASK_CLOSE ? '0 : seq_lane_new;
-  assign seq_end      = grant_hit && (seq_state == SEQ_ASK_DONE || seq_state == SEQ_ASK_CLOSE ||
-                                      (seq_state == SEQ_ASK_MOVE && seq_kind == KIND_OPEN));
+  assign change_asking   = change_state == CHANGE_ASK_MOVE ||
+                           change_state == CHANGE_ASK_DONE ||
+                           change_state == CHANGE_ASK_CLOSE;
+  assign change_ask_op   = change_state == CHANGE_ASK_CLOSE ? OP_CLOSE :
+                           change_state == CHANGE_ASK_DONE  ? OP_DONE  : OP_MOVE;
+  assign change_ask_lane = change_state == CHANGE_ASK_CLOSE ? '0 : change_lane_new;
+  assign change_end      = grant_hit && (change_state == CHANGE_ASK_DONE ||
+                                         change_state == CHANGE_ASK_CLOSE ||
+                                         (change_state == CHANGE_ASK_MOVE && change_kind == KIND_OPEN));
 
   // GRANT of the request in progress
   always_ff @(posedge clk) begin
@@ -319,11 +326,11 @@ module irlc_throttle
       grant_hit <= 1'b0;
     end else begin
       grant_hit <= opened &&
-                   seq_asking &&
-                   ev_grant &&
-                   ev_slot == seq_channel &&
-                   ev_argument[6:4] == seq_ask_op &&
-                   ev_argument[3:0] == seq_ask_lane;
+                   change_asking &&
+                   rx_grant &&
+                   rx_slot == change_channel &&
+                   rx_argument[6:4] == change_ask_op &&
+                   rx_argument[3:0] == change_ask_lane;
     end
   end
 
@@ -332,12 +339,12 @@ module irlc_throttle
   // channel always leaves. A move switches both lanes' selects at once.
   always_ff @(posedge clk) begin
     if (rst || restart) begin
-      seq_state    <= SEQ_IDLE;
-      seq_kind     <= KIND_MOVE;
-      seq_channel  <= '0;
-      seq_lane_new <= '0;
-      seq_lane_old <= '0;
-      seq_timer    <= '0;
+      change_state    <= CHANGE_IDLE;
+      change_kind     <= KIND_MOVE;
+      change_channel  <= '0;
+      change_lane_new <= '0;
+      change_lane_old <= '0;
+      change_timer    <= '0;
       for (int c = 0; c < N; c++) begin
         tx_open[c] <= 1'b0;
         tx_lane[c] <= LANE_BITS'(c);
@@ -349,7 +356,7 @@ module irlc_throttle
         sel_channel[l] <= LANE_BITS'(l);
       end
     end else if (open_now) begin
-      seq_state <= SEQ_IDLE;
+      change_state <= CHANGE_IDLE;
       for (int c = 0; c < N; c++) begin
         tx_open[c] <= 1'b1;
         tx_lane[c] <= LANE_BITS'(c);
@@ -361,16 +368,16 @@ module irlc_throttle
         sel_channel[l] <= LANE_BITS'(l);
       end
     end else begin
-      case (seq_state)
-        SEQ_IDLE: begin
+      case (change_state)
+        CHANGE_IDLE: begin
           if (start_valid) begin
-            seq_kind     <= start_kind;
-            seq_channel  <= start_channel;
-            seq_lane_new <= start_lane;
-            seq_lane_old <= pick_lane(tx_lane, start_channel);
-            seq_timer    <= '0;
+            change_kind     <= start_kind;
+            change_channel  <= start_channel;
+            change_lane_new <= start_lane;
+            change_lane_old <= pick_lane(tx_lane, start_channel);
+            change_timer    <= '0;
             if (start_kind == KIND_CLOSE) begin
-              seq_state <= SEQ_CLOSE_DRAIN;
+              change_state <= CHANGE_CLOSE_DRAIN;
               for (int c = 0; c < N; c++) begin
                 if (LANE_BITS'(c) == start_channel) begin
                   tx_open[c] <= 1'b0;
@@ -379,66 +386,66 @@ module irlc_throttle
                 end
               end
             end else begin
-              seq_state <= SEQ_ASK_MOVE;
+              change_state <= CHANGE_ASK_MOVE;
             end
           end
         end
 
-        SEQ_ASK_MOVE: begin
+        CHANGE_ASK_MOVE: begin
           if (grant_hit) begin
             for (int l = 0; l < N; l++) begin
-              if (LANE_BITS'(l) == seq_lane_new) begin
+              if (LANE_BITS'(l) == change_lane_new) begin
                 sel_valid[l]   <= 1'b1;
-                sel_channel[l] <= seq_channel;
-              end else if (LANE_BITS'(l) == seq_lane_old && seq_kind == KIND_MOVE) begin
+                sel_channel[l] <= change_channel;
+              end else if (LANE_BITS'(l) == change_lane_old && change_kind == KIND_MOVE) begin
                 sel_valid[l]   <= 1'b0;
               end
             end
             for (int c = 0; c < N; c++) begin
-              if (LANE_BITS'(c) == seq_channel) begin
-                tx_lane[c] <= seq_lane_new;
-                if (seq_kind == KIND_OPEN) begin
+              if (LANE_BITS'(c) == change_channel) begin
+                tx_lane[c] <= change_lane_new;
+                if (change_kind == KIND_OPEN) begin
                   tx_open[c] <= 1'b1;
                   ob_open[c] <= 1'b1;
                   ob_send[c] <= 1'b1;
                 end
               end
             end
-            seq_timer <= '0;
-            seq_state <= seq_kind == KIND_OPEN ? SEQ_IDLE : SEQ_SWITCH_DRAIN;
+            change_timer <= '0;
+            change_state <= change_kind == KIND_OPEN ? CHANGE_IDLE : CHANGE_SWITCH_DRAIN;
           end
         end
 
-        SEQ_SWITCH_DRAIN: begin
-          seq_timer <= seq_timer + 1'b1;
-          if (seq_timer == 3'd1) begin
-            seq_state <= SEQ_ASK_DONE;
+        CHANGE_SWITCH_DRAIN: begin
+          change_timer <= change_timer + 1'b1;
+          if (change_timer == 3'd1) begin
+            change_state <= CHANGE_ASK_DONE;
           end
         end
 
-        SEQ_CLOSE_DRAIN: begin
-          seq_timer <= seq_timer + 1'b1;
-          if (seq_timer == 3'd2) begin
+        CHANGE_CLOSE_DRAIN: begin
+          change_timer <= change_timer + 1'b1;
+          if (change_timer == 3'd2) begin
             for (int l = 0; l < N; l++) begin
-              if (LANE_BITS'(l) == seq_lane_old) begin
+              if (LANE_BITS'(l) == change_lane_old) begin
                 sel_valid[l] <= 1'b0;
               end
             end
           end
-          if (seq_timer == 3'd4) begin
-            seq_state <= SEQ_ASK_CLOSE;
+          if (change_timer == 3'd4) begin
+            change_state <= CHANGE_ASK_CLOSE;
           end
         end
 
-        SEQ_ASK_DONE,
-        SEQ_ASK_CLOSE: begin
+        CHANGE_ASK_DONE,
+        CHANGE_ASK_CLOSE: begin
           if (grant_hit) begin
-            seq_state <= SEQ_IDLE;
+            change_state <= CHANGE_IDLE;
           end
         end
 
         default: begin
-          seq_state <= SEQ_IDLE;
+          change_state <= CHANGE_IDLE;
         end
       endcase
     end
@@ -453,25 +460,25 @@ module irlc_throttle
     if (rst || restart) begin
       change_busy <= 1'b0;
     end else begin
-      change_busy <= start_valid || (seq_state != SEQ_IDLE && !seq_end);
+      change_busy <= start_valid || (change_state != CHANGE_IDLE && !change_end);
     end
   end
 
   // ----------------------------------------------------------------------
   // Software command
   // ----------------------------------------------------------------------
-  logic [1:0]           command_op;
-  logic [LANE_BITS-1:0] command_channel;
-  logic [LANE_BITS-1:0] command_lane;
-  logic [1:0]           command_age;
-  logic                 command_running;
-  logic                 check_channel_in;
-  logic                 check_channel_open;
-  logic                 check_lane_free;
-  logic                 command_ok;
-  logic                 take_allowed;
-  logic                 take_command;
-  logic                 take_policy;
+  logic [1:0]             command_op;
+  logic [LANE_BITS-1:0]   command_channel;
+  logic [LANE_BITS-1:0]   command_lane;
+  logic [1:0]             command_age;
+  logic                   command_running;
+  logic                   check_channel_in;
+  logic                   check_channel_open;
+  logic                   check_lane_free;
+  logic                   command_ok;
+  logic                   take_allowed;
+  logic                   take_command;
+  logic                   take_policy;
   logic [SETTLE_BITS-1:0] settle_count;
 
   // checks of the pending command, one cycle behind the maps
@@ -493,14 +500,14 @@ module irlc_throttle
   // A new change waits until the maps, the checks and the policy
   // pipeline have settled after the last one.
   always_ff @(posedge clk) begin
-    if (rst || restart || !opened || start_valid || seq_state != SEQ_IDLE) begin
+    if (rst || restart || !opened || start_valid || change_state != CHANGE_IDLE) begin
       settle_count <= SETTLE_BITS'(SETTLE_CYCLES);
     end else if (settle_count != '0) begin
       settle_count <= settle_count - 1'b1;
     end
   end
 
-  assign take_allowed = opened && !restart && seq_state == SEQ_IDLE && !start_valid && settle_count == '0;
+  assign take_allowed = opened && !restart && change_state == CHANGE_IDLE && !start_valid && settle_count == '0;
   assign take_command = take_allowed && cmd_pending && command_age[1] && !cmd_valid;
 
   always_ff @(posedge clk) begin
@@ -531,7 +538,7 @@ module irlc_throttle
       end
       if (restart) begin
         command_running <= 1'b0;
-      end else if (seq_end && command_running) begin
+      end else if (change_end && command_running) begin
         cmd_done        <= 1'b1;
         command_running <= 1'b0;
       end
@@ -767,35 +774,36 @@ module irlc_throttle
   logic [N-1:0][2:0]           warm_count;
   logic [N-1:0]                rx_warm;
 
-  // request with the channel's entry
-  logic                 a1_valid;
-  logic [LANE_BITS-1:0] a1_slot;
-  logic [2:0]           a1_op;
-  logic [LANE_BITS-1:0] a1_lane;
-  logic                 a1_open;
-  logic [LANE_BITS-1:0] a1_lane_a;
-  logic                 a1_second_on;
-  logic [LANE_BITS-1:0] a1_second_lane;
+  // Requests that arrive before this side has opened its channels stay
+  // unanswered. The mirror repeats them every request frame.
+  logic                 request_valid;
+  logic [LANE_BITS-1:0] request_channel;
+  logic [2:0]           request_op;
+  logic [LANE_BITS-1:0] request_lane;
+  logic                 request_open;
+  logic [LANE_BITS-1:0] request_lane_a;
+  logic                 request_second_on;
+  logic [LANE_BITS-1:0] request_second_lane;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
-      a1_valid       <= 1'b0;
-      a1_slot        <= '0;
-      a1_op          <= '0;
-      a1_lane        <= '0;
-      a1_open        <= 1'b0;
-      a1_lane_a      <= '0;
-      a1_second_on   <= 1'b0;
-      a1_second_lane <= '0;
+      request_valid       <= 1'b0;
+      request_channel     <= '0;
+      request_op          <= '0;
+      request_lane        <= '0;
+      request_open        <= 1'b0;
+      request_lane_a      <= '0;
+      request_second_on   <= 1'b0;
+      request_second_lane <= '0;
     end else begin
-      a1_valid       <= opened && ev_request && 32'(ev_slot) < N;
-      a1_slot        <= ev_slot;
-      a1_op          <= ev_opcode;
-      a1_lane        <= ev_argument[3:0];
-      a1_open        <= pick_bit(rx_open, ev_slot);
-      a1_lane_a      <= pick_lane(rx_lane, ev_slot);
-      a1_second_on   <= pick_bit(rx_second_on, ev_slot);
-      a1_second_lane <= pick_lane(rx_second_lane, ev_slot);
+      request_valid       <= opened && rx_request && 32'(rx_slot) < N;
+      request_channel     <= rx_slot;
+      request_op          <= rx_opcode;
+      request_lane        <= rx_argument[3:0];
+      request_open        <= pick_bit(rx_open, rx_slot);
+      request_lane_a      <= pick_lane(rx_lane, rx_slot);
+      request_second_on   <= pick_bit(rx_second_on, rx_slot);
+      request_second_lane <= pick_lane(rx_second_lane, rx_slot);
     end
   end
 
@@ -806,25 +814,25 @@ module irlc_throttle
   logic answer_now;
   logic needs_warm;
 
-  assign on_lane_a     = a1_open && a1_lane_a == a1_lane;
-  assign on_lane_b     = a1_open && a1_second_on && a1_second_lane == a1_lane;
-  assign lane_in_range = 32'(a1_lane) < N;
-  assign answer_now    = a1_valid && (a1_op != OP_MOVE || lane_in_range);
-  assign needs_warm    = a1_op == OP_MOVE && !on_lane_a && !on_lane_b;
+  assign on_lane_a     = request_open && request_lane_a == request_lane;
+  assign on_lane_b     = request_open && request_second_on && request_second_lane == request_lane;
+  assign lane_in_range = 32'(request_lane) < N;
+  assign answer_now    = request_valid && (request_op != OP_MOVE || lane_in_range);
+  assign needs_warm    = request_op == OP_MOVE && !on_lane_a && !on_lane_b;
 
   // GRANT composed this cycle, so the answer can be dropped
-  logic                 c1_valid;
-  logic [LANE_BITS-1:0] c1_slot;
-  logic                 c1_request;
-  logic [COUNT_BITS-1:0] c1_delivered;
-  logic [COUNT_BITS-1:0] c1_expected;
-  logic                 c1_drop;
-  logic                 c1_grant;
-  logic [2:0]           c1_grant_op;
-  logic [LANE_BITS-1:0] c1_grant_lane;
-  logic                 grant_sent;
+  logic                  slot_valid;
+  logic [LANE_BITS-1:0]  slot_index;
+  logic                  slot_request_frame;
+  logic [COUNT_BITS-1:0] slot_delivered;
+  logic [COUNT_BITS-1:0] slot_expected;
+  logic                  slot_drop;
+  logic                  slot_grant;
+  logic [2:0]            slot_grant_op;
+  logic [LANE_BITS-1:0]  slot_grant_lane;
+  logic                  grant_sent;
 
-  assign grant_sent = c1_valid && opened && c1_grant;
+  assign grant_sent = slot_valid && opened && slot_grant;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -847,25 +855,25 @@ module irlc_throttle
       end
     end else begin
       for (int s = 0; s < N; s++) begin
-        if (answer_now && a1_slot == LANE_BITS'(s)) begin
+        if (answer_now && request_channel == LANE_BITS'(s)) begin
           answer_pending[s] <= 1'b1;
           answer_warm[s]    <= needs_warm;
-          answer_op[s]      <= a1_op;
-          answer_lane[s]    <= a1_lane;
-          case (a1_op)
+          answer_op[s]      <= request_op;
+          answer_lane[s]    <= request_lane;
+          case (request_op)
             OP_MOVE: begin
-              if (needs_warm && a1_open) begin
+              if (needs_warm && request_open) begin
                 rx_second_on[s]   <= 1'b1;
-                rx_second_lane[s] <= a1_lane;
+                rx_second_lane[s] <= request_lane;
               end else if (needs_warm) begin
                 rx_open[s]        <= 1'b1;
-                rx_lane[s]        <= a1_lane;
+                rx_lane[s]        <= request_lane;
                 rx_second_on[s]   <= 1'b0;
               end
             end
             OP_DONE: begin
               if (on_lane_b) begin
-                rx_lane[s]        <= a1_lane;
+                rx_lane[s]        <= request_lane;
                 rx_second_on[s]   <= 1'b0;
               end
             end
@@ -874,8 +882,8 @@ module irlc_throttle
               rx_second_on[s]   <= 1'b0;
             end
           endcase
-        end else if (grant_sent && c1_slot == LANE_BITS'(s) &&
-                     answer_op[s] == c1_grant_op && answer_lane[s] == c1_grant_lane) begin
+        end else if (grant_sent && slot_index == LANE_BITS'(s) &&
+                     answer_op[s] == slot_grant_op && answer_lane[s] == slot_grant_lane) begin
           answer_pending[s] <= 1'b0;
         end
       end
@@ -956,51 +964,51 @@ module irlc_throttle
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      c1_valid      <= 1'b0;
-      c1_slot       <= '0;
-      c1_request    <= 1'b0;
-      c1_delivered  <= '0;
-      c1_expected   <= '0;
-      c1_drop       <= 1'b0;
-      c1_grant      <= 1'b0;
-      c1_grant_op   <= '0;
-      c1_grant_lane <= '0;
+      slot_valid         <= 1'b0;
+      slot_index         <= '0;
+      slot_request_frame <= 1'b0;
+      slot_delivered     <= '0;
+      slot_expected      <= '0;
+      slot_drop          <= 1'b0;
+      slot_grant         <= 1'b0;
+      slot_grant_op      <= '0;
+      slot_grant_lane    <= '0;
     end else begin
-      c1_valid      <= tx_prepare;
-      c1_slot       <= tx_slot;
-      c1_request    <= tx_request_frame;
-      c1_delivered  <= select_count(ib_delivered_count, tx_slot_select);
-      c1_expected   <= select_count(ib_expected_count, tx_slot_select);
-      c1_drop       <= |(ib_drop & tx_slot_select);
-      c1_grant      <= |(grant_ready & tx_slot_select);
-      c1_grant_op   <= '0;
-      c1_grant_lane <= '0;
+      slot_valid         <= tx_prepare;
+      slot_index         <= tx_slot;
+      slot_request_frame <= tx_request_frame;
+      slot_delivered     <= select_count(ib_delivered_count, tx_slot_select);
+      slot_expected      <= select_count(ib_expected_count, tx_slot_select);
+      slot_drop          <= |(ib_drop & tx_slot_select);
+      slot_grant         <= |(grant_ready & tx_slot_select);
+      slot_grant_op      <= '0;
+      slot_grant_lane    <= '0;
       for (int s = 0; s < N; s++) begin
         if (tx_slot_select[s]) begin
-          c1_grant_op   <= answer_op[s];
-          c1_grant_lane <= answer_lane[s];
+          slot_grant_op      <= answer_op[s];
+          slot_grant_lane    <= answer_lane[s];
         end
       end
     end
   end
 
-  assign compose_own = c1_request && seq_asking && c1_slot == seq_channel;
-  assign compose_nak = c1_valid && opened && !c1_grant && !compose_own && c1_drop;
+  assign compose_own = slot_request_frame && change_asking && slot_index == change_channel;
+  assign compose_nak = slot_valid && opened && !slot_grant && !compose_own && slot_drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       payload <= '0;
-    end else if (c1_valid) begin
+    end else if (slot_valid) begin
       if (!opened) begin
-        payload <= {OP_TRAIN, train_seen, c1_slot, TRAIN_PATTERN};
-      end else if (c1_grant) begin
-        payload <= {OP_GRANT, 1'b0, c1_grant_op, c1_grant_lane};
+        payload <= {OP_TRAIN, train_seen, slot_index, TRAIN_PATTERN};
+      end else if (slot_grant) begin
+        payload <= {OP_GRANT, 1'b0, slot_grant_op, slot_grant_lane};
       end else if (compose_own) begin
-        payload <= {seq_ask_op, 4'b0000, seq_ask_lane};
-      end else if (c1_drop) begin
-        payload <= {OP_NAK, c1_expected};
+        payload <= {change_ask_op, 4'b0000, change_ask_lane};
+      end else if (slot_drop) begin
+        payload <= {OP_NAK, slot_expected};
       end else begin
-        payload <= {OP_ACK, c1_delivered};
+        payload <= {OP_ACK, slot_delivered};
       end
     end
   end
@@ -1016,9 +1024,9 @@ module irlc_throttle
       ob_nak_valid <= '0;
       ob_count     <= '0;
     end else begin
-      ob_ack_valid <= opened && ev_ack ? one_hot(ev_slot) : '0;
-      ob_nak_valid <= opened && ev_nak ? one_hot(ev_slot) : '0;
-      ob_count     <= ev_argument;
+      ob_ack_valid <= opened && rx_ack ? one_hot(rx_slot) : '0;
+      ob_nak_valid <= opened && rx_nak ? one_hot(rx_slot) : '0;
+      ob_count     <= rx_argument;
     end
   end
 
@@ -1040,9 +1048,10 @@ module irlc_throttle
     end
   end
 
-  assign lane_preparing = seq_state == SEQ_ASK_MOVE ? one_hot(seq_lane_new) : '0;
-  assign lane_draining  = seq_state == SEQ_SWITCH_DRAIN || seq_state == SEQ_CLOSE_DRAIN ? one_hot(seq_lane_old) : '0;
-  assign slice_changing = (seq_state != SEQ_IDLE ? one_hot(seq_channel) : '0) |
+  assign lane_preparing = change_state == CHANGE_ASK_MOVE ? one_hot(change_lane_new) : '0;
+  assign lane_draining  = change_state == CHANGE_SWITCH_DRAIN || change_state == CHANGE_CLOSE_DRAIN ?
+                          one_hot(change_lane_old) : '0;
+  assign slice_changing = (change_state != CHANGE_IDLE ? one_hot(change_channel) : '0) |
                           (start_valid ? one_hot(start_channel) : '0);
 
   always_ff @(posedge clk) begin
@@ -1083,10 +1092,10 @@ module irlc_throttle
       if (compose_nak) begin
         count_nak_sent <= saturate_increment(count_nak_sent);
       end
-      if (opened && ev_nak) begin
+      if (opened && rx_nak) begin
         count_nak_received <= saturate_increment(count_nak_received);
       end
-      if (seq_end && !restart) begin
+      if (change_end && !restart) begin
         count_changes <= saturate_increment(count_changes);
       end
       if (restart) begin

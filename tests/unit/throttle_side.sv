@@ -392,12 +392,12 @@ module throttle_side
 
   // a GRANT of a MOVE leaves only once the channel takes the new lane
   always_ff @(posedge clk) begin
-    if (u_throttle.c1_valid && u_throttle.opened && u_throttle.c1_grant && u_throttle.c1_grant_op == OP_MOVE) begin
+    if (u_throttle.slot_valid && u_throttle.opened && u_throttle.slot_grant && u_throttle.slot_grant_op == OP_MOVE) begin
       int channel;
-      channel = int'(u_throttle.c1_slot);
-      if (!(arm_a_valid[channel] && arm_a_lane[channel] == u_throttle.c1_grant_lane) &&
-          !(arm_b_valid[channel] && arm_b_lane[channel] == u_throttle.c1_grant_lane)) begin
-        $error("GRANT of MOVE to lane %0d for channel %0d before the lane is armed", u_throttle.c1_grant_lane, channel);
+      channel = int'(u_throttle.slot_index);
+      if (!(arm_a_valid[channel] && arm_a_lane[channel] == u_throttle.slot_grant_lane) &&
+          !(arm_b_valid[channel] && arm_b_lane[channel] == u_throttle.slot_grant_lane)) begin
+        $error("GRANT of MOVE to lane %0d for channel %0d before the lane is armed", u_throttle.slot_grant_lane, channel);
         errors = errors + 1;
       end
     end
