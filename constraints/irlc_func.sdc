@@ -55,7 +55,7 @@ set_load 15 $east_outputs
 set_load 5  $south_outputs
 
 # ----------------------------------------------------------------------
-# core_clk: fabric router on the west edge
+# core_clk, fabric router on the west edge
 # ----------------------------------------------------------------------
 
 set fabric_inputs  [get_ports {fab_in_valid* fab_in_data* fab_out_credit*}]
@@ -68,7 +68,7 @@ set_output_delay {*}$core_outside -max 300 $fabric_outputs
 set_output_delay {*}$core_outside -min 0   $fabric_outputs
 
 # ----------------------------------------------------------------------
-# rx_clk and tx_clk: link wires on the east edge, timed at the pins
+# rx_clk and tx_clk, link wires on the east edge timed at the pins
 # ----------------------------------------------------------------------
 
 set link_inputs  [get_ports {lnk_rx_data* lnk_rx_sb*}]
@@ -80,7 +80,7 @@ set_output_delay -clock tx_clk -max 340  $link_outputs
 set_output_delay -clock tx_clk -min -200 $link_outputs
 
 # ----------------------------------------------------------------------
-# apb_clk: register port on the south edge
+# apb_clk, register port on the south edge
 # ----------------------------------------------------------------------
 
 set apb_inputs  [get_ports {apb_psel apb_penable}]

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------
 # clock.tcl   clock trees of irlc, not built yet
 # ----------------------------------------------------------------------
-# The stage reads the placed design and stops: the designed core_clk
-# trunk, the tx_clk branch and the rx_clk spine are the next work.
+# The stage reads the placed design and stops, since the designed
+# core_clk trunk, the tx_clk branch and the rx_clk spine are not written.
 
 source [file join [file dirname [info script]] setup.tcl]
 

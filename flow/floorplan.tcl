@@ -34,7 +34,7 @@ puts [format "outline: die %.3f x %.3f, core %.3f x %.3f, height over width %.2f
 # Hold-buffer SRAMs
 # ----------------------------------------------------------------------
 # Four upright SRAMs per stripe, each slice's pair facing the channel that
-# holds its logic: the west one mirrored (MY), so its pins face east.
+# holds its logic. The west one is mirrored (MY) to face east.
 
 set pair_width [expr {2 * $macro_width + $slice_channel}]
 set ob_x       [expr {$core_x0 + $west_strip}]
@@ -123,7 +123,7 @@ for {set c 0} {$c < $channels} {incr c} {
     spread_pins [bus_bits lnk_rx_data [expr {$c * 137}] 137] east {M4 M6} $mid $y1
 }
 
-# Control band: sideband on the east, fabric ready on the west
+# Control band pins, sideband east and fabric ready west
 set band_y0 [expr {$core_y0 + 0.3}]
 set band_y1 [expr {$core_y0 + $band_height - 0.3}]
 spread_pins [concat [bus_bits lnk_tx_sb 0 8] [bus_bits lnk_rx_sb 0 8]] east {M4 M6} $band_y0 $band_y1
@@ -134,7 +134,7 @@ set middle [expr {$core_y0 + $core_height / 2}]
 place_pin -pin_name rx_clk -layer M6 -location [list $die_x1 [expr {$middle - 0.64}]] -force_to_die_boundary
 place_pin -pin_name tx_clk -layer M6 -location [list $die_x1 [expr {$middle + 0.64}]] -force_to_die_boundary
 
-# South edge: APB west of the clock, scan east of it
+# South edge, APB west of the clock and scan east of it
 set centre [expr {$die_x1 / 2}]
 set apb_pins [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus_bits apb_paddr 0 12] \
                   [bus_bits apb_pwdata 0 32] [bus_bits apb_prdata 0 32] apb_pready apb_pslverr]

@@ -84,7 +84,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.inputs
 	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -20 $(LOG_DIR)/3_place.log; exit 1; }
 	@grep -E "^3_place:|GRT-0096|Total  " $(LOG_DIR)/3_place.log
 
-# Not built yet: each stops with its reason
+# Stages not built yet, which stop with their reason
 cts: $(FLOW_BUILD)/3_place.odb
 	$(PNR_RUN) flow/clock.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -3 $(LOG_DIR)/4_cts.log; exit 1; }
 

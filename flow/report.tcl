@@ -62,7 +62,7 @@ proc report_stage {stage} {
     foreach {clock slack} $by_clock { puts [format "%s: setup WNS to %s %.1f ps" $stage $clock $slack] }
 }
 
-# Global route, only for its overflow; the stage is saved before it
+# Global route for the overflow alone, after the stage is saved
 proc report_congestion {stage} {
     global report_dir
     global_route -allow_congestion -congestion_report_file $report_dir/$stage.congestion.rpt -verbose

@@ -54,7 +54,7 @@ set scan_twins {
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 
-# Flops that stay without scan: reset synchronizers, whose clear is asynchronous
+# Reset synchronizer flops stay plain, as their clear is asynchronous
 set scan_exempt_pattern {u_rst_*}
 
 # Derived sizes

@@ -44,7 +44,7 @@ proc read_design_libraries {} {
     define_corners slow fast
     foreach corner {slow fast} kit {SS FF} {
         foreach lib [corner_libs $kit] { read_liberty -corner $corner $lib }
-        # The macro has a typical view only; the SDC derates it by 10%
+        # The macro's only view is typical, which the SDC derates by 10%
         read_liberty -corner $corner $lib_dir/$macro_master.lib
     }
 }

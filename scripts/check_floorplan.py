@@ -181,7 +181,7 @@ def main():
     unplaced = [name for name, _, x, *_ in design["components"] if x is None]
     result.report("placed", unplaced, f"{len(design['components'])} instances, {len(unplaced)} unplaced")
 
-    # Utilization: cells, taps and macros over the core
+    # Cells, taps and macros over the core
     if not design["rows"]:
         result.report("utilization", ["no rows in the DEF"], "no core")
         return 1
@@ -194,7 +194,7 @@ def main():
     result.report("utilization", [f"{utilization:.1%} over {limit:.0%}"] if utilization > limit else [],
                   f"{utilization:.1%} of {core_area:.0f} um2 (at most {limit:.0%})")
 
-    # Macros: count, orientation, place in their stripe
+    # Macro count, orientation and stripe
     macros = [c for c in design["components"] if classes.get(c[1], "").startswith("BLOCK")]
     misses = []
     if len([m for m in macros if m[1] == macro_master]) != 4 * channels:
@@ -209,7 +209,7 @@ def main():
                 misses.append(f"{name} lies outside stripe {channel.group(1)}")
     result.report("macros", misses, f"{len(macros)} macros by count, orientation and stripe")
 
-    # Keep-outs: no other instance inside a macro's halo
+    # Nothing else inside a macro's keep-out
     boxes = []
     for name, master, x, y, orient in macros:
         width, height = sizes[master]
@@ -226,7 +226,7 @@ def main():
                 misses.append(f"{name} ({master}) inside the keep-out of {macro}")
     result.report("keep-outs", misses, f"halo {halo_x} x {halo_y} um round {len(boxes)} macros")
 
-    # Pins: edge, stripe and layer
+    # Pin edge, stripe and layer
     layer_index = {layer: index for index, layer in enumerate(ROUTING_LAYERS)}
     low_layer = layer_index[settings["min_signal_layer"]]
     high_layer = layer_index[settings["max_signal_layer"]]
@@ -263,7 +263,7 @@ def main():
                   f"signals {settings['min_signal_layer']} to {settings['max_signal_layer']}, "
                   f"{len(design['wire_layers'])} wired layers")
 
-    # Scan: every flop a scan flop, but for the named exceptions
+    # Every flop a scan flop but the named ones
     exempt = settings["scan_exempt_pattern"]
     flops = [(name, master) for name, master, *_ in design["components"]
              if SEQUENTIAL.match(master) and not CLOCK_GATE.match(master)]
