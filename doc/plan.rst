@@ -353,8 +353,10 @@ non-TRAIN symbol in the locked frame.
 
 Two frames (4N cycles) after a side becomes ACTIVE, it opens every
 channel in both directions on the identity map (channel c on lane c)
-and starts its acknowledgements. The delay lets the mirror become
-ACTIVE before the first flit arrives. Both sides train within 300 core
+and starts its acknowledgements. Until then it keeps sending TRAIN with
+ready set, and it leaves requests from the mirror unanswered, which
+the mirror repeats. The delay lets the mirror become ACTIVE before the
+first flit arrives. Both sides train within 300 core
 cycles of the later reset release.
 
 7.2 Sequence numbers and acknowledgements
@@ -501,17 +503,25 @@ dropped symbol adds two frames. A change thus ends well within the
 7.8 Link restart
 ----------------
 
-A side that is ACTIVE restarts its link when it receives a TRAIN
-without ready in the locked frame, or four consecutive dropped
-symbols. The second case covers a mirror whose frame moved when it
-was reset. A restart does the following on the restarting side.
+A side that is ACTIVE restarts its link in any of the following
+cases.
+
+- It receives a TRAIN without ready in the locked frame.
+- It receives two consecutive error-free TRAINs without ready at the
+  other byte phase. A mirror that was reset alone may resume with its
+  frame moved by an odd number of cycles, and its TRAIN bytes then
+  pair up across slots and decode mostly as corrected symbols.
+- It drops four consecutive symbols in the locked frame.
+
+A restart does the following on the restarting side.
 
 - Every channel closes at once in both directions, and every lane
   returns to idle.
 - All flits in the hold buffers of both directions are discarded, and
   all counts return to zero. Flits that the fabric sends in the window
   after ``fab_in_open`` falls are discarded.
-- Any change in progress is abandoned.
+- Any change in progress is abandoned. A software command pending or
+  running is dropped, with neither DONE nor REJECTED set.
 - The fabric credit counters, ``fab_out_ready``, the registers and the
   error counters keep their values. LINK_RESTARTS counts the restart.
 - The side returns to TRAINING and opens its channels after training,
@@ -542,8 +552,9 @@ channel and the lowest lane.
 3. A closed channel without its FORCE_CLOSE bit is opened on the lowest
    free unmarked lane.
 
-A software command written to CMD is executed before any policy
-change. A move or open is rejected unless the lane is free, and a
+After each change the policy waits 4N + 8 cycles, so that the
+occupancy and lane state that it reads are current. A software command
+written to CMD is executed before any policy change. A move or open is rejected unless the lane is free, and a
 close is rejected unless the channel is open. The policy may undo a
 software change, so directed tests clear POLICY_EN.
 
