@@ -24,6 +24,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the functional clocks low while the muxes select core_clk
+set_case_analysis 0 [get_ports {rx_clk apb_clk}]
+
 # ----------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------
@@ -53,7 +56,7 @@ set_load 15 $east_outputs
 set_load 5  $south_outputs
 
 # ----------------------------------------------------------------------
-# core_clk: every port
+# core_clk at every port
 # ----------------------------------------------------------------------
 
 set timed_inputs [get_ports {fab_in_valid* fab_in_data* fab_out_credit* lnk_rx_data* lnk_rx_sb*
