@@ -35,6 +35,7 @@ module irlc_fabric
   bit  sink_stall    [N];
   bit  credit_while_not_ready;
   bit  check_credits;
+  bit  enable;               // set once the block's outputs have been reset
 
   // ====================================================================
   // State
@@ -72,6 +73,7 @@ module irlc_fabric
     ready_q = 1'b0;
     credit_while_not_ready = 1'b0;
     check_credits = 1'b1;
+    enable        = 1'b0;
     for (int c = 0; c < N; c++) begin
       source_enable[c] = 1'b0;
       source_limit[c]  = -1;
@@ -111,67 +113,70 @@ module irlc_fabric
     valid_next  = '0;
     data_next   = in_data;
     credit_next = '0;
-
-    // Source
-    for (int c = 0; c < N; c++) begin
-      if (in_open[c] && !open_q[c]) credits[c] = 0;
-      if (!in_open[c] && open_q[c]) window[c] = reaction[c];
-      open_q[c] = in_open[c];
-      if (in_credit[c]) begin
-        if (!in_open[c]) report_error($sformatf("credit on channel %0d while it is closed", c));
-        credits[c]++;
-        if (check_credits && credits[c] > 128)
-          report_error($sformatf("channel %0d holds %0d credits, more than the hold buffer", c, credits[c]));
-      end
-
-      // After the fall, flits go out for reaction[c] more cycles
-      send = source_enable[c] && credits[c] > 0 && (source_limit[c] < 0 || presented[c] < source_limit[c]) && (in_open[c] || window[c] > 0)
-             && ((int'(cycle) + 5 * c) % 16) >= source_gap[c];
-      if (send) begin
-        valid_next[c] = 1'b1;
-        data_next[c*128 +: 128] = flit_pattern(seed, DIRECTION, c, presented[c]);
-        presented[c]++;
-        credits[c]--;
-      end
-      if (!in_open[c]) begin
-        if (window[c] > 0) window[c]--;
-        else credits[c] = 0;
-      end
-    end
-
-    // Sink. A flit in the cycle in which out_ready first reads low still
-    // uses a credit that the block held.
-    for (int c = 0; c < N; c++) begin
-      if (out_valid[c]) begin
-        if (granted[c] == 0) report_error($sformatf("flit on channel %0d without a credit", c));
-        else granted[c]--;
-        occupied[c]++;
-        if (occupied[c] > sink_buffers[c]) report_error($sformatf("channel %0d buffer overflow", c));
-      end
-    end
-    if (out_ready && !ready_q) begin
-      ready_rises++;
+    // Nothing is judged before the block's outputs have been reset
+    if (enable) begin
+      // Source
       for (int c = 0; c < N; c++) begin
-        owed[c]    = sink_buffers[c] - occupied[c];
-        granted[c] = 0;
+        if (in_open[c] && !open_q[c]) credits[c] = 0;
+        if (!in_open[c] && open_q[c]) window[c] = reaction[c];
+        open_q[c] = in_open[c];
+        if (in_credit[c]) begin
+          if (!in_open[c]) report_error($sformatf("credit on channel %0d while it is closed", c));
+          credits[c]++;
+          if (check_credits && credits[c] > 128)
+            report_error($sformatf("channel %0d holds %0d credits, more than the hold buffer", c, credits[c]));
+        end
+
+        // After the fall, flits go out for reaction[c] more cycles
+        send = source_enable[c] && credits[c] > 0 && (in_open[c] || window[c] > 0)
+               && (source_limit[c] < 0 || presented[c] < source_limit[c])
+               && ((int'(cycle) + 5 * c) % 16) >= source_gap[c];
+        if (send) begin
+          valid_next[c] = 1'b1;
+          data_next[c*128 +: 128] = flit_pattern(seed, DIRECTION, c, presented[c]);
+          presented[c]++;
+          credits[c]--;
+        end
+        if (!in_open[c]) begin
+          if (window[c] > 0) window[c]--;
+          else credits[c] = 0;
+        end
       end
-    end
-    if (!out_ready && ready_q) begin
+
+      // Sink. A flit in the cycle in which out_ready first reads low still
+      // uses a credit that the block held.
       for (int c = 0; c < N; c++) begin
-        owed[c]    = 0;
-        granted[c] = 0;
+        if (out_valid[c]) begin
+          if (granted[c] == 0) report_error($sformatf("flit on channel %0d without a credit", c));
+          else granted[c]--;
+          occupied[c]++;
+          if (occupied[c] > sink_buffers[c]) report_error($sformatf("channel %0d buffer overflow", c));
+        end
       end
-    end
-    ready_q = out_ready;
-    for (int c = 0; c < N; c++) begin
-      if (!sink_stall[c] && occupied[c] > 0) begin
-        occupied[c]--;
-        owed[c]++;
+      if (out_ready && !ready_q) begin
+        ready_rises++;
+        for (int c = 0; c < N; c++) begin
+          owed[c]    = sink_buffers[c] - occupied[c];
+          granted[c] = 0;
+        end
       end
-      if (ready_q && owed[c] > 0) begin
-        credit_next[c] = 1'b1;
-        owed[c]--;
-        granted[c]++;
+      if (!out_ready && ready_q) begin
+        for (int c = 0; c < N; c++) begin
+          owed[c]    = 0;
+          granted[c] = 0;
+        end
+      end
+      ready_q = out_ready;
+      for (int c = 0; c < N; c++) begin
+        if (!sink_stall[c] && occupied[c] > 0) begin
+          occupied[c]--;
+          owed[c]++;
+        end
+        if (ready_q && owed[c] > 0) begin
+          credit_next[c] = 1'b1;
+          owed[c]--;
+          granted[c]++;
+        end
       end
     end
 

@@ -28,6 +28,7 @@ module irlc_scoreboard
   bit     loss_armed[N];
   logic [N-1:0] open_q;
   int     error_count;
+  bit     enable;        // set once the block's outputs have been reset
 
   function automatic void report_error(string text);
     error_count++;
@@ -68,6 +69,7 @@ module irlc_scoreboard
   initial begin
     seed        = 1;
     cycle       = 0;
+    enable      = 1'b0;
     error_count = 0;
     for (int c = 0; c < N; c++) begin
       presented[c] = 0;
@@ -81,7 +83,7 @@ module irlc_scoreboard
   end
 
   always @(posedge source_clk) begin
-    for (int c = 0; c < N; c++) begin
+    for (int c = 0; c < N && enable; c++) begin
       if (source_open[c] && !open_q[c] && loss_armed[c]) begin
         barrier[c]    = presented[c];
         loss_armed[c] = 1'b0;
@@ -95,7 +97,7 @@ module irlc_scoreboard
     flit_t data;
     int    sequence_number;
     cycle++;
-    for (int c = 0; c < N; c++) begin
+    for (int c = 0; c < N && enable; c++) begin
       if (!sink_valid[c]) continue;
       data = sink_data[c*128 +: 128];
       sequence_number = resolve_sequence(data[11:0], expected[c]);

@@ -633,6 +633,13 @@ module irlc_tb;
     apb_rst_n = 1'b1;
   endtask
 
+  function automatic void enable_models();
+    u_near.enable     = 1'b1;
+    u_far.enable      = 1'b1;
+    u_outbound.enable = 1'b1;
+    u_inbound.enable  = 1'b1;
+  endfunction
+
   // Power-up from whatever state the simulator starts in
   task automatic power_up();
     int core_length;
@@ -644,7 +651,10 @@ module irlc_tb;
     mirror_length = 8 + $urandom_range(0, 8);
     fork
       begin
-        repeat (core_length) @(negedge core_clk);
+        // Outputs are judged from the eighth cycle of reset on
+        repeat (8) @(negedge core_clk);
+        enable_models();
+        repeat (core_length - 8) @(negedge core_clk);
         rst_n        = 1'b1;
         last_release = core_cycle;
       end
@@ -737,23 +747,34 @@ module irlc_tb;
                      value - nak_received_base, u_mirror.naks_sent_intact - mirror_naks_intact_base));
   endtask
 
-  // Channel maps as the registers and the mirror see them
+  // Channel maps as the registers and the mirror see them. Once a map has
+  // settled, a region is on exactly while its channel or lane is in use.
   task automatic check_map(input int tx_lane[N], input int rx_lane[N], input string phase);
-    logic [31:0] data;
+    logic [31:0]  data;
+    logic [N-1:0] tx_used;
+    logic [N-1:0] rx_used;
+    tx_used = '0;
+    rx_used = '0;
+    for (int c = 0; c < N; c++) begin
+      if (tx_lane[c] >= 0) tx_used[tx_lane[c]] = 1'b1;
+      if (rx_lane[c] >= 0) rx_used[rx_lane[c]] = 1'b1;
+    end
+    reg_expect(REG_LANE_GATES, {8'd0, 8'(rx_used), 8'd0, 8'(tx_used)}, 32'hFFFF_FFFF, {phase, ": LANE_GATES"});
     for (int c = 0; c < N; c++) begin
       reg_read(REG_TX_CHANNEL + 12'(4 * c), data);
-      if (tx_lane[c] >= 0 && (data[4] != 1'b1 || int'(data[3:0]) != tx_lane[c]))
-        fail($sformatf("%s: TX_CHANNEL[%0d] reads 0x%0h, open on lane %0d expected", phase, c, data, tx_lane[c]));
-      if (tx_lane[c] < 0 && data[4] != 1'b0)
-        fail($sformatf("%s: TX_CHANNEL[%0d] reads 0x%0h, closed expected", phase, c, data));
+      if (tx_lane[c] >= 0 && (data[5:4] != 2'b11 || int'(data[3:0]) != tx_lane[c]))
+        fail($sformatf("%s: TX_CHANNEL[%0d] reads 0x%0h, open and on lane %0d expected", phase, c, data, tx_lane[c]));
+      if (tx_lane[c] < 0 && data[5:4] != 2'b00)
+        fail($sformatf("%s: TX_CHANNEL[%0d] reads 0x%0h, closed and gated expected", phase, c, data));
       if (u_mirror.rx_lane_of(c) != tx_lane[c])
         fail($sformatf("%s: mirror takes channel %0d from lane %0d, %0d expected", phase, c,
                        u_mirror.rx_lane_of(c), tx_lane[c]));
       reg_read(REG_RX_CHANNEL + 12'(4 * c), data);
-      if (rx_lane[c] >= 0 && (data[4] != 1'b1 || int'(data[3:0]) != rx_lane[c] || data[12] != 1'b0))
+      if (rx_lane[c] >= 0 && (data[4] != 1'b1 || data[14] != 1'b1 || int'(data[3:0]) != rx_lane[c]
+                              || data[13:12] != 2'b00))
         fail($sformatf("%s: RX_CHANNEL[%0d] reads 0x%0h, open on lane %0d expected", phase, c, data, rx_lane[c]));
-      if (rx_lane[c] < 0 && data[4] != 1'b0)
-        fail($sformatf("%s: RX_CHANNEL[%0d] reads 0x%0h, closed expected", phase, c, data));
+      if (rx_lane[c] < 0 && (data[4] != 1'b0 || data[14] != 1'b0))
+        fail($sformatf("%s: RX_CHANNEL[%0d] reads 0x%0h, closed and gated expected", phase, c, data));
     end
   endtask
 
@@ -1591,7 +1612,9 @@ module irlc_tb;
     apb_rst_n    = 1'b0;
     fork
       begin
-        repeat (10) @(negedge core_clk);
+        repeat (8) @(negedge core_clk);
+        enable_models();
+        repeat (2) @(negedge core_clk);
         rst_n        = 1'b1;
         last_release = core_cycle;
       end
@@ -1623,6 +1646,12 @@ module irlc_tb;
     for (int k = 0; k < 4; k++) alarm_lanes[k] = N'(3 << (2 * k));
     cycles(700);
     policy_check = 1'b1;
+
+    // Occupancy over windows of 64 cycles: 64 - 4c flits out, 64 in
+    for (int c = 0; c < N; c++) begin
+      reg_expect(REG_OB_OCC + 12'(4 * c), 64 - 4 * c, 32'hFFFF_FFFF, $sformatf("OB_OCC[%0d]", c));
+      reg_expect(REG_IB_OCC + 12'(4 * c), 64, 32'hFFFF_FFFF, $sformatf("IB_OCC[%0d]", c));
+    end
 
     // A glitch shorter than ASSERT does nothing
     @(negedge core_clk);

@@ -120,6 +120,8 @@ module irlc_mirror_pair_tb;
     errors = 0;
     u_ab.seed = 1; u_ba.seed = 1;
     u_fa.seed = 1; u_fb.seed = 1;
+    u_fa.enable = 1; u_fb.enable = 1;
+    u_ab.enable = 1; u_ba.enable = 1;
     cycles(10);
     rst_a = 1'b1;
     cycles(3);
