@@ -165,7 +165,9 @@ apb_rst_n    4 apb_clk cycles, apb_clk running      The bus interface returns to
 While rst_n is low and until the core domain has left reset, the
 block accepts no transfer. ``fab_in_open`` and ``fab_in_credit`` are
 low, ``fab_out_valid`` and ``fab_out_ready`` are low, every lane
-carries the idle word and the sideband carries zero. The fabric ports
+carries the idle word and the sideband carries all ones. All ones is
+the reserved opcode with good check bits, so an ACTIVE mirror drops
+four symbols and restarts its link while this side is still in reset. The fabric ports
 then follow their rules for a closed channel (section 5). An APB
 access that starts while the core domain is in reset ends with
 PSLVERR and has no effect.

@@ -106,9 +106,11 @@ module irlc_sideband
     end
   end
 
+  // All ones in reset is the reserved opcode with good check bits, so an
+  // active mirror drops it and restarts after four symbols.
   always_ff @(posedge clk) begin
     if (rst) begin
-      tx_symbol <= '0;
+      tx_symbol <= '1;
     end else if (take_symbol) begin
       tx_symbol <= {symbol_check(tx_payload), tx_payload};
     end
@@ -116,7 +118,7 @@ module irlc_sideband
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lnk_tx_sb <= '0;
+      lnk_tx_sb <= '1;
     end else if (send_low) begin
       lnk_tx_sb <= tx_symbol[7:0];
     end else if (send_high) begin
