@@ -145,16 +145,17 @@ module irlc_apb_regs
   // The bus holds address, data and direction while the request is high,
   // so they are sampled from the ports once the request is seen. A core
   // reset clears the handshake, and a request still high afterwards is
-  // served again on the reset values. A request that falls before the
-  // access is finished gets no acknowledge, so that no late acknowledge
-  // can complete the next access.
+  // served again on the reset values. An access whose request falls
+  // before it is finished, after a bus reset, gets no acknowledge, so
+  // that no late acknowledge can complete the next access.
   logic request_sync;
   logic capture;
-  logic in_flight;
+  logic answer;
   logic step_decode_q;
   logic step_access_q;
   logic step_read_q;
   logic busy_q;
+  logic abandoned_q;
 
   irlc_sync u_request_sync (
     .clk (clk),
@@ -162,13 +163,14 @@ module irlc_apb_regs
     .q   (request_sync)
   );
 
-  assign capture   = request_sync && !busy_q;
-  assign in_flight = step_decode_q || step_access_q || step_read_q;
+  assign capture = request_sync && !busy_q;
+  assign answer  = step_read_q && request_sync && !abandoned_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       core_ready_q  <= 1'b0;
       busy_q        <= 1'b0;
+      abandoned_q   <= 1'b0;
       step_decode_q <= 1'b0;
       step_access_q <= 1'b0;
       step_read_q   <= 1'b0;
@@ -178,12 +180,22 @@ module irlc_apb_regs
       step_decode_q <= capture;
       step_access_q <= step_decode_q;
       step_read_q   <= step_access_q;
+
       if (capture) begin
         busy_q        <= 1'b1;
-      end else if (!request_sync && !in_flight) begin
+      end else if (step_read_q && !answer) begin
+        busy_q        <= 1'b0;
+      end else if (acknowledge_q && !request_sync) begin
         busy_q        <= 1'b0;
       end
-      if (step_read_q && request_sync) begin
+
+      if (capture) begin
+        abandoned_q   <= 1'b0;
+      end else if (busy_q && !request_sync) begin
+        abandoned_q   <= 1'b1;
+      end
+
+      if (answer) begin
         acknowledge_q <= 1'b1;
       end else if (!request_sync) begin
         acknowledge_q <= 1'b0;
@@ -206,6 +218,11 @@ module irlc_apb_regs
     end
   end
 
+  // No register uses these bits
+  logic [3:0] unused_write_data;
+
+  assign unused_write_data = write_data_q[15:12];
+
   // ----------------------------------------------------------------------
   // Decode
   // ----------------------------------------------------------------------
@@ -218,6 +235,7 @@ module irlc_apb_regs
   logic       is_alarm_lanes;
   logic       is_misc_read;
   logic       is_writable;
+  logic       reading;
 
   assign number         = address_q[11:2];
   assign array          = address_q[11:6];
@@ -225,6 +243,7 @@ module irlc_apb_regs
   assign aligned        = address_q[1:0] == 2'b00;
   assign index_in_range = index < 4'(N);
   assign is_alarm_lanes = number[9:2] == 8'h01;
+  assign reading        = aligned && !write_q;
 
   assign is_array = index_in_range &&
                     (array == ARRAY_TX_CHANNEL ||
@@ -274,13 +293,13 @@ module irlc_apb_regs
       for (int k = 0; k < 4; k++) begin
         write_lanes_q[k] <= aligned && write_q && is_alarm_lanes && number[1:0] == 2'(k);
       end
-      group_q[GROUP_MISC]       <= !write_q && is_misc_read;
-      group_q[GROUP_TX_CHANNEL] <= !write_q && is_array && array == ARRAY_TX_CHANNEL;
-      group_q[GROUP_RX_CHANNEL] <= !write_q && is_array && array == ARRAY_RX_CHANNEL;
-      group_q[GROUP_OB_OCC]     <= !write_q && is_array && array == ARRAY_OB_OCC;
-      group_q[GROUP_IB_OCC]     <= !write_q && is_array && array == ARRAY_IB_OCC;
-      group_q[GROUP_CORRECTED]  <= !write_q && is_array && array == ARRAY_CORRECTED;
-      group_q[GROUP_UNCORR]     <= !write_q && is_array && array == ARRAY_UNCORR;
+      group_q[GROUP_MISC]       <= reading && is_misc_read;
+      group_q[GROUP_TX_CHANNEL] <= reading && is_array && array == ARRAY_TX_CHANNEL;
+      group_q[GROUP_RX_CHANNEL] <= reading && is_array && array == ARRAY_RX_CHANNEL;
+      group_q[GROUP_OB_OCC]     <= reading && is_array && array == ARRAY_OB_OCC;
+      group_q[GROUP_IB_OCC]     <= reading && is_array && array == ARRAY_IB_OCC;
+      group_q[GROUP_CORRECTED]  <= reading && is_array && array == ARRAY_CORRECTED;
+      group_q[GROUP_UNCORR]     <= reading && is_array && array == ARRAY_UNCORR;
     end
   end
 
@@ -458,9 +477,6 @@ module irlc_apb_regs
   // Read data and error are held while the acknowledge is high, and have
   // no reset, so that a core reset cannot change them under the bus side.
   logic [31:0] read_data;
-  logic [3:0]  unused_write_data;
-
-  assign unused_write_data = write_data_q[15:12];
 
   always_comb begin
     read_data = '0;
