@@ -10,9 +10,10 @@ Early sign-off
 
 The sign-off command was run with ``--early`` on placed DEF files, which
 judges the lock, the taps, and the SDC of both modes at every corner
-with ideal clocks. design.json is not in the repository yet, so each
-run used a private copy of signoff/irlc.toml under build/ that named the
-RTL of the layout and the project's SRAM model. The table lists them.
+with ideal clocks. Until design.json was committed, the runs used a
+private copy of signoff/irlc.toml under build/ that named the RTL of the
+layout and the project's SRAM model. The last run used signoff/irlc.toml
+itself (``make early`` on place-08). The table lists them.
 
 =========  ======================================  ======================  ============
 Layout     RTL                                     Shift SDC               Verdict
@@ -21,6 +22,7 @@ place-02   work tree, kit-cell test muxes          without the case line     PAR
 place-04   5becd4c                                 without the case line     FAIL
 place-07   5becd4c                                 with rx_clk, apb_clk 0  PARTIAL
 place-02   work tree, kit-cell test muxes          with rx_clk, apb_clk 0  PARTIAL
+place-08   3d79cc1                                 with rx_clk, apb_clk 0  PARTIAL
 =========  ======================================  ======================  ============
 
 2 Symptom

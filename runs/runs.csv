@@ -6,3 +6,4 @@ place-04,2026-12-24,5becd4c,5819227,place,-4074.7,-582847.7,-9.4,2.7,-202.6,0,no
 place-05,2026-12-24,5becd4c,a9910eb less the regrouping,place,-4075.6,-586017.2,-1.7,-64.4,-196.5,0,not routed,12559.5,93722,75915,58.2,04_link_column.rst
 place-06,2026-12-24,5becd4c,a9910eb,place,-4076.5,-588618.4,-1.6,7.6,-165.2,0,not routed,12490.9,92759,75915,58.2,04_link_column.rst
 place-07,2026-12-24,5becd4c,3dab7aa,place,-4075.4,-588126.1,-1.6,12.3,-165.2,0,not routed,12541.4,93017,75915,59.4,05_outline.rst
+place-08,2026-12-24,3d79cc1,85b2c17,place,-4072.7,-596262.6,-9.7,22.5,-175.6,0,not routed,12384.7,91500,74996,59.3,06_early_signoff.rst
