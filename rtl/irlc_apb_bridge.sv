@@ -42,37 +42,75 @@ module irlc_apb_bridge (
   // ----------------------------------------------------------------------
   // Transfer control
   // ----------------------------------------------------------------------
-  // An access starts in its setup or access phase, once the previous
-  // acknowledge has fallen. The acknowledge of an access abandoned by a
-  // bus reset is waited out the same way.
-  logic request_q;
-  logic ready_q;
-  logic error_q;
-  logic [31:0] read_data_q;
-  logic start;
+  // The core state is judged two edges after the access phase begins, when
+  // the synchronizer shows the core as it was at that edge. An access then
+  // waits for the previous acknowledge to fall, which also covers one
+  // abandoned by a bus reset.
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_SETTLE,
+    STATE_DECIDE,
+    STATE_HOLD,
+    STATE_REQUEST
+  } state_t;
 
-  assign start = apb_psel && !request_q && !ready_q && !acknowledge_sync;
+  state_t      state_q;
+  logic        request_q;
+  logic        ready_q;
+  logic        error_q;
+  logic [31:0] read_data_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      state_q     <= STATE_IDLE;
       request_q   <= 1'b0;
       ready_q     <= 1'b0;
       error_q     <= 1'b0;
       read_data_q <= '0;
-    end else if (start && !core_ready_sync) begin
-      ready_q     <= 1'b1;
-      error_q     <= 1'b1;
-      read_data_q <= '0;
-    end else if (start) begin
-      request_q   <= 1'b1;
-    end else if (request_q && acknowledge_sync) begin
-      request_q   <= 1'b0;
-      ready_q     <= 1'b1;
-      error_q     <= core_error;
-      read_data_q <= core_read_data;
     end else begin
       ready_q     <= 1'b0;
       error_q     <= 1'b0;
+      case (state_q)
+        STATE_IDLE: begin
+          if (apb_psel && !ready_q) begin
+            state_q     <= STATE_SETTLE;
+          end
+        end
+        STATE_SETTLE: begin
+          state_q     <= STATE_DECIDE;
+        end
+        STATE_DECIDE: begin
+          if (!core_ready_sync) begin
+            state_q     <= STATE_IDLE;
+            ready_q     <= 1'b1;
+            error_q     <= 1'b1;
+            read_data_q <= '0;
+          end else if (!acknowledge_sync) begin
+            state_q     <= STATE_REQUEST;
+            request_q   <= 1'b1;
+          end else begin
+            state_q     <= STATE_HOLD;
+          end
+        end
+        STATE_HOLD: begin
+          if (!acknowledge_sync) begin
+            state_q     <= STATE_REQUEST;
+            request_q   <= 1'b1;
+          end
+        end
+        STATE_REQUEST: begin
+          if (acknowledge_sync) begin
+            state_q     <= STATE_IDLE;
+            request_q   <= 1'b0;
+            ready_q     <= 1'b1;
+            error_q     <= core_error;
+            read_data_q <= core_read_data;
+          end
+        end
+        default: begin
+          state_q     <= STATE_IDLE;
+        end
+      endcase
     end
   end
 
@@ -81,7 +119,9 @@ module irlc_apb_bridge (
   assign apb_pslverr = error_q;
   assign apb_prdata  = read_data_q;
 
+  // Every access is seen first in its setup phase
   logic unused_penable;
+
   assign unused_penable = apb_penable;
 
 endmodule

@@ -387,7 +387,7 @@ module irlc_apb_regs_tb;
   // that is low for only these four cycles, so the reset is held longer.
   task automatic bus_reset_hold();
     repeat (4) @(posedge apb_clk);
-    if (core_half > 12500) begin
+    if (core_half > 25000) begin
       repeat (3) @(posedge core_clk);
     end
   endtask
@@ -426,6 +426,9 @@ module irlc_apb_regs_tb;
     apb_rst = 1'b1;
     psel    = 1'b0;
     penable = 1'b0;
+    paddr   = $urandom;
+    pwdata  = $urandom;
+    pwrite  = $urandom;
   endtask
 
   // ----------------------------------------------------------------------
@@ -474,15 +477,18 @@ module irlc_apb_regs_tb;
     end
     check_outputs("after random accesses");
 
-    // access phase while the core is in reset ends at once with an error
-    @(posedge core_clk);
+    // access phase while the core is in reset ends after two wait cycles
+    // with an error, from the first apb_clk cycle of the reset on
+    @(posedge apb_clk);
     #1;
     core_rst = 1'b1;
     model_reset();
-    settle();
+    if (core_half != 340) begin
+      settle();
+    end
     for (int a = 0; a < 12'h40; a += 4) begin
       apb_access(1'b1, 12'(a), $urandom, data, fault, waits);
-      if (fault !== 1'b1 || waits != 0 || data !== '0) begin
+      if (fault !== 1'b1 || waits != 2 || data !== '0) begin
         $error("access to %03h in core reset: error %b after %0d waits", a, fault, waits);
         errors++;
       end
@@ -549,15 +555,17 @@ module irlc_apb_regs_tb;
       settle();
     end
 
-    // first access after a core reset ends, at each apb_clk phase
+    // first access after a core reset ends, at each apb_clk phase. At the
+    // nominal clocks the core is out of reset when its access phase begins.
     for (int offset = 0; offset < 24; offset++) begin
       core_reset_pulse(8 + offset);
+      @(posedge apb_clk);
       apb_access(1'b1, 12'h020, 32'h5A, data, fault, waits);
       if (fault === 1'b0) begin
         model_force = 32'h5A;
-      end else if (fault === 1'b1 && waits == 0) begin
+      end else if (fault === 1'b1 && waits == 2 && core_half != 340) begin
         early_faults++;
-      end else if (fault !== 1'b1 || waits != 0) begin
+      end else begin
         $error("first access after core reset %0d: error %b after %0d waits", offset, fault, waits);
         errors++;
       end
