@@ -89,7 +89,11 @@ these cases.
 
 - The address is not in the map, or bits 1 to 0 are not zero.
 - A write goes to a read-only register.
-- The core domain is in reset when the access phase begins.
+- The core domain is in reset when the access phase begins, as the bus
+  interface sees it. The bus interface learns the core's reset state
+  through a two-flop synchronizer, so it also refuses an access whose
+  access phase begins up to three apb_clk cycles after the core domain
+  leaves reset. A refused access ends within three apb_clk cycles.
 
 An access that has started its handshake when rst_n falls waits for
 the core domain to leave reset and then completes. It takes effect
