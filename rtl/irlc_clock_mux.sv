@@ -1,5 +1,5 @@
 // ======================================================================
-// irlc_clock_mux.sv   test clock mux
+// irlc_clock_mux.sv   test clock mux of kit cells
 // ======================================================================
 
 module irlc_clock_mux (
@@ -9,6 +9,21 @@ module irlc_clock_mux (
   output logic clk_out
 );
 
-  assign clk_out = select ? clk1 : clk0;
+  // Kit cells with fixed names, so that case analysis on select reaches
+  // the mux pins and cuts the unselected clock.
+  logic select_n;
+
+  INVx2_ASAP7_75t_R u_invert (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_ao (
+    .A1 (clk1),
+    .A2 (select),
+    .B1 (clk0),
+    .B2 (select_n),
+    .Y  (clk_out)
+  );
 
 endmodule

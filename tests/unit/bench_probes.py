@@ -61,9 +61,11 @@ def run_probe(name):
 
     rtl = ["rtl/irlc_pkg.sv"] + sorted("rtl/" + f for f in os.listdir(os.path.join(ROOT, "rtl"))
                                        if f.endswith(".sv") and f != "irlc_pkg.sv")
-    cell = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+    cells = [os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell", name)
+             for name in ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_AO_RVT_TT_201020.v",
+                          "asap7sc7p5t_INVBUF_RVT_TT_201020.v")]
     command = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", "irlc_tb", "-Mdir", os.path.join(work, "obj"), cell,
+               "--top-module", "irlc_tb", "-Mdir", os.path.join(work, "obj")] + cells + [
                "macros/fakeregfile_128x64.sv"] + rtl + [os.path.join(work, source) for source in BENCH]
     subprocess.run(command, cwd=ROOT, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, check=False)
     binary = os.path.join(work, "obj", "Virlc_tb")
