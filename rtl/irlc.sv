@@ -73,52 +73,29 @@ module irlc
   // ----------------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------------
-  logic       core_rst_sync;
-  logic       rx_rst_sync;
-  logic       apb_rst_sync;
-  logic [1:0] core_rst_q;
-  logic [1:0] rx_rst_q;
-  logic [1:0] apb_rst_q;
-  logic       link_rst_q;
-  logic       core_rst;
-  logic       rx_rst;
-  logic       apb_rst;
-  logic       link_clear;
+  logic core_rst;
+  logic rx_rst;
+  logic apb_rst;
+  logic link_rst_q;
+  logic link_clear;
 
   irlc_reset_sync u_rst_core (
     .clk      (core_clk),
     .rst_n_in (rst_n),
-    .rst_out  (core_rst_sync)
+    .rst_out  (core_rst)
   );
 
   irlc_reset_sync u_rst_rx (
     .clk      (rx_clk_root),
     .rst_n_in (rst_n),
-    .rst_out  (rx_rst_sync)
+    .rst_out  (rx_rst)
   );
 
   irlc_reset_sync u_rst_apb (
     .clk      (apb_clk_root),
     .rst_n_in (apb_rst_n),
-    .rst_out  (apb_rst_sync)
+    .rst_out  (apb_rst)
   );
-
-  // Distribution pipelines
-  always_ff @(posedge core_clk) begin
-    core_rst_q <= {core_rst_q[0], core_rst_sync};
-  end
-
-  always_ff @(posedge rx_clk_root) begin
-    rx_rst_q <= {rx_rst_q[0], rx_rst_sync};
-  end
-
-  always_ff @(posedge apb_clk_root) begin
-    apb_rst_q <= {apb_rst_q[0], apb_rst_sync};
-  end
-
-  assign core_rst = core_rst_q[1];
-  assign rx_rst   = rx_rst_q[1];
-  assign apb_rst  = apb_rst_q[1];
 
   // Link reset of the outbound slices, inbound slices and transmit lanes
   always_ff @(posedge core_clk) begin

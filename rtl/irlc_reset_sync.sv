@@ -1,5 +1,5 @@
 // ======================================================================
-// irlc_reset_sync.sv   reset synchronizer, asynchronous assert
+// irlc_reset_sync.sv   reset synchronizer and distribution pipeline
 // ======================================================================
 
 module irlc_reset_sync (
@@ -8,17 +8,19 @@ module irlc_reset_sync (
   output logic rst_out
 );
 
-  logic [1:0] stage_q;
+  // Two synchronizer stages, then two distribution stages. All four are
+  // set at once, so the output reads reset from the first instant, and
+  // released one stage per edge of clk.
+  logic [3:0] stage_q;
 
-  // Asserted at once, released after two edges of clk
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
-      stage_q <= 2'b11;
+      stage_q <= 4'b1111;
     end else begin
-      stage_q <= {stage_q[0], 1'b0};
+      stage_q <= {stage_q[2:0], 1'b0};
     end
   end
 
-  assign rst_out = stage_q[1];
+  assign rst_out = stage_q[3];
 
 endmodule
