@@ -201,16 +201,21 @@ module irlc_ob_slice
     end
   end
 
-  // SRAM read data meets only this last mux before the flop
+  // SRAM read data meets only this last AND-OR before the flop. The data
+  // is zero while out_valid is low, which the transmit lanes rely on.
+  logic load_buffer;
+  logic load_marker;
+  logic load_bypass;
+
+  assign load_buffer = take_buffer & ~rst;
+  assign load_marker = take_marker & ~rst;
+  assign load_bypass = take_bypass & ~rst;
+
   always_ff @(posedge clk) begin
-    out_marker <= take_marker;
-    if (take_buffer) begin
-      out_data <= read_data;
-    end else if (take_marker) begin
-      out_data <= marker_word;
-    end else begin
-      out_data <= o1_data;
-    end
+    out_marker <= load_marker;
+    out_data   <= (read_data & {FLIT_BITS{load_buffer}}) |
+                  (marker_word & {FLIT_BITS{load_marker}}) |
+                  (o1_data & {FLIT_BITS{load_bypass}});
   end
 
   // ----------------------------------------------------------------------
@@ -268,6 +273,7 @@ module irlc_ob_slice
   // ----------------------------------------------------------------------
   hold_buffer_free : assert property (@(posedge clk) disable iff (rst) !(o1_valid && held[COUNT_BITS-1]));
   credits_bounded  : assert property (@(posedge clk) disable iff (rst) owed <= ENTRIES);
+  idle_is_zero     : assert property (@(posedge clk) disable iff (rst) out_valid || (out_data == '0 && !out_marker));
   entry_apart      : assert property (@(posedge clk) disable iff (rst) !(read_enable && o1_valid && read_address == written[ADDR_BITS-1:0]));
 
 endmodule

@@ -26,24 +26,32 @@ module irlc_tx_lane
   // ----------------------------------------------------------------------
   // O3 crossbar register
   // ----------------------------------------------------------------------
+  // The select includes sel_valid and the reset, and a slice's O2 data is
+  // zero while its out_valid is low, so O3 holds zero data whenever it
+  // carries idle.
   logic                 o3_valid;
   logic                 o3_marker;
   logic [FLIT_BITS-1:0] o3_data;
 
+  logic [N-1:0]         pick;
   logic                 pick_valid;
   logic                 pick_marker;
   logic [FLIT_BITS-1:0] pick_data;
+
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      pick[c] = sel_valid & ~rst & (sel_channel == LANE_BITS'(c));
+    end
+  end
 
   always_comb begin
     pick_valid  = 1'b0;
     pick_marker = 1'b0;
     pick_data   = '0;
     for (int c = 0; c < N; c++) begin
-      if (sel_channel == LANE_BITS'(c)) begin
-        pick_valid  = pick_valid | in_valid[c];
-        pick_marker = pick_marker | in_marker[c];
-        pick_data   = pick_data | in_data[c*FLIT_BITS +: FLIT_BITS];
-      end
+      pick_valid  = pick_valid | (pick[c] & in_valid[c]);
+      pick_marker = pick_marker | (pick[c] & in_marker[c]);
+      pick_data   = pick_data | (in_data[c*FLIT_BITS +: FLIT_BITS] & {FLIT_BITS{pick[c]}});
     end
   end
 
@@ -51,7 +59,7 @@ module irlc_tx_lane
     if (rst) begin
       o3_valid <= 1'b0;
     end else begin
-      o3_valid <= sel_valid & pick_valid;
+      o3_valid <= pick_valid;
     end
   end
 
@@ -63,20 +71,21 @@ module irlc_tx_lane
   // ----------------------------------------------------------------------
   // O4 encoder and output register
   // ----------------------------------------------------------------------
-  // Reset is folded into the valid term, so one edge of rst turns O4 into
-  // the idle word without a reset on each of its 137 flops.
-  logic                  word_valid;
+  // Only the check bits depend on the word's class. O4 turns idle at the
+  // second edge of a reset, after O3.
   logic                  word_nonflit;
-  logic [FLIT_BITS-1:0]  word_data;
   logic [CHECK_BITS-1:0] word_check;
 
-  assign word_valid   = o3_valid & ~rst;
-  assign word_nonflit = ~word_valid | o3_marker;
-  assign word_data    = o3_data & {FLIT_BITS{word_valid}};
-  assign word_check   = lane_check(word_data) ^ {CHECK_BITS{word_nonflit}};
+  assign word_nonflit = ~o3_valid | o3_marker;
+  assign word_check   = lane_check(o3_data) ^ {CHECK_BITS{word_nonflit}};
 
   always_ff @(posedge clk) begin
-    lnk_word <= {word_check, word_data};
+    lnk_word <= {word_check, o3_data};
   end
+
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+  idle_is_zero : assert property (@(posedge clk) disable iff (rst) o3_valid || (o3_data == '0 && !o3_marker));
 
 endmodule

@@ -29,7 +29,7 @@ module irlc_datapath_tb
   int sparse     = 10;       // percent of flits with at most three ones in bits 127 to 16
   int check_time = 0;        // check exact latencies (clean runs)
   int restart    = 0;        // link restart at this traffic cycle, 0 for none
-  int restart_length = 6;    // cycles of link reset
+  int restart_length = 6;    // cycles of link reset, at least 2 for O4 to turn idle
 
   initial begin
     void'($value$plusargs("phase=%d", phase));
@@ -628,7 +628,8 @@ module irlc_datapath_tb
           errors++;
         end
         if (word_class == WORD_MARKER) markers_seen++;
-        if (restart_at >= 0 && cycle - 1 > restart_at && cycle - 1 <= reopen_cycle + 2 && word != {9'h1FF, 128'b0}) begin
+        // O3 turns idle at the first edge of the link reset and O4 at the second
+        if (restart_at >= 0 && cycle - 2 > restart_at && cycle - 1 <= reopen_cycle + 2 && word != {9'h1FF, 128'b0}) begin
           $error("lane %0d: word %h during the link restart", l, word);
           errors++;
         end
