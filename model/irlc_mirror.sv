@@ -67,6 +67,7 @@ module irlc_mirror
   int          rx_cycle;
   logic [7:0]  rx_previous;
   int          drop_run;
+  int          other_train_run;
   int          open_timer;
   bit          channels_opened;
   int          tx_cycle;
@@ -74,6 +75,9 @@ module irlc_mirror
   logic [15:0] tx_symbol;
   longint      cycle;
   longint      release_cycle;
+  longint      active_cycle;
+  int          open_delay;
+  bit          slip_pending;
   int          ready_timer;
   logic [N*137+7:0] rx_fifo[$];
 
@@ -127,6 +131,9 @@ module irlc_mirror
   bit          far_request_open  [$];
   int          far_request_from  [$];
   logic [N-1:0] far_request_used [$];
+  longint      far_request_cycle [$];
+  longint      far_request_last_end [$];
+  longint      far_change_last_end;
 
   // Error injection, one armed entry per lane and per direction
   bit          tx_word_armed [N];
@@ -172,6 +179,10 @@ module irlc_mirror
   int          tx_symbol_hits;
   int          rx_symbol_hits;
   int          free_lane_errors;
+  int          early_symbols;
+  bit          hold_requests;
+  bit          free_lane_check;    // cleared by the bench while the far side enters reset
+  bit          symbol_corrected;   // the symbol being handled was corrected
   bit          quiet;
   bit          verbose;
 
@@ -261,6 +272,12 @@ module irlc_mirror
     return pending;
   endfunction
 
+  // Restart with the transmit frame moved by one cycle, as after a reset
+  // whose all-ones symbols were lost, to reach the rule of the other phase
+  task automatic slip_frame();
+    slip_pending = 1'b1;
+  endtask
+
   function automatic bit far_change_busy();
     for (int c = 0; c < N; c++) if (far_change_start[c] >= 0) return 1'b1;
     return 1'b0;
@@ -309,6 +326,7 @@ module irlc_mirror
       grant_owed[c]   = 1'b0;
       far_change_start[c] = -1;
     end
+    far_change_last_end = -1;
     change_kind = CHANGE_NONE;
     command_kind.delete();
     command_channel.delete();
@@ -323,14 +341,18 @@ module irlc_mirror
     have_train      = 1'b0;
     rx_locked       = 1'b0;
     drop_run        = 0;
+    other_train_run = 0;
     open_timer      = -1;
     channels_opened = 1'b0;
   endtask
 
   task automatic become_active();
-    link_state = LINK_ACTIVE;
-    open_timer = OPEN_DELAY;
-    drop_run   = 0;
+    link_state      = LINK_ACTIVE;
+    active_cycle    = cycle;
+    free_lane_check = 1'b1;
+    open_timer      = open_delay;
+    drop_run        = 0;
+    other_train_run = 0;
     // Inbound words are taken from activation on, two frames before the
     // model's own opening, so that an early flit of the far side is kept.
     for (int c = 0; c < N; c++) begin
@@ -361,6 +383,7 @@ module irlc_mirror
       far_changes_seen++;
       if (cycles > far_change_cycles_max) far_change_cycles_max = cycles;
       far_change_start[slot] = -1;
+      far_change_last_end    = cycle;
     end
   endfunction
 
@@ -380,6 +403,13 @@ module irlc_mirror
     return used;
   endfunction
 
+  // A corrected symbol can be one read across a moved frame, so a request
+  // that breaks the rules is reported only when it arrived intact.
+  function automatic void request_error(string text);
+    if (symbol_corrected) note({"corrected symbol ignored, ", text});
+    else report_error(text);
+  endfunction
+
   task automatic receive_request(int slot, int opcode, int lane);
     // A change starts with its first request that changes the state
     if (far_change_start[slot] < 0
@@ -393,9 +423,11 @@ module irlc_mirror
       far_request_open.push_back(ib_taken[slot]);
       far_request_from.push_back(ib_taken[slot] ? ib_lane[slot] : -1);
       far_request_used.push_back(lanes_used());
+      far_request_cycle.push_back(cycle);
+      far_request_last_end.push_back(far_change_last_end);
     end
     if (opcode != OP_CLOSE && lane >= N) begin
-      report_error($sformatf("request %0d for lane %0d in slot %0d", opcode, lane, slot));
+      request_error($sformatf("request %0d for lane %0d in slot %0d", opcode, lane, slot));
       return;
     end
     case (opcode)
@@ -407,7 +439,7 @@ module irlc_mirror
         end else begin
           for (int c = 0; c < N; c++)
             if (c != slot && ib_taken[c] && (ib_lane[c] == lane || ib_second[c] == lane))
-              report_error($sformatf("MOVE of channel %0d to lane %0d, which carries channel %0d", slot, lane, c));
+              request_error($sformatf("MOVE of channel %0d to lane %0d, which carries channel %0d", slot, lane, c));
           ib_arm_timer[slot] = ARM_DELAY;
           ib_arm_lane[slot]  = lane;
         end
@@ -420,7 +452,7 @@ module irlc_mirror
         end else if (ib_taken[slot] && ib_lane[slot] == lane) begin
           owe_grant(slot, OP_DONE, lane);
         end else begin
-          report_error($sformatf("DONE for lane %0d of channel %0d, which is not moving there", lane, slot));
+          request_error($sformatf("DONE for lane %0d of channel %0d, which is not moving there", lane, slot));
         end
       end
       OP_CLOSE: begin
@@ -490,7 +522,7 @@ module irlc_mirror
         end
       end
       OP_MOVE, OP_CLOSE, OP_DONE: begin
-        if (channels_opened) receive_request(slot, opcode, int'(argument[3:0]));
+        if (channels_opened && !hold_requests) receive_request(slot, opcode, int'(argument[3:0]));
       end
       OP_GRANT: receive_grant(slot, argument);
       default: ;
@@ -526,12 +558,28 @@ module irlc_mirror
       end else if (rx_locked && rx_cycle % 2 == 1 && status != SYMBOL_DROPPED
                    && opcode != OP_TRAIN && opcode != OP_NONE) begin
         become_active();
+        symbol_corrected = status == SYMBOL_CORRECTED;
         receive_message(rx_cycle / 2, opcode, payload[7:0]);
       end
-    end else if (link_state == LINK_ACTIVE && rx_cycle % 2 == 1) begin
+    end else if (link_state == LINK_ACTIVE && rx_cycle % 2 == 0) begin
+      // Other byte phase: a far side whose frame moved sends TRAIN here
+      status = symbol_decode(symbol, payload);
+      if (status == SYMBOL_GOOD && int'(payload[10:8]) == OP_TRAIN && !payload[7] && payload[2:0] == 3'd5)
+        other_train_run++;
+      else
+        other_train_run = 0;
+      if (other_train_run >= 2) restart_link("two TRAINs without ready at the other byte phase");
+    end else if (link_state == LINK_ACTIVE) begin
       slot   = rx_cycle / 2;
       status = symbol_decode(symbol, payload);
       opcode = int'(payload[10:8]);
+      // The far side sends TRAIN until it opens, two frames after its own activation
+      if (status != SYMBOL_DROPPED && opcode != OP_TRAIN && opcode != OP_NONE
+          && cycle - active_cycle < OPEN_DELAY - 4) begin
+        early_symbols++;
+        report_error($sformatf("symbol %0d in slot %0d received %0d cycles after activation", opcode, slot,
+                               cycle - active_cycle));
+      end
       if (status != SYMBOL_DROPPED && opcode == OP_NAK) naks_seen++;
       if (rx_symbol_armed && status != SYMBOL_DROPPED
           && (rx_symbol_opcode == KIND_ANY || rx_symbol_opcode == opcode)
@@ -549,6 +597,7 @@ module irlc_mirror
       end else begin
         drop_run = 0;
         if (status == SYMBOL_CORRECTED) symbols_corrected++;
+        symbol_corrected = status == SYMBOL_CORRECTED;
         receive_message(slot, opcode, payload[7:0]);
       end
     end
@@ -634,7 +683,7 @@ module irlc_mirror
     end
 
     // A lane that carries no channel is gated at the sender and sends idle
-    if (link_state == LINK_ACTIVE) begin
+    if (link_state == LINK_ACTIVE && free_lane_check) begin
       for (int l = 0; l < N; l++) begin
         if (!lane_taken[l] && classes[l] != CLASS_IDLE && !(words[l] != bus[l*137 +: 137])) begin
           free_lane_errors++;
@@ -652,6 +701,8 @@ module irlc_mirror
     logic [7:0] argument;
     if (link_state != LINK_ACTIVE)
       return symbol_encode(OP_TRAIN, {have_train, 4'(slot), 3'd5});
+    if (!channels_opened)
+      return symbol_encode(OP_TRAIN, {1'b1, 4'(slot), 3'd5});
     if (grant_owed[slot]) begin
       grant_owed[slot] = 1'b0;
       grants_sent++;
@@ -738,6 +789,15 @@ module irlc_mirror
     tx_symbol_hits  = 0;
     rx_symbol_hits  = 0;
     free_lane_errors = 0;
+    early_symbols   = 0;
+    hold_requests   = 1'b0;
+    free_lane_check = 1'b1;
+    symbol_corrected = 1'b0;
+    slip_pending    = 1'b0;
+    open_delay      = OPEN_DELAY;
+    active_cycle    = 0;
+    other_train_run = 0;
+    far_change_last_end = -1;
     quiet           = 1'b0;
     verbose         = 1'b0;
     tx_symbol_armed = 1'b0;
@@ -760,7 +820,7 @@ module irlc_mirror
     end
     clear_channels(1'b0);
     lnk_tx_data   = '0;
-    lnk_tx_sb     = '0;
+    lnk_tx_sb     = '1;
     fab_in_credit = '0;
     fab_in_open   = '0;
     fab_out_valid = '0;
@@ -782,6 +842,7 @@ module irlc_mirror
     logic [10:0]       payload;
     int                symbol_status;
     int                slot;
+    bit                slipped;
 
     cycle++;
 
@@ -794,8 +855,11 @@ module irlc_mirror
       rx_cycle        = 0;
       rx_previous     = '0;
       drop_run        = 0;
+      other_train_run = 0;
       open_timer      = -1;
       channels_opened = 1'b0;
+      slip_pending    = 1'b0;
+      hold_requests   = 1'b0;
       tx_cycle        = 0;
       tx_request_frame = 1'b1;
       tx_symbol       = '0;
@@ -808,7 +872,7 @@ module irlc_mirror
       end
       clear_channels(1'b0);
       lnk_tx_data   <= {N{idle_word()}};
-      lnk_tx_sb     <= '0;
+      lnk_tx_sb     <= '1;
       fab_in_credit <= '0;
       fab_in_open   <= '0;
       fab_out_valid <= '0;
@@ -924,9 +988,13 @@ module irlc_mirror
         end
       end
 
-      // Sideband
+      // Sideband. A slip repeats the last byte and holds the frame one cycle.
       slot = tx_cycle / 2;
-      if (tx_cycle % 2 == 0) begin
+      slipped = slip_pending;
+      if (slipped) begin
+        slip_pending = 1'b0;
+        restart_link("transmit frame moved by one cycle");
+      end else if (tx_cycle % 2 == 0) begin
         tx_symbol = choose_symbol(slot);
         if (tx_symbol_armed
             && (tx_symbol_opcode == KIND_ANY || tx_symbol_opcode == int'(tx_symbol[10:8]))
@@ -949,7 +1017,7 @@ module irlc_mirror
       end else begin
         lnk_tx_sb <= tx_symbol[15:8];
       end
-      tx_cycle++;
+      if (!slipped) tx_cycle++;
       if (tx_cycle == FRAME) begin
         tx_cycle = 0;
         tx_request_frame = !tx_request_frame;

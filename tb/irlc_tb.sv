@@ -46,6 +46,14 @@ module irlc_tb;
   localparam int CMD_DONE     = 1;
   localparam int CMD_REJECTED = 2;
 
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam int  CORE_EXIT     = 4;     // synchronizer edges and pipeline stages of rst_n
+  localparam int  REFUSAL_LIMIT = 3;     // apb_clk cycles of a refused access
+
+  localparam int BUS_OPEN    = 0;
+  localparam int BUS_EITHER  = 1;
+  localparam int BUS_REFUSED = 2;
+
   // ====================================================================
   // Clocks, resets and ports
   // ====================================================================
@@ -377,7 +385,7 @@ module irlc_tb;
   // Credits held by a fabric plus flits not yet delivered on the far side
   // never exceed the 128 entries of a hold buffer (DR-3). From a reset
   // until the channel opens again the bound is not judged, because the
-  // side that is still active reads the zero sideband as ACK 0.
+  // scoreboards still count the flits that the restart discards.
   always @(negedge core_clk) begin
     if (check_credit_bound) begin
       for (int c = 0; c < N; c++) begin
@@ -393,10 +401,15 @@ module irlc_tb;
   end
 
   // The far fabric starts once the block has opened the channel, so that
-  // no flit reaches an inbound channel that has not opened yet.
+  // no flit reaches an inbound channel that has not opened yet. After a
+  // reset or restart that takes a new rise, because the block may still
+  // hold the channel open when the bench calls for the reset.
+  bit far_open_seen [N];
+
   always @(negedge mirror_clk) begin
     for (int c = 0; c < N; c++) begin
-      if (fab_in_open[c]) far_released[c] = 1'b1;
+      if (fab_in_open[c] && !far_open_seen[c]) far_released[c] = 1'b1;
+      far_open_seen[c] = fab_in_open[c];
       u_far.source_enable[c] = far_traffic_on && far_released[c] && far_channel_on[c];
     end
   end
@@ -404,6 +417,32 @@ module irlc_tb;
   // ====================================================================
   // Register bus
   // ====================================================================
+
+  // The bus interface sees the core's reset state through a synchronizer,
+  // so an access phase near either edge of rst_n may go either way.
+  realtime core_fall_time;
+  realtime core_rise_time;
+  int      last_bus_state;
+  realtime last_access_offset;
+  int      refusals_in_window;
+
+  always @(negedge rst_n) core_fall_time = $realtime;
+  always @(posedge rst_n) core_rise_time = $realtime;
+
+  function automatic realtime bus_window_end();
+    return core_rise_time + CORE_EXIT * period_ns + REFUSAL_LIMIT * APB_PERIOD_NS;
+  endfunction
+
+  function automatic int bus_state(realtime access_time);
+    if (!rst_n) return (access_time - core_fall_time > REFUSAL_LIMIT * APB_PERIOD_NS) ? BUS_REFUSED : BUS_EITHER;
+    if (access_time <= bus_window_end()) return BUS_EITHER;
+    return BUS_OPEN;
+  endfunction
+
+  // Wait until an access that starts now begins after the refusal window
+  task automatic wait_bus_window();
+    while ($realtime <= bus_window_end()) @(posedge apb_clk);
+  endtask
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output bit error, output bit done);
@@ -419,6 +458,8 @@ module irlc_tb;
     apb_pwdata  <= write_data;
     @(posedge apb_clk);
     apb_penable <= 1'b1;
+    last_bus_state     = bus_state($realtime);
+    last_access_offset = $realtime - core_rise_time;
     waited = 0;
     forever begin
       @(posedge apb_clk);
@@ -438,6 +479,15 @@ module irlc_tb;
     if (done && waited > apb_wait_limit)
       fail($sformatf("access to 0x%03h took %0d apb_clk cycles", address, waited));
     if (!done && apb_rst_n) fail($sformatf("access to 0x%03h never completed", address));
+
+    // An access phase that begins in reset is refused, quickly
+    if (done && last_bus_state == BUS_REFUSED && !error)
+      fail($sformatf("access to 0x%03h that began in rst_n ended without PSLVERR", address));
+    if (done && error && last_bus_state != BUS_OPEN) begin
+      if (waited > REFUSAL_LIMIT)
+        fail($sformatf("refused access to 0x%03h took %0d apb_clk cycles", address, waited));
+      if (last_bus_state == BUS_EITHER) refusals_in_window++;
+    end
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
@@ -516,7 +566,7 @@ module irlc_tb;
   function automatic bit outputs_quiet();
     bit quiet;
     quiet = fab_in_open == '0 && fab_in_credit == '0 && fab_out_valid == '0 && !fab_out_ready
-            && lnk_tx_sb == 8'd0;
+            && lnk_tx_sb == 8'hFF;
     for (int l = 0; l < N; l++) quiet &= lnk_tx_data[l*137 +: 137] == idle_word();
     return quiet;
   endfunction
@@ -598,14 +648,14 @@ module irlc_tb;
   // Resets
   // ====================================================================
 
-  // Every release of rst_n lies an even number of cycles after the one
-  // before, so that the mirror's locked frame still fits the block's
-  // new frame. With an odd shift the restart rule of the specification
-  // is not met by the far side (see the restart_odd run).
+  // A symbol cut short by the all-ones of the reset can read as a
+  // corrected CLOSE, after which the mirror would flag the words still
+  // in flight on that lane. The mirror's free-lane check therefore
+  // pauses until it is active again.
   task automatic core_reset(input int length, input bit check_outputs);
     @(negedge core_clk);
-    while ((core_cycle + length - last_release) % 2 != 0) @(negedge core_clk);
     allow_loss();
+    u_mirror.free_lane_check = 1'b0;
     rst_n = 1'b0;
     repeat (length) @(negedge core_clk);
     if (check_outputs && !outputs_quiet()) fail($sformatf("outputs during rst_n: %s", outputs_text()));
@@ -618,7 +668,6 @@ module irlc_tb;
 
   task automatic mirror_reset(input int length);
     @(negedge mirror_clk);
-    while ((u_mirror.cycle + length + 1 - u_mirror.release_cycle) % 2 != 0) @(negedge mirror_clk);
     allow_loss();
     mirror_rst_n = 1'b0;
     repeat (length) @(negedge mirror_clk);
@@ -1263,18 +1312,46 @@ module irlc_tb;
     join
   endtask
 
+  // First access after rst_n: refused only inside the window, and an
+  // access after the window completes. A write that is refused has no effect.
+  task automatic access_after_core_reset(input bit write, input logic [31:0] value, input logic [31:0] reset_value,
+                                         input string what);
+    logic [31:0] data;
+    bit          done;
+    bit          error;
+    bit          refused;
+    apb_transfer(write, REG_WINDOW, value, data, error, done);
+    refused = done && error;
+    if (refused) note($sformatf("first access after %s refused, its access phase began %0.1f ns after rst_n rose",
+                                what, last_access_offset));
+    if (!done) fail($sformatf("first access after %s never completed", what));
+    else if (error && last_bus_state == BUS_OPEN) fail($sformatf("first access after %s ended with PSLVERR", what));
+    else if (!write && !error && data != reset_value)
+      fail($sformatf("WINDOW reads %0d in the first access after %s, %0d expected", data, what, reset_value));
+    wait_bus_window();
+    apb_transfer(1'b0, REG_WINDOW, 32'd0, data, error, done);
+    if (error) fail($sformatf("access after the refusal window of %s ended with PSLVERR", what));
+    else if (write && refused && data != reset_value)
+      fail($sformatf("WINDOW reads %0d after a refused write of %0d after %s, %0d expected", data, value, what, reset_value));
+    else if (write && !refused && data != value)
+      fail($sformatf("WINDOW reads %0d after a write of %0d after %s", data, value, what));
+    else if (!write && data != reset_value)
+      fail($sformatf("WINDOW reads %0d after %s, %0d expected", data, what, reset_value));
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     bit          done;
     bit          error;
     int          restarts;
     int          mirror_restarts;
+    int          changes;
 
     start_link("power-up from the simulator's start state");
     traffic(1'b1);
     cycles(200);
 
-    // rst_n alone at its minimum length, then an access as it ends
+    // rst_n alone at its minimum length, then a write as it ends
     mirror_restarts = u_mirror.restart_count;
     reg_write(REG_WINDOW, 32'd5);
     fork
@@ -1282,7 +1359,7 @@ module irlc_tb;
       begin
         @(negedge rst_n);
         @(posedge rst_n);
-        reg_expect(REG_WINDOW, 32'd8, 32'hFFFF_FFFF, "WINDOW in the first access after rst_n");
+        access_after_core_reset(1'b1, 32'd3, 32'd8, "rst_n alone");
       end
     join
     wait_training("rst_n alone");
@@ -1290,7 +1367,8 @@ module irlc_tb;
       fail("the mirror did not restart its link after the block's reset");
     cycles(200);
 
-    // A longer rst_n with an access that starts three apb_clk cycles into it
+    // A longer rst_n with a write that starts three apb_clk cycles into
+    // it, and a read as it ends
     fork
       core_reset(160, 1'b1);
       begin
@@ -1298,11 +1376,10 @@ module irlc_tb;
         repeat (3) @(posedge apb_clk);
         apb_transfer(1'b1, REG_WINDOW, 32'd4, data, error, done);
         if (!error) fail("a write that starts while the core is in reset ended without PSLVERR");
+        @(posedge rst_n);
+        access_after_core_reset(1'b0, 32'd0, 32'd8, "a long rst_n");
       end
     join
-    apb_transfer(1'b0, REG_WINDOW, 32'd0, data, error, done);
-    if (error) fail("first access after a long rst_n ended with PSLVERR");
-    else if (data != 32'd8) fail($sformatf("WINDOW reads %0d after a write during rst_n, 8 expected", data));
     wait_training("a long rst_n");
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     cycles(100);
@@ -1320,13 +1397,17 @@ module irlc_tb;
     apb_wait_limit = 10;
     if (u_mirror.restart_count != mirror_restarts + 2) fail("apb_rst_n disturbed the link");
 
-    // rst_n in each cycle of a transfer between the clocks
+    // rst_n in each cycle of a transfer between the clocks. A write that
+    // is refused leaves the reset value, one that completes may land on
+    // either side of the reset.
     apb_wait_limit = 24;
     for (int offset = 0; offset < 10; offset++) begin
       reset_in_transfer(1'b1, offset, 32'd2, done, error);
       if (!done) fail($sformatf("write with rst_n in apb_clk cycle %0d never completed", offset));
-      apb_transfer(1'b0, REG_WINDOW, 32'd0, data, error, done);
-      if (error) fail($sformatf("first access after rst_n in cycle %0d of a write ended with PSLVERR", offset));
+      wait_bus_window();
+      reg_read(REG_WINDOW, data);
+      if (error && data != 32'd8)
+        fail($sformatf("WINDOW reads %0d after a refused write with rst_n in cycle %0d", data, offset));
       else if (data != 32'd8 && data != 32'd2)
         fail($sformatf("WINDOW reads %0d after rst_n in cycle %0d of its write", data, offset));
     end
@@ -1346,10 +1427,18 @@ module irlc_tb;
     wait_training("both resets");
     cycles(200);
 
-    // The mirror alone: the block sees a link restart and keeps its registers
+    // The mirror alone: the block sees a link restart and keeps its
+    // registers. A running command and a pending one are dropped.
     reg_read(REG_LINK_RESTARTS, data);
     restarts = int'(data[15:0]);
+    read_counter(REG_CHANGES, changes);
     reg_write(REG_WINDOW, 32'd6);
+    reg_write(REG_CTRL, 32'd0);
+    @(negedge mirror_clk);
+    u_mirror.hold_requests = 1'b1;
+    reg_write(REG_CMD, OP_CMD_CLOSE | (3 << 4));
+    reg_write(REG_CMD, OP_CMD_CLOSE | (2 << 4));
+    reg_expect(REG_CMD, 32'h1, 32'h7, "CMD with a command running and one pending");
     fork
       mirror_reset(8);
       begin
@@ -1362,19 +1451,33 @@ module irlc_tb;
     wait_link(600, "the mirror's reset");
     reg_expect(REG_LINK_RESTARTS, restarts + 1, 32'hFFFF, "LINK_RESTARTS after the mirror's reset");
     reg_expect(REG_WINDOW, 32'd6, 32'hFFFF_FFFF, "WINDOW after a link restart");
+    reg_expect(REG_CTRL, 32'd0, 32'hFFFF_FFFF, "CTRL after a link restart");
+    reg_expect(REG_CMD, 32'd0, 32'h7, "CMD after the restart dropped its commands");
+    reg_expect(REG_CHANGES, changes, 32'hFFFF, "CHANGES after dropped commands");
     for (int c = 0; c < N; c++)
       reg_expect(REG_TX_CHANNEL + 12'(4 * c), 32'h30 | c, 32'h1F, $sformatf("TX_CHANNEL[%0d] after a link restart", c));
     cycles(300);
+    reg_expect(REG_CMD, 32'd0, 32'h7, "CMD 300 cycles after the restart");
+    reg_write(REG_CTRL, 32'd1);
 
     drain(4000);
-    note($sformatf("lost %0d outbound and %0d inbound flits in resets", u_outbound.total_lost(), u_inbound.total_lost()));
+    note($sformatf("lost %0d outbound and %0d inbound flits in resets, %0d accesses refused near a release",
+                   u_outbound.total_lost(), u_inbound.total_lost(), refusals_in_window));
   endtask
 
   // The far side's frame moved by an odd number of cycles
   task automatic run_restart_odd();
+    logic [31:0] data;
+    int          restarts;
+    longint      slip_cycle;
+
     start_link("power-up");
     traffic(1'b1);
     cycles(200);
+
+    // A reset of the mirror, released an odd number of cycles later
+    reg_read(REG_LINK_RESTARTS, data);
+    restarts = int'(data[15:0]);
     @(negedge mirror_clk);
     while ((u_mirror.cycle + 9 - u_mirror.release_cycle) % 2 == 0) @(negedge mirror_clk);
     allow_loss();
@@ -1382,6 +1485,27 @@ module irlc_tb;
     repeat (8) @(negedge mirror_clk);
     mirror_rst_n = 1'b1;
     wait_link(1500, "a reset of the mirror that moved its frame by an odd number of cycles");
+    reg_expect(REG_LINK_RESTARTS, restarts + 1, 32'hFFFF, "LINK_RESTARTS after an odd reset of the mirror");
+    cycles(300);
+
+    // The mirror's frame moves by one cycle without the all-ones symbols
+    // of a reset, so only the rule of the other byte phase restarts the block
+    reg_read(REG_LINK_RESTARTS, data);
+    restarts = int'(data[15:0]);
+    @(negedge mirror_clk);
+    allow_loss();
+    u_mirror.slip_frame();
+    slip_cycle = core_cycle;
+    while (fab_in_open != '0 && core_cycle - slip_cycle < 200) cycles(1);
+    note($sformatf("channels closed %0d cycles after the mirror's frame moved", core_cycle - slip_cycle));
+    if (fab_in_open != '0) fail("the block did not restart after the mirror's frame moved by one cycle");
+    else if (core_cycle - slip_cycle > 4 * N)
+      fail($sformatf("the block restarted %0d cycles after the mirror's frame moved, two frames at most",
+                     core_cycle - slip_cycle));
+    wait_link(1500, "a move of the mirror's frame by one cycle");
+    reg_expect(REG_LINK_RESTARTS, restarts + 1, 32'hFFFF, "LINK_RESTARTS after a move of the mirror's frame");
+    cycles(300);
+
     drain(3000);
   endtask
 
@@ -1420,16 +1544,37 @@ module irlc_tb;
       bit           was_open;
       int           from;
       logic [N-1:0] used;
+      longint       start;
+      longint       last_end;
+      start    = u_mirror.far_request_cycle.pop_front();
+      last_end = u_mirror.far_request_last_end.pop_front();
       channel  = u_mirror.far_request_slot.pop_front();
       opcode   = u_mirror.far_request_opcode.pop_front();
       lane     = u_mirror.far_request_lane.pop_front();
       was_open = u_mirror.far_request_open.pop_front();
       from     = u_mirror.far_request_from.pop_front();
       used     = u_mirror.far_request_used.pop_front();
-      if (policy_check) check_policy_change(channel, opcode, lane, was_open, from, used);
+      if (policy_check) begin
+        check_policy_change(channel, opcode, lane, was_open, from, used);
+        if (last_end >= 0) check_policy_wait(int'(start - last_end));
+      end
       else policy_lane[channel] = opcode == OP_CLOSE ? -1 : lane;
     end
   end
+
+  // After each change the policy waits 4N + 8 cycles. The gap seen by the
+  // mirror, from its last GRANT to the next first request, adds a link
+  // crossing each way, taken here as at least four cycles each.
+  localparam int POLICY_GAP = 4 * N + 8 + 2 * 4;
+
+  int policy_gap_min;
+
+  function automatic void check_policy_wait(int gap);
+    if (gap < policy_gap_min) policy_gap_min = gap;
+    if (gap < POLICY_GAP)
+      fail($sformatf("policy change %0d cycles after the last GRANT of the one before, at least %0d expected",
+                     gap, POLICY_GAP));
+  endfunction
 
   // Each change the block starts must be the one that section 8 picks
   function automatic void check_policy_change(int channel, int opcode, int lane, bit was_open, int from,
@@ -1624,6 +1769,7 @@ module irlc_tb;
       end
     join
     cycles(20);
+    wait_bus_window();
     check_registers_at_reset();
     check_register_access();
 
@@ -1700,7 +1846,8 @@ module irlc_tb;
 
     drain(4000);
     reg_read(REG_CHANGES, data);
-    note($sformatf("%0d policy changes checked, CHANGES reads %0d", policy_changes, data[15:0]));
+    note($sformatf("%0d policy changes checked, CHANGES reads %0d, shortest gap %0d cycles", policy_changes,
+                   data[15:0], policy_gap_min));
     $display("FIGURE change_cycles %0d", u_mirror.far_change_cycles_max + 30);
   endtask
 
@@ -1734,9 +1881,15 @@ module irlc_tb;
     far_traffic_on     = 1'b0;
     apb_wait_max   = 0;
     apb_wait_limit = 10;
+    core_fall_time = 0.0;
+    core_rise_time = 0.0;
+    last_bus_state = BUS_OPEN;
+    last_access_offset = 0.0;
+    refusals_in_window = 0;
     dut_changes_done = 0;
     policy_check   = 1'b0;
     policy_changes = 0;
+    policy_gap_min = 1000000;
     force_close    = '0;
     alarm_assert   = 8;
     alarm_release  = 1024;
@@ -1746,6 +1899,7 @@ module irlc_tb;
     end
     for (int c = 0; c < N; c++) begin
       far_released[c]   = 1'b0;
+      far_open_seen[c]  = 1'b0;
       far_channel_on[c] = 1'b1;
       wire_next[c]      = 0;
       last_fall[c]      = -1;

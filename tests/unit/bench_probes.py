@@ -36,6 +36,18 @@ PROBES = {
     "counter": ("model/irlc_mirror.sv", "          else if (corrected) tx_inject_corrected[l]++;",
                 "          else if (corrected) tx_inject_corrected[l] += 2;",
                 "errors", "LANE_CORRECTED"),
+    "early": ("model/irlc_mirror.sv", "        if (payload[7] && previous_train) become_active();",
+              "        if (1'b0) become_active();",
+              "workload", "cycles after activation"),
+    "slip": ("model/irlc_mirror.sv", '        restart_link("transmit frame moved by one cycle");',
+             '        restart_link("transmit frame moved by one cycle");\n        have_train = 1'b1;',
+             "restart_odd", "after the mirror's frame moved"),
+    "window": ("tb/irlc_tb.sv", "  localparam int  REFUSAL_LIMIT = 3;",
+               "  localparam int  REFUSAL_LIMIT = 0;",
+               "resets", "ended with PSLVERR"),
+    "policy_wait": ("model/irlc_mirror.sv", "      far_change_last_end    = cycle;",
+                    "      far_change_last_end    = cycle + 60;",
+                    "policy", "after the last GRANT"),
 }
 
 # The late copy of the lane words that the latency probe reads

@@ -117,6 +117,7 @@ module irlc_mirror_pair_tb;
 
   initial begin
     int d0;
+    int restarts;
     errors = 0;
     u_ab.seed = 1; u_ba.seed = 1;
     u_fa.seed = 1; u_fb.seed = 1;
@@ -170,18 +171,42 @@ module irlc_mirror_pair_tb;
     $display("naks a %0d b %0d, corrected %0d %0d, dropped %0d %0d", u_a.naks_sent, u_b.naks_sent,
              u_a.symbols_corrected, u_b.symbols_corrected, u_a.symbols_dropped, u_b.symbols_dropped);
 
-    // Reset of one side
+    // Reset of one side, released an odd and then an even number of
+    // cycles after its last release. Side a restarts on the all-ones.
+    for (int shift = 1; shift >= 0; shift--) begin
+      sources(1'b1);
+      cycles(300);
+      u_ab.allow_loss();
+      u_ba.allow_loss();
+      u_a.free_lane_check = 1'b0;
+      restarts = u_a.restart_count;
+      rst_b = 1'b0;
+      repeat (10) @(posedge clk_b);
+      if ((u_b.cycle + 1 - u_b.release_cycle) % 2 != shift) @(posedge clk_b);
+      rst_b = 1'b1;
+      wait_active(600);
+      if (u_a.restart_count != restarts + 1) begin
+        $display("ERROR side a restarted %0d times in a reset of side b", u_a.restart_count - restarts);
+        errors++;
+      end
+      cycles(300);
+    end
+
+    // Side b's frame moves by one cycle without a reset, so side a
+    // restarts on the TRAINs at the other byte phase
     sources(1'b1);
     cycles(300);
-    // An odd shift of the frame is not seen by the far side
     u_ab.allow_loss();
     u_ba.allow_loss();
-    rst_b = 1'b0;
-    repeat (10) @(posedge clk_b);
-    if ((u_b.cycle + 1 - u_b.release_cycle) % 2 != 0) @(posedge clk_b);
-    rst_b = 1'b1;
+    restarts = u_a.restart_count;
+    u_b.slip_frame();
+    cycles(2);
     wait_active(600);
-    cycles(500);
+    if (u_a.restart_count != restarts + 1) begin
+      $display("ERROR side a restarted %0d times after side b's frame moved", u_a.restart_count - restarts);
+      errors++;
+    end
+    cycles(300);
     drain(2000);
     $display("restarts a %0d b %0d, lost %0d and %0d", u_a.restart_count, u_b.restart_count,
              u_ab.total_lost(), u_ba.total_lost());
