@@ -39,6 +39,31 @@ module irlc_ib_slice
 );
 
   // ----------------------------------------------------------------------
+  // Arm input register
+  // ----------------------------------------------------------------------
+  // The lanes taken cross the block from the throttle, so they are
+  // registered here before they steer the crossbar.
+  logic                 taken_a_valid;
+  logic [LANE_BITS-1:0] taken_a_lane;
+  logic                 taken_b_valid;
+  logic [LANE_BITS-1:0] taken_b_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_a_valid <= 1'b0;
+      taken_b_valid <= 1'b0;
+    end else begin
+      taken_a_valid <= arm_a_valid;
+      taken_b_valid <= arm_b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_a_lane <= arm_a_lane;
+    taken_b_lane <= arm_b_lane;
+  end
+
+  // ----------------------------------------------------------------------
   // I4 crossbar register
   // ----------------------------------------------------------------------
   // An idle word has zero data, so the data of both armed lanes can be
@@ -53,11 +78,11 @@ module irlc_ib_slice
     class_b   = WORD_IDLE;
     pick_data = '0;
     for (int l = 0; l < N; l++) begin
-      if (arm_a_valid && arm_a_lane == LANE_BITS'(l)) begin
+      if (taken_a_valid && taken_a_lane == LANE_BITS'(l)) begin
         class_a   = lane_class[l*2 +: 2];
         pick_data = pick_data | lane_data[l*FLIT_BITS +: FLIT_BITS];
       end
-      if (arm_b_valid && arm_b_lane == LANE_BITS'(l)) begin
+      if (taken_b_valid && taken_b_lane == LANE_BITS'(l)) begin
         class_b   = lane_class[l*2 +: 2];
         pick_data = pick_data | lane_data[l*FLIT_BITS +: FLIT_BITS];
       end
@@ -226,8 +251,21 @@ module irlc_ib_slice
   // ----------------------------------------------------------------------
   // Status
   // ----------------------------------------------------------------------
+  // st_empty crosses the block, so it is registered here and again in the
+  // throttle. Its flop runs on the ungated clock, so that it always shows
+  // the state of a stopped region.
+  logic empty_q;
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      empty_q <= 1'b1;
+    end else begin
+      empty_q <= buffer_empty & ~read_pending & ~fab_valid & ~taken;
+    end
+  end
+
   assign expected_count = expected;
-  assign st_empty       = buffer_empty & ~read_pending & ~fab_valid & ~taken;
+  assign st_empty       = empty_q;
   assign st_deliver     = fab_valid;
 
   // ----------------------------------------------------------------------

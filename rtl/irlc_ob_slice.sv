@@ -55,6 +55,24 @@ module irlc_ob_slice
   end
 
   // ----------------------------------------------------------------------
+  // Control input register
+  // ----------------------------------------------------------------------
+  // The levels cross the block from the throttle, so they are registered
+  // here before they steer O2, the hold-buffer read and the credits.
+  logic control_open;
+  logic control_send;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control_open <= 1'b0;
+      control_send <= 1'b0;
+    end else begin
+      control_open <= ctl_open;
+      control_send <= ctl_send;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Acknowledgement input register
   // ----------------------------------------------------------------------
   // The pulses cross the block from the throttle, so they are registered
@@ -115,14 +133,14 @@ module irlc_ob_slice
   logic take_bypass;
   logic take_flit;
 
-  assign send_rise    = ctl_send & ~send_q;
+  assign send_rise    = control_send & ~send_q;
   assign marker_due   = marker_pending | send_rise;
   assign parked       = sent != written;
   assign parked_after = sent_next_number != written;
 
-  assign take_marker = ctl_send & marker_due;
-  assign take_buffer = ctl_send & ~marker_due & parked & read_ready;
-  assign take_bypass = ctl_send & ~marker_due & ~parked & o1_valid;
+  assign take_marker = control_send & marker_due;
+  assign take_buffer = control_send & ~marker_due & parked & read_ready;
+  assign take_bypass = control_send & ~marker_due & ~parked & o1_valid;
   assign take_flit   = take_buffer | take_bypass;
 
   always_ff @(posedge clk) begin
@@ -130,8 +148,8 @@ module irlc_ob_slice
       send_q         <= 1'b0;
       marker_pending <= 1'b0;
     end else begin
-      send_q         <= ctl_send;
-      marker_pending <= nak_apply | (marker_pending & ~ctl_send);
+      send_q         <= control_send;
+      marker_pending <= nak_apply | (marker_pending & ~control_send);
     end
   end
 
@@ -225,8 +243,8 @@ module irlc_ob_slice
   logic                  reopen;
   logic                  credit_now;
 
-  assign reopen     = ctl_open & ~fab_open & ctl_send & ~parked & ~marker_due & ~o1_valid & ~ack_q & ~nak_q;
-  assign credit_now = ctl_open & fab_open & (owed != '0);
+  assign reopen     = control_open & ~fab_open & control_send & ~parked & ~marker_due & ~o1_valid & ~ack_q & ~nak_q;
+  assign credit_now = control_open & fab_open & (owed != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -234,9 +252,9 @@ module irlc_ob_slice
       fab_credit <= 1'b0;
       owed       <= '0;
     end else begin
-      fab_open   <= ctl_open & (fab_open | reopen);
+      fab_open   <= control_open & (fab_open | reopen);
       fab_credit <= credit_now;
-      if (!ctl_open) begin
+      if (!control_open) begin
         owed <= '0;
       end else if (reopen) begin
         owed <= ENTRIES - held;
@@ -249,24 +267,40 @@ module irlc_ob_slice
   // ----------------------------------------------------------------------
   // Status
   // ----------------------------------------------------------------------
-  // The close timer restarts while ctl_open is high, so st_idle follows a
-  // rise of ctl_open one cycle late. A rise belongs to a change, which
+  // The close timer restarts while control_open is high, so st_idle follows a
+  // rise of ctl_open three cycles late. A rise belongs to a change, which
   // keeps the region ungated by itself.
   logic [3:0] closed_cycles;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       closed_cycles <= '0;
-    end else if (fab_open || ctl_open) begin
+    end else if (fab_open || control_open) begin
       closed_cycles <= '0;
     end else if (!closed_cycles[3]) begin
       closed_cycles <= closed_cycles + 1'b1;
     end
   end
 
+  // Registered here and again in the throttle, since they cross the
+  // block. Idleness holds once reached until the throttle opens the
+  // channel, so the throttle may act on it a few cycles late.
+  logic parked_empty_q;
+  logic idle_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_empty_q <= 1'b1;
+      idle_q         <= 1'b0;
+    end else begin
+      parked_empty_q <= ~parked & ~marker_pending;
+      idle_q         <= ~fab_open & closed_cycles[3] & (acked == sent) & ~o1_valid & ~out_valid;
+    end
+  end
+
   assign st_accept       = o1_valid;
-  assign st_parked_empty = ~parked & ~marker_pending;
-  assign st_idle         = ~fab_open & closed_cycles[3] & (acked == sent) & ~o1_valid & ~out_valid;
+  assign st_parked_empty = parked_empty_q;
+  assign st_idle         = idle_q;
 
   // ----------------------------------------------------------------------
   // Assertions

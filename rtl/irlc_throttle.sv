@@ -151,6 +151,37 @@ module irlc_throttle
   endfunction
 
   // ----------------------------------------------------------------------
+  // Slice input register
+  // ----------------------------------------------------------------------
+  // Slice status and counts cross the block from the stripes, where they
+  // leave a flop, and are registered again here. The gate enables allow
+  // for the two cycles of age.
+  logic [N-1:0]            parked_empty_q;
+  logic [N-1:0]            idle_q;
+  logic [N-1:0]            empty_q;
+  logic [N-1:0]            drop_q;
+  logic [N*COUNT_BITS-1:0] delivered_q;
+  logic [N*COUNT_BITS-1:0] expected_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_empty_q <= '1;
+      idle_q         <= '0;
+      empty_q        <= '1;
+      drop_q         <= '0;
+      delivered_q    <= '0;
+      expected_q     <= '0;
+    end else begin
+      parked_empty_q <= ob_parked_empty;
+      idle_q         <= ob_idle;
+      empty_q        <= ib_empty;
+      drop_q         <= ib_drop;
+      delivered_q    <= ib_delivered_count;
+      expected_q     <= ib_expected_count;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Sideband
   // ----------------------------------------------------------------------
   logic                 tx_prepare;
@@ -607,7 +638,7 @@ module irlc_throttle
       free_unmarked <= ~sel_valid & ~marked;
       force_open    <= tx_open & force_q;
       want_open     <= ~tx_open & ~force_q;
-      replay_busy   <= |(tx_open & ~ob_parked_empty);
+      replay_busy   <= |(tx_open & ~parked_empty_q);
     end
   end
 
@@ -977,9 +1008,9 @@ module irlc_throttle
       slot_valid         <= tx_prepare;
       slot_index         <= tx_slot;
       slot_request_frame <= tx_request_frame;
-      slot_delivered     <= select_count(ib_delivered_count, tx_slot_select);
-      slot_expected      <= select_count(ib_expected_count, tx_slot_select);
-      slot_drop          <= |(ib_drop & tx_slot_select);
+      slot_delivered     <= select_count(delivered_q, tx_slot_select);
+      slot_expected      <= select_count(expected_q, tx_slot_select);
+      slot_drop          <= |(drop_q & tx_slot_select);
       slot_grant         <= |(grant_ready & tx_slot_select);
       slot_grant_op      <= '0;
       slot_grant_lane    <= '0;
@@ -1048,6 +1079,29 @@ module irlc_throttle
     end
   end
 
+  // An inbound slice stays ungated for four cycles after its channel
+  // closes. The slice registers its lanes taken, and its st_empty is two
+  // cycles old here, so a word taken just before the close can be newer
+  // than the st_empty that the gate sees.
+  logic [N-1:0][3:0] rx_open_history;
+  logic [N-1:0]      rx_open_recent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_open_history <= '0;
+    end else begin
+      for (int s = 0; s < N; s++) begin
+        rx_open_history[s] <= {rx_open_history[s][2:0], rx_open[s]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      rx_open_recent[s] = |rx_open_history[s];
+    end
+  end
+
   assign lane_preparing = change_state == CHANGE_ASK_MOVE ? one_hot(change_lane_new) : '0;
   assign lane_draining  = change_state == CHANGE_SWITCH_DRAIN || change_state == CHANGE_CLOSE_DRAIN ?
                           one_hot(change_lane_old) : '0;
@@ -1061,8 +1115,8 @@ module irlc_throttle
       gate_tx <= '1;
       gate_rx <= '1;
     end else begin
-      gate_ob <= ob_open | ~ob_idle | slice_changing;
-      gate_ib <= rx_open | ~ib_empty;
+      gate_ob <= ob_open | ~idle_q | slice_changing;
+      gate_ib <= rx_open | rx_open_recent | ~empty_q;
       gate_tx <= sel_valid | lane_preparing | lane_draining;
       gate_rx <= lane_taken;
     end

@@ -24,9 +24,30 @@ module irlc_tx_lane
 );
 
   // ----------------------------------------------------------------------
+  // Select input register
+  // ----------------------------------------------------------------------
+  // The select crosses the block from the throttle, so it is registered
+  // here before it steers the crossbar. Every lane and every outbound
+  // slice adds the same cycle, so the throttle's ordering holds.
+  logic                 select_valid;
+  logic [LANE_BITS-1:0] select_channel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= sel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_channel <= sel_channel;
+  end
+
+  // ----------------------------------------------------------------------
   // O3 crossbar register
   // ----------------------------------------------------------------------
-  // The select includes sel_valid and the reset, and a slice's O2 data is
+  // The select includes its valid bit and the reset, and a slice's O2 data is
   // zero while its out_valid is low, so O3 holds zero data whenever it
   // carries idle.
   logic                 o3_valid;
@@ -40,7 +61,7 @@ module irlc_tx_lane
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
-      pick[c] = sel_valid & ~rst & (sel_channel == LANE_BITS'(c));
+      pick[c] = select_valid & ~rst & (select_channel == LANE_BITS'(c));
     end
   end
 

@@ -189,6 +189,46 @@ module throttle_side
   assign slice_rst = rst || link_rst;
 
   // ----------------------------------------------------------------------
+  // Input registers of the stripes
+  // ----------------------------------------------------------------------
+  // Each slice and lane registers the throttle's levels on its own clock.
+  logic [N-1:0]      slice_open;
+  logic [N-1:0]      slice_send;
+  logic [N-1:0]      lane_sel_valid;
+  logic [N-1:0][3:0] lane_sel_channel;
+  logic [N-1:0]      taken_a_valid;
+  logic [N-1:0][3:0] taken_a_lane;
+  logic [N-1:0]      taken_b_valid;
+  logic [N-1:0][3:0] taken_b_lane;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N; c++) begin
+      if (slice_rst) begin
+        slice_open[c]     <= 1'b0;
+        slice_send[c]     <= 1'b0;
+        lane_sel_valid[c] <= 1'b0;
+        taken_a_valid[c]  <= 1'b0;
+        taken_b_valid[c]  <= 1'b0;
+      end else begin
+        if (enable_ob[c]) begin
+          slice_open[c] <= ob_open[c];
+          slice_send[c] <= ob_send[c];
+        end
+        if (enable_tx[c]) begin
+          lane_sel_valid[c]   <= tx_sel_valid[c];
+          lane_sel_channel[c] <= tx_sel_channel[c];
+        end
+        if (enable_ib[c]) begin
+          taken_a_valid[c] <= arm_a_valid[c];
+          taken_a_lane[c]  <= arm_a_lane[c];
+          taken_b_valid[c] <= arm_b_valid[c];
+          taken_b_lane[c]  <= arm_b_lane[c];
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Fabric and outbound slices
   // ----------------------------------------------------------------------
   logic [N-1:0]      fab_valid;
@@ -260,9 +300,9 @@ module throttle_side
           sent[c]       = ob_count;
           marker_due[c] = 1'b1;
         end
-        send_seen[c] <= ob_send[c];
-        if (ob_send[c] && !send_seen[c]) marker_due[c] = 1'b1;
-        if (!ob_send[c]) begin
+        send_seen[c] <= slice_send[c];
+        if (slice_send[c] && !send_seen[c]) marker_due[c] = 1'b1;
+        if (!slice_send[c]) begin
           o2[c] <= '0;
         end else if (marker_due[c]) begin
           o2[c]         <= {KIND_MARKER, sent[c]};
@@ -275,10 +315,10 @@ module throttle_side
         end
         written[c] = written_next;
         fab_credit[c] <= 1'b0;
-        if (!ob_open[c]) begin
+        if (!slice_open[c]) begin
           fab_open[c] <= 1'b0;
           owed[c]     = 0;
-        end else if (!fab_open[c] && ob_send[c] && sent[c] == written[c] && !marker_due[c]) begin
+        end else if (!fab_open[c] && slice_send[c] && sent[c] == written[c] && !marker_due[c]) begin
           fab_open[c] <= 1'b1;
           owed[c]     = 128 - int'(8'(written[c] - acked[c]));
         end else if (fab_open[c] && owed[c] > 0) begin
@@ -293,11 +333,17 @@ module throttle_side
     end
   end
 
-  always_comb begin
+  // status, registered on the slice's clock
+  always_ff @(posedge clk) begin
     for (int c = 0; c < N; c++) begin
-      ob_parked_empty[c] = sent[c] == written[c] && !marker_due[c];
-      ob_idle[c]         = !ob_open[c] && !fab_open[c] && acked[c] == sent[c] &&
-                           closed_cycles[c] >= 8 && !o1_valid[c] && o2[c][9:8] == KIND_IDLE;
+      if (slice_rst) begin
+        ob_parked_empty[c] <= 1'b1;
+        ob_idle[c]         <= 1'b0;
+      end else if (enable_ob[c]) begin
+        ob_parked_empty[c] <= sent[c] == written[c] && !marker_due[c];
+        ob_idle[c]         <= !slice_open[c] && !fab_open[c] && acked[c] == sent[c] &&
+                              closed_cycles[c] >= 8 && !o1_valid[c] && o2[c][9:8] == KIND_IDLE;
+      end
     end
   end
 
@@ -313,7 +359,7 @@ module throttle_side
         o3[l] <= '0;
         o4[l] <= '0;
       end else if (enable_tx[l]) begin
-        o3[l] <= tx_sel_valid[l] ? o2[tx_sel_channel[l]] : '0;
+        o3[l] <= lane_sel_valid[l] ? o2[lane_sel_channel[l]] : '0;
         o4[l] <= o3[l];
       end else if (o4[l] != '0) begin
         $error("gated transmit lane %0d holds a word", l);
@@ -331,7 +377,7 @@ module throttle_side
         int takers;
         takers = 0;
         for (int l = 0; l < N; l++) begin
-          if (tx_sel_valid[l] && tx_sel_channel[l] == 4'(c) && enable_tx[l]) takers++;
+          if (lane_sel_valid[l] && lane_sel_channel[l] == 4'(c) && enable_tx[l]) takers++;
         end
         if (takers > 1 || (o2[c] != '0 && takers != 1)) begin
           $error("channel %0d word taken by %0d lanes", c, takers);
@@ -447,8 +493,8 @@ module throttle_side
       logic [9:0] a;
       logic [9:0] b;
       logic [7:0] ahead;
-      a = i3[arm_a_lane[c]];
-      b = i3[arm_b_lane[c]];
+      a = i3[taken_a_lane[c]];
+      b = i3[taken_b_lane[c]];
       if (slice_rst) begin
         i4[c]          <= '0;
         incoming[c]    <= '0;
@@ -456,14 +502,14 @@ module throttle_side
         delivered_q[c] <= '0;
         dropping[c]    <= 1'b0;
       end else if (enable_ib[c]) begin
-        if (arm_b_valid[c] && !arm_a_valid[c]) begin
+        if (taken_b_valid[c] && !taken_a_valid[c]) begin
           $error("channel %0d armed on lane b alone", c);
           errors = errors + 1;
         end
-        if (arm_a_valid[c] && arm_b_valid[c]) begin
+        if (taken_a_valid[c] && taken_b_valid[c]) begin
           if (a[9:8] != KIND_IDLE && b[9:8] != KIND_IDLE) i4[c] <= {KIND_ERROR, 8'h00};
           else i4[c] <= a[9:8] != KIND_IDLE ? a : b;
-        end else if (arm_a_valid[c]) begin
+        end else if (taken_a_valid[c]) begin
           i4[c] <= a;
         end else begin
           i4[c] <= '0;
@@ -514,7 +560,13 @@ module throttle_side
       ib_delivered[c] = delivered_q[c];
       ib_expected[c]  = expected[c];
       ib_drop[c]      = dropping[c];
-      ib_empty[c]     = i4[c] == '0;
+    end
+  end
+
+  // st_empty, registered on the ungated clock
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N; c++) begin
+      ib_empty[c] <= slice_rst || i4[c] == '0;
     end
   end
 
