@@ -436,6 +436,24 @@ module throttle_side
     end
   end
 
+  // A link restart resets the slices for at least 8 cycles, so that flits
+  // of the fabric's window after fab_in_open falls are discarded.
+  int clear_cycles = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_cycles <= 0;
+    end else if (link_clear) begin
+      clear_cycles <= clear_cycles + 1;
+    end else begin
+      clear_cycles <= 0;
+      if (clear_cycles > 0 && clear_cycles < 8) begin
+        $error("link_clear high for %0d cycles, 8 needed", clear_cycles);
+        errors = errors + 1;
+      end
+    end
+  end
+
   // a GRANT of a MOVE leaves only once the channel takes the new lane
   always_ff @(posedge clk) begin
     if (u_throttle.slot_valid && u_throttle.opened && u_throttle.slot_grant && u_throttle.slot_grant_op == OP_MOVE) begin
