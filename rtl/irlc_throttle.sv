@@ -568,6 +568,7 @@ module irlc_throttle
         command_running <= command_ok;
       end
       if (restart) begin
+        cmd_pending     <= 1'b0;
         command_running <= 1'b0;
       end else if (change_end && command_running) begin
         cmd_done        <= 1'b1;
