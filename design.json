@@ -70,7 +70,8 @@
       "+test=credits",
       "+test=resets",
       "+test=policy",
-      "+test=restart_odd"
+      "+test=restart_odd",
+      "+test=commands"
     ]
   },
   "spec": "doc/plan.rst",

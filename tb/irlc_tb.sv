@@ -1345,7 +1345,6 @@ module irlc_tb;
     bit          error;
     int          restarts;
     int          mirror_restarts;
-    int          changes;
 
     start_link("power-up from the simulator's start state");
     traffic(1'b1);
@@ -1427,18 +1426,10 @@ module irlc_tb;
     wait_training("both resets");
     cycles(200);
 
-    // The mirror alone: the block sees a link restart and keeps its
-    // registers. A running command and a pending one are dropped.
+    // The mirror alone: the block sees a link restart and keeps its registers
     reg_read(REG_LINK_RESTARTS, data);
     restarts = int'(data[15:0]);
-    read_counter(REG_CHANGES, changes);
     reg_write(REG_WINDOW, 32'd6);
-    reg_write(REG_CTRL, 32'd0);
-    @(negedge mirror_clk);
-    u_mirror.hold_requests = 1'b1;
-    reg_write(REG_CMD, OP_CMD_CLOSE | (3 << 4));
-    reg_write(REG_CMD, OP_CMD_CLOSE | (2 << 4));
-    reg_expect(REG_CMD, 32'h1, 32'h7, "CMD with a command running and one pending");
     fork
       mirror_reset(8);
       begin
@@ -1451,18 +1442,55 @@ module irlc_tb;
     wait_link(600, "the mirror's reset");
     reg_expect(REG_LINK_RESTARTS, restarts + 1, 32'hFFFF, "LINK_RESTARTS after the mirror's reset");
     reg_expect(REG_WINDOW, 32'd6, 32'hFFFF_FFFF, "WINDOW after a link restart");
-    reg_expect(REG_CTRL, 32'd0, 32'hFFFF_FFFF, "CTRL after a link restart");
-    reg_expect(REG_CMD, 32'd0, 32'h7, "CMD after the restart dropped its commands");
-    reg_expect(REG_CHANGES, changes, 32'hFFFF, "CHANGES after dropped commands");
     for (int c = 0; c < N; c++)
       reg_expect(REG_TX_CHANNEL + 12'(4 * c), 32'h30 | c, 32'h1F, $sformatf("TX_CHANNEL[%0d] after a link restart", c));
     cycles(300);
-    reg_expect(REG_CMD, 32'd0, 32'h7, "CMD 300 cycles after the restart");
-    reg_write(REG_CTRL, 32'd1);
 
     drain(4000);
     note($sformatf("lost %0d outbound and %0d inbound flits in resets, %0d accesses refused near a release",
                    u_outbound.total_lost(), u_inbound.total_lost(), refusals_in_window));
+  endtask
+
+  // A link restart drops a running command and a pending one, with
+  // neither DONE nor REJECTED (section 7.8). The mirror leaves the
+  // block's requests unanswered, so the first command never ends.
+  task automatic run_commands();
+    logic [31:0] data;
+    int          restarts;
+    int          changes;
+
+    start_link("power-up");
+    reg_write(REG_CTRL, 32'd0);
+    traffic(1'b1);
+    cycles(200);
+    reg_read(REG_LINK_RESTARTS, data);
+    restarts = int'(data[15:0]);
+    read_counter(REG_CHANGES, changes);
+
+    @(negedge mirror_clk);
+    u_mirror.hold_requests = 1'b1;
+    reg_write(REG_CMD, OP_CMD_CLOSE | (3 << 4));
+    reg_write(REG_CMD, OP_CMD_CLOSE | (2 << 4));
+    reg_expect(REG_CMD, 32'h1, 32'h7, "CMD with a command running and one pending");
+    if (fab_in_open[3]) fail("channel 3 still open while its close runs");
+    mirror_reset(8);
+    wait_link(600, "the mirror's reset");
+    reg_expect(REG_LINK_RESTARTS, restarts + 1, 32'hFFFF, "LINK_RESTARTS after the mirror's reset");
+    reg_expect(REG_CTRL, 32'd0, 32'hFFFF_FFFF, "CTRL after a link restart");
+    reg_expect(REG_CMD, 32'd0, 32'h7, "CMD after the restart dropped its commands");
+    reg_expect(REG_CHANGES, changes, 32'hFFFF, "CHANGES after dropped commands");
+    cycles(300);
+    for (int c = 0; c < N; c++)
+      reg_expect(REG_TX_CHANNEL + 12'(4 * c), 32'h30 | c, 32'h3F, $sformatf("TX_CHANNEL[%0d] after dropped commands", c));
+    reg_expect(REG_CMD, 32'd0, 32'h7, "CMD 300 cycles after the restart");
+    reg_expect(REG_CHANGES, changes, 32'hFFFF, "CHANGES 300 cycles after the restart");
+
+    // The next command runs normally. A channel that a kept command closed
+    // is opened again, so that the run ends with every flit delivered.
+    if (!fab_in_open[2]) dut_command_done(OP_CMD_MOVE, 2, 2);
+    dut_command_done(OP_CMD_CLOSE, 5, 0);
+    dut_command_done(OP_CMD_MOVE, 5, 5);
+    drain(3000);
   endtask
 
   // The far side's frame moved by an odd number of cycles
@@ -1951,6 +1979,7 @@ module irlc_tb;
       "resets":      begin watchdog_cycles = 60000;  run_resets();      end
       "policy":      begin watchdog_cycles = 80000;  run_policy();      end
       "restart_odd": begin watchdog_cycles = 20000;  run_restart_odd(); end
+      "commands":    begin watchdog_cycles = 20000;  run_commands();    end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

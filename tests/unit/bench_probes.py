@@ -40,7 +40,7 @@ PROBES = {
               "        if (1'b0) become_active();",
               "workload", "cycles after activation"),
     "slip": ("model/irlc_mirror.sv", '        restart_link("transmit frame moved by one cycle");',
-             '        restart_link("transmit frame moved by one cycle");\n        have_train = 1'b1;',
+             "        restart_link(\"transmit frame moved by one cycle\");\n        have_train = 1'b1;",
              "restart_odd", "after the mirror's frame moved"),
     "window": ("tb/irlc_tb.sv", "  localparam int  REFUSAL_LIMIT = 3;",
                "  localparam int  REFUSAL_LIMIT = 0;",
