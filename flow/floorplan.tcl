@@ -151,6 +151,45 @@ spread_pins $scan_pins south {M5} [expr {$centre + 4}] [expr {$core_x1 - 2}]
 swap_scan_flops
 
 # ----------------------------------------------------------------------
+# Write-mask ties
+# ----------------------------------------------------------------------
+# Each SRAM gets one tie cell for its 64 write-mask pins, which lie within
+# 9.1 um on its pin edge. The net is kept whole, or repair would give every
+# pin a tie of its own.
+
+set block [ord::get_db_block]
+set tie_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set name   [$inst getName]
+    set prefix [string range $name 0 [expr {[string last . $name] - 1}]]
+    set half   [lindex [split $name _] end]
+
+    set mask_pins {}
+    foreach term [$inst getITerms] {
+        if {[string match wmask_in* [[$term getMTerm] getName]]} { lappend mask_pins $term }
+    }
+    set tie_master ""
+    foreach term [[[lindex $mask_pins 0] getNet] getITerms] {
+        if {[$term isOutputSignal]} { set tie_master [[$term getInst] getMaster] }
+    }
+    if {$tie_master eq ""} { error "write masks of $name have no tie cell" }
+
+    set net [odb::dbNet_create $block "$prefix.mask_high_$half"]
+    set tie [odb::dbInst_create $block $tie_master "$prefix.u_mask_tie_$half"]
+    foreach term [$tie getITerms] {
+        if {[$term isOutputSignal]} { $term connect $net }
+    }
+    foreach term $mask_pins {
+        $term disconnect
+        $term connect $net
+    }
+    $net setDoNotTouch 1
+    incr tie_count
+}
+puts "write-mask ties: $tie_count"
+
+# ----------------------------------------------------------------------
 # Link register column
 # ----------------------------------------------------------------------
 # The lnk_tx output registers and the lnk_rx capture registers stand in a

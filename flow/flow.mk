@@ -78,7 +78,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
 	FLOW_SDC=$(FLOW_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) $(PNR_RUN) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/2_floorplan.log; exit 1; }
-	@grep -E "^outline|^scan:" $(LOG_DIR)/2_floorplan.log
+	@grep -E "^outline|^scan:|^write-mask" $(LOG_DIR)/2_floorplan.log
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.inputs
 	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -20 $(LOG_DIR)/3_place.log; exit 1; }
