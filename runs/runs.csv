@@ -7,3 +7,8 @@ place-05,2026-12-24,5becd4c,a9910eb less the regrouping,place,-4075.6,-586017.2,
 place-06,2026-12-24,5becd4c,a9910eb,place,-4076.5,-588618.4,-1.6,7.6,-165.2,0,not routed,12490.9,92759,75915,58.2,04_link_column.rst
 place-07,2026-12-24,5becd4c,3dab7aa,place,-4075.4,-588126.1,-1.6,12.3,-165.2,0,not routed,12541.4,93017,75915,59.4,05_outline.rst
 place-08,2026-12-24,3d79cc1,85b2c17,place,-4072.7,-596262.6,-9.7,22.5,-175.6,0,not routed,12384.7,91500,74996,59.3,06_early_signoff.rst
+place-09,2026-12-24,3d80ad1,f821044,place,-158.4,-167252.4,-9.6,27.8,-158.4,0,not routed,12538.7,92103,75454,not kept,07_rtl_changes.rst
+place-10,2026-12-24,3d80ad1,b9ccbfb,place,23.3,0.0,-35.5,23.3,34.2,0,not routed,12486.1,90395,74634,not kept,08_tx_window.rst
+place-11,2026-12-24,3d80ad1,b9ccbfb with tx_clk latency -max 230 -min 120,place,-41.3,-38433.5,-44.3,5.7,-41.3,0,not routed,12439.6,91050,74634,not kept,08_tx_window.rst
+place-12,2026-12-24,3d80ad1,31e4fe3,place,29.7,0.0,-35.5,38.1,29.7,0,not routed,12292.9,89114,74634,59.3,09_mask_ties.rst
+place-n7,2026-12-24,3d80ad1 with N = 7,31e4fe3 with 7 channels,place,36.8,0.0,-35.5,36.8,40.5,0,not routed,10672.4,77000,65085,58.6,10_channel_count.rst
