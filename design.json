@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=policy",
       "+test=restart_odd",
-      "+test=commands"
+      "+test=commands",
+      "+test=lanes"
     ]
   },
   "spec": "doc/plan.rst",

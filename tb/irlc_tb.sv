@@ -255,6 +255,14 @@ module irlc_tb;
                fab_out_credit, lnk_tx_sb, apb_psel, apb_penable, apb_pready, apb_pslverr);
   end
 
+  // tx_clk is core_clk inverted
+  always @(posedge core_clk) begin
+    #(period_ns / 4.0);
+    if (tx_clk !== 1'b0) fail("tx_clk is not low a quarter period after a rising core_clk");
+    #(period_ns / 2.0);
+    if (tx_clk !== 1'b1) fail("tx_clk is not high a quarter period after a falling core_clk");
+  end
+
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -369,6 +377,16 @@ module irlc_tb;
       if (latency < inbound_latency_min) inbound_latency_min = latency;
     end
   end
+
+  // The elastic buffer starts two entries behind its writer, so the
+  // inbound latency is 8 or 9 cycles and fixed once the link trains
+  function automatic void check_inbound_latency(string what);
+    if (inbound_latency_flits == 0)
+      fail($sformatf("no inbound latency measured after %s", what));
+    else if (inbound_latency_min < 8 || inbound_latency_max > 9 || inbound_latency_min != inbound_latency_max)
+      fail($sformatf("inbound latency from %0d to %0d cycles after %s, one value of 8 or 9 expected",
+                     inbound_latency_min, inbound_latency_max, what));
+  endfunction
 
   function automatic void reset_latency_figures();
     outbound_latency_max   = 0;
@@ -633,6 +651,18 @@ module irlc_tb;
       if (u_inbound.pending(c) != 0)
         fail($sformatf("inbound channel %0d: %0d flits never delivered", c, u_inbound.pending(c)));
     end
+
+    // Once every flit is acknowledged, an open channel's fabric holds a
+    // credit for every entry of its hold buffer (section 5.1)
+    cycles(200);
+    for (int c = 0; c < N; c++) begin
+      if (fab_in_open[c] && u_near.credits[c] != 128)
+        fail($sformatf("channel %0d: the fabric holds %0d credits when every flit is acknowledged, 128 expected",
+                       c, u_near.credits[c]));
+      if (far_in_open[c] && u_far.credits[c] != 128)
+        fail($sformatf("mirror channel %0d: the fabric holds %0d credits when every flit is acknowledged",
+                       c, u_far.credits[c]));
+    end
   endtask
 
   function automatic void allow_loss();
@@ -656,9 +686,14 @@ module irlc_tb;
     @(negedge core_clk);
     allow_loss();
     u_mirror.free_lane_check = 1'b0;
+    // Outputs are judged from the third cycle of rst_n, after the two
+    // registered stages of the reset and one edge at the output flops
     rst_n = 1'b0;
-    repeat (length) @(negedge core_clk);
-    if (check_outputs && !outputs_quiet()) fail($sformatf("outputs during rst_n: %s", outputs_text()));
+    for (int i = 1; i <= length; i++) begin
+      @(negedge core_clk);
+      if (check_outputs && i >= 3 && !outputs_quiet())
+        fail($sformatf("outputs in cycle %0d of rst_n: %s", i, outputs_text()));
+    end
     rst_n        = 1'b1;
     last_release = core_cycle;
     later_release = core_cycle;
@@ -887,8 +922,7 @@ module irlc_tb;
       fail($sformatf("outbound latency %0d cycles", outbound_latency_max));
     if (inbound_latency_flits == 0 || inbound_latency_max > 10)
       fail($sformatf("inbound latency %0d cycles", inbound_latency_max));
-    if (inbound_latency_min != inbound_latency_max)
-      fail($sformatf("inbound latency varies from %0d to %0d cycles", inbound_latency_min, inbound_latency_max));
+    check_inbound_latency("the workload");
 
     drain(2000);
     reg_expect(REG_LINK_RESTARTS, 32'd0, 32'hFFFF, "LINK_RESTARTS");
@@ -1273,6 +1307,14 @@ module irlc_tb;
     if (u_inbound.pending(2) > 40) fail($sformatf("channel 2 delivers nothing after its reopen (%0d waiting)",
                                                   u_inbound.pending(2)));
 
+    // Every inbound hold buffer fills while the near fabric stalls, then drains
+    @(negedge core_clk);
+    for (int c = 0; c < N; c++) u_near.sink_stall[c] = 1'b1;
+    cycles(300);
+    @(negedge core_clk);
+    for (int c = 0; c < N; c++) u_near.sink_stall[c] = 1'b0;
+    cycles(300);
+
     // After a reset the credits sent while fab_out_ready was low are ignored again
     rises = u_near.ready_rises;
     @(negedge core_clk);
@@ -1364,7 +1406,9 @@ module irlc_tb;
     wait_training("rst_n alone");
     if (u_mirror.restart_count != mirror_restarts + 1)
       fail("the mirror did not restart its link after the block's reset");
+    reset_latency_figures();
     cycles(200);
+    check_inbound_latency("rst_n alone");
 
     // A longer rst_n with a write that starts three apb_clk cycles into
     // it, and a read as it ends
@@ -1424,7 +1468,9 @@ module irlc_tb;
       end
     join
     wait_training("both resets");
+    reset_latency_figures();
     cycles(200);
+    check_inbound_latency("both resets");
 
     // The mirror alone: the block sees a link restart and keeps its registers
     reg_read(REG_LINK_RESTARTS, data);
@@ -1449,6 +1495,82 @@ module irlc_tb;
     drain(4000);
     note($sformatf("lost %0d outbound and %0d inbound flits in resets, %0d accesses refused near a release",
                    u_outbound.total_lost(), u_inbound.total_lost(), refusals_in_window));
+  endtask
+
+  // Every channel on every lane in both directions, then every channel
+  // closed. Channel 0 closes on both sides and the free lane walks round
+  // the ring, each move taking the channel on the next lane. After 49
+  // moves channels 1 to 7 have used every lane.
+  task automatic run_lanes();
+    int lane_map [N];
+    int closed   [N];
+    int hole;
+    int source;
+    int channel;
+    int changes;
+
+    start_link("power-up");
+    reg_write(REG_CTRL, 32'd0);
+    strict_latency = 1'b1;
+    traffic(1'b1);
+    cycles(200);
+
+    fork
+      dut_command_done(OP_CMD_CLOSE, 0, 0);
+      mirror_command(2, 0, 0);
+    join
+    for (int c = 0; c < N; c++) lane_map[c] = c;
+    lane_map[0] = -1;
+    hole = 0;
+    for (int step = 0; step < 49; step++) begin
+      source  = (hole + 1) % N;
+      channel = -1;
+      for (int c = 0; c < N; c++) if (lane_map[c] == source) channel = c;
+      fork
+        dut_command_done(OP_CMD_MOVE, channel, hole);
+        mirror_command(1, channel, hole);
+      join
+      lane_map[channel] = hole;
+      hole = source;
+    end
+    fork
+      dut_command_done(OP_CMD_MOVE, 0, hole);
+      mirror_command(1, 0, hole);
+    join
+    lane_map[0] = hole;
+    cycles(100);
+    check_map(lane_map, lane_map, "after the walk of the free lane");
+
+    // Every channel closed: every region and lane off
+    for (int c = 0; c < N; c++) begin
+      fork
+        dut_command_done(OP_CMD_CLOSE, c, 0);
+        mirror_command(2, c, 0);
+      join
+      closed[c] = -1;
+    end
+    cycles(100);
+    check_map(closed, closed, "with every channel closed");
+
+    // Reopened on the identity map, parked flits first
+    for (int c = 0; c < N; c++) begin
+      fork
+        dut_command_done(OP_CMD_MOVE, c, c);
+        mirror_command(1, c, c);
+      join
+      lane_map[c] = c;
+    end
+    cycles(100);
+    check_map(lane_map, lane_map, "after every channel reopened");
+
+    drain(4000);
+    read_counter(REG_CHANGES, changes);
+    if (changes != dut_changes_done) fail($sformatf("CHANGES reads %0d, %0d changes made", changes, dut_changes_done));
+    reg_expect(REG_LINK_RESTARTS, 32'd0, 32'hFFFF, "LINK_RESTARTS");
+    reg_expect(REG_NAK_SENT, 32'd0, 32'hFFFF, "NAK_SENT after changes without errors");
+    reg_expect(REG_NAK_RECEIVED, 32'd0, 32'hFFFF, "NAK_RECEIVED after changes without errors");
+    for (int l = 0; l < N; l++)
+      reg_expect(REG_LANE_UNCORR + 12'(4 * l), 32'd0, 32'hFFFF, $sformatf("LANE_UNCORR[%0d] without errors", l));
   endtask
 
   // A link restart drops a running command and a pending one, with
@@ -1493,6 +1615,22 @@ module irlc_tb;
     drain(3000);
   endtask
 
+  // No window holds more flits than cycles. The windows that hold a link
+  // restart are read while they are the last complete ones.
+  task automatic check_occupancy_bound(input int window_log2, input int duration, input string what);
+    logic [31:0] data;
+    longint      start;
+    start = core_cycle;
+    while (core_cycle - start < duration) begin
+      for (int c = 0; c < N; c++) begin
+        reg_read(REG_IB_OCC + 12'(4 * c), data);
+        if (data > (1 << window_log2)) fail($sformatf("IB_OCC[%0d] reads %0d after %s", c, data, what));
+        reg_read(REG_OB_OCC + 12'(4 * c), data);
+        if (data > (1 << window_log2)) fail($sformatf("OB_OCC[%0d] reads %0d after %s", c, data, what));
+      end
+    end
+  endtask
+
   // The far side's frame moved by an odd number of cycles
   task automatic run_restart_odd();
     logic [31:0] data;
@@ -1503,7 +1641,9 @@ module irlc_tb;
     traffic(1'b1);
     cycles(200);
 
-    // A reset of the mirror, released an odd number of cycles later
+    // A reset of the mirror, released an odd number of cycles later,
+    // with occupancy windows of 2048 cycles
+    reg_write(REG_WINDOW, 32'd11);
     reg_read(REG_LINK_RESTARTS, data);
     restarts = int'(data[15:0]);
     @(negedge mirror_clk);
@@ -1514,6 +1654,8 @@ module irlc_tb;
     mirror_rst_n = 1'b1;
     wait_link(1500, "a reset of the mirror that moved its frame by an odd number of cycles");
     reg_expect(REG_LINK_RESTARTS, restarts + 1, 32'hFFFF, "LINK_RESTARTS after an odd reset of the mirror");
+    check_occupancy_bound(11, 3 * 2048, "a link restart");
+    reg_write(REG_WINDOW, 32'd8);
     cycles(300);
 
     // The mirror's frame moves by one cycle without the all-ones symbols
@@ -1635,18 +1777,22 @@ module irlc_tb;
     note(text);
 
     if (opcode == OP_CLOSE && force_close[channel]) begin
-      // rule 1
+      for (int c = 0; c < channel; c++)
+        if (force_close[c] && policy_lane[c] >= 0) fail({text, $sformatf(": channel %0d is forced and lower", c)});
     end else if (opcode == OP_CLOSE) begin
       if (any_forced) fail({text, ": a FORCE_CLOSE channel goes first"});
       if (on_marked == '0) fail({text, ": no channel on a marked lane"});
       if (lowest_free >= 0) fail({text, ": a free unmarked lane exists, so a move is due"});
       victim = -1;
       for (int c = N - 1; c >= 0; c--)
-        if (policy_lane[c] >= 0 && core_cycle - open_since[c] > 600) begin
-          if (victim < 0 || u_near.source_gap[c] > u_near.source_gap[victim]) victim = c;
+        // The closing channel's own open output has already fallen
+        if (policy_lane[c] >= 0 && (c == channel || core_cycle - open_since[c] > 600)) begin
+          if (victim < 0 || u_near.source_gap[c] >= u_near.source_gap[victim]) victim = c;
         end
       if (victim >= 0 && u_near.source_gap[channel] < u_near.source_gap[victim])
         fail($sformatf("%s: channel %0d has the lowest occupancy", text, victim));
+      else if (victim >= 0 && channel != victim)
+        fail($sformatf("%s: channel %0d has the same occupancy and a lower number", text, victim));
     end else if (was_open) begin
       if (any_forced) fail({text, ": a FORCE_CLOSE channel goes first"});
       if (!on_marked[channel]) fail({text, ": the channel is not on a marked lane"});
@@ -1801,11 +1947,10 @@ module irlc_tb;
     check_registers_at_reset();
     check_register_access();
 
-    // Rates fall with the channel number, so OB_OCC orders the channels
-    for (int c = 0; c < N; c++) begin
-      near_gap[c] = c;
-      far_gap[c]  = 0;
-    end
+    // Outbound rates put the lowest occupancy on channels 3 and 5, a tie,
+    // and the inbound rates leave idle cycles at window edges
+    near_gap = '{0, 5, 2, 7, 1, 7, 3, 4};
+    far_gap  = '{3, 0, 1, 4, 2, 6, 5, 7};
     set_gaps(near_gap, far_gap);
     @(negedge mirror_clk);
     mirror_rst_n = 1'b1;
@@ -1821,11 +1966,29 @@ module irlc_tb;
     cycles(700);
     policy_check = 1'b1;
 
-    // Occupancy over windows of 64 cycles: 64 - 4c flits out, 64 in
+    // Occupancy over windows of 64 cycles, four whole periods of each
+    // source's pattern of 16 cycles
     for (int c = 0; c < N; c++) begin
-      reg_expect(REG_OB_OCC + 12'(4 * c), 64 - 4 * c, 32'hFFFF_FFFF, $sformatf("OB_OCC[%0d]", c));
-      reg_expect(REG_IB_OCC + 12'(4 * c), 64, 32'hFFFF_FFFF, $sformatf("IB_OCC[%0d]", c));
+      reg_expect(REG_OB_OCC + 12'(4 * c), 64 - 4 * near_gap[c], 32'hFFFF_FFFF, $sformatf("OB_OCC[%0d]", c));
+      reg_expect(REG_IB_OCC + 12'(4 * c), 64 - 4 * far_gap[c], 32'hFFFF_FFFF, $sformatf("IB_OCC[%0d]", c));
     end
+
+    // Each alarm alone, then all four, with the policy off
+    reg_write(REG_CTRL, 32'd0);
+    for (int k = 0; k < 4; k++) begin
+      set_alarm(k, 1'b1);
+      cycles(40);
+      reg_expect(REG_ALARMS, 32'h11 << k, 32'hFF, $sformatf("ALARMS with alarm %0d high", k));
+      set_alarm(k, 1'b0);
+      cycles(100);
+    end
+    for (int k = 0; k < 4; k++) set_alarm(k, 1'b1);
+    cycles(40);
+    reg_expect(REG_ALARMS, 32'hFF, 32'hFF, "ALARMS with every alarm high");
+    for (int k = 0; k < 4; k++) set_alarm(k, 1'b0);
+    cycles(100);
+    reg_expect(REG_ALARMS, 32'h00, 32'hFF, "ALARMS after every alarm fell");
+    reg_write(REG_CTRL, 32'd1);
 
     // A glitch shorter than ASSERT does nothing
     @(negedge core_clk);
@@ -1836,30 +1999,31 @@ module irlc_tb;
     if (policy_changes != 0) fail("a short alarm glitch started a change");
     reg_expect(REG_ALARMS, 32'd0, 32'hFF, "ALARMS after a glitch");
 
-    // Alarm 0 marks lanes 0 and 1: two closes and two moves
+    // Alarm 0 marks lanes 0 and 1: two closes, 3 before 5 by the tie, and two moves
     set_alarm(0, 1'b1);
     cycles(40);
     reg_expect(REG_ALARMS, 32'h11, 32'hFF, "ALARMS with alarm 0 high");
     wait_policy_quiet(600, 4000);
     if (policy_changes != 4) fail($sformatf("%0d policy changes under alarm 0, 4 expected", policy_changes));
-    tx_lane = '{7, 6, 2, 3, 4, 5, -1, -1};
+    tx_lane = '{3, 5, 2, -1, 4, -1, 6, 7};
     check_map(tx_lane, '{0, 1, 2, 3, 4, 5, 6, 7}, "under alarm 0");
 
     // Release: the closed channels reopen on the lowest free lanes
     set_alarm(0, 1'b0);
     wait_policy_quiet(600, 4000);
-    tx_lane = '{7, 6, 2, 3, 4, 5, 0, 1};
+    tx_lane = '{3, 5, 2, 0, 4, 1, 6, 7};
     check_map(tx_lane, '{0, 1, 2, 3, 4, 5, 6, 7}, "after alarm 0");
 
-    // FORCE_CLOSE closes a channel, and clearing it reopens the channel
-    force_close = N'(1 << 3);
+    // FORCE_CLOSE closes two channels, the lower first, and clearing it
+    // reopens them
+    force_close = N'((1 << 3) | (1 << 6));
     reg_write(REG_FORCE_CLOSE, 32'(force_close));
     wait_policy_quiet(400, 3000);
-    if (fab_in_open[3]) fail("FORCE_CLOSE left channel 3 open");
+    if (fab_in_open[3] || fab_in_open[6]) fail("FORCE_CLOSE left channel 3 or 6 open");
     force_close = '0;
     reg_write(REG_FORCE_CLOSE, 32'd0);
     wait_policy_quiet(400, 3000);
-    if (!fab_in_open[3]) fail("channel 3 stayed closed after FORCE_CLOSE was cleared");
+    if (!fab_in_open[3] || !fab_in_open[6]) fail("channel 3 or 6 stayed closed after FORCE_CLOSE was cleared");
 
     // A software command goes before the policy, which may then undo it
     reg_write(REG_CTRL, 32'd0);
@@ -1980,6 +2144,7 @@ module irlc_tb;
       "policy":      begin watchdog_cycles = 80000;  run_policy();      end
       "restart_odd": begin watchdog_cycles = 20000;  run_restart_odd(); end
       "commands":    begin watchdog_cycles = 20000;  run_commands();    end
+      "lanes":       begin watchdog_cycles = 80000;  run_lanes();       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
