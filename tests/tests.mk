@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/irlc.toml
-TEST_GROUPS    ?= lock,design,bench
+TEST_GROUPS    ?= lock,design,bench,mutants
 
 .PHONY: test model signoff-function
 
