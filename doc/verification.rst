@@ -54,23 +54,40 @@ clock. It implements the lane code and the word classes of section 6,
 the sideband code and frame, training and activation (7.1), sequence
 numbers and acknowledgements (7.2), DROP, NAK, markers and replay
 (7.3), slot use (7.4), its own moves, closes and opens as sender (7.5),
-the answers of the receiver (7.6) and the link restart (7.8). Its hold
-buffers, credit counts and the close window follow section 5. Its
-capture queue stands in for the elastic buffer and starts two entries
-behind its writer.
+the answers of the receiver (7.6) and the link restart (7.8) with all
+three of its causes. It sends all ones on the sideband while in reset
+(4.2), and TRAIN with ready set from its activation until it opens
+two frames later. Its hold buffers, credit counts and the close window
+follow section 5. Its capture queue stands in for the elastic buffer
+and starts two entries behind its writer.
 
 The bench controls the mirror by task calls. It arms single or double
 bit errors on the next word of a chosen class on a chosen lane, in
 either direction, and on the next symbol of a chosen opcode and slot,
 in either direction. A double error drops a symbol. The bench also
-starts the mirror's own changes, stalls its fabric and resets it.
+starts the mirror's own changes, stalls its fabric and resets it. Two
+further controls serve the restart rules. One leaves the block's
+requests unanswered, as a run of dropped symbols would. The other
+restarts the mirror with its transmit frame moved by one cycle and
+without the all-ones symbols of a reset, so that only the rule of the
+other byte phase can restart the block.
 
 The mirror reports what it sees of the design: a non-idle word on a
 lane that carries no channel, a request for a lane beyond N, a move onto
 a lane in use, a DONE for a lane that is not in a move, more than 128
-flits held for one channel, and each change of its own that takes more
-than 400 cycles. It also keeps the counts that the bench compares with
-the design's counters.
+flits held for one channel, each change of its own that takes more
+than 400 cycles, and a symbol other than TRAIN that arrives less than
+4N - 4 cycles after its own activation. The three request faults are
+reported only for a symbol that arrived without a corrected bit,
+because a symbol read across a moved frame is corrected garbage. It
+also keeps the counts that the bench compares with the design's
+counters.
+
+The self-test tests/unit/irlc_mirror_pair_tb.sv runs two mirrors back
+to back. It resets one side and releases it an odd and then an even
+number of cycles after its last release, and moves that side's frame
+by one cycle without a reset. The other side must restart once each
+time. It passes.
 
 2.2 Fabric and scoreboards
 --------------------------
@@ -102,10 +119,20 @@ credit bound                                fabric credits plus flits not delive
                                             on the far side at most 128 (DR-3)
 fabric credit rules                         section 5.1 and 5.2
 free lanes                                  idle word only
-sideband and lanes in training              as section 7.1
+outputs in reset                            closed ports, idle lanes, sideband all
+                                            ones in every cycle of rst_n from the
+                                            third (section 4.2)
+tx_clk                                      low a quarter period after each rising
+                                            core_clk, high after each falling one
+fabric credits at the end                   128 for every open channel once every
+                                            flit is acknowledged (section 5.1)
+sideband after activation                   TRAIN only for 4N - 4 cycles (7.1)
 register bus                                PSLVERR only where interface section 2
                                             gives it, pready within 10 apb_clk
                                             cycles of the access phase
+refused access                              an access phase that begins in rst_n
+                                            ends with PSLVERR within 3 apb_clk
+                                            cycles
 end of run                                  every flit presented is delivered
 watchdog                                    per run, in core cycles
 ==========================================  ==========================================
@@ -118,19 +145,32 @@ Each check below was seen to fail on a bad input. The script
 tests/unit/bench_probes.py changes one line of a copy of the models or
 the bench, builds the copy against the RTL and runs one test.
 
-==========  ==========================================  ==========================
-Probe       Bad input                                   Check that failed
-==========  ==========================================  ==========================
-loss        the mirror skips one delivery               scoreboard, flit lost
-duplicate   the mirror delivers one flit twice          scoreboard, delivered again
-corrupt     one delivered data bit flipped              scoreboard, corrupted
-latency     lane words seen one cycle late              outbound latency of 4
-credits     the mirror returns two extra credits        fabric, more than 128
-counter     one corrected word counted twice            LANE_CORRECTED delta
-==========  ==========================================  ==========================
+============  ==========================================  ==========================
+Probe         Bad input                                   Check that failed
+============  ==========================================  ==========================
+loss          the mirror skips one delivery               scoreboard, flit lost
+duplicate     the mirror delivers one flit twice          scoreboard, delivered again
+corrupt       one delivered data bit flipped              scoreboard, corrupted
+latency       lane words seen one cycle late              outbound latency of 4
+credits       the mirror returns two extra credits        fabric, more than 128
+counter       one corrected word counted twice            LANE_CORRECTED delta
+early         the mirror ignores TRAIN with ready, so     sideband after activation
+              it activates on the block's first ACK
+slip          the moved frame carries TRAIN with ready    restart after a moved frame
+window        a refusal window that ends at the rise of   register bus, PSLVERR
+              rst_n
+refusal       a refused access limited to 0 cycles        refused access
+policy_wait   the mirror's last GRANT taken 60 cycles     policy wait
+              late
+credit_end    the mirror returns one credit too few at    fabric credits at the end
+              each opening
+============  ==========================================  ==========================
 
-The first run of the resets test on the RTL also failed, as section 9
-describes, so the register bus checks fired on the design itself.
+The first run of the resets test on the RTL also failed on the
+register bus, before the interface document stated the refusal window,
+and the commands run failed on the RTL before a fix of the throttle
+(section 9), so those checks fired on the design itself. The check of the sideband in reset fired
+on the RTL while the bench still expected zero.
 
 4 Runs
 ======
@@ -143,10 +183,11 @@ Run           Content and checks
 ============  ===================================================================
 workload      Full rate on every channel both ways. Throughput over a window of
               about 3,000 cycles (128 bits times flits over time), the worst
-              outbound and inbound latency, inbound latency constant for every
-              flit, training within 300 cycles of the later reset release,
-              STATUS, LANE_GATES, TX_CHANNEL, RX_CHANNEL, OB_OCC and IB_OCC at
-              full rate (256 in a window of 256 cycles), no NAK and no restart.
+              outbound and inbound latency, inbound latency one value of 8 or 9
+              for every flit, training within 300 cycles of the later reset
+              release, STATUS, LANE_GATES, TX_CHANNEL, RX_CHANNEL, OB_OCC and
+              IB_OCC at full rate (256 in a window of 256 cycles), no NAK and no
+              restart.
 changes       Full load, policy off. Close, two moves and a reopen on each side
               at once, then closes, moves and reopens of one channel on both
               sides at once. A move to a busy lane and a close of a closed
@@ -169,34 +210,56 @@ credits       Credits sent while ``fab_out_ready`` is low are ignored, after
               no credit is returned. DR-4: four flits fill the fabric's buffers
               of inbound channel 2, the mirror closes the channel, RX_CHANNEL
               shows it closed and gated, the fabric returns its credits, the
-              channel reopens and delivers.
+              channel reopens and delivers. Every near sink then stalls for 300
+              cycles, so that every inbound hold buffer fills and drains.
 resets        rst_n alone at its minimum length in mid-traffic with the outputs
-              checked, and an access as it ends. A long rst_n with an access
-              inside it (PSLVERR, no effect) and one after it. apb_rst_n alone at
-              its minimum length in each of 12 apb_clk cycles of a write, traffic
-              going on. rst_n in each of 10 apb_clk cycles of a write. Both
-              resets at once. A reset of the mirror alone: link restart counted,
-              ``fab_out_ready`` held, registers kept, identity map.
+              checked in every cycle, and a write as it ends. A long rst_n with
+              a write inside it (PSLVERR, no effect) and a read as it ends. Each
+              first access may be refused only inside the refusal window, and an
+              access after the window must complete. apb_rst_n alone at its
+              minimum length in each of 12 apb_clk cycles of a write, traffic
+              going on. rst_n in each of 10 apb_clk cycles of a write, where a
+              refused write leaves the reset value. Both resets at once. The
+              inbound latency after two of the resets. A reset of the mirror
+              alone: link restart counted, ``fab_out_ready`` held, registers
+              kept, identity map.
 policy        Register reset values with the link held in training, read and
               write masks, PSLVERR on writes to every read-only register, on
-              addresses outside the map and on misaligned ones. Then a short
-              alarm glitch, an alarm that forces two closes and two moves, its
-              release, FORCE_CLOSE set and cleared, and a software command with
-              the policy off. Every change the design starts is checked against
-              the rules of section 8.
+              addresses outside the map and on misaligned ones. OB_OCC and IB_OCC
+              at rates below full on both sides, each alarm alone and all four
+              in ALARMS with the policy off. Then a short alarm glitch, an alarm
+              that forces two closes (the lowest occupancy first, a tie to the
+              lower channel) and two moves, its release, FORCE_CLOSE on two
+              channels set and cleared, and a software command with the policy
+              off. Every change the design starts is checked against the rules
+              of section 8, and each one at least 4N + 8 cycles after the one
+              before.
 restart_odd   A reset of the mirror that moves its frame by an odd number of
-              cycles (section 6).
+              cycles, with every occupancy register read for three windows of
+              2,048 cycles after it. Then the mirror's frame moves by one cycle
+              without a reset, and the block must restart within two frames.
+commands      A close runs while the mirror leaves it unanswered and a second
+              command waits. A reset of the mirror must drop both, with CMD
+              reading zero, CHANGES unchanged and the identity map (section
+              7.8). A later command completes.
+lanes         Policy off, full load. Channel 0 closes on both sides, and 49
+              moves on each side walk the free lane round the ring, so that
+              channels 1 to 7 use every lane in both directions. Then every
+              channel closes on both sides (every region and lane off) and
+              reopens on the identity map. Latency 4 for every flit, CHANGES,
+              no NAK, no uncorrectable word and no restart.
 ============  ===================================================================
 
-Each run takes under one second of simulation on this machine. The
-bench run of sign-off built and ran all seven in 38 seconds.
+Each run takes under one and a half seconds of simulation on this
+machine. The bench run of sign-off (``--only lock,design,bench``) on
+commit 81a2cc9 built and ran all nine runs in the time given in
+section 9.
 
 5 Figures
 =========
 
-The workload run with ``+seed=1`` gave the figures below, in the bench
-run of sign-off (``--only design,bench``) on the RTL of the first
-complete design.
+The workload run with ``+seed=1`` gave the figures below, in the run of
+sign-off (``--only lock,design,bench,mutants``) on commit 81a2cc9.
 
 ==============================  ============  ============
 Figure                          Value         Limit
@@ -204,7 +267,7 @@ Figure                          Value         Limit
 outbound_gbps                   1,505.9       at least 1,500
 inbound_gbps                    1,505.9       at least 1,500
 outbound_latency_cycles         4             at most 6
-inbound_latency_cycles          8             at most 10
+inbound_latency_cycles          8             8 or 9
 ==============================  ============  ============
 
 The run changes gave a longest change of 68 cycles. This figure is the
@@ -218,18 +281,37 @@ Where the specification leaves a point open, the bench and the mirror
 take the reading below.
 
 - A side becomes ACTIVE on a TRAIN with ready that follows an earlier
-  TRAIN. Between activation and the opening two frames later it sends
-  ACK and NAK by the rules of section 7.4.
+  TRAIN, or on a good non-TRAIN symbol in the locked frame.
 - The mirror takes inbound words on the identity map from activation,
-  and the far fabric starts only once the design's channel is open. A
-  flit can otherwise reach a side whose own opening is still pending.
+  and the far fabric starts only after a new rise of the design's
+  ``fab_in_open``. The mirror's receive path is about ten cycles
+  shorter than the design's, so the mirror becomes ACTIVE and opens
+  about ten cycles earlier, and a flit sent at once would reach an
+  inbound channel of the design that has not opened yet. In one early
+  run, with the fabric started on the level of ``fab_in_open`` instead
+  of its rise, the design took the second flit after a restart as the
+  first and the first was lost without a NAK.
 - Every start of sending, the first opening included, begins with a
   marker.
-- Reserved opcode 7 counts as a dropped symbol for the restart rule.
+- A TRAIN at the other byte phase (section 7.8) is a symbol with a zero
+  syndrome, opcode 6 and bits 2 to 0 equal to 5. The block must restart
+  within two frames of a move of the mirror's frame.
 - A flit in the cycle in which ``fab_out_ready`` first reads low is taken
   by the fabric model, because the block still held its credit.
-- An access whose access phase begins after the core domain has left
-  reset completes without PSLVERR.
+- The core domain leaves reset four core_clk cycles after rst_n rises
+  (two synchronizer edges and two pipeline stages). An access phase
+  that begins up to three apb_clk cycles after that, or within three
+  apb_clk cycles after rst_n falls, may be refused. One that begins
+  later while rst_n is low must be refused, and any other must
+  complete.
+- The outputs of section 4.2 hold from the third cycle of rst_n on, one
+  edge after the two registered stages of the reset.
+- The policy wait is judged from the mirror's side, where the gap
+  between its last GRANT of one change and the first request of the
+  next adds a link crossing each way. The bench takes each crossing as
+  at least four cycles and requires 4N + 16 = 48 cycles. The shortest
+  gap in the policy run of the sign-off run of section 9 was 57 cycles,
+  and the block restarted 14 cycles after the mirror's frame moved.
 
 7 Weaknesses found
 ==================
@@ -237,21 +319,19 @@ take the reading below.
 The points below were found by reasoning or in the runs, and stand
 until the specification settles them.
 
-- Restart after a frame shift. A reset side whose frame moves by an
-  odd number of cycles is decoded by its mirror across symbol
-  boundaries. At N = 8 the TRAIN symbols then read as corrected DONE,
-  GRANT and reserved symbols, with never four dropped in a row, so the
-  rule of section 7.8 does not restart the mirror and the reset side
-  never trains. The back-to-back test of two mirrors hangs this way.
-  The bench therefore releases every reset an even number of cycles
-  after the one before, and the run restart_odd tests the design alone
-  against the odd case.
-- Zero sideband during reset. The zero symbol is a good ACK 0. Until
-  the reset side sends TRAIN, the active side reads it in every slot
-  and frees entries whenever 0 lies between its acked and written
-  counts. The flits concerned are lost in the restart anyway, but the
-  credit bound does not hold then, so the bench does not judge it from
-  a reset until the channel opens again.
+- A symbol cut short by the start of the all-ones sideband can read as
+  a corrected CLOSE, TRAIN or GRANT, since the all-ones byte sets the
+  opcode bits and a single flip of bit 8, 9 or 10 is corrected. The
+  mirror then stops taking that channel while words of it are still in
+  flight. The restart that follows discards them, so no flit is lost,
+  but the mirror's check of free lanes is paused from a reset of the
+  design until the mirror is ACTIVE again.
+- Inbound channels open two frames after a side's own activation, and
+  nothing but equal crossing times keeps the far side from opening
+  earlier. A receiver that opens after the first marker and flit of its
+  channel have passed takes the next flit as the first (section 6).
+  Opening the inbound channel in DROP until a marker arrives would turn
+  this into a replay.
 - Section 6.2 says that a single error is uncorrectable in a flit with
   fewer than four ones in bits 127 to 16. By the rule table a flit with
   three ones and an error in a check bit is corrected. The bench follows
@@ -267,43 +347,101 @@ The bench does not check the items below.
 - The enable rules of section 9 cycle by cycle. Gating is seen only
   through REGION_ON, LANE_GATES and its effect in DR-4.
 - N other than 8, and rx_clk with a frequency offset.
-- Counter saturation at 65,535, CMD opcodes 0 and 3, WINDOW values
-  other than 6 and 8, and all four alarms at once.
-- A droop alarm that rises during a change.
+- Counter saturation at 65,535, CMD opcodes 0 and 3, and WINDOW values
+  other than 6, 8 and 11.
+- A droop alarm that rises during a change, and the policy under alarms
+  1 to 3 (their synchronizers and filters are read through ALARMS only).
 - The exhaustive single and double errors on the idle word. The errors
   run samples 25 double errors on idle words, and the unit test of the
-  receive lane covers every one.
+  receive lane covers every one. Single errors on sparse flits reach
+  only the bits that the flit pattern sets.
 - A random start state inside the run itself. The bench cannot reach
   inside the design, so each run starts from the simulator's initial
-  values. Every run was also run by hand with
-  ``+verilator+rand+reset+2`` and with ``+verilator+rand+reset+1`` (all
-  ones), with the same results as from zeros.
+  values. The nine runs were run by hand with seeds 1 to 4, from zeros,
+  from ``+verilator+rand+reset+2`` and from all ones, and all pass.
 - The 400-cycle limit of the design's own changes is judged on the
   estimate of section 5, not on the design's internal times.
+- The policy wait has a lower bound only. An upper bound would need the
+  link crossing times, which the specification gives as about 15
+  cycles.
+- The two restart rules of section 7.8 that the design applies are
+  seen only through their effect. The bench cannot tell which rule
+  restarted the block after a reset of the mirror.
 
 9 Results on the RTL
 ====================
 
-The seven runs were run on the RTL with seeds 1, 2 and 3, from zeros,
-from a random start and from all ones. Six pass. The run resets fails
-on the point below, at every seed.
+The sign-off run (``--only lock,design,bench,mutants``) on commit
+81a2cc9 passed all nine runs, in 4.4 seconds of simulation and 45
+seconds with the build. The table gives its mutant result.
 
-- After rst_n, the first register access ends with PSLVERR although
-  the core domain has left reset. With ``+seed=1``, a write to WINDOW
-  starts three apb_clk cycles into a 160-cycle rst_n and correctly ends
-  with PSLVERR. rst_n rises at core cycle 794 and ``fab_out_ready`` at
-  799. The next read of WINDOW begins its access phase at cycle 816 and
-  also ends with PSLVERR. The same happens when rst_n falls just after a
-  write has completed (apb_clk cycles 5 to 9 of the transfer loop, read
-  at cycle 6,449 after a release at 6,420). The specification (section
-  4.2) and the interface document (section 2) give PSLVERR only while
-  the core domain is in reset. Either the bus interface completes such
-  an access, or the specification states how many apb_clk cycles after
-  rst_n rises the bus interface still refuses accesses.
+=========  ==========  ========  ==================================
+Draw       Caught      Bar       Survivors
+=========  ==========  ========  ==================================
+all        28 of 30    26 of 30  11, 23
+control    18 of 20    14 of 20  98, 109
+=========  ==========  ========  ==================================
 
-Two further observations are not counted as failures. ``fab_out_ready``
-falls one cycle before ``fab_out_valid`` stops when rst_n is asserted,
-so one flit per channel is delivered in a cycle in which ready reads
-low (section 6). The design also restarts its link after a reset of the
-mirror that moves the frame by an odd number of cycles, which the rule
-of section 7.8 alone does not achieve (section 7).
+The first mutant result of this bench caught 17 of 30 and 18 of 20.
+The outputs in every cycle of rst_n, the tx_clk check, the credits at
+the end of a run, the exact inbound latency, the stall of every near
+sink, the occupancy at rates below full and around a restart, each
+alarm alone and the lanes run were added for its survivors. The four
+that remain are the following.
+
+- 11, the elastic read pointer changed while it does not advance. The
+  pointer does not advance only before the buffer starts, and the
+  inbound latency after power-up and after two resets stays one value
+  of 8. No run has shown an effect.
+- 23 and 98, the occupancy scan and the validity of its minimum in the
+  policy. The policy run closes the lowest-occupancy channel with an
+  interior minimum and a tie, and the design chose right under both
+  mutants. A case with more closes in a row, or with the minimum on
+  channel 0, is the next step.
+- 109, one data bit of lane 0 left out of the count of ones above bit
+  15. It shows only on a sparse flit with exactly three ones, one of
+  them bit 67, and a single error. The flit pattern never sets that
+  bit on lane 0.
+
+The commands run failed on the RTL before the throttle dropped a
+pending command at a link restart. With ``+seed=1`` the close of
+channel 2 that waited behind a running close of channel 3 survived
+the restart at core cycle 938, the channels reopened at 986, and
+channel 2 closed again at 1,027 with CMD reading DONE and CHANGES at 1,
+against section 7.8 of the specification. It passes since then.
+
+``fab_out_ready`` falls one cycle before ``fab_out_valid`` stops when
+rst_n is asserted, so one flit per channel is delivered in a cycle in
+which ready reads low (section 6). This is not counted as a failure.
+
+10 Cases from the protocol models
+=================================
+
+The message and pipeline models state their open decisions as
+switches and comments. The table gives the bench case for each. The
+models list no counterexample yet.
+
+================================  ===========================================
+Decision in the models            Bench case
+================================  ===========================================
+symbols never pass earlier words  by construction: the mirror's capture queue
+                                  holds each cycle's words and symbol together
+inbound channels open two frames  reading of section 6, weakness of section 7,
+after ACTIVE                      far fabric started on the rise of the open
+                                  output
+training ends on TRAIN with       every run's training, and the check of the
+ready or any good symbol          sideband after activation
+ready as soon as a TRAIN was      every run's training and both restart_odd
+heard                             cases
+a word on a lane that no channel  the mirror's check of free lanes
+takes is an error
+ACTIVE without open channels      the mirror's check of the sideband after
+sends TRAIN with ready            activation (probe early)
+sideband in reset                 the message model holds it at zero, which
+                                  the specification replaced by all ones. The
+                                  bench checks all ones
+credit pulse withheld in the      the fabric model's check of a credit on a
+first closed cycle                closed channel, in changes and lanes
+CLOSE and DONE act after the      changes and lanes under full load, order and
+last word on the old lane         latency 4 for every flit
+================================  ===========================================
