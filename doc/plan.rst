@@ -353,12 +353,14 @@ named slot. A side becomes ACTIVE when it has received a TRAIN and
 then receives a TRAIN with ready set, or any good or corrected
 non-TRAIN symbol in the locked frame.
 
-Two frames (4N cycles) after a side becomes ACTIVE, it opens every
-channel in both directions on the identity map (channel c on lane c)
-and starts its acknowledgements. Until then it keeps sending TRAIN with
+When a side becomes ACTIVE it takes every inbound channel on the
+identity map (channel c on lane c) at once. Two frames (4N cycles)
+later it opens every outbound channel on the identity map and starts
+its acknowledgements. Until then it keeps sending TRAIN with
 ready set, and it leaves requests from the mirror unanswered, which
-the mirror repeats. The delay lets the mirror become ACTIVE before the
-first flit arrives. Both sides train within 300 core
+the mirror repeats. The delay lets the mirror become ACTIVE, and so take
+its inbound channels, before the first marker arrives, whatever the
+difference between the two sides' activation times. Both sides train within 300 core
 cycles of the later reset release.
 
 7.2 Sequence numbers and acknowledgements

@@ -878,7 +878,9 @@ module irlc_throttle
         answer_op[s]      <= '0;
         answer_lane[s]    <= '0;
       end
-    end else if (open_now) begin
+    end else if (become_active) begin
+      // Inbound channels are taken from activation, two frames before the
+      // mirror can open, so its first marker is never missed.
       for (int s = 0; s < N; s++) begin
         rx_open[s]        <= 1'b1;
         rx_lane[s]        <= LANE_BITS'(s);
