@@ -1,15 +1,510 @@
 # ----------------------------------------------------------------------
-# clock.tcl   clock trees of irlc, not built yet
+# clock.tcl   designed clock trunks and trees of irlc
 # ----------------------------------------------------------------------
-# The stage reads the placed design and stops, since the designed
-# core_clk trunk, the tx_clk branch and the rx_clk spine are not written.
 
 source [file join [file dirname [info script]] setup.tcl]
 
 read_design_libraries
 read_db $build_dir/3_place.odb
-set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_design_wires
+set_dont_use $dont_use_cells
 
-error "clock: the clock trees are not built yet; the placed design is $build_dir/3_place.odb"
+# Clock wires are estimated on M5, where the trunk runs
+set_wire_rc -clock -layer M5
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+
+proc stripe_y {c} {
+    global core_y0 band_height stripe_height
+    expr {$core_y0 + $band_height + $c * $stripe_height}
+}
+
+# ----------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------
+
+proc find_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "clock: no cell $name" }
+    return $master
+}
+
+proc place_at {inst x y} {
+    global dbu
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc inst_xy {inst} {
+    global dbu
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc output_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    error "clock: [$inst getName] has no output"
+}
+
+proc input_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} { return $term }
+    }
+    error "clock: [$inst getName] has no input"
+}
+
+# A buffer at (x, y) fed from net, driving a new clock net of the same name
+proc add_buffer {name master x y net} {
+    global block
+    set inst [odb::dbInst_create $block [find_master $master] $name]
+    place_at $inst $x $y
+    [input_term $inst] connect $net
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    [output_term $inst] connect $out
+    return $out
+}
+
+proc move_term {term net} {
+    $term disconnect
+    $term connect $net
+}
+
+# Binary tree along y at x, whose last nodes each feed two stripes from
+# the boundary between them
+proc grow_tree {tree x low high net} {
+    global clock_buffer
+    set y   [expr {([stripe_y $low] + [stripe_y $high]) / 2}]
+    set out [add_buffer ${tree}_${low}_${high} $clock_buffer $x $y $net]
+    if {$high - $low <= 2} {
+        set taps {}
+        for {set c $low} {$c < $high} {incr c} { lappend taps $c $out }
+        return $taps
+    }
+    set mid [expr {($low + $high) / 2}]
+    concat [grow_tree $tree $x $low $mid $out] [grow_tree $tree $x $mid $high $out]
+}
+
+# ----------------------------------------------------------------------
+# Sinks of each clock
+# ----------------------------------------------------------------------
+
+set core_net [$block findNet core_clk]
+set gates    {}
+set muxes    {}
+set forward  ""
+set ungated  {}
+foreach term [$core_net getITerms] {
+    set inst   [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        lappend gates $inst
+    } elseif {[string match *clk_mux* [$inst getName]]} {
+        lappend muxes $term
+    } elseif {[string match INV* $master]} {
+        set forward $inst
+    } else {
+        lappend ungated $term
+    }
+}
+if {[llength $gates] != 4 * $channels} { error "clock: found [llength $gates] regional gates, planned [expr {4 * $channels}]" }
+if {$forward eq ""} { error "clock: no tx_clk forwarding inverter on core_clk" }
+puts "clock: [llength $gates] gates, [llength $ungated] ungated core_clk sinks"
+
+# The enable flop of a gate, and the inverter between them
+proc enable_cells {gate} {
+    set cells {}
+    set term [$gate findITerm ENA]
+    while {[llength $cells] < 3} {
+        set driver ""
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} break
+        lappend cells $driver
+        if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} { return $cells }
+        set term [input_term $driver]
+    }
+    error "clock: no enable flop within two cells of [$gate getName]"
+}
+
+# ----------------------------------------------------------------------
+# core_clk trunk
+# ----------------------------------------------------------------------
+# A spine of buffers from the south-edge pin to the middle of the stripes,
+# then an equal-length binary tree to one tap a stripe at the core's
+# centre line, and a second one to the transmit-lane gates on the east.
+
+set trunk_top [expr {([stripe_y 0] + [stripe_y $channels]) / 2}]
+set net $core_net
+set y   [expr {$core_y0 + 1.0}]
+set step 0
+while {$y < $trunk_top - $clock_spine_step / 2} {
+    set net [add_buffer core_spine_$step $clock_buffer $centre_x $y $net]
+    set y [expr {$y + $clock_spine_step}]
+    incr step
+}
+set spine_top $net
+
+set west_taps [grow_tree core_tree $centre_x     0 $channels $spine_top]
+set east_taps [grow_tree east_tree $clock_east_x 0 $channels $spine_top]
+
+# South band, a sibling of the tap of stripes 0 and 1
+set band_feed [$block findNet core_tree_0_4]
+set band_net  [add_buffer core_band $clock_buffer $centre_x [expr {$core_y0 + $band_height / 2}] $band_feed]
+
+# ----------------------------------------------------------------------
+# Regional gates and ungated leaves
+# ----------------------------------------------------------------------
+# The placer spreads each region over several stripes, so each gate stands
+# at the median of its region's sinks, with its enable flop beside it, and
+# takes the nearest tap. Ungated flops of a stripe hang on a buffer of
+# their own below the stripe's tap, so that gated and ungated branches each
+# start one cell below a tap.
+
+set ungated_nets {}
+for {set c 0} {$c < $channels} {incr c} {
+    set tap [dict get $west_taps $c]
+    set y   [expr {[stripe_y $c] + $stripe_height / 2}]
+    dict set ungated_nets $c [add_buffer core_free_$c $clock_buffer $centre_x $y $tap]
+}
+dict set ungated_nets band $band_net
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc stripe_of {y} {
+    global channels stripe_height
+    set c [expr {int(floor(($y - [stripe_y 0]) / $stripe_height))}]
+    expr {min(max($c, 0), $channels - 1)}
+}
+
+set gated_nets {}
+set macro_pins {}
+set east_split [expr {($centre_x + $clock_east_x) / 2}]
+foreach gate $gates {
+    set name  [$gate getName]
+    set gated [[$gate findITerm GCLK] getNet]
+    lappend gated_nets $gated
+
+    # SRAM clock pins leave the gated net until the tree below it is built
+    set xs {}
+    set ys {}
+    foreach term [$gated getITerms] {
+        set sink [$term getInst]
+        if {$sink eq $gate} continue
+        if {[[$sink getMaster] isBlock]} {
+            lappend macro_pins $term $gated
+            continue
+        }
+        lassign [inst_xy $sink] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set gate_x [median $xs]
+    set gate_y [median $ys]
+    place_at $gate $gate_x $gate_y
+    set offset 1.0
+    foreach cell [enable_cells $gate] {
+        place_at $cell [expr {$gate_x + $offset}] $gate_y
+        set offset [expr {$offset + 1.0}]
+    }
+    set taps [expr {$gate_x > $east_split ? $east_taps : $west_taps}]
+    move_term [$gate findITerm CLK] [dict get $taps [stripe_of $gate_y]]
+}
+foreach {term gated} $macro_pins { $term disconnect }
+puts "clock: [expr {[llength $macro_pins] / 2}] SRAM clock pins held back"
+
+# Ungated sinks by stripe
+foreach term $ungated {
+    lassign [inst_xy [$term getInst]] x y
+    set c [expr {$y < [stripe_y 0] ? "band" : [stripe_of $y]}]
+    move_term $term [dict get $ungated_nets $c]
+}
+
+# Test muxes take core_clk from the band tap, in the shift mode only
+foreach term $muxes { move_term $term $band_net }
+
+# ----------------------------------------------------------------------
+# rx_clk spine
+# ----------------------------------------------------------------------
+# The test mux stands at the rx_clk pin, and a binary tree along the link
+# column feeds each stripe two buffers, one for the capture registers in
+# the column and one for the rest of the receive lane. The band's rx_clk
+# flops join stripe 0.
+
+set rx_mux    [$block findInst u_rx_clk_mux.u_ao]
+set rx_root   [[output_term $rx_mux] getNet]
+set rx_pin_y  [expr {$core_y0 + $core_height / 2 - 0.64}]
+place_at $rx_mux [expr {$core_x1 - 2.0}] $rx_pin_y
+set rx_sinks  {}
+foreach term [$rx_root getITerms] {
+    if {[$term isInputSignal]} { lappend rx_sinks $term }
+}
+set rx_taps [grow_tree rx_tree $rx_spine_x 0 $channels $rx_root]
+set capture_x [expr {$core_x1 - $link_column / 2}]
+set rx_nets {}
+for {set c 0} {$c < $channels} {incr c} {
+    set tap [dict get $rx_taps $c]
+    set y   [expr {[stripe_y $c] + $stripe_height / 2}]
+    dict set rx_nets capture $c [add_buffer rx_capture_$c $clock_buffer $capture_x $y $tap]
+    dict set rx_nets lane    $c [add_buffer rx_lane_$c    $clock_buffer $rx_spine_x $y $tap]
+}
+foreach term $rx_sinks {
+    set inst [$term getInst]
+    lassign [inst_xy $inst] x y
+    set c    [stripe_of $y]
+    set kind lane
+    if {[string match *capture* [$inst getName]]} { set kind capture }
+    move_term $term [dict get $rx_nets $kind $c]
+}
+
+# ----------------------------------------------------------------------
+# Trees below the taps and gates
+# ----------------------------------------------------------------------
+
+set apb_root [[output_term [$block findInst u_apb_clk_mux.u_ao]] getNet]
+set tree_nets [concat [dict values $ungated_nets] $gated_nets [dict values [dict get $rx_nets capture]] \
+    [dict values [dict get $rx_nets lane]] [list $apb_root]]
+set tree_names [lmap net $tree_nets { $net getName }]
+
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_names -buf_list $clock_tree_cells -root_buf $clock_buffer \
+    -max_skew $clock_max_skew -no_gate_clones -no_inverters
+
+# ----------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------
+# Each SRAM clock pin joins the last level of its region's register tree,
+# at the leaf buffer nearest the pin, rather than a tree of its own.
+
+proc is_clock_buffer {inst} {
+    regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# Nets of the tree below net that drive registers
+proc leaf_nets {net} {
+    set leaves {}
+    set feeds_register 0
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[is_clock_buffer $inst]} {
+            set leaves [concat $leaves [leaf_nets [[output_term $inst] getNet]]]
+        } else {
+            set feeds_register 1
+        }
+    }
+    if {$feeds_register} { lappend leaves $net }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return ""
+}
+
+foreach {term gated} $macro_pins {
+    set box [$term getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set best ""
+    set best_distance 1e9
+    foreach leaf [leaf_nets $gated] {
+        lassign [inst_xy [net_driver $leaf]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $term connect $best
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Branch padding
+# ----------------------------------------------------------------------
+# Every branch below a tap (a regional gate, a stripe's ungated buffer,
+# the band) is measured at SS and padded with delay cells at its input
+# until its mean arrival matches the slowest branch.
+
+# Register and SRAM clock pins below a net, through buffers and gates
+proc sinks_below {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst   [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_clock_buffer $inst]} {
+            set sinks [concat $sinks [sinks_below [[output_term $inst] getNet]]]
+        } elseif {[string match ICG* $master]} {
+            if {[[$term getMTerm] getName] eq "CLK"} {
+                set sinks [concat $sinks [sinks_below [[$inst findITerm GCLK] getNet]]]
+            }
+        } else {
+            lappend sinks $term
+        }
+    }
+    return $sinks
+}
+
+proc term_name {term} {
+    string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+proc pin_arrival {term side} {
+    set name [term_name $term]
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set path   [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL" || $path eq ""} { error "clock: no clock arrival at $name" }
+    sta::time_sta_ui [$path arrival]
+}
+
+proc mean_arrival {terms side} {
+    set total 0.0
+    foreach term $terms { set total [expr {$total + [pin_arrival $term $side]}] }
+    expr {$total / [llength $terms]}
+}
+
+set branches {}
+foreach gate $gates {
+    dict set branches [$gate getName] [$gate findITerm CLK]
+}
+dict for {c net} $ungated_nets {
+    dict set branches ungated_$c [input_term [net_driver $net]]
+}
+
+set pad_count 0
+proc pad_term {term count} {
+    global pad_count clock_pad_cell
+    set net [$term getNet]
+    lassign [inst_xy [$term getInst]] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set net [add_buffer clock_pad_$pad_count $clock_pad_cell $x $y $net]
+        incr pad_count
+    }
+    move_term $term $net
+}
+
+# The first guess of a pad cell's delay is high and counts round down, so
+# that no branch overshoots before the delay is measured
+set pad_delay 40.0
+for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+    set means {}
+    dict for {name term} $branches {
+        dict set means $name [mean_arrival [sinks_below [[output_term [$term getInst]] getNet]] max]
+    }
+    set slowest [tcl::mathfunc::max {*}[dict values $means]]
+    set fastest [tcl::mathfunc::min {*}[dict values $means]]
+    puts [format "clock: padding round %d, branch means %.1f to %.1f ps at SS" $round $fastest $slowest]
+    set added 0
+    dict for {name term} $branches {
+        set count [expr {int(($slowest - [dict get $means $name]) / $pad_delay + 0.25)}]
+        if {$count > 0} {
+            pad_term $term $count
+            incr added $count
+        }
+    }
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Delay of one pad cell, from the last one placed
+    set last [$block findInst clock_pad_[expr {$pad_count - 1}]]
+    set pad_delay [expr {max(5.0, [pin_arrival [output_term $last] max] - [pin_arrival [input_term $last] max])}]
+    puts [format "clock: %d pad cells added, %.1f ps each at SS" $added $pad_delay]
+}
+
+# ----------------------------------------------------------------------
+# tx_clk branch
+# ----------------------------------------------------------------------
+# tx_clk leaves the root of the east tree through a chain of delay cells
+# and the forwarding inverter beside the tx_clk pin. The chain makes tx_clk
+# rise 90 ps after the mean change of the lnk_tx outputs at SS (DR-7), so
+# that the data changes about 250 ps after the rise before it.
+
+proc port_arrival {name side} {
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set latest ""
+    foreach edge {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+        if {$path eq "NULL" || $path eq ""} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || ($side eq "max" ? $time > $latest : $time < $latest)} { set latest $time }
+    }
+    if {$latest eq ""} { error "clock: no arrival at $name" }
+    return $latest
+}
+
+proc outbound_change {side} {
+    set total 0.0
+    set ports [get_ports {lnk_tx_data* lnk_tx_sb*}]
+    foreach port $ports { set total [expr {$total + [port_arrival [get_name $port] $side]}] }
+    expr {$total / [llength $ports]}
+}
+
+proc tx_clk_delay {side} {
+    set period [get_property [get_clocks core_clk] period]
+    set vertex [lindex [[sta::find_pin tx_clk] vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    expr {[sta::time_sta_ui [$path arrival]] - $period / 2.0}
+}
+
+set tx_pin_y [expr {$core_y0 + $core_height / 2 + 0.64}]
+place_at $forward [expr {$core_x1 - 2.0}] $tx_pin_y
+move_term [input_term $forward] [$block findNet east_tree_0_8]
+detailed_placement
+estimate_parasitics -placement
+
+for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+    set change [outbound_change max]
+    set delay  [tx_clk_delay max]
+    set short  [expr {$change + 90.0 - $delay}]
+    puts [format "clock: tx_clk round %d, outputs change at %.1f ps, tx_clk delay %.1f ps, short by %.1f ps at SS" \
+        $round $change $delay $short]
+    set count [expr {int(round($short / $pad_delay))}]
+    if {$count <= 0} break
+    pad_term [input_term $forward] $count
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
+# Timing with the built trees
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# This session holds both corners, which mix in the generated tx_clk's
+# latency, so the lnk_tx window is balanced above and judged one corner at
+# a time by the clock report. Repair leaves those ends alone.
+set_false_path -to [get_ports {lnk_tx_data* lnk_tx_sb*}]
+repair_timing -hold -hold_margin 5
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+save_stage 4_cts
+
+source $flow_dir/report.tcl
+report_stage 4_cts

@@ -45,9 +45,10 @@ FLOW_TCL := flow/setup.tcl flow/settings.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 INPUTS_synth     := $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
 INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_TCL) flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl $(FLOW_SDC)
 INPUTS_place     := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/place.tcl flow/report.tcl $(FLOW_SDC)
+INPUTS_cts       := $(FLOW_BUILD)/3_place.odb $(FLOW_TCL) flow/clock.tcl flow/report.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
-.PHONY: synth floorplan place cts eco picture check-floorplan early clean-flow FORCE
+.PHONY: synth floorplan place cts clock-report eco picture check-floorplan early clean-flow FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -64,6 +65,7 @@ $(FLOW_BUILD)/%.inputs: FORCE
 
 $(FLOW_BUILD)/floorplan.inputs: $(SYNTH_NETLIST)
 $(FLOW_BUILD)/place.inputs:     $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/cts.inputs:       $(FLOW_BUILD)/3_place.odb
 
 # ----------------------------------------------------------------------
 # Stages
@@ -84,9 +86,21 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.inputs
 	$(PNR_RUN) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -20 $(LOG_DIR)/3_place.log; exit 1; }
 	@grep -E "^3_place:|GRT-0096|Total  " $(LOG_DIR)/3_place.log
 
-# Stages not built yet, which stop with their reason
-cts: $(FLOW_BUILD)/3_place.odb
-	$(PNR_RUN) flow/clock.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -3 $(LOG_DIR)/4_cts.log; exit 1; }
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(PNR_RUN) flow/clock.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts.log; exit 1; }
+	@grep -E "^clock:|^4_cts:" $(LOG_DIR)/4_cts.log
+
+# Insertion, skew and the lnk_tx window, one corner a session
+clock-report: $(FLOW_BUILD)/4_cts.odb
+	for corner in slow fast; do \
+	    CORNER=$$corner $(PNR_RUN) flow/clock_report.tcl > $(LOG_DIR)/4_cts.clock_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/4_cts.clock_$$corner.log; exit 1; }; \
+	    grep -E "^clock report" $(LOG_DIR)/4_cts.clock_$$corner.log; \
+	done
+
+# Stage not built yet, which stops with its reason
 
 eco:
 	$(PNR_RUN) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -3 $(LOG_DIR)/eco.log; exit 1; }

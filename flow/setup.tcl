@@ -35,14 +35,15 @@ proc corner_libs {corner} {
     return $files
 }
 
-proc read_design_libraries {} {
+proc read_design_libraries {{corners {slow fast}}} {
     global tech_lef cell_lefs macro_lef lib_dir macro_master
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     read_lef $macro_lef
 
-    define_corners slow fast
-    foreach corner {slow fast} kit {SS FF} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set kit [dict get {slow SS fast FF} $corner]
         foreach lib [corner_libs $kit] { read_liberty -corner $corner $lib }
         # The macro's only view is typical, which the SDC derates by 10%
         read_liberty -corner $corner $lib_dir/$macro_master.lib
