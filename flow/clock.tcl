@@ -288,8 +288,8 @@ clock_tree_synthesis -clk_nets $tree_names -buf_list $clock_tree_cells -root_buf
 # ----------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------
-# Each SRAM clock pin joins the last level of its region's register tree,
-# at the leaf buffer nearest the pin, rather than a tree of its own.
+# Each SRAM's clock pins join the last level of its region's register
+# tree, rather than a tree of their own.
 
 proc is_clock_buffer {inst} {
     regexp {^(BUF|HB)} [[$inst getMaster] getName]
@@ -319,13 +319,20 @@ proc net_driver {net} {
     return ""
 }
 
+# A buffer at each SRAM's clock pins, fed from the net above the nearest
+# leaf buffer, so that the SRAM sits one level down like the flops
+set macro_nets {}
 foreach {term gated} $macro_pins {
-    set box [$term getBBox]
+    dict lappend macro_nets [[$term getInst] getName] $term
+    dict set macro_gated [[$term getInst] getName] $gated
+}
+dict for {macro terms} $macro_nets {
+    set box [[lindex $terms 0] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set best ""
     set best_distance 1e9
-    foreach leaf [leaf_nets $gated] {
+    foreach leaf [leaf_nets [dict get $macro_gated $macro]] {
         lassign [inst_xy [net_driver $leaf]] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
@@ -333,7 +340,9 @@ foreach {term gated} $macro_pins {
             set best_distance $distance
         }
     }
-    $term connect $best
+    set feed [[input_term [net_driver $best]] getNet]
+    set net  [add_buffer [string map {\\ {}} $macro]_clock $macro_clock_buffer $pin_x $pin_y $feed]
+    foreach term $terms { $term connect $net }
 }
 
 detailed_placement
@@ -393,12 +402,12 @@ dict for {c net} $ungated_nets {
 }
 
 set pad_count 0
-proc pad_term {term count} {
+proc pad_term {term count {prefix clock_pad}} {
     global pad_count clock_pad_cell
     set net [$term getNet]
     lassign [inst_xy [$term getInst]] x y
     for {set i 0} {$i < $count} {incr i} {
-        set net [add_buffer clock_pad_$pad_count $clock_pad_cell $x $y $net]
+        set net [add_buffer ${prefix}_$pad_count $clock_pad_cell $x $y $net]
         incr pad_count
     }
     move_term $term $net
@@ -468,6 +477,18 @@ proc tx_clk_delay {side} {
     expr {[sta::time_sta_ui [$path arrival]] - $period / 2.0}
 }
 
+# Each lnk_tx output gets the same port buffer, so that the outputs change
+# together and the window is set by the clock alone
+set resized 0
+foreach port [get_ports {lnk_tx_data* lnk_tx_sb*}] {
+    set driver [net_driver [[$block findBTerm [get_name $port]] getNet]]
+    if {$driver eq "" || ![is_clock_buffer $driver]} { error "clock: [get_name $port] has no port buffer" }
+    $driver swapMaster [find_master $link_output_buffer]
+    $driver setDoNotTouch 1
+    incr resized
+}
+puts "clock: $resized lnk_tx port buffers set to $link_output_buffer"
+
 set tx_pin_y [expr {$core_y0 + $core_height / 2 + 0.64}]
 place_at $forward [expr {$core_x1 - 2.0}] $tx_pin_y
 move_term [input_term $forward] [$block findNet east_tree_0_8]
@@ -482,7 +503,7 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         $round $change $delay $short]
     set count [expr {int(round($short / $pad_delay))}]
     if {$count <= 0} break
-    pad_term [input_term $forward] $count
+    pad_term [input_term $forward] $count tx_clk_pad
     detailed_placement
     estimate_parasitics -placement
 }

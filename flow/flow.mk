@@ -45,7 +45,7 @@ FLOW_TCL := flow/setup.tcl flow/settings.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 INPUTS_synth     := $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
 INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_TCL) flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl $(FLOW_SDC)
 INPUTS_place     := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/place.tcl flow/report.tcl $(FLOW_SDC)
-INPUTS_cts       := $(FLOW_BUILD)/3_place.odb $(FLOW_TCL) flow/clock.tcl flow/report.tcl $(FLOW_SDC)
+INPUTS_cts       := $(FLOW_BUILD)/3_place.odb $(FLOW_TCL) flow/clock.tcl flow/clock_tx.tcl flow/report.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
 .PHONY: synth floorplan place cts clock-report eco picture check-floorplan early clean-flow FORCE
@@ -91,6 +91,8 @@ cts: $(FLOW_BUILD)/4_cts.odb
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(PNR_RUN) flow/clock.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts.log; exit 1; }
 	@grep -E "^clock:|^4_cts:" $(LOG_DIR)/4_cts.log
+	$(PNR_RUN) flow/clock_tx.tcl > $(LOG_DIR)/4_cts_tx.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts_tx.log; exit 1; }
+	@grep -E "^clock tx:" $(LOG_DIR)/4_cts_tx.log
 
 # Insertion, skew and the lnk_tx window, one corner a session
 clock-report: $(FLOW_BUILD)/4_cts.odb

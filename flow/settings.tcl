@@ -53,6 +53,8 @@ set clock_east_x     100.0
 set rx_spine_x       108.0
 set clock_max_skew   30
 set clock_pad_rounds 4
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set link_output_buffer BUFx6f_ASAP7_75t_L
 
 # Flops that have a scan twin, and the twin
 set scan_twins {
