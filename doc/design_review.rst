@@ -68,8 +68,8 @@ stands.
 ======  ============================================  ========  ==============================================  ==============================================
 Item    Failing case                                  Severity  Fix                                             Covered by
 ======  ============================================  ========  ==============================================  ==============================================
-R-1     Acks counted modulo 64 alias when a MOVE      high      Acks and NAKs carry 8-bit counts, modulo 256,   Bench run changes, repeated moves at full load
-        displaces three acks in a row, and 64                     which covers 128 outstanding flits (6.5,        with acks displaced by requests.
+R-1     Acks counted modulo 64 alias when a MOVE      high      Acks and NAKs carry 8-bit counts, modulo 256,   Bench run lanes, 49 moves on each side at full
+        displaces three acks in a row, and 64                     which covers 128 outstanding flits (6.5,        load, with acks displaced by requests.
         hold-buffer entries are never freed.                      7.2).
 R-2     After a NAK the receiver cannot tell the      high      Every replay and reopen starts with a marker    Bench run errors, repeated NAKs and a marker
         first replayed flit from later ones, so it                word carrying the count of the next flit. The   lost to an error. Message model.
