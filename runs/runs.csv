@@ -12,3 +12,6 @@ place-10,2026-12-24,3d80ad1,b9ccbfb,place,23.3,0.0,-35.5,23.3,34.2,0,not routed,
 place-11,2026-12-24,3d80ad1,b9ccbfb with tx_clk latency -max 230 -min 120,place,-41.3,-38433.5,-44.3,5.7,-41.3,0,not routed,12439.6,91050,74634,not kept,08_tx_window.rst
 place-12,2026-12-24,3d80ad1,31e4fe3,place,29.7,0.0,-35.5,38.1,29.7,0,not routed,12292.9,89114,74634,59.3,09_mask_ties.rst
 place-n7,2026-12-24,3d80ad1 with N = 7,31e4fe3 with 7 channels,place,36.8,0.0,-35.5,36.8,40.5,0,not routed,10672.4,77000,65085,58.6,10_channel_count.rst
+place-14,2026-12-24,712017b,31e4fe3,place,23.4,0.0,-35.5,30.9,23.4,0,not routed,12310.7,89386,74936,59.3,12_clock_tree.rst
+cts-01,2026-12-24,712017b,c3a6471,cts,-109.1,not read,0.5,11.0,-109.1,not run,not routed,13177.0,97144,74936,59.3,12_clock_tree.rst
+cts-02,2026-12-24,712017b,ef74dbd,cts,-41.4,not read,-2.3,15.6,-41.4,not run,not routed,13158.5,96190,74936,59.3,12_clock_tree.rst
