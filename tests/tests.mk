@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/irlc.toml
-TEST_GROUPS    ?= lock,design,bench,mutants
+TEST_GROUPS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: test model signoff-function
 
