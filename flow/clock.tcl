@@ -4,8 +4,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_design_libraries
+read_design_libraries {slow fast} $clock_vts
 read_db $build_dir/3_place.odb
+read_extra_layouts $clock_vts
 read_sdc $::env(FLOW_SDC)
 set_design_wires
 set_dont_use $dont_use_cells
@@ -282,6 +283,7 @@ set tree_names [lmap net $tree_nets { $net getName }]
 
 detailed_placement
 estimate_parasitics -placement
+unset_dont_use $clock_tree_cells
 clock_tree_synthesis -clk_nets $tree_names -buf_list $clock_tree_cells -root_buf $clock_buffer \
     -max_skew $clock_max_skew -no_gate_clones -no_inverters
 
@@ -520,6 +522,9 @@ estimate_parasitics -placement
 # latency, so the lnk_tx window is balanced above and judged one corner at
 # a time by the clock report. Repair leaves those ends alone.
 set_false_path -to [get_ports {lnk_tx_data* lnk_tx_sb*}]
+
+# Repairs keep to the data cells' Vt, SLVT being for the trees alone
+set_dont_use {*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin 5
 repair_timing -setup -skip_pin_swap
 detailed_placement

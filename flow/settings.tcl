@@ -44,16 +44,17 @@ set halo_y           0.81
 set place_density    0.62
 set utilization_max  0.70
 
-# Clock trees
-set clock_buffer     BUFx16f_ASAP7_75t_L
-set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_pad_cell   BUFx2_ASAP7_75t_L
+# Clock trees, of SLVT cells for a shorter insertion
+set clock_vts        {SLVT}
+set clock_buffer     BUFx16f_ASAP7_75t_SL
+set clock_tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_pad_cell   BUFx2_ASAP7_75t_SL
 set clock_spine_step 80.0
 set clock_east_x     100.0
 set rx_spine_x       108.0
 set clock_max_skew   30
 set clock_pad_rounds 4
-set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set link_output_buffer BUFx6f_ASAP7_75t_L
 
 # Flops that have a scan twin, and the twin

@@ -23,10 +23,10 @@ foreach vt $::env(FLOW_VTS) {
 
 # Liberty by corner
 set lib_dir $platform_dir/lib/NLDM
-proc corner_libs {corner} {
+proc corner_libs {corner vts} {
     global lib_dir
     set files {}
-    foreach vt $::env(FLOW_VTS) {
+    foreach vt $vts {
         foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
             lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
         }
@@ -35,8 +35,11 @@ proc corner_libs {corner} {
     return $files
 }
 
-proc read_design_libraries {{corners {slow fast}}} {
+# Stages from the clock trees on also read the clock cells' Vt, whose
+# layouts join a placed database after read_db
+proc read_design_libraries {{corners {slow fast}} {extra_vts {}}} {
     global tech_lef cell_lefs macro_lef lib_dir macro_master
+    set vts [concat $::env(FLOW_VTS) $extra_vts]
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     read_lef $macro_lef
@@ -44,9 +47,17 @@ proc read_design_libraries {{corners {slow fast}}} {
     define_corners {*}$corners
     foreach corner $corners {
         set kit [dict get {slow SS fast FF} $corner]
-        foreach lib [corner_libs $kit] { read_liberty -corner $corner $lib }
+        foreach lib [corner_libs $kit $vts] { read_liberty -corner $corner $lib }
         # The macro's only view is typical, which the SDC derates by 10%
         read_liberty -corner $corner $lib_dir/$macro_master.lib
+    }
+}
+
+proc read_extra_layouts {vts} {
+    global platform_dir lef_tag
+    foreach vt $vts {
+        set name asap7sc7p5t_28_[dict get $lef_tag $vt]_1x_220121a
+        if {[[ord::get_db] findLib $name] eq "NULL"} { read_lef -library $platform_dir/lef/$name.lef }
     }
 }
 
