@@ -8,7 +8,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set corner $::env(CORNER)
-read_design_libraries [list $corner]
+read_design_libraries [list $corner] $clock_vts
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

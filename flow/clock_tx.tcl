@@ -7,7 +7,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_design_libraries slow
+read_design_libraries slow $clock_vts
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
