@@ -60,7 +60,7 @@ mean of 397 ps), and the lnk_tx outputs, tuned on arrival times that mix
 the corners, missed setup by 109 ps at SS. cts-02 (flow ef74dbd) added
 the SRAM buffers, gave every lnk_tx output the same port buffer
 (BUFx6f), and moved the tx_clk tuning into the one-corner session.
-cts-03 (flow 7fb8c9b) builds every trunk, tree, pad and SRAM buffer of
+cts-03 (flow b697df0) builds every trunk, tree, pad and SRAM buffer of
 SLVT cells, 1,642 of the 104,812 placed instances (1.6%), while repairs
 keep to RVT and LVT.
 

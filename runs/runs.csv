@@ -15,4 +15,4 @@ place-n7,2026-12-24,3d80ad1 with N = 7,31e4fe3 with 7 channels,place,36.8,0.0,-3
 place-14,2026-12-24,712017b,31e4fe3,place,23.4,0.0,-35.5,30.9,23.4,0,not routed,12310.7,89386,74936,59.3,12_clock_tree.rst
 cts-01,2026-12-24,712017b,c3a6471,cts,-109.1,not read,0.5,11.0,-109.1,not run,not routed,13177.0,97144,74936,59.3,12_clock_tree.rst
 cts-02,2026-12-24,712017b,ef74dbd,cts,-41.4,not read,-2.3,15.6,-41.4,not run,not routed,13158.5,96190,74936,59.3,12_clock_tree.rst
-cts-03,2026-12-24,712017b,7fb8c9b,cts,-46.1,not read,5.3,25.6,-46.1,not run,not routed,13124.3,95631,74936,59.3,12_clock_tree.rst
+cts-03,2026-12-24,712017b,b697df0,cts,-46.1,not read,5.3,25.6,-46.1,not run,not routed,13124.3,95631,74936,59.3,12_clock_tree.rst
