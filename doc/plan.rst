@@ -408,8 +408,11 @@ sends a marker word carrying it before the next flit. Every start of
 sending on a lane, after a NAK or a reopen, begins with a marker. A
 NAK repeated before the marker arrives causes a second rewind, and the
 receiver then discards the flits that it has already taken as
-duplicates. A NAK for a closed channel rewinds its sent count, and the
-replay follows the reopen.
+duplicates. An ACK that arrives after such a second rewind can pass the
+sent count. The sender then moves its sent count up to the acked count
+and sends a marker, so that it never resends flits that the mirror has
+already delivered. A NAK for a closed channel rewinds its sent count,
+and the replay follows the reopen.
 
 7.4 Slot use
 ------------

@@ -117,6 +117,19 @@ module irlc_ob_slice
 
   assign sent_next_number = sent + 1'b1;
 
+  // A NAK repeated before its marker arrived can rewind `sent` behind a
+  // later ACK. Sending then moves on from the acked count, after a marker,
+  // instead of resending flits that the mirror has already delivered.
+  logic [COUNT_BITS-1:0] unsent;
+  logic                  behind;
+  logic                  rewind;
+  logic [COUNT_BITS-1:0] rewind_to;
+
+  assign unsent    = written - sent;
+  assign behind    = unsent > held;
+  assign rewind    = nak_apply | behind;
+  assign rewind_to = nak_apply ? count_q : acked;
+
   // ----------------------------------------------------------------------
   // O2 source selection
   // ----------------------------------------------------------------------
@@ -149,7 +162,7 @@ module irlc_ob_slice
       marker_pending <= 1'b0;
     end else begin
       send_q         <= control_send;
-      marker_pending <= nak_apply | (marker_pending & ~control_send);
+      marker_pending <= rewind | (marker_pending & ~control_send);
     end
   end
 
@@ -160,8 +173,8 @@ module irlc_ob_slice
       acked   <= '0;
     end else begin
       written <= written + COUNT_BITS'(o1_valid);
-      if (nak_apply) begin
-        sent <= count_q;
+      if (rewind) begin
+        sent <= rewind_to;
       end else if (take_flit) begin
         sent <= sent_next_number;
       end
@@ -190,7 +203,7 @@ module irlc_ob_slice
     if (rst) begin
       read_ready <= 1'b0;
     end else begin
-      read_ready <= read_valid_next & ~nak_apply;
+      read_ready <= read_valid_next & ~rewind;
     end
   end
 
