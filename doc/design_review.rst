@@ -87,3 +87,26 @@ R-5     Credits that the fabric returns while irlc    high      A registered out
         irlc alone leaves the fabric with no reason               each rise the fabric returns one credit per     and a reset of the block alone in mid-traffic.
         to return its credits again.                              free buffer (5.2).
 ======  ============================================  ========  ==============================================  ==============================================
+
+3 Protocol model findings
+=========================
+
+The protocol models found the cases below in earlier texts of the
+specification. Each is fixed there and in the RTL.
+
+======  ============================================  ========  ==============================================  ==============================================
+Item    Failing case                                  Severity  Fix                                             Covered by
+======  ============================================  ========  ==============================================  ==============================================
+M-1     The mirror opened its outbound channels       high      Inbound channels are taken at activation,       Message model open_race. Bench runs resets and
+        before this side took its inbound ones, so              outbound ones open two frames later (7.1).      restart_odd.
+        a marker arrived unseen and a later flit
+        was taken as the first.
+M-2     A side in reset sent zero, which decodes as   medium    The sideband sends all ones in reset (4.2).     Message model zero_reset. Bench run resets.
+        ACK 0, so an active mirror freed entries
+        early.
+M-3     A NAK repeated before its marker arrived      low       The sender moves its sent count up to an ACK    Slice pipeline model stale_nak. Bench run
+        left the sent count behind a later ACK.                 that passes it, after a marker (7.3).           errors.
+M-4     DONE taken before the last word on the old    high      DONE is sent after the switch and the drain,    Slice pipeline model early_done. Bench runs
+        lane disarms it too early.                              and lanes and sideband have equal latency       changes and lanes.
+                                                                (7.5).
+======  ============================================  ========  ==============================================  ==============================================
