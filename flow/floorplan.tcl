@@ -47,9 +47,13 @@ proc stripe_y {c} {
     expr {$core_y0 + $band_height + $c * $stripe_height}
 }
 
+# The SRAM pins lie on M4 tracks only where the macro's origin is on the
+# 48 nm M4 grid, so each pair goes down to the grid line below its place
+set m4_pitch 0.048
+
 proc place_pair {c slice x} {
-    global macro_width slice_channel macro_y
-    set y [expr {[stripe_y $c] + $macro_y}]
+    global macro_width slice_channel macro_y m4_pitch
+    set y [expr {floor(([stripe_y $c] + $macro_y) / $m4_pitch + 1e-6) * $m4_pitch}]
     set east [expr {$x + $macro_width + $slice_channel}]
     place_macro -macro_name "g_ch\[$c\].$slice.u_hold.u_ram_lo" -location [list $x $y]    -orientation MY -exact
     place_macro -macro_name "g_ch\[$c\].$slice.u_hold.u_ram_hi" -location [list $east $y] -orientation R0 -exact

@@ -36,6 +36,7 @@ MACRO_SLOW_LIB_FILES := $(LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_DIR     := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/irlc_synth.v
 LOG_DIR       := $(FLOW_BUILD)/logs
+FINAL_DIR     := $(FLOW_BUILD)/final
 
 export DESIGN_TOP FLOW_BUILD PLATFORM_DIR FLOW_VTS FLOW_SDC DONT_USE_CELLS RTL_FILES THREADS
 export SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS MACRO_SLOW_LIB_FILES SYNTH_DIR SYNTH_NETLIST FLOW_HOOKS
@@ -46,9 +47,13 @@ INPUTS_synth     := $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
 INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_TCL) flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl $(FLOW_SDC)
 INPUTS_place     := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/place.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_cts       := $(FLOW_BUILD)/3_place.odb $(FLOW_TCL) flow/clock.tcl flow/clock_tx.tcl flow/report.tcl $(FLOW_SDC)
+INPUTS_grt       := $(FLOW_BUILD)/4_cts.odb $(FLOW_TCL) flow/route_global.tcl flow/report.tcl $(FLOW_SDC)
+INPUTS_route     := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_TCL) flow/route.tcl flow/report.tcl $(FLOW_SDC)
+INPUTS_final     := $(FLOW_BUILD)/5_route.odb $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
-.PHONY: synth floorplan place cts clock-report eco picture check-floorplan early clean-flow FORCE
+.PHONY: synth floorplan place cts clock-report global-route route final eco picture route-picture \
+        check-floorplan early clean-flow FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -66,6 +71,9 @@ $(FLOW_BUILD)/%.inputs: FORCE
 $(FLOW_BUILD)/floorplan.inputs: $(SYNTH_NETLIST)
 $(FLOW_BUILD)/place.inputs:     $(FLOW_BUILD)/2_floorplan.odb
 $(FLOW_BUILD)/cts.inputs:       $(FLOW_BUILD)/3_place.odb
+$(FLOW_BUILD)/grt.inputs:       $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/route.inputs:     $(FLOW_BUILD)/5_1_grt.odb
+$(FLOW_BUILD)/final.inputs:     $(FLOW_BUILD)/5_route.odb
 
 # ----------------------------------------------------------------------
 # Stages
@@ -102,6 +110,45 @@ clock-report: $(FLOW_BUILD)/4_cts.odb
 	    grep -E "^clock report" $(LOG_DIR)/4_cts.clock_$$corner.log; \
 	done
 
+global-route: $(FLOW_BUILD)/5_1_grt.odb
+route:        $(FLOW_BUILD)/5_route.odb
+final:        $(FINAL_DIR)/irlc.gds
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.inputs
+	$(PNR_RUN) flow/route_global.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 || { tail -20 $(LOG_DIR)/5_1_grt.log; exit 1; }
+	@grep -E "^5_1_grt|GRT-0096|Total  " $(LOG_DIR)/5_1_grt.log
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.inputs
+	$(PNR_RUN) flow/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_2_route.log; exit 1; }
+	@grep -E "^5_route|^route_end" $(LOG_DIR)/5_2_route.log
+
+# ----------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------
+# The DEF and netlist come from the router, the GDS from KLayout, which
+# merges the cells' layouts. The SRAM view has no layout, so its cells
+# stay empty in the GDS.
+
+KLAYOUT_TECH  := $(FINAL_DIR)/irlc.lyt
+CELL_GDS      := $(foreach vt,$(FLOW_VTS) SLVT,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(LEF_TAG_$(vt))_220121a.gds)
+GDS_EMPTY     := fakeregfile.*
+
+$(FINAL_DIR)/irlc.def: $(FLOW_BUILD)/final.inputs
+	@mkdir -p $(FINAL_DIR)
+	FINAL_DIR=$(FINAL_DIR) $(PNR_RUN) flow/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -20 $(LOG_DIR)/6_final.log; exit 1; }
+	@grep -E "^final" $(LOG_DIR)/6_final.log
+
+$(KLAYOUT_TECH): $(FINAL_DIR)/irlc.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $@ --lef-files $(TECH_LEF) $(foreach vt,$(FLOW_VTS) SLVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(LEF_TAG_$(vt))_1x_220121a.lef) \
+	    $(MACRO_LEFS) --reference-dir $(FINAL_DIR) > $(LOG_DIR)/6_klayout_tech.log 2>&1
+
+$(FINAL_DIR)/irlc.gds: $(FINAL_DIR)/irlc.def $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL_DIR)/irlc.def -rd in_files="$(CELL_GDS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; rm -f $@; exit 1; }
+	@grep -iE "error|warn" $(LOG_DIR)/6_gds.log | head -5; ls -l $@
+
 # Stage not built yet, which stops with its reason
 
 eco:
@@ -113,6 +160,9 @@ eco:
 
 picture: $(FLOW_BUILD)/3_place.odb
 	STAGE=3_place $(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+route-picture: $(FLOW_BUILD)/5_route.odb
+	STAGE=5_route $(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/3_place.def --settings flow/settings.tcl \

@@ -68,3 +68,39 @@ proc report_congestion {stage} {
     global_route -allow_congestion -congestion_report_file $report_dir/$stage.congestion.rpt -verbose
     puts "$stage: global route done"
 }
+
+# Worst setup and hold slack at each corner, and the total negative slack
+proc corner_slack {corner side} {
+    set paths [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { return "none" }
+    format "%.1f" [get_property [lindex $paths 0] slack]
+}
+
+proc report_corners {stage {parasitics estimated}} {
+    global report_dir
+    set file $report_dir/$stage.corners.rpt
+    set out [open $file w]
+    puts $out "stage $stage, $parasitics parasitics"
+    foreach corner {slow fast} {
+        set line [format "%s: %s setup WNS %s ps, hold WNS %s ps" $stage $corner \
+            [corner_slack $corner max] [corner_slack $corner min]]
+        puts $out $line
+        puts $line
+    }
+    set line [format "%s: setup TNS %.1f ps, hold TNS %.1f ps" $stage \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    puts $out $line
+    puts $line
+    lassign [placed_cell_count] cells cell_area
+    set line [format "%s: %d placed cells, %.1f um2" $stage $cells $cell_area]
+    puts $out $line
+    puts $line
+    puts $out ""
+    with_output_to_variable paths {
+        report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
+        report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
+        report_checks -path_delay max -corner slow -group_path_count 2 -fields {fanout cap slew} -digits 1
+    }
+    puts $out $paths
+    close $out
+}
