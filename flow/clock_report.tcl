@@ -1,29 +1,75 @@
 # ----------------------------------------------------------------------
-# clock_report.tcl   insertion, skew and lnk_tx window at one corner
+# clock_report.tcl   clock insertion, skew and gate enables at one corner
 # ----------------------------------------------------------------------
 # One corner a session, so that the generated tx_clk takes that corner's
 # latency alone. Latency of a pin is the midpoint of its early and late
-# arrival, with derates, on estimated placement wires.
+# arrival, with derates. The kit's extraction rules hold one corner, so
+# both corners of a routed database read the same wires.
 
 source [file join [file dirname [info script]] setup.tcl]
 
 set corner $::env(CORNER)
 read_design_libraries [list $corner] $clock_vts
-read_db $build_dir/4_cts.odb
+
+# ----------------------------------------------------------------------
+# Database and wires
+# ----------------------------------------------------------------------
+
+# Placed trees of 4_cts on estimated wires, or a routed database
+# (CLOCK_DB) with the route stage's SPEF (CLOCK_SPEF) or its own extraction
+set routed [expr {[info exists ::env(CLOCK_DB)] && $::env(CLOCK_DB) ne ""}]
+if {$routed} {
+    set database $::env(CLOCK_DB)
+    set spef     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+    set stage    [file rootname [file tail $database]]
+} else {
+    set database $build_dir/4_cts.odb
+    set spef     ""
+    set stage    4_cts
+}
+if {![file exists $database]} { error "clock report: no database $database" }
+
+read_db $database
+read_extra_layouts $clock_vts
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_design_wires
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+if {!$routed} {
+    estimate_parasitics -placement
+    set wires "estimated placement wires"
+} elseif {$spef ne ""} {
+    if {![file exists $spef]} { error "clock report: no SPEF $spef" }
+    read_spef $spef
+    set wires "SPEF $spef"
+} else {
+    # An extraction that stops on faults of the layout ends the session
+    set spef $report_dir/$stage.$corner.spef
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef  $spef
+    set wires "extracted to $spef"
+}
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Latency of clock pins
+# ----------------------------------------------------------------------
 
 proc arrival {pin side} {
     set vertex [lindex [$pin vertices] 0]
     set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
     if {$path eq "NULL" || $path eq ""} { return "" }
     sta::time_sta_ui [$path arrival]
+}
+
+proc timer_pin {inst pin_name} {
+    set pin [sta::find_pin [string map {\\ {}} "[$inst getName]/$pin_name"]]
+    if {$pin eq "NULL" || $pin eq ""} { error "clock report: no pin [$inst getName]/$pin_name" }
+    return $pin
 }
 
 # Register and SRAM clock pins below a net, through clock buffers and gates
@@ -43,7 +89,7 @@ proc sinks_below {net} {
                 set sinks [concat $sinks [sinks_below [[$inst findITerm GCLK] getNet]]]
             }
         } elseif {[$master isBlock] || [regexp {^(SDF|DFF)} $name]} {
-            lappend sinks [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$term getMTerm] getName]"]]
+            lappend sinks [timer_pin $inst [[$term getMTerm] getName]]
         }
     }
     return $sinks
@@ -51,6 +97,7 @@ proc sinks_below {net} {
 
 proc driven_net {inst_name} {
     set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} { error "clock report: no instance $inst_name" }
     foreach term [$inst getITerms] {
         if {[$term isOutputSignal]} { return [$term getNet] }
     }
@@ -64,12 +111,17 @@ proc latency {pin} {
 }
 
 proc summary {label pins} {
+    if {![llength $pins]} { error "clock report: no clock pins in $label" }
     set values [lmap pin $pins { latency $pin }]
     set count  [llength $values]
     set low    [tcl::mathfunc::min {*}$values]
     set high   [tcl::mathfunc::max {*}$values]
     set mean   [expr {[tcl::mathop::+ {*}$values] / $count}]
     list $label $count $mean $low $high [expr {$high - $low}]
+}
+
+proc pins_matching {pins pattern} {
+    lmap pin $pins { expr {[regexp $pattern [get_full_name $pin]] ? $pin : [continue]} }
 }
 
 set rows {}
@@ -96,31 +148,74 @@ foreach pin $core_pins {
 # ----------------------------------------------------------------------
 
 set rx_pins [sinks_below [driven_net u_rx_clk_mux.u_ao]]
-set capture_pins [lmap pin $rx_pins { expr {[string match *capture* [get_full_name $pin]] ? $pin : [continue]} }]
 lappend rows [summary rx_clk $rx_pins]
-lappend rows [summary rx_capture $capture_pins]
+lappend rows [summary rx_capture [pins_matching $rx_pins {capture}]]
+
+# ----------------------------------------------------------------------
+# lnk_tx output registers
+# ----------------------------------------------------------------------
+
+set link_pattern {^(g_ch\[\d+\]\.u_tx_lane\.lnk_word|u_throttle\.u_sideband\.lnk_tx_sb)}
+lappend rows [summary lnk_tx_registers [pins_matching $core_pins $link_pattern]]
+
+# ----------------------------------------------------------------------
+# Regional gates, latency at the clock pin and enable setup slack
+# ----------------------------------------------------------------------
+
+set gate_rows {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [timer_pin $inst ENA]
+    set paths  [find_timing_paths -path_delay max -to $enable]
+    if {![llength $paths]} { error "clock report: no setup check at [get_full_name $enable]" }
+    set slack [get_property [lindex $paths 0] slack]
+    lappend gate_rows [list [string map {\\ {}} [$inst getName]] [latency [timer_pin $inst CLK]] $slack]
+}
+if {![llength $gate_rows]} { error "clock report: no clock gates" }
+set gate_rows [lsort -index 0 $gate_rows]
+
+# ----------------------------------------------------------------------
+# lnk_tx window
+# ----------------------------------------------------------------------
+
+# From the checks against tx_clk: the latest change after a tx_clk rise
+# is 340 ps less the setup slack less 20 ps of uncertainty, and the
+# earliest is the hold slack plus 200 ps plus 8 ps of uncertainty
+set link_ports [get_ports {lnk_tx_data* lnk_tx_sb*}]
+set setup [get_property [lindex [find_timing_paths -path_delay max -to $link_ports] 0] slack]
+set hold  [get_property [lindex [find_timing_paths -path_delay min -to $link_ports] 0] slack]
 
 # ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
 
-set file [open $report_dir/4_cts.clock_$corner.rpt w]
-puts $file "corner $corner, latency as the midpoint of early and late arrival (ps)"
+set report_file $report_dir/$stage.clock_$corner.rpt
+set file [open $report_file w]
+puts $file "corner   $corner"
+puts $file "database $database"
+puts $file "wires    $wires"
+
+puts $file ""
+puts $file "Insertion in ps, latency as the midpoint of early and late arrival"
 puts $file [format "%-20s %6s %8s %8s %8s %8s" Sinks Count Mean Least Most Spread]
 foreach row $rows {
     puts $file [format "%-20s %6d %8.1f %8.1f %8.1f %8.1f" {*}$row]
 }
+
 puts $file ""
 puts $file "core_clk by region"
-dict for {region pins} $by_region {
-    puts $file [format "%-20s %6d %8.1f %8.1f %8.1f %8.1f" {*}[summary $region $pins]]
+puts $file [format "%-20s %6s %8s %8s %8s %8s" Region Count Mean Least Most Spread]
+foreach region [lsort -dictionary [dict keys $by_region]] {
+    puts $file [format "%-20s %6d %8.1f %8.1f %8.1f %8.1f" {*}[summary $region [dict get $by_region $region]]]
 }
 
-# lnk_tx window, from the checks against tx_clk: the latest change after
-# a tx_clk rise is 340 ps less the setup slack less 20 ps of uncertainty,
-# and the earliest is the hold slack plus 200 ps plus 8 ps of uncertainty
-set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_ports {lnk_tx_data* lnk_tx_sb*}]] 0] slack]
-set hold  [get_property [lindex [find_timing_paths -path_delay min -to [get_ports {lnk_tx_data* lnk_tx_sb*}]] 0] slack]
+puts $file ""
+puts $file "Regional gates, latency at CLK and setup slack at ENA in ps"
+puts $file [format "%-28s %8s %8s" Gate Latency Slack]
+foreach row $gate_rows {
+    puts $file [format "%-28s %8.1f %8.1f" {*}$row]
+}
+
 puts $file ""
 puts $file [format "lnk_tx setup WNS %.1f ps, hold WNS %.1f ps, data changes %.1f to %.1f ps after tx_clk rises" \
     $setup $hold [expr {$hold + 208.0}] [expr {320.0 - $setup}]]
@@ -132,11 +227,17 @@ foreach clock [all_clocks] {
     set paths [find_timing_paths -path_delay min -to $clock -group_path_count 1 -sort_by_slack]
     if {[llength $paths]} { puts $file [format "hold WNS to %s %.1f ps" [get_name $clock] [get_property [lindex $paths 0] slack]] }
 }
+
+puts $file ""
+puts $file "end of report"
 close $file
 
 foreach row $rows {
     puts [format "clock report %s: %s insertion mean %.1f ps, %.1f to %.1f ps, spread %.1f ps over %d pins" \
         $corner [lindex $row 0] [lindex $row 2] [lindex $row 3] [lindex $row 4] [lindex $row 5] [lindex $row 1]]
 }
+set worst_gate [lindex [lsort -real -index 2 $gate_rows] 0]
+puts [format "clock report %s: %d gates, least enable slack %.1f ps at %s" \
+    $corner [llength $gate_rows] [lindex $worst_gate 2] [lindex $worst_gate 0]]
 puts [format "clock report %s: lnk_tx setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
-puts "clock report $corner: $report_dir/4_cts.clock_$corner.rpt"
+puts "clock report $corner: $report_file"
