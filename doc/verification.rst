@@ -445,3 +445,235 @@ first closed cycle                closed channel, in changes and lanes
 CLOSE and DONE act after the      changes and lanes under full load, order and
 last word on the old lane         latency 4 for every flit
 ================================  ===========================================
+
+11 Project checks of the layout and the RTL
+===========================================
+
+Four checks of the project's own cover targets that the sign-off
+command does not measure. Each prints its figures and fails on a miss.
+It also fails on a missing file, a missing report section or a line
+that it cannot read. ``make checks`` runs all four and fails if any one
+failed. The router's sessions are run with ``THREADS=2`` beside other
+work.
+
+The table lists the checks.
+
+=====================  =====================================  =====================================
+Target                 Reads                                  Judges
+=====================  =====================================  =====================================
+``check-clocks``       routed database and its SPEF, final    clock trees at SS and FF, regional
+                       netlist, constraints                   gates and gated share
+``check-vt``           final DEF, cell LEF views              SLVT share of the logic cells
+``check-utilization``  final DEF, LEF views, flow settings    cell and macro area over the core
+``check-reset``        RTL, SRAM model, kit cell models       control outputs after reset, in four
+                                                              states
+=====================  =====================================  =====================================
+
+11.1 Clock report
+-----------------
+
+The clock report runs once per corner, in a session that holds that
+corner's libraries alone, because with both corners loaded the
+generated tx_clk mixes their latencies. It reads the routed database
+with the route stage's SPEF, or extracts the wires itself when there
+is no SPEF. The kit's extraction rules hold one corner, so both corners
+read the same wires. The latency of a clock pin is the midpoint of its
+early and late arrival, with the derates of the constraints, and skew
+is the largest latency less the smallest over a group of pins.
+
+The report gives the insertion and skew of core_clk over every flop and
+SRAM clock pin and in each of its 33 regions (32 gated regions and the
+ungated leaves), rx_clk at the 1,104 capture registers, the spread of
+the lnk_tx output registers, the latency and enable setup slack of
+every regional gate, and the lnk_tx window from the setup and hold
+slack against tx_clk. The judge then counts the regional gates and the
+gated share in the final netlist. It follows core_clk from its port
+through buffers, inverters and clock gates to the clock pin of every
+flop, and counts a flop as gated when a gate with a driven enable lies
+above it. A gate whose enable is tied high counts as ungated. The test
+clock muxes end the walk, so the rx_clk and apb_clk flops are left
+out. The report's count of core_clk pins must equal the netlist's flops
+and SRAM clock pins, so that a report and a netlist of two different
+layouts are never judged together.
+
+Each miss is printed under the key that the pending list uses. The
+table gives the keys and limits.
+
+=====================  ==========================================  ============  ==========
+Key                    Figure                                      Limit         Corners
+=====================  ==========================================  ============  ==========
+clock_insertion        core_clk insertion at the latest pin        380 ps        SS
+clock_skew             core_clk skew over all pins and in each     60 ps         SS, FF
+                       region
+rx_capture_insertion   rx_clk insertion at the latest capture      185 ps        SS
+                       register
+rx_capture_skew        rx_clk skew at the capture registers        60 ps         SS, FF
+gate_enable_slack      setup slack at the enable of each gate      0 ps          SS, FF
+lnk_tx_window          setup and hold slack of lnk_tx against      0 ps          SS, FF
+                       tx_clk
+regional_gates         clock gates with a driven enable            at least 16
+gated_share            core_clk flops behind those gates           at least 85%
+=====================  ==========================================  ============  ==========
+
+The limits are the block's targets as the Status section of the irlc
+README lists them. The 185 ps limit is the one of section 14 of the
+specification. The spread of the lnk_tx output registers is printed and
+not judged, because the specification gives it no limit. Its effect
+shows in the lnk_tx window, which is judged.
+
+Neither constraint file limits the slew on clock paths, and the
+sign-off limits hold no slew key, so the slew at clock pins is not
+measured. The judge fails if a constraint file or the limits gain such
+a limit while the report has no slew section.
+
+11.2 SLVT share and utilization
+-------------------------------
+
+Both checks read the final DEF. ``check-vt`` counts the logic cells by
+the threshold suffix of their master (``_R``, ``_L`` and ``_SL``) and
+fails above 32% SLVT. Fillers, decaps, taps (LEF classes CORE SPACER
+and CORE WELLTAP) and the SRAMs are left out of the count.
+``check-utilization`` divides the area of the standard cells, taps and
+SRAMs by the box round every row, and fails above ``utilization_max`` of
+the flow settings (70%). Fillers and decaps are not counted as used
+area. Both fail when the COMPONENTS section holds another count than it
+declares, or when a master has no LEF view.
+
+11.3 Four-state reset simulation
+--------------------------------
+
+The reset simulation runs the RTL with the project's SRAM model and the
+kit's models of the clock gate, inverter and AO22 cells that the RTL
+instantiates, from an unknown value in every register. Its harness is
+its own, not the top-level testbench. Both resets are low from the
+start. rst_n rises once 8 core_clk and 8 rx_clk cycles have passed, and
+apb_rst_n after 4 apb_clk cycles, the minimum lengths of section 4.2 of
+the specification. rx_clk and apb_clk start at phases drawn from the
+seed, and three seeds are run. The inputs are held idle, with the idle
+word on every inbound lane and all ones on the inbound sideband, as
+from a mirror in reset. Eight apb_clk cycles after both releases the
+harness reads ID.
+
+From the release of each reset until 400 core_clk cycles later, the
+harness samples the outputs below on every falling edge of their
+clock and fails on any unknown or floating bit. Every checked output
+but tx_clk and scan_out is driven straight by a flip-flop (interface
+section 1), so a known output is a known register. The table gives the
+outputs and the reason for each one left out.
+
+=================  =========  ===================================================
+Output             Clock      Checked
+=================  =========  ===================================================
+fab_in_credit      core_clk   every bit
+fab_in_open        core_clk   every bit
+fab_out_valid      core_clk   every bit
+fab_out_ready      core_clk   every bit
+lnk_tx_data        core_clk   every bit, since a lane carries the idle word and
+                              has no valid bit
+lnk_tx_sb          core_clk   every bit
+tx_clk             core_clk   every sample
+scan_out           core_clk   every bit
+apb_pready         apb_clk    every sample
+apb_pslverr        apb_clk    every sample
+fab_out_data       core_clk   left out as a data bus. Checked only for a channel
+                              whose fab_out_valid bit is high
+apb_prdata         apb_clk    left out as a data bus. Checked only under
+                              apb_pready of a read
+=================  =========  ===================================================
+
+The run also fails when the outputs are already known at the first
+falling edge of core_clk, which would show that it does not start
+unknown, and when the read of ID does not complete. The RTL's own
+assertions are held off until rst_n rises (section 11.6).
+
+11.4 Results
+------------
+
+The checks of commit c8efa76 were run with ``make checks THREADS=2`` on
+the routed database of the route stage of flow commit ecc477a, with
+the route stage's SPEF (0 router markers), and on the final DEF and
+netlist written from it. The run took 32 seconds and failed on
+check-clocks alone. The reset simulation ran on the RTL of commit
+c8efa76. The table gives the figures.
+
+=================================  ==================  ==================  ==============
+Figure                             SS                  FF                  Limit
+=================================  ==================  ==================  ==============
+core_clk insertion, mean           361.8 ps            242.4 ps
+core_clk insertion, latest pin     409.6 ps            274.3 ps            380 ps at SS
+core_clk skew, all pins            64.3 ps             48.4 ps             60 ps
+core_clk skew, worst region        48.2 ps (inbound    33.4 ps (inbound    60 ps
+                                   slice 5)            slice 7)
+rx_clk insertion at capture        208.9 ps            133.5 ps            185 ps at SS
+rx_clk skew at capture             18.0 ps             13.2 ps             60 ps
+lnk_tx register spread             8.2 ps              10.2 ps             none
+least enable slack                 240.9 ps            433.1 ps            0 ps
+lnk_tx change after tx_clk rise    175.1 to 342.3 ps   274.3 to 364.5 ps   200 to 340 ps
+regional gates                     32                                      at least 16
+gated share                        10,680 of 12,920                        at least 85%
+                                   (82.7%)
+SLVT share                         1,583 of 100,066                        at most 32%
+                                   cells (1.6%)
+utilization                        65.6% of 34,529                         at most 70%
+                                   um2
+unknown bits after reset           0 in each of 3                          0
+                                   seeds
+=================================  ==================  ==================  ==============
+
+The clock check printed six misses: clock_insertion, clock_skew at SS
+(which the pending list does not hold yet), rx_capture_insertion,
+lnk_tx_window at both corners, and gated_share. Each seed of the reset
+simulation sampled 458 to 464 core_clk and 28 apb_clk cycles after the
+releases, and the read of ID returned 0x49524C43 without PSLVERR. All
+timing figures rest on the SRAM's typical-only view and are estimates.
+
+11.5 Failing runs on bad inputs
+-------------------------------
+
+Each check was seen to fail on the bad inputs below, which stand in
+tests/checks/ or are made by the command given. The judge of the clock
+report was run by hand on the cut report and on the extra constraint
+file, with the reports and netlist of section 11.4 for its other inputs.
+
+=====================  ==============================================  ==============================================
+Check                  Bad input                                       Result
+=====================  ==============================================  ==============================================
+``check-clocks``       the first routed database of the route stage,   the session stopped at extraction on 2,190
+                       with shorts and no SPEF                         faults of the layout, and the check failed
+``check-clocks``       ``CHECK_DB`` naming a missing database          failed, no routed database
+judge of the report    clock_report_cut.rpt, a report cut after its    failed, no lnk_tx line, gate table or end of
+                       regions                                         report
+judge of the report    clock_slew_limit.sdc among the constraints      failed, slew limited and no slew section
+``check-vt``           dense_slvt.def                                  miss, 40.0% of cells SLVT
+``check-vt``           components_cut.def                              failed, COMPONENTS declares 7 and holds 3
+``check-vt``           ``FINAL_DEF`` naming a missing file             failed, no such file
+``check-utilization``  dense_slvt.def                                  miss, 92.5% of the core
+``check-utilization``  components_cut.def                              failed, COMPONENTS declares 7 and holds 3
+``check-reset``        ``RESET_SED`` set to reset_open_unreset.sed,    failed on seed 1, fab_in_open unknown in 6
+                       which takes the reset value off fab_in_open     samples from the release at 6.12 ns to
+                       in every outbound slice                         9.52 ns
+=====================  ==============================================  ==============================================
+
+11.6 Weaknesses and what is not checked
+---------------------------------------
+
+The points below stand.
+
+- The RTL's assertions in the outbound and inbound slices and the
+  transmit lanes are disabled by the registered link reset, which is
+  unknown until the first core_clk edge of a four-state start. All 56
+  of them fail at that edge. The reset simulation therefore holds every
+  assertion off until rst_n rises. A disable term that also holds for
+  an unknown reset would remove the failures.
+- Skew is judged as the spread over all pins, as the target reads.
+  The skew between registers joined by a path, which timing uses, is
+  smaller.
+- The slew at clock pins is not measured, since nothing limits it.
+- The clock report covers the functional mode. The shift mode's clocks
+  are not reported, and insertion is judged at SS only.
+- The spread of the lnk_tx output registers is not judged.
+- The reset simulation drives idle inputs and no traffic. A reset in
+  mid-traffic, each reset alone and a random start state are the
+  bench's resets run, not this check's. Outputs are judged from the
+  release of each reset, not in its last cycles.
+- The placed-tree figures of ``make clock-report`` are not judged.
