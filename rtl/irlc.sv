@@ -147,6 +147,11 @@ module irlc
   logic [N-1:0]            gate_ib;
   logic [N-1:0]            gate_tx;
   logic [N-1:0]            gate_rx;
+  logic                    gate_open;
+  logic [N-1:0]            enable_ob;
+  logic [N-1:0]            enable_ib;
+  logic [N-1:0]            ob_clocks;
+  logic [N-1:0]            ib_clocks;
 
   // monitor
   logic [3:0]              alarm_sync;
@@ -195,10 +200,15 @@ module irlc
     logic clk_rx;
 
     // regional gates
+    // The monitor's counts share the slice gates and open them for the
+    // edges that end a window.
+    assign enable_ob[c] = gate_ob[c] | gate_open;
+    assign enable_ib[c] = gate_ib[c] | gate_open;
+
     irlc_clock_gate u_cg_ob (
       .clk     (core_clk),
       .rst     (core_rst),
-      .enable  (gate_ob[c]),
+      .enable  (enable_ob[c]),
       .scan_en (scan_en),
       .gclk    (clk_ob)
     );
@@ -206,7 +216,7 @@ module irlc
     irlc_clock_gate u_cg_ib (
       .clk     (core_clk),
       .rst     (core_rst),
-      .enable  (gate_ib[c]),
+      .enable  (enable_ib[c]),
       .scan_en (scan_en),
       .gclk    (clk_ib)
     );
@@ -226,6 +236,14 @@ module irlc
       .scan_en (scan_en),
       .gclk    (clk_rx)
     );
+
+    assign ob_clocks[c] = clk_ob;
+    assign ib_clocks[c] = clk_ib;
+
+    // A slice event two cycles before a closed gate's edge would be lost
+    // to the monitor's counts.
+    ob_accept_gated  : assert property (@(posedge core_clk) disable iff (core_rst) !(ob_accept[c] && !enable_ob[c]));
+    ib_deliver_gated : assert property (@(posedge core_clk) disable iff (core_rst) !(ib_deliver[c] && !enable_ib[c]));
 
     // outbound slice of channel c
     irlc_ob_slice u_ob_slice (
@@ -383,6 +401,8 @@ module irlc
     .N (N)
   ) u_monitor (
     .clk           (core_clk),
+    .clk_ob        (ob_clocks),
+    .clk_ib        (ib_clocks),
     .rst           (core_rst),
     .droop_alarm   (droop_alarm),
     .alarm_assert  (alarm_assert),
@@ -392,6 +412,7 @@ module irlc
     .st_deliver    (ib_deliver),
     .alarm_sync    (alarm_sync),
     .alarm_active  (alarm_active),
+    .gate_open     (gate_open),
     .ob_occupancy  (ob_occupancy),
     .ib_occupancy  (ib_occupancy)
   );

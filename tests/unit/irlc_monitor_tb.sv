@@ -23,8 +23,11 @@ module irlc_monitor_tb;
   logic [N-1:0]    st_deliver = '0;
   logic [3:0]      alarm_sync;
   logic [3:0]      alarm_active;
+  logic            gate_open;
   logic [N*16-1:0] ob_occupancy;
   logic [N*16-1:0] ib_occupancy;
+  logic [N-1:0]    clk_ob;
+  logic [N-1:0]    clk_ib;
 
   always #340 clk = ~clk;
 
@@ -32,6 +35,8 @@ module irlc_monitor_tb;
     .N (N)
   ) dut (
     .clk           (clk),
+    .clk_ob        (clk_ob),
+    .clk_ib        (clk_ib),
     .rst           (rst),
     .droop_alarm   (droop_alarm),
     .alarm_assert  (alarm_assert),
@@ -41,9 +46,51 @@ module irlc_monitor_tb;
     .st_deliver    (st_deliver),
     .alarm_sync    (alarm_sync),
     .alarm_active  (alarm_active),
+    .gate_open     (gate_open),
     .ob_occupancy  (ob_occupancy),
     .ib_occupancy  (ib_occupancy)
   );
+
+  // ----------------------------------------------------------------------
+  // Slice gates
+  // ----------------------------------------------------------------------
+  // Each region has the gate of the block: an enable flop, open during
+  // reset, and a latch that passes the clock edge after a cycle with the
+  // enable high. The enable is the controller's term or the monitor's.
+  // The controller alone gets a second flop and latch, which only tell
+  // the forced edges apart.
+  logic [N-1:0] control_ob = '1;
+  logic [N-1:0] control_ib = '1;
+  logic [N-1:0] enable_ob;
+  logic [N-1:0] enable_ib;
+  logic [N-1:0] enable_ob_q = '1;
+  logic [N-1:0] enable_ib_q = '1;
+  logic [N-1:0] latch_ob = '1;
+  logic [N-1:0] latch_ib = '1;
+  logic [N-1:0] control_ob_q = '1;
+  logic [N-1:0] control_ib_q = '1;
+  logic [N-1:0] control_latch_ob = '1;
+  logic [N-1:0] control_latch_ib = '1;
+
+  assign enable_ob = control_ob | {N{gate_open}};
+  assign enable_ib = control_ib | {N{gate_open}};
+
+  always @(posedge clk) begin
+    enable_ob_q  <= rst ? '1 : enable_ob;
+    enable_ib_q  <= rst ? '1 : enable_ib;
+    control_ob_q <= rst ? '1 : control_ob;
+    control_ib_q <= rst ? '1 : control_ib;
+  end
+
+  always @(negedge clk) begin
+    latch_ob         <= enable_ob_q;
+    latch_ib         <= enable_ib_q;
+    control_latch_ob <= control_ob_q;
+    control_latch_ib <= control_ib_q;
+  end
+
+  assign clk_ob = {N{clk}} & latch_ob;
+  assign clk_ib = {N{clk}} & latch_ib;
 
   // ----------------------------------------------------------------------
   // Reference model
@@ -56,6 +103,10 @@ module irlc_monitor_tb;
   int unsigned       errors = 0;
   int unsigned       windows_seen = 0;
   int unsigned       toggles_seen = 0;
+  int unsigned       ends_forced = 0;
+  int unsigned       ends_missed = 0;
+  int unsigned       restarts_missed = 0;
+  int unsigned       resets_missed = 0;
   int                now = 0;
   int                restart_cycle = 0;
   logic [3:0]        model_window = '0;
@@ -76,6 +127,13 @@ module irlc_monitor_tb;
 
     // occupancy
     if (rst || window != model_window) begin
+      for (int c = 0; c < N; c++) begin
+        if (rst) begin
+          resets_missed += int'(!latch_ob[c]) + int'(!latch_ib[c]);
+        end else begin
+          restarts_missed += int'(!latch_ob[c]) + int'(!latch_ib[c]);
+        end
+      end
       restart_cycle = now;
       model_window  = window;
       if (rst) begin
@@ -89,6 +147,8 @@ module irlc_monitor_tb;
       if ((now - restart_cycle) % length == 0) begin
         windows_seen++;
         for (int c = 0; c < N; c++) begin
+          ends_forced += int'(latch_ob[c] && !control_latch_ob[c]) + int'(latch_ib[c] && !control_latch_ib[c]);
+          ends_missed += int'(!latch_ob[c]) + int'(!latch_ib[c]);
           expected_ob[c] = '0;
           expected_ib[c] = '0;
           for (int t = now - length; t < now; t++) begin
@@ -154,14 +214,35 @@ module irlc_monitor_tb;
     end
   end
 
-  // Events at a density of density/8
-  int density = 4;
+  // Controller terms held open and closed for random lengths, and events
+  // at a density of density/8. A region has events only in cycles with its
+  // enable high, which is the rule that the slices keep.
+  int density     = 4;
+  int open_span   = 0;
+  int closed_span = 1;
+  int hold_ob [N];
+  int hold_ib [N];
 
   always @(posedge clk) begin
     #1;
     for (int c = 0; c < N; c++) begin
-      st_accept[c]  = $urandom_range(0, 7) < density;
-      st_deliver[c] = $urandom_range(0, 7) < density;
+      if (open_span == 0) begin
+        control_ob[c] = 1'b1;
+        control_ib[c] = 1'b1;
+      end else begin
+        if (hold_ob[c] <= 0) begin
+          control_ob[c] = ~control_ob[c];
+          hold_ob[c]    = $urandom_range(1, control_ob[c] ? open_span : closed_span);
+        end
+        if (hold_ib[c] <= 0) begin
+          control_ib[c] = ~control_ib[c];
+          hold_ib[c]    = $urandom_range(1, control_ib[c] ? open_span : closed_span);
+        end
+        hold_ob[c]--;
+        hold_ib[c]--;
+      end
+      st_accept[c]  = $urandom_range(0, 7) < density && (control_ob[c] || gate_open);
+      st_deliver[c] = $urandom_range(0, 7) < density && (control_ib[c] || gate_open);
     end
   end
 
@@ -177,6 +258,10 @@ module irlc_monitor_tb;
     end
     for (int k = 0; k < 4; k++) begin
       hold[k] = 0;
+    end
+    for (int c = 0; c < N; c++) begin
+      hold_ob[c] = 0;
+      hold_ib[c] = 0;
     end
     cycles(10);
     rst = 1'b0;
@@ -195,17 +280,50 @@ module irlc_monitor_tb;
       cycles($urandom_range(1, 3000));
     end
 
-    // reset in the middle of a window
+    // the same with gated regions
+    open_span   = 40;
+    closed_span = 400;
+    for (int i = 0; i < 40; i++) begin
+      window  = 4'($urandom_range(0, 10));
+      density = $urandom_range(0, 8);
+      cycles($urandom_range(1, 3000));
+    end
+
+    // WINDOW changed every few cycles, regions mostly closed
+    open_span   = 3;
+    closed_span = 30;
+    for (int i = 0; i < 3000; i++) begin
+      window  = 4'($urandom_range(0, 3));
+      density = $urandom_range(4, 8);
+      cycles($urandom_range(1, 6));
+    end
+
+    // reset in the middle of a window, regions mostly closed
     window = 4'd6;
     cycles(100);
     rst = 1'b1;
     cycles(2);
     rst = 1'b0;
     cycles(500);
+    for (int i = 0; i < 20; i++) begin
+      cycles($urandom_range(1, 200));
+      rst = 1'b1;
+      cycles($urandom_range(2, 4));
+      rst = 1'b0;
+    end
+    cycles(500);
+
+    // every missed or forced case seen
+    if (ends_forced == 0 || ends_missed == 0 || restarts_missed == 0 || resets_missed == 0) begin
+      $error("gated cases not reached: %0d forced ends, %0d missed ends, %0d missed restarts, %0d missed resets",
+             ends_forced, ends_missed, restarts_missed, resets_missed);
+      errors++;
+    end
 
     // full rate over the longest window
-    window  = 4'd15;
-    density = 8;
+    open_span = 0;
+    window    = 4'd15;
+    density   = 8;
     cycles(2 * 32768 + 10);
     if (ob_occupancy[15:0] !== 16'h8000) begin
       $error("longest window counted %h", ob_occupancy[15:0]);
@@ -213,7 +331,8 @@ module irlc_monitor_tb;
     end
 
     if (errors == 0) begin
-      $display("PASS irlc_monitor_tb N=%0d %0d windows, %0d alarm changes", N, windows_seen, toggles_seen);
+      $display("PASS irlc_monitor_tb N=%0d %0d windows, %0d alarm changes, gated regions: %0d forced and %0d missed window ends, %0d missed restarts, %0d missed resets",
+               N, windows_seen, toggles_seen, ends_forced, ends_missed, restarts_missed, resets_missed);
     end else begin
       $display("FAIL irlc_monitor_tb N=%0d %0d errors", N, errors);
     end
