@@ -110,3 +110,22 @@ M-4     DONE taken before the last word on the old    high      DONE is sent aft
         lane disarms it too early.                              and lanes and sideband have equal latency       changes and lanes.
                                                                 (7.5).
 ======  ============================================  ========  ==============================================  ==============================================
+
+4 Layout findings
+=================
+
+The layout runs found the case below against the plan. It is fixed in
+the specification and the RTL.
+
+======  ============================================  ========  ==============================================  ==============================================
+Item    Failing case                                  Severity  Fix                                             Covered by
+======  ============================================  ========  ==============================================  ==============================================
+L-1     The clock report of the placed trees (run     medium    The monitor's counts and OB_OCC and IB_OCC of   Monitor unit test with gated regions, window
+        cts-03) gives a gated share of 82.7% against            each channel run on its slice gates. A          ends forced and missed, restarts and resets
+        85%. The monitor's 512 count flip-flops run             registered monitor term opens the slice gates   while gated, at N = 5, 8 and 10. Bench runs
+        on the ungated clock.                                   for window ends and after restarts, and each    with unchanged figures, and with assertions
+                                                                region keeps copies of the clearing and         on, where the gate assertion holds. The bench
+                                                                publishing counts that cover a missed edge      never gates a region across a restart. 86.6%
+                                                                (9).                                            in synthesis. The clock report of the placed
+                                                                                                                trees is not yet rerun.
+======  ============================================  ========  ==============================================  ==============================================

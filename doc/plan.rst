@@ -571,7 +571,11 @@ software change, so directed tests clear POLICY_EN.
 There are 4N regional gates: one for each outbound slice, inbound
 slice, transmit lane and receive lane. Each is an ICG cell behind a
 wrapper, driven by its own enable flip-flop beside it, with no logic
-between. The enable rules are the following.
+between. The enable flip-flop of a lane gate takes the throttle's
+registered term for its region. That of a slice gate takes the OR of
+the throttle's term and the monitor's registered gate term, so every
+enable is one gate from its controller flip-flops. The enable rules
+are the following.
 
 ==================  ====================================================
 Region              Enabled while
@@ -581,16 +585,47 @@ transmit lane l     l carries a channel, or a change is preparing or
 receive lane l      l is taken for a channel, or a MOVE is preparing it
 outbound slice c    c is open, or not every sent flit of c is acked,
                     or fewer than 8 cycles have passed since c closed,
-                    or a change concerns c
+                    or a change concerns c, or the monitor's gate term
+                    is high
 inbound slice c     c is open, or its hold buffer or pipeline holds a
-                    flit of c
+                    flit of c, or the monitor's gate term is high
 ==================  ====================================================
 
 Every gate is open during a reset, a link restart and training, and
 in the shift mode. The fabric credit counters of the inbound slices,
-the monitor, the sideband, the throttle and the registers are not
-gated. A lane is gated only while its output register holds the idle
-word, so a gated transmit lane sends idle.
+the monitor's alarm filters and window timer, the sideband, the
+throttle and the registers are not gated. A lane is gated only while
+its output register holds the idle word, so a gated transmit lane
+sends idle.
+
+The monitor's counts of channel c stand in the slice regions of c.
+The outbound count and OB_OCC of c run on the outbound slice's gated
+clock, and the inbound count and IB_OCC on the inbound slice's. A
+gated slice has no events, so its counts need only the edges that
+publish or clear them. The monitor's gate term is high two cycles
+before every edge that ends a window, and in the cycle after a change
+of WINDOW or a reset. It thus opens every slice gate for the edge
+that ends a window and for the second edge after a restart.
+
+The first window end after WINDOW changes to zero comes one edge
+after the change, too early to be announced. Each region therefore
+keeps, as of its last edge, the monitor's count of clearing edges
+(modulo 4) and its parity of publishing edges. A region that has
+missed a clearing edge reads its count as zero, and one that has
+missed a publishing edge or the first edge of a reset reads its
+occupancy as zero. These are the values that an ungated count holds
+there, because the gated slice had no events. A region misses at most
+two clearing edges and one publishing edge before its next edge, so
+the copies cannot wrap.
+
+A slice event reaches the counts two edges late, through the slice's
+status register and the monitor's input register. A slice may
+therefore have an event only in a cycle in which its gate's enable is
+high. An assertion at each slice gate checks this in simulation.
+
+In synthesis of this design, 11,240 of the 12,972 core_clk flip-flops
+(86.6%) are behind regional gates, counted by the net at each
+flip-flop's clock pin.
 
 10 Latency
 ==========
