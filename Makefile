@@ -5,3 +5,4 @@
 include tools/tools.mk
 include flow/flow.mk
 include tests/tests.mk
+include scripts/checks.mk
