@@ -38,7 +38,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/irlc_synth.v
 LOG_DIR       := $(FLOW_BUILD)/logs
 FINAL_DIR     := $(FLOW_BUILD)/final
 
-export DESIGN_TOP FLOW_BUILD PLATFORM_DIR FLOW_VTS FLOW_SDC DONT_USE_CELLS RTL_FILES THREADS
+export DESIGN_TOP FLOW_BUILD PLATFORM_DIR FLOW_VTS FLOW_SDC SHIFT_SDC DONT_USE_CELLS RTL_FILES THREADS
 export SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS MACRO_SLOW_LIB_FILES SYNTH_DIR SYNTH_NETLIST FLOW_HOOKS
 
 FLOW_TCL := flow/setup.tcl flow/settings.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
@@ -48,7 +48,8 @@ INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_TCL) flow/floorplan.tcl flow/scan.tc
 INPUTS_place     := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/place.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_cts       := $(FLOW_BUILD)/3_place.odb $(FLOW_TCL) flow/clock.tcl flow/clock_tx.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_grt       := $(FLOW_BUILD)/4_cts.odb $(FLOW_TCL) flow/route_global.tcl flow/report.tcl $(FLOW_SDC)
-INPUTS_route     := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_TCL) flow/route.tcl flow/report.tcl $(FLOW_SDC)
+INPUTS_shift     := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_TCL) flow/route_shift.tcl flow/report.tcl $(SHIFT_SDC)
+INPUTS_route     := $(FLOW_BUILD)/5_1_shift.odb $(FLOW_TCL) flow/route.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_final     := $(FLOW_BUILD)/5_route.odb $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
@@ -72,7 +73,8 @@ $(FLOW_BUILD)/floorplan.inputs: $(SYNTH_NETLIST)
 $(FLOW_BUILD)/place.inputs:     $(FLOW_BUILD)/2_floorplan.odb
 $(FLOW_BUILD)/cts.inputs:       $(FLOW_BUILD)/3_place.odb
 $(FLOW_BUILD)/grt.inputs:       $(FLOW_BUILD)/4_cts.odb
-$(FLOW_BUILD)/route.inputs:     $(FLOW_BUILD)/5_1_grt.odb
+$(FLOW_BUILD)/shift.inputs:     $(FLOW_BUILD)/5_1_grt.odb
+$(FLOW_BUILD)/route.inputs:     $(FLOW_BUILD)/5_1_shift.odb
 $(FLOW_BUILD)/final.inputs:     $(FLOW_BUILD)/5_route.odb
 
 # ----------------------------------------------------------------------
@@ -117,6 +119,10 @@ final:        $(FINAL_DIR)/irlc.gds
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.inputs
 	$(PNR_RUN) flow/route_global.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 || { tail -20 $(LOG_DIR)/5_1_grt.log; exit 1; }
 	@grep -E "^5_1_grt|GRT-0096|Total  " $(LOG_DIR)/5_1_grt.log
+
+$(FLOW_BUILD)/5_1_shift.odb: $(FLOW_BUILD)/shift.inputs
+	$(PNR_RUN) flow/route_shift.tcl > $(LOG_DIR)/5_1_shift.log 2>&1 || { tail -20 $(LOG_DIR)/5_1_shift.log; exit 1; }
+	@grep -E "^5_1_shift" $(LOG_DIR)/5_1_shift.log
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.inputs
 	$(PNR_RUN) flow/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_2_route.log; exit 1; }

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 
 read_design_libraries {slow fast} $clock_vts
-read_db $build_dir/5_1_grt.odb
+read_db $build_dir/5_1_shift.odb
 read_extra_layouts $clock_vts
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
