@@ -445,6 +445,38 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
 }
 
 # ----------------------------------------------------------------------
+# Test mux of rx_clk
+# ----------------------------------------------------------------------
+# In the shift mode the capture registers take core_clk through the rx_clk
+# test mux and the rx_clk tree. The mux's core_clk input leaves the east
+# tree's root, with pad cells enough that the capture registers then see
+# core_clk near the mean arrival of the core_clk registers at SS, so that
+# the lnk_rx inputs, timed from that mean, need little hold delay.
+
+set rx_core_term ""
+foreach term $muxes {
+    if {[[$term getInst] getName] eq "u_rx_clk_mux.u_ao"} { set rx_core_term $term }
+}
+if {$rx_core_term eq ""} { error "clock: no core_clk input on the rx_clk test mux" }
+move_term $rx_core_term [$block findNet east_tree_0_8]
+detailed_placement
+estimate_parasitics -placement
+
+set capture_pins {}
+dict for {c net} [dict get $rx_nets capture] { set capture_pins [concat $capture_pins [sinks_below $net]] }
+set rx_tree_delay [expr {[mean_arrival $capture_pins max] - [pin_arrival [output_term $rx_mux] max]}]
+set rx_feed_term  ""
+foreach term [$rx_mux getITerms] {
+    if {[$term isInputSignal] && [$term getNet] eq [$block findNet rx_clk]} { set rx_feed_term $term }
+}
+set mux_delay [expr {$rx_feed_term eq "" ? 50.0 : [pin_arrival [output_term $rx_mux] max] - [pin_arrival $rx_feed_term max]}]
+set rx_target [expr {$slowest - $rx_tree_delay - $mux_delay}]
+set rx_count  [expr {int(round(($rx_target - [pin_arrival $rx_core_term max]) / $pad_delay))}]
+if {$rx_count > 0} { pad_term $rx_core_term $rx_count rx_mux_pad }
+puts [format "clock: rx_clk test mux fed from the east root, %d pad cells, tree %.1f ps, mux %.1f ps, aim %.1f ps at SS" \
+    [expr {max(0, $rx_count)}] $rx_tree_delay $mux_delay $slowest]
+
+# ----------------------------------------------------------------------
 # tx_clk branch
 # ----------------------------------------------------------------------
 # tx_clk leaves the root of the east tree through a chain of delay cells
