@@ -54,7 +54,7 @@ INPUTS_final     := $(FLOW_BUILD)/5_route.odb $(FLOW_TCL) flow/final.tcl $(FLOW_
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
 .PHONY: synth floorplan place cts clock-report global-route route final eco picture route-picture \
-        check-floorplan early clean-flow FORCE
+        check-route check-route-bad check-floorplan early clean-flow FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -169,6 +169,22 @@ picture: $(FLOW_BUILD)/3_place.odb
 
 route-picture: $(FLOW_BUILD)/5_route.odb
 	STAGE=5_route $(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
+
+# Constraints, macros, supply and wiring of the routed database
+check-route: $(FLOW_BUILD)/5_route.odb
+	$(PNR_RUN) flow/check_route.tcl > $(LOG_DIR)/5_3_check.log 2>&1 || { tail -20 $(LOG_DIR)/5_3_check.log; exit 1; }
+	python3 scripts/check_route.py --check-log $(LOG_DIR)/5_3_check.log --route-log $(LOG_DIR)/5_2_route.log \
+	    --pending signoff/pending
+
+# The route check must fail on its bad inputs, naming each fault
+check-route-bad:
+	@out=$$(python3 scripts/check_route.py --check-log tests/route/check_bad.log \
+	    --route-log tests/route/route_bad.log --pending /dev/null 2>&1); status=$$?; echo "$$out"; \
+	test $$status -ne 0 || { echo "check-route-bad: the check passed a bad input"; exit 1; }; \
+	for fault in "constraint matches nothing" "unconstrained end g_ch" "illegal macros" "unconnected supply" \
+	    "unrouted nets" "router violations" "negative slack at slow" "negative slack at fast"; do \
+	    echo "$$out" | grep -q "MISS.*$$fault" || { echo "check-route-bad: fault not named: $$fault"; exit 1; }; \
+	done; echo "check-route-bad: each fault named"
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/3_place.def --settings flow/settings.tcl \
