@@ -263,6 +263,12 @@ module irlc_tb;
     if (tx_clk !== 1'b1) fail("tx_clk is not high a quarter period after a falling core_clk");
   end
 
+  // The functional SDC times the scan ports over 7 cycles on the grounds
+  // that scan_en stays low in the functional mode
+  always @(posedge core_clk) begin
+    if (scan_en !== 1'b0) fail("scan_en is not low in a functional run");
+  end
+
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
