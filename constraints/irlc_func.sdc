@@ -114,6 +114,19 @@ set_input_delay  {*}$core_outside -min 0    $scan_inputs
 set_output_delay {*}$core_outside -max 4500 $scan_outputs
 set_output_delay {*}$core_outside -min 0    $scan_outputs
 
+# scan_en is held low in this mode, and the testbench asserts so in every
+# run, so no chain head captures its SI and scan_out is not sampled. The
+# 4.5 ns budget is kept and timed over 7 core periods (4.76 ns), the least
+# whole count above it, with hold at the launch edge.
+set_multicycle_path -setup 7 -from $scan_inputs
+set_multicycle_path -hold  6 -from $scan_inputs
+set_multicycle_path -setup 7 -to   $scan_outputs
+set_multicycle_path -hold  6 -to   $scan_outputs
+
+# The rx_clk chains end on rx_clk flops. Their paths to scan_out get the
+# same 7 periods in place of the one-period bound of the rx_clk crossing.
+set_max_delay [expr {7 * $core_period}] -ignore_clock_latency -from [get_clocks rx_clk] -to $scan_outputs
+
 # ----------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------

@@ -19,6 +19,13 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
 run_hook global_place_end
 
+# Scan chains and the scan_en tree, from the global placement
+source $flow_dir/scan.tcl
+stitch_scan_chains $build_dir/scan_chains.txt
+build_scan_enable_tree
+estimate_parasitics -placement
+report_scan_enable_tree 0
+
 # ----------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------
