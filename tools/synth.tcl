@@ -43,7 +43,8 @@ set_clock_latency 0 [get_clocks {core_clk rx_clk apb_clk}]
 # tx_clk is set by the clock tree, which synthesis does not see
 set_false_path -to [get_ports {lnk_tx_data* lnk_tx_sb*}]
 
-synthesize -effort medium
+# Inner stages guide eqcheck and leave the netlist as it is
+synthesize -effort medium -stages $out_dir/stages
 
 # Reports
 report_results
