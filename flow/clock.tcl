@@ -479,68 +479,28 @@ puts [format "clock: rx_clk test mux fed from the east root, %d pad cells, tree 
 # ----------------------------------------------------------------------
 # tx_clk branch
 # ----------------------------------------------------------------------
-# tx_clk leaves the root of the east tree through a chain of delay cells
-# and the forwarding inverter beside the tx_clk pin. The chain makes tx_clk
-# rise 90 ps after the mean change of the lnk_tx outputs at SS (DR-7), so
-# that the data changes about 250 ps after the rise before it.
+# tx_clk leaves the root of the east tree for the forwarding inverter
+# beside the tx_clk pin. flow/clock_tx.tcl puts the delay chain between
+# them, timing one corner a session.
 
-proc port_arrival {name side} {
-    set vertex [lindex [[sta::find_pin $name] vertices] 0]
-    set latest ""
-    foreach edge {rise fall} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
-        if {$path eq "NULL" || $path eq ""} continue
-        set time [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || ($side eq "max" ? $time > $latest : $time < $latest)} { set latest $time }
-    }
-    if {$latest eq ""} { error "clock: no arrival at $name" }
-    return $latest
-}
-
-proc outbound_change {side} {
-    set total 0.0
-    set ports [get_ports {lnk_tx_data* lnk_tx_sb*}]
-    foreach port $ports { set total [expr {$total + [port_arrival [get_name $port] $side]}] }
-    expr {$total / [llength $ports]}
-}
-
-proc tx_clk_delay {side} {
-    set period [get_property [get_clocks core_clk] period]
-    set vertex [lindex [[sta::find_pin tx_clk] vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    expr {[sta::time_sta_ui [$path arrival]] - $period / 2.0}
-}
-
-# Each lnk_tx output gets the same port buffer, so that the outputs change
-# together and the window is set by the clock alone
+# Each lnk_tx output and tx_clk itself get the same port buffer, so that
+# the outputs change together and the clock's last stage scales with them
 set resized 0
-foreach port [get_ports {lnk_tx_data* lnk_tx_sb*}] {
+foreach port [get_ports {lnk_tx_data* lnk_tx_sb* tx_clk}] {
     set driver [net_driver [[$block findBTerm [get_name $port]] getNet]]
     if {$driver eq "" || ![is_clock_buffer $driver]} { error "clock: [get_name $port] has no port buffer" }
     $driver swapMaster [find_master $link_output_buffer]
     $driver setDoNotTouch 1
     incr resized
 }
-puts "clock: $resized lnk_tx port buffers set to $link_output_buffer"
+puts "clock: $resized lnk_tx and tx_clk port buffers set to $link_output_buffer"
 
 set tx_pin_y [expr {$core_y0 + $core_height / 2 + 0.64}]
 place_at $forward [expr {$core_x1 - 2.0}] $tx_pin_y
 move_term [input_term $forward] [$block findNet east_tree_0_8]
+$forward setDoNotTouch 1
 detailed_placement
 estimate_parasitics -placement
-
-for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
-    set change [outbound_change max]
-    set delay  [tx_clk_delay max]
-    set short  [expr {$change + 90.0 - $delay}]
-    puts [format "clock: tx_clk round %d, outputs change at %.1f ps, tx_clk delay %.1f ps, short by %.1f ps at SS" \
-        $round $change $delay $short]
-    set count [expr {int(round($short / $pad_delay))}]
-    if {$count <= 0} break
-    pad_term [input_term $forward] $count tx_clk_pad
-    detailed_placement
-    estimate_parasitics -placement
-}
 
 # ----------------------------------------------------------------------
 # Timing with the built trees

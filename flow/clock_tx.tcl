@@ -1,103 +1,271 @@
 # ----------------------------------------------------------------------
-# clock_tx.tcl   tx_clk chain centred on the lnk_tx window at SS
+# clock_tx.tcl   tx_clk delay chain tracking the lnk_tx data path
 # ----------------------------------------------------------------------
-# The slow corner alone is loaded, so that tx_clk takes its own latency.
-# Delay cells are added to or taken from the tx_clk chain until setup and
-# hold slack of the lnk_tx outputs are equal at SS.
+# The chain from the east tree root to the forwarding inverter holds
+# three kinds of stage. Wire stages are clock buffers that each drive a
+# long clock wire, and scale between corners about as the register trees
+# do. Gate stages are RVT delay cells, which scale more, like the clock
+# gate and the flop. Pad stages trim. Their counts are chosen so that
+# setup and hold slack of the lnk_tx outputs are equal at SS and at FF.
+# Each corner is timed in a session of its own, since a generated clock
+# mixes the corners of one session.
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_design_libraries slow $clock_vts
-read_db $build_dir/4_cts.odb
+set measuring [info exists ::env(TX_CORNER)]
+set corner    [expr {$measuring ? $::env(TX_CORNER) : "slow"}]
+set database  [expr {$measuring ? $::env(TX_DATABASE) : "$build_dir/4_cts.odb"}]
+
+read_design_libraries [list $corner] $clock_vts
+read_db $database
+read_extra_layouts $clock_vts
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_design_wires
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
 set outputs [get_ports {lnk_tx_data* lnk_tx_sb*}]
 
-proc window_slacks {} {
-    global outputs
+# Stage kinds in chain order, each with its cell and the wire it drives (um)
+set root_net east_tree_0_8
+set kinds [list \
+    [list wire $clock_buffer        40.0] \
+    [list gate HB2xp67_ASAP7_75t_R  0.0] \
+    [list pad  $clock_pad_cell      0.0]]
+
+# ----------------------------------------------------------------------
+# Measures
+# ----------------------------------------------------------------------
+
+proc fall_arrival {name} {
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex fall max]
+    if {$path eq "NULL" || $path eq ""} { error "clock tx: no arrival at $name" }
+    sta::time_sta_ui [$path arrival]
+}
+
+proc net_driver_pin {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        }
+    }
+    error "clock tx: no driver of $net_name"
+}
+
+# Window slacks, and the mean delay of a stage of each kind
+proc measure {} {
+    global outputs root_net kinds
     estimate_parasitics -placement
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $outputs] 0] slack]
     set hold  [get_property [lindex [find_timing_paths -path_delay min -to $outputs] 0] slack]
-    list $setup $hold
+    set figures [list $setup $hold]
+    set start [fall_arrival [net_driver_pin $root_net]]
+    foreach kind $kinds {
+        set cells [chain_cells tx_clk_[lindex $kind 0]]
+        if {![llength $cells]} {
+            lappend figures 0.0
+            continue
+        }
+        set end [fall_arrival [net_driver_pin [lindex $cells end]]]
+        lappend figures [expr {($end - $start) / [llength $cells]}]
+        set start $end
+    }
+    return $figures
 }
 
-proc chain_pads {} {
-    set pads {}
+# Chain cells of one kind, in chain order
+proc chain_cells {prefix} {
+    set names {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match tx_clk_pad_* [$inst getName]]} { lappend pads $inst }
+        if {[regexp "^${prefix}_(\\d+)$" [$inst getName] -> index]} { lappend names [list $index [$inst getName]] }
     }
-    return $pads
+    lmap pair [lsort -integer -index 0 $names] { lindex $pair 1 }
 }
 
-proc in_term {inst} {
-    foreach term [$inst getITerms] { if {[$term isInputSignal]} { return $term } }
+# A one-corner session on this script prints its figures and stops here
+if {$measuring} {
+    puts "clock tx measure $corner [lmap value [measure] { format %.2f $value }]"
+    exit
 }
 
-proc out_term {inst} {
-    foreach term [$inst getITerms] { if {[$term isOutputSignal]} { return $term } }
+# ----------------------------------------------------------------------
+# Chain
+# ----------------------------------------------------------------------
+
+proc find_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "clock tx: no cell $name" }
+    return $master
 }
 
-# The pad that drives the forwarding inverter
-proc last_pad {} {
-    foreach pad [chain_pads] {
-        foreach term [[[out_term $pad] getNet] getITerms] {
-            if {[$term isInputSignal] && [string match INV* [[[$term getInst] getMaster] getName]]} { return $pad }
+proc term_of {inst output} {
+    foreach term [$inst getITerms] {
+        if {$output ? [$term isOutputSignal] : [$term isInputSignal]} { return $term }
+    }
+    error "clock tx: [$inst getName] has no [expr {$output ? "output" : "input"}]"
+}
+
+# The forwarding inverter drives the tx_clk port buffer
+set forward ""
+set port_net [[$block findBTerm tx_clk] getNet]
+set port_buffer ""
+foreach term [$port_net getITerms] {
+    if {[$term isOutputSignal]} { set port_buffer [$term getInst] }
+}
+if {$port_buffer eq ""} { error "clock tx: tx_clk has no port buffer" }
+foreach term [[[term_of $port_buffer 0] getNet] getITerms] {
+    if {[$term isOutputSignal]} { set forward [$term getInst] }
+}
+if {$forward eq "" || ![string match INV* [[$forward getMaster] getName]]} { error "clock tx: no forwarding inverter before the tx_clk port buffer" }
+
+set box [$forward getBBox]
+set forward_x [expr {[$box xMin] / double($dbu)}]
+set forward_y [expr {[$box yMin] / double($dbu)}]
+
+proc place_at {inst x y} {
+    global dbu
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc remove_chain {} {
+    global root_net forward kinds
+    set block [ord::get_db_block]
+    set names {}
+    foreach kind $kinds { set names [concat $names [chain_cells tx_clk_[lindex $kind 0]]] }
+    set cells [lmap name $names { $block findInst $name }]
+    foreach cell [concat $cells [list $forward]] {
+        $cell setDoNotTouch 0
+        [[term_of $cell 1] getNet] setDoNotTouch 0
+    }
+    foreach cell $cells {
+        set out [[term_of $cell 1] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $out
+    }
+    set input [term_of $forward 0]
+    $input disconnect
+    $input connect [$block findNet $root_net]
+}
+
+# Wire stages run up and down beside the link column, each driving its
+# length of clock wire. The other stages stand at the inverter.
+proc build_chain {counts} {
+    global root_net forward kinds forward_x forward_y
+    remove_chain
+    set block [ord::get_db_block]
+    set net [$block findNet $root_net]
+    set stages {}
+    foreach kind $kinds count $counts {
+        lassign $kind name master length
+        for {set i 0} {$i < $count} {incr i} { lappend stages [list tx_clk_${name}_$i $master $length] }
+    }
+    set index 0
+    set cells {}
+    foreach stage $stages {
+        lassign $stage name master length
+        set inst [odb::dbInst_create $block [find_master $master] $name]
+        if {$length > 0} {
+            set offset [expr {($index % 2 ? -0.5 : 0.5) * $length}]
+            place_at $inst [expr {$forward_x - 4.0}] [expr {$forward_y + $offset}]
+        } else {
+            place_at $inst [expr {$forward_x - 1.0}] $forward_y
+        }
+        [term_of $inst 0] connect $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [term_of $inst 1] connect $net
+        lappend cells $inst
+        incr index
+    }
+    set input [term_of $forward 0]
+    $input disconnect
+    $input connect $net
+
+    # Repair must leave the chain as it was measured
+    foreach inst [concat $cells [list $forward]] {
+        $inst setDoNotTouch 1
+        [[term_of $inst 1] getNet] setDoNotTouch 1
+    }
+    detailed_placement
+}
+
+# Figures of the other corner, from a session of its own on a copy
+proc measure_fast {} {
+    global build_dir
+    set copy $build_dir/4_cts_tx_trial.odb
+    write_db $copy
+    set ::env(TX_CORNER)   fast
+    set ::env(TX_DATABASE) $copy
+    set log [exec [info nameofexecutable] -no_init -exit -threads $::env(THREADS) [info script] 2>@1]
+    unset ::env(TX_CORNER) ::env(TX_DATABASE)
+    file delete $copy
+    if {![regexp {clock tx measure fast ([^\n]+)} $log -> figures]} {
+        error "clock tx: no figures from the FF session"
+    }
+    return $figures
+}
+
+# ----------------------------------------------------------------------
+# Counts
+# ----------------------------------------------------------------------
+# Each corner asks for the chain's delay plus half the difference of its
+# hold and setup slack. The counts that come nearest at the worse of the
+# two corners are built and measured again, until they stay the same.
+# A kind with no stage keeps the delay last measured.
+
+set counts {8 1 1}
+set limits {40 8 8}
+set rounds 4
+for {set round 1} {$round <= $rounds} {incr round} {
+    build_chain $counts
+    set slow [measure]
+    set fast [measure_fast]
+    puts [format "clock tx: round %d, stages %s, SS setup %.1f hold %.1f, FF setup %.1f hold %.1f ps" \
+        $round [join $counts /] {*}[lrange $slow 0 1] {*}[lrange $fast 0 1]]
+    set targets {}
+    foreach figures [list $slow $fast] corner {slow fast} {
+        lassign $figures setup hold
+        set total [expr {($hold - $setup) / 2.0}]
+        foreach count $counts delay [lrange $figures 2 end] kind $kinds {
+            if {$count} { dict set delays $corner [lindex $kind 0] $delay }
+            set total [expr {$total + $count * $delay}]
+        }
+        lappend targets $total
+    }
+    puts [format "clock tx: stage delays %s ps at SS, %s at FF, chain aims %.1f and %.1f ps" \
+        [join [lmap value [dict values [dict get $delays slow]] { format %.1f $value }] /] \
+        [join [lmap value [dict values [dict get $delays fast]] { format %.1f $value }] /] {*}$targets]
+    if {$round == $rounds} break
+
+    set best ""
+    lassign $limits wire_limit gate_limit pad_limit
+    for {set wire 0} {$wire <= $wire_limit} {incr wire} {
+        for {set gate 0} {$gate <= $gate_limit} {incr gate} {
+            for {set pad 0} {$pad <= $pad_limit} {incr pad} {
+                set miss 0.0
+                foreach corner {slow fast} target $targets {
+                    set chain 0.0
+                    foreach kind {wire gate pad} {
+                        if {[dict exists $delays $corner $kind]} {
+                            set chain [expr {$chain + [set $kind] * [dict get $delays $corner $kind]}]
+                        }
+                    }
+                    set miss [expr {max($miss, abs($target - $chain))}]
+                }
+                set cost [expr {$miss + 0.1 * ($wire + $gate + $pad)}]
+                if {$best eq "" || $cost < [lindex $best 1]} { set best [list [list $wire $gate $pad] $cost] }
+            }
         }
     }
-    return ""
+    if {[lindex $best 0] eq $counts} break
+    set counts [lindex $best 0]
 }
 
-proc remove_last_pad {} {
-    set pad  [last_pad]
-    set feed [[in_term $pad] getNet]
-    set out  [[out_term $pad] getNet]
-    foreach term [$out getITerms] {
-        if {[$term isInputSignal]} {
-            $term disconnect
-            $term connect $feed
-        }
-    }
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $out
-}
-
-proc add_pad {} {
-    global clock_pad_cell
-    set pad  [last_pad]
-    set out  [[out_term $pad] getNet]
-    set count [llength [chain_pads]]
-    set name tx_clk_pad_tune_$count
-    while {[[ord::get_db_block] findInst $name] ne "NULL"} { incr count; set name tx_clk_pad_tune_$count }
-    set new [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $clock_pad_cell] $name]
-    set box [$pad getBBox]
-    $new setLocation [$box xMin] [$box yMin]
-    $new setPlacementStatus PLACED
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    foreach term [$out getITerms] {
-        if {[$term isInputSignal]} {
-            $term disconnect
-            $term connect $net
-        }
-    }
-    [in_term $new] connect $out
-    [out_term $new] connect $net
-}
-
-if {[last_pad] eq ""} { error "clock tx: no delay cell drives the tx_clk inverter" }
-for {set round 1} {$round <= 12} {incr round} {
-    lassign [window_slacks] setup hold
-    puts [format "clock tx: round %d, lnk_tx setup %.1f ps, hold %.1f ps at SS, %d delay cells" \
-        $round $setup $hold [llength [chain_pads]]]
-    set shift [expr {($hold - $setup) / 2.0}]
-    if {abs($shift) < 12.0} break
-    if {$shift > 0} { add_pad } else { remove_last_pad }
-}
-
-detailed_placement
+puts [format "clock tx: kept stages %s (wire/gate/pad)" [join $counts /]]
 save_stage 4_cts
