@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------
+# check.py   one eqcheck run on a copy of a netlist
+# ----------------------------------------------------------------------
+# eqcheck refuses a path through a symbolic link and inputs in its
+# working folder, so the work folder is resolved to its real path and the
+# inputs go into in/ below it.
+
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+import time
+
+HERE       = os.path.dirname(os.path.abspath(__file__))
+EXIT_TEXT  = {0: "equivalent", 1: "not equivalent", 2: "no answer", 3: "candidate refused",
+              4: "job, library or golden refused", 5: "could not run"}
+TIME_LIMIT = 900
+
+
+def run(command, log, cwd=None, limit=None):
+    with open(log, "w") as handle:
+        try:
+            return subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=limit).returncode
+        except subprocess.TimeoutExpired:
+            return None
+
+
+def fail(name, text):
+    print(f"equivalence {name}: FAIL, {text}")
+    sys.exit(1)
+
+
+def quoted(paths):
+    return "[" + ", ".join(f"'{path}'" for path in paths) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="eqcheck of one netlist")
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--golden", help="netlist taken as golden in place of the RTL")
+    parser.add_argument("--job", required=True, help="job template")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--blackbox", nargs="*", default=[])
+    parser.add_argument("--stages", help="folder of the synthesis stages, used as hints")
+    parser.add_argument("--remove-port", nargs="*", default=[])
+    parser.add_argument("--drop-cells", nargs="*", default=[])
+    parser.add_argument("--mutate", help="OLD=NEW master of one instance, for a bad input")
+    parser.add_argument("--expect", type=int, default=0)
+    arguments = parser.parse_args()
+    name = arguments.name
+
+    goldens = [arguments.golden] if arguments.golden else []
+    for path in [arguments.netlist, arguments.job] + goldens + arguments.rtl + arguments.lib:
+        if not os.path.isfile(path):
+            fail(name, f"missing input {path}")
+
+    # Work folder and inputs
+    work   = os.path.realpath(arguments.work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(inputs)
+
+    # Reference
+    reference = os.path.join(inputs, f"{arguments.top}_ref.v")
+    command = ["gatesyn", "ref", "--top", arguments.top, "--threads", "2",
+               "-o", reference, "--findings", reference + ".findings"]
+    for lib in arguments.lib:
+        command += ["--lib", lib]
+    for box in arguments.blackbox:
+        command += ["--blackbox", box]
+    for port in arguments.remove_port:
+        command += ["--remove-port", port]
+    status = run(command + arguments.rtl, os.path.join(work, "reference.log"))
+    if status != 0 or not os.path.isfile(reference + ".boxes"):
+        fail(name, f"reference not written (exit {status}, see reference.log)")
+    with open(reference + ".findings") as handle:
+        kinds = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+    if "stop" in kinds:
+        fail(name, "reference stopped (findings: stop)")
+    for kind in ("x", "z", "undriven", "latch", "full_case", "parallel_case"):
+        if kind in kinds:
+            print(f"equivalence {name}: reference findings name {kind} {kinds.count(kind)} times")
+
+    # Netlist copies
+    def copy_netlist(source, target, mutate):
+        command = [sys.executable, os.path.join(HERE, "netlist_edit.py"), source, target]
+        for port in arguments.remove_port:
+            command += ["--remove-port", port]
+        if arguments.drop_cells:
+            command += ["--drop-cells"] + arguments.drop_cells
+        if mutate:
+            command += ["--mutate", mutate]
+        log = target + ".log"
+        status = run(command, log)
+        with open(log) as handle:
+            sys.stdout.write(handle.read())
+        if status != 0:
+            fail(name, f"netlist copy {os.path.basename(target)} not written")
+
+    candidate = os.path.join(inputs, os.path.basename(arguments.netlist))
+    copy_netlist(arguments.netlist, candidate, arguments.mutate)
+    golden = reference
+    if arguments.golden:
+        golden = os.path.join(inputs, "golden_" + os.path.basename(arguments.golden))
+        copy_netlist(arguments.golden, golden, None)
+
+    # Hints
+    hints = None
+    if arguments.stages:
+        if os.path.isfile(os.path.join(arguments.stages, "ladder.txt")):
+            hints = os.path.join(inputs, "stages")
+            try:
+                shutil.copytree(arguments.stages, hints, copy_function=os.link)
+            except OSError:
+                shutil.rmtree(hints, ignore_errors=True)
+                shutil.copytree(arguments.stages, hints)
+        else:
+            print(f"equivalence {name}: no stages in {arguments.stages}, run without hints")
+
+    # Job
+    relative = lambda path: os.path.relpath(path, work)
+    job = os.path.join(work, "job.yaml")
+    with open(arguments.job) as handle:
+        template = handle.read()
+    with open(job, "w") as handle:
+        handle.write(template.rstrip() + "\n\n# Inputs\n")
+        handle.write("input_paths:\n")
+        handle.write(f"  - {quoted([relative(golden), relative(reference + '.boxes')])}\n")
+        handle.write(f"  - {quoted([relative(candidate), relative(reference + '.boxes')])}\n")
+        handle.write(f"verilog_design1_top: {arguments.top}\n")
+        handle.write(f"verilog_design2_top: {arguments.top}\n")
+        handle.write(f"liberty_files: {quoted(arguments.lib)}\n")
+        if hints:
+            handle.write(f"hints: {quoted([relative(hints)])}\n")
+        handle.write(f"report_json: {name}.report.json\n")
+        handle.write(f"log_file: {name}.eqcheck.log\n")
+
+    # Run
+    start  = time.time()
+    status = run(["eqcheck", "--config", "job.yaml"], os.path.join(work, "eqcheck.out"),
+                 cwd=work, limit=TIME_LIMIT)
+    wall   = time.time() - start
+    if status is None:
+        fail(name, f"eqcheck stopped after {TIME_LIMIT} s")
+
+    verdict = ""
+    with open(os.path.join(work, "eqcheck.out")) as handle:
+        for line in handle:
+            if "Verdict:" in line:
+                verdict = line.split("Verdict:", 1)[1].strip()
+    report_file = os.path.join(work, f"{name}.report.json")
+    report = {}
+    if os.path.isfile(report_file):
+        with open(report_file) as handle:
+            report = json.load(handle)
+
+    print(f"equivalence {name}: exit {status} ({EXIT_TEXT.get(status, 'unknown')}) in {wall:.0f} s")
+    print(f"equivalence {name}: {verdict or 'no verdict line, see eqcheck.out'}")
+    for difference in report.get("comparison", {}).get("differences", [])[:4]:
+        print(f"equivalence {name}: difference {json.dumps(difference)[:300]}")
+
+    if status != arguments.expect:
+        fail(name, f"exit {status} where {arguments.expect} is expected")
+    expected_verdict = {0: "EQUIVALENT", 1: "NOT-EQUIVALENT"}.get(arguments.expect)
+    if report.get("verdict") != expected_verdict:
+        fail(name, f"report verdict {report.get('verdict')} where {expected_verdict} is expected")
+    print(f"equivalence {name}: PASS")
+
+
+if __name__ == "__main__":
+    main()
