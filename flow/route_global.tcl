@@ -19,6 +19,16 @@ set_wire_rc -clock -layer M5
 # leaves the lnk_tx ends alone, as in the clock stage.
 set_false_path -to [get_ports {lnk_tx_data* lnk_tx_sb*}]
 
+# The scan_in port buffers keep a driving cell, so that hold repair for
+# the shift mode adds its own delay cells after them rather than turning
+# the port buffer into a slow one that the functional setup bound cannot
+# afford
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_in_buffer_* [$inst getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+    $inst setDoNotTouch 1
+}
+
 # Repairs keep to the data cells' Vt, SLVT being for the trees alone
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 run_hook route_start
