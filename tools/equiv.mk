@@ -49,22 +49,18 @@ equiv-synth-bad: $(EQUIV_SYNTH_NETLIST)
 # ----------------------------------------------------------------------
 # Layout netlists
 # ----------------------------------------------------------------------
-# A layout netlist is proved register by register against the synthesized
-# netlist that it was built from, and equiv-synth proves that netlist
-# against the RTL. Proved directly against the RTL, the routed netlist got
-# no answer in ten minutes (irlc Verification, section 12). The final
-# netlist comes with the final DEF, and the routed database's netlist is
-# the last one that CI builds.
+# The final netlist comes with the final DEF. The routed database's
+# netlist is the last one that CI builds.
 
 $(FINAL_DIR)/irlc.v: $(FINAL_DIR)/irlc.def
 
-EQUIV_LAYOUT_RUN = $(EQUIV_RUN) --job tools/equiv/layout.yaml --golden $(EQUIV_SYNTH_NETLIST) $(EQUIV_LAYOUT_EDITS)
+EQUIV_LAYOUT_RUN = $(EQUIV_RUN) --job tools/equiv/layout.yaml $(EQUIV_LAYOUT_EDITS)
 
-equiv-final: equiv-synth $(EQUIV_FINAL_NETLIST)
-	$(EQUIV_LAYOUT_RUN) --name final --work $(EQUIV_DIR)/final --netlist $(EQUIV_FINAL_NETLIST)
+equiv-final: $(EQUIV_FINAL_NETLIST)
+	$(EQUIV_LAYOUT_RUN) --name final --work $(EQUIV_DIR)/final --netlist $<
 
-equiv-final-bad: $(EQUIV_SYNTH_NETLIST) $(EQUIV_FINAL_NETLIST)
-	$(EQUIV_LAYOUT_RUN) --name final-bad --work $(EQUIV_DIR)/final-bad --netlist $(EQUIV_FINAL_NETLIST) \
+equiv-final-bad: $(EQUIV_FINAL_NETLIST)
+	$(EQUIV_LAYOUT_RUN) --name final-bad --work $(EQUIV_DIR)/final-bad --netlist $< \
 	    --mutate $(EQUIV_MUTATION) --expect 1
 
 $(EQUIV_ROUTE_NETLIST): $(EQUIV_ROUTE_DB)
@@ -73,9 +69,9 @@ $(EQUIV_ROUTE_NETLIST): $(EQUIV_ROUTE_DB)
 	    > $(@D)/irlc_route.log 2>&1 || { tail -20 $(@D)/irlc_route.log; rm -f $@; exit 1; }
 	@grep -E "^layout netlist" $(@D)/irlc_route.log
 
-equiv-route: equiv-synth $(EQUIV_ROUTE_NETLIST)
-	$(EQUIV_LAYOUT_RUN) --name route --work $(EQUIV_DIR)/route --netlist $(EQUIV_ROUTE_NETLIST)
+equiv-route: $(EQUIV_ROUTE_NETLIST)
+	$(EQUIV_LAYOUT_RUN) --name route --work $(EQUIV_DIR)/route --netlist $<
 
-equiv-route-bad: $(EQUIV_SYNTH_NETLIST) $(EQUIV_ROUTE_NETLIST)
-	$(EQUIV_LAYOUT_RUN) --name route-bad --work $(EQUIV_DIR)/route-bad --netlist $(EQUIV_ROUTE_NETLIST) \
+equiv-route-bad: $(EQUIV_ROUTE_NETLIST)
+	$(EQUIV_LAYOUT_RUN) --name route-bad --work $(EQUIV_DIR)/route-bad --netlist $< \
 	    --mutate $(EQUIV_MUTATION) --expect 1

@@ -42,7 +42,6 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--golden", help="netlist taken as golden in place of the RTL")
     parser.add_argument("--job", required=True, help="job template")
     parser.add_argument("--top", required=True)
     parser.add_argument("--rtl", nargs="+", required=True)
@@ -56,8 +55,7 @@ def main():
     arguments = parser.parse_args()
     name = arguments.name
 
-    goldens = [arguments.golden] if arguments.golden else []
-    for path in [arguments.netlist, arguments.job] + goldens + arguments.rtl + arguments.lib:
+    for path in [arguments.netlist, arguments.job] + arguments.rtl + arguments.lib:
         if not os.path.isfile(path):
             fail(name, f"missing input {path}")
 
@@ -88,28 +86,20 @@ def main():
         if kind in kinds:
             print(f"equivalence {name}: reference findings name {kind} {kinds.count(kind)} times")
 
-    # Netlist copies
-    def copy_netlist(source, target, mutate):
-        command = [sys.executable, os.path.join(HERE, "netlist_edit.py"), source, target]
-        for port in arguments.remove_port:
-            command += ["--remove-port", port]
-        if arguments.drop_cells:
-            command += ["--drop-cells"] + arguments.drop_cells
-        if mutate:
-            command += ["--mutate", mutate]
-        log = target + ".log"
-        status = run(command, log)
-        with open(log) as handle:
-            sys.stdout.write(handle.read())
-        if status != 0:
-            fail(name, f"netlist copy {os.path.basename(target)} not written")
-
+    # Netlist copy
     candidate = os.path.join(inputs, os.path.basename(arguments.netlist))
-    copy_netlist(arguments.netlist, candidate, arguments.mutate)
-    golden = reference
-    if arguments.golden:
-        golden = os.path.join(inputs, "golden_" + os.path.basename(arguments.golden))
-        copy_netlist(arguments.golden, golden, None)
+    command = [sys.executable, os.path.join(HERE, "netlist_edit.py"), arguments.netlist, candidate]
+    for port in arguments.remove_port:
+        command += ["--remove-port", port]
+    if arguments.drop_cells:
+        command += ["--drop-cells"] + arguments.drop_cells
+    if arguments.mutate:
+        command += ["--mutate", arguments.mutate]
+    status = run(command, os.path.join(work, "netlist_edit.log"))
+    with open(os.path.join(work, "netlist_edit.log")) as handle:
+        sys.stdout.write(handle.read())
+    if status != 0:
+        fail(name, "netlist copy not written")
 
     # Hints
     hints = None
@@ -132,7 +122,7 @@ def main():
     with open(job, "w") as handle:
         handle.write(template.rstrip() + "\n\n# Inputs\n")
         handle.write("input_paths:\n")
-        handle.write(f"  - {quoted([relative(golden), relative(reference + '.boxes')])}\n")
+        handle.write(f"  - {quoted([relative(reference), relative(reference + '.boxes')])}\n")
         handle.write(f"  - {quoted([relative(candidate), relative(reference + '.boxes')])}\n")
         handle.write(f"verilog_design1_top: {arguments.top}\n")
         handle.write(f"verilog_design2_top: {arguments.top}\n")
