@@ -18,6 +18,11 @@ set_propagated_clock [all_clocks]
 set_design_wires
 set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 
+# A delay cell on an lnk_tx output moves the functional window against
+# tx_clk, which the clock stage has centred, so the shift mode's hold at
+# those ports is left to the clock of the output registers
+set_false_path -hold -to [get_ports {lnk_tx_data* lnk_tx_sb*}]
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_corners 5_1_shift_before_repair global
