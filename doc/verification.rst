@@ -677,3 +677,124 @@ The points below stand.
   bench's resets run, not this check's. Outputs are judged from the
   release of each reset, not in its last cycles.
 - The placed-tree figures of ``make clock-report`` are not judged.
+
+12 Equivalence checking
+=======================
+
+Equivalence checking proves each netlist equal to the RTL. The SRAMs
+are black boxes in both designs and are compared at their pins. The
+proof is one way. Every power-up state of the netlist must act as some
+power-up state of the RTL, for every input sequence, and registers need
+not pair one to one. No reset is named, so the proof also covers a
+netlist that starts without one. The reference holds 33 case selections
+whose value for no matching case is unknown, and the netlist must agree
+whatever that value is. Only a proof passes. No answer within the
+budget, a time-out or a refused input fails the target. The targets and
+their scripts are listed in Tools, section 2. ``equiv-route`` proves the
+netlist of the routed database, the last one that CI builds.
+
+The table lists the proofs.
+
+===================  =============================  ==========================================
+Target               Netlist                        Held or removed before the proof
+===================  =============================  ==========================================
+``equiv-synth``      synthesized netlist            nothing
+``equiv-route``      written from the routed        scan_en held at 0, scan_out removed from
+                     database                       both designs, fill and tap cells removed
+``equiv-final``      final netlist                  as ``equiv-route``
+===================  =============================  ==========================================
+
+Fill and tap cells are removed by name, and the copy is refused if any
+removed instance has a connection. The synthesis run also writes its
+inner stages, which guide the search and are not trusted by it. The
+netlist of a run with the stages was identical, byte for byte, to the
+netlist of the same RTL without them. The layout proofs take no
+guidance. Each proof runs on four threads with a budget of 600 s.
+
+12.1 Results
+------------
+
+The runs below were made with the make targets of the table above,
+with the netlist and the RTL named in each row. The routed database was
+built from the synthesized netlist of the RTL before the commit
+"Monitor: run each channel's counts and occupancy on its slice gates"
+(27a25ad), which is called the earlier RTL here. The final netlist
+written from that database is identical to the one that
+``equiv-route`` writes.
+
+The table gives each run and its result.
+
+=================  ===========================================  =======  ==========  ========
+Target             Netlist and RTL                              Result   Proof time  Run time
+=================  ===========================================  =======  ==========  ========
+``equiv-synth``    76,132 cells, synthesized from the RTL at    proved   13 s        28 s
+                   27a25ad with its stages
+``equiv-synth``    75,178 cells, synthesized from the earlier   proved   8 s         11 s
+                   RTL, without stages
+``equiv-route``    436,707 instances, of which 328,402 fill     proved   104 s       115 s
+                   and tap, against the earlier RTL
+``equiv-final``    final netlist of the same database, against  proved   104 s       116 s
+                   the earlier RTL
+=================  ===========================================  =======  ==========  ========
+
+Each pass states what it lets off. The synthesized netlist's pass lets
+off glitches on clocks and resets and names 32 boxes compared at their
+pins. The layout passes add scan_en held at 0.
+
+12.2 Failing runs on bad inputs
+-------------------------------
+
+Each proof was seen to fail on the bad inputs below. A changed gate is
+made by the ``-bad`` targets, which change the first two-input AND
+cell of the regular Vt (AND2x2) in the netlist into an OR and pass only
+when the proof finds a difference. A stale netlist is one built before
+the commit 27a25ad, checked against the RTL of that commit, which
+moves 512 monitor flops onto the slice gates.
+
+=====================  ===========================================  ============================================
+Target                 Bad input                                    Result
+=====================  ===========================================  ============================================
+``equiv-synth-bad``    netlist of the RTL at 27a25ad, one AND       difference at apb_prdata[0] in 84 s, the
+                       made an OR                                   changed gate named as the suspect
+``equiv-synth-bad``    netlist of the earlier RTL, one AND made an  difference at the write data of inbound
+                       OR                                           slice 3's low SRAM, bit 25, in 117 s
+``equiv-route-bad``    routed netlist, one AND made an OR, against  difference at the write data of inbound
+                       the earlier RTL                              slice 3's low SRAM, bit 36, in 47 s
+``equiv-final-bad``    final netlist, one AND made an OR, against   the same difference in 65 s
+                       the earlier RTL
+``equiv-synth``        stale synthesized netlist                    no answer in 124 s, failed
+``equiv-route``        stale routed netlist                         no answer in 134 s, failed
+``equiv-final``        stale final netlist                          no answer in 159 s, failed
+=====================  ===========================================  ============================================
+
+A real difference can therefore end without an answer rather than with
+a trace. In one trial on the stale routed netlist with scan_mode also
+held at 0, the proof found the difference (the low SRAM clock of
+inbound slice 4, with the 512 moved flops named at their clocks) in
+354 s. Without scan_mode held, the same pair gave no answer after
+522 s when the earlier RTL's stages were given as guidance.
+
+12.3 Weaknesses and what is not checked
+---------------------------------------
+
+The points below stand.
+
+- Glitches on clocks and resets and the crossings between core_clk,
+  rx_clk and apb_clk are not checked, because a proof with several
+  clocks has to leave that rule off. The clock muxes and gates are
+  compared as cells.
+- The layout proofs hold scan_en at 0. The shift path, the chain order
+  and scan_out are not proved. In the routed database that was checked,
+  the chains were not yet stitched (scan_in unconnected, and the scan
+  input joined to the data input on 17,622 of 18,482 scan flops).
+- The SRAMs are compared at their pins only.
+- No layout netlist of the RTL at 27a25ad has been proved, since none
+  was built when these runs were made. The routed and final netlists in
+  the build fail against the current RTL, as stale netlists.
+- A proof that finds no answer gives no trace, so a real difference
+  can take the whole budget to show. The stale runs of section 12.2
+  named no suspect, or (in the 522 s trial) the register bus read data
+  rather than the monitor flops.
+- The changed gate of the ``-bad`` targets is the first AND2x2 in the
+  netlist's order, which differs between netlists. A netlist whose
+  first such gate were redundant would fail that target.
