@@ -57,10 +57,10 @@ proc swap_scan_flops {} {
 # Chains
 # ----------------------------------------------------------------------
 # Sixteen chains, each a vertical strip of the die. rx_clk flops form
-# chains of their own, since a link between the rx_clk and core_clk trees
-# would see their skew in shift mode, and the share of rx_clk chains
-# follows their flop count. The few apb_clk flops stand in one run inside
-# the core_clk chain of their strip.
+# chains of their own, which keeps links between the rx_clk and core_clk
+# trees to one a chain, and the share of rx_clk chains follows their flop
+# count. The few apb_clk flops stand in one run inside the core_clk chain
+# of their strip.
 # A chain climbs the west half of its strip and comes down the east half,
 # so that both ends lie at the south edge beside the scan pins. No chain
 # starts or ends on an apb_clk or synchronizer flop.
@@ -226,12 +226,35 @@ proc stitch_scan_chains {chain_file} {
     }
     set rx_chains [expr {round(double($scan_chain_count) * [llength $rx_flops] / $total)}]
     if {[llength $rx_flops] && $rx_chains == 0} { set rx_chains 1 }
-    set chains [concat [scan_strips $rx_flops $rx_chains $clocks] \
-                       [scan_strips $core_flops [expr {$scan_chain_count - $rx_chains}] $clocks]]
+    set chains [scan_strips $rx_flops $rx_chains $clocks]
+
+    # Each rx_clk chain ends on the nearest core_clk flop, since a path from
+    # an rx_clk flop to scan_out would fall under the crossing's one-period
+    # bound in the functional mode
+    set ends {}
+    set tails [dict create]
+    foreach chain $chains {
+        lassign [scan_centre [lindex $chain end]] x0 y0
+        set best ""
+        foreach item $core_flops {
+            lassign $item inst x y
+            if {[dict exists $tails $inst] || ![scan_end_allowed $inst [dict get $clocks $inst]]} continue
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+        }
+        if {$best eq ""} { error "scan: no core_clk flop to end an rx_clk chain" }
+        dict set tails [lindex $best 0] 1
+        lappend ends [concat $chain [lindex $best 0]]
+    }
+    set remaining {}
+    foreach item $core_flops {
+        if {![dict exists $tails [lindex $item 0]]} { lappend remaining $item }
+    }
+    set chains [concat $ends [scan_strips $remaining [expr {$scan_chain_count - $rx_chains}] $clocks]]
     set chains [lsort -command [list scan_west_first] $chains]
 
     # Clock changes along each chain
-    set allowed {core_clk,core_clk rx_clk,rx_clk apb_clk,apb_clk core_clk,apb_clk apb_clk,core_clk}
+    set allowed {core_clk,core_clk rx_clk,rx_clk rx_clk,core_clk apb_clk,apb_clk core_clk,apb_clk apb_clk,core_clk}
     set seen [dict create]
     foreach chain $chains {
         set previous ""
@@ -345,10 +368,10 @@ proc stitch_scan_chains {chain_file} {
 # ----------------------------------------------------------------------
 # scan_en tree
 # ----------------------------------------------------------------------
-# scan_en is held by case analysis in both modes, so timing repair never
-# sees its 18,000 loads. The tree is built here instead, level by level
-# from the SE pins up: each buffer drives a compact group of loads and
-# sits at the group's centre. The root stands at the port.
+# The tree is built level by level from the SE pins up: each buffer
+# drives a compact group of loads and sits at the group's centre, and the
+# root stands at the port. Its cells and nets are kept from repair, which
+# would otherwise take the buffers out and rebuild the net as long chains.
 
 set scan_enable_leaf_fanout 24
 set scan_enable_fanout      12
@@ -417,6 +440,7 @@ proc build_scan_enable_tree {} {
     if {$removed} { puts "scan_en tree: $removed buffers and inverters of an earlier repair removed" }
 
     # Levels from the leaves up
+    set kept   {}
     set level  0
     set fanout $scan_enable_leaf_fanout
     set levels {}
@@ -440,6 +464,7 @@ proc build_scan_enable_tree {} {
             set y [expr {$y / [llength $group]}]
             [$buffer findITerm Y] connect $output
             scan_place_cell $buffer $x $y
+            lappend kept $buffer $output
             lappend next [list $x $y [$buffer findITerm A]]
             incr index
         }
@@ -458,6 +483,7 @@ proc build_scan_enable_tree {} {
     lassign [scan_pin_location $port] x y
     scan_place_cell $root $x $y
     lappend levels 1
+    foreach object [concat $kept $root $root_net $net] { $object setDoNotTouch 1 }
 
     puts "scan_en tree: $pin_count pins, [expr {[llength $levels]}] buffer levels, buffers by level from the root [lreverse $levels]"
 }
