@@ -123,10 +123,6 @@ set_multicycle_path -hold  6 -from $scan_inputs
 set_multicycle_path -setup 7 -to   $scan_outputs
 set_multicycle_path -hold  6 -to   $scan_outputs
 
-# The rx_clk chains end on rx_clk flops. Their paths to scan_out get the
-# same 7 periods in place of the one-period bound of the rx_clk crossing.
-set_max_delay [expr {7 * $core_period}] -ignore_clock_latency -from [get_clocks rx_clk] -to $scan_outputs
-
 # The rx_clk chains' heads take scan_in across from core_clk to rx_clk,
 # whose phase is unknown. With scan_en low they capture nothing from SI,
 # so those paths keep the setup bound and have no hold check.
