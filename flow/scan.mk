@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------
+# scan.mk   scan chain checks of irlc
+# ----------------------------------------------------------------------
+# Included after tools.mk and flow.mk.
+
+# Placement stitches the chains with scan.tcl
+INPUTS_place += flow/scan.tcl
+
+SCAN_CHAINS    := $(FLOW_BUILD)/scan_chains.txt
+SCAN_SHIFT_DIR := $(FLOW_BUILD)/scan_shift
+SCAN_FINAL_DB  ?= $(FLOW_BUILD)/5_route.odb
+SCAN_BROKEN_CHAIN ?= 5
+
+# Cell models come from the slow Liberty of every Vt, the clock cells' too
+SCAN_SHIFT_LIBS := $(foreach vt,$(sort $(FLOW_VTS) SLVT),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+SCAN_SHIFT_RUN := python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --threads $(THREADS) \
+                  --liberty "$(strip $(SCAN_SHIFT_LIBS))" --macro macros/fakeregfile_128x64.sv
+
+.PHONY: scan-shift scan-shift-final scan-shift-broken
+
+# Netlist and scan_en tree of a stage
+$(SCAN_SHIFT_DIR)/3_place.v: $(FLOW_BUILD)/3_place.odb scripts/scan_shift_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE_DB=$< NETLIST=$@ $(PNR_RUN) scripts/scan_shift_netlist.tcl > $(LOG_DIR)/scan_shift_3_place.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/scan_shift_3_place.log; rm -f $@; exit 1; }
+	@grep -E "^scan_en tree" $(LOG_DIR)/scan_shift_3_place.log
+
+$(SCAN_SHIFT_DIR)/5_route.v: $(SCAN_FINAL_DB) scripts/scan_shift_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE_DB=$< NETLIST=$@ $(PNR_RUN) scripts/scan_shift_netlist.tcl > $(LOG_DIR)/scan_shift_5_route.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/scan_shift_5_route.log; rm -f $@; exit 1; }
+	@grep -E "^scan_en tree" $(LOG_DIR)/scan_shift_5_route.log
+
+# Shift through every chain of the placed netlist
+scan-shift: $(SCAN_SHIFT_DIR)/3_place.v
+	@$(SCAN_SHIFT_RUN) --netlist $< --work $(SCAN_SHIFT_DIR)/place > $(LOG_DIR)/scan_shift_place.log 2>&1; \
+	    status=$$?; cat $(LOG_DIR)/scan_shift_place.log; exit $$status
+
+# The same on the routed netlist, which the final views are written from
+scan-shift-final: $(SCAN_SHIFT_DIR)/5_route.v
+	@$(SCAN_SHIFT_RUN) --netlist $< --work $(SCAN_SHIFT_DIR)/final > $(LOG_DIR)/scan_shift_final.log 2>&1; \
+	    status=$$?; cat $(LOG_DIR)/scan_shift_final.log; exit $$status
+
+# A copy with one link of a chain moved must fail on that chain alone
+scan-shift-broken: $(SCAN_SHIFT_DIR)/3_place.v
+	@if $(SCAN_SHIFT_RUN) --netlist $< --work $(SCAN_SHIFT_DIR)/broken --break-chain $(SCAN_BROKEN_CHAIN) \
+	        > $(LOG_DIR)/scan_shift_broken.log 2>&1; then \
+	    cat $(LOG_DIR)/scan_shift_broken.log; echo "scan shift: the broken chain passed"; exit 1; fi
+	@cat $(LOG_DIR)/scan_shift_broken.log
+	@test "$$(grep -c ' FAIL$$' $(LOG_DIR)/scan_shift_broken.log)" = 1 \
+	    && grep -q "chain $(SCAN_BROKEN_CHAIN) length .* FAIL$$" $(LOG_DIR)/scan_shift_broken.log \
+	    || { echo "scan shift: the broken copy did not fail on chain $(SCAN_BROKEN_CHAIN) alone"; exit 1; }
+	@echo "scan shift: the broken copy failed on chain $(SCAN_BROKEN_CHAIN) alone, as it must"
