@@ -6,3 +6,4 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/tests.mk
 include scripts/checks.mk
+include tools/equiv.mk
