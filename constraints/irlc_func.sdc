@@ -124,11 +124,12 @@ set_multicycle_path -setup 7 -to   $scan_outputs
 set_multicycle_path -hold  6 -to   $scan_outputs
 
 # The rx_clk chains' heads take scan_in across from core_clk to rx_clk,
-# whose phase is unknown. With scan_en low they capture nothing from SI.
-# Those paths get the same 7 periods as a bound without clock latency, as
-# the rx_clk crossing has, and no hold check.
-set_max_delay [expr {7 * $core_period}] -ignore_clock_latency -from $scan_inputs -to [get_clocks rx_clk]
-set_false_path -hold -from $scan_inputs -to [get_clocks rx_clk]
+# whose phase to core_clk is unknown, so the scan inputs' budget, which
+# counts from the core_clk registers' mean arrival, has no meaning at
+# them. With scan_en low they capture nothing from SI, which the bench
+# asserts in every functional run, and the shift mode times these paths
+# on core_clk alone.
+set_false_path -from $scan_inputs -to [get_clocks rx_clk]
 
 # ----------------------------------------------------------------------
 # Asynchronous inputs
