@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/scan.mk
 include tests/tests.mk
 include scripts/checks.mk
 include tools/equiv.mk
