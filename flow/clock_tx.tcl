@@ -1,14 +1,15 @@
 # ----------------------------------------------------------------------
 # clock_tx.tcl   tx_clk delay chain tracking the lnk_tx data path
 # ----------------------------------------------------------------------
-# The chain from the east tree root to the forwarding inverter holds
-# three kinds of stage. Wire stages are clock buffers that each drive a
-# long clock wire, and scale between corners about as the register trees
-# do. Gate stages are RVT delay cells, which scale more, like the clock
-# gate and the flop. Pad stages trim. Their counts are chosen so that
-# setup and hold slack of the lnk_tx outputs are equal at SS and at FF.
-# Each corner is timed in a session of its own, since a generated clock
-# mixes the corners of one session.
+# The chain from the east tree root to the forwarding inverter is made of
+# clock buffers, which scale between corners least of the kit's cells
+# (about 1.6 from SS to FF, as the register branch does), and BUFx2 pads
+# that trim. Their counts give the largest least slack of the lnk_tx
+# outputs over setup and hold at SS and FF. Each corner is timed in a
+# session of its own, since a generated clock mixes the corners of one
+# session. The stages stand together beside the inverter, because the
+# placement estimate priced long chain wires at half a stage each, and
+# routed they cost nothing.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -29,12 +30,9 @@ set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set outputs [get_ports {lnk_tx_data* lnk_tx_sb*}]
 
-# Stage kinds in chain order, each with its cell and the wire it drives (um)
+# Stage kinds in chain order, each with its cell
 set root_net east_tree_0_8
-set kinds [list \
-    [list wire $clock_buffer        40.0] \
-    [list gate HB2xp67_ASAP7_75t_R  0.0] \
-    [list pad  $clock_pad_cell      0.0]]
+set kinds [list [list buffer $clock_buffer] [list pad $clock_pad_cell]]
 
 # ----------------------------------------------------------------------
 # Measures
@@ -153,8 +151,6 @@ proc remove_chain {} {
     $input connect [$block findNet $root_net]
 }
 
-# Wire stages run up and down beside the link column, each driving its
-# length of clock wire. The other stages stand at the inverter.
 proc build_chain {counts} {
     global root_net forward kinds forward_x forward_y
     remove_chain
@@ -162,26 +158,19 @@ proc build_chain {counts} {
     set net [$block findNet $root_net]
     set stages {}
     foreach kind $kinds count $counts {
-        lassign $kind name master length
-        for {set i 0} {$i < $count} {incr i} { lappend stages [list tx_clk_${name}_$i $master $length] }
+        lassign $kind name master
+        for {set i 0} {$i < $count} {incr i} { lappend stages [list tx_clk_${name}_$i $master] }
     }
-    set index 0
     set cells {}
     foreach stage $stages {
-        lassign $stage name master length
+        lassign $stage name master
         set inst [odb::dbInst_create $block [find_master $master] $name]
-        if {$length > 0} {
-            set offset [expr {($index % 2 ? -0.5 : 0.5) * $length}]
-            place_at $inst [expr {$forward_x - 4.0}] [expr {$forward_y + $offset}]
-        } else {
-            place_at $inst [expr {$forward_x - 1.0}] $forward_y
-        }
+        place_at $inst [expr {$forward_x - 1.0}] $forward_y
         [term_of $inst 0] connect $net
         set net [odb::dbNet_create $block $name]
         $net setSigType CLOCK
         [term_of $inst 1] connect $net
         lappend cells $inst
-        incr index
     }
     set input [term_of $forward 0]
     $input disconnect
@@ -214,58 +203,54 @@ proc measure_fast {} {
 # ----------------------------------------------------------------------
 # Counts
 # ----------------------------------------------------------------------
-# Each corner asks for the chain's delay plus half the difference of its
-# hold and setup slack. The counts that come nearest at the worse of the
-# two corners are built and measured again, until they stay the same.
-# A kind with no stage keeps the delay last measured.
+# A chain longer by D ps at a corner adds D to setup slack there and takes
+# it from hold slack. The counts whose foreseen least slack over both
+# checks and both corners is largest are built and measured again, until
+# they stay the same. A kind with no stage keeps the delay last measured.
 
-set counts {8 1 1}
-set limits {40 8 8}
+set counts {16 1}
+set limits {40 8}
 set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
     build_chain $counts
-    set slow [measure]
-    set fast [measure_fast]
+    set figures [dict create slow [measure] fast [measure_fast]]
     puts [format "clock tx: round %d, stages %s, SS setup %.1f hold %.1f, FF setup %.1f hold %.1f ps" \
-        $round [join $counts /] {*}[lrange $slow 0 1] {*}[lrange $fast 0 1]]
-    set targets {}
-    foreach figures [list $slow $fast] corner {slow fast} {
-        lassign $figures setup hold
-        set total [expr {($hold - $setup) / 2.0}]
-        foreach count $counts delay [lrange $figures 2 end] kind $kinds {
+        $round [join $counts /] {*}[lrange [dict get $figures slow] 0 1] {*}[lrange [dict get $figures fast] 0 1]]
+    dict for {corner values} $figures {
+        foreach count $counts delay [lrange $values 2 end] kind $kinds {
             if {$count} { dict set delays $corner [lindex $kind 0] $delay }
-            set total [expr {$total + $count * $delay}]
         }
-        lappend targets $total
     }
-    puts [format "clock tx: stage delays %s ps at SS, %s at FF, chain aims %.1f and %.1f ps" \
+    puts [format "clock tx: stage delays %s ps at SS, %s at FF" \
         [join [lmap value [dict values [dict get $delays slow]] { format %.1f $value }] /] \
-        [join [lmap value [dict values [dict get $delays fast]] { format %.1f $value }] /] {*}$targets]
+        [join [lmap value [dict values [dict get $delays fast]] { format %.1f $value }] /]]
     if {$round == $rounds} break
 
     set best ""
-    lassign $limits wire_limit gate_limit pad_limit
-    for {set wire 0} {$wire <= $wire_limit} {incr wire} {
-        for {set gate 0} {$gate <= $gate_limit} {incr gate} {
-            for {set pad 0} {$pad <= $pad_limit} {incr pad} {
-                set miss 0.0
-                foreach corner {slow fast} target $targets {
-                    set chain 0.0
-                    foreach kind {wire gate pad} {
-                        if {[dict exists $delays $corner $kind]} {
-                            set chain [expr {$chain + [set $kind] * [dict get $delays $corner $kind]}]
-                        }
+    lassign $limits buffer_limit pad_limit
+    for {set buffer 0} {$buffer <= $buffer_limit} {incr buffer} {
+        for {set pad 0} {$pad <= $pad_limit} {incr pad} {
+            set least ""
+            dict for {corner values} $figures {
+                lassign $values setup hold
+                set change 0.0
+                foreach kind {buffer pad} count $counts {
+                    if {[dict exists $delays $corner $kind]} {
+                        set change [expr {$change + ([set $kind] - $count) * [dict get $delays $corner $kind]}]
                     }
-                    set miss [expr {max($miss, abs($target - $chain))}]
                 }
-                set cost [expr {$miss + 0.1 * ($wire + $gate + $pad)}]
-                if {$best eq "" || $cost < [lindex $best 1]} { set best [list [list $wire $gate $pad] $cost] }
+                foreach slack [list [expr {$setup + $change}] [expr {$hold - $change}]] {
+                    if {$least eq "" || $slack < $least} { set least $slack }
+                }
             }
+            set score [expr {$least - 0.1 * ($buffer + $pad)}]
+            if {$best eq "" || $score > [lindex $best 1]} { set best [list [list $buffer $pad] $score $least] }
         }
     }
+    puts [format "clock tx: stages %s foresee a least slack of %.1f ps" [join [lindex $best 0] /] [lindex $best 2]]
     if {[lindex $best 0] eq $counts} break
     set counts [lindex $best 0]
 }
 
-puts [format "clock tx: kept stages %s (wire/gate/pad)" [join $counts /]]
+puts [format "clock tx: kept stages %s (buffer/pad)" [join $counts /]]
 save_stage 4_cts
