@@ -123,14 +123,6 @@ set_multicycle_path -hold  6 -from $scan_inputs
 set_multicycle_path -setup 7 -to   $scan_outputs
 set_multicycle_path -hold  6 -to   $scan_outputs
 
-# The rx_clk chains' heads take scan_in across from core_clk to rx_clk,
-# whose phase to core_clk is unknown, so the scan inputs' budget, which
-# counts from the core_clk registers' mean arrival, has no meaning at
-# them. With scan_en low they capture nothing from SI, which the bench
-# asserts in every functional run, and the shift mode times these paths
-# on core_clk alone.
-set_false_path -from $scan_inputs -to [get_clocks rx_clk]
-
 # ----------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------

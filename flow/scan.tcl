@@ -57,9 +57,9 @@ proc swap_scan_flops {} {
 # Chains
 # ----------------------------------------------------------------------
 # Sixteen chains, each a vertical strip of the die. rx_clk flops form
-# chains of their own, which keeps links between the rx_clk and core_clk
-# trees to one a chain, and the share of rx_clk chains follows their flop
-# count. The few apb_clk flops stand in one run inside the core_clk chain
+# chains of their own between a core_clk flop at each end, which keeps
+# links between the rx_clk and core_clk trees to two a chain, and the
+# share of rx_clk chains follows their flop count. The few apb_clk flops stand in one run inside the core_clk chain
 # of their strip.
 # A chain climbs the west half of its strip and comes down the east half,
 # so that both ends lie at the south edge beside the scan pins. No chain
@@ -170,6 +170,20 @@ proc scan_place_cell {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# Nearest flop to an instance that may stand at a chain's end
+proc scan_nearest_end {inst items clocks taken} {
+    lassign [scan_centre $inst] x0 y0
+    set best ""
+    foreach item $items {
+        lassign $item candidate x y
+        if {[dict exists $taken $candidate] || ![scan_end_allowed $candidate [dict get $clocks $candidate]]} continue
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
+    }
+    if {$best eq ""} { error "scan: no flop may end the chain at [$inst getName]" }
+    return [lindex $best 0]
+}
+
 # Chains in strips of equal count, west to east
 proc scan_strips {flops count clocks} {
     set flops  [lsort -integer -index 1 $flops]
@@ -228,33 +242,29 @@ proc stitch_scan_chains {chain_file} {
     if {[llength $rx_flops] && $rx_chains == 0} { set rx_chains 1 }
     set chains [scan_strips $rx_flops $rx_chains $clocks]
 
-    # Each rx_clk chain ends on the nearest core_clk flop, since a path from
-    # an rx_clk flop to scan_out would fall under the crossing's one-period
-    # bound in the functional mode
+    # Each rx_clk chain starts and ends on the nearest core_clk flop.
+    # scan_in and scan_out are timed against core_clk's mean arrival, which
+    # an rx_clk head misses by the gap between the trees, and a path from an
+    # rx_clk flop to scan_out falls under the crossing's one-period bound.
     set ends {}
-    set tails [dict create]
+    set taken [dict create]
     foreach chain $chains {
-        lassign [scan_centre [lindex $chain end]] x0 y0
-        set best ""
-        foreach item $core_flops {
-            lassign $item inst x y
-            if {[dict exists $tails $inst] || ![scan_end_allowed $inst [dict get $clocks $inst]]} continue
-            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
-        }
-        if {$best eq ""} { error "scan: no core_clk flop to end an rx_clk chain" }
-        dict set tails [lindex $best 0] 1
-        lappend ends [concat $chain [lindex $best 0]]
+        set head [scan_nearest_end [lindex $chain 0] $core_flops $clocks $taken]
+        dict set taken $head 1
+        set tail [scan_nearest_end [lindex $chain end] $core_flops $clocks $taken]
+        dict set taken $tail 1
+        lappend ends [concat $head $chain $tail]
     }
     set remaining {}
     foreach item $core_flops {
-        if {![dict exists $tails [lindex $item 0]]} { lappend remaining $item }
+        if {![dict exists $taken [lindex $item 0]]} { lappend remaining $item }
     }
     set chains [concat $ends [scan_strips $remaining [expr {$scan_chain_count - $rx_chains}] $clocks]]
     set chains [lsort -command [list scan_west_first] $chains]
 
     # Clock changes along each chain
-    set allowed {core_clk,core_clk rx_clk,rx_clk rx_clk,core_clk apb_clk,apb_clk core_clk,apb_clk apb_clk,core_clk}
+    set allowed {core_clk,core_clk rx_clk,rx_clk core_clk,rx_clk rx_clk,core_clk apb_clk,apb_clk core_clk,apb_clk
+                 apb_clk,core_clk}
     set seen [dict create]
     foreach chain $chains {
         set previous ""
