@@ -16,47 +16,47 @@ run that covers it. Runs are the testbench runs of the verification
 plan (specification section 15) and the layout runs recorded in
 runs/. A row whose cover has not yet run says so.
 
-======  ============================================  ========  ==============================================  ==============================================
+======  ============================================  ========  ==============================================  ===============================================
 Item    Failing case                                  Severity  Fix                                             Covered by
-======  ============================================  ========  ==============================================  ==============================================
+======  ============================================  ========  ==============================================  ===============================================
 DR-1    Two data-bit errors on an idle word whose     high      The receiver compares every word with idle      Unit test of the receive lane over every single
-        columns add up to a third data column give                and markers first. A word with a non-zero       and double error on the idle word. Bench run
-        a syndrome that corrects into a flit that                 syndrome and at most two ones in data bits      errors, with double errors on idle lanes.
-        was never sent, and the delivered count                   127 to 16 is uncorrectable (specification
-        runs ahead.                                               6.2).
+        columns add up to a third data column give              and markers first. A word with a non-zero       and double error on the idle word. Bench run
+        a syndrome that corrects into a flit that               syndrome and at most two ones in data bits      errors, with double errors on idle lanes.
+        was never sent, and the delivered count                 127 to 16 is uncorrectable (specification
+        runs ahead.                                             6.2).
 DR-2    One flipped parity bit drops a GRANT that is  high      16-bit symbols under a (16,11) SEC-DED code,    Message model. Bench run errors, with single
-        never sent again, a dropped NAK freezes a                 requests repeated every request frame until     and double sideband errors and dropped GRANT
-        channel, and two flipped bits turn an ack                 answered, idempotent messages, NAK with the     and NAK symbols during a change and a replay.
-        of 20 into 23.                                            receiver's expected count (6.3, 7.3, 7.4).
+        never sent again, a dropped NAK freezes a               requests repeated every request frame until     and double sideband errors and dropped GRANT
+        channel, and two flipped bits turn an ack               answered, idempotent messages, NAK with the     and NAK symbols during a change and a replay.
+        of 20 into 23.                                          receiver's expected count (6.3, 7.3, 7.4).
 DR-3    A channel reopened after a stall received     high      One credit count per channel across close and   Bench run credits, reopen with a stalled far
-        128 fresh credits with its hold buffer full,              reopen. No credits while closed. Parked flits   fabric and a full hold buffer.
-        and about 115 flits were lost.                            go first, then credits for free entries only
-                                                                  (5.1).
+        128 fresh credits with its hold buffer full,            reopen. No credits while closed. Parked flits   fabric and a full hold buffer.
+        and about 115 flits were lost.                          go first, then credits for free entries only
+                                                                (5.1).
 DR-4    Credits returned by the fabric while an       high      The fab_out_credit inputs and their counters    Bench run credits, credits returned while an
-        inbound slice is gated were lost, and the                 run on the ungated clock (5.2, 9).              inbound slice is gated, then reopen.
+        inbound slice is gated were lost, and the               run on the ungated clock (5.2, 9).              inbound slice is gated, then reopen.
         channel never delivered again.
 DR-5    The rx_clk and APB flops could not shift on   medium    Test clock muxes at the rx_clk and apb_clk      Shift-mode sign-off run and the scan shift
-        core_clk, so scan needed the mirror's clock.              roots select core_clk under scan_mode (4.1).    simulation (not yet run: scan is stitched after
-                                                                                                                  placement).
+        core_clk, so scan needed the mirror's clock.            roots select core_clk under scan_mode (4.1).    simulation (not yet run: scan is stitched after
+                                                                                                                placement).
 DR-6    A break-then-make move parked 12 to 26        high      Moves are made before they break: the mirror    Bench run changes, moves under full load with
-        flits, and at full load the backlog never                 takes the channel from both lanes, the sender   the latency of every flit after the move.
-        drained, so every later flit took 18 to 32                switches between two flits (7.5, 7.6).          Pipeline model.
+        flits, and at full load the backlog never               takes the channel from both lanes, the sender   the latency of every flit after the move.
+        drained, so every later flit took 18 to 32              switches between two flits (7.5, 7.6).          Pipeline model.
         cycles against 6.
 DR-7    With tx_clk from one leaf and the output      high      tx_clk and the transmit-lane output registers   Sign-off timing of the lnk_tx budgets at SS and
-        registers on others, a late register missed               share one east branch, and tx_clk is delayed    FF, and the clock report's spread of the output
-        the 340 ps edge of the window at FF.                      to centre the window (14).                      registers (after clock tree synthesis).
+        registers on others, a late register missed             share one east branch, and tx_clk is delayed    FF, and the clock report's spread of the output
+        the 340 ps edge of the window at FF.                    to centre the window (14).                      registers (after clock tree synthesis).
 DR-8    Four upright macros filled a 35 um stripe     high      The plan's fix turned the macros by 90          First placement's pin access and global route,
-        and made a wall 280 um tall that blocked                  degrees. That rotation is not allowed in a      and the floorplan check in CI (orientation,
-        M1 to M4.                                                 FinFET process (case R-4 below), so the macros  keep-outs).
-                                                                  stand upright in columns with channels
-                                                                  between them (13).
+        and made a wall 280 um tall that blocked                degrees. That rotation is not allowed in a      and the floorplan check in CI (orientation,
+        M1 to M4.                                               FinFET process (case R-4 below), so the macros  keep-outs).
+                                                                stand upright in columns with channels
+                                                                between them (13).
 DR-9    The tree builder left gated and ungated       medium    SRAM clock pins hang on their region's tree,    Clock report over all flops and SRAM clock pins
-        branches and a separate macro tree about 80               ungated leaves are balanced against gated       at SS and FF (not yet run: clock tree after
-        ps apart, against 60 ps of allowed skew.                  ones, every branch is padded to the slowest.    placement).
+        branches and a separate macro tree about 80             ungated leaves are balanced against gated       at SS and FF (not yet run: clock tree after
+        ps apart, against 60 ps of allowed skew.                ones, every branch is padded to the slowest.    placement).
 DR-10   The plan's grid would drop 5.6 to 6.6% at     medium    The supply is fed under the pads of an assumed  Sign-off power and ir checks on the first
-        3.5 W/mm2 against 3%.                                     bump array and the upper straps are sized for   routed layout (not yet run).
-                                                                  about 2%.
-======  ============================================  ========  ==============================================  ==============================================
+        3.5 W/mm2 against 3%.                                   bump array and the upper straps are sized for   routed layout (not yet run).
+                                                                about 2%.
+======  ============================================  ========  ==============================================  ===============================================
 
 2 Cases from the second review
 ==============================
@@ -69,23 +69,23 @@ stands.
 Item    Failing case                                  Severity  Fix                                             Covered by
 ======  ============================================  ========  ==============================================  ==============================================
 R-1     Acks counted modulo 64 alias when a MOVE      high      Acks and NAKs carry 8-bit counts, modulo 256,   Bench run lanes, 49 moves on each side at full
-        displaces three acks in a row, and 64                     which covers 128 outstanding flits (6.5,        load, with acks displaced by requests.
-        hold-buffer entries are never freed.                      7.2).
+        displaces three acks in a row, and 64                   which covers 128 outstanding flits (6.5,        load, with acks displaced by requests.
+        hold-buffer entries are never freed.                    7.2).
 R-2     After a NAK the receiver cannot tell the      high      Every replay and reopen starts with a marker    Bench run errors, repeated NAKs and a marker
-        first replayed flit from later ones, so it                word carrying the count of the next flit. The   lost to an error. Message model.
-        takes flit 30 as 10 or delivers 10 to 25                  receiver numbers the following flits from it
-        twice.                                                    and discards duplicates (6.1, 7.3).
+        first replayed flit from later ones, so it              word carrying the count of the next flit. The   lost to an error. Message model.
+        takes flit 30 as 10 or delivers 10 to 25                receiver numbers the following flits from it
+        twice.                                                  and discards duplicates (6.1, 7.3).
 R-3     Both sides close channel 7 at once. Each      high      Each side answers the mirror's request while    Bench run changes, simultaneous changes on the
-        side's repeated request fills its own slot                its own is pending. GRANT goes first in a       same and on different channels. Message model.
-        7, no GRANT is sent and both changes hang.                slot, then requests and answers alternate by
-                                                                  frame (7.4).
+        side's repeated request fills its own slot              its own is pending. GRANT goes first in a       same and on different channels. Message model.
+        7, no GRANT is sent and both changes hang.              slot, then requests and answers alternate by
+                                                                frame (7.4).
 R-4     The plan turned all 32 SRAMs by 90 degrees,   high      Macros stand upright (R0 or MY) in columns      Floorplan check in CI, which fails on a macro
-        which a FinFET process does not allow.                    with standard-cell channels between them, and   turned by 90 or 270 degrees.
-                                                                  are crossed on M6 (13).
+        which a FinFET process does not allow.                  with standard-cell channels between them, and   turned by 90 or 270 degrees.
+                                                                are crossed on M6 (13).
 R-5     Credits that the fabric returns while irlc    high      A registered output fab_out_ready stays low     Bench run credits and run resets, credits
-        is still in reset are lost, and a reset of                until the credit counters leave reset. After    offered before and after fab_out_ready rises
-        irlc alone leaves the fabric with no reason               each rise the fabric returns one credit per     and a reset of the block alone in mid-traffic.
-        to return its credits again.                              free buffer (5.2).
+        is still in reset are lost, and a reset of              until the credit counters leave reset. After    offered before and after fab_out_ready rises
+        irlc alone leaves the fabric with no reason             each rise the fabric returns one credit per     and a reset of the block alone in mid-traffic.
+        to return its credits again.                            free buffer (5.2).
 ======  ============================================  ========  ==============================================  ==============================================
 
 3 Protocol model findings

@@ -474,20 +474,20 @@ The receiver keeps, for each inbound channel, its lane and, during a
 move, a second lane. It answers each request in slot s by GRANT with
 the request's opcode and lane.
 
-======  ==================  ==============================================
-Request Inbound channel s   Action before the GRANT
-======  ==================  ==============================================
-MOVE q  open on lane p      ungate receive lane q, and four cycles later
-                            take channel s from lane p or lane q,
-                            whichever carries a word other than idle
-MOVE q  closed              ungate inbound slice s and receive lane q,
-                            and four cycles later take s from lane q
-MOVE q  already on q        none
-DONE q  on lanes p and q    take s from lane q only, gate receive lane p
-DONE q  on lane q only      none
-CLOSE   open on lane p      stop taking s, gate receive lane p
-CLOSE   closed              none
-======  ==================  ==============================================
+=======  ==================  ==============================================
+Request  Inbound channel s   Action before the GRANT
+=======  ==================  ==============================================
+MOVE q   open on lane p      ungate receive lane q, and four cycles later
+                             take channel s from lane p or lane q,
+                             whichever carries a word other than idle
+MOVE q   closed              ungate inbound slice s and receive lane q,
+                             and four cycles later take s from lane q
+MOVE q   already on q        none
+DONE q   on lanes p and q    take s from lane q only, gate receive lane p
+DONE q   on lane q only      none
+CLOSE    open on lane p      stop taking s, gate receive lane p
+CLOSE    closed              none
+=======  ==================  ==============================================
 
 While a channel is taken from two lanes and both carry a non-idle
 word in one cycle, the word is uncorrectable. An inbound slice is
