@@ -64,13 +64,14 @@ proc input_term {inst} {
     error "clock: [$inst getName] has no input"
 }
 
-# A buffer at (x, y) fed from net, driving a new clock net of the same name
+# A buffer at (x, y) fed from net, driving a new clock net named after it,
+# with _net added since a netlist keeps cells and nets in one namespace
 proc add_buffer {name master x y net} {
     global block
     set inst [odb::dbInst_create $block [find_master $master] $name]
     place_at $inst $x $y
     [input_term $inst] connect $net
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
     [output_term $inst] connect $out
     return $out
@@ -161,7 +162,7 @@ set west_taps [grow_tree core_tree $centre_x     0 $channels $spine_top]
 set east_taps [grow_tree east_tree $clock_east_x 0 $channels $spine_top]
 
 # South band, a sibling of the tap of stripes 0 and 1
-set band_feed [$block findNet core_tree_0_4]
+set band_feed [$block findNet core_tree_0_4_net]
 set band_net  [add_buffer core_band $clock_buffer $centre_x [expr {$core_y0 + $band_height / 2}] $band_feed]
 
 # ----------------------------------------------------------------------
@@ -458,7 +459,7 @@ foreach term $muxes {
     if {[[$term getInst] getName] eq "u_rx_clk_mux.u_ao"} { set rx_core_term $term }
 }
 if {$rx_core_term eq ""} { error "clock: no core_clk input on the rx_clk test mux" }
-move_term $rx_core_term [$block findNet east_tree_0_8]
+move_term $rx_core_term [$block findNet east_tree_0_8_net]
 detailed_placement
 estimate_parasitics -placement
 
@@ -497,7 +498,7 @@ puts "clock: $resized lnk_tx and tx_clk port buffers set to $link_output_buffer"
 
 set tx_pin_y [expr {$core_y0 + $core_height / 2 + 0.64}]
 place_at $forward [expr {$core_x1 - 2.0}] $tx_pin_y
-move_term [input_term $forward] [$block findNet east_tree_0_8]
+move_term [input_term $forward] [$block findNet east_tree_0_8_net]
 $forward setDoNotTouch 1
 detailed_placement
 estimate_parasitics -placement

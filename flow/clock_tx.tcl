@@ -31,7 +31,7 @@ set dbu     [$block getDbUnitsPerMicron]
 set outputs [get_ports {lnk_tx_data* lnk_tx_sb*}]
 
 # Stage kinds in chain order, each with its cell
-set root_net east_tree_0_8
+set root_net east_tree_0_8_net
 set kinds [list [list buffer $clock_buffer] [list pad $clock_pad_cell]]
 
 # ----------------------------------------------------------------------
@@ -167,7 +167,7 @@ proc build_chain {counts} {
         set inst [odb::dbInst_create $block [find_master $master] $name]
         place_at $inst [expr {$forward_x - 1.0}] $forward_y
         [term_of $inst 0] connect $net
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         [term_of $inst 1] connect $net
         lappend cells $inst
