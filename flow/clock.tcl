@@ -285,8 +285,11 @@ set tree_names [lmap net $tree_nets { $net getName }]
 detailed_placement
 estimate_parasitics -placement
 unset_dont_use $clock_tree_cells
+# The tree's nets keep the default rule: the router wrote wide-rule wire
+# near pins as tapers with patches, and sign-off's extraction then left
+# 276 tree nets with partial parasitics
 clock_tree_synthesis -clk_nets $tree_names -buf_list $clock_tree_cells -root_buf $clock_buffer \
-    -max_skew $clock_max_skew -no_gate_clones -no_inverters
+    -max_skew $clock_max_skew -no_gate_clones -no_inverters -apply_ndr none
 
 # ----------------------------------------------------------------------
 # SRAM clock pins
