@@ -93,20 +93,38 @@ def verilog_name(odb_name):
     return plain if re.fullmatch(r"[A-Za-z_][\w$]*", plain) else "\\" + plain
 
 
-def used_masters(netlist):
-    masters = set()
+def prepare_netlist(netlist, copy):
+    """Copy of the netlist for Verilator, which refuses an instance named
+    like a net, as the router names clock pad cells and their nets."""
     with open(netlist) as text:
-        inside = False
-        for line in text:
-            if line.startswith("module "):
-                inside = True
-                continue
-            if line.startswith("endmodule"):
-                inside = False
-                continue
-            found = INSTANCE.match(line) if inside else None
-            if found and found.group(1) not in ("input", "output", "inout", "wire", "assign", "reg"):
-                masters.add(found.group(1))
+        lines = text.readlines()
+    nets = set()
+    for line in lines:
+        found = re.match(r"\s*(wire|input|output|inout)\s+(\[[^]]*\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*;", line)
+        if found:
+            nets.add(found.group(3))
+    masters = set()
+    renamed = 0
+    inside = False
+    for index, line in enumerate(lines):
+        if line.startswith("module "):
+            inside = True
+            continue
+        if line.startswith("endmodule"):
+            inside = False
+            continue
+        found = INSTANCE.match(line) if inside else None
+        if not found or found.group(1) in ("input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        masters.add(found.group(1))
+        name = found.group(2)
+        if name in nets:
+            lines[index] = line[:found.start(2)] + name + "_cell" + line[found.end(2):]
+            renamed += 1
+    with open(copy, "w") as text:
+        text.writelines(lines)
+    if renamed:
+        print(f"scan shift: {renamed} instances named like a net renamed in the copy")
     return masters
 
 
@@ -254,7 +272,8 @@ def main():
         netlist = os.path.join(args.work, "broken.v")
         break_chain(args.netlist, netlist, chains, args.break_chain)
 
-    masters = used_masters(netlist)
+    simulated = os.path.join(args.work, "netlist.v")
+    masters = prepare_netlist(netlist, simulated)
     models = build_models(args.work, args.liberty.split(), masters, args.macro)
     write_header(os.path.join(args.work, "scan_shift_chains.svh"), chains)
 
@@ -263,7 +282,7 @@ def main():
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                "--x-assign", "unique", "--x-initial", "unique",
                "--build-jobs", str(args.threads), "-Mdir", build, "-I" + args.work,
-               *models, CLOCK_GATE, *args.macro, netlist, BENCH]
+               *models, CLOCK_GATE, *args.macro, simulated, BENCH]
     print(f"scan shift: building {netlist} with {len(chains)} chains")
     if run(command, os.path.join(args.work, "verilator.log"), args.timeout) != 0:
         raise CheckError(f"Verilator failed ({args.work}/verilator.log)")
