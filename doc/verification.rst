@@ -798,3 +798,162 @@ The points below stand.
 - The changed gate of the ``-bad`` targets is the first AND2x2 in the
   netlist's order, which differs between netlists. A netlist whose
   first such gate were redundant would fail that target.
+
+13 Scan chains and shift simulation
+===================================
+
+Placement stitches every scan flop onto one of 16 chains after global
+placement and writes the chain file that the shift simulation reads
+(``scan_chains.txt`` in the flow's build folder). Each chain fills a
+vertical strip of the die with an equal share of its clock's flops. It
+climbs the west half of the strip and comes down the east half, in
+bands of 1.62 um that it crosses in alternate directions, so that both
+ends stand at the south edge beside the scan pins. Chain k takes
+scan_in[k] through a port buffer and drives scan_out[k] through the
+port buffer that held the tie, with the strips taken from west to east.
+Every link runs from a QN to the next SI, so each link inverts.
+
+The rx_clk flops form chains of their own, five of the 16 by their share
+of the flops, so that the rx_clk and core_clk trees meet in two links a
+chain. Each rx_clk chain starts and ends on the nearest core_clk flop,
+because scan_in and scan_out are timed against core_clk's mean arrival.
+The 42 apb_clk flops stand in one run inside a core_clk chain. No chain
+starts or ends on an apb_clk flop or on a flop of a synchronizer (an
+instance of irlc_sync, whose flops are named ``*sync.stage_q*``). The
+placement stage stops with an error when a flop is on no chain or on
+two, when a chain holds a link from rx_clk to apb_clk or back, or when a
+chain strays more than 10% from the mean length.
+
+scan_en reaches 18,567 pins, the SE pins of the 18,535 scan flops and
+the test pins of the 32 regional gates. Placement first removes the
+buffers that timing-driven placement put on the net, then builds a tree
+from the pins up. Each buffer drives a compact group of loads, split at
+the median of the longer side, and stands at the group's centre. The
+tree's cells and nets are kept from repair, which otherwise took the
+buffers out and rebuilt the net as chains 14 to 19 buffers deep.
+
+13.1 Shift simulation
+---------------------
+
+``make scan-shift`` writes the placed netlist and runs
+``scripts/scan_shift.py`` on it, and ``make scan-shift-final`` does the
+same on the netlist of the routed database, from which the final views
+are written. The script builds the cell models from the slow Liberty
+files of the three Vts, wraps each clock gate of the netlist round a
+latch model of its own, since Liberty gives the gates no function, and
+takes the SRAM model of the testbench. Verilator runs the netlist two-state
+from a random start, with core_clk at 100 MHz, scan_mode high, rx_clk
+and apb_clk low and both resets released.
+
+Each chain gets its own pseudo-random stream. Every bit must come out
+of scan_out after as many edges as the chain has flops, inverted when
+the chain's length is odd. After the chains are loaded, one edge is
+given with scan_en low, and the bits that stood in the chain at that
+edge are not compared. At least a tenth of them must differ from a
+shift, which shows that a flop takes D and not SI while scan_en is low.
+Shifting then resumes and must match again. The script fails when a
+chain fails or is not reported, and on a missing file, an unparsed line
+of the chain file or of the simulation's report, or a failed build.
+
+13.2 Results
+------------
+
+The runs below were made in ``build/flow-scan`` with ``THREADS=4``, on
+the flow at commit 0d3c4b3 and the script at commit df084e3. The chains
+and the scan_en tree are the placement log's.
+
+The table gives the chains of that run.
+
+=====================  ========  ================  ======================================
+Chains                 Count     Flops a chain     Remarks
+=====================  ========  ================  ======================================
+core_clk               11        1,181 to 1,182    chain 3 holds the 42 apb_clk flops
+rx_clk                 5         1,106 to 1,107    a core_clk flop at each end
+all                    16        mean 1,158.4      4.5% below to 2.0% above the mean
+=====================  ========  ================  ======================================
+
+The links add up to 29,579 um, measured between cell centres. The
+longest is 137.6 um, where an rx_clk climb crosses a stripe without
+rx_clk flops.
+
+The table gives the scan_en tree, with slews estimated from the
+placement at SS.
+
+======================  =========  ==================  =======================================
+Level                   Buffers    Cell                Loads
+======================  =========  ==================  =======================================
+root, at the port       1          BUFx12f             2 buffers
+2                       2          BUFx12f             8 buffers each
+3                       16         BUFx12f             8 buffers each
+4                       128        BUFx8               8 buffers each
+5, leaves               1,024      BUFx4               at most 24 pins each
+======================  =========  ==================  =======================================
+
+The tree is five buffers deep with a worst slew of 78.3 ps, at an SE
+pin, on the placed and on the routed database alike.
+
+The table gives the shift runs.
+
+===========================  =======================  ==============================================
+Run                          Netlist                  Result
+===========================  =======================  ==============================================
+``make scan-shift``          placed                   16 of 16 chains pass, 546 to 614 captured bits
+                                                      a chain differ from a shift
+``make scan-shift-final``    routed, 5_route.odb      16 of 16 chains pass, the same counts
+``make scan-shift-broken``   placed, chain 5 link     chain 5 fails with 279 of 578 compared bits
+                             moved                    wrong, the other 15 pass, so the target passes
+===========================  =======================  ==============================================
+
+The broken copy connects the SI of flop 591 of chain 5 to the QN of
+flop 589, so that flop 590 drops out of the chain. The target passes
+only when that chain alone fails. The routed run was started by hand
+with the command that the target runs, because a later change of the
+clock stage made make rebuild the database first.
+
+13.3 Scan ports in the functional mode
+--------------------------------------
+
+The functional constraints time scan_in and scan_out over 7 core
+periods with hold at the launch edge, since scan_en is low in that
+mode. The testbench fails any run in which scan_en is not low at a
+rising core_clk edge, and the shift simulation shows that SI is not
+taken while scan_en is low. The sign-off groups lock, design and bench
+passed with the check in place (14 of 14 bench items). On a copy of the
+testbench with scan_en driven high, the workload run ended with
+``BENCH FAIL 4394 errors``, one for each core_clk edge.
+
+At placement, on estimated wires and ideal clocks at SS, the worst
+scan_in path had 124.1 ps of slack and the worst scan_out path 27.4 ps.
+The early sign-off run on the placed DEF passed lock, placement,
+exceptions, constrained and sdc. It had failed on an earlier stitching,
+whose rx_clk chains ended on rx_clk flops and needed a 4.76 ns bound to
+scan_out beyond the specification's one-period limit on set_max_delay.
+The early run judges no slack and takes no ``--only``, so it gives no
+figure for the shift mode. The flow's shift-mode stage on global routes
+read a hold WNS of -48.4 ps at SS and -50.5 ps at FF before its repair
+and +35.3 ps and +10.0 ps after it, with +590.9 ps of setup at SS.
+
+13.4 Weaknesses and what is not checked
+---------------------------------------
+
+The points below stand.
+
+- On the routed database of the run above, three scan_in paths miss
+  functional setup at SS, by up to 233.8 ps (scan_in[5] to the head of
+  chain 5). Hold repair put six delay cells, 359 ps at SS, on that path,
+  against about 240 ps of room under the 7-period budget. The other
+  heads pass by 2.7 ps or more.
+- The simulation is two-state and without delays. Unknown values and
+  hold in the shift mode rest on timing analysis, and the shift-mode
+  slack of the routed database with extracted wires was not read here.
+- The order of the flops within a chain is not compared with the chain
+  file. Two flops of one chain that traded places would pass.
+- The capture check is judged over a chain as a whole. A tenth of
+  differing bits shows that scan_en reaches the chain, not that every
+  flop takes its D.
+- The clock gate model is the project's own latch, not a kit model.
+- scan_en's slew is estimated from the placement. It was not read from
+  the routed wires.
+- The final stage was not run in ``build/flow-scan``. The routed
+  netlist that was simulated is the one the final views are written
+  from.
