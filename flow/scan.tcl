@@ -1,5 +1,9 @@
 # ----------------------------------------------------------------------
-# scan.tcl   swap flops for their scan twins
+# scan.tcl   scan flops, chains and the scan_en tree
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Scan flops
 # ----------------------------------------------------------------------
 # Each flop keeps its name, place and nets. SE joins scan_en, and SI joins
 # the flop's own D until the chains are stitched, so that the design does
