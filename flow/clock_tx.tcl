@@ -69,7 +69,7 @@ proc measure {} {
             lappend figures 0.0
             continue
         }
-        set end [fall_arrival [net_driver_pin [lindex $cells end]]]
+        set end [fall_arrival [net_driver_pin "[lindex $cells end]_net"]]
         lappend figures [expr {($end - $start) / [llength $cells]}]
         set start $end
     }
