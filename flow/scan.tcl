@@ -386,10 +386,18 @@ proc stitch_scan_chains {chain_file} {
 # drives a compact group of loads and sits at the group's centre, and the
 # root stands at the port. Its cells and nets are kept from repair, which
 # would otherwise take the buffers out and rebuild the net as long chains.
+#
+# The clock stage moves each regional gate and its enable flop to the
+# median of the gate's sinks, far from where placement left them, so their
+# test and SE pins are grouped at that median from the start. A wire of the
+# tree longer than the span gets repeaters, since the routed wires of the
+# upper levels run most of the die's height.
 
 set scan_enable_leaf_fanout 24
 set scan_enable_fanout      12
 set scan_enable_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set scan_enable_repeater    BUFx12f_ASAP7_75t_R
+set scan_enable_span        40.0
 
 # Splits items {x y payload} at the median of the longer side until each
 # group holds at most size
@@ -406,8 +414,76 @@ proc scan_split {items size} {
            [scan_split [lrange $sorted $middle end] $size]
 }
 
+proc scan_median {values} {
+    set sorted [lsort -integer $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Where the clock stage will put each regional gate and the cells that
+# drive its enable, {instance {x y}}
+proc scan_gate_sites {} {
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set sites [dict create]
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set xs {}
+        set ys {}
+        foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+            set sink [$term getInst]
+            if {$sink eq $gate || [[$sink getMaster] isBlock]} continue
+            lassign [scan_centre $sink] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set x [scan_median $xs]
+        set y [scan_median $ys]
+        dict set sites $gate [list $x $y]
+
+        # Enable cells stand 1 um apart east of the gate
+        set term [$gate findITerm ENA]
+        for {set step 1} {$step <= 3} {incr step} {
+            set driver ""
+            foreach other [[$term getNet] getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver eq ""} break
+            dict set sites $driver [list [expr {$x + $step * $dbu}] $y]
+            if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} break
+            set term [lindex [lmap other [$driver getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }] 0]
+            if {$term eq ""} break
+        }
+    }
+    return $sites
+}
+
+# Repeaters every span along the wire from a driver to one load
+proc scan_repeat {load_term from_x from_y to_x to_y master prefix} {
+    global scan_enable_span
+    set block [ord::get_db_block]
+    set span  [expr {$scan_enable_span * [$block getDbUnitsPerMicron]}]
+    set count [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / $span)) - 1}]
+    set made  {}
+    if {$count < 1} { return $made }
+    set net [$load_term getNet]
+    for {set i 1} {$i <= $count} {incr i} {
+        set x [expr {$from_x + ($to_x - $from_x) * $i / ($count + 1)}]
+        set y [expr {$from_y + ($to_y - $from_y) * $i / ($count + 1)}]
+        set repeater [odb::dbInst_create $block $master ${prefix}_$i]
+        set output   [odb::dbNet_create $block ${prefix}_${i}_net]
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        scan_place_cell $repeater $x $y
+        lappend made $repeater $output
+        set net $output
+    }
+    $load_term disconnect
+    $load_term connect $net
+    return $made
+}
+
 proc build_scan_enable_tree {} {
-    global scan_enable_leaf_fanout scan_enable_fanout scan_enable_buffers
+    global scan_enable_leaf_fanout scan_enable_fanout scan_enable_buffers scan_enable_repeater
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set port  [$block findBTerm scan_en]
@@ -443,17 +519,26 @@ proc build_scan_enable_tree {} {
         set nets $next
     }
 
-    # Loads at their pins
+    # Loads at their pins, or where the clock stage will put them
+    set sites [scan_gate_sites]
+    set moved 0
     set loads {}
     foreach term $pins {
         if {[$term getNet] eq "NULL"} { $term connect $net }
-        lassign [scan_centre [$term getInst]] x y
+        set inst [$term getInst]
+        if {[dict exists $sites $inst]} {
+            lassign [dict get $sites $inst] x y
+            incr moved
+        } else {
+            lassign [scan_centre $inst] x y
+        }
         lappend loads [list $x $y $term]
     }
     set pin_count [llength $loads]
     if {$removed} { puts "scan_en tree: $removed buffers and inverters of an earlier repair removed" }
 
     # Levels from the leaves up
+    set repeater [$db findMaster $scan_enable_repeater]
     set kept   {}
     set level  0
     set fanout $scan_enable_leaf_fanout
@@ -479,6 +564,11 @@ proc build_scan_enable_tree {} {
             [$buffer findITerm Y] connect $output
             scan_place_cell $buffer $x $y
             lappend kept $buffer $output
+            foreach item $group {
+                lassign $item load_x load_y term
+                set prefix "scan_en_repeater_${level}_${index}_[lsearch -exact $group $item]"
+                set kept [concat $kept [scan_repeat $term $x $y $load_x $load_y $repeater $prefix]]
+            }
             lappend next [list $x $y [$buffer findITerm A]]
             incr index
         }
@@ -496,10 +586,17 @@ proc build_scan_enable_tree {} {
     foreach item $loads { [lindex $item 2] connect $root_net }
     lassign [scan_pin_location $port] x y
     scan_place_cell $root $x $y
+    foreach item $loads {
+        lassign $item load_x load_y term
+        set prefix "scan_en_repeater_root_[lsearch -exact $loads $item]"
+        set kept [concat $kept [scan_repeat $term $x $y $load_x $load_y $repeater $prefix]]
+    }
     lappend levels 1
     foreach object [concat $kept $root $root_net $net] { $object setDoNotTouch 1 }
 
-    puts "scan_en tree: $pin_count pins, [expr {[llength $levels]}] buffer levels, buffers by level from the root [lreverse $levels]"
+    set repeaters [llength [lsearch -all -glob [lmap object $kept { $object getName }] scan_en_repeater_*_net]]
+    puts "scan_en tree: $pin_count pins, $moved of them at their gate's site, [expr {[llength $levels]}] buffer levels,\
+          buffers by level from the root [lreverse $levels], $repeaters repeaters"
 }
 
 # Depth and worst slew of the scan_en tree, through the buffers that
