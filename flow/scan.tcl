@@ -61,18 +61,28 @@ proc swap_scan_flops {} {
 # Chains
 # ----------------------------------------------------------------------
 # Sixteen chains, each a vertical strip of the die. rx_clk flops form
-# chains of their own between a core_clk flop at each end, which keeps
-# links between the rx_clk and core_clk trees to two a chain, and the
-# share of rx_clk chains follows their flop count. The few apb_clk flops stand in one run inside the core_clk chain
-# of their strip.
-# A chain climbs the west half of its strip and comes down the east half,
-# so that both ends lie at the south edge beside the scan pins. No chain
-# starts or ends on an apb_clk or synchronizer flop.
+# chains of their own, which keeps links between the rx_clk and core_clk
+# trees to two a chain, and the share of rx_clk chains follows their flop
+# count. The few apb_clk flops stand in one run inside the core_clk chain
+# of their strip. A chain climbs the west half of its strip and comes down
+# the east half, so that both ends of the strip lie at the south edge.
+#
+# Every chain starts and ends on an ungated core_clk flop of the south
+# band, the nearest free one to its scan_in or scan_out pin. The scan ports
+# are timed from the mean core_clk arrival in both modes, and the band's
+# own branch is padded to that mean, while a gated or rx_clk flop can sit
+# far from it in one mode and not the other. Hold delay that the shift
+# mode puts on a scan_in path then stays within the functional budget.
+# The clock gates' enable flops are left out, as the clock stage moves
+# them, and so are the link port registers, whose outputs keep the lnk_tx
+# window.
 
 set scan_chain_count    16
 set scan_band_height    1.62
 set scan_sync_pattern   {*sync.stage_q*}
+set scan_enable_pattern {*.u_cg_*}
 set scan_input_buffer   BUFx4_ASAP7_75t_R
+set scan_end_clearance  2.0
 
 # Clock source of a flop, through gates and buffers up to a port or a test mux
 proc scan_clock_source {inst} {
@@ -94,6 +104,25 @@ proc scan_clock_source {inst} {
         set net [$input getNet]
     }
     error "scan: clock of [$inst getName] is deeper than 16 cells"
+}
+
+# Whether a clock gate stands between a flop and its clock port
+proc scan_clock_gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 0 }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
 }
 
 proc scan_centre {inst} {
@@ -128,26 +157,14 @@ proc scan_serpentine {items direction} {
 }
 
 proc scan_end_allowed {inst clock} {
-    global scan_sync_pattern
-    expr {$clock ne "apb_clk" && ![string match $scan_sync_pattern [$inst getName]]}
-}
-
-# Moves the nearest flop that may stand at an end to that end
-proc scan_fix_ends {chain clocks} {
-    set count [llength $chain]
-    for {set i 0} {$i < $count} {incr i} {
-        set inst [lindex $chain $i]
-        if {[scan_end_allowed $inst [dict get $clocks $inst]]} break
+    global scan_sync_pattern scan_enable_pattern scan_band_top link_registers
+    if {$clock ne "core_clk"} { return 0 }
+    set name [$inst getName]
+    foreach pattern [concat $scan_sync_pattern $scan_enable_pattern $link_registers] {
+        if {[string match $pattern $name]} { return 0 }
     }
-    if {$i == $count} { error "scan: no flop may start a chain" }
-    set chain [linsert [lreplace $chain $i $i] 0 $inst]
-    for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
-        set inst [lindex $chain $i]
-        if {[scan_end_allowed $inst [dict get $clocks $inst]]} break
-    }
-    if {$i < 0} { error "scan: no flop may end a chain" }
-    lappend chain $inst
-    return [lreplace $chain $i $i]
+    if {[lindex [scan_centre $inst] 1] >= $scan_band_top} { return 0 }
+    expr {![scan_clock_gated $inst]}
 }
 
 proc scan_output_net {inst} {
@@ -174,17 +191,17 @@ proc scan_place_cell {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# Nearest flop to an instance that may stand at a chain's end
-proc scan_nearest_end {inst items clocks taken} {
-    lassign [scan_centre $inst] x0 y0
+# Nearest free flop to a port that may stand at a chain's end
+proc scan_nearest_end {bterm candidates taken} {
+    lassign [scan_pin_location $bterm] x0 y0
     set best ""
-    foreach item $items {
+    foreach item $candidates {
         lassign $item candidate x y
-        if {[dict exists $taken $candidate] || ![scan_end_allowed $candidate [dict get $clocks $candidate]]} continue
+        if {[dict exists $taken $candidate]} continue
         set distance [expr {abs($x - $x0) + abs($y - $y0)}]
         if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
     }
-    if {$best eq ""} { error "scan: no flop may end the chain at [$inst getName]" }
+    if {$best eq ""} { error "scan: no free flop may end the chain at [$bterm getName]" }
     return [lindex $best 0]
 }
 
@@ -210,7 +227,7 @@ proc scan_strips {flops count clocks} {
         if {[llength $apb]} {
             set chain [linsert $rest [lsearch -exact $chain [lindex $apb 0]] {*}$apb]
         }
-        lappend chains [scan_fix_ends $chain $clocks]
+        lappend chains $chain
     }
     return $chains
 }
@@ -220,7 +237,7 @@ proc scan_west_first {a b} {
 }
 
 proc stitch_scan_chains {chain_file} {
-    global scan_chain_count scan_input_buffer
+    global scan_chain_count scan_input_buffer scan_end_clearance scan_band_top core_margin band_height
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
 
@@ -236,35 +253,43 @@ proc stitch_scan_chains {chain_file} {
     set total [llength $flops]
     if {$total < $scan_chain_count} { error "scan: $total flops for $scan_chain_count chains" }
 
+    # Chain ends, taken out before the strips are drawn
+    set scan_band_top [expr {round(($core_margin + $band_height - $scan_end_clearance) * $dbu)}]
+    set candidates {}
+    foreach item $flops {
+        set inst [lindex $item 0]
+        if {[scan_end_allowed $inst [dict get $clocks $inst]]} { lappend candidates $item }
+    }
+    if {[llength $candidates] < 2 * $scan_chain_count} {
+        error "scan: [llength $candidates] ungated core_clk flops in the south band for $scan_chain_count chains"
+    }
+    set heads {}
+    set tails {}
+    set taken [dict create]
+    for {set index 0} {$index < $scan_chain_count} {incr index} {
+        foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] list {heads tails} {
+            set bterm [$block findBTerm $port]
+            if {$bterm eq "NULL"} { error "scan: no port $port" }
+            set inst [scan_nearest_end $bterm $candidates $taken]
+            dict set taken $inst 1
+            lappend $list $inst
+        }
+    }
+
     # Chains of each clock in proportion to its flops
     set rx_flops   {}
     set core_flops {}
     foreach item $flops {
-        if {[dict get $clocks [lindex $item 0]] eq "rx_clk"} { lappend rx_flops $item } else { lappend core_flops $item }
+        set inst [lindex $item 0]
+        if {[dict exists $taken $inst]} continue
+        if {[dict get $clocks $inst] eq "rx_clk"} { lappend rx_flops $item } else { lappend core_flops $item }
     }
-    set rx_chains [expr {round(double($scan_chain_count) * [llength $rx_flops] / $total)}]
+    set rx_chains [expr {round(double($scan_chain_count) * [llength $rx_flops] / ($total - [dict size $taken]))}]
     if {[llength $rx_flops] && $rx_chains == 0} { set rx_chains 1 }
-    set chains [scan_strips $rx_flops $rx_chains $clocks]
-
-    # Each rx_clk chain starts and ends on the nearest core_clk flop.
-    # scan_in and scan_out are timed against core_clk's mean arrival, which
-    # an rx_clk head misses by the gap between the trees, and a path from an
-    # rx_clk flop to scan_out falls under the crossing's one-period bound.
-    set ends {}
-    set taken [dict create]
-    foreach chain $chains {
-        set head [scan_nearest_end [lindex $chain 0] $core_flops $clocks $taken]
-        dict set taken $head 1
-        set tail [scan_nearest_end [lindex $chain end] $core_flops $clocks $taken]
-        dict set taken $tail 1
-        lappend ends [concat $head $chain $tail]
-    }
-    set remaining {}
-    foreach item $core_flops {
-        if {![dict exists $taken [lindex $item 0]]} { lappend remaining $item }
-    }
-    set chains [concat $ends [scan_strips $remaining [expr {$scan_chain_count - $rx_chains}] $clocks]]
+    set chains [concat [scan_strips $rx_flops $rx_chains $clocks] \
+                       [scan_strips $core_flops [expr {$scan_chain_count - $rx_chains}] $clocks]]
     set chains [lsort -command [list scan_west_first] $chains]
+    set chains [lmap chain $chains head $heads tail $tails { concat $head $chain $tail }]
 
     # Clock changes along each chain
     set allowed {core_clk,core_clk rx_clk,rx_clk core_clk,rx_clk rx_clk,core_clk apb_clk,apb_clk core_clk,apb_clk
