@@ -325,8 +325,8 @@ proc net_driver {net} {
     return ""
 }
 
-# A buffer at each SRAM's clock pins, fed from the net above the nearest
-# leaf buffer, so that the SRAM sits one level down like the flops
+# A buffer at each SRAM's clock pins, fed from the tree above the nearest
+# leaf buffer
 set macro_nets {}
 foreach {term gated} $macro_pins {
     dict lappend macro_nets [[$term getInst] getName] $term
@@ -346,7 +346,12 @@ dict for {macro terms} $macro_nets {
             set best_distance $distance
         }
     }
+    # The SRAM's own buffer and wire to its pins took about 40 ps more than
+    # a leaf level on routed wires, so it hangs two levels above the leaf
+    # where the tree is that deep
     set feed [[input_term [net_driver $best]] getNet]
+    set upper [net_driver $feed]
+    if {$upper ne "" && [is_clock_buffer $upper]} { set feed [[input_term $upper] getNet] }
     set net  [add_buffer [string map {\\ {}} $macro]_clock $macro_clock_buffer $pin_x $pin_y $feed]
     foreach term $terms { $term connect $net }
 }
