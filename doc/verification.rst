@@ -808,21 +808,31 @@ placement and writes the chain file that the shift simulation reads
 vertical strip of the die with an equal share of its clock's flops. It
 climbs the west half of the strip and comes down the east half, in
 bands of 1.62 um that it crosses in alternate directions, so that both
-ends stand at the south edge beside the scan pins. Chain k takes
-scan_in[k] through a port buffer and drives scan_out[k] through the
-port buffer that held the tie, with the strips taken from west to east.
-Every link runs from a QN to the next SI, so each link inverts.
+ends of the strip stand at the south edge. Chain k takes scan_in[k]
+through a port buffer and drives scan_out[k] through the port buffer
+that held the tie, with the strips taken from west to east. Every link
+runs from a QN to the next SI, so each link inverts.
+
+Every chain starts and ends on an ungated core_clk flop of the south
+band, the free one nearest to its scan_in or scan_out pin, taken out
+before the strips are drawn. scan_in and scan_out are timed from the
+mean core_clk arrival in both modes, and the band's branch of the tree
+is padded to that mean. A flop behind a regional gate, or an rx_clk flop
+on its test mux, can sit tens of picoseconds off the mean in one mode
+and not in the other, and hold repair in the shift mode then put more
+delay on its scan_in path than the functional budget holds. End flops
+exclude the gates' enable flops, which the clock stage moves, the link
+port registers and the flops of a synchronizer (an instance of
+irlc_sync, whose flops are named ``*sync.stage_q*``), and must lie 2 um
+or more below the band's top edge.
 
 The rx_clk flops form chains of their own, five of the 16 by their share
 of the flops, so that the rx_clk and core_clk trees meet in two links a
-chain. Each rx_clk chain starts and ends on the nearest core_clk flop,
-because scan_in and scan_out are timed against core_clk's mean arrival.
-The 42 apb_clk flops stand in one run inside a core_clk chain. No chain
-starts or ends on an apb_clk flop or on a flop of a synchronizer (an
-instance of irlc_sync, whose flops are named ``*sync.stage_q*``). The
-placement stage stops with an error when a flop is on no chain or on
-two, when a chain holds a link from rx_clk to apb_clk or back, or when a
-chain strays more than 10% from the mean length.
+chain. The 42 apb_clk flops stand in one run inside a core_clk chain.
+The placement stage stops with an error when fewer than 32 flops may
+end a chain, when a flop is on no chain or on two, when a chain holds a
+link from rx_clk to apb_clk or back, or when a chain strays more than
+10% from the mean length.
 
 scan_en reaches 18,567 pins, the SE pins of the 18,535 scan flops and
 the test pins of the 32 regional gates. Placement first removes the
@@ -831,6 +841,13 @@ from the pins up. Each buffer drives a compact group of loads, split at
 the median of the longer side, and stands at the group's centre. The
 tree's cells and nets are kept from repair, which otherwise took the
 buffers out and rebuilt the net as chains 14 to 19 buffers deep.
+
+The clock stage moves each regional gate to the median of its sinks and
+its enable flop 1 um east of it, up to 300 um from where placement left
+them. The tree therefore groups the test pin of each gate and the SE
+pin of its enable flop at that median from the start. Any wire of the
+tree from a buffer to a load farther than 40 um gets BUFx12f repeaters
+at equal steps, because the upper levels span most of the die's height.
 
 13.1 Shift simulation
 ---------------------
@@ -858,9 +875,11 @@ of the chain file or of the simulation's report, or a failed build.
 13.2 Results
 ------------
 
-The runs below were made in ``build/flow-scan`` with ``THREADS=4``, on
-the flow at commit 0d3c4b3 and the script at commit df084e3. The chains
-and the scan_en tree are the placement log's.
+The runs below were made in a clean worktree with ``THREADS=4``, with
+the flow from synthesis to GDS at commit 5057026. The chains and the
+scan_en tree are the placement log's. Slacks and slews come from the
+sign-off groups slack and electrical on that layout, with the sign-off
+extraction.
 
 The table gives the chains of that run.
 
@@ -868,16 +887,17 @@ The table gives the chains of that run.
 Chains                 Count     Flops a chain     Remarks
 =====================  ========  ================  ======================================
 core_clk               11        1,181 to 1,182    chain 3 holds the 42 apb_clk flops
-rx_clk                 5         1,106 to 1,107    a core_clk flop at each end
+rx_clk                 5         1,106 to 1,107    a band flop of core_clk at each end
 all                    16        mean 1,158.4      4.5% below to 2.0% above the mean
 =====================  ========  ================  ======================================
 
-The links add up to 29,579 um, measured between cell centres. The
-longest is 137.6 um, where an rx_clk climb crosses a stripe without
-rx_clk flops.
+The 32 end flops are ``u_apb.group_data_q`` flops for every head but
+that of chain 0 (``u_monitor.deliver_q[0]``), and ``u_apb.group_data_q``
+or ``u_throttle.u_sideband.tx_symbol`` flops for the tails. The links add
+up to 30,688 um, measured between cell centres, and the longest is
+137.6 um.
 
-The table gives the scan_en tree, with slews estimated from the
-placement at SS.
+The table gives the scan_en tree.
 
 ======================  =========  ==================  =======================================
 Level                   Buffers    Cell                Loads
@@ -887,28 +907,42 @@ root, at the port       1          BUFx12f             2 buffers
 3                       16         BUFx12f             8 buffers each
 4                       128        BUFx8               8 buffers each
 5, leaves               1,024      BUFx4               at most 24 pins each
+repeaters               40         BUFx12f             one buffer or pin each
 ======================  =========  ==================  =======================================
 
-The tree is five buffers deep with a worst slew of 78.3 ps, at an SE
-pin, on the placed and on the routed database alike.
+64 of the pins, those of the 32 gates and their enable flops, were
+grouped at the gates' sites. The placement estimate gives a worst slew
+of 78.5 ps at SS. The table gives the worst slew over all 20,989 pins of
+the routed tree, read with the case analysis on scan_en lifted. The
+electrical group passed 13 of 13 items. On the layout of commit c8063fc,
+before the gate sites and repeaters, the same reading gave 546.7 ps at
+SS, at the SE pin of ``g_ch[7].u_cg_ob.enable_q``.
+
+==========  ===============  =====================================
+Corner      Worst slew       Pin
+==========  ===============  =====================================
+SS          145.5 ps         A of ``scan_en_repeater_2_9_0_1``
+TT          132.4 ps         the same
+FF          128.5 ps         the same
+==========  ===============  =====================================
 
 The table gives the shift runs.
 
 ===========================  =======================  ==============================================
 Run                          Netlist                  Result
 ===========================  =======================  ==============================================
-``make scan-shift``          placed                   16 of 16 chains pass, 546 to 614 captured bits
+``make scan-shift``          placed                   16 of 16 chains pass, 538 to 629 captured bits
                                                       a chain differ from a shift
-``make scan-shift-final``    routed, 5_route.odb      16 of 16 chains pass, the same counts
 ``make scan-shift-broken``   placed, chain 5 link     chain 5 fails with 279 of 578 compared bits
-                             moved                    wrong, the other 15 pass, so the target passes
+                                                      wrong, the other 15 pass, so the target passes
+                             moved
+``make scan-shift-final``    routed                   not run on this layout. On the layout of
+                                                      commit 0d3c4b3 it passed 16 of 16 chains.
 ===========================  =======================  ==============================================
 
-The broken copy connects the SI of flop 591 of chain 5 to the QN of
-flop 589, so that flop 590 drops out of the chain. The target passes
-only when that chain alone fails. The routed run was started by hand
-with the command that the target runs, because a later change of the
-clock stage made make rebuild the database first.
+The broken copy connects the SI of the flop in the middle of chain 5 to
+the QN of the flop two places before it, so that one flop drops out of
+the chain. The target passes only when that chain alone fails.
 
 13.3 Scan ports in the functional mode
 --------------------------------------
@@ -933,27 +967,54 @@ figure for the shift mode. The flow's shift-mode stage on global routes
 read a hold WNS of -48.4 ps at SS and -50.5 ps at FF before its repair
 and +35.3 ps and +10.0 ps after it, with +590.9 ps of setup at SS.
 
+The table gives the worst scan port slacks of the routed layout of
+commit 5057026, from the sign-off slack group. The functional scan_in
+setup misses at SS on all 16 heads, from -98.8 to about -95 ps.
+
+==========  ======  ===============  ==============  ================  ===============
+Mode        Corner  scan_in setup    scan_in hold    scan_out setup    scan_out hold
+==========  ======  ===============  ==============  ================  ===============
+functional  SS      -98.8 ps         +134.6 ps       +82.2 ps          +106.1 ps
+functional  TT      +15.1 ps         +83.7 ps        +134.6 ps         +66.6 ps
+functional  FF      +74.0 ps         +52.3 ps        +165.4 ps         +44.1 ps
+shift       SS      +5,145.6 ps      +131.1 ps       +5,317.9 ps       +109.7 ps
+shift       TT      +5,258.6 ps      +79.5 ps        +5,371.1 ps       +70.7 ps
+shift       FF      +5,317.5 ps      +48.7 ps        +5,401.9 ps       +47.7 ps
+==========  ======  ===============  ==============  ================  ===============
+
+On the layout of commit c8063fc the worst functional scan_in setup at SS
+was -220.6 ps, at the head of chain 5 (a gated monitor flop), with three
+heads failing. On that layout at SS, the ungated flops of the band sat
+7.9 to 12.5 ps before the mean core_clk arrival in both modes, against
+15.9 ps before to 37.3 ps after it for the gated flops, and 20.8 ps
+before to 88.1 ps after it for the flops on the test muxes in the shift
+mode. With band heads, the shift mode's hold repair on the layout of
+commit 5057026 put the same delay on every scan_in path, the port buffer
+and four delay cells, which still exceeds what that mode needs. The shift hold has
+48.7 ps of room at FF and 131.1 ps at SS, while the functional setup
+lacks 98.8 ps at SS.
+
 13.4 Weaknesses and what is not checked
 ---------------------------------------
 
 The points below stand.
 
-- On the routed database of the run above, three scan_in paths miss
-  functional setup at SS, by up to 233.8 ps (scan_in[5] to the head of
-  chain 5). Hold repair put six delay cells, 359 ps at SS, on that path,
-  against about 240 ps of room under the 7-period budget. The other
-  heads pass by 2.7 ps or more.
+- Every scan_in path misses functional setup at SS, by up to 98.8 ps,
+  because the shift mode's hold repair, run on both corners at once,
+  puts more delay on it than that mode needs. Keeping that repair off
+  the scan_in paths and inserting only the delay measured at each corner
+  in a session of its own was not tried. The room found above (48.7 ps
+  of shift hold at FF) is close to the shortfall, so the two modes may
+  not both close with margin on these ports.
 - The simulation is two-state and without delays. Unknown values and
-  hold in the shift mode rest on timing analysis, and the shift-mode
-  slack of the routed database with extracted wires was not read here.
+  hold in the shift mode rest on timing analysis.
 - The order of the flops within a chain is not compared with the chain
   file. Two flops of one chain that traded places would pass.
 - The capture check is judged over a chain as a whole. A tenth of
   differing bits shows that scan_en reaches the chain, not that every
   flop takes its D.
 - The clock gate model is the project's own latch, not a kit model.
-- scan_en's slew is estimated from the placement. It was not read from
-  the routed wires.
-- The final stage was not run in ``build/flow-scan``. The routed
-  netlist that was simulated is the one the final views are written
-  from.
+- ``make scan-shift-final`` was not run on the layout of commit 5057026.
+- The scan_en slews of section 13.2 and the band arrivals of section
+  13.3 were read in sessions outside the project's scripts, which no
+  make target repeats.
