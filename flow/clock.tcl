@@ -352,7 +352,10 @@ dict for {macro terms} $macro_nets {
     set feed [[input_term [net_driver $best]] getNet]
     set upper [net_driver $feed]
     if {$upper ne "" && [is_clock_buffer $upper]} { set feed [[input_term $upper] getNet] }
-    set net  [add_buffer [string map {\\ {}} $macro]_clock $macro_clock_buffer $pin_x $pin_y $feed]
+    # The buffer's name keeps no bracket or dot of the hierarchy, which
+    # netlists and SPEF would escape differently
+    set buffer_name [string map {\\ {} \[ _ \] _ . _} $macro]_clock
+    set net  [add_buffer $buffer_name $macro_clock_buffer $pin_x $pin_y $feed]
     foreach term $terms { $term connect $net }
 }
 
