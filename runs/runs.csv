@@ -16,3 +16,11 @@ place-14,2026-12-24,712017b,31e4fe3,place,23.4,0.0,-35.5,30.9,23.4,0,not routed,
 cts-01,2026-12-24,712017b,c3a6471,cts,-109.1,not read,0.5,11.0,-109.1,not run,not routed,13177.0,97144,74936,59.3,12_clock_tree.rst
 cts-02,2026-12-24,712017b,ef74dbd,cts,-41.4,not read,-2.3,15.6,-41.4,not run,not routed,13158.5,96190,74936,59.3,12_clock_tree.rst
 cts-03,2026-12-24,712017b,b697df0,cts,-46.1,not read,5.3,25.6,-46.1,not run,not routed,13124.3,95631,74936,59.3,12_clock_tree.rst
+route-01,2026-12-24,712017b,b3c322b,route,-31.3,not read,-131.3,0.4,-34.3,0,0,13406.2,100066,74936,59.3,13_routing.rst
+route-02,2026-12-24,712017b,f05435f,route,-82.9,not read,-31.5,3.3,-82.9,0,0,13957.4,108273,74936,59.3,13_routing.rst
+cts-04,2026-12-24,712017b,ecc477a,route,-31.3,not read,-131.3,0.4,-34.3,0,0,13406.2,100066,74936,59.3,14_tx_window.rst
+cts-05,2026-12-24,712017b,eddee13,route,not read,not read,not read,not read,-99.5,0,0,not read,not read,74936,59.3,14_tx_window.rst
+cts-06,2026-12-24,712017b,1f6cf3e,route,not read,not read,not read,not read,-22.8,0,0,not read,not read,74936,59.3,14_tx_window.rst
+route-03,2026-12-24,27a25ad,c8063fc,route,-220.6,not read,-42.9,-233.8,-42.9,0,0,14043.9,108444,76100,not read,13_routing.rst
+route-04,2026-12-24,27a25ad,38bf125,route,-45.3,not read,-37.2,1.0,-45.3,0,0,13743.1,104070,76100,not read,13_routing.rst
+route-05,2026-12-24,27a25ad,89c193f,route,-48.3,not read,-37.9,2.0,-48.3,0,0,13873.9,106153,76100,not read,13_routing.rst

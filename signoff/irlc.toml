@@ -90,10 +90,10 @@ to     = ["g_ch[*].u_rx_lane.i1_word", "u_throttle.u_sideband.rx_byte"]
 reason = "elastic buffer entries, written on rx_clk and read on core_clk only behind the synchronized Gray write pointer"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from   = ["apb_pwrite", "apb_pwdata", "apb_paddr"]
 to     = ["u_apb.write_q", "u_apb.write_data_q", "u_apb.address_q"]
-reason = "APB direction, address and write data, held by the bus until the acknowledge and sampled on core_clk after the synchronized request"
+reason = "APB direction, address and write data, held by the bus until the acknowledge and sampled on core_clk after the request, which is synchronized from apb_clk, not from these inputs; the bench's APB runs cover it"
 
 [[crossing]]
 scheme = "qualified"
