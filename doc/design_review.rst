@@ -129,3 +129,34 @@ L-1     The clock report of the placed trees (run     medium    The monitor's co
                                                                 (9).                                            in synthesis. The clock report of the placed
                                                                                                                 trees is not yet rerun.
 ======  ============================================  ========  ==============================================  ==============================================
+
+5 Covers run on the routed layout
+=================================
+
+The layout covers that the tables above mark as not yet run have run on
+the routed layout of route-05 (flow 89c193f, RTL 27a25ad). The table
+gives each result, from the whole sign-off run of route-05 and the
+project's checks on the same database (runs/13_routing.rst).
+
+======  ==============================================================================
+Item    Result on route-05
+======  ==============================================================================
+DR-5    Shift-mode sign-off timing passes at SS, TT and FF, and the scan shift
+        simulation of the routed netlist passes on all 16 chains.
+DR-7    Not met. The lnk_tx output setup misses by 48.3, 37.4 and 27.9 ps at SS,
+        TT and FF, and output hold by 37.9 ps at SS. The output registers stay
+        within 19.8 ps of each other at SS (clock report); the window is taken
+        by derates on the unshared register branch and tx_clk chain (listed in
+        signoff/pending).
+DR-8    The macros stand upright; the floorplan check passes in CI, and detailed
+        routing ends with no violation once M5 is blocked over each SRAM pin
+        edge (run record Routing, section 2).
+DR-9    Not met at the latest pins. core_clk skew is 112.7 ps at SS and 83.5 ps
+        at FF over all flops and SRAM clock pins, against 60 ps, most regions
+        holding 11 to 33 ps; sign-off's clocks check passes (listed in
+        signoff/pending).
+DR-10   Met. Static drop 1.93% on VDD and 2.34% on VSS against 3%, from sign-off's
+        ir check with the supply fed at the M9 pin shapes.
+L-1     Met. 11,240 of 12,973 core_clk flops (86.6%) behind the 32 regional gates,
+        counted in the final netlist by the clock report.
+======  ==============================================================================
