@@ -99,3 +99,19 @@ max    = 6
 [[goal]]
 figure = "bench_inbound_latency_cycles"
 max    = 10
+
+# A channel change, started by either side, ends within 400 cycles
+[[goal]]
+figure = "bench_change_cycles"
+max    = 400
+
+[[goal]]
+figure = "bench_mirror_change_cycles"
+max    = 400
+
+# Outline at the 60% starting utilization of the frozen RTL: standard
+# cells and SRAMs of the first floorplan over 60% give the core, and the
+# die adds its margin (116.856 x 303.21 um, 35,432 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 35500
