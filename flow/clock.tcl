@@ -77,6 +77,17 @@ proc add_buffer {name master x y net} {
     return $out
 }
 
+proc is_clock_buffer {inst} {
+    regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    return ""
+}
+
 proc move_term {term net} {
     $term disconnect
     $term connect $net
@@ -103,14 +114,20 @@ proc grow_tree {tree x low high net} {
 
 set core_net [$block findNet core_clk]
 set gates    {}
+set tx_gates {}
 set muxes    {}
 set forward  ""
 set ungated  {}
+set sideband {}
 foreach term [$core_net getITerms] {
     set inst   [$term getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* $master] && [string match *u_cg_tx* [$inst getName]]} {
+        lappend tx_gates $inst
+    } elseif {[string match ICG* $master]} {
         lappend gates $inst
+    } elseif {[string match u_throttle.u_sideband.lnk_tx_sb* [$inst getName]]} {
+        lappend sideband $term
     } elseif {[string match *clk_mux* [$inst getName]]} {
         lappend muxes $term
     } elseif {[string match INV* $master]} {
@@ -119,9 +136,11 @@ foreach term [$core_net getITerms] {
         lappend ungated $term
     }
 }
-if {[llength $gates] != 4 * $channels} { error "clock: found [llength $gates] regional gates, planned [expr {4 * $channels}]" }
+if {[llength $gates] + [llength $tx_gates] != 4 * $channels} { error "clock: found [expr {[llength $gates] + [llength $tx_gates]}] regional gates, planned [expr {4 * $channels}]" }
+if {[llength $tx_gates] != $channels} { error "clock: found [llength $tx_gates] transmit-lane gates, planned $channels" }
+if {[llength $sideband] != 8} { error "clock: found [llength $sideband] lnk_tx_sb registers, planned 8" }
 if {$forward eq ""} { error "clock: no tx_clk forwarding inverter on core_clk" }
-puts "clock: [llength $gates] gates, [llength $ungated] ungated core_clk sinks"
+puts "clock: [llength $gates] gates, [llength $tx_gates] transmit-lane gates, [llength $ungated] ungated core_clk sinks"
 
 # The enable flop of a gate, and the inverter between them
 proc enable_cells {gate} {
@@ -160,6 +179,11 @@ set spine_top $net
 
 set west_taps [grow_tree core_tree $centre_x     0 $channels $spine_top]
 set east_taps [grow_tree east_tree $clock_east_x 0 $channels $spine_top]
+
+# The transmit tree runs along the link column. tx_clk leaves its root,
+# so every delay that balances the transmit lanes is padded above it.
+set tx_taps [grow_tree tx_tree $tx_tree_x 0 $channels $spine_top]
+set tx_root [$block findInst tx_tree_0_$channels]
 
 # South band, a sibling of the tap of stripes 0 and 1
 set band_feed [$block findNet core_tree_0_4_net]
@@ -229,6 +253,120 @@ foreach gate $gates {
 foreach {term gated} $macro_pins { $term disconnect }
 puts "clock: [expr {[llength $macro_pins] / 2}] SRAM clock pins held back"
 
+# ----------------------------------------------------------------------
+# Transmit lanes and sideband
+# ----------------------------------------------------------------------
+# Each transmit-lane gate stands beside its tap. Below it a driver and
+# four leaf buffers in the link column clock the lane's output registers,
+# split by height, and a second buffer takes the rest of the lane to the
+# tree builder. The sideband's output registers hang on the lowest tap
+# through a buffer in place of a gate.
+
+proc channel_of {inst} {
+    if {![regexp {g_ch\\?\[(\d+)\\?\]} [$inst getName] -> c]} { error "clock: no channel in [$inst getName]" }
+    return $c
+}
+
+proc hang_in_groups {terms count prefix x driver_net} {
+    global tx_leaf_buffer
+    set sorted [lsort -real -index 1 [lmap term $terms { list $term [lindex [inst_xy [$term getInst]] 1] }]]
+    set total [llength $sorted]
+    for {set k 0} {$k < $count} {incr k} {
+        set group [lrange $sorted [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+        if {![llength $group]} continue
+        set y   [median [lmap entry $group { lindex $entry 1 }]]
+        set net [add_buffer ${prefix}_$k $tx_leaf_buffer $x $y $driver_net]
+        foreach entry $group { move_term [lindex $entry 0] $net }
+    }
+}
+
+set tx_logic_nets {}
+foreach gate $tx_gates {
+    set c     [channel_of $gate]
+    set gated [[$gate findITerm GCLK] getNet]
+    set y     [expr {[stripe_y $c] + $stripe_height / 2}]
+    place_at $gate [expr {$tx_tree_x - 2.0}] $y
+    $gate swapMaster [find_master $tx_gate_cell]
+    set offset 1.0
+    foreach cell [enable_cells $gate] {
+        place_at $cell [expr {$tx_tree_x - 2.0 - $offset}] $y
+        set offset [expr {$offset + 1.0}]
+    }
+    move_term [$gate findITerm CLK] [dict get $tx_taps $c]
+
+    set words {}
+    set logic {}
+    foreach term [$gated getITerms] {
+        if {![$term isInputSignal]} continue
+        if {[string match *u_tx_lane.lnk_word* [[$term getInst] getName]]} {
+            lappend words $term
+        } else {
+            lappend logic $term
+        }
+    }
+    set word_net [add_buffer tx_word_$c $clock_buffer $tx_word_x $y $gated]
+    hang_in_groups $words $tx_word_leaves tx_word_${c} $tx_word_x $word_net
+    set logic_net [add_buffer tx_logic_$c $clock_buffer [expr {$tx_tree_x - 3.0}] $y $gated]
+    foreach term $logic { move_term $term $logic_net }
+    dict set tx_logic_nets $c $logic_net
+    dict set tx_word_nets  $c $word_net
+}
+
+set sideband_y   [median [lmap term $sideband { lindex [inst_xy [$term getInst]] 1 }]]
+set sideband_net [add_buffer tx_sideband $clock_buffer $tx_word_x [expr {($sideband_y + [stripe_y 1]) / 2}] [dict get $tx_taps 0]]
+hang_in_groups $sideband 1 tx_sideband_leaf $tx_word_x $sideband_net
+puts "clock: transmit tree with $channels lanes of $tx_word_leaves output leaves, sideband on its own buffer"
+
+# Each lnk_tx output and tx_clk itself get the same port buffer, so that
+# the outputs change together and the clock's last stage scales with them
+set resized 0
+foreach port [get_ports {lnk_tx_data* lnk_tx_sb* tx_clk}] {
+    set driver [net_driver [[$block findBTerm [get_name $port]] getNet]]
+    if {$driver eq "" || ![is_clock_buffer $driver]} { error "clock: [get_name $port] has no port buffer" }
+    $driver swapMaster [find_master $link_output_buffer]
+    $driver setDoNotTouch 1
+    incr resized
+}
+puts "clock: $resized lnk_tx and tx_clk port buffers set to $link_output_buffer"
+
+# Every lnk_tx register drives its own inverter of one cell and, through
+# it, the port buffer. Any other load, and a scan successor out of reach,
+# moves behind a buffer, so that every output sees the same stage.
+set isolated 0
+set stage_cells {}
+foreach port [get_ports {lnk_tx_data* lnk_tx_sb*}] {
+    set buffer   [net_driver [[$block findBTerm [get_name $port]] getNet]]
+    set inverter [net_driver [[input_term $buffer] getNet]]
+    if {$inverter eq "" || ![string match INV* [[$inverter getMaster] getName]]} { error "clock: [get_name $port] has no output inverter" }
+    set register [net_driver [[input_term $inverter] getNet]]
+    if {$register eq "" || ![string match SDF* [[$register getMaster] getName]]} { error "clock: [get_name $port] has no output register" }
+    $register swapMaster [find_master $link_output_register]
+    $inverter swapMaster [find_master $link_output_inverter]
+    lappend stage_cells $register $inverter
+    set output [[input_term $inverter] getNet]
+    set others {}
+    foreach term [$output getITerms] {
+        if {![$term isInputSignal] || [$term getInst] eq $inverter} continue
+        if {[[$term getMTerm] getName] eq "SI"} {
+            lassign [inst_xy $register] x0 y0
+            lassign [inst_xy [$term getInst]] x1 y1
+            if {abs($x1 - $x0) + abs($y1 - $y0) <= $link_scan_reach} continue
+        }
+        lappend others $term
+    }
+    if {![llength $others]} continue
+    lassign [inst_xy $register] x y
+    set inst [odb::dbInst_create $block [find_master $link_load_buffer] link_load_$isolated]
+    place_at $inst $x $y
+    [input_term $inst] connect $output
+    set net [odb::dbNet_create $block link_load_${isolated}_net]
+    [output_term $inst] connect $net
+    foreach term $others { move_term $term $net }
+    incr isolated
+}
+foreach cell $stage_cells { $cell setDoNotTouch 1 }
+puts "clock: lnk_tx registers set to $link_output_register, inverters to $link_output_inverter, $isolated registers' other loads buffered"
+
 # Ungated sinks by stripe
 foreach term $ungated {
     lassign [inst_xy [$term getInst]] x y
@@ -248,6 +386,7 @@ foreach term $muxes { move_term $term $band_net }
 # flops join stripe 0.
 
 set rx_mux    [$block findInst u_rx_clk_mux.u_ao]
+$rx_mux swapMaster [find_master $rx_mux_cell]
 set rx_root   [[output_term $rx_mux] getNet]
 set rx_pin_y  [expr {$core_y0 + $core_height / 2 - 0.64}]
 place_at $rx_mux [expr {$core_x1 - 2.0}] $rx_pin_y
@@ -256,12 +395,11 @@ foreach term [$rx_root getITerms] {
     if {[$term isInputSignal]} { lappend rx_sinks $term }
 }
 set rx_taps [grow_tree rx_tree $rx_spine_x 0 $channels $rx_root]
-set capture_x [expr {$core_x1 - $link_column / 2}]
 set rx_nets {}
 for {set c 0} {$c < $channels} {incr c} {
     set tap [dict get $rx_taps $c]
     set y   [expr {[stripe_y $c] + $stripe_height / 2}]
-    dict set rx_nets capture $c [add_buffer rx_capture_$c $clock_buffer $capture_x $y $tap]
+    dict set rx_nets capture $c [add_buffer rx_capture_$c $clock_buffer [expr {$core_x1 - $link_column - 0.8}] $y $tap]
     dict set rx_nets lane    $c [add_buffer rx_lane_$c    $clock_buffer $rx_spine_x $y $tap]
 }
 foreach term $rx_sinks {
@@ -273,13 +411,24 @@ foreach term $rx_sinks {
     move_term $term [dict get $rx_nets $kind $c]
 }
 
+# The capture registers of a stripe hang on leaf buffers in the column,
+# as the transmit lane's output registers do, for a short insertion
+set capture_x [expr {$core_x1 - $link_column - 0.8}]
+dict for {c net} [dict get $rx_nets capture] {
+    set terms {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { lappend terms $term }
+    }
+    hang_in_groups $terms $tx_word_leaves rx_capture_${c} $capture_x $net
+}
+
 # ----------------------------------------------------------------------
 # Trees below the taps and gates
 # ----------------------------------------------------------------------
 
 set apb_root [[output_term [$block findInst u_apb_clk_mux.u_ao]] getNet]
-set tree_nets [concat [dict values $ungated_nets] $gated_nets [dict values [dict get $rx_nets capture]] \
-    [dict values [dict get $rx_nets lane]] [list $apb_root]]
+set tree_nets [concat [dict values $ungated_nets] $gated_nets [dict values [dict get $rx_nets lane]] \
+    [dict values $tx_logic_nets] [list $apb_root]]
 set tree_names [lmap net $tree_nets { $net getName }]
 
 detailed_placement
@@ -297,10 +446,6 @@ clock_tree_synthesis -clk_nets $tree_names -buf_list $clock_tree_cells -root_buf
 # Each SRAM's clock pins join the last level of its region's register
 # tree, rather than a tree of their own.
 
-proc is_clock_buffer {inst} {
-    regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
-
 # Nets of the tree below net that drive registers
 proc leaf_nets {net} {
     set leaves {}
@@ -316,13 +461,6 @@ proc leaf_nets {net} {
     }
     if {$feeds_register} { lappend leaves $net }
     return $leaves
-}
-
-proc net_driver {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { return [$term getInst] }
-    }
-    return ""
 }
 
 # A buffer at each SRAM's clock pins, fed from the tree above the nearest
@@ -346,12 +484,8 @@ dict for {macro terms} $macro_nets {
             set best_distance $distance
         }
     }
-    # The SRAM's own buffer and wire to its pins took about 40 ps more than
-    # a leaf level on routed wires, so it hangs two levels above the leaf
-    # where the tree is that deep
+    # The SRAM's buffer stands at leaf depth, beside the leaf buffers
     set feed [[input_term [net_driver $best]] getNet]
-    set upper [net_driver $feed]
-    if {$upper ne "" && [is_clock_buffer $upper]} { set feed [[input_term $upper] getNet] }
     # The buffer's name keeps no bracket or dot of the hierarchy, which
     # netlists and SPEF would escape differently
     set buffer_name [string map {\\ {} \[ _ \] _ . _} $macro]_clock
@@ -435,9 +569,19 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     dict for {name term} $branches {
         dict set means $name [mean_arrival [sinks_below [[output_term [$term getInst]] getNet]] max]
     }
-    set slowest [tcl::mathfunc::max {*}[dict values $means]]
-    set fastest [tcl::mathfunc::min {*}[dict values $means]]
-    puts [format "clock: padding round %d, branch means %.1f to %.1f ps at SS" $round $fastest $slowest]
+    set word_means {}
+    set words {}
+    dict for {c net} $tx_word_nets {
+        set pins [sinks_below $net]
+        dict set word_means $c [mean_arrival $pins max]
+        set words [concat $words $pins]
+    }
+    set word_mean [mean_arrival $words max]
+    set slowest [tcl::mathfunc::max $word_mean {*}[dict values $means]]
+    set fastest [tcl::mathfunc::min $word_mean {*}[dict values $means]]
+    set slowest_name [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+    puts [format "clock: padding round %d, branch means %.1f to %.1f ps at SS (slowest %s), lnk_tx registers %.1f ps" \
+        $round $fastest $slowest $slowest_name $word_mean]
     set added 0
     dict for {name term} $branches {
         set count [expr {int(($slowest - [dict get $means $name]) / $pad_delay + 0.25)}]
@@ -445,6 +589,42 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
             pad_term $term $count
             incr added $count
         }
+    }
+
+    # The transmit tree's root, shared with tx_clk
+    set count [expr {int(($slowest - $word_mean) / $pad_delay + 0.25)}]
+    if {$count > 0} {
+        pad_term [input_term $tx_root] $count
+        incr added $count
+    }
+
+    # The rest of each lane against its output registers. Where the rest
+    # of some lane is later, every lane's output registers wait for the
+    # latest by the same count of pads, so that the lanes stay alike. That
+    # lengthens the unshared part of the lnk_tx window.
+    set logic_means {}
+    set lag 0.0
+    dict for {c net} $tx_logic_nets {
+        dict set logic_means $c [mean_arrival [sinks_below $net] max]
+        set lag [expr {max($lag, [dict get $logic_means $c] - [dict get $word_means $c])}]
+    }
+    set word_pads [expr {int($lag / $pad_delay + 0.25)}]
+    dict for {c net} $tx_logic_nets {
+        if {$word_pads > 0} {
+            pad_term [input_term [net_driver [dict get $tx_word_nets $c]]] $word_pads
+            incr added $word_pads
+        }
+        set lead  [expr {[dict get $word_means $c] + $word_pads * $pad_delay - [dict get $logic_means $c]}]
+        set count [expr {int($lead / $pad_delay + 0.25)}]
+        if {$count > 0} {
+            pad_term [input_term [net_driver $net]] $count
+            incr added $count
+        }
+    }
+    set count [expr {int(($word_mean - [mean_arrival [sinks_below $sideband_net] max]) / $pad_delay + 0.25)}]
+    if {$count > 0} {
+        pad_term [input_term [net_driver $sideband_net]] $count
+        incr added $count
     }
     if {!$added} break
     detailed_placement
@@ -454,6 +634,35 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     set last [$block findInst clock_pad_[expr {$pad_count - 1}]]
     set pad_delay [expr {max(5.0, [pin_arrival [output_term $last] max] - [pin_arrival [input_term $last] max])}]
     puts [format "clock: %d pad cells added, %.1f ps each at SS" $added $pad_delay]
+}
+
+# ----------------------------------------------------------------------
+# SRAM clock pins against their region
+# ----------------------------------------------------------------------
+# An SRAM's clock pins load its buffer unlike a leaf's registers, so each
+# buffer is padded until the pins meet the mean of the region's registers.
+
+for {set round 1} {$round <= 2} {incr round} {
+    set added  0
+    set offsets {}
+    dict for {macro terms} $macro_nets {
+        set registers {}
+        foreach term [sinks_below [dict get $macro_gated $macro]] {
+            if {![[[$term getInst] getMaster] isBlock]} { lappend registers $term }
+        }
+        set offset [expr {[mean_arrival $registers max] - [mean_arrival $terms max]}]
+        lappend offsets $offset
+        set count [expr {int($offset / $pad_delay + 0.25)}]
+        if {$count > 0} {
+            pad_term [input_term [net_driver [[lindex $terms 0] getNet]]] $count
+            incr added $count
+        }
+    }
+    puts [format "clock: SRAM round %d, pins %.1f to %.1f ps before their region at SS, %d pad cells added" \
+        $round [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $added]
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------
@@ -491,25 +700,13 @@ puts [format "clock: rx_clk test mux fed from the east root, %d pad cells, tree 
 # ----------------------------------------------------------------------
 # tx_clk branch
 # ----------------------------------------------------------------------
-# tx_clk leaves the root of the east tree for the forwarding inverter
-# beside the tx_clk pin. flow/clock_tx.tcl puts the delay chain between
-# them, timing one corner a session.
-
-# Each lnk_tx output and tx_clk itself get the same port buffer, so that
-# the outputs change together and the clock's last stage scales with them
-set resized 0
-foreach port [get_ports {lnk_tx_data* lnk_tx_sb* tx_clk}] {
-    set driver [net_driver [[$block findBTerm [get_name $port]] getNet]]
-    if {$driver eq "" || ![is_clock_buffer $driver]} { error "clock: [get_name $port] has no port buffer" }
-    $driver swapMaster [find_master $link_output_buffer]
-    $driver setDoNotTouch 1
-    incr resized
-}
-puts "clock: $resized lnk_tx and tx_clk port buffers set to $link_output_buffer"
+# tx_clk leaves the root of the transmit tree for the forwarding
+# inverter beside the tx_clk pin. flow/clock_tx.tcl puts the delay chain
+# between them, timing one corner a session.
 
 set tx_pin_y [expr {$core_y0 + $core_height / 2 + 0.64}]
 place_at $forward [expr {$core_x1 - 2.0}] $tx_pin_y
-move_term [input_term $forward] [$block findNet east_tree_0_8_net]
+move_term [input_term $forward] [[output_term $tx_root] getNet]
 $forward setDoNotTouch 1
 detailed_placement
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # clock_tx.tcl   tx_clk delay chain tracking the lnk_tx data path
 # ----------------------------------------------------------------------
-# The chain from the east tree root to the forwarding inverter is made of
+# The chain from the transmit tree root to the forwarding inverter is made of
 # clock buffers, which scale between corners least of the kit's cells
 # (about 1.6 from SS to FF, as the register branch does), and BUFx2 pads
 # that trim. Their counts give the largest least slack of the lnk_tx
@@ -31,7 +31,7 @@ set dbu     [$block getDbUnitsPerMicron]
 set outputs [get_ports {lnk_tx_data* lnk_tx_sb*}]
 
 # Stage kinds in chain order, each with its cell
-set root_net east_tree_0_8_net
+set root_net tx_tree_0_8_net
 set kinds [list [list buffer $clock_buffer] [list pad $clock_pad_cell]]
 
 # ----------------------------------------------------------------------
@@ -208,7 +208,7 @@ proc measure_fast {} {
 # checks and both corners is largest are built and measured again, until
 # they stay the same. A kind with no stage keeps the delay last measured.
 
-set counts {16 1}
+set counts {12 1}
 set limits {40 8}
 set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {

@@ -55,7 +55,19 @@ set rx_spine_x       108.0
 set clock_max_skew   30
 set clock_pad_rounds 4
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
-set link_output_buffer BUFx6f_ASAP7_75t_L
+set link_output_buffer BUFx12f_ASAP7_75t_SL
+set link_output_register SDFHx4_ASAP7_75t_SL
+set link_output_inverter INVx2_ASAP7_75t_SL
+set link_load_buffer BUFx2_ASAP7_75t_R
+
+# Transmit tree along the link column, and the output register leaves
+set tx_tree_x        106.0
+set tx_word_x        109.6
+set tx_word_leaves   6
+set tx_gate_cell     ICGx2_ASAP7_75t_SL
+set link_scan_reach  3.0
+set tx_leaf_buffer   BUFx12f_ASAP7_75t_SL
+set rx_mux_cell      AO22x2_ASAP7_75t_SL
 
 # Flops that have a scan twin, and the twin
 set scan_twins {
