@@ -257,10 +257,10 @@ puts "clock: [expr {[llength $macro_pins] / 2}] SRAM clock pins held back"
 # Transmit lanes and sideband
 # ----------------------------------------------------------------------
 # Each transmit-lane gate stands beside its tap. Below it a driver and
-# four leaf buffers in the link column clock the lane's output registers,
-# split by height, and a second buffer takes the rest of the lane to the
-# tree builder. The sideband's output registers hang on the lowest tap
-# through a buffer in place of a gate.
+# six leaf buffers in the link column clock the lane's output registers,
+# split by height. A copy of the gate on the same enable clocks the rest
+# of the lane from the trunk. The sideband's output registers hang on the
+# lowest tap through a buffer in place of a gate.
 
 proc channel_of {inst} {
     if {![regexp {g_ch\\?\[(\d+)\\?\]} [$inst getName] -> c]} { error "clock: no channel in [$inst getName]" }
@@ -280,7 +280,7 @@ proc hang_in_groups {terms count prefix x driver_net} {
     }
 }
 
-set tx_logic_nets {}
+set clone_gates {}
 foreach gate $tx_gates {
     set c     [channel_of $gate]
     set gated [[$gate findITerm GCLK] getNet]
@@ -306,10 +306,32 @@ foreach gate $tx_gates {
     }
     set word_net [add_buffer tx_word_$c $clock_buffer $tx_word_x $y $gated]
     hang_in_groups $words $tx_word_leaves tx_word_${c} $tx_word_x $word_net
-    set logic_net [add_buffer tx_logic_$c $clock_buffer [expr {$tx_tree_x - 3.0}] $y $gated]
+    dict set tx_word_nets $c $word_net
+
+    # A copy of the gate, on the same enable, clocks the rest of the lane
+    # from the trunk as any other region, so that the output registers
+    # need not wait for logic spread toward the outbound slices
+    set clone [odb::dbInst_create $block [$gate getMaster] tx_lane_gate_$c]
+    foreach pin {ENA SE} {
+        set net  [[$gate findITerm $pin] getNet]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$clone findITerm $pin] connect $net
+        $net setDoNotTouch $held
+    }
+    set logic_net [odb::dbNet_create $block tx_lane_gate_${c}_net]
+    $logic_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $logic_net
     foreach term $logic { move_term $term $logic_net }
-    dict set tx_logic_nets $c $logic_net
-    dict set tx_word_nets  $c $word_net
+    set xs [lmap term $logic { lindex [inst_xy [$term getInst]] 0 }]
+    set ys [lmap term $logic { lindex [inst_xy [$term getInst]] 1 }]
+    set clone_x [median $xs]
+    set clone_y [median $ys]
+    place_at $clone $clone_x $clone_y
+    set taps [expr {$clone_x > ($centre_x + $clock_east_x) / 2 ? $east_taps : $west_taps}]
+    [$clone findITerm CLK] connect [dict get $taps [stripe_of $clone_y]]
+    lappend gated_nets $logic_net
+    lappend clone_gates $clone
 }
 
 set sideband_y   [median [lmap term $sideband { lindex [inst_xy [$term getInst]] 1 }]]
@@ -428,7 +450,7 @@ dict for {c net} [dict get $rx_nets capture] {
 
 set apb_root [[output_term [$block findInst u_apb_clk_mux.u_ao]] getNet]
 set tree_nets [concat [dict values $ungated_nets] $gated_nets [dict values [dict get $rx_nets lane]] \
-    [dict values $tx_logic_nets] [list $apb_root]]
+    [list $apb_root]]
 set tree_names [lmap net $tree_nets { $net getName }]
 
 detailed_placement
@@ -542,7 +564,7 @@ proc mean_arrival {terms side} {
 }
 
 set branches {}
-foreach gate $gates {
+foreach gate [concat $gates $clone_gates] {
     dict set branches [$gate getName] [$gate findITerm CLK]
 }
 dict for {c net} $ungated_nets {
@@ -598,29 +620,7 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         incr added $count
     }
 
-    # The rest of each lane against its output registers. Where the rest
-    # of some lane is later, every lane's output registers wait for the
-    # latest by the same count of pads, so that the lanes stay alike. That
-    # lengthens the unshared part of the lnk_tx window.
-    set logic_means {}
-    set lag 0.0
-    dict for {c net} $tx_logic_nets {
-        dict set logic_means $c [mean_arrival [sinks_below $net] max]
-        set lag [expr {max($lag, [dict get $logic_means $c] - [dict get $word_means $c])}]
-    }
-    set word_pads [expr {int($lag / $pad_delay + 0.25)}]
-    dict for {c net} $tx_logic_nets {
-        if {$word_pads > 0} {
-            pad_term [input_term [net_driver [dict get $tx_word_nets $c]]] $word_pads
-            incr added $word_pads
-        }
-        set lead  [expr {[dict get $word_means $c] + $word_pads * $pad_delay - [dict get $logic_means $c]}]
-        set count [expr {int($lead / $pad_delay + 0.25)}]
-        if {$count > 0} {
-            pad_term [input_term [net_driver $net]] $count
-            incr added $count
-        }
-    }
+    # The sideband against the output registers
     set count [expr {int(($word_mean - [mean_arrival [sinks_below $sideband_net] max]) / $pad_delay + 0.25)}]
     if {$count > 0} {
         pad_term [input_term [net_driver $sideband_net]] $count

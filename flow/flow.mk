@@ -195,3 +195,11 @@ early: $(FLOW_BUILD)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# lnk_tx window budget, one corner a session
+tx-budget: $(FLOW_BUILD)/4_cts.odb
+	for corner in slow typical fast; do \
+	    CORNER=$$corner $(PNR_RUN) flow/tx_budget.tcl > $(LOG_DIR)/tx_budget_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/tx_budget_$$corner.log; exit 1; }; \
+	    grep -E "^tx budget" $(LOG_DIR)/tx_budget_$$corner.log; \
+	done

@@ -46,7 +46,7 @@ proc read_design_libraries {{corners {slow fast}} {extra_vts {}}} {
 
     define_corners {*}$corners
     foreach corner $corners {
-        set kit [dict get {slow SS fast FF} $corner]
+        set kit [dict get {slow SS typical TT fast FF} $corner]
         foreach lib [corner_libs $kit $vts] { read_liberty -corner $corner $lib }
         # The macro's only view is typical, which the SDC derates by 10%
         read_liberty -corner $corner $lib_dir/$macro_master.lib
