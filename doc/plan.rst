@@ -708,10 +708,61 @@ west edge, 15 fF on the east edge and 5 fF on the south edge.
 Inbound data changes 200 to 340 ps after rx_clk rises at the pins, so
 the capture registers stand in a column at the east edge on their own
 rx_clk spine, with an insertion delay below about 185 ps at SS, test
-mux included. tx_clk is core_clk inverted and leaves from the branch
-that clocks the transmit-lane output registers, delayed about 90 ps
-beyond the data path, so that outbound data changes about 250 ps after
-each tx_clk rise at SS and about 285 ps at FF (DR-7).
+mux included. tx_clk is core_clk inverted, and its branch is described
+below (DR-7, DR-11).
+
+The lnk_tx outputs must change 208 to 320 ps after each tx_clk rise at
+the pins, the window less the uncertainty. Let S be the delay from the
+point where tx_clk leaves the output registers' clock to an output pin,
+and C that from the same point to the tx_clk pin. Setup then needs
+0.95 C - 1.05 S of at least 20 ps and hold needs 1.05 C - 0.95 S of at
+most 132 ps, so the sum of setup and hold slack is 112 ps less a tenth
+of C + S and less the spread of S over the 1,104 outputs. The half
+period of the inverted clock gives 340 ps of the offset at every
+corner, and only C - S (about 76 ps) is left to the branch.
+
+S and C are therefore kept short and alike. A transmit tree of its own
+(tx tree) leaves the core_clk trunk at the middle of the stripe stack
+and runs along the link column to one tap for each pair of stripes.
+All delay that balances the transmit lanes against the rest of the
+block stands above the tree's root, on the path that both share. Each
+transmit-lane gate stands beside its tap, and below it one driver and
+six leaf buffers clock the lane's 137 output registers, which stand in
+the link column. A copy of the gate on the same enable and test pins
+clocks the rest of the lane from the nearest core_clk tap, so that the
+output registers never wait for logic that spreads toward the outbound
+slices. The sideband's eight output registers hang on the lowest tap
+through a buffer in place of a gate, padded to the lanes' arrival.
+Every output register is an SDFHx4 SLVT cell that drives one INVx2 SLVT
+inverter and, through it, a BUFx12f SLVT port buffer, and any other
+load on its output (a feedback term, or a scan successor more than
+3 um away) stands behind a buffer. tx_clk leaves the tree's root
+through a chain of clock buffers, the forwarding inverter and the same
+port buffer as the outputs. The chain is counted so that the least
+slack over SS and FF is largest.
+
+The table gives the budget at SS and FF from the kit's Liberty tables at
+the planned loads, with the mean of rise and fall.
+
+========================================  ==========  ==========
+Part of the path (ps)                     SS          FF
+========================================  ==========  ==========
+tx tree, two levels below the root        50          32
+Transmit-lane gate                        30          16
+Driver and leaf buffer                    35          23
+Output register, clock to QN              75          37
+Inverter and port buffer, to the pin      50          28
+S                                         240         136
+C (chain, inverter and port buffer)       316         202
+Sum of setup and hold slack, no spread    56          78
+========================================  ==========  ==========
+
+The budget leaves out the kit's early and late pin capacitances and the
+part of the common path's early-late difference that pessimism removal
+does not credit, and C - S shrinks from SS to FF because S carries
+wire delay that does not scale with the corner. On the built branch the
+sum at SS is about 3 ps, so the window is not met at SS and FF together
+(DR-11, and the run record on the transmit clock branch).
 
 Every crossing between asynchronous clocks has a maximum delay of one
 core period and no hold check. The crossings are the elastic buffer

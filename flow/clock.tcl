@@ -613,8 +613,8 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         }
     }
 
-    # The transmit tree's root, shared with tx_clk
-    set count [expr {int(($slowest - $word_mean) / $pad_delay + 0.25)}]
+    # The transmit tree's root, shared with tx_clk, to the nearest pad
+    set count [expr {int(($slowest - $word_mean) / $pad_delay + 0.5)}]
     if {$count > 0} {
         pad_term [input_term $tx_root] $count
         incr added $count

@@ -53,7 +53,7 @@ set clock_spine_step 80.0
 set clock_east_x     100.0
 set rx_spine_x       108.0
 set clock_max_skew   30
-set clock_pad_rounds 4
+set clock_pad_rounds 6
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set link_output_buffer BUFx12f_ASAP7_75t_SL
 set link_output_register SDFHx4_ASAP7_75t_SL
