@@ -7,7 +7,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_design_libraries slow $clock_vts
-read_db $build_dir/5_route.odb
+read_db $::env(ROUTED_DB)
 read_extra_layouts $clock_vts
 set ::clock_tree_built 1
 puts "check_route: sdc begin"

@@ -1,8 +1,450 @@
 # ----------------------------------------------------------------------
-# eco.tcl   changes on a routed irlc database, none yet
+# eco.tcl   SRAM clock pin padding on the routed irlc database
 # ----------------------------------------------------------------------
-# No routed database exists yet, so the stage stops at once.
+# CORNER names the session. The generated tx_clk mixes the latencies of
+# the corners loaded, so clock arrivals are measured one corner a session:
+# slow pads and routes 5_route into 5_3_eco, fast repairs hold and checks
+# 5_3_eco, and "slow fast" reports its slack as the route stage does.
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report.tcl
 
-error "eco: there is no routed database to change yet"
+set corners $::env(CORNER)
+set stage   5_3_eco
+
+# The fast session may check another database and its SPEF, unchanged
+set check_only [info exists ::env(ECO_CHECK_DB)]
+if {$corners eq "slow"} {
+    set database $build_dir/5_route.odb
+    set spef     $build_dir/5_route.spef
+} elseif {$check_only} {
+    set database $::env(ECO_CHECK_DB)
+    set spef     $::env(ECO_CHECK_SPEF)
+} else {
+    set database $build_dir/$stage.odb
+    set spef     $build_dir/$stage.spef
+}
+foreach file [list $database $spef] {
+    if {![file exists $file]} { error "eco: no $file" }
+}
+
+read_design_libraries $corners $clock_vts
+read_db $database
+read_extra_layouts $clock_vts
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_design_wires
+# The lnk_tx window is the clock report's, so slack here leaves those
+# ends out, as the route stage's does
+set_false_path -to [get_ports {lnk_tx_data* lnk_tx_sb*}]
+read_spef $spef
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# An SRAM's clock pin may arrive this much before or after the mean of
+# its region's flops. The smallest step of padding is about 15 ps at SS,
+# so every early pin can be brought inside the band.
+set eco_tolerance 10.0
+
+# ----------------------------------------------------------------------
+# Slack of the stage
+# ----------------------------------------------------------------------
+
+if {[llength $corners] > 1} {
+    report_corners $stage extracted
+    exit
+}
+
+# ----------------------------------------------------------------------
+# Clock latency of the core_clk pins
+# ----------------------------------------------------------------------
+# Latency is the midpoint of the early and late arrival, with derates, as
+# in the clock report.
+
+proc term_name {term} {
+    string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+proc latency {term} {
+    set pin [sta::find_pin [term_name $term]]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco: no timing pin [term_name $term]" }
+    set values {}
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+        if {$path eq "NULL" || $path eq ""} { error "eco: no clock arrival at [term_name $term]" }
+        lappend values [sta::time_sta_ui [$path arrival]]
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+
+# Flop and SRAM clock pins below a net, through buffers and gates
+proc sinks_below {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst   [$term getInst]
+        set master [$inst getMaster]
+        set name   [$master getName]
+        if {[regexp {^(BUF|HB)} $name]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} { set sinks [concat $sinks [sinks_below [$out getNet]]] }
+            }
+        } elseif {[string match ICG* $name]} {
+            if {[[$term getMTerm] getName] eq "CLK"} {
+                set sinks [concat $sinks [sinks_below [[$inst findITerm GCLK] getNet]]]
+            }
+        } elseif {[$master isBlock] || [regexp {^(SDF|DFF)} $name]} {
+            lappend sinks $term
+        }
+    }
+    return $sinks
+}
+
+proc region_of {term} {
+    if {[regexp {^g_ch\[(\d+)\]\.u_(ob_slice|ib_slice|tx_lane|rx_lane)\.} [term_name $term] -> c unit]} {
+        return "$unit $c"
+    }
+    return ungated
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# SRAM clock pins with their latency, their region's flop mean and the
+# core_clk mean over all pins, flops and SRAMs alike
+proc sram_pins {} {
+    set flops [dict create]
+    set srams {}
+    set all   {}
+    foreach term [sinks_below [[ord::get_db_block] findNet core_clk]] {
+        set value [latency $term]
+        lappend all $value
+        if {[[[$term getInst] getMaster] isBlock]} {
+            lappend srams $term $value
+        } else {
+            dict lappend flops [region_of $term] $value
+        }
+    }
+    if {![llength $srams]} { error "eco: no SRAM clock pins below core_clk" }
+    set core_mean [mean $all]
+    set rows {}
+    foreach {term value} $srams {
+        set region [region_of $term]
+        if {![dict exists $flops $region]} { error "eco: no flops in the region of [term_name $term]" }
+        lappend rows [list $term $region $value [mean [dict get $flops $region]] $core_mean]
+    }
+    return $rows
+}
+
+proc offset_row {row} {
+    lassign $row term region value region_mean core_mean
+    format "%-42s %-12s %8.1f %8.1f %8.1f" [term_name $term] $region $value \
+        [expr {$value - $region_mean}] [expr {$value - $core_mean}]
+}
+
+proc offset_range {rows} {
+    set offsets [lmap row $rows { expr {[lindex $row 2] - [lindex $row 3]} }]
+    format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
+}
+
+proc print_pins {file title rows} {
+    puts $file $title
+    puts $file [format "%-42s %-12s %8s %8s %8s" Pin Region Latency Region Core]
+    foreach row $rows { puts $file [offset_row $row] }
+    puts $file ""
+}
+
+proc output_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    error "eco: no output on [$inst getName]"
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    error "eco: no driver on [$net getName]"
+}
+
+# ----------------------------------------------------------------------
+# Placement and routing of changed cells
+# ----------------------------------------------------------------------
+# Every other cell is locked, so that only the changed ones move. The
+# wires of every net on a changed cell are destroyed and routed again.
+# The stage is saved with its extracted SPEF, which the session reads.
+
+proc route_changes {changed} {
+    global block stage report_dir build_dir platform_dir min_signal_layer max_signal_layer
+
+    set names [dict create]
+    foreach inst $changed { dict set names [$inst getName] 1 }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $names [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set nets [dict create]
+    foreach inst $changed {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/$stage.congestion.rpt
+
+    file delete $report_dir/$stage.drc.rpt
+    detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+        -output_drc $report_dir/$stage.drc.rpt -verbose 1
+    if {![file exists $report_dir/$stage.drc.rpt]} { error "eco: the router wrote no violation report" }
+    set file [open $report_dir/$stage.drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    puts "$stage: [dict size $nets] nets routed again, $violations router violations"
+
+    filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+
+    save_stage $stage
+
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$stage.spef
+    read_spef $build_dir/$stage.spef
+}
+
+# ----------------------------------------------------------------------
+# Fast session: hold and the check
+# ----------------------------------------------------------------------
+# A later SRAM clock takes its own delay off the hold slack of the SRAM's
+# inputs, which only FF shows. Each input of a padded SRAM with less than
+# the route stage's 5 ps of hold slack gets delay cells of the data cells'
+# Vt, the smallest that reaches it first. repair_timing is not used, as
+# it would also pad the scan inputs that read 3 to 5 ps of hold in a
+# session with FF alone, and that cost setup at SS.
+
+# Padded SRAMs are known by the name of the buffer at their pins
+proc padded {inst} {
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+        if {[regexp {_eco_buffer\d*$} [[[net_driver [$term getNet]] getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc hold_slack {pin_name} {
+    set paths [find_timing_paths -path_delay min -to [get_pins $pin_name]]
+    if {![llength $paths]} { return 1e9 }
+    get_property [lindex $paths 0] slack
+}
+
+if {$corners eq "fast" && !$check_only} {
+    set hold_margin 5.0
+    set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+                    HB4xp67_ASAP7_75t_R}
+    puts "$stage: before hold repair, FF alone, hold WNS [corner_slack fast min] ps"
+
+    remove_fillers
+    global_route -start_incremental
+
+    set hold_new {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![padded $inst]} continue
+        set base [string map {\\ {} \[ _ \] _ . _} [$inst getName]]
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+            set pin [term_name $term]
+            set count 0
+            while {[hold_slack $pin] < $hold_margin} {
+                if {[incr count] > 4} { error "eco: hold at $pin still under $hold_margin ps after 4 delay cells" }
+                set cell [insert_buffer -buffer_cell [lindex $hold_cells end] -load_pins [list $pin] \
+                    -buffer_name ${base}_eco_hold -net_name ${base}_eco_hold_net]
+                foreach master $hold_cells {
+                    replace_cell $cell $master
+                    if {[hold_slack $pin] >= $hold_margin} break
+                }
+                lappend hold_new [$block findInst [get_full_name $cell]]
+            }
+        }
+    }
+    puts "$stage: [llength $hold_new] hold cells added at padded SRAM inputs"
+    if {[llength $hold_new]} { route_changes $hold_new }
+}
+
+if {$corners eq "fast"} {
+    set rows [sram_pins]
+    set late {}
+    set padded_pins 0
+    foreach row $rows {
+        lassign $row term region value region_mean
+        set driver [[[net_driver [$term getNet]] getInst] getName]
+        if {![regexp {_eco_buffer\d*$} $driver]} continue
+        incr padded_pins
+        if {$value - $region_mean > $eco_tolerance} { lappend late $row }
+    }
+    set setup [corner_slack fast max]
+    set hold  [corner_slack fast min]
+    if {$setup eq "none" || $hold eq "none"} { error "eco: no timing paths at FF" }
+
+    set file [open $report_dir/$stage.fast.rpt w]
+    puts $file "corner    fast"
+    puts $file "database  $database"
+    puts $file "wires     SPEF $spef"
+    puts $file "tolerance $eco_tolerance ps"
+    puts $file ""
+    print_pins $file "SRAM clock pins in ps, latency and its offset from the region's flop mean and the core_clk mean" $rows
+    puts $file "setup WNS $setup ps, hold WNS $hold ps at FF alone"
+    with_output_to_variable paths { report_checks -path_delay min -group_path_count 10 -format end }
+    puts $file $paths
+    close $file
+
+    puts "$stage: FF SRAM pins [offset_range $rows] from their regions' flop means, $padded_pins pins padded"
+    puts "$stage: FF alone, setup WNS $setup ps, hold WNS $hold ps"
+    foreach row $late { puts "$stage: MISS late at FF [offset_row $row]" }
+    if {[llength $late]} { error "eco: [llength $late] padded SRAM clock pins arrive late at FF by more than $eco_tolerance ps" }
+    if {$hold < 0} { error "eco: hold WNS $hold ps at FF" }
+    puts "$stage: FF check passed"
+    exit
+}
+
+# ----------------------------------------------------------------------
+# Slow session: pins before the change
+# ----------------------------------------------------------------------
+
+set before [sram_pins]
+set before_setup [corner_slack slow max]
+set before_hold  [corner_slack slow min]
+puts "$stage: before, SS SRAM pins [offset_range $before] from their regions' flop means"
+puts "$stage: before, SS alone, setup WNS $before_setup ps, hold WNS $before_hold ps"
+
+# Both clock pins of an SRAM share its buffer, so the SRAM is padded
+# as a whole when either pin is early
+set early [dict create]
+foreach row $before {
+    lassign $row term region value region_mean
+    if {$region_mean - $value > $eco_tolerance} { dict set early [[$term getInst] getName] {} }
+}
+foreach row $before {
+    lassign $row term region value region_mean
+    set macro [[$term getInst] getName]
+    if {![dict exists $early $macro]} continue
+    dict lappend early $macro $term
+    dict set target $macro $region_mean
+}
+puts "$stage: [dict size $early] SRAMs early by more than $eco_tolerance ps"
+
+# ----------------------------------------------------------------------
+# Padding
+# ----------------------------------------------------------------------
+# A small cell cannot drive the SRAM's clock pins (50 fF) without a slow
+# edge, so each early SRAM gets a buffer of the tree's size at its pins,
+# and the clock stage's pad cells ahead of that buffer until its earliest
+# pin is within the tolerance. A pad cell adds about 15 ps at SS, so the
+# last one leaves the latest pin no more than about 5 ps late.
+
+remove_fillers
+global_route -start_incremental
+
+set pad_limit 8
+
+proc input_name {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} { return [term_name $term] }
+    }
+    error "eco: no input on [$inst getName]"
+}
+
+# New nets carry no parasitics until they are routed, so a pin's latency
+# is foreseen as that of the buffer's output plus the wire delay that the
+# SRAM's own buffer saw to the pin, since the new buffer takes its place
+proc foreseen {buffer wire_delays} {
+    set out [latency [output_term $buffer]]
+    set values [lmap delay $wire_delays { expr {$out + $delay} }]
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+set new_cells   {}
+set pad_summary {}
+dict for {macro terms} $early {
+    set aim  [dict get $target $macro]
+    set base [string map {\\ {} \[ _ \] _ . _} $macro]
+    set driver [[net_driver [[lindex $terms 0] getNet]] getInst]
+    set driver_latency [latency [output_term $driver]]
+    set wire_delays [lmap term $terms { expr {[latency $term] - $driver_latency} }]
+
+    # New cells start at the SRAM's own buffer, beside its pins
+    lassign [$driver getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [lmap term $terms { term_name $term }] \
+        -location $location -buffer_name ${base}_eco_buffer -net_name ${base}_eco_buffer_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend new_cells $buffer
+    set chain [list $macro_clock_buffer]
+
+    lassign [foreseen $buffer $wire_delays] earliest latest
+    while {$aim - $earliest > $eco_tolerance} {
+        if {[llength $chain] > $pad_limit} { error "eco: $macro still early after $pad_limit pad cells" }
+        set pad [insert_buffer -buffer_cell $clock_pad_cell -load_pins [list [input_name $buffer]] \
+            -location $location -buffer_name ${base}_eco_pad -net_name ${base}_eco_pad_net]
+        lappend new_cells [$block findInst [get_full_name $pad]]
+        set chain [linsert $chain 0 $clock_pad_cell]
+        lassign [foreseen $buffer $wire_delays] earliest latest
+    }
+    lappend pad_summary [list $macro [llength $chain] [expr {$earliest - $aim}] [expr {$latest - $aim}] $chain]
+}
+
+route_changes $new_cells
+
+# ----------------------------------------------------------------------
+# Slow session: pins after the change
+# ----------------------------------------------------------------------
+
+set after [sram_pins]
+set setup [corner_slack slow max]
+set hold  [corner_slack slow min]
+lassign [placed_cell_count] cells cell_area
+
+set late {}
+set still_early {}
+foreach row $after {
+    lassign $row term region value region_mean
+    if {![dict exists $early [[$term getInst] getName]]} continue
+    if {$value - $region_mean > $eco_tolerance} { lappend late $row }
+    if {$region_mean - $value > $eco_tolerance} { lappend still_early $row }
+}
+
+set file [open $report_dir/$stage.rpt w]
+puts $file "corner    slow"
+puts $file "database  $database"
+puts $file "tolerance $eco_tolerance ps"
+puts $file ""
+print_pins $file "SRAM clock pins in ps before the change, latency and its offset from the region's flop mean and the core_clk mean" $before
+puts $file "Cells added by SRAM, from the tree to the pins, with the offsets in ps that the session foresaw"
+foreach row $pad_summary { puts $file [format "%-42s %2d %6.1f %6.1f  %s" {*}$row] }
+puts $file ""
+print_pins $file "SRAM clock pins in ps after the change, on the extracted routes" $after
+puts $file "before: setup WNS $before_setup ps, hold WNS $before_hold ps at SS alone"
+puts $file "after:  setup WNS $setup ps, hold WNS $hold ps at SS alone"
+puts $file "placed cells $cells, [format %.1f $cell_area] um2"
+close $file
+
+set added [tcl::mathop::+ 0 {*}[lmap row $pad_summary { lindex $row 1 }]]
+puts "$stage: $added cells added at [llength $pad_summary] SRAMs"
+puts "$stage: SS SRAM pins [offset_range $after] from their regions' flop means"
+puts "$stage: SS alone, setup WNS $setup ps, hold WNS $hold ps"
+foreach row $still_early { puts "$stage: still early at SS [offset_row $row]" }
+foreach row $late { puts "$stage: MISS late at SS [offset_row $row]" }
+if {[llength $late]} { error "eco: [llength $late] padded SRAM clock pins arrive late at SS by more than $eco_tolerance ps" }

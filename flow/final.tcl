@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_design_libraries slow $clock_vts
-read_db $build_dir/5_route.odb
+read_db $::env(ROUTED_DB)
 read_extra_layouts $clock_vts
 set final_dir $::env(FINAL_DIR)
 

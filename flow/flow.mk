@@ -38,6 +38,11 @@ SYNTH_NETLIST := $(SYNTH_DIR)/irlc_synth.v
 LOG_DIR       := $(FLOW_BUILD)/logs
 FINAL_DIR     := $(FLOW_BUILD)/final
 
+# Last routed stage, which the final views and the checks read
+ROUTED_STAGE  := 5_3_eco
+ROUTED_DB     := $(FLOW_BUILD)/$(ROUTED_STAGE).odb
+ROUTED_LOG    := $(LOG_DIR)/$(ROUTED_STAGE).log
+
 export DESIGN_TOP FLOW_BUILD PLATFORM_DIR FLOW_VTS FLOW_SDC SHIFT_SDC DONT_USE_CELLS RTL_FILES THREADS
 export SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS MACRO_SLOW_LIB_FILES SYNTH_DIR SYNTH_NETLIST FLOW_HOOKS
 
@@ -50,7 +55,9 @@ INPUTS_cts       := $(FLOW_BUILD)/3_place.odb $(FLOW_TCL) flow/clock.tcl flow/cl
 INPUTS_grt       := $(FLOW_BUILD)/4_cts.odb $(FLOW_TCL) flow/route_global.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_shift     := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_TCL) flow/route_shift.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)
 INPUTS_route     := $(FLOW_BUILD)/5_1_shift.odb $(FLOW_TCL) flow/route.tcl flow/report.tcl $(FLOW_SDC)
-INPUTS_final     := $(FLOW_BUILD)/5_route.odb $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
+INPUTS_eco       := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl flow/report.tcl \
+                    $(FLOW_SDC)
+INPUTS_final     := $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
 .PHONY: synth floorplan place cts clock-report global-route route final eco picture route-picture \
@@ -75,7 +82,8 @@ $(FLOW_BUILD)/cts.inputs:       $(FLOW_BUILD)/3_place.odb
 $(FLOW_BUILD)/grt.inputs:       $(FLOW_BUILD)/4_cts.odb
 $(FLOW_BUILD)/shift.inputs:     $(FLOW_BUILD)/5_1_grt.odb
 $(FLOW_BUILD)/route.inputs:     $(FLOW_BUILD)/5_1_shift.odb
-$(FLOW_BUILD)/final.inputs:     $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/eco.inputs:       $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/final.inputs:     $(ROUTED_DB)
 
 # ----------------------------------------------------------------------
 # Stages
@@ -141,7 +149,7 @@ GDS_EMPTY     := fakeregfile.*
 
 $(FINAL_DIR)/irlc.def: $(FLOW_BUILD)/final.inputs
 	@mkdir -p $(FINAL_DIR)
-	FINAL_DIR=$(FINAL_DIR) $(PNR_RUN) flow/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -20 $(LOG_DIR)/6_final.log; exit 1; }
+	FINAL_DIR=$(FINAL_DIR) ROUTED_DB=$(ROUTED_DB) $(PNR_RUN) flow/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -20 $(LOG_DIR)/6_final.log; exit 1; }
 	@grep -E "^final" $(LOG_DIR)/6_final.log
 
 $(KLAYOUT_TECH): $(FINAL_DIR)/irlc.def
@@ -155,10 +163,26 @@ $(FINAL_DIR)/irlc.gds: $(FINAL_DIR)/irlc.def $(KLAYOUT_TECH)
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; rm -f $@; exit 1; }
 	@grep -iE "error|warn" $(LOG_DIR)/6_gds.log | head -5; ls -l $@
 
-# Stage not built yet, which stops with its reason
+# ----------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------
+# The SS session pads early SRAM clock pins and routes them, the FF
+# session repairs hold and checks the stage, and a session with both
+# corners reports its slack as the route stage does. A failed session
+# removes the database, so that the next call runs the stage again.
 
-eco:
-	$(PNR_RUN) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -3 $(LOG_DIR)/eco.log; exit 1; }
+eco: $(FLOW_BUILD)/5_3_eco.odb
+
+ECO_LOG := $(LOG_DIR)/5_3_eco.log
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
+	@rm -f $(ECO_LOG)
+	@for corners in slow fast "slow fast"; do \
+	    echo "CORNER=\"$$corners\" $(PNR_RUN) flow/eco.tcl"; \
+	    CORNER="$$corners" $(PNR_RUN) flow/eco.tcl >> $(ECO_LOG) 2>&1 \
+	        || { tail -20 $(ECO_LOG); rm -f $@; exit 1; }; \
+	done
+	@grep -E "^5_3_eco" $(ECO_LOG)
 
 # ----------------------------------------------------------------------
 # Views and checks
@@ -167,19 +191,20 @@ eco:
 picture: $(FLOW_BUILD)/3_place.odb
 	STAGE=3_place $(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
-route-picture: $(FLOW_BUILD)/5_route.odb
-	STAGE=5_route $(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
+route-picture: $(ROUTED_DB)
+	STAGE=$(ROUTED_STAGE) $(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
 
-# Constraints, macros, supply and wiring of the routed database
-check-route: $(FLOW_BUILD)/5_route.odb
-	$(PNR_RUN) flow/check_route.tcl > $(LOG_DIR)/5_3_check.log 2>&1 || { tail -20 $(LOG_DIR)/5_3_check.log; exit 1; }
-	python3 scripts/check_route.py --check-log $(LOG_DIR)/5_3_check.log --route-log $(LOG_DIR)/5_2_route.log \
-	    --pending signoff/pending
+# Constraints, macros, supply and wiring of the last routed stage
+check-route: $(ROUTED_DB)
+	ROUTED_DB=$(ROUTED_DB) $(PNR_RUN) flow/check_route.tcl > $(LOG_DIR)/check_route.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/check_route.log; exit 1; }
+	python3 scripts/check_route.py --check-log $(LOG_DIR)/check_route.log --route-log $(ROUTED_LOG) \
+	    --stage $(ROUTED_STAGE) --pending signoff/pending
 
 # The route check must fail on its bad inputs, naming each fault
 check-route-bad:
 	@out=$$(python3 scripts/check_route.py --check-log tests/route/check_bad.log \
-	    --route-log tests/route/route_bad.log --pending /dev/null 2>&1); status=$$?; echo "$$out"; \
+	    --route-log tests/route/route_bad.log --stage 5_route --pending /dev/null 2>&1); status=$$?; echo "$$out"; \
 	test $$status -ne 0 || { echo "check-route-bad: the check passed a bad input"; exit 1; }; \
 	for fault in "constraint matches nothing" "unconstrained end g_ch" "illegal macros" "unconnected supply" \
 	    "unrouted nets" "router violations" "negative slack at slow" "negative slack at fast"; do \

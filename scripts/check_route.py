@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--check-log", required=True)
     parser.add_argument("--route-log", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--stage", required=True, help="routed stage whose log is read, such as 5_route")
     args = parser.parse_args()
 
     with open(args.check_log) as log:
@@ -99,17 +100,20 @@ def main():
             misses.append(f"{count} {what}")
     print(f"check_route: {figure(lines, 'signal_nets')} signal nets, {figure(lines, 'macros')} macros")
 
-    # Router violations after repair
-    match = re.findall(r"^route_end: (\d+) markers left after repair", route, re.M)
+    # Router violations left by the stage's last route, after repair in
+    # the route stage and after each ECO route
+    stage = re.escape(args.stage)
+    match = re.findall(rf"^(?:route_end: (\d+) markers left after repair"
+                       rf"|{stage}: \d+ nets routed again, (\d+) router violations)$", route, re.M)
     if not match:
         sys.exit("check_route: no violation count in the route log")
-    violations = int(match[-1])
+    violations = int("".join(match[-1]))
     print(f"check_route: router violations {violations}")
     if violations and PENDING_KEYS["violations"] not in pending:
         misses.append(f"{violations} router violations, not in signoff/pending")
 
     # Slack of the routed stage at both corners
-    slacks = re.findall(r"^5_route: (slow|fast) setup WNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps", route, re.M)
+    slacks = re.findall(rf"^{stage}: (slow|fast) setup WNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps", route, re.M)
     if len(slacks) != 2:
         sys.exit("check_route: no slack of both corners in the route log")
     for corner, setup, hold in slacks:
