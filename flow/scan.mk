@@ -8,7 +8,7 @@ INPUTS_place += flow/scan.tcl
 
 SCAN_CHAINS    := $(FLOW_BUILD)/scan_chains.txt
 SCAN_SHIFT_DIR := $(FLOW_BUILD)/scan_shift
-SCAN_FINAL_DB  ?= $(FLOW_BUILD)/5_route.odb
+SCAN_FINAL_DB  ?= $(ROUTED_DB)
 SCAN_BROKEN_CHAIN ?= 5
 
 # Cell models come from the slow Liberty of every Vt, the clock cells' too
@@ -31,19 +31,19 @@ $(SCAN_SHIFT_DIR)/3_place.v: $(FLOW_BUILD)/3_place.odb scripts/scan_shift_netlis
 	    || { tail -20 $(LOG_DIR)/scan_shift_3_place.log; rm -f $@; exit 1; }
 	@grep -E "^scan_en tree" $(LOG_DIR)/scan_shift_3_place.log
 
-$(SCAN_SHIFT_DIR)/5_route.v: $(SCAN_FINAL_DB) scripts/scan_shift_netlist.tcl
+$(SCAN_SHIFT_DIR)/routed.v: $(SCAN_FINAL_DB) scripts/scan_shift_netlist.tcl
 	@mkdir -p $(@D)
-	STAGE_DB=$< NETLIST=$@ $(PNR_RUN) scripts/scan_shift_netlist.tcl > $(LOG_DIR)/scan_shift_5_route.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/scan_shift_5_route.log; rm -f $@; exit 1; }
-	@grep -E "^scan_en tree" $(LOG_DIR)/scan_shift_5_route.log
+	STAGE_DB=$< NETLIST=$@ $(PNR_RUN) scripts/scan_shift_netlist.tcl > $(LOG_DIR)/scan_shift_routed.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/scan_shift_routed.log; rm -f $@; exit 1; }
+	@grep -E "^scan_en tree" $(LOG_DIR)/scan_shift_routed.log
 
 # Shift through every chain of the placed netlist
 scan-shift: $(SCAN_SHIFT_DIR)/3_place.v
 	@$(SCAN_SHIFT_RUN) --netlist $< --work $(SCAN_SHIFT_DIR)/place > $(LOG_DIR)/scan_shift_place.log 2>&1; \
 	    status=$$?; cat $(LOG_DIR)/scan_shift_place.log; exit $$status
 
-# The same on the routed netlist, which the final views are written from
-scan-shift-final: $(SCAN_SHIFT_DIR)/5_route.v
+# The same on the last routed stage, which the final views are written from
+scan-shift-final: $(SCAN_SHIFT_DIR)/routed.v
 	@$(SCAN_SHIFT_RUN) --netlist $< --work $(SCAN_SHIFT_DIR)/final > $(LOG_DIR)/scan_shift_final.log 2>&1; \
 	    status=$$?; cat $(LOG_DIR)/scan_shift_final.log; exit $$status
 

@@ -8,11 +8,11 @@
 include tools/reset.mk
 
 CHECKS_BUILD  := build/checks
-CHECK_DB      ?= $(FLOW_BUILD)/5_route.odb
+CHECK_DB      ?= $(ROUTED_DB)
 FINAL_DEF     ?= $(FINAL_DIR)/irlc.def
 FINAL_NETLIST ?= $(FINAL_DIR)/irlc.v
 
-# The route stage's SPEF when there is one, else the clock report extracts
+# The stage's own SPEF when there is one, else the clock report extracts
 CHECK_SPEF    ?= $(wildcard $(basename $(CHECK_DB)).spef)
 
 CHECK_STAGE   := $(basename $(notdir $(CHECK_DB)))
