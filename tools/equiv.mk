@@ -8,7 +8,7 @@ EQUIV_DIR            := build/equiv
 EQUIV_SYNTH_NETLIST  ?= $(SYNTH_NETLIST)
 EQUIV_SYNTH_STAGES   ?= $(dir $(EQUIV_SYNTH_NETLIST))stages
 EQUIV_FINAL_NETLIST  ?= $(FINAL_DIR)/irlc.v
-EQUIV_ROUTE_DB       ?= $(FLOW_BUILD)/5_route.odb
+EQUIV_ROUTE_DB       ?= $(ROUTED_DB)
 EQUIV_ROUTE_NETLIST  := $(EQUIV_DIR)/netlists/irlc_route.v
 
 # Slow libraries of every Vt that the layout uses, and the SRAM
