@@ -96,8 +96,9 @@ tool runs each step. The project needs the installed sign-off command
 | `make test` | sign-off lock, design, bench, coverage and mutants checks (the test command) |
 | `make synth floorplan place cts` | synthesis, floorplan with power grid and scan flops, placement with scan chains, clock trees |
 | `make route` | global routing, shift-mode hold repair with both modes loaded, detailed routing |
-| `make final` | final DEF, netlists, SDC and the GDS merged with KLayout |
-| `make check-route` | constraints, macros, supply, wiring, router violations and slack of the routed database |
+| `make eco` | ECO stage on the routed database: early SRAM clock pins padded, hold at their inputs repaired |
+| `make final` | final DEF, netlists, SDC and the GDS merged with KLayout, from the ECO stage |
+| `make check-route` | constraints, macros, supply, wiring, router violations and slack of the ECO stage |
 | `make equiv-route` | equivalence of the routed netlist with the RTL, scan held off |
 | `make scan-shift`, `make scan-shift-final` | shift through every scan chain of the placed or routed netlist |
 | `make checks` | clock report of the routed database, SLVT share, utilization, four-state reset simulation |
@@ -106,9 +107,9 @@ tool runs each step. The project needs the installed sign-off command
 | `make model` | the Murphi protocol models (outside CI) |
 
 `.ci/run` runs the test command, the bad inputs of the route check, the
-flow at full size through detailed routing, the route check, the
-equivalence proof of the routed netlist, the scan shift simulation, the
-early sign-off run and the floorplan check. On a fresh clone of
+flow at full size through detailed routing and the ECO stage, the route
+check, the equivalence proof of the routed netlist, the scan shift
+simulation, the early sign-off run and the floorplan check. On a fresh clone of
 4393c2e it passed every step in about 18 minutes (test 206 s, flow
 392 s, equivalence 123 s, scan shift 203 s, early run 149 s). build/
 may be a link to a cache folder; every result rebuilds from the
