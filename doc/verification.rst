@@ -584,7 +584,7 @@ apb_prdata         apb_clk    left out as a data bus. Checked only under
 The run also fails when the outputs are already known at the first
 falling edge of core_clk, which would show that it does not start
 unknown, and when the read of ID does not complete. The RTL's own
-assertions are held off until rst_n rises (section 11.6).
+assertions are held off until rst_n rises (section 11.7).
 
 11.4 Results
 ------------
@@ -654,7 +654,28 @@ judge of the report    clock_slew_limit.sdc among the constraints      failed, s
                        in every outbound slice                         9.52 ns
 =====================  ==============================================  ==============================================
 
-11.6 Weaknesses and what is not checked
+11.6 ECO stage on the routed database
+-------------------------------------
+
+The ECO stage (``make eco``) pads the SRAM clock pins that arrive more
+than 10 ps before the mean of their region's flops at SS, and checks
+its own result. The SS session fails when a padded pin ends more than
+10 ps late on the extracted routes. A second session, with the FF
+libraries alone, repairs hold at the padded SRAMs' inputs and fails
+when a padded pin arrives more than 10 ps late at FF or when any hold
+slack at FF is negative. Latency is measured as in the clock report.
+The FF check was seen to fail on two bad inputs: the SS session's
+database before hold repair (hold -2.5 ps at an SRAM data input) and a
+copy with one SRAM's new buffer made a BUFx2 (33.7 ps late). Run
+eco-01 (run record SRAM clock pins padded on the routed database) took
+the stage of commit aadc95f over the routed database of flow commit
+670d93b. Its 26 padded pins ended
+-3.3 to +7.4 ps from their regions' means at SS and -18.8 to -1.0 ps
+at FF, and core_clk skew fell from 112.7 to 50.3 ps at SS and from 83.5
+to 45.5 ps at FF. A padded pin can stay early at FF because the wire
+that makes it early scales less between corners than the pad cells.
+
+11.7 Weaknesses and what is not checked
 ---------------------------------------
 
 The points below stand.

@@ -24,3 +24,4 @@ cts-06,2026-12-24,712017b,1f6cf3e,route,not read,not read,not read,not read,-22.
 route-03,2026-12-24,27a25ad,c8063fc,route,-220.6,not read,-42.9,-233.8,-42.9,0,0,14043.9,108444,76100,not read,13_routing.rst
 route-04,2026-12-24,27a25ad,38bf125,route,-45.3,not read,-37.2,1.0,-45.3,0,0,13743.1,104070,76100,not read,13_routing.rst
 route-05,2026-12-24,27a25ad,89c193f,route,-48.3,not read,-37.9,2.0,-48.3,0,0,13873.9,106153,76100,not read,13_routing.rst
+eco-01,2026-12-24,27a25ad,aadc95f on the route of 670d93b,eco,-56.3,not read,-43.3,2.0,-56.3,not read,0,13877.7,106192,76132,not read,16_routed_eco.rst
