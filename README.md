@@ -54,7 +54,7 @@ typical-only Liberty view (derated by 10%) and are estimates.
 | Hold slack, shift SS / TT / FF | >= 0 | +26.0 / +12.5 / +4.5 ps | route-05 |
 | core_clk insertion at SS | <= 380 ps | mean 377.6 ps, latest pin 411.6 ps | route-05, clock report |
 | core_clk insertion at FF | | mean 250.2 ps, latest pin 275.4 ps | route-05, clock report |
-| core_clk skew, SS / FF | <= 60 ps | 112.7 / 83.5 ps (regions 11 to 33 ps, most) | route-05, clock report |
+| core_clk skew, SS / FF | <= 60 ps | 50.3 / 45.5 ps after the ECO stage, 112.7 / 83.5 ps before it | eco-01 on the route of 670d93b, clock report |
 | rx_clk at capture, SS | <= 185 ps | 209.7 ps, skew 18.7 ps | route-05, clock report |
 | Regional gates, gated share | >= 16, >= 85% | 32 gates, 86.6% | route-05, clock report of the final netlist |
 | SLVT share | <= 32% | 1.6% of cells | route-05, make checks |
@@ -82,8 +82,8 @@ utilization; sign-off's DRC, LVS, routing, grid, placement, macros,
 clocks, electrical, constraint and gate-level simulation checks.
 
 Open: the rows of signoff/pending (the lnk_tx output window against
-tx_clk, core_clk insertion at the latest pin and skew, rx_clk insertion
-at the capture registers) and the section "Known weaknesses" below.
+tx_clk, core_clk insertion at the latest pin, rx_clk insertion at the
+capture registers) and the section "Known weaknesses" below.
 
 ## Building and testing
 
@@ -120,9 +120,10 @@ committed files.
 - The lnk_tx output window cannot be met at SS with any tx_clk chain
   of the kit's cells on this layout: setup and hold slack together are
   about -30 ps there (runs/14_tx_window.rst).
-- SRAM clock pins land 30 to 80 ps before their region's flops once
-  routed, where the placement estimate gave about 45 ps; a routed ECO
-  that pads them is the next step for skew.
+- The ECO stage pads early SRAM clock pins at SS. A pin whose lead comes
+  mostly from wire stays early at FF (18.8 ps at one SRAM in eco-01),
+  and SRAM pins that arrive late are not changed
+  (run record SRAM clock pins padded on the routed database).
 - The APB address, data and direction crossings are of the scheme
   "other" at sign-off, taken on their reason; the bench's APB runs
   cover them.
