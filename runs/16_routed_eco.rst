@@ -103,10 +103,10 @@ g_ch[7].u_ib_slice.u_hold.u_ram_hi   -25.8       +4.3        -22.2       -3.6   
 
 Each ECO route took about 5 s (37 nets after padding, 30 after the hold
 cells), and the whole stage 1 minute 24 seconds on 3 threads. A second
-run from the same inputs wrote the same DEF. A detailed
-route with -check_only over the whole design found no violation on
-either database, with the same 16 uncounted markers among cells and
-fill that the route stage reports.
+run from the same inputs wrote the same DEF. A check of the whole
+design by the router, in a session of its own that routed nothing,
+found no violation on either database, with the same 16 uncounted
+markers among cells and fill that the route stage reports.
 
 The latest pin (411.6 ps at SS, inbound slice 4) is not an SRAM pin,
 so insertion stays above its 380 ps limit, and the lnk_tx window reads
@@ -148,5 +148,6 @@ BUFx2 failed on its two pins, 33.1 and 33.7 ps late at FF.
   not run on 5_3_eco, so which figure it gives is open.
 - The stage was run on the base build alone. It was not run from a
   clean checkout in CI, and the whole sign-off run was not made.
-- The router's count covers each ECO route. finish_route, which the
-  route stage runs after repair, is not run after it.
+- The stage's router count is that of each ECO route. The route
+  stage's hook, which mends the last markers after repair, does not
+  run after it (tools README).
