@@ -54,7 +54,7 @@ typical-only Liberty view (derated by 10%) and are estimates.
 | Hold slack, shift SS / TT / FF | >= 0 | +26.0 / +12.5 / +4.5 ps | route-05 |
 | core_clk insertion at SS | <= 380 ps | mean 377.6 ps, latest pin 411.6 ps | route-05, clock report |
 | core_clk insertion at FF | | mean 250.2 ps, latest pin 275.4 ps | route-05, clock report |
-| core_clk skew, SS / FF | <= 60 ps | 112.7 / 83.5 ps (regions 11 to 33 ps, most) | route-05, clock report |
+| core_clk skew, SS / FF | <= 60 ps | 50.3 / 45.5 ps after the ECO stage, 112.7 / 83.5 ps before it | eco-01 on the route of 670d93b, clock report |
 | rx_clk at capture, SS | <= 185 ps | 209.7 ps, skew 18.7 ps | route-05, clock report |
 | Regional gates, gated share | >= 16, >= 85% | 32 gates, 86.6% | route-05, clock report of the final netlist |
 | SLVT share | <= 32% | 1.6% of cells | route-05, make checks |
@@ -82,8 +82,8 @@ utilization; sign-off's DRC, LVS, routing, grid, placement, macros,
 clocks, electrical, constraint and gate-level simulation checks.
 
 Open: the rows of signoff/pending (the lnk_tx output window against
-tx_clk, core_clk insertion at the latest pin and skew, rx_clk insertion
-at the capture registers) and the section "Known weaknesses" below.
+tx_clk, core_clk insertion at the latest pin, rx_clk insertion at the
+capture registers) and the section "Known weaknesses" below.
 
 ## Building and testing
 
@@ -96,8 +96,9 @@ tool runs each step. The project needs the installed sign-off command
 | `make test` | sign-off lock, design, bench, coverage and mutants checks (the test command) |
 | `make synth floorplan place cts` | synthesis, floorplan with power grid and scan flops, placement with scan chains, clock trees |
 | `make route` | global routing, shift-mode hold repair with both modes loaded, detailed routing |
-| `make final` | final DEF, netlists, SDC and the GDS merged with KLayout |
-| `make check-route` | constraints, macros, supply, wiring, router violations and slack of the routed database |
+| `make eco` | ECO stage on the routed database: early SRAM clock pins padded, hold at their inputs repaired |
+| `make final` | final DEF, netlists, SDC and the GDS merged with KLayout, from the ECO stage |
+| `make check-route` | constraints, macros, supply, wiring, router violations and slack of the ECO stage |
 | `make equiv-route` | equivalence of the routed netlist with the RTL, scan held off |
 | `make scan-shift`, `make scan-shift-final` | shift through every scan chain of the placed or routed netlist |
 | `make checks` | clock report of the routed database, SLVT share, utilization, four-state reset simulation |
@@ -106,9 +107,9 @@ tool runs each step. The project needs the installed sign-off command
 | `make model` | the Murphi protocol models (outside CI) |
 
 `.ci/run` runs the test command, the bad inputs of the route check, the
-flow at full size through detailed routing, the route check, the
-equivalence proof of the routed netlist, the scan shift simulation, the
-early sign-off run and the floorplan check. On a fresh clone of
+flow at full size through detailed routing and the ECO stage, the route
+check, the equivalence proof of the routed netlist, the scan shift
+simulation, the early sign-off run and the floorplan check. On a fresh clone of
 4393c2e it passed every step in about 18 minutes (test 206 s, flow
 392 s, equivalence 123 s, scan shift 203 s, early run 149 s). build/
 may be a link to a cache folder; every result rebuilds from the
@@ -119,9 +120,10 @@ committed files.
 - The lnk_tx output window cannot be met at SS with any tx_clk chain
   of the kit's cells on this layout: setup and hold slack together are
   about -30 ps there (runs/14_tx_window.rst).
-- SRAM clock pins land 30 to 80 ps before their region's flops once
-  routed, where the placement estimate gave about 45 ps; a routed ECO
-  that pads them is the next step for skew.
+- The ECO stage pads early SRAM clock pins at SS. A pin whose lead comes
+  mostly from wire stays early at FF (18.8 ps at one SRAM in eco-01),
+  and SRAM pins that arrive late are not changed
+  (run record SRAM clock pins padded on the routed database).
 - The APB address, data and direction crossings are of the scheme
   "other" at sign-off, taken on their reason; the bench's APB runs
   cover them.
