@@ -54,7 +54,7 @@ INPUTS_final     := $(FLOW_BUILD)/5_route.odb $(FLOW_TCL) flow/final.tcl $(FLOW_
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
 .PHONY: synth floorplan place cts clock-report global-route route final eco picture route-picture \
-        check-route check-route-bad check-floorplan early clean-flow FORCE
+        region-report check-route check-route-bad check-floorplan early clean-flow FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -169,6 +169,11 @@ picture: $(FLOW_BUILD)/3_place.odb
 
 route-picture: $(FLOW_BUILD)/5_route.odb
 	STAGE=5_route $(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
+
+# Spread of each clock region's flops in a saved stage (STAGE, 3_place)
+region-report:
+	$(PNR_RUN) flow/region_report.tcl > $(LOG_DIR)/regions.log 2>&1 || { tail -20 $(LOG_DIR)/regions.log; exit 1; }
+	@grep -E "^regions" $(LOG_DIR)/regions.log
 
 # Constraints, macros, supply and wiring of the routed database
 check-route: $(FLOW_BUILD)/5_route.odb
