@@ -21,11 +21,12 @@ set east_x [expr {$core_margin + $west_strip + 2 * (2 * $macro_width + $slice_ch
 # ----------------------------------------------------------------------
 # Flops by region
 # ----------------------------------------------------------------------
-# A region is one slice or lane of one channel, found by the hierarchy
-# that the flat netlist keeps in register names. Its spread counts the
+# A region is one slice or lane of one channel. Its spread counts the
 # flops behind the region's own gate, traced up through the tree's
-# buffers, so the receive lane's rx_clk flops and the inbound slice's
-# free-running counters stay out of it.
+# buffers: the slice's or lane's own and the monitor's counts of the
+# channel, but not the receive lane's rx_clk flops or the inbound
+# slice's free-running counters. "Flops" counts those that the flat
+# netlist names in the slice or lane.
 
 proc clock_source {inst} {
     set term [$inst findITerm CLK]
@@ -44,22 +45,19 @@ proc clock_source {inst} {
     return ""
 }
 
-set gate_of {u_ob_slice u_cg_ob u_ib_slice u_cg_ib u_tx_lane u_cg_tx u_rx_lane u_cg_rx}
 set regions {}
 set hierarchy_count {}
-set foreign 0
 foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
     set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {^g_ch\[(\d+)\]\.(u_ob_slice|u_ib_slice|u_tx_lane|u_rx_lane)\.} $name -> channel unit]} continue
-    dict incr hierarchy_count "$unit $channel"
-    set source [clock_source $inst]
-    if {$source eq ""} continue
-    set gate [string map {\\ {}} [$source getName]]
-    if {![string match "g_ch\\\[$channel\\\].[dict get $gate_of $unit].*" $gate]} {
-        if {[string match ICG* [[$source getMaster] getName]]} { incr foreign }
-        continue
+    if {[regexp {^g_ch\[(\d+)\]\.(u_ob_slice|u_ib_slice|u_tx_lane|u_rx_lane)\.} $name -> channel unit]} {
+        dict incr hierarchy_count "$unit $channel"
     }
+    set source [clock_source $inst]
+    if {$source eq "" || ![string match ICG* [[$source getMaster] getName]]} continue
+    set gate [string map {\\ {}} [$source getName]]
+    if {![regexp {^g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.} $gate -> channel unit]} continue
+    set unit u_[dict get {ob ob_slice ib ib_slice tx tx_lane rx rx_lane} $unit]
     set box [$inst getBBox]
     dict lappend regions "$unit $channel" \
         [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -67,7 +65,6 @@ foreach inst [$block getInsts] {
 if {[dict size $regions] != 4 * $channels} {
     error "region report: found [dict size $regions] gated regions, planned [expr {4 * $channels}]"
 }
-if {$foreign} { error "region report: $foreign flops behind the gate of another region" }
 
 proc percentile {sorted fraction} {
     lindex $sorted [expr {int(round($fraction * ([llength $sorted] - 1)))}]
