@@ -50,7 +50,7 @@ FLOW_TCL := flow/setup.tcl flow/settings.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 INPUTS_synth     := $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
 INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_TCL) flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl $(FLOW_SDC)
-INPUTS_place     := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/place.tcl flow/report.tcl $(FLOW_SDC)
+INPUTS_place     := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/place.tcl flow/regions.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_cts       := $(FLOW_BUILD)/3_place.odb $(FLOW_TCL) flow/clock.tcl flow/clock_tx.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_grt       := $(FLOW_BUILD)/4_cts.odb $(FLOW_TCL) flow/route_global.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_shift     := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_TCL) flow/route_shift.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)
@@ -61,7 +61,7 @@ INPUTS_final     := $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
 .PHONY: synth floorplan place cts clock-report global-route route final eco picture route-picture \
-        check-route check-route-bad check-floorplan early clean-flow FORCE
+        region-report check-route check-route-bad check-floorplan early clean-flow FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -193,6 +193,11 @@ picture: $(FLOW_BUILD)/3_place.odb
 
 route-picture: $(ROUTED_DB)
 	STAGE=$(ROUTED_STAGE) $(VIEW_RUN) flow/picture.tcl > $(LOG_DIR)/route_picture.log 2>&1 || { tail -20 $(LOG_DIR)/route_picture.log; exit 1; }
+
+# Spread of each clock region's flops in a saved stage (STAGE, 3_place)
+region-report:
+	$(PNR_RUN) flow/region_report.tcl > $(LOG_DIR)/regions.log 2>&1 || { tail -20 $(LOG_DIR)/regions.log; exit 1; }
+	@grep -E "^regions" $(LOG_DIR)/regions.log
 
 # Constraints, macros, supply and wiring of the last routed stage
 check-route: $(ROUTED_DB)
