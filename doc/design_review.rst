@@ -160,3 +160,31 @@ DR-10   Met. Static drop 1.93% on VDD and 2.34% on VSS against 3%, from sign-off
 L-1     Met. 11,240 of 12,973 core_clk flops (86.6%) behind the 32 regional gates,
         counted in the final netlist by the clock report.
 ======  ==============================================================================
+
+6 Review of the transmit clock branch
+=====================================
+
+The transmit clock branch of the plan's timing budgets (section 14)
+changed the clocking plan, and its review found the cases below. Each
+was timed on a model of one lane and one tap with the kit's Liberty.
+
+======  ============================================  ========  ==============================================  ==============================================
+Item    Failing case                                  Severity  Fix                                             Covered by
+======  ============================================  ========  ==============================================  ==============================================
+T-1     The budget leaves out the early and late pin  high      S shortened by an SDFHx4 SLVT output register,  make tx-budget and the clock report on
+        capacitances and the uncredited part of the             an SLVT gate and BUFx12f SLVT port buffers, and placement wires (run record on the transmit
+        common path's early-late difference. The                a copy of each transmit-lane gate keeps the     clock branch, cts-07 to cts-09), and sign-off
+        sum of setup and hold slack at SS is 4.3 ps             output registers on the short branch. Not met:  slack on the final layout. Listed in
+        in the model, and no whole chain length                 the sum at SS is 3.0 ps on cts-08, and the      signoff/pending.
+        passes SS and FF.                                       least slack -17.9 ps.
+T-2     The sideband's registers on one buffer below  high      The sideband hangs on the lowest tap through a  The clock report's spread of the 1,104 output
+        a tap are clocked 69 ps before the lanes'               buffer and a leaf, padded to the lanes' output  registers (10.0 ps at SS on cts-08), which
+        output registers: SS hold -47.2 ps.                     registers (plan, section 14).                   holds the sideband's eight.
+T-3     The falling edge at the root, which becomes   medium    Pads that pass both edges alike halved the      Run record on the transmit clock branch,
+        tx_clk, lags the rising edge by 11.6 ps at              offset (cts-09) but their uncredited early-late cts-09. The duty cycle is an integration
+        SS and 0.4 ps at FF, and a duty-cycle error             difference lowered the SS sum by 8 ps, so they  requirement in the README.
+        of core_clk moves the window one for one.               were not kept. The SDC models no duty-cycle
+                                                                error.
+T-4     A root halfway up the block is not halfway    low       The root stands at the middle of the stripe     Placement of tx_tree_0_8 by flow/clock.tcl.
+        up the stripes, so its taps are unequal.                stack.
+======  ============================================  ========  ==============================================  ==============================================

@@ -186,8 +186,16 @@ set tx_taps [grow_tree tx_tree $tx_tree_x 0 $channels $spine_top]
 set tx_root [$block findInst tx_tree_0_$channels]
 
 # South band, a sibling of the tap of stripes 0 and 1
-set band_feed [$block findNet core_tree_0_4_net]
-set band_net  [add_buffer core_band $clock_buffer $centre_x [expr {$core_y0 + $band_height / 2}] $band_feed]
+# The band's 2,000 ungated flops take four buffers across its width, so
+# that each tree below them stays shallow
+set band_feed  [$block findNet core_tree_0_4_net]
+set band_parts 4
+set band_nets  {}
+for {set k 0} {$k < $band_parts} {incr k} {
+    set x [expr {$core_x0 + ($k + 0.5) * $core_width / $band_parts}]
+    lappend band_nets [add_buffer core_band_$k $clock_buffer $x [expr {$core_y0 + $band_height / 2}] $band_feed]
+}
+set band_net [lindex $band_nets [expr {$band_parts / 2}]]
 
 # ----------------------------------------------------------------------
 # Regional gates and ungated leaves
@@ -204,7 +212,7 @@ for {set c 0} {$c < $channels} {incr c} {
     set y   [expr {[stripe_y $c] + $stripe_height / 2}]
     dict set ungated_nets $c [add_buffer core_free_$c $clock_buffer $centre_x $y $tap]
 }
-dict set ungated_nets band $band_net
+for {set k 0} {$k < $band_parts} {incr k} { dict set ungated_nets band_$k [lindex $band_nets $k] }
 
 proc median {values} {
     set sorted [lsort -real $values]
@@ -258,9 +266,9 @@ puts "clock: [expr {[llength $macro_pins] / 2}] SRAM clock pins held back"
 # ----------------------------------------------------------------------
 # Each transmit-lane gate stands beside its tap. Below it a driver and
 # six leaf buffers in the link column clock the lane's output registers,
-# split by height. A copy of the gate on the same enable clocks the rest
-# of the lane from the trunk. The sideband's output registers hang on the
-# lowest tap through a buffer in place of a gate.
+# split by height, and a second buffer takes the rest of the lane to the
+# tree builder. The sideband's output registers hang on the lowest tap
+# through a buffer in place of a gate.
 
 proc channel_of {inst} {
     if {![regexp {g_ch\\?\[(\d+)\\?\]} [$inst getName] -> c]} { error "clock: no channel in [$inst getName]" }
@@ -280,7 +288,7 @@ proc hang_in_groups {terms count prefix x driver_net} {
     }
 }
 
-set clone_gates {}
+set tx_logic_nets {}
 foreach gate $tx_gates {
     set c     [channel_of $gate]
     set gated [[$gate findITerm GCLK] getNet]
@@ -308,30 +316,10 @@ foreach gate $tx_gates {
     hang_in_groups $words $tx_word_leaves tx_word_${c} $tx_word_x $word_net
     dict set tx_word_nets $c $word_net
 
-    # A copy of the gate, on the same enable, clocks the rest of the lane
-    # from the trunk as any other region, so that the output registers
-    # need not wait for logic spread toward the outbound slices
-    set clone [odb::dbInst_create $block [$gate getMaster] tx_lane_gate_$c]
-    foreach pin {ENA SE} {
-        set net  [[$gate findITerm $pin] getNet]
-        set held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        [$clone findITerm $pin] connect $net
-        $net setDoNotTouch $held
-    }
-    set logic_net [odb::dbNet_create $block tx_lane_gate_${c}_net]
-    $logic_net setSigType CLOCK
-    [$clone findITerm GCLK] connect $logic_net
+    set logic_net [add_buffer tx_logic_$c $clock_buffer [expr {$tx_tree_x - 3.0}] $y $gated]
     foreach term $logic { move_term $term $logic_net }
-    set xs [lmap term $logic { lindex [inst_xy [$term getInst]] 0 }]
-    set ys [lmap term $logic { lindex [inst_xy [$term getInst]] 1 }]
-    set clone_x [median $xs]
-    set clone_y [median $ys]
-    place_at $clone $clone_x $clone_y
-    set taps [expr {$clone_x > ($centre_x + $clock_east_x) / 2 ? $east_taps : $west_taps}]
-    [$clone findITerm CLK] connect [dict get $taps [stripe_of $clone_y]]
+    dict set tx_logic_nets $c $logic_net
     lappend gated_nets $logic_net
-    lappend clone_gates $clone
 }
 
 set sideband_y   [median [lmap term $sideband { lindex [inst_xy [$term getInst]] 1 }]]
@@ -342,11 +330,12 @@ puts "clock: transmit tree with $channels lanes of $tx_word_leaves output leaves
 # Each lnk_tx output and tx_clk itself get the same port buffer, so that
 # the outputs change together and the clock's last stage scales with them
 set resized 0
+set port_buffers {}
 foreach port [get_ports {lnk_tx_data* lnk_tx_sb* tx_clk}] {
     set driver [net_driver [[$block findBTerm [get_name $port]] getNet]]
     if {$driver eq "" || ![is_clock_buffer $driver]} { error "clock: [get_name $port] has no port buffer" }
     $driver swapMaster [find_master $link_output_buffer]
-    $driver setDoNotTouch 1
+    lappend port_buffers $driver
     incr resized
 }
 puts "clock: $resized lnk_tx and tx_clk port buffers set to $link_output_buffer"
@@ -354,13 +343,35 @@ puts "clock: $resized lnk_tx and tx_clk port buffers set to $link_output_buffer"
 # Every lnk_tx register drives its own inverter of one cell and, through
 # it, the port buffer. Any other load, and a scan successor out of reach,
 # moves behind a buffer, so that every output sees the same stage.
+proc bypass_buffer {inst} {
+    set input  [[input_term $inst] getNet]
+    set output [[output_term $inst] getNet]
+    set loads  {}
+    foreach term [$output getITerms] {
+        if {[$term isInputSignal]} { lappend loads $term }
+    }
+    foreach term $loads { move_term $term $input }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Driver of a cell's input, with repair buffers on the way taken out
+proc stage_driver {inst} {
+    set driver [net_driver [[input_term $inst] getNet]]
+    while {$driver ne "" && [is_clock_buffer $driver]} {
+        bypass_buffer $driver
+        set driver [net_driver [[input_term $inst] getNet]]
+    }
+    return $driver
+}
+
 set isolated 0
 set stage_cells {}
 foreach port [get_ports {lnk_tx_data* lnk_tx_sb*}] {
     set buffer   [net_driver [[$block findBTerm [get_name $port]] getNet]]
-    set inverter [net_driver [[input_term $buffer] getNet]]
+    set inverter [stage_driver $buffer]
     if {$inverter eq "" || ![string match INV* [[$inverter getMaster] getName]]} { error "clock: [get_name $port] has no output inverter" }
-    set register [net_driver [[input_term $inverter] getNet]]
+    set register [stage_driver $inverter]
     if {$register eq "" || ![string match SDF* [[$register getMaster] getName]]} { error "clock: [get_name $port] has no output register" }
     $register swapMaster [find_master $link_output_register]
     $inverter swapMaster [find_master $link_output_inverter]
@@ -386,13 +397,14 @@ foreach port [get_ports {lnk_tx_data* lnk_tx_sb*}] {
     foreach term $others { move_term $term $net }
     incr isolated
 }
-foreach cell $stage_cells { $cell setDoNotTouch 1 }
+foreach cell [concat $stage_cells $port_buffers] { $cell setDoNotTouch 1 }
 puts "clock: lnk_tx registers set to $link_output_register, inverters to $link_output_inverter, $isolated registers' other loads buffered"
 
 # Ungated sinks by stripe
 foreach term $ungated {
     lassign [inst_xy [$term getInst]] x y
-    set c [expr {$y < [stripe_y 0] ? "band" : [stripe_of $y]}]
+    set part [expr {min($band_parts - 1, max(0, int(($x - $core_x0) / $core_width * $band_parts)))}]
+    set c [expr {$y < [stripe_y 0] ? "band_$part" : [stripe_of $y]}]
     move_term $term [dict get $ungated_nets $c]
 }
 
@@ -564,7 +576,7 @@ proc mean_arrival {terms side} {
 }
 
 set branches {}
-foreach gate [concat $gates $clone_gates] {
+foreach gate $gates {
     dict set branches [$gate getName] [$gate findITerm CLK]
 }
 dict for {c net} $ungated_nets {
@@ -620,6 +632,29 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         incr added $count
     }
 
+    # The rest of each lane against its output registers. Where the rest
+    # of some lane is later, every lane's output registers wait for the
+    # latest by the same count of pads, so that the lanes stay alike. That
+    # lengthens the unshared part of the lnk_tx window.
+    set lag 0.0
+    dict for {c net} $tx_logic_nets {
+        dict set logic_means $c [mean_arrival [sinks_below $net] max]
+        set lag [expr {max($lag, [dict get $logic_means $c] - [dict get $word_means $c])}]
+    }
+    set word_pads [expr {int($lag / $pad_delay + 0.25)}]
+    dict for {c net} $tx_logic_nets {
+        if {$word_pads > 0} {
+            pad_term [input_term [net_driver [dict get $tx_word_nets $c]]] $word_pads
+            incr added $word_pads
+        }
+        set lead  [expr {[dict get $word_means $c] + $word_pads * $pad_delay - [dict get $logic_means $c]}]
+        set count [expr {int($lead / $pad_delay + 0.25)}]
+        if {$count > 0} {
+            pad_term [input_term [net_driver $net]] $count
+            incr added $count
+        }
+    }
+
     # The sideband against the output registers
     set count [expr {int(($word_mean - [mean_arrival [sinks_below $sideband_net] max]) / $pad_delay + 0.25)}]
     if {$count > 0} {
@@ -641,8 +676,10 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
 # ----------------------------------------------------------------------
 # An SRAM's clock pins load its buffer unlike a leaf's registers, so each
 # buffer is padded until the pins meet the mean of the region's registers.
+# A buffer whose pins come more than half a pad late moves one level up
+# the tree first, and is padded from there.
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     set added  0
     set offsets {}
     dict for {macro terms} $macro_nets {
@@ -652,13 +689,22 @@ for {set round 1} {$round <= 2} {incr round} {
         }
         set offset [expr {[mean_arrival $registers max] - [mean_arrival $terms max]}]
         lappend offsets $offset
+        set buffer [net_driver [[lindex $terms 0] getNet]]
+        if {$round == 1 && $offset < -$pad_delay / 2} {
+            set upper [net_driver [[input_term $buffer] getNet]]
+            if {$upper ne "" && [is_clock_buffer $upper]} {
+                move_term [input_term $buffer] [[input_term $upper] getNet]
+                incr added
+            }
+            continue
+        }
         set count [expr {int($offset / $pad_delay + 0.25)}]
         if {$count > 0} {
-            pad_term [input_term [net_driver [[lindex $terms 0] getNet]]] $count
+            pad_term [input_term $buffer] $count
             incr added $count
         }
     }
-    puts [format "clock: SRAM round %d, pins %.1f to %.1f ps before their region at SS, %d pad cells added" \
+    puts [format "clock: SRAM round %d, pins %.1f to %.1f ps before their region at SS, %d cells added or moved" \
         $round [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $added]
     if {!$added} break
     detailed_placement
