@@ -172,11 +172,11 @@ was timed on a model of one lane and one tap with the kit's Liberty.
 Item    Failing case                                  Severity  Fix                                             Covered by
 ======  ============================================  ========  ==============================================  ==============================================
 T-1     The budget leaves out the early and late pin  high      S shortened by an SDFHx4 SLVT output register,  make tx-budget and the clock report on
-        capacitances and the uncredited part of the             an SLVT gate and BUFx12f SLVT port buffers, and placement wires (run record on the transmit
-        common path's early-late difference. The                a copy of each transmit-lane gate keeps the     clock branch, cts-07 to cts-09), and sign-off
-        sum of setup and hold slack at SS is 4.3 ps             output registers on the short branch. Not met:  slack on the final layout. Listed in
-        in the model, and no whole chain length                 the sum at SS is 3.0 ps on cts-08, and the      signoff/pending.
-        passes SS and FF.                                       least slack -17.9 ps.
+        capacitances and the uncredited part of the             an SLVT gate and BUFx12f SLVT port buffers.     placement wires (run record on the transmit
+        common path's early-late difference. The                Not met: copies of the lane gates that kept the clock branch, cts-07 to cts-09), and sign-off
+        sum of setup and hold slack at SS is 4.3 ps             output registers on the short branch reached    slack on the final layout. Listed in
+        in the model, and no whole chain length                 an SS sum of 3.0 ps but fail the equivalence    signoff/pending.
+        passes SS and FF.                                       check, and were removed.
 T-2     The sideband's registers on one buffer below  high      The sideband hangs on the lowest tap through a  The clock report's spread of the 1,104 output
         a tap are clocked 69 ps before the lanes'               buffer and a leaf, padded to the lanes' output  registers (10.0 ps at SS on cts-08), which
         output registers: SS hold -47.2 ps.                     registers (plan, section 14).                   holds the sideband's eight.

@@ -728,10 +728,9 @@ All delay that balances the transmit lanes against the rest of the
 block stands above the tree's root, on the path that both share. Each
 transmit-lane gate stands beside its tap, and below it one driver and
 six leaf buffers clock the lane's 137 output registers, which stand in
-the link column. A copy of the gate on the same enable and test pins
-clocks the rest of the lane from the nearest core_clk tap, so that the
-output registers never wait for logic that spreads toward the outbound
-slices. The sideband's eight output registers hang on the lowest tap
+the link column, and a second buffer takes the rest of the lane to a
+tree of its own. Where that tree is later, every lane's output
+registers wait for it by the same count of pads. The sideband's eight output registers hang on the lowest tap
 through a buffer in place of a gate, padded to the lanes' arrival.
 Every output register is an SDFHx4 SLVT cell that drives one INVx2 SLVT
 inverter and, through it, a BUFx12f SLVT port buffer, and any other

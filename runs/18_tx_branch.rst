@@ -89,20 +89,32 @@ core_clk spread SS / FF     96.0/70.9   54.4/36.4   36.8/30.5   47.0/38.2
 cts-09 halved the rise-fall offset at the root (20.7 to 11.8 ps at SS),
 but its pads have larger early-late differences that pessimism removal
 does not credit, and its SS sum fell from 3.0 to -5.4 ps. It was not
-kept. cts-08 is the branch of the flow.
+kept.
+
+cts-08 gave the best window, but the equivalence check of its routed
+netlist (route of the same clock stage) ended inconclusive after 534 s,
+with 900 registers without a partner: the registers behind the copies
+of the lane gates. Allowing copied clock gates in the check's job did
+not change that, and pairing registers one to one left the copies
+without partner. The same flow without copies passed the check. The
+copies were therefore removed, and the flow keeps cts-07's arrangement,
+in which the output registers wait for the rest of their lane.
 
 3 Routed
 --------
 
 route-07 routes cts-08's branch on its own placement. The clock report
 on its extracted wires reads lnk_tx setup / hold of +12.1 / -17.2 ps at
-SS and -13.2 / +56.3 ps at FF, within 8 ps of the placement figures.
+SS and -13.2 / +56.3 ps at FF, within 8 ps of the placement figures, so
+the placement wires serve to judge the branch.
 
 4 Misses and causes
 -------------------
 
-The window is not met on any of the three attempts. Its best least
-slack is -16.7 ps (cts-09) on placement wires. What limits it:
+The window is not met on any of the three attempts. The best least
+slack was -16.7 ps (cts-09) on placement wires, and -17.9 ps for the
+copies of cts-08, which the equivalence check does not accept. What
+limits it:
 
 - The sum of setup and hold slack at SS is about 3 ps, so the window has
   no room there for any spread, however the chain is set.
