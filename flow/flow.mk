@@ -60,7 +60,7 @@ INPUTS_eco       := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_
 INPUTS_final     := $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
-.PHONY: synth floorplan place cts clock-report global-route route final eco picture route-picture \
+.PHONY: synth floorplan place cts clock-report cell-census tx-budget global-route route final eco picture route-picture \
         region-report check-route check-route-bad check-floorplan early clean-flow FORCE
 
 synth:     $(SYNTH_NETLIST)
@@ -232,4 +232,14 @@ tx-budget: $(FLOW_BUILD)/4_cts.odb
 	    CORNER=$$corner $(PNR_RUN) flow/tx_budget.tcl > $(LOG_DIR)/tx_budget_$$corner.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/tx_budget_$$corner.log; exit 1; }; \
 	    grep -E "^tx budget" $(LOG_DIR)/tx_budget_$$corner.log; \
+	done
+
+# Placed cells by kind at each saved stage
+CENSUS_STAGES := 3_place 4_cts 5_1_grt 5_1_shift 5_route $(ROUTED_STAGE)
+
+cell-census:
+	for stage in $(sort $(CENSUS_STAGES)); do \
+	    STAGE=$$stage $(PNR_RUN) flow/cell_census.tcl > $(LOG_DIR)/census_$$stage.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/census_$$stage.log; exit 1; }; \
+	    grep -E "^cells" $(LOG_DIR)/census_$$stage.log; \
 	done
