@@ -408,8 +408,16 @@ foreach term $ungated {
     move_term $term [dict get $ungated_nets $c]
 }
 
-# Test muxes take core_clk from the band tap, in the shift mode only
-foreach term $muxes { move_term $term $band_net }
+# Test muxes take core_clk in the shift mode only: the APB mux from the
+# band, the rx_clk mux from the east tree's root beside it, so that no
+# tree is balanced against a pin across the block
+foreach term $muxes {
+    if {[[$term getInst] getName] eq "u_rx_clk_mux.u_ao"} {
+        move_term $term [$block findNet east_tree_0_8_net]
+    } else {
+        move_term $term $band_net
+    }
+}
 
 # ----------------------------------------------------------------------
 # rx_clk spine
