@@ -173,15 +173,15 @@ Item    Failing case                                  Severity  Fix             
 ======  ============================================  ========  ==============================================  ==============================================
 T-1     The budget leaves out the early and late pin  high      S shortened by an SDFHx4 SLVT output register,  make tx-budget and the clock report on
         capacitances and the uncredited part of the             an SLVT gate and BUFx12f SLVT port buffers.     placement wires (run record on the transmit
-        common path's early-late difference. The                Not met: copies of the lane gates that kept the clock branch, cts-07 to cts-09), and sign-off
+        common path's early-late difference. The                Not met: copies of the lane gates that kept the clock branch, cts-08 to cts-10), and sign-off
         sum of setup and hold slack at SS is 4.3 ps             output registers on the short branch reached    slack on the final layout. Listed in
         in the model, and no whole chain length                 an SS sum of 3.0 ps but fail the equivalence    signoff/pending.
         passes SS and FF.                                       check, and were removed.
 T-2     The sideband's registers on one buffer below  high      The sideband hangs on the lowest tap through a  The clock report's spread of the 1,104 output
-        a tap are clocked 69 ps before the lanes'               buffer and a leaf, padded to the lanes' output  registers (10.0 ps at SS on cts-08), which
+        a tap are clocked 69 ps before the lanes'               buffer and a leaf, padded to the lanes' output  registers (10.0 ps at SS on cts-09), which
         output registers: SS hold -47.2 ps.                     registers (plan, section 14).                   holds the sideband's eight.
 T-3     The falling edge at the root, which becomes   medium    Pads that pass both edges alike halved the      Run record on the transmit clock branch,
-        tx_clk, lags the rising edge by 11.6 ps at              offset (cts-09) but their uncredited early-late cts-09. The duty cycle is an integration
+        tx_clk, lags the rising edge by 11.6 ps at              offset (cts-10) but their uncredited early-late cts-10. The duty cycle is an integration
         SS and 0.4 ps at FF, and a duty-cycle error             difference lowered the SS sum by 8 ps, so they  requirement in the README.
         of core_clk moves the window one for one.               were not kept. The SDC models no duty-cycle
                                                                 error.

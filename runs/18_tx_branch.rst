@@ -19,12 +19,12 @@ The centre of the window is C - S = 76 ps at every corner.
 
 The table gives the budget written before the branch was built (the
 plan's section on timing budgets) and what ``make tx-budget`` read on
-placement wires after the clock stage of cts-08, each as the midpoint of
+placement wires after the clock stage of cts-09, each as the midpoint of
 early and late arrival. The offset is the later arrival of the falling
 edge, which becomes tx_clk, at the root.
 
 ===========================  ==========  ==========  ==========  ==========
-Figure (ps)                  Plan SS     cts-08 SS   cts-08 TT   cts-08 FF
+Figure (ps)                  Plan SS     cts-09 SS   cts-09 TT   cts-09 FF
 ===========================  ==========  ==========  ==========  ==========
 S, mean over 1,104 outputs   240         201.3       155.4       131.2
 S, least to most             not given   189.7-206.9 146.8-161.3 124.1-137.2
@@ -63,22 +63,22 @@ Run           Change
 ============  ==========================================================
 cts-06        Branch of route-05: tx_clk from the east tree's root,
               output registers on the lane gates' trees, per-lane pads
-cts-07        Transmit tree with tx_clk at its root, gate beside its tap,
+cts-08        Transmit tree with tx_clk at its root, gate beside its tap,
               driver and six leaves for the output registers, SDFHx4
               SLVT registers, INVx2 SLVT and BUFx12f SLVT port buffers;
               the lane's other registers below the same gate, and the
               output registers padded to wait for them
-cts-08        A copy of each transmit-lane gate clocks the lane's other
+cts-09        A copy of each transmit-lane gate clocks the lane's other
               registers from the trunk, so the output registers keep the
               short branch
-cts-09        cts-08 with HB1xp67 SLVT pads above the root, which pass
+cts-10        cts-09 with HB1xp67 SLVT pads above the root, which pass
               both edges alike
 ============  ==========================================================
 
 The table gives the lnk_tx slack and the core_clk spread of each run.
 
 ==========================  ==========  ==========  ==========  ==========
-Figure (ps)                 cts-06      cts-07      cts-08      cts-09
+Figure (ps)                 cts-06      cts-08      cts-09      cts-10
 ==========================  ==========  ==========  ==========  ==========
 SS setup / hold             -47.1/-46.5 -1.9/-23.8  +12.5/-9.5  +10.1/-15.5
 FF setup / hold             -25.8/+26.9 -26.3/+52.9 -17.9/+61.7 -16.7/+57.0
@@ -86,24 +86,24 @@ Least                       -47.1       -26.3       -17.9       -16.7
 core_clk spread SS / FF     96.0/70.9   54.4/36.4   36.8/30.5   47.0/38.2
 ==========================  ==========  ==========  ==========  ==========
 
-cts-09 halved the rise-fall offset at the root (20.7 to 11.8 ps at SS),
+cts-10 halved the rise-fall offset at the root (20.7 to 11.8 ps at SS),
 but its pads have larger early-late differences that pessimism removal
 does not credit, and its SS sum fell from 3.0 to -5.4 ps. It was not
 kept.
 
-cts-08 gave the best window, but the equivalence check of its routed
+cts-09 gave the best window, but the equivalence check of its routed
 netlist (route of the same clock stage) ended inconclusive after 534 s,
 with 900 registers without a partner: the registers behind the copies
 of the lane gates. Allowing copied clock gates in the check's job did
 not change that, and pairing registers one to one left the copies
 without partner. The same flow without copies passed the check. The
-copies were therefore removed, and the flow keeps cts-07's arrangement,
+copies were therefore removed, and the flow keeps cts-08's arrangement,
 in which the output registers wait for the rest of their lane.
 
 3 Routed
 --------
 
-route-07 routes cts-08's branch on its own placement. The clock report
+route-07 routes cts-09's branch on its own placement. The clock report
 on its extracted wires reads lnk_tx setup / hold of +12.1 / -17.2 ps at
 SS and -13.2 / +56.3 ps at FF, within 8 ps of the placement figures, so
 the placement wires serve to judge the branch.
@@ -112,8 +112,8 @@ the placement wires serve to judge the branch.
 -------------------
 
 The window is not met on any of the three attempts. The best least
-slack was -16.7 ps (cts-09) on placement wires, and -17.9 ps for the
-copies of cts-08, which the equivalence check does not accept. What
+slack was -16.7 ps (cts-10) on placement wires, and -17.9 ps for the
+copies of cts-09, which the equivalence check does not accept. What
 limits it:
 
 - The sum of setup and hold slack at SS is about 3 ps, so the window has
@@ -134,5 +134,5 @@ tried.
 -------------
 
 TT is read by the budget script but not used to choose the chain. The
-sign-off slack check was not run on cts-07 to cts-09; the whole run of
+sign-off slack check was not run on cts-08 to cts-10; the whole run of
 the final layout gives the sign-off figures.
