@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# scan.tcl   scan flops, chains and the scan_en tree
+# scan.tcl   scan flops, chains, lockup latches and the scan_en tree
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
@@ -60,12 +60,24 @@ proc swap_scan_flops {} {
 # ----------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------
-# Sixteen chains, each a vertical strip of the die. rx_clk flops form
-# chains of their own, which keeps links between the rx_clk and core_clk
-# trees to two a chain, and the share of rx_clk chains follows their flop
-# count. The few apb_clk flops stand in one run inside the core_clk chain
-# of their strip. A chain climbs the west half of its strip and comes down
-# the east half, so that both ends of the strip lie at the south edge.
+# Sixteen chains, ordered by clock region: the gated net of one regional
+# gate, the ungated core_clk tree, the rx_clk tree or the apb_clk tree.
+# rx_clk flops form chains of their own, one vertical strip each, and the
+# share of rx_clk chains follows their flop count. A strip chain climbs the
+# west half of its strip and comes down the east half, so that both ends
+# lie at the south edge.
+#
+# The other chains take the gated regions and the apb_clk run whole. A
+# search over the region sizes finds the fewest groups that each fit one
+# chain. Each group, from the south, opens with the southernmost free
+# region of its largest size and takes for every other place the nearest
+# free region of that size, and a chain left without a group holds
+# ungated flops alone. Ungated flops fill every chain up to an equal
+# length: a chain opens with those of the band, passes its regions from
+# south to north, and closes with those above the band. Each run is
+# walked from the flop nearest to where the last one ended, and ends on
+# its flop nearest to the next run, so that the links between regions
+# stay short.
 #
 # Every chain starts and ends on an ungated core_clk flop of the south
 # band, the nearest free one to its scan_in or scan_out pin. The scan ports
@@ -76,6 +88,12 @@ proc swap_scan_flops {} {
 # The clock gates' enable flops are left out, as the clock stage moves
 # them, and so are the link port registers, whose outputs keep the lnk_tx
 # window.
+#
+# Where a link passes from one region to another, a lockup latch stands
+# beside the capturing flop. It is clocked from the launching flop's clock
+# net and open while that clock is low, so the capturing flop sees the
+# bit half a cycle after the launching edge, whatever the two trees'
+# arrivals. The clock stage builds the launching region's tree over it.
 
 set scan_chain_count    16
 set scan_band_height    1.62
@@ -106,23 +124,32 @@ proc scan_clock_source {inst} {
     error "scan: clock of [$inst getName] is deeper than 16 cells"
 }
 
-# Whether a clock gate stands between a flop and its clock port
-proc scan_clock_gated {inst} {
+# Clock region of a flop: the regional gate that it stands behind, else
+# its clock source
+proc scan_clock_region {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 16} {incr depth} {
-        if {[llength [$net getBTerms]]} { return 0 }
+        if {$net eq "NULL"} { error "scan: [$inst getName] has an open clock" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
         set driver ""
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} { set driver [$term getInst] }
         }
-        if {$driver eq ""} { return 0 }
-        if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+        if {$driver eq ""} { error "scan: clock net [$net getName] has no driver" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set name [$driver getName]
+        if {[string match u_rx_clk_mux.* $name]}  { return rx_clk }
+        if {[string match u_apb_clk_mux.* $name]} { return apb_clk }
         set input [$driver findITerm CLK]
         if {$input eq "NULL"} { set input [$driver findITerm A] }
-        if {$input eq "NULL"} { return 0 }
+        if {$input eq "NULL"} { error "scan: clock of [$inst getName] passes [$name], which is no gate or buffer" }
         set net [$input getNet]
     }
-    return 0
+    error "scan: clock of [$inst getName] is deeper than 16 cells"
+}
+
+proc scan_clock_gated {inst} {
+    expr {[scan_clock_region $inst] ni {core_clk rx_clk apb_clk}}
 }
 
 proc scan_centre {inst} {
@@ -205,55 +232,296 @@ proc scan_nearest_end {bterm candidates taken} {
     return [lindex $best 0]
 }
 
-# Chains in strips of equal count, west to east
-proc scan_strips {flops count clocks} {
+# Chains in strips of equal count, west to east, each one run of
+# {inst x y} in serpentine order
+proc scan_strips {flops count} {
     set flops  [lsort -integer -index 1 $flops]
     set total  [llength $flops]
+    set place  [dict create]
+    foreach item $flops { dict set place [lindex $item 0] $item }
     set chains {}
     for {set strip 0} {$strip < $count} {incr strip} {
         set first   [expr {$strip * $total / $count}]
         set last    [expr {($strip + 1) * $total / $count - 1}]
         set members [lrange $flops $first $last]
         set middle  [expr {[llength $members] / 2}]
-        set chain   [concat [scan_serpentine [lrange $members 0 [expr {$middle - 1}]] up] \
+        set order   [concat [scan_serpentine [lrange $members 0 [expr {$middle - 1}]] up] \
                             [scan_serpentine [lrange $members $middle end] down]]
-
-        # apb_clk flops in one run where the first of them stands
-        set apb  {}
-        set rest {}
-        foreach inst $chain {
-            if {[dict get $clocks $inst] eq "apb_clk"} { lappend apb $inst } else { lappend rest $inst }
-        }
-        if {[llength $apb]} {
-            set chain [linsert $rest [lsearch -exact $chain [lindex $apb 0]] {*}$apb]
-        }
-        lappend chains $chain
+        lappend chains [list [lmap inst $order { dict get $place $inst }]]
     }
     return $chains
 }
 
+# Items {inst x y} in walking order from a point to a last item, each
+# step to the nearest one left
+proc scan_walk {items x y last} {
+    set items [lsearch -all -inline -not -exact $items $last]
+    set order {}
+    while {[llength $items]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach item $items {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $items $best] inst x y
+        lappend order $inst
+        set items [lreplace $items[set items {}] $best $best]
+    }
+    lappend order [lindex $last 0]
+}
+
+# Item of a run nearest to any item of the next
+proc scan_exit {run next} {
+    set best ""
+    set best_distance -1
+    foreach item $run {
+        lassign $item inst x y
+        foreach other $next {
+            set distance [expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $item
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+# Fewest bins of at most capacity that hold the sizes, as lists of sizes
+proc scan_pack_sizes {sizes capacity} {
+    global scan_pack_values scan_pack_patterns scan_pack_best scan_pack_choice
+    set counts [dict create]
+    foreach size [lsort -integer -decreasing $sizes] {
+        if {$size > $capacity} { error "scan: a clock region of $size flops is longer than a chain of $capacity" }
+        dict incr counts $size
+    }
+    set scan_pack_values [dict keys $counts]
+    set states 1
+    foreach count [dict values $counts] { set states [expr {$states * ($count + 1)}] }
+    if {$states > 100000} { error "scan: $states packings of the clock regions, too many to search" }
+
+    # Every bin content, as a count for each size
+    set scan_pack_patterns {{}}
+    foreach value $scan_pack_values count [dict values $counts] {
+        set grown {}
+        foreach pattern $scan_pack_patterns {
+            set used 0
+            foreach taken $pattern other $scan_pack_values { if {$taken ne ""} { incr used [expr {$taken * $other}] } }
+            for {set take 0} {$take <= $count && $used + $take * $value <= $capacity} {incr take} {
+                lappend grown [concat $pattern $take]
+            }
+        }
+        set scan_pack_patterns $grown
+    }
+    set scan_pack_patterns [lrange $scan_pack_patterns 1 end]
+    array unset scan_pack_best
+    array unset scan_pack_choice
+    set bins [scan_pack_count [dict values $counts]]
+
+    # Bins of the best packing
+    set result {}
+    set state [dict values $counts]
+    while {[tcl::mathop::+ {*}$state] > 0} {
+        set pattern $scan_pack_choice([join $state ,])
+        set bin {}
+        foreach take $pattern value $scan_pack_values { for {set i 0} {$i < $take} {incr i} { lappend bin $value } }
+        lappend result $bin
+        set state [lmap have $state take $pattern { expr {$have - $take} }]
+    }
+    return $result
+}
+
+# Fewest bins for the counts left, each bin holding one of the largest
+proc scan_pack_count {state} {
+    global scan_pack_patterns scan_pack_best scan_pack_choice
+    set key [join $state ,]
+    if {[info exists scan_pack_best($key)]} { return $scan_pack_best($key) }
+    set first [lsearch -not -exact $state 0]
+    if {$first < 0} { return 0 }
+    set best -1
+    foreach pattern $scan_pack_patterns {
+        if {[lindex $pattern $first] == 0} continue
+        set rest [lmap have $state take $pattern { expr {$have - $take} }]
+        if {[lsearch -glob $rest -*] >= 0} continue
+        set bins [expr {1 + [scan_pack_count $rest]}]
+        if {$best < 0 || $bins < $best} {
+            set best $bins
+            set scan_pack_choice($key) $pattern
+        }
+    }
+    set scan_pack_best($key) $best
+}
+
+proc scan_mean {items index} {
+    set sum 0
+    foreach item $items { incr sum [lindex $item $index] }
+    expr {$sum / [llength $items]}
+}
+
+# Splits {inst x y} items into those of the band and those above it
+proc scan_band_split {items} {
+    global scan_band_top
+    set band  {}
+    set above {}
+    foreach item $items {
+        if {[lindex $item 2] < $scan_band_top} { lappend band $item } else { lappend above $item }
+    }
+    list $band $above
+}
+
+# Chains of the core_clk and apb_clk flops by region, each a list of runs
+# of {inst x y}: ungated flops of the band, the regions, ungated flops
+# above the band
+proc scan_region_chains {flops count regions} {
+    set ungated {}
+    set runs [dict create]
+    foreach item $flops {
+        set region [dict get $regions [lindex $item 0]]
+        if {$region eq "core_clk"} { lappend ungated $item } else { dict lappend runs $region $item }
+    }
+
+    # Chain lengths, equal to within one flop, the longer ones first
+    set total  [llength $flops]
+    set length [expr {$total / $count}]
+    set lengths {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lappend lengths [expr {$length + ($chain < $total % $count)}]
+    }
+
+    # Fewest groups of whole regions that each fit a chain
+    set free {}
+    dict for {region items} $runs {
+        lappend free [list $region [llength $items] [scan_mean $items 1] [scan_mean $items 2]]
+    }
+    set bins [scan_pack_sizes [lmap entry $free { lindex $entry 1 }] $length]
+    if {[llength $bins] > $count} { error "scan: the clock regions need [llength $bins] chains of $length flops" }
+    if {[tcl::mathop::+ 0 {*}[lrange $lengths [llength $bins] end]] > [llength $ungated]} {
+        error "scan: [llength $ungated] ungated flops cannot fill the chains without a region"
+    }
+
+    # Each group, from the south, opens with the southernmost free region of
+    # its largest size and takes for each other place the free region of
+    # that size nearest to its centre
+    set groups {}
+    foreach bin $bins {
+        set members {}
+        foreach size $bin {
+            set best ""
+            set best_distance -1
+            foreach entry $free {
+                lassign $entry region region_size x y
+                if {$region_size != $size} continue
+                if {![llength $members]} {
+                    set distance $y
+                } else {
+                    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                }
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $entry
+                    set best_distance $distance
+                }
+            }
+            lappend members $best
+            set free [lsearch -all -inline -not -exact $free $best]
+            set centre_x [scan_mean $members 2]
+            set centre_y [scan_mean $members 3]
+        }
+        set members [lsort -integer -index 3 $members]
+        lappend groups [list [lmap entry $members { lindex $entry 0 }] [tcl::mathop::+ {*}$bin] $centre_x $centre_y]
+    }
+
+    # The larger groups take the longer chains
+    set sized    {}
+    set northern {}
+    set group 0
+    foreach entry $groups {
+        lappend sized    [list $group [lindex $entry 1]]
+        lappend northern [list $group [lindex $entry 3]]
+        incr group
+    }
+    set slot 0
+    foreach entry [lsort -integer -decreasing -index 1 $sized] {
+        lassign $entry group size
+        set fill($group) [expr {[lindex $lengths $slot] - $size}]
+        incr slot
+    }
+
+    # Ungated flops nearest to each group's centre, the northern groups
+    # first, and the rest west to east to the chains without a group
+    set taken [dict create]
+    foreach entry [lsort -integer -decreasing -index 1 $northern] {
+        set group [lindex $entry 0]
+        lassign [lindex $groups $group] names size centre_x centre_y
+        set nearest {}
+        foreach item $ungated {
+            if {[dict exists $taken [lindex $item 0]]} continue
+            lappend nearest [list [expr {abs([lindex $item 1] - $centre_x) + abs([lindex $item 2] - $centre_y)}] $item]
+        }
+        set own($group) {}
+        foreach pair [lrange [lsort -integer -index 0 $nearest] 0 [expr {$fill($group) - 1}]] {
+            lappend own($group) [lindex $pair 1]
+            dict set taken [lindex $pair 1 0] 1
+        }
+    }
+    set rest {}
+    foreach item $ungated {
+        if {![dict exists $taken [lindex $item 0]]} { lappend rest $item }
+    }
+    set rest [lsort -integer -index 1 $rest]
+
+    set chains {}
+    set group 0
+    foreach entry $groups {
+        lassign [scan_band_split $own($group)] band above
+        set chain [list $band]
+        foreach region [lindex $entry 0] { lappend chain [dict get $runs $region] }
+        lappend chains [concat $chain [list $above]]
+        incr group
+    }
+    set first 0
+    foreach chain_length [lrange $lengths [llength $groups] end] {
+        lappend chains [scan_band_split [lrange $rest $first [expr {$first + $chain_length - 1}]]]
+        incr first $chain_length
+    }
+    puts "scan: [llength $ungated] ungated flops and [dict size $runs] other regions on $count chains,\
+          [llength $groups] of them with regions"
+    return $chains
+}
+
+# Order of drawn chains {kind runs}, by the mean x of their flops
 proc scan_west_first {a b} {
-    expr {[lindex [scan_centre [lindex $a 0]] 0] - [lindex [scan_centre [lindex $b 0]] 0]}
+    expr {[scan_mean [concat {*}[lindex $a 1]] 1] - [scan_mean [concat {*}[lindex $b 1]] 1]}
 }
 
 proc stitch_scan_chains {chain_file} {
     global scan_chain_count scan_input_buffer scan_end_clearance scan_band_top core_margin band_height
+    global scan_lockup_cell scan_lockup_pattern
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
 
-    # Flops by place and clock
-    set flops  {}
-    set clocks [dict create]
+    # Flops by place, clock and region
+    set flops   {}
+    set clocks  [dict create]
+    set regions [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         lassign [scan_centre $inst] x y
         lappend flops [list $inst $x $y]
-        dict set clocks $inst [scan_clock_source $inst]
+        dict set clocks  $inst [scan_clock_source $inst]
+        dict set regions $inst [scan_clock_region $inst]
     }
     set total [llength $flops]
     if {$total < $scan_chain_count} { error "scan: $total flops for $scan_chain_count chains" }
+    set lockup_master [[ord::get_db] findMaster $scan_lockup_cell]
+    if {$lockup_master eq "NULL"} { error "scan: lockup latch $scan_lockup_cell is not in the libraries" }
 
-    # Chain ends, taken out before the strips are drawn
+    # Chain ends, taken out before the chains are drawn
     set scan_band_top [expr {round(($core_margin + $band_height - $scan_end_clearance) * $dbu)}]
     set candidates {}
     foreach item $flops {
@@ -276,7 +544,7 @@ proc stitch_scan_chains {chain_file} {
         }
     }
 
-    # Chains of each clock in proportion to its flops
+    # rx_clk chains in proportion to their flops, the rest by region
     set rx_flops   {}
     set core_flops {}
     foreach item $flops {
@@ -286,10 +554,36 @@ proc stitch_scan_chains {chain_file} {
     }
     set rx_chains [expr {round(double($scan_chain_count) * [llength $rx_flops] / ($total - [dict size $taken]))}]
     if {[llength $rx_flops] && $rx_chains == 0} { set rx_chains 1 }
-    set chains [concat [scan_strips $rx_flops $rx_chains $clocks] \
-                       [scan_strips $core_flops [expr {$scan_chain_count - $rx_chains}] $clocks]]
-    set chains [lsort -command [list scan_west_first] $chains]
-    set chains [lmap chain $chains head $heads tail $tails { concat $head $chain $tail }]
+    set drawn {}
+    foreach runs [scan_strips $rx_flops $rx_chains] { lappend drawn [list strip $runs] }
+    foreach runs [scan_region_chains $core_flops [expr {$scan_chain_count - $rx_chains}] $regions] {
+        lappend drawn [list region $runs]
+    }
+    set drawn [lsort -command scan_west_first $drawn]
+
+    # Flop order. Each region run is walked from the flop nearest to where
+    # the last one ended, and ends on its flop nearest to the next run or
+    # the tail, so that the links between regions, and the trees that reach
+    # their lockup latches, stay short.
+    set chains {}
+    foreach entry $drawn head $heads tail $tails {
+        lassign $entry kind runs
+        set chain [list $head]
+        if {$kind eq "strip"} {
+            foreach item [lindex $runs 0] { lappend chain [lindex $item 0] }
+        } else {
+            set runs [lsearch -all -inline -not -exact $runs {}]
+            lassign [scan_centre $head] x y
+            lassign [scan_centre $tail] tail_x tail_y
+            foreach run $runs next [lrange $runs 1 end] {
+                if {![llength $next]} { set next [list [list $tail $tail_x $tail_y]] }
+                set last [scan_exit $run $next]
+                lappend chain {*}[scan_walk $run $x $y $last]
+                lassign $last inst x y
+            }
+        }
+        lappend chains [concat $chain [list $tail]]
+    }
 
     # Clock changes along each chain
     set allowed {core_clk,core_clk rx_clk,rx_clk core_clk,rx_clk rx_clk,core_clk apb_clk,apb_clk core_clk,apb_clk
@@ -309,8 +603,10 @@ proc stitch_scan_chains {chain_file} {
     }
     if {[dict size $seen] != $total} { error "scan: [dict size $seen] of $total flops on chains" }
 
-    # Links
+    # Links, with a lockup latch where the region changes
     set lengths {}
+    set crossings {}
+    set lockups {}
     set wire_total 0.0
     set wire_longest 0.0
     set index 0
@@ -331,8 +627,23 @@ proc stitch_scan_chains {chain_file} {
 
         set previous_net $buffered
         set previous ""
+        set position 0
+        set chain_crossings 0
         foreach inst $chain {
             set si [$inst findITerm SI]
+            if {$previous ne "" && [dict get $regions $previous] ne [dict get $regions $inst]} {
+                set name  "[string trimright $scan_lockup_pattern *]${index}_$position"
+                set latch [odb::dbInst_create $block $lockup_master $name]
+                set latch_net [odb::dbNet_create $block ${name}_q]
+                [$latch findITerm D]   connect $previous_net
+                [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+                [$latch findITerm Q]   connect $latch_net
+                lassign [scan_centre $inst] x y
+                scan_place_cell $latch $x $y
+                set previous_net $latch_net
+                lappend lockups [list $index $position $name]
+                incr chain_crossings
+            }
             $si disconnect
             $si connect $previous_net
             if {$previous ne ""} {
@@ -344,6 +655,7 @@ proc stitch_scan_chains {chain_file} {
             }
             set previous_net [scan_output_net $inst]
             set previous $inst
+            incr position
         }
 
         # Last QN replaces the tie at the scan_out port buffer
@@ -366,8 +678,10 @@ proc stitch_scan_chains {chain_file} {
 
         set first_name [[lindex $chain 0] getName]
         set last_name  [[lindex $chain end] getName]
-        puts [format "scan chain %2d: %d flops, first %s, last %s" $index [llength $chain] $first_name $last_name]
+        puts [format "scan chain %2d: %d flops, %d region changes, first %s, last %s" $index [llength $chain] \
+            $chain_crossings $first_name $last_name]
         lappend lengths [llength $chain]
+        lappend crossings $chain_crossings
         incr index
     }
 
@@ -379,12 +693,15 @@ proc stitch_scan_chains {chain_file} {
     }
     puts [format "scan: %d flops on %d chains, %d to %d a chain, links %.0f um in all, longest %.1f um" \
         $total $scan_chain_count $shortest $longest $wire_total $wire_longest]
+    puts [format "scan: %d region changes, %d to %d a chain, each with a lockup latch %s" \
+        [llength $lockups] [tcl::mathfunc::min {*}$crossings] [tcl::mathfunc::max {*}$crossings] $scan_lockup_cell]
 
     # Chain file for the shift simulation
     set out [open $chain_file w]
     puts $out "# scan_chains.txt   scan chains of irlc, written by the placement stage"
     puts $out "# chain index length scan_in scan_out first last"
-    puts $out "# flop chain position instance clock"
+    puts $out "# flop chain position instance clock region"
+    puts $out "# lockup chain position instance, the latch ahead of the flop at that position"
     set index 0
     foreach chain $chains {
         puts $out [format "chain %d %d scan_in\[%d\] scan_out\[%d\] %s %s" $index [llength $chain] $index $index \
@@ -395,10 +712,14 @@ proc stitch_scan_chains {chain_file} {
     foreach chain $chains {
         set position 0
         foreach inst $chain {
-            puts $out [format "flop %d %d %s %s" $index $position [$inst getName] [dict get $clocks $inst]]
+            puts $out [format "flop %d %d %s %s %s" $index $position [$inst getName] [dict get $clocks $inst] \
+                [dict get $regions $inst]]
             incr position
         }
         incr index
+    }
+    foreach lockup $lockups {
+        puts $out [format "lockup %d %d %s" {*}$lockup]
     }
     close $out
     puts "scan: chain file $chain_file"

@@ -70,6 +70,11 @@ set scan_twins {
 # Reset synchronizer flops stay plain, as their clear is asynchronous
 set scan_exempt_pattern {u_rst_*}
 
+# Lockup latch where a chain passes between clock regions, open while
+# its clock is low
+set scan_lockup_cell    DLLx1_ASAP7_75t_R
+set scan_lockup_pattern {scan_lockup_*}
+
 # Derived sizes
 set band_height      [expr {$band_rows * $row_height}]
 set stripe_height    [expr {$stripe_rows * $row_height}]
