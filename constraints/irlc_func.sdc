@@ -153,6 +153,12 @@ set_false_path -hold -from $apb_held_inputs
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
+# The only paths from core_clk to rx_clk are the scan links that open the
+# rx_clk chains, each through a lockup latch that launches on the falling
+# edge. They take the same bound as the other direction.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
 # apb_clk is asynchronous to core_clk. Register writes and reads cross by
 # request and acknowledge through 2-flop synchronizers, with data held
 # stable while the request is up.
