@@ -10,6 +10,11 @@ SCAN_CHAINS    := $(FLOW_BUILD)/scan_chains.txt
 SCAN_SHIFT_DIR := $(FLOW_BUILD)/scan_shift
 SCAN_FINAL_DB  ?= $(FLOW_BUILD)/5_route.odb
 SCAN_BROKEN_CHAIN ?= 5
+SCAN_LOCKUP_CHAIN ?= 0
+
+# Every other regional gate is made this late, in ps, so that a link into
+# a late region without its lockup latch takes the bit a cycle early
+SCAN_GATE_SKEW ?= 100
 
 # Cell models come from the slow Liberty of every Vt, the clock cells' too
 SCAN_SHIFT_LIBS := $(foreach vt,$(sort $(FLOW_VTS) SLVT),\
@@ -20,9 +25,10 @@ SCAN_SHIFT_LIBS := $(foreach vt,$(sort $(FLOW_VTS) SLVT),\
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
 SCAN_SHIFT_RUN := python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --threads $(THREADS) \
-                  --liberty "$(strip $(SCAN_SHIFT_LIBS))" --macro macros/fakeregfile_128x64.sv
+                  --liberty "$(strip $(SCAN_SHIFT_LIBS))" --macro macros/fakeregfile_128x64.sv \
+                  --gate-skew $(SCAN_GATE_SKEW)
 
-.PHONY: scan-shift scan-shift-final scan-shift-broken
+.PHONY: scan-shift scan-shift-final scan-shift-broken scan-shift-lockup-bad
 
 # Netlist and scan_en tree of a stage
 $(SCAN_SHIFT_DIR)/3_place.v: $(FLOW_BUILD)/3_place.odb scripts/scan_shift_netlist.tcl
@@ -57,3 +63,15 @@ scan-shift-broken: $(SCAN_SHIFT_DIR)/3_place.v
 	    && grep -q "chain $(SCAN_BROKEN_CHAIN) length .* FAIL$$" $(LOG_DIR)/scan_shift_broken.log \
 	    || { echo "scan shift: the broken copy did not fail on chain $(SCAN_BROKEN_CHAIN) alone"; exit 1; }
 	@echo "scan shift: the broken copy failed on chain $(SCAN_BROKEN_CHAIN) alone, as it must"
+
+# A copy with a buffer in place of one lockup latch must fail on that
+# chain alone
+scan-shift-lockup-bad: $(SCAN_SHIFT_DIR)/3_place.v
+	@if $(SCAN_SHIFT_RUN) --netlist $< --work $(SCAN_SHIFT_DIR)/lockup --bypass-lockup $(SCAN_LOCKUP_CHAIN) \
+	        > $(LOG_DIR)/scan_shift_lockup.log 2>&1; then \
+	    cat $(LOG_DIR)/scan_shift_lockup.log; echo "scan shift: the bypassed latch passed"; exit 1; fi
+	@cat $(LOG_DIR)/scan_shift_lockup.log
+	@test "$$(grep -c ' FAIL$$' $(LOG_DIR)/scan_shift_lockup.log)" = 1 \
+	    && grep -q "chain $(SCAN_LOCKUP_CHAIN) length .* FAIL$$" $(LOG_DIR)/scan_shift_lockup.log \
+	    || { echo "scan shift: the bypassed copy did not fail on chain $(SCAN_LOCKUP_CHAIN) alone"; exit 1; }
+	@echo "scan shift: the bypassed copy failed on chain $(SCAN_LOCKUP_CHAIN) alone, as it must"

@@ -17,8 +17,14 @@ CLOCK_GATE = os.path.join(SCRIPTS, "scan_shift_cells.sv")
 # Cells with no logic, which get empty models
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 ICG = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
+SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_\w+$")
+LATCH_LOW = re.compile(r"^DLLx\w+_ASAP7_75t_\w+$")
+PASSING = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_\w+$")
+INVERTING = re.compile(r"^INVx\w+_ASAP7_75t_\w+$")
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 RESULT = re.compile(r"^scan shift: chain (\d+) length (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] "
                     r"compared (\d+) mismatches (\d+) captured (\d+) (PASS|FAIL)$")
 SUMMARY = re.compile(r"^scan shift: (\d+) passed, (\d+) failed$")
@@ -38,6 +44,7 @@ def read_chains(path):
         raise CheckError(f"no chain file {path}")
     chains = {}
     flops = {}
+    lockups = {}
     with open(path) as text:
         for number, line in enumerate(text, 1):
             words = line.split()
@@ -52,8 +59,13 @@ def read_chains(path):
                     raise CheckError(f"{path}:{number}: chain {index} twice")
                 chains[index] = {"length": int(words[2]), "input": int(port_in.group(1)),
                                  "output": int(port_out.group(1)), "first": words[5], "last": words[6]}
-            elif words[0] == "flop" and len(words) == 5 and words[1].isdigit() and words[2].isdigit():
-                flops.setdefault(int(words[1]), []).append((int(words[2]), words[3]))
+            elif words[0] == "flop" and len(words) == 6 and words[1].isdigit() and words[2].isdigit():
+                flops.setdefault(int(words[1]), []).append((int(words[2]), words[3], words[5]))
+            elif words[0] == "lockup" and len(words) == 4 and words[1].isdigit() and words[2].isdigit():
+                chain_lockups = lockups.setdefault(int(words[1]), {})
+                if int(words[2]) in chain_lockups:
+                    raise CheckError(f"{path}:{number}: two lockup latches ahead of one flop")
+                chain_lockups[int(words[2])] = words[3]
             else:
                 raise CheckError(f"{path}:{number}: unparsed line: {line.rstrip()}")
 
@@ -64,18 +76,27 @@ def read_chains(path):
     names = set()
     for index, chain in chains.items():
         members = flops.get(index, [])
-        if [position for position, _ in members] != list(range(chain["length"])):
+        if [position for position, _, _ in members] != list(range(chain["length"])):
             raise CheckError(f"{path}: chain {index} lists {len(members)} flops, not positions 0 to "
                              f"{chain['length'] - 1}")
         if members[0][1] != chain["first"] or members[-1][1] != chain["last"]:
             raise CheckError(f"{path}: chain {index} first or last flop differs from its flop lines")
-        for _, name in members:
+        for _, name, _ in members:
             if name in names:
                 raise CheckError(f"{path}: {name} is on two chains")
             names.add(name)
-        chain["flops"] = [name for _, name in members]
-    if set(flops) - set(chains):
-        raise CheckError(f"{path}: flop lines for chains that have no chain line")
+        chain["flops"] = [name for _, name, _ in members]
+        chain["regions"] = [region for _, _, region in members]
+
+        # A lockup latch at each change of clock region, and nowhere else
+        chain["lockups"] = lockups.get(index, {})
+        changes = {position for position in range(1, chain["length"])
+                   if chain["regions"][position] != chain["regions"][position - 1]}
+        if set(chain["lockups"]) != changes:
+            raise CheckError(f"{path}: chain {index} has lockup latches ahead of positions "
+                             f"{sorted(chain['lockups'])[:5]}, and region changes at {sorted(changes)[:5]}")
+    if (set(flops) | set(lockups)) - set(chains):
+        raise CheckError(f"{path}: flop or lockup lines for chains that have no chain line")
     for key in ("input", "output"):
         bits = [chain[key] for chain in chains.values()]
         if len(set(bits)) != len(bits) or max(bits) > 15:
@@ -87,15 +108,24 @@ def read_chains(path):
 # Netlist
 # ----------------------------------------------------------------------
 
-def verilog_name(odb_name):
-    """Instance name as write_verilog spells it."""
-    plain = odb_name.replace("\\", "")
-    return plain if re.fullmatch(r"[A-Za-z_][\w$]*", plain) else "\\" + plain
+def late_gates(netlist, skew_ps):
+    """Every other regional gate, in the order of their names, when there
+    is a skew."""
+    names = []
+    with open(netlist) as text:
+        for line in text:
+            found = INSTANCE.match(line)
+            if found and ICG.match(found.group(1)):
+                names.append(plain_name(found.group(2)))
+    if skew_ps and not names:
+        raise CheckError(f"no regional gate in {netlist} to make late")
+    return set(sorted(names)[::2]) if skew_ps else set()
 
 
-def prepare_netlist(netlist, copy):
+def prepare_netlist(netlist, copy, late, skew_ps):
     """Copy of the netlist for Verilator, which refuses an instance named
-    like a net, as the router names clock pad cells and their nets."""
+    like a net, as the router names clock pad cells and their nets. The
+    late gates get the skew."""
     with open(netlist) as text:
         lines = text.readlines()
     nets = set()
@@ -104,6 +134,7 @@ def prepare_netlist(netlist, copy):
         if found:
             nets.add(found.group(3))
     masters = set()
+    gates = {}
     renamed = 0
     inside = False
     for index, line in enumerate(lines):
@@ -118,27 +149,42 @@ def prepare_netlist(netlist, copy):
             continue
         masters.add(found.group(1))
         name = found.group(2)
+        if ICG.match(found.group(1)):
+            gates[plain_name(name)] = index
         if name in nets:
             lines[index] = line[:found.start(2)] + name + "_cell" + line[found.end(2):]
             renamed += 1
+    if set(late) - set(gates):
+        raise CheckError(f"late gates not in the netlist: {sorted(set(late) - set(gates))[:3]}")
+    for name in late:
+        line = lines[gates[name]]
+        found = INSTANCE.match(line)
+        lines[gates[name]] = line[:found.start(2)] + f"#(.SKEW_PS({skew_ps})) " + line[found.start(2):]
     with open(copy, "w") as text:
         text.writelines(lines)
     if renamed:
         print(f"scan shift: {renamed} instances named like a net renamed in the copy")
+    if late:
+        print(f"scan shift: {len(late)} of {len(gates)} regional gates late by {skew_ps} ps")
     return masters
+
+
+def plain_name(name):
+    """Name without the escapes of the chain file or the netlist."""
+    return name.replace("\\", "")
 
 
 def instance_block(lines, name):
     """First and last line of an instance's port list."""
-    target = verilog_name(name)
+    target = plain_name(name)
     for index, line in enumerate(lines):
         found = INSTANCE.match(line)
-        if found and found.group(2) == target:
+        if found and plain_name(found.group(2)) == target:
             end = index
             while ");" not in lines[end]:
                 end += 1
             return index, end
-    raise CheckError(f"instance {target} not in the netlist")
+    raise CheckError(f"instance {name} not in the netlist")
 
 
 def pin_net(lines, block, pin):
@@ -170,6 +216,141 @@ def break_chain(netlist, copy, chains, chain_index):
         text.writelines(lines)
     print(f"scan shift: broken copy, chain {chain_index} flop {position} ({victim}) takes SI from "
           f"the QN of flop {position - 2} instead of {old_net}")
+
+
+def bypass_lockup(netlist, copy, chains, chain_index, late):
+    """Puts a buffer in place of the first lockup latch of a chain that
+    passes from a region on time to a late one."""
+    chain = chains[chain_index]
+    for position, latch in sorted(chain["lockups"].items()):
+        launch = plain_name(chain["regions"][position - 1])
+        capture = plain_name(chain["regions"][position])
+        if capture in late and launch not in late:
+            break
+    else:
+        raise CheckError(f"chain {chain_index} has no lockup latch from a region on time to a late one")
+    with open(netlist) as text:
+        lines = text.readlines()
+    block = instance_block(lines, latch)
+    name = INSTANCE.match(lines[block[0]]).group(2)
+    data, output = (net + " " if net.startswith("\\") else net
+                    for net in (pin_net(lines, block, "D"), pin_net(lines, block, "Q")))
+    lines[block[0]:block[1] + 1] = [f" BUFx2_ASAP7_75t_R {name} (.A({data}), .Y({output}));\n"]
+    with open(copy, "w") as text:
+        text.writelines(lines)
+    print(f"scan shift: bypassed copy, chain {chain_index} lockup latch {latch} ahead of flop {position} "
+          f"replaced by a buffer, from {launch} to {capture}")
+
+
+# ----------------------------------------------------------------------
+# Links
+# ----------------------------------------------------------------------
+
+def index_netlist(netlist):
+    """Masters and pin nets of every instance, and the driver of each net."""
+    with open(netlist) as text:
+        lines = text.readlines()
+    instances = {}
+    drivers = {}
+    inside = False
+    current = None
+    for line in lines:
+        if line.startswith("module "):
+            inside = True
+            continue
+        if line.startswith("endmodule"):
+            inside = False
+            continue
+        if not inside:
+            continue
+        if current is None:
+            found = INSTANCE.match(line)
+            if not found or found.group(1) in ("input", "output", "inout", "wire", "assign", "reg"):
+                continue
+            current = [found.group(1), found.group(2), line]
+        else:
+            current[2] += line
+        if ");" in line:
+            master, name, text = current
+            name = plain_name(name)
+            pins = {pin: net.strip() for pin, net in PIN.findall(text)}
+            instances[name] = (master, pins)
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS and net:
+                    drivers[net] = (name, pin)
+            current = None
+    return instances, drivers
+
+
+def trace_back(net, instances, drivers):
+    """First cell other than a buffer or inverter behind a net: instance,
+    pin and inversions, or a port's net with instance None."""
+    inversions = 0
+    for _ in range(256):
+        if net not in drivers:
+            return None, net, inversions
+        name, pin = drivers[net]
+        master, pins = instances[name]
+        if PASSING.match(master) or INVERTING.match(master):
+            inversions += bool(INVERTING.match(master))
+            net = pins.get("A", "")
+            continue
+        return name, pin, inversions
+    return None, None, inversions
+
+
+def clock_root(name, instances, drivers):
+    """Regional gate, test mux or port that a clock pin's net comes from."""
+    root, pin, _ = trace_back(instances[name][1].get("CLK", ""), instances, drivers)
+    return root if root is not None else pin
+
+
+def check_links(netlist, chains):
+    """Each SI back to the QN before it in the chain file, through the
+    listed lockup latch where there is one, and each latch on the
+    launching flop's clock. Gives the failures by chain."""
+    instances, drivers = index_netlist(netlist)
+    failures = {}
+    latches = 0
+    for index, chain in chains.items():
+        found = []
+        flops = [plain_name(name) for name in chain["flops"]]
+        for position, flop in enumerate(flops):
+            if flop not in instances or not SCAN_FLOP.match(instances[flop][0]):
+                found.append(f"position {position}: {flop} is no scan flop of the netlist")
+                continue
+            source, pin, inversions = trace_back(instances[flop][1].get("SI", ""), instances, drivers)
+            if position in chain["lockups"]:
+                latch = plain_name(chain["lockups"][position])
+                if (source, pin) != (latch, "Q") or inversions % 2:
+                    found.append(f"position {position}: SI comes from {source} {pin}, not the latch {latch}")
+                    continue
+                if not LATCH_LOW.match(instances[latch][0]):
+                    found.append(f"position {position}: {latch} is a {instances[latch][0]}, not a latch open low")
+                    continue
+                if clock_root(latch, instances, drivers) != clock_root(flops[position - 1], instances, drivers):
+                    found.append(f"position {position}: {latch} is clocked from "
+                                 f"{clock_root(latch, instances, drivers)}, the launching flop from "
+                                 f"{clock_root(flops[position - 1], instances, drivers)}")
+                    continue
+                latches += 1
+                source, pin, inversions = trace_back(instances[latch][1].get("D", ""), instances, drivers)
+            if position == 0:
+                expected = (None, f"scan_in[{chain['input']}]")
+            else:
+                expected = (flops[position - 1], "QN")
+            if (source, pin) != expected or inversions % 2:
+                found.append(f"position {position}: SI comes from {source} {pin}, {inversions} inversions")
+        source, pin, inversions = trace_back(f"scan_out[{chain['output']}]", instances, drivers)
+        if (source, pin) != (flops[-1], "QN") or inversions % 2:
+            found.append(f"scan_out[{chain['output']}] comes from {source} {pin}")
+        if found:
+            failures[index] = found
+    listed = sum(len(chain["lockups"]) for chain in chains.values())
+    placed = sum(1 for master, _ in instances.values() if LATCH_LOW.match(master))
+    if placed != listed:
+        failures.setdefault(-1, []).append(f"{placed} latches in the netlist, {listed} in the chain file")
+    return failures, latches
 
 
 # ----------------------------------------------------------------------
@@ -210,8 +391,10 @@ def build_models(work, liberty_files, masters, macro_files):
     with open(extra, "w") as out:
         for master in sorted(masters - modelled):
             if ICG.match(master):
-                out.write(f"module {master} (input CLK, input ENA, input SE, output GCLK);\n"
-                          f"  scan_shift_clock_gate u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\n"
+                out.write(f"module {master} #(parameter int SKEW_PS = 0) "
+                          f"(input CLK, input ENA, input SE, output GCLK);\n"
+                          f"  scan_shift_clock_gate #(.SKEW_PS(SKEW_PS)) u_gate "
+                          f"(.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\n"
                           f"endmodule\n")
             elif PHYSICAL.match(master):
                 out.write(f"module {master};\nendmodule\n")
@@ -257,6 +440,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-chain", type=int, help="simulate a copy with one link of this chain moved")
+    parser.add_argument("--bypass-lockup", type=int,
+                        help="simulate a copy with a buffer in place of one lockup latch of this chain")
+    parser.add_argument("--gate-skew", type=int, default=0, help="delay of every other regional gate, in ps")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
@@ -266,14 +452,31 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     netlist = args.netlist
+    late = late_gates(netlist, args.gate_skew)
     if args.break_chain is not None:
         if args.break_chain not in chains:
             raise CheckError(f"no chain {args.break_chain}")
         netlist = os.path.join(args.work, "broken.v")
         break_chain(args.netlist, netlist, chains, args.break_chain)
+    if args.bypass_lockup is not None:
+        if args.bypass_lockup not in chains:
+            raise CheckError(f"no chain {args.bypass_lockup}")
+        if not late:
+            raise CheckError("a bypassed lockup latch shows only with a gate skew")
+        netlist = os.path.join(args.work, "bypassed.v")
+        bypass_lockup(args.netlist, netlist, chains, args.bypass_lockup, late)
+
+    # Links against the chain file
+    link_failures, latches = check_links(netlist, chains)
+    for index, found in sorted(link_failures.items()):
+        where = "netlist" if index < 0 else f"chain {index}"
+        for text in found[:3]:
+            print(f"scan shift: link check, {where}, {text}")
+    print(f"scan shift: links of {len(chains) - len([i for i in link_failures if i >= 0])} of {len(chains)} "
+          f"chains match the chain file, with {latches} lockup latches")
 
     simulated = os.path.join(args.work, "netlist.v")
-    masters = prepare_netlist(netlist, simulated)
+    masters = prepare_netlist(netlist, simulated, late, args.gate_skew)
     models = build_models(args.work, args.liberty.split(), masters, args.macro)
     write_header(os.path.join(args.work, "scan_shift_chains.svh"), chains)
 
@@ -314,7 +517,8 @@ def main():
                 continue
             raise CheckError(f"unparsed line of the simulation: {line}")
 
-    failures = []
+    failures = [f"links of chain {index} differ from the chain file" if index >= 0
+                else "latches of the netlist differ from the chain file" for index in sorted(link_failures)]
     for index, chain in chains.items():
         found = results.get(index)
         if not found:

@@ -4,8 +4,11 @@
 
 // Liberty gives the kit's integrated clock gates no function, so the
 // cell models read from it leave them out. The shift bench wraps each
-// ICG cell of the netlist round this model.
-module scan_shift_clock_gate (
+// ICG cell of the netlist round this model. SKEW_PS delays the gated
+// clock, so that a region can be made late against the others.
+module scan_shift_clock_gate #(
+  parameter int SKEW_PS = 0
+) (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
@@ -21,6 +24,6 @@ module scan_shift_clock_gate (
     end
   end
 
-  assign GCLK = CLK & enable_latched;
+  assign #(SKEW_PS * 1ps) GCLK = CLK & enable_latched;
 
 endmodule
