@@ -24,7 +24,8 @@ NUMBER      = r"(-?\d+(?:\.\d+)?)"
 # Cells of the clock network in the netlist
 PASS_CELL   = re.compile(r"^(BUF|HB|INV|CKINV)")
 GATE_CELL   = re.compile(r"^ICG")
-FLOP_CELL   = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+FLOP_CELL   = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+LATCH_CELL  = re.compile(r"^(DHL|DLL)")
 TIE_HIGH    = re.compile(r"^TIEHI")
 OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L"}
 
@@ -235,6 +236,7 @@ def gated_share(path, root="core_clk"):
         return bool(driver and TIE_HIGH.match(driver[1]))
 
     flops = {}
+    latches = 0
     sram_pins = 0
     gates = {}
     always_on = []
@@ -262,6 +264,8 @@ def gated_share(path, root="core_clk"):
                 queue.extend((out, below) for out in pins.get("GCLK", []))
             elif FLOP_CELL.match(master) and pin == "CLK":
                 flops[name] = gate
+            elif LATCH_CELL.match(master) and pin == "CLK":
+                latches += 1
             elif not master.endswith(("_R", "_L", "_SL")) and "clk" in pin.lower():
                 sram_pins += 1
             else:
@@ -273,7 +277,7 @@ def gated_share(path, root="core_clk"):
         if gate is not None:
             gates[gate] += 1
     gated = sum(1 for gate in flops.values() if gate is not None)
-    return {"flops": len(flops), "gated": gated, "gates": gates, "always_on": always_on,
+    return {"flops": len(flops), "latches": latches, "gated": gated, "gates": gates, "always_on": always_on,
             "sram_pins": sram_pins, "stops": stops}
 
 
@@ -401,7 +405,8 @@ def main():
     fraction = share["gated"] / share["flops"]
     counts = sorted(share["gates"].values())
     print(f"netlist: {regional} regional gates with {counts[0] if counts else 0} to {counts[-1] if counts else 0} "
-          f"flops each, {len(share['always_on'])} gates held on, {share['sram_pins']} SRAM clock pins")
+          f"flops each, {len(share['always_on'])} gates held on, {share['sram_pins']} SRAM clock pins, "
+          f"{share['latches']} scan lockup latches")
     print(f"netlist: {share['gated']} of {share['flops']} core_clk flops ({fraction:.1%}) behind regional gates")
     for stop in share["stops"]:
         print(f"netlist: core_clk also reaches {stop}")

@@ -13,6 +13,7 @@ UPRIGHT = {"N", "S", "FN", "FS"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
+LATCH_LOW = re.compile(r"^DLL")
 
 
 # ----------------------------------------------------------------------
@@ -158,7 +159,7 @@ def main():
 
     needed = ["row_height", "channels", "band_rows", "stripe_rows", "core_margin", "macro_master",
               "halo_x", "halo_y", "max_signal_layer", "min_signal_layer", "top_supply_layer",
-              "utilization_max", "scan_exempt_pattern"]
+              "utilization_max", "scan_exempt_pattern", "scan_lockup_pattern"]
     missing = [key for key in needed if key not in settings]
     if missing:
         print(f"FAIL  settings           missing {', '.join(missing)}")
@@ -263,16 +264,23 @@ def main():
                   f"signals {settings['min_signal_layer']} to {settings['max_signal_layer']}, "
                   f"{len(design['wire_layers'])} wired layers")
 
-    # Every flop a scan flop but the named ones
+    # Every flop a scan flop but the named ones, and every latch a lockup
+    # latch of the chains, open while its clock is low
     exempt = settings["scan_exempt_pattern"]
+    lockup = settings["scan_lockup_pattern"]
     flops = [(name, master) for name, master, *_ in design["components"]
              if SEQUENTIAL.match(master) and not CLOCK_GATE.match(master)]
+    latches = [(name, master) for name, master in flops if fnmatch.fnmatch(name, lockup)]
+    flops = [(name, master) for name, master in flops if not fnmatch.fnmatch(name, lockup)]
     plain = [f"{name} ({master})" for name, master in flops
              if not SCAN_FLOP.match(master) and not fnmatch.fnmatch(name, exempt)]
     kept = [name for name, master in flops if not SCAN_FLOP.match(master) and fnmatch.fnmatch(name, exempt)]
     result.report("scan flops", plain,
                   f"{len(flops) - len(plain) - len(kept)} of {len(flops)} flops are scan flops, "
                   f"{len(kept)} left plain by {exempt}")
+    closed_low = [f"{name} ({master})" for name, master in latches if not LATCH_LOW.match(master)]
+    result.report("lockup latches", closed_low,
+                  f"{len(latches)} latches named {lockup}, {len(closed_low)} of them not open while the clock is low")
     print("note  chains             not judged: the chains are stitched after the first global placement")
 
     print(f"{result.failed} failed")
