@@ -42,6 +42,11 @@ stage  = "layout"
 reason = "scan chains are stitched by location after placement, and scan_en is low in the functional mode"
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at each link between clock regions, open while the launching clock is low so that the next flop takes the bit half a cycle after its launch"
+
+[[allow]]
 what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the bridge sees every access first in its setup phase, on apb_psel, and needs no PENABLE to follow it"
