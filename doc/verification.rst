@@ -804,18 +804,32 @@ The points below stand.
 
 Placement stitches every scan flop onto one of 16 chains after global
 placement and writes the chain file that the shift simulation reads
-(``scan_chains.txt`` in the flow's build folder). Each chain fills a
-vertical strip of the die with an equal share of its clock's flops. It
-climbs the west half of the strip and comes down the east half, in
-bands of 1.62 um that it crosses in alternate directions, so that both
-ends of the strip stand at the south edge. Chain k takes scan_in[k]
-through a port buffer and drives scan_out[k] through the port buffer
-that held the tie, with the strips taken from west to east. Every link
-runs from a QN to the next SI, so each link inverts.
+(``scan_chains.txt`` in the flow's build folder). A chain is ordered by
+clock region, the net that clocks a flop at stitching: the gated net of
+one of the 32 regional gates, the ungated core_clk tree, the rx_clk tree
+or the apb_clk tree, 35 regions in all. Chain k takes scan_in[k] through
+a port buffer and drives scan_out[k] through the port buffer that held
+the tie, with the chains taken from west to east by the mean x of their
+flops. Every link runs from a QN to the next SI, so each link inverts.
+
+The rx_clk flops form chains of their own, five of the 16 by their share
+of the flops. Each fills a vertical strip of the rx_clk flops, climbing
+the west half of the strip and coming down the east half in bands of
+1.62 um that it crosses in alternate directions. The other 11 chains
+take the gated regions and the 42 apb_clk flops whole. A search over the
+region sizes finds the fewest groups that each fit one chain, ten here.
+Each group, from the south, opens with the southernmost free region of
+its largest size and takes for every other place the free region of
+that size nearest to its centre. Ungated flops fill every chain up to an
+equal length, and the eleventh chain holds ungated flops alone. A chain
+opens with its ungated flops of the band, passes its regions from south
+to north and closes with its ungated flops above the band. Each run is
+walked from the flop nearest to where the last one ended and ends on its
+flop nearest to the next run.
 
 Every chain starts and ends on an ungated core_clk flop of the south
 band, the free one nearest to its scan_in or scan_out pin, taken out
-before the strips are drawn. scan_in and scan_out are timed from the
+before the chains are drawn. scan_in and scan_out are timed from the
 mean core_clk arrival in both modes, and the band's branch of the tree
 is padded to that mean. A flop behind a regional gate, or an rx_clk flop
 on its test mux, can sit tens of picoseconds off the mean in one mode
@@ -826,13 +840,29 @@ port registers and the flops of a synchronizer (an instance of
 irlc_sync, whose flops are named ``*sync.stage_q*``), and must lie 2 um
 or more below the band's top edge.
 
-The rx_clk flops form chains of their own, five of the 16 by their share
-of the flops, so that the rx_clk and core_clk trees meet in two links a
-chain. The 42 apb_clk flops stand in one run inside a core_clk chain.
+Since every chain ends in the ungated region, each run of another region
+costs two region changes, one in and one out, and consecutive runs share
+one. The least count is then the runs of other regions plus the chains
+that hold one. With 33 such regions, the rx_clk flops split over at
+least five chains by the 10% length rule, and at most one chain of
+ungated flops alone, that is 38 runs on 15 chains, or 53 changes.
+
+Each link that passes from one region to another gets a lockup latch
+(``scan_lockup_<chain>_<position>``, DLLx1) beside the capturing flop.
+Its D takes the launching flop's QN, its Q drives the capturing SI, and
+its clock pin joins the launching flop's clock net at stitching, so the
+clock stage builds the launching region's tree over it. The latch is
+open while that clock is low, so the capturing flop takes the bit half
+a shift period after it was launched, whatever the arrivals of the two
+trees. The chain's length in flops, and so its shift, is unchanged.
+The latches at the heads of the rx_clk chains start the only paths from
+core_clk to rx_clk, which the functional constraints bound by one core
+period, as they bound the other direction.
+
 The placement stage stops with an error when fewer than 32 flops may
 end a chain, when a flop is on no chain or on two, when a chain holds a
-link from rx_clk to apb_clk or back, or when a chain strays more than
-10% from the mean length.
+link from rx_clk to apb_clk or back, when the regions fit no 11 chains,
+or when a chain strays more than 10% from the mean length.
 
 scan_en reaches 18,567 pins, the SE pins of the 18,535 scan flops and
 the test pins of the 32 regional gates. Placement first removes the
@@ -862,6 +892,30 @@ takes the SRAM model of the testbench. Verilator runs the netlist two-state
 from a random start, with core_clk at 100 MHz, scan_mode high, rx_clk
 and apb_clk low and both resets released.
 
+The lockup latches are DLLx1 cells, whose model comes from the latch
+group of their Liberty like that of every other cell. The clock gate
+model delays its gated clock by a set skew, and every other regional
+gate, in the order of the gates' names, is made 100 ps late
+(``SCAN_GATE_SKEW``). A flop behind a late gate then samples its SI
+100 ps after a flop of an early region has launched. Without a lockup
+latch such a link would take the new bit, and the chain would lose one
+flop. With the latch, the bit waits for the low phase of the launching
+clock. The cell models have no delay, so every link within one region,
+and every link between two regions that are both late or both early,
+shifts as at zero skew.
+
+Before the simulation the script reads the netlist and follows every SI
+back through buffers and inverters, with an even count of inversions,
+to the QN that the chain file puts ahead of it, and scan_out back to the
+last flop. Where the chain file lists a lockup latch, the SI must come
+from that latch, the latch must be a DLL cell (open while its clock is
+low), its D must come from the launching QN, and its clock must come
+through the tree's buffers from the same regional gate, test mux or
+port as the launching flop's. The chain file must list a latch at each
+change of region and nowhere else, and the netlist must hold no latch
+that the file does not list. A chain that fails these checks fails the
+run, even when it shifts.
+
 Each chain gets its own pseudo-random stream. Every bit must come out
 of scan_out after as many edges as the chain has flops, inverted when
 the chain's length is odd. After the chains are loaded, one edge is
@@ -872,30 +926,46 @@ Shifting then resumes and must match again. The script fails when a
 chain fails or is not reported, and on a missing file, an unparsed line
 of the chain file or of the simulation's report, or a failed build.
 
+Two bad copies must each fail on one chain alone. ``make
+scan-shift-broken`` connects the SI of the flop in the middle of chain 5
+to the QN of the flop two places before it, so that one flop drops out
+of the chain. ``make scan-shift-lockup-bad`` puts a buffer in place of
+the first lockup latch of chain 0 that leads from an early region to a
+late one.
+
 13.2 Results
 ------------
 
-The runs below were made in a clean worktree with ``THREADS=4``, with
-the flow from synthesis to GDS at commit 5057026. The chains and the
-scan_en tree are the placement log's. Slacks and slews come from the
-sign-off groups slack and electrical on that layout, with the sign-off
-extraction.
+The chains and latches below are those of run route-06, the flow from
+floorplan to detailed routing at commit 3c3e44e with ``THREADS=3``. The
+scan_en tree of that run's placement log is the same as below. The
+scan_en slews and the port slacks of this section and section 13.4 come
+from the run with the flow from synthesis to GDS at commit 5057026, in a
+clean worktree with ``THREADS=4``, from the sign-off groups slack and
+electrical with the sign-off extraction.
 
-The table gives the chains of that run.
+The table gives the chains of route-06.
 
 =====================  ========  ================  ======================================
-Chains                 Count     Flops a chain     Remarks
+Chains                 Count     Flops a chain     Regions and changes
 =====================  ========  ================  ======================================
-core_clk               11        1,181 to 1,182    chain 3 holds the 42 apb_clk flops
-rx_clk                 5         1,106 to 1,107    a band flop of core_clk at each end
-all                    16        mean 1,158.4      4.5% below to 2.0% above the mean
+core_clk and apb_clk   10        1,182             three or four gated regions, in one
+                                                   chain with the apb_clk run, and 4 or
+                                                   5 changes
+core_clk, ungated      1         1,181             no change
+rx_clk                 5         1,106 to 1,107    a band flop of core_clk at each end,
+                                                   2 changes
+all                    16        mean 1,158.4      53 changes, each with a lockup latch
 =====================  ========  ================  ======================================
 
 The 32 end flops are ``u_apb.group_data_q`` flops for every head but
 that of chain 0 (``u_monitor.deliver_q[0]``), and ``u_apb.group_data_q``
 or ``u_throttle.u_sideband.tx_symbol`` flops for the tails. The links add
-up to 30,688 um, measured between cell centres, and the longest is
-137.6 um.
+up to 47,557 um, measured between cell centres, and the longest is
+315.5 um. The 53 links between regions add up to 656 um, with a median
+of 6.7 um and a longest of 63.0 um. In shift-01, the flow of commit
+670d93b, the strips had 30,688 um of links, the longest 137.6 um, and
+3,236 links between regions.
 
 The table gives the scan_en tree.
 
@@ -926,25 +996,62 @@ TT          132.4 ps         the same
 FF          128.5 ps         the same
 ==========  ===============  =====================================
 
-The table gives the shift runs.
+The table gives the shift runs on the netlists of route-06, each with
+16 of the 32 regional gates 100 ps late.
 
-===========================  =======================  ==============================================
-Run                          Netlist                  Result
-===========================  =======================  ==============================================
-``make scan-shift``          placed                   16 of 16 chains pass, 538 to 629 captured bits
-                                                      a chain differ from a shift
-``make scan-shift-broken``   placed, chain 5 link     chain 5 fails with 279 of 578 compared bits
-                                                      wrong, the other 15 pass, so the target passes
-                             moved
-``make scan-shift-final``    routed                   not run on this layout. On the layout of
-                                                      commit 0d3c4b3 it passed 16 of 16 chains.
-===========================  =======================  ==============================================
+==============================  ==============================  ==============================================
+Run                             Netlist                         Result
+==============================  ==============================  ==============================================
+``make scan-shift``             placed                          16 of 16 chains pass, 543 to 652 captured bits
+                                                                a chain differ from a shift, links of 16 of 16
+                                                                chains match with 53 lockup latches
+``make scan-shift-broken``      placed, chain 5 link moved      chain 5 fails with 279 of 578 compared bits
+                                                                wrong and in the link check, the other 15
+                                                                pass, so the target passes
+``make scan-shift-lockup-bad``  placed, ``scan_lockup_0_699``   chain 0 fails with 284 of 578 compared bits
+                                a buffer                        wrong and in the link check, the other 15
+                                                                pass, so the target passes
+``make scan-shift-final``       routed                          16 of 16 chains pass, 543 to 652 captured bits
+                                                                a chain differ from a shift, links of 16 of 16
+                                                                chains match with 53 lockup latches
+==============================  ==============================  ==============================================
 
-The broken copy connects the SI of the flop in the middle of chain 5 to
-the QN of the flop two places before it, so that one flop drops out of
-the chain. The target passes only when that chain alone fails.
+The bypassed latch of chain 0 stood between ``g_ch[3].u_cg_ob``, on
+time, and ``g_ch[7].u_cg_rx``, late.
 
-13.3 Scan ports in the functional mode
+13.3 Lockup latches and shift hold
+----------------------------------
+
+The shift hold stage repairs hold with both modes loaded, to 20 ps at
+every end. Its cells were sorted by the pins that they feed, in sessions
+outside the project's scripts, for shift-01 (the flow of commit 670d93b,
+before this ordering) and route-06. The table gives the counts.
+
+==========================================  ============  ============
+Cells of the shift hold stage               shift-01      route-06
+==========================================  ============  ============
+Links across regions                        3,236         53
+On SI pins of links across regions          1,432         0
+On SI pins of links within one region       769           804
+On ports                                    2             52
+On D pins and other logic                   2,791         3,105
+All                                         4,994         3,961
+Placed cells after the stage                106,143       103,376
+==========================================  ============  ============
+
+The core_clk trees have the same arrivals in both modes, so a link
+between two core_clk regions needs the same hold in both. At FF and on
+global routes, the latches' own D pins had 13.0 ps of hold slack at
+worst in both modes before the stage and 25.9 ps after it (two cells),
+and the SI pins that they drive 4,961.5 ps in the shift mode and
+308.7 ps in the functional one. The
+SI ends within one region that took a cell in route-06 met hold before
+the stage, all but 10 of them by 10 ps or more, so the cells there come
+from the stage's 20 ps margin and not from a miss. The run record "Scan
+chains by clock region, with lockup latches" gives the figures of every
+stage.
+
+13.4 Scan ports in the functional mode
 --------------------------------------
 
 The functional constraints time scan_in and scan_out over 7 core
@@ -994,27 +1101,47 @@ and four delay cells, which still exceeds what that mode needs. The shift hold h
 48.7 ps of room at FF and 131.1 ps at SS, while the functional setup
 lacks 98.8 ps at SS.
 
-13.4 Weaknesses and what is not checked
+13.5 Weaknesses and what is not checked
 ---------------------------------------
 
 The points below stand.
 
-- Every scan_in path misses functional setup at SS, by up to 98.8 ps,
-  because the shift mode's hold repair, run on both corners at once,
-  puts more delay on it than that mode needs. Keeping that repair off
-  the scan_in paths and inserting only the delay measured at each corner
-  in a session of its own was not tried. The room found above (48.7 ps
-  of shift hold at FF) is close to the shortfall, so the two modes may
-  not both close with margin on these ports.
-- The simulation is two-state and without delays. Unknown values and
-  hold in the shift mode rest on timing analysis.
-- The order of the flops within a chain is not compared with the chain
-  file. Two flops of one chain that traded places would pass.
+- On the layout of commit 5057026 every scan_in path missed functional
+  setup at SS, by up to 98.8 ps, because the shift mode's hold repair,
+  run on both corners at once, put more delay on it than that mode
+  needs. On route-06 the sign-off slack group read +7.9 ps of functional
+  setup at SS on the worst scan_in path and +3.0 ps of shift hold at FF,
+  so both modes close there with less than 10 ps to spare. Keeping that
+  repair off the scan_in paths and inserting only the delay measured at
+  each corner in a session of its own was not tried.
+- The simulation is two-state, and its only delay is the skew of the
+  late gates. Unknown values and hold in the shift mode rest on timing
+  analysis.
+- Half of the regional gates are late in the simulation, and the rx_clk
+  and apb_clk trees get no skew. The lockup latches between two early or
+  two late regions, and those at the rx_clk and apb_clk trees, shift as
+  at zero skew, so their hold rests on timing analysis alone.
 - The capture check is judged over a chain as a whole. A tenth of
   differing bits shows that scan_en reaches the chain, not that every
   flop takes its D.
 - The clock gate model is the project's own latch, not a kit model.
-- ``make scan-shift-final`` was not run on the layout of commit 5057026.
+- A lockup latch stands beside the capturing flop, so a link between
+  regions draws the launching region's tree to it, up to 63.0 um in
+  route-06. The slowest branch of the clock stage at SS came out at
+  470.5 ps in route-06 against 460.3 ps in shift-01, and the routed
+  core_clk insertion at SS at 394.9 ps mean and 425.6 ps latest, against
+  377.6 ps and 411.6 ps on the layout of commit 670d93b. How much of that
+  the latches cause, and how much the new placement, was not separated.
+- The region order made the scan links longer, 47,557 um with the
+  longest at 315.5 um in route-06, against 30,688 um and 137.6 um for
+  the strips.
+- The hold cells were sorted by the pins that they feed in sessions
+  outside the project's scripts, which no make target repeats.
+- No whole sign-off ran on route-06. Of its checks, structure and
+  crossings ran on its final views and passed, with the 53 latches
+  listed. The slack group passed every shift item and failed the
+  functional setup at SS by 2.3 ps on 12 fab_in ends, a miss that
+  signoff/pending does not list, besides the listed lnk_tx rows.
 - The scan_en slews of section 13.2 and the band arrivals of section
-  13.3 were read in sessions outside the project's scripts, which no
+  13.4 were read in sessions outside the project's scripts, which no
   make target repeats.

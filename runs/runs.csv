@@ -24,3 +24,6 @@ cts-06,2026-12-24,712017b,1f6cf3e,route,not read,not read,not read,not read,-22.
 route-03,2026-12-24,27a25ad,c8063fc,route,-220.6,not read,-42.9,-233.8,-42.9,0,0,14043.9,108444,76100,not read,13_routing.rst
 route-04,2026-12-24,27a25ad,38bf125,route,-45.3,not read,-37.2,1.0,-45.3,0,0,13743.1,104070,76100,not read,13_routing.rst
 route-05,2026-12-24,27a25ad,89c193f,route,-48.3,not read,-37.9,2.0,-48.3,0,0,13873.9,106153,76100,not read,13_routing.rst
+shift-01,2026-12-24,670d93b,670d93b,shift hold,-34.9,-61.3,14.3,not read,not read,not read,not routed,13873.1,106143,76132,not read,15_scan_lockup.rst
+shift-02,2026-12-24,670d93b,work tree before 4531ca6,shift hold,-36.5,-246.3,3.3,not read,not read,not read,not routed,13815.1,104663,76132,not read,15_scan_lockup.rst
+route-06,2026-12-24,670d93b,3c3e44e,route,0.5,0.0,9.5,not read,-72.3,0,0,13730.5,103392,76132,not read,15_scan_lockup.rst

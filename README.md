@@ -73,7 +73,8 @@ typical-only Liberty view (derated by 10%) and are estimates.
 Closed: the specification, interface and review table; the RTL at full
 size (N = 8), frozen; the testbench with its behavioural mirror, line
 and branch coverage and mutants, all in CI; synthesis, floorplan, scan
-chains (16, stitched by location, shifted in simulation), designed
+chains (16, ordered by clock region with a lockup latch at each of the
+53 region changes, shifted in simulation), designed
 clock trunks with regional gates, global and detailed routing with no
 router violation, the GDS; the route check, the equivalence proof of
 the routed netlist against the RTL, the scan shift simulation and the
@@ -131,8 +132,9 @@ committed files.
 - Four mutants survive (doc/verification.rst); the RTL's assertions
   fire at the first clock edge of a four-state start, before reset
   settles, so the reset simulation turns them on only after reset.
-- Two-state, zero-delay scan simulation: chain order within a chain is
-  not compared with the chain file.
+- Two-state scan simulation without cell delays, in which half of the
+  regional gates are 100 ps late and the rx_clk and apb_clk trees have
+  no skew, so the lockup latches there rest on timing analysis.
 
 ## Layout of the repository
 
