@@ -619,6 +619,19 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         set words [concat $words $pins]
     }
     set word_mean [mean_arrival $words max]
+
+    # The rest of each lane against its output registers. Where the rest
+    # of some lane is later, every lane's output registers wait for the
+    # latest by the same count of pads, so that the lanes stay alike. That
+    # lengthens the unshared part of the lnk_tx window.
+    set lag 0.0
+    dict for {c net} $tx_logic_nets {
+        dict set logic_means $c [mean_arrival [sinks_below $net] max]
+        set lag [expr {max($lag, [dict get $logic_means $c] - [dict get $word_means $c])}]
+    }
+    set word_pads [expr {int($lag / $pad_delay + 0.25)}]
+    set word_mean [expr {$word_mean + $word_pads * $pad_delay}]
+
     set slowest [tcl::mathfunc::max $word_mean {*}[dict values $means]]
     set fastest [tcl::mathfunc::min $word_mean {*}[dict values $means]]
     set slowest_name [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
@@ -639,17 +652,6 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         pad_term [input_term $tx_root] $count
         incr added $count
     }
-
-    # The rest of each lane against its output registers. Where the rest
-    # of some lane is later, every lane's output registers wait for the
-    # latest by the same count of pads, so that the lanes stay alike. That
-    # lengthens the unshared part of the lnk_tx window.
-    set lag 0.0
-    dict for {c net} $tx_logic_nets {
-        dict set logic_means $c [mean_arrival [sinks_below $net] max]
-        set lag [expr {max($lag, [dict get $logic_means $c] - [dict get $word_means $c])}]
-    }
-    set word_pads [expr {int($lag / $pad_delay + 0.25)}]
     dict for {c net} $tx_logic_nets {
         if {$word_pads > 0} {
             pad_term [input_term [net_driver [dict get $tx_word_nets $c]]] $word_pads

@@ -50,7 +50,7 @@ FLOW_TCL := flow/setup.tcl flow/settings.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 INPUTS_synth     := $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
 INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_TCL) flow/floorplan.tcl flow/scan.tcl flow/power_grid.tcl $(FLOW_SDC)
-INPUTS_place     := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/place.tcl flow/regions.tcl flow/report.tcl $(FLOW_SDC)
+INPUTS_place     := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_TCL) flow/place.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_cts       := $(FLOW_BUILD)/3_place.odb $(FLOW_TCL) flow/clock.tcl flow/clock_tx.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_grt       := $(FLOW_BUILD)/4_cts.odb $(FLOW_TCL) flow/route_global.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_shift     := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_TCL) flow/route_shift.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)

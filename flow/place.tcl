@@ -16,15 +16,8 @@ run_hook place_start
 # ----------------------------------------------------------------------
 
 buffer_ports
-source $flow_dir/regions.tcl
-bound_regions
-
-# Global placement leaves the netlist to the repairs below, which run
-# after the bounds are released. Buffers that it adds would join no
-# region, and the boxes would keep them away from their nets.
-global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+global_placement -timing_driven -routability_driven -density $place_density
 run_hook global_place_end
-release_regions
 
 # Scan chains and the scan_en tree, from the global placement
 source $flow_dir/scan.tcl

@@ -42,8 +42,6 @@ set halo_y           0.81
 
 # Placement
 set place_density    0.62
-set region_density   0.65
-set pin_margin       2.0
 set utilization_max  0.70
 
 # Clock trees, of SLVT cells for a shorter insertion
