@@ -7,7 +7,7 @@ The bounds were built into the flow with the transmit clock branch
 means of 295.1 to 367.1 ps before padding at SS, against 291.8 to 467.1
 ps without bounds, but global routing after the trees and their repairs
 ended with 2,307 overflowed edges (GRT-0116) over the outbound SRAM
-column and the west strip, and stopped. Two lighter variants were run to
+column and the west strip, and stopped. Four lighter variants were run to
 global route on the same flow and failed too:
 
 - Bounds on the flops alone, with the logic free: an overflow of 79,324
