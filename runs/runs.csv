@@ -28,3 +28,5 @@ eco-01,2026-12-24,27a25ad,aadc95f on the route of 670d93b,eco,-56.3,not read,-43
 shift-01,2026-12-24,670d93b,670d93b,shift hold,-34.9,-61.3,14.3,not read,not read,not read,not routed,13873.1,106143,76132,not read,15_scan_lockup.rst
 shift-02,2026-12-24,670d93b,work tree before 4531ca6,shift hold,-36.5,-246.3,3.3,not read,not read,not read,not routed,13815.1,104663,76132,not read,15_scan_lockup.rst
 route-06,2026-12-24,670d93b,3c3e44e,route,0.5,0.0,9.5,not read,-72.3,0,0,13730.5,103392,76132,not read,15_scan_lockup.rst
+place-15,2026-12-24,27a25ad,fc1dce4,place,3.8,0.0,-27.8,3.8,6.8,61,not routed,12732.5,93129,76100,not read,17_region_bounds.rst
+cts-07,2026-12-24,27a25ad,fc1dce4,cts,-49.5,not read,8.1,2.3,-49.5,not run,not routed,13376.4,98820,76100,not read,17_region_bounds.rst
