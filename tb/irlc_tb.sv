@@ -468,6 +468,43 @@ module irlc_tb;
     while ($realtime <= bus_window_end()) @(posedge apb_clk);
   endtask
 
+  // The core loads address, write data and direction from the ports once
+  // the request has crossed to core_clk, so the master must hold them from
+  // the setup phase until pready is seen, with PSEL high as long. The bus
+  // is sampled at the falling edge of apb_clk, where master and bridge
+  // have settled, and a change between samples is caught by its time.
+  realtime held_changed_at;
+  realtime held_since;
+  bit      held_open;
+  bit      held_broken;
+  int      held_accesses;
+
+  // A process that waits on the change, because Verilator may evaluate a
+  // plain always block of this form as logic and lose its time
+  initial begin
+    forever begin
+      @(apb_pwrite or apb_paddr or apb_pwdata);
+      held_changed_at = $realtime;
+    end
+  end
+
+  always @(negedge apb_clk) begin
+    if (held_open) begin
+      if (held_changed_at >= held_since && !held_broken) begin
+        fail($sformatf("APB address, write data or direction changed at %0.3f ns, in an access from %0.3f ns",
+                       held_changed_at, held_since));
+        held_broken = 1'b1;
+      end
+      if (!apb_psel && !apb_pready && apb_rst_n) fail("PSEL fell before PREADY");
+    end
+    if (!held_open && apb_psel && apb_rst_n) begin
+      held_since  = $realtime;
+      held_broken = 1'b0;
+      held_accesses++;
+    end
+    held_open = apb_psel && apb_rst_n && !apb_pready;
+  end
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output bit error, output bit done);
     int waited;
@@ -2079,6 +2116,11 @@ module irlc_tb;
     far_traffic_on     = 1'b0;
     apb_wait_max   = 0;
     apb_wait_limit = 10;
+    held_open       = 1'b0;
+    held_broken     = 1'b0;
+    held_accesses   = 0;
+    held_since      = 0.0;
+    held_changed_at = 0.0;
     core_fall_time = 0.0;
     core_rise_time = 0.0;
     last_bus_state = BUS_OPEN;
@@ -2158,6 +2200,7 @@ module irlc_tb;
     note($sformatf("%0d outbound and %0d inbound flits delivered, %0d and %0d lost in resets, longest access %0d apb_clk cycles",
                    u_outbound.total_delivered(), u_inbound.total_delivered(), u_outbound.total_lost(),
                    u_inbound.total_lost(), apb_wait_max));
+    note($sformatf("%0d accesses with address, write data and direction held", held_accesses));
     if (total_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", total_errors());
     $finish;
