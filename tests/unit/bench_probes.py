@@ -15,6 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 BENCH = ["model/irlc_model_pkg.sv", "model/irlc_fabric.sv", "model/irlc_scoreboard.sv",
          "model/irlc_mirror.sv", "tb/irlc_tb.sv"]
 DELIVER = "          data_out[c*128 +: 128] = ib_queue[c].pop_front();"
+WAITED = "      waited++;"
 
 # name: file, old text, new text, run, expected message
 PROBES = {
@@ -54,6 +55,16 @@ PROBES = {
     "policy_wait": ("model/irlc_mirror.sv", "      far_change_last_end    = cycle;",
                     "      far_change_last_end    = cycle + 60;",
                     "policy", "after the last GRANT"),
+    "held_data": ("tb/irlc_tb.sv", WAITED,
+                  WAITED + "\n      if (waited == 2) apb_pwdata <= ~apb_pwdata;",
+                  "commands", "APB address, write data or direction changed"),
+    "held_glitch": ("tb/irlc_tb.sv", WAITED,
+                    WAITED + "\n      if (waited == 2) fork begin #(2.0) apb_paddr = ~apb_paddr; "
+                    "#(1.0) apb_paddr = ~apb_paddr; end join_none",
+                    "commands", "APB address, write data or direction changed"),
+    "held_psel": ("tb/irlc_tb.sv", WAITED,
+                  WAITED + "\n      if (waited == 2) apb_psel <= 1'b0;",
+                  "commands", "PSEL fell before PREADY"),
 }
 
 # The late copy of the lane words that the latency probe reads
