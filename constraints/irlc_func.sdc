@@ -138,8 +138,11 @@ set_false_path -hold -from $async_inputs
 set apb_held_inputs [get_ports {apb_pwrite apb_paddr* apb_pwdata*}]
 
 # The APB address, write data and direction are sampled on core_clk only
-# after the synchronized request, while the bus holds them stable until
-# the acknowledge returns. They are bounded like the asynchronous inputs.
+# after the synchronized request, while the bus holds them from the setup
+# phase until pready, which the testbench checks in every access. They are
+# bounded like the asynchronous inputs and not timed on apb_clk, because a
+# maximum delay counts the 4.5 ns input delay and one core period would
+# then be short by about 4.2 ns.
 set_max_delay $core_period -ignore_clock_latency -from $apb_held_inputs
 set_false_path -hold -from $apb_held_inputs
 
