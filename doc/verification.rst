@@ -133,6 +133,10 @@ register bus                                PSLVERR only where interface section
 refused access                              an access phase that begins in rst_n
                                             ends with PSLVERR within 3 apb_clk
                                             cycles
+held bus inputs                             apb_pwrite, apb_paddr and apb_pwdata
+                                            unchanged from the first falling
+                                            apb_clk edge of an access until
+                                            pready, and PSEL high as long
 end of run                                  every flit presented is delivered
 watchdog                                    per run, in core cycles
 ==========================================  ==========================================
@@ -164,6 +168,11 @@ policy_wait   the mirror's last GRANT taken 60 cycles     policy wait
               late
 credit_end    the mirror returns one credit too few at    fabric credits at the end
               each opening
+held_data     write data inverted in the second wait      held bus inputs
+              cycle of every access
+held_glitch   the address inverted for 1 ns between two   held bus inputs
+              samples, then restored
+held_psel     PSEL dropped in the second wait cycle       held bus inputs, PSEL
 ============  ==========================================  ==========================
 
 The first run of the resets test on the RTL also failed on the
@@ -171,6 +180,28 @@ register bus, before the interface document stated the refusal window,
 and the commands run failed on the RTL before a fix of the throttle
 (section 9), so those checks fired on the design itself. The check of the sideband in reset fired
 on the RTL while the bench still expected zero.
+
+The check of the held bus inputs covers what the sign-off crossing
+check leaves to the bench. The core loads apb_paddr, apb_pwdata and
+apb_pwrite from the ports once the synchronized request arrives, and
+that crossing is correct only while the master holds the inputs.
+Sign-off lists it under the scheme other and takes it on its reason
+(specification section 14), so this check is what stands behind it.
+The check samples at the falling edge of apb_clk and also records the
+time of every change, so a change that is undone between two samples
+fails too (probe held_glitch). Every run prints how many accesses it
+checked. The table gives the counts from Verilator builds of commit
+c21db44, where all nine runs pass.
+
+============  ========  ============  ========
+Run           Accesses  Run           Accesses
+============  ========  ============  ========
+workload      37        policy        275
+changes       83        restart_odd   70
+errors        92        commands      24
+credits       6         lanes         198
+resets        76
+============  ========  ============  ========
 
 4 Runs
 ======
@@ -367,6 +398,11 @@ The bench does not check the items below.
 - The two restart rules of section 7.8 that the design applies are
   seen only through their effect. The bench cannot tell which rule
   restarted the block after a reset of the mirror.
+- The held bus inputs in the first half apb_clk cycle of an access,
+  before its first falling edge. The design raises its request no
+  earlier than the third rising apb_clk edge after the setup phase
+  begins. The check also sees only the bench's own
+  master, which keeps to the rule by construction.
 
 9 Results on the RTL
 ====================
