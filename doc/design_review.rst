@@ -160,3 +160,22 @@ DR-10   Met. Static drop 1.93% on VDD and 2.34% on VSS against 3%, from sign-off
 L-1     Met. 11,240 of 12,973 core_clk flops (86.6%) behind the 32 regional gates,
         counted in the final netlist by the clock report.
 ======  ==============================================================================
+
+6 Sign-off findings
+===================
+
+The sign-off runs found the case below. Its fix is in the testbench and
+the constraint reasons, and the table gives the runs that cover it.
+
+======  ============================================  ========  ==============================================  ==============================================
+Item    Failing case                                  Severity  Fix                                             Covered by
+======  ============================================  ========  ==============================================  ==============================================
+S-1     The APB address, write data and direction     medium    The testbench checks in every access that the   The check passes in all nine bench runs and
+        are bounded as asynchronous inputs, so the              three inputs hold from the setup phase until    fails on the probes held_data, held_glitch
+        crossing check finds no qualifier for them              pready, with PSEL high as long. Timing them on  and held_psel. An ``--only crossings`` run on
+        and they stand under the scheme other, not              apb_clk lets the check judge them as qualified  the trial passed with 41 qualified crossings,
+        verified (whole run route-05).                          (trial apb-signoff-1), but their bound then     and ``--only sdc`` failed on the limit (run
+                                                                passes the 0.68 ns limit on maximum delays, so  record APB held inputs). Not covered by
+                                                                the SDC keeps the asynchronous bound with its   sign-off: a register on apb_clk, an RTL change
+                                                                reason written (specification section 14).      after the freeze, would be needed.
+======  ============================================  ========  ==============================================  ==============================================

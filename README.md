@@ -123,8 +123,11 @@ committed files.
   routed, where the placement estimate gave about 45 ps; a routed ECO
   that pads them is the next step for skew.
 - The APB address, data and direction crossings are of the scheme
-  "other" at sign-off, taken on their reason; the bench's APB runs
-  cover them.
+  "other" at sign-off, taken on their reason, and the testbench checks
+  in every access that the bus holds them until pready. Timed on
+  apb_clk they pass the crossing check as qualified, but their bound
+  then exceeds the 0.68 ns limit on maximum delays, because they reach
+  core_clk with no apb_clk register (run record APB held inputs).
 - The protocol models' last run on the committed files and the
   moved-frame restart rule (reached only by the bench's restart_odd
   run) are as listed in doc/verification.rst.
