@@ -1,25 +1,30 @@
 # ----------------------------------------------------------------------
-# eco.tcl   SRAM clock pin padding on the routed irlc database
+# eco.tcl   SRAM clock padding and hold repair on the routed irlc database
 # ----------------------------------------------------------------------
-# CORNER names the session. The generated tx_clk mixes the latencies of
-# the corners loaded, so clock arrivals are measured one corner a session:
-# slow pads and routes 5_route into 5_3_eco, fast repairs hold and checks
-# 5_3_eco, and "slow fast" reports its slack as the route stage does.
+# One corner and one mode a session (CORNER, ECO_MODE), as sign-off times
+# them. With two corners loaded, the input delays that refer to the pin
+# at the mean core_clk arrival take one pin for both, 28 ps late at FF,
+# and the port paths' hold at FF read that much too good.
+#   ECO_STEP pad    SS: pads early SRAM clock pins, routes 5_route into 5_3_eco
+#   ECO_STEP hold   FF: repairs hold of the mode with delay cells, routes them
+#   ECO_STEP check  any corner: reports the slack of 5_3_eco in the mode
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 
-set corners $::env(CORNER)
-set stage   5_3_eco
+set corner $::env(CORNER)
+set step   $::env(ECO_STEP)
+set mode   [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set stage  5_3_eco
+if {$step ni {pad hold check} || $mode ni {func shift} || $corner ni {slow typical fast}} {
+    error "eco: no session for step $step, mode $mode, corner $corner"
+}
+if {$step eq "pad" && ($corner ne "slow" || $mode ne "func")} { error "eco: padding is measured at SS in the func mode" }
+if {$step eq "hold" && $corner ne "fast"} { error "eco: hold is repaired at FF" }
 
-# The fast session may check another database and its SPEF, unchanged
-set check_only [info exists ::env(ECO_CHECK_DB)]
-if {$corners eq "slow"} {
+if {$step eq "pad"} {
     set database $build_dir/5_route.odb
     set spef     $build_dir/5_route.spef
-} elseif {$check_only} {
-    set database $::env(ECO_CHECK_DB)
-    set spef     $::env(ECO_CHECK_SPEF)
 } else {
     set database $build_dir/$stage.odb
     set spef     $build_dir/$stage.spef
@@ -28,11 +33,11 @@ foreach file [list $database $spef] {
     if {![file exists $file]} { error "eco: no $file" }
 }
 
-read_design_libraries $corners $clock_vts
+read_design_libraries [list $corner] $clock_vts
 read_db $database
 read_extra_layouts $clock_vts
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(SHIFT_SDC)}]
 set_propagated_clock [all_clocks]
 set_design_wires
 # The lnk_tx window is the clock report's, so slack here leaves those
@@ -47,15 +52,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # its region's flops. The smallest step of padding is about 15 ps at SS,
 # so every early pin can be brought inside the band.
 set eco_tolerance 10.0
-
-# ----------------------------------------------------------------------
-# Slack of the stage
-# ----------------------------------------------------------------------
-
-if {[llength $corners] > 1} {
-    report_corners $stage extracted
-    exit
-}
 
 # ----------------------------------------------------------------------
 # Clock latency of the core_clk pins
@@ -226,23 +222,14 @@ proc route_changes {changed} {
 }
 
 # ----------------------------------------------------------------------
-# Fast session: hold and the check
+# Hold at FF
 # ----------------------------------------------------------------------
-# A later SRAM clock takes its own delay off the hold slack of the SRAM's
-# inputs, which only FF shows. Each input of a padded SRAM with less than
-# the route stage's 5 ps of hold slack gets delay cells of the data cells'
-# Vt, the smallest that reaches it first. repair_timing is not used, as
-# it would also pad the scan inputs that read 3 to 5 ps of hold in a
-# session with FF alone, and that cost setup at SS.
-
-# Padded SRAMs are known by the name of the buffer at their pins
-proc padded {inst} {
-    foreach term [$inst getITerms] {
-        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-        if {[regexp {_eco_buffer\d*$} [[[net_driver [$term getNet]] getInst] getName]]} { return 1 }
-    }
-    return 0
-}
+# Every end of the mode under the margin gets a delay cell of the data
+# cells' Vt at its pin, the smallest that reaches the margin. A cell that
+# would take more than the end's SS setup slack, at 2.5 times its delay at
+# FF, is not placed, and the end is reported. The SS setup slack of each
+# end comes from the padding session. repair_timing is not used, since
+# with FF alone loaded it cannot see setup at SS.
 
 proc hold_slack {pin_name} {
     set paths [find_timing_paths -path_delay min -to [get_pins $pin_name]]
@@ -250,40 +237,77 @@ proc hold_slack {pin_name} {
     get_property [lindex $paths 0] slack
 }
 
-if {$corners eq "fast" && !$check_only} {
-    set hold_margin 5.0
-    set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
-                    HB4xp67_ASAP7_75t_R}
-    puts "$stage: before hold repair, FF alone, hold WNS [corner_slack fast min] ps"
+set setup_file $report_dir/$stage.slow_setup.txt
+set hold_margin 4.0
+set setup_margin 3.0
+set slow_scale 2.5
+set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+                HB4xp67_ASAP7_75t_R}
+
+if {$step eq "hold"} {
+    if {![file exists $setup_file]} { error "eco: no SS setup slack from the padding session, $setup_file" }
+    set slow_setup [dict create]
+    set file [open $setup_file]
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        if {[llength $line] != 2 || ![string is double [lindex $line 1]]} { error "eco: unread line in $setup_file: $line" }
+        dict set slow_setup {*}$line
+    }
+    close $file
+
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $hold_margin -sort_by_slack] {
+        lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    puts "$stage: $mode, FF alone, hold WNS [corner_slack fast min] ps, [expr {[llength $ends] / 2}] ends under $hold_margin ps"
 
     remove_fillers
     global_route -start_incremental
 
     set hold_new {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || ![padded $inst]} continue
-        set base [string map {\\ {} \[ _ \] _ . _} [$inst getName]]
-        foreach term [$inst getITerms] {
-            if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-            set pin [term_name $term]
-            set count 0
-            while {[hold_slack $pin] < $hold_margin} {
-                if {[incr count] > 4} { error "eco: hold at $pin still under $hold_margin ps after 4 delay cells" }
-                set cell [insert_buffer -buffer_cell [lindex $hold_cells end] -load_pins [list $pin] \
-                    -buffer_name ${base}_eco_hold -net_name ${base}_eco_hold_net]
-                foreach master $hold_cells {
-                    replace_cell $cell $master
-                    if {[hold_slack $pin] >= $hold_margin} break
-                }
-                lappend hold_new [$block findInst [get_full_name $cell]]
+    set conflicts {}
+    foreach {pin slack} $ends {
+        if {[llength [get_ports -quiet $pin]]} {
+            lappend conflicts "$pin [format %.1f $slack] ps at an output"
+            continue
+        }
+        set budget [expr {[dict exists $slow_setup $pin] ? [dict get $slow_setup $pin] : 1e9}]
+        set base [string map {\\ {} \[ _ \] _ . _ / _ $ _} $pin]
+        set count 0
+        set before $slack
+        while {[set slack [hold_slack $pin]] < $hold_margin} {
+            set need [expr {$hold_margin - $slack}]
+            if {$slow_scale * $need > $budget - $setup_margin} {
+                lappend conflicts [format "%s %.1f ps of hold, %.1f ps of SS setup" $pin $slack $budget]
+                break
             }
+            if {[incr count] > 3} { error "eco: hold at $pin still under $hold_margin ps after 3 delay cells" }
+            set cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
+                -buffer_name ${base}_eco_hold -net_name ${base}_eco_hold_net]
+            foreach master $hold_cells {
+                replace_cell $cell $master
+                if {[hold_slack $pin] >= $hold_margin} break
+            }
+            set added [expr {[hold_slack $pin] - $slack}]
+            set budget [expr {$budget - $slow_scale * $added}]
+            lappend hold_new [$block findInst [get_full_name $cell]]
         }
     }
-    puts "$stage: [llength $hold_new] hold cells added at padded SRAM inputs"
+    puts "$stage: $mode, [llength $hold_new] delay cells added at FF"
+    foreach conflict $conflicts { puts "$stage: MISS hold not repaired, $conflict" }
     if {[llength $hold_new]} { route_changes $hold_new }
+
+    set hold [corner_slack fast min]
+    puts "$stage: $mode, FF alone after repair, hold WNS $hold ps"
+    if {$hold eq "none"} { error "eco: no hold paths at FF in the $mode mode" }
 }
 
-if {$corners eq "fast"} {
+# ----------------------------------------------------------------------
+# SRAM pins at FF and the slack of each session
+# ----------------------------------------------------------------------
+
+if {$step eq "hold" && $mode eq "func"} {
     set rows [sram_pins]
     set late {}
     set padded_pins 0
@@ -294,28 +318,37 @@ if {$corners eq "fast"} {
         incr padded_pins
         if {$value - $region_mean > $eco_tolerance} { lappend late $row }
     }
-    set setup [corner_slack fast max]
-    set hold  [corner_slack fast min]
-    if {$setup eq "none" || $hold eq "none"} { error "eco: no timing paths at FF" }
-
     set file [open $report_dir/$stage.fast.rpt w]
     puts $file "corner    fast"
     puts $file "database  $database"
-    puts $file "wires     SPEF $spef"
     puts $file "tolerance $eco_tolerance ps"
     puts $file ""
     print_pins $file "SRAM clock pins in ps, latency and its offset from the region's flop mean and the core_clk mean" $rows
-    puts $file "setup WNS $setup ps, hold WNS $hold ps at FF alone"
-    with_output_to_variable paths { report_checks -path_delay min -group_path_count 10 -format end }
-    puts $file $paths
     close $file
 
     puts "$stage: FF SRAM pins [offset_range $rows] from their regions' flop means, $padded_pins pins padded"
-    puts "$stage: FF alone, setup WNS $setup ps, hold WNS $hold ps"
     foreach row $late { puts "$stage: MISS late at FF [offset_row $row]" }
     if {[llength $late]} { error "eco: [llength $late] padded SRAM clock pins arrive late at FF by more than $eco_tolerance ps" }
-    if {$hold < 0} { error "eco: hold WNS $hold ps at FF" }
-    puts "$stage: FF check passed"
+}
+
+# A hold miss left at FF fails the stage. Other slack is reported in the
+# lines that the route check reads, one corner a session.
+if {$step in {hold check}} {
+    set setup [corner_slack $corner max]
+    set hold  [corner_slack $corner min]
+    if {$setup eq "none" || $hold eq "none"} { error "eco: no timing paths at $corner in the $mode mode" }
+    set label [expr {$step eq "hold" ? "$corner $mode after repair," : $mode eq "func" ? $corner : "$corner $mode"}]
+    puts "$stage: $label setup WNS $setup ps, hold WNS $hold ps"
+    set file [open $report_dir/$stage.$mode.$corner.rpt w]
+    puts $file "corner $corner, mode $mode, database $database, SPEF $spef"
+    puts $file "setup WNS $setup ps, hold WNS $hold ps"
+    with_output_to_variable paths {
+        report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+        report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+    }
+    puts $file $paths
+    close $file
+    if {$corner eq "fast" && $hold < 0} { error "eco: hold WNS $hold ps at FF in the $mode mode" }
     exit
 }
 
@@ -448,3 +481,11 @@ puts "$stage: SS alone, setup WNS $setup ps, hold WNS $hold ps"
 foreach row $still_early { puts "$stage: still early at SS [offset_row $row]" }
 foreach row $late { puts "$stage: MISS late at SS [offset_row $row]" }
 if {[llength $late]} { error "eco: [llength $late] padded SRAM clock pins arrive late at SS by more than $eco_tolerance ps" }
+
+# SS setup slack of every end within 200 ps, which the hold sessions keep
+set file [open $setup_file w]
+puts $file "# SS setup slack in ps of the func mode's ends after padding, written by the ECO stage"
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 200] {
+    puts $file [list [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]]
+}
+close $file

@@ -166,20 +166,23 @@ $(FINAL_DIR)/irlc.gds: $(FINAL_DIR)/irlc.def $(KLAYOUT_TECH)
 # ----------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------
-# The SS session pads early SRAM clock pins and routes them, the FF
-# session repairs hold and checks the stage, and a session with both
-# corners reports its slack as the route stage does. A failed session
-# removes the database, so that the next call runs the stage again.
+# One corner and one mode a session, as sign-off times them: SS pads
+# early SRAM clock pins, FF repairs hold in each mode, and every corner
+# reports the slack of each mode. A failed session removes the database,
+# so that the next call runs the stage again.
 
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-ECO_LOG := $(LOG_DIR)/5_3_eco.log
+ECO_LOG      := $(LOG_DIR)/5_3_eco.log
+ECO_SESSIONS := pad:slow:func hold:fast:func hold:fast:shift \
+                check:slow:func check:typical:func check:fast:func check:slow:shift check:typical:shift check:fast:shift
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
 	@rm -f $(ECO_LOG)
-	@for corners in slow fast "slow fast"; do \
-	    echo "CORNER=\"$$corners\" $(PNR_RUN) flow/eco.tcl"; \
-	    CORNER="$$corners" $(PNR_RUN) flow/eco.tcl >> $(ECO_LOG) 2>&1 \
+	@for session in $(ECO_SESSIONS); do \
+	    set -- $$(echo $$session | tr : ' '); \
+	    echo "ECO_STEP=$$1 CORNER=$$2 ECO_MODE=$$3 $(PNR_RUN) flow/eco.tcl"; \
+	    ECO_STEP=$$1 CORNER=$$2 ECO_MODE=$$3 $(PNR_RUN) flow/eco.tcl >> $(ECO_LOG) 2>&1 \
 	        || { tail -20 $(ECO_LOG); rm -f $@; exit 1; }; \
 	done
 	@grep -E "^5_3_eco" $(ECO_LOG)
