@@ -24,7 +24,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The tester holds the functional clocks low while the muxes select core_clk
+# The muxes deselect the functional clocks in this mode. The tester holds
+# apb_clk low. At the chip rx_clk is the mirror's tx_clk, which runs while
+# the mirror shifts; it reaches only the mux and is not timed here.
 set_case_analysis 0 [get_ports {rx_clk apb_clk}]
 
 # ----------------------------------------------------------------------
