@@ -12,13 +12,13 @@ side of a reticle boundary, and each copy talks to its mirror over 1,096
 lane wires and 8 sideband wires in each direction and a forwarded clock.
 It runs on core_clk at 1.47 GHz (680 ps) and holds 32 SRAM macros.
 
-The block is not signed off. The misses that integration must know
+The block is not signed off, and the misses that integration must know
 stand in section 8. Every figure below names the run that made it, as
 the run table and run records of the repository give it. The last
 whole sign-off run is route-05 (flow 89c193f, RTL 27a25ad), and later
-runs re-read parts of it. Timing and power figures rest on the SRAM's
-typical-only Liberty view, which the kit provides as a stand-in, and are
-estimates.
+runs ran parts of sign-off only. Timing and power figures rest on the
+SRAM's typical-only Liberty view, which the kit provides for a stand-in
+macro, and are estimates.
 
 1 Constraints by mode
 =====================
@@ -69,8 +69,8 @@ Item   Mode   Exception and paths                           Reason              
 =====  =====  ============================================  ============================================  ====================================================
 X-1    func   Latency of 230 ps on tx_clk while the         Stands in for the tx_clk branch beyond the    None needed for the routed layout. The flow's
               clocks are ideal. It covers every lnk_tx      output registers' clock, so that placement    stages after the trees and sign-off time the
-              output against tx_clk in synthesis and        times the window that the tree will give.     propagated tree, and the routed window of
-              placement.                                    Propagated clocks replace it.                 section 4.3 carries no trace of it.
+              output against tx_clk before the clock        times the window that the tree will give.     propagated tree, and the routed window of
+              trees.                                        Propagated clocks replace it.                 section 4.3 carries no trace of it.
 X-2    func   Case analysis, scan_mode 0 and scan_en 0.     The test muxes pass the functional clocks,    The testbench drives both low in every run and
               The rx_clk and apb_clk test muxes, the test   and every regional gate follows its           fails a run in which scan_en is not low at a
               pins of the 32 regional gates and the SE      enable.                                       rising core_clk edge. The layout equivalence
@@ -172,7 +172,7 @@ Link column            5.4 um along the east edge of the core (x = 110.376 to
 =====================  ==========================================================
 
 The channel order runs from south to north, and in every stripe the
-outbound half of each port sits below the inbound half. Every figure
+outbound pins of each edge sit below the inbound ones. Every figure
 of this section is fixed by the floorplan script and its settings.
 
 2.2 Orientations
@@ -196,7 +196,7 @@ R180         west         north, bits rise southward  north, APB to the      far
 ===========  ===========  ==========================  =====================  ====================
 
 MY serves the far side of an R0 copy and R180 that of an MX copy. Each
-pair keeps channel c of both copies in the same stripe, so lane c faces
+pair puts stripe c of both copies at the same height, so lane c faces
 lane c. R0 with R180, or MX with MY, would set lane c against lane 7-c
 and shift the stripes by the band's 20.25 um.
 
@@ -435,14 +435,15 @@ matched.
 
 tx_clk is core_clk inverted. The lnk_tx outputs launch on the rising
 edge of core_clk and tx_clk rises on its falling edge, so the lnk_tx
-change moves against tx_clk by exactly as much as the high phase of
-core_clk differs from 340 ps. A shorter high phase moves the change
-later, toward the 340 ps edge, and a longer one earlier, toward the
-200 ps edge. Both constraint files take core_clk at 50% and model no
-duty-cycle error, and the window already misses at SS (section 4.3),
+change moves against tx_clk one for one with the difference between the
+high phase of core_clk and 340 ps. A shorter high phase moves the
+change later, toward the 340 ps edge, and a longer one earlier, toward
+the 200 ps edge. Both constraint files take core_clk at 50% and model
+no duty-cycle error, and the window already misses at SS (section 4.3),
 so the duty-cycle error of core_clk at the block's pin is an
-integration requirement. It must be counted in the link budget of each
-pair of copies, for this block's outputs and for the mirror's.
+integration requirement (irlc Design Review, item T-3). It must be
+counted in the link budget of each pair of copies, for this block's
+outputs and for the mirror's.
 
 Inside the block the falling edge at the transmit root lags the rising
 edge by 20.7 ps at SS and 7.3 ps at FF in cts-09, on placement wires
@@ -501,11 +502,12 @@ the specification, section 5.1.
 An access whose access phase begins while the core domain is in reset
 ends with PSLVERR and no effect within three apb_clk cycles, and so may
 one that begins up to three apb_clk cycles after the core domain leaves
-reset. Every other access completes with pready within 10 apb_clk cycles of its access
-phase (irlc Interface, section 2). The bus interface starts an access on
-apb_psel and does not read apb_penable. The master must hold
-apb_paddr, apb_pwdata and apb_pwrite from the setup phase until pready,
-with apb_psel high as long, as APB requires, because X-6 rests on it.
+reset. Every other access completes with pready within 10 apb_clk
+cycles of its access phase (irlc Interface, section 2). The bus
+interface starts an access on apb_psel and does not read apb_penable.
+The master must hold apb_paddr, apb_pwdata and apb_pwrite from the
+setup phase until pready, with apb_psel high as long, as APB requires,
+because X-6 rests on it.
 
 CTRL resets with POLICY_EN set, so the throttle policy runs from reset
 with the reset values of ALARM_LANES. Unused droop alarms must be tied
@@ -618,7 +620,7 @@ rx_clk insertion        209.7 ps at SS at the capture registers          test mu
 Fabric input setup      -2.3 ps at SS on 12 fab_in_data ends of          not yet looked into, and not in the pending list
                         channel 4 (route-06)
 APB held inputs         crossing of the scheme other at sign-off         rests on the bus holding its inputs (section 5.3)
-Reticle row boundaries  no legal orientation (section 2.2)               needs a layout of its own
+Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 Hand-off views          no abstract LEF, no Liberty view, no SPEF in     the final stage writes DEF, netlists, SDC and
                         the final views                                  GDS only
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates.
@@ -631,8 +633,8 @@ Sign-off                no whole run since route-05                      the flo
                                                                          branch, ECO stage)
 ======================  ===============================================  ==================================================
 
-The README's section Known weaknesses lists the remaining weaknesses
-of verification, among them four surviving mutants and a scan shift
-simulation without cell delays.
-The kit has no antenna rules, and 68,949 markers of the 15 DRC rules
-that stock blocks break too were left unjudged in route-05.
+The README's section Known weaknesses lists the remaining weaknesses of
+verification, among them four surviving mutants and a scan shift
+simulation without cell delays. The kit has no antenna rules, and
+68,949 markers of the 15 DRC rules that stock blocks break too were
+left unjudged in route-05.
