@@ -135,6 +135,11 @@ nothing, and its constrained check passed in route-05. That run
 counted 21 exceptions and 2,508 excepted endpoints, with the
 functional file of flow 89c193f, before X-8 was added.
 
+The functional file applies X-1 whenever the Tcl variable
+clock_tree_built is unset or 0, so a chip-level session that reads it
+with the trees built must set that variable to 1 first, as the flow's
+stages after the trees do, or propagate every clock.
+
 The flow's own sessions add exceptions that are not handed off. Every
 layout stage leaves the lnk_tx outputs out of its repairs, because with
 both corners loaded the generated tx_clk mixes their latencies, and the
@@ -148,8 +153,9 @@ groups and leaves the lnk_tx outputs alone as well.
 2.1 Outline
 -----------
 
-The outline is derived in the floorplan settings from one upright SRAM
-per stripe and the 0.27 um row. The table gives its figures.
+The floorplan settings derive the stripe height from one upright SRAM
+and the 0.27 um row, and the width from the starting utilization of 60%
+(run record Outline). The table gives the outline's figures.
 
 =====================  ==========================================================
 Figure                 Value
@@ -178,9 +184,9 @@ of this section is fixed by the floorplan script and its settings.
 2.2 Orientations
 ----------------
 
-The link pins stand on the east edge, so the copy west of a boundary
-between two reticle columns is placed R0 and its mirror east of the
-boundary must face west. The table gives what each legal orientation
+The link pins stand on the east edge, so a copy west of a boundary
+between two reticle columns faces east (R0 or MX), and its mirror east
+of the boundary must face west (MY or R180). The table gives what each legal orientation
 does to the pins.
 
 ===========  ===========  ==========================  =====================  ====================
