@@ -48,11 +48,11 @@ of the specification (irlc Inter-Reticle Link Throttling Controller),
 section 14. In the shift mode every port has 0 to 4.5 ns of input and
 output delay against core_clk.
 
-Both files source the SDC helper of the sign-off command. Its
+Both files source sdc.tcl of the sign-off command. Its
 ``at_mean_arrival`` refers the fabric, APB and scan port delays to the
 clock pin nearest the mean arrival of the built tree, and to the clock
-port while the clocks are ideal. A chip-level timer without the helper
-must name that reference pin itself or give the ports the mean
+port while the clocks are ideal. A chip-level timer without that file
+must name the reference pin itself or give the ports the mean
 insertion of section 4.2 as latency.
 
 1.2 Exceptions
