@@ -230,6 +230,13 @@ proc route_changes {changed} {
 # FF, is not placed, and the end is reported. The SS setup slack of each
 # end comes from the padding session. repair_timing is not used, since
 # with FF alone loaded it cannot see setup at SS.
+#
+# The route stages repair hold with both corners loaded, where the port
+# paths' FF hold reads wrong, and leave delay cells on fabric inputs that
+# FF alone does not need and SS setup cannot afford. Before the repair,
+# each func end under the SS setup margin has the delay cells on its FF
+# path made smaller, the longest first, while its FF hold stays above the
+# margin, until twice the delay given back at FF covers the shortfall.
 
 proc hold_slack {pin_name} {
     set paths [find_timing_paths -path_delay min -to [get_pins $pin_name]]
@@ -237,10 +244,33 @@ proc hold_slack {pin_name} {
     get_property [lindex $paths 0] slack
 }
 
+# Delay cells on a path, with one load each, the longest at FF first
+proc delay_cells_on {path} {
+    global hold_cells
+    set cells {}
+    set last ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && $last ne ""} {
+            set inst [get_cells -of_objects $pin]
+            set master [get_property [get_lib_cells -of_objects $inst] name]
+            set net [get_nets -of_objects $pin]
+            if {$master in $hold_cells && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+                lappend cells [list $inst $master [expr {$arrival - $last}]]
+            }
+        }
+        set last $arrival
+    }
+    concat {*}[lmap cell [lsort -real -decreasing -index 2 $cells] { lrange $cell 0 1 }]
+}
+
 set setup_file $report_dir/$stage.slow_setup.txt
 set hold_margin 4.0
 set setup_margin 3.0
 set slow_scale 2.5
+set recover_scale 2.0
+set setup_extra 5.0
 set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
                 HB4xp67_ASAP7_75t_R}
 
@@ -255,6 +285,46 @@ if {$step eq "hold"} {
     }
     close $file
 
+    remove_fillers
+    global_route -start_incremental
+    set hold_new {}
+
+    # Ends short of SS setup give back delay cells that FF hold can spare
+    set resized {}
+    set short {}
+    if {$mode eq "func"} {
+        dict for {pin slack} $slow_setup {
+            if {$slack < $setup_margin} { lappend short $pin $slack }
+        }
+    }
+    foreach {pin slack} $short {
+        set need [expr {$setup_margin + $setup_extra - $slack}]
+        set gain 0.0
+        foreach {inst master} [delay_cells_on [lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0]] {
+            set index [lsearch -exact $hold_cells $master]
+            while {$index > 0 && $recover_scale * $gain < $need} {
+                set before [hold_slack $pin]
+                replace_cell $inst [lindex $hold_cells [incr index -1]]
+                set after [hold_slack $pin]
+                if {$after < $hold_margin} {
+                    replace_cell $inst [lindex $hold_cells [incr index]]
+                    break
+                }
+                set gain [expr {$gain + $before - $after}]
+                lappend resized [$block findInst [get_full_name $inst]]
+            }
+            if {$recover_scale * $gain >= $need} break
+        }
+        dict set slow_setup $pin [expr {$slack + $recover_scale * $gain}]
+        if {$recover_scale * $gain < $need} {
+            puts [format "%s: MISS SS setup not recovered at %s, %.1f ps, %.1f ps of FF delay given back" \
+                $stage $pin $slack $gain]
+        }
+    }
+    set resized [lsort -unique $resized]
+    puts "$stage: $mode, [expr {[llength $short] / 2}] ends short of SS setup, [llength $resized] delay cells made smaller"
+    set hold_new {}
+
     set ends {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $hold_margin -sort_by_slack] {
@@ -262,10 +332,6 @@ if {$step eq "hold"} {
     }
     puts "$stage: $mode, FF alone, hold WNS [corner_slack fast min] ps, [expr {[llength $ends] / 2}] ends under $hold_margin ps"
 
-    remove_fillers
-    global_route -start_incremental
-
-    set hold_new {}
     set conflicts {}
     foreach {pin slack} $ends {
         if {[llength [get_ports -quiet $pin]]} {
@@ -296,7 +362,8 @@ if {$step eq "hold"} {
     }
     puts "$stage: $mode, [llength $hold_new] delay cells added at FF"
     foreach conflict $conflicts { puts "$stage: MISS hold not repaired, $conflict" }
-    if {[llength $hold_new]} { route_changes $hold_new }
+    set changed [concat $resized $hold_new]
+    if {[llength $changed]} { route_changes $changed }
 
     set hold [corner_slack fast min]
     puts "$stage: $mode, FF alone after repair, hold WNS $hold ps"
