@@ -5,7 +5,8 @@
 # them. With two corners loaded, the input delays that refer to the pin
 # at the mean core_clk arrival take one pin for both, 28 ps late at FF,
 # and the port paths' hold at FF read that much too good.
-#   ECO_STEP pad    SS: pads early SRAM clock pins, routes 5_route into 5_3_eco
+#   ECO_STEP branches  FF: writes the core_clk latency of each clock branch
+#   ECO_STEP pad    SS: pads early branches and SRAM clock pins, routes 5_route into 5_3_eco
 #   ECO_STEP hold   FF: repairs hold of the mode with delay cells, routes them
 #   ECO_STEP check  any corner: reports the slack of 5_3_eco in the mode
 
@@ -16,13 +17,13 @@ set corner $::env(CORNER)
 set step   $::env(ECO_STEP)
 set mode   [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set stage  5_3_eco
-if {$step ni {pad hold check} || $mode ni {func shift} || $corner ni {slow typical fast}} {
+if {$step ni {branches pad hold check} || $mode ni {func shift} || $corner ni {slow typical fast}} {
     error "eco: no session for step $step, mode $mode, corner $corner"
 }
 if {$step eq "pad" && ($corner ne "slow" || $mode ne "func")} { error "eco: padding is measured at SS in the func mode" }
-if {$step eq "hold" && $corner ne "fast"} { error "eco: hold is repaired at FF" }
+if {$step in {branches hold} && $corner ne "fast"} { error "eco: the $step step runs at FF" }
 
-if {$step eq "pad"} {
+if {$step in {branches pad}} {
     set database $build_dir/5_route.odb
     set spef     $build_dir/5_route.spef
 } else {
@@ -168,6 +169,89 @@ proc net_driver {net} {
 }
 
 # ----------------------------------------------------------------------
+# Clock branches
+# ----------------------------------------------------------------------
+# A branch starts below a tap: a regional gate, a stripe's or the band's
+# ungated buffer, or the transmit root, which carries tx_clk and the lnk_tx
+# registers alike, so that a pad there leaves the window as it is. The
+# clock stage balances the branches' means on estimated wires at SS, and
+# the routed wires and FF spread them again. Early branches take pad cells
+# at their root here until core_clk skew is within the aim at SS and FF.
+
+set skew_aim 48.0
+
+proc branch_roots {} {
+    global block
+    set roots {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_cg_tx* $name]} {
+            lappend roots [$inst findITerm CLK]
+        } elseif {[regexp {^(core_free_\d+|core_band_\d+|tx_tree_0_8)$} $name]} {
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal]} { lappend roots $term }
+            }
+        }
+    }
+    if {[llength $roots] != 37} { error "eco: found [llength $roots] clock branches, planned 37" }
+    return $roots
+}
+
+proc root_output_net {term} {
+    set inst [$term getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [[$inst findITerm GCLK] getNet] }
+    [output_term $inst] getNet
+}
+
+# {name {least most}} of each branch, and "other" for core_clk sinks
+# under no branch
+proc branch_latencies {} {
+    set all [dict create]
+    foreach term [sinks_below [[ord::get_db_block] findNet core_clk]] { dict set all [term_name $term] $term }
+    set rows [dict create]
+    foreach root [branch_roots] {
+        set values {}
+        foreach term [sinks_below [root_output_net $root]] {
+            lappend values [latency $term]
+            dict unset all [term_name $term]
+        }
+        if {![llength $values]} { error "eco: no sinks below [term_name $root]" }
+        dict set rows [term_name $root] [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    set values [lmap term [dict values $all] { latency $term }]
+    if {[llength $values]} {
+        dict set rows other [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    return $rows
+}
+
+# Mean delay of the clock stage's pad cells
+proc pad_delay {} {
+    global block
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_pad_\d+$} [$inst getName]]} continue
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} { set input $term }
+        }
+        lappend delays [expr {[latency [output_term $inst]] - [latency $input]}]
+    }
+    if {![llength $delays]} { error "eco: no pad cells of the clock stage" }
+    mean $delays
+}
+
+proc skew_of {rows corner shift pad} {
+    set least 1e9
+    set most -1e9
+    dict for {name row} $rows {
+        set extra [expr {[dict exists $shift $name] ? [dict get $shift $name] * $pad : 0.0}]
+        set least [expr {min($least, [lindex $row 0] + $extra)}]
+        set most  [expr {max($most, [lindex $row 1] + $extra)}]
+    }
+    list $least $most [expr {$most - $least}]
+}
+
+# ----------------------------------------------------------------------
 # Placement and routing of changed cells
 # ----------------------------------------------------------------------
 # Every other cell is locked, so that only the changed ones move. The
@@ -219,6 +303,20 @@ proc route_changes {changed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/$stage.spef
     read_spef $build_dir/$stage.spef
+}
+
+set branch_file $report_dir/$stage.fast_branches.txt
+if {$step eq "branches"} {
+    set file [open $branch_file w]
+    puts $file "# FF core_clk latency in ps, least and most, of each clock branch's sinks, written by the ECO stage"
+    puts $file [list pad [format %.2f [pad_delay]]]
+    dict for {name row} [branch_latencies] {
+        puts $file [list $name {*}[lmap value $row { format %.2f $value }]]
+    }
+    close $file
+    lassign [skew_of [branch_latencies] fast {} 0] least most skew
+    puts [format "%s: FF core_clk latency %.1f to %.1f ps, skew %.1f ps before the ECO" $stage $least $most $skew]
+    exit
 }
 
 # ----------------------------------------------------------------------
@@ -394,6 +492,8 @@ if {$step eq "hold" && $mode eq "func"} {
     close $file
 
     puts "$stage: FF SRAM pins [offset_range $rows] from their regions' flop means, $padded_pins pins padded"
+    lassign [skew_of [branch_latencies] fast {} 0] least most skew
+    puts [format "%s: FF core_clk latency %.1f to %.1f ps, skew %.1f ps after the ECO" $stage $least $most $skew]
     foreach row $late { puts "$stage: MISS late at FF [offset_row $row]" }
     if {[llength $late]} { error "eco: [llength $late] padded SRAM clock pins arrive late at FF by more than $eco_tolerance ps" }
 }
@@ -422,6 +522,64 @@ if {$step in {hold check}} {
 # ----------------------------------------------------------------------
 # Slow session: pins before the change
 # ----------------------------------------------------------------------
+
+# Branch padding, greedy: the branch that holds the earliest pin at the
+# corner further from the aim takes one pad, if no pin of it then passes
+# the latest pin at either corner
+if {![file exists $branch_file]} { error "eco: no FF branch latencies, $branch_file" }
+set fast_rows [dict create]
+set file [open $branch_file]
+foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    if {[lindex $line 0] eq "pad"} { set fast_pad [lindex $line 1]; continue }
+    if {[llength $line] != 3} { error "eco: unread line in $branch_file: $line" }
+    dict set fast_rows [lindex $line 0] [lrange $line 1 2]
+}
+close $file
+set slow_rows [branch_latencies]
+set slow_pad  [pad_delay]
+if {[lsort [dict keys $slow_rows]] ne [lsort [dict keys $fast_rows]]} { error "eco: the FF branches differ from the SS branches" }
+
+set shift [dict create]
+for {set step_count 0} {$step_count < 200} {incr step_count} {
+    lassign [skew_of $slow_rows slow $shift $slow_pad] slow_least slow_most slow_skew
+    lassign [skew_of $fast_rows fast $shift $fast_pad] fast_least fast_most fast_skew
+    if {$slow_skew <= $skew_aim && $fast_skew <= $skew_aim} break
+    if {$slow_skew - $skew_aim >= $fast_skew - $skew_aim} {
+        set rows $slow_rows; set least $slow_least; set pad $slow_pad
+    } else {
+        set rows $fast_rows; set least $fast_least; set pad $fast_pad
+    }
+    set earliest ""
+    dict for {name row} $rows {
+        set extra [expr {[dict exists $shift $name] ? [dict get $shift $name] * $pad : 0.0}]
+        if {abs([lindex $row 0] + $extra - $least) < 1e-6} { set earliest $name }
+    }
+    if {$earliest in {"" other}} break
+    set count [expr {[dict exists $shift $earliest] ? [dict get $shift $earliest] + 1 : 1}]
+    if {[lindex [dict get $slow_rows $earliest] 1] + $count * $slow_pad > $slow_most ||
+        [lindex [dict get $fast_rows $earliest] 1] + $count * $fast_pad > $fast_most} break
+    dict set shift $earliest $count
+}
+lassign [skew_of $slow_rows slow {} 0] - - slow_before
+lassign [skew_of $fast_rows fast {} 0] - - fast_before
+puts [format "%s: core_clk skew %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f foreseen with %d pads at %d branches" \
+    $stage $slow_before $fast_before $slow_skew $fast_skew [tcl::mathop::+ 0 {*}[dict values $shift]] [dict size $shift]]
+
+remove_fillers
+global_route -start_incremental
+set new_cells {}
+dict for {name count} $shift {
+    set term [lindex [lmap root [branch_roots] { expr {[term_name $root] eq $name ? $root : [continue]} }] 0]
+    lassign [[$term getInst] getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set base [string map {\\ {} \[ _ \] _ . _ / _} $name]
+    for {set k 0} {$k < $count} {incr k} {
+        set pad [insert_buffer -buffer_cell $clock_pad_cell -load_pins [list $name] -location $location \
+            -buffer_name ${base}_eco_branch_pad -net_name ${base}_eco_branch_pad_net]
+        lappend new_cells [$block findInst [get_full_name $pad]]
+    }
+}
 
 set before [sram_pins]
 set before_setup [corner_slack slow max]
@@ -454,9 +612,6 @@ puts "$stage: [dict size $early] SRAMs early by more than $eco_tolerance ps"
 # pin is within the tolerance. A pad cell adds about 15 ps at SS, so the
 # last one leaves the latest pin no more than about 5 ps late.
 
-remove_fillers
-global_route -start_incremental
-
 set pad_limit 8
 
 proc input_name {inst} {
@@ -475,7 +630,6 @@ proc foreseen {buffer wire_delays} {
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-set new_cells   {}
 set pad_summary {}
 dict for {macro terms} $early {
     set aim  [dict get $target $macro]
@@ -513,6 +667,8 @@ route_changes $new_cells
 # ----------------------------------------------------------------------
 
 set after [sram_pins]
+lassign [skew_of [branch_latencies] slow {} 0] least most skew
+puts [format "%s: SS core_clk latency %.1f to %.1f ps, skew %.1f ps after the ECO" $stage $least $most $skew]
 set setup [corner_slack slow max]
 set hold  [corner_slack slow min]
 lassign [placed_cell_count] cells cell_area
