@@ -7,6 +7,7 @@
 # and the port paths' hold at FF read that much too good.
 #   ECO_STEP branches  FF: writes the core_clk latency of each clock branch
 #   ECO_STEP pad    SS: pads early branches and SRAM clock pins, routes 5_route into 5_3_eco
+#   ECO_STEP setup  SS: writes each func end's setup slack for the hold step
 #   ECO_STEP hold   FF: repairs hold of the mode with delay cells, routes them
 #   ECO_STEP check  any corner: reports the slack of 5_3_eco in the mode
 
@@ -17,10 +18,11 @@ set corner $::env(CORNER)
 set step   $::env(ECO_STEP)
 set mode   [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set stage  5_3_eco
-if {$step ni {branches pad hold check} || $mode ni {func shift} || $corner ni {slow typical fast}} {
+if {$step ni {branches pad setup hold check} || $mode ni {func shift} || $corner ni {slow typical fast}} {
     error "eco: no session for step $step, mode $mode, corner $corner"
 }
 if {$step eq "pad" && ($corner ne "slow" || $mode ne "func")} { error "eco: padding is measured at SS in the func mode" }
+if {$step eq "setup" && ($corner ne "slow" || $mode ne "func")} { error "eco: setup slack is written at SS in the func mode" }
 if {$step in {branches hold} && $corner ne "fast"} { error "eco: the $step step runs at FF" }
 
 if {$step in {branches pad}} {
@@ -178,7 +180,7 @@ proc net_driver {net} {
 # the routed wires and FF spread them again. Early branches take pad cells
 # at their root here until core_clk skew is within the aim at SS and FF.
 
-set skew_aim 48.0
+set skew_aim 58.0
 
 proc branch_roots {} {
     global block
@@ -305,6 +307,22 @@ proc route_changes {changed} {
     read_spef $build_dir/$stage.spef
 }
 
+set setup_file $report_dir/$stage.slow_setup.txt
+
+# SS setup slack of every end within 200 ps, which the hold session keeps.
+# A session of its own, since the SDC picks its reference pin at the mean
+# clock arrival when it is read, and the padding moves that mean.
+if {$step eq "setup"} {
+    set file [open $setup_file w]
+    puts $file "# SS setup slack in ps of the func mode's ends after padding, written by the ECO stage"
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 200] {
+        puts $file [list [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]]
+    }
+    close $file
+    puts "$stage: SS alone after padding, setup WNS [corner_slack slow max] ps"
+    exit
+}
+
 set branch_file $report_dir/$stage.fast_branches.txt
 if {$step eq "branches"} {
     set file [open $branch_file w]
@@ -333,8 +351,9 @@ if {$step eq "branches"} {
 # paths' FF hold reads wrong, and leave delay cells on fabric inputs that
 # FF alone does not need and SS setup cannot afford. Before the repair,
 # each func end under the SS setup margin has the delay cells on its FF
-# path made smaller, the longest first, while its FF hold stays above the
-# margin, until twice the delay given back at FF covers the shortfall.
+# path swapped to SLVT and then made smaller, the longest first, while its
+# FF hold stays above the margin, until twice the delay given back at FF
+# covers the shortfall.
 
 proc hold_slack {pin_name} {
     set paths [find_timing_paths -path_delay min -to [get_pins $pin_name]]
@@ -344,7 +363,6 @@ proc hold_slack {pin_name} {
 
 # Delay cells on a path, with one load each, the longest at FF first
 proc delay_cells_on {path} {
-    global hold_cells
     set cells {}
     set last ""
     foreach point [get_property $path points] {
@@ -354,7 +372,8 @@ proc delay_cells_on {path} {
             set inst [get_cells -of_objects $pin]
             set master [get_property [get_lib_cells -of_objects $inst] name]
             set net [get_nets -of_objects $pin]
-            if {$master in $hold_cells && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+            if {[llength [smaller_delay_cells $master]] &&
+                [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
                 lappend cells [list $inst $master [expr {$arrival - $last}]]
             }
         }
@@ -363,17 +382,32 @@ proc delay_cells_on {path} {
     concat {*}[lmap cell [lsort -real -decreasing -index 2 $cells] { lrange $cell 0 1 }]
 }
 
-set setup_file $report_dir/$stage.slow_setup.txt
+# Cells that may take a delay cell's place, least SS delay given back
+# first: the same cell in SLVT, whose delay grows least from FF to SS
+# (1.65 times at the Liberty's middle point, against 1.9 to 2.0 in RVT),
+# then the smaller SLVT delay cells
+proc smaller_delay_cells {master} {
+    if {![regexp {^(HB(\d)xp67|BUFx2)_ASAP7_75t_(R|L|SL)$} $master -> base size vt]} { return {} }
+    set cells {}
+    if {$vt ne "SL"} { lappend cells ${base}_ASAP7_75t_SL }
+    if {$size ne ""} {
+        for {set k [expr {$size - 1}]} {$k >= 1} {incr k -1} { lappend cells HB${k}xp67_ASAP7_75t_SL }
+    }
+    return $cells
+}
+
 set hold_margin 4.0
-set setup_margin 3.0
+set setup_margin 10.0
 set slow_scale 2.5
 set recover_scale 2.0
+set recover_hold_margin 8.0
+set hold_floor 2.0
 set setup_extra 5.0
 set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
                 HB4xp67_ASAP7_75t_R}
 
 if {$step eq "hold"} {
-    if {![file exists $setup_file]} { error "eco: no SS setup slack from the padding session, $setup_file" }
+    if {![file exists $setup_file]} { error "eco: no SS setup slack from the setup session, $setup_file" }
     set slow_setup [dict create]
     set file [open $setup_file]
     foreach line [split [read $file] \n] {
@@ -383,85 +417,97 @@ if {$step eq "hold"} {
     }
     close $file
 
-    remove_fillers
-    global_route -start_incremental
-    set hold_new {}
+    # Routing moves the changed cells and their wires, so each round ends
+    # routed and extracted, and the next one repairs what that left
+    for {set round 1} {$round <= 3} {incr round} {
+        remove_fillers
+        global_route -start_incremental
+        set hold_new {}
 
-    # Ends short of SS setup give back delay cells that FF hold can spare
-    set resized {}
-    set short {}
-    if {$mode eq "func"} {
-        dict for {pin slack} $slow_setup {
-            if {$slack < $setup_margin} { lappend short $pin $slack }
+        # Ends short of SS setup give back delay cells that FF hold can spare
+        set resized {}
+        set short {}
+        if {$mode eq "func" && $round == 1} {
+            dict for {pin slack} $slow_setup {
+                if {$slack < $setup_margin} { lappend short $pin $slack }
+            }
         }
-    }
-    foreach {pin slack} $short {
-        set need [expr {$setup_margin + $setup_extra - $slack}]
-        set gain 0.0
-        foreach {inst master} [delay_cells_on [lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0]] {
-            set index [lsearch -exact $hold_cells $master]
-            while {$index > 0 && $recover_scale * $gain < $need} {
-                set before [hold_slack $pin]
-                replace_cell $inst [lindex $hold_cells [incr index -1]]
-                set after [hold_slack $pin]
-                if {$after < $hold_margin} {
-                    replace_cell $inst [lindex $hold_cells [incr index]]
+        foreach {pin slack} $short {
+            set need [expr {$setup_margin + $setup_extra - $slack}]
+            set gain 0.0
+            foreach {inst master} [delay_cells_on [lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0]] {
+                foreach smaller [smaller_delay_cells $master] {
+                    if {$recover_scale * $gain >= $need} break
+                    set before [hold_slack $pin]
+                    replace_cell $inst $smaller
+                    set after [hold_slack $pin]
+                    if {$after < $recover_hold_margin} {
+                        replace_cell $inst $master
+                        break
+                    }
+                    set master $smaller
+                    set gain [expr {$gain + $before - $after}]
+                    lappend resized [$block findInst [get_full_name $inst]]
+                }
+                if {$recover_scale * $gain >= $need} break
+            }
+            dict set slow_setup $pin [expr {$slack + $recover_scale * $gain}]
+            if {$slack + $recover_scale * $gain < 0} {
+                puts [format "%s: MISS SS setup not recovered at %s, %.1f ps, %.1f ps of FF delay given back" \
+                    $stage $pin $slack $gain]
+            } elseif {$recover_scale * $gain < $need} {
+                puts [format "%s: SS setup left under %.1f ps at %s, %.1f ps, %.1f ps of FF delay given back" \
+                    $stage $setup_margin $pin $slack $gain]
+            }
+        }
+        set resized [lsort -unique $resized]
+        puts "$stage: $mode, [expr {[llength $short] / 2}] ends short of SS setup, [llength $resized] delay cells made smaller"
+
+        set ends {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $hold_margin -sort_by_slack] {
+            lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+        }
+        puts "$stage: $mode, FF alone, hold WNS [corner_slack fast min] ps, [expr {[llength $ends] / 2}] ends under $hold_margin ps"
+
+        set conflicts {}
+        foreach {pin slack} $ends {
+            if {[llength [get_ports -quiet $pin]]} {
+                lappend conflicts "$pin [format %.1f $slack] ps at an output"
+                continue
+            }
+            set budget [expr {[dict exists $slow_setup $pin] ? [dict get $slow_setup $pin] : 1e9}]
+            set base [string map {\\ {} \[ _ \] _ . _ / _ $ _} $pin]
+            set count 0
+            set before $slack
+            while {[set slack [hold_slack $pin]] < $hold_margin} {
+                set need [expr {$hold_margin - $slack}]
+                if {$slow_scale * $need > $budget - $setup_margin} {
+                    lappend conflicts [format "%s %.1f ps of hold, %.1f ps of SS setup" $pin $slack $budget]
                     break
                 }
-                set gain [expr {$gain + $before - $after}]
-                lappend resized [$block findInst [get_full_name $inst]]
+                if {[incr count] > 3} { error "eco: hold at $pin still under $hold_margin ps after 3 delay cells" }
+                set cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
+                    -buffer_name ${base}_eco_hold -net_name ${base}_eco_hold_net]
+                foreach master $hold_cells {
+                    replace_cell $cell $master
+                    if {[hold_slack $pin] >= $hold_margin} break
+                }
+                set added [expr {[hold_slack $pin] - $slack}]
+                set budget [expr {$budget - $slow_scale * $added}]
+                lappend hold_new [$block findInst [get_full_name $cell]]
             }
-            if {$recover_scale * $gain >= $need} break
         }
-        dict set slow_setup $pin [expr {$slack + $recover_scale * $gain}]
-        if {$recover_scale * $gain < $need} {
-            puts [format "%s: MISS SS setup not recovered at %s, %.1f ps, %.1f ps of FF delay given back" \
-                $stage $pin $slack $gain]
-        }
-    }
-    set resized [lsort -unique $resized]
-    puts "$stage: $mode, [expr {[llength $short] / 2}] ends short of SS setup, [llength $resized] delay cells made smaller"
-    set hold_new {}
+        puts "$stage: $mode, [llength $hold_new] delay cells added at FF"
+        foreach conflict $conflicts { puts "$stage: MISS hold not repaired, $conflict" }
+        set changed [concat $resized $hold_new]
+        if {![llength $changed]} break
+        route_changes $changed
+        set hold [corner_slack fast min]
+        puts "$stage: $mode, round $round routed, FF hold WNS $hold ps"
+        if {$hold >= $hold_floor} break
 
-    set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max $hold_margin -sort_by_slack] {
-        lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
-    puts "$stage: $mode, FF alone, hold WNS [corner_slack fast min] ps, [expr {[llength $ends] / 2}] ends under $hold_margin ps"
-
-    set conflicts {}
-    foreach {pin slack} $ends {
-        if {[llength [get_ports -quiet $pin]]} {
-            lappend conflicts "$pin [format %.1f $slack] ps at an output"
-            continue
-        }
-        set budget [expr {[dict exists $slow_setup $pin] ? [dict get $slow_setup $pin] : 1e9}]
-        set base [string map {\\ {} \[ _ \] _ . _ / _ $ _} $pin]
-        set count 0
-        set before $slack
-        while {[set slack [hold_slack $pin]] < $hold_margin} {
-            set need [expr {$hold_margin - $slack}]
-            if {$slow_scale * $need > $budget - $setup_margin} {
-                lappend conflicts [format "%s %.1f ps of hold, %.1f ps of SS setup" $pin $slack $budget]
-                break
-            }
-            if {[incr count] > 3} { error "eco: hold at $pin still under $hold_margin ps after 3 delay cells" }
-            set cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
-                -buffer_name ${base}_eco_hold -net_name ${base}_eco_hold_net]
-            foreach master $hold_cells {
-                replace_cell $cell $master
-                if {[hold_slack $pin] >= $hold_margin} break
-            }
-            set added [expr {[hold_slack $pin] - $slack}]
-            set budget [expr {$budget - $slow_scale * $added}]
-            lappend hold_new [$block findInst [get_full_name $cell]]
-        }
-    }
-    puts "$stage: $mode, [llength $hold_new] delay cells added at FF"
-    foreach conflict $conflicts { puts "$stage: MISS hold not repaired, $conflict" }
-    set changed [concat $resized $hold_new]
-    if {[llength $changed]} { route_changes $changed }
 
     set hold [corner_slack fast min]
     puts "$stage: $mode, FF alone after repair, hold WNS $hold ps"
@@ -588,7 +634,8 @@ puts "$stage: before, SS SRAM pins [offset_range $before] from their regions' fl
 puts "$stage: before, SS alone, setup WNS $before_setup ps, hold WNS $before_hold ps"
 
 # Both clock pins of an SRAM share its buffer, so the SRAM is padded
-# as a whole when either pin is early
+# as a whole when either pin is early. In the latest regions the aim stays
+# below the latest pin, so that padding does not widen the skew.
 set early [dict create]
 foreach row $before {
     lassign $row term region value region_mean
@@ -599,7 +646,7 @@ foreach row $before {
     set macro [[$term getInst] getName]
     if {![dict exists $early $macro]} continue
     dict lappend early $macro $term
-    dict set target $macro $region_mean
+    dict set target $macro [expr {min($region_mean, $slow_most - $eco_tolerance)}]
 }
 puts "$stage: [dict size $early] SRAMs early by more than $eco_tolerance ps"
 
@@ -637,6 +684,17 @@ dict for {macro terms} $early {
     set driver [[net_driver [[lindex $terms 0] getNet]] getInst]
     set driver_latency [latency [output_term $driver]]
     set wire_delays [lmap term $terms { expr {[latency $term] - $driver_latency} }]
+
+    # The new buffer alone adds about the delay of the SRAM's own one. An
+    # SRAM that it would take past its region's mean or the latest pin
+    # stays as it is.
+    set driver_input [lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+    set step [expr {$driver_latency - [latency $driver_input]}]
+    set latest [tcl::mathfunc::max {*}[lmap term $terms { latency $term }]]
+    if {$latest + $step > min($aim + $eco_tolerance, $slow_most - 2.0)} {
+        puts [format "%s: %s left early, a buffer would bring its latest pin to %.1f ps" $stage $macro [expr {$latest + $step}]]
+        continue
+    }
 
     # New cells start at the SRAM's own buffer, beside its pins
     lassign [$driver getLocation] x y
@@ -704,11 +762,3 @@ puts "$stage: SS alone, setup WNS $setup ps, hold WNS $hold ps"
 foreach row $still_early { puts "$stage: still early at SS [offset_row $row]" }
 foreach row $late { puts "$stage: MISS late at SS [offset_row $row]" }
 if {[llength $late]} { error "eco: [llength $late] padded SRAM clock pins arrive late at SS by more than $eco_tolerance ps" }
-
-# SS setup slack of every end within 200 ps, which the hold sessions keep
-set file [open $setup_file w]
-puts $file "# SS setup slack in ps of the func mode's ends after padding, written by the ECO stage"
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 200] {
-    puts $file [list [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]]
-}
-close $file
