@@ -72,8 +72,9 @@ proc timer_pin {inst pin_name} {
     return $pin
 }
 
-# Register and SRAM clock pins below a net, through clock buffers and gates
-proc sinks_below {net} {
+# Register and SRAM clock pins below a net, through clock buffers and
+# gates, each with the nearest gate above it
+proc sinks_below {net {gate ungated}} {
     set sinks {}
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
@@ -82,14 +83,15 @@ proc sinks_below {net} {
         set name   [$master getName]
         if {[regexp {^(BUF|HB)} $name]} {
             foreach out [$inst getITerms] {
-                if {[$out isOutputSignal]} { set sinks [concat $sinks [sinks_below [$out getNet]]] }
+                if {[$out isOutputSignal]} { set sinks [concat $sinks [sinks_below [$out getNet] $gate]] }
             }
         } elseif {[string match ICG* $name]} {
             if {[[$term getMTerm] getName] eq "CLK"} {
-                set sinks [concat $sinks [sinks_below [[$inst findITerm GCLK] getNet]]]
+                set below [string map {\\ {}} [$inst getName]]
+                set sinks [concat $sinks [sinks_below [[$inst findITerm GCLK] getNet] $below]]
             }
         } elseif {[$master isBlock] || [regexp {^(SDF|DFF)} $name]} {
-            lappend sinks [timer_pin $inst [[$term getMTerm] getName]]
+            lappend sinks [list [timer_pin $inst [[$term getMTerm] getName]] $gate]
         }
     }
     return $sinks
@@ -130,15 +132,18 @@ set rows {}
 # core_clk over all flops and SRAM clock pins, and by region
 # ----------------------------------------------------------------------
 
-set core_pins [sinks_below [$block findNet core_clk]]
+# A region is the set of pins below one regional gate, named by the
+# gate's unit and channel
+set core_sinks [sinks_below [$block findNet core_clk]]
+set core_pins  [lmap sink $core_sinks { lindex $sink 0 }]
 lappend rows [summary core_clk $core_pins]
 
 set by_region [dict create]
-foreach pin $core_pins {
-    set name [get_full_name $pin]
-    set region ungated
-    if {[regexp {^g_ch\[(\d+)\]\.u_(ob_slice|ib_slice|tx_lane|rx_lane)\.} $name -> c unit]} {
-        set region "$unit $c"
+foreach sink $core_sinks {
+    lassign $sink pin gate
+    set region $gate
+    if {[regexp {^g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.u_icg$} $gate -> c unit]} {
+        set region "[dict get {ob ob_slice ib ib_slice tx tx_lane rx rx_lane} $unit] $c"
     }
     dict lappend by_region $region $pin
 }
@@ -147,7 +152,7 @@ foreach pin $core_pins {
 # rx_clk at the capture registers
 # ----------------------------------------------------------------------
 
-set rx_pins [sinks_below [driven_net u_rx_clk_mux.u_ao]]
+set rx_pins [lmap sink [sinks_below [driven_net u_rx_clk_mux.u_ao]] { lindex $sink 0 }]
 lappend rows [summary rx_clk $rx_pins]
 lappend rows [summary rx_capture [pins_matching $rx_pins {capture}]]
 
@@ -159,17 +164,21 @@ set link_pattern {^(g_ch\[\d+\]\.u_tx_lane\.lnk_word|u_throttle\.u_sideband\.lnk
 lappend rows [summary lnk_tx_registers [pins_matching $core_pins $link_pattern]]
 
 # ----------------------------------------------------------------------
-# Regional gates, latency at the clock pin and enable setup slack
+# Regional gates, latency at the clock pin and enable slack
 # ----------------------------------------------------------------------
+
+proc worst_slack {side pin} {
+    set paths [find_timing_paths -path_delay $side -to $pin]
+    if {![llength $paths]} { error "clock report: no $side check at [get_full_name $pin]" }
+    get_property [lindex $paths 0] slack
+}
 
 set gate_rows {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set enable [timer_pin $inst ENA]
-    set paths  [find_timing_paths -path_delay max -to $enable]
-    if {![llength $paths]} { error "clock report: no setup check at [get_full_name $enable]" }
-    set slack [get_property [lindex $paths 0] slack]
-    lappend gate_rows [list [string map {\\ {}} [$inst getName]] [latency [timer_pin $inst CLK]] $slack]
+    lappend gate_rows [list [string map {\\ {}} [$inst getName]] [latency [timer_pin $inst CLK]] \
+        [worst_slack max $enable] [worst_slack min $enable]]
 }
 if {![llength $gate_rows]} { error "clock report: no clock gates" }
 set gate_rows [lsort -index 0 $gate_rows]
@@ -210,10 +219,10 @@ foreach region [lsort -dictionary [dict keys $by_region]] {
 }
 
 puts $file ""
-puts $file "Regional gates, latency at CLK and setup slack at ENA in ps"
-puts $file [format "%-28s %8s %8s" Gate Latency Slack]
+puts $file "Regional gates, latency at CLK and setup and hold slack at ENA in ps"
+puts $file [format "%-28s %8s %8s %8s" Gate Latency Setup Hold]
 foreach row $gate_rows {
-    puts $file [format "%-28s %8.1f %8.1f" {*}$row]
+    puts $file [format "%-28s %8.1f %8.1f %8.1f" {*}$row]
 }
 
 puts $file ""
@@ -236,8 +245,10 @@ foreach row $rows {
     puts [format "clock report %s: %s insertion mean %.1f ps, %.1f to %.1f ps, spread %.1f ps over %d pins" \
         $corner [lindex $row 0] [lindex $row 2] [lindex $row 3] [lindex $row 4] [lindex $row 5] [lindex $row 1]]
 }
-set worst_gate [lindex [lsort -real -index 2 $gate_rows] 0]
-puts [format "clock report %s: %d gates, least enable slack %.1f ps at %s" \
-    $corner [llength $gate_rows] [lindex $worst_gate 2] [lindex $worst_gate 0]]
+set worst_setup [lindex [lsort -real -index 2 $gate_rows] 0]
+set worst_hold  [lindex [lsort -real -index 3 $gate_rows] 0]
+puts [format "clock report %s: %d gates, least enable setup slack %.1f ps at %s, hold %.1f ps at %s" \
+    $corner [llength $gate_rows] [lindex $worst_setup 2] [lindex $worst_setup 0] \
+    [lindex $worst_hold 3] [lindex $worst_hold 0]]
 puts [format "clock report %s: lnk_tx setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
 puts "clock report $corner: $report_file"

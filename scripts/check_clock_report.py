@@ -4,7 +4,11 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import datetime
+import hashlib
+import os
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -15,10 +19,12 @@ RX_INSERTION_MAX = 185.0     # rx_clk at the capture registers, latest, at SS
 RX_SKEW_MAX      = 60.0      # rx_clk at the capture registers, each corner
 GATES_MIN        = 16
 GATED_SHARE_MIN  = 0.85
-ENABLE_SLACK_MIN = 0.0
+ENABLE_SLACK_MIN = 0.0       # setup and hold at each gate's enable, each corner
+ENABLE_GATES_MAX = 2         # logic cells from the driving flop to a gate's enable
 
 SINK_ROWS   = ("core_clk", "rx_clk", "rx_capture", "lnk_tx_registers")
 UNIT_REGION = {"ob": "ob_slice", "ib": "ib_slice", "tx": "tx_lane", "rx": "rx_lane"}
+CORNER_NAME = {"slow": "SS", "fast": "FF"}
 NUMBER      = r"(-?\d+(?:\.\d+)?)"
 
 # Cells of the clock network in the netlist
@@ -27,6 +33,7 @@ GATE_CELL   = re.compile(r"^ICG")
 FLOP_CELL   = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 LATCH_CELL  = re.compile(r"^(DHL|DLL)")
 TIE_HIGH    = re.compile(r"^TIEHI")
+TIE_CELL    = re.compile(r"^TIE")
 OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L"}
 
 
@@ -79,10 +86,11 @@ def read_report(path):
             report[table][label] = {"count": count, "mean": mean, "least": least, "most": most, "spread": spread}
             continue
         if table == "gates":
-            found = re.match(rf"(\S+)\s+{NUMBER}\s+{NUMBER}$", line)
+            found = re.match(rf"(\S+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$", line)
             if not found:
                 raise CheckError(f"{where}: unparsed gate row: {line}")
-            report["gates"][found.group(1)] = {"latency": float(found.group(2)), "slack": float(found.group(3))}
+            latency, setup, hold = (float(value) for value in found.groups()[1:])
+            report["gates"][found.group(1)] = {"latency": latency, "setup": setup, "hold": hold}
             continue
         found = re.match(rf"lnk_tx setup WNS {NUMBER} ps, hold WNS {NUMBER} ps, "
                          rf"data changes {NUMBER} to {NUMBER} ps after tx_clk rises$", line)
@@ -110,17 +118,14 @@ def read_report(path):
     if missing:
         raise CheckError(f"{path}: no {', '.join(missing)}")
 
-    # Every gate's region is reported, and no region without a gate
-    expected = {"ungated"}
-    for gate in report["gates"]:
-        found = re.match(r"g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.u_icg$", gate)
-        if not found:
-            raise CheckError(f"{path}: gate {gate} belongs to no region")
-        expected.add(f"{UNIT_REGION[found.group(2)]} {found.group(1)}")
-    if set(report["regions"]) != expected:
-        odd = sorted(set(report["regions"]) ^ expected)
-        raise CheckError(f"{path}: regions and gates disagree at {', '.join(odd[:6])}")
     return report
+
+
+def gate_region(gate):
+    found = re.match(r"g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.u_icg$", gate)
+    if not found:
+        raise CheckError(f"gate {gate} belongs to no region")
+    return f"{UNIT_REGION[found.group(2)]} {found.group(1)}"
 
 
 # ----------------------------------------------------------------------
@@ -238,6 +243,7 @@ def gated_share(path, root="core_clk"):
     flops = {}
     latches = 0
     sram_pins = 0
+    srams = {}
     gates = {}
     always_on = []
     stops = []
@@ -268,6 +274,7 @@ def gated_share(path, root="core_clk"):
                 latches += 1
             elif not master.endswith(("_R", "_L", "_SL")) and "clk" in pin.lower():
                 sram_pins += 1
+                srams[gate] = srams.get(gate, 0) + 1
             else:
                 stops.append(f"{master} {name} pin {pin}")
 
@@ -277,8 +284,71 @@ def gated_share(path, root="core_clk"):
         if gate is not None:
             gates[gate] += 1
     gated = sum(1 for gate in flops.values() if gate is not None)
+    all_flops = {name for name, (master, _) in instances.items() if FLOP_CELL.match(master)}
     return {"flops": len(flops), "latches": latches, "gated": gated, "gates": gates, "always_on": always_on,
-            "sram_pins": sram_pins, "stops": stops}
+            "all_flops": all_flops,
+            "sram_pins": sram_pins, "srams": srams, "stops": stops,
+            "enables": {gate: enable_cone(instances, drivers, gate) for gate in gates}}
+
+
+def logic_cone(instances, drivers, net, where):
+    """Logic cells on the longest path from a flop to a net, and what
+    starts those paths. Buffers and inverters are left out, because
+    timing repair adds inverters in pairs as buffers."""
+    starts = set()
+    depth = {}
+
+    def walk(net, trail):
+        if net in depth:
+            return depth[net]
+        if net in trail:
+            raise CheckError(f"combinational loop at net {net} before {where}")
+        driver = drivers.get(net)
+        if driver is None:
+            starts.add(f"port or undriven net {net}")
+            depth[net] = 0
+            return 0
+        name, master = driver
+        if FLOP_CELL.match(master) or LATCH_CELL.match(master):
+            starts.add(name)
+            depth[net] = 0
+            return 0
+        if TIE_CELL.match(master) or not master.endswith(("_R", "_L", "_SL")):
+            starts.add(f"{master} {name}")
+            depth[net] = 0
+            return 0
+        inputs = [item for pin, nets in instances[name][1].items() if pin not in OUTPUT_PINS for item in nets]
+        if not inputs:
+            raise CheckError(f"{master} {name} before {where} has no input")
+        deepest = max(walk(item, trail | {net}) for item in inputs)
+        depth[net] = deepest + (0 if PASS_CELL.match(master) else 1)
+        return depth[net]
+
+    cells = walk(net, frozenset())
+    return {"cells": cells, "starts": sorted(starts)}
+
+
+def enable_cone(instances, drivers, gate):
+    """The cone of a gate's enable, and the cone of the data input of
+    the flop that drives it, scan input left out."""
+    nets = instances[gate][1].get("ENA", [])
+    if len(nets) != 1:
+        raise CheckError(f"gate {gate} has no enable net")
+    cone = logic_cone(instances, drivers, nets[0], f"the enable of {gate}")
+    cone["before"] = None
+    flops = [start for start in cone["starts"] if start in instances and FLOP_CELL.match(instances[start][0])]
+    if len(flops) == 1:
+        data = instances[flops[0]][1].get("D", [])
+        if len(data) != 1:
+            raise CheckError(f"enable flop {flops[0]} of {gate} has no data input")
+        cone["before"] = logic_cone(instances, drivers, data[0], f"the enable flop {flops[0]}")
+    return cone
+
+
+def unit_of(name):
+    """Top-level instance of a cell, with the channel of a generated one."""
+    parts = name.split(".")
+    return ".".join(parts[:2]) if parts[0].startswith("g_ch[") and len(parts) > 2 else parts[0]
 
 
 # ----------------------------------------------------------------------
@@ -325,6 +395,17 @@ def read_pending(path):
     return keys
 
 
+def ordered_regions(regions):
+    units = list(UNIT_REGION.values())
+
+    def order(region):
+        if region == "ungated":
+            return (len(units), 0)
+        unit, channel = region.rsplit(" ", 1)
+        return (units.index(unit) if unit in units else len(units), int(channel) if channel.isdigit() else 0)
+    return sorted(regions, key=order)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judges the clock reports of both corners and the gated share.")
     parser.add_argument("--slow", required=True, help="clock report at SS")
@@ -333,7 +414,12 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True, help="constraints of every mode")
     parser.add_argument("--limits", help="sign-off limits")
     parser.add_argument("--pending", help="list of open misses")
+    parser.add_argument("--handoff", help="hand-off report to write")
+    parser.add_argument("--run", help="name of the run that made the database, for the hand-off report")
+    parser.add_argument("--command", help="command that writes the hand-off report, for its header")
     options = parser.parse_args()
+    if options.handoff and not (options.run and options.command):
+        raise CheckError("a hand-off report needs the run's name and the command that writes it")
 
     reports = {"slow": read_report(options.slow), "fast": read_report(options.fast)}
     for corner, report in reports.items():
@@ -345,84 +431,170 @@ def main():
     limits = slew_limits(options.sdc, options.limits)
     pending = read_pending(options.pending)
 
+    lines = []
     misses = []
+    gaps = []
 
     def judge(key, failed, text):
         if failed:
             misses.append((key, text))
+        return f"MISS {key}" if failed else "met"
+
+    def line(figure, corner, value, target, result):
+        lines.append((figure, CORNER_NAME.get(corner, "netlist"), value, target, result))
+
+    # Reports against the netlist
+    pins = share["flops"] + share["sram_pins"]
+    for corner, report in reports.items():
+        if report["sinks"]["core_clk"]["count"] != pins:
+            raise CheckError(f"the {corner} report counts {report['sinks']['core_clk']['count']} core_clk pins "
+                             f"and the netlist {pins}, so they describe different layouts")
+    region_of = {gate: gate_region(gate) for gate in share["gates"]}
+    channels = sorted({int(region.rsplit(" ", 1)[1]) for region in region_of.values()})
+    expected = {f"{unit} {channel}" for unit in UNIT_REGION.values() for channel in range(channels[-1] + 1)} \
+        if channels else set()
+    for region in sorted(expected - set(region_of.values())):
+        gaps.append(f"the netlist has no regional gate for {region}")
+    regions = ordered_regions(set(region_of.values()) | {"ungated"})
+    gate_of = {region: gate for gate, region in region_of.items()}
+    netlist_pins = {region: share["gates"][gate] + share["srams"].get(gate, 0) for gate, region in region_of.items()}
+    netlist_pins["ungated"] = share["flops"] - share["gated"] + share["srams"].get(None, 0)
+    for corner, report in reports.items():
+        for region in regions:
+            row = report["regions"].get(region)
+            if row is None:
+                gaps.append(f"the {corner} report has no row for region {region}")
+            elif row["count"] != netlist_pins[region]:
+                gaps.append(f"the {corner} report has {row['count']} pins in region {region} "
+                            f"and the netlist {netlist_pins[region]}")
+        for region in sorted(set(report["regions"]) - set(regions)):
+            gaps.append(f"the {corner} report has region {region}, which the netlist has no gate for")
+        for gate in sorted(set(share["gates"]) - set(report["gates"])):
+            gaps.append(f"the {corner} report has no enable slack for gate {gate}")
+        for gate in sorted(set(report["gates"]) - set(share["gates"])):
+            gaps.append(f"the {corner} report has gate {gate}, which is no regional gate in the netlist")
 
     print(f"database {reports['slow']['database']}")
     for corner, report in reports.items():
         print(f"{corner} wires {report['wires']}")
 
     # Insertion and skew
+    region_tables = {}
     for corner, report in reports.items():
         core = report["sinks"]["core_clk"]
         capture = report["sinks"]["rx_capture"]
         link = report["sinks"]["lnk_tx_registers"]
-        print(f"{corner}: core_clk insertion mean {core['mean']:.1f} ps, latest {core['most']:.1f} ps, "
-              f"skew {core['spread']:.1f} ps over {core['count']} pins")
-        print(f"{corner}: rx_clk at capture insertion mean {capture['mean']:.1f} ps, latest {capture['most']:.1f} ps, "
-              f"skew {capture['spread']:.1f} ps over {capture['count']} pins")
-        print(f"{corner}: lnk_tx registers {link['least']:.1f} to {link['most']:.1f} ps, "
-              f"spread {link['spread']:.1f} ps over {link['count']} pins")
-        worst = max(report["regions"].items(), key=lambda item: item[1]["spread"])
-        print(f"{corner}: largest skew in a region {worst[1]['spread']:.1f} ps ({worst[0]}), "
-              f"{len(report['regions'])} regions")
-        if corner == "slow":
-            judge("clock_insertion", core["most"] > INSERTION_MAX,
-                  f"core_clk insertion {core['most']:.1f} ps at the latest pin at SS "
-                  f"(mean {core['mean']:.1f} ps), against {INSERTION_MAX:.0f} ps")
-            judge("rx_capture_insertion", capture["most"] > RX_INSERTION_MAX,
-                  f"rx_clk insertion {capture['most']:.1f} ps at SS at the capture registers, "
-                  f"against {RX_INSERTION_MAX:.0f} ps")
-        judge("clock_skew", core["spread"] > SKEW_MAX,
-              f"core_clk skew {core['spread']:.1f} ps at {corner} over all flops and SRAM clock pins, "
-              f"against {SKEW_MAX:.0f} ps")
-        for region, row in sorted(report["regions"].items()):
-            judge("clock_skew", row["spread"] > SKEW_MAX,
-                  f"core_clk skew {row['spread']:.1f} ps at {corner} in {region}, against {SKEW_MAX:.0f} ps")
-        judge("rx_capture_skew", capture["spread"] > RX_SKEW_MAX,
-              f"rx_clk skew {capture['spread']:.1f} ps at {corner} at the capture registers, "
-              f"against {RX_SKEW_MAX:.0f} ps")
+        slow = corner == "slow"
+        line("core_clk insertion, latest flop or SRAM clock pin", corner,
+             f"{core['most']:.1f} ps (mean {core['mean']:.1f} ps)", "380 ps" if slow else "none at FF",
+             judge("clock_insertion", core["most"] > INSERTION_MAX,
+                   f"core_clk insertion {core['most']:.1f} ps at the latest pin at SS "
+                   f"(mean {core['mean']:.1f} ps), against {INSERTION_MAX:.0f} ps") if slow else "not judged")
+        line("core_clk skew, all flops and SRAM clock pins", corner,
+             f"{core['spread']:.1f} ps over {core['count']:,} pins", f"{SKEW_MAX:.0f} ps",
+             judge("clock_skew", core["spread"] > SKEW_MAX,
+                   f"core_clk skew {core['spread']:.1f} ps at {corner} over all flops and SRAM clock pins, "
+                   f"against {SKEW_MAX:.0f} ps"))
+        line("rx_clk insertion, latest lnk_rx capture register", corner,
+             f"{capture['most']:.1f} ps (mean {capture['mean']:.1f} ps)", "185 ps" if slow else "none at FF",
+             judge("rx_capture_insertion", capture["most"] > RX_INSERTION_MAX,
+                   f"rx_clk insertion {capture['most']:.1f} ps at SS at the capture registers, "
+                   f"against {RX_INSERTION_MAX:.0f} ps") if slow else "not judged")
+        line("rx_clk skew, lnk_rx capture registers", corner,
+             f"{capture['spread']:.1f} ps over {capture['count']:,} registers", f"{RX_SKEW_MAX:.0f} ps",
+             judge("rx_capture_skew", capture["spread"] > RX_SKEW_MAX,
+                   f"rx_clk skew {capture['spread']:.1f} ps at {corner} at the capture registers, "
+                   f"against {RX_SKEW_MAX:.0f} ps"))
 
-        # Enables and the lnk_tx window
+        # Regions, their gates and enables
+        rows = []
+        for region in regions:
+            row = report["regions"].get(region)
+            if row is None:
+                rows.append([region, "no row in the report"] + [""] * 6 + ["FAIL"])
+                continue
+            gate = report["gates"].get(gate_of.get(region))
+            results = [judge("clock_skew", row["spread"] > SKEW_MAX,
+                             f"core_clk skew {row['spread']:.1f} ps at {corner} in {region}, "
+                             f"against {SKEW_MAX:.0f} ps")]
+            if gate:
+                results.append(judge("gate_enable_slack", gate["setup"] < ENABLE_SLACK_MIN,
+                                     f"enable of {gate_of[region]} misses setup by {-gate['setup']:.1f} ps "
+                                     f"at {corner}"))
+                results.append(judge("gate_enable_slack", gate["hold"] < ENABLE_SLACK_MIN,
+                                     f"enable of {gate_of[region]} misses hold by {-gate['hold']:.1f} ps "
+                                     f"at {corner}"))
+                timing = [f"{gate['latency']:.1f}", f"{gate['setup']:.1f}", f"{gate['hold']:.1f}"]
+            elif region == "ungated":
+                timing = ["none"] * 3
+            else:
+                timing = ["no row"] * 3
+                results.append("FAIL")
+            failed = sorted({result for result in results if result != "met"})
+            rows.append([region, f"{row['count']:,}", f"{row['mean']:.1f}", f"{row['most']:.1f}",
+                         f"{row['spread']:.1f}"] + timing + [", ".join(failed) or "met"])
+        region_tables[corner] = rows
+        present = [(region, report["regions"][region]) for region in regions if region in report["regions"]]
+        worst = max(present, key=lambda item: item[1]["spread"])
+        line("core_clk skew, largest in a region", corner, f"{worst[1]['spread']:.1f} ps ({worst[0]})",
+             f"{SKEW_MAX:.0f} ps", "met" if worst[1]["spread"] <= SKEW_MAX else "MISS clock_skew")
         gates = report["gates"]
-        least = min(gates.items(), key=lambda item: item[1]["slack"])
-        print(f"{corner}: {len(gates)} gates, enable slack {least[1]['slack']:.1f} ps at least ({least[0]})")
-        for gate, row in sorted(gates.items()):
-            judge("gate_enable_slack", row["slack"] < ENABLE_SLACK_MIN,
-                  f"enable of {gate} misses setup by {-row['slack']:.1f} ps at {corner}")
-        window = report["lnk_tx"]
-        print(f"{corner}: lnk_tx data changes {window['early']:.1f} to {window['late']:.1f} ps after tx_clk rises "
-              f"(setup {window['setup']:.1f} ps, hold {window['hold']:.1f} ps)")
-        judge("lnk_tx_window", window["setup"] < 0 or window["hold"] < 0,
-              f"lnk_tx outputs change {window['early']:.1f} to {window['late']:.1f} ps after a tx_clk rise "
-              f"at {corner}, against 200 to 340 ps")
+        for side, label in (("setup", "setup"), ("hold", "hold")):
+            least = min(gates.items(), key=lambda item: item[1][side])
+            line(f"Enable {label} slack, least of {len(gates)} gates", corner,
+                 f"{least[1][side]:.1f} ps ({region_of.get(least[0], least[0])})", "0 ps",
+                 "met" if least[1][side] >= ENABLE_SLACK_MIN else "MISS gate_enable_slack")
 
-    # Gates and gated share from the netlist
+        # lnk_tx window
+        window = report["lnk_tx"]
+        line("lnk_tx change after a tx_clk rise", corner, f"{window['early']:.1f} to {window['late']:.1f} ps",
+             "200 to 340 ps",
+             judge("lnk_tx_window", window["setup"] < 0 or window["hold"] < 0,
+                   f"lnk_tx outputs change {window['early']:.1f} to {window['late']:.1f} ps after a tx_clk rise "
+                   f"at {corner}, against 200 to 340 ps"))
+        line("lnk_tx output register spread", corner, f"{link['spread']:.1f} ps over {link['count']:,} registers",
+             "none", "not judged")
+
+    # Gates, gated share and enables from the netlist
     regional = len(share["gates"])
     fraction = share["gated"] / share["flops"]
-    counts = sorted(share["gates"].values())
-    print(f"netlist: {regional} regional gates with {counts[0] if counts else 0} to {counts[-1] if counts else 0} "
-          f"flops each, {len(share['always_on'])} gates held on, {share['sram_pins']} SRAM clock pins, "
-          f"{share['latches']} scan lockup latches")
-    print(f"netlist: {share['gated']} of {share['flops']} core_clk flops ({fraction:.1%}) behind regional gates")
+    line("Regional gates with a driven enable", "netlist",
+         f"{regional} ({len(share['always_on'])} more held open)", f"at least {GATES_MIN}",
+         judge("regional_gates", regional < GATES_MIN, f"{regional} regional gates, against at least {GATES_MIN}"))
+    line("core_clk flops behind regional gates", "netlist",
+         f"{share['gated']:,} of {share['flops']:,} ({fraction:.1%})", f"at least {GATED_SHARE_MIN:.0%}",
+         judge("gated_share", fraction < GATED_SHARE_MIN,
+               f"{share['gated']:,} of {share['flops']:,} core_clk flops ({fraction:.1%}) behind the regional "
+               f"gates, against {GATED_SHARE_MIN:.0%}"))
+    netlist_rows = []
+    for region in regions[:-1]:
+        gate = gate_of[region]
+        enable = share["enables"][gate]
+        flops = [start for start in enable["starts"] if start in share["all_flops"]]
+        others = [start for start in enable["starts"] if start not in share["all_flops"]]
+        result = judge("gate_enable_depth", enable["cells"] > ENABLE_GATES_MAX or others or not flops,
+                       f"enable of {gate} is {enable['cells']} logic cells from "
+                       f"{', '.join(enable['starts'])}, against at most {ENABLE_GATES_MAX} from flops")
+        before = enable["before"]
+        if before:
+            earlier = [f"{before['cells']}", ", ".join(sorted({unit_of(start) for start in before["starts"]}))]
+        else:
+            earlier = ["none", "not one flop"]
+        netlist_rows.append([region, f"{share['gates'][gate]:,}", f"{share['srams'].get(gate, 0)}",
+                             ", ".join(enable["starts"]), f"{enable['cells']}", result] + earlier)
+    depths = {gate: enable["cells"] for gate, enable in share["enables"].items()}
+    if depths:
+        deepest = max(depths, key=depths.get)
+        where = "every gate" if len(set(depths.values())) == 1 else region_of[deepest]
+        line("Logic cells from a flop to a gate's enable, most", "netlist", f"{depths[deepest]} ({where})",
+             f"{ENABLE_GATES_MAX}",
+             "met" if all(row[5] == "met" for row in netlist_rows) else "MISS gate_enable_depth")
+
+    for figure, corner, value, target, result in lines:
+        print(f"{corner}: {figure} {value} (target {target}) {result}")
+    print(f"netlist: {share['sram_pins']} SRAM clock pins, {share['latches']} scan lockup latches")
     for stop in share["stops"]:
         print(f"netlist: core_clk also reaches {stop}")
-    judge("regional_gates", regional < GATES_MIN, f"{regional} regional gates, against at least {GATES_MIN}")
-    judge("gated_share", fraction < GATED_SHARE_MIN,
-          f"{share['gated']:,} of {share['flops']:,} core_clk flops ({fraction:.1%}) behind the regional gates, "
-          f"against {GATED_SHARE_MIN:.0%}")
-    pins = share["flops"] + share["sram_pins"]
-    for corner, report in reports.items():
-        if report["sinks"]["core_clk"]["count"] != pins:
-            raise CheckError(f"the {corner} report counts {report['sinks']['core_clk']['count']} core_clk pins "
-                             f"and the netlist {pins}, so they describe different layouts")
-    gate_names = set(reports["slow"]["gates"])
-    if set(share["gates"]) != gate_names:
-        odd = sorted(set(share["gates"]) ^ gate_names)
-        raise CheckError(f"the netlist and the reports name different gates, such as {', '.join(odd[:4])}")
 
     # Clock-path slew
     if limits:
@@ -432,11 +604,162 @@ def main():
     for key, text in misses:
         listed = "listed in pending" if key in pending else "not in pending"
         print(f"MISS  {key:22s} {text} ({listed})")
-    if misses:
-        print(f"{len(misses)} misses")
+    for text in gaps:
+        print(f"FAIL  {text}")
+
+    if options.handoff:
+        write_handoff(options, reports, share, lines, region_tables, netlist_rows, misses, gaps, pending)
+        print(f"hand-off report {options.handoff}")
+
+    if misses or gaps:
+        print(f"{len(misses)} misses, {len(gaps)} {'gap' if len(gaps) == 1 else 'gaps'} in the reports")
         return 1
     print("PASS  clock report meets every target")
     return 0
+
+
+# ----------------------------------------------------------------------
+# Hand-off report
+# ----------------------------------------------------------------------
+
+def rst_table(headers, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+
+    def text(cells):
+        return "  ".join(f"{cell:<{width}}" for cell, width in zip(cells, widths)).rstrip()
+    return [rule, text(headers), rule] + [text(row) for row in rows] + [rule]
+
+
+def file_identity(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    written = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
+    return f"sha256 {digest.hexdigest()[:16]}, written {written:%Y-%m-%d %H:%M} UTC"
+
+
+def source_commit(report_path):
+    def git(*arguments):
+        result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+        if result.returncode:
+            raise CheckError(f"git {' '.join(arguments)} failed: {result.stderr.strip()}")
+        return result.stdout.rstrip("\n")
+    commit = git("rev-parse", "--short=12", "HEAD")
+    changed = [item[3:] for item in git("status", "--porcelain", "--untracked-files=no").splitlines()
+               if os.path.normpath(item[3:]) != os.path.normpath(report_path)]
+    if changed:
+        return f"{commit} with uncommitted changes in {', '.join(changed[:4])}" + (" and more" if len(changed) > 4 else "")
+    return commit
+
+
+def write_handoff(options, reports, share, lines, region_tables, netlist_rows, misses, gaps, pending):
+    database = reports["slow"]["database"]
+    listed = sum(1 for key, _ in misses if key in pending)
+    result = f"{len(misses)} misses, {listed} of them listed as pending" if misses else "every target met"
+    if gaps:
+        result += f", and {len(gaps)} {'region or gate' if len(gaps) == 1 else 'regions or gates'} not reported"
+    name = os.path.basename(options.handoff)
+    text = [
+        ".. " + "=" * 70,
+        f".. {name}   clock trees of the routed database against targets",
+        ".. " + "=" * 70,
+        "",
+        "=" * 24,
+        "irlc Clock Hand-off",
+        "=" * 24,
+        "",
+        f"This report is generated by ``{options.command}``, which runs",
+        "flow/clock_report.tcl once per corner and then",
+        "scripts/check_clock_report.py. It is not edited by hand.",
+        "",
+        "The table names what it was made from.",
+        "",
+    ]
+    identity = [
+        ["Commit", source_commit(options.handoff)],
+        ["Run", options.run],
+        ["Database", database],
+        ["", file_identity(database)],
+        ["Wires at SS", reports["slow"]["wires"]],
+        ["Wires at FF", reports["fast"]["wires"]],
+        ["Netlist", options.netlist],
+        ["", file_identity(options.netlist)],
+        ["Result", result],
+    ]
+    text += rst_table(["Item", "Source"], identity)
+    text += [
+        "",
+        "1 Targets",
+        "=========",
+        "",
+        "Latency is the midpoint of the early and late arrival at a clock",
+        "pin, with the derates of the functional constraints, and skew is the",
+        "largest latency less the smallest over a group of pins. The targets",
+        "are the specification's. The table gives each figure against its",
+        "target, with the key under which a miss is listed as pending.",
+        "",
+    ]
+    text += rst_table(["Figure", "Corner", "Measured", "Target", "Result"], [list(row) for row in lines])
+    headers = ["Region", "Pins", "Mean", "Latest", "Skew", "Gate CLK", "Setup", "Hold", "Result"]
+    for number, corner in enumerate(("slow", "fast"), 2):
+        title = f"{number} Regions at {CORNER_NAME[corner]}"
+        text += ["", title, "=" * len(title), ""]
+        if corner == "slow":
+            text += [
+                "Each region is the set of core_clk flops and SRAM clock pins below one",
+                "regional gate, found by following the tree in the database. Latency,",
+                "skew and the gate's latency at CLK are in ps, as are the setup and",
+                f"hold slack at its enable (ENA). Skew must stay within {SKEW_MAX:.0f} ps and",
+                "both slacks at or above 0 ps. The table gives the regions at SS.",
+            ]
+        else:
+            text += ["The table gives the regions at FF, with the columns of section 2."]
+        text.append("")
+        text += rst_table(headers, region_tables[corner])
+    title = "4 Gates and enables in the netlist"
+    text += [
+        "",
+        title,
+        "=" * len(title),
+        "",
+        "The final netlist is followed from the core_clk port through buffers,",
+        "inverters and clock gates. A flop below a gate with a driven enable",
+        "is gated. The enable flop is the cell that starts every path to the",
+        "gate's ENA, and the logic column counts the logic cells on the",
+        f"longest of those paths against at most {ENABLE_GATES_MAX}. Buffers and inverters are",
+        "left out of the count, because timing repair adds inverters in pairs",
+        "as buffers.",
+        "The last two columns count the same way up to the enable flop's data",
+        "input, and name the blocks whose flops start those paths. They are",
+        "not judged. The SRAM pins below a gate are part of its region.",
+        f"{share['sram_pins']} SRAM clock pins and {share['latches']} scan lockup latches",
+        "hang on core_clk in all. The gate of the region in row R of the table",
+        "is ``g_ch[c].u_cg_u.u_icg``, for unit u (ob, ib, tx, rx) and channel c.",
+        "",
+    ]
+    text += rst_table(["Region", "Flops", "SRAM pins", "Enable flop", "Logic", "Result", "Logic before it",
+                       "Its inputs from"], netlist_rows)
+    title = "5 Misses and what is not measured"
+    text += ["", title, "=" * len(title), ""]
+    if misses or gaps:
+        text += ["The misses are listed below, each with its pending key.", ""]
+        for key, message in misses:
+            text.append(f"- {key}: {message} ({'listed' if key in pending else 'not listed'} as pending).")
+        for message in gaps:
+            text.append(f"- Not reported: {message}.")
+        text.append("")
+    text += [
+        "The shift mode's clocks are not reported. The slew at clock pins is",
+        "not measured, because neither the constraints nor the sign-off limits",
+        "limit it. Insertion is judged at SS only.",
+    ]
+    directory = os.path.dirname(options.handoff)
+    if directory:
+        os.makedirs(directory, exist_ok=True)
+    with open(options.handoff, "w") as report:
+        report.write("\n".join(text) + "\n")
 
 
 if __name__ == "__main__":
