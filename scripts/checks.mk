@@ -19,7 +19,7 @@ CHECK_STAGE   := $(basename $(notdir $(CHECK_DB)))
 CLOCK_REPORT   = $(CHECKS_BUILD)/reports/$(CHECK_STAGE).clock_$(1).rpt
 ALL_CELL_LEFS := $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(LEF_TAG_$(vt))_1x_220121a.lef)
 
-.PHONY: checks check-clocks check-vt check-utilization check-reset
+.PHONY: checks check-clocks check-clocks-bad clock-handoff check-vt check-utilization check-reset
 
 # Every check runs, and the target fails if any one failed
 checks:
@@ -35,20 +35,64 @@ checks:
 # Clock trees of the routed database, one corner a session
 # ----------------------------------------------------------------------
 
-check-clocks:
-	@test -f $(CHECK_DB) || { echo "check-clocks: no routed database $(CHECK_DB)"; exit 1; }
+define clock-sessions
+	@test -f $(CHECK_DB) || { echo "$@: no routed database $(CHECK_DB)"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/logs
 	@rm -f $(call CLOCK_REPORT,slow) $(call CLOCK_REPORT,fast)
 	@for corner in slow fast; do \
 	    log=$(CHECKS_BUILD)/logs/$(CHECK_STAGE).clock_$$corner.log; \
 	    FLOW_BUILD=$(CHECKS_BUILD) CORNER=$$corner CLOCK_DB=$(CHECK_DB) CLOCK_SPEF=$(CHECK_SPEF) \
 	        $(PNR_RUN) flow/clock_report.tcl > $$log 2>&1 \
-	        || { tail -3 $$log; echo "check-clocks: the $$corner session failed, see $$log"; exit 1; }; \
+	        || { tail -3 $$log; echo "$@: the $$corner session failed, see $$log"; exit 1; }; \
 	    grep -E "^clock report" $$log; \
 	done
-	python3 scripts/check_clock_report.py --slow $(call CLOCK_REPORT,slow) --fast $(call CLOCK_REPORT,fast) \
-	    --netlist $(FINAL_NETLIST) --sdc $(FLOW_SDC) $(SHIFT_SDC) --limits signoff/irlc.limits.toml \
-	    --pending signoff/pending
+endef
+
+CLOCK_JUDGE = python3 scripts/check_clock_report.py --netlist $(FINAL_NETLIST) --sdc $(FLOW_SDC) $(SHIFT_SDC) \
+              --limits signoff/irlc.limits.toml
+
+check-clocks:
+	$(clock-sessions)
+	$(CLOCK_JUDGE) --slow $(call CLOCK_REPORT,slow) --fast $(call CLOCK_REPORT,fast) --pending signoff/pending
+
+# Hand-off report of the final layout, committed beside its generator.
+# RUN names the run of the runs table that made the database.
+CLOCK_HANDOFF := scripts/clock_handoff.rst
+
+clock-handoff:
+	@test -n "$(RUN)" || { echo "clock-handoff: name the run that made $(CHECK_DB), as RUN=name"; exit 1; }
+	$(clock-sessions)
+	$(CLOCK_JUDGE) --slow $(call CLOCK_REPORT,slow) --fast $(call CLOCK_REPORT,fast) --pending signoff/pending \
+	    --handoff $(CLOCK_HANDOFF) --run "$(RUN)" \
+	    --command "make clock-handoff RUN=$(RUN)$(if $(filter command line,$(origin CHECK_DB)), CHECK_DB=$(CHECK_DB))"
+
+# The judge must fail on a region over its target, a negative enable
+# slack and a missing region, made from the last SS report, and on a
+# report cut short
+CLOCK_BAD := $(CHECKS_BUILD)/bad
+
+check-clocks-bad:
+	@test -f $(call CLOCK_REPORT,slow) -a -f $(call CLOCK_REPORT,fast) \
+	    || { echo "check-clocks-bad: no clock reports of $(CHECK_STAGE), run check-clocks first"; exit 1; }
+	@mkdir -p $(CLOCK_BAD)
+	sed -E -f tests/checks/clock_report_bad.sed $(call CLOCK_REPORT,slow) > $(CLOCK_BAD)/clock_slow.rpt
+	@out=$$($(CLOCK_JUDGE) --slow $(CLOCK_BAD)/clock_slow.rpt --fast $(call CLOCK_REPORT,fast) --pending /dev/null \
+	    --handoff $(CLOCK_BAD)/clock_handoff.rst --run bad-input --command "make check-clocks-bad" 2>&1); \
+	status=$$?; echo "$$out"; \
+	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed a bad input"; exit 1; }; \
+	for fault in "MISS  clock_skew .* in tx_lane 3," "MISS  gate_enable_slack .*g_ch\[2\]\.u_cg_ob\..* setup" \
+	    "FAIL  the slow report has no row for region ib_slice 5"; do \
+	    echo "$$out" | grep -q "$$fault" || { echo "check-clocks-bad: fault not named: $$fault"; exit 1; }; \
+	done
+	@for row in "^tx_lane 3 .*MISS clock_skew" "^ob_slice 2 .*MISS gate_enable_slack" "^ib_slice 5 .*no row.*FAIL"; do \
+	    grep -q "$$row" $(CLOCK_BAD)/clock_handoff.rst || { echo "check-clocks-bad: hand-off row not marked: $$row"; exit 1; }; \
+	done
+	@out=$$($(CLOCK_JUDGE) --slow tests/checks/clock_report_cut.rpt --fast $(call CLOCK_REPORT,fast) \
+	    --pending /dev/null 2>&1); status=$$?; echo "$$out"; \
+	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed a cut report"; exit 1; }; \
+	echo "$$out" | grep -q "FAIL  clock report cannot be judged: .*no lnk_tx" \
+	    || { echo "check-clocks-bad: cut report not named"; exit 1; }
+	@echo "check-clocks-bad: each fault named"
 
 # ----------------------------------------------------------------------
 # Final DEF
