@@ -64,10 +64,12 @@ clock-handoff:
 	$(clock-sessions)
 	$(CLOCK_JUDGE) --slow $(call CLOCK_REPORT,slow) --fast $(call CLOCK_REPORT,fast) --pending signoff/pending \
 	    --handoff $(CLOCK_HANDOFF) --run "$(RUN)" \
-	    --command "make clock-handoff RUN=$(RUN)$(if $(filter command line,$(origin CHECK_DB)), CHECK_DB=$(CHECK_DB))"
+	    --command "$(strip make clock-handoff RUN=$(RUN) $(foreach name,CHECK_DB FINAL_NETLIST,\
+	        $(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))"
 
 # The judge must fail on a region over its target, a negative enable
-# slack and a missing region, made from the last SS report, and on a
+# slack and a missing region, made from the last SS report, on a gate
+# enable driven from a port, made from the final netlist, and on a
 # report cut short
 CLOCK_BAD := $(CHECKS_BUILD)/bad
 
@@ -87,6 +89,13 @@ check-clocks-bad:
 	@for row in "^tx_lane 3 .*MISS clock_skew" "^ob_slice 2 .*MISS gate_enable_slack" "^ib_slice 5 .*no row.*FAIL"; do \
 	    grep -q "$$row" $(CLOCK_BAD)/clock_handoff.rst || { echo "check-clocks-bad: hand-off row not marked: $$row"; exit 1; }; \
 	done
+	sed -E -f tests/checks/enable_from_port.sed $(FINAL_NETLIST) > $(CLOCK_BAD)/netlist.v
+	@out=$$(python3 scripts/check_clock_report.py --netlist $(CLOCK_BAD)/netlist.v --sdc $(FLOW_SDC) $(SHIFT_SDC) \
+	    --slow $(call CLOCK_REPORT,slow) --fast $(call CLOCK_REPORT,fast) --pending /dev/null 2>&1); \
+	status=$$?; echo "$$out" | grep -E "^(MISS|FAIL)"; \
+	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed an enable driven from a port"; exit 1; }; \
+	echo "$$out" | grep -q "MISS  gate_enable_depth .*g_ch\[0\]\.u_cg_tx\..*port or undriven net scan_en" \
+	    || { echo "check-clocks-bad: enable from a port not named"; exit 1; }
 	@out=$$($(CLOCK_JUDGE) --slow tests/checks/clock_report_cut.rpt --fast $(call CLOCK_REPORT,fast) \
 	    --pending /dev/null 2>&1); status=$$?; echo "$$out"; \
 	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed a cut report"; exit 1; }; \
