@@ -518,19 +518,36 @@ early and late arrival, with the derates of the constraints, and skew
 is the largest latency less the smallest over a group of pins.
 
 The report gives the insertion and skew of core_clk over every flop and
-SRAM clock pin and in each of its 33 regions (32 gated regions and the
-ungated leaves), rx_clk at the 1,104 capture registers, the spread of
-the lnk_tx output registers, the latency and enable setup slack of
-every regional gate, and the lnk_tx window from the setup and hold
-slack against tx_clk. The judge then counts the regional gates and the
-gated share in the final netlist. It follows core_clk from its port
-through buffers, inverters and clock gates to the clock pin of every
-flop, and counts a flop as gated when a gate with a driven enable lies
-above it. A gate whose enable is tied high counts as ungated. The test
-clock muxes end the walk, so the rx_clk and apb_clk flops are left
-out. The report's count of core_clk pins must equal the netlist's flops
-and SRAM clock pins, so that a report and a netlist of two different
-layouts are never judged together.
+SRAM clock pin and in each of its 33 regions, rx_clk at the 1,104
+capture registers, the spread of the lnk_tx output registers, the
+latency and the enable setup and hold slack of every regional gate, and
+the lnk_tx window from the setup and hold slack against tx_clk. A
+region is the set of pins below one of the 32 regional gates, found by
+following the tree in the database, and the 33rd holds the pins below
+no regional gate. The monitor's counts of a channel therefore stand in
+its slice regions.
+
+The judge then counts the regional gates and the gated share in the
+final netlist. It follows core_clk from its port through buffers,
+inverters and clock gates to the clock pin of every flop, and counts a
+flop as gated when a gate with a driven enable lies above it. A gate
+whose enable is tied high counts as ungated. The test clock muxes end
+the walk, so the rx_clk and apb_clk flops are left out. The report's
+count of core_clk pins must equal the netlist's flops and SRAM clock
+pins, so that a report and a netlist of two different layouts are never
+judged together. Each region's count of pins must also equal the flops
+and SRAM pins below its gate in the netlist. Every gate of the netlist
+must have its region row and its gate row in both reports, and the
+regions must cover the four units of every channel. A region or gate
+that is missing is printed as FAIL and fails the check.
+
+The judge also follows each gate's enable (ENA) back through the
+netlist to the flops that start its paths, and counts the logic cells
+on the longest path. Buffers and inverters are left out of that count,
+because timing repair adds inverters in pairs as buffers. A path that
+starts at a port, a tie cell or an SRAM is a miss. The logic before
+the enable flop's data input is counted the same way and printed, but
+not judged.
 
 Each miss is printed under the key that the pending list uses. The
 table gives the keys and limits.
@@ -544,7 +561,9 @@ clock_skew             core_clk skew over all pins and in each     60 ps        
 rx_capture_insertion   rx_clk insertion at the latest capture      185 ps        SS
                        register
 rx_capture_skew        rx_clk skew at the capture registers        60 ps         SS, FF
-gate_enable_slack      setup slack at the enable of each gate      0 ps          SS, FF
+gate_enable_slack      setup and hold slack at the enable of each  0 ps          SS, FF
+                       gate
+gate_enable_depth      logic cells from a flop to a gate's enable  at most 2
 lnk_tx_window          setup and hold slack of lnk_tx against      0 ps          SS, FF
                        tx_clk
 regional_gates         clock gates with a driven enable            at least 16
@@ -668,8 +687,13 @@ timing figures rest on the SRAM's typical-only view and are estimates.
 
 Each check was seen to fail on the bad inputs below, which stand in
 tests/checks/ or are made by the command given. The judge of the clock
-report was run by hand on the cut report and on the extra constraint
-file, with the reports and netlist of section 11.4 for its other inputs.
+report was run by hand on the extra constraint file, with the reports
+and netlist of section 11.4 for its other inputs. ``make
+check-clocks-bad`` makes its bad inputs with the sed scripts of
+tests/checks/ from the SS report and the netlist of the last
+``check-clocks`` run, and fails unless the judge fails on each one and
+names the fault. It was run on the reports of the route stage of section
+11.8.
 
 =====================  ==============================================  ==============================================
 Check                  Bad input                                       Result
@@ -677,6 +701,15 @@ Check                  Bad input                                       Result
 ``check-clocks``       the first routed database of the route stage,   the session stopped at extraction on 2,190
                        with shorts and no SPEF                         faults of the layout, and the check failed
 ``check-clocks``       ``CHECK_DB`` naming a missing database          failed, no routed database
+``check-clocks-bad``   SS report through clock_report_bad.sed: skew    failed, MISS clock_skew in tx_lane 3, MISS
+                       75 ps in transmit lane 3, -12 ps enable setup   gate_enable_slack at g_ch[2].u_cg_ob, FAIL no
+                       slack at outbound slice 2, the row of inbound   row for ib_slice 5, and the same rows marked
+                       slice 5 deleted                                 in the hand-off report it wrote
+``check-clocks-bad``   final netlist through enable_from_port.sed,     failed, MISS gate_enable_depth, enable from
+                       the enable of transmit lane 0's gate on         port or undriven net scan_en
+                       scan_en
+``check-clocks-bad``   clock_report_cut.rpt                            failed, no lnk_tx line, gate table or end of
+                                                                       report
 judge of the report    clock_report_cut.rpt, a report cut after its    failed, no lnk_tx line, gate table or end of
                        regions                                         report
 judge of the report    clock_slew_limit.sdc among the constraints      failed, slew limited and no slew section
@@ -734,6 +767,76 @@ The points below stand.
   bench's resets run, not this check's. Outputs are judged from the
   release of each reset, not in its last cycles.
 - The placed-tree figures of ``make clock-report`` are not judged.
+- The enable's logic is counted from the flop that drives ENA, which
+  is the gate's own enable flop. The logic before that flop is printed
+  and not judged, because the target counts gates up to the enable and
+  a register ends the path. Inverters are not counted, so a single
+  inverter added in the enable path would go unnoticed.
+- A miss stays a failure when the pending list holds its key. The list
+  only marks it, so ``make signoff`` fails until every clock target is
+  met.
+- The judge's reading of the netlist knows the kit's cell names (BUF,
+  HB, INV, ICG, DFF, SDF, DHL, DLL, TIE) and treats a cell without a
+  threshold suffix as an SRAM.
+- check-clocks-bad is made from the reports and netlist of the last
+  check, so it cannot run before a routed database exists, and does not
+  run in CI.
+
+11.8 Hand-off clock report
+--------------------------
+
+``make clock-handoff RUN=name`` runs the two sessions of
+``check-clocks`` on ``CHECK_DB`` (the ECO stage unless given) and the
+same judge, which then writes scripts/clock_handoff.rst. RUN names the
+run of the runs table that made the database. The report opens with a
+table of its sources: the commit of the checkout that wrote it, with any
+uncommitted files named, the run, the database and the final netlist
+with the start of their SHA-256 digests and their file times, and the
+wires read at each corner. The command that wrote it is given in its
+first sentence. The report is generated from the final layout and
+committed beside its generator. A report made from any other database
+is kept out of the repository.
+
+The report has four tables. The first gives every figure of the judge
+with its corner, its target and its result. Two tables give each of the
+33 regions at SS and FF, with its pin count, mean and latest latency,
+skew, the gate's latency at CLK, and the setup and hold slack at ENA.
+The last gives each gate's flops and SRAM pins from the final netlist,
+its enable flop and the logic before and after it. Every miss is listed
+at the end with its key and whether the pending list holds it, followed
+by what is not measured. The target fails exactly as ``check-clocks``
+does, after the report is written, so a report with misses can be
+committed but never passes for a met one. The lines and targets are
+those of the key table in section 11.1, with core_clk and rx_clk
+insertion also printed at FF without a target.
+
+The report was tried, and not committed, on the route stage (before the
+ECO stage) of the layout run of commit 6d75dca, with its SPEF and a
+netlist written from the same database. The two sessions and the judge
+took 24 seconds with ``THREADS=2``. The table gives its figures.
+
+======================================  ==================  ==================  ==============
+Figure                                  SS                  FF                  Target
+======================================  ==================  ==================  ==============
+core_clk insertion, latest pin          445.2 ps            300.5 ps            380 ps at SS
+core_clk skew, all pins                 66.7 ps             53.8 ps             60 ps
+core_clk skew, worst region             43.5 ps (transmit   45.8 ps (transmit   60 ps
+                                        lane 6)             lane 6)
+rx_clk insertion at capture, latest     156.7 ps            104.2 ps            185 ps at SS
+rx_clk skew at capture                  6.4 ps              6.2 ps              60 ps
+least enable setup slack                145.9 ps            389.1 ps            0 ps
+least enable hold slack                 230.4 ps            116.5 ps            0 ps
+regional gates                          32                                      at least 16
+gated share                             11,240 of 12,973                        at least 85%
+                                        (86.6%)
+logic from the enable flop to ENA       0 at every gate                         at most 2
+logic before the enable flop            1 (lanes), 2                            not judged
+                                        (slices)
+======================================  ==================  ==================  ==============
+
+It listed four misses: clock_insertion, clock_skew at SS, which the ECO
+stage is meant to remove and the pending list does not hold, and
+lnk_tx_window at both corners.
 
 12 Equivalence checking
 =======================

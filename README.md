@@ -103,6 +103,8 @@ tool runs each step. The project needs the installed sign-off command
 | `make equiv-route` | equivalence of the routed netlist with the RTL, scan held off |
 | `make scan-shift`, `make scan-shift-final` | shift through every scan chain of the placed or routed netlist |
 | `make checks` | clock report of the routed database, SLVT share, utilization, four-state reset simulation |
+| `make clock-handoff RUN=name` | hand-off clock report of the routed database against its targets, written to scripts/clock_handoff.rst |
+| `make check-clocks-bad` | the clock judge on bad inputs made from the last clock check |
 | `make early`, `make check-floorplan` | early sign-off run and floorplan and scan targets on the placed design |
 | `make signoff` | the level from a clean checkout to GDS, the whole sign-off run and the project's checks |
 | `make model` | the Murphi protocol models (outside CI) |
