@@ -692,8 +692,7 @@ and netlist of section 11.4 for its other inputs. ``make
 check-clocks-bad`` makes its bad inputs with the sed scripts of
 tests/checks/ from the SS report and the netlist of the last
 ``check-clocks`` run, and fails unless the judge fails on each one and
-names the fault. It was run on the reports of the route stage of section
-11.8.
+names the fault. It was run on the two databases of section 11.8.
 
 =====================  ==============================================  ==============================================
 Check                  Bad input                                       Result
@@ -810,33 +809,40 @@ committed but never passes for a met one. The lines and targets are
 those of the key table in section 11.1, with core_clk and rx_clk
 insertion also printed at FF without a target.
 
-The report was tried, and not committed, on the route stage (before the
-ECO stage) of the layout run of commit 6d75dca, with its SPEF and a
-netlist written from the same database. The two sessions and the judge
-took 24 seconds with ``THREADS=2``. The table gives its figures.
+The report was tried on two databases and not committed. The first was
+the route stage of the layout run of commit 6d75dca, whose ECO stage
+failed. The second was the ECO stage of the layout run of commit
+6052d66, with its SPEF and its final netlist, for which the two
+sessions and the judge took 26 seconds with ``THREADS=2``.
+``check-clocks-bad`` failed with every fault named on the reports and
+netlist of each. The table gives the figures of both.
 
-======================================  ==================  ==================  ==============
-Figure                                  SS                  FF                  Target
-======================================  ==================  ==================  ==============
-core_clk insertion, latest pin          445.2 ps            300.5 ps            380 ps at SS
-core_clk skew, all pins                 66.7 ps             53.8 ps             60 ps
-core_clk skew, worst region             43.5 ps (transmit   45.8 ps (transmit   60 ps
-                                        lane 6)             lane 6)
-rx_clk insertion at capture, latest     156.7 ps            104.2 ps            185 ps at SS
-rx_clk skew at capture                  6.4 ps              6.2 ps              60 ps
-least enable setup slack                145.9 ps            389.1 ps            0 ps
-least enable hold slack                 230.4 ps            116.5 ps            0 ps
-regional gates                          32                                      at least 16
-gated share                             11,240 of 12,973                        at least 85%
-                                        (86.6%)
-logic from the enable flop to ENA       0 at every gate                         at most 2
-logic before the enable flop            1 (lanes), 2                            not judged
-                                        (slices)
-======================================  ==================  ==================  ==============
+======================================  ===================  ===================  ==============
+Figure                                  6052d66, ECO stage   6d75dca, route       Target
+                                        (SS / FF)            stage (SS / FF)
+======================================  ===================  ===================  ==============
+core_clk insertion, latest pin          439.1 / 295.9 ps     445.2 / 300.5 ps     380 ps at SS
+core_clk skew, all pins                 61.5 / 44.7 ps       66.7 / 53.8 ps       60 ps
+core_clk skew, worst region             47.8 / 34.8 ps       43.5 / 45.8 ps       60 ps
+                                        (ungated)            (transmit lane 6)
+rx_clk insertion at capture, latest     156.8 / 104.0 ps     156.7 / 104.2 ps     185 ps at SS
+rx_clk skew at capture                  4.8 / 5.0 ps         6.4 / 6.2 ps         60 ps
+least enable setup slack                177.6 / 406.1 ps     145.9 / 389.1 ps     0 ps
+least enable hold slack                 243.3 / 119.2 ps     230.4 / 116.5 ps     0 ps
+lnk_tx change after a tx_clk rise       181.2 to 336.2 /     179.7 to 336.1 /     200 to 340 ps
+                                        257.8 to 345.8 ps    254.1 to 343.7 ps
+regional gates                          32                   32                   at least 16
+gated share                             11,240 of 12,973     11,240 of 12,973     at least 85%
+                                        (86.6%)              (86.6%)
+logic from the enable flop to ENA       0 at every gate      0 at every gate      at most 2
+logic before the enable flop            1 (lanes), 2         1 (lanes), 2         not judged
+                                        (slices)             (slices)
+======================================  ===================  ===================  ==============
 
-It listed four misses: clock_insertion, clock_skew at SS, which the ECO
-stage is meant to remove and the pending list does not hold, and
-lnk_tx_window at both corners.
+Both listed four misses: clock_insertion, clock_skew at SS, which the
+pending list does not hold, and lnk_tx_window at both corners. The
+latest core_clk pin of the ECO stage is in outbound slice 4. The figures
+rest on the SRAM's typical-only view and are estimates.
 
 12 Equivalence checking
 =======================
