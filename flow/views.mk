@@ -82,7 +82,7 @@ VIEWS_CHECK := python3 scripts/check_views.py check --facts $(VIEWS_FACTS) --tec
                --models $(VIEWS_MODELS) --sdc $(foreach mode,$(VIEWS_MODES),$(mode)=$(VIEWS_WORK)/irlc_$(mode).sdc) \
                --project-sdc $(FLOW_SDC) $(SHIFT_SDC) --spef $(VIEWS_SPEF) --cell-libraries $(VIEWS_CELL_LIBS)
 
-$(VIEWS_WORK)/figures_%.log: $(VIEWS_DIR)/irlc_%.lib
+$(VIEWS_WORK)/figures_%.log: $(VIEWS_DIR)/irlc_%.lib flow/views_timing.tcl scripts/check_views.py
 	python3 scripts/check_views.py probe --liberty $< --out $(VIEWS_WORK)/probe_$*.tcl
 	$(VIEWS_ENV) CORNER=$(CORNER_$(word 2,$(subst _, ,$*))) MODE=$(word 1,$(subst _, ,$*)) \
 	    VIEWS_SDC=$(VIEWS_WORK)/irlc_$(word 1,$(subst _, ,$*)).sdc \
@@ -98,12 +98,13 @@ VIEWS_BAD_FAULTS := "lef: size" "lef: pin fab_in_data[5] moved" "lef: port apb_p
                     "gds: pin fab_in_data[5] moved" "gds: port apb_pready missing" \
                     "liberty irlc_func_SS.lib: port apb_pready missing" \
                     "liberty irlc_func_SS.lib: output lnk_tx_data[7] against core_clk max" \
-                    "netlist irlc_logic.v: port apb_pready missing" "scan: chain 3 differs from the netlist at position 10"
+                    "netlist irlc_logic.v: port apb_pready missing" "scan: chain 3 differs from the netlist at position 10" \
+                    "spef: irlc_SS.spef differs from the database's extraction"
 
 views-check-bad: $(VIEWS_FILES) $(VIEWS_WORK)/figures_func_SS.log
 	python3 scripts/check_views.py mutate --views $(VIEWS_DIR) --out $(VIEWS_WORK)/bad
 	@out=$$($(VIEWS_CHECK) --models func_SS --views $(VIEWS_WORK)/bad --work $(VIEWS_WORK) \
-	    --only lef gds liberty netlist scan 2>&1); status=$$?; echo "$$out"; \
+	    2>&1); status=$$?; echo "$$out"; \
 	test $$status -ne 0 || { echo "views-check-bad: the check passed bad views"; exit 1; }; \
 	for fault in $(VIEWS_BAD_FAULTS); do \
 	    echo "$$out" | grep -qF "MISS $$fault" || { echo "views-check-bad: fault not named: $$fault"; exit 1; }; \

@@ -350,15 +350,21 @@ def write_probe(liberty, path):
 PROBE_BODY = r"""
 foreach {kind clock side ports} $probe_groups {
     foreach port $ports {
+        set object [get_ports -quiet [list $port]]
+        if {![llength $object]} continue
         if {$kind eq "input"} {
-            set_input_delay 0 -clock $clock -$side -add_delay [get_ports [list $port]]
+            set_input_delay 0 -clock $clock -$side -add_delay $object
         } else {
-            set_output_delay 0 -clock $clock -$side -add_delay [get_ports [list $port]]
+            set_output_delay 0 -clock $clock -$side -add_delay $object
         }
     }
 }
 foreach {kind clock side ports} $probe_groups {
     foreach port $ports {
+        if {![llength [get_ports -quiet [list $port]]]} {
+            puts "figure $kind $clock $port $side none"
+            continue
+        }
         if {$kind eq "input"} {
             set paths [find_timing_paths -from [get_ports [list $port]] -to [get_clocks $clock] -path_delay $side]
         } else {
@@ -720,6 +726,7 @@ def check_copies(views, spef, sdcs, corners):
             return hashlib.sha256(data.read()).hexdigest()
 
     source = digest(spef)
+    before = len(misses)
     for corner in corners:
         path = os.path.join(views, f"irlc_{corner}.spef")
         if not os.path.exists(path):
@@ -731,13 +738,143 @@ def check_copies(views, spef, sdcs, corners):
             miss(view, f"irlc_{corner}.spef names no design irlc")
         if digest(path) != source:
             miss(view, f"irlc_{corner}.spef differs from the database's extraction")
-    passed(view, f"{len(corners)} corner files of the one extraction {os.path.basename(spef)}")
+    if len(misses) == before:
+        passed(view, f"{len(corners)} corner files, each a copy of the one extraction {os.path.basename(spef)}")
     for sdc in sdcs:
         path = os.path.join(views, os.path.basename(sdc))
         if not os.path.exists(path) or digest(path) != digest(sdc):
             miss("sdc", f"{os.path.basename(sdc)} differs from the project's")
         else:
             passed("sdc", f"{os.path.basename(sdc)} as in the project")
+
+
+# ----------------------------------------------------------------------
+# Bad copies
+# ----------------------------------------------------------------------
+# One copy of the views with known faults, which the check must name:
+# the abstract's size, a moved pin and a dropped port in the abstract and
+# the GDS, a dropped port and a slower output in the slow functional
+# model, a dropped port in the logic netlist, two elements of a chain
+# swapped, and a cut SPEF.
+
+MOVED_PIN = "fab_in_data[5]"
+DROPPED_PORT = "apb_pready"
+SLOWER_OUTPUT = "lnk_tx_data[7]"
+SWAPPED_CHAIN = 3
+SWAPPED_POSITION = 10
+
+
+def mutate(views, out):
+    os.makedirs(out, exist_ok=True)
+    for name in os.listdir(out):
+        os.remove(os.path.join(out, name))
+
+    # Abstract
+    with open(need(os.path.join(views, "irlc.lef"))) as text:
+        lines = text.read().split("\n")
+    result = []
+    pin = None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["SIZE"]:
+            line = f"  SIZE {float(words[1]) + 1.0:g} BY {words[3]} ;"
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        if pin == DROPPED_PORT:
+            if words[:2] == ["END", DROPPED_PORT]:
+                pin = None
+            continue
+        if pin == MOVED_PIN and words[:1] == ["RECT"]:
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            line = f"        RECT  {x0:g} {y0 + 1.0:g} {x1:g} {y1 + 1.0:g} ;"
+        result.append(line)
+    with open(os.path.join(out, "irlc.lef"), "w") as text:
+        text.write("\n".join(result))
+
+    # GDS: the moved pin's shape and label go up by 1 um, the dropped
+    # port's label goes
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(need(os.path.join(views, "irlc.gds")))
+    cell = layout.cell("irlc")
+    shift = kdb.Trans(0, round(1.0 / layout.dbu))
+    moved = 0
+    for index in layout.layer_indexes():
+        texts = [shape for shape in cell.shapes(index).each() if shape.is_text()]
+        for shape in texts:
+            if shape.text_string == DROPPED_PORT:
+                cell.shapes(index).erase(shape)
+            elif shape.text_string == MOVED_PIN:
+                position = shape.text_pos
+                shape.transform(shift)
+                moved += 1
+                for other in cell.shapes(index).each_overlapping(kdb.Box(position, position)):
+                    if not other.is_text():
+                        other.transform(shift)
+    if not moved:
+        sys.exit(f"check_views: no label {MOVED_PIN} in the GDS")
+    layout.write(os.path.join(out, "irlc.gds"))
+
+    # Slow functional model
+    with open(need(os.path.join(views, "irlc_func_SS.lib"))) as text:
+        lines = text.read().split("\n")
+    result = []
+    skip = 0
+    pin = None
+    table = None
+    for line in lines:
+        if re.match(rf'\s*pin\("{re.escape(DROPPED_PORT)}"\)', line):
+            skip = 1
+            continue
+        if skip:
+            skip += line.count("{") - line.count("}")
+            continue
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+        match = re.match(r"\s*(\w+)\(template", line)
+        if match:
+            table = match.group(1)
+        if pin == SLOWER_OUTPUT and table in ("cell_rise", "cell_fall") and line.startswith(' "') \
+                or pin == SLOWER_OUTPUT and table in ("cell_rise", "cell_fall") and line.startswith(" values("):
+            line = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + 30.0:g}", line)
+        result.append(line)
+    with open(os.path.join(out, "irlc_func_SS.lib"), "w") as text:
+        text.write("\n".join(result))
+
+    # Logic netlist
+    with open(need(os.path.join(views, "irlc_logic.v"))) as text:
+        netlist = text.read()
+    netlist = netlist.replace(f"\n    {DROPPED_PORT},", "", 1).replace(f"\n output {DROPPED_PORT};", "", 1)
+    with open(os.path.join(out, "irlc_logic.v"), "w") as text:
+        text.write(netlist)
+    os.symlink(os.path.abspath(os.path.join(views, "irlc.v")), os.path.join(out, "irlc.v"))
+
+    # Scan chains
+    with open(need(os.path.join(views, "irlc.scan"))) as text:
+        lines = text.read().split("\n")
+    chain = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["chain"]:
+            chain = int(words[1])
+        elif chain == SWAPPED_CHAIN and words[:1] == [str(SWAPPED_POSITION)]:
+            following = lines[number + 1].split()
+            lines[number] = " ".join([words[0]] + following[1:])
+            lines[number + 1] = " ".join([following[0]] + words[1:])
+            break
+    with open(os.path.join(out, "irlc.scan"), "w") as text:
+        text.write("\n".join(lines))
+
+    # SPEF cut short at the slow corner
+    with open(need(os.path.join(views, "irlc_SS.spef")), "rb") as data:
+        head = data.read(1 << 20)
+    with open(os.path.join(out, "irlc_SS.spef"), "wb") as data:
+        data.write(head)
+    for name in os.listdir(views):
+        if name.endswith(".sdc"):
+            os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(out, name))
+    print(f"mutate: bad views in {out}")
 
 
 # ----------------------------------------------------------------------
@@ -751,6 +888,10 @@ def main():
     probe = commands.add_parser("probe", help="write the timing probe of a Liberty model")
     probe.add_argument("--liberty", required=True)
     probe.add_argument("--out", required=True)
+
+    bad = commands.add_parser("mutate", help="write a copy of the views with known faults")
+    bad.add_argument("--views", required=True)
+    bad.add_argument("--out", required=True)
 
     check = commands.add_parser("check", help="read every view back")
     check.add_argument("--views", required=True)
@@ -767,6 +908,9 @@ def main():
 
     if args.command == "probe":
         write_probe(args.liberty, args.out)
+        return
+    if args.command == "mutate":
+        mutate(args.views, args.out)
         return
 
     os.makedirs(args.work, exist_ok=True)
