@@ -1202,3 +1202,166 @@ The points below stand.
 - The scan_en slews of section 13.2 and the band arrivals of section
   13.4 were read in sessions outside the project's scripts, which no
   make target repeats.
+
+14 Hand-off views
+=================
+
+``make views`` writes the views that chain integration receives, all
+from the last routed stage (5_3_eco) and its SPEF, into the folder
+``views`` of the flow's build folder. The table lists them.
+
+=====================  ==========================================================
+File                   Content
+=====================  ==========================================================
+irlc.gds               the final GDS of ``make final``, copied
+irlc.lef               abstract: size, signal pins with layers and places, VDD
+                       and VSS on M8 and M9, obstructions over every layer in use
+irlc_MODE_KIT.lib      timing model at SS, TT and FF, in the functional (func)
+                       and scan shift (shift) modes
+irlc.v, irlc_logic.v   final netlist, with and without fill, decap and taps
+irlc_KIT.spef          parasitics for each corner
+irlc_func.sdc,         constraints of both modes, copied
+irlc_shift.sdc
+irlc.scan              scan chains traced through the routed database
+=====================  ==========================================================
+
+Each timing model is written in a session of its own with one corner
+loaded, since the generated tx_clk takes the latency of every corner in
+the session and a fast model would get the slow clock-to-output. The
+model is written from a copy of the mode's constraints without
+set_driving_cell, which the build makes in its own folder, because the
+model counts the driver of a clock port into every arc. The kit's
+extraction rules hold one corner, so the three SPEF files are copies of
+the one extraction of the routed stage.
+
+The scan file has a header that names the database, scan_en and
+scan_mode, then one block a chain. A block opens with ``chain N head
+scan_in[N] tail scan_out[N] length L`` and lists each element from
+scan_in on, with its position, instance name (without the Verilog
+escape), kind (flop or lockup) and the clock port that it belongs to in
+the functional mode. A chain is followed from scan_in through buffers and
+inverters to the next SI pin of a scan flop or D pin of a latch, and on
+from that element's QN or Q. An element behind a test mux reaches both
+core_clk and its own clock, and belongs to the latter.
+
+14.1 Read-back checks
+---------------------
+
+``make views-check`` reads every view back in a fresh session of another
+tool and compares it with facts that a session of the router takes from
+the database (die, ports, directions, pin boxes, instance counts, scan
+flops). Every difference is a miss, and a missing file or a tool that
+fails ends the check with a failure. The table lists what is compared.
+
+================  ==========  ========================================================
+View              Read by     Compared with the database
+================  ==========  ========================================================
+LEF               KLayout     size, ports, pin layers and boxes to 1 nm, supply pins,
+                              an obstruction on each of M1 to M9; directions are read
+                              from the LEF text
+GDS               KLayout     die area, a label for each port lying on a pin shape of
+                              the port's layer and box
+Liberty           OpenSTA     ports and directions, and the slack of every port
+                              against its clock (below), within 2 ps
+netlists          Yosys       ports and directions, instance count, fill, decap and
+                              taps only in irlc.v
+scan file         Yosys       format, every scan flop once, and each chain element by
+                              element against a second trace through irlc_logic.v
+SPEF, SDC         checksum    each file equal to the stage's SPEF or the project's SDC
+================  ==========  ========================================================
+
+The timing figures are taken from each Liberty model in turn. For every
+port and clock that the model has an arc for, the port is set to zero
+input or output delay against that clock, and the worst setup and hold
+slack to or from it is read, once from the model in OpenSTA and once
+from the database with its SPEF in the router, at the model's corner
+and mode. Both sessions take the clocks, case analysis, loads and
+derates of the mode's constraints, and leave out its port delays,
+exceptions and the generated tx_clk, whose port is then timed as data
+from core_clk. The database side is the flow's own one-corner timing of
+the same database, not a sign-off run.
+
+``make views-check-bad`` writes a copy of the views with the faults
+below and fails unless the check fails and names each of them.
+
+=====================================  =========================================
+Fault in the copy                      Miss that must be named
+=====================================  =========================================
+LEF width 1 um more                    lef: size
+LEF pin fab_in_data[5] 1 um north      lef: pin fab_in_data[5] moved
+LEF without apb_pready                 lef: port apb_pready missing
+GDS pin and label of fab_in_data[5]    gds: pin fab_in_data[5] moved
+1 um north
+GDS without the apb_pready label       gds: port apb_pready missing
+SS model without apb_pready            liberty irlc_func_SS.lib: port apb_pready
+                                       missing
+SS model, lnk_tx_data[7] 30 ps later   liberty irlc_func_SS.lib: output
+                                       lnk_tx_data[7] against core_clk max
+logic netlist without apb_pready       netlist irlc_logic.v: port apb_pready
+                                       missing
+elements 10 and 11 of chain 3 swapped  scan: chain 3 differs from the netlist at
+                                       position 10
+SS SPEF cut after 1 MB                 spef: irlc_SS.spef differs from the
+                                       database's extraction
+=====================================  =========================================
+
+14.2 Results
+------------
+
+``make views``, ``make views-check`` and ``make views-check-bad`` ran on
+the 5_3_eco database of the layout of commit 6d75dca, 4 threads, in
+7 minutes together. Every view matched the database, and the bad copy
+failed with all ten faults named. The views hold 427,546 instances,
+321,737 of them fill, decap or taps, and 16 chains of 18,535 flops and
+53 lockup latches (1,181 to 1,187 elements a chain). The traced chains
+give the same flops in the same order and clock as the placement's
+chain file. The table gives the worst port slack of each clock in the
+functional mode from the database, each within 1 ps of the model's.
+
+==================================  =========  =========  =========  =========
+Ports, slack in ps at zero delay    SS setup   SS hold    FF setup   FF hold
+==================================  =========  =========  =========  =========
+inputs against core_clk             712.46     -285.00    759.97     -238.18
+inputs against rx_clk               504.96     -76.40     617.91     -73.98
+inputs against apb_clk              9464.34    282.07     9748.80    118.63
+outputs from core_clk               -50.84     405.51     234.84     264.14
+outputs from apb_clk                9610.84    236.41     9803.64    116.49
+tx_clk from core_clk                -266.93    455.11     -44.74     300.70
+==================================  =========  =========  =========  =========
+
+The slacks are those of the arcs alone, so a negative figure is no
+miss. The model of an input holds the clock insertion, so a hold slack
+of -285 ps says that the input must stay stable 285 ps after the
+core_clk edge at the pin.
+
+14.3 Weaknesses and what is not checked
+---------------------------------------
+
+- The models' clock-to-output arcs hold delays without the 5% derate,
+  while the setup and hold arcs of the inputs include it. A top that
+  reads the models must set the block's derates with
+  set_timing_derate -cell_delay, or its output timing is 5% early.
+  Without them the check read the SS outputs 26 to 35 ps better than
+  the database.
+- The model writer leaves out exceptions with -through or -to (the
+  multicycle paths to scan_out and the bounds between clocks), so the
+  models are tighter there than the constraints.
+- The port budgets of the constraints are set against the mean register
+  arrival (at_mean_arrival with a reference pin). A model has no
+  registers, so the same file read against a model sets them against
+  the ideal clock edge. The check times the arcs and not the budgets.
+- A port that has a setup arc but no hold arc in the model (the inputs
+  under set_false_path -hold) is compared for setup alone, so a hold arc
+  dropped from the model at another port is not seen.
+- The database side of the timing check is the router's own timer,
+  which also wrote the models. No sign-off run of this database was
+  compared.
+- KLayout reads the abstract's geometry only. Its pin directions are
+  read from the LEF text, and the GDS carries none.
+- Both traces of the chains pass only buffers, inverters and HB cells
+  between elements, and take only SI of an SDF flop or D of a DLL latch
+  as the next element. A chain through any other cell fails both.
+- The SPEF and SDC copies are compared by checksum, not read by a timer.
+- ``make views-check-bad`` mutates the routed views, so continuous
+  integration runs it after ``make views-check`` and not beside
+  ``make check-route-bad`` ahead of the flow.
