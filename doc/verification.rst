@@ -1341,8 +1341,8 @@ core_clk edge at the pin.
   while the setup and hold arcs of the inputs include it. A top that
   reads the models must set the block's derates with
   set_timing_derate -cell_delay, or its output timing is 5% early.
-  Without them the check read the SS outputs 26 to 35 ps better than
-  the database.
+  Without them the check read the SS outputs of the 5_route database
+  26 to 35 ps better than the database.
 - The model writer leaves out exceptions with -through or -to (the
   multicycle paths to scan_out and the bounds between clocks), so the
   models are tighter there than the constraints.
