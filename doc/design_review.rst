@@ -173,18 +173,18 @@ Item    Failing case                                  Severity  Fix             
 ======  ============================================  ========  ==============================================  ==============================================
 T-1     The budget leaves out the early and late pin  high      S shortened by an SDFHx4 SLVT output register,  make tx-budget and the clock report on
         capacitances and the uncredited part of the             an SLVT gate and BUFx12f SLVT port buffers.     placement wires (run record on the transmit
-        common path's early-late difference. The                Not met: copies of the lane gates that kept the clock branch, cts-08 to cts-10), and sign-off
-        sum of setup and hold slack at SS is 4.3 ps             output registers on the short branch reached    slack on the final layout. Listed in
-        in the model, and no whole chain length                 an SS sum of 3.0 ps but fail the equivalence    signoff/pending.
-        passes SS and FF.                                       check, and were removed.
+        common path's early-late difference. The sum            Not met: copies of the lane gates that kept     clock branch, cts-08 to cts-10), and sign-off
+        of setup and hold slack at SS is 4.3 ps in              the output registers on the short branch        slack on the final layout. Listed in
+        the model, and no whole chain length passes             reached an SS sum of 3.0 ps but fail the        signoff/pending.
+        SS and FF.                                              equivalence check, and were removed.
 T-2     The sideband's registers on one buffer below  high      The sideband hangs on the lowest tap through a  The clock report's spread of the 1,104 output
         a tap are clocked 69 ps before the lanes'               buffer and a leaf, padded to the lanes' output  registers (10.0 ps at SS on cts-09), which
         output registers: SS hold -47.2 ps.                     registers (plan, section 14).                   holds the sideband's eight.
 T-3     The falling edge at the root, which becomes   medium    Pads that pass both edges alike halved the      Run record on the transmit clock branch,
-        tx_clk, lags the rising edge by 11.6 ps at              offset (cts-10) but their uncredited early-late cts-10. The duty cycle is an integration
-        SS and 0.4 ps at FF, and a duty-cycle error             difference lowered the SS sum by 8 ps, so they  requirement in the README.
-        of core_clk moves the window one for one.               were not kept. The SDC models no duty-cycle
-                                                                error.
+        tx_clk, lags the rising edge by 11.6 ps at              offset (cts-10), but their uncredited early-    cts-10. The duty cycle is an integration
+        SS and 0.4 ps at FF, and a duty-cycle error             late difference lowered the SS sum by 8 ps, so  requirement (integration notes, section 4.4,
+        of core_clk moves the window one for one.               they were not kept. The SDC models no duty-     and the README).
+                                                                cycle error.
 T-4     A root halfway up the block is not halfway    low       The root stands at the middle of the stripe     Placement of tx_tree_0_8 by flow/clock.tcl.
         up the stripes, so its taps are unequal.                stack.
 ======  ============================================  ========  ==============================================  ==============================================
@@ -192,8 +192,9 @@ T-4     A root halfway up the block is not halfway    low       The root stands 
 7 Sign-off findings
 ===================
 
-The sign-off runs found the case below. Its fix is in the testbench and
-the constraint reasons, and the table gives the runs that cover it.
+The sign-off runs and a reading of the routed design found the cases
+below. The table gives each fix and the run that covers it. Figures of
+route-08 come from its clock report and its whole sign-off run.
 
 ======  ============================================  ========  ==============================================  ==============================================
 Item    Failing case                                  Severity  Fix                                             Covered by
@@ -206,4 +207,28 @@ S-1     The APB address, write data and direction     medium    The testbench ch
                                                                 passes the 0.68 ns limit on maximum delays, so  record APB held inputs). Not covered by
                                                                 the SDC keeps the asynchronous bound with its   sign-off: a register on apb_clk, an RTL change
                                                                 reason written (specification section 14).      after the freeze, would be needed.
+C-1     lnk_tx window against tx_clk: the sum of      high      Transmit tree of its own with tx_clk at its     Whole run route-08: SS setup -6.2 ps at one
+        setup and hold slack at SS was about -30 ps             root and one uniform output stage (SDFHx4,      end, SS hold -18.5 ps, TT setup -17.2 ps, FF
+        (whole run route-05: SS -48.3 and -37.9 ps).            INVx2, BUFx12f), the sideband padded to the     setup -20.4 ps. Listed miss after the redesign
+                                                                lanes (rows T-1 to T-4). Two more attempts,     and two more attempts.
+                                                                cts-09 and cts-10.
+C-2     SRAM clock pins 30 to 80 ps early once        high      SRAM buffers at leaf depth and padded in the    Clock report of route-08: 57.3 ps at SS and
+        routed, core_clk skew 112.7 and 83.5 ps at              clock stage; the ECO stage pads early branches  44.7 ps at FF over 13,037 flops and SRAM clock
+        SS and FF (route-05).                                   and SRAMs on the routed database.               pins. Met.
+C-3     core_clk insertion 411.6 ps at the latest     high      Band split over four buffers and the rx_clk     Clock report of route-08: 434.8 ps at SS, mean
+        pin at SS against 380 ps (route-05).                    mux fed before the trees. Region bounds         404.5 ps. Listed miss in signoff/pending.
+                                                                overflowed global routing and were removed.
+C-4     rx_clk insertion 209.7 ps at the capture      medium    Capture registers on six leaves per stripe and  Clock report of route-08: 156.8 ps at SS, skew
+        registers against 185 ps, with delay on the             an AO22x2 SLVT test mux.                        4.8 ps. Met, and the functional mode needs no
+        lnk_rx data (route-05).                                                                                 lnk_rx delay.
+C-5     APB address, data and direction bounded as    medium    Trial on apb_clk (row S-1): the crossing check  Testbench check of the held inputs with the
+        asynchronous inputs, not timed on apb_clk.              qualifies them, but the locked 0.68 ns limit    probes held_data, held_glitch and held_psel.
+                                                                on maximum delays fails their bound.            Listed in signoff/pending as a limit conflict.
+C-6     106,153 placed cells against about 85,000     medium    Chains ordered by clock region with 53 lockup   Cell census of route-08 (run record on the
+        (route-05).                                             latches, and no lnk_rx delay in the functional  one-corner ECO sessions): 105,802 placed
+                                                                mode.                                           cells, 12,147 of them hold delay.
+C-7     Port paths' hold at FF read 28 ps too good    high      ECO stage one corner and one mode a session,    ECO stage of route-08: hold +13.1 ps (func)
+        with both corners loaded (eco-02: -13.9 ps              SS setup recovered from delay cells, scan       and +7.4 ps (shift) at FF alone. Whole run
+        at FF alone).                                           ports over 8 core periods in the functional     route-08 passes hold at FF.
+                                                                mode.
 ======  ============================================  ========  ==============================================  ==============================================
