@@ -30,3 +30,11 @@ shift-02,2026-12-24,670d93b,work tree before 4531ca6,shift hold,-36.5,-246.3,3.3
 route-06,2026-12-24,670d93b,3c3e44e,route,0.5,0.0,9.5,not read,-72.3,0,0,13730.5,103392,76132,not read,15_scan_lockup.rst
 place-15,2026-12-24,27a25ad,fc1dce4,place,3.8,0.0,-27.8,3.8,6.8,61,not routed,12732.5,93129,76100,not read,17_region_bounds.rst
 cts-07,2026-12-24,27a25ad,fc1dce4,cts,-49.5,not read,8.1,2.3,-49.5,not run,not routed,13376.4,98820,76100,not read,17_region_bounds.rst
+cts-08,2026-12-24,27a25ad,b22c82b,cts,not read,not read,not read,not read,-26.3,not run,not routed,not read,not read,76132,not read,18_tx_branch.rst
+cts-09,2026-12-24,27a25ad,ecc81e3,cts,not read,not read,not read,not read,-17.9,not run,not routed,not read,not read,76132,not read,18_tx_branch.rst
+cts-10,2026-12-24,27a25ad,ecc81e3 with pads above the transmit root (not committed),cts,not read,not read,not read,not read,-16.7,not run,not routed,not read,not read,76132,not read,18_tx_branch.rst
+route-07,2026-12-24,27a25ad,ecc81e3,route,not read,not read,not read,not read,-17.2,0,not read,not read,not read,76132,not read,18_tx_branch.rst
+eco-02,2026-12-25,27a25ad,6d75dca,eco,not run,not run,-13.9,not run,not read,0,0,not read,not read,76132,59.3,19_closure.rst
+eco-03,2026-12-25,27a25ad,6052d66,eco,2.6,0.0,7.1,2.6,-20.4,0,0,not read,not read,76132,59.3,19_closure.rst
+eco-04,2026-12-25,27a25ad,work tree before 12735df,eco,-17.8,not read,-7.8,-17.8,not read,0,0,not read,not read,76132,59.3,19_closure.rst
+route-08,2026-12-25,27a25ad,12735df,eco,3.8,0.0,7.4,3.8,-20.4,0,0,14148.6,105802,76132,59.3,19_closure.rst
