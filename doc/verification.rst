@@ -725,23 +725,28 @@ judge of the report    clock_slew_limit.sdc among the constraints      failed, s
 11.6 ECO stage on the routed database
 -------------------------------------
 
-The ECO stage (``make eco``) pads the SRAM clock pins that arrive more
-than 10 ps before the mean of their region's flops at SS, and checks
-its own result. The SS session fails when a padded pin ends more than
-10 ps late on the extracted routes. A second session, with the FF
-libraries alone, repairs hold at the padded SRAMs' inputs and fails
-when a padded pin arrives more than 10 ps late at FF or when any hold
-slack at FF is negative. Latency is measured as in the clock report.
-The FF check was seen to fail on two bad inputs: the SS session's
-database before hold repair (hold -2.5 ps at an SRAM data input) and a
-copy with one SRAM's new buffer made a BUFx2 (33.7 ps late). Run
-eco-01 (run record SRAM clock pins padded on the routed database) took
-the stage of commit aadc95f over the routed database of flow commit
-670d93b. Its 26 padded pins ended
--3.3 to +7.4 ps from their regions' means at SS and -18.8 to -1.0 ps
-at FF, and core_clk skew fell from 112.7 to 50.3 ps at SS and from 83.5
-to 45.5 ps at FF. A padded pin can stay early at FF because the wire
-that makes it early scales less between corners than the pad cells.
+The ECO stage (``make eco``) times one corner and one mode a session, as
+sign-off does. With both corners loaded the port paths take one
+reference register for both, and their FF hold read up to 28 ps too
+good (run record on the one-corner ECO sessions). The sessions are, in
+order: FF measures each clock branch; SS pads early branches until
+core_clk skew is within 58 ps at SS and FF, and pads the SRAMs whose pins
+are more than 10 ps early where one buffer keeps them under their
+region's mean and the latest pin; a fresh SS session writes each
+functional end's setup slack; FF repairs hold in the functional and then
+the shift mode, first giving back delay cells on ends short of SS setup;
+SS, TT and FF then report the slack of both modes. The stage fails when
+hold is negative at FF in either mode, when a padded SRAM pin ends more
+than 10 ps late, or when a session finds no timing paths.
+
+The FF check was seen to fail on the routed database of commit 6d75dca
+(run eco-02): hold -13.9 ps at the chain head u_apb.group_data_q[192]
+from scan_in[1], with the stage's error message. Run eco-01 took the
+first version of the stage (SRAM pads only, commit aadc95f) over the
+routed database of flow commit 670d93b and brought core_clk skew from
+112.7 to 50.3 ps at SS. Route-08's stage read SS setup +3.8 ps, FF hold
++13.1 ps (functional) and +7.4 ps (shift), and skew 57.3 ps at SS and
+44.7 ps at FF.
 
 11.7 Weaknesses and what is not checked
 ---------------------------------------
@@ -843,6 +848,11 @@ Both listed four misses: clock_insertion, clock_skew at SS, which the
 pending list does not hold, and lnk_tx_window at both corners. The
 latest core_clk pin of the ECO stage is in outbound slice 4. The figures
 rest on the SRAM's typical-only view and are estimates.
+
+The committed report, scripts/clock_handoff.rst, is that of route-08's
+ECO stage. It lists three misses, all in the pending list: core_clk
+insertion (434.8 ps at SS) and the lnk_tx window at SS and FF. Skew is
+57.3 ps at SS and 44.7 ps at FF.
 
 12 Equivalence checking
 =======================
