@@ -242,8 +242,8 @@ module irlc
 
     // A slice event two cycles before a closed gate's edge would be lost
     // to the monitor's counts.
-    ob_accept_gated  : assert property (@(posedge core_clk) disable iff (core_rst) !(ob_accept[c] && !enable_ob[c]));
-    ib_deliver_gated : assert property (@(posedge core_clk) disable iff (core_rst) !(ib_deliver[c] && !enable_ib[c]));
+    ob_accept_gated  : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(ob_accept[c] && !enable_ob[c]));
+    ib_deliver_gated : assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(ib_deliver[c] && !enable_ib[c]));
 
     // outbound slice of channel c
     irlc_ob_slice u_ob_slice (

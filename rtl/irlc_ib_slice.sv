@@ -275,8 +275,8 @@ module irlc_ib_slice
 
   assign held = expected - issued;
 
-  hold_buffer_free : assert property (@(posedge clk) disable iff (rst) !(taken && !direct && held[COUNT_BITS-1]));
-  credits_bounded  : assert property (@(posedge clk_free) disable iff (rst_credit) !(credit_q && !spend && credits == '1));
-  entry_apart      : assert property (@(posedge clk) disable iff (rst) !(drain && taken && !direct && issued[ADDR_BITS-1:0] == expected[ADDR_BITS-1:0]));
+  hold_buffer_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(taken && !direct && held[COUNT_BITS-1]));
+  credits_bounded  : assert property (@(posedge clk_free) disable iff (rst_credit !== 1'b0) !(credit_q && !spend && credits == '1));
+  entry_apart      : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(drain && taken && !direct && issued[ADDR_BITS-1:0] == expected[ADDR_BITS-1:0]));
 
 endmodule

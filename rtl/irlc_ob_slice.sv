@@ -318,9 +318,9 @@ module irlc_ob_slice
   // ----------------------------------------------------------------------
   // Assertions
   // ----------------------------------------------------------------------
-  hold_buffer_free : assert property (@(posedge clk) disable iff (rst) !(o1_valid && held[COUNT_BITS-1]));
-  credits_bounded  : assert property (@(posedge clk) disable iff (rst) owed <= ENTRIES);
-  idle_is_zero     : assert property (@(posedge clk) disable iff (rst) out_valid || (out_data == '0 && !out_marker));
-  entry_apart      : assert property (@(posedge clk) disable iff (rst) !(read_enable && o1_valid && read_address == written[ADDR_BITS-1:0]));
+  hold_buffer_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(o1_valid && held[COUNT_BITS-1]));
+  credits_bounded  : assert property (@(posedge clk) disable iff (rst !== 1'b0) owed <= ENTRIES);
+  idle_is_zero     : assert property (@(posedge clk) disable iff (rst !== 1'b0) out_valid || (out_data == '0 && !out_marker));
+  entry_apart      : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_enable && o1_valid && read_address == written[ADDR_BITS-1:0]));
 
 endmodule

@@ -107,6 +107,6 @@ module irlc_tx_lane
   // ----------------------------------------------------------------------
   // Assertions
   // ----------------------------------------------------------------------
-  idle_is_zero : assert property (@(posedge clk) disable iff (rst) o3_valid || (o3_data == '0 && !o3_marker));
+  idle_is_zero : assert property (@(posedge clk) disable iff (rst !== 1'b0) o3_valid || (o3_data == '0 && !o3_marker));
 
 endmodule
