@@ -187,10 +187,9 @@ module irlc_reset_tb;
 
   // Both resets are low from the start, with every register unknown, and
   // each is released after the specification's minimum length. The RTL's
-  // assertions are held off until rst_n rises, because their disable
-  // term is a reset flop that is itself unknown until the first edge.
+  // assertions stay on throughout, since each is disabled while its reset
+  // is high or unknown.
   initial begin
-    $assertoff(0, dut);
     fork
       begin
         fork
@@ -199,7 +198,6 @@ module irlc_reset_tb;
         join
         @(negedge core_clk);
         rst_n = 1'b1;
-        $asserton(0, dut);
         $display("reset check: rst_n released at %.3f ns", $realtime);
         core_armed = 1'b1;
       end
