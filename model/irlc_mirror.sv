@@ -152,6 +152,10 @@ module irlc_mirror
   logic [15:0] rx_symbol_mask;
   logic [7:0]  tx_symbol_high;
 
+  // Bits 127 to 16 that were one in a flit hit as KIND_THREE, per lane,
+  // cleared by the bench
+  logic [111:0] three_ones_hit [N];
+
   // Counts read by the bench
   int          error_count;
   int          restart_count;
@@ -978,7 +982,10 @@ module irlc_mirror
                   : (word[136:128] == check_bits(word[127:0])) ? CLASS_FLIT : CLASS_MARKER;
         if (tx_word_armed[l] && (tx_word_kind[l] == KIND_ANY || tx_word_kind[l] == word_kind
                                  || (tx_word_kind[l] == KIND_SPARSE && word_kind == CLASS_FLIT
-                                     && $countones(word[127:16]) < 4))) begin
+                                     && $countones(word[127:16]) < 4)
+                                 || (tx_word_kind[l] == KIND_THREE && word_kind == CLASS_FLIT
+                                     && $countones(word[127:16]) == 3))) begin
+          if (tx_word_kind[l] == KIND_THREE) three_ones_hit[l] |= word[127:16];
           tx_word_armed[l] = 1'b0;
           tx_word_hits++;
           word = word ^ tx_word_mask[l];

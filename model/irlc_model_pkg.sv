@@ -16,6 +16,7 @@ package irlc_model_pkg;
   localparam int CLASS_MARKER = 2;
   localparam int CLASS_UNCORR = 3;
   localparam int KIND_SPARSE  = 4;    // injection target, a flit with few ones above bit 15
+  localparam int KIND_THREE   = 5;    // injection target, a flit with exactly three ones above bit 15
 
   localparam int OP_ACK   = 0;
   localparam int OP_NAK   = 1;
@@ -168,7 +169,10 @@ package irlc_model_pkg;
     return z ^ (z >> 31);
   endfunction
 
-  // Every 37th flit is sparse, with at most three ones in bits 127 to 16
+  // Two flits in every 37 are sparse. One has up to three ones in bits
+  // 127 to 16, the other exactly three, 38 bits apart, which step by one
+  // bit from one such flit to the next, so that 38 of them in a row set
+  // every bit from 16 to 127.
   function automatic flit_t flit_pattern(int seed, int direction, int channel, int sequence_number);
     flit_t       data;
     logic [63:0] key;
@@ -180,6 +184,10 @@ package irlc_model_pkg;
       ones = (sequence_number / 37) % 4;
       for (int i = 0; i < ones; i++)
         data[16 + ((sequence_number * 13 + i * 29 + channel * 7) % 112)] = 1'b1;
+    end else if (sequence_number % 37 == 5) begin
+      data[127:16] = '0;
+      for (int i = 0; i < 3; i++)
+        data[16 + ((sequence_number / 37 + i * 38 + channel * 7) % 112)] = 1'b1;
     end else begin
       key = {8'(seed), 4'(direction), 4'(channel), 16'd0, 32'(sequence_number)};
       data[79:16]  = mix64(key);

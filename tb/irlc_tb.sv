@@ -211,6 +211,7 @@ module irlc_tb;
 
   real    period_ns;
   int     mirror_phase_ps;
+  int     mirror_step_ps;
   int     seed;
   string  test_name;
   longint core_cycle;
@@ -1104,9 +1105,14 @@ module irlc_tb;
     int near_gap [N];
     int far_gap  [N];
     int bit0;
+    int     zero_gap [N];
+    int     three_ones_hits;
+    longint three_ones_start;
+    bit     three_ones_done;
 
     near_gap = '{0, 0, 0, 0, 4, 4, 4, 4};
     far_gap  = '{0, 0, 0, 0, 4, 4, 4, 4};
+    zero_gap = '{default: 0};
     set_gaps(near_gap, far_gap);
     start_link("power-up");
     traffic(1'b1);
@@ -1161,6 +1167,34 @@ module irlc_tb;
     @(negedge mirror_clk);
     for (int l = 0; l < N; l++) u_mirror.inject_tx_word(l, KIND_SPARSE, random_bit(-1), -1);
     wait_injections(1000);
+    cycles(200);
+
+    // Single errors below bit 16 or in the check bits of flits with three
+    // ones above bit 15, which are corrected (rules 5 and 6 of section
+    // 6.2). Each lane is armed again after every hit, with every channel
+    // at full rate, until each of bits 127 to 16 has been one of the three
+    // on every lane. A bit left out of the count of ones would make such a
+    // word uncorrectable.
+    set_gaps(zero_gap, zero_gap);
+    for (int l = 0; l < N; l++) u_mirror.three_ones_hit[l] = '0;
+    three_ones_hits  = u_mirror.tx_word_hits;
+    three_ones_start = core_cycle;
+    do begin
+      @(negedge mirror_clk);
+      three_ones_done = 1'b1;
+      for (int l = 0; l < N; l++) begin
+        if (&u_mirror.three_ones_hit[l]) continue;
+        three_ones_done = 1'b0;
+        if (u_mirror.tx_word_armed[l]) continue;
+        bit0 = $urandom_range(0, 24);
+        u_mirror.inject_tx_word(l, KIND_THREE, bit0 < 16 ? bit0 : 112 + bit0, -1);
+      end
+    end while (!three_ones_done && core_cycle - three_ones_start < 8000);
+    wait_injections(400);
+    if (!three_ones_done) fail("flits with three ones above bit 15 did not set every bit on every lane in 8,000 cycles");
+    note($sformatf("%0d single errors on flits with three ones above bit 15, in %0d cycles",
+                   u_mirror.tx_word_hits - three_ones_hits, core_cycle - three_ones_start));
+    set_gaps(near_gap, far_gap);
     cycles(200);
 
     // Sideband symbols that the block receives
@@ -1424,6 +1458,67 @@ module irlc_tb;
       fail($sformatf("WINDOW reads %0d after %s, %0d expected", data, what, reset_value));
   endtask
 
+  // The rx_clk domain leaves reset CORE_EXIT edges after rst_n rises, as
+  // the core does (section 4.2). The writer starts at the next edge and
+  // the reader two entries behind it (section 10), so the first lane word
+  // that the block reads, and counts if it is in error, is the one
+  // captured at edge CORE_EXIT + 1. Which word that is must not depend on
+  // the phase of rx_clk.
+  localparam int FIRST_READ_EDGE = CORE_EXIT + 1;
+  localparam int ELASTIC_LANE    = 2;
+
+  // One rst_n at its minimum length with a single error on the lane word
+  // captured at the given rising rx_clk edge after the rise. The mirror's
+  // clock may take a phase step while rst_n is low. Gives the words that
+  // the lane's error counters took.
+  task automatic elastic_start_trial(input int edge_number, input int step_ps, output int counted);
+    int corrected;
+    int uncorrectable;
+    fork
+      core_reset(8, 1'b0);
+      begin
+        @(negedge rst_n);
+        mirror_step_ps = step_ps;
+        @(posedge rst_n);
+        // The mirror launches each word half a period before the rx_clk
+        // edge that captures it
+        repeat (edge_number - 1) @(negedge mirror_clk);
+        u_mirror.inject_tx_word(ELASTIC_LANE, -1, 3, -1);
+      end
+    join
+    wait_bus_window();
+    read_counter(REG_LANE_CORRECTED + 12'(4 * ELASTIC_LANE), corrected);
+    read_counter(REG_LANE_UNCORR + 12'(4 * ELASTIC_LANE), uncorrectable);
+    counted = corrected + uncorrectable;
+  endtask
+
+  // The edges around the first read, at two rx_clk phases in each half of
+  // the core_clk period
+  task automatic check_elastic_start();
+    real   fractions [4] = '{0.18, 0.38, 0.68, 0.88};
+    int    period_ps;
+    int    phase_ps;
+    int    counted;
+    string seen;
+    period_ps = int'(period_ns * 1000.0);
+    for (int p = 0; p < 4; p++) begin
+      phase_ps = int'(fractions[p] * period_ps);
+      seen     = "";
+      for (int edge_number = FIRST_READ_EDGE - 1; edge_number <= FIRST_READ_EDGE + 1; edge_number++) begin
+        elastic_start_trial(edge_number,
+                            edge_number == FIRST_READ_EDGE - 1 ? (phase_ps - mirror_phase_ps + period_ps) % period_ps : 0,
+                            counted);
+        if (edge_number == FIRST_READ_EDGE - 1) mirror_phase_ps = phase_ps;
+        seen = {seen, $sformatf(" %0d", counted)};
+        if (counted != int'(edge_number >= FIRST_READ_EDGE))
+          fail($sformatf("rx_clk phase %0d ps: an error on the word captured at rx_clk edge %0d after rst_n rose was counted %0d times, %0d expected",
+                         phase_ps, edge_number, counted, int'(edge_number >= FIRST_READ_EDGE)));
+      end
+      note($sformatf("rx_clk phase %0d ps: errors at rx_clk edges %0d to %0d after rst_n counted%s", phase_ps,
+                     FIRST_READ_EDGE - 1, FIRST_READ_EDGE + 1, seen));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     bit          done;
@@ -1538,6 +1633,10 @@ module irlc_tb;
     drain(4000);
     note($sformatf("lost %0d outbound and %0d inbound flits in resets, %0d accesses refused near a release",
                    u_outbound.total_lost(), u_inbound.total_lost(), refusals_in_window));
+
+    // The first word read after rst_n, with no traffic
+    check_elastic_start();
+    wait_training("the last start of the elastic buffer");
   endtask
 
   // Every channel on every lane in both directions, then every channel
@@ -1966,6 +2065,8 @@ module irlc_tb;
     int near_gap [N];
     int far_gap  [N];
     int tx_lane  [N];
+    int close_delay;
+    int close_delay_first;
     logic [31:0] data;
 
     // Registers while the mirror is held in reset and the link cannot train
@@ -2079,6 +2180,35 @@ module irlc_tb;
     wait_policy_quiet(400, 3000);
     if (!fab_in_open[2]) fail("the policy did not reopen channel 2");
 
+    // The lowest occupancy on each channel in turn. Alarm 0 marks lane 0
+    // alone and every lane carries a channel, so the policy must close the
+    // open channel of lowest occupancy, and reopen it after the release.
+    // The alarm rises in even and odd cycles, and each close must lower
+    // fab_in_open the same number of cycles after it.
+    alarm_lanes[0] = N'(1);
+    reg_write(REG_ALARM_LANES, 32'h1);
+    close_delay_first = -1;
+    for (int target = 0; target < N; target++) begin
+      for (int c = 0; c < N; c++) near_gap[c] = c == target ? 7 : c % 4;
+      set_gaps(near_gap, far_gap);
+      cycles(400);
+      do @(negedge core_clk); while (core_cycle % 2 != target % 2);
+      droop_alarm[0]  = 1'b1;
+      alarm_change[0] = core_cycle;
+      while (fab_in_open[target] && core_cycle - alarm_change[0] < 400) @(negedge core_clk);
+      close_delay = int'(core_cycle - alarm_change[0]);
+      if (fab_in_open[target]) fail($sformatf("channel %0d has the lowest occupancy and was not closed", target));
+      else if (close_delay_first < 0) close_delay_first = close_delay;
+      else if (close_delay != close_delay_first)
+        fail($sformatf("channel %0d closed %0d cycles after the alarm rose, channel 0 after %0d", target,
+                       close_delay, close_delay_first));
+      wait_policy_quiet(400, 3000);
+      set_alarm(0, 1'b0);
+      wait_policy_quiet(400, 3000);
+      if (!fab_in_open[target]) fail($sformatf("channel %0d was not reopened after the alarm fell", target));
+    end
+    note($sformatf("each channel closed at the lowest occupancy, %0d cycles after the alarm rose", close_delay_first));
+
     drain(4000);
     reg_read(REG_CHANGES, data);
     note($sformatf("%0d policy changes checked, CHANGES reads %0d, shortest gap %0d cycles", policy_changes,
@@ -2107,6 +2237,7 @@ module irlc_tb;
     scan_mode     = 1'b0;
     scan_in       = '0;
     core_cycle    = 0;
+    mirror_step_ps = 0;
     tb_errors     = 0;
     last_release  = 0;
     later_release = 0;
@@ -2175,7 +2306,14 @@ module irlc_tb;
       forever #(period_ns / 2.0) core_clk = ~core_clk;
       begin
         #(mirror_phase_ps * 0.001);
-        forever #(period_ns / 2.0) mirror_clk = ~mirror_clk;
+        forever begin
+          #(period_ns / 2.0) mirror_clk = ~mirror_clk;
+          // A phase step stretches one low half period
+          if (!mirror_clk && mirror_step_ps != 0) begin
+            #(mirror_step_ps * 0.001);
+            mirror_step_ps = 0;
+          end
+        end
       end
       begin
         #(0.137);
