@@ -44,6 +44,7 @@ def read_chains(path):
         raise CheckError(f"no chain file {path}")
     chains = {}
     flops = {}
+    clocks = {}
     lockups = {}
     with open(path) as text:
         for number, line in enumerate(text, 1):
@@ -61,6 +62,7 @@ def read_chains(path):
                                  "output": int(port_out.group(1)), "first": words[5], "last": words[6]}
             elif words[0] == "flop" and len(words) == 6 and words[1].isdigit() and words[2].isdigit():
                 flops.setdefault(int(words[1]), []).append((int(words[2]), words[3], words[5]))
+                clocks.setdefault(int(words[1]), []).append((int(words[2]), words[3], words[4]))
             elif words[0] == "lockup" and len(words) == 4 and words[1].isdigit() and words[2].isdigit():
                 chain_lockups = lockups.setdefault(int(words[1]), {})
                 if int(words[2]) in chain_lockups:
@@ -87,6 +89,7 @@ def read_chains(path):
             names.add(name)
         chain["flops"] = [name for _, name, _ in members]
         chain["regions"] = [region for _, _, region in members]
+        chain["clocks"] = [clock for _, _, clock in clocks.get(index, [])]
 
         # A lockup latch at each change of clock region, and nowhere else
         chain["lockups"] = lockups.get(index, {})
@@ -354,6 +357,172 @@ def check_links(netlist, chains):
 
 
 # ----------------------------------------------------------------------
+# Scan chain description of the hand-off views
+# ----------------------------------------------------------------------
+
+DESCRIPTION_CHAIN = re.compile(r"^chain (\d+) head scan_in\[(\d+)\] tail scan_out\[(\d+)\] length (\d+)$")
+DESCRIPTION_ELEMENT = re.compile(r"^(\d+) (\S+) (flop|lockup) (\S+)$")
+
+
+def read_description(path):
+    """Chains of the description, keyed by scan_out bit, each a list of
+    (instance, kind, clock domain) from scan_in to scan_out."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no scan chain description {path}")
+    chains = {}
+    ports = {}
+    current = None
+    with open(path) as text:
+        lines = [line.rstrip("\n") for line in text]
+    if not lines or not re.match(r"^# irlc scan chains, traced from \S+", lines[0]):
+        raise CheckError(f"{path}:1: not a title line of an irlc scan chain description")
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split()
+        if not words:
+            current = None
+            continue
+        if words[0].startswith("#"):
+            continue
+        if words[0] in ("scan_enable", "scan_mode") and len(words) == 2 and current is None:
+            if words[0] in ports:
+                raise CheckError(f"{path}:{number}: {words[0]} twice")
+            ports[words[0]] = words[1]
+            continue
+        found = DESCRIPTION_CHAIN.match(" ".join(words))
+        if found and current is None:
+            index, head, tail, length = (int(found.group(i)) for i in range(1, 5))
+            if tail in chains:
+                raise CheckError(f"{path}:{number}: a second chain ends at scan_out[{tail}]")
+            current = {"index": index, "head": head, "tail": tail, "length": length, "elements": []}
+            chains[tail] = current
+            continue
+        found = DESCRIPTION_ELEMENT.match(" ".join(words))
+        if found and current is not None:
+            if int(found.group(1)) != len(current["elements"]):
+                raise CheckError(f"{path}:{number}: position {found.group(1)} where "
+                                 f"{len(current['elements'])} is due")
+            current["elements"].append((plain_name(found.group(2)), found.group(3), found.group(4)))
+            continue
+        raise CheckError(f"{path}:{number}: unparsed line: {line}")
+    if not chains:
+        raise CheckError(f"{path}: no chains")
+    for chain in chains.values():
+        if len(chain["elements"]) != chain["length"]:
+            raise CheckError(f"{path}: chain {chain['index']} states {chain['length']} elements and lists "
+                             f"{len(chain['elements'])}")
+    return ports, chains
+
+
+def swap_description(path, copy, tail):
+    """Copy of a description with the middle element of one chain and the
+    one after it swapped."""
+    with open(path) as text:
+        lines = text.readlines()
+    inside = False
+    block = []
+    for index, line in enumerate(lines):
+        found = DESCRIPTION_CHAIN.match(" ".join(line.split()))
+        if found:
+            inside = int(found.group(3)) == tail
+            continue
+        if not line.strip():
+            inside = False
+        elif inside and DESCRIPTION_ELEMENT.match(" ".join(line.split())):
+            block.append(index)
+    if len(block) < 2:
+        raise CheckError(f"{path}: no chain at scan_out[{tail}] with two elements to swap")
+    first, second = block[len(block) // 2], block[len(block) // 2 + 1]
+    words = [lines[i].split() for i in (first, second)]
+    lines[first] = " ".join([words[0][0]] + words[1][1:]) + "\n"
+    lines[second] = " ".join([words[1][0]] + words[0][1:]) + "\n"
+    names = [words[0][1], words[1][1]]
+    with open(copy, "w") as text:
+        text.writelines(lines)
+    print(f"scan shift: swapped description, chain at scan_out[{tail}] positions "
+          f"{len(block) // 2} and {len(block) // 2 + 1} ({names[0]}, {names[1]}) exchanged")
+
+
+def trace_chain(tail, instances, drivers, domains):
+    """Elements of the chain that ends at scan_out[tail], traced back
+    through the netlist from QN to SI, through lockup latches, to its
+    scan_in bit. Gives the head bit and the elements from scan_in on."""
+    elements = []
+    seen = set()
+    source, pin, inversions = trace_back(f"scan_out[{tail}]", instances, drivers)
+    while True:
+        if source is None:
+            found = re.fullmatch(r"scan_in\[(\d+)\]", pin or "")
+            if not found or inversions % 2:
+                raise CheckError(f"chain at scan_out[{tail}] starts at {pin} with {inversions} inversions")
+            break
+        if source in seen or len(elements) > 100000:
+            raise CheckError(f"chain at scan_out[{tail}] loops at {source}")
+        seen.add(source)
+        master = instances[source][0]
+        if SCAN_FLOP.match(master) and pin == "QN" and not inversions % 2:
+            elements.append([source, "flop"])
+            source, pin, inversions = trace_back(instances[source][1].get("SI", ""), instances, drivers)
+        elif LATCH_LOW.match(master) and pin == "Q" and not inversions % 2:
+            elements.append([source, "lockup"])
+            source, pin, inversions = trace_back(instances[source][1].get("D", ""), instances, drivers)
+        else:
+            raise CheckError(f"chain at scan_out[{tail}] passes {source} {pin} ({master}), "
+                             f"{inversions} inversions")
+    elements.reverse()
+
+    # A flop's clock domain is the chain file's, a latch's that of the
+    # flop that launches into it
+    domain = "none"
+    for element in elements:
+        if element[1] == "flop":
+            domain = domains.get(element[0], "unknown")
+        element.append(domain)
+    return int(found.group(1)), [tuple(element) for element in elements]
+
+
+def check_description(netlist, chains, path):
+    """Order of every traced chain against the description. Gives the
+    failures by scan_out bit."""
+    ports, described = read_description(path)
+    instances, drivers = index_netlist(netlist)
+    domains = {}
+    for chain in chains.values():
+        for name, domain in zip(chain["flops"], chain["clocks"]):
+            domains[plain_name(name)] = domain
+    failures = {}
+    for key, expected in (("scan_enable", "scan_en"), ("scan_mode", "scan_mode")):
+        if ports.get(key) != expected:
+            failures.setdefault(-1, []).append(f"{key} is {ports.get(key)}, the bench drives {expected}")
+    tails = sorted(chain["output"] for chain in chains.values())
+    for tail in tails:
+        try:
+            head, traced = trace_chain(tail, instances, drivers, domains)
+        except CheckError as error:
+            failures[tail] = [str(error)]
+            continue
+        chain = described.get(tail)
+        if chain is None:
+            failures[tail] = ["not in the description"]
+            continue
+        found = []
+        if chain["head"] != head:
+            found.append(f"head scan_in[{chain['head']}], traced scan_in[{head}]")
+        if len(chain["elements"]) != len(traced):
+            found.append(f"{len(chain['elements'])} elements, traced {len(traced)}")
+        for position, (listed, actual) in enumerate(zip(chain["elements"], traced)):
+            if listed != actual:
+                found.append(f"position {position} is {' '.join(listed)}, traced {' '.join(actual)}")
+        if found:
+            failures[tail] = found
+        else:
+            print(f"scan shift: description, chain at scan_out[{tail}] matches the netlist, "
+                  f"{len(traced)} elements")
+    for tail in sorted(set(described) - set(tails)):
+        failures.setdefault(tail, []).append("in the description, but no such chain was traced")
+    return failures
+
+
+# ----------------------------------------------------------------------
 # Models and bench
 # ----------------------------------------------------------------------
 
@@ -443,6 +612,12 @@ def main():
     parser.add_argument("--bypass-lockup", type=int,
                         help="simulate a copy with a buffer in place of one lockup latch of this chain")
     parser.add_argument("--gate-skew", type=int, default=0, help="delay of every other regional gate, in ps")
+    parser.add_argument("--description", help="scan chain description that every traced chain must match")
+    parser.add_argument("--swap-description", type=int,
+                        help="compare a copy of the description with two elements of the chain at this "
+                             "scan_out bit swapped")
+    parser.add_argument("--description-only", action="store_true",
+                        help="check the links and the description, and run no simulation")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
@@ -474,6 +649,37 @@ def main():
             print(f"scan shift: link check, {where}, {text}")
     print(f"scan shift: links of {len(chains) - len([i for i in link_failures if i >= 0])} of {len(chains)} "
           f"chains match the chain file, with {latches} lockup latches")
+
+    # Order of every chain against the description
+    description_failures = {}
+    if args.swap_description is not None and not args.description:
+        raise CheckError("a swapped description needs --description")
+    if args.description:
+        description = args.description
+        if args.swap_description is not None:
+            description = os.path.join(args.work, "swapped.scan")
+            swap_description(args.description, description, args.swap_description)
+        description_failures = check_description(netlist, chains, description)
+        for tail, found in sorted(description_failures.items()):
+            where = "header" if tail < 0 else f"chain at scan_out[{tail}]"
+            for text in found[:3]:
+                print(f"scan shift: description, {where}, {text}")
+        matched = len(chains) - len([tail for tail in description_failures if tail >= 0])
+        print(f"scan shift: {matched} of {len(chains)} chains match the description {description}")
+
+    if args.description_only:
+        if not args.description:
+            raise CheckError("--description-only needs --description")
+        failures = [f"links of chain {index} differ from the chain file" if index >= 0
+                    else "latches of the netlist differ from the chain file" for index in sorted(link_failures)]
+        failures += [f"description of the chain at scan_out[{tail}] differs from the netlist" if tail >= 0
+                     else "description header differs" for tail in sorted(description_failures)]
+        for failure in failures:
+            print(f"scan shift: FAIL {failure}")
+        if failures:
+            return 1
+        print(f"scan shift: links and description of {len(chains)} chains match, no simulation run")
+        return 0
 
     simulated = os.path.join(args.work, "netlist.v")
     masters = prepare_netlist(netlist, simulated, late, args.gate_skew)
@@ -519,6 +725,8 @@ def main():
 
     failures = [f"links of chain {index} differ from the chain file" if index >= 0
                 else "latches of the netlist differ from the chain file" for index in sorted(link_failures)]
+    failures += [f"description of the chain at scan_out[{tail}] differs from the netlist" if tail >= 0
+                 else "description header differs" for tail in sorted(description_failures)]
     for index, chain in chains.items():
         found = results.get(index)
         if not found:
