@@ -15,44 +15,74 @@ TIME_OUT := 300
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --colour off
 
 # ----------------------------------------------------------------------
-# Configurations that must pass
+# Configurations that must pass, with every proposed fix
 # ----------------------------------------------------------------------
 
-# messages: changes of one side with data, no drop
-messages_changes  := irlc_messages.m INBOUND_AT_ACTIVE=true CHANGES_0=2 CHANGES_1=0 DATA_SIDES=1 DEPTH=3 DROPS=0 RESETS=0
+FIXES := INBOUND_AT_ACTIVE=true QUIET_AFTER_RESET=true CLAMP_SENT=true RESET_ALL_ONES=true
 
-# messages: changes of both sides that meet, with a drop
-messages_collide  := irlc_messages.m INBOUND_AT_ACTIVE=true CHANGES_0=1 CHANGES_1=1 DATA_SIDES=1 DEPTH=2 DROPS=1 RESETS=0
+# changes of side 0 with data
+messages_changes  := irlc_messages.m $(FIXES) CHANGES_0=2 CHANGES_1=0 DATA_0=true DATA_1=false DEPTH=2 DROPS=0 ERRORS=0 RESETS=0
 
-# messages: reset of one side with data both ways and a drop
-messages_reset    := irlc_messages.m INBOUND_AT_ACTIVE=true CHANGES_0=0 CHANGES_1=0 DATA_SIDES=2 DEPTH=3 DROPS=1 RESETS=1
+# changes of both sides that meet, with a lost symbol
+messages_collide  := irlc_messages.m $(FIXES) CHANGES_0=1 CHANGES_1=1 DATA_0=false DATA_1=false DEPTH=2 DROPS=1 ERRORS=0 RESETS=0
 
-# pipeline: closes, reopens, moves, errors and stalls
-pipeline          := irlc_slice_pipeline.m CLAMP_SENT=true
+# reset of side 0 with data toward it and a lost symbol
+messages_reset    := irlc_messages.m $(FIXES) CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=1
 
-PASS := messages_changes messages_collide messages_reset pipeline
+# an uncorrectable lane word, NAK, marker and replay
+messages_errors   := irlc_messages.m $(FIXES) CHANGES_0=0 CHANGES_1=0 DATA_0=true DATA_1=false DEPTH=3 DROPS=0 ERRORS=1 RESETS=0
+
+PIPE := CLAMP_SENT=true EDGE_AHEAD=true BUFFERS=1 ANSWER_PIPE=1
+
+# stalls, bypass and replay after an uncorrectable word
+pipeline_errors   := irlc_slice_pipeline.m $(PIPE) CLOSES=0 MOVES=0 ERRORS=1
+
+# close, window, parking and reopen
+pipeline_close    := irlc_slice_pipeline.m $(PIPE) CLOSES=1 MOVES=0 ERRORS=0
+
+# move between two flits
+pipeline_move     := irlc_slice_pipeline.m $(PIPE) CLOSES=0 MOVES=1 ERRORS=0
+
+# close with an uncorrectable word, at two entries and modulus 4
+pipeline_close_errors := irlc_slice_pipeline.m $(PIPE) CLOSES=1 MOVES=0 ERRORS=1 ENTRIES=2 MODULUS=4 HALF=2
+
+PASS := messages_changes messages_collide messages_reset messages_errors \
+        pipeline_errors pipeline_close pipeline_move pipeline_close_errors
 
 # ----------------------------------------------------------------------
-# Counterexamples against the specification as written
+# Counterexamples, each with one rule as the specification states it
 # ----------------------------------------------------------------------
 
 # inbound channels open two frames after ACTIVE
-open_race         := irlc_messages.m INBOUND_AT_ACTIVE=false CHANGES_0=0 CHANGES_1=0 DATA_SIDES=1 DEPTH=3 DROPS=0 RESETS=0
-open_race_expect  := word of the current session on a lane that no channel takes
+open_race          := irlc_messages.m $(FIXES) INBOUND_AT_ACTIVE=false CHANGES_0=0 CHANGES_1=0 DATA_0=true DATA_1=false DEPTH=3 DROPS=0 ERRORS=0 RESETS=0
+open_race_expect   := word of the current session on a lane that no channel takes
 
-# sideband held at zero in reset
-zero_reset        := irlc_messages.m INBOUND_AT_ACTIVE=true RESET_ALL_ONES=false CHANGES_0=0 CHANGES_1=0 DATA_SIDES=2 DEPTH=3 DROPS=0 RESETS=1
-zero_reset_expect := word of the current session on a lane that no channel takes
+# sideband held at zero in reset, as first written
+zero_reset         := irlc_messages.m $(FIXES) RESET_ALL_ONES=false CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=0 ERRORS=0 RESETS=1
+zero_reset_expect  := word of the current session on a lane that no channel takes
+
+# training completed on symbols sent before the mirror saw the reset
+stale_train        := irlc_messages.m $(FIXES) QUIET_AFTER_RESET=false CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=1
+stale_train_expect := flit taken under the wrong number
 
 # sent count left behind an ACK after a repeated NAK
-stale_nak         := irlc_slice_pipeline.m CLAMP_SENT=false
-stale_nak_expect  := sent lies between acknowledged and written
+stale_nak          := irlc_slice_pipeline.m $(PIPE) CLAMP_SENT=false CLOSES=1 MOVES=0 ERRORS=1
+stale_nak_expect   := sent lies between acknowledged and written
 
-# DONE acting before the last word on the old lane
-early_done        := irlc_slice_pipeline.m CLAMP_SENT=true DONE_DELAY=3
-early_done_expect := word on a lane the channel is not taken from
+# same, in the message model
+stale_nak_messages := irlc_messages.m $(FIXES) CLAMP_SENT=false CHANGES_0=1 CHANGES_1=0 DATA_0=true DATA_1=false DEPTH=2 DROPS=0 ERRORS=1 RESETS=0
+stale_nak_messages_expect := no more than ENTRIES flits outstanding
 
-FAIL := open_race zero_reset stale_nak early_done
+# a marker exactly half the count range ahead taken as behind
+window_edge        := irlc_slice_pipeline.m $(PIPE) EDGE_AHEAD=false CLOSES=1 MOVES=0 ERRORS=1 ENTRIES=2 MODULUS=4 HALF=2
+window_edge_expect := every flit is delivered and acknowledged
+
+# DONE acting at I4 before the last word on the old lane
+early_done         := irlc_slice_pipeline.m $(PIPE) CLOSES=0 MOVES=1 ERRORS=0 DONE_DELAY=3
+early_done_expect  := word on a lane the channel is not taken from
+
+FAIL := open_race zero_reset stale_train stale_nak stale_nak_messages \
+        window_edge early_done
 
 # ----------------------------------------------------------------------
 # Rules
@@ -100,7 +130,7 @@ $(PASS):
 $(FAIL):
 	$(call variant,$@)
 	@status=$$(cat $(BUILD)/$@.status); \
-	if [ "$$status" = 1 ] && grep -A2 "error trace for" $(BUILD)/$@.log | grep -q "$($@_expect)"; then \
+	if [ "$$status" = 1 ] && grep -v "further liveness" $(BUILD)/$@.log | grep -q "$($@_expect)"; then \
 	  echo "$@: counterexample reproduced ($($@_expect))"; \
 	else \
 	  echo "$@: counterexample NOT reproduced (exit $$status), see $(BUILD)/$@.log"; exit 1; \

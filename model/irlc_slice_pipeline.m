@@ -26,6 +26,10 @@ const
   -- on the old lane reaches I4 four cycles after the switch.
   DONE_DELAY : 5;
 
+  -- True counts a count exactly HALF from another as ahead of it. False
+  -- counts it as behind, which is one reading of the 128 window.
+  EDGE_AHEAD : true;
+
   -- False leaves the sent count behind an ACK that passes it, as
   -- written. True moves it up to the acked count and sends a marker
   -- with the new count before the next flit.
@@ -126,14 +130,23 @@ begin
   return (b + MODULUS - a) % MODULUS;
 end;
 
+-- a lies behind b within the window
 function behind(a: count_t; b: count_t): boolean;
 begin
-  return distance(a, b) >= 1 & distance(a, b) <= HALF;
+  if EDGE_AHEAD then
+    return distance(a, b) >= 1 & distance(a, b) < HALF;
+  else
+    return distance(a, b) >= 1 & distance(a, b) <= HALF;
+  end;
 end;
 
 function ahead(a: count_t; b: count_t): boolean;
 begin
-  return distance(b, a) >= 1 & distance(b, a) < HALF;
+  if EDGE_AHEAD then
+    return distance(b, a) >= 1 & distance(b, a) <= HALF;
+  else
+    return distance(b, a) >= 1 & distance(b, a) < HALF;
+  end;
 end;
 
 function between(low: count_t; x: count_t; high: count_t): boolean;
