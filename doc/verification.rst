@@ -39,9 +39,10 @@ The design's core_clk runs at ``+period_ns``. The mirror runs on its own
 clock of the same period with a phase set by the seed, between 10% and
 90% of the period and away from every core_clk edge. Its forwarded clock
 is the design's rx_clk, and the design's tx_clk clocks the mirror's
-capture. apb_clk runs at 10 ns with its own offset. The bench never
-overrides a parameter, reaches inside ``dut``, uses DPI or writes a
-file.
+capture. apb_clk runs at 10 ns with its own offset. In the resets run
+the mirror's clock also steps to four other phases, each time by one
+longer low half period while rst_n is low. The bench never overrides a
+parameter, reaches inside ``dut``, uses DPI or writes a file.
 
 2 Models
 ========
@@ -98,8 +99,11 @@ and flags a credit on a closed channel or more than 128 credits. Its
 sink returns a credit for every free buffer after each rise of
 ``fab_out_ready`` and flags a flit without a credit. Each flit carries
 its channel and the low twelve bits of its sequence number in bits 15 to
-0. Every 37th flit is sparse, with at most three ones in bits 127 to
-16, so that single errors on it fall under rule 4 of section 6.2.
+0. Two flits in every 37 are sparse. The first has up to three ones in
+bits 127 to 16, so that single errors on it fall under rule 4 of
+section 6.2. The second has exactly three, 38 bits apart, and the three
+move up by one bit from one such flit of a channel to the next, so 38
+of them in a row set every bit from 16 to 127.
 
 A scoreboard takes every delivered flit in order, exactly once and
 intact. After a reset or a link restart, the flits presented before the
@@ -175,6 +179,11 @@ held_glitch   the address inverted for 1 ns between two   held bus inputs
 held_psel     PSEL dropped in the second wait cycle       held bus inputs, PSEL
 ============  ==========================================  ==========================
 
+The checks added for the mutants of section 9 (the first word read
+after rst_n, the lowest occupancy on each channel, the delay from the
+alarm to the close, and the three-ones set with its counter deltas)
+were seen to fail on those mutants, as section 9 gives.
+
 The first run of the resets test on the RTL also failed on the
 register bus, before the interface document stated the refusal window,
 and the commands run failed on the RTL before a fix of the throttle
@@ -234,7 +243,11 @@ errors        Double errors on idle words (the DR-1 pair, data bits 0 and 19, an
               and NAK_RECEIVED must rise by exactly the counts that the mirror
               injected and sent. Then dropped GRANT, MOVE and CLOSE symbols and
               lane errors during changes of both sides, and a replay hit again
-              (its marker, its NAK, a replayed flit).
+              (its marker, its NAK, a replayed flit). Before the symbols, with
+              every channel at full rate, single errors below bit 16 or in a
+              check bit of flits with three ones above bit 15 (corrected by
+              rules 5 and 6), each lane armed again after every hit, until each
+              of bits 127 to 16 has been one of the three on every lane.
 credits       Credits sent while ``fab_out_ready`` is low are ignored, after
               power-up and after rst_n. DR-3: the far fabric stalls channel 5
               until its hold buffer is full, the channel closes and reopens, and
@@ -253,7 +266,12 @@ resets        rst_n alone at its minimum length in mid-traffic with the outputs
               refused write leaves the reset value. Both resets at once. The
               inbound latency after two of the resets. A reset of the mirror
               alone: link restart counted, ``fab_out_ready`` held, registers
-              kept, identity map.
+              kept, identity map. Then, with no traffic, 12 resets of rst_n
+              alone at four rx_clk phases (18%, 38%, 68% and 88% of the
+              period), each with a single error on the lane 2 word captured at
+              the fourth, fifth or sixth rising rx_clk edge after rst_n rises.
+              Only the errors at the fifth and sixth edges may be counted
+              (section 6).
 policy        Register reset values with the link held in training, read and
               write masks, PSLVERR on writes to every read-only register, on
               addresses outside the map and on misaligned ones. OB_OCC and IB_OCC
@@ -262,9 +280,13 @@ policy        Register reset values with the link held in training, read and
               that forces two closes (the lowest occupancy first, a tie to the
               lower channel) and two moves, its release, FORCE_CLOSE on two
               channels set and cleared, and a software command with the policy
-              off. Every change the design starts is checked against the rules
-              of section 8, and each one at least 4N + 8 cycles after the one
-              before.
+              off. Then alarm 0 marks lane 0 alone with every lane in use, and
+              each channel in turn has the lowest occupancy, so the policy must
+              close it and reopen it after the release. The alarm rises in
+              even and odd cycles, and every close must lower ``fab_in_open``
+              the same number of cycles after the alarm rises. Every change the
+              design starts is checked against the rules of section 8, and
+              each one at least 4N + 8 cycles after the one before.
 restart_odd   A reset of the mirror that moves its frame by an odd number of
               cycles, with every occupancy register read for three windows of
               2,048 cycles after it. Then the mirror's frame moves by one cycle
@@ -281,16 +303,18 @@ lanes         Policy off, full load. Channel 0 closes on both sides, and 49
               no NAK, no uncorrectable word and no restart.
 ============  ===================================================================
 
-Each run takes under one and a half seconds of simulation on this
-machine. The bench run of sign-off (``--only lock,design,bench``) on
-commit 81a2cc9 built and ran all nine runs in the time given in
+Each run takes under two and a half seconds of simulation on this
+machine (policy 2.1 s, errors and lanes 1.7 s, the others under 1.1 s
+in Verilator builds of commit dd25fda). The bench run of sign-off on
+commit dd25fda built and ran all nine runs in the time given in
 section 9.
 
 5 Figures
 =========
 
 The workload run with ``+seed=1`` gave the figures below, in the run of
-sign-off (``--only lock,design,bench,mutants``) on commit 81a2cc9.
+sign-off (``--only lock,design,bench,coverage,mutants``) on commit
+dd25fda. The run on commit 81a2cc9 gave the same figures.
 
 ==============================  ============  ============
 Figure                          Value         Limit
@@ -337,6 +361,16 @@ take the reading below.
   complete.
 - The outputs of section 4.2 hold from the third cycle of rst_n on, one
   edge after the two registered stages of the reset.
+- The rx_clk domain leaves reset four rx_clk edges after rst_n rises,
+  as the core does. The elastic buffer's writer starts at the next edge
+  and its reader two entries behind it, so the first lane word that the
+  block reads, and counts if it is in error, is the one captured at the
+  fifth rising rx_clk edge after rst_n rises, whatever the phase of
+  rx_clk. The error counters take no earlier word.
+- A close that an alarm starts, with the maps still and the policy
+  idle, lowers ``fab_in_open`` a fixed number of cycles after the alarm
+  input rises. The bench does not fix that number, but requires the
+  same one for every such close in a run. The RTL gives 18 cycles.
 - The policy wait is judged from the mirror's side, where the gap
   between its last GRANT of one change and the first request of the
   next adds a link crossing each way. The bench takes each crossing as
@@ -388,8 +422,11 @@ The bench does not check the items below.
   only the bits that the flit pattern sets.
 - A random start state inside the run itself. The bench cannot reach
   inside the design, so each run starts from the simulator's initial
-  values. The nine runs were run by hand with seeds 1 to 4, from zeros,
-  from ``+verilator+rand+reset+2`` and from all ones, and all pass.
+  values. On commit dd25fda the nine runs were run by hand with
+  ``+seed`` and ``+verilator+seed`` both 1 to 4, from zeros, from
+  ``+verilator+rand+reset+2`` and from all ones. All 108 pass but the
+  nine from random values with seed 4, which stop at time zero on an
+  assertion of an outbound slice (section 11.7).
 - The 400-cycle limit of the design's own changes is judged on the
   estimate of section 5, not on the design's internal times.
 - The policy wait has a lower bound only. An upper bound would need the
@@ -407,37 +444,61 @@ The bench does not check the items below.
 9 Results on the RTL
 ====================
 
-The sign-off run (``--only lock,design,bench,mutants``) on commit
-81a2cc9 passed all nine runs, in 4.4 seconds of simulation and 45
-seconds with the build. The table gives its mutant result.
+The sign-off run (``--only lock,design,bench,coverage,mutants``) on
+commit dd25fda passed all nine runs, coverage and both mutant bars, in
+the times of the table below with one core (``-j 1``). Coverage
+reached 98.9% of lines (1,216 of 1,230) and 97.1% of branches (441 of
+454). The table gives the mutant results of that run and of the same
+run on commit 6d75dca, before the bench's new checks.
 
-=========  ==========  ========  ==================================
-Draw       Caught      Bar       Survivors
-=========  ==========  ========  ==================================
-all        28 of 30    26 of 30  11, 23
-control    18 of 20    14 of 20  98, 109
-=========  ==========  ========  ==================================
+=========  ====================  ====================  ========  ==================
+Draw       Caught, 6d75dca       Caught, dd25fda       Bar       Survivors, dd25fda
+=========  ====================  ====================  ========  ==================
+all        28 of 30              30 of 30              26 of 30  none
+control    19 of 20              20 of 20              14 of 20  none
+=========  ====================  ====================  ========  ==================
 
-The first mutant result of this bench caught 17 of 30 and 18 of 20.
-The outputs in every cycle of rst_n, the tx_clk check, the credits at
-the end of a run, the exact inbound latency, the stall of every near
-sink, the occupancy at rates below full and around a restart, each
-alarm alone and the lanes run were added for its survivors. The four
-that remain are the following.
+=========  ==========
+Group      Time
+=========  ==========
+bench      308 s
+coverage   319 s
+mutants    1,050 s
+=========  ==========
 
-- 11, the elastic read pointer changed while it does not advance. The
-  pointer does not advance only before the buffer starts, and the
-  inbound latency after power-up and after two resets stays one value
-  of 8. No run has shown an effect.
-- 23 and 98, the occupancy scan and the validity of its minimum in the
-  policy. The policy run closes the lowest-occupancy channel with an
-  interior minimum and a tie, and the design chose right under both
-  mutants. A case with more closes in a row, or with the minimum on
-  channel 0, is the next step.
-- 109, one data bit of lane 0 left out of the count of ones above bit
-  15. It shows only on a sparse flit with exactly three ones, one of
-  them bit 67, and a single error. The flit pattern never sets that
-  bit on lane 0.
+The draw of commit 6d75dca differs from that of commit 81a2cc9, whose
+survivors were 11, 23, 98 and 109, since the RTL changed in between.
+Three mutants survived it. 11 inverts bit 1 of the elastic read
+pointer while the buffer waits to start, 23 inverts bit 0 of the scan
+index in the comparator for channel 4 of the occupancy scan, so that
+channel 4 is never the minimum, and 99 inverts the register that
+holds the validity of the minimum. The mutant of the count of ones
+(109 before) was not drawn. Each got a test of its own.
+
+- The first word read after rst_n (runs, resets). Under mutant 11 the
+  read pointer toggles between 0 and 2 until the buffer starts, and
+  when it stands at 2 the first word read is not taken as valid, so an
+  error on it is not counted. That happens at two of the four phases,
+  and the run failed at 462 and 598 ps with the error at the fifth
+  edge counted 0 times. The bench's own phase with ``+seed=1``, 477 ps,
+  lies in the same half of the period, but no earlier run put an error
+  on that word.
+- The lowest occupancy on each channel (runs, policy). Mutant 23 closed
+  channel 3 where channel 4 had the lowest occupancy, and channel 4 was
+  never closed.
+- The delay from the alarm to the close (runs, policy). Mutant 99 makes
+  the minimum's validity alternate between cycles, so the close starts
+  one cycle late in every other cycle. The run failed with delays of 18
+  and 19 cycles.
+- Flits with three ones above bit 15 (runs, errors), for the former
+  mutant 109. It was not drawn, so it was made by hand in a copy of
+  the receive lane with data bit 67 left out of the count. The errors
+  run failed with LANE_CORRECTED and LANE_UNCORR off the injected
+  counts on lanes 0 to 7, and the three-ones set never completed.
+
+Mutants 11, 23 and 99 were run with the sign-off's own mutated netlist
+and a build of the new bench, each failing in the run named above, and
+the sign-off run of commit dd25fda caught all three again.
 
 The commands run failed on the RTL before the throttle dropped a
 pending command at a link restart. With ``+seed=1`` the close of
@@ -455,7 +516,13 @@ which ready reads low (section 6). This is not counted as a failure.
 
 The message and pipeline models state their open decisions as
 switches and comments. The table gives the bench case for each. The
-models list no counterexample yet.
+models' counterexamples are listed in the models' README. Two of them,
+stale_train (training completed on symbols sent before the mirror saw
+the reset) and window_edge (a count exactly half the count range from
+the expected one taken as behind), rest on fixes that neither the
+specification nor the RTL has, and have no bench case. The RTL counts
+a difference of exactly 128 as behind, the reading under which the
+pipeline model, at two entries, loses liveness.
 
 ================================  ===========================================
 Decision in the models            Bench case
@@ -620,7 +687,16 @@ apb_prdata         apb_clk    left out as a data bus. Checked only under
 The run also fails when the outputs are already known at the first
 falling edge of core_clk, which would show that it does not start
 unknown, and when the read of ID does not complete. The RTL's own
-assertions are held off until rst_n rises (section 11.7).
+assertions are on from time zero, and a failed one fails the run.
+
+Every assertion of the RTL is disabled while its reset is high or
+unknown (``disable iff (rst !== 1'b0)``). The reset of the slices and
+transmit lanes is a register that is unknown until the first core_clk
+edge of a four-state start, and under the plain ``disable iff (rst)``
+56 assertions (seven in each channel) failed at that edge, in the
+outbound and inbound slices and the transmit lanes. Synthesis ignores
+assertions, and the netlist of the qualified RTL is the same, byte for
+byte, as that of the RTL before (section 11.4).
 
 11.4 Results
 ------------
@@ -663,6 +739,16 @@ simulation sampled 458 to 464 core_clk and 28 apb_clk cycles after the
 releases, and the read of ID returned 0x49524C43 without PSLVERR. All
 timing figures rest on the SRAM's typical-only view and are estimates.
 
+The assertions were qualified by reset in commit 51bf009, and the
+harness keeps them on from time zero since commit d31ee53. ``make
+check-reset`` on commit d31ee53 passed all three seeds, each with 458
+to 464 core_clk and 28 apb_clk samples, no unknown bit and no failed
+assertion. The same harness on the RTL before 51bf009 failed seed 1
+with 56 failed assertions at the first core_clk edge, before rst_n
+rose. ``make synth THREADS=2`` on commit 51bf009 wrote a netlist of
+76,132 cells that ``cmp`` found identical, byte for byte, to the one
+that synthesis wrote from commit 6d75dca, the RTL before the change.
+
 11.5 Failing runs on bad inputs
 -------------------------------
 
@@ -688,6 +774,11 @@ judge of the report    clock_slew_limit.sdc among the constraints      failed, s
 ``check-reset``        ``RESET_SED`` set to reset_open_unreset.sed,    failed on seed 1, fab_in_open unknown in 6
                        which takes the reset value off fab_in_open     samples from the release at 6.12 ns to
                        in every outbound slice                         9.52 ns
+``reset-sim-assert-    reset_idle_marker.sed, which sets the marker    failed on seed 1, the transmit lane's
+bad``                  bit of every transmit lane's O3 register, so    idle_is_zero fired in all 8 lanes from
+                       that an idle lane carries a marker              9.18 ns, after the release at 6.12 ns,
+                                                                       and in no cycle before it. The target
+                                                                       passes only on such a failure
 =====================  ==============================================  ==============================================
 
 11.6 ECO stage on the routed database
@@ -716,12 +807,16 @@ that makes it early scales less between corners than the pad cells.
 
 The points below stand.
 
-- The RTL's assertions in the outbound and inbound slices and the
-  transmit lanes are disabled by the registered link reset, which is
-  unknown until the first core_clk edge of a four-state start. All 56
-  of them fail at that edge. The reset simulation therefore holds every
-  assertion off until rst_n rises. A disable term that also holds for
-  an unknown reset would remove the failures.
+- The RTL's assertions are disabled while their reset is unknown, but
+  not while it reads low before any reset has acted. A two-state start
+  in Verilator with ``+verilator+rand+reset+2`` can give the registered
+  link reset a low value before the first edge. On the RTL before the
+  qualification, ``+verilator+seed+4`` to ``+verilator+seed+8`` (of 4 to
+  12 tried) each made an assertion of an outbound slice, a transmit
+  lane or a slice gate fail at the first edge, and on the qualified RTL
+  ``+verilator+seed+4`` did so in all nine runs. Sign-off runs the bench
+  from all ones, where the reset reads high, and its netlist runs carry
+  no assertions.
 - Skew is judged as the spread over all pins, as the target reads.
   The skew between registers joined by a path, which timing uses, is
   smaller.
@@ -983,12 +1078,35 @@ Shifting then resumes and must match again. The script fails when a
 chain fails or is not reported, and on a missing file, an unparsed line
 of the chain file or of the simulation's report, or a failed build.
 
+The hand-off views carry a scan chain description, irlc.scan, named by
+``SCAN_DESCRIPTION`` (by default in the views folder of the flow's
+build). It gives the scan enable and mode ports and, for each chain,
+its scan_in and scan_out bits, its length and its elements from scan_in
+to scan_out, each a flop or a lockup latch with its clock domain. With
+``--description`` the script traces every chain in the netlist itself,
+from scan_out back through QN, SI and the lockup latches' D to a
+scan_in bit, and compares the order, kind and clock domain of every
+element, the head, the length and the two ports with the description.
+A flop's clock domain is that of the chain file, and a latch's that of
+the flop that launches into it. A difference, a chain missing from the
+description or one that the netlist lacks, an unparsed line and a
+missing file each fail the run. ``make scan-shift-final`` always gives
+the description, so the routed shift fails while it is missing. ``make
+scan-shift`` reads one only when ``SCAN_PLACE_DESCRIPTION`` names it.
+
+The simulation is two-state. A broken link or an unknown value at
+scan_out shows as a wrong bit against the pseudo-random stream, not as
+an X, and a link that happens to carry the right bit passes.
+
 Two bad copies must each fail on one chain alone. ``make
 scan-shift-broken`` connects the SI of the flop in the middle of chain 5
 to the QN of the flop two places before it, so that one flop drops out
 of the chain. ``make scan-shift-lockup-bad`` puts a buffer in place of
 the first lockup latch of chain 0 that leads from an early region to a
-late one.
+late one. ``make scan-shift-description-bad`` swaps the middle element
+of the chain at scan_out[5] in a copy of the description with the one
+after it, and must fail on that chain's description alone. It compares
+the links and the description and runs no simulation.
 
 13.2 Results
 ------------
