@@ -774,10 +774,10 @@ judge of the report    clock_slew_limit.sdc among the constraints      failed, s
 ``check-reset``        ``RESET_SED`` set to reset_open_unreset.sed,    failed on seed 1, fab_in_open unknown in 6
                        which takes the reset value off fab_in_open     samples from the release at 6.12 ns to
                        in every outbound slice                         9.52 ns
-``reset-sim-assert-    reset_idle_marker.sed, which sets the marker    failed on seed 1, the transmit lane's
-bad``                  bit of every transmit lane's O3 register, so    idle_is_zero fired in all 8 lanes from
-                       that an idle lane carries a marker              9.18 ns, after the release at 6.12 ns,
-                                                                       and in no cycle before it. The target
+``check-reset``        ``make reset-sim-assert-bad``, with             failed on seed 1, the transmit lane's
+                       reset_idle_marker.sed, which sets the marker    idle_is_zero fired in all 8 lanes from
+                       bit of every transmit lane's O3 register, so    9.18 ns, after the release at 6.12 ns,
+                       that an idle lane carries a marker              and in no cycle before it. The target
                                                                        passes only on such a failure
 =====================  ==============================================  ==============================================
 
@@ -1194,6 +1194,28 @@ Run                             Netlist                         Result
 The bypassed latch of chain 0 stood between ``g_ch[3].u_cg_ob``, on
 time, and ``g_ch[7].u_cg_rx``, late.
 
+The scan chain description was first checked on the layout that the
+flow of commit 6d75dca built, copied into a build of commit ba8d497: its placed database and chain file, and its ECO
+stage's routed database. The description that the hand-off views will
+carry was not yet written, so each run read one made for the test
+from the chain file of that placement, which is not committed. The
+table gives the runs.
+
+=========================================  ==============================================
+Run                                        Result
+=========================================  ==============================================
+``make scan-shift-final``, description     16 of 16 chains match the description (1,108
+made from the chain file                   to 1,187 elements), 16 of 16 chains pass the
+                                           shift, links of 16 chains match with 53
+                                           lockup latches
+``make scan-shift-final``, no description  failed, no scan chain description
+``make scan-shift-description-bad``,       the chain at scan_out[5] fails at positions
+routed netlist                             593 and 594, 15 of 16 match, so the target
+                                           passes
+``make scan-shift-description-bad``,       the same on the placed netlist
+placed netlist
+=========================================  ==============================================
+
 13.3 Lockup latches and shift hold
 ----------------------------------
 
@@ -1291,7 +1313,12 @@ The points below stand.
   each corner in a session of its own was not tried.
 - The simulation is two-state, and its only delay is the skew of the
   late gates. Unknown values and hold in the shift mode rest on timing
-  analysis.
+  analysis. A broken link shows as wrong bits, not as an X at
+  scan_out. A four-state start of the chain contents was not tried.
+- The description check has run only on a description made for the
+  test from the chain file, not on the one that the hand-off views
+  will carry. Its clock domain of a flop is the chain file's, not one
+  traced through the clock tree.
 - Half of the regional gates are late in the simulation, and the rx_clk
   and apb_clk trees get no skew. The lockup latches between two early or
   two late regions, and those at the rx_clk and apb_clk trees, shift as
