@@ -1209,6 +1209,8 @@ made from the chain file                   to 1,187 elements), 16 of 16 chains p
                                            shift, links of 16 chains match with 53
                                            lockup latches
 ``make scan-shift-final``, no description  failed, no scan chain description
+``make scan-shift`` with                   16 of 16 chains match the description, 16
+``SCAN_PLACE_DESCRIPTION``                 of 16 pass the shift
 ``make scan-shift-description-bad``,       the chain at scan_out[5] fails at positions
 routed netlist                             593 and 594, 15 of 16 match, so the target
                                            passes
