@@ -131,7 +131,34 @@ judged their hold with both corners loaded; the ECO stage gives back
 delay only where SS setup is short, so the count stays. Chains that
 change clock region take a lockup latch (53) and no hold string.
 
-6 Not checked
+6 Regional trees by place (trial)
+---------------------------------
+
+core_clk insertion at the latest pin stays at 434.8 ps at SS, since
+every branch is padded to the slowest, and the slowest are regions whose
+tree the tree builder made five levels deep below the gate. A trial
+clock stage grouped each region's registers by place (k-means, 24 a
+group) on BUFx12f leaves, with BUFx16f drivers for more than eight
+leaves, in place of the tree builder. On placement wires, with the
+clock report's wire model at SS:
+
+==============================  ===============  ===============
+Figure (ps)                     Tree builder     Trees by place
+==============================  ===============  ===============
+core_clk insertion, mean        383.5            336.4
+core_clk insertion, latest      407.5            457.0
+core_clk spread                 38.4             149.7
+lnk_tx setup / hold at SS       not read         -18.7 / -24.4
+==============================  ===============  ===============
+
+The mean fell by 47 ps, but driver nets spanned up to 319 um: the
+monitor's counts of each slice stand behind the slice's gate and are
+placed far from it, so their leaves hang at the end of long wires
+(rx_lane 7 from 307.4 to 457.0 ps). The trial was not kept and not
+routed. A gate's far registers would need their own buffered run at the
+same depth as the near ones, which this trial did not build.
+
+7 Not checked
 -------------
 
 The ECO stage's SS gain for a smaller delay cell is an estimate (twice
