@@ -14,11 +14,13 @@ It runs on core_clk at 1.47 GHz (680 ps) and holds 32 SRAM macros.
 
 The block is not signed off, and the misses that integration must know
 stand in section 8. Every figure below names the run that made it, as
-the run table and run records of the repository give it. The last
-whole sign-off run is route-05 (flow 89c193f, RTL 27a25ad), and later
-runs ran parts of sign-off only. Timing and power figures rest on the
-SRAM's typical-only Liberty view, which the kit provides for a stand-in
-macro, and are estimates.
+the run table and run records of the repository give it. The current
+layout is route-08, the flow of commit 12735df (RTL 27a25ad) built from
+a clean checkout through the ECO stage. The last whole sign-off run ran
+on it and failed on the lnk_tx window and on the skew of the rx_clk
+port registers (section 9). Timing and power figures rest on the SRAM's
+typical-only Liberty view, which the kit provides for a stand-in macro,
+and are estimates.
 
 1 Constraints by mode
 =====================
@@ -60,80 +62,91 @@ insertion of section 4.2 as latency.
 
 The table lists every exception of the two files, with the paths that
 it covers, its reason as the file's comment gives it, and the test,
-assertion or check that stands behind it. route-06 ran with every
-exception of the table, and only the reason of X-6 has been reworded
-since. route-05 ran without X-8.
+assertion or check that stands behind it. route-08 ran with every
+exception of the table. Runs before eco-03 timed X-3 and X-4 over 7 core
+periods, and route-05 ran without X-8.
 
 =====  =====  ============================================  ============================================  ====================================================
 Item   Mode   Exception and paths                           Reason                                        Test, assertion or check behind it
 =====  =====  ============================================  ============================================  ====================================================
-X-1    func   Latency of 230 ps on tx_clk while the         Stands in for the tx_clk branch beyond the    None needed for the routed layout. The flow's
-              clocks are ideal. It covers every lnk_tx      output registers' clock, so that placement    stages after the trees and sign-off time the
-              output against tx_clk before the clock        times the window that the tree will give.     propagated tree, and the routed window of
-              trees.                                        Propagated clocks replace it.                 section 4.3 carries no trace of it.
-X-2    func   Case analysis, scan_mode 0 and scan_en 0.     The test muxes pass the functional clocks,    The testbench drives both low in every run and
-              The rx_clk and apb_clk test muxes, the test   and every regional gate follows its           fails a run in which scan_en is not low at a
-              pins of the 32 regional gates and the SE      enable.                                       rising core_clk edge. The layout equivalence
-              pins of every scan flop.                                                                    proofs hold scan_en at 0. scan_mode is held low
-                                                                                                          by the testbench but not checked.
-X-3    func   Multicycle, setup 7 and hold 6, from          scan_en is low in this mode, so no chain      The testbench's scan_en check of X-2 (message
-              scan_in[15:0]. The 16 paths from the          head captures its SI. The 4.5 ns budget is    "scan_en is not low in a functional run"), at
-              scan_in port buffers to the SI pins of the    kept and timed over 7 core periods            every rising core_clk edge of all nine runs. A
-              chain heads, ungated flops of the south       (4.76 ns), the least whole count above it,    copy with scan_en driven high ended the workload
-              band.                                         with hold at the launch edge.                 run with BENCH FAIL 4394 errors. The shift
-                                                                                                          simulation shows that no flop takes SI while
-                                                                                                          scan_en is low (irlc Verification, 13.1).
-X-4    func   Multicycle, setup 7 and hold 6, to            scan_en is low, so scan_out is not sampled    As X-3.
+X-1    func   Latency of 230 ps on tx_clk while the clocks  Stands in for the tx_clk branch beyond the    None needed for the routed layout. The flow's stages
+              are ideal. It covers every lnk_tx output      output registers' clock, so that placement    after the trees and sign-off time the propagated
+              against tx_clk before the clock trees.        times the window that the tree will give.     tree, and the routed window of section 4.3 carries
+                                                            The 230 ps (140 ps of data path and 90 ps at  no trace of it.
+                                                            SS) come from the first tx_clk chain, and
+                                                            the transmit branch now built gives about
+                                                            201 ps at SS. One latency serves every
+                                                            corner, so hold at FF reads the SS figure.
+                                                            Propagated clocks replace it.
+X-2    func   Case analysis, scan_mode 0 and scan_en 0.     The test muxes pass the functional clocks,    The testbench drives both low in every run and fails
+              The rx_clk and apb_clk test muxes, the test   and every regional gate follows its enable.   a run in which scan_en is not low at a rising
+              pins of the 32 regional gates and the SE                                                    core_clk edge. The layout equivalence proofs hold
+              pins of every scan flop.                                                                    scan_en at 0. scan_mode is held low by the testbench
+                                                                                                          but not checked.
+X-3    func   Multicycle, setup 8 and hold 7, from          scan_en is low in this mode, so no chain      The testbench's scan_en check of X-2 (message
+              scan_in[15:0]. The 16 paths from the scan_in  head captures its SI. The 4.5 ns budget is    "scan_en is not low in a functional run"), at every
+              port buffers to the SI pins of the chain      kept and timed over 8 core periods (5.44      rising core_clk edge of all nine runs. A copy with
+              heads, ungated flops of the south band.       ns), with hold at the launch edge. Over 7     scan_en driven high ended the workload run with
+                                                            periods the 260 ps left inside the block did  BENCH FAIL 4394 errors. The shift simulation shows
+                                                            not hold the chain heads' FF hold delay at    that no flop takes SI while scan_en is low (irlc
+                                                            SS, 2.5 times as long, beside the derated     Verification, 13.1).
+                                                            reference pin (eco-02).
+X-4    func   Multicycle, setup 8 and hold 7, to            scan_en is low, so scan_out is not sampled    As X-3.
               scan_out[15:0]. The 16 paths from the last    in this mode. Timed as X-3.
               flop of each chain, an ungated flop of the
               south band, to its port.
 X-5    func   Maximum delay of 680 ps without clock         Resets are asserted at once and released      Sign-off's crossing check (schemes reset and
-              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser), 10 of 10 items on the layout of
-              apb_rst_n and droop_alarm[3:0]. The paths     alarms enter through 2-flop synchronizers.    route-05 (configuration of 05e16c7) and on
-              to the first stages of the core_clk, rx_clk   Each keeps a bound of one core period to      route-06. The testbench's resets run (each reset
-              and apb_clk reset synchronizers and of the    its first stage and has no hold relation      alone at its minimum length in mid-traffic, both
-              monitor's alarm synchronizers.                to any clock.                                 together, in every apb_clk cycle of a write).
-                                                                                                          The four-state reset simulation (irlc
-                                                                                                          Verification, 11.3). The policy run and the
-                                                                                                          monitor's unit test for the alarms.
+              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser), 10 of 10 items in route-08. The
+              apb_rst_n and droop_alarm[3:0]. The paths to  alarms enter through 2-flop synchronizers.    testbench's resets run (each reset alone at its
+              the first stages of the core_clk, rx_clk and  Each keeps a bound of one core period to its  minimum length in mid-traffic, both together, in
+              apb_clk reset synchronizers and of the        first stage and has no hold relation to any   every apb_clk cycle of a write). The four-state
+              monitor's alarm synchronizers.                clock.                                        reset simulation (irlc Verification, 11.3). The
+                                                                                                          policy run and the monitor's unit test for the
+                                                                                                          alarms.
 X-6    func   Maximum delay of 680 ps without clock         The core samples these inputs on core_clk     The testbench's check of the held bus inputs in
-              latency, and no hold check, from              only after the synchronized request, and      every access of all nine runs, seen to fail on
-              apb_pwrite, apb_paddr[11:0] and               the bus holds them from the setup phase       the probes held_data, held_glitch and held_psel.
-              apb_pwdata[31:0] to the core_clk registers    until pready. They are not timed on           Sign-off lists the crossing under the scheme
-              u_apb.write_q, address_q and write_data_q.    apb_clk, because a maximum delay counts the   other with this reason (irlc Design Review,
-                                                            4.5 ns input delay.                           S-1). The first half apb_clk cycle of an
-                                                                                                          access is not checked (irlc Verification, 8).
-X-7    func   Maximum delay of 680 ps without clock         rx_clk is mesochronous with an unknown        Sign-off's crossing check (the entries as
-              latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    qualified behind the synchronized Gray pointer,
-              core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       the pointer as synchroniser), route-05 and
-              eight lanes and of the sideband, and the                                                    route-06. Every bench run sets the mirror's clock
-              Gray write pointer into its synchronizer.                                                   to a phase drawn by the seed, and the workload run
-                                                                                                          checks one inbound latency for every flit.
-X-8    func   Maximum delay of 680 ps without clock         The only such paths are the scan links that   Run record "Scan chains by clock region, with
-              latency, and no hold check, from core_clk     open the rx_clk chains, each launched by a    lockup latches", section 2 (shift-02). The
-              to rx_clk. The five scan links at the heads   lockup latch on the falling edge.             crossing check of route-06 passed with no
-              of the rx_clk chains.                                                                       unlisted crossing. The shift simulation checks each
-                                                                                                          latch's kind and clock (route-06).
-X-9    func   Maximum delay of 680 ps without clock         apb_clk is asynchronous to core_clk. Writes   Sign-off's crossing check (request and
-              latency, and no hold check, both ways         and reads cross by request and acknowledge    acknowledge as synchronisers, read data and error
-              between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data       as qualified). The testbench's register bus check
-              acknowledge, core-ready level, read data      held stable while the request is up.          in every run, and the resets run with apb_rst_n in
-              and error of the register bus.                                                              each of 12 and rst_n in each of 10 apb_clk cycles
-                                                                                                          of a write.
+              latency, and no hold check, from apb_pwrite,  only after the synchronized request, and the  every access of all nine runs, seen to fail on the
+              apb_paddr[11:0] and apb_pwdata[31:0] to the   bus holds them from the setup phase until     probes held_data, held_glitch and held_psel.
+              core_clk registers u_apb.write_q, address_q   pready. They are not timed on apb_clk,        Sign-off lists the crossing under the scheme other
+              and write_data_q.                             because a maximum delay counts the 4.5 ns     with this reason and does not verify it (route-08,
+                                                            input delay.                                  irlc Design Review, S-1). The first half apb_clk
+                                                                                                          cycle of an access is not checked (irlc
+                                                                                                          Verification, 8).
+X-7    func   Maximum delay of 680 ps without clock         rx_clk is mesochronous with an unknown        Sign-off's crossing check (the entries as qualified
+              latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    behind the synchronized Gray pointer, the pointer as
+              core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       synchroniser), route-08. Every bench run sets the
+              eight lanes and of the sideband, and the                                                    mirror's clock to a phase drawn by the seed, and the
+              Gray write pointer into its synchronizer.                                                   workload run checks one inbound latency for every
+                                                                                                          flit.
+X-8    func   Maximum delay of 680 ps without clock         The only such paths are the scan links that   Run record "Scan chains by clock region, with lockup
+              latency, and no hold check, from core_clk to  open the rx_clk chains, each launched by a    latches", section 2 (shift-02). The crossing check
+              rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             of route-08 passed with no unlisted crossing, and
+              the rx_clk chains.                                                                          its structure check listed the 53 latches. The shift
+                                                                                                          simulation checks each latch's kind and clock
+                                                                                                          (route-06).
+X-9    func   Maximum delay of 680 ps without clock         apb_clk is asynchronous to core_clk. Writes   Sign-off's crossing check (request and acknowledge
+              latency, and no hold check, both ways         and reads cross by request and acknowledge    as synchronisers, read data and error as qualified),
+              between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  route-08. The testbench's register bus check in
+              acknowledge, core-ready level, read data and  stable while the request is up.               every run, and the resets run with apb_rst_n in each
+              error of the register bus.                                                                  of 12 and rst_n in each of 10 apb_clk cycles of a
+                                                                                                          write.
 X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of the routed netlist with both
-              The same pins as X-2.                         holds every regional gate open.               high, 16 of 16 chains (route-06). Shift timing
-                                                                                                          met at SS, TT and FF in route-05 and route-06.
-X-11   shift  Case analysis, rx_clk 0 and apb_clk 0.        The tester holds the functional clocks low    The shift simulation holds both low. A running
-              The unselected inputs of the two test muxes.  while the muxes select core_clk.              rx_clk in shift was not simulated (section 6).
-X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Shift timing in route-05 and route-06. The
-                                                                                                          crossing check does not search the shift mode.
+              The same pins as X-2.                         holds every regional gate open.               high, 16 of 16 chains (route-06). Shift setup and
+                                                                                                          hold met at SS, TT and FF in route-08.
+X-11   shift  Case analysis, rx_clk 0 and apb_clk 0. The    The muxes deselect the functional clocks in   The shift simulation holds both low. A running
+              unselected inputs of the two test muxes.      this mode, and the tester holds apb_clk low.  rx_clk in shift was neither simulated nor timed
+                                                            At the chip rx_clk is the mirror's tx_clk,    (section 6).
+                                                            which runs while the mirror shifts. It
+                                                            reaches only the mux and is not timed.
+X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Shift timing in route-08. The crossing check does
+                                                                                                          not search the shift mode.
 =====  =====  ============================================  ============================================  ====================================================
 
+
 Sign-off's exceptions check, which asks for a comment at every
-exception, its sdc check, which fails an exception that matches
-nothing, and its constrained check passed in route-05. That run
-counted 21 exceptions and 2,508 excepted endpoints, with the
-functional file of flow 89c193f, before X-8 was added.
+exception and fails one that matches no path, its sdc check and its
+constrained check passed in route-08. That run counted 23 exceptions
+and 2,518 excepted endpoints. The check leaves the multicycle paths of
+X-3 and X-4 to the project's assertion, which the testbench gives.
 
 The functional file applies X-1 whenever the Tcl variable
 clock_tree_built is unset or 0, so a chip-level session that reads it
@@ -179,7 +192,12 @@ Link column            5.4 um along the east edge of the core (x = 110.376 to
 
 The channel order runs from south to north, and in every stripe the
 outbound pins of each edge sit below the inbound ones. Every figure
-of this section is fixed by the floorplan script and its settings.
+of this table is fixed by the floorplan script and its settings.
+
+route-08 holds 105,802 placed cells besides the taps, 12,147 of them
+hold delay cells (``make cell-census``). They fill 67.7% of the core
+(``make check-utilization``), and 5.7% of the cells are SLVT (``make
+check-vt``), against the specification's limit of 32%.
 
 2.2 Orientations
 ----------------
@@ -293,13 +311,22 @@ M8 and M9 carry supply alone, and signals use M1 to M7.
 3.3 Static drop and its supply assumption
 -----------------------------------------
 
-Sign-off's IR check of route-05 gave a static drop of 1.93% on VDD and
-2.34% on VSS (16.4 mV) at TT, against the specification's 3%. It feeds
-each net along all of its M9 pin straps and draws the power of section
-7, 412 mW. That power includes 296 mW in the SRAMs from their
-typical-only Liberty view, to which the sign-off configuration's
-``[power]`` table adds 1.2 mW per SRAM, an estimate. The drop is
-therefore an estimate too.
+Sign-off's IR check of route-08 gave the static drop below at TT
+(0.7 V), against the specification's 3%. It feeds each net with an
+ideal supply over its pin shapes on M9 (30 for VDD, 33 for VSS) and
+draws the power of section 7, 419 mW.
+
+======  ==========  ==========  ============  ===========
+Net     Worst drop  Share       Average drop  Limit
+======  ==========  ==========  ============  ===========
+VDD     14.8 mV     2.12%       3.1 mV        3%
+VSS     17.8 mV     2.55%       3.1 mV        3%
+======  ==========  ==========  ============  ===========
+
+That power includes 296 mW in the SRAMs from their typical-only
+Liberty view, to which the sign-off configuration's ``[power]`` table
+adds 1.2 mW per SRAM, an estimate. The drop is therefore an estimate
+too. route-05 gave 1.93% on VDD and 2.34% on VSS at 412 mW.
 
 The chip's supply must reach every M9 strap of both nets along its
 length, and the chip grid's own drop down to the straps adds to the
@@ -332,11 +359,44 @@ supply mesh takes M8 and M9 everywhere and its signals take M1 to M7.
 3.5 Views
 ---------
 
-``make final`` writes the routed DEF, the netlist with and without
-supply pins, both constraint files and the GDS. The SRAM cells stay
-empty in the GDS, because the kit gives no layout for its stand-in
-macro, and LVS compares them at their LEF pins. No abstract LEF, no
-Liberty view of the block and no SPEF is handed off yet (section 8).
+``make views`` writes the hand-off views from the ECO stage's routed
+database and its SPEF (irlc Verification, section 14). The table lists
+them.
+
+=====================  ==========================================================
+File                   Content
+=====================  ==========================================================
+irlc.gds               the GDS of ``make final``
+irlc.lef               abstract with the size, signal pins, VDD and VSS on M8
+                       and M9, and obstructions over every layer in use
+irlc_MODE_KIT.lib      timing model at SS, TT and FF, in the func and shift
+                       modes
+irlc.v, irlc_logic.v   final netlist, with and without fill, decap and taps
+irlc_KIT.spef          parasitics at each corner, three copies of the one
+                       extraction, since the kit's RC rules hold one corner
+irlc_func.sdc,         constraints of both modes
+irlc_shift.sdc
+irlc.scan              scan chains traced through the routed database
+=====================  ==========================================================
+
+The SRAM cells stay empty in the GDS, because the kit gives no layout
+for its stand-in macro, and LVS compares them at their LEF pins. For
+route-08, ``make views-check`` read every view back against the
+database and found them equal, with every port slack of the six timing
+models within 2 ps of the database's, and ``make views-check-bad``
+named each of its faults.
+
+A chip-level timer that reads the Liberty views must allow for two
+things. The clock-to-output arcs leave out the 5% derate, while the
+setup and hold arcs of the inputs include it, so the top must set the
+block's derates with set_timing_derate -cell_delay or its output timing
+is 5% early (26 to 35 ps at SS in the views check, irlc Verification, 14.3). The
+model writer also drops exceptions given with -to or -through, which
+are the multicycle paths to scan_out (X-4) and the bounds between
+clocks (X-7 to X-9), so the models are tighter there than the
+constraints. The port budgets are referred to the mean register arrival
+(section 1.1), which a model cannot hold, so budgets read against a
+model are set against the ideal clock edge.
 
 4 Clocks
 ========
@@ -367,8 +427,12 @@ tx_clk     east, M6, y = 152.272  680 ps       10 ns         output. core_clk in
 =========  =====================  ===========  ============  ==================================================
 
 Every branch below a tap is padded at SS to the slowest, and the SRAM
-clock pins hang on their region's tree. The ECO stage then pads SRAM
-clock pins that the routed wires leave early.
+clock pins hang on their region's tree. The ECO stage then pads early
+branches on the routed database until core_clk skew is within 58 ps,
+and an early SRAM clock pin where one buffer keeps it under its
+region's mean and the latest pin. route-08 needed no pad, and 13 of its
+SRAM clock pins stay 10 to 14 ps before their region's mean (run record
+"One-corner ECO sessions and the closure layout route-08").
 
 4.2 Insertion and skew
 ----------------------
@@ -376,32 +440,42 @@ clock pins that the routed wires leave early.
 The fabric router on the west edge sees core_clk through the fabric
 port registers. Their port delays are referred to the mean core_clk
 arrival, so the fabric router's own clock must reach its registers with
-that insertion. The table gives core_clk insertion and skew over every
-flop and SRAM clock pin from the project's clock report, in ps, for the
-latest routed runs. eco-01 is the ECO stage on a rebuild of route-05's
-flow (commit 670d93b), which read the same figures as route-05 before
-the stage, and the earliest pins of route-05 are those of that rebuild.
-route-06 adds the scan lockup latches and ran no ECO stage.
+that insertion. The table gives insertion and skew from the hand-off
+clock report of route-08's ECO stage (irlc Clock Hand-off), in ps.
+Latency is the midpoint of the early and late arrival with the
+functional derates. core_clk is read over every flop and SRAM clock
+pin (13,037 pins), and rx_clk over the 1,104 capture registers.
 
-=============================  ========  ========  ========  ========  ========  ========
-Figure                         route-05  route-05  eco-01    eco-01    route-06  Limit
-                               SS        FF        SS        FF        SS
-=============================  ========  ========  ========  ========  ========  ========
-Mean insertion                 377.6     250.2     377.7     250.2     394.9
-Latest pin                     411.6     275.4     411.6     275.4     425.6     380 (SS)
-Earliest pin                   298.9     192.0     361.3     230.0     not read
-Skew over all pins             112.7     83.5      50.3      45.5      91.7      60
-=============================  ========  ========  ========  ========  ========  ========
+======================================  ========  ========  ==============
+Figure                                  SS        FF        Target
+======================================  ========  ========  ==============
+core_clk mean insertion                 404.5     270.7
+core_clk latest pin                     434.8     295.9     380 at SS
+core_clk skew over all pins             57.3      44.7      60
+core_clk skew, largest in a region      47.8      34.8      60
+rx_clk mean insertion at capture        155.0     102.2
+rx_clk latest capture register          156.8     104.0     185 at SS
+rx_clk skew at capture                  4.8       5.0       60
+======================================  ========  ========  ==============
 
-Sign-off's clocks check passed 16 of 16 items in route-05 and read 88.3
-ps of skew at the port registers. The clock stage now in the flow
-(cts-08) gave a core_clk spread of 54.4 ps at SS and 36.4 ps at FF on
-placement wires, and its routed figures are not recorded yet.
+The latest core_clk pin misses the target (section 8). The largest
+skew in a region is that of the ungated flops at both corners. The same
+report counts 32 regional gates, each with its enable flop driving ENA
+with no logic between, and 11,240 of the 12,973 core_clk flops (86.6%)
+behind them. The least enable setup slack is 177.6 ps at SS (receive
+lane 5), and the least enable hold slack 119.2 ps at FF (outbound slice
+1). For comparison, route-05, which had no ECO stage, read 411.6 ps at
+the latest pin and 112.7 ps of skew at SS.
 
-rx_clk reaches the 1,104 capture registers in 209.7 ps at SS with 18.7
-ps of skew in route-05, and in 208.6 ps in route-06, against the
-specification's 185 ps. At FF it read 133.5 ps with 13.2 ps of skew in
-route-01. The apb_clk tree is not reported.
+Sign-off's clocks check of route-08 passed 15 of 16 items and failed
+the skew of the rx_clk port registers at SS. It measures each port
+register against the clock's mean register arrival, 191.8 ps for
+rx_clk at SS, and the lnk_rx capture registers arrive up to 37.9 ps
+before it (153.9 ps at g_ch[3].u_rx_lane.capture[8]), against its limit
+of 34 ps, with 755 of the 1,104 registers over. The same figure is
+30.4 ps at TT and 26.6 ps at FF, and the core_clk port registers stay
+within 29.1 ps at SS. This miss is not in the pending list (section 8).
+The apb_clk tree is not reported.
 
 4.3 Link window at the pins
 ---------------------------
@@ -409,23 +483,31 @@ route-01. The apb_clk tree is not reported.
 The mirror sees this block through the lnk_tx and tx_clk pins. Each
 lnk_tx output must change 200 to 340 ps after each tx_clk rise at the
 pins, and the block needs the same window on lnk_rx against rx_clk. The
-table gives what the runs read for the lnk_tx side, in ps. The change
-times come from the clock report, the slacks from sign-off (route-05,
-route-06) or from the clock report on placement wires (cts-08).
+table gives what route-08 reads on the lnk_tx side, in ps, with
+route-05 for comparison from before the transmit branch was redesigned.
+The change times come from the hand-off clock report of the ECO stage,
+the slacks from the whole sign-off run.
 
 ====================================  ===============  ===============  ===============
 Figure                                SS               TT               FF
 ====================================  ===============  ===============  ===============
+Change after tx_clk rise, route-08    181.2 to 336.2   not read         257.8 to 345.8
+Setup slack, route-08                 -6.2             -17.2            -20.4
+Hold slack, route-08                  -18.5            met              met
 Change after tx_clk rise, route-05    164.7 to 376.3   not read         236.3 to 352.0
 Setup and hold slack, route-05        -48.3 and -37.9  -37.4 and met    -27.9 and met
-Setup and hold slack, route-06        -67.1 and -47.7  -45.7 and met    -29.7 and met
-Setup and hold slack, cts-08          -1.9 and -23.8   not read         -26.3 and +52.9
 ====================================  ===============  ===============  ===============
 
-The 1,104 output registers stay within 19.8 ps of each other at SS
-(route-05). The window is not met, and no chain of the kit's cells
-meets it on this layout (run records "tx_clk chain against the lnk_tx
-window" and "Transmit clock branch against the lnk_tx window").
+In route-08 the setup miss at SS lies at one end (lnk_tx_data[1081]),
+while 325 of the 2,203 ends miss at TT and 1,096 at FF, and 929 ends
+miss hold at SS, the worst at lnk_tx_sb[6]. Setup and hold slack at SS
+add up to -24.7 ps. The 1,104 output registers stay within 20.9 ps of
+each other at SS and 13.3 ps at FF. The 5% derates on the unshared
+register branch and tx_clk chain, the rise-to-fall offset at the
+transmit root and that spread take more than the window. The window is
+not met, and the redesigned transmit branch and two more attempts did
+not meet it on this layout (run records "tx_clk chain against the
+lnk_tx window" and "Transmit clock branch against the lnk_tx window").
 
 Both copies are the same block, so the mirror's lnk_rx pins receive
 this window less any difference in the boundary wires. The lnk_rx
@@ -546,30 +628,37 @@ scan_out[k], and each chain starts and ends on an ungated core_clk flop
 of the south band. A lockup latch (DLLx1) stands at each of the 53
 links between clock regions. Every link runs from QN to the next SI,
 so a chain of odd length delivers its bits inverted. Placement writes
-the chain file that gives each chain's order. The table gives the
-chains of route-06.
+the chain file that gives each chain's order, and the hand-off views
+carry the chains traced through the routed database (section 3.5). The
+table gives the chains of route-08 from its chain file.
 
 =====================  ======  ==============  ======================================
 Chains                 Count   Flops a chain   Clock regions
 =====================  ======  ==============  ======================================
 core_clk and apb_clk   10      1,182           three or four gated regions each, one
-                                               with the apb_clk flops
-core_clk, ungated      1       1,181           ungated flops only
-rx_clk                 5       1,106 to 1,107  rx_clk flops between two band flops
+                                               with the apb_clk flops, and 4 or 5
+                                               lockup latches
+core_clk, ungated      1       1,181           ungated flops only, no latch
+rx_clk                 5       1,106 to 1,107  rx_clk flops between two band flops,
+                                               2 lockup latches
 =====================  ======  ==============  ======================================
 
-A full load takes 1,182 shift cycles, 11.82 us at 100 MHz.
+A full load takes 1,182 shift cycles, 11.82 us at 100 MHz. The traced
+chains of the views hold 1,108 to 1,187 elements, the flops with the
+latches.
 
 In the shift mode scan_mode and scan_en are high and rx_clk and apb_clk
 low. Both scan controls are set by case analysis in each mode, so
 neither file times their changes, and the tester must let them settle
 before the first edge of a shift. scan_in and scan_out have 0 to 4.5 ns
 of input and output delay against the mean core_clk arrival at 10 ns.
-In route-06 the shift mode met setup with at least 602.2 ps and hold
-with 3.0 ps at FF, the worst hold at the head of chain 12 from
-scan_in[12]. scan_en reaches 18,567 pins through a placed tree of five
-levels. Its worst slew was 145.5 ps at SS on the routed layout of flow
-5057026.
+In the functional mode the same ports keep the 4.5 ns budget and are
+timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
+and X-4). In route-08's whole sign-off run the shift mode met setup
+with at least 599.6 ps and hold with 5.2 ps at FF, the worst hold at
+the fabric input fab_in_data[869]. scan_en reaches 18,567 pins through a
+placed tree of five levels. Its worst slew was 145.5 ps at SS on the
+routed layout of flow 5057026.
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
 shift when the mirror shifts too. The test mux then selects core_clk
@@ -583,64 +672,151 @@ timed, and no test patterns have been generated.
 7 Power
 =======
 
-Sign-off's power check of route-05 gave the figures below, at TT, from
+Sign-off's power check of route-08 gave the figures below, at TT, from
 the activity of the testbench's workload run (every channel at full
-rate both ways) on the final netlist with extracted wires.
+rate both ways, 3,358 ns) on the final netlist with extracted wires.
+The activity comes from a run without cell delays, so glitch power is
+left out.
 
 ==========================  ==========  ======================================
 Part                        Power (mW)  Basis
 ==========================  ==========  ======================================
-Total                       412         all cells and SRAMs
-SRAMs                       296         typical-only Liberty view of the kit's
+Total                       419.1       all cells and SRAMs
+SRAMs                       295.7       typical-only Liberty view of the kit's
                                         stand-in macro, with the sign-off
                                         configuration's 1.2 mW per SRAM added.
                                         An estimate
-Clock network               30.3
-Leakage                     4.21
+Clock network               31.6
+Registers                   50.6
+Combinational logic         41.3
+Leakage                     4.3         part of the rows above
 ==========================  ==========  ======================================
 
-Over the die that is 11.6 W/mm2, and 3.3 W/mm2 without the SRAMs. The
-SRAM figure belongs to the stand-in view and must be replaced by the
-real memory's.
+Over the die that is 11.8 W/mm2, and 3.5 W/mm2 without the SRAMs.
+route-05 gave 412 mW in all. The SRAM figure belongs to the stand-in
+view and must be replaced by the real memory's.
 
 8 Known misses
 ==============
 
 The table gives every miss that integration must know, from the
-pending list, the README and the run records, with its latest figure.
+pending list, the whole sign-off run, the README and the run records,
+with its latest figure. The first three stand in the pending list.
 
 ======================  ===============================================  ==================================================
 Miss                    Figure and run                                   Cause and state
 ======================  ===============================================  ==================================================
-lnk_tx window           setup -48.3, -37.4, -27.9 ps at SS, TT, FF and   derates on the unshared register branch and
-                        hold -37.9 ps at SS (route-05). Setup -67.1 ps   tx_clk chain and the spread of the output
-                        and hold -47.7 ps at SS (route-06)               registers take more than the window. Pending
-core_clk insertion      latest pin 411.6 ps at SS (route-05), 425.6 ps   slowest regions spread over several stripes.
-                        (route-06), against 380 ps                       Pending. Region bounds in placement were tried
-                                                                         and not kept
-core_clk skew           met only after the ECO stage, 50.3 and 45.5 ps   route-06 and the current flow have no recorded
-                        at SS and FF (eco-01). 91.7 ps at SS before it   ECO result
-                        (route-06)
-rx_clk insertion        209.7 ps at SS at the capture registers          test mux and three tree levels. Inbound hold is
-                        (route-05), against 185 ps                       met by delay on the lnk_rx data. Pending
-Fabric input setup      -2.3 ps at SS on 12 fab_in_data ends of          not yet looked into, and not in the pending list
-                        channel 4 (route-06)
-APB held inputs         crossing of the scheme other at sign-off         rests on the bus holding its inputs (section 5.3)
+lnk_tx window           change 181.2 to 336.2 ps after a tx_clk rise at  the 5% derates on the unshared register branch and
+                        SS and 257.8 to 345.8 ps at FF (route-08 clock   tx_clk chain, the rise-to-fall offset at the
+                        report). Setup -6.2, -17.2 and -20.4 ps at SS,   transmit root and the output registers' spread
+                        TT and FF, hold -18.5 ps at SS (route-08 whole   take more than the window (section 4.3). Pending
+                        run)                                             after the redesign and two more attempts
+core_clk insertion      latest pin 434.8 ps at SS, mean 404.5 ps,        every branch is padded to the slowest, an outbound
+                        against 380 ps (route-08 clock report)           slice whose tree below its gate spans several
+                                                                         stripes. Pending. Region bounds overflowed global
+                                                                         routing, and trees grouped by place were tried and
+                                                                         not kept
+APB held inputs         the specification's 4.5 ns input delay on        timed on apb_clk the inputs pass the crossing
+                        apb_clk against the locked 0.68 ns limit on      check as qualified, but their bound to core_clk
+                        maximum delays                                   then breaks the limit. They keep the asynchronous
+                                                                         bound of X-6 under the scheme other, not verified
+                                                                         by sign-off, and rest on the bus holding them
+                                                                         (section 5.3). Pending
+rx_clk port registers   skew 37.9 ps at SS against the clocks check's    the capture registers arrive up to 37.9 ps before
+                        34 ps, 755 of 1,104 capture registers over       the mean rx_clk register arrival (section 4.2).
+                        (route-08 whole run)                             Not in the pending list, and its cause is not
+                                                                         analysed
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
-Hand-off views          no abstract LEF, no Liberty view, no SPEF in     the final stage writes DEF, netlists, SDC and
-                        the final views                                  GDS only
-SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates.
-                                                                         The real macro must replace it
+SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
+                                                                         real macro must replace it
 Capture and patterns    no capture-mode constraints, no patterns         section 6
 Link pair               window of one copy against the lnk_rx slack of   not computed
                         the other
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
-Sign-off                no whole run since route-05                      the flow changed since (lockup latches, transmit
-                                                                         branch, ECO stage)
+Liberty views           clock-to-output arcs without the 5% derate, no   the top must set the derates (section 3.5)
+                        exceptions given with -to or -through
+Sign-off                SIGNOFF FAIL in route-08 (section 9)             clocks failed on the row above, and slack stayed
+                                                                         open on the pending lnk_tx rows
 ======================  ===============================================  ==================================================
 
 The README's section Known weaknesses lists the remaining weaknesses of
-verification, among them four surviving mutants and a scan shift
-simulation without cell delays. The kit has no antenna rules, and
-68,949 markers of the 15 DRC rules that stock blocks break too were
-left unjudged in route-05.
+verification, among them the surviving mutants and a scan shift
+simulation without cell delays. route-08's mutants check passed its
+bars with three survivors (section 9).
+
+9 Sign-off run route-08
+=======================
+
+``signoff run signoff/irlc.toml --record`` ran on route-08 and ended
+with SIGNOFF FAIL. Of its checks 26 passed, clocks failed, slack stayed
+open on the four lnk_tx rows that the pending list holds, and frozen,
+antenna, rebuilt, levels, faults and record did not apply, the antenna
+check because the kit has no antenna rules. The table gives the checks
+that integration reads, from the run's log and report folder.
+
+============  ==========  ========================================================
+Check         Items       Result
+============  ==========  ========================================================
+slack         38 of 42    the four lnk_tx rows fail (section 4.3). Elsewhere the
+                          least setup slack is +13.0 ps at SS and the least hold
+                          slack +7.8 ps at FF in the functional mode, and +599.6
+                          ps and +5.2 ps in the shift mode
+clocks        15 of 16    fails the skew of the rx_clk port registers at SS, 37.9
+                          ps against 34 ps (section 4.2). Clock slew 27.3 ps at
+                          most against 60 ps
+crossings     10 of 10    4,511 crossings, each of a listed scheme. The APB held
+                          inputs (X-6) are listed under the scheme other and not
+                          verified, and the shift mode is not searched
+exceptions    3 of 3      23 exceptions, each with a reason, over 2,518 excepted
+                          endpoints. The check leaves the scan port multicycles
+                          (X-3, X-4) to the testbench's assertion
+constrained   19 of 19    83,866 timed endpoints, none unconstrained in either
+                          mode
+sdc           24 of 24    both files read at three corners
+electrical    13 of 13    worst slew 297.7 ps against 320 ps, worst load 12.45 fF
+                          against 23.04 fF
+power         5 of 5      419.1 mW at TT (section 7)
+ir            2 of 2      2.12% on VDD and 2.55% on VSS (section 3.3)
+drc           3 of 3      no judged violation. GDS and database agree on every
+                          wire and cell
+lvs           7 of 7      no short, no open over 110,177 nets, every one of 4,424
+                          ports labelled. The kit has no LVS deck, so the metal
+                          and vias were traced to the cells' pins and no device
+                          was extracted, and the SRAMs were taken at their LEF
+                          pins
+equiv, rtl    6 of 6, 7   compared with scan_en at 0 and without scan_out. In the
+              of 7        rtl check 131 of 62,533 compare points rest on 20,000
+                          random cycles, not a proof
+goals         7 of 7      1,505.9 Gb/s each way, latency 4 cycles outbound and 8
+                          inbound, channel change in 68 cycles (58 at the mirror)
+mutants       2 of 2      28 of 30 caught (2 equivalent) and 19 of 20 of the
+                          control set (1 equivalent). Mutants 11 and 23 of the
+                          full set and 99 of the control set survive
+============  ==========  ========================================================
+
+The DRC deck ran on 75 of the die's 372 windows, which its seed draws.
+There it found 71,551 markers in 15 rules that stock blocks break too,
+and the check does not judge them. The table gives the markers by rule.
+
+=================  ========
+Rule               Markers
+=================  ========
+V7.M8.AUX.2        18,507
+V5.M6.AUX.2        16,974
+V4.M5.AUX.2        12,155
+V6.M7.AUX.2        6,742
+LIG.S.4-5          4,465
+M1.S.2             4,425
+V2.M3.AUX.2        4,002
+M4.S.5             2,936
+M5.S.5             1,210
+M4.S.3             38
+LIG.LISD.S.7       36
+V0.S.1             25
+M4.S.4             20
+V1.S.4             10
+LIG.SDT.S.8        6
+=================  ========
+
+route-05 left 68,949 such markers unjudged. The other 297 windows
+were not checked.
