@@ -141,7 +141,6 @@ X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of t
                                                                                                           not search the shift mode.
 =====  =====  ============================================  ============================================  ====================================================
 
-
 Sign-off's exceptions check, which asks for a comment at every
 exception and fails one that matches no path, its sdc check and its
 constrained check passed in route-08. That run counted 23 exceptions
@@ -195,9 +194,9 @@ outbound pins of each edge sit below the inbound ones. Every figure
 of this table is fixed by the floorplan script and its settings.
 
 route-08 holds 105,802 placed cells besides the taps, 12,147 of them
-hold delay cells (``make cell-census``). They fill 67.7% of the core
-(``make check-utilization``), and 5.7% of the cells are SLVT (``make
-check-vt``), against the specification's limit of 32%.
+hold delay cells (``make cell-census``). Its utilization is 67.7% of
+the core (``make check-utilization``), and 5.7% of its cells are SLVT
+(``make check-vt``), against the specification's limit of 32%.
 
 2.2 Orientations
 ----------------
@@ -386,17 +385,17 @@ database and found them equal, with every port slack of the six timing
 models within 2 ps of the database's, and ``make views-check-bad``
 named each of its faults.
 
-A chip-level timer that reads the Liberty views must allow for two
-things. The clock-to-output arcs leave out the 5% derate, while the
-setup and hold arcs of the inputs include it, so the top must set the
-block's derates with set_timing_derate -cell_delay or its output timing
-is 5% early (26 to 35 ps at SS in the views check, irlc Verification, 14.3). The
-model writer also drops exceptions given with -to or -through, which
-are the multicycle paths to scan_out (X-4) and the bounds between
-clocks (X-7 to X-9), so the models are tighter there than the
-constraints. The port budgets are referred to the mean register arrival
-(section 1.1), which a model cannot hold, so budgets read against a
-model are set against the ideal clock edge.
+A chip-level timer that reads the Liberty views must allow for three
+things (irlc Verification, 14.3). The clock-to-output arcs leave out
+the 5% derate, while the setup and hold arcs of the inputs include it,
+so the top must set the block's derates with set_timing_derate
+-cell_delay, or its output timing is 5% early (26 to 35 ps at SS in the
+views check). The model writer also drops exceptions given with -to or
+-through, which are the multicycle paths to scan_out (X-4) and the
+bounds between clocks (X-7 to X-9), so the models are tighter there
+than the constraints. The port budgets are referred to the mean
+register arrival (section 1.1), which a model cannot hold, so budgets
+read against a model are set against the ideal clock edge.
 
 4 Clocks
 ========
@@ -468,13 +467,15 @@ lane 5), and the least enable hold slack 119.2 ps at FF (outbound slice
 the latest pin and 112.7 ps of skew at SS.
 
 Sign-off's clocks check of route-08 passed 15 of 16 items and failed
-the skew of the rx_clk port registers at SS. It measures each port
-register against the clock's mean register arrival, 191.8 ps for
-rx_clk at SS, and the lnk_rx capture registers arrive up to 37.9 ps
+the skew of the rx_clk port registers at SS. It compares each port
+register's arrival with the mean that it takes for the clock, 191.8 ps
+for rx_clk at SS, and the lnk_rx capture registers arrive up to 37.9 ps
 before it (153.9 ps at g_ch[3].u_rx_lane.capture[8]), against its limit
 of 34 ps, with 755 of the 1,104 registers over. The same figure is
 30.4 ps at TT and 26.6 ps at FF, and the core_clk port registers stay
-within 29.1 ps at SS. This miss is not in the pending list (section 8).
+within 29.1 ps at SS. The capture registers hang on a branch of their
+own in each stripe (section 4.1). This miss is not in the pending list
+(section 8), and its cause has not been analysed.
 The apb_clk tree is not reported.
 
 4.3 Link window at the pins
@@ -723,9 +724,9 @@ APB held inputs         the specification's 4.5 ns input delay on        timed o
                                                                          by sign-off, and rest on the bus holding them
                                                                          (section 5.3). Pending
 rx_clk port registers   skew 37.9 ps at SS against the clocks check's    the capture registers arrive up to 37.9 ps before
-                        34 ps, 755 of 1,104 capture registers over       the mean rx_clk register arrival (section 4.2).
-                        (route-08 whole run)                             Not in the pending list, and its cause is not
-                                                                         analysed
+                        34 ps, 755 of 1,104 capture registers over       the mean rx_clk arrival that the check takes
+                        (route-08 whole run)                             (section 4.2). Not in the pending list, and its
+                                                                         cause has not been analysed
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
                                                                          real macro must replace it
