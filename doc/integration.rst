@@ -755,45 +755,46 @@ antenna, rebuilt, levels, faults and record did not apply, the antenna
 check because the kit has no antenna rules. The table gives the checks
 that integration reads, from the run's log and report folder.
 
-============  ==========  ========================================================
-Check         Items       Result
-============  ==========  ========================================================
-slack         38 of 42    the four lnk_tx rows fail (section 4.3). Elsewhere the
-                          least setup slack is +13.0 ps at SS and the least hold
-                          slack +7.8 ps at FF in the functional mode, and +599.6
-                          ps and +5.2 ps in the shift mode
-clocks        15 of 16    fails the skew of the rx_clk port registers at SS, 37.9
-                          ps against 34 ps (section 4.2). Clock slew 27.3 ps at
-                          most against 60 ps
-crossings     10 of 10    4,511 crossings, each of a listed scheme. The APB held
-                          inputs (X-6) are listed under the scheme other and not
-                          verified, and the shift mode is not searched
-exceptions    3 of 3      23 exceptions, each with a reason, over 2,518 excepted
-                          endpoints. The check leaves the scan port multicycles
-                          (X-3, X-4) to the testbench's assertion
-constrained   19 of 19    83,866 timed endpoints, none unconstrained in either
-                          mode
-sdc           24 of 24    both files read at three corners
-electrical    13 of 13    worst slew 297.7 ps against 320 ps, worst load 12.45 fF
-                          against 23.04 fF
-power         5 of 5      419.1 mW at TT (section 7)
-ir            2 of 2      2.12% on VDD and 2.55% on VSS (section 3.3)
-drc           3 of 3      no judged violation. GDS and database agree on every
-                          wire and cell
-lvs           7 of 7      no short, no open over 110,177 nets, every one of 4,424
-                          ports labelled. The kit has no LVS deck, so the metal
-                          and vias were traced to the cells' pins and no device
-                          was extracted, and the SRAMs were taken at their LEF
-                          pins
-equiv, rtl    6 of 6, 7   compared with scan_en at 0 and without scan_out. In the
-              of 7        rtl check 131 of 62,533 compare points rest on 20,000
-                          random cycles, not a proof
-goals         7 of 7      1,505.9 Gb/s each way, latency 4 cycles outbound and 8
-                          inbound, channel change in 68 cycles (58 at the mirror)
-mutants       2 of 2      28 of 30 caught (2 equivalent) and 19 of 20 of the
-                          control set (1 equivalent). Mutants 11 and 23 of the
-                          full set and 99 of the control set survive
-============  ==========  ========================================================
+============  ==============  ========================================================
+Check         Items           Result
+============  ==============  ========================================================
+slack         38 of 42        the four lnk_tx rows fail (section 4.3). Elsewhere the
+                              least setup slack is +13.0 ps at SS and the least hold
+                              slack +7.8 ps at FF in the functional mode, and +599.6
+                              ps and +5.2 ps in the shift mode
+clocks        15 of 16        fails the skew of the rx_clk port registers at SS, 37.9
+                              ps against 34 ps (section 4.2). Clock slew 27.3 ps at
+                              most at TT, against 60 ps
+crossings     10 of 10        4,511 crossings, each of a listed scheme. The APB held
+                              inputs (X-6) are listed under the scheme other and not
+                              verified, and the shift mode is not searched
+exceptions    3 of 3          23 exceptions, each with a reason, over 2,518 excepted
+                              endpoints. The check leaves the scan port multicycles
+                              (X-3, X-4) to the testbench's assertion
+constrained   19 of 19        83,866 timed endpoints, none unconstrained in either
+                              mode
+sdc           24 of 24        both files read at three corners
+electrical    13 of 13        worst slew 297.7 ps against 320 ps, worst load 12.45 fF
+                              against 23.04 fF
+power         5 of 5          419.1 mW at TT (section 7)
+ir            2 of 2          2.12% on VDD and 2.55% on VSS (section 3.3)
+drc           3 of 3          no judged violation. GDS and database agree on every
+                              wire and cell
+lvs           7 of 7          no short, no open over 110,177 nets, every one of 4,424
+                              ports labelled. The kit has no LVS deck, so the metal
+                              and vias were traced to the cells' pins and no device
+                              was extracted, and the SRAMs were taken at their LEF
+                              pins
+equiv, rtl    6 of 6, 7 of 7  compared with scan_en at 0 and without scan_out. In the
+                              rtl check 131 of 62,533 compare points rest on 20,000
+                              random cycles, not a proof
+goals         7 of 7          1,505.9 Gb/s each way, latency 4 cycles outbound and 8
+                              inbound, channel change in 68 cycles (58 at the mirror)
+mutants       2 of 2          28 of 30 caught in the full set, with 2 more proved
+                              equivalent, and 19 of 20 in the control set, with 1 more
+                              proved equivalent. Mutants 11 and 23 of the full set and
+                              99 of the control set survive
+============  ==============  ========================================================
 
 The DRC deck ran on 75 of the die's 372 windows, which its seed draws.
 There it found 71,551 markers in 15 rules that stock blocks break too,
