@@ -722,35 +722,6 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # ----------------------------------------------------------------------
-# Capture registers against the rx_clk mean
-# ----------------------------------------------------------------------
-# The lnk_rx budget refers to the mean rx_clk arrival over all rx_clk
-# registers, and sign-off holds each port register within 34 ps of it.
-# The capture leaves are short and arrived 37.9 ps before that mean at
-# SS in route-08. Each stripe's capture buffer takes pads until the lead
-# is within rx_capture_lead, as long as the latest capture register stays
-# within the specification's 185 ps less rx_capture_margin.
-
-set rx_all_pins [sinks_below $rx_root]
-set capture_pins {}
-dict for {c net} [dict get $rx_nets capture] { set capture_pins [concat $capture_pins [sinks_below $net]] }
-set capture_share [expr {double([llength $capture_pins]) / [llength $rx_all_pins]}]
-set rx_mean       [mean_arrival $rx_all_pins max]
-set capture_mean  [mean_arrival $capture_pins max]
-set capture_last  [tcl::mathfunc::max {*}[lmap term $capture_pins { pin_arrival $term max }]]
-set lead          [expr {$rx_mean - $capture_mean}]
-set wanted [expr {int(ceil(($lead - $rx_capture_lead) / ((1.0 - $capture_share) * $pad_delay)))}]
-set room   [expr {int(floor((185.0 - $rx_capture_margin - $capture_last) / $pad_delay))}]
-set capture_count [expr {max(0, min($wanted, $room))}]
-dict for {c net} [dict get $rx_nets capture] {
-    if {$capture_count > 0} { pad_term [input_term [net_driver $net]] $capture_count rx_capture_pad }
-}
-puts [format "clock: rx_clk capture registers %.1f ps before the rx_clk mean, latest %.1f ps at SS, %d pads a stripe" \
-    $lead $capture_last $capture_count]
-detailed_placement
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------
 # Test mux of rx_clk
 # ----------------------------------------------------------------------
 # In the shift mode the capture registers take core_clk through the rx_clk

@@ -68,8 +68,6 @@ set tx_gate_cell     ICGx2_ASAP7_75t_SL
 set link_scan_reach  3.0
 set tx_leaf_buffer   BUFx12f_ASAP7_75t_SL
 set rx_mux_cell      AO22x2_ASAP7_75t_SL
-set rx_capture_lead  15.0
-set rx_capture_margin 10.0
 
 # Flops that have a scan twin, and the twin
 set scan_twins {
