@@ -398,6 +398,7 @@ proc smaller_delay_cells {master} {
 
 set hold_margin 4.0
 set setup_margin 10.0
+set setup_keep 2.0
 set slow_scale 2.5
 set recover_scale 2.0
 set recover_hold_margin 8.0
@@ -482,7 +483,7 @@ if {$step eq "hold"} {
             set before $slack
             while {[set slack [hold_slack $pin]] < $hold_margin} {
                 set need [expr {$hold_margin - $slack}]
-                if {$slow_scale * $need > $budget - $setup_margin} {
+                if {$slow_scale * $need > $budget - $setup_keep} {
                     lappend conflicts [format "%s %.1f ps of hold, %.1f ps of SS setup" $pin $slack $budget]
                     break
                 }
@@ -626,6 +627,44 @@ dict for {name count} $shift {
         lappend new_cells [$block findInst [get_full_name $pad]]
     }
 }
+
+# The lnk_rx budget refers to the mean arrival of the rx_clk registers,
+# and sign-off holds each port register within 34 ps of it. The capture
+# registers' short leaves put them 37.9 ps before it at SS in route-08.
+# Each stripe's capture buffer takes pads until the lead is within
+# rx_capture_lead, while the latest capture register stays within the
+# specification's 185 ps less rx_capture_margin.
+set rx_capture_lead   15.0
+set rx_capture_margin 5.0
+set rx_pins [sinks_below [[output_term [$block findInst u_rx_clk_mux.u_ao]] getNet]]
+set capture_values {}
+set rx_values {}
+foreach term $rx_pins {
+    set value [latency $term]
+    lappend rx_values $value
+    if {[string match *u_rx_lane.capture* [term_name $term]]} { lappend capture_values $value }
+}
+if {![llength $capture_values]} { error "eco: no lnk_rx capture registers below the rx_clk mux" }
+set capture_share [expr {double([llength $capture_values]) / [llength $rx_values]}]
+set capture_lead  [expr {[mean $rx_values] - [mean $capture_values]}]
+set capture_last  [tcl::mathfunc::max {*}$capture_values]
+set wanted [expr {int(ceil(($capture_lead - $rx_capture_lead) / ((1.0 - $capture_share) * $slow_pad)))}]
+set room   [expr {int(floor((185.0 - $rx_capture_margin - $capture_last) / $slow_pad))}]
+set capture_count [expr {max(0, min($wanted, $room))}]
+for {set c 0} {$c < 8} {incr c} {
+    set buffer [$block findInst rx_capture_$c]
+    if {$buffer eq "NULL"} { error "eco: no capture buffer rx_capture_$c" }
+    lassign [$buffer getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set input [term_name [lindex [lmap term [$buffer getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]]
+    for {set k 0} {$k < $capture_count} {incr k} {
+        set pad [insert_buffer -buffer_cell $clock_pad_cell -load_pins [list $input] -location $location \
+            -buffer_name rx_capture_${c}_eco_pad -net_name rx_capture_${c}_eco_pad_net]
+        lappend new_cells [$block findInst [get_full_name $pad]]
+    }
+}
+puts [format "%s: rx_clk capture registers %.1f ps before the rx_clk mean, latest %.1f ps at SS, %d pads a stripe" \
+    $stage $capture_lead $capture_last $capture_count]
 
 set before [sram_pins]
 set before_setup [corner_slack slow max]

@@ -167,14 +167,16 @@ $(FINAL_DIR)/irlc.gds: $(FINAL_DIR)/irlc.def $(KLAYOUT_TECH)
 # ECO on the routed database
 # ----------------------------------------------------------------------
 # One corner and one mode a session, as sign-off times them: FF measures
-# the clock branches, SS pads early branches and SRAM clock pins and then
-# writes each end's setup slack, FF repairs hold in each mode, and every corner reports the slack of each mode. A failed session removes the database,
-# so that the next call runs the stage again.
+# the clock branches, SS pads early branches, the capture registers and
+# SRAM clock pins, SS writes each end's setup slack before each of the FF
+# hold repairs, one a mode, and every corner reports the slack of each
+# mode. A failed session removes the database, so that the next call
+# runs the stage again.
 
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
 ECO_LOG      := $(LOG_DIR)/5_3_eco.log
-ECO_SESSIONS := branches:fast:func pad:slow:func setup:slow:func hold:fast:func hold:fast:shift \
+ECO_SESSIONS := branches:fast:func pad:slow:func setup:slow:func hold:fast:func setup:slow:func hold:fast:shift \
                 check:slow:func check:typical:func check:fast:func check:slow:shift check:typical:shift check:fast:shift
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
