@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------
-.. 19_closure.rst   one-corner ECO sessions and the closure layout route-08
+.. 19_closure.rst   one-corner ECO sessions and the closure layouts route-08 and route-09
 .. ----------------------------------------------------------------------
 
-One-corner ECO sessions and the closure layout route-08
-=======================================================
+One-corner ECO sessions and the closure layouts route-08 and route-09
+=====================================================================
 
 1 Cause
 -------
@@ -131,7 +131,69 @@ judged their hold with both corners loaded; the ECO stage gives back
 delay only where SS setup is short, so the count stays. Chains that
 change clock region take a lockup latch (53) and no hold string.
 
-6 Regional trees by place (trial)
+6 Whole run route-08 and the capture registers
+----------------------------------------------
+
+The whole sign-off run of route-08 failed on ``clocks`` alone, beside
+the pending lnk_tx rows of ``slack``:
+
+::
+
+    fail port_skew/func/SS/rx_clk: 0.037901 ns (at most 0.034),
+         g_ch[3].u_rx_lane.capture[8]$_DFF_P_/CLK at 0.1539, mean 0.1918;
+         755 of 1104 port registers over
+
+The lnk_rx budget refers to the mean arrival of all rx_clk registers,
+and the capture registers, on short leaves for their 185 ps insertion
+budget, came 37.9 ps before it. A pad in the clock stage placed nothing,
+since placement wires read the capture registers 20 ps later than the
+routed ones (176.7 against 156.8 ps) and left no room under 185 ps. The
+ECO stage therefore pads each stripe's capture buffer on routed wires:
+34.7 ps early by the clock report's measure, one pad a stripe, with the
+latest capture register kept 5 ps under 185 ps. The same change made
+the shift mode's FF hold at one fabric input 0.8 ps, which its own
+repair could not mend on the SS setup figures written before the
+functional repair; a second SS setup session before the shift repair
+mended it with one cell.
+
+route-09 is that flow (commit 7c2fc13), built from a clean checkout in
+the main work tree. Its ECO stage read func setup +3.8 / +118.2 /
++184.2 ps and hold +50.3 / +29.3 / +17.6 ps at SS / TT / FF, and shift
+hold +46.1 / +30.4 / +6.3 ps. The capture registers now reach 175.8 ps
+at SS (skew 6.0 ps), and 105,811 cells are placed (1,714 of them clock
+tree). Its whole sign-off run said SIGNOFF OPEN: 27 checks passed, and
+``slack`` is open on the four pending lnk_tx rows alone (excerpt
+runs/signoff-route-09.txt).
+
+==============================  ===================  ===================
+Sign-off figure                 route-08             route-09
+==============================  ===================  ===================
+Func setup, least of SS/TT/FF   +13.0 at SS          +13.0 at SS
+Func hold, least of SS/TT/FF    +7.8 at FF           +9.2 at FF
+Shift hold, least               +5.2                 +9.2 at FF
+lnk_tx setup SS / TT / FF       -6.2/-17.2/-20.4     -6.2/-17.2/-20.4
+lnk_tx hold SS                  -18.5                -18.5
+rx_clk port skew SS (at most    37.9, fail           22.2
+34)
+Verdict                         FAIL (clocks)        OPEN (slack)
+==============================  ===================  ===================
+
+The ``drc`` check ran its deck on 75 of the die's 372 windows and judged
+no rule beyond the 15 that stock blocks break too; it gives that as the
+reason for leaving their 71,549 markers unjudged. The table counts them
+by rule in route-09.
+
+=============  ========  =============  ========  =============  ========
+Rule           Markers   Rule           Markers   Rule           Markers
+=============  ========  =============  ========  =============  ========
+V7.M8.AUX.2    18,507    M1.S.2         4,425     LIG.LISD.S.7   36
+V5.M6.AUX.2    16,974    V2.M3.AUX.2    4,002     V0.S.1         25
+V4.M5.AUX.2    12,155    M4.S.5         2,934     M4.S.4         20
+V6.M7.AUX.2    6,742     M5.S.5         1,210     V1.S.4         10
+LIG.S.4-5      4,465     M4.S.3         38        LIG.SDT.S.8    6
+=============  ========  =============  ========  =============  ========
+
+7 Regional trees by place (trial)
 ---------------------------------
 
 core_clk insertion at the latest pin stays at 434.8 ps at SS, since
@@ -158,7 +220,7 @@ placed far from it, so their leaves hang at the end of long wires
 routed. A gate's far registers would need their own buffered run at the
 same depth as the near ones, which this trial did not build.
 
-7 Not checked
+8 Not checked
 -------------
 
 The ECO stage's SS gain for a smaller delay cell is an estimate (twice
