@@ -38,3 +38,4 @@ eco-02,2026-12-25,27a25ad,6d75dca,eco,not run,not run,-13.9,not run,not read,0,0
 eco-03,2026-12-25,27a25ad,6052d66,eco,2.6,0.0,7.1,2.6,-20.4,0,0,not read,not read,76132,59.3,19_closure.rst
 eco-04,2026-12-25,27a25ad,work tree before 12735df,eco,-17.8,not read,-7.8,-17.8,not read,0,0,not read,not read,76132,59.3,19_closure.rst
 route-08,2026-12-25,27a25ad,12735df,eco,3.8,0.0,7.4,3.8,-20.4,0,0,14148.6,105802,76132,59.3,19_closure.rst
+route-09,2026-12-25,27a25ad,7c2fc13,eco,13.0,0.0,9.2,13.0,-20.4,0,0,14136.9,105811,76132,59.3,19_closure.rst
