@@ -15,76 +15,105 @@ drain-then-reroute handshake over an 8-bit sideband, without losing,
 duplicating or reordering a flit. It is one flat ASAP7 block with 32
 SRAM macros.
 
-![Routed layout, run route-05](runs/route-05.png)
+![Routed layout, run route-08](runs/route-08.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
-registers are in [doc/interface.rst](doc/interface.rst), the review
-findings and their covers in [doc/design_review.rst](doc/design_review.rst)
-and the testbench and the project's checks in
-[doc/verification.rst](doc/verification.rst). The runs are in
-[runs/](runs/runs.csv), with a record of each run that decided something.
+registers are in [doc/interface.rst](doc/interface.rst), the notes for
+chip integration in [doc/integration.rst](doc/integration.rst), the
+review findings and their covers in
+[doc/design_review.rst](doc/design_review.rst) and the testbench and the
+project's checks in [doc/verification.rst](doc/verification.rst). The
+runs are in [runs/](runs/runs.csv), with a record of each run that
+decided something.
 
 ## Status
 
-The design is **not signed off**. It has been taken at full size from
-RTL through synthesis, scan, clock trees, routing and GDS, and the whole
-sign-off command has run on it in both modes. The last whole run (route-05) passed 26 checks, including DRC, LVS, routing, IR drop, power, equivalence, gate-level simulation and clocks, and failed two: the lnk_tx output window against tx_clk (listed as pending) and the APB held-input crossings, whose configuration was corrected afterwards and then passed in an ``--only crossings`` run on the same layout (runs/signoff-route-05.txt). Every miss
-stands in [signoff/pending](signoff/pending) with its figure and reason.
+The design is **not signed off**. The last whole sign-off run,
+route-09, says SIGNOFF OPEN: 27 checks passed and only `slack` is open, on the four lnk_tx rows of the pending list. The lnk_tx output window against tx_clk
+misses at SS, TT and FF after the redesign of the transmit clock branch
+and two more attempts, and core_clk insertion at the latest pin misses
+its 380 ps target. Both stand in [signoff/pending](signoff/pending) with
+their figures and causes, as does the conflict between the APB input
+budget and the locked limit on maximum delays.
 
-**RTL freeze** is declared at commit 27a25ad (the last RTL change, which
-moved the monitor's per-channel counts behind the slice gates for the
-gated share). Any later RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit.
+**Release 1.0.** This commit is release 1.0 of the hand-off. Its views,
+hand-off clock report, constraints with their reasons and integration
+notes come from route-09, which is not signed off.
+
+**RTL freeze** is declared at commit 27a25ad. The only later RTL change
+qualifies the assertions by an unknown reset, and leaves the
+synthesized netlist byte-identical.
 
 The figures below come from the commit and run named in each row. Run
-route-05 is the flow of commit 89c193f built from a clean worktree to
-GDS, judged by ``signoff run signoff/irlc.toml --record`` (whole, both
-modes) and by ``make checks``. Timing figures rest on the SRAM's
-typical-only Liberty view (derated by 10%) and are estimates.
+route-09 is the flow of commit 7c2fc13 built from a clean checkout to
+GDS, through the ECO stage, judged at that commit by
+`signoff run signoff/irlc.toml --record` (whole, both modes,
+[runs/signoff-route-09.txt](runs/signoff-route-09.txt)) and by the
+project's checks (`make checks`, `make equiv-route`, `make check-route`,
+`make scan-shift-final`, `make views-check`). Later commits change
+documents, run records and the pending list's wording only. The picture
+is route-08's layout, which differs from route-09 by eight clock pads.
+Timing figures rest on the SRAM's typical-only Liberty view (derated by
+10%) and are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Outbound and inbound throughput | >= 1,500 Gb/s | 1,505.9 Gb/s each way | RTL 27a25ad, route-05 (bench) |
-| Outbound, inbound latency | <= 6, <= 10 cycles | 4, 8 cycles (fixed) | route-05 (bench) |
-| Channel change | <= 400 cycles | 68 cycles (99 at most) | route-05 (bench) |
-| Line, branch coverage | >= 90% | 98.9%, 97.1% | route-05 |
-| Setup slack, func SS / TT / FF | >= 0 | -48.3 / -37.4 / -27.9 ps (lnk_tx outputs; all other ends met) | 89c193f, route-05 |
-| Hold slack, func SS / TT / FF | >= 0 | -37.9 (lnk_tx) / +10.4 / +8.9 ps | route-05 |
-| Setup slack, shift SS / TT / FF | >= 0 | +598.7 / +627.7 / +638.0 ps | route-05 |
-| Hold slack, shift SS / TT / FF | >= 0 | +26.0 / +12.5 / +4.5 ps | route-05 |
-| core_clk insertion at SS | <= 380 ps | mean 377.6 ps, latest pin 411.6 ps | route-05, clock report |
-| core_clk insertion at FF | | mean 250.2 ps, latest pin 275.4 ps | route-05, clock report |
-| core_clk skew, SS / FF | <= 60 ps | 50.3 / 45.5 ps after the ECO stage, 112.7 / 83.5 ps before it | eco-01 on the route of 670d93b, clock report |
-| rx_clk at capture, SS | <= 185 ps | 209.7 ps, skew 18.7 ps | route-05, clock report |
-| Regional gates, gated share | >= 16, >= 85% | 32 gates, 86.6% | route-05, clock report of the final netlist |
-| SLVT share | <= 32% | 1.6% of cells | route-05, make checks |
-| Static IR drop | <= 3% | 1.93% VDD, 2.34% VSS | route-05 |
-| Power at TT (estimate) | | 412 mW, 296 mW of it in the SRAMs' Liberty | route-05 |
-| Router and deck DRC violations | 0 | 0 and 0 (antenna: the kit has no rules) | route-05 |
-| LVS | pass | pass (SRAMs as LEF pins) | route-05 |
-| Die, core | | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | route-05 |
-| Utilization | <= 70% | 67.0% (cells, taps, SRAMs) | route-05 |
-| Placed cells | about 85,000 | 106,153 (76,100 synthesized) | route-05 |
-| Scan | 16 chains | 16 chains of 1,106 to 1,182 flops, all shift | route-05, make scan-shift-final |
-| Equivalence, routed netlist and RTL | proved | proved with scan_en low | route-05, make equiv-route |
+| Outbound and inbound throughput | >= 1,500 Gb/s | 1,505.9 Gb/s each way | 7c2fc13, route-09 (bench) |
+| Outbound, inbound latency | <= 6, <= 10 cycles | 4, 8 cycles (fixed) | route-09 (bench) |
+| Channel change, own and mirror | <= 400 cycles | 68 and 58 cycles | route-09 (bench) |
+| Line, branch coverage | >= 90% | 98.9%, 97.1% | route-09 |
+| Mutants | caught | every drawn mutant caught | route-09 |
+| Setup slack, func SS / TT / FF | >= 0 | lnk_tx outputs -6.2 / -17.2 / -20.4 ps; all other ends +13.0 / +130.1 / +187.3 ps | route-09 |
+| Hold slack, func SS / TT / FF | >= 0 | lnk_tx outputs -18.5 ps at SS; all other ends +49.9 / +32.2 / +9.2 ps | route-09 |
+| Setup slack, shift SS / TT / FF | >= 0 | +599.6 / +628.9 / +641.8 ps | route-09 |
+| Hold slack, shift SS / TT / FF | >= 0 | +49.9 / +31.5 / +9.2 ps | route-09 |
+| lnk_tx change after a tx_clk rise | 200 to 340 ps | 181.2 to 336.2 ps at SS, 257.8 to 345.8 ps at FF | route-09, clock report |
+| core_clk insertion at SS | <= 380 ps | latest pin 434.8 ps, mean 404.5 ps | route-09, clock report |
+| core_clk skew, SS / FF | <= 60 ps | 57.3 / 44.7 ps over all flops and SRAM clock pins | route-09, clock report |
+| rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 175.8 ps, skew 6.0 ps | route-09, clock report |
+| Port-register skew to the mean arrival | <= 34 ps | core_clk 29.1 ps, rx_clk 22.2 ps (SS) | route-09 |
+| Regional gates, gated share | >= 16, >= 85% | 32 gates, 86.6% | route-09, clock report of the final netlist |
+| Enables | <= 2 gates, slack >= 0 | 0 cells from the enable flop; least slack 177.6 ps (SS), 119.2 ps hold (FF) | route-09, clock report |
+| SLVT share | <= 32% | 5.7% of cells | route-09, make checks |
+| Static IR drop | <= 3% | 2.12% VDD, 2.55% VSS | route-09 |
+| Power at TT (estimate) | | 419.1 mW | route-09 |
+| Router and deck DRC violations | 0 | 0 and 0 judged; 71,549 markers in 15 rules that stock blocks break too (run record, section 6) | route-09 |
+| LVS | pass | pass (SRAMs as LEF pins) | route-09 |
+| Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | route-09 |
+| Utilization | <= 70% | 67.7% (cells, taps, SRAMs) | route-09, make checks |
+| Placed cells | about 85,000 | 105,811 (76,132 synthesized, 12,147 hold delay) | route-09, make cell-census |
+| Scan | 16 chains | 16 chains of 1,106 to 1,182 flops and 53 lockup latches, all shift and match the chain description | route-09, make scan-shift-final |
+| Equivalence, routed netlist and RTL | proved | proved with scan_en low | route-09, make equiv-route |
+| Hand-off views | read back | every view matches the database | route-09, make views-check |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the RTL at full
-size (N = 8), frozen; the testbench with its behavioural mirror, line
-and branch coverage and mutants, all in CI; synthesis, floorplan, scan
-chains (16, ordered by clock region with a lockup latch at each of the
-53 region changes, shifted in simulation), designed
-clock trunks with regional gates, global and detailed routing with no
-router violation, the GDS; the route check, the equivalence proof of
-the routed netlist against the RTL, the scan shift simulation and the
-early sign-off run in CI; the gated share (86.6%), the SLVT share and
-utilization; sign-off's DRC, LVS, routing, grid, placement, macros,
-clocks, electrical, constraint and gate-level simulation checks.
+Closed: the specification, interface, review table and integration
+notes; the RTL at full size (N = 8), frozen; the testbench with its
+behavioural mirror, line and branch coverage and every drawn mutant
+caught; synthesis, floorplan, scan chains (16, ordered by clock region
+with a lockup latch at each of the 53 region changes, shifted in
+simulation and compared with the chain description), designed clock
+trunks with regional gates and a transmit tree of its own, global and
+detailed routing with no router violation, the ECO stage on the routed
+database, one corner and one mode a session; the GDS and the hand-off
+views with their read-back checks; core_clk and rx_clk skew, rx_clk
+insertion at the capture registers, the gated share and the enables;
+the SLVT share and utilization; setup and hold in both modes at SS, TT
+and FF except the lnk_tx outputs.
 
 Open: the rows of signoff/pending (the lnk_tx output window against
-tx_clk, core_clk insertion at the latest pin, rx_clk insertion at the
-capture registers) and the section "Known weaknesses" below.
+tx_clk, core_clk insertion at the latest pin, and the APB held inputs'
+budget against the locked limit) and the section "Known weaknesses"
+below.
+
+## Integration requirement
+
+tx_clk is core_clk inverted, so a duty-cycle error of core_clk at the
+block's pin moves the lnk_tx change against tx_clk one for one. The
+constraints take core_clk at 50%, and the duty-cycle error must be
+counted in the link budget of each pair of copies (integration notes,
+section 4.4).
 
 ## Building and testing
 
@@ -97,14 +126,14 @@ tool runs each step. The project needs the installed sign-off command
 | `make test` | sign-off lock, design, bench, coverage and mutants checks (the test command) |
 | `make synth floorplan place cts` | synthesis, floorplan with power grid and scan flops, placement with scan chains, clock trees |
 | `make route` | global routing, shift-mode hold repair with both modes loaded, detailed routing |
-| `make eco` | ECO stage on the routed database: early SRAM clock pins padded, hold at their inputs repaired |
+| `make eco` | ECO stage on the routed database, one corner and one mode a session: branch and SRAM clock padding, SS setup given back by delay cells, FF hold repair in both modes |
 | `make final` | final DEF, netlists, SDC and the GDS merged with KLayout, from the ECO stage |
+| `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty at SS, TT and FF in both modes, netlists, SPEF, SDC, scan chain description) and their read-back checks |
 | `make check-route` | constraints, macros, supply, wiring, router violations and slack of the ECO stage |
 | `make equiv-route` | equivalence of the routed netlist with the RTL, scan held off |
-| `make scan-shift`, `make scan-shift-final` | shift through every scan chain of the placed or routed netlist |
+| `make scan-shift`, `make scan-shift-final` | shift through every scan chain of the placed or routed netlist, compared with the chain description |
 | `make checks` | clock report of the routed database, SLVT share, utilization, four-state reset simulation |
-| `make clock-handoff RUN=name` | hand-off clock report of the routed database against its targets, written to scripts/clock_handoff.rst |
-| `make check-clocks-bad` | the clock judge on bad inputs made from the last clock check |
+| `make clock-handoff RUN=name` | the hand-off clock report, [scripts/clock_handoff.rst](scripts/clock_handoff.rst) |
 | `make early`, `make check-floorplan` | early sign-off run and floorplan and scan targets on the placed design |
 | `make signoff` | the level from a clean checkout to GDS, the whole sign-off run and the project's checks |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -112,36 +141,58 @@ tool runs each step. The project needs the installed sign-off command
 `.ci/run` runs the test command, the bad inputs of the route check, the
 flow at full size through detailed routing and the ECO stage, the route
 check, the equivalence proof of the routed netlist, the scan shift
-simulation, the early sign-off run and the floorplan check. On a fresh clone of
-4393c2e it passed every step in about 18 minutes (test 206 s, flow
-392 s, equivalence 123 s, scan shift 203 s, early run 149 s). build/
-may be a link to a cache folder; every result rebuilds from the
-committed files.
+simulation, the hand-off views with their checks and bad inputs, the
+early sign-off run and the floorplan check. On a fresh clone of 7c2fc13 it passed all twelve steps in about 29 minutes with THREADS=6 (test 191 s, flow 510 s, ECO 75 s, views and their checks 369 s, equivalence 108 s, scan shift 342 s, early run 142 s). build/ may be a link
+to a cache folder; every result rebuilds from the committed files.
 
 ## Known weaknesses
 
-- The lnk_tx output window cannot be met at SS with any tx_clk chain
-  of the kit's cells on this layout: setup and hold slack together are
-  about -30 ps there (runs/14_tx_window.rst).
-- The ECO stage pads early SRAM clock pins at SS. A pin whose lead comes
-  mostly from wire stays early at FF (18.8 ps at one SRAM in eco-01),
-  and SRAM pins that arrive late are not changed
-  (run record SRAM clock pins padded on the routed database).
+- The lnk_tx window is not met: the sum of setup and hold slack at SS
+  is -24.7 ps in route-09. The 5% derates on the unshared register
+  branch and tx_clk chain, the root's rise-to-fall offset and the
+  output registers' spread take more than the window (run records on
+  the transmit clock branch and on the one-corner ECO sessions).
+- core_clk insertion is 434.8 ps at the latest pin at SS against 380 ps.
+  The slice regions hold the monitor's counts, which are placed up to
+  300 um from their slice, so each regional tree is long. Trees built
+  by place in place of the tree builder lowered the mean by 47 ps on
+  placement wires but left those far registers at up to 457 ps, and
+  were not kept (run record on the one-corner ECO sessions).
+- The port paths' reference register is chosen at the mean clock
+  arrival when the constraints are read, so any change of the clock
+  tree can move their slack by some 20 ps. The ECO stage measures them
+  one corner a session after its last clock change, and the least setup slack
+  at SS is 13.0 ps in route-09.
+- The route stages repair hold with both corners loaded and leave more
+  delay cells on the fabric inputs than FF alone needs (4,016 cells).
+  The ECO stage gives delay back only where SS setup is short.
 - The APB address, data and direction crossings are of the scheme
   "other" at sign-off, taken on their reason, and the testbench checks
   in every access that the bus holds them until pready. Timed on
   apb_clk they pass the crossing check as qualified, but their bound
-  then exceeds the 0.68 ns limit on maximum delays, because they reach
-  core_clk with no apb_clk register (run record APB held inputs).
-- The protocol models' last run on the committed files and the
-  moved-frame restart rule (reached only by the bench's restart_odd
-  run) are as listed in doc/verification.rst.
-- Four mutants survive (doc/verification.rst); the RTL's assertions
-  fire at the first clock edge of a four-state start, before reset
-  settles, so the reset simulation turns them on only after reset.
-- Two-state scan simulation without cell delays, in which half of the
-  regional gates are 100 ps late and the rx_clk and apb_clk trees have
-  no skew, so the lockup latches there rest on timing analysis.
+  then exceeds the locked 0.68 ns limit on maximum delays (pending row
+  apb_held_inputs, run record APB held inputs).
+- The protocol models show that a count difference of exactly half the
+  range, taken as behind, can stall delivery at small size; the inbound
+  slice treats a difference of 128 so, and whether the RTL can reach it
+  is not shown (irlc Verification).
+- The models' stale_train counterexample (a side that takes sideband
+  messages sent before its own reset) has a fix, ignoring the sideband
+  after a reset until the far side has seen it, that is in neither the
+  specification nor the RTL (irlc Verification).
+- A two-state bench start from random register values can fire an
+  assertion at time zero when the reset register starts low; sign-off
+  starts from all ones and does not see it.
+- Sign-off's RTL-to-netlist check rests 131 of its 62,533 compare points
+  (syndrome bits of the receive lanes) on 20,000 random cycles rather
+  than a proof; the layout's own equivalence proof covers them.
+- Sign-off's DRC deck ran on 75 of the die's 372 windows, so the
+  marker counts are those of that draw.
+- The scan shift simulation is two-state; the lockup latches of the
+  rx_clk and apb_clk chains rest on timing analysis.
+- The Liberty views leave the 5% derate out of the clock-to-output arcs
+  and drop the exceptions that use -to or -through (integration notes,
+  section 3.5).
 
 ## Layout of the repository
 
@@ -153,7 +204,7 @@ committed files.
 | tests/ | unit testbenches, bad inputs of the project's checks |
 | constraints/ | SDC of the functional and shift modes |
 | flow/, tools/ | layout flow, tool names, synthesis and equivalence scripts |
-| scripts/ | floorplan, route, clock, SLVT, utilization and scan checks |
+| scripts/ | floorplan, route, clock, SLVT, utilization, views and scan checks |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | table of runs, sign-off figures and run records |
-| doc/ | specification, interface, review, verification |
+| doc/ | specification, interface, integration notes, review, verification |
