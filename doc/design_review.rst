@@ -194,7 +194,7 @@ T-4     A root halfway up the block is not halfway    low       The root stands 
 
 The sign-off runs and a reading of the routed design found the cases
 below. The table gives each fix and the run that covers it. Figures of
-route-08 come from its clock report and its whole sign-off run.
+route-09 come from its clock report and its whole sign-off run.
 
 ======  ============================================  ========  ==============================================  ==============================================
 Item    Failing case                                  Severity  Fix                                             Covered by

@@ -944,10 +944,11 @@ pending list does not hold, and lnk_tx_window at both corners. The
 latest core_clk pin of the ECO stage is in outbound slice 4. The figures
 rest on the SRAM's typical-only view and are estimates.
 
-The committed report, scripts/clock_handoff.rst, is that of route-08's
+The committed report, scripts/clock_handoff.rst, is that of route-09's
 ECO stage. It lists three misses, all in the pending list: core_clk
 insertion (434.8 ps at SS) and the lnk_tx window at SS and FF. Skew is
-57.3 ps at SS and 44.7 ps at FF.
+57.3 ps at SS and 44.7 ps at FF, and the capture registers reach 175.8
+ps at SS.
 
 12 Equivalence checking
 =======================
@@ -1372,9 +1373,10 @@ stage.
 13.4 Scan ports in the functional mode
 --------------------------------------
 
-The functional constraints time scan_in and scan_out over 7 core
+The functional constraints time scan_in and scan_out over 8 core
 periods with hold at the launch edge, since scan_en is low in that
-mode. The testbench fails any run in which scan_en is not low at a
+mode. Over 7 periods the chain heads' FF hold delay did not fit their
+SS setup (run eco-02, run record on the one-corner ECO sessions). The testbench fails any run in which scan_en is not low at a
 rising core_clk edge, and the shift simulation shows that SI is not
 taken while scan_en is low. The sign-off groups lock, design and bench
 passed with the check in place (14 of 14 bench items). On a copy of the
