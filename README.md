@@ -15,7 +15,7 @@ drain-then-reroute handshake over an 8-bit sideband, without losing,
 duplicating or reordering a flit. It is one flat ASAP7 block with 32
 SRAM macros.
 
-![Routed layout, run route-08](runs/route-08.png)
+![Routed layout, run route-09](runs/route-09.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -51,8 +51,7 @@ GDS, through the ECO stage, judged at that commit by
 [runs/signoff-route-09.txt](runs/signoff-route-09.txt)) and by the
 project's checks (`make checks`, `make equiv-route`, `make check-route`,
 `make scan-shift-final`, `make views-check`). Later commits change
-documents, run records and the pending list's wording only. The picture
-is route-08's layout, which differs from route-09 by eight clock pads.
+documents, run records and the pending list's wording only.
 Timing figures rest on the SRAM's typical-only Liberty view (derated by
 10%) and are estimates.
 
