@@ -15,10 +15,12 @@ It runs on core_clk at 1.47 GHz (680 ps) and holds 32 SRAM macros.
 The block is not signed off, and the misses that integration must know
 stand in section 8. Every figure below names the run that made it, as
 the run table and run records of the repository give it. The current
-layout is route-08, the flow of commit 12735df (RTL 27a25ad) built from
-a clean checkout through the ECO stage. The last whole sign-off run ran
-on it and failed on the lnk_tx window and on the skew of the rx_clk
-port registers (section 9). Timing and power figures rest on the SRAM's
+layout is route-09, the flow of commit 7c2fc13 built from a clean
+checkout through the ECO stage. Its RTL is that of 27a25ad with
+reset-qualified assertions added, which leave the netlist unchanged.
+The last whole sign-off run ran on it and ended SIGNOFF OPEN, with slack
+open only on the lnk_tx window, which the pending list holds
+(section 9). Timing and power figures rest on the SRAM's
 typical-only Liberty view, which the kit provides for a stand-in macro,
 and are estimates.
 
@@ -62,7 +64,7 @@ insertion of section 4.2 as latency.
 
 The table lists every exception of the two files, with the paths that
 it covers, its reason as the file's comment gives it, and the test,
-assertion or check that stands behind it. route-08 ran with every
+assertion or check that stands behind it. route-09 ran with every
 exception of the table. Runs before eco-03 timed X-3 and X-4 over 7 core
 periods, and route-05 ran without X-8.
 
@@ -96,7 +98,7 @@ X-4    func   Multicycle, setup 8 and hold 7, to            scan_en is low, so s
               flop of each chain, an ungated flop of the
               south band, to its port.
 X-5    func   Maximum delay of 680 ps without clock         Resets are asserted at once and released      Sign-off's crossing check (schemes reset and
-              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser), 10 of 10 items in route-08. The
+              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser), 10 of 10 items in route-09. The
               apb_rst_n and droop_alarm[3:0]. The paths to  alarms enter through 2-flop synchronizers.    testbench's resets run (each reset alone at its
               the first stages of the core_clk, rx_clk and  Each keeps a bound of one core period to its  minimum length in mid-traffic, both together, in
               apb_clk reset synchronizers and of the        first stage and has no hold relation to any   every apb_clk cycle of a write). The four-state
@@ -107,43 +109,43 @@ X-6    func   Maximum delay of 680 ps without clock         The core samples the
               latency, and no hold check, from apb_pwrite,  only after the synchronized request, and the  every access of all nine runs, seen to fail on the
               apb_paddr[11:0] and apb_pwdata[31:0] to the   bus holds them from the setup phase until     probes held_data, held_glitch and held_psel.
               core_clk registers u_apb.write_q, address_q   pready. They are not timed on apb_clk,        Sign-off lists the crossing under the scheme other
-              and write_data_q.                             because a maximum delay counts the 4.5 ns     with this reason and does not verify it (route-08,
+              and write_data_q.                             because a maximum delay counts the 4.5 ns     with this reason and does not verify it (route-09,
                                                             input delay.                                  irlc Design Review, S-1). The first half apb_clk
                                                                                                           cycle of an access is not checked (irlc
                                                                                                           Verification, 8).
 X-7    func   Maximum delay of 680 ps without clock         rx_clk is mesochronous with an unknown        Sign-off's crossing check (the entries as qualified
               latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    behind the synchronized Gray pointer, the pointer as
-              core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       synchroniser), route-08. Every bench run sets the
+              core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       synchroniser), route-09. Every bench run sets the
               eight lanes and of the sideband, and the                                                    mirror's clock to a phase drawn by the seed, and the
               Gray write pointer into its synchronizer.                                                   workload run checks one inbound latency for every
                                                                                                           flit.
 X-8    func   Maximum delay of 680 ps without clock         The only such paths are the scan links that   Run record "Scan chains by clock region, with lockup
               latency, and no hold check, from core_clk to  open the rx_clk chains, each launched by a    latches", section 2 (shift-02). The crossing check
-              rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             of route-08 passed with no unlisted crossing, and
+              rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             of route-09 passed with no unlisted crossing, and
               the rx_clk chains.                                                                          its structure check listed the 53 latches. The shift
                                                                                                           simulation checks each latch's kind and clock
                                                                                                           (route-06).
 X-9    func   Maximum delay of 680 ps without clock         apb_clk is asynchronous to core_clk. Writes   Sign-off's crossing check (request and acknowledge
               latency, and no hold check, both ways         and reads cross by request and acknowledge    as synchronisers, read data and error as qualified),
-              between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  route-08. The testbench's register bus check in
+              between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  route-09. The testbench's register bus check in
               acknowledge, core-ready level, read data and  stable while the request is up.               every run, and the resets run with apb_rst_n in each
               error of the register bus.                                                                  of 12 and rst_n in each of 10 apb_clk cycles of a
                                                                                                           write.
 X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of the routed netlist with both
-              The same pins as X-2.                         holds every regional gate open.               high, 16 of 16 chains (route-06). Shift setup and
-                                                                                                          hold met at SS, TT and FF in route-08.
+              The same pins as X-2.                         holds every regional gate open.               high, 16 of 16 chains (route-09). Shift setup and
+                                                                                                          hold met at SS, TT and FF in route-09.
 X-11   shift  Case analysis, rx_clk 0 and apb_clk 0. The    The muxes deselect the functional clocks in   The shift simulation holds both low. A running
               unselected inputs of the two test muxes.      this mode, and the tester holds apb_clk low.  rx_clk in shift was neither simulated nor timed
                                                             At the chip rx_clk is the mirror's tx_clk,    (section 6).
                                                             which runs while the mirror shifts. It
                                                             reaches only the mux and is not timed.
-X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Shift timing in route-08. The crossing check does
+X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Shift timing in route-09. The crossing check does
                                                                                                           not search the shift mode.
 =====  =====  ============================================  ============================================  ====================================================
 
 Sign-off's exceptions check, which asks for a comment at every
 exception and fails one that matches no path, its sdc check and its
-constrained check passed in route-08. That run counted 23 exceptions
+constrained check passed in route-09. That run counted 23 exceptions
 and 2,518 excepted endpoints. The check leaves the multicycle paths of
 X-3 and X-4 to the project's assertion, which the testbench gives.
 
@@ -193,10 +195,11 @@ The channel order runs from south to north, and in every stripe the
 outbound pins of each edge sit below the inbound ones. Every figure
 of this table is fixed by the floorplan script and its settings.
 
-route-08 holds 105,802 placed cells besides the taps, 12,147 of them
-hold delay cells (``make cell-census``). Its utilization is 67.7% of
-the core (``make check-utilization``), and 5.7% of its cells are SLVT
-(``make check-vt``), against the specification's limit of 32%.
+route-09 holds 105,811 placed cells besides the taps, among them
+12,147 hold delay cells and 1,714 clock tree cells (``make
+cell-census``). Its utilization is 67.7% of the core (``make
+check-utilization``), and 5.7% of its cells are SLVT (``make
+check-vt``), against the specification's limit of 32%.
 
 2.2 Orientations
 ----------------
@@ -310,7 +313,7 @@ M8 and M9 carry supply alone, and signals use M1 to M7.
 3.3 Static drop and its supply assumption
 -----------------------------------------
 
-Sign-off's IR check of route-08 gave the static drop below at TT
+Sign-off's IR check of route-09 gave the static drop below at TT
 (0.7 V), against the specification's 3%. It feeds each net with an
 ideal supply over its pin shapes on M9 (30 for VDD, 33 for VSS) and
 draws the power of section 7, 419 mW.
@@ -380,10 +383,10 @@ irlc.scan              scan chains traced through the routed database
 
 The SRAM cells stay empty in the GDS, because the kit gives no layout
 for its stand-in macro, and LVS compares them at their LEF pins. For
-route-08, ``make views-check`` read every view back against the
+route-09, ``make views-check`` read every view back against the
 database and found them equal, with every port slack of the six timing
-models within 2 ps of the database's, and ``make views-check-bad``
-named each of its faults.
+models within 2 ps of the database's. ``make views-check-bad`` was not
+run again on route-09, and on route-08 it named each of its faults.
 
 A chip-level timer that reads the Liberty views must allow for three
 things (irlc Verification, 14.3). The clock-to-output arcs leave out
@@ -429,9 +432,13 @@ Every branch below a tap is padded at SS to the slowest, and the SRAM
 clock pins hang on their region's tree. The ECO stage then pads early
 branches on the routed database until core_clk skew is within 58 ps,
 and an early SRAM clock pin where one buffer keeps it under its
-region's mean and the latest pin. route-08 needed no pad, and 13 of its
-SRAM clock pins stay 10 to 14 ps before their region's mean (run record
-"One-corner ECO sessions and the closure layout route-08").
+region's mean and the latest pin. It also adds one pad buffer to the
+capture buffer of each stripe's rx_clk branch, because the lnk_rx port
+budget refers to the mean arrival of all rx_clk registers (section
+4.2). In route-09 the ECO stage placed no core_clk pad and one capture
+pad in each of the 8 stripes, and 14 SRAM clock pins on 7 SRAMs stay
+10.0 to 14.3 ps before their region's mean (run record "One-corner ECO
+sessions and the closure layouts route-08 and route-09", section 6).
 
 4.2 Insertion and skew
 ----------------------
@@ -440,7 +447,7 @@ The fabric router on the west edge sees core_clk through the fabric
 port registers. Their port delays are referred to the mean core_clk
 arrival, so the fabric router's own clock must reach its registers with
 that insertion. The table gives insertion and skew from the hand-off
-clock report of route-08's ECO stage (irlc Clock Hand-off), in ps.
+clock report of route-09's ECO stage (irlc Clock Hand-off), in ps.
 Latency is the midpoint of the early and late arrival with the
 functional derates. core_clk is read over every flop and SRAM clock
 pin (13,037 pins), and rx_clk over the 1,104 capture registers.
@@ -452,9 +459,9 @@ core_clk mean insertion                 404.5     270.7
 core_clk latest pin                     434.8     295.9     380 at SS
 core_clk skew over all pins             57.3      44.7      60
 core_clk skew, largest in a region      47.8      34.8      60
-rx_clk mean insertion at capture        155.0     102.2
-rx_clk latest capture register          156.8     104.0     185 at SS
-rx_clk skew at capture                  4.8       5.0       60
+rx_clk mean insertion at capture        173.5     112.9
+rx_clk latest capture register          175.8     114.7     185 at SS
+rx_clk skew at capture                  6.0       5.4       60
 ======================================  ========  ========  ==============
 
 The latest core_clk pin misses the target (section 8). The largest
@@ -464,19 +471,35 @@ with no logic between, and 11,240 of the 12,973 core_clk flops (86.6%)
 behind them. The least enable setup slack is 177.6 ps at SS (receive
 lane 5), and the least enable hold slack 119.2 ps at FF (outbound slice
 1). For comparison, route-05, which had no ECO stage, read 411.6 ps at
-the latest pin and 112.7 ps of skew at SS.
+the latest pin and 112.7 ps of skew at SS. The clock report does not
+cover the apb_clk tree.
 
-Sign-off's clocks check of route-08 passed 15 of 16 items and failed
-the skew of the rx_clk port registers at SS. It compares each port
-register's arrival with the mean that it takes for the clock, 191.8 ps
-for rx_clk at SS, and the lnk_rx capture registers arrive up to 37.9 ps
-before it (153.9 ps at g_ch[3].u_rx_lane.capture[8]), against its limit
-of 34 ps, with 755 of the 1,104 registers over. The same figure is
-30.4 ps at TT and 26.6 ps at FF, and the core_clk port registers stay
-within 29.1 ps at SS. The capture registers hang on a branch of their
-own in each stripe (section 4.1). This miss is not in the pending list
-(section 8), and its cause has not been analysed.
-The apb_clk tree is not reported.
+Sign-off's clocks check of route-09 passed 16 of 16 items. It compares
+each port register's clock arrival with the mean arrival of the
+clock's registers. The table gives the largest difference at each
+corner of the functional mode, in ps, with the check's limit.
+
+=========  ========  ========  ========  ========  ===============================
+Clock      SS        TT        FF        Limit     Port registers
+=========  ========  ========  ========  ========  ===============================
+core_clk   29.1      25.3      28.2      34        3,225 fabric port registers
+rx_clk     22.2      18.7      17.2      34        1,104 lnk_rx capture registers
+apb_clk    0.7       0.3       0.4       500       37 register bus port registers
+=========  ========  ========  ========  ========  ===============================
+
+The capture registers hang on a branch of their own in each stripe, on
+short leaves for their 185 ps insertion budget, so they arrive before
+the mean of all rx_clk registers, 193.9 ps at SS. In route-08, before
+the capture pad, the worst (g_ch[3].u_rx_lane.capture[8]) was 37.9 ps
+early at SS, 755 of the 1,104 registers were over 34 ps, and that run
+failed the clocks check. A pad in the clock stage placed nothing,
+because placement wires read the capture registers about 20 ps later
+than the routed ones and left no room under 185 ps. The ECO stage
+therefore places the pad on the routed wires. In route-09 the same
+register is 22.2 ps early (171.7 ps at SS), and the latest capture
+register stays at 175.8 ps, 9.2 ps under its budget (run record
+"One-corner ECO sessions and the closure layouts route-08 and
+route-09", section 6).
 
 4.3 Link window at the pins
 ---------------------------
@@ -484,7 +507,7 @@ The apb_clk tree is not reported.
 The mirror sees this block through the lnk_tx and tx_clk pins. Each
 lnk_tx output must change 200 to 340 ps after each tx_clk rise at the
 pins, and the block needs the same window on lnk_rx against rx_clk. The
-table gives what route-08 reads on the lnk_tx side, in ps, with
+table gives what route-09 reads on the lnk_tx side, in ps, with
 route-05 for comparison from before the transmit branch was redesigned.
 The change times come from the hand-off clock report of the ECO stage,
 the slacks from the whole sign-off run.
@@ -492,18 +515,20 @@ the slacks from the whole sign-off run.
 ====================================  ===============  ===============  ===============
 Figure                                SS               TT               FF
 ====================================  ===============  ===============  ===============
-Change after tx_clk rise, route-08    181.2 to 336.2   not read         257.8 to 345.8
-Setup slack, route-08                 -6.2             -17.2            -20.4
-Hold slack, route-08                  -18.5            met              met
+Change after tx_clk rise, route-09    181.2 to 336.2   not read         257.8 to 345.8
+Setup slack, route-09                 -6.2             -17.2            -20.4
+Hold slack, route-09                  -18.5            met              met
 Change after tx_clk rise, route-05    164.7 to 376.3   not read         236.3 to 352.0
 Setup and hold slack, route-05        -48.3 and -37.9  -37.4 and met    -27.9 and met
 ====================================  ===============  ===============  ===============
 
-In route-08 the setup miss at SS lies at one end (lnk_tx_data[1081]),
-while 325 of the 2,203 ends miss at TT and 1,096 at FF, and 929 ends
-miss hold at SS, the worst at lnk_tx_sb[6]. Setup and hold slack at SS
-add up to -24.7 ps. The 1,104 output registers stay within 20.9 ps of
-each other at SS and 13.3 ps at FF. The 5% derates on the unshared
+In route-09 the setup miss at SS lies at one end (lnk_tx_data[1081]),
+while 325 of the 2,203 ends miss at TT and 1,096 at FF, and 930 ends
+miss hold at SS, the worst at lnk_tx_sb[6]. route-08 read the same
+window and slacks, with 929 ends missing hold. The capture pads of
+route-09 stand on the rx_clk tree and leave the transmit side as it
+was. Setup and hold slack at SS add up to -24.7 ps. The 1,104 output
+registers stay within 20.9 ps of each other at SS and 13.3 ps at FF. The 5% derates on the unshared
 register branch and tx_clk chain, the rise-to-fall offset at the
 transmit root and that spread take more than the window. The window is
 not met, and the redesigned transmit branch and two more attempts did
@@ -631,7 +656,7 @@ links between clock regions. Every link runs from QN to the next SI,
 so a chain of odd length delivers its bits inverted. Placement writes
 the chain file that gives each chain's order, and the hand-off views
 carry the chains traced through the routed database (section 3.5). The
-table gives the chains of route-08 from its chain file.
+table gives the chains of route-09 from its chain file.
 
 =====================  ======  ==============  ======================================
 Chains                 Count   Flops a chain   Clock regions
@@ -655,11 +680,13 @@ before the first edge of a shift. scan_in and scan_out have 0 to 4.5 ns
 of input and output delay against the mean core_clk arrival at 10 ns.
 In the functional mode the same ports keep the 4.5 ns budget and are
 timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
-and X-4). In route-08's whole sign-off run the shift mode met setup
-with at least 599.6 ps and hold with 5.2 ps at FF, the worst hold at
-the fabric input fab_in_data[869]. scan_en reaches 18,567 pins through a
-placed tree of five levels. Its worst slew was 145.5 ps at SS on the
-routed layout of flow 5057026.
+and X-4). In route-09's whole sign-off run the shift mode met setup
+with at least 599.6 ps (at SS) and hold with at least 9.2 ps (at FF,
+from g_ch[5].u_rx_lane.out_data[31] to g_ch[5].u_ib_slice.i4_data[31]).
+In route-09 all 16 chains shifted in the simulation of the routed
+netlist and matched the chain description of the views. scan_en
+reaches 18,567 pins through a placed tree of five levels. Its worst
+slew was 145.5 ps at SS on the routed layout of flow 5057026.
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
 shift when the mirror shifts too. The test mux then selects core_clk
@@ -673,7 +700,7 @@ timed, and no test patterns have been generated.
 7 Power
 =======
 
-Sign-off's power check of route-08 gave the figures below, at TT, from
+Sign-off's power check of route-09 gave the figures below, at TT, from
 the activity of the testbench's workload run (every channel at full
 rate both ways, 3,358 ns) on the final netlist with extracted wires.
 The activity comes from a run without cell delays, so glitch power is
@@ -702,18 +729,19 @@ view and must be replaced by the real memory's.
 
 The table gives every miss that integration must know, from the
 pending list, the whole sign-off run, the README and the run records,
-with its latest figure. The first three stand in the pending list.
+with its latest figure. The first three stand in the pending list,
+the lnk_tx window under its two slack rows and its own row.
 
 ======================  ===============================================  ==================================================
 Miss                    Figure and run                                   Cause and state
 ======================  ===============================================  ==================================================
 lnk_tx window           change 181.2 to 336.2 ps after a tx_clk rise at  the 5% derates on the unshared register branch and
-                        SS and 257.8 to 345.8 ps at FF (route-08 clock   tx_clk chain, the rise-to-fall offset at the
+                        SS and 257.8 to 345.8 ps at FF (route-09 clock   tx_clk chain, the rise-to-fall offset at the
                         report). Setup -6.2, -17.2 and -20.4 ps at SS,   transmit root and the output registers' spread
-                        TT and FF, hold -18.5 ps at SS (route-08 whole   take more than the window (section 4.3). Pending
+                        TT and FF, hold -18.5 ps at SS (route-09 whole   take more than the window (section 4.3). Pending
                         run)                                             after the redesign and two more attempts
 core_clk insertion      latest pin 434.8 ps at SS, mean 404.5 ps,        every branch is padded to the slowest, an outbound
-                        against 380 ps (route-08 clock report)           slice whose tree below its gate spans several
+                        against 380 ps (route-09 clock report)           slice whose tree below its gate spans several
                                                                          stripes. Pending. Region bounds overflowed global
                                                                          routing, and trees grouped by place were tried and
                                                                          not kept
@@ -723,10 +751,6 @@ APB held inputs         the specification's 4.5 ns input delay on        timed o
                                                                          bound of X-6 under the scheme other, not verified
                                                                          by sign-off, and rest on the bus holding them
                                                                          (section 5.3). Pending
-rx_clk port registers   skew 37.9 ps at SS against the clocks check's    the capture registers arrive up to 37.9 ps before
-                        34 ps, 755 of 1,104 capture registers over       the mean rx_clk arrival that the check takes
-                        (route-08 whole run)                             (section 4.2). Not in the pending list, and its
-                                                                         cause has not been analysed
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
                                                                          real macro must replace it
@@ -736,35 +760,39 @@ Link pair               window of one copy against the lnk_rx slack of   not com
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
 Liberty views           clock-to-output arcs without the 5% derate, no   the top must set the derates (section 3.5)
                         exceptions given with -to or -through
-Sign-off                SIGNOFF FAIL in route-08 (section 9)             clocks failed on the row above, and slack stayed
-                                                                         open on the pending lnk_tx rows
+Sign-off                SIGNOFF OPEN in route-09 (section 9)             slack open on the pending lnk_tx rows, every other
+                                                                         check passed or did not apply
 ======================  ===============================================  ==================================================
 
-The README's section Known weaknesses lists the remaining weaknesses of
-verification, among them the surviving mutants and a scan shift
-simulation without cell delays. route-08's mutants check passed its
-bars with three survivors (section 9).
+route-08 also missed the skew of the rx_clk port registers, 37.9 ps
+at SS against the clocks check's 34 ps. The capture pads of the ECO
+stage mended it, and route-09 reads 22.2 ps (section 4.2).
 
-9 Sign-off run route-08
+The README's section Known weaknesses lists the remaining weaknesses of
+verification, among them a scan shift simulation without cell delays.
+route-09's mutants check caught every mutant that it drew (section 9).
+
+9 Sign-off run route-09
 =======================
 
-``signoff run signoff/irlc.toml --record`` ran on route-08 and ended
-with SIGNOFF FAIL. Of its checks 26 passed, clocks failed, slack stayed
-open on the four lnk_tx rows that the pending list holds, and frozen,
-antenna, rebuilt, levels, faults and record did not apply, the antenna
-check because the kit has no antenna rules. The table gives the checks
-that integration reads, from the run's log and report folder.
+``signoff run signoff/irlc.toml --record`` ran on route-09 in 53
+minutes and ended with SIGNOFF OPEN, so the block is not signed off. Of
+its checks 27 passed, slack stayed open on the four lnk_tx rows that
+the pending list holds, and frozen, antenna, rebuilt, levels, faults
+and record did not apply, the antenna check because the kit has no
+antenna rules. The table gives the checks that integration reads, from
+the run's log and report.
 
 ============  ==============  ========================================================
 Check         Items           Result
 ============  ==============  ========================================================
 slack         38 of 42        the four lnk_tx rows fail (section 4.3). Elsewhere the
                               least setup slack is +13.0 ps at SS and the least hold
-                              slack +7.8 ps at FF in the functional mode, and +599.6
-                              ps and +5.2 ps in the shift mode
-clocks        15 of 16        fails the skew of the rx_clk port registers at SS, 37.9
-                              ps against 34 ps (section 4.2). Clock slew 27.3 ps at
-                              most at TT, against 60 ps
+                              slack +9.2 ps at FF in the functional mode, and +599.6
+                              ps and +9.2 ps in the shift mode
+clocks        16 of 16        port register skew at most 29.1 ps on core_clk and 22.2
+                              ps on rx_clk, against 34 ps (section 4.2). Clock slew
+                              27.3 ps at most at TT, against 60 ps
 crossings     10 of 10        4,511 crossings, each of a listed scheme. The APB held
                               inputs (X-6) are listed under the scheme other and not
                               verified, and the shift mode is not searched
@@ -778,9 +806,11 @@ electrical    13 of 13        worst slew 297.7 ps against 320 ps, worst load 12.
                               against 23.04 fF
 power         5 of 5          419.1 mW at TT (section 7)
 ir            2 of 2          2.12% on VDD and 2.55% on VSS (section 3.3)
+routing       6 of 6          no open over 110,184 signal nets, no router violation,
+                              1,150,771 um of wire on M2 to M7
 drc           3 of 3          no judged violation. GDS and database agree on every
                               wire and cell
-lvs           7 of 7          no short, no open over 110,177 nets, every one of 4,424
+lvs           7 of 7          no short, no open over 110,186 nets, every one of 4,424
                               ports labelled. The kit has no LVS deck, so the metal
                               and vias were traced to the cells' pins and no device
                               was extracted, and the SRAMs were taken at their LEF
@@ -788,16 +818,16 @@ lvs           7 of 7          no short, no open over 110,177 nets, every one of 
 equiv, rtl    6 of 6, 7 of 7  compared with scan_en at 0 and without scan_out. In the
                               rtl check 131 of 62,533 compare points rest on 20,000
                               random cycles, not a proof
+coverage      3 of 3          98.9% of lines and 97.1% of branches
 goals         7 of 7          1,505.9 Gb/s each way, latency 4 cycles outbound and 8
                               inbound, channel change in 68 cycles (58 at the mirror)
-mutants       2 of 2          28 of 30 caught in the full set, with 2 more proved
-                              equivalent, and 19 of 20 in the control set, with 1 more
-                              proved equivalent. Mutants 11 and 23 of the full set and
-                              99 of the control set survive
+mutants       2 of 2          30 of 30 caught in the full set, with 2 more proved
+                              equivalent, and 20 of 20 in the control set, with 1 more
+                              proved equivalent
 ============  ==============  ========================================================
 
 The DRC deck ran on 75 of the die's 372 windows, which its seed draws.
-There it found 71,551 markers in 15 rules that stock blocks break too,
+There it found 71,549 markers in 15 rules that stock blocks break too,
 and the check does not judge them. The table gives the markers by rule.
 
 =================  ========
@@ -810,7 +840,7 @@ V6.M7.AUX.2        6,742
 LIG.S.4-5          4,465
 M1.S.2             4,425
 V2.M3.AUX.2        4,002
-M4.S.5             2,936
+M4.S.5             2,934
 M5.S.5             1,210
 M4.S.3             38
 LIG.LISD.S.7       36
@@ -822,3 +852,20 @@ LIG.SDT.S.8        6
 
 route-05 left 68,949 such markers unjudged. The other 297 windows
 were not checked.
+
+The ECO stage's own timing of route-09, which loads one corner at a
+time, read the slacks below in ps. They differ from sign-off's by up to
+12 ps, and the table gives them only to relate the flow's reports to
+the run above.
+
+======================  ========  ========  ========
+Slack                   SS        TT        FF
+======================  ========  ========  ========
+Functional setup        +3.8      +118.2    +184.2
+Functional hold         +50.3     +29.3     +17.6
+Shift hold              +46.1     +30.4     +6.3
+======================  ========  ========  ========
+
+route-08, the layout before the capture pads, ended its whole run with
+SIGNOFF FAIL, because the clocks check failed on the skew of the rx_clk
+port registers (section 4.2) beside the same open lnk_tx rows.
