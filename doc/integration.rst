@@ -432,13 +432,13 @@ Every branch below a tap is padded at SS to the slowest, and the SRAM
 clock pins hang on their region's tree. The ECO stage then pads early
 branches on the routed database until core_clk skew is within 58 ps,
 and an early SRAM clock pin where one buffer keeps it under its
-region's mean and the latest pin. It also adds one pad buffer to the
-capture buffer of each stripe's rx_clk branch, because the lnk_rx port
-budget refers to the mean arrival of all rx_clk registers (section
-4.2). In route-09 the ECO stage placed no core_clk pad and one capture
-pad in each of the 8 stripes, and 14 SRAM clock pins on 7 SRAMs stay
-10.0 to 14.3 ps before their region's mean (run record "One-corner ECO
-sessions and the closure layouts route-08 and route-09", section 6).
+region's mean and the latest pin. It also pads the rx_clk capture
+buffer of each stripe with one buffer, because the lnk_rx port budget
+refers to the mean arrival of all rx_clk registers (section 4.2). In
+route-09 the ECO stage placed no core_clk pad and one capture pad in
+each of the 8 stripes, and 14 SRAM clock pins on 7 SRAMs stay 10.0 to
+14.3 ps before their region's mean (run record "One-corner ECO sessions
+and the closure layouts route-08 and route-09", section 6).
 
 4.2 Insertion and skew
 ----------------------
