@@ -766,7 +766,8 @@ Sign-off                SIGNOFF OPEN in route-09 (section 9)             slack o
 
 route-08 also missed the skew of the rx_clk port registers, 37.9 ps
 at SS against the clocks check's 34 ps. The capture pads of the ECO
-stage mended it, and route-09 reads 22.2 ps (section 4.2).
+stage mended it, and route-09 reads 22.2 ps (section 4.2, and irlc
+Design Review, item C-8).
 
 The README's section Known weaknesses lists the remaining weaknesses of
 verification, among them a scan shift simulation without cell delays.
