@@ -685,8 +685,10 @@ with at least 599.6 ps (at SS) and hold with at least 9.2 ps (at FF,
 from g_ch[5].u_rx_lane.out_data[31] to g_ch[5].u_ib_slice.i4_data[31]).
 In route-09 all 16 chains shifted in the simulation of the routed
 netlist and matched the chain description of the views. scan_en
-reaches 18,567 pins through a placed tree of five levels. Its worst
-slew was 145.5 ps at SS on the routed layout of flow 5057026.
+reaches every scan flop and regional gate through a tree of 1,211
+buffers, 14 cells deep from the port at most, whose worst slew is 90.6
+ps at SS (at g_ch[1].u_tx_lane.lnk_word[3], route-09, as the shift
+simulation's netlist writer reads it from the routed database).
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
 shift when the mirror shifts too. The test mux then selects core_clk
