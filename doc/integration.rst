@@ -687,8 +687,9 @@ In route-09 all 16 chains shifted in the simulation of the routed
 netlist and matched the chain description of the views. scan_en
 reaches every scan flop and regional gate through a tree of 1,211
 buffers, 14 cells deep from the port at most, whose worst slew is 90.6
-ps at SS (at g_ch[1].u_tx_lane.lnk_word[3], route-09, as the shift
-simulation's netlist writer reads it from the routed database).
+ps at SS (at g_ch[1].u_tx_lane.lnk_word[3], route-09), read by the
+shift simulation's netlist writer on wires estimated from placement,
+not extracted.
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
 shift when the mirror shifts too. The test mux then selects core_clk
