@@ -29,8 +29,9 @@ decided something.
 ## Status
 
 The design is **not signed off**. The last whole sign-off run,
-route-09, says SIGNOFF OPEN: 27 checks passed and only `slack` is open, on the four lnk_tx rows of the pending list. The lnk_tx output window against tx_clk
-misses at SS, TT and FF after the redesign of the transmit clock branch
+route-09, says SIGNOFF OPEN: 27 checks passed and only `slack` is
+open, on the four lnk_tx rows of the pending list. The lnk_tx output
+window against tx_clk misses at SS, TT and FF after the redesign of the transmit clock branch
 and two more attempts, and core_clk insertion at the latest pin misses
 its 380 ps target. Both stand in [signoff/pending](signoff/pending) with
 their figures and causes, as does the conflict between the APB input
@@ -50,8 +51,11 @@ GDS, through the ECO stage, judged at that commit by
 `signoff run signoff/irlc.toml --record` (whole, both modes,
 [runs/signoff-route-09.txt](runs/signoff-route-09.txt)) and by the
 project's checks (`make checks`, `make equiv-route`, `make check-route`,
-`make scan-shift-final`, `make views-check`). Later commits change
-documents, run records and the pending list's wording only.
+`make scan-shift-final`, `make views-check`). All of those pass but
+`make checks`, whose clock report fails on the three misses that the
+pending list holds (core_clk insertion and the lnk_tx window at SS and
+FF), as it must until they are met. Later commits change documents, run
+records, the generated clock report and the pending list's wording only.
 Timing figures rest on the SRAM's typical-only Liberty view (derated by
 10%) and are estimates.
 
