@@ -145,7 +145,7 @@ tool runs each step. The project needs the installed sign-off command
 flow at full size through detailed routing and the ECO stage, the route
 check, the equivalence proof of the routed netlist, the scan shift
 simulation, the hand-off views with their checks and bad inputs, the
-early sign-off run and the floorplan check. On a fresh clone of 7c2fc13 it passed all twelve steps in about 29 minutes with THREADS=6 (test 191 s, flow 510 s, ECO 75 s, views and their checks 369 s, equivalence 108 s, scan shift 342 s, early run 142 s). build/ may be a link
+early sign-off run and the floorplan check. On a fresh clone of 34a2400 it passed all twelve steps in about 28 minutes with THREADS=6 and an empty HOME (test 160 s, flow 528 s, ECO 77 s, views and their checks 362 s, equivalence 74 s, scan shift 270 s, early run 173 s). build/ may be a link
 to a cache folder; every result rebuilds from the committed files.
 
 ## Known weaknesses
