@@ -179,40 +179,30 @@ set spine_top $net
 
 set west_taps [grow_tree core_tree $centre_x     0 $channels $spine_top]
 set east_taps [grow_tree east_tree $clock_east_x 0 $channels $spine_top]
+# A third tree along the outbound slices' column, so that no gate stands
+# more than about a sixth of the width from its tap
+set slice_taps [grow_tree west_tree $clock_west_x 0 $channels $spine_top]
 
 # The transmit tree runs along the link column. tx_clk leaves its root,
 # so every delay that balances the transmit lanes is padded above it.
 set tx_taps [grow_tree tx_tree $tx_tree_x 0 $channels $spine_top]
 set tx_root [$block findInst tx_tree_0_$channels]
 
-# South band, a sibling of the tap of stripes 0 and 1
-# The band's 2,000 ungated flops take four buffers across its width, so
-# that each tree below them stays shallow
-set band_feed  [$block findNet core_tree_0_4_net]
-set band_parts 4
-set band_nets  {}
-for {set k 0} {$k < $band_parts} {incr k} {
-    set x [expr {$core_x0 + ($k + 0.5) * $core_width / $band_parts}]
-    lappend band_nets [add_buffer core_band_$k $clock_buffer $x [expr {$core_y0 + $band_height / 2}] $band_feed]
-}
-set band_net [lindex $band_nets [expr {$band_parts / 2}]]
-
 # ----------------------------------------------------------------------
-# Regional gates and ungated leaves
+# Regional gates, their copies and ungated leaves
 # ----------------------------------------------------------------------
-# The placer spreads each region over several stripes, so each gate stands
-# at the median of its region's sinks, with its enable flop beside it, and
-# takes the nearest tap. Ungated flops of a stripe hang on a buffer of
-# their own below the stripe's tap, so that gated and ungated branches each
-# start one cell below a tap.
-
-set ungated_nets {}
-for {set c 0} {$c < $channels} {incr c} {
-    set tap [dict get $west_taps $c]
-    set y   [expr {[stripe_y $c] + $stripe_height / 2}]
-    dict set ungated_nets $c [add_buffer core_free_$c $clock_buffer $centre_x $y $tap]
-}
-for {set k 0} {$k < $band_parts} {incr k} { dict set ungated_nets band_$k [lindex $band_nets $k] }
+# The placer spreads each region over several stripes, and puts the
+# monitor's and counters' per-channel state of every region in the south
+# band, beside the logic that reads it. A gate at the region's median
+# then drives a tree that reaches across the block. So each region's
+# registers are grouped by place, the band's apart from the rest, into
+# the fewest groups that keep each register within reach of its group's
+# median, with at most clone_size_max in a group. The largest group keeps
+# the gate; each other group gets a copy of it (same cell, enable net and
+# test pin) at its median. Ungated flops are grouped the same way, on a
+# buffer a group. Each gate, copy and ungated buffer takes the nearest of
+# the stripe's three taps (the band's, those of stripe 0), so that every
+# branch starts one cell below a tap and its tree stays short.
 
 proc median {values} {
     set sorted [lsort -real $values]
@@ -225,40 +215,253 @@ proc stripe_of {y} {
     expr {min(max($c, 0), $channels - 1)}
 }
 
+# Groups of {term x y} by place: k-means on the median from the given
+# centres; returns {centre items} for each group that is not empty
+proc place_groups {items centres} {
+    set k [llength $centres]
+    for {set round 0} {$round < 16} {incr round} {
+        set groups [lrepeat $k {}]
+        foreach item $items {
+            lassign $item term x y
+            set best 0
+            set best_distance 1e18
+            for {set g 0} {$g < $k} {incr g} {
+                lassign [lindex $centres $g] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best $g
+                    set best_distance $distance
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $item]]
+        }
+        set centres [lmap group $groups centre $centres {
+            expr {[llength $group] ? [list [median [lmap item $group { lindex $item 1 }]] \
+                                           [median [lmap item $group { lindex $item 2 }]]] : $centre}
+        }]
+    }
+    set result {}
+    foreach group $groups centre $centres {
+        if {[llength $group]} { lappend result [list $centre $group] }
+    }
+    return $result
+}
+
+# The item farthest from its group's centre, with that distance, over
+# all groups or, with largest set, over the largest group
+proc farthest_item {groups {largest 0}} {
+    set best ""
+    set best_distance -1.0
+    set size [expr {$largest ? [tcl::mathfunc::max {*}[lmap group $groups { llength [lindex $group 1] }]] : 0}]
+    foreach group $groups {
+        lassign $group centre items
+        if {$largest && [llength $items] < $size} continue
+        lassign $centre cx cy
+        foreach item $items {
+            set distance [expr {abs([lindex $item 1] - $cx) + abs([lindex $item 2] - $cy)}]
+            if {$distance > $best_distance} {
+                set best $item
+                set best_distance $distance
+            }
+        }
+    }
+    list $best $best_distance
+}
+
+# Registers of one area start as one group at their median. While a
+# register lies beyond clone_reach of its group's centre, or a group holds
+# more than clone_size_max, the register farthest out (in the largest
+# group, for size) seeds one more group, up to clone_groups_max.
+proc split_by_place {items} {
+    global clone_reach clone_groups_max clone_size_max
+    set centres [list [list [median [lmap item $items { lindex $item 1 }]] [median [lmap item $items { lindex $item 2 }]]]]
+    while 1 {
+        set groups [place_groups $items $centres]
+        set largest [tcl::mathfunc::max {*}[lmap group $groups { llength [lindex $group 1] }]]
+        lassign [farthest_item $groups] item distance
+        if {($distance <= $clone_reach && $largest <= $clone_size_max) || [llength $groups] >= $clone_groups_max} break
+        if {$distance <= $clone_reach} { lassign [farthest_item $groups 1] item distance }
+        set centres [concat [lmap group $groups { lindex $group 0 }] [list [lrange $item 1 2]]]
+    }
+    # A group of fewer than clone_size_min joins the nearest larger one
+    global clone_size_min
+    set small [lmap group $groups { expr {[llength [lindex $group 1]] < $clone_size_min ? $group : [continue]} }]
+    set groups [lmap group $groups { expr {[llength [lindex $group 1]] >= $clone_size_min ? $group : [continue]} }]
+    if {![llength $groups]} { return [list [list [lindex $small 0 0] [concat {*}[lmap group $small { lindex $group 1 }]]]] }
+    foreach group $small {
+        lassign [lindex $group 0] sx sy
+        set best 0
+        set best_distance 1e18
+        set g 0
+        foreach other $groups {
+            lassign [lindex $other 0] cx cy
+            set distance [expr {abs($sx - $cx) + abs($sy - $cy)}]
+            if {$distance < $best_distance} {
+                set best $g
+                set best_distance $distance
+            }
+            incr g
+        }
+        lset groups $best 1 [concat [lindex $groups $best 1] [lindex $group 1]]
+    }
+    return $groups
+}
+
+# A region's registers in the band, from clone_band_min on, and those
+# above it are split apart
+proc region_groups {items} {
+    global core_y0 band_height clone_band_min
+    set band {}
+    set rest {}
+    foreach item $items {
+        if {[lindex $item 2] < $core_y0 + $band_height} { lappend band $item } else { lappend rest $item }
+    }
+    if {[llength $band] < $clone_band_min} {
+        set rest [concat $rest $band]
+        set band {}
+    }
+    set groups [split_by_place $rest]
+    if {[llength $band]} { set groups [concat $groups [split_by_place $band]] }
+    return $groups
+}
+
+# Last nets of the scan_en tree, which drive test pins, by the place of
+# their buffer
+set scan_en_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match scan_en_buffer_* [$inst getName]]} continue
+    set net [[output_term $inst] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SE"} {
+            lappend scan_en_leaves [list $net {*}[inst_xy $inst]]
+            break
+        }
+    }
+}
+if {![llength $scan_en_leaves]} { error "clock: no scan_en tree" }
+
+# A test pin moves to the last scan_en net nearest to (x, y). The tree's
+# nets are kept from repair, and take the pin all the same.
+proc connect_scan_en {term x y} {
+    global scan_en_leaves
+    set best ""
+    set best_distance 1e18
+    foreach leaf $scan_en_leaves {
+        lassign $leaf net lx ly
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set old [$term getNet]
+    if {$old ne "NULL" && $old ne ""} {
+        set kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $term disconnect
+        $old setDoNotTouch $kept
+    }
+    set kept [$best isDoNotTouch]
+    $best setDoNotTouch 0
+    $term connect $best
+    $best setDoNotTouch $kept
+}
+
+# A copy of a gate at (x, y), on the gate's enable net, its test pin on
+# the nearest scan_en net
+proc copy_gate {gate master name x y} {
+    global block
+    set copy [odb::dbInst_create $block $master $name]
+    place_at $copy $x $y
+    [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    connect_scan_en [$copy findITerm SE] $x $y
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$copy findITerm GCLK] connect $out
+    return $copy
+}
+
+# Tap for a gate or copy at (x, y)
+proc tap_at {x y} {
+    global east_split west_split east_taps west_taps slice_taps
+    set taps [expr {$x > $east_split ? $east_taps : ($x < $west_split ? $slice_taps : $west_taps)}]
+    dict get $taps [stripe_of $y]
+}
+
+proc clean_name {name} { string map {\\ {} \[ _ \] _ . _} $name }
+
 set gated_nets {}
 set macro_pins {}
+set gate_copies {}
 set east_split [expr {($centre_x + $clock_east_x) / 2}]
+set west_split [expr {($centre_x + $clock_west_x) / 2}]
 foreach gate $gates {
+    $gate swapMaster [find_master $regional_gate_cell]
     set name  [$gate getName]
     set gated [[$gate findITerm GCLK] getNet]
-    lappend gated_nets $gated
 
     # SRAM clock pins leave the gated net until the tree below it is built
-    set xs {}
-    set ys {}
+    set items {}
+    set srams {}
     foreach term [$gated getITerms] {
         set sink [$term getInst]
-        if {$sink eq $gate} continue
+        if {$sink eq $gate || ![$term isInputSignal]} continue
         if {[[$sink getMaster] isBlock]} {
-            lappend macro_pins $term $gated
+            lappend srams $term
             continue
         }
-        lassign [inst_xy $sink] x y
-        lappend xs $x
-        lappend ys $y
+        lappend items [list $term {*}[inst_xy $sink]]
     }
-    set gate_x [median $xs]
-    set gate_y [median $ys]
-    place_at $gate $gate_x $gate_y
-    set offset 1.0
-    foreach cell [enable_cells $gate] {
-        place_at $cell [expr {$gate_x + $offset}] $gate_y
-        set offset [expr {$offset + 1.0}]
+    set groups [region_groups $items]
+    # The largest group keeps the gate and its enable flop
+    set groups [lsort -command {apply {{a b} { expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]} }}} $groups]
+    set group_nets {}
+    set k 0
+    foreach group $groups {
+        lassign $group centre members
+        lassign $centre x y
+        if {$k == 0} {
+            place_at $gate $x $y
+            connect_scan_en [$gate findITerm SE] $x $y
+            set offset 1.0
+            foreach cell [enable_cells $gate] {
+                place_at $cell [expr {$x + $offset}] $y
+                set se [$cell findITerm SE]
+                if {$se ne "NULL" && $se ne ""} { connect_scan_en $se [expr {$x + $offset}] $y }
+                set offset [expr {$offset + 1.0}]
+            }
+            set net $gated
+            move_term [$gate findITerm CLK] [tap_at $x $y]
+        } else {
+            set copy [copy_gate $gate [$gate getMaster] [clean_name $name]_copy_$k $x $y]
+            [$copy findITerm CLK] connect [tap_at $x $y]
+            set net [[$copy findITerm GCLK] getNet]
+            foreach member $members { move_term [lindex $member 0] $net }
+            lappend gate_copies $copy
+        }
+        lappend gated_nets $net
+        lappend group_nets [list $centre $net]
+        incr k
     }
-    set taps [expr {$gate_x > $east_split ? $east_taps : $west_taps}]
-    move_term [$gate findITerm CLK] [dict get $taps [stripe_of $gate_y]]
+    # Each SRAM joins the group whose centre is nearest its clock pins
+    foreach term $srams {
+        lassign [inst_xy [$term getInst]] sx sy
+        set best ""
+        set best_distance 1e18
+        foreach entry $group_nets {
+            lassign $entry centre net
+            lassign $centre cx cy
+            set distance [expr {abs($sx - $cx) + abs($sy - $cy)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        lappend macro_pins $term $best
+    }
 }
 foreach {term gated} $macro_pins { $term disconnect }
+puts "clock: [llength $gate_copies] copies of [llength $gates] regional gates, by place within $clone_reach um"
 puts "clock: [expr {[llength $macro_pins] / 2}] SRAM clock pins held back"
 
 # ----------------------------------------------------------------------
@@ -289,6 +492,7 @@ proc hang_in_groups {terms count prefix x driver_net} {
 }
 
 set tx_logic_nets {}
+set regional_gate_master [[lindex $gates 0] getMaster]
 foreach gate $tx_gates {
     set c     [channel_of $gate]
     set gated [[$gate findITerm GCLK] getNet]
@@ -316,10 +520,20 @@ foreach gate $tx_gates {
     hang_in_groups $words $tx_word_leaves tx_word_${c} $tx_word_x $word_net
     dict set tx_word_nets $c $word_net
 
-    set logic_net [add_buffer tx_logic_$c $clock_buffer [expr {$tx_tree_x - 3.0}] $y $gated]
-    foreach term $logic { move_term $term $logic_net }
-    dict set tx_logic_nets $c $logic_net
-    lappend gated_nets $logic_net
+    # The rest of the lane is grouped by place as the regions are, each
+    # group on a copy of the lane's gate fed from the core_clk taps
+    set k 1
+    foreach group [region_groups [lmap term $logic { list $term {*}[inst_xy [$term getInst]] }]] {
+        lassign $group centre members
+        lassign $centre gx gy
+        set copy [copy_gate $gate $regional_gate_master [clean_name [$gate getName]]_copy_$k $gx $gy]
+        [$copy findITerm CLK] connect [tap_at $gx $gy]
+        set net [[$copy findITerm GCLK] getNet]
+        foreach member $members { move_term [lindex $member 0] $net }
+        lappend gate_copies $copy
+        lappend gated_nets $net
+        incr k
+    }
 }
 
 set sideband_y   [median [lmap term $sideband { lindex [inst_xy [$term getInst]] 1 }]]
@@ -400,13 +614,42 @@ foreach port [get_ports {lnk_tx_data* lnk_tx_sb*}] {
 foreach cell [concat $stage_cells $port_buffers] { $cell setDoNotTouch 1 }
 puts "clock: lnk_tx registers set to $link_output_register, inverters to $link_output_inverter, $isolated registers' other loads buffered"
 
-# Ungated sinks by stripe
+# Ungated sinks by place, the band's and each stripe's apart, placed
+# after the gates and their enable flops
+set ungated_areas {}
 foreach term $ungated {
     lassign [inst_xy [$term getInst]] x y
-    set part [expr {min($band_parts - 1, max(0, int(($x - $core_x0) / $core_width * $band_parts)))}]
-    set c [expr {$y < [stripe_y 0] ? "band_$part" : [stripe_of $y]}]
-    move_term $term [dict get $ungated_nets $c]
+    dict lappend ungated_areas [expr {$y < [stripe_y 0] ? "band" : [stripe_of $y]}] [list $term $x $y]
 }
+set ungated_nets {}
+dict for {area items} $ungated_areas {
+    set k 0
+    foreach group [split_by_place $items] {
+        lassign $group centre members
+        lassign $centre x y
+        set net [add_buffer core_free_${area}_$k $clock_buffer $x $y [tap_at $x $y]]
+        foreach member $members { move_term [lindex $member 0] $net }
+        dict set ungated_nets ${area}_$k $net
+        incr k
+    }
+}
+puts "clock: [dict size $ungated_nets] ungated buffers for [llength $ungated] sinks"
+
+# The APB test mux takes the nearest ungated buffer of the band
+set apb_mux [$block findInst u_apb_clk_mux.u_ao]
+lassign [inst_xy $apb_mux] mux_x mux_y
+set band_net ""
+set best_distance 1e18
+dict for {area net} $ungated_nets {
+    if {![string match band_* $area]} continue
+    lassign [inst_xy [net_driver $net]] x y
+    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+    if {$distance < $best_distance} {
+        set band_net $net
+        set best_distance $distance
+    }
+}
+if {$band_net eq ""} { error "clock: no ungated buffer in the band for the APB test mux" }
 
 # Test muxes take core_clk in the shift mode only: the APB mux from the
 # band, the rx_clk mux from the east tree's root beside it, so that no
@@ -584,7 +827,7 @@ proc mean_arrival {terms side} {
 }
 
 set branches {}
-foreach gate $gates {
+foreach gate [concat $gates $gate_copies] {
     dict set branches [$gate getName] [$gate findITerm CLK]
 }
 dict for {c net} $ungated_nets {
@@ -635,6 +878,13 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     set slowest [tcl::mathfunc::max $word_mean {*}[dict values $means]]
     set fastest [tcl::mathfunc::min $word_mean {*}[dict values $means]]
     set slowest_name [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+    if {$round == 1} {
+        foreach {name mean} [lrange [lsort -real -stride 2 -index 1 -decreasing $means] 0 19] {
+            set term [dict get $branches $name]
+            puts [format "clock: unpadded branch %s, %d sinks, mean %.1f ps at SS, root input at %.1f ps" \
+                $name [llength [sinks_below [[output_term [$term getInst]] getNet]]] $mean [pin_arrival $term max]]
+        }
+    }
     puts [format "clock: padding round %d, branch means %.1f to %.1f ps at SS (slowest %s), lnk_tx registers %.1f ps" \
         $round $fastest $slowest $slowest_name $word_mean]
     set added 0

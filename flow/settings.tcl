@@ -51,9 +51,21 @@ set clock_tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
 set clock_pad_cell   BUFx2_ASAP7_75t_SL
 set clock_spine_step 80.0
 set clock_east_x     100.0
+set clock_west_x     20.0
 set rx_spine_x       108.0
 set clock_max_skew   30
 set clock_pad_rounds 6
+# Each region's registers, the band's apart, are split by place into
+# groups on copies of the region's gate, and the ungated registers into
+# groups on buffers: every register within clone_reach of its group's
+# median, clone_size_min to clone_size_max registers in a group, at most
+# clone_groups_max groups an area
+set clone_reach      40.0
+set clone_size_max   50
+set clone_size_min   4
+set clone_band_min   8
+set clone_groups_max 16
+set regional_gate_cell ICGx2_ASAP7_75t_SL
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set link_output_buffer BUFx12f_ASAP7_75t_SL
 set link_output_register SDFHx4_ASAP7_75t_SL
