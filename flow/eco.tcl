@@ -185,17 +185,23 @@ set skew_aim 58.0
 proc branch_roots {} {
     global block
     set roots {}
+    set gates 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[string match ICG* [[$inst getMaster] getName]] && ![string match *u_cg_tx* $name]} {
+        if {[string match ICG* [[$inst getMaster] getName]] && ![regexp {u_cg_tx\.u_icg$} $name]} {
             lappend roots [$inst findITerm CLK]
-        } elseif {[regexp {^(core_free_\d+|core_band_\d+|tx_tree_0_8)$} $name]} {
+            incr gates
+        } elseif {[regexp {^(core_free_(band|\d+)_\d+|tx_tree_0_8)$} $name]} {
             foreach term [$inst getITerms] {
                 if {[$term isInputSignal]} { lappend roots $term }
             }
         }
     }
-    if {[llength $roots] != 37} { error "eco: found [llength $roots] clock branches, planned 37" }
+    # The regional gates but the transmit lanes', their copies, the
+    # ungated buffers of the band and of each stripe, and the transmit root
+    if {$gates < 24 || [llength $roots] - $gates < 10} {
+        error "eco: found $gates gates and [expr {[llength $roots] - $gates}] other clock branches, planned 24 and 10 or more"
+    }
     return $roots
 }
 
@@ -355,8 +361,17 @@ if {$step eq "branches"} {
 # FF hold stays above the margin, until twice the delay given back at FF
 # covers the shortfall.
 
+# An end by name: a register pin, or an output port
+proc end_object {name} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins]} { return $pins }
+    set ports [get_ports -quiet $name]
+    if {![llength $ports]} { error "eco: no pin or port $name" }
+    return $ports
+}
+
 proc hold_slack {pin_name} {
-    set paths [find_timing_paths -path_delay min -to [get_pins $pin_name]]
+    set paths [find_timing_paths -path_delay min -to [end_object $pin_name]]
     if {![llength $paths]} { return 1e9 }
     get_property [lindex $paths 0] slack
 }
@@ -436,7 +451,7 @@ if {$step eq "hold"} {
         foreach {pin slack} $short {
             set need [expr {$setup_margin + $setup_extra - $slack}]
             set gain 0.0
-            foreach {inst master} [delay_cells_on [lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0]] {
+            foreach {inst master} [delay_cells_on [lindex [find_timing_paths -path_delay min -to [end_object $pin]] 0]] {
                 foreach smaller [smaller_delay_cells $master] {
                     if {$recover_scale * $gain >= $need} break
                     set before [hold_slack $pin]

@@ -39,9 +39,10 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 report_corners 5_1_shift_before_repair global
 puts "5_1_shift_before_repair: all scenes [with_output_to_variable v { report_worst_slack -max }; string trim $v], [with_output_to_variable v { report_worst_slack -min }; string trim $v]"
-# 20 ps in hand, since 10 ps on global routes left ten lnk_rx ends of the
-# shift mode 1.5 ps short at FF once routed and extracted
-repair_timing -hold -hold_margin 20
+# 8 ps in hand on global routes. The ECO stage repairs what routing and
+# extraction leave short at FF in each mode; 20 ps here took 3,500 more
+# cells once the regional gates were copied by place
+repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_shift.congestion.rpt
 check_placement -verbose
