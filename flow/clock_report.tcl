@@ -142,7 +142,8 @@ set by_region [dict create]
 foreach sink $core_sinks {
     lassign $sink pin gate
     set region $gate
-    if {[regexp {^g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.u_icg$} $gate -> c unit]} {
+    if {[regexp {^g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.u_icg$} $gate -> c unit] ||
+        [regexp {^g_ch_(\d+)__u_cg_(ob|ib|tx|rx)_u_icg_copy_\d+$} $gate -> c unit]} {
         set region "[dict get {ob ob_slice ib ib_slice tx tx_lane rx rx_lane} $unit] $c"
     }
     dict lappend by_region $region $pin

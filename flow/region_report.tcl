@@ -56,7 +56,8 @@ foreach inst [$block getInsts] {
     set source [clock_source $inst]
     if {$source eq "" || ![string match ICG* [[$source getMaster] getName]]} continue
     set gate [string map {\\ {}} [$source getName]]
-    if {![regexp {^g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.} $gate -> channel unit]} continue
+    if {![regexp {^g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.} $gate -> channel unit] &&
+        ![regexp {^g_ch_(\d+)__u_cg_(ob|ib|tx|rx)_u_icg_copy_} $gate -> channel unit]} continue
     set unit u_[dict get {ob ob_slice ib ib_slice tx tx_lane rx rx_lane} $unit]
     set box [$inst getBBox]
     dict lappend regions "$unit $channel" \

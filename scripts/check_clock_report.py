@@ -123,7 +123,10 @@ def read_report(path):
 
 
 def gate_region(gate):
-    found = re.match(r"g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.u_icg$", gate)
+    """Region of a regional gate, g_ch[c].u_cg_ob.u_icg, or of one of its
+    copies by place, g_ch_c__u_cg_ob_u_icg_copy_k."""
+    found = re.match(r"g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.u_icg$", gate) \
+        or re.match(r"g_ch_(\d+)__u_cg_(ob|ib|tx|rx)_u_icg_copy_\d+$", gate)
     if not found:
         raise CheckError(f"gate {gate} belongs to no region")
     return f"{UNIT_REGION[found.group(2)]} {found.group(1)}"
@@ -457,8 +460,11 @@ def main():
     for region in sorted(expected - set(region_of.values())):
         gaps.append(f"the netlist has no regional gate for {region}")
     regions = ordered_regions(set(region_of.values()) | {"ungated"})
-    gate_of = {region: gate for gate, region in region_of.items()}
-    netlist_pins = {region: share["gates"][gate] + share["srams"].get(gate, 0) for gate, region in region_of.items()}
+    gates_of = {}
+    for gate, region in sorted(region_of.items()):
+        gates_of.setdefault(region, []).append(gate)
+    netlist_pins = {region: sum(share["gates"][gate] + share["srams"].get(gate, 0) for gate in gates)
+                    for region, gates in gates_of.items()}
     netlist_pins["ungated"] = share["flops"] - share["gated"] + share["srams"].get(None, 0)
     for corner, report in reports.items():
         for region in regions:
@@ -514,22 +520,27 @@ def main():
             if row is None:
                 rows.append([region, "no row in the report"] + [""] * 6 + ["FAIL"])
                 continue
-            gate = report["gates"].get(gate_of.get(region))
+            names = gates_of.get(region, [])
+            found = {name: report["gates"][name] for name in names if name in report["gates"]}
             results = [judge("clock_skew", row["spread"] > SKEW_MAX,
                              f"core_clk skew {row['spread']:.1f} ps at {CORNER_NAME[corner]} in {region}, "
                              f"against {SKEW_MAX:.0f} ps")]
-            if gate:
+            for name, gate in sorted(found.items()):
                 results.append(judge("gate_enable_slack", gate["setup"] < ENABLE_SLACK_MIN,
-                                     f"enable of {gate_of[region]} misses setup by {-gate['setup']:.1f} ps "
+                                     f"enable of {name} misses setup by {-gate['setup']:.1f} ps "
                                      f"at {CORNER_NAME[corner]}"))
                 results.append(judge("gate_enable_slack", gate["hold"] < ENABLE_SLACK_MIN,
-                                     f"enable of {gate_of[region]} misses hold by {-gate['hold']:.1f} ps "
+                                     f"enable of {name} misses hold by {-gate['hold']:.1f} ps "
                                      f"at {CORNER_NAME[corner]}"))
-                timing = [f"{gate['latency']:.1f}", f"{gate['setup']:.1f}", f"{gate['hold']:.1f}"]
+            if found and len(found) == len(names):
+                latencies = [gate["latency"] for gate in found.values()]
+                timing = [f"{len(names)}", f"{min(latencies):.1f} to {max(latencies):.1f}",
+                          f"{min(gate['setup'] for gate in found.values()):.1f}",
+                          f"{min(gate['hold'] for gate in found.values()):.1f}"]
             elif region == "ungated":
-                timing = ["none"] * 3
+                timing = ["none"] * 4
             else:
-                timing = ["no row"] * 3
+                timing = ["no row"] * 4
                 results.append("FAIL")
             failed = sorted({result for result in results if result != "met"})
             rows.append([region, f"{row['count']:,}", f"{row['mean']:.1f}", f"{row['most']:.1f}",
@@ -557,11 +568,13 @@ def main():
              "none", "not judged")
 
     # Gates, gated share and enables from the netlist
-    regional = len(share["gates"])
+    # Regions are judged: a gate's copies by place share its enable net
+    regional = len(gates_of)
     fraction = share["gated"] / share["flops"]
     line("Regional gates with a driven enable", "netlist",
-         f"{regional} ({len(share['always_on'])} more held open)", f"at least {GATES_MIN}",
-         judge("regional_gates", regional < GATES_MIN, f"{regional} regional gates, against at least {GATES_MIN}"))
+         f"{regional} regions on {len(share['gates'])} gates, copies by place included "
+         f"({len(share['always_on'])} more held open)", f"at least {GATES_MIN}",
+         judge("regional_gates", regional < GATES_MIN, f"{regional} regions with a gate, against at least {GATES_MIN}"))
     line("core_clk flops behind regional gates", "netlist",
          f"{share['gated']:,} of {share['flops']:,} ({fraction:.1%})", f"at least {GATED_SHARE_MIN:.0%}",
          judge("gated_share", fraction < GATED_SHARE_MIN,
@@ -569,27 +582,38 @@ def main():
                f"gates, against {GATED_SHARE_MIN:.0%}"))
     netlist_rows = []
     for region in regions[:-1]:
-        gate = gate_of[region]
-        enable = share["enables"][gate]
-        flops = [start for start in enable["starts"] if start in share["all_flops"]]
-        others = [start for start in enable["starts"] if start not in share["all_flops"]]
-        result = judge("gate_enable_depth", enable["cells"] > ENABLE_GATES_MAX or others or not flops,
-                       f"enable of {gate} is {enable['cells']} logic cells from "
-                       f"{', '.join(enable['starts'])}, against at most {ENABLE_GATES_MAX} from flops")
-        before = enable["before"]
-        if before:
-            earlier = [f"{before['cells']}", ", ".join(sorted({unit_of(start) for start in before["starts"]}))]
+        results = []
+        starts = set()
+        cells = 0
+        befores = []
+        for gate in gates_of[region]:
+            enable = share["enables"][gate]
+            flops = [start for start in enable["starts"] if start in share["all_flops"]]
+            others = [start for start in enable["starts"] if start not in share["all_flops"]]
+            results.append(judge("gate_enable_depth", enable["cells"] > ENABLE_GATES_MAX or others or not flops,
+                                 f"enable of {gate} is {enable['cells']} logic cells from "
+                                 f"{', '.join(enable['starts'])}, against at most {ENABLE_GATES_MAX} from flops"))
+            starts.update(enable["starts"])
+            cells = max(cells, enable["cells"])
+            if enable["before"]:
+                befores.append(enable["before"])
+        failed = sorted({result for result in results if result != "met"})
+        if befores:
+            earlier = [f"{max(before['cells'] for before in befores)}",
+                       ", ".join(sorted({unit_of(start) for before in befores for start in before["starts"]}))]
         else:
             earlier = ["none", "not one flop"]
-        netlist_rows.append([region, f"{share['gates'][gate]:,}", f"{share['srams'].get(gate, 0)}",
-                             ", ".join(enable["starts"]), f"{enable['cells']}", result] + earlier)
+        names = gates_of[region]
+        netlist_rows.append([region, f"{len(names)}", f"{sum(share['gates'][gate] for gate in names):,}",
+                             f"{sum(share['srams'].get(gate, 0) for gate in names)}",
+                             ", ".join(sorted(starts)), f"{cells}", ", ".join(failed) or "met"] + earlier)
     depths = {gate: enable["cells"] for gate, enable in share["enables"].items()}
     if depths:
         deepest = max(depths, key=depths.get)
         where = "every gate" if len(set(depths.values())) == 1 else region_of[deepest]
         line("Logic cells from a flop to a gate's enable, most", "netlist", f"{depths[deepest]} ({where})",
              f"{ENABLE_GATES_MAX}",
-             "met" if all(row[5] == "met" for row in netlist_rows) else "MISS gate_enable_depth")
+             "met" if all(row[6] == "met" for row in netlist_rows) else "MISS gate_enable_depth")
 
     for figure, corner, value, target, result in lines:
         print(f"{corner}: {figure} {value} (target {target}) {result}")
@@ -704,17 +728,18 @@ def write_handoff(options, reports, share, lines, region_tables, netlist_rows, m
         "",
     ]
     text += rst_table(["Figure", "Corner", "Measured", "Target", "Result"], [list(row) for row in lines])
-    headers = ["Region", "Pins", "Mean", "Latest", "Skew", "Gate CLK", "Setup", "Hold", "Result"]
+    headers = ["Region", "Pins", "Mean", "Latest", "Skew", "Gates", "Gate CLK", "Setup", "Hold", "Result"]
     for number, corner in enumerate(("slow", "fast"), 2):
         title = f"{number} Regions at {CORNER_NAME[corner]}"
         text += ["", title, "=" * len(title), ""]
         if corner == "slow":
             text += [
                 "Each region is the set of core_clk flops and SRAM clock pins below one",
-                "regional gate, found by following the tree in the database. Latency,",
-                "skew and the gate's latency at CLK are in ps, as are the setup and",
-                f"hold slack at its enable (ENA). Skew must stay within {SKEW_MAX:.0f} ps and",
-                "both slacks at or above 0 ps. The table gives the regions at SS.",
+                "regional gate and its copies by place, found by following the tree in",
+                "the database. Latency, skew and the gates' latency at CLK (least to",
+                "most) are in ps, as are the least setup and hold slack at their",
+                f"enables (ENA). Skew must stay within {SKEW_MAX:.0f} ps and both slacks at or",
+                "above 0 ps at every gate. The table gives the regions at SS.",
             ]
         else:
             text += ["The table gives the regions at FF, with the columns of section 2."]
@@ -731,8 +756,9 @@ def write_handoff(options, reports, share, lines, region_tables, netlist_rows, m
         "The final netlist is followed from the core_clk port through buffers, inverters and clock gates. "
         "A flop below a gate with a driven enable is gated, and the SRAM pins below a gate are part of its "
         f"region. {share['sram_pins']} SRAM clock pins and {share['latches']} scan lockup latches hang on "
-        "core_clk in all. The gate of region ob_slice c is g_ch[c].u_cg_ob.u_icg, and those of ib_slice, "
-        "tx_lane and rx_lane are named the same way.", width=72, break_on_hyphens=False)
+        "core_clk in all. The gate of region ob_slice c is g_ch[c].u_cg_ob.u_icg, and its copies by place, "
+        "on the same enable net, are g_ch_c__u_cg_ob_u_icg_copy_k; those of ib_slice, tx_lane and rx_lane "
+        "are named the same way.", width=72, break_on_hyphens=False)
     text.append("")
     text += textwrap.wrap(
         "The enable flop is the cell that starts every path to the gate's ENA, and the logic column counts "
@@ -741,8 +767,8 @@ def write_handoff(options, reports, share, lines, region_tables, netlist_rows, m
         "last two columns count the same way up to the enable flop's data input, and name the blocks whose "
         "flops start those paths. They are not judged.", width=72, break_on_hyphens=False)
     text.append("")
-    text += rst_table(["Region", "Flops", "SRAM pins", "Enable flop", "Logic", "Result", "Logic before it",
-                       "Its inputs from"], netlist_rows)
+    text += rst_table(["Region", "Gates", "Flops", "SRAM pins", "Enable flop", "Logic", "Result",
+                       "Logic before it", "Its inputs from"], netlist_rows)
     title = "5 Misses and what is not measured"
     text += ["", title, "=" * len(title), ""]
     if misses or gaps:

@@ -111,15 +111,23 @@ def read_chains(path):
 # Netlist
 # ----------------------------------------------------------------------
 
+def gate_region(name):
+    """The regional gate that a gate stands for: itself, or for a copy by
+    place (g_ch_c__u_cg_ob_u_icg_copy_k) the gate g_ch[c].u_cg_ob.u_icg,
+    whose enable net the copy shares."""
+    found = re.match(r"^g_ch_(\d+)__u_cg_(ob|ib|tx|rx)_u_icg_copy_\d+$", name)
+    return f"g_ch[{found.group(1)}].u_cg_{found.group(2)}.u_icg" if found else name
+
+
 def late_gates(netlist, skew_ps):
     """Every other regional gate, in the order of their names, when there
-    is a skew."""
-    names = []
+    is a skew. A gate's copies are as late as the gate."""
+    names = set()
     with open(netlist) as text:
         for line in text:
             found = INSTANCE.match(line)
             if found and ICG.match(found.group(1)):
-                names.append(plain_name(found.group(2)))
+                names.add(gate_region(plain_name(found.group(2))))
     if skew_ps and not names:
         raise CheckError(f"no regional gate in {netlist} to make late")
     return set(sorted(names)[::2]) if skew_ps else set()
@@ -157,18 +165,23 @@ def prepare_netlist(netlist, copy, late, skew_ps):
         if name in nets:
             lines[index] = line[:found.start(2)] + name + "_cell" + line[found.end(2):]
             renamed += 1
-    if set(late) - set(gates):
+    if set(late) - {gate_region(name) for name in gates}:
         raise CheckError(f"late gates not in the netlist: {sorted(set(late) - set(gates))[:3]}")
-    for name in late:
-        line = lines[gates[name]]
+    delayed = 0
+    for name, index in gates.items():
+        if gate_region(name) not in late:
+            continue
+        line = lines[index]
         found = INSTANCE.match(line)
-        lines[gates[name]] = line[:found.start(2)] + f"#(.SKEW_PS({skew_ps})) " + line[found.start(2):]
+        lines[index] = line[:found.start(2)] + f"#(.SKEW_PS({skew_ps})) " + line[found.start(2):]
+        delayed += 1
     with open(copy, "w") as text:
         text.writelines(lines)
     if renamed:
         print(f"scan shift: {renamed} instances named like a net renamed in the copy")
     if late:
-        print(f"scan shift: {len(late)} of {len(gates)} regional gates late by {skew_ps} ps")
+        print(f"scan shift: {len(late)} regional gates late by {skew_ps} ps, "
+              f"{delayed} of {len(gates)} gates with their copies")
     return masters
 
 
@@ -303,9 +316,10 @@ def trace_back(net, instances, drivers):
 
 
 def clock_root(name, instances, drivers):
-    """Regional gate, test mux or port that a clock pin's net comes from."""
+    """Regional gate (a copy by place standing for its gate), test mux or
+    port that a clock pin's net comes from."""
     root, pin, _ = trace_back(instances[name][1].get("CLK", ""), instances, drivers)
-    return root if root is not None else pin
+    return gate_region(root) if root is not None else pin
 
 
 def check_links(netlist, chains):
