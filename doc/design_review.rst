@@ -238,3 +238,43 @@ C-8     The capture registers arrived 37.9 ps before  medium    The ECO stage pa
         off's 34 ps for port registers (whole run               capture register 5 ps under 185 ps.
         route-08).
 ======  ============================================  ========  ==============================================  ==============================================
+
+8 Review of the regional gate copies
+====================================
+
+Copying each regional gate by place (specification section 9) changed
+the clocking plan. Its review worked the cases below through the
+structure before it was routed, and the first routed trial found G-4
+and G-6. Figures of route-10 come from its clock report and its
+sign-off runs (run record on the regional gate copies).
+
+======  ============================================  ========  ==============================================  ==============================================
+Item    Failing case                                  Severity  Fix                                             Covered by
+======  ============================================  ========  ==============================================  ==============================================
+G-1     A copy that takes its gate's enable a cycle   high      Copies stand on the gate's own enable net, and  Clock report of route-10: least enable slack
+        late opens or closes a cycle apart from the             the clock report times the enable at every      over the 357 gates 58.2 ps (setup) and 131.2
+        gate, and a region's registers then see two             gate and copy at SS and FF; the judge fails a   ps (hold) at SS, 299.0 and 59.2 ps at FF. Met.
+        enables. The enable net now spans a region.             negative slack at any of them.
+G-2     Paths between registers of one region under   high      Every copy is a branch of its own, measured     Clock report of route-10: core_clk skew 47.4
+        two copies see the skew between the copies,             and padded to the slowest at SS, and skew is    ps at SS and 30.8 ps at FF over all 13,037
+        which one tree below one gate had bounded.              judged over every pin; the ECO stage pads       pins, 38.0 ps at most within a region. Sign-off
+                                                                early branches on routed wires.                 slack in both modes.
+G-3     Scan chains are stitched at placement,        medium    Shift-mode hold repair in the route stages      Sign-off slack in the shift mode on route-10;
+        before the copies exist, so a chain that                and the ECO stage. The shift simulation makes   the shift simulation of route-10 and its bad
+        walks a region passes between copies with no            every copy as late as its gate and checks each  inputs (verification plan, section 13.1).
+        lockup latch, and its links see their skew.             lockup latch against the launching region.
+G-4     A copy's test pin on its gate's scan_en net   medium    Each copy's test pin, and those of each gate    Sign-off ``electrical`` on route-10 (13 of 13
+        made that net reach across the region: 553              and its enable flop once moved, join the        items passed).
+        SE pins over the 320 ps slew limit, worst               nearest last net of the scan_en tree.
+        748 ps at SS (first routed trial).
+G-5     The final netlist clocks registers through    medium    None in the design: sign-off proves clock       Sign-off ``equiv`` and ``rtl`` in the whole run
+        gate instances that the synthesized netlist             gates as enables, and copies share the enable   on route-10.
+        lacks.                                                  net.
+G-6     A lockup latch far from its region's flops    low       A group of fewer than 4 registers joins the     The ECO stage of route-10 finds registers
+        formed a group, and a copy, of its own; the             nearest group.                                  below every branch.
+        ECO stage stopped on a branch with no
+        register below it (first routed trial).
+G-7     Counting copies as regional gates would       low       The judge counts the 32 regions against the     Clock report of route-10: 32 regions on 357
+        meet the specification's 16 gates with fewer            specification's 16 and names the gates with     gates, 86.6% of core_clk flops behind them.
+        regions.                                                their copies beside them.
+======  ============================================  ========  ==============================================  ==============================================

@@ -618,6 +618,19 @@ there, because the gated slice had no events. A region misses at most
 two clearing edges and one publishing edge before its next edge, so
 the copies cannot wrap.
 
+In the layout each regional gate is copied by place. The placer
+spreads a region over several stripes and puts the monitor's counts of
+every slice region in the south band, so one gate at a region's median
+would drive a tree across most of the block. The clock stage groups
+each region's flip-flops by place, those in the band apart, so that
+each flip-flop lies within 40 um of its group's median and a group
+holds 4 to 50 of them. The largest group keeps the gate and its enable
+flip-flop; every other group gets a copy of the gate: the same cell,
+on the same enable net and the same test pin, at the group's median.
+A region therefore still has one enable and one enable flip-flop, and
+every copy opens and closes with its gate. Ungated flip-flops are
+grouped the same way, on a buffer a group.
+
 A slice event reaches the counts two edges late, through the slice's
 status register and the monitor's input register. A slice may
 therefore have an event only in a cycle in which its gate's enable is
@@ -728,9 +741,9 @@ All delay that balances the transmit lanes against the rest of the
 block stands above the tree's root, on the path that both share. Each
 transmit-lane gate stands beside its tap, and below it one driver and
 six leaf buffers clock the lane's 137 output registers, which stand in
-the link column, and a second buffer takes the rest of the lane to a
-tree of its own. Where that tree is later, every lane's output
-registers wait for it by the same count of pads. The sideband's eight output registers hang on the lowest tap
+the link column. The rest of the lane is grouped by place like a
+region, on copies of the lane's gate fed from the core_clk taps (9
+Clock gating). The sideband's eight output registers hang on the lowest tap
 through a buffer in place of a gate, padded to the lanes' arrival.
 Every output register is an SDFHx4 SLVT cell that drives one INVx2 SLVT
 inverter and, through it, a BUFx12f SLVT port buffer, and any other

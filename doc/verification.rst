@@ -587,11 +587,12 @@ is the largest latency less the smallest over a group of pins.
 The report gives the insertion and skew of core_clk over every flop and
 SRAM clock pin and in each of its 33 regions, rx_clk at the 1,104
 capture registers, the spread of the lnk_tx output registers, the
-latency and the enable setup and hold slack of every regional gate, and
-the lnk_tx window from the setup and hold slack against tx_clk. A
-region is the set of pins below one of the 32 regional gates, found by
-following the tree in the database, and the 33rd holds the pins below
-no regional gate. The monitor's counts of a channel therefore stand in
+latency and the enable setup and hold slack of every regional gate and
+of each of its copies by place, and the lnk_tx window from the setup
+and hold slack against tx_clk. A region is the set of pins below one of
+the 32 regional gates and its copies (g_ch_c__u_cg_ob_u_icg_copy_k for
+the gate g_ch[c].u_cg_ob.u_icg), found by following the tree in the
+database, and the 33rd holds the pins below no regional gate. The monitor's counts of a channel therefore stand in
 its slice regions.
 
 The judge then counts the regional gates and the gated share in the
@@ -603,9 +604,12 @@ the walk, so the rx_clk and apb_clk flops are left out. The report's
 count of core_clk pins must equal the netlist's flops and SRAM clock
 pins, so that a report and a netlist of two different layouts are never
 judged together. Each region's count of pins must also equal the flops
-and SRAM pins below its gate in the netlist. Every gate of the netlist
-must have its region row and its gate row in both reports, and the
-regions must cover the four units of every channel. A region or gate
+and SRAM pins below its gate and copies in the netlist. Every gate and
+copy of the netlist must have its gate row, and every region its row, in
+both reports, and the regions must cover the four units of every
+channel. The judge counts the regions against the specification's 16
+gates, since a copy shares its gate's enable, and gives the count of
+gates with their copies beside it. A region or gate
 that is missing is printed as FAIL and fails the check.
 
 The judge also follows each gate's enable (ENA) back through the
@@ -1144,12 +1148,16 @@ the median of the longer side, and stands at the group's centre. The
 tree's cells and nets are kept from repair, which otherwise took the
 buffers out and rebuilt the net as chains 14 to 19 buffers deep.
 
-The clock stage moves each regional gate to the median of its sinks and
-its enable flop 1 um east of it, up to 300 um from where placement left
-them. The tree therefore groups the test pin of each gate and the SE
-pin of its enable flop at that median from the start. Any wire of the
-tree from a buffer to a load farther than 40 um gets BUFx12f repeaters
-at equal steps, because the upper levels span most of the die's height.
+The tree groups the test pin of each regional gate and the SE pin of
+its enable flop at the median of the gate's sinks, where placement
+expects the clock stage to put them. Any wire of the tree from a buffer
+to a load farther than 40 um gets BUFx12f repeaters at equal steps,
+because the upper levels span most of the die's height. The clock stage
+then splits each region by place over copies of its gate (specification
+section 9) and moves each gate with its enable flop to the median of
+its largest group. The test pins of the gates and their copies, and the
+SE pins of the enable flops, move to the last net of the tree nearest
+to them, since the gate's own net would reach across its region.
 
 13.1 Shift simulation
 ---------------------
@@ -1168,13 +1176,15 @@ The lockup latches are DLLx1 cells, whose model comes from the latch
 group of their Liberty like that of every other cell. The clock gate
 model delays its gated clock by a set skew, and every other regional
 gate, in the order of the gates' names, is made 100 ps late
-(``SCAN_GATE_SKEW``). A flop behind a late gate then samples its SI
+(``SCAN_GATE_SKEW``), with all of its copies by place. A flop behind a late gate then samples its SI
 100 ps after a flop of an early region has launched. Without a lockup
 latch such a link would take the new bit, and the chain would lose one
 flop. With the latch, the bit waits for the low phase of the launching
 clock. The cell models have no delay, so every link within one region,
 and every link between two regions that are both late or both early,
-shifts as at zero skew.
+shifts as at zero skew. Links between two copies of one gate are
+therefore simulated at zero skew, and only the shift mode's hold
+checks in sign-off cover the skew between copies.
 
 Before the simulation the script reads the netlist and follows every SI
 back through buffers and inverters, with an even count of inversions,
@@ -1182,7 +1192,7 @@ to the QN that the chain file puts ahead of it, and scan_out back to the
 last flop. Where the chain file lists a lockup latch, the SI must come
 from that latch, the latch must be a DLL cell (open while its clock is
 low), its D must come from the launching QN, and its clock must come
-through the tree's buffers from the same regional gate, test mux or
+through the tree's buffers from the same regional gate (or a copy of it), test mux or
 port as the launching flop's. The chain file must list a latch at each
 change of region and nowhere else, and the netlist must hold no latch
 that the file does not list. A chain that fails these checks fails the
