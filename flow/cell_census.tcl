@@ -14,9 +14,11 @@ set kinds {
     port_buffer     {name {input[0-9]* output[0-9]*}}
     scan_enable     {name scan_en_*}
     lockup          {master DLL*}
-    clock_tree      {name {clkbuf_* core_* east_tree_* tx_* rx_tree_* rx_capture_* rx_lane_* *_clock clock_pad_* rx_mux_pad_*}}
+    gate_copy       {name g_ch_*_u_icg_copy_*}
+    clock_tree      {name {clkbuf_* core_* east_tree_* west_tree_* tx_* rx_tree_* rx_capture_* rx_lane_* *_clock
+                           clock_pad_* rx_mux_pad_* *_eco_branch_pad* *_eco_buffer* *_eco_pad*}}
     link_stage      {name link_load_*}
-    hold            {name hold*}
+    hold            {name {hold* *_eco_hold*}}
     repair          {name {rebuffer* split* load_slew* max_cap* max_length* wire*}}
 }
 
