@@ -518,7 +518,7 @@ def main():
         for region in regions:
             row = report["regions"].get(region)
             if row is None:
-                rows.append([region, "no row in the report"] + [""] * 6 + ["FAIL"])
+                rows.append([region, "no row in the report"] + [""] * 7 + ["FAIL"])
                 continue
             names = gates_of.get(region, [])
             found = {name: report["gates"][name] for name in names if name in report["gates"]}
