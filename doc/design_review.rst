@@ -194,7 +194,7 @@ T-4     A root halfway up the block is not halfway    low       The root stands 
 
 The sign-off runs and a reading of the routed design found the cases
 below. The table gives each fix and the run that covers it. Figures of
-route-09 come from its clock report and its whole sign-off run.
+route-10 come from its clock report and its whole sign-off run.
 
 ======  ============================================  ========  ==============================================  ==============================================
 Item    Failing case                                  Severity  Fix                                             Covered by
@@ -207,34 +207,36 @@ S-1     The APB address, write data and direction     medium    The testbench ch
                                                                 passes the 0.68 ns limit on maximum delays, so  record APB held inputs). Not covered by
                                                                 the SDC keeps the asynchronous bound with its   sign-off: a register on apb_clk, an RTL change
                                                                 reason written (specification section 14).      after the freeze, would be needed.
-C-1     lnk_tx window against tx_clk: the sum of      high      Transmit tree of its own with tx_clk at its     Whole run route-09: SS setup -6.2 ps at one
-        setup and hold slack at SS was about -30 ps             root and one uniform output stage (SDFHx4,      end, SS hold -18.5 ps, TT setup -17.2 ps, FF
-        (whole run route-05: SS -48.3 and -37.9 ps).            INVx2, BUFx12f), the sideband padded to the     setup -20.4 ps. Listed miss after the redesign
+C-1     lnk_tx window against tx_clk: the sum of      high      Transmit tree of its own with tx_clk at its     Whole run route-10: SS setup -3.1 ps at one
+        setup and hold slack at SS was about -30 ps             root and one uniform output stage (SDFHx4,      end, SS hold -10.8 ps, TT setup -11.7 ps, FF
+        (whole run route-05: SS -48.3 and -37.9 ps).            INVx2, BUFx12f), the sideband padded to the     setup -17.6 ps. Listed miss after the redesign
                                                                 lanes (rows T-1 to T-4). Two more attempts,     and two more attempts.
                                                                 cts-09 and cts-10.
-C-2     SRAM clock pins 30 to 80 ps early once        high      SRAM buffers at leaf depth and padded in the    Clock report of route-09: 57.3 ps at SS and
-        routed, core_clk skew 112.7 and 83.5 ps at              clock stage; the ECO stage pads early branches  44.7 ps at FF over 13,037 flops and SRAM clock
+C-2     SRAM clock pins 30 to 80 ps early once        high      SRAM buffers at leaf depth and padded in the    Clock report of route-10: 47.4 ps at SS and
+        routed, core_clk skew 112.7 and 83.5 ps at              clock stage; the ECO stage pads early branches  30.8 ps at FF over 13,037 flops and SRAM clock
         SS and FF (route-05).                                   and SRAMs on the routed database.               pins. Met.
-C-3     core_clk insertion 411.6 ps at the latest     high      Band split over four buffers and the rx_clk     Clock report of route-09: 434.8 ps at SS, mean
-        pin at SS against 380 ps (route-05).                    mux fed before the trees. Region bounds         404.5 ps. Listed miss in signoff/pending.
-                                                                overflowed global routing and were removed;
-                                                                trees built by place left the monitor's far
-                                                                registers late and were not kept.
-C-4     rx_clk insertion 209.7 ps at the capture      medium    Capture registers on six leaves per stripe and  Clock report of route-09: 175.8 ps at SS, skew
-        registers against 185 ps, with delay on the             an AO22x2 SLVT test mux.                        6.0 ps. Met, and the functional mode needs no
+C-3     core_clk insertion 411.6 ps at the latest     high      Each region's registers grouped by place on     Clock report of route-10: 351.8 ps at SS, mean
+        pin at SS against 380 ps (route-05), 434.8              copies of its gate, ungated registers on        323.6 ps. Met.
+        ps in route-09: every gate drove 32 to 36               buffers by place, SLVT gates and a third
+        registers in the band, 200 um away and more.            trunk tree (section 8). Region bounds and
+                                                                trees by place alone were tried first and not
+                                                                kept.
+C-4     rx_clk insertion 209.7 ps at the capture      medium    Capture registers on six leaves per stripe and  Clock report of route-10: 175.3 ps at SS, skew
+        registers against 185 ps, with delay on the             an AO22x2 SLVT test mux.                        6.4 ps. Met, and the functional mode needs no
         lnk_rx data (route-05).                                                                                 lnk_rx delay.
 C-5     APB address, data and direction bounded as    medium    Trial on apb_clk (row S-1): the crossing check  Testbench check of the held inputs with the
         asynchronous inputs, not timed on apb_clk.              qualifies them, but the locked 0.68 ns limit    probes held_data, held_glitch and held_psel.
                                                                 on maximum delays fails their bound.            Listed in signoff/pending as a limit conflict.
-C-6     106,153 placed cells against about 85,000     medium    Chains ordered by clock region with 53 lockup   Cell census of route-09 (run record on the
-        (route-05).                                             latches, and no lnk_rx delay in the functional  one-corner ECO sessions): 105,811 placed
-                                                                mode.                                           cells, 12,147 of them hold delay.
-C-7     Port paths' hold at FF read 28 ps too good    high      ECO stage one corner and one mode a session,    Whole run route-09: least hold +9.2 ps at FF
-        with both corners loaded (eco-02: -13.9 ps              SS setup recovered from delay cells, scan       in both modes, least setup +13.0 ps at SS
+C-6     106,153 placed cells against about 85,000     medium    Chains ordered by clock region with 53 lockup   Cell census of route-10 (run record on the
+        (route-05).                                             latches, no lnk_rx delay in the functional      regional gate copies): 106,432 placed cells,
+                                                                mode, and 8 ps of shift hold in hand on global  10,341 of them hold delay. Not met.
+                                                                routes.
+C-7     Port paths' hold at FF read 28 ps too good    high      ECO stage one corner and one mode a session,    Whole run route-10: least hold +6.9 ps at FF
+        with both corners loaded (eco-02: -13.9 ps              SS setup recovered from delay cells, scan       in both modes, least setup +10.4 ps at SS
         at FF alone).                                           ports over 8 core periods in the functional     outside the lnk_tx ends.
                                                                 mode.
-C-8     The capture registers arrived 37.9 ps before  medium    The ECO stage pads each stripe's capture        Whole run route-09: 22.2 ps at SS, 18.7 ps at
-        the mean rx_clk arrival at SS, against sign-            buffer on routed wires, keeping the latest      TT, 17.2 ps at FF. Met.
+C-8     The capture registers arrived 37.9 ps before  medium    The ECO stage pads each stripe's capture        Whole run route-10: 21.0 ps at SS, 17.7 ps at
+        the mean rx_clk arrival at SS, against sign-            buffer on routed wires, keeping the latest      TT, 16.2 ps at FF. Met.
         off's 34 ps for port registers (whole run               capture register 5 ps under 185 ps.
         route-08).
 ======  ============================================  ========  ==============================================  ==============================================

@@ -15,14 +15,16 @@ It runs on core_clk at 1.47 GHz (680 ps) and holds 32 SRAM macros.
 The block is not signed off, and the misses that integration must know
 stand in section 8. Every figure below names the run that made it, as
 the run table and run records of the repository give it. The current
-layout is route-09, the flow of commit 7c2fc13 built from a clean
-checkout through the ECO stage. Its RTL is that of 27a25ad with
+layout is route-10, the flow of commit 12f7ac5 built from a clean
+checkout through the ECO stage, in which each regional clock gate is
+copied by place (section 4.1). Its RTL is that of 27a25ad with
 reset-qualified assertions added, which leave the netlist unchanged.
 The last whole sign-off run ran on it and ended SIGNOFF OPEN, with slack
 open only on the lnk_tx window, which the pending list holds
-(section 9). Timing and power figures rest on the SRAM's
-typical-only Liberty view, which the kit provides for a stand-in macro,
-and are estimates.
+(section 9). Figures that route-10 did not measure again keep the run
+that made them, mostly route-09, the layout before the copies. Timing
+and power figures rest on the SRAM's typical-only Liberty view, which
+the kit provides for a stand-in macro, and are estimates.
 
 1 Constraints by mode
 =====================
@@ -64,7 +66,7 @@ insertion of section 4.2 as latency.
 
 The table lists every exception of the two files, with the paths that
 it covers, its reason as the file's comment gives it, and the test,
-assertion or check that stands behind it. route-09 ran with every
+assertion or check that stands behind it. route-10 ran with every
 exception of the table. Runs before eco-03 timed X-3 and X-4 over 7 core
 periods, and route-05 ran without X-8.
 
@@ -82,9 +84,9 @@ X-1    func   Latency of 230 ps on tx_clk while the clocks  Stands in for the tx
                                                             Propagated clocks replace it.
 X-2    func   Case analysis, scan_mode 0 and scan_en 0.     The test muxes pass the functional clocks,    The testbench drives both low in every run and fails
               The rx_clk and apb_clk test muxes, the test   and every regional gate follows its enable.   a run in which scan_en is not low at a rising
-              pins of the 32 regional gates and the SE                                                    core_clk edge. The layout equivalence proofs hold
-              pins of every scan flop.                                                                    scan_en at 0. scan_mode is held low by the testbench
-                                                                                                          but not checked.
+              pins of the 32 regional gates and their                                                     core_clk edge. The layout equivalence proofs hold
+              copies (357 gates in route-10) and the SE                                                   scan_en at 0. scan_mode is held low by the testbench
+              pins of every scan flop.                                                                    but not checked.
 X-3    func   Multicycle, setup 8 and hold 7, from          scan_en is low in this mode, so no chain      The testbench's scan_en check of X-2 (message
               scan_in[15:0]. The 16 paths from the scan_in  head captures its SI. The 4.5 ns budget is    "scan_en is not low in a functional run"), at every
               port buffers to the SI pins of the chain      kept and timed over 8 core periods (5.44      rising core_clk edge of all nine runs. A copy with
@@ -98,7 +100,7 @@ X-4    func   Multicycle, setup 8 and hold 7, to            scan_en is low, so s
               flop of each chain, an ungated flop of the
               south band, to its port.
 X-5    func   Maximum delay of 680 ps without clock         Resets are asserted at once and released      Sign-off's crossing check (schemes reset and
-              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser), 10 of 10 items in route-09. The
+              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser), 10 of 10 items in route-10. The
               apb_rst_n and droop_alarm[3:0]. The paths to  alarms enter through 2-flop synchronizers.    testbench's resets run (each reset alone at its
               the first stages of the core_clk, rx_clk and  Each keeps a bound of one core period to its  minimum length in mid-traffic, both together, in
               apb_clk reset synchronizers and of the        first stage and has no hold relation to any   every apb_clk cycle of a write). The four-state
@@ -109,43 +111,43 @@ X-6    func   Maximum delay of 680 ps without clock         The core samples the
               latency, and no hold check, from apb_pwrite,  only after the synchronized request, and the  every access of all nine runs, seen to fail on the
               apb_paddr[11:0] and apb_pwdata[31:0] to the   bus holds them from the setup phase until     probes held_data, held_glitch and held_psel.
               core_clk registers u_apb.write_q, address_q   pready. They are not timed on apb_clk,        Sign-off lists the crossing under the scheme other
-              and write_data_q.                             because a maximum delay counts the 4.5 ns     with this reason and does not verify it (route-09,
+              and write_data_q.                             because a maximum delay counts the 4.5 ns     with this reason and does not verify it (route-10,
                                                             input delay.                                  irlc Design Review, S-1). The first half apb_clk
                                                                                                           cycle of an access is not checked (irlc
                                                                                                           Verification, 8).
 X-7    func   Maximum delay of 680 ps without clock         rx_clk is mesochronous with an unknown        Sign-off's crossing check (the entries as qualified
               latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    behind the synchronized Gray pointer, the pointer as
-              core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       synchroniser), route-09. Every bench run sets the
+              core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       synchroniser), route-10. Every bench run sets the
               eight lanes and of the sideband, and the                                                    mirror's clock to a phase drawn by the seed, and the
               Gray write pointer into its synchronizer.                                                   workload run checks one inbound latency for every
                                                                                                           flit.
 X-8    func   Maximum delay of 680 ps without clock         The only such paths are the scan links that   Run record "Scan chains by clock region, with lockup
               latency, and no hold check, from core_clk to  open the rx_clk chains, each launched by a    latches", section 2 (shift-02). The crossing check
-              rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             of route-09 passed with no unlisted crossing, and
+              rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             of route-10 passed with no unlisted crossing, and
               the rx_clk chains.                                                                          its structure check listed the 53 latches. The shift
                                                                                                           simulation checks each latch's kind and clock
                                                                                                           (route-06).
 X-9    func   Maximum delay of 680 ps without clock         apb_clk is asynchronous to core_clk. Writes   Sign-off's crossing check (request and acknowledge
               latency, and no hold check, both ways         and reads cross by request and acknowledge    as synchronisers, read data and error as qualified),
-              between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  route-09. The testbench's register bus check in
+              between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  route-10. The testbench's register bus check in
               acknowledge, core-ready level, read data and  stable while the request is up.               every run, and the resets run with apb_rst_n in each
               error of the register bus.                                                                  of 12 and rst_n in each of 10 apb_clk cycles of a
                                                                                                           write.
 X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of the routed netlist with both
-              The same pins as X-2.                         holds every regional gate open.               high, 16 of 16 chains (route-09). Shift setup and
-                                                                                                          hold met at SS, TT and FF in route-09.
+              The same pins as X-2.                         holds every regional gate open.               high, 16 of 16 chains (route-10). Shift setup and
+                                                                                                          hold met at SS, TT and FF in route-10.
 X-11   shift  Case analysis, rx_clk 0 and apb_clk 0. The    The muxes deselect the functional clocks in   The shift simulation holds both low. A running
               unselected inputs of the two test muxes.      this mode, and the tester holds apb_clk low.  rx_clk in shift was neither simulated nor timed
                                                             At the chip rx_clk is the mirror's tx_clk,    (section 6).
                                                             which runs while the mirror shifts. It
                                                             reaches only the mux and is not timed.
-X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Shift timing in route-09. The crossing check does
+X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Shift timing in route-10. The crossing check does
                                                                                                           not search the shift mode.
 =====  =====  ============================================  ============================================  ====================================================
 
 Sign-off's exceptions check, which asks for a comment at every
 exception and fails one that matches no path, its sdc check and its
-constrained check passed in route-09. That run counted 23 exceptions
+constrained check passed in route-10. That run counted 23 exceptions
 and 2,518 excepted endpoints. The check leaves the multicycle paths of
 X-3 and X-4 to the project's assertion, which the testbench gives.
 
@@ -195,11 +197,13 @@ The channel order runs from south to north, and in every stripe the
 outbound pins of each edge sit below the inbound ones. Every figure
 of this table is fixed by the floorplan script and its settings.
 
-route-09 holds 105,811 placed cells besides the taps, among them
-12,147 hold delay cells and 1,714 clock tree cells (``make
-cell-census``). Its utilization is 67.7% of the core (``make
-check-utilization``), and 5.7% of its cells are SLVT (``make
-check-vt``), against the specification's limit of 32%.
+route-10 holds 106,432 placed cells besides the taps after the ECO
+stage, among them 10,341 hold delay cells, 3,056 clock tree cells, 325
+gate copies and 43 buffers that take the other loads off lnk_tx
+output registers (``make cell-census``). route-09 held 105,811, with
+12,147 hold delay cells. The utilization of route-10 is 68.3% of the
+core (``make check-utilization``), and 6.3% of its cells are SLVT
+(``make check-vt``), against the specification's limit of 32%.
 
 2.2 Orientations
 ----------------
@@ -313,22 +317,24 @@ M8 and M9 carry supply alone, and signals use M1 to M7.
 3.3 Static drop and its supply assumption
 -----------------------------------------
 
-Sign-off's IR check of route-09 gave the static drop below at TT
+Sign-off's IR check of route-10 gave the static drop below at TT
 (0.7 V), against the specification's 3%. It feeds each net with an
 ideal supply over its pin shapes on M9 (30 for VDD, 33 for VSS) and
-draws the power of section 7, 419 mW.
+draws the power of section 7, 423 mW. The worst drop of both nets
+lies at the clock buffer of an SRAM.
 
 ======  ==========  ==========  ============  ===========
 Net     Worst drop  Share       Average drop  Limit
 ======  ==========  ==========  ============  ===========
-VDD     14.8 mV     2.12%       3.1 mV        3%
-VSS     17.8 mV     2.55%       3.1 mV        3%
+VDD     14.7 mV     2.10%       3.2 mV        3%
+VSS     15.5 mV     2.22%       3.2 mV        3%
 ======  ==========  ==========  ============  ===========
 
 That power includes 296 mW in the SRAMs from their typical-only
 Liberty view, to which the sign-off configuration's ``[power]`` table
 adds 1.2 mW per SRAM, an estimate. The drop is therefore an estimate
-too. route-05 gave 1.93% on VDD and 2.34% on VSS at 412 mW.
+too. route-09 gave 2.12% on VDD and 2.55% on VSS at 419 mW, and
+route-05 1.93% and 2.34% at 412 mW.
 
 The chip's supply must reach every M9 strap of both nets along its
 length, and the chip grid's own drop down to the straps adds to the
@@ -383,10 +389,13 @@ irlc.scan              scan chains traced through the routed database
 
 The SRAM cells stay empty in the GDS, because the kit gives no layout
 for its stand-in macro, and LVS compares them at their LEF pins. For
-route-09, ``make views-check`` read every view back against the
+route-10, ``make views-check`` read every view back against the
 database and found them equal, with every port slack of the six timing
-models within 2 ps of the database's. ``make views-check-bad`` was not
-run again on route-09, and on route-08 it named each of its faults.
+models within 2 ps of the database's, 4,422 ports in both netlists,
+106,432 cells in the netlist without fill, and 16 chains with 18,535
+flops and 53 lockup latches in the scan description. ``make
+views-check-bad`` was not run on route-09 or route-10, and on route-08
+it named each of its faults.
 
 A chip-level timer that reads the Liberty views must allow for three
 things (irlc Verification, 14.3). The clock-to-output arcs leave out
@@ -412,10 +421,13 @@ The table gives each clock's pin and the tree behind it.
 Clock      Pin                    func         shift         Tree
 =========  =====================  ===========  ============  ==================================================
 core_clk   south, M5, x = 58.428  680 ps       10 ns         spine of buffers to the middle of the stripes,
-                                                             equal-length binary trees to one tap a stripe,
-                                                             then the 32 regional gates and the ungated
-                                                             leaves. A transmit tree along the link column
-                                                             feeds the transmit-lane gates and tx_clk
+                                                             three equal-length binary trees at x = 20 um,
+                                                             the centre line and x = 100 um to three taps a
+                                                             stripe, then the 32 regional gates, their
+                                                             copies by place and one buffer for each group
+                                                             of ungated registers. A transmit tree along the
+                                                             link column feeds the transmit-lane gates and
+                                                             tx_clk
 rx_clk     east, M6, y = 150.992  680 ps       core_clk      test mux at the pin, binary tree along the link
                                                through the   column, two buffers a stripe (capture registers
                                                test mux      in the column, rest of the receive lane)
@@ -428,17 +440,40 @@ tx_clk     east, M6, y = 152.272  680 ps       10 ns         output. core_clk in
                                                              port buffer as the lnk_tx outputs
 =========  =====================  ===========  ============  ==================================================
 
-Every branch below a tap is padded at SS to the slowest, and the SRAM
-clock pins hang on their region's tree. The ECO stage then pads early
-branches on the routed database until core_clk skew is within 58 ps,
-and an early SRAM clock pin where one buffer keeps it under its
-region's mean and the latest pin. It also pads the rx_clk capture
-buffer of each stripe with one buffer, because the lnk_rx port budget
-refers to the mean arrival of all rx_clk registers (section 4.2). In
-route-09 the ECO stage placed no core_clk pad and one capture pad in
-each of the 8 stripes, and 14 SRAM clock pins on 7 SRAMs stay 10.0 to
-14.3 ps before their region's mean (run record "One-corner ECO sessions
-and the closure layouts route-08 and route-09", section 6).
+The clock stage splits each regional gate's registers into groups by
+place, with those of the south band apart from the rest. The groups are
+formed so that each register lies within 40 um of its group's median
+and each group holds 4 to 50 registers. The largest group keeps the
+gate and its enable flop, and every other group is clocked by a copy of
+the gate placed at the group's median. A copy is the same ICGx2 SLVT
+cell on the gate's enable net and test pin, so a region keeps one
+enable and one enable flop, and its copies open and close with its
+gate. The copies of g_ch[c].u_cg_ob.u_icg are named
+g_ch_c__u_cg_ob_u_icg_copy_k, and those of the ib, tx and rx gates
+follow the same pattern. The 137 output registers of each transmit lane
+stay on the lane's gate beside the transmit tree, and the rest of the
+lane is grouped in the same way on copies fed from the core_clk taps.
+Ungated registers are grouped in the same way too, each group on one
+BUFx16f buffer. Each copy, ungated buffer and gate other than a
+transmit-lane gate takes the nearest of its stripe's three taps, and
+the groups of the band take those of stripe 0. In route-10 the 32
+regions stand on 357 gates, the 32 regional gates and 325 copies
+(hand-off clock report and cell census of route-10).
+
+Every branch below a tap, each copy included, is padded at SS to the
+slowest, and each SRAM's clock pins hang on the tree of the group of
+its region nearest to them. The ECO stage then pads early branches on
+the routed database until core_clk skew is within 58 ps, and an early
+SRAM clock pin where one buffer keeps it under its region's mean and
+the latest pin. It also pads the rx_clk capture buffer of each stripe
+with one buffer, because the lnk_rx port budget refers to the mean
+arrival of all rx_clk registers (section 4.2). In route-10 the ECO
+stage placed no core_clk pad, no SRAM pad and one capture pad in each
+of the 8 stripes, and at SS no SRAM clock pin is more than 2.5 ps
+before its region's mean (the ECO stage's log of route-10). In
+route-09, with one gate a region, 14 SRAM clock pins on 7 SRAMs stayed
+10.0 to 14.3 ps before their region's mean (run record "One-corner ECO
+sessions and the closure layouts route-08 and route-09", section 6).
 
 4.2 Insertion and skew
 ----------------------
@@ -447,7 +482,7 @@ The fabric router on the west edge sees core_clk through the fabric
 port registers. Their port delays are referred to the mean core_clk
 arrival, so the fabric router's own clock must reach its registers with
 that insertion. The table gives insertion and skew from the hand-off
-clock report of route-09's ECO stage (irlc Clock Hand-off), in ps.
+clock report of route-10's ECO stage (irlc Clock Hand-off), in ps.
 Latency is the midpoint of the early and late arrival with the
 functional derates. core_clk is read over every flop and SRAM clock
 pin (13,037 pins), and rx_clk over the 1,104 capture registers.
@@ -455,26 +490,31 @@ pin (13,037 pins), and rx_clk over the 1,104 capture registers.
 ======================================  ========  ========  ==============
 Figure                                  SS        FF        Target
 ======================================  ========  ========  ==============
-core_clk mean insertion                 404.5     270.7
-core_clk latest pin                     434.8     295.9     380 at SS
-core_clk skew over all pins             57.3      44.7      60
-core_clk skew, largest in a region      47.8      34.8      60
-rx_clk mean insertion at capture        173.5     112.9
-rx_clk latest capture register          175.8     114.7     185 at SS
-rx_clk skew at capture                  6.0       5.4       60
+core_clk mean insertion                 323.6     219.7
+core_clk latest pin                     351.8     238.1     380 at SS
+core_clk skew over all pins             47.4      30.8      60
+core_clk skew, largest in a region      38.0      26.7      60
+rx_clk mean insertion at capture        173.2     112.7
+rx_clk latest capture register          175.3     114.7     185 at SS
+rx_clk skew at capture                  6.4       6.0       60
 ======================================  ========  ========  ==============
 
-The latest core_clk pin misses the target (section 8). The largest
-skew in a region is that of the ungated flops at both corners. The same
-report counts 32 regional gates, each with its enable flop driving ENA
-with no logic between, and 11,240 of the 12,973 core_clk flops (86.6%)
-behind them. The least enable setup slack is 177.6 ps at SS (receive
-lane 5), and the least enable hold slack 119.2 ps at FF (outbound slice
-1). For comparison, route-05, which had no ECO stage, read 411.6 ps at
-the latest pin and 112.7 ps of skew at SS. The clock report does not
-cover the apb_clk tree.
+Every figure with a target meets it. The latest core_clk pin (351.8 ps
+at SS) lies in outbound slice 3, the largest skew in a region is that
+of inbound slice 4 at SS and receive lane 7 at FF, and the ungated
+registers read 34.0 ps and 25.7 ps. The same report counts 32 regions
+on 357 gates, the regional gates with their copies by place. Each
+region has one enable flop driving ENA of its gate and copies with no
+logic between, and 11,240 of the 12,973 core_clk flops (86.6%) are
+behind them. The report times the enable at every gate and copy. The
+least enable setup slack is 58.2 ps at SS (inbound slice 0), and the
+least enable hold slack 59.2 ps at FF (receive lane 1). For comparison,
+route-09, with one gate a region, read 434.8 ps at the latest pin (mean
+404.5 ps) and 57.3 ps of skew at SS, and route-05, which had no ECO
+stage, read 411.6 ps and 112.7 ps. The clock report does not cover the
+apb_clk tree.
 
-Sign-off's clocks check of route-09 passed 16 of 16 items. It compares
+Sign-off's clocks check of route-10 passed 16 of 16 items. It compares
 each port register's clock arrival with the mean arrival of the
 clock's registers. The table gives the largest difference at each
 corner of the functional mode, in ps, with the check's limit.
@@ -482,22 +522,24 @@ corner of the functional mode, in ps, with the check's limit.
 =========  ========  ========  ========  ========  ===============================
 Clock      SS        TT        FF        Limit     Port registers
 =========  ========  ========  ========  ========  ===============================
-core_clk   29.1      25.3      28.2      34        3,225 fabric port registers
-rx_clk     22.2      18.7      17.2      34        1,104 lnk_rx capture registers
-apb_clk    0.7       0.3       0.4       500       37 register bus port registers
+core_clk   15.0      11.3      10.5      34        3,225 fabric port registers
+rx_clk     21.0      17.7      16.2      34        1,104 lnk_rx capture registers
+apb_clk    0.6       0.4       0.5       500       37 register bus port registers
 =========  ========  ========  ========  ========  ===============================
 
 The capture registers hang on a branch of their own in each stripe, on
 short leaves for their 185 ps insertion budget, so they arrive before
-the mean of all rx_clk registers, 193.9 ps at SS. In route-08, before
-the capture pad, the worst (g_ch[3].u_rx_lane.capture[8]) was 37.9 ps
-early at SS, 755 of the 1,104 registers were over 34 ps, and that run
-failed the clocks check. A pad in the clock stage placed nothing,
-because placement wires read the capture registers about 20 ps later
-than the routed ones and left no room under 185 ps. The ECO stage
-therefore places the pad on the routed wires. In route-09 the same
-register is 22.2 ps early (171.7 ps at SS), and the latest capture
-register stays at 175.8 ps, 9.2 ps under its budget (run record
+the mean of all rx_clk registers, 191.2 ps at SS in route-10. The
+fabric port registers of core_clk read 15.0 ps at SS, against 29.1 ps
+in route-09. In route-08, before the capture pad, the worst
+(g_ch[3].u_rx_lane.capture[8]) was 37.9 ps early at SS, 755 of the
+1,104 registers were over 34 ps, and that run failed the clocks check.
+A pad in the clock stage placed nothing, because placement wires read
+the capture registers about 20 ps later than the routed ones and left
+no room under 185 ps. The ECO stage therefore places the pad on the
+routed wires. In route-10 the same register is 21.0 ps early (170.2 ps
+at SS), and the latest capture register stays at 175.3 ps, 9.7 ps under
+its budget. route-09 read 22.2 ps early and 175.8 ps (run record
 "One-corner ECO sessions and the closure layouts route-08 and
 route-09", section 6).
 
@@ -507,33 +549,38 @@ route-09", section 6).
 The mirror sees this block through the lnk_tx and tx_clk pins. Each
 lnk_tx output must change 200 to 340 ps after each tx_clk rise at the
 pins, and the block needs the same window on lnk_rx against rx_clk. The
-table gives what route-09 reads on the lnk_tx side, in ps, with
-route-05 for comparison from before the transmit branch was redesigned.
-The change times come from the hand-off clock report of the ECO stage,
-the slacks from the whole sign-off run.
+table gives what route-10 reads on the lnk_tx side, in ps, with
+route-09 for comparison from before the gate copies and route-05 from
+before the transmit branch was redesigned. The change times come from
+the hand-off clock report of the ECO stage, the slacks from the whole
+sign-off run.
 
 ====================================  ===============  ===============  ===============
 Figure                                SS               TT               FF
 ====================================  ===============  ===============  ===============
+Change after tx_clk rise, route-10    186.9 to 335.1   not read         261.5 to 344.2
+Setup slack, route-10                 -3.1             -11.7            -17.6
+Hold slack, route-10                  -10.8            met              met
 Change after tx_clk rise, route-09    181.2 to 336.2   not read         257.8 to 345.8
-Setup slack, route-09                 -6.2             -17.2            -20.4
-Hold slack, route-09                  -18.5            met              met
+Setup and hold slack, route-09        -6.2 and -18.5   -17.2 and met    -20.4 and met
 Change after tx_clk rise, route-05    164.7 to 376.3   not read         236.3 to 352.0
 Setup and hold slack, route-05        -48.3 and -37.9  -37.4 and met    -27.9 and met
 ====================================  ===============  ===============  ===============
 
-In route-09 the setup miss at SS lies at one end (lnk_tx_data[1081]),
-while 325 of the 2,203 ends miss at TT and 1,096 at FF, and 930 ends
-miss hold at SS, the worst at lnk_tx_sb[6]. route-08 read the same
-window and slacks, with 929 ends missing hold. The capture pads of
-route-09 stand on the rx_clk tree and leave the transmit side as it
-was. Setup and hold slack at SS add up to -24.7 ps. The 1,104 output
-registers stay within 20.9 ps of each other at SS and 13.3 ps at FF. The 5% derates on the unshared
-register branch and tx_clk chain, the rise-to-fall offset at the
-transmit root and that spread take more than the window. The window is
-not met, and the redesigned transmit branch and two more attempts did
-not meet it on this layout (run records "tx_clk chain against the
-lnk_tx window" and "Transmit clock branch against the lnk_tx window").
+In route-10 the setup miss at SS lies at one end (lnk_tx_data[592],
+from g_ch[4].u_tx_lane.lnk_word[44]), while 2 of the 2,203 ends miss at
+TT and 96 at FF, and 779 ends miss hold at SS, the worst at
+lnk_tx_sb[0]. Setup and hold slack at SS add up to -13.9 ps, against
+-24.7 ps in route-09. Since route-10 each transmit-lane gate clocks
+only the lane's 137 output registers, the rest of the lane standing on
+copies, and the 1,104 output registers stay within 11.6 ps of each
+other at SS and 8.7 ps at FF, against 20.9 ps and 13.3 ps in route-09.
+The 5% derates on the unshared register branch and tx_clk chain, the
+rise-to-fall offset at the transmit root and that spread still take
+more than the window. The window is not met, and the redesigned
+transmit branch and two more attempts did not meet it (run records
+"tx_clk chain against the lnk_tx window" and "Transmit clock branch
+against the lnk_tx window").
 
 Both copies are the same block, so the mirror's lnk_rx pins receive
 this window less any difference in the boundary wires. The lnk_rx
@@ -656,7 +703,7 @@ links between clock regions. Every link runs from QN to the next SI,
 so a chain of odd length delivers its bits inverted. Placement writes
 the chain file that gives each chain's order, and the hand-off views
 carry the chains traced through the routed database (section 3.5). The
-table gives the chains of route-09 from its chain file.
+table gives the chains of route-10 from its chain file.
 
 =====================  ======  ==============  ======================================
 Chains                 Count   Flops a chain   Clock regions
@@ -670,8 +717,11 @@ rx_clk                 5       1,106 to 1,107  rx_clk flops between two band flo
 =====================  ======  ==============  ======================================
 
 A full load takes 1,182 shift cycles, 11.82 us at 100 MHz. The traced
-chains of the views hold 1,108 to 1,187 elements, the flops with the
-latches.
+chains of route-10's views hold 1,108 to 1,187 elements, the flops with
+the latches. The chains are stitched at placement, before the clock
+stage copies the gates, so a chain that walks a region passes between
+copies of its gate without a lockup latch, and those links are timed
+and repaired as shift-mode hold paths.
 
 In the shift mode scan_mode and scan_en are high and rx_clk and apb_clk
 low. Both scan controls are set by case analysis in each mode, so
@@ -680,16 +730,22 @@ before the first edge of a shift. scan_in and scan_out have 0 to 4.5 ns
 of input and output delay against the mean core_clk arrival at 10 ns.
 In the functional mode the same ports keep the 4.5 ns budget and are
 timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
-and X-4). In route-09's whole sign-off run the shift mode met setup
-with at least 599.6 ps (at SS) and hold with at least 9.2 ps (at FF,
-from g_ch[5].u_rx_lane.out_data[31] to g_ch[5].u_ib_slice.i4_data[31]).
-In route-09 all 16 chains shifted in the simulation of the routed
-netlist and matched the chain description of the views. scan_en
-reaches every scan flop and regional gate through a tree of 1,211
-buffers, 14 cells deep from the port at most, whose worst slew is 90.6
-ps at SS (at g_ch[1].u_tx_lane.lnk_word[3], route-09), read by the
-shift simulation's netlist writer on wires estimated from placement,
-not extracted.
+and X-4). In route-10's whole sign-off run the shift mode met setup
+with at least 593.9 ps (at SS) and hold with at least 6.9 ps (at FF, on
+the scan link from g_ch[0].u_tx_lane.lnk_word[125] to the SI pin of
+g_ch[0].u_tx_lane.lnk_word[110]). In route-10 all 16 chains shifted in
+the simulation of the routed netlist and matched the chain description
+of the views. scan_en reaches every scan flop, regional gate and copy
+through a tree of 1,211 buffers, 14 cells deep from the port at most,
+whose worst slew is 90.6 ps at SS (at g_ch[1].u_tx_lane.lnk_word[3],
+route-10), read by the shift simulation's netlist writer on wires
+estimated from placement, not extracted. The test pin of each copy, and
+those of each gate and its enable flop once the clock stage has moved
+them, join the nearest last net of that tree. In the first routed trial
+of the copies (eco-05) the copies' test pins stood on their gates'
+scan_en nets, which then reached across each region, and 553 SE pins
+were over the 320 ps slew limit, the worst at 748 ps at SS. In route-10
+sign-off's electrical check found no pin over that limit (section 9).
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
 shift when the mirror shifts too. The test mux then selects core_clk
@@ -703,7 +759,7 @@ timed, and no test patterns have been generated.
 7 Power
 =======
 
-Sign-off's power check of route-09 gave the figures below, at TT, from
+Sign-off's power check of route-10 gave the figures below, at TT, from
 the activity of the testbench's workload run (every channel at full
 rate both ways, 3,358 ns) on the final netlist with extracted wires.
 The activity comes from a run without cell delays, so glitch power is
@@ -712,48 +768,48 @@ left out.
 ==========================  ==========  ======================================
 Part                        Power (mW)  Basis
 ==========================  ==========  ======================================
-Total                       419.1       all cells and SRAMs
+Total                       422.7       all cells and SRAMs
 SRAMs                       295.7       typical-only Liberty view of the kit's
                                         stand-in macro, with the sign-off
                                         configuration's 1.2 mW per SRAM added.
                                         An estimate
-Clock network               31.6
-Registers                   50.6
-Combinational logic         41.3
-Leakage                     4.3         part of the rows above
+Clock network               35.1
+Registers                   50.8
+Combinational logic         41.2
+Leakage                     4.4         part of the rows above
 ==========================  ==========  ======================================
 
-Over the die that is 11.8 W/mm2, and 3.5 W/mm2 without the SRAMs.
-route-05 gave 412 mW in all. The SRAM figure belongs to the stand-in
+Over the die that is 11.9 W/mm2, and 3.6 W/mm2 without the SRAMs.
+route-09 gave 419.1 mW in all, with 31.6 mW in the clock network, and
+route-05 412 mW. The SRAM figure belongs to the stand-in
 view and must be replaced by the real memory's.
 
 8 Known misses
 ==============
 
 The table gives every miss that integration must know, from the
-pending list, the whole sign-off run, the README and the run records,
-with its latest figure. The first three stand in the pending list,
-the lnk_tx window under its two slack rows and its own row.
+pending list, the whole sign-off run, the project's checks, the README
+and the run records, with its latest figure. The first two stand in the pending list, the
+lnk_tx window under its two slack rows and its own row.
 
 ======================  ===============================================  ==================================================
 Miss                    Figure and run                                   Cause and state
 ======================  ===============================================  ==================================================
-lnk_tx window           change 181.2 to 336.2 ps after a tx_clk rise at  the 5% derates on the unshared register branch and
-                        SS and 257.8 to 345.8 ps at FF (route-09 clock   tx_clk chain, the rise-to-fall offset at the
-                        report). Setup -6.2, -17.2 and -20.4 ps at SS,   transmit root and the output registers' spread
-                        TT and FF, hold -18.5 ps at SS (route-09 whole   take more than the window (section 4.3). Pending
+lnk_tx window           change 186.9 to 335.1 ps after a tx_clk rise at  the 5% derates on the unshared register branch and
+                        SS and 261.5 to 344.2 ps at FF (route-10 clock   tx_clk chain, the rise-to-fall offset at the
+                        report). Setup -3.1, -11.7 and -17.6 ps at SS,   transmit root and the output registers' spread
+                        TT and FF, hold -10.8 ps at SS (route-10 whole   take more than the window (section 4.3). Pending
                         run)                                             after the redesign and two more attempts
-core_clk insertion      latest pin 434.8 ps at SS, mean 404.5 ps,        every branch is padded to the slowest, an outbound
-                        against 380 ps (route-09 clock report)           slice whose tree below its gate spans several
-                                                                         stripes. Pending. Region bounds overflowed global
-                                                                         routing, and trees grouped by place were tried and
-                                                                         not kept
 APB held inputs         the specification's 4.5 ns input delay on        timed on apb_clk the inputs pass the crossing
                         apb_clk against the locked 0.68 ns limit on      check as qualified, but their bound to core_clk
                         maximum delays                                   then breaks the limit. They keep the asynchronous
                                                                          bound of X-6 under the scheme other, not verified
                                                                          by sign-off, and rest on the bus holding them
                                                                          (section 5.3). Pending
+Layout equivalence      no answer within the 600 s budget for the        an undecided proof, so the project's check failed.
+                        routed netlist of route-10 (the project's        Sign-off's equiv check passed 6 of 6 on the same
+                        equivalence check of the routed netlist)         layout, with scan_en at 0 and without scan_out
+                                                                         (irlc Verification, section 12). Open
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
                                                                          real macro must replace it
@@ -763,23 +819,34 @@ Link pair               window of one copy against the lnk_rx slack of   not com
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
 Liberty views           clock-to-output arcs without the 5% derate, no   the top must set the derates (section 3.5)
                         exceptions given with -to or -through
-Sign-off                SIGNOFF OPEN in route-09 (section 9)             slack open on the pending lnk_tx rows, every other
+Sign-off                SIGNOFF OPEN in route-10 (section 9)             slack open on the pending lnk_tx rows, every other
                                                                          check passed or did not apply
 ======================  ===============================================  ==================================================
 
+route-09 also missed the core_clk insertion target, 434.8 ps at the
+latest pin at SS (mean 404.5 ps) against the specification's 380 ps,
+because every branch was padded to the slowest, an outbound slice whose
+tree below its one gate spanned several stripes. The gate copies by
+place mended it, and route-10 reads 351.8 ps at the latest pin (mean
+323.6 ps), which meets the target (section 4.2, run record "Regional
+gates copied by place, and the layout route-10", and irlc Design
+Review, section 8). Of the clock targets only the lnk_tx window stays
+missed, beside the conflict between the APB held inputs and the limit
+on maximum delays.
+
 route-08 also missed the skew of the rx_clk port registers, 37.9 ps
 at SS against the clocks check's 34 ps. The capture pads of the ECO
-stage mended it, and route-09 reads 22.2 ps (section 4.2, and irlc
+stage mended it, and route-10 reads 21.0 ps (section 4.2, and irlc
 Design Review, item C-8).
 
 The README's section Known weaknesses lists the remaining weaknesses of
 verification, among them a scan shift simulation without cell delays.
-route-09's mutants check caught every mutant that it drew (section 9).
+route-10's mutants check caught every mutant that it drew (section 9).
 
-9 Sign-off run route-09
+9 Sign-off run route-10
 =======================
 
-``signoff run signoff/irlc.toml --record`` ran on route-09 in 53
+``signoff run signoff/irlc.toml --record`` ran on route-10 in 50
 minutes and ended with SIGNOFF OPEN, so the block is not signed off. Of
 its checks 27 passed, slack stayed open on the four lnk_tx rows that
 the pending list holds, and frozen, antenna, rebuilt, levels, faults
@@ -791,36 +858,36 @@ the run's log and report.
 Check         Items           Result
 ============  ==============  ========================================================
 slack         38 of 42        the four lnk_tx rows fail (section 4.3). Elsewhere the
-                              least setup slack is +13.0 ps at SS and the least hold
-                              slack +9.2 ps at FF in the functional mode, and +599.6
-                              ps and +9.2 ps in the shift mode
-clocks        16 of 16        port register skew at most 29.1 ps on core_clk and 22.2
+                              least setup slack is +10.4 ps at SS and the least hold
+                              slack +6.9 ps at FF in the functional mode, and +593.9
+                              ps and +6.9 ps in the shift mode
+clocks        16 of 16        port register skew at most 15.0 ps on core_clk and 21.0
                               ps on rx_clk, against 34 ps (section 4.2). Clock slew
-                              27.3 ps at most at TT, against 60 ps
+                              30.6 ps at most at TT, against 60 ps
 crossings     10 of 10        4,511 crossings, each of a listed scheme. The APB held
                               inputs (X-6) are listed under the scheme other and not
                               verified, and the shift mode is not searched
 exceptions    3 of 3          23 exceptions, each with a reason, over 2,518 excepted
                               endpoints. The check leaves the scan port multicycles
                               (X-3, X-4) to the testbench's assertion
-constrained   19 of 19        83,866 timed endpoints, none unconstrained in either
+constrained   19 of 19        84,516 timed endpoints, none unconstrained in either
                               mode
 sdc           24 of 24        both files read at three corners
-electrical    13 of 13        worst slew 297.7 ps against 320 ps, worst load 12.45 fF
+electrical    13 of 13        worst slew 292.6 ps against 320 ps, worst load 14.99 fF
                               against 23.04 fF
-power         5 of 5          419.1 mW at TT (section 7)
-ir            2 of 2          2.12% on VDD and 2.55% on VSS (section 3.3)
-routing       6 of 6          no open over 110,184 signal nets, no router violation,
-                              1,150,771 um of wire on M2 to M7
+power         5 of 5          422.7 mW at TT (section 7)
+ir            2 of 2          2.10% on VDD and 2.22% on VSS (section 3.3)
+routing       6 of 6          no open over 110,805 signal nets, no router violation,
+                              1,149,519 um of wire on M2 to M7
 drc           3 of 3          no judged violation. GDS and database agree on every
                               wire and cell
-lvs           7 of 7          no short, no open over 110,186 nets, every one of 4,424
+lvs           7 of 7          no short, no open over 110,807 nets, every one of 4,424
                               ports labelled. The kit has no LVS deck, so the metal
                               and vias were traced to the cells' pins and no device
                               was extracted, and the SRAMs were taken at their LEF
                               pins
 equiv, rtl    6 of 6, 7 of 7  compared with scan_en at 0 and without scan_out. In the
-                              rtl check 131 of 62,533 compare points rest on 20,000
+                              rtl check 243 of 62,805 compare points rest on 20,000
                               random cycles, not a proof
 coverage      3 of 3          98.9% of lines and 97.1% of branches
 goals         7 of 7          1,505.9 Gb/s each way, latency 4 cycles outbound and 8
@@ -831,45 +898,49 @@ mutants       2 of 2          30 of 30 caught in the full set, with 2 more prove
 ============  ==============  ========================================================
 
 The DRC deck ran on 75 of the die's 372 windows, which its seed draws.
-There it found 71,549 markers in 15 rules that stock blocks break too,
-and the check does not judge them. The table gives the markers by rule.
+There it found 72,590 markers in 15 rules that stock blocks break too,
+and the check does not judge them. The table gives the markers by rule,
+with those of route-09 for comparison.
 
-=================  ========
-Rule               Markers
-=================  ========
-V7.M8.AUX.2        18,507
-V5.M6.AUX.2        16,974
-V4.M5.AUX.2        12,155
-V6.M7.AUX.2        6,742
-LIG.S.4-5          4,465
-M1.S.2             4,425
-V2.M3.AUX.2        4,002
-M4.S.5             2,934
-M5.S.5             1,210
-M4.S.3             38
-LIG.LISD.S.7       36
-V0.S.1             25
-M4.S.4             20
-V1.S.4             10
-LIG.SDT.S.8        6
-=================  ========
+=================  ========  ========
+Rule               route-10  route-09
+=================  ========  ========
+V7.M8.AUX.2        18,507    18,507
+V5.M6.AUX.2        17,239    16,974
+V4.M5.AUX.2        12,155    12,155
+V6.M7.AUX.2        6,742     6,742
+LIG.S.4-5          4,468     4,465
+M1.S.2             4,451     4,425
+V2.M3.AUX.2        4,002     4,002
+M4.S.5             3,461     2,934
+M5.S.5             1,350     1,210
+V0.S.1             113       25
+LIG.LISD.S.7       36        36
+M4.S.3             31        38
+M4.S.4             19        20
+V1.S.4             10        10
+LIG.SDT.S.8        6         6
+=================  ========  ========
 
-route-05 left 68,949 such markers unjudged. The other 297 windows
-were not checked.
+route-09 left 71,549 such markers unjudged, and route-05 68,949. The
+other 297 windows were not checked.
 
-The ECO stage's own timing of route-09, which loads one corner at a
+The ECO stage's own timing of route-10, which loads one corner at a
 time, read the slacks below in ps. They differ from sign-off's by up to
-12 ps, and the table gives them only to relate the flow's reports to
+10 ps, and the table gives them only to relate the flow's reports to
 the run above.
 
 ======================  ========  ========  ========
 Slack                   SS        TT        FF
 ======================  ========  ========  ========
-Functional setup        +3.8      +118.2    +184.2
-Functional hold         +50.3     +29.3     +17.6
-Shift hold              +46.1     +30.4     +6.3
+Functional setup        +0.6      +130.2    +194.5
+Functional hold         +24.6     +14.9     +7.0
+Shift hold              +24.6     +14.9     +4.0
 ======================  ========  ========  ========
 
-route-08, the layout before the capture pads, ended its whole run with
-SIGNOFF FAIL, because the clocks check failed on the skew of the rx_clk
-port registers (section 4.2) beside the same open lnk_tx rows.
+route-09, the layout before the gate copies, also ended its whole run
+with SIGNOFF OPEN on the same four lnk_tx rows, at -6.2, -17.2 and
+-20.4 ps of setup and -18.5 ps of hold. route-08, the layout before the
+capture pads, ended with SIGNOFF FAIL, because the clocks check failed
+on the skew of the rx_clk port registers (section 4.2) beside the same
+open lnk_tx rows.
