@@ -190,13 +190,41 @@ LIG.S.4-5      4,468     V0.S.1         113       LIG.SDT.S.8    6
 6 Project checks
 ----------------
 
-On route-10 the route check, the views and their read-back check, the
-scan shift of the routed netlist (16 of 16 chains, 16 of the 32 regional
-gates late by 100 ps with their copies, 215 of the 357 gates) and the
-clock report's bad inputs passed. The equivalence proof of the routed
-netlist against the RTL (``make equiv-route``) gave no answer within
-its 600 s budget, where route-09 took 74 s; sign-off's own ``equiv`` and
-``rtl`` checks passed in the whole run (section 7).
+On route-10 the route check, the views and their read-back check, and
+the scan shift of the routed netlist passed (16 of 16 chains, with 16
+of the 32 regional gates late by 100 ps, each with its copies: 215 of
+the 357 gates). The shift simulation's bypassed lockup latch still
+failed on its chain alone. The clock report's bad inputs first failed
+on the judge itself: with the new gates column, the row of a missing
+region was one cell short and the hand-off table lost its result
+column. The judge was mended (d550ba0), and the bad inputs then failed
+as they must.
+
+The project's equivalence proof of the routed netlist against the RTL
+(``make equiv-route``) gave no answer within its 600 s budget, where
+route-09 took 74 s. Trials on the same netlist, each run by hand from
+the check's work folder, gave no proof either:
+
+==========================================  ==========  ====================================
+Job change                                  Wall time   Result
+==========================================  ==========  ====================================
+Budget 2,400 s (wrapper stops at 900 s)     900 s       stopped
+Cloned gates allowed                        20 min      no answer: differs from some power-up
+Clock gates taken as enables                20 min      no answer: differs from some power-up
+Synthesis stages as hints                   4 min       not equivalent from some power-up
+Reset of 4 cycles, with or without hints    27 min      no answer: no relation found
+Settled mode, with or without hints         14 min      no answer: no proof
+Paired against the synthesized netlist      1 min       copies and lockups without partner
+==========================================  ==========  ====================================
+
+The first difference that the hinted run named was the write clock of
+g_ch[7].u_ib_slice.u_hold.u_ram_lo, whose SRAM hangs on a copy. Each
+copy holds a latch of its own, which can power up unlike its gate's,
+and no run found a relation between those latches and the golden's
+gate. Sign-off's ``equiv`` check (final netlist against the synthesized
+one, clock gates proved as enables) and its ``rtl`` check passed on the
+same layout. The proof stays open as pending row layout_equivalence,
+and the CI run on a fresh clone of 12f7ac5 failed on that step alone.
 
 7 Not checked
 -------------

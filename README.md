@@ -15,7 +15,7 @@ drain-then-reroute handshake over an 8-bit sideband, without losing,
 duplicating or reordering a flit. It is one flat ASAP7 block with 32
 SRAM macros.
 
-![Routed layout, run route-09](runs/route-09.png)
+![Routed layout, run route-10](runs/route-10.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -29,65 +29,71 @@ decided something.
 ## Status
 
 The design is **not signed off**. The last whole sign-off run,
-route-09, says SIGNOFF OPEN: 27 checks passed and only `slack` is
+route-10, says SIGNOFF OPEN: 27 checks passed and only `slack` is
 open, on the four lnk_tx rows of the pending list. The lnk_tx output
-window against tx_clk misses at SS, TT and FF after the redesign of the transmit clock branch
-and two more attempts, and core_clk insertion at the latest pin misses
-its 380 ps target. Both stand in [signoff/pending](signoff/pending) with
-their figures and causes, as does the conflict between the APB input
-budget and the locked limit on maximum delays.
+window against tx_clk misses at SS, TT and FF after the redesign of
+the transmit clock branch and two more attempts, and stands in
+[signoff/pending](signoff/pending) with its figures and cause, as does
+the conflict between the APB input budget and the locked limit on
+maximum delays. The hand-off clock report of route-10 meets every
+target but the lnk_tx window: core_clk insertion at the latest pin is
+351.8 ps at SS against 380 ps, since each regional gate is now copied
+by place (run record on the regional gate copies).
 
-**Release 1.0.** This commit is release 1.0 of the hand-off. Its views,
-hand-off clock report, constraints with their reasons and integration
-notes come from route-09, which is not signed off.
+**Release 1.0** is commit b1468a9, with views and reports of route-09.
+Later commits are not a release.
 
 **RTL freeze** is declared at commit 27a25ad. The only later RTL change
 qualifies the assertions by an unknown reset, and leaves the
 synthesized netlist byte-identical.
 
 The figures below come from the commit and run named in each row. Run
-route-09 is the flow of commit 7c2fc13 built from a clean checkout to
+route-10 is the flow of commit 12f7ac5 built from a clean checkout to
 GDS, through the ECO stage, judged at that commit by
 `signoff run signoff/irlc.toml --record` (whole, both modes,
-[runs/signoff-route-09.txt](runs/signoff-route-09.txt)) and by the
-project's checks (`make checks`, `make equiv-route`, `make check-route`,
-`make scan-shift-final`, `make views-check`). All of those pass but
-`make checks`, whose clock report fails on the three misses that the
-pending list holds (core_clk insertion and the lnk_tx window at SS and
-FF), as it must until they are met. Later commits change documents, run
-records, the generated clock report and the pending list's wording only.
-Timing figures rest on the SRAM's typical-only Liberty view (derated by
-10%) and are estimates.
+[runs/signoff-route-10.txt](runs/signoff-route-10.txt)) and by the
+project's checks (`make clock-handoff`, `make check-route`,
+`make scan-shift-final`, `make views-check`, `make equiv-route`).
+All of those pass but two. `make equiv-route` gives no answer in its
+proof of the routed netlist against the RTL since the regional gates
+were copied (pending row layout_equivalence), while sign-off's own
+equivalence checks pass on the same layout. The clock report fails on
+the lnk_tx window at SS and FF, which the pending list holds, as it
+must until it is met. Later commits change the cell census script,
+the clock report's judge (a table column), documents, run records, the
+generated clock report and the pending list only. Timing figures
+rest on the SRAM's typical-only Liberty view (derated by 10%) and are
+estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Outbound and inbound throughput | >= 1,500 Gb/s | 1,505.9 Gb/s each way | 7c2fc13, route-09 (bench) |
-| Outbound, inbound latency | <= 6, <= 10 cycles | 4, 8 cycles (fixed) | route-09 (bench) |
-| Channel change, own and mirror | <= 400 cycles | 68 and 58 cycles | route-09 (bench) |
-| Line, branch coverage | >= 90% | 98.9%, 97.1% | route-09 |
-| Mutants | caught | every drawn mutant caught | route-09 |
-| Setup slack, func SS / TT / FF | >= 0 | lnk_tx outputs -6.2 / -17.2 / -20.4 ps; all other ends +13.0 / +130.1 / +187.3 ps | route-09 |
-| Hold slack, func SS / TT / FF | >= 0 | lnk_tx outputs -18.5 ps at SS; all other ends +49.9 / +32.2 / +9.2 ps | route-09 |
-| Setup slack, shift SS / TT / FF | >= 0 | +599.6 / +628.9 / +641.8 ps | route-09 |
-| Hold slack, shift SS / TT / FF | >= 0 | +49.9 / +31.5 / +9.2 ps | route-09 |
-| lnk_tx change after a tx_clk rise | 200 to 340 ps | 181.2 to 336.2 ps at SS, 257.8 to 345.8 ps at FF | route-09, clock report |
-| core_clk insertion at SS | <= 380 ps | latest pin 434.8 ps, mean 404.5 ps | route-09, clock report |
-| core_clk skew, SS / FF | <= 60 ps | 57.3 / 44.7 ps over all flops and SRAM clock pins | route-09, clock report |
-| rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 175.8 ps, skew 6.0 ps | route-09, clock report |
-| Port-register skew to the mean arrival | <= 34 ps | core_clk 29.1 ps, rx_clk 22.2 ps (SS) | route-09 |
-| Regional gates, gated share | >= 16, >= 85% | 32 gates, 86.6% | route-09, clock report of the final netlist |
-| Enables | <= 2 gates, slack >= 0 | 0 cells from the enable flop; least slack 177.6 ps (SS), 119.2 ps hold (FF) | route-09, clock report |
-| SLVT share | <= 32% | 5.7% of cells | route-09, make checks |
-| Static IR drop | <= 3% | 2.12% VDD, 2.55% VSS | route-09 |
-| Power at TT (estimate) | | 419.1 mW | route-09 |
-| Router and deck DRC violations | 0 | 0 and 0 judged; 71,549 markers in 15 rules that stock blocks break too (run record, section 6) | route-09 |
-| LVS | pass | pass (SRAMs as LEF pins) | route-09 |
-| Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | route-09 |
-| Utilization | <= 70% | 67.7% (cells, taps, SRAMs) | route-09, make checks |
-| Placed cells | about 85,000 | 105,811 (76,132 synthesized, 12,147 hold delay) | route-09, make cell-census |
-| Scan | 16 chains | 16 chains of 1,106 to 1,182 flops and 53 lockup latches, all shift and match the chain description | route-09, make scan-shift-final |
-| Equivalence, routed netlist and RTL | proved | proved with scan_en low | route-09, make equiv-route |
-| Hand-off views | read back | every view matches the database | route-09, make views-check |
+| Outbound and inbound throughput | >= 1,500 Gb/s | 1,505.9 Gb/s each way | 12f7ac5, route-10 (bench) |
+| Outbound, inbound latency | <= 6, <= 10 cycles | 4, 8 cycles (fixed) | route-10 (bench) |
+| Channel change, own and mirror | <= 400 cycles | 68 and 58 cycles | route-10 (bench) |
+| Line, branch coverage | >= 90% | 98.9%, 97.1% | route-10 |
+| Mutants | caught | every drawn mutant caught | route-10 |
+| Setup slack, func SS / TT / FF | >= 0 | lnk_tx outputs -3.1 / -11.7 / -17.6 ps; all other ends +10.4 / +133.6 / +195.2 ps | route-10 |
+| Hold slack, func SS / TT / FF | >= 0 | lnk_tx outputs -10.8 ps at SS; all other ends +24.3 / +14.6 / +6.9 ps | route-10 |
+| Setup slack, shift SS / TT / FF | >= 0 | +593.9 / +625.4 / +640.4 ps | route-10 |
+| Hold slack, shift SS / TT / FF | >= 0 | +24.3 / +14.6 / +6.9 ps | route-10 |
+| lnk_tx change after a tx_clk rise | 200 to 340 ps | 186.9 to 335.1 ps at SS, 261.5 to 344.2 ps at FF | route-10, clock report |
+| core_clk insertion at SS | <= 380 ps | latest pin 351.8 ps, mean 323.6 ps | route-10, clock report |
+| core_clk skew, SS / FF | <= 60 ps | 47.4 / 30.8 ps over all flops and SRAM clock pins | route-10, clock report |
+| rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 175.3 ps, skew 6.4 ps | route-10, clock report |
+| Port-register skew to the mean arrival | <= 34 ps | core_clk 15.0 ps, rx_clk 21.0 ps (SS) | route-10 |
+| Regional gates, gated share | >= 16, >= 85% | 32 regions on 357 gates with their copies by place, 86.6% | route-10, clock report of the final netlist |
+| Enables | <= 2 gates, slack >= 0 | 0 cells from the enable flop; least slack 58.2 ps setup (SS), 59.2 ps hold (FF) | route-10, clock report |
+| SLVT share | <= 32% | 6.3% of cells | route-10, make checks |
+| Static IR drop | <= 3% | 2.10% VDD, 2.22% VSS | route-10 |
+| Power at TT (estimate) | | 422.7 mW | route-10 |
+| Router and deck DRC violations | 0 | 0 and 0 judged; 72,590 markers in 15 rules that stock blocks break too (run record on the regional gate copies, section 5) | route-10 |
+| LVS | pass | pass (SRAMs as LEF pins) | route-10 |
+| Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | route-10 |
+| Utilization | <= 70% | 68.3% (cells, taps, SRAMs) | route-10, make checks |
+| Placed cells | about 85,000 | 106,432 (75,365 synthesized logic, 10,341 hold delay, 3,056 clock tree, 325 gate copies) | route-10, make cell-census |
+| Scan | 16 chains | 16 chains of 1,106 to 1,182 flops and 53 lockup latches, all shift and match the chain description | route-10, make scan-shift-final |
+| Equivalence, routed netlist and RTL | proved | no answer within 600 s (the project's proof); sign-off's equiv and rtl checks pass | route-10, make equiv-route |
+| Hand-off views | read back | every view matches the database | route-10, make views-check |
 
 ## Closed and open
 
@@ -97,18 +103,19 @@ behavioural mirror, line and branch coverage and every drawn mutant
 caught; synthesis, floorplan, scan chains (16, ordered by clock region
 with a lockup latch at each of the 53 region changes, shifted in
 simulation and compared with the chain description), designed clock
-trunks with regional gates and a transmit tree of its own, global and
-detailed routing with no router violation, the ECO stage on the routed
-database, one corner and one mode a session; the GDS and the hand-off
-views with their read-back checks; core_clk and rx_clk skew, rx_clk
-insertion at the capture registers, the gated share and the enables;
-the SLVT share and utilization; setup and hold in both modes at SS, TT
-and FF except the lnk_tx outputs.
+trunks with regional gates copied by place and a transmit tree of its
+own, global and detailed routing with no router violation, the ECO
+stage on the routed database, one corner and one mode a session; the
+GDS and the hand-off views with their read-back checks; core_clk
+insertion and skew, rx_clk insertion and skew at the capture
+registers, the gated share and the enables; the SLVT share and
+utilization; setup and hold in both modes at SS, TT and FF except the
+lnk_tx outputs.
 
 Open: the rows of signoff/pending (the lnk_tx output window against
-tx_clk, core_clk insertion at the latest pin, and the APB held inputs'
-budget against the locked limit) and the section "Known weaknesses"
-below.
+tx_clk, the APB held inputs' budget against the locked limit, and the
+project's equivalence proof of the routed netlist, which gives no
+answer) and the section "Known weaknesses" below.
 
 ## Integration requirement
 
@@ -145,30 +152,41 @@ tool runs each step. The project needs the installed sign-off command
 flow at full size through detailed routing and the ECO stage, the route
 check, the equivalence proof of the routed netlist, the scan shift
 simulation, the hand-off views with their checks and bad inputs, the
-early sign-off run and the floorplan check. On a fresh clone of 34a2400 it passed all twelve steps in about 28 minutes with THREADS=6 and an empty HOME (test 160 s, flow 528 s, ECO 77 s, views and their checks 362 s, equivalence 74 s, scan shift 270 s, early run 173 s). build/ may be a link
+early sign-off run and the floorplan check. On a fresh clone of 12f7ac5
+with THREADS=6 and an empty HOME it passed 11 of its 12 steps in about
+36 minutes (test 156 s, flow 460 s, ECO 133 s, views and their checks
+401 s, scan shift 225 s, early run 117 s); the equivalence proof gave
+no answer in its budget (619 s), as listed above. build/ may be a link
 to a cache folder; every result rebuilds from the committed files.
 
 ## Known weaknesses
 
 - The lnk_tx window is not met: the sum of setup and hold slack at SS
-  is -24.7 ps in route-09. The 5% derates on the unshared register
-  branch and tx_clk chain, the root's rise-to-fall offset and the
-  output registers' spread take more than the window (run records on
-  the transmit clock branch and on the one-corner ECO sessions).
-- core_clk insertion is 434.8 ps at the latest pin at SS against 380 ps.
-  The slice regions hold the monitor's counts, which are placed up to
-  300 um from their slice, so each regional tree is long. Trees built
-  by place in place of the tree builder lowered the mean by 47 ps on
-  placement wires but left those far registers at up to 457 ps, and
-  were not kept (run record on the one-corner ECO sessions).
+  is -13.9 ps in route-10 (-24.7 ps in route-09). The 5% derates on the
+  unshared register branch and tx_clk chain, the root's rise-to-fall
+  offset and the output registers' spread take more than the window
+  (run records on the transmit clock branch and on the regional gate
+  copies).
+- The project's equivalence proof of the routed netlist against the RTL
+  gives no answer on route-10, in its 600 s budget or in trials of up to
+  27 minutes: each copy of a regional gate holds a latch of its own,
+  and the search finds no relation between those latches and the
+  golden's gate (run record on the regional gate copies). Sign-off's
+  equiv and rtl checks, which prove clock gates as enables, pass.
+- Scan chains are stitched at placement, before the clock stage copies
+  the regional gates, so links between two copies of one gate have no
+  lockup latch. The shift simulation runs them at zero skew, and only
+  sign-off's shift-mode hold checks cover the skew between copies.
+- The flow's last stage reads 0.6 ps of SS setup at its worst end
+  (g_ch[7].u_ib_slice.i4_data[51]); sign-off reads +10.4 ps on route-10.
 - The port paths' reference register is chosen at the mean clock
   arrival when the constraints are read, so any change of the clock
   tree can move their slack by some 20 ps. The ECO stage measures them
-  one corner a session after its last clock change, and the least setup slack
-  at SS is 13.0 ps in route-09.
+  one corner a session after its last clock change.
 - The route stages repair hold with both corners loaded and leave more
-  delay cells on the fabric inputs than FF alone needs (4,016 cells).
-  The ECO stage gives delay back only where SS setup is short.
+  delay cells on the fabric inputs than FF alone needs (4,016 cells in
+  route-09, not counted in route-10). The ECO stage gives delay back
+  only where SS setup is short.
 - The APB address, data and direction crossings are of the scheme
   "other" at sign-off, taken on their reason, and the testbench checks
   in every access that the bus holds them until pready. Timed on
@@ -186,9 +204,9 @@ to a cache folder; every result rebuilds from the committed files.
 - A two-state bench start from random register values can fire an
   assertion at time zero when the reset register starts low; sign-off
   starts from all ones and does not see it.
-- Sign-off's RTL-to-netlist check rests 131 of its 62,533 compare points
+- Sign-off's RTL-to-netlist check rests 243 of its 62,805 compare points
   (syndrome bits of the receive lanes) on 20,000 random cycles rather
-  than a proof; the layout's own equivalence proof covers them.
+  than a proof (route-10).
 - Sign-off's DRC deck ran on 75 of the die's 372 windows, so the
   marker counts are those of that draw.
 - The scan shift simulation is two-state; the lockup latches of the
