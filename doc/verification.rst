@@ -1011,7 +1011,16 @@ Target             Netlist and RTL                              Result   Proof t
                    and tap, against the earlier RTL
 ``equiv-final``    final netlist of the same database, against  proved   104 s       116 s
                    the earlier RTL
+``equiv-route``    route-10, 422,015 instances with 325 copies  no       600 s       619 s
+                   of regional gates, against the RTL at        answer   (budget)
+                   27a25ad
 =================  ===========================================  =======  ==========  ========
+
+The proof of route-10 gives no answer: each copy of a regional gate
+holds a latch of its own, and seven job variants of up to 27 minutes
+found no relation between those latches and the golden's gate (run
+record on the regional gate copies, section 6). It is listed as
+pending. Sign-off's equiv and rtl checks pass on the same layout.
 
 Each pass states what it lets off. The synthesized netlist's pass lets
 off glitches on clocks and resets and names 32 boxes compared at their
