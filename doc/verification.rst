@@ -1017,7 +1017,7 @@ Target             Netlist and RTL                              Result   Proof t
 =================  ===========================================  =======  ==========  ========
 
 The proof of route-10 gives no answer: each copy of a regional gate
-holds a latch of its own, and seven job variants of up to 27 minutes
+holds a latch of its own, and nine job variants of up to 27 minutes
 found no relation between those latches and the golden's gate (run
 record on the regional gate copies, section 6). It is listed as
 pending. Sign-off's equiv and rtl checks pass on the same layout.

@@ -193,8 +193,10 @@ LIG.S.4-5      4,468     V0.S.1         113       LIG.SDT.S.8    6
 On route-10 the route check, the views and their read-back check, and
 the scan shift of the routed netlist passed (16 of 16 chains, with 16
 of the 32 regional gates late by 100 ps, each with its copies: 215 of
-the 357 gates). The shift simulation's bypassed lockup latch still
-failed on its chain alone. The clock report's bad inputs first failed
+the 357 gates). A bypassed lockup latch failed on its chain alone,
+both on the placed netlist (``make scan-shift-lockup-bad``) and, run by
+hand with the same option, on the routed netlist with its copies (chain
+0, 284 mismatches, the other 15 chains passing). The clock report's bad inputs first failed
 on the judge itself: with the new gates column, the row of a missing
 region was one cell short and the hand-off table lost its result
 column. The judge was mended (d550ba0), and the bad inputs then failed
@@ -215,6 +217,8 @@ Synthesis stages as hints                   4 min       not equivalent from some
 Reset of 4 cycles, with or without hints    27 min      no answer: no relation found
 Settled mode, with or without hints         14 min      no answer: no proof
 Paired against the synthesized netlist      1 min       copies and lockups without partner
+Settled against the synthesized netlist     2 min       no answer: no proof
+Reset of 4 cycles, synthesized netlist      23 min      no answer: no relation found
 ==========================================  ==========  ====================================
 
 The first difference that the hinted run named was the write clock of
