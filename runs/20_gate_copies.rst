@@ -196,33 +196,23 @@ of the 32 regional gates late by 100 ps, each with its copies: 215 of
 the 357 gates). A bypassed lockup latch failed on its chain alone,
 both on the placed netlist (``make scan-shift-lockup-bad``) and, run by
 hand with the same option, on the routed netlist with its copies (chain
-0, 284 mismatches, the other 15 chains passing). The clock report's bad inputs first failed
-on the judge itself: with the new gates column, the row of a missing
+0, 284 mismatches, the other 15 chains passing). The clock report's bad
+inputs first failed on the judge itself: with the new gates column, the row of a missing
 region was one cell short and the hand-off table lost its result
 column. The judge was mended (d550ba0), and the bad inputs then failed
 as they must.
 
 The project's equivalence proof of the routed netlist against the RTL
 (``make equiv-route``) gave no answer within its 600 s budget, where
-route-09 took 74 s. Trials on the same netlist, each run by hand from
-the check's work folder, gave no proof either:
+route-09 took 74 s. Nine changes of the proof's job, each run by hand
+on the same netlist for up to 27 minutes, gave no proof either: a
+longer budget, copied gates allowed, gates read as enables, the
+synthesis stages as hints, a reset of four cycles, a comparison after
+a few settling cycles, and the synthesized netlist as golden in three
+ways (Tools, section 4).
 
-==========================================  ==========  ====================================
-Job change                                  Wall time   Result
-==========================================  ==========  ====================================
-Budget 2,400 s (wrapper stops at 900 s)     900 s       stopped
-Cloned gates allowed                        20 min      no answer: differs from some power-up
-Clock gates taken as enables                20 min      no answer: differs from some power-up
-Synthesis stages as hints                   4 min       not equivalent from some power-up
-Reset of 4 cycles, with or without hints    27 min      no answer: no relation found
-Settled mode, with or without hints         14 min      no answer: no proof
-Paired against the synthesized netlist      1 min       copies and lockups without partner
-Settled against the synthesized netlist     2 min       no answer: no proof
-Reset of 4 cycles, synthesized netlist      23 min      no answer: no relation found
-==========================================  ==========  ====================================
-
-The first difference that the hinted run named was the write clock of
-g_ch[7].u_ib_slice.u_hold.u_ram_lo, whose SRAM hangs on a copy. Each
+The first difference that the run with hints named was the write clock
+of g_ch[7].u_ib_slice.u_hold.u_ram_lo, whose SRAM hangs on a copy. Each
 copy holds a latch of its own, which can power up unlike its gate's,
 and no run found a relation between those latches and the golden's
 gate. Sign-off's ``equiv`` check (final netlist against the synthesized
