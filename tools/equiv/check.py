@@ -4,6 +4,10 @@
 # eqcheck refuses a path through a symbolic link and inputs in its
 # working folder, so the work folder is resolved to its real path and the
 # inputs go into in/ below it.
+#
+# The golden is the RTL (--rtl, through gatesyn's reference) or an earlier
+# netlist of the same layout (--golden), which gets the same edits as the
+# candidate.
 
 import argparse
 import json
@@ -37,6 +41,19 @@ def quoted(paths):
     return "[" + ", ".join(f"'{path}'" for path in paths) + "]"
 
 
+def edit(name, source, target, ports, cells, extra, log):
+    command = [sys.executable, os.path.join(HERE, "netlist_edit.py"), source, target]
+    for port in ports:
+        command += ["--remove-port", port]
+    if cells:
+        command += ["--drop-cells"] + cells
+    status = run(command + extra, log)
+    with open(log) as handle:
+        sys.stdout.write(handle.read())
+    if status != 0:
+        fail(name, f"netlist copy of {source} not written")
+
+
 def main():
     parser = argparse.ArgumentParser(description="eqcheck of one netlist")
     parser.add_argument("--name", required=True)
@@ -44,18 +61,26 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--job", required=True, help="job template")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--rtl", nargs="+", default=[])
+    parser.add_argument("--golden", help="netlist taken as golden in place of the RTL")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--blackbox", nargs="*", default=[])
     parser.add_argument("--stages", help="folder of the synthesis stages, used as hints")
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--drop-cells", nargs="*", default=[])
     parser.add_argument("--mutate", help="OLD=NEW master of one instance, for a bad input")
+    parser.add_argument("--borrow-pin", help="INST:PIN=INST2:PIN2, one pin moved to another's net, "
+                        "for a bad input")
     parser.add_argument("--expect", type=int, default=0)
+    parser.add_argument("--expect-reason", help="reason code that the report must give, for a bad input")
+    parser.add_argument("--expect-detail", help="text that the reason's detail must hold, for a bad input")
     arguments = parser.parse_args()
     name = arguments.name
 
-    for path in [arguments.netlist, arguments.job] + arguments.rtl + arguments.lib:
+    if bool(arguments.rtl) == bool(arguments.golden):
+        fail(name, "give either --rtl or --golden")
+    golden_files = arguments.rtl or [arguments.golden]
+    for path in [arguments.netlist, arguments.job] + golden_files + arguments.lib:
         if not os.path.isfile(path):
             fail(name, f"missing input {path}")
 
@@ -65,41 +90,46 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
 
-    # Reference
-    reference = os.path.join(inputs, f"{arguments.top}_ref.v")
-    command = ["gatesyn", "ref", "--top", arguments.top, "--threads", "2",
-               "-o", reference, "--findings", reference + ".findings"]
-    for lib in arguments.lib:
-        command += ["--lib", lib]
-    for box in arguments.blackbox:
-        command += ["--blackbox", box]
-    for port in arguments.remove_port:
-        command += ["--remove-port", port]
-    status = run(command + arguments.rtl, os.path.join(work, "reference.log"))
-    if status != 0 or not os.path.isfile(reference + ".boxes"):
-        fail(name, f"reference not written (exit {status}, see reference.log)")
-    with open(reference + ".findings") as handle:
-        kinds = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
-    if "stop" in kinds:
-        fail(name, "reference stopped (findings: stop)")
-    for kind in ("x", "z", "undriven", "latch", "full_case", "parallel_case"):
-        if kind in kinds:
-            print(f"equivalence {name}: reference findings name {kind} {kinds.count(kind)} times")
+    # Golden: the RTL's reference, or a copy of an earlier netlist
+    if arguments.rtl:
+        reference = os.path.join(inputs, f"{arguments.top}_ref.v")
+        command = ["gatesyn", "ref", "--top", arguments.top, "--threads", "2",
+                   "-o", reference, "--findings", reference + ".findings"]
+        for lib in arguments.lib:
+            command += ["--lib", lib]
+        for box in arguments.blackbox:
+            command += ["--blackbox", box]
+        for port in arguments.remove_port:
+            command += ["--remove-port", port]
+        status = run(command + arguments.rtl, os.path.join(work, "reference.log"))
+        if status != 0 or not os.path.isfile(reference + ".boxes"):
+            fail(name, f"reference not written (exit {status}, see reference.log)")
+        with open(reference + ".findings") as handle:
+            kinds = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+        if "stop" in kinds:
+            fail(name, "reference stopped (findings: stop)")
+        for kind in ("x", "z", "undriven", "latch", "full_case", "parallel_case"):
+            if kind in kinds:
+                print(f"equivalence {name}: reference findings name {kind} {kinds.count(kind)} times")
+        golden = [reference, reference + ".boxes"]
+    else:
+        copy = os.path.join(inputs, "golden_" + os.path.basename(arguments.golden))
+        if os.path.basename(copy) == os.path.basename(arguments.netlist):
+            fail(name, "golden and candidate copies would share a name")
+        edit(name, arguments.golden, copy, arguments.remove_port, arguments.drop_cells, [],
+             os.path.join(work, "golden_edit.log"))
+        golden = [copy]
 
-    # Netlist copy
+    # Candidate: a copy of the netlist, with the bad input's edit if any
     candidate = os.path.join(inputs, os.path.basename(arguments.netlist))
-    command = [sys.executable, os.path.join(HERE, "netlist_edit.py"), arguments.netlist, candidate]
-    for port in arguments.remove_port:
-        command += ["--remove-port", port]
-    if arguments.drop_cells:
-        command += ["--drop-cells"] + arguments.drop_cells
+    extra = []
     if arguments.mutate:
-        command += ["--mutate", arguments.mutate]
-    status = run(command, os.path.join(work, "netlist_edit.log"))
-    with open(os.path.join(work, "netlist_edit.log")) as handle:
-        sys.stdout.write(handle.read())
-    if status != 0:
-        fail(name, "netlist copy not written")
+        extra += ["--mutate", arguments.mutate]
+    if arguments.borrow_pin:
+        extra += ["--borrow-pin", arguments.borrow_pin]
+    edit(name, arguments.netlist, candidate, arguments.remove_port, arguments.drop_cells, extra,
+         os.path.join(work, "netlist_edit.log"))
+    candidate_files = [candidate] + golden[1:]
 
     # Hints
     hints = None
@@ -122,8 +152,8 @@ def main():
     with open(job, "w") as handle:
         handle.write(template.rstrip() + "\n\n# Inputs\n")
         handle.write("input_paths:\n")
-        handle.write(f"  - {quoted([relative(reference), relative(reference + '.boxes')])}\n")
-        handle.write(f"  - {quoted([relative(candidate), relative(reference + '.boxes')])}\n")
+        handle.write(f"  - {quoted([relative(path) for path in golden])}\n")
+        handle.write(f"  - {quoted([relative(path) for path in candidate_files])}\n")
         handle.write(f"verilog_design1_top: {arguments.top}\n")
         handle.write(f"verilog_design2_top: {arguments.top}\n")
         handle.write(f"liberty_files: {quoted(arguments.lib)}\n")
@@ -158,9 +188,17 @@ def main():
 
     if status != arguments.expect:
         fail(name, f"exit {status} where {arguments.expect} is expected")
-    expected_verdict = {0: "EQUIVALENT", 1: "NOT-EQUIVALENT"}.get(arguments.expect)
+    expected_verdict = {0: "EQUIVALENT", 1: "NOT-EQUIVALENT", 2: "INCONCLUSIVE"}.get(arguments.expect)
     if report.get("verdict") != expected_verdict:
         fail(name, f"report verdict {report.get('verdict')} where {expected_verdict} is expected")
+    reasons = {str(reason.get("code")): str(reason.get("detail", "")) for reason in report.get("reasons", [])}
+    for code, detail in reasons.items():
+        print(f"equivalence {name}: reason {code}: {detail[:200]}")
+    if arguments.expect_reason:
+        if arguments.expect_reason not in reasons:
+            fail(name, f"reason {arguments.expect_reason} not in the report")
+        if arguments.expect_detail and arguments.expect_detail not in reasons[arguments.expect_reason]:
+            fail(name, f"reason {arguments.expect_reason} without '{arguments.expect_detail}'")
     print(f"equivalence {name}: PASS")
 
 

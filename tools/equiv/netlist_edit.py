@@ -127,6 +127,43 @@ def mutate(statements, swap, skip):
     sys.exit(f"netlist_edit: no instance of {old_master} to change")
 
 
+def find_instance(statements, wanted):
+    for number, statement in enumerate(statements):
+        master, name = first_words(statement)
+        if master is None or master in KEYWORDS or not name:
+            continue
+        if name.lstrip("\\") == wanted:
+            return number
+    sys.exit(f"netlist_edit: no instance {wanted}")
+
+
+def pin_pattern(pin):
+    return re.compile(r"\.\s*" + re.escape(pin) + r"\s*\(\s*(" + IDENTIFIER + r"|[^()\s]+)\s*\)")
+
+
+def borrow_pin(statements, borrow):
+    """Moves one pin to the net of another instance's pin."""
+    target, source = borrow.split("=")
+    target_inst, target_pin = target.rsplit(":", 1)
+    source_inst, source_pin = source.rsplit(":", 1)
+    source_match = pin_pattern(source_pin).search(statements[find_instance(statements, source_inst)])
+    if not source_match:
+        sys.exit(f"netlist_edit: {source_inst} has no connection on {source_pin}")
+    net = source_match.group(1).strip()
+    number = find_instance(statements, target_inst)
+    target_match = pin_pattern(target_pin).search(statements[number])
+    if not target_match:
+        sys.exit(f"netlist_edit: {target_inst} has no connection on {target_pin}")
+    old = target_match.group(1).strip()
+    if old == net:
+        sys.exit(f"netlist_edit: {target_inst}:{target_pin} is already on {net}")
+    statement = statements[number]
+    net_text = net + " " if net.startswith("\\") else net
+    statements[number] = (statement[:target_match.start()] + f".{target_pin}({net_text})"
+                          + statement[target_match.end():])
+    return old, net
+
+
 def main():
     parser = argparse.ArgumentParser(description="netlist copy with edits")
     parser.add_argument("netlist")
@@ -135,6 +172,8 @@ def main():
     parser.add_argument("--drop-cells", nargs="*", default=[])
     parser.add_argument("--mutate", help="OLD=NEW master of one instance")
     parser.add_argument("--skip", type=int, default=0, help="instances of OLD passed over first")
+    parser.add_argument("--borrow-pin", help="INST:PIN=INST2:PIN2, INST's PIN moved to the net of "
+                        "INST2's PIN2")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as handle:
@@ -161,6 +200,10 @@ def main():
     if arguments.mutate:
         name = mutate(statements, arguments.mutate, arguments.skip)
         print(f"netlist edit: instance {name} changed {arguments.mutate.replace('=', ' to ')}")
+
+    if arguments.borrow_pin:
+        old, net = borrow_pin(statements, arguments.borrow_pin)
+        print(f"netlist edit: {arguments.borrow_pin.split('=')[0]} moved from {old} to {net}")
 
     with open(arguments.output, "w") as handle:
         handle.write("".join(statements))
