@@ -269,9 +269,12 @@ G-4     A copy's test pin on its gate's scan_en net   medium    Each copy's test
         made that net reach across the region: 553              and its enable flop once moved, join the        items passed).
         SE pins over the 320 ps slew limit, worst               nearest last net of the scan_en tree.
         748 ps at SS (first routed trial).
-G-5     The final netlist clocks registers through    medium    None in the design: sign-off proves clock       Sign-off ``equiv`` and ``rtl`` in the whole run
-        gate instances that the synthesized netlist             gates as enables, and copies share the enable   on route-10.
-        lacks.                                                  net.
+G-5     The final netlist clocks registers through    medium    None in the design: copies take their gate's    Sign-off ``equiv`` and ``rtl`` in the whole run
+        gate instances that the synthesized netlist             clock, enable and test enable through           on route-10; ``make equiv-route`` and
+        lacks, and the project's one-step proof of              buffers. The layout is proved in two steps:     ``make equiv-final`` on route-10, with the bad
+        the routed netlist against the RTL gave no              the placed netlist against the RTL, then the    inputs ``equiv-route-bad`` and
+        answer on route-10.                                     routed one against the placed one with each     ``equiv-route-copy-bad`` (irlc Verification,
+                                                                copy paired with its gate.                      section 12).
 G-6     A lockup latch far from its region's flops    low       A group of fewer than 4 registers joins the     The ECO stage of route-10 finds registers
         formed a group, and a copy, of its own; the             nearest group.                                  below every branch.
         ECO stage stopped on a branch with no

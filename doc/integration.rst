@@ -806,10 +806,6 @@ APB held inputs         the specification's 4.5 ns input delay on        timed o
                                                                          bound of X-6 under the scheme other, not verified
                                                                          by sign-off, and rest on the bus holding them
                                                                          (section 5.3). Pending
-Layout equivalence      no answer within the 600 s budget for the        an undecided proof, so the project's check failed.
-                        routed netlist of route-10 (the project's        Sign-off's equiv check passed 6 of 6 on the same
-                        equivalence check of the routed netlist)         layout, with scan_en at 0 and without scan_out
-                                                                         (irlc Verification, section 12). Open
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
                                                                          real macro must replace it

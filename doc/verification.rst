@@ -958,26 +958,48 @@ ps at SS.
 =======================
 
 Equivalence checking proves each netlist equal to the RTL. The SRAMs
-are black boxes in both designs and are compared at their pins. The
-proof is one way. Every power-up state of the netlist must act as some
-power-up state of the RTL, for every input sequence, and registers need
-not pair one to one. No reset is named, so the proof also covers a
-netlist that starts without one. The reference holds 33 case selections
-whose value for no matching case is unknown, and the netlist must agree
-whatever that value is. Only a proof passes. No answer within the
-budget, a time-out or a refused input fails the target. The targets and
-their scripts are listed in Tools, section 2. ``equiv-route`` proves the
-netlist of the routed database, the last one that CI builds.
+are black boxes in both designs and are compared at their pins. Only a
+proof passes. No answer within the budget, a time-out or a refused
+input fails the target. The targets and their scripts are listed in
+Tools, section 2.
+
+The synthesized netlist and the placed netlist (the placement stage's
+database, before the clock stage) are proved against the RTL one way.
+Every power-up state of the netlist must act as some power-up state of
+the RTL, for every input sequence, and registers need not pair one to
+one. No reset is named, so the proof also covers a netlist that starts
+without one. The reference holds 33 case selections whose value for no
+matching case is unknown, and the netlist must agree whatever that
+value is.
+
+The routed and final netlists are proved in two steps. The first is
+the proof of the placed netlist against the RTL above. The second
+proves the routed or final netlist against the placed netlist register
+by register: every flop, lockup latch and clock gate pairs with its
+namesake, and each copy of a regional gate that the clock stage makes
+pairs with the gate whose clock, enable and test enable it takes
+through buffers. The two proofs together take the routed or final
+netlist to the RTL. The second step takes each copy to power up like
+its gate. An ICG's latch is open while its clock is low, so a copy and
+its gate hold the same enable from the first low phase of core_clk, and
+rst_n lasts at least 8 core_clk cycles with the clock running
+(specification, section 4.2). ``equiv-route`` proves the netlist of
+the routed database, the last one that CI builds, and runs both steps.
 
 The table lists the proofs.
 
 ===================  =============================  ==========================================
-Target               Netlist                        Held or removed before the proof
+Target               Netlist and golden             Held or removed before the proof
 ===================  =============================  ==========================================
-``equiv-synth``      synthesized netlist            nothing
-``equiv-route``      written from the routed        scan_en held at 0, scan_out removed from
-                     database                       both designs, fill and tap cells removed
-``equiv-final``      final netlist                  as ``equiv-route``
+``equiv-synth``      synthesized netlist, RTL       nothing
+``equiv-place``      written from the placed        scan_en held at 0, scan_out removed from
+                     database, RTL                  both designs, fill and tap cells removed
+``equiv-route``      ``equiv-place``, then the      as ``equiv-place``, in both steps
+                     routed database's netlist
+                     against the placed netlist
+``equiv-final``      ``equiv-place``, then the      as ``equiv-place``, in both steps
+                     final netlist against the
+                     placed netlist
 ===================  =============================  ==========================================
 
 Fill and tap cells are removed by name, and the copy is refused if any
@@ -991,12 +1013,13 @@ guidance. Each proof runs on four threads with a budget of 600 s.
 ------------
 
 The runs below were made with the make targets of the table above,
-with the netlist and the RTL named in each row. The routed database was
-built from the synthesized netlist of the RTL before the commit
-"Monitor: run each channel's counts and occupancy on its slice gates"
-(27a25ad), which is called the earlier RTL here. The final netlist
-written from that database is identical to the one that
-``equiv-route`` writes.
+with the netlist and the RTL named in each row. The first routed
+database was built from the synthesized netlist of the RTL before the
+commit "Monitor: run each channel's counts and occupancy on its slice
+gates" (27a25ad), which is called the earlier RTL here. The final
+netlist written from that database is identical to the one that
+``equiv-route`` writes. Until route-09 the routed netlist was proved
+against the RTL in one step.
 
 The table gives each run and its result.
 
@@ -1008,23 +1031,30 @@ Target             Netlist and RTL                              Result   Proof t
 ``equiv-synth``    75,178 cells, synthesized from the earlier   proved   8 s         11 s
                    RTL, without stages
 ``equiv-route``    436,707 instances, of which 328,402 fill     proved   104 s       115 s
-                   and tap, against the earlier RTL
+(one step)         and tap, against the earlier RTL
 ``equiv-final``    final netlist of the same database, against  proved   104 s       116 s
-                   the earlier RTL
+(one step)         the earlier RTL
 ``equiv-route``    route-10, 422,015 instances with 325 copies  no       600 s       619 s
-                   of regional gates, against the RTL at        answer   (budget)
+(one step)         of regional gates, against the RTL at        answer   (budget)
                    27a25ad
+``equiv-place``    route-10's placed database, 99,627           proved   63 s        in the
+                   instances, against the RTL at 27a25ad                             next row
+``equiv-route``    route-10, routed netlist against its         proved   2 s         94 s,
+(two steps)        placed netlist (after ``equiv-place``)                            both steps
+``equiv-final``    route-10, final netlist against its placed   proved   2 s         94 s,
+(two steps)        netlist (after ``equiv-place``, 64 s)                             both steps
 =================  ===========================================  =======  ==========  ========
 
-The proof of route-10 gives no answer: each copy of a regional gate
-holds a latch of its own, and nine job variants of up to 27 minutes
-found no relation between those latches and the golden's gate (run
-record on the regional gate copies, section 6). It is listed as
-pending. Sign-off's equiv and rtl checks pass on the same layout.
+The one-step proof of route-10 gave no answer: each copy of a regional
+gate holds a latch of its own, and nine job variants of up to 27
+minutes found no relation between those latches and the golden's gate
+(run record on the regional gate copies, section 6; Tools, section 4).
+The two-step proof replaced it.
 
 Each pass states what it lets off. The synthesized netlist's pass lets
 off glitches on clocks and resets and names 32 boxes compared at their
-pins. The layout passes add scan_en held at 0.
+pins. The layout passes add scan_en held at 0, and the second step adds
+that copies of a clock gate power up alike.
 
 12.2 Failing runs on bad inputs
 -------------------------------
@@ -1034,23 +1064,36 @@ made by the ``-bad`` targets, which change the first two-input AND
 cell of the regular Vt (AND2x2) in the netlist into an OR and pass only
 when the proof finds a difference. A stale netlist is one built before
 the commit 27a25ad, checked against the RTL of that commit, which
-moves 512 monitor flops onto the slice gates.
+moves 512 monitor flops onto the slice gates. In the second step of
+the layout proofs, where copies pair by their inputs rather than by
+name, a difference ends as no answer whose reason names the register
+that differs; the ``-bad`` targets of that step pass only on that
+reason with the words "data differs" or "clock differs".
 
-=====================  ===========================================  ============================================
-Target                 Bad input                                    Result
-=====================  ===========================================  ============================================
-``equiv-synth-bad``    netlist of the RTL at 27a25ad, one AND       difference at apb_prdata[0] in 84 s, the
-                       made an OR                                   changed gate named as the suspect
-``equiv-synth-bad``    netlist of the earlier RTL, one AND made an  difference at the write data of inbound
-                       OR                                           slice 3's low SRAM, bit 25, in 117 s
-``equiv-route-bad``    routed netlist, one AND made an OR, against  difference at the write data of inbound
-                       the earlier RTL                              slice 3's low SRAM, bit 36, in 47 s
-``equiv-final-bad``    final netlist, one AND made an OR, against   the same difference in 65 s
-                       the earlier RTL
-``equiv-synth``        stale synthesized netlist                    no answer in 124 s, failed
-``equiv-route``        stale routed netlist                         no answer in 134 s, failed
-``equiv-final``        stale final netlist                          no answer in 159 s, failed
-=====================  ===========================================  ============================================
+=========================  ===========================================  ============================================
+Target                     Bad input                                    Result
+=========================  ===========================================  ============================================
+``equiv-synth-bad``        netlist of the RTL at 27a25ad, one AND       difference at apb_prdata[0] in 84 s, the
+                           made an OR                                   changed gate named as the suspect
+``equiv-synth-bad``        netlist of the earlier RTL, one AND made an  difference at the write data of inbound
+                           OR                                           slice 3's low SRAM, bit 25, in 117 s
+``equiv-route-bad``        routed netlist, one AND made an OR, against  difference at the write data of inbound
+(one step)                 the earlier RTL                              slice 3's low SRAM, bit 36, in 47 s
+``equiv-final-bad``        final netlist, one AND made an OR, against   the same difference in 65 s
+(one step)                 the earlier RTL
+``equiv-synth``            stale synthesized netlist                    no answer in 124 s, failed
+``equiv-route``            stale routed netlist                         no answer in 134 s, failed
+``equiv-final``            stale final netlist                          no answer in 159 s, failed
+``equiv-place-bad``        route-10's placed netlist, one AND made an   difference at apb_pready in 17 s
+                           OR, against the RTL at 27a25ad
+``equiv-route-bad``        route-10's routed netlist, one AND made an   no answer in 17 s, "data differs" at
+(two steps)                OR, against its placed netlist               u_apb.abandoned_q
+``equiv-final-bad``        route-10's final netlist, the same change    the same in 19 s
+(two steps)
+``equiv-route-copy-bad``   route-10's routed netlist with the copy      no answer in 21 s, "clock differs" at
+                           g_ch_0__u_cg_ib_u_icg_copy_1 on the enable   g_ch[0].u_ib_slice.delivered_count[6]
+                           of channel 1's inbound gate
+=========================  ===========================================  ============================================
 
 A real difference can therefore end without an answer rather than with
 a trace. In one trial on the stale routed netlist with scan_mode also

@@ -217,8 +217,21 @@ copy holds a latch of its own, which can power up unlike its gate's,
 and no run found a relation between those latches and the golden's
 gate. Sign-off's ``equiv`` check (final netlist against the synthesized
 one, clock gates proved as enables) and its ``rtl`` check passed on the
-same layout. The proof stays open as pending row layout_equivalence,
-and the CI run on a fresh clone of 12f7ac5 failed on that step alone.
+same layout. The CI run on a fresh clone of 12f7ac5 failed on that
+step alone.
+
+The proof is now made in two steps (Tools, section 4; irlc
+Verification, section 12). The placed netlist of route-10, which holds
+one gate a region, is proved against the RTL as before (63 s). The
+routed netlist is then proved against the placed one register by
+register, each copy paired with the gate whose clock, enable and test
+enable it takes through buffers (2 s); ``make equiv-route`` took 94 s
+for both, and the final netlist was proved the same way. That step
+takes each copy to power up like its gate, which holds from the first
+low phase of core_clk, well inside the 8-cycle rst_n. A changed gate
+and a copy moved to another region's enable both fail that step, with
+the register whose data or clock differs named. The pending row
+layout_equivalence was removed.
 
 7 Not checked
 -------------

@@ -39,6 +39,7 @@ eco-03,2026-12-25,27a25ad,6052d66,eco,2.6,0.0,7.1,2.6,-20.4,0,0,not read,not rea
 eco-04,2026-12-25,27a25ad,work tree before 12735df,eco,-17.8,not read,-7.8,-17.8,not read,0,0,not read,not read,76132,59.3,19_closure.rst
 route-08,2026-12-25,27a25ad,12735df,eco,3.8,0.0,7.4,3.8,-20.4,0,0,14148.6,105802,76132,59.3,19_closure.rst
 route-09,2026-12-25,27a25ad,7c2fc13,eco,13.0,0.0,9.2,13.0,-20.4,0,0,14136.9,105811,76132,59.3,19_closure.rst
+route-10,2026-12-25,27a25ad,12f7ac5,eco,10.4,0.0,6.9,10.4,-17.6,0,0,14321.5,106432,76132,59.3,20_gate_copies.rst
 cts-11,2026-12-25,27a25ad,work tree after b1468a9 (not committed),cts,14.2,0.0,5.0,14.2,-16.0,not run,not routed,13542.7,97111,76132,59.3,20_gate_copies.rst
 cts-12,2026-12-25,27a25ad,work tree after b1468a9 (not committed),cts,24.5,0.0,6.0,24.5,-19.5,not run,not routed,13640.1,97811,76132,59.3,20_gate_copies.rst
 cts-13,2026-12-25,27a25ad,work tree after b1468a9 (not committed),cts,17.2,0.0,5.8,17.2,-17.3,not run,not routed,13626.6,97412,76132,59.3,20_gate_copies.rst

@@ -54,13 +54,16 @@ GDS, through the ECO stage, judged at that commit by
 [runs/signoff-route-10.txt](runs/signoff-route-10.txt)) and by the
 project's checks (`make clock-handoff`, `make check-route`,
 `make scan-shift-final`, `make views-check`, `make equiv-route`).
-All of those pass but two. `make equiv-route` gives no answer in its
-proof of the routed netlist against the RTL since the regional gates
-were copied (pending row layout_equivalence), while sign-off's own
-equivalence checks pass on the same layout. The clock report fails on
-the lnk_tx window at SS and FF, which the pending list holds, as it
-must until it is met. Later commits change the cell census script,
-the clock report's judge (a table column), documents, run records, the
+All of those pass but the clock report, which fails on the lnk_tx
+window at SS and FF, as the pending list holds until it is met. The
+equivalence proof of route-10 was made at commit fc22192 on the same
+database: the one-step proof of the routed netlist against the RTL gave
+no answer once the regional gates were copied, and the proof now runs
+in two steps, the placed netlist against the RTL and the routed netlist
+against the placed one with each copy paired with its gate (irlc
+Verification, section 12). Later commits change the cell census
+script, the clock report's judge (a table column), the equivalence
+scripts and their make targets, CI, documents, run records, the
 generated clock report and the pending list only. Timing figures
 rest on the SRAM's typical-only Liberty view (derated by 10%) and are
 estimates.
@@ -92,7 +95,7 @@ estimates.
 | Utilization | <= 70% | 68.3% (cells, taps, SRAMs) | route-10, make checks |
 | Placed cells | about 85,000 | 106,432 (75,365 synthesized logic, 10,341 hold delay, 3,056 clock tree, 325 gate copies) | route-10, make cell-census |
 | Scan | 16 chains | 16 chains of 1,106 to 1,182 flops and 53 lockup latches, all shift and match the chain description | route-10, make scan-shift-final |
-| Equivalence, routed netlist and RTL | proved | no answer within 600 s (the project's proof); sign-off's equiv and rtl checks pass | route-10, make equiv-route |
+| Equivalence, routed netlist and RTL | proved | proved in two steps, 63 s and 2 s; sign-off's equiv and rtl checks pass | fc22192 on route-10, make equiv-route |
 | Hand-off views | read back | every view matches the database | route-10, make views-check |
 
 ## Closed and open
@@ -113,9 +116,8 @@ utilization; setup and hold in both modes at SS, TT and FF except the
 lnk_tx outputs.
 
 Open: the rows of signoff/pending (the lnk_tx output window against
-tx_clk, the APB held inputs' budget against the locked limit, and the
-project's equivalence proof of the routed netlist, which gives no
-answer) and the section "Known weaknesses" below.
+tx_clk, and the APB held inputs' budget against the locked limit) and
+the section "Known weaknesses" below.
 
 ## Integration requirement
 
@@ -140,7 +142,7 @@ tool runs each step. The project needs the installed sign-off command
 | `make final` | final DEF, netlists, SDC and the GDS merged with KLayout, from the ECO stage |
 | `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty at SS, TT and FF in both modes, netlists, SPEF, SDC, scan chain description) and their read-back checks |
 | `make check-route` | constraints, macros, supply, wiring, router violations and slack of the ECO stage |
-| `make equiv-route` | equivalence of the routed netlist with the RTL, scan held off |
+| `make equiv-route` | equivalence of the routed netlist with the RTL, scan held off: the placed netlist against the RTL, then the routed netlist against the placed one |
 | `make scan-shift`, `make scan-shift-final` | shift through every scan chain of the placed or routed netlist, compared with the chain description |
 | `make checks` | clock report of the routed database, SLVT share, utilization, four-state reset simulation |
 | `make clock-handoff RUN=name` | the hand-off clock report, [scripts/clock_handoff.rst](scripts/clock_handoff.rst) |
@@ -168,12 +170,11 @@ to a cache folder; every result rebuilds from the committed files.
   offset and the output registers' spread take more than the window
   (run records on the transmit clock branch and on the regional gate
   copies).
-- The project's equivalence proof of the routed netlist against the RTL
-  gives no answer on route-10, in its 600 s budget or in trials of up to
-  27 minutes: each copy of a regional gate holds a latch of its own,
-  and the search finds no relation between those latches and the
-  golden's gate (run record on the regional gate copies). Sign-off's
-  equiv and rtl checks, which prove clock gates as enables, pass.
+- The equivalence proof of the routed netlist takes each copy of a
+  regional gate to power up like its gate. That holds from the first
+  low phase of core_clk, inside the 8-cycle rst_n, but the proof does
+  not cover the state before it. In its second step a difference ends
+  as no answer naming the register that differs, not as a trace.
 - Scan chains are stitched at placement, before the clock stage copies
   the regional gates, so links between two copies of one gate have no
   lockup latch. The shift simulation runs them at zero skew, and only
