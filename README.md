@@ -152,14 +152,14 @@ tool runs each step. The project needs the installed sign-off command
 
 `.ci/run` runs the test command, the bad inputs of the route check, the
 flow at full size through detailed routing and the ECO stage, the route
-check, the equivalence proof of the routed netlist, the scan shift
-simulation, the hand-off views with their checks and bad inputs, the
-early sign-off run and the floorplan check. On a fresh clone of c4461c3
-with THREADS=8 and an empty HOME it passed 11 of its 12 steps in about
-35 minutes (test 166 s, flow 428 s, ECO 105 s, views and their checks
-357 s, scan shift 280 s, early run 145 s); the equivalence proof gave
-no answer in its budget (615 s), as listed above. A run on a fresh
-clone of 12f7ac5 with THREADS=6 gave the same. build/ may be a link
+check, the equivalence proof of the routed netlist and its bad inputs,
+the scan shift simulation, the hand-off views with their checks and bad
+inputs, the early sign-off run and the floorplan check. On a fresh clone
+of 9005dd2 with THREADS=8 and an empty HOME it passed all 13 steps in
+31 minutes (test 209 s, flow 516 s, ECO 128 s, views and their checks
+414 s, equivalence 103 s and its bad inputs 82 s, scan shift 253 s,
+early run 155 s). Later commits change documents, run records and the
+pending list only. build/ may be a link
 to a cache folder; every result rebuilds from the committed files.
 
 ## Known weaknesses
