@@ -159,8 +159,8 @@ of 9005dd2 with THREADS=8 and an empty HOME it passed all 13 steps in
 31 minutes (test 209 s, flow 516 s, ECO 128 s, views and their checks
 414 s, equivalence 103 s and its bad inputs 82 s, scan shift 253 s,
 early run 155 s). Later commits change documents, run records and the
-pending list only. build/ may be a link
-to a cache folder; every result rebuilds from the committed files.
+pending list only. build/ may be a link to a cache folder; every result
+rebuilds from the committed files.
 
 ## Known weaknesses
 
