@@ -1067,8 +1067,9 @@ the commit 27a25ad, checked against the RTL of that commit, which
 moves 512 monitor flops onto the slice gates. In the second step of
 the layout proofs, where copies pair by their inputs rather than by
 name, a difference ends as no answer whose reason names the register
-that differs; the ``-bad`` targets of that step pass only on that
-reason with the words "data differs" or "clock differs".
+that differs and whether its data or its clock differs; the ``-bad``
+targets of that step pass only on that reason, for the data or the
+clock as each expects.
 
 =========================  ===========================================  ============================================
 Target                     Bad input                                    Result
@@ -1086,13 +1087,13 @@ Target                     Bad input                                    Result
 ``equiv-final``            stale final netlist                          no answer in 159 s, failed
 ``equiv-place-bad``        route-10's placed netlist, one AND made an   difference at apb_pready in 17 s
                            OR, against the RTL at 27a25ad
-``equiv-route-bad``        route-10's routed netlist, one AND made an   no answer in 17 s, "data differs" at
-(two steps)                OR, against its placed netlist               u_apb.abandoned_q
+``equiv-route-bad``        route-10's routed netlist, one AND made an   no answer in 17 s, the data of
+(two steps)                OR, against its placed netlist               u_apb.abandoned_q named as different
 ``equiv-final-bad``        route-10's final netlist, the same change    the same in 19 s
 (two steps)
-``equiv-route-copy-bad``   route-10's routed netlist with the copy      no answer in 21 s, "clock differs" at
+``equiv-route-copy-bad``   route-10's routed netlist with the copy      no answer in 21 s, the clock of
                            g_ch_0__u_cg_ib_u_icg_copy_1 on the enable   g_ch[0].u_ib_slice.delivered_count[6]
-                           of channel 1's inbound gate
+                           of channel 1's inbound gate                  named as different
 =========================  ===========================================  ============================================
 
 A real difference can therefore end without an answer rather than with
