@@ -10,7 +10,10 @@ cells = 170000                    # ceiling, twice the planned 85,000 placed ins
 ir_drop_pct = 3.0
 
 [timing]
-max_delay_ns = 0.680              # crossings and asynchronous inputs, one core period
+# Longest set_max_delay. Crossings and asynchronous inputs take one core
+# period. APB inputs held across the crossing count it after their 4.5 ns
+# input delay on apb_clk, so the longest bound is 4.5 + 0.68 ns.
+max_delay_ns = 5.180
 
 # ----------------------------------------------------------------------
 # Clocks
