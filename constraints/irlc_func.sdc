@@ -138,16 +138,18 @@ set async_inputs [get_ports {rst_n apb_rst_n droop_alarm*}]
 set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
-set apb_held_inputs [get_ports {apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_held_inputs    [get_ports {apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_held_registers [get_cells {u_apb.write_q* u_apb.address_q* u_apb.write_data_q*}]
 
-# The APB address, write data and direction are sampled on core_clk only
-# after the synchronized request, while the bus holds them from the setup
-# phase until pready, which the testbench checks in every access. They are
-# bounded like the asynchronous inputs and not timed on apb_clk, because a
-# maximum delay counts the 4.5 ns input delay and one core period would
-# then be short by about 4.2 ns.
-set_max_delay $core_period -ignore_clock_latency -from $apb_held_inputs
-set_false_path -hold -from $apb_held_inputs
+# The APB address, write data and direction pass no apb_clk register. The
+# core loads them only after the synchronized request, while the bus holds
+# them from the setup phase until pready. They keep the bus's input delay
+# on apb_clk, and their crossing takes one core period after it. Hold is
+# left to the false path from apb_clk to core_clk below.
+set_input_delay {*}$apb_outside -max 4500 $apb_held_inputs
+set_input_delay {*}$apb_outside -min 0    $apb_held_inputs
+set_max_delay [expr {4500 + $core_period}] -ignore_clock_latency \
+    -from [get_clocks apb_clk] -to $apb_held_registers
 
 # ----------------------------------------------------------------------
 # Clock domain crossings
