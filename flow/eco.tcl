@@ -6,7 +6,8 @@
 # at the mean core_clk arrival take one pin for both, 28 ps late at FF,
 # and the port paths' hold at FF read that much too good.
 #   ECO_STEP branches  FF: writes the core_clk latency of each clock branch
-#   ECO_STEP pad    SS: pads early branches and SRAM clock pins, routes 5_route into 5_3_eco
+#   ECO_STEP pad    SS: takes pads off late branches, pads early ones and SRAM clock
+#                   pins, routes 5_route into 5_3_eco
 #   ECO_STEP setup  SS: writes each func end's setup slack for the hold step
 #   ECO_STEP hold   FF: repairs hold of the mode with delay cells, routes them
 #   ECO_STEP check  any corner: reports the slack of 5_3_eco in the mode
@@ -248,6 +249,36 @@ proc pad_delay {} {
     mean $delays
 }
 
+# Pad cells of the clock stage in a chain ahead of a branch root, the
+# nearest first, each driving only the next
+proc pads_ahead {root} {
+    set pads {}
+    set term $root
+    while 1 {
+        set net [$term getNet]
+        set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] != 1} break
+        set inst [[net_driver $net] getInst]
+        if {![regexp {^clock_pad_\d+$} [$inst getName]]} break
+        lappend pads $inst
+        set term [lindex [lmap input [$inst getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0]
+    }
+    return $pads
+}
+
+# Least setup slack at the D pins of the flops that a branch clocks
+proc branch_setup_slack {root} {
+    set least 1e9
+    foreach term [sinks_below [root_output_net $root]] {
+        set data [[$term getInst] findITerm D]
+        if {$data eq "NULL"} continue
+        set pin [sta::find_pin [term_name $data]]
+        if {$pin eq "NULL" || $pin eq ""} { error "eco: no timing pin [term_name $data]" }
+        set least [expr {min($least, [get_property $pin slack_max])}]
+    }
+    return $least
+}
+
 proc skew_of {rows corner shift pad} {
     set least 1e9
     set most -1e9
@@ -266,7 +297,7 @@ proc skew_of {rows corner shift pad} {
 # wires of every net on a changed cell are destroyed and routed again.
 # The stage is saved with its extracted SPEF, which the session reads.
 
-proc route_changes {changed} {
+proc route_changes {changed {extra_nets {}}} {
     global block stage report_dir build_dir platform_dir min_signal_layer max_signal_layer
 
     set names [dict create]
@@ -281,6 +312,7 @@ proc route_changes {changed} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
     set nets [dict create]
+    foreach net $extra_nets { dict set nets [$net getName] $net }
     foreach inst $changed {
         foreach term [$inst getITerms] {
             set net [$term getNet]
@@ -602,7 +634,36 @@ set slow_rows [branch_latencies]
 set slow_pad  [pad_delay]
 if {[lsort [dict keys $slow_rows]] ne [lsort [dict keys $fast_rows]]} { error "eco: the FF branches differ from the SS branches" }
 
+# A branch whose latest pin at SS lies beyond late_aim gives back pad
+# cells of the clock stage ahead of its root, one a pad delay over, so
+# that core_clk insertion stays within the specification's 380 ps. The
+# clock stage pads on estimated wires, and the routed leaves of a large
+# group can leave a padded branch the latest. A pad goes only where
+# every flop of the branch keeps setup slack beyond its delay and
+# setup_margin.
+set late_aim     370.0
+set setup_margin 5.0
+
+set roots [dict create]
+foreach root [branch_roots] { dict set roots [term_name $root] $root }
 set shift [dict create]
+set unpadded [dict create]
+dict for {name row} $slow_rows {
+    if {$name eq "other" || [lindex $row 1] <= $late_aim} continue
+    set root   [dict get $roots $name]
+    set pads   [pads_ahead $root]
+    set wanted [expr {int(ceil(([lindex $row 1] - $late_aim) / $slow_pad))}]
+    set slack  [branch_setup_slack $root]
+    set room   [expr {int(floor(($slack - $setup_margin) / $slow_pad))}]
+    set count  [expr {max(0, min($wanted, $room, [llength $pads]))}]
+    puts [format "%s: late branch %s, latest pin %.1f ps at SS, %d pads ahead, least setup slack %.1f ps, %d pads removed" \
+        $stage $name [lindex $row 1] [llength $pads] $slack $count]
+    if {$count > 0} {
+        dict set shift $name [expr {-$count}]
+        dict set unpadded $name [lrange $pads 0 [expr {$count - 1}]]
+    }
+}
+
 for {set step_count 0} {$step_count < 200} {incr step_count} {
     lassign [skew_of $slow_rows slow $shift $slow_pad] slow_least slow_most slow_skew
     lassign [skew_of $fast_rows fast $shift $fast_pad] fast_least fast_most fast_skew
@@ -631,7 +692,27 @@ puts [format "%s: core_clk skew %.1f ps at SS and %.1f ps at FF before, %.1f and
 remove_fillers
 global_route -start_incremental
 set new_cells {}
+set rerouted  {}
+dict for {name pads} $unpadded {
+    set count [expr {max(0, -[dict get $shift $name])}]
+    foreach pad [lrange $pads 0 [expr {$count - 1}]] {
+        set input  [lindex [lmap term [$pad getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+        set output [[output_term $pad] getNet]
+        set net    [$input getNet]
+        foreach term [$output getITerms] {
+            if {![$term isInputSignal]} continue
+            $term disconnect
+            $term connect $net
+        }
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+        lappend rerouted $net
+    }
+    dict set shift $name [expr {[dict get $shift $name] + $count}]
+}
+puts "$stage: [llength $rerouted] pad cells removed at [dict size $unpadded] late branches"
 dict for {name count} $shift {
+    if {$count <= 0} continue
     set term [lindex [lmap root [branch_roots] { expr {[term_name $root] eq $name ? $root : [continue]} }] 0]
     lassign [[$term getInst] getLocation] x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -772,7 +853,7 @@ dict for {macro terms} $early {
     lappend pad_summary [list $macro [llength $chain] [expr {$earliest - $aim}] [expr {$latest - $aim}] $chain]
 }
 
-route_changes $new_cells
+route_changes $new_cells $rerouted
 
 # ----------------------------------------------------------------------
 # Slow session: pins after the change
