@@ -18,7 +18,7 @@ RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --colour off
 # Configurations that must pass, with every proposed fix
 # ----------------------------------------------------------------------
 
-FIXES := INBOUND_AT_ACTIVE=true QUIET_AFTER_RESET=true CLAMP_SENT=true RESET_ALL_ONES=true
+FIXES := INBOUND_AT_ACTIVE=true QUIET_AFTER_RESET=true CLAMP_SENT=true RESET_ALL_ONES=true EDGE_AHEAD=true
 
 # changes of side 0 with data
 messages_changes  := irlc_messages.m $(FIXES) CHANGES_0=2 CHANGES_1=0 DATA_0=true DATA_1=false DEPTH=2 DROPS=0 ERRORS=0 RESETS=0

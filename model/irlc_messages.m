@@ -14,7 +14,7 @@ const
   N            : 2;       -- channels and lanes per direction
   ENTRIES      : 2;       -- hold-buffer entries per channel
   MODULUS      : 6;       -- count modulus, above twice ENTRIES
-  HALF         : 3;       -- counts up to HALF behind are duplicates
+  HALF         : 3;       -- half the count range
   DEPTH        : 4;       -- words and symbols in flight per direction
   DROPS        : 1;       -- sideband symbols lost in a run
   ERRORS       : 0;       -- lane words made uncorrectable in a run
@@ -44,9 +44,14 @@ const
   CLAMP_SENT   : true;
 
   -- False lets a side in training use every symbol, as written. True
-  -- makes a side ignore the sideband after its reset release until
-  -- the mirror has seen the reset, which a quiet time covers.
+  -- makes a side ignore every symbol for a quiet time after its reset
+  -- release. The quiet time ends at any point after the last symbol
+  -- that the mirror sent before it saw the reset has arrived.
   QUIET_AFTER_RESET : false;
+
+  -- True counts a count exactly HALF from another as ahead of it. False
+  -- counts it as behind.
+  EDGE_AHEAD   : true;
 
   -- A word of the current session that arrives where no inbound
   -- channel takes it is an error when true, and is ignored when false.
@@ -135,6 +140,7 @@ type
     last_ready: boolean;
     zeroed    : boolean;   -- reset symbols sent in this reset
     aware     : boolean;   -- mirror's last reset seen
+    quiet     : boolean;   -- quiet time after the reset release
     repeats   : 0..2;      -- copies of the current request queued
     last_op   : opcode_t;  -- current request
     last_lane : lane_t;
@@ -170,12 +176,20 @@ end;
 -- a lies behind b within the window
 function behind(a: count_t; b: count_t): boolean;
 begin
-  return distance(a, b) >= 1 & distance(a, b) <= HALF;
+  if EDGE_AHEAD then
+    return distance(a, b) >= 1 & distance(a, b) < HALF;
+  else
+    return distance(a, b) >= 1 & distance(a, b) <= HALF;
+  end;
 end;
 
 function ahead(a: count_t; b: count_t): boolean;
 begin
-  return distance(b, a) >= 1 & distance(b, a) <= MODULUS - 1 - HALF;
+  if EDGE_AHEAD then
+    return distance(b, a) >= 1 & distance(b, a) <= HALF;
+  else
+    return distance(b, a) >= 1 & distance(b, a) < HALF;
+  end;
 end;
 
 function between(low: count_t; x: count_t; high: count_t): boolean;
@@ -622,7 +636,7 @@ begin
   if item.opcode = OP_RESERVED then
     sides[j].aware := true;
   end;
-  if QUIET_AFTER_RESET & sides[j].link = L_TRAINING & !item.aware then
+  if sides[j].quiet then
     return;
   end;
 
@@ -671,6 +685,7 @@ begin
     sides[i].request := true;
     sides[i].epoch   := 0;
     sides[i].aware   := true;
+    sides[i].quiet   := false;
     undefine link[i].items;
     link[i].count := 0;
     started[i] := 0;
@@ -922,6 +937,19 @@ begin
   sides[0].zeroed  := false;
   sides[0].slot    := 0;
   sides[0].request := true;
+  sides[0].quiet   := QUIET_AFTER_RESET;
+end;
+
+-- The quiet time is a fixed number of cycles that covers the mirror's
+-- restart and the flight of its last earlier symbol.
+rule "quiet time ends"
+  sides[0].quiet & sides[1].aware
+  & forall k: slot_t do
+      k >= link[1].count | link[1].items[k].aware
+    endforall
+==>
+begin
+  sides[0].quiet := false;
 end;
 
 -- ----------------------------------------------------------------------
