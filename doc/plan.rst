@@ -177,6 +177,12 @@ pipeline stages, the gate-enable flop and the clock gate's latch, and
 leaves one edge of reset at every leaf. The 4-cycle minimum of
 apb_rst_n covers its synchronizer and one edge of reset.
 
+After the core reset is released, the sideband receiver decodes no
+symbol for four transmit frames (8N core cycles, 64 at N = 8), counted
+by the transmit frame counter from the release. Symbols that the
+mirror composed before it saw the reset arrive within this quiet time
+and are ignored (section 7.8).
+
 4.3 Modes
 ---------
 
@@ -345,7 +351,10 @@ Opcode  Message  Argument                                      Kind
 
 After the core reset is released and the elastic buffer runs, each
 side is in the TRAINING state and sends TRAIN in every slot, with
-ready set once it has received a TRAIN. While not ACTIVE, the receiver
+ready set once it has received a TRAIN. During the quiet time after
+its own core reset (section 4.2), a side decodes no symbol, so it
+neither locks its receive frame nor counts a TRAIN as received. A link
+restart has no quiet time. While not ACTIVE, the receiver
 decodes every cycle the byte received in that cycle together with the
 one before, and every TRAIN received with a zero syndrome and a slot
 below N locks the receive frame: that cycle is the second cycle of the
@@ -360,8 +369,19 @@ its acknowledgements. Until then it keeps sending TRAIN with
 ready set, and it leaves requests from the mirror unanswered, which
 the mirror repeats. The delay lets the mirror become ACTIVE, and so take
 its inbound channels, before the first marker arrives, whatever the
-difference between the two sides' activation times. Both sides train within 300 core
-cycles of the later reset release.
+difference between the two sides' activation times.
+
+Both sides train within 300 core cycles of the later reset release.
+The worst case is a reset of both sides with the same release, so that
+both quiet times end together, 8N cycles after the release. Each side
+then decodes a TRAIN within two slots (one of them dropped), which
+sets its ready bit one cycle later. Its next TRAIN is composed within
+one slot and reaches the mirror within one crossing of 15 cycles
+(section 7.7), or one slot later if it is dropped, and the mirror
+becomes ACTIVE one cycle after it decodes it. The sum is 8N + 24
+cycles, or 88 at N = 8. A mirror that was not reset has already
+received TRAINs from this side by the end of the quiet time, so it
+becomes ACTIVE no later.
 
 7.2 Sequence numbers and acknowledgements
 -----------------------------------------
@@ -381,6 +401,22 @@ counts. Because acknowledgements count delivery to the fabric, the
 sender's 128 entries also bound the flits held by the mirror's inbound
 hold buffer, which can therefore never overflow. Counts are eight bits
 wide, which covers 128 outstanding flits without aliasing.
+
+A count a is ahead of a count b when (a - b) mod 256 lies between 1
+and 128, and behind b when it lies between 129 and 255. A difference
+of exactly 128, half the count range, is therefore read as ahead. The
+receiver's expected count always lies between the sender's acked and
+written counts, because the acked count follows the delivered count and
+every flit taken has been written. A marker carries the sender's sent
+count, and in SYNC the incoming count of a flit equals the sent count
+at which the flit left. That sent count lay between the acked and
+written counts when the word left, and the expected count at its
+arrival is at most the written count at that time, because a lane
+keeps its order. The two counts of a comparison
+therefore lie within one hold buffer of each other, their true
+difference lies between -128 and +128, and only the two ends of that
+range give the same 8-bit difference of 128. Section 7.3 shows that
+reading both ends as ahead loses and repeats no flit.
 
 7.3 Errors, NAK and replay
 --------------------------
@@ -413,6 +449,31 @@ sent count. The sender then moves its sent count up to the acked count
 and sends a marker, so that it never resends flits that the mirror has
 already delivered. A NAK for a closed channel rewinds its sent count,
 and the replay follows the reopen.
+
+A marker or flit whose count is exactly 128 from the expected count is
+ahead of it (section 7.2), so the channel enters DROP and sends NAK
+with its expected count. No ACK sent before that NAK carries a higher
+count, and the expected count lies between the sender's acked and
+written counts, so the sender accepts the NAK, sets its sent count to
+the expected count and sends a marker with it. The marker then
+matches the expected count, and the channel returns to SYNC and takes
+the next flits in order. The reading takes no flit out of order and
+costs one NAK round trip, whichever end of the range the true
+difference lies at.
+
+- A true difference of +128 arises when the hold buffer of the sender
+  is full and the marker of a reopen carries the written count, while
+  the channel has dropped a word whose NAK has not reached the sender
+  and still expects the acked count. Read as behind, that marker
+  would set the incoming count 128 above the expected count. Every
+  later flit would then be discarded as a duplicate, and the full hold
+  buffer would take no new flit, so the channel would stall.
+- A true difference of -128 arises when a repeated NAK has rewound the
+  sender to its acked count while the channel has already taken every
+  written flit. Read as behind, the marker would be followed by 128
+  duplicates. Read as ahead, it brings a NAK with the written count,
+  and the sender moves its sent count there and stops resending flits
+  that the channel has already taken.
 
 7.4 Slot use
 ------------
@@ -499,8 +560,9 @@ is gated, and its words are ignored.
 ----------------------
 
 A request waits up to two frames (4N cycles) for a request frame's
-slot. A symbol crosses the link in about 15 cycles (output register,
-boundary, capture, elastic buffer, decode). The mirror answers in its
+slot. A symbol crosses the link in at most 15 cycles from the
+composition of its payload (output register, boundary, capture, elastic
+buffer, decode, section 7.8). The mirror answers in its
 next slot s, within one frame plus one symbol. One handshake therefore
 takes at most about 4N + 15 + 2N + 2 + 15, or 80 cycles at N = 8. A
 move has two handshakes and a short drain, about 165 cycles, and one
@@ -536,6 +598,60 @@ A restart does the following on the restarting side.
 
 A reset of one side thus loses the flits that cross the link at that
 moment in both directions, and both sides resume on the identity map.
+
+A side that was reset alone can leave reset while the mirror is still
+ACTIVE, because the mirror restarts only when it has dropped four
+all-ones symbols. Until then the mirror composes symbols of the old
+session, and a side in training that decoded them could become ACTIVE
+against a mirror that is about to restart, and then take flits under
+the wrong numbers. The quiet time of section 4.2 therefore lasts until
+the last symbol that the mirror composed before its restart has passed
+this side's decoder. Symbols of the new session that arrive within the
+quiet time are ignored as well. They are all TRAINs, because the
+mirror cannot become ACTIVE while this side has received no TRAIN, so
+ignoring them only delays training (section 7.1).
+
+The table gives the worst case in core cycles from the first core_clk
+edge of the reset. w is the delay of the forwarded clock, the boundary
+wires and the capture spine beyond the half period of tx_clk, and the
+elastic read register takes a byte at most four cycles after it was
+written (two to three and a fraction by design, section 10).
+
+========================================================  ==============
+Event                                                     Edge
+========================================================  ==============
+Sideband output register loads all ones                   0
+Second byte of the fourth whole all-ones symbol leaves    8
+Mirror's capture register takes it                        8.5 + w
+Mirror's elastic entry is written                         9.5 + w
+Mirror's read register takes it                           13.5 + w
+Mirror's symbol register (syndrome)                       14.5 + w
+Mirror's event register, fourth dropped symbol            15.5 + w
+Mirror restarts, last payload of the old session          16.5 + w
+Second byte of that symbol leaves                         19.5 + w
+This side's capture register takes it                     20 + 2w
+Elastic entry is written                                  21 + 2w
+Read register takes it                                    25 + 2w
+Symbol register                                           26 + 2w
+Event register, gated by the quiet time                   27 + 2w
+========================================================  ==============
+
+The fourth whole symbol ends at edge 8 rather than 7 when edge 0 would
+have loaded the second byte of a symbol. That symbol then leaves half
+old and may decode as a good or corrected symbol, which does not count
+as dropped. The payload composed at the restart edge still belongs to
+the old session, since the link state changes at that edge.
+
+The shortest reset holds the sideband in reset for edges 0 to 11, which
+are the eight edges of rst_n low, two synchronizer edges and two
+pipeline edges. The quiet time gates the event register at edges 12 to
+11 + 8N, so it covers the window while 27 + 2w is at most 11 + 8N,
+that is for w up to 4N - 8 cycles (24 at N = 8). The specification
+assumes that w is at most two cycles. The last old symbol is then
+decoded by edge 31, in the 20th cycle after the release, which leaves
+44 of the 64 quiet cycles at N = 8 as margin, and 20 of 40 at N = 5.
+The same assumption bounds a crossing from a composed payload to its
+decode at 10.5 + w cycles, within the 15 cycles of section 7.7.
 
 8 Throttle policy
 =================
