@@ -65,6 +65,10 @@ zero_reset_expect  := word of the current session on a lane that no channel take
 stale_train        := irlc_messages.m $(FIXES) QUIET_AFTER_RESET=false CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=1
 stale_train_expect := flit taken under the wrong number
 
+# quiet time that ends before the mirror's earlier symbols arrive
+short_quiet        := irlc_messages.m $(FIXES) QUIET_COVERS=false CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=1
+short_quiet_expect := flit taken under the wrong number
+
 # sent count left behind an ACK after a repeated NAK
 stale_nak          := irlc_slice_pipeline.m $(PIPE) CLAMP_SENT=false CLOSES=1 MOVES=0 ERRORS=1
 stale_nak_expect   := sent lies between acknowledged and written
@@ -81,8 +85,8 @@ window_edge_expect := every flit is delivered and acknowledged
 early_done         := irlc_slice_pipeline.m $(PIPE) CLOSES=0 MOVES=1 ERRORS=0 DONE_DELAY=3
 early_done_expect  := word on a lane the channel is not taken from
 
-FAIL := open_race zero_reset stale_train stale_nak stale_nak_messages \
-        window_edge early_done
+FAIL := open_race zero_reset stale_train short_quiet stale_nak \
+        stale_nak_messages window_edge early_done
 
 # ----------------------------------------------------------------------
 # Rules

@@ -49,6 +49,10 @@ const
   -- that the mirror sent before it saw the reset has arrived.
   QUIET_AFTER_RESET : false;
 
+  -- True ends the quiet time only after the mirror's earlier symbols
+  -- have arrived. False lets it end at any point.
+  QUIET_COVERS : true;
+
   -- True counts a count exactly HALF from another as ahead of it. False
   -- counts it as behind.
   EDGE_AHEAD   : true;
@@ -943,10 +947,12 @@ end;
 -- The quiet time is a fixed number of cycles that covers the mirror's
 -- restart and the flight of its last earlier symbol.
 rule "quiet time ends"
-  sides[0].quiet & sides[1].aware
-  & forall k: slot_t do
-      k >= link[1].count | link[1].items[k].aware
-    endforall
+  sides[0].quiet
+  & (!QUIET_COVERS
+     | (sides[1].aware
+        & forall k: slot_t do
+            k >= link[1].count | link[1].items[k].aware
+          endforall))
 ==>
 begin
   sides[0].quiet := false;
