@@ -72,7 +72,9 @@
       "+test=policy",
       "+test=restart_odd",
       "+test=commands",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=stale_train",
+      "+test=window_edge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -185,10 +185,21 @@ module irlc_mirror
   int          free_lane_errors;
   int          early_symbols;
   bit          hold_requests;
+  int          receive_delay;      // extra cycles in the capture queue, taken at each reset
+  int          receive_start;
   bit          free_lane_check;    // cleared by the bench while the far side enters reset
   bit          symbol_corrected;   // the symbol being handled was corrected
   bit          quiet;
   bit          verbose;
+
+  // Seen by the bench: symbols composed since the last reset or restart,
+  // the last ACK or NAK argument of each slot, and the last marker
+  int          symbols_since_restart;
+  int          drop_run_max;
+  logic [7:0]  last_answer       [N];
+  int          markers_sent      [N];
+  logic [7:0]  last_marker       [N];
+  logic [7:0]  answer_at_marker  [N];
 
   // ====================================================================
   // Reports
@@ -329,6 +340,7 @@ module irlc_mirror
       ib_arm_lane[c]  = -1;
       grant_owed[c]   = 1'b0;
       far_change_start[c] = -1;
+      last_answer[c]  = '0;
     end
     far_change_last_end = -1;
     change_kind = CHANGE_NONE;
@@ -340,6 +352,7 @@ module irlc_mirror
   task automatic restart_link(string reason);
     note($sformatf("link restart, %s", reason));
     restart_count++;
+    symbols_since_restart = 0;
     clear_channels(1'b1);
     link_state      = LINK_TRAINING;
     have_train      = 1'b0;
@@ -511,6 +524,7 @@ module irlc_mirror
         if (!argument[7]) restart_link("TRAIN without ready received");
       end
       OP_ACK: begin
+        last_answer[slot] = argument;
         if (in_window(argument, ob_acked[slot], ob_written[slot])) begin
           if (ob_state[slot] == OB_OPEN) ob_owed[slot] += int'(8'(argument - ob_acked[slot]));
           ob_acked[slot] = argument;
@@ -518,6 +532,7 @@ module irlc_mirror
       end
       OP_NAK: begin
         naks_received++;
+        last_answer[slot] = argument;
         detail($sformatf("NAK %0d received for channel %0d, acked %0d sent %0d written %0d", argument, slot,
                          ob_acked[slot], ob_sent[slot], ob_written[slot]));
         if (in_window(argument, ob_acked[slot], ob_written[slot])) begin
@@ -539,7 +554,7 @@ module irlc_mirror
 
   // Capture on the forwarded clock. The queue is the elastic buffer.
   always @(posedge rx_clk) begin
-    if (rx_fifo.size() < 16) rx_fifo.push_back({lnk_rx_sb, lnk_rx_data});
+    if (rx_fifo.size() < 16 + receive_start) rx_fifo.push_back({lnk_rx_sb, lnk_rx_data});
   end
 
   task automatic receive_symbol(logic [7:0] byte_in);
@@ -597,6 +612,7 @@ module irlc_mirror
       if (status == SYMBOL_DROPPED || opcode == OP_NONE) begin
         symbols_dropped++;
         drop_run++;
+        if (drop_run > drop_run_max) drop_run_max = drop_run;
         if (drop_run >= 4) restart_link("four dropped symbols");
       end else begin
         drop_run = 0;
@@ -795,6 +811,8 @@ module irlc_mirror
     free_lane_errors = 0;
     early_symbols   = 0;
     hold_requests   = 1'b0;
+    receive_delay   = 0;
+    receive_start   = 0;
     free_lane_check = 1'b1;
     symbol_corrected = 1'b0;
     slip_pending    = 1'b0;
@@ -816,11 +834,17 @@ module irlc_mirror
       tx_inject_corrected[l] = 0;
       tx_inject_uncorrectable[l] = 0;
     end
+    symbols_since_restart = 0;
+    drop_run_max    = 0;
     for (int c = 0; c < N; c++) begin
       ob_window[c]  = 5;
       ob_discard[c] = 1'b1;
       ob_open_q[c]  = 1'b0;
       ib_credits[c] = 0;
+      last_answer[c]      = '0;
+      markers_sent[c]     = 0;
+      last_marker[c]      = '0;
+      answer_at_marker[c] = '0;
     end
     clear_channels(1'b0);
     lnk_tx_data   = '0;
@@ -854,6 +878,7 @@ module irlc_mirror
       link_state      = LINK_RESET;
       rx_running      = 1'b0;
       rx_fifo.delete();
+      receive_start   = receive_delay;
       have_train      = 1'b0;
       rx_locked       = 1'b0;
       rx_cycle        = 0;
@@ -868,6 +893,7 @@ module irlc_mirror
       tx_request_frame = 1'b1;
       tx_symbol       = '0;
       ready_timer     = READY_DELAY;
+      symbols_since_restart = 0;
       for (int c = 0; c < N; c++) begin
         ob_window[c]  = 5;
         ob_discard[c] = 1'b1;
@@ -888,7 +914,7 @@ module irlc_mirror
       end
 
       // Elastic buffer read
-      if (!rx_running && rx_fifo.size() >= 2) rx_running = 1'b1;
+      if (!rx_running && rx_fifo.size() >= 2 + receive_start) rx_running = 1'b1;
       entry = {8'd0, {N{idle_word()}}};
       if (rx_running) begin
         if (rx_fifo.size() == 0) report_error("elastic buffer empty");
@@ -967,6 +993,9 @@ module irlc_mirror
         if (ob_marker[c]) begin
           tx_bus[ob_lane[c]*137 +: 137] = marker_word(ob_sent[c]);
           ob_marker[c] = 1'b0;
+          markers_sent[c]++;
+          last_marker[c]      = ob_sent[c];
+          answer_at_marker[c] = last_answer[c];
         end else if (ob_sent[c] != ob_written[c]) begin
           tx_bus[ob_lane[c]*137 +: 137] = flit_word(ob_hold[c][ob_sent[c][6:0]]);
           ob_sent[c]++;
@@ -1002,6 +1031,7 @@ module irlc_mirror
         slip_pending = 1'b0;
         restart_link("transmit frame moved by one cycle");
       end else if (tx_cycle % 2 == 0) begin
+        symbols_since_restart++;
         tx_symbol = choose_symbol(slot);
         if (tx_symbol_armed
             && (tx_symbol_opcode == KIND_ANY || tx_symbol_opcode == int'(tx_symbol[10:8]))

@@ -431,10 +431,15 @@ module irlc_tb;
   // hold the channel open when the bench calls for the reset.
   bit far_open_seen [N];
 
+  // In the stale_train run the far fabric starts on the mirror's own
+  // opening, so that the mirror's first flits are in flight when the
+  // block is reset
+  bit far_start_at_mirror;
+
   always @(negedge mirror_clk) begin
     for (int c = 0; c < N; c++) begin
-      if (fab_in_open[c] && !far_open_seen[c]) far_released[c] = 1'b1;
-      far_open_seen[c] = fab_in_open[c];
+      if ((far_start_at_mirror ? far_in_open[c] : fab_in_open[c]) && !far_open_seen[c]) far_released[c] = 1'b1;
+      far_open_seen[c] = far_start_at_mirror ? far_in_open[c] : fab_in_open[c];
       u_far.source_enable[c] = far_traffic_on && far_released[c] && far_channel_on[c];
     end
   end
@@ -1639,6 +1644,302 @@ module irlc_tb;
     wait_training("the last start of the elastic buffer");
   endtask
 
+  // ====================================================================
+  // Run: stale_train
+  // ====================================================================
+
+  // Both sideband directions are decoded at every pair of bytes, as a
+  // side in training does. A pair across two TRAIN symbols, or across a
+  // TRAIN and all ones, never decodes as a good TRAIN, because its opcode
+  // would come from an argument byte, whose low bits are 5.
+  //
+  // After a reset of one side alone, that side must not send TRAIN with
+  // ready before a symbol that the other side sent after its restart can
+  // have reached it and been answered. A reply takes at least
+  // the two entries by which the elastic buffer's reader trails its writer.
+  // A side that became ACTIVE on such old symbols restarts when the first
+  // new TRAIN without ready arrives, which nothing else can cause in
+  // these trials, so TRAIN without ready after TRAIN with ready fails too.
+  localparam int REPLY_MIN = 2;
+
+  logic [7:0] block_sb_last;
+  logic [7:0] mirror_sb_last;
+  bit         block_watch;          // the block was reset alone
+  bit         block_judge;          // and has left reset
+  longint     block_ready_at;       // first byte of the block's first TRAIN with ready
+  longint     mirror_fresh_at;      // last byte of the mirror's first symbol after its restart
+  int         mirror_restart_base;
+  bit         mirror_watch;         // the mirror was reset alone
+  bit         mirror_judge;         // and has left reset
+  longint     mirror_watch_start;
+  longint     mirror_ready_at;
+  longint     block_fresh_at;       // last byte of the block's first TRAIN without ready
+  int         block_trials;
+  int         mirror_trials;
+  int         mirror_trials_judged;
+  int         block_gap_min;
+  int         mirror_gap_min;
+  longint     mirror_active_seen;
+
+  // -1 for anything but a good TRAIN, else its ready bit
+  function automatic int train_ready(logic [15:0] symbol);
+    logic [10:0] payload;
+    if (symbol_decode(symbol, payload) != SYMBOL_GOOD) return -1;
+    if (int'(payload[10:8]) != OP_TRAIN || payload[2:0] != 3'd5 || int'(payload[6:3]) >= N) return -1;
+    return int'(payload[7]);
+  endfunction
+
+  function automatic void judge_training(string side, string other, longint ready_at, longint fresh_at,
+                                         ref int gap_min);
+    if (fresh_at < 0 || ready_at < fresh_at + REPLY_MIN)
+      fail($sformatf("stale training: the %s sent TRAIN with ready at cycle %0d after its reset alone, before a symbol that the %s sent after it saw the reset could reach it and be answered (%s)",
+                     side, ready_at, other,
+                     fresh_at < 0 ? "none had arrived" : $sformatf("the first arrived at cycle %0d", fresh_at)));
+    else if (ready_at - fresh_at < gap_min) gap_min = int'(ready_at - fresh_at);
+  endfunction
+
+  // Sideband of the block
+  always @(negedge core_clk) begin
+    int ready;
+    ready = train_ready({lnk_tx_sb, block_sb_last});
+    block_sb_last = lnk_tx_sb;
+    if (block_judge && ready == 1 && block_ready_at < 0) begin
+      block_ready_at = core_cycle - 1;
+      judge_training("block", "mirror", block_ready_at, mirror_fresh_at, block_gap_min);
+    end
+    if (block_judge && ready == 0 && block_ready_at >= 0) begin
+      block_judge = 1'b0;
+      fail($sformatf("stale training: the block sent TRAIN without ready at cycle %0d after TRAIN with ready at cycle %0d, a restart in its training after its reset alone",
+                     core_cycle - 1, block_ready_at));
+    end
+    if (mirror_watch && ready == 0 && block_fresh_at < 0 && core_cycle - mirror_watch_start < 200) begin
+      block_fresh_at = core_cycle;
+      mirror_trials_judged++;
+      if (mirror_ready_at >= 0) judge_training("mirror", "block", mirror_ready_at, block_fresh_at, mirror_gap_min);
+    end
+  end
+
+  // Sideband of the mirror
+  always @(negedge mirror_clk) begin
+    int ready;
+    ready = train_ready({lnk_rx_sb, mirror_sb_last});
+    mirror_sb_last = lnk_rx_sb;
+    if (block_watch && mirror_fresh_at < 0 && u_mirror.restart_count != mirror_restart_base
+        && u_mirror.symbols_since_restart >= 1)
+      mirror_fresh_at = core_cycle + 1;
+    if (mirror_judge && ready == 1 && mirror_ready_at < 0) begin
+      mirror_ready_at = core_cycle - 1;
+      if (block_fresh_at >= 0) judge_training("mirror", "block", mirror_ready_at, block_fresh_at, mirror_gap_min);
+    end
+    if (mirror_judge && ready == 0 && mirror_ready_at >= 0) begin
+      mirror_judge = 1'b0;
+      fail($sformatf("stale training: the mirror sent TRAIN without ready at cycle %0d after TRAIN with ready at cycle %0d, a restart in its training after its reset alone",
+                     core_cycle - 1, mirror_ready_at));
+    end
+  end
+
+  // The block alone at its minimum reset length
+  task automatic block_reset_watched();
+    @(negedge core_clk);
+    mirror_watch        = 1'b0;
+    mirror_judge        = 1'b0;
+    block_judge         = 1'b0;
+    block_watch         = 1'b1;
+    block_ready_at      = -1;
+    mirror_fresh_at     = -1;
+    mirror_restart_base = u_mirror.restart_count;
+    block_trials++;
+    core_reset(8, 1'b1);
+    block_judge = 1'b1;
+  endtask
+
+  // The mirror alone. A block that was not yet ACTIVE does not restart,
+  // and that trial is not judged.
+  task automatic mirror_reset_watched();
+    @(negedge core_clk);
+    block_watch        = 1'b0;
+    block_judge        = 1'b0;
+    mirror_judge       = 1'b0;
+    mirror_watch       = 1'b1;
+    mirror_watch_start = core_cycle;
+    mirror_ready_at    = -1;
+    block_fresh_at     = -1;
+    mirror_trials++;
+    mirror_reset(8);
+    mirror_judge = 1'b1;
+  endtask
+
+  // The mirror's next activation
+  task automatic wait_mirror_active(input string what);
+    longint start;
+    start = core_cycle;
+    @(negedge mirror_clk);
+    while (!(u_mirror.link_state == 2 && u_mirror.active_cycle != mirror_active_seen) && core_cycle - start < 1000)
+      @(negedge mirror_clk);
+    if (u_mirror.link_state != 2) fail($sformatf("the mirror did not become active after %s", what));
+    mirror_active_seen = u_mirror.active_cycle;
+  endtask
+
+  task automatic run_stale_train();
+    int restarts;
+    far_start_at_mirror = 1'b1;
+    if (!$value$plusargs("receive_delay=%d", u_mirror.receive_delay)) u_mirror.receive_delay = 10;
+    start_link("power-up");
+    traffic(1'b1);
+    cycles(100);
+
+    // The block reset alone at each cycle from the mirror's activation
+    // to well after its opening: TRAIN with ready, the first markers,
+    // flits and acknowledgements in flight
+    mirror_active_seen = u_mirror.active_cycle;
+    block_reset_watched();
+    for (int offset = 0; offset < 56; offset++) begin
+      wait_mirror_active($sformatf("a reset of the block, offset %0d", offset));
+      cycles(offset);
+      block_reset_watched();
+    end
+    wait_training("the last reset of the block after the mirror's activation");
+
+    // The same in mid-traffic, over two frames
+    for (int offset = 0; offset < 4 * N; offset++) begin
+      cycles(150 + offset);
+      block_reset_watched();
+      wait_training($sformatf("a reset of the block in mid-traffic, offset %0d", offset));
+    end
+    read_counter(REG_LINK_RESTARTS, restarts);
+    if (restarts != 0) fail($sformatf("LINK_RESTARTS reads %0d after a reset of the block alone", restarts));
+    note($sformatf("%0d resets of the block alone, its first TRAIN with ready at least %0d cycles after the mirror's first new symbol",
+                   block_trials, block_gap_min));
+    block_watch = 1'b0;
+    block_judge = 1'b0;
+
+    // The mirror reset alone, from its activation on. Its own short
+    // receive path lets it hear the most of the block's old symbols.
+    u_mirror.receive_delay = 0;
+    mirror_active_seen = u_mirror.active_cycle;
+    mirror_reset_watched();
+    for (int offset = 0; offset < 56; offset++) begin
+      wait_mirror_active($sformatf("a reset of the mirror, offset %0d", offset));
+      cycles(offset);
+      mirror_reset_watched();
+    end
+    wait_link(1000, "the last reset of the mirror after its activation");
+    for (int offset = 0; offset < 4 * N; offset++) begin
+      cycles(150 + offset);
+      mirror_reset_watched();
+      wait_link(1000, $sformatf("a reset of the mirror in mid-traffic, offset %0d", offset));
+    end
+    cycles(200);
+    mirror_watch = 1'b0;
+    mirror_judge = 1'b0;
+    note($sformatf("%0d resets of the mirror alone, %0d after which the block restarted, the mirror's first TRAIN with ready at least %0d cycles after the block's first new symbol",
+                   mirror_trials, mirror_trials_judged, mirror_gap_min));
+    if (mirror_trials_judged < mirror_trials / 2)
+      fail($sformatf("the block restarted after only %0d of %0d resets of the mirror", mirror_trials_judged, mirror_trials));
+
+    drain(4000);
+  endtask
+
+  // ====================================================================
+  // Run: window_edge
+  // ====================================================================
+
+  // The mirror fills its hold buffer of one channel with flits that the
+  // block discards in DROP after an uncorrectable first word, and the
+  // block's NAKs are dropped on the sideband until the channel has been
+  // closed and reopened. The reopen's marker then carries a count exactly
+  // 128 ahead of the block's expected count, which must be read as ahead
+  // (a NAK and a replay), not as behind.
+  localparam int EDGE_CHANNEL = 3;
+  localparam int EDGE_BOUND   = 2000;
+
+  task automatic run_window_edge();
+    int          c;
+    int          naks_hit;
+    int          markers;
+    logic [7:0]  distance;
+    longint      start;
+    longint      reopened;
+
+    c = EDGE_CHANNEL;
+    far_channel_on[c] = 1'b0;
+    start_link("power-up");
+    reg_write(REG_CTRL, 32'd0);
+    traffic(1'b1);
+    cycles(300);
+
+    // Channel c once with traffic: all delivered and acknowledged
+    @(negedge mirror_clk);
+    u_far.source_limit[c] = u_far.presented[c] + 40;
+    far_channel_on[c] = 1'b1;
+    cycles(300);
+    if (u_inbound.pending(c) != 0 || u_mirror.ob_acked[c] != u_mirror.ob_written[c] || u_far.credits[c] != 128)
+      fail($sformatf("channel %0d not idle before the full window: %0d pending, acked %0d, written %0d, %0d credits",
+                     c, u_inbound.pending(c), u_mirror.ob_acked[c], u_mirror.ob_written[c], u_far.credits[c]));
+
+    // 128 flits, the first uncorrectable, and every NAK of the slot dropped
+    @(negedge mirror_clk);
+    u_mirror.inject_tx_word(c, CLASS_FLIT, 20, 90);
+    u_mirror.inject_rx_symbol(OP_NAK, c, 1, 12);
+    naks_hit = u_mirror.rx_symbol_hits;
+    u_mirror.drop_run_max = 0;
+    u_far.source_limit[c] = u_far.presented[c] + 128;
+    start = core_cycle;
+    while (u_far.presented[c] != u_far.source_limit[c] && core_cycle - start < 400) begin
+      @(negedge mirror_clk);
+      if (!u_mirror.rx_symbol_armed) u_mirror.inject_rx_symbol(OP_NAK, c, 1, 12);
+    end
+    repeat (40) begin
+      @(negedge mirror_clk);
+      if (!u_mirror.rx_symbol_armed) u_mirror.inject_rx_symbol(OP_NAK, c, 1, 12);
+    end
+    if (u_mirror.tx_word_armed[c]) fail("the first flit of the full window was not hit");
+    if (8'(u_mirror.ob_written[c] - u_mirror.ob_acked[c]) != 8'd128 || u_mirror.ob_sent[c] != u_mirror.ob_written[c])
+      fail($sformatf("channel %0d: written %0d, sent %0d, acked %0d, a full hold buffer with every flit sent expected",
+                     c, u_mirror.ob_written[c], u_mirror.ob_sent[c], u_mirror.ob_acked[c]));
+
+    // Close and reopen from the mirror, still without a NAK
+    markers = u_mirror.markers_sent[c];
+    fork
+      begin
+        mirror_command(2, c, 0);
+        mirror_command(1, c, c);
+      end
+      while (u_mirror.markers_sent[c] == markers && core_cycle - start < 3000) begin
+        @(negedge mirror_clk);
+        if (!u_mirror.rx_symbol_armed) u_mirror.inject_rx_symbol(OP_NAK, c, 1, 12);
+      end
+    join
+    @(negedge mirror_clk);
+    u_mirror.rx_symbol_armed = 1'b0;
+    reopened = core_cycle;
+    if (u_mirror.naks_received != 0)
+      fail($sformatf("%0d NAKs reached the mirror before the reopen", u_mirror.naks_received));
+    note($sformatf("%0d NAKs of channel %0d dropped on the sideband, %0d symbols dropped in a row at most",
+                   u_mirror.rx_symbol_hits - naks_hit, c, u_mirror.drop_run_max));
+    if (u_mirror.drop_run_max >= 4) fail("four symbols dropped in a row while the NAKs were dropped");
+
+    // The condition itself, from what the mirror knows
+    distance = u_mirror.last_marker[c] - u_mirror.answer_at_marker[c];
+    note($sformatf("reopen marker %0d, last answer %0d, distance %0d", u_mirror.last_marker[c],
+                   u_mirror.answer_at_marker[c], distance));
+    if (u_mirror.markers_sent[c] == markers) fail($sformatf("channel %0d sent no marker after its reopen", c));
+    else if (distance != 8'd128)
+      fail($sformatf("window edge not reached: the reopen marker %0d is %0d ahead of the block's expected count %0d, 128 expected",
+                     u_mirror.last_marker[c], distance, u_mirror.answer_at_marker[c]));
+
+    // Every flit delivered once and in order within the bound
+    while (u_inbound.pending(c) != 0 && core_cycle - reopened < EDGE_BOUND) cycles(1);
+    if (u_inbound.pending(c) != 0)
+      fail($sformatf("window edge: channel %0d still has %0d of 128 flits undelivered %0d cycles after the reopen, acked %0d, sent %0d, written %0d",
+                     c, u_inbound.pending(c), EDGE_BOUND, u_mirror.ob_acked[c], u_mirror.ob_sent[c], u_mirror.ob_written[c]));
+    else note($sformatf("channel %0d delivered its 128 flits %0d cycles after the reopen", c, core_cycle - reopened));
+
+    @(negedge mirror_clk);
+    u_far.source_limit[c] = -1;
+    drain(4000);
+  endtask
+
   // Every channel on every lane in both directions, then every channel
   // closed. Channel 0 closes on both sides and the free lane walks round
   // the ring, each move taking the channel on the next lane. After 49
@@ -2261,6 +2562,18 @@ module irlc_tb;
     policy_check   = 1'b0;
     policy_changes = 0;
     policy_gap_min = 1000000;
+    far_start_at_mirror = 1'b0;
+    block_watch     = 1'b0;
+    block_judge     = 1'b0;
+    mirror_watch    = 1'b0;
+    mirror_judge    = 1'b0;
+    block_sb_last   = '1;
+    mirror_sb_last  = '1;
+    block_trials    = 0;
+    mirror_trials   = 0;
+    mirror_trials_judged = 0;
+    block_gap_min   = 1000000;
+    mirror_gap_min  = 1000000;
     force_close    = '0;
     alarm_assert   = 8;
     alarm_release  = 1024;
@@ -2331,6 +2644,8 @@ module irlc_tb;
       "restart_odd": begin watchdog_cycles = 20000;  run_restart_odd(); end
       "commands":    begin watchdog_cycles = 20000;  run_commands();    end
       "lanes":       begin watchdog_cycles = 80000;  run_lanes();       end
+      "stale_train": begin watchdog_cycles = 60000;  run_stale_train(); end
+      "window_edge": begin watchdog_cycles = 20000;  run_window_edge(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
