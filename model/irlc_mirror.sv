@@ -37,6 +37,7 @@ module irlc_mirror
   localparam int OPEN_DELAY  = 4 * N;
   localparam int ARM_DELAY   = 4;
   localparam int READY_DELAY = 3;
+  localparam int QUIET_CYCLES = 4 * FRAME;
 
   localparam int LINK_RESET    = 0;
   localparam int LINK_TRAINING = 1;
@@ -79,6 +80,7 @@ module irlc_mirror
   int          open_delay;
   bit          slip_pending;
   int          ready_timer;
+  int          quiet_timer;
   logic [N*137+7:0] rx_fifo[$];
 
   // Outbound channels
@@ -223,6 +225,7 @@ module irlc_mirror
     return 8'(count - low) <= 8'(high - low);
   endfunction
 
+  // A count exactly 128 from the reference is ahead of it
   function automatic bit not_ahead(logic [7:0] count, logic [7:0] reference);
     return 8'(reference - count) < 8'd128;
   endfunction
@@ -681,7 +684,7 @@ module irlc_mirror
               ib_incoming[c]++;
               if (8'(ib_expected[c] - ib_delivered[c]) > 8'd128)
                 report_error($sformatf("channel %0d holds more than 128 flits, sender exceeded its window", c));
-            end else if (8'(ib_expected[c] - ib_incoming[c]) <= 8'd128) begin
+            end else if (8'(ib_expected[c] - ib_incoming[c]) < 8'd128) begin
               ib_incoming[c]++;
             end else begin
               detail($sformatf("channel %0d enters DROP, flit %0d ahead of %0d", c, ib_incoming[c], ib_expected[c]));
@@ -817,6 +820,7 @@ module irlc_mirror
     symbol_corrected = 1'b0;
     slip_pending    = 1'b0;
     open_delay      = OPEN_DELAY;
+    quiet_timer     = 0;
     active_cycle    = 0;
     other_train_run = 0;
     far_change_last_end = -1;
@@ -893,6 +897,7 @@ module irlc_mirror
       tx_request_frame = 1'b1;
       tx_symbol       = '0;
       ready_timer     = READY_DELAY;
+      quiet_timer     = QUIET_CYCLES;
       symbols_since_restart = 0;
       for (int c = 0; c < N; c++) begin
         ob_window[c]  = 5;
@@ -926,8 +931,13 @@ module irlc_mirror
       for (int c = 0; c < N; c++)
         if (fab_out_credit[c] && fab_out_ready && ib_credits[c] < 255) ib_credits[c]++;
 
-      // Receive
-      if (rx_running) begin
+      // Receive. For four frames after its reset the model decodes no
+      // symbol, because the far side may still send symbols of the old
+      // session until it has seen the all-ones symbols.
+      if (quiet_timer > 0) quiet_timer--;
+      if (rx_running && quiet_timer > 0) begin
+        rx_previous = entry[N*137+7:N*137];
+      end else if (rx_running) begin
         receive_symbol(entry[N*137+7:N*137]);
         if (link_state == LINK_ACTIVE) receive_words(entry[N*137-1:0]);
       end
