@@ -62,6 +62,14 @@ two frames later. Its hold buffers, credit counts and the close window
 follow section 5. Its capture queue stands in for the elastic buffer
 and starts two entries behind its writer.
 
+Two rules of the mirror go beyond the present text of the
+specification and follow the ECO (section 10). For four frames (64
+cycles) after its own reset the mirror decodes no sideband symbol,
+because the far side may still send symbols of the old session until
+it has seen the all-ones symbols. A count exactly 128 from the
+expected one is ahead of it, so a marker or a flit at that distance
+enters DROP.
+
 The bench controls the mirror by task calls. It arms single or double
 bit errors on the next word of a chosen class on a chosen lane, in
 either direction, and on the next symbol of a chosen opcode and slot,
@@ -71,7 +79,9 @@ further controls serve the restart rules. One leaves the block's
 requests unanswered, as a run of dropped symbols would. The other
 restarts the mirror with its transmit frame moved by one cycle and
 without the all-ones symbols of a reset, so that only the rule of the
-other byte phase can restart the block.
+other byte phase can restart the block. A last control adds cycles to
+the mirror's capture queue from its next reset on, so that its receive
+path can be made as long as the design's.
 
 The mirror reports what it sees of the design: a non-idle word on a
 lane that carries no channel, a request for a lane beyond N, a move onto
@@ -301,13 +311,35 @@ lanes         Policy off, full load. Channel 0 closes on both sides, and 49
               channel closes on both sides (every region and lane off) and
               reopens on the identity map. Latency 4 for every flit, CHANGES,
               no NAK, no uncorrectable word and no restart.
+stale_train   Resets of one side alone at the minimum length (section 10.2).
+              rst_n alone at each cycle from 0 to 55 after the mirror's
+              activation, with a new activation before each, and at 32
+              consecutive cycles in mid-traffic. The mirror's receive path is
+              ten cycles longer, as long as the design's, and the far fabric
+              starts on the mirror's own opening. Then the mirror's reset alone
+              at the same offsets from its activation, on its own short receive
+              path. After each reset the reset side must not send TRAIN with
+              ready until two cycles after the other side's first symbol after
+              its restart has reached its pins, nor TRAIN without ready after
+              TRAIN with ready in the same training. LINK_RESTARTS reads zero
+              after the resets of the block.
+window_edge   Channel 3, policy off (section 10.3). The mirror's hold buffer of
+              the channel fills with 128 flits past the acknowledged count. The
+              first is uncorrectable on its lane, so the block discards the rest
+              in DROP, and every NAK of slot 3 reaches the mirror with a double
+              error until the mirror has closed and reopened the channel, with
+              fewer than four dropped symbols in a row. The reopen's marker must
+              lie exactly 128 ahead of the last ACK or NAK count that the mirror
+              received, and the 128 flits must be delivered once and in order
+              within 2,000 cycles of the reopen.
 ============  ===================================================================
 
 Each run takes under two and a half seconds of simulation on this
 machine (policy 2.1 s, errors and lanes 1.7 s, the others under 1.1 s
 in Verilator builds of commit dd25fda). The bench run of sign-off on
 commit dd25fda built and ran all nine runs in the time given in
-section 9.
+section 9. In the bench runs of sign-off on commit fa872ea the eleven
+runs took 6.7 s together, stale_train 1.2 s and window_edge 0.5 s.
 
 5 Figures
 =========
@@ -397,6 +429,22 @@ until the specification settles them.
   channel have passed takes the next flit as the first (section 6).
   Opening the inbound channel in DROP until a marker arrives would turn
   this into a replay.
+- The stale training check allows a reply two cycles after the other
+  side's first new symbol reaches the pins, the mirror's own shortest
+  reply. The design replies no sooner than ten cycles after it. A
+  design that trains on an old TRAIN and sends TRAIN with ready three
+  to nine cycles after the first new symbol arrived passes the first
+  check, and fails only if it also became ACTIVE and so restarts. In a
+  build of the bench of commit e9920e5 with a print of every gap added,
+  12 of the 89 resets of the block gave such gaps of 3 to 5 cycles on
+  the frozen RTL.
+- With the mirror's own short receive path the mirror restarts before
+  the block's receive path runs after a reset at the minimum length,
+  so no old symbol reaches the block's decoder. The block's part of
+  stale_train therefore lengthens the mirror's receive path by ten
+  cycles, which makes the mirror's reply 12 to 13 cycles against the
+  design's 10 to 11 in the same build. Without it, the frozen RTL
+  passes that part.
 - Section 6.2 says that a single error is uncorrectable in a flit with
   fewer than four ones in bits 127 to 16. By the rule table a flit with
   three ones and an error in a check bit is corrected. The bench follows
@@ -432,6 +480,14 @@ The bench does not check the items below.
 - The policy wait has a lower bound only. An upper bound would need the
   link crossing times, which the specification gives as about 15
   cycles.
+- The resets of stale_train at other rx_clk phases than the seed's
+  (480 ps), or at more than the minimum length.
+- A flit whose incoming count is exactly 128 from the expected count.
+  Once a marker at that distance enters DROP, the incoming count is set
+  only by a marker that is not ahead and then rises only behind the
+  expected count, up to it, so the distance cannot arise. This rests on
+  that reasoning, and on no proof and no bench assertion, because the
+  counts are inside the design (section 10.4).
 - The two restart rules of section 7.8 that the design applies are
   seen only through their effect. The bench cannot tell which rule
   restarted the block after a reset of the mirror.
@@ -514,15 +570,21 @@ which ready reads low (section 6). This is not counted as a failure.
 10 Cases from the protocol models
 =================================
 
+10.1 Decisions of the models
+----------------------------
+
 The message and pipeline models state their open decisions as
 switches and comments. The table gives the bench case for each. The
 models' counterexamples are listed in the models' README. Two of them,
 stale_train (training completed on symbols sent before the mirror saw
 the reset) and window_edge (a count exactly half the count range from
-the expected one taken as behind), rest on fixes that neither the
-specification nor the RTL has, and have no bench case. The RTL counts
-a difference of exactly 128 as behind, the reading under which the
-pipeline model, at two entries, loses liveness.
+the expected one taken as behind), rest on fixes that the frozen RTL
+does not have. Each has a bench run of its own name at full size
+(N = 8, 128 hold-buffer entries, counts modulo 256), described in
+sections 10.2 and 10.3. Both fail on the frozen RTL and pass with the
+ECO's two changes: a side decodes no sideband symbol for four frames
+after its core reset, and a count exactly 128 ahead of the expected
+one is ahead.
 
 ================================  ===========================================
 Decision in the models            Bench case
@@ -548,6 +610,116 @@ first closed cycle                closed channel, in changes and lanes
 CLOSE and DONE act after the      changes and lanes under full load, order and
 last word on the old lane         latency 4 for every flit
 ================================  ===========================================
+
+10.2 Stale training
+-------------------
+
+The model's trace resets side 0 alone just after the mirror has become
+ACTIVE and opened. Side 0 then hears the mirror's last TRAIN with
+ready, takes a later old symbol as the second good one, becomes ACTIVE
+and takes the mirror's flit 1 as flit 0. The run stale_train resets
+the block alone at its minimum length at each cycle from 0 to 55
+after the mirror's activation, so that the mirror's TRAIN with ready,
+its first markers and flits and its first acknowledgements are in
+flight, and at 32 consecutive cycles in mid-traffic. Each reset of the
+0 to 55 series follows a new activation of the mirror. The mirror then
+keeps sending until it drops four all-ones symbols and restarts. Its
+receive path is lengthened by ten cycles to the design's, so that its
+old symbols still arrive after the block's receive path has started.
+The second half resets the mirror alone at the same offsets, on the
+mirror's own short receive path, with the block's old symbols in
+flight.
+
+Two checks name the condition. The reset side must not send TRAIN
+with ready until two cycles after the first symbol that the other side
+sent after its restart has reached the reset side's pins. It must also
+not send TRAIN without ready after TRAIN with ready in the same
+training, because that is a restart, which in these trials only a side
+that became ACTIVE on old symbols can make. Both are read on the
+sideband ports, decoded at every pair of bytes as a side in training
+does.
+
+10.3 Window edge
+----------------
+
+The model's trace fills a sender's hold buffer, loses its first word
+so that the receiver enters DROP and discards the rest, loses every
+NAK, and closes and reopens the channel. The reopen's marker then
+carries the sent count, half the count range ahead of the receiver's
+expected count. The run window_edge does this on channel 3 with the
+mirror as the sender. It first checks that every earlier flit of the
+channel is delivered and acknowledged and that the far fabric holds
+128 credits. It then sends 128 flits with a double error on the first,
+drops every NAK of slot 3 with a double error on the sideband, and
+closes and reopens the channel from the mirror. The check that names
+the condition is that the reopen's marker lies exactly 128 ahead of the
+last ACK or NAK count that the mirror received for the channel, which
+is the block's expected count. The run then requires the 128 flits
+within 2,000 cycles of the reopen, each once and in order. In a copy
+of the bench with a single error on the first flit in place of the
+double one, run on the RTL with the ECO, the block corrected the flit
+and acknowledged all 128, and the run failed on the full hold buffer
+and on the marker's distance (0, where 128 was expected).
+
+10.4 Outcome
+------------
+
+Each case was run in the bench run of sign-off (``--only
+design,bench``) on the frozen RTL, and on a copy of the RTL with the
+ECO's two changes applied through a copy of the design description.
+The mirror first had neither of the rules of section 2.1 (commit
+e9920e5), then both (commit fa872ea). The table gives the outcome. A
+failure is given with the check that failed first and its core cycle.
+
+==============  ==========  ==========  ===============================================
+Run             Mirror      RTL         Outcome
+==============  ==========  ==========  ===============================================
+stale_train     e9920e5     frozen      fail at cycle 259: the block restarted in its
+                                        training after a reset alone. 9 of 89 resets
+                                        of the block failed (2 with TRAIN with ready
+                                        before any new symbol of the mirror had
+                                        arrived, 7 with a restart). The mirror's own
+                                        training failed after 14 of 89 of its resets
+stale_train     e9920e5     with ECO    fail at cycle 16,901 in the mirror's part, as
+                                        above. The block's part passed, its TRAIN with
+                                        ready at least 58 cycles after the mirror's
+                                        first new symbol
+stale_train     fa872ea     frozen      fail at cycle 303, the same 9 of 89 resets of
+                                        the block. The mirror's part passed
+stale_train     fa872ea     with ECO    pass
+window_edge     e9920e5     frozen      fail at cycle 3,073: marker 168 after the last
+                                        answer 40, exactly 128 ahead, and 128 of 128
+                                        flits of channel 3 undelivered 2,000 cycles
+                                        after the reopen
+window_edge     e9920e5     with ECO    pass, the 128 flits delivered 152 cycles after
+                                        the reopen
+window_edge     fa872ea     frozen      fail at cycle 3,073, as above
+window_edge     fa872ea     with ECO    pass, as above
+==============  ==========  ==========  ===============================================
+
+The other nine runs passed in all four sign-off runs. In the window_edge
+runs 13 NAKs of slot 3 were dropped, never more than one symbol in a
+row. With the mirror of commit fa872ea, on either RTL, the mirror's
+part of stale_train gave the mirror's first TRAIN with ready at least
+53 cycles after the block's first new symbol, and the block restarted
+after each of the 89 resets of the mirror (87 with the mirror of
+commit e9920e5, whose early activation left the block too little time
+in two cases).
+
+Mutants of the ECO's logic were made by hand in copies of the patched
+RTL and run through all eleven runs with the bench of commit fa872ea.
+The table gives what caught each.
+
+===============================================  ===================================
+Mutant                                           Caught by
+===============================================  ===================================
+quiet flag after the core reset stuck low        stale_train (cycle 303)
+exact-128 reading reverted for markers and       window_edge (cycle 3,073)
+flits
+exact-128 reading reverted for markers only      window_edge (cycle 3,073)
+exact-128 reading reverted for flits only        none, the distance cannot arise
+                                                 (section 8)
+===============================================  ===================================
 
 11 Project checks of the layout and the RTL
 ===========================================
