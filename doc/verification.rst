@@ -702,9 +702,8 @@ runs 13 NAKs of slot 3 were dropped, never more than one symbol in a
 row. With the mirror of commit fa872ea, on either RTL, the mirror's
 part of stale_train gave the mirror's first TRAIN with ready at least
 53 cycles after the block's first new symbol, and the block restarted
-after each of the 89 resets of the mirror (87 with the mirror of
-commit e9920e5, whose early activation left the block too little time
-in two cases).
+after each of the 89 resets of the mirror (after 87 with the mirror
+of commit e9920e5).
 
 Mutants of the ECO's logic were made by hand in copies of the patched
 RTL and run through all eleven runs with the bench of commit fa872ea.
