@@ -37,6 +37,7 @@ module irlc_mirror
   localparam int OPEN_DELAY  = 4 * N;
   localparam int ARM_DELAY   = 4;
   localparam int READY_DELAY = 3;
+  localparam int QUIET_CYCLES = 4 * FRAME;
 
   localparam int LINK_RESET    = 0;
   localparam int LINK_TRAINING = 1;
@@ -79,6 +80,7 @@ module irlc_mirror
   int          open_delay;
   bit          slip_pending;
   int          ready_timer;
+  int          quiet_timer;
   logic [N*137+7:0] rx_fifo[$];
 
   // Outbound channels
@@ -185,10 +187,21 @@ module irlc_mirror
   int          free_lane_errors;
   int          early_symbols;
   bit          hold_requests;
+  int          receive_delay;      // extra cycles in the capture queue, taken at each reset
+  int          receive_start;
   bit          free_lane_check;    // cleared by the bench while the far side enters reset
   bit          symbol_corrected;   // the symbol being handled was corrected
   bit          quiet;
   bit          verbose;
+
+  // Seen by the bench: symbols composed since the last reset or restart,
+  // the last ACK or NAK argument of each slot, and the last marker
+  int          symbols_since_restart;
+  int          drop_run_max;
+  logic [7:0]  last_answer       [N];
+  int          markers_sent      [N];
+  logic [7:0]  last_marker       [N];
+  logic [7:0]  answer_at_marker  [N];
 
   // ====================================================================
   // Reports
@@ -212,6 +225,7 @@ module irlc_mirror
     return 8'(count - low) <= 8'(high - low);
   endfunction
 
+  // A count exactly 128 from the reference is ahead of it
   function automatic bit not_ahead(logic [7:0] count, logic [7:0] reference);
     return 8'(reference - count) < 8'd128;
   endfunction
@@ -329,6 +343,7 @@ module irlc_mirror
       ib_arm_lane[c]  = -1;
       grant_owed[c]   = 1'b0;
       far_change_start[c] = -1;
+      last_answer[c]  = '0;
     end
     far_change_last_end = -1;
     change_kind = CHANGE_NONE;
@@ -340,6 +355,7 @@ module irlc_mirror
   task automatic restart_link(string reason);
     note($sformatf("link restart, %s", reason));
     restart_count++;
+    symbols_since_restart = 0;
     clear_channels(1'b1);
     link_state      = LINK_TRAINING;
     have_train      = 1'b0;
@@ -511,6 +527,7 @@ module irlc_mirror
         if (!argument[7]) restart_link("TRAIN without ready received");
       end
       OP_ACK: begin
+        last_answer[slot] = argument;
         if (in_window(argument, ob_acked[slot], ob_written[slot])) begin
           if (ob_state[slot] == OB_OPEN) ob_owed[slot] += int'(8'(argument - ob_acked[slot]));
           ob_acked[slot] = argument;
@@ -518,6 +535,7 @@ module irlc_mirror
       end
       OP_NAK: begin
         naks_received++;
+        last_answer[slot] = argument;
         detail($sformatf("NAK %0d received for channel %0d, acked %0d sent %0d written %0d", argument, slot,
                          ob_acked[slot], ob_sent[slot], ob_written[slot]));
         if (in_window(argument, ob_acked[slot], ob_written[slot])) begin
@@ -539,7 +557,7 @@ module irlc_mirror
 
   // Capture on the forwarded clock. The queue is the elastic buffer.
   always @(posedge rx_clk) begin
-    if (rx_fifo.size() < 16) rx_fifo.push_back({lnk_rx_sb, lnk_rx_data});
+    if (rx_fifo.size() < 16 + receive_start) rx_fifo.push_back({lnk_rx_sb, lnk_rx_data});
   end
 
   task automatic receive_symbol(logic [7:0] byte_in);
@@ -597,6 +615,7 @@ module irlc_mirror
       if (status == SYMBOL_DROPPED || opcode == OP_NONE) begin
         symbols_dropped++;
         drop_run++;
+        if (drop_run > drop_run_max) drop_run_max = drop_run;
         if (drop_run >= 4) restart_link("four dropped symbols");
       end else begin
         drop_run = 0;
@@ -665,7 +684,7 @@ module irlc_mirror
               ib_incoming[c]++;
               if (8'(ib_expected[c] - ib_delivered[c]) > 8'd128)
                 report_error($sformatf("channel %0d holds more than 128 flits, sender exceeded its window", c));
-            end else if (8'(ib_expected[c] - ib_incoming[c]) <= 8'd128) begin
+            end else if (8'(ib_expected[c] - ib_incoming[c]) < 8'd128) begin
               ib_incoming[c]++;
             end else begin
               detail($sformatf("channel %0d enters DROP, flit %0d ahead of %0d", c, ib_incoming[c], ib_expected[c]));
@@ -795,10 +814,13 @@ module irlc_mirror
     free_lane_errors = 0;
     early_symbols   = 0;
     hold_requests   = 1'b0;
+    receive_delay   = 0;
+    receive_start   = 0;
     free_lane_check = 1'b1;
     symbol_corrected = 1'b0;
     slip_pending    = 1'b0;
     open_delay      = OPEN_DELAY;
+    quiet_timer     = 0;
     active_cycle    = 0;
     other_train_run = 0;
     far_change_last_end = -1;
@@ -816,11 +838,17 @@ module irlc_mirror
       tx_inject_corrected[l] = 0;
       tx_inject_uncorrectable[l] = 0;
     end
+    symbols_since_restart = 0;
+    drop_run_max    = 0;
     for (int c = 0; c < N; c++) begin
       ob_window[c]  = 5;
       ob_discard[c] = 1'b1;
       ob_open_q[c]  = 1'b0;
       ib_credits[c] = 0;
+      last_answer[c]      = '0;
+      markers_sent[c]     = 0;
+      last_marker[c]      = '0;
+      answer_at_marker[c] = '0;
     end
     clear_channels(1'b0);
     lnk_tx_data   = '0;
@@ -854,6 +882,7 @@ module irlc_mirror
       link_state      = LINK_RESET;
       rx_running      = 1'b0;
       rx_fifo.delete();
+      receive_start   = receive_delay;
       have_train      = 1'b0;
       rx_locked       = 1'b0;
       rx_cycle        = 0;
@@ -868,6 +897,8 @@ module irlc_mirror
       tx_request_frame = 1'b1;
       tx_symbol       = '0;
       ready_timer     = READY_DELAY;
+      quiet_timer     = QUIET_CYCLES;
+      symbols_since_restart = 0;
       for (int c = 0; c < N; c++) begin
         ob_window[c]  = 5;
         ob_discard[c] = 1'b1;
@@ -888,7 +919,7 @@ module irlc_mirror
       end
 
       // Elastic buffer read
-      if (!rx_running && rx_fifo.size() >= 2) rx_running = 1'b1;
+      if (!rx_running && rx_fifo.size() >= 2 + receive_start) rx_running = 1'b1;
       entry = {8'd0, {N{idle_word()}}};
       if (rx_running) begin
         if (rx_fifo.size() == 0) report_error("elastic buffer empty");
@@ -900,8 +931,13 @@ module irlc_mirror
       for (int c = 0; c < N; c++)
         if (fab_out_credit[c] && fab_out_ready && ib_credits[c] < 255) ib_credits[c]++;
 
-      // Receive
-      if (rx_running) begin
+      // Receive. For four frames after its reset the model decodes no
+      // symbol, because the far side may still send symbols of the old
+      // session until it has seen the all-ones symbols.
+      if (quiet_timer > 0) quiet_timer--;
+      if (rx_running && quiet_timer > 0) begin
+        rx_previous = entry[N*137+7:N*137];
+      end else if (rx_running) begin
         receive_symbol(entry[N*137+7:N*137]);
         if (link_state == LINK_ACTIVE) receive_words(entry[N*137-1:0]);
       end
@@ -967,6 +1003,9 @@ module irlc_mirror
         if (ob_marker[c]) begin
           tx_bus[ob_lane[c]*137 +: 137] = marker_word(ob_sent[c]);
           ob_marker[c] = 1'b0;
+          markers_sent[c]++;
+          last_marker[c]      = ob_sent[c];
+          answer_at_marker[c] = last_answer[c];
         end else if (ob_sent[c] != ob_written[c]) begin
           tx_bus[ob_lane[c]*137 +: 137] = flit_word(ob_hold[c][ob_sent[c][6:0]]);
           ob_sent[c]++;
@@ -1002,6 +1041,7 @@ module irlc_mirror
         slip_pending = 1'b0;
         restart_link("transmit frame moved by one cycle");
       end else if (tx_cycle % 2 == 0) begin
+        symbols_since_restart++;
         tx_symbol = choose_symbol(slot);
         if (tx_symbol_armed
             && (tx_symbol_opcode == KIND_ANY || tx_symbol_opcode == int'(tx_symbol[10:8]))
