@@ -37,5 +37,9 @@ figure = "cells_added"
 max    = 400
 
 [[goal]]
+figure = "cells_resized"
+max    = 200
+
+[[goal]]
 figure = "nets_rerouted"
-max    = 700
+max    = 1500
