@@ -22,11 +22,13 @@ design.json                     the design description of the ECO level,
                                 which names the patched copy
 ==============================  ==============================================
 
-The patch changes two modules.
+The patch changes three modules.
 
-- irlc_sideband: after the core reset, no sideband symbol is decoded
-  for four transmit frames (64 core cycles). Two new flops, quiet and
-  quiet_late, count the frames with the transmit frame counter.
+- irlc_sideband and irlc_throttle: after the core reset or a link
+  restart, no sideband symbol is decoded until the third end of an odd
+  transmit frame (8N + 1 to 12N core cycles). Three new flops, quiet
+  and quiet_frames, count the frames with the transmit frame counter,
+  and the throttle's link_clear starts the count on a restart.
 - irlc_ib_slice: a count difference of exactly 128 reads as ahead. A
   marker 128 ahead of the expected count enters DROP, and so a NAK, and
   leaves the incoming count as it is. A flit whose incoming count is

@@ -29,24 +29,33 @@
  endmodule
 --- a/rtl/irlc_sideband.sv
 +++ b/rtl/irlc_sideband.sv
-@@ -175,7 +175,23 @@
+@@ -28,6 +28,7 @@
+ 
+   // receive frame
+   input  logic                   relock,           // link not ACTIVE
++  input  logic                   link_clear,       // registered, link restart
+   output logic                   rx_lock,          // a TRAIN set the frame
+   output logic                   rx_shifted,       // the mirror's frame has moved
+ 
+@@ -175,7 +176,24 @@
      end
    end
  
 -  assign symbol_live = rx_live[2];
-+  // After a reset the mirror may still send symbols of the old session
-+  // until it has seen the all-ones symbols, so nothing is decoded for
-+  // the first four frames.
-+  logic quiet;
-+  logic quiet_late;
++  // After a core reset or a link restart the mirror may still send
++  // symbols of the old session until it has restarted too, so nothing is
++  // decoded until the third end of an odd frame, 8N + 1 to 12N cycles
++  // later. The frame counter is not cleared by a restart.
++  logic       quiet;
++  logic [1:0] quiet_frames;
 +
 +  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      quiet      <= 1'b1;
-+      quiet_late <= 1'b0;
-+    end else if (prepare_cycle == LAST_CYCLE && prepare_odd_frame) begin
-+      quiet      <= !quiet_late;
-+      quiet_late <= 1'b1;
++    if (rst || link_clear) begin
++      quiet        <= 1'b1;
++      quiet_frames <= '0;
++    end else if (quiet && prepare_cycle == LAST_CYCLE && prepare_odd_frame) begin
++      quiet        <= quiet_frames != 2'd2;
++      quiet_frames <= quiet_frames + 1'b1;
 +    end
 +  end
 +
@@ -54,3 +63,13 @@
  
    // ----------------------------------------------------------------------
    // Decode
+--- a/rtl/irlc_throttle.sv
++++ b/rtl/irlc_throttle.sv
+@@ -216,6 +216,7 @@
+     .rd_ptr           (elastic_rd_ptr),
+     .running          (elastic_running),
+     .relock           (!active),
++    .link_clear       (link_clear),
+     .rx_lock          (rx_lock),
+     .rx_shifted       (rx_shifted),
+     .rx_valid         (rx_valid),
