@@ -220,6 +220,7 @@ proc gate {kind name args} {
         AND2x2   {A B Y}      AND3x2   {A B C Y}    AND4x2  {A B C D Y}
         OR2x2    {A B Y}      OA21x2   {A1 A2 B Y}  AO22x2  {A1 A2 B1 B2 Y}
         AO221x2  {A1 A2 B1 B2 C Y}                  NOR5xp2 {A B C D E Y}
+        NOR2x1   {A B Y}      NAND3x1  {A B C Y}    AO21x2  {A1 A2 B Y}
     } $kind]
     if {[llength $args] != [llength $pins] - 1} { error "eco_logic: $kind $name takes [expr {[llength $pins] - 1}] inputs" }
     set master [$db findMaster ${kind}_ASAP7_75t_$cell_vt]
@@ -333,11 +334,12 @@ for {set c 0} {$c < 8} {incr c} {
 }
 
 # ----------------------------------------------------------------------
-# Sideband: no symbol is decoded for four frames after the core reset
+# Sideband: no symbol is decoded for a quiet time after a reset or restart
 # ----------------------------------------------------------------------
-# quiet is set by the reset and cleared at the end of the fourth frame,
-# counted by the transmit frame counter. Two new flops on the clock net
-# of the last rx_live stage.
+# quiet is set by the core reset or link_clear and cleared at the third
+# end of an odd frame after it, counted in quiet_frames with the transmit
+# frame counter. Three new flops on the clock net of the last rx_live
+# stage.
 
 set sideband  u_throttle.u_sideband
 set live_inst [register $sideband.rx_live\[2\]]
@@ -346,7 +348,10 @@ set clock     [pin_net $live_inst CLK]
 set place     [location $live_inst]
 set anchor    $place
 
-lassign [tap_both u_rst_core.stage_q\[3\] $place $sideband.eco_reset] reset reset_n
+set reset      [tap_value u_rst_core.stage_q\[3\] $place 0 $sideband.eco_reset]
+set link_clear [tap_value u_throttle.link_clear $place 0 $sideband.eco_link_clear]
+set clear      [gate OR2x2 $sideband.eco_quiet_clear $reset $link_clear]
+set clear_n    [gate NOR2x1 $sideband.eco_quiet_clear_n $reset $link_clear]
 
 set frame_end [gate NOR5xp2 $sideband.eco_frame_end \
     [tap_value $sideband.prepare_cycle\[0\] $place 1 $sideband.eco_cycle0_n] \
@@ -354,21 +359,31 @@ set frame_end [gate NOR5xp2 $sideband.eco_frame_end \
     [tap_value $sideband.prepare_cycle\[2\] $place 1 $sideband.eco_cycle2_n] \
     [tap_value $sideband.prepare_cycle\[3\] $place 1 $sideband.eco_cycle3_n] \
     [tap_value $sideband.prepare_odd_frame $place 1 $sideband.eco_odd_frame_n]]
-set frame_end_n [gate INVx2 $sideband.eco_frame_end_n $frame_end]
 
-set quiet_flop [flop $sideband.quiet $clock]
-set late_flop  [flop $sideband.quiet_late $clock]
-set quiet_n    [new_net $sideband.quiet_n]
-set late_n     [new_net $sideband.quiet_late_n]
+set quiet_flop  [flop $sideband.quiet $clock]
+set frame0_flop [flop "$sideband.quiet_frames\\\[0\\\]" $clock]
+set frame1_flop [flop "$sideband.quiet_frames\\\[1\\\]" $clock]
+set quiet_n  [new_net $sideband.quiet_n]
+set frame0_n [new_net $sideband.quiet_frames0_n]
+set frame1_n [new_net $sideband.quiet_frames1_n]
 [$quiet_flop findITerm QN] connect $quiet_n
-[$late_flop findITerm QN] connect $late_n
+[$frame0_flop findITerm QN] connect $frame0_n
+[$frame1_flop findITerm QN] connect $frame1_n
 
-set quiet [gate INVx2 $sideband.eco_quiet $quiet_n]
-set late  [gate INVx2 $sideband.eco_quiet_late $late_n]
+set quiet  [gate INVx2 $sideband.eco_quiet $quiet_n]
+set frame0 [gate INVx2 $sideband.eco_quiet_frames0 $frame0_n]
+set frame1 [gate INVx2 $sideband.eco_quiet_frames1 $frame1_n]
 
-# quiet: reset, or at a frame end the complement of quiet_late
-[$quiet_flop findITerm D] connect [gate AO221x2 $sideband.eco_quiet_next $frame_end $late_n $frame_end_n $quiet $reset]
-[$late_flop findITerm D] connect [gate OA21x2 $sideband.eco_quiet_late_next $frame_end $late $reset_n]
+# quiet holds until a frame end with quiet_frames at 2; the count steps
+# at each frame end while quiet
+set last_end_n [gate NAND3x1 $sideband.eco_quiet_last_end_n $frame_end $frame1 $frame0_n]
+set step       [gate AND2x2 $sideband.eco_quiet_step $quiet $frame_end]
+set carry      [gate AND2x2 $sideband.eco_quiet_carry $step $frame0]
+[$quiet_flop findITerm D] connect [gate AO21x2 $sideband.eco_quiet_next $quiet $last_end_n $clear]
+[$frame0_flop findITerm D] connect [gate AND2x2 $sideband.eco_quiet_frames0_next $clear_n \
+    [gate XOR2x1 $sideband.eco_quiet_frames0_sum $frame0 $step]]
+[$frame1_flop findITerm D] connect [gate AND2x2 $sideband.eco_quiet_frames1_next $clear_n \
+    [gate XOR2x1 $sideband.eco_quiet_frames1_sum $frame1 $carry]]
 
 # symbol_live = rx_live[2] and not quiet, so its complement is
 # rx_live[2]'s QN or quiet. Every load but the scan input moves to it.

@@ -21,8 +21,8 @@ gds   = "build/eco/final/irlc.gds"
 [frozen]
 start  = "build/flow/final/irlc.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_throttle.u_sideband.quiet", "u_throttle.u_sideband.quiet_late"]
-reason = "the two flops of the sideband's quiet time are new sinks of the ungated core_clk leaf that clocks rx_live"
+except = ["u_throttle.u_sideband.quiet", "u_throttle.u_sideband.quiet_frames[0]", "u_throttle.u_sideband.quiet_frames[1]"]
+reason = "the three flops of the sideband's quiet time are new sinks of the ungated core_clk leaf that clocks rx_live"
 
 [[goal]]
 figure = "cells_moved"
