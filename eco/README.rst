@@ -29,6 +29,8 @@ The patch changes three modules.
   transmit frame (8N + 1 to 12N core cycles). Three new flops, quiet
   and quiet_frames, count the frames with the transmit frame counter,
   and the throttle's link_clear starts the count on a restart.
+  link_clear rises one edge after the restart and quiet one edge after
+  that, so link_clear also stops the decode in the cycle between.
 - irlc_ib_slice: a count difference of exactly 128 reads as ahead. A
   marker 128 ahead of the expected count enters DROP, and so a NAK, and
   leaves the incoming count as it is. A flit whose incoming count is

@@ -37,7 +37,7 @@
    output logic                   rx_lock,          // a TRAIN set the frame
    output logic                   rx_shifted,       // the mirror's frame has moved
  
-@@ -175,7 +176,24 @@
+@@ -175,7 +176,26 @@
      end
    end
  
@@ -45,7 +45,9 @@
 +  // After a core reset or a link restart the mirror may still send
 +  // symbols of the old session until it has restarted too, so nothing is
 +  // decoded until the third end of an odd frame, 8N + 1 to 12N cycles
-+  // later. The frame counter is not cleared by a restart.
++  // later. The frame counter is not cleared by a restart. link_clear
++  // rises at the edge after the restart and quiet one edge later, so
++  // link_clear also stops the decode in the cycle between.
 +  logic       quiet;
 +  logic [1:0] quiet_frames;
 +
@@ -59,7 +61,7 @@
 +    end
 +  end
 +
-+  assign symbol_live = rx_live[2] && !quiet;
++  assign symbol_live = rx_live[2] && !quiet && !link_clear;
  
    // ----------------------------------------------------------------------
    // Decode
