@@ -37,7 +37,7 @@ module irlc_mirror
   localparam int OPEN_DELAY  = 4 * N;
   localparam int ARM_DELAY   = 4;
   localparam int READY_DELAY = 3;
-  localparam int QUIET_CYCLES = 4 * FRAME;
+  localparam int QUIET_ENDS  = 3;
 
   localparam int LINK_RESET    = 0;
   localparam int LINK_TRAINING = 1;
@@ -80,7 +80,8 @@ module irlc_mirror
   int          open_delay;
   bit          slip_pending;
   int          ready_timer;
-  int          quiet_timer;
+  int          quiet_ends;         // odd-frame ends left before decoding resumes
+  longint      quiet_start;
   logic [N*137+7:0] rx_fifo[$];
 
   // Outbound channels
@@ -356,6 +357,8 @@ module irlc_mirror
     note($sformatf("link restart, %s", reason));
     restart_count++;
     symbols_since_restart = 0;
+    quiet_ends      = QUIET_ENDS;
+    quiet_start     = cycle;
     clear_channels(1'b1);
     link_state      = LINK_TRAINING;
     have_train      = 1'b0;
@@ -820,7 +823,8 @@ module irlc_mirror
     symbol_corrected = 1'b0;
     slip_pending    = 1'b0;
     open_delay      = OPEN_DELAY;
-    quiet_timer     = 0;
+    quiet_ends      = 0;
+    quiet_start     = 0;
     active_cycle    = 0;
     other_train_run = 0;
     far_change_last_end = -1;
@@ -897,7 +901,8 @@ module irlc_mirror
       tx_request_frame = 1'b1;
       tx_symbol       = '0;
       ready_timer     = READY_DELAY;
-      quiet_timer     = QUIET_CYCLES;
+      quiet_ends      = QUIET_ENDS;
+      quiet_start     = cycle;
       symbols_since_restart = 0;
       for (int c = 0; c < N; c++) begin
         ob_window[c]  = 5;
@@ -931,11 +936,11 @@ module irlc_mirror
       for (int c = 0; c < N; c++)
         if (fab_out_credit[c] && fab_out_ready && ib_credits[c] < 255) ib_credits[c]++;
 
-      // Receive. For four frames after its reset the model decodes no
-      // symbol, because the far side may still send symbols of the old
-      // session until it has seen the all-ones symbols.
-      if (quiet_timer > 0) quiet_timer--;
-      if (rx_running && quiet_timer > 0) begin
+      // Receive. After its reset or its own link restart the model decodes
+      // no symbol until the third end of an odd transmit frame, because the
+      // far side may still send symbols of the old session until it has
+      // restarted too.
+      if (rx_running && quiet_ends > 0) begin
         rx_previous = entry[N*137+7:N*137];
       end else if (rx_running) begin
         receive_symbol(entry[N*137+7:N*137]);
@@ -1066,6 +1071,8 @@ module irlc_mirror
       end
       if (!slipped) tx_cycle++;
       if (tx_cycle == FRAME) begin
+        // An odd frame that ends in the cycle of a restart is not counted
+        if (!tx_request_frame && quiet_ends > 0 && cycle != quiet_start) quiet_ends--;
         tx_cycle = 0;
         tx_request_frame = !tx_request_frame;
       end
