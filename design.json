@@ -71,6 +71,7 @@
       "+test=resets",
       "+test=policy",
       "+test=restart_odd",
+      "+test=restart_wait",
       "+test=commands",
       "+test=lanes",
       "+test=stale_train",

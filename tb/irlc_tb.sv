@@ -2123,6 +2123,264 @@ module irlc_tb;
   endtask
 
   // ====================================================================
+  // Run: restart_wait
+  // ====================================================================
+
+  // Both sides are reset together and train, and four consecutive
+  // symbols are then dropped into one side with double errors. Drops
+  // into the block start at each cycle from 3N cycles before the mirror's
+  // activation to 2N after it, drops into the mirror at each cycle from
+  // its activation to its opening, at two release skews. A restart inside
+  // both waits must give exactly one restart on each side, and both sides
+  // must open within 300 cycles and carry traffic (section 7.8).
+  //
+  // The block's activation is not seen at its ports. It lies at least 4N
+  // cycles before its channels open, and the training after each reset
+  // repeats that of a trial without drops at the same skew, so that
+  // trial's opening bounds it. Drops that begin before the block is
+  // ACTIVE, or a restart after an opening, may end with no restart or
+  // with one on each side, and are judged by that rule only.
+  localparam int WAIT_BOUND       = 300;
+  localparam int WAIT_TRAFFIC     = 120;
+  localparam int WAIT_ANY_SYMBOL  = -1;
+  localparam int WAIT_NONE        = 0;
+  localparam int WAIT_INTO_BLOCK  = 1;
+  localparam int WAIT_INTO_MIRROR = 2;
+
+  bit         wait_watch;
+  bit         wait_ready_seen;
+  logic [7:0] wait_sb_last;
+  int         wait_mirror_base;
+  longint     wait_block_restart_at;
+  longint     wait_block_open_at;
+  longint     wait_mirror_active_at;
+  longint     wait_mirror_open_at;
+  longint     wait_mirror_restart_at;
+
+  // Trial without drops at each skew
+  longint     wait_active_after [2];
+  longint     wait_block_open_after [2];
+  longint     wait_mirror_open_after [2];
+
+  int         wait_cases [3];
+  int         wait_others [3];
+  int         wait_recovery_max;
+
+  // A restart is the first TRAIN without ready after one with ready
+  always @(negedge core_clk) begin
+    int ready;
+    ready = train_ready({lnk_tx_sb, wait_sb_last});
+    if (wait_watch) begin
+      if (ready == 1) wait_ready_seen = 1'b1;
+      if (ready == 0 && wait_ready_seen && wait_block_restart_at < 0) wait_block_restart_at = core_cycle;
+      if (fab_in_open != '0 && wait_block_open_at < 0) wait_block_open_at = core_cycle;
+    end
+    wait_sb_last = lnk_tx_sb;
+  end
+
+  always @(negedge mirror_clk) begin
+    if (wait_watch) begin
+      if (u_mirror.link_state == 2 && wait_mirror_active_at < 0) wait_mirror_active_at = core_cycle;
+      if (u_mirror.channels_opened && wait_mirror_open_at < 0) wait_mirror_open_at = core_cycle;
+      if (u_mirror.restart_count != wait_mirror_base && wait_mirror_restart_at < 0) wait_mirror_restart_at = core_cycle;
+    end
+  end
+
+  function automatic bit not_yet(longint event_at, longint limit);
+    return event_at < 0 || event_at > limit;
+  endfunction
+
+  // Four consecutive symbols, each armed again once the one before is hit
+  task automatic drop_four(input int into);
+    int     base;
+    longint start;
+    start = core_cycle;
+    if (into == WAIT_INTO_BLOCK) begin
+      base = u_mirror.tx_symbol_hits;
+      u_mirror.inject_tx_symbol(WAIT_ANY_SYMBOL, WAIT_ANY_SYMBOL, 1, 12);
+      while (u_mirror.tx_symbol_hits - base < 4 && core_cycle - start < 40) begin
+        @(negedge mirror_clk);
+        if (!u_mirror.tx_symbol_armed && u_mirror.tx_symbol_hits - base < 4)
+          u_mirror.inject_tx_symbol(WAIT_ANY_SYMBOL, WAIT_ANY_SYMBOL, 1, 12);
+      end
+      u_mirror.tx_symbol_armed = 1'b0;
+      if (u_mirror.tx_symbol_hits - base != 4)
+        fail($sformatf("%0d of four symbols to the block dropped", u_mirror.tx_symbol_hits - base));
+    end else begin
+      base = u_mirror.rx_symbol_hits;
+      u_mirror.inject_rx_symbol(WAIT_ANY_SYMBOL, WAIT_ANY_SYMBOL, 1, 12);
+      while (u_mirror.rx_symbol_hits - base < 4 && core_cycle - start < 40) begin
+        @(negedge mirror_clk);
+        if (!u_mirror.rx_symbol_armed && u_mirror.rx_symbol_hits - base < 4)
+          u_mirror.inject_rx_symbol(WAIT_ANY_SYMBOL, WAIT_ANY_SYMBOL, 1, 12);
+      end
+      u_mirror.rx_symbol_armed = 1'b0;
+      if (u_mirror.rx_symbol_hits - base != 4)
+        fail($sformatf("%0d of four symbols to the mirror dropped", u_mirror.rx_symbol_hits - base));
+    end
+  endtask
+
+  task automatic wait_trial(input int into, input int skew, input int offset);
+    longint start;
+    longint drop_at;
+    longint restart_at;
+    longint open_at;
+    longint block_active_by;
+    int     block_restarts;
+    int     mirror_restarts;
+    int     out_base [N];
+    int     in_base  [N];
+    bit     in_case;
+    string  what;
+
+    what = $sformatf("%s, skew %0d, offset %0d", into == WAIT_NONE ? "no drops"
+                     : into == WAIT_INTO_BLOCK ? "drops into the block" : "drops into the mirror", skew, offset);
+
+    // Reset of both sides, the mirror released skew cycles later
+    wait_watch = 1'b0;
+    @(negedge core_clk);
+    fork
+      core_reset(8, 1'b0);
+      mirror_reset(8 + skew);
+    join
+    start = core_cycle;
+    wait_mirror_base       = u_mirror.restart_count;
+    wait_ready_seen        = 1'b0;
+    wait_block_restart_at  = -1;
+    wait_block_open_at     = -1;
+    wait_mirror_active_at  = -1;
+    wait_mirror_open_at    = -1;
+    wait_mirror_restart_at = -1;
+    wait_watch = 1'b1;
+
+    // Drops from the offset after the mirror's activation in the trial
+    // without drops, which may come before the activation in this one
+    if (into == WAIT_NONE) begin
+      while (wait_mirror_active_at < 0 && core_cycle - start < WAIT_BOUND) @(negedge mirror_clk);
+      if (wait_mirror_active_at < 0) begin
+        fail($sformatf("%s: the mirror did not become active after the reset", what));
+        return;
+      end
+      wait_active_after[skew] = wait_mirror_active_at - start;
+    end else begin
+      while (core_cycle < start + wait_active_after[skew] + offset) @(negedge mirror_clk);
+      allow_loss();
+      drop_four(into);
+    end
+    drop_at = core_cycle;
+
+    // Drops that start after that activation leave the training as it was
+    if (offset >= 0 && wait_mirror_active_at - start != wait_active_after[skew])
+      fail($sformatf("%s: the mirror became active %0d cycles after the reset, %0d in the trial without drops",
+                     what, wait_mirror_active_at < 0 ? -1 : wait_mirror_active_at - start, wait_active_after[skew]));
+
+    // Flits sent between an opening and the restarts may be lost too
+    while (core_cycle - drop_at < 40) cycles(1);
+    if (u_mirror.restart_count != wait_mirror_base) allow_loss();
+
+    // Both sides ACTIVE with channels open
+    while (!(fab_in_open == ALL && u_mirror.link_active()) && core_cycle - drop_at < WAIT_BOUND) cycles(1);
+    if (!(fab_in_open == ALL && u_mirror.link_active())) begin
+      fail($sformatf("%s: channels not open %0d cycles after the drops (open %b, mirror state %0d, %0d mirror restarts)",
+                     what, WAIT_BOUND, fab_in_open, u_mirror.link_state, u_mirror.restart_count - wait_mirror_base));
+      wait_watch = 1'b0;
+      return;
+    end
+    open_at = core_cycle;
+    if (into == WAIT_NONE) begin
+      wait_block_open_after[skew]  = wait_block_open_at - start;
+      wait_mirror_open_after[skew] = wait_mirror_open_at - start;
+    end
+
+    // Traffic on every channel both ways
+    for (int c = 0; c < N; c++) begin
+      out_base[c] = u_outbound.delivered[c];
+      in_base[c]  = u_inbound.delivered[c];
+    end
+    cycles(WAIT_TRAFFIC);
+    for (int c = 0; c < N; c++) begin
+      if (u_outbound.delivered[c] == out_base[c])
+        fail($sformatf("%s: no flit of channel %0d delivered to the mirror in %0d cycles after the opening", what, c,
+                       WAIT_TRAFFIC));
+      if (u_inbound.delivered[c] == in_base[c])
+        fail($sformatf("%s: no flit of channel %0d delivered to the block in %0d cycles after the opening", what, c,
+                       WAIT_TRAFFIC));
+    end
+    read_counter(REG_LINK_RESTARTS, block_restarts);
+    mirror_restarts = u_mirror.restart_count - wait_mirror_base;
+    wait_watch = 1'b0;
+
+    // Inside both waits: no opening before the restart, and the block
+    // ACTIVE by the bound of the trial without drops
+    block_active_by = start + wait_block_open_after[skew] - 4 * N;
+    case (into)
+      WAIT_INTO_BLOCK: begin
+        restart_at = wait_block_restart_at;
+        in_case = restart_at >= 0 && not_yet(wait_block_open_at, restart_at) && not_yet(wait_mirror_open_at, restart_at);
+      end
+      WAIT_INTO_MIRROR: begin
+        restart_at = wait_mirror_restart_at;
+        in_case = restart_at >= block_active_by && not_yet(wait_block_open_at, restart_at)
+                  && not_yet(wait_mirror_open_at, restart_at);
+      end
+      default: begin
+        restart_at = -1;
+        in_case    = 1'b0;
+      end
+    endcase
+
+    if (into == WAIT_NONE) begin
+      if (block_restarts != 0 || mirror_restarts != 0)
+        fail($sformatf("%s: %0d restarts of the block and %0d of the mirror", what, block_restarts, mirror_restarts));
+    end else if (in_case) begin
+      wait_cases[into]++;
+      if (open_at - drop_at > wait_recovery_max) wait_recovery_max = int'(open_at - drop_at);
+      if (block_restarts != 1 || mirror_restarts != 1)
+        fail($sformatf("%s: a restart at cycle %0d inside both waits gave %0d restarts of the block and %0d of the mirror, one each expected",
+                       what, restart_at, block_restarts, mirror_restarts));
+    end else begin
+      wait_others[into]++;
+      if (into == WAIT_INTO_BLOCK && !(block_restarts == mirror_restarts && block_restarts <= 1))
+        fail($sformatf("%s: %0d restarts of the block and %0d of the mirror, none or one each expected",
+                       what, block_restarts, mirror_restarts));
+      if (into == WAIT_INTO_MIRROR && !(mirror_restarts == 1 && block_restarts <= 1))
+        fail($sformatf("%s: %0d restarts of the block and %0d of the mirror, one of the mirror and at most one of the block expected",
+                       what, block_restarts, mirror_restarts));
+    end
+    note($sformatf("%s: mirror active %0d, restart %0d, %s, restarts %0d and %0d, open %0d cycles after the %s", what,
+                   wait_mirror_active_at - start, restart_at < 0 ? -1 : restart_at - start,
+                   into == WAIT_NONE ? "reference" : in_case ? "inside both waits" : "outside", block_restarts,
+                   mirror_restarts, open_at - (into == WAIT_NONE ? start : drop_at), into == WAIT_NONE ? "reset" : "drops"));
+  endtask
+
+  task automatic run_restart_wait();
+    wait_recovery_max = 0;
+    for (int k = 0; k < 3; k++) begin
+      wait_cases[k]  = 0;
+      wait_others[k] = 0;
+    end
+    start_link("power-up");
+    traffic(1'b1);
+    cycles(200);
+
+    for (int skew = 0; skew < 2; skew++) begin
+      wait_trial(WAIT_NONE, skew, 0);
+      note($sformatf("skew %0d: the mirror opens %0d and the block %0d cycles after the reset", skew,
+                     wait_mirror_open_after[skew], wait_block_open_after[skew]));
+      for (int offset = -3 * N; offset < 2 * N; offset++) wait_trial(WAIT_INTO_BLOCK, skew, offset);
+      for (int offset = 0; offset < 4 * N; offset++) wait_trial(WAIT_INTO_MIRROR, skew, offset);
+    end
+
+    note($sformatf("restarts inside both waits: %0d from drops into the block, %0d from drops into the mirror, %0d and %0d trials outside, both sides open at most %0d cycles after the drops",
+                   wait_cases[WAIT_INTO_BLOCK], wait_cases[WAIT_INTO_MIRROR], wait_others[WAIT_INTO_BLOCK],
+                   wait_others[WAIT_INTO_MIRROR], wait_recovery_max));
+    if (wait_cases[WAIT_INTO_BLOCK] < 2 * N || wait_cases[WAIT_INTO_MIRROR] < 2 * N)
+      fail($sformatf("only %0d and %0d restarts inside both waits, at least %0d each expected",
+                     wait_cases[WAIT_INTO_BLOCK], wait_cases[WAIT_INTO_MIRROR], 2 * N));
+    drain(4000);
+  endtask
+
+  // ====================================================================
   // Run: policy and registers
   // ====================================================================
 
@@ -2642,6 +2900,7 @@ module irlc_tb;
       "resets":      begin watchdog_cycles = 60000;  run_resets();      end
       "policy":      begin watchdog_cycles = 80000;  run_policy();      end
       "restart_odd": begin watchdog_cycles = 20000;  run_restart_odd(); end
+      "restart_wait": begin watchdog_cycles = 150000; run_restart_wait(); end
       "commands":    begin watchdog_cycles = 20000;  run_commands();    end
       "lanes":       begin watchdog_cycles = 80000;  run_lanes();       end
       "stale_train": begin watchdog_cycles = 60000;  run_stale_train(); end
