@@ -63,12 +63,14 @@ follow section 5. Its capture queue stands in for the elastic buffer
 and starts two entries behind its writer.
 
 Two rules of the mirror go beyond the present text of the
-specification and follow the ECO (section 10). For four frames (64
-cycles) after its own reset the mirror decodes no sideband symbol,
-because the far side may still send symbols of the old session until
-it has seen the all-ones symbols. A count exactly 128 from the
-expected one is ahead of it, so a marker or a flit at that distance
-enters DROP.
+specification and follow the ECO (section 10). After its own reset or
+its own link restart the mirror decodes no sideband symbol until the
+third end of an odd frame of its transmit frame counter, which a
+restart does not clear. That is 12N cycles (96 at N = 8) after a reset
+and 8N + 1 to 12N cycles after a restart, because the far side may
+still send symbols of the old session until it has restarted too. A
+count exactly 128 from the expected one is ahead of it, so a marker or
+a flit at that distance enters DROP.
 
 The bench controls the mirror by task calls. It arms single or double
 bit errors on the next word of a chosen class on a chosen lane, in
@@ -301,6 +303,15 @@ restart_odd   A reset of the mirror that moves its frame by an odd number of
               cycles, with every occupancy register read for three windows of
               2,048 cycles after it. Then the mirror's frame moves by one cycle
               without a reset, and the block must restart within two frames.
+restart_wait  Link restarts in the wait to open (section 10.5). Both sides are
+              reset together at two release skews and train, and four
+              consecutive symbols are then dropped with double errors, into the
+              block from 3N cycles before the mirror's activation to 2N after
+              it, and into the mirror from its activation to its opening, at
+              every cycle. A restart inside both waits must give exactly one
+              restart on each side (LINK_RESTARTS and the mirror's count), both
+              sides open within 300 cycles of the last drop, and flits on every
+              channel both ways within 120 cycles after.
 commands      A close runs while the mirror leaves it unanswered and a second
               command waits. A reset of the mirror must drop both, with CMD
               reading zero, CHANGES unchanged and the identity map (section
@@ -339,7 +350,10 @@ machine (policy 2.1 s, errors and lanes 1.7 s, the others under 1.1 s
 in Verilator builds of commit dd25fda). The bench run of sign-off on
 commit dd25fda built and ran all nine runs in the time given in
 section 9. In the bench runs of sign-off on commit fa872ea the eleven
-runs took 6.7 s together, stale_train 1.2 s and window_edge 0.5 s.
+runs took 6.7 s together, stale_train 1.2 s and window_edge 0.5 s. In
+the bench run of sign-off on commit 56fea7a with the ECO the twelve
+runs took 8.2 s together, restart_wait 2.1 s, with a second sign-off
+run on the machine at the same time.
 
 5 Figures
 =========
@@ -719,6 +733,109 @@ exact-128 reading reverted for markers only      window_edge (cycle 3,073)
 exact-128 reading reverted for flits only        none, the distance cannot arise
                                                  (section 8)
 ===============================================  ===================================
+
+10.5 Restart in the wait to open
+--------------------------------
+
+A side that restarts its link while both sides are ACTIVE and neither
+has opened its channels still receives the other side's TRAINs with
+ready of the old session. Without a quiet time it becomes ACTIVE again
+on them, but it has already sent one TRAIN without ready, which
+restarts the other side in turn, and no channel opens. The ECO
+therefore also starts the quiet time at a link restart and ends it at
+the third end of an odd transmit frame, 8N + 1 to 12N cycles later
+(12N after a core reset). The mirror follows the same rule (section
+2.1).
+
+The run restart_wait makes this case at full size. Each trial resets
+both sides together at the minimum length, with the mirror released 0
+or 1 cycle after the block (the skew), and lets them train. Four
+consecutive symbols then receive a double error (bits 1 and 12): the
+mirror's symbols to the block as they are sent, or the block's symbols
+at the mirror's decoder. The drops into the block start at each cycle
+from 24 cycles before to 15 cycles after the mirror's activation in a
+trial without drops at the same skew. The drops into the mirror start
+at each cycle from 0 to 31 cycles after it. With the two trials
+without drops this gives 146 trials.
+
+The block's restart is read on its sideband as the first TRAIN without
+ready after one with ready. A trial counts as inside both waits when
+the restart comes before either side's first opening after the reset.
+For drops into the mirror, the restart must also come no earlier than
+4N cycles before the block's opening in the trial without drops, since
+the block is then surely ACTIVE. Such a trial must give exactly one
+restart on each side (LINK_RESTARTS, cleared by the block's reset at
+the start of the trial, and the mirror's count). Both sides must then
+be open within 300 cycles of the last dropped symbol, and every
+channel must deliver flits both ways within 120 cycles of the opening.
+Trials outside both waits must give no restart or one on each side for
+drops into the block, and one restart of the mirror and at most one of
+the block for drops into the mirror. At least 2N trials of each
+direction must fall inside both waits.
+
+The run was made in the bench run of sign-off (``--only
+lock,design,bench``) on commit 56fea7a, on the frozen RTL and on the
+copy with the ECO. To see that the run finds the livelock, it was also
+made with a copy of that mirror without the quiet time after its own
+restart. The table gives the outcome.
+
+==============  ===============  ==========  =============================================
+Run             Mirror           RTL         Outcome
+==============  ===============  ==========  =============================================
+restart_wait    56fea7a          frozen      fail at cycle 9,684: drops into the block
+                                             gave 2 restarts of the block and 1 of the
+                                             mirror in all 26 trials inside both waits
+                                             and in 9 of the 54 outside. All 44 trials
+                                             inside and 20 outside with drops into the
+                                             mirror passed
+restart_wait    56fea7a          with ECO    pass. Inside both waits were 44 trials with
+                                             drops into the block and 48 with drops into
+                                             the mirror (36 and 16 outside), and both
+                                             sides were open at most 157 cycles after
+                                             the last drop
+restart_wait    no quiet time    frozen      fail at cycle 9,630: channels not open 300
+                after restart                cycles after the drops, with 18 or 19
+                                             restarts of the mirror in that time, in 17
+                                             trials with drops into the block and 23
+                                             with drops into the mirror
+restart_wait    no quiet time    with ECO    fail at cycle 18,831: drops into the mirror
+                after restart                gave 2 restarts of the mirror and 1 of the
+                                             block in 38 trials inside both waits and 2
+                                             outside. Drops into the block passed
+==============  ===============  ==========  =============================================
+
+On the frozen RTL the block therefore restarts twice when the mirror
+keeps the quiet time, and the link never opens when neither side keeps
+it. With the mirror of commit 56fea7a, drops into the mirror do not
+separate the two RTL levels, because the block then restarts on a
+symbol of the mirror's new session. The other eleven runs kept their
+outcome in both sign-off runs: stale_train and window_edge fail on the
+frozen RTL and every other run passes, and all pass with the ECO. The
+longer quiet time of the mirror after its reset moves every trial of
+stale_train, so on the frozen RTL it now fails at cycle 403 with 17 of
+the 89 resets of the block restarting in training (9 of 89 at cycle
+303 with the mirror of commit fa872ea), and window_edge fails at cycle
+3,105 rather than 3,073.
+
+The run has the weaknesses below.
+
+- The block's activation is not seen at its ports. For drops into the
+  mirror, the bound on it comes from the trial without drops, and that
+  trial is taken to repeat only because the mirror becomes ACTIVE at
+  the same cycle after the reset, which the run checks for every offset
+  from 0 on.
+- The block's restart is read on the sideband a few cycles after it
+  happens, so a restart just before an opening can count as outside
+  both waits and meet only the looser rule. On the frozen RTL 9 such
+  trials failed that rule as well.
+- A symbol takes two cycles, so two consecutive offsets drop the same
+  symbols and repeat a trial. At each skew the restart falls on every
+  second cycle, and the two skews place it at both parities against
+  the block's opening.
+- The check of traffic after the opening and the floor of 2N trials
+  inside both waits were not seen to fail on a bad input.
+- Only the seed's mirror phase (480 ps) and the minimum reset length
+  were run.
 
 11 Project checks of the layout and the RTL
 ===========================================
