@@ -283,3 +283,63 @@ G-7     Counting copies as regional gates would       low       The judge counts
         meet the specification's 16 gates with fewer            specification's 16 and names the gates with     gates, 86.6% of core_clk flops behind them.
         regions.                                                their copies beside them.
 ======  ============================================  ========  ==============================================  ==============================================
+
+The logic ECO changes the link protocol with two rules: a quiet time
+in which a side decodes no sideband symbol, and a count difference of
+exactly 128 read as ahead (specification sections 4.2, 7.1, 7.2, 7.3
+and 7.8, eco/irlc.patch). The protocol models found the first two
+cases below. The change was then reviewed with the requirements, the
+specification and the patch alone, by working cases through the new
+rules: a reset of either side and of both in each phase of training,
+with a dropped or corrected symbol and a shifted frame; link restarts
+by four dropped symbols, a TRAIN without ready and a shifted frame;
+and markers and flits at count differences of 126 to 130 on both sides
+of the expected count, in SYNC and DROP, with a repeated, dropped or
+closed-channel NAK, an ACK past the sent count, a close and a move.
+Every other case worked out. The review's own cycle model of training
+and restarts is not part of the project.
+
+======  ============================================  ========  ==============================================  ==============================================
+Item    Failing case                                  Severity  Fix                                             Covered by
+======  ============================================  ========  ==============================================  ==============================================
+P-1     A side reset alone hears the mirror's last    high      After a core reset a side decodes no sideband   Bench run stale_train: fails on the frozen
+        TRAINs with ready and symbols of the old                symbol for a quiet time that outlasts the       RTL, passes on the ECO level. Message model
+        session, becomes ACTIVE against a mirror                flight of the mirror's last old symbol (4.2,    configuration stale_train and the
+        that is about to restart, and takes a flit              7.8).                                           counterexample short_quiet.
+        under the wrong number (model stale_train).
+P-2     A full hold buffer whose NAK was lost sends   high      A difference of exactly 128 reads as ahead: a   Bench run window_edge: fails on the frozen
+        a reopen marker 128 ahead of the expected               marker or flit 128 from the expected count      RTL, passes on the ECO level. Pipeline model
+        count; read as behind, every later flit is              enters DROP and NAKs (7.2, 7.3).                configurations window_edge and
+        a duplicate and the channel stalls (model                                                               pipeline_close_errors.
+        window_edge).
+P-3     A link restart while both sides wait the 4N   high      The quiet time also follows a link restart,     Bench run restart_wait: on the frozen RTL the
+        cycles to open: the restarted side hears                from the restart to the third end of an odd     block restarts twice in every trial inside
+        the mirror's old TRAINs with ready and                  frame (7.8). Found by the review.               both waits, and against a mirror copy without
+        becomes ACTIVE again, but has always sent                                                               the rule the channels stay closed after 18 to
+        one TRAIN without ready, which restarts the                                                             19 restarts; passes on the ECO level.
+        mirror; the link restarts every 30 cycles
+        and no channel opens.
+P-4     The training bound's terms add up to 8N +     low       Sum corrected (7.1).                            Text.
+        25 cycles, not 8N + 24.
+P-5     The reset section said the mirror restarts    low       Text states the mirror's restart time and       Text.
+        while this side is still in reset; at the               refers to the quiet time (4.2).
+        shortest reset it restarts after.
+P-6     The quiet-time table started at the reset's   low       The table starts at the sideband register's     Text.
+        first edge, but the reset reaches the                   first edge of reset, and notes that a half
+        sideband register through the synchronizer              all-ones symbol can give the fourth drop at
+        and pipeline.                                           the shortest reset (7.8).
+P-7     The reserved opcode could read as a good      low       A symbol with the reserved opcode counts as     The decode's dropped rule, which already
+        non-TRAIN symbol that activates a side.                 dropped everywhere (6.5, 7.1).                  counts opcode 7 as dropped (RTL review of the
+                                                                                                                sideband decode).
+======  ============================================  ========  ==============================================  ==============================================
+
+The review also asked for points that the specification and the patch
+do not show. In the RTL, the inbound slice enters DROP on a flit that
+is neither in step nor behind, so a flit 128 ahead enters DROP; the
+transmit frame counter is reset to cycle 0 of an even frame, so the
+quiet time after a reset ends at the third odd frame end; the
+patch gates the last stage of the receive path's running flag, which
+feeds the frame lock and every decoded symbol; and the outbound slice
+takes an ACK or NAK whose count lies from the acked to the written
+count, both ends included, so a NAK with the written count of a full
+hold buffer is taken.

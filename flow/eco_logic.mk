@@ -26,7 +26,7 @@ ECO_LEVEL      := FLOW_BUILD=$(ECO_BUILD) ROUTED_STAGE=$(ECO_STAGE) CHECKS_BUILD
 ECO_CHECKS := check:slow:func check:typical:func check:fast:func check:slow:shift check:typical:shift check:fast:shift
 
 .PHONY: eco-source eco-synth eco-logic eco-final eco-views eco-views-check eco-check-route eco-checks \
-        eco-scan-shift eco-equiv eco-equiv-bad eco-early eco-signoff
+        eco-scan-shift eco-picture eco-equiv eco-equiv-bad eco-test eco-early eco-signoff
 
 # ----------------------------------------------------------------------
 # Patched copy of the sources
@@ -117,6 +117,9 @@ eco-checks: eco-final
 eco-scan-shift: eco-views
 	$(MAKE) --no-print-directory $(ECO_LEVEL) scan-shift-final
 
+eco-picture: eco-final
+	$(MAKE) --no-print-directory $(ECO_LEVEL) layout-picture
+
 # Two steps, as for the frozen level: the placed netlist with the change
 # against the patched RTL, then the routed netlist against it
 # Only the equivalence targets take the patched RTL, so that no stage of
@@ -129,6 +132,14 @@ eco-equiv: $(ECO_SOURCE)/.patched $(ECO_PLACE_DB) $(ECO_DB)
 
 eco-equiv-bad: $(ECO_SOURCE)/.patched $(ECO_PLACE_DB) $(ECO_DB)
 	$(MAKE) --no-print-directory $(ECO_EQUIV) equiv-place-bad equiv-route-bad
+
+# Sign-off's bench, coverage and mutants on the patched copy, and its
+# early run on the ECO stage's layout
+eco-test: $(ECO_SOURCE)/.patched
+	signoff run $(ECO_CONFIG) --only $(TEST_GROUPS) --out build/signoff-eco-test
+
+eco-early: $(ECO_DB) $(ECO_SOURCE)/.patched
+	signoff run $(ECO_CONFIG) --early $(ECO_BUILD)/$(ECO_STAGE).def --out build/signoff-eco-early
 
 # The whole sign-off run of the ECO level
 eco-signoff: eco-final eco-synth
