@@ -18,11 +18,27 @@ model:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# The level from a clean checkout to GDS, the whole sign-off run and the
-# project's own checks. Both run, and the target fails if either failed.
-signoff: final
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory scan-shift-final || status=1; \
+# Both levels from a clean checkout to GDS, with their views. The whole
+# sign-off runs follow one after the other, the frozen level's and then
+# the ECO level's with the release bars, while the project's checks of
+# both levels run beside them. Every step runs, and the target fails if
+# any one failed.
+SIGNOFF_CHECKS := checks views-check scan-shift-final equiv-route eco-views-check eco-checks eco-scan-shift \
+                  eco-equiv eco-check-route eco-picture
+
+signoff: final views eco-final eco-synth eco-views
+	@mkdir -p build/signoff-logs
+	@{ signoff run $(SIGNOFF_CONFIG) --record > build/signoff-logs/irlc.log 2>&1; echo $$? > build/signoff-logs/irlc.status; \
+	   signoff run $(ECO_CONFIG) --release --record > build/signoff-logs/irlc_eco.log 2>&1; \
+	   echo $$? > build/signoff-logs/irlc_eco.status; } & \
+	status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory THREADS=2 $$check > build/signoff-logs/$$check.log 2>&1 \
+	        || { echo "signoff: $$check failed, see build/signoff-logs/$$check.log"; status=1; }; \
+	done; \
+	wait; \
+	for name in irlc irlc_eco; do \
+	    tail -1 build/signoff-logs/$$name.log; \
+	    test "$$(cat build/signoff-logs/$$name.status)" = 0 || status=1; \
+	done; \
 	exit $$status
