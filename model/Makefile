@@ -18,7 +18,7 @@ RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --colour off
 # Configurations that must pass, with every proposed fix
 # ----------------------------------------------------------------------
 
-FIXES := INBOUND_AT_ACTIVE=true QUIET_AFTER_RESET=true CLAMP_SENT=true RESET_ALL_ONES=true EDGE_AHEAD=true
+FIXES := INBOUND_AT_ACTIVE=true QUIET_AFTER_RESET=true QUIET_AFTER_RESTART=true CLAMP_SENT=true RESET_ALL_ONES=true EDGE_AHEAD=true
 
 # changes of side 0 with data
 messages_changes  := irlc_messages.m $(FIXES) CHANGES_0=2 CHANGES_1=0 DATA_0=true DATA_1=false DEPTH=2 DROPS=0 ERRORS=0 RESETS=0
@@ -31,6 +31,9 @@ messages_reset    := irlc_messages.m $(FIXES) CHANGES_0=0 CHANGES_1=0 DATA_0=fal
 
 # an uncorrectable lane word, NAK, marker and replay
 messages_errors   := irlc_messages.m $(FIXES) CHANGES_0=0 CHANGES_1=0 DATA_0=true DATA_1=false DEPTH=3 DROPS=0 ERRORS=1 RESETS=0
+
+# restart of either side on four dropped symbols, with data and a lost symbol
+messages_restart  := irlc_messages.m $(FIXES) CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=0 NOISE_RESTARTS=1
 
 PIPE := CLAMP_SENT=true EDGE_AHEAD=true BUFFERS=1 ANSWER_PIPE=1
 
@@ -47,7 +50,7 @@ pipeline_move     := irlc_slice_pipeline.m $(PIPE) CLOSES=0 MOVES=1 ERRORS=0
 pipeline_close_errors := irlc_slice_pipeline.m $(PIPE) CLOSES=1 MOVES=0 ERRORS=1 ENTRIES=2 MODULUS=4 HALF=2
 
 PASS := messages_changes messages_collide messages_reset messages_errors \
-        pipeline_errors pipeline_close pipeline_move pipeline_close_errors
+        messages_restart pipeline_errors pipeline_close pipeline_move pipeline_close_errors
 
 # ----------------------------------------------------------------------
 # Counterexamples, each with one rule as the specification states it
@@ -69,6 +72,10 @@ stale_train_expect := flit taken under the wrong number
 short_quiet        := irlc_messages.m $(FIXES) QUIET_COVERS=false CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=1
 short_quiet_expect := flit taken under the wrong number
 
+# training completed on symbols sent before the mirror saw a restart
+stale_restart        := irlc_messages.m $(FIXES) QUIET_AFTER_RESTART=false CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=0 NOISE_RESTARTS=1
+stale_restart_expect := flit taken under the wrong number
+
 # sent count left behind an ACK after a repeated NAK
 stale_nak          := irlc_slice_pipeline.m $(PIPE) CLAMP_SENT=false CLOSES=1 MOVES=0 ERRORS=1
 stale_nak_expect   := sent lies between acknowledged and written
@@ -85,7 +92,7 @@ window_edge_expect := every flit is delivered and acknowledged
 early_done         := irlc_slice_pipeline.m $(PIPE) CLOSES=0 MOVES=1 ERRORS=0 DONE_DELAY=3
 early_done_expect  := word on a lane the channel is not taken from
 
-FAIL := open_race zero_reset stale_train short_quiet stale_nak \
+FAIL := open_race zero_reset stale_train short_quiet stale_restart stale_nak \
         stale_nak_messages window_edge early_done
 
 # ----------------------------------------------------------------------

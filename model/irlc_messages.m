@@ -19,6 +19,7 @@ const
   DROPS        : 1;       -- sideband symbols lost in a run
   ERRORS       : 0;       -- lane words made uncorrectable in a run
   RESETS       : 1;       -- core resets of side 0 in a run
+  NOISE_RESTARTS: 0;      -- restarts on four dropped symbols in a run
   DATA_CHANNELS: 1;       -- outbound channels fed by the fabric
   DATA_0       : true;    -- fabric of side 0 sends flits
   DATA_1       : true;    -- fabric of side 1 sends flits
@@ -49,7 +50,14 @@ const
   -- that the mirror sent before it saw the reset has arrived.
   QUIET_AFTER_RESET : false;
 
-  -- True ends the quiet time only after the mirror's earlier symbols
+  -- False lets a side use every symbol after a link restart, as
+  -- first written. True gives a restart the quiet time of a reset,
+  -- which ends at any point after the mirror has received a symbol sent
+  -- after the restart and every symbol that the mirror sent before that
+  -- has arrived.
+  QUIET_AFTER_RESTART : false;
+
+  -- True ends a quiet time only after the mirror's earlier symbols
   -- have arrived. False lets it end at any point.
   QUIET_COVERS : true;
 
@@ -92,7 +100,7 @@ type
     opcode : opcode_t;     -- symbols
     granted: opcode_t;     -- GRANT
     ready  : boolean;      -- TRAIN
-    aware  : boolean;      -- sent after the mirror's last reset was seen
+    aware  : boolean;      -- sent after the mirror's last reset or restart was seen
   end;
 
   queue_t: record
@@ -143,8 +151,9 @@ type
     trains    : 0..2;      -- equal TRAIN symbols queued in a row
     last_ready: boolean;
     zeroed    : boolean;   -- reset symbols sent in this reset
-    aware     : boolean;   -- mirror's last reset seen
-    quiet     : boolean;   -- quiet time after the reset release
+    aware     : boolean;   -- mirror's last reset or restart seen
+    told      : boolean;   -- a symbol sent after the last restart arrived
+    quiet     : boolean;   -- quiet time after a reset release or restart
     repeats   : 0..2;      -- copies of the current request queued
     last_op   : opcode_t;  -- current request
     last_lane : lane_t;
@@ -162,6 +171,7 @@ var
   errors : 0..ERRORS;
   started: array[side_t] of 0..2;
   resets : 0..RESETS;
+  noise  : 0..NOISE_RESTARTS;
 
 -- ----------------------------------------------------------------------
 -- Count arithmetic
@@ -404,12 +414,28 @@ begin
   end;
 end;
 
+-- mirror's symbols in flight predate what side i does now
+procedure mark_unaware(i: side_t);
+begin
+  sides[other(i)].aware := false;
+  for k: slot_t do
+    if k < link[other(i)].count then
+      link[other(i)].items[k].aware := false;
+    end;
+  end;
+end;
+
 -- link restart of section 7.8
 procedure restart(i: side_t);
 begin
   clear_side(i);
   sides[i].link := L_TRAINING;
   next_epoch(i);
+  if QUIET_AFTER_RESTART then
+    sides[i].quiet := true;
+    sides[i].told  := false;
+    mark_unaware(i);
+  end;
 end;
 
 -- channel whose inbound path takes lane l, or N
@@ -689,6 +715,7 @@ begin
     sides[i].request := true;
     sides[i].epoch   := 0;
     sides[i].aware   := true;
+    sides[i].told    := true;
     sides[i].quiet   := false;
     undefine link[i].items;
     link[i].count := 0;
@@ -697,6 +724,7 @@ begin
   dropped := 0;
   errors  := 0;
   resets  := 0;
+  noise   := 0;
 end;
 
 -- ----------------------------------------------------------------------
@@ -873,6 +901,13 @@ ruleset i: side_t; k: slot_t do
     item := link[i].items[k];
     retire(i, item);
     remove(i, k);
+
+    -- the mirror has now seen the restart of side i
+    if item.kind = K_SYMBOL & !sides[i].told & item.epoch = sides[i].epoch then
+      sides[i].told := true;
+      sides[other(i)].aware := true;
+    end;
+
     if item.kind = K_SYMBOL then
       if item.opcode = OP_ZERO then
         item.opcode := OP_ACK;
@@ -917,16 +952,23 @@ ruleset i: side_t; k: slot_t do
   end;
 end;
 
+-- four symbols in a row dropped by noise at an ACTIVE side, while the
+-- mirror stays ACTIVE
+ruleset i: side_t do
+  rule "four dropped symbols restart a side"
+    noise < NOISE_RESTARTS & sides[i].link = L_ACTIVE
+  ==>
+  begin
+    restart(i);
+    noise := noise + 1;
+  end;
+end;
+
 rule "core reset of side 0"
   resets < RESETS & sides[0].link != L_RESET
 ==>
 begin
-  sides[1].aware := false;
-  for k: slot_t do
-    if k < link[1].count then
-      link[1].items[k].aware := false;
-    end;
-  end;
+  mark_unaware(0);
   clear_side(0);
   sides[0].link := L_RESET;
   next_epoch(0);
@@ -946,16 +988,18 @@ end;
 
 -- The quiet time is a fixed number of cycles that covers the mirror's
 -- restart and the flight of its last earlier symbol.
-rule "quiet time ends"
-  sides[0].quiet
-  & (!QUIET_COVERS
-     | (sides[1].aware
-        & forall k: slot_t do
-            k >= link[1].count | link[1].items[k].aware
-          endforall))
-==>
-begin
-  sides[0].quiet := false;
+ruleset i: side_t do
+  rule "quiet time ends"
+    sides[i].quiet
+    & (!QUIET_COVERS
+       | (sides[other(i)].aware
+          & forall k: slot_t do
+              k >= link[other(i)].count | link[other(i)].items[k].aware
+            endforall))
+  ==>
+  begin
+    sides[i].quiet := false;
+  end;
 end;
 
 -- ----------------------------------------------------------------------
