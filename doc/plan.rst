@@ -137,13 +137,17 @@ the mirror needs (section 14).
 ----------
 
 ``rst_n`` resets the core and link domains (core_clk and rx_clk).
-``apb_rst_n`` resets the bus interface (apb_clk). Each reset is
-asserted at once in every domain that it resets, and released in each
-domain after two edges of that domain's clock, then distributed by a
-registered pipeline of two stages. Every flip-flop outside the reset
-synchronizers has a synchronous reset or none. All regional clock
-gates are held open during a reset, so the synchronous resets reach
-every region.
+``apb_rst_n`` resets the bus interface (apb_clk). Each reset passes
+two synchronizer stages and a registered distribution pipeline of two
+stages in every domain that it resets. The reset input sets all four
+stages asynchronously, so the reset is asserted at once, and it is
+released one stage per edge of the domain's clock. Every flip-flop
+outside the reset synchronizers has a synchronous reset or none. It
+takes the reset at the first edge of its clock after the reset input
+falls, or one edge later behind a regional clock gate, because the
+gate's enable flop opens the gate at that first edge. All regional
+clock gates are held open during a reset, so the synchronous resets
+reach every region.
 
 The table gives each reset's minimum length and what a reset of that
 domain alone does.
@@ -165,23 +169,35 @@ apb_rst_n    4 apb_clk cycles, apb_clk running      The bus interface returns to
 While rst_n is low and until the core domain has left reset, the
 block accepts no transfer. ``fab_in_open`` and ``fab_in_credit`` are
 low, ``fab_out_valid`` and ``fab_out_ready`` are low, every lane
-carries the idle word and the sideband carries all ones. All ones is
-the reserved opcode with good check bits, so an ACTIVE mirror drops
-four symbols and restarts its link while this side is still in reset. The fabric ports
-then follow their rules for a closed channel (section 5). An APB
+carries the idle word and the sideband carries all ones. The all-ones
+bytes continue for four cycles after the release, while the first
+symbol passes the transmit pipeline. All ones is the reserved opcode
+with good check bits, so an ACTIVE mirror drops four symbols and
+restarts its link within 17 + w core cycles of the start of the reset
+(w is defined in section 7.8). At the shortest reset this can be up to
+4.5 + w cycles after this side has left reset, and the quiet time
+below keeps this side from decoding the symbols that the mirror sent
+before its restart. The fabric ports then follow their rules for a
+closed channel (section 5). An APB
 access that starts while the core domain is in reset ends with
 PSLVERR and has no effect.
 
-The 8-cycle minimum of rst_n covers the two synchronizer edges, the two
-pipeline stages, the gate-enable flop and the clock gate's latch, and
-leaves one edge of reset at every leaf. The 4-cycle minimum of
+At the 8-cycle minimum of rst_n, a flip-flop on the ungated core clock
+sees 12 edges of reset, and one behind a regional clock gate at
+least 11. The 4-cycle minimum of
 apb_rst_n covers its synchronizer and one edge of reset.
 
-After the core reset is released, the sideband receiver decodes no
-symbol for four transmit frames (8N core cycles, 64 at N = 8), counted
-by the transmit frame counter from the release. Symbols that the
-mirror composed before it saw the reset arrive within this quiet time
-and are ignored (section 7.8).
+The sideband receiver decodes no symbol during a quiet time that
+follows a core reset or a link restart. The quiet time ends at the
+third end of an odd transmit frame, counted by the transmit frame
+counter. The core reset also resets that counter, so after a reset
+the quiet time lasts exactly 12N core cycles from the release (96 at
+N = 8). A link restart leaves the counter running. The link reset that
+follows a restart (``link_clear``, high for eight cycles from the
+restart edge) holds the quiet time, which then ends 8N + 1 to 12N
+cycles after link_clear falls, depending on the phase of the transmit
+frame. Symbols that the mirror composed before it saw the reset or the
+restart arrive within the quiet time and are ignored (section 7.8).
 
 4.3 Modes
 ---------
@@ -343,6 +359,11 @@ Opcode  Message  Argument                                      Kind
 7       none     reserved, dropped and counted
 ======  =======  ============================================  ===========
 
+A symbol whose opcode is 7 after any correction counts as a dropped
+symbol in every rule, including the count of consecutive drops of
+section 7.8, even when its syndrome is zero. It never makes a side
+ACTIVE and never ends a run of drops.
+
 7 Link protocol
 ===============
 
@@ -352,15 +373,17 @@ Opcode  Message  Argument                                      Kind
 After the core reset is released and the elastic buffer runs, each
 side is in the TRAINING state and sends TRAIN in every slot, with
 ready set once it has received a TRAIN. During the quiet time after
-its own core reset (section 4.2), a side decodes no symbol, so it
-neither locks its receive frame nor counts a TRAIN as received. A link
-restart has no quiet time. While not ACTIVE, the receiver
+its own core reset or link restart (section 4.2), a side decodes no
+symbol, so it neither locks its receive frame nor counts a TRAIN as
+received. After a restart this holds from the restart edge on. While
+not ACTIVE, the receiver
 decodes every cycle the byte received in that cycle together with the
 one before, and every TRAIN received with a zero syndrome and a slot
 below N locks the receive frame: that cycle is the second cycle of the
 named slot. A side becomes ACTIVE when it has received a TRAIN and
 then receives a TRAIN with ready set, or any good or corrected
-non-TRAIN symbol in the locked frame.
+non-TRAIN symbol in the locked frame. A symbol with the reserved
+opcode is a dropped symbol here (section 6.5).
 
 When a side becomes ACTIVE it takes every inbound channel on the
 identity map (channel c on lane c) at once. Two frames (4N cycles)
@@ -371,17 +394,40 @@ the mirror repeats. The delay lets the mirror become ACTIVE, and so take
 its inbound channels, before the first marker arrives, whatever the
 difference between the two sides' activation times.
 
-Both sides train within 300 core cycles of the later reset release.
-The worst case is a reset of both sides with the same release, so that
-both quiet times end together, 8N cycles after the release. Each side
-then decodes a TRAIN within two slots (one of them dropped), which
-sets its ready bit one cycle later. Its next TRAIN is composed within
-one slot and reaches the mirror within one crossing of 15 cycles
-(section 7.7), or one slot later if it is dropped, and the mirror
-becomes ACTIVE one cycle after it decodes it. The sum is 8N + 24
-cycles, or 88 at N = 8. A mirror that was not reset has already
-received TRAINs from this side by the end of the quiet time, so it
-becomes ACTIVE no later.
+Both sides train within 300 core cycles of the later reset release and
+of a link restart, with at most one symbol dropped each way. Training
+ends at most 25 cycles after the later of the two quiet times, as the
+table shows.
+
+=====================================================  ======
+Step after the later quiet time                        Cycles
+=====================================================  ======
+Decode a TRAIN within two slots, one of them dropped   4
+Set the ready bit                                      1
+Compose the next TRAIN within one slot                 2
+Cross the link (section 7.7)                           15
+Decode one slot later if that TRAIN is dropped         2
+Become ACTIVE one cycle after the decode               1
+Total                                                  25
+=====================================================  ======
+
+The later quiet time ends as follows in each case. A reset of one
+side alone is the worst case after a reset, because the mirror then
+restarts on the all-ones symbols (section 7.8) and its own quiet time
+ends last. A restart at edge R makes the mirror restart at edge R + 18
+at the latest (section 7.8).
+
+==================================  ========================  ============  =====  ======
+Case                                Later quiet time ends     Training by   N = 8  N = 10
+==================================  ========================  ============  =====  ======
+Both sides reset, same release      release + 12N             release +     121    145
+                                                              12N + 25
+One side reset, mirror ACTIVE       release + 12N + 13.5 + w  release +     137    161
+                                                              12N + 41
+Link restart of one side            R + 12N + 27              R + 12N + 52  148    172
+==================================  ========================  ============  =====  ======
+
+The second row takes w at its bound of two cycles and rounds up.
 
 7.2 Sequence numbers and acknowledgements
 -----------------------------------------
@@ -611,11 +657,15 @@ quiet time are ignored as well. They are all TRAINs, because the
 mirror cannot become ACTIVE while this side has received no TRAIN, so
 ignoring them only delays training (section 7.1).
 
-The table gives the worst case in core cycles from the first core_clk
-edge of the reset. w is the delay of the forwarded clock, the boundary
-wires and the capture spine beyond the half period of tx_clk, and the
-elastic read register takes a byte at most four cycles after it was
-written (two to three and a fraction by design, section 10).
+The table gives the worst case in core cycles from edge 0, the first
+core_clk edge after rst_n falls. The sideband runs on the ungated core
+clock and the reset synchronizer sets its stages asynchronously, so the
+output register loads all ones at that edge, with no synchronizer or
+pipeline edge in the assertion path. w is the delay of the forwarded
+clock, the boundary wires and the capture spine beyond the half period
+of tx_clk, and the elastic read register takes a byte at most four
+cycles after it was written (two to three and a fraction by design,
+section 10).
 
 ========================================================  ==============
 Event                                                     Edge
@@ -644,14 +694,55 @@ the old session, since the link state changes at that edge.
 
 The shortest reset holds the sideband in reset for edges 0 to 11, which
 are the eight edges of rst_n low, two synchronizer edges and two
-pipeline edges. The quiet time gates the event register at edges 12 to
-11 + 8N, so it covers the window while 27 + 2w is at most 11 + 8N,
-that is for w up to 4N - 8 cycles (24 at N = 8). The specification
+pipeline edges. The output register then carries all ones through
+edge 15, because the first symbol after the release leaves four cycles
+after it. These 16 bytes hold at least seven whole symbols in either
+byte phase, so the four drops of the table never rest on a half
+symbol. The quiet time gates the event register at edges 12 to
+11 + 12N, so it covers the window while 27 + 2w is at most 11 + 12N,
+that is for w up to 6N - 8 cycles (40 at N = 8). The specification
 assumes that w is at most two cycles. The last old symbol is then
 decoded by edge 31, in the 20th cycle after the release, which leaves
-44 of the 64 quiet cycles at N = 8 as margin, and 20 of 40 at N = 5.
+76 of the 96 quiet cycles at N = 8 as margin, and 40 of 60 at N = 5.
 The same assumption bounds a crossing from a composed payload to its
 decode at 10.5 + w cycles, within the 15 cycles of section 7.7.
+
+A link restart needs a quiet time for the same reason. A side that
+restarts while the mirror is ACTIVE and still in its two-frame wait
+keeps receiving the mirror's TRAINs with ready until the mirror has
+restarted in turn. Without a quiet time the restarted side would set
+its ready bit and become ACTIVE on these symbols of the old session,
+while the TRAIN without ready that it composes first makes the mirror
+restart against it. Each side would then stay ACTIVE for fewer cycles
+than the wait, so the channels would never open and the two sides
+would restart each other indefinitely. With the quiet time, a
+restarted side sends TRAIN without ready until its quiet time has
+ended and it has received a TRAIN, and the mirror restarts on the
+first of these that it decodes.
+
+The restart edge R is the edge at which the link state returns to
+TRAINING. The table gives the worst case after a restart, with the
+crossing of 15 cycles of section 7.7.
+
+========================================================  ==============
+Event                                                     Edge
+========================================================  ==============
+Payload composed at the restart edge, old session         R
+First TRAIN without ready composed                        R + 2
+``link_clear`` falls                                      R + 8
+Mirror's event register, that TRAIN                       R + 17
+Mirror restarts, last payload of the old session          R + 18
+This side's event register, that payload                  R + 33
+Last event register gated by the quiet time, earliest     R + 9 + 8N
+========================================================  ==============
+
+The quiet time gates the event register from edge R + 1, so it covers
+the mirror's last symbol of the old session with 16 cycles to spare at
+N = 5 and 40 at N = 8. Each dropped TRAIN without ready delays the
+mirror's restart by one slot, and four dropped in a row make the
+mirror restart on the drops by edge R + 24, so the last old symbol is
+decoded by edge R + 39 at worst, still 10 cycles inside the quiet time
+at N = 5.
 
 8 Throttle policy
 =================
