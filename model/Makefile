@@ -76,6 +76,10 @@ short_quiet_expect := flit taken under the wrong number
 stale_restart        := irlc_messages.m $(FIXES) QUIET_AFTER_RESTART=false CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=0 NOISE_RESTARTS=1
 stale_restart_expect := flit taken under the wrong number
 
+# quiet time of a restart that starts one symbol late, as in the ECO RTL
+restart_leak        := irlc_messages.m $(FIXES) RESTART_LEAK=true CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=0 NOISE_RESTARTS=1
+restart_leak_expect := word of the current session on a lane that no channel takes
+
 # sent count left behind an ACK after a repeated NAK
 stale_nak          := irlc_slice_pipeline.m $(PIPE) CLAMP_SENT=false CLOSES=1 MOVES=0 ERRORS=1
 stale_nak_expect   := sent lies between acknowledged and written
@@ -92,7 +96,8 @@ window_edge_expect := every flit is delivered and acknowledged
 early_done         := irlc_slice_pipeline.m $(PIPE) CLOSES=0 MOVES=1 ERRORS=0 DONE_DELAY=3
 early_done_expect  := word on a lane the channel is not taken from
 
-FAIL := open_race zero_reset stale_train short_quiet stale_restart stale_nak \
+FAIL := open_race zero_reset stale_train short_quiet stale_restart restart_leak \
+        stale_nak \
         stale_nak_messages window_edge early_done
 
 # ----------------------------------------------------------------------

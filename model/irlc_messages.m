@@ -57,6 +57,13 @@ const
   -- has arrived.
   QUIET_AFTER_RESTART : false;
 
+  -- True starts the quiet time of a restart one symbol late: the first
+  -- symbol that arrives after the restart still counts as a TRAIN
+  -- received, though it cannot make the side ACTIVE, and the side
+  -- composes exactly one TRAIN without ready before its ready bit is
+  -- set. False starts it at the restart.
+  RESTART_LEAK : false;
+
   -- True ends a quiet time only after the mirror's earlier symbols
   -- have arrived. False lets it end at any point.
   QUIET_COVERS : true;
@@ -154,6 +161,8 @@ type
     aware     : boolean;   -- mirror's last reset or restart seen
     told      : boolean;   -- a symbol sent after the last restart arrived
     quiet     : boolean;   -- quiet time after a reset release or restart
+    leak      : boolean;   -- next symbol still decoded after a restart
+    first     : boolean;   -- first TRAIN after a restart not yet sent
     repeats   : 0..2;      -- copies of the current request queued
     last_op   : opcode_t;  -- current request
     last_lane : lane_t;
@@ -259,7 +268,7 @@ begin
   case OP_MOVE, OP_DONE:
     item.lane := argument;
   case OP_TRAIN:
-    item.ready := sides[i].link = L_ACTIVE | sides[i].heard;
+    item.ready := (sides[i].link = L_ACTIVE | sides[i].heard) & !sides[i].first;
   else
   end;
 
@@ -299,6 +308,7 @@ begin
       sides[i].trains := 1;
       sides[i].last_ready := item.ready;
     end;
+    sides[i].first := false;
   else
   end;
   push(i, item);
@@ -436,6 +446,8 @@ begin
     sides[i].told  := false;
     mark_unaware(i);
   end;
+  sides[i].leak  := RESTART_LEAK;
+  sides[i].first := RESTART_LEAK;
 end;
 
 -- channel whose inbound path takes lane l, or N
@@ -666,6 +678,14 @@ begin
   if item.opcode = OP_RESERVED then
     sides[j].aware := true;
   end;
+  if sides[j].leak then
+    -- link_clear keeps the side from becoming ACTIVE on it
+    sides[j].leak := false;
+    if sides[j].link = L_TRAINING & item.opcode = OP_TRAIN then
+      sides[j].heard := true;
+    end;
+    return;
+  end;
   if sides[j].quiet then
     return;
   end;
@@ -717,6 +737,8 @@ begin
     sides[i].aware   := true;
     sides[i].told    := true;
     sides[i].quiet   := false;
+    sides[i].leak    := false;
+    sides[i].first   := false;
     undefine link[i].items;
     link[i].count := 0;
     started[i] := 0;
@@ -934,6 +956,7 @@ ruleset i: side_t; k: slot_t do
       retire(i, item);
     end;
     remove(i, k);
+    sides[other(i)].leak := false;
     dropped := dropped + 1;
   end;
 
@@ -970,6 +993,8 @@ rule "core reset of side 0"
 begin
   mark_unaware(0);
   clear_side(0);
+  sides[0].leak  := false;
+  sides[0].first := false;
   sides[0].link := L_RESET;
   next_epoch(0);
   resets := resets + 1;
