@@ -178,14 +178,13 @@ restarts its link within 17 + w core cycles of the start of the reset
 4.5 + w cycles after this side has left reset, and the quiet time
 below keeps this side from decoding the symbols that the mirror sent
 before its restart. The fabric ports then follow their rules for a
-closed channel (section 5). An APB
-access that starts while the core domain is in reset ends with
-PSLVERR and has no effect.
+closed channel (section 5). An APB access that starts while the core
+domain is in reset ends with PSLVERR and has no effect.
 
 At the 8-cycle minimum of rst_n, a flip-flop on the ungated core clock
-sees 12 edges of reset, and one behind a regional clock gate at
-least 11. The 4-cycle minimum of
-apb_rst_n covers its synchronizer and one edge of reset.
+sees 12 edges of reset, and one behind a regional clock gate at least
+11. At the 4-cycle minimum of apb_rst_n, a flip-flop on apb_clk sees
+eight.
 
 The sideband receiver decodes no symbol during a quiet time that
 follows a core reset or a link restart. The quiet time ends at the
