@@ -1218,6 +1218,24 @@ module irlc_tb;
       wait_injections(400);
       cycles(250);
     end
+
+    // Double errors on a flit of every lane, once at each cycle of the
+    // mirror's frame, every channel at full rate. DROP then begins at
+    // every cycle of every slot, also in the cycle after the slot's symbol
+    // is composed, where a NAK_SENT counted in the wrong cycle would
+    // differ from the NAK symbols sent.
+    set_gaps(zero_gap, zero_gap);
+    cycles(100);
+    for (int offset = 0; offset < 2 * N; offset++) begin
+      do @(negedge mirror_clk); while (u_mirror.tx_cycle != offset);
+      for (int l = 0; l < N; l++) begin
+        bit0 = random_bit(-1);
+        u_mirror.inject_tx_word(l, CLASS_FLIT, bit0, random_bit(bit0));
+      end
+      wait_injections(400);
+      cycles(150);
+    end
+    set_gaps(near_gap, far_gap);
     cycles(200);
     compare_counters("errors toward the block");
 
