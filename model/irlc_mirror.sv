@@ -195,9 +195,11 @@ module irlc_mirror
   bit          verbose;
 
   // Seen by the bench: symbols composed since the last reset or restart,
-  // the last ACK or NAK argument of each slot, and the last marker
+  // the NAKs and the last ACK or NAK argument of each slot, and the last
+  // marker
   int          symbols_since_restart;
   int          drop_run_max;
+  int          naks_in_slot      [N];
   logic [7:0]  last_answer       [N];
   int          markers_sent      [N];
   logic [7:0]  last_marker       [N];
@@ -535,6 +537,7 @@ module irlc_mirror
       end
       OP_NAK: begin
         naks_received++;
+        naks_in_slot[slot]++;
         last_answer[slot] = argument;
         detail($sformatf("NAK %0d received for channel %0d, acked %0d sent %0d written %0d", argument, slot,
                          ob_acked[slot], ob_sent[slot], ob_written[slot]));
@@ -846,6 +849,7 @@ module irlc_mirror
       ob_open_q[c]  = 1'b0;
       ib_credits[c] = 0;
       last_answer[c]      = '0;
+      naks_in_slot[c]     = 0;
       markers_sent[c]     = 0;
       last_marker[c]      = '0;
       answer_at_marker[c] = '0;

@@ -1956,6 +1956,178 @@ module irlc_tb;
     @(negedge mirror_clk);
     u_far.source_limit[c] = -1;
     drain(4000);
+
+    edge_marker_ahead(c);
+    edge_marker_behind(c);
+    @(negedge mirror_clk);
+    u_far.source_limit[c] = -1;
+    drain(4000);
+  endtask
+
+  // As above with 40 flits, so that the reopen's marker is 40 ahead of
+  // the expected count. The NAKs of slot c stay dropped for two frames
+  // after the marker, so that the NAK judged here was composed after the
+  // marker reached the block. The block must stay in DROP and send it
+  // within two frames and a crossing, although no flit follows the marker.
+  localparam int EDGE_SHORT = 40;
+
+  task automatic edge_marker_ahead(input int c);
+    int          markers;
+    int          naks;
+    logic [7:0]  expected;
+    logic [7:0]  distance;
+    longint      start;
+    longint      released;
+
+    @(negedge mirror_clk);
+    u_far.source_limit[c] = u_far.presented[c];
+    traffic(1'b1);
+    cycles(100);
+    expected = u_mirror.ob_written[c];
+    if (u_inbound.pending(c) != 0 || u_mirror.ob_acked[c] != expected)
+      fail($sformatf("channel %0d not idle before the short window: %0d pending, acked %0d, written %0d",
+                     c, u_inbound.pending(c), u_mirror.ob_acked[c], expected));
+
+    // EDGE_SHORT flits, the first uncorrectable, every NAK of the slot dropped
+    @(negedge mirror_clk);
+    u_mirror.inject_tx_word(c, CLASS_FLIT, 20, 90);
+    u_mirror.inject_rx_symbol(OP_NAK, c, 1, 12);
+    u_mirror.drop_run_max = 0;
+    u_far.source_limit[c] = u_far.presented[c] + EDGE_SHORT;
+    start = core_cycle;
+    while (u_far.presented[c] != u_far.source_limit[c] && core_cycle - start < 400) begin
+      @(negedge mirror_clk);
+      if (!u_mirror.rx_symbol_armed) u_mirror.inject_rx_symbol(OP_NAK, c, 1, 12);
+    end
+    repeat (40) begin
+      @(negedge mirror_clk);
+      if (!u_mirror.rx_symbol_armed) u_mirror.inject_rx_symbol(OP_NAK, c, 1, 12);
+    end
+    if (u_mirror.tx_word_armed[c]) fail("the first flit of the short window was not hit");
+    if (8'(u_mirror.ob_written[c] - expected) != 8'(EDGE_SHORT) || u_mirror.ob_sent[c] != u_mirror.ob_written[c]
+        || u_mirror.ob_acked[c] != expected)
+      fail($sformatf("channel %0d: written %0d, sent %0d, acked %0d, %0d flits sent past %0d expected",
+                     c, u_mirror.ob_written[c], u_mirror.ob_sent[c], u_mirror.ob_acked[c], EDGE_SHORT, expected));
+
+    // Close and reopen from the mirror, NAKs dropped up to two frames after the marker
+    markers = u_mirror.markers_sent[c];
+    fork
+      begin
+        mirror_command(2, c, 0);
+        mirror_command(1, c, c);
+      end
+      while (u_mirror.markers_sent[c] == markers && core_cycle - start < 3000) begin
+        @(negedge mirror_clk);
+        if (!u_mirror.rx_symbol_armed) u_mirror.inject_rx_symbol(OP_NAK, c, 1, 12);
+      end
+    join
+    repeat (4 * N) begin
+      @(negedge mirror_clk);
+      if (!u_mirror.rx_symbol_armed) u_mirror.inject_rx_symbol(OP_NAK, c, 1, 12);
+    end
+    @(negedge mirror_clk);
+    u_mirror.rx_symbol_armed = 1'b0;
+    released = core_cycle;
+    if (u_mirror.drop_run_max >= 4) fail("four symbols dropped in a row while the NAKs were dropped");
+    distance = u_mirror.last_marker[c] - expected;
+    if (u_mirror.markers_sent[c] == markers) fail($sformatf("channel %0d sent no marker after its reopen", c));
+    else if (distance != 8'(EDGE_SHORT))
+      fail($sformatf("short window: the reopen marker %0d is %0d ahead of the block's expected count %0d, %0d expected",
+                     u_mirror.last_marker[c], distance, expected, EDGE_SHORT));
+
+    // The block's next NAK, with its expected count
+    naks = u_mirror.naks_in_slot[c];
+    while (u_mirror.naks_in_slot[c] == naks && core_cycle - released < 4 * N + 15) cycles(1);
+    if (u_mirror.naks_in_slot[c] == naks)
+      fail($sformatf("channel %0d sent no NAK within %0d cycles after the NAKs were let through, with the reopen marker %0d ahead of its expected count %0d",
+                     c, 4 * N + 15, distance, expected));
+    else if (u_mirror.last_answer[c] != expected)
+      fail($sformatf("channel %0d sent NAK %0d after the reopen marker %0d ahead, %0d expected",
+                     c, u_mirror.last_answer[c], distance, expected));
+    else note($sformatf("channel %0d sent NAK %0d %0d cycles after the NAKs were let through, the reopen marker %0d ahead",
+                        c, expected, core_cycle - released, distance));
+
+    while (u_inbound.pending(c) != 0 && core_cycle - released < EDGE_BOUND) cycles(1);
+    if (u_inbound.pending(c) != 0)
+      fail($sformatf("short window: channel %0d still has %0d of %0d flits undelivered %0d cycles after the NAKs were let through",
+                     c, u_inbound.pending(c), EDGE_SHORT, EDGE_BOUND));
+  endtask
+
+  // A NAK repeated before its marker arrives. The first of 60 flits is
+  // uncorrectable and no symbol is dropped. The block sends NAK in every
+  // frame until the marker arrives. With the mirror's receive path as
+  // long as the design's the round trip is longer than a frame, so the
+  // mirror rewinds again after the block has taken flits, and that
+  // marker is behind the expected count. The block must take it without
+  // DROP, so every NAK of slot c in the window carries the count of the
+  // hit flit. A marker counts as behind when the block has already
+  // delivered a flit past it as the marker leaves the mirror.
+  localparam int EDGE_REPEAT = 60;
+
+  task automatic edge_marker_behind(input int c);
+    int          markers;
+    int          naks;
+    int          naks_base;
+    int          behind;
+    int          delivered_base;
+    logic [7:0]  expected;
+    logic [7:0]  lag;
+    logic [7:0]  lag_max;
+    longint      start;
+    longint      settled;
+
+    // Ten more cycles in the mirror's capture queue, from its next reset
+    u_mirror.receive_delay = 10;
+    mirror_reset(8);
+    wait_link(1000, "the mirror's reset");
+    @(negedge mirror_clk);
+    u_far.source_limit[c] = u_far.presented[c];
+    traffic(1'b1);
+    cycles(200);
+    expected = u_mirror.ob_written[c];
+    if (u_inbound.pending(c) != 0 || u_mirror.ob_acked[c] != expected)
+      fail($sformatf("channel %0d not idle before the repeated NAK: %0d pending, acked %0d, written %0d",
+                     c, u_inbound.pending(c), u_mirror.ob_acked[c], expected));
+
+    @(negedge mirror_clk);
+    delivered_base = u_inbound.delivered[c];
+    markers        = u_mirror.markers_sent[c];
+    naks           = u_mirror.naks_in_slot[c];
+    naks_base      = naks;
+    behind         = 0;
+    lag_max        = '0;
+    u_mirror.inject_tx_word(c, CLASS_FLIT, 20, 90);
+    u_far.source_limit[c] = u_far.presented[c] + EDGE_REPEAT;
+    start   = core_cycle;
+    settled = -1;
+    while (core_cycle - start < EDGE_BOUND && (settled < 0 || core_cycle - settled < 4 * N + 15)) begin
+      @(negedge mirror_clk);
+      if (u_mirror.markers_sent[c] != markers) begin
+        markers = u_mirror.markers_sent[c];
+        lag = 8'(expected + u_inbound.delivered[c] - delivered_base) - u_mirror.last_marker[c];
+        if (lag != 0 && lag < 8'd128) begin
+          behind++;
+          if (lag > lag_max) lag_max = lag;
+        end
+      end
+      if (u_mirror.naks_in_slot[c] != naks) begin
+        naks = u_mirror.naks_in_slot[c];
+        if (u_mirror.last_answer[c] != expected)
+          fail($sformatf("channel %0d sent NAK %0d after a repeated NAK, only %0d (the hit flit) expected",
+                         c, u_mirror.last_answer[c], expected));
+      end
+      if (settled < 0 && u_far.presented[c] == u_far.source_limit[c] && u_inbound.pending(c) == 0
+          && u_mirror.ob_acked[c] == u_mirror.ob_written[c])
+        settled = core_cycle;
+    end
+    if (u_mirror.tx_word_armed[c]) fail("the first flit of the repeated NAK was not hit");
+    if (behind == 0)
+      fail($sformatf("repeated NAK: no marker of channel %0d was behind the block's delivered count", c));
+    if (settled < 0)
+      fail($sformatf("repeated NAK: channel %0d still has %0d of %0d flits undelivered or unacknowledged %0d cycles after the hit",
+                     c, u_inbound.pending(c), EDGE_REPEAT, EDGE_BOUND));
+    note($sformatf("repeated NAK: %0d markers behind by up to %0d, %0d NAKs of slot %0d, all delivered %0d cycles after the hit",
+                   behind, lag_max, naks - naks_base, c, settled - start));
   endtask
 
   // Every channel on every lane in both directions, then every channel
