@@ -192,7 +192,10 @@ held_psel     PSEL dropped in the second wait cycle       held bus inputs, PSEL
 The checks added for the mutants of section 9 (the first word read
 after rst_n, the lowest occupancy on each channel, the delay from the
 alarm to the close, and the three-ones set with its counter deltas)
-were seen to fail on those mutants, as section 9 gives.
+were seen to fail on those mutants, as section 9 gives. Those added for
+the mutants of the ECO level (the NAK_SENT delta after DROP at every
+cycle of a slot, the NAK after a marker ahead and the NAKs after a
+repeated NAK) failed on those mutants, as section 10.5 gives.
 
 The first run of the resets test on the RTL also failed on the
 register bus, before the interface document stated the refusal window,
@@ -257,7 +260,10 @@ errors        Double errors on idle words (the DR-1 pair, data bits 0 and 19, an
               every channel at full rate, single errors below bit 16 or in a
               check bit of flits with three ones above bit 15 (corrected by
               rules 5 and 6), each lane armed again after every hit, until each
-              of bits 127 to 16 has been one of the three on every lane.
+              of bits 127 to 16 has been one of the three on every lane. After
+              the symbols, double errors on a flit of every lane at each of the
+              16 cycles of the mirror's frame, so that DROP begins in every
+              cycle of every slot before the counters are compared.
 credits       Credits sent while ``fab_out_ready`` is low are ignored, after
               power-up and after rst_n. DR-3: the far fabric stalls channel 5
               until its hold buffer is full, the channel closes and reopens, and
@@ -331,7 +337,11 @@ window_edge   Channel 3, policy off (section 10.3). The mirror's hold buffer of
               fewer than four dropped symbols in a row. The reopen's marker must
               lie exactly 128 ahead of the last ACK or NAK count that the mirror
               received, and the 128 flits must be delivered once and in order
-              within 2,000 cycles of the reopen.
+              within 2,000 cycles of the reopen. The same with 40 flits, whose
+              reopen marker lies 40 ahead, must bring a NAK with the expected
+              count. Then a NAK repeated before its marker arrives, after which
+              every NAK of slot 3 must carry the count of the flit in error
+              (section 10.3).
 ============  ===================================================================
 
 Each run takes under two and a half seconds of simulation on this
@@ -339,7 +349,8 @@ machine (policy 2.1 s, errors and lanes 1.7 s, the others under 1.1 s
 in Verilator builds of commit dd25fda). The bench run of sign-off on
 commit dd25fda built and ran all nine runs in the time given in
 section 9. In the bench runs of sign-off on commit fa872ea the eleven
-runs took 6.7 s together, stale_train 1.2 s and window_edge 0.5 s.
+runs took 6.7 s together, stale_train 1.2 s and window_edge 0.5 s, and
+in the ECO level's run on commit 97f3350 5.7 s (section 10.5).
 
 5 Figures
 =========
@@ -482,12 +493,22 @@ The bench does not check the items below.
   cycles.
 - The resets of stale_train at other rx_clk phases than the seed's
   (480 ps), or at more than the minimum length.
-- A flit whose incoming count is exactly 128 from the expected count.
-  Once a marker at that distance enters DROP, the incoming count is set
-  only by a marker that is not ahead and then rises only behind the
-  expected count, up to it, so the distance cannot arise. This rests on
-  that reasoning, and on no proof and no bench assertion, because the
-  counts are inside the design (section 10.4).
+- A flit whose incoming count is ahead of the expected count, at a
+  distance of exactly 128 or less. The incoming count is set only by a
+  marker that is not ahead and then rises only while it is behind the
+  expected count, up to it, so no flit can be ahead (section 10.5).
+  This rests on that reasoning. No proof and no check at the ports
+  covers it, because the counts are inside the design, and the ECO's
+  assertion on the inbound slice checks only the distance of exactly
+  128, in every bench run.
+- DROP that ends in each cycle of a slot. The errors run moves the
+  start of DROP over every cycle of the frame, but its end follows the
+  NAK round trip and so keeps about one phase on each channel.
+- Markers ahead of or behind the expected count on channels other than
+  3, and a repeated NAK with the mirror's own short receive path, on
+  which the NAK round trip is shorter than a frame and no NAK is
+  repeated. The distance of a marker behind is judged from the flits
+  delivered, a lower bound.
 - The two restart rules of section 7.8 that the design applies are
   seen only through their effect. The bench cannot tell which rule
   restarted the block after a reset of the mirror.
@@ -661,6 +682,36 @@ double one, run on the RTL with the ECO, the block corrected the flit
 and acknowledged all 128, and the run failed on the full hold buffer
 and on the marker's distance (0, where 128 was expected).
 
+Two further parts of the run cover the other markers of section 7.3
+on the same channel. In the first, the same sequence with 40 flits
+gives a reopen marker 40 ahead of the expected count, with no flit
+after it. The NAKs of slot 3 stay dropped for two frames after the
+marker has left, so that any NAK composed before the marker reached
+the block has passed. The block must then stay in DROP, and a NAK with
+the expected count must reach the mirror within 4N + 15 = 47 cycles,
+two frames and a crossing. The 40 flits must follow within 2,000
+cycles.
+
+The second part follows a reset of the mirror that lengthens its
+receive path by ten cycles, to the design's, as in stale_train. With
+the mirror's own short path the NAK round trip is shorter than a
+frame, the marker arrives before the block composes its next NAK, and
+no NAK is repeated. The mirror then sends 60 flits with a double error
+on the first and drops no symbol. The block's NAK is repeated before
+the marker arrives, the mirror rewinds a second time, and its second
+marker is behind the count that the block has reached. The bench
+counts a marker as behind when the block has delivered a flit past its
+count by the cycle in which the mirror sends it, which is a lower bound
+of the distance. At least one such marker must be seen, every NAK of
+slot 3 until the 60 flits are delivered and acknowledged and for 47
+cycles after must carry the count of the flit in error, and the 60
+flits must follow within 2,000 cycles. A NAK with another count would
+mean that the block entered DROP on the marker behind. In the bench
+run of the ECO level's sign-off on commit 97f3350, the first part gave
+the NAK 14 cycles after the dropped NAKs ended, and the second part
+one marker behind by at least 7 and two NAKs of slot 3, both with the
+hit flit's count.
+
 10.4 Outcome
 ------------
 
@@ -719,6 +770,97 @@ exact-128 reading reverted for markers only      window_edge (cycle 3,073)
 exact-128 reading reverted for flits only        none, the distance cannot arise
                                                  (section 8)
 ===============================================  ===================================
+
+10.5 Mutants of the ECO level
+-----------------------------
+
+The mutants check of the ECO level's sign-off draws from the patched
+RTL. Its run on commit 88d4d43 (``--only
+lock,design,bench,coverage,mutants``) caught all 30 mutants of the
+full draw, two more having been proved equivalent and replaced, and 17
+of the 20 of the control draw, so both bars were met. The table lists
+the three survivors.
+
+======  ================================================  =========================
+Mutant  Change                                            Test added
+======  ================================================  =========================
+91      ``ahead`` of inbound slice 0 stuck at 0, so that  none, no reachable state
+        a flit ahead of the expected count would not      sets it
+        enter DROP
+103     bit 7 of the marker's distance inverted in the    window_edge, a marker 40
+        ECO's marker rule of inbound slice 3, so that     ahead and a repeated NAK
+        markers 1 to 127 ahead are taken and markers
+        129 to 255 behind enter DROP
+108     the test of the composition cycle inverted in     errors, DROP from every
+        the count of NAK_SENT, so that a NAK is counted   cycle of the frame
+        in the second cycle of its slot
+======  ================================================  =========================
+
+Mutant 108 changes only NAK_SENT at the ports. The throttle holds a
+slot's state for two cycles and composes the symbol in the first. The
+mutant counts in the second, so NAK_SENT still rises once for each NAK
+sent unless DROP begins or ends between the two cycles. The errors run
+compared NAK_SENT with the NAK symbols that the mirror saw, but only a
+DROP edge in that cycle shows the difference, and sign-off's build of
+the mutant reached none. The run now puts a double error on a flit of
+every lane once at each of the 16 cycles of the mirror's frame, with
+every channel at full rate, so that DROP begins at every cycle of
+every slot. In a copy of the patched RTL with the mutant made by hand,
+the errors run failed at core cycle 11,758 with NAK_SENT 185 above its
+base against 176 NAK symbols seen. The same copy with the bench of
+commit 88d4d43 read 49 against 48, one DROP edge in that cycle, while
+sign-off's build of the mutant passed that run.
+
+Mutant 103 takes a marker ahead and refuses one behind. A refused
+marker behind costs a NAK round trip, and a marker ahead that a flit
+follows still ends in DROP, because the flit is then ahead, so the
+runs that check delivery passed. The two parts of window_edge added in
+section 10.3 reach both cases on channel 3, the marker ahead with no
+flit after it. In a copy of the patched RTL with the mutant made by
+hand in every inbound slice, window_edge failed at core cycle 1,760
+with no NAK within 47 cycles after the marker 40 ahead, and the 40
+flits stayed undelivered. In the part with the repeated NAK the block
+then sent NAKs with the counts 15, 30, 45 and 60, where only the hit
+flit's count 0 was allowed.
+
+Mutant 91 cannot change an output. The incoming count of an inbound
+slice is set only by a marker that the marker rule takes, whose
+distance from the expected count is 0 or 129 to 255. Otherwise it
+rises only with a flit taken (distance 0, and both counts rise) or
+discarded as a duplicate (distance 129 to 255, which rises by one
+toward 0). The reset clears both counts, and nothing else changes
+them. The distance therefore stays at 0 or 129 to 255 in every state
+reached from reset, in SYNC and in DROP, and ``ahead``, which needs a
+flit in SYNC at a distance of 1 to 128, is never set. The rules of
+sections 7.2 and 7.3 of the specification give the same, so the row of
+section 7.3 for a flit ahead in SYNC is never used. The frozen RTL
+reads 128 as behind, and the argument holds there with 128 to 255.
+Sign-off's proof that the mutant changes no output ended undecided
+within its time limit in both runs, so the mutant stays a survivor.
+
+The mutants check of sign-off on commit 97f3350 drew the same
+mutants. The table gives both results.
+
+=========  ====================  ====================  ========  ==================
+Draw       Caught, 88d4d43       Caught, 97f3350       Bar       Survivors, 97f3350
+=========  ====================  ====================  ========  ==================
+all        30 of 30              30 of 30              26 of 30  none
+control    17 of 20              19 of 20              14 of 20  91
+=========  ====================  ====================  ========  ==================
+
+Coverage stayed at 98.9% of lines (1,223 of 1,237) and 97.2% of
+branches (444 of 457). With four cores (``-j 4``) the groups took 90 s
+(bench), 97 s (coverage) and 304 s (mutants). The eleven runs took
+5.7 s of simulation together (errors 0.68 s, window_edge 0.14 s),
+against 7.2 s in the run on commit 88d4d43.
+
+The bench run of the frozen level's sign-off on commit 97f3350
+(``--only lock,design,bench``) gave the outcomes of section 10.4. The
+nine other runs passed, stale_train failed first at cycle 303, and
+window_edge first at cycle 3,073 with the 128 flits undelivered.
+Channel 3 then stays stalled, so the part with 40 flits fails as well.
+The part with the repeated NAK, which follows a reset of the mirror,
+passes there.
 
 11 Project checks of the layout and the RTL
 ===========================================
