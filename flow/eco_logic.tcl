@@ -221,6 +221,7 @@ proc gate {kind name args} {
         OR2x2    {A B Y}      OA21x2   {A1 A2 B Y}  AO22x2  {A1 A2 B1 B2 Y}
         AO221x2  {A1 A2 B1 B2 C Y}                  NOR5xp2 {A B C D E Y}
         NOR2x1   {A B Y}      NAND3x1  {A B C Y}    AO21x2  {A1 A2 B Y}
+        OR3x1    {A B C Y}
     } $kind]
     if {[llength $args] != [llength $pins] - 1} { error "eco_logic: $kind $name takes [expr {[llength $pins] - 1}] inputs" }
     set master [$db findMaster ${kind}_ASAP7_75t_$cell_vt]
@@ -377,17 +378,18 @@ set frame1 [gate INVx2 $sideband.eco_quiet_frames1 $frame1_n]
 # quiet holds until a frame end with quiet_frames at 2; the count steps
 # at each frame end while quiet
 set last_end_n [gate NAND3x1 $sideband.eco_quiet_last_end_n $frame_end $frame1 $frame0_n]
-set step       [gate AND2x2 $sideband.eco_quiet_step $quiet $frame_end]
-set carry      [gate AND2x2 $sideband.eco_quiet_carry $step $frame0]
+set frame_step [gate AND2x2 $sideband.eco_quiet_step $quiet $frame_end]
+set carry      [gate AND2x2 $sideband.eco_quiet_carry $frame_step $frame0]
 [$quiet_flop findITerm D] connect [gate AO21x2 $sideband.eco_quiet_next $quiet $last_end_n $clear]
 [$frame0_flop findITerm D] connect [gate AND2x2 $sideband.eco_quiet_frames0_next $clear_n \
-    [gate XOR2x1 $sideband.eco_quiet_frames0_sum $frame0 $step]]
+    [gate XOR2x1 $sideband.eco_quiet_frames0_sum $frame0 $frame_step]]
 [$frame1_flop findITerm D] connect [gate AND2x2 $sideband.eco_quiet_frames1_next $clear_n \
     [gate XOR2x1 $sideband.eco_quiet_frames1_sum $frame1 $carry]]
 
-# symbol_live = rx_live[2] and not quiet, so its complement is
-# rx_live[2]'s QN or quiet. Every load but the scan input moves to it.
-set live_gated [gate OR2x2 $sideband.eco_symbol_live_n $live_n $quiet]
+# symbol_live = rx_live[2] and neither quiet nor link_clear, so its
+# complement is rx_live[2]'s QN or either of them. Every load but the
+# scan input moves to it.
+set live_gated [gate OR3x1 $sideband.eco_symbol_live_n $live_n $quiet $link_clear]
 set moved 0
 foreach term [$live_n getITerms] {
     if {![$term isInputSignal]} continue
