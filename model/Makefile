@@ -76,7 +76,7 @@ short_quiet_expect := flit taken under the wrong number
 stale_restart        := irlc_messages.m $(FIXES) QUIET_AFTER_RESTART=false CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=0 NOISE_RESTARTS=1
 stale_restart_expect := flit taken under the wrong number
 
-# quiet time of a restart that starts one symbol late, as in the ECO RTL
+# quiet time of a restart that starts one symbol late
 restart_leak        := irlc_messages.m $(FIXES) RESTART_LEAK=true CHANGES_0=0 CHANGES_1=0 DATA_0=false DATA_1=true DEPTH=3 DROPS=1 ERRORS=0 RESETS=0 NOISE_RESTARTS=1
 restart_leak_expect := word of the current session on a lane that no channel takes
 
