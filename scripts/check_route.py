@@ -17,6 +17,7 @@ PENDING_KEYS = {"violations": "route_drc", "slack": "flow_slack"}
 ALLOWED_ENDS = [
     (r"tx_clk", "the forwarded clock's port, timed as the source of tx_clk"),
     (r"apb_penable", "read by no logic, since a transfer starts on apb_psel"),
+    (r"apb_pwdata\[1[2-5]\]", "read by no logic, since no register field lies in write data bits 15 to 12"),
     (r"u_monitor\.u_alarm_sync\.stage_q\[\d\]\$_DFF_P_/(D|SI)",
      "first stage of a droop alarm synchronizer, bounded by set_max_delay"),
 ]
