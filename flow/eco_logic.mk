@@ -19,7 +19,7 @@ ECO_PLACE_DB   := $(ECO_BUILD)/3_place_logic.odb
 ECO_SOURCE     := $(ECO_BUILD)/source
 ECO_PATCH      := eco/irlc.patch
 ECO_RTL_FILES  := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_LOG        := $(ECO_BUILD)/logs/$(ECO_STAGE).log
+LOGIC_LOG      := $(ECO_BUILD)/logs/$(ECO_STAGE).log
 ECO_CONFIG     := signoff/irlc_eco.toml
 ECO_LEVEL      := FLOW_BUILD=$(ECO_BUILD) ROUTED_STAGE=$(ECO_STAGE) CHECKS_BUILD=$(ECO_BUILD)/checks
 
@@ -70,14 +70,14 @@ $(ECO_BUILD)/logic.inputs: FORCE $(BASE_DB)
 
 $(ECO_DB): $(ECO_BUILD)/logic.inputs
 	@mkdir -p $(ECO_BUILD)/logs
-	@rm -f $(ECO_LOG)
+	@rm -f $(LOGIC_LOG)
 	@for session in change:slow:func $(ECO_CHECKS); do \
 	    set -- $$(echo $$session | tr : ' '); \
 	    echo "ECO_STEP=$$1 CORNER=$$2 ECO_MODE=$$3 $(PNR_RUN) flow/eco_logic.tcl"; \
 	    $(ECO_ENV) ECO_START_DB=$(BASE_DB) ECO_STEP=$$1 CORNER=$$2 ECO_MODE=$$3 $(PNR_RUN) flow/eco_logic.tcl \
-	        >> $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); rm -f $@; exit 1; }; \
+	        >> $(LOGIC_LOG) 2>&1 || { tail -20 $(LOGIC_LOG); rm -f $@; exit 1; }; \
 	done
-	@grep -E "^$(ECO_STAGE)" $(ECO_LOG)
+	@grep -E "^$(ECO_STAGE)" $(LOGIC_LOG)
 
 eco-logic: $(ECO_DB)
 
