@@ -14,17 +14,30 @@ It runs on core_clk at 1.47 GHz (680 ps) and holds 32 SRAM macros.
 
 The block is not signed off, and the misses that integration must know
 stand in section 8. Every figure below names the run that made it, as
-the run table and run records of the repository give it. The current
-layout is route-10, the flow of commit 12f7ac5 built from a clean
-checkout through the ECO stage, in which each regional clock gate is
-copied by place (section 4.1). Its RTL is that of 27a25ad with
-reset-qualified assertions added, which leave the netlist unchanged.
-The last whole sign-off run ran on it and ended SIGNOFF OPEN, with slack
-open only on the lnk_tx window, which the pending list holds
-(section 9). Figures that route-10 did not measure again keep the run
-that made them, mostly route-09, the layout before the copies. Timing
-and power figures rest on the SRAM's typical-only Liberty view, which
-the kit provides for a stand-in macro, and are estimates.
+the run table and run records of the repository give it. The release
+layout is logic-01, the logic ECO level. Its starting point is
+route-11, the frozen level built by the flow of commit deca116 from a
+clean checkout, in which the APB held inputs are timed on apb_clk (X-6)
+and each regional clock gate is copied by place (section 4.1). The
+frozen RTL is that of 27a25ad with reset-qualified assertions added,
+which leave the netlist unchanged. The ECO stage of commit 2109ed0 then
+adds the two protocol rules of the logic ECO (irlc Logic ECO, section
+1), a quiet time of the sideband decode after a core reset or a link
+restart and a count difference of exactly 128 read as ahead, to
+route-11's final database. It places 385 cells in free sites,
+moves no placed cell, routes 724 nets again and gives 172 cells a
+faster threshold voltage. The RTL of the ECO level is the frozen RTL
+with the ECO's patch applied to a copy.
+
+The whole sign-off run of logic-01 gives the figures of section 9, and
+its parts that had not finished when this was written stand in the
+release record. route-11 was checked by sign-off in part (crossings,
+electrical, slack and the exception checks). Figures that neither
+logic-01 nor route-11 measured again keep the run that made them,
+mostly route-10, the layout before the held inputs' change, and
+route-09, the layout before the gate copies. Timing and power figures
+rest on the SRAM's typical-only Liberty view, which the kit provides
+for a stand-in macro, and are estimates.
 
 1 Constraints by mode
 =====================
@@ -66,9 +79,11 @@ insertion of section 4.2 as latency.
 
 The table lists every exception of the two files, with the paths that
 it covers, its reason as the file's comment gives it, and the test,
-assertion or check that stands behind it. route-10 ran with every
-exception of the table. Runs before eco-03 timed X-3 and X-4 over 7 core
-periods, and route-05 ran without X-8.
+assertion or check that stands behind it. route-11 and logic-01 ran
+with every exception of the table. route-10 and the runs before it
+bounded the APB held inputs from their ports as asynchronous inputs
+(X-6), runs before eco-03 timed X-3 and X-4 over 7 core periods, and
+route-05 ran without X-8.
 
 =====  =====  ============================================  ============================================  ====================================================
 Item   Mode   Exception and paths                           Reason                                        Test, assertion or check behind it
@@ -85,11 +100,11 @@ X-1    func   Latency of 230 ps on tx_clk while the clocks  Stands in for the tx
 X-2    func   Case analysis, scan_mode 0 and scan_en 0.     The test muxes pass the functional clocks,    The testbench drives both low in every run and fails
               The rx_clk and apb_clk test muxes, the test   and every regional gate follows its enable.   a run in which scan_en is not low at a rising
               pins of the 32 regional gates and their                                                     core_clk edge. The layout equivalence proofs hold
-              copies (357 gates in route-10) and the SE                                                   scan_en at 0. scan_mode is held low by the testbench
+              copies (356 gates in logic-01) and the SE                                                   scan_en at 0. scan_mode is held low by the testbench
               pins of every scan flop.                                                                    but not checked.
 X-3    func   Multicycle, setup 8 and hold 7, from          scan_en is low in this mode, so no chain      The testbench's scan_en check of X-2 (message
               scan_in[15:0]. The 16 paths from the scan_in  head captures its SI. The 4.5 ns budget is    "scan_en is not low in a functional run"), at every
-              port buffers to the SI pins of the chain      kept and timed over 8 core periods (5.44      rising core_clk edge of all nine runs. A copy with
+              port buffers to the SI pins of the chain      kept and timed over 8 core periods (5.44      rising core_clk edge of every run. A copy with
               heads, ungated flops of the south band.       ns), with hold at the launch edge. Over 7     scan_en driven high ended the workload run with
                                                             periods the 260 ps left inside the block did  BENCH FAIL 4394 errors. The shift simulation shows
                                                             not hold the chain heads' FF hold delay at    that no flop takes SI while scan_en is low (irlc
@@ -100,56 +115,62 @@ X-4    func   Multicycle, setup 8 and hold 7, to            scan_en is low, so s
               flop of each chain, an ungated flop of the
               south band, to its port.
 X-5    func   Maximum delay of 680 ps without clock         Resets are asserted at once and released      Sign-off's crossing check (schemes reset and
-              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser), 10 of 10 items in route-10. The
+              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser), 10 of 10 items in logic-01. The
               apb_rst_n and droop_alarm[3:0]. The paths to  alarms enter through 2-flop synchronizers.    testbench's resets run (each reset alone at its
               the first stages of the core_clk, rx_clk and  Each keeps a bound of one core period to its  minimum length in mid-traffic, both together, in
               apb_clk reset synchronizers and of the        first stage and has no hold relation to any   every apb_clk cycle of a write). The four-state
               monitor's alarm synchronizers.                clock.                                        reset simulation (irlc Verification, 11.3). The
                                                                                                           policy run and the monitor's unit test for the
                                                                                                           alarms.
-X-6    func   Maximum delay of 680 ps without clock         The core samples these inputs on core_clk     The testbench's check of the held bus inputs in
-              latency, and no hold check, from apb_pwrite,  only after the synchronized request, and the  every access of all nine runs, seen to fail on the
-              apb_paddr[11:0] and apb_pwdata[31:0] to the   bus holds them from the setup phase until     probes held_data, held_glitch and held_psel.
-              core_clk registers u_apb.write_q, address_q   pready. They are not timed on apb_clk,        Sign-off lists the crossing under the scheme other
-              and write_data_q.                             because a maximum delay counts the 4.5 ns     with this reason and does not verify it (route-10,
-                                                            input delay.                                  irlc Design Review, S-1). The first half apb_clk
+X-6    func   Input delay of 4.5 ns on apb_clk, as the      The core samples these inputs on core_clk     The testbench's check of the held bus inputs in
+              bus's other inputs, and a maximum delay of    only after the synchronized request, and the  every access of every bench run, seen to fail on
+              5,180 ps (4,500 + 680) without clock latency  bus holds them from the setup phase until     the probes held_data, held_glitch and held_psel.
+              from apb_clk to the core_clk registers        pready. They keep the bus's input delay, and  Sign-off's crossing check takes the crossing as
+              u_apb.write_q, address_q and write_data_q.    the crossing takes one core period after it.  qualified by the synchronized request and checks
+              The paths from apb_pwrite, apb_paddr[11:0]    The bound is set to the registers, because a  its structure, 10 of 10 items in route-11's first
+              and apb_pwdata[31:0] to those registers.      bound from the ports made them asynchronous   build and in logic-01, where the held inputs give
+              Hold is left to the false path of X-9.        to the crossing check.                        41 qualified crossings. The data's stability is
+                                                                                                          left to the testbench. The first half apb_clk
                                                                                                           cycle of an access is not checked (irlc
                                                                                                           Verification, 8).
 X-7    func   Maximum delay of 680 ps without clock         rx_clk is mesochronous with an unknown        Sign-off's crossing check (the entries as qualified
               latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    behind the synchronized Gray pointer, the pointer as
-              core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       synchroniser), route-10. Every bench run sets the
+              core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       synchroniser), logic-01. Every bench run sets the
               eight lanes and of the sideband, and the                                                    mirror's clock to a phase drawn by the seed, and the
               Gray write pointer into its synchronizer.                                                   workload run checks one inbound latency for every
                                                                                                           flit.
 X-8    func   Maximum delay of 680 ps without clock         The only such paths are the scan links that   Run record "Scan chains by clock region, with lockup
               latency, and no hold check, from core_clk to  open the rx_clk chains, each launched by a    latches", section 2 (shift-02). The crossing check
-              rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             of route-10 passed with no unlisted crossing, and
+              rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             of logic-01 passed with no unlisted crossing, and
               the rx_clk chains.                                                                          its structure check listed the 53 latches. The shift
                                                                                                           simulation checks each latch's kind and clock
                                                                                                           (route-06).
 X-9    func   Maximum delay of 680 ps without clock         apb_clk is asynchronous to core_clk. Writes   Sign-off's crossing check (request and acknowledge
               latency, and no hold check, both ways         and reads cross by request and acknowledge    as synchronisers, read data and error as qualified),
-              between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  route-10. The testbench's register bus check in
+              between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  logic-01. The testbench's register bus check in
               acknowledge, core-ready level, read data and  stable while the request is up.               every run, and the resets run with apb_rst_n in each
               error of the register bus.                                                                  of 12 and rst_n in each of 10 apb_clk cycles of a
                                                                                                           write.
 X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of the routed netlist with both
               The same pins as X-2.                         holds every regional gate open.               high, 16 of 16 chains (route-10). Shift setup and
-                                                                                                          hold met at SS, TT and FF in route-10.
+                                                                                                          hold met at SS, TT and FF in logic-01.
 X-11   shift  Case analysis, rx_clk 0 and apb_clk 0. The    The muxes deselect the functional clocks in   The shift simulation holds both low. A running
               unselected inputs of the two test muxes.      this mode, and the tester holds apb_clk low.  rx_clk in shift was neither simulated nor timed
                                                             At the chip rx_clk is the mirror's tx_clk,    (section 6).
                                                             which runs while the mirror shifts. It
                                                             reaches only the mux and is not timed.
-X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Shift timing in route-10. The crossing check does
+X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Shift timing in logic-01. The crossing check does
                                                                                                           not search the shift mode.
 =====  =====  ============================================  ============================================  ====================================================
 
 Sign-off's exceptions check, which asks for a comment at every
 exception and fails one that matches no path, its sdc check and its
-constrained check passed in route-10. That run counted 23 exceptions
-and 2,518 excepted endpoints. The check leaves the multicycle paths of
-X-3 and X-4 to the project's assertion, which the testbench gives.
+constrained check passed on route-11's first build (sign-off run
+signoff-route11-a). That run counted 22 exceptions, one fewer than
+route-10 because the held inputs' hold now falls under X-9, and 2,559
+excepted endpoints, against 2,518 in route-10. The check leaves the
+multicycle paths of X-3 and X-4 to the project's assertion, which the
+testbench gives.
 
 The functional file applies X-1 whenever the Tcl variable
 clock_tree_built is unset or 0, so a chip-level session that reads it
@@ -197,13 +218,17 @@ The channel order runs from south to north, and in every stripe the
 outbound pins of each edge sit below the inbound ones. Every figure
 of this table is fixed by the floorplan script and its settings.
 
-route-10 holds 106,432 placed cells besides the taps after the ECO
-stage, among them 10,341 hold delay cells, 3,056 clock tree cells, 325
-gate copies and 43 buffers that take the other loads off lnk_tx
-output registers (``make cell-census``). route-09 held 105,811, with
-12,147 hold delay cells. The utilization of route-10 is 68.3% of the
-core (``make check-utilization``), and 6.3% of its cells are SLVT
-(``make check-vt``), against the specification's limit of 32%.
+logic-01 holds 106,192 cells besides fill, decap and taps, the 32
+SRAMs included (views check of logic-01). The ECO stage added 385 of
+them and took out fill cells where it placed them. The utilization of
+logic-01 is 68.3% of the core, and 7,728 of its 106,160 logic cells
+(7.3%) are SLVT, against the specification's limit of 32% (``make
+eco-checks``). route-11 read 68.1% and 6.8% (run record
+"APB held inputs on apb_clk, and the layout route-11"). The cell
+census was last taken on route-10, which held 106,432 cells, among them
+10,341 hold delay cells, 3,056 clock tree cells, 325 gate copies and 43
+buffers that take the other loads off lnk_tx output registers (``make
+cell-census``). route-09 held 105,811, with 12,147 hold delay cells.
 
 2.2 Orientations
 ----------------
@@ -367,9 +392,11 @@ supply mesh takes M8 and M9 everywhere and its signals take M1 to M7.
 3.5 Views
 ---------
 
-``make views`` writes the hand-off views from the ECO stage's routed
-database and its SPEF (irlc Verification, section 14). The table lists
-them.
+The hand-off views of a release are those of the logic ECO level.
+``make eco-views`` writes them under build/eco/views from logic-01's
+routed database (stage 5_4_logic) and its SPEF, and ``make views``
+writes the same set for the frozen level from its own ECO stage (irlc
+Verification, section 14). The table lists them.
 
 =====================  ==========================================================
 File                   Content
@@ -389,13 +416,16 @@ irlc.scan              scan chains traced through the routed database
 
 The SRAM cells stay empty in the GDS, because the kit gives no layout
 for its stand-in macro, and LVS compares them at their LEF pins. For
-route-10, ``make views-check`` read every view back against the
-database and found them equal, with every port slack of the six timing
-models within 2 ps of the database's, 4,422 ports in both netlists,
-106,432 cells in the netlist without fill, and 16 chains with 18,535
-flops and 53 lockup latches in the scan description. ``make
-views-check-bad`` was not run on route-09 or route-10, and on route-08
-it named each of its faults.
+logic-01, ``make eco-views-check`` read every view back against the
+database and found them equal. Every port slack of the six timing
+models lies within 2 ps of the database's (8,819 in each functional
+model and 8,818 in each shift model), both netlists have 4,422 signal
+ports, the netlist without fill holds 106,192 cells, and the scan
+description holds 16 chains with 18,535 flops and 53 lockup latches,
+1,108 to 1,187 elements a chain. route-10's views gave the same ports,
+flops and latches with 106,432 cells. The check's bad-input run
+named each of its faults on route-10's views in CI, and was not run on
+the views of logic-01.
 
 A chip-level timer that reads the Liberty views must allow for three
 things (irlc Verification, 14.3). The clock-to-output arcs leave out
@@ -404,7 +434,7 @@ so the top must set the block's derates with set_timing_derate
 -cell_delay, or its output timing is 5% early (26 to 35 ps at SS in the
 views check). The model writer also drops exceptions given with -to or
 -through, which are the multicycle paths to scan_out (X-4) and the
-bounds between clocks (X-7 to X-9), so the models are tighter there
+bounds between clocks (X-6 to X-9), so the models are tighter there
 than the constraints. The port budgets are referred to the mean
 register arrival (section 1.1), which a model cannot hold, so budgets
 read against a model are set against the ideal clock edge.
