@@ -486,9 +486,9 @@ lane is grouped in the same way on copies fed from the core_clk taps.
 Ungated registers are grouped in the same way too, each group on one
 BUFx16f buffer. Each copy, ungated buffer and gate other than a
 transmit-lane gate takes the nearest of its stripe's three taps, and
-the groups of the band take those of stripe 0. In route-10 the 32
-regions stand on 357 gates, the 32 regional gates and 325 copies
-(hand-off clock report and cell census of route-10).
+the groups of the band take those of stripe 0. In logic-01 the 32
+regions stand on 356 gates, the 32 regional gates and 324 copies
+(clock report of logic-01). route-10 had 357.
 
 Every branch below a tap, each copy included, is padded at SS to the
 slowest, and each SRAM's clock pins hang on the tree of the group of
@@ -505,49 +505,72 @@ route-09, with one gate a region, 14 SRAM clock pins on 7 SRAMs stayed
 10.0 to 14.3 ps before their region's mean (run record "One-corner ECO
 sessions and the closure layouts route-08 and route-09", section 6).
 
+The clock stage pads on estimated wires, and a routed branch can come
+out later than it foresaw. The ECO stage therefore also takes a pad
+cell off each branch whose latest pin at SS lies beyond 370 ps, as
+long as every flop of the branch keeps setup slack beyond the pad's
+delay and 5 ps. In route-11 the latest pin first read 384.3 ps at SS,
+in inbound and outbound slice 5, and the ECO stage took one pad off
+each of ten branches, which brought it to 369.6 ps (run record "APB
+held inputs on apb_clk, and the layout route-11", section 3). The logic
+ECO adds no clock cell. Its three new flops (section 6) take the clock
+net of u_throttle.u_sideband.rx_live[2] as it stands, so logic-01
+counts 13,040 core_clk pins against 13,037 in route-10.
+
 4.2 Insertion and skew
 ----------------------
 
 The fabric router on the west edge sees core_clk through the fabric
 port registers. Their port delays are referred to the mean core_clk
 arrival, so the fabric router's own clock must reach its registers with
-that insertion. The table gives insertion and skew from the hand-off
-clock report of route-10's ECO stage (irlc Clock Hand-off), in ps.
-Latency is the midpoint of the early and late arrival with the
-functional derates. core_clk is read over every flop and SRAM clock
-pin (13,037 pins), and rx_clk over the 1,104 capture registers.
+that insertion. The table gives insertion and skew from the clock
+report of logic-01 (``make eco-checks``), beside those of route-11's
+ECO stage (``make checks``) and the hand-off clock report of route-10
+(irlc Clock Hand-off), in ps. Latency is the midpoint of the early and
+late arrival with the functional derates. core_clk is read over every
+flop and SRAM clock pin (13,040 pins in logic-01, 13,037 in route-11
+and route-10), and rx_clk over the 1,104 capture registers.
 
-======================================  ========  ========  ==============
-Figure                                  SS        FF        Target
-======================================  ========  ========  ==============
-core_clk mean insertion                 323.6     219.7
-core_clk latest pin                     351.8     238.1     380 at SS
-core_clk skew over all pins             47.4      30.8      60
-core_clk skew, largest in a region      38.0      26.7      60
-rx_clk mean insertion at capture        173.2     112.7
-rx_clk latest capture register          175.3     114.7     185 at SS
-rx_clk skew at capture                  6.4       6.0       60
-======================================  ========  ========  ==============
+=================================  ========  ========  ========  ========  ========  ========  ==========
+Figure                             logic-01  logic-01  route-11  route-11  route-10  route-10  Target
+                                   SS        FF        SS        FF        SS        FF
+=================================  ========  ========  ========  ========  ========  ========  ==========
+core_clk mean insertion            345.1     233.9     345.0     233.8     323.6     219.7
+core_clk latest pin                369.7     258.6     369.6     258.9     351.8     238.1     380 at SS
+core_clk skew over all pins        44.7      38.6      44.8      39.0      47.4      30.8      60
+core_clk skew, worst region        39.2      38.0      39.2      38.4      38.0      26.7      60
+rx_clk mean insertion at capture   172.8     112.5     172.8     112.5     173.2     112.7
+rx_clk latest capture register     176.4     115.1     176.4     115.1     175.3     114.7     185 at SS
+rx_clk skew at capture             7.5       6.2       7.5       6.2       6.4       6.0       60
+=================================  ========  ========  ========  ========  ========  ========  ==========
 
-Every figure with a target meets it. The latest core_clk pin (351.8 ps
-at SS) lies in outbound slice 3, the largest skew in a region is that
-of inbound slice 4 at SS and receive lane 7 at FF, and the ungated
-registers read 34.0 ps and 25.7 ps. The same report counts 32 regions
-on 357 gates, the regional gates with their copies by place. Each
-region has one enable flop driving ENA of its gate and copies with no
-logic between, and 11,240 of the 12,973 core_clk flops (86.6%) are
-behind them. The report times the enable at every gate and copy. The
-least enable setup slack is 58.2 ps at SS (inbound slice 0), and the
-least enable hold slack 59.2 ps at FF (receive lane 1). For comparison,
-route-09, with one gate a region, read 434.8 ps at the latest pin (mean
-404.5 ps) and 57.3 ps of skew at SS, and route-05, which had no ECO
-stage, read 411.6 ps and 112.7 ps. The clock report does not cover the
-apb_clk tree.
+Every figure with a target meets it. In logic-01 the latest core_clk
+pin (369.7 ps at SS) lies in inbound slice 6, 10.3 ps under the
+target, and the largest skew in a region is that of the ungated
+registers at SS and of receive lane 7 at FF. The report counts 32
+regions on 356 gates, the regional gates with their copies by place.
+Each region has one enable flop driving ENA of its gate and copies
+with no logic between, and 11,240 of the 12,976 core_clk flops (86.6%)
+are behind them. The three flops that the logic ECO adds are ungated.
+The report times the enable at every gate and copy. The least enable
+setup slack is 80.9 ps at SS and the least enable hold slack 65.3 ps at
+FF, both at copies of inbound slice 6's gate. The logic ECO changes no
+clock cell, and it moves route-11's figures by at most 0.4 ps.
 
-Sign-off's clocks check of route-10 passed 16 of 16 items. It compares
-each port register's clock arrival with the mean arrival of the
-clock's registers. The table gives the largest difference at each
-corner of the functional mode, in ps, with the check's limit.
+route-11 was built anew from a synthesis that the held inputs'
+constraints changed, and its latest pin lies 17.8 ps later than
+route-10's, after the ECO stage gave back ten pads (section 4.1). For
+comparison, route-09, with one gate a region, read 434.8 ps at the
+latest pin (mean 404.5 ps) and 57.3 ps of skew at SS, and route-05,
+which had no ECO stage, read 411.6 ps and 112.7 ps. The clock report
+does not cover the apb_clk tree.
+
+Sign-off's clocks check compares each port register's clock arrival
+with the mean arrival of the clock's registers. Its last finished run
+is that of route-10, where it passed 16 of 16 items, and the table
+gives the largest difference at each corner of the functional mode
+there, in ps, with the check's limit. The check of logic-01 belongs to
+the whole run of section 9.
 
 =========  ========  ========  ========  ========  ===============================
 Clock      SS        TT        FF        Limit     Port registers
@@ -559,7 +582,8 @@ apb_clk    0.6       0.4       0.5       500       37 register bus port register
 
 The capture registers hang on a branch of their own in each stripe, on
 short leaves for their 185 ps insertion budget, so they arrive before
-the mean of all rx_clk registers, 191.2 ps at SS in route-10. The
+the mean of all rx_clk registers, 188.8 ps at SS in logic-01 and
+191.2 ps in route-10. The
 fabric port registers of core_clk read 15.0 ps at SS, against 29.1 ps
 in route-09. In route-08, before the capture pad, the worst
 (g_ch[3].u_rx_lane.capture[8]) was 37.9 ps early at SS, 755 of the
@@ -579,38 +603,46 @@ route-09", section 6).
 The mirror sees this block through the lnk_tx and tx_clk pins. Each
 lnk_tx output must change 200 to 340 ps after each tx_clk rise at the
 pins, and the block needs the same window on lnk_rx against rx_clk. The
-table gives what route-10 reads on the lnk_tx side, in ps, with
-route-09 for comparison from before the gate copies and route-05 from
-before the transmit branch was redesigned. The change times come from
-the hand-off clock report of the ECO stage, the slacks from the whole
-sign-off run.
+table gives what logic-01 reads on the lnk_tx side, in ps, with
+route-10 and route-09 for comparison from before and after the gate
+copies and route-05 from before the transmit branch was redesigned.
+The change times come from the clock reports of section 4.2, the
+slacks from the whole sign-off runs.
 
 ====================================  ===============  ===============  ===============
 Figure                                SS               TT               FF
 ====================================  ===============  ===============  ===============
+Change after tx_clk rise, logic-01    188.3 to 326.8   not read         263.0 to 339.0
+Setup slack, logic-01                 +6.0             -5.2             -12.1
+Hold slack, logic-01                  -9.2             met              met
 Change after tx_clk rise, route-10    186.9 to 335.1   not read         261.5 to 344.2
-Setup slack, route-10                 -3.1             -11.7            -17.6
-Hold slack, route-10                  -10.8            met              met
+Setup and hold slack, route-10        -3.1 and -10.8   -11.7 and met    -17.6 and met
 Change after tx_clk rise, route-09    181.2 to 336.2   not read         257.8 to 345.8
 Setup and hold slack, route-09        -6.2 and -18.5   -17.2 and met    -20.4 and met
 Change after tx_clk rise, route-05    164.7 to 376.3   not read         236.3 to 352.0
 Setup and hold slack, route-05        -48.3 and -37.9  -37.4 and met    -27.9 and met
 ====================================  ===============  ===============  ===============
 
-In route-10 the setup miss at SS lies at one end (lnk_tx_data[592],
-from g_ch[4].u_tx_lane.lnk_word[44]), while 2 of the 2,203 ends miss at
-TT and 96 at FF, and 779 ends miss hold at SS, the worst at
-lnk_tx_sb[0]. Setup and hold slack at SS add up to -13.9 ps, against
--24.7 ps in route-09. Since route-10 each transmit-lane gate clocks
-only the lane's 137 output registers, the rest of the lane standing on
-copies, and the 1,104 output registers stay within 11.6 ps of each
-other at SS and 8.7 ps at FF, against 20.9 ps and 13.3 ps in route-09.
-The 5% derates on the unshared register branch and tx_clk chain, the
-rise-to-fall offset at the transmit root and that spread still take
-more than the window. The window is not met, and the redesigned
-transmit branch and two more attempts did not meet it (run records
-"tx_clk chain against the lnk_tx window" and "Transmit clock branch
-against the lnk_tx window").
+In logic-01 2 of the 2,203 ends miss setup at TT and 441 at FF, the
+worst at lnk_tx_data[665] from g_ch[4].u_tx_lane.lnk_word[117], and 168
+ends miss hold at SS, the worst at lnk_tx_sb[3]. route-11 reads the
+same change times, and its slack run read the same worst figures with
+442 and 443 ends at FF (sign-off runs signoff-route11-a and
+signoff-route11-b). The logic ECO changes no clock cell and no transmit
+register, so the window is route-11's. In route-10 the setup miss at
+SS lay at one end, 96 ends missed at FF and 779 missed hold at SS.
+Setup and hold slack at SS add up to -3.2 ps in logic-01, against
+-13.9 ps in route-10 and -24.7 ps in route-09.
+Since route-10 each transmit-lane gate clocks only the lane's 137
+output registers, the rest of the lane standing on copies, and the
+1,104 output registers stay within 13.3 ps of each other at SS and
+10.1 ps at FF in logic-01, against 11.6 ps and 8.7 ps in route-10 and
+20.9 ps and 13.3 ps in route-09. The 5% derates on the unshared
+register branch and tx_clk chain, the rise-to-fall offset at the
+transmit root and that spread still take more than the window. The
+window is not met, and the redesigned transmit branch and two more
+attempts did not meet it (run records "tx_clk chain against the lnk_tx
+window" and "Transmit clock branch against the lnk_tx window").
 
 Both copies are the same block, so the mirror's lnk_rx pins receive
 this window less any difference in the boundary wires. The lnk_rx
