@@ -744,10 +744,36 @@ sideband slot, with ready set once it has received a TRAIN. A side
 becomes ACTIVE on a TRAIN with ready or on any good symbol other than
 TRAIN in the locked frame. It then takes every inbound channel on the
 identity map at once and opens every outbound channel two frames (32
-cycles at N = 8) later. Both sides train within 300 core cycles of the
-later of the two reset releases, which the testbench's workload run
-checks. STATUS gives LINK_ACTIVE, ELASTIC_RUNNING and FAB_OUT_READY for
-software that waits on the link.
+cycles at N = 8) later. STATUS gives LINK_ACTIVE, ELASTIC_RUNNING and
+FAB_OUT_READY for software that waits on the link.
+
+At the logic ECO level a side decodes no sideband symbol during a quiet
+time, so that it cannot train on symbols that the mirror composed
+before it saw the reset or the restart (specification, sections 4.2 and
+7.8). After a core reset the quiet time lasts 12N core cycles from the
+release (96 at N = 8), because the reset also resets the transmit frame
+counter. After a link restart it runs from the restart to the third end
+of an odd transmit frame, 8N + 1 to 12N cycles after link_clear falls,
+depending on the phase of the frame. Training then ends at most 25
+cycles after the later of the two sides' quiet times, and the table
+gives the bound in each case (specification, section 7.1).
+
+==================================  ================  =====  ======
+Case                                Training by       N = 8  N = 10
+==================================  ================  =====  ======
+Both sides reset, same release      release +         121    145
+                                    12N + 25
+One side reset, mirror ACTIVE       release +         137    161
+                                    12N + 41
+Link restart of one side at edge R  R + 12N + 52      148    172
+==================================  ================  =====  ======
+
+Each case lies within the 300 core cycles in which both sides must
+train after the later reset release or a restart. The testbench's
+workload run checks that bound after reset, and the run restart_wait
+checks that both sides open within 300 cycles of a restart in the
+wait to open. The frozen RTL has no quiet time, so the frozen level
+fails the runs stale_train and restart_wait (section 8).
 
 An ACTIVE side restarts its link when the mirror is reset, since a
 mirror in reset sends all ones and an ACTIVE side that drops four
@@ -765,7 +791,10 @@ links between clock regions. Every link runs from QN to the next SI,
 so a chain of odd length delivers its bits inverted. Placement writes
 the chain file that gives each chain's order, and the hand-off views
 carry the chains traced through the routed database (section 3.5). The
-table gives the chains of route-10 from its chain file.
+logic ECO leaves the chains as route-11 has them. The table gives the
+chains of route-10 from its chain file, and the scan description of
+logic-01's views holds the same 16 chains with 18,535 flops and 53
+lockup latches.
 
 =====================  ======  ==============  ======================================
 Chains                 Count   Flops a chain   Clock regions
@@ -779,8 +808,15 @@ rx_clk                 5       1,106 to 1,107  rx_clk flops between two band flo
 =====================  ======  ==============  ======================================
 
 A full load takes 1,182 shift cycles, 11.82 us at 100 MHz. The traced
-chains of route-10's views hold 1,108 to 1,187 elements, the flops with
-the latches. The chains are stitched at placement, before the clock
+chains of logic-01's views, like route-10's, hold 1,108 to 1,187
+elements, the flops with the latches.
+
+The three flops that the logic ECO adds, u_throttle.u_sideband.quiet
+and quiet_frames[1:0], are not on any scan chain. They are plain flops
+without a scan input on the ungated core_clk net of rx_live[2], set by
+the core reset and by link_clear, so scan can neither load nor observe
+them. Their state after a shift is not set by the pattern, so a test
+must apply rst_n before functional traffic. The chains are stitched at placement, before the clock
 stage copies the gates, so a chain that walks a region passes between
 copies of its gate without a lockup latch, and those links are timed
 and repaired as shift-mode hold paths.
@@ -792,22 +828,25 @@ before the first edge of a shift. scan_in and scan_out have 0 to 4.5 ns
 of input and output delay against the mean core_clk arrival at 10 ns.
 In the functional mode the same ports keep the 4.5 ns budget and are
 timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
-and X-4). In route-10's whole sign-off run the shift mode met setup
-with at least 593.9 ps (at SS) and hold with at least 6.9 ps (at FF, on
-the scan link from g_ch[0].u_tx_lane.lnk_word[125] to the SI pin of
-g_ch[0].u_tx_lane.lnk_word[110]). In route-10 all 16 chains shifted in
-the simulation of the routed netlist and matched the chain description
-of the views. scan_en reaches every scan flop, regional gate and copy
-through a tree of 1,211 buffers, 14 cells deep from the port at most,
-whose worst slew is 90.6 ps at SS (at g_ch[1].u_tx_lane.lnk_word[3],
-route-10), read by the shift simulation's netlist writer on wires
-estimated from placement, not extracted. The test pin of each copy, and
+and X-4). In logic-01's whole sign-off run the shift mode met setup
+with at least 551.6 ps (at SS) and hold with at least 4.5 ps (at FF,
+from lnk_rx_data[600] to g_ch[4].u_rx_lane.capture[52]). route-10's
+run read 593.9 ps and 6.9 ps, the latter on a scan link. In route-10
+all 16 chains shifted in the simulation of the routed netlist and
+matched the chain description of the views. scan_en reaches every scan
+flop, regional gate and copy through a tree of 1,209 buffers in
+logic-01, 13 cells deep from the port at most, whose worst slew is 90.6
+ps at SS (at g_ch[0].u_tx_lane.lnk_word[10]), read by the shift
+simulation's netlist writer on wires estimated from placement, not
+extracted. route-10's tree had 1,211 buffers, 14 deep, with the same
+worst slew. The test pin of each copy, and
 those of each gate and its enable flop once the clock stage has moved
 them, join the nearest last net of that tree. In the first routed trial
 of the copies (eco-05) the copies' test pins stood on their gates'
 scan_en nets, which then reached across each region, and 553 SE pins
-were over the 320 ps slew limit, the worst at 748 ps at SS. In route-10
-sign-off's electrical check found no pin over that limit (section 9).
+were over the 320 ps slew limit, the worst at 748 ps at SS. In
+logic-01 sign-off's electrical check found no pin over that limit
+(section 9).
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
 shift when the mirror shifts too. The test mux then selects core_clk
@@ -850,24 +889,32 @@ view and must be replaced by the real memory's.
 ==============
 
 The table gives every miss that integration must know, from the
-pending list, the whole sign-off run, the project's checks, the README
-and the run records, with its latest figure. The first two stand in the pending list, the
-lnk_tx window under its two slack rows and its own row.
+pending list, the sign-off runs of logic-01 and route-11, the
+project's checks, the README and the run records, with its latest
+figure. The first three stand in the pending list, the lnk_tx window
+under its two slack rows at each level and its own row.
 
 ======================  ===============================================  ==================================================
 Miss                    Figure and run                                   Cause and state
 ======================  ===============================================  ==================================================
-lnk_tx window           change 186.9 to 335.1 ps after a tx_clk rise at  the 5% derates on the unshared register branch and
-                        SS and 261.5 to 344.2 ps at FF (route-10 clock   tx_clk chain, the rise-to-fall offset at the
-                        report). Setup -3.1, -11.7 and -17.6 ps at SS,   transmit root and the output registers' spread
-                        TT and FF, hold -10.8 ps at SS (route-10 whole   take more than the window (section 4.3). Pending
-                        run)                                             after the redesign and two more attempts
-APB held inputs         the specification's 4.5 ns input delay on        timed on apb_clk the inputs pass the crossing
-                        apb_clk against the locked 0.68 ns limit on      check as qualified, but their bound to core_clk
-                        maximum delays                                   then breaks the limit. They keep the asynchronous
-                                                                         bound of X-6 under the scheme other, not verified
-                                                                         by sign-off, and rest on the bus holding them
-                                                                         (section 5.3). Pending
+lnk_tx window           change 188.3 to 326.8 ps after a tx_clk rise at  the 5% derates on the unshared register branch and
+                        SS and 263.0 to 339.0 ps at FF (clock report of  tx_clk chain, the rise-to-fall offset at the
+                        logic-01). Setup -5.2 and -12.1 ps at TT and     transmit root and the output registers' spread
+                        FF, hold -9.2 ps at SS (whole run logic-01)      take more than the window (section 4.3). Pending
+                                                                         after the redesign and two more attempts
+Frozen level's bench    runs stale_train, window_edge and restart_wait   the frozen RTL has neither the quiet time nor the
+                        fail on the frozen RTL, 14 of 17 bench items     reading of 128 as ahead. The runs pass at the ECO
+                        (frozen level's bench run signoff-test3)         level, which the release carries. Pending at the
+                                                                         frozen level
+Frozen level's          not measured, since both need every bench run    as the row above. At the ECO level coverage is
+coverage and mutants    to pass                                          98.9% of lines and 97.4% of branches (run
+                                                                         signoff-eco-test). Pending at the frozen level
+Mutant 91 of the ECO    survives the control draw, 19 of 20 caught       no state reached from reset sets a flit ahead in
+level                   (run signoff-eco-test and whole run logic-01)    SYNC, so it changes no output, and sign-off's
+                                                                         proof of that was undecided (irlc Verification,
+                                                                         10.6). Within the bar of 14 of 20
+Quiet-time flops        not on a scan chain                              neither controllable nor observable by scan
+                                                                         (section 6)
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
                                                                          real macro must replace it
@@ -877,20 +924,29 @@ Link pair               window of one copy against the lnk_rx slack of   not com
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
 Liberty views           clock-to-output arcs without the 5% derate, no   the top must set the derates (section 3.5)
                         exceptions given with -to or -through
-Sign-off                SIGNOFF OPEN in route-10 (section 9)             slack open on the pending lnk_tx rows, every other
-                                                                         check passed or did not apply
+Sign-off                logic-01 open on the pending lnk_tx rows in the  every other finished check passed or did not
+                        checks that had finished (section 9)             apply
 ======================  ===============================================  ==================================================
+
+The APB held inputs are no longer a miss. The locked limits now allow a
+maximum delay of 5.18 ns, one core period after the bus's 4.5 ns input
+delay, so X-6 times the inputs on apb_clk within it, and the crossing
+check takes them as qualified (run record "APB held inputs on apb_clk,
+and the layout route-11"). route-10 and the layouts before it kept the
+asynchronous bound under the scheme other, which sign-off did not
+verify.
 
 route-09 also missed the core_clk insertion target, 434.8 ps at the
 latest pin at SS (mean 404.5 ps) against the specification's 380 ps,
 because every branch was padded to the slowest, an outbound slice whose
 tree below its one gate spanned several stripes. The gate copies by
-place mended it, and route-10 reads 351.8 ps at the latest pin (mean
-323.6 ps), which meets the target (section 4.2, run record "Regional
-gates copied by place, and the layout route-10", and irlc Design
-Review, section 8). Of the clock targets only the lnk_tx window stays
-missed, beside the conflict between the APB held inputs and the limit
-on maximum delays.
+place mended it, and route-10 read 351.8 ps at the latest pin (run
+record "Regional gates copied by place, and the layout route-10", and
+irlc Design Review, section 8). route-11's first build missed it again
+at 384.3 ps, and the ECO stage's give-back of pads on late branches
+brought it to 369.6 ps (section 4.1). logic-01 reads 369.7 ps, 10.3 ps
+under the target. Of the clock targets only the lnk_tx window stays
+missed.
 
 route-08 also missed the skew of the rx_clk port registers, 37.9 ps
 at SS against the clocks check's 34 ps. The capture pads of the ECO
@@ -899,7 +955,6 @@ Design Review, item C-8).
 
 The README's section Known weaknesses lists the remaining weaknesses of
 verification, among them a scan shift simulation without cell delays.
-route-10's mutants check caught every mutant that it drew (section 9).
 
 9 Sign-off run route-10
 =======================
