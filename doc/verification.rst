@@ -1384,6 +1384,68 @@ insertion (434.8 ps at SS) and the lnk_tx window at SS and FF. Skew is
 57.3 ps at SS and 44.7 ps at FF, and the capture registers reach 175.8
 ps at SS.
 
+11.9 Checks of the logic ECO level
+----------------------------------
+
+The logic ECO level has the same project checks, run on its own build
+under build/eco with the targets ``make eco-checks``, ``make
+eco-views-check``, ``make eco-scan-shift`` and ``make eco-check-route``.
+Each runs the frozen level's target with the ECO level's routed
+database (stage 5_4_logic), its SPEF, final DEF and netlist, and its
+views. They were run on logic-01, the ECO stage of commit 2109ed0 on
+route-11's final database, one after the other with ``THREADS=2``.
+The table gives the clock report of logic-01 beside that of route-11's
+ECO stage (``make checks``), in ps.
+
+=================================  ==================  ==================  ==============
+Figure                             logic-01 (SS / FF)  route-11 (SS / FF)  Limit
+=================================  ==================  ==================  ==============
+core_clk insertion, mean           345.1 / 233.9       345.0 / 233.8
+core_clk insertion, latest pin     369.7 / 258.6       369.6 / 258.9       380 at SS
+core_clk skew, all pins            44.7 / 38.6         44.8 / 39.0         60
+core_clk skew, worst region        39.2 / 38.0         39.2 / 38.4         60
+                                   (ungated / receive  (ungated / receive
+                                   lane 7)             lane 7)
+rx_clk capture, latest register    176.4 / 115.1       176.4 / 115.1       185 at SS
+rx_clk skew at capture             7.5 / 6.2           7.5 / 6.2           60
+lnk_tx register spread             13.3 / 10.1         13.3 / 10.1         none
+least enable setup slack           80.9 / 336.7        81.0 / 336.9        0
+least enable hold slack            135.3 / 65.3        135.3 / 65.2        0
+lnk_tx change after tx_clk rise    188.3 to 326.8 /    188.3 to 326.8 /    200 to 340
+                                   263.0 to 339.0      263.0 to 339.0
+=================================  ==================  ==================  ==============
+
+logic-01 counts 13,040 core_clk pins, three more than route-11, which
+are the quiet-time flops on the ungated net of rx_live[2]. The netlist
+part of the check found 32 regions on 356 gates with a driven enable,
+no logic between an enable flop and ENA, and 11,240 of 12,976 core_clk
+flops (86.6%) behind the gates. The check printed the two
+lnk_tx_window misses at SS and FF, which the pending list holds, and
+no other, and so failed, as a listed miss still does (section 11.7).
+The same run passed ``check-vt`` with 7,728 of 106,160 logic cells SLVT
+(7.3%), and ``check-utilization`` with 68.3% of the core. Its
+``check-reset`` passed all three seeds, each with 458 to 464 core_clk
+and 28 apb_clk samples after the releases and no unknown bit, but it
+read the frozen RTL of design.json: only the equivalence targets and
+the ECO level's synthesis take the patched copy, so the four-state
+reset simulation has not been run on the RTL with the quiet-time
+flops. The check of the clock report on bad inputs was not run on
+logic-01.
+
+``make eco-views-check`` read every view of logic-01 back against its
+database and found them equal. The abstract and GDS carry the die of
+116.856 by 303.210 um and 4,424 ports, every port slack of the six
+timing models lies within 2 ps of the database's (8,819 in each
+functional and 8,818 in each shift model), the netlist holds 422,194
+instances, 316,002 of them fill, decap or taps, and 106,192 without
+them, and the scan description holds 16 chains with 18,535 flops and
+53 lockup latches, the same as the chains traced in the logic netlist.
+The bad-input run of the views check was not made on logic-01.
+
+SCAN_SHIFT_RESULT
+
+ROUTE_CHECK_RESULT
+
 12 Equivalence checking
 =======================
 
@@ -1557,6 +1619,44 @@ The points below stand.
 - The changed gate of the ``-bad`` targets is the first AND2x2 in the
   netlist's order, which differs between netlists. A netlist whose
   first such gate were redundant would fail that target.
+
+12.4 Logic ECO level
+--------------------
+
+The logic ECO level is proved against the patched RTL, the copy of the
+RTL with the ECO's patch applied under build/eco/source, in the same
+two steps (``make eco-equiv``). The ECO stage first runs its change
+once more on route-11's placed database and writes that database with
+the 385 new cells, before the clock stage. The first step proves the
+netlist of that database against the patched RTL, one way with
+registers free, as ``equiv-place`` does. The second proves the netlist
+of logic-01's routed database (stage 5_4_logic) against it, register by
+register. Both steps hold scan_en at 0 and remove scan_out, fill and
+taps, as in the table of section 12. The table gives the run on
+logic-01.
+
+=====================  ===========================================  ========  ==========
+Step                   Netlist and golden                           Result    Proof time
+=====================  ===========================================  ========  ==========
+placed, with the       99,763 instances, 9,149 taps removed,        proved    60 s
+change                 against the patched RTL
+routed                 logic-01, 422,194 instances, 316,002 fill,   proved    5 s
+                       decap and taps removed, against the placed
+                       netlist with the change
+=====================  ===========================================  ========  ==========
+
+The passes state what they let off, as in section 12.1: glitches on
+clocks and resets, 32 boxes compared at their pins and scan_en held at
+0 in both, and in the second step copies of a clock gate taken to power
+up alike. The final netlist of the ECO level was not proved by these
+targets. The bad-input targets of the ECO level were not run on
+logic-01.
+
+Sign-off's own checks of the ECO level prove the final netlist equal
+to a synthesis of the patched copy (``make eco-synth``), which serves
+only as their reference (check equiv), and match the final netlist
+with the patched RTL by proof, and over random cycles where the proof
+is incomplete (check rtl). SIGNOFF_EQUIV_RESULT
 
 13 Scan chains and shift simulation
 ===================================
