@@ -924,8 +924,13 @@ Link pair               window of one copy against the lnk_rx slack of   not com
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
 Liberty views           clock-to-output arcs without the 5% derate, no   the top must set the derates (section 3.5)
                         exceptions given with -to or -through
-Sign-off                logic-01 open on the pending lnk_tx rows in the  every other finished check passed or did not
-                        checks that had finished (section 9)             apply
+Equivalence of the ECO  sign-off's equiv check of logic-01 ends in an    the proof against the synthesis of the patched
+level in sign-off       error, 17 of 18,673 registers undecided          copy does not decide the receive lanes' syndrome
+                                                                         registers, which the ECO does not change. The
+                                                                         project's two-step proof against the patched RTL
+                                                                         passes. Not in the pending list
+Sign-off                logic-01 fails on the equiv check and stays      every other finished check passed or did not
+                        open on the pending lnk_tx rows (section 9)      apply
 ======================  ===============================================  ==================================================
 
 The APB held inputs are no longer a miss. The locked limits now allow a
@@ -956,64 +961,69 @@ Design Review, item C-8).
 The README's section Known weaknesses lists the remaining weaknesses of
 verification, among them a scan shift simulation without cell delays.
 
-9 Sign-off run route-10
+9 Sign-off run logic-01
 =======================
 
-``signoff run signoff/irlc.toml --record`` ran on route-10 in 50
-minutes and ended with SIGNOFF OPEN, so the block is not signed off. Of
-its checks 27 passed, slack stayed open on the four lnk_tx rows that
-the pending list holds, and frozen, antenna, rebuilt, levels, faults
-and record did not apply, the antenna check because the kit has no
-antenna rules. The table gives the checks that integration reads, from
-the run's log and report.
+``signoff run signoff/irlc_eco.toml`` ran on logic-01. The ECO level's
+configuration has the same limits as the frozen level, a [frozen]
+table that holds logic-01 to route-11's final DEF, and goals of its
+own, and it reads the patched copy of the RTL, bench and models. The block is not signed
+off. SIGNOFF_SUMMARY The table gives the checks that integration reads,
+from the run's log and reports, with route-10's whole run beside them.
 
-============  ==============  ========================================================
-Check         Items           Result
-============  ==============  ========================================================
-slack         38 of 42        the four lnk_tx rows fail (section 4.3). Elsewhere the
-                              least setup slack is +10.4 ps at SS and the least hold
-                              slack +6.9 ps at FF in the functional mode, and +593.9
-                              ps and +6.9 ps in the shift mode
-clocks        16 of 16        port register skew at most 15.0 ps on core_clk and 21.0
-                              ps on rx_clk, against 34 ps (section 4.2). Clock slew
-                              30.6 ps at most at TT, against 60 ps
-crossings     10 of 10        4,511 crossings, each of a listed scheme. The APB held
-                              inputs (X-6) are listed under the scheme other and not
-                              verified, and the shift mode is not searched
-exceptions    3 of 3          23 exceptions, each with a reason, over 2,518 excepted
-                              endpoints. The check leaves the scan port multicycles
-                              (X-3, X-4) to the testbench's assertion
-constrained   19 of 19        84,516 timed endpoints, none unconstrained in either
-                              mode
-sdc           24 of 24        both files read at three corners
-electrical    13 of 13        worst slew 292.6 ps against 320 ps, worst load 14.99 fF
-                              against 23.04 fF
-power         5 of 5          422.7 mW at TT (section 7)
-ir            2 of 2          2.10% on VDD and 2.22% on VSS (section 3.3)
-routing       6 of 6          no open over 110,805 signal nets, no router violation,
-                              1,149,519 um of wire on M2 to M7
-drc           3 of 3          no judged violation. GDS and database agree on every
-                              wire and cell
-lvs           7 of 7          no short, no open over 110,807 nets, every one of 4,424
-                              ports labelled. The kit has no LVS deck, so the metal
-                              and vias were traced to the cells' pins and no device
-                              was extracted, and the SRAMs were taken at their LEF
-                              pins
-equiv, rtl    6 of 6, 7 of 7  compared with scan_en at 0 and without scan_out. In the
-                              rtl check 243 of 62,805 compare points rest on 20,000
+============  ==============  ==================================================  ================================
+Check         Items           Result, logic-01                                    route-10
+============  ==============  ==================================================  ================================
+slack         39 of 42        the three lnk_tx rows of the pending list fail      38 of 42, four lnk_tx rows,
+                              (section 4.3). Elsewhere the least setup slack is   +10.4 ps and +6.9 ps, shift
+                              +3.4 ps at SS and the least hold slack +0.3 ps at   +593.9 ps and +6.9 ps
+                              FF (fab_out_credit[3] to the credit register of
+                              inbound slice 3) in the functional mode, and
+                              +551.6 ps and +4.5 ps in the shift mode
+crossings     10 of 10        4,511 crossings, each of a listed scheme (4,490     10 of 10, 4,511 crossings, the
+                              qualified, 13 reset, 8 synchroniser). The 41 of     held inputs under the scheme
+                              the APB held inputs are qualified (X-6). The        other, not verified
+                              shift mode is not searched
+frozen        6 of 6          pins, pin order, outline, placement and clock tree  did not apply
+                              unchanged from route-11's final DEF, but for the
+                              three quiet-time flops as new clock sinks
+electrical    13 of 13        worst slew 278.0 ps against 320 ps, least load      13 of 13, 292.6 ps and 14.99
+                              slack at 12.2 fF against 23.04 fF                   fF
+routing       6 of 6          no open, no router violation                        6 of 6
+drc           3 of 3          no judged violation on 75 of 372 windows, 70,955    3 of 3, 72,590 markers
+                              markers in the 15 rules that stock blocks break
+lvs           7 of 7          no short or open. The kit has no LVS deck, so the   7 of 7
+                              metal and vias were traced to the cells' pins and
+                              no device was extracted, and the SRAMs were taken
+                              at their LEF pins
+bench         17 of 17        all twelve runs pass on the patched RTL, among      not comparable, the frozen RTL
+                              them stale_train, window_edge and restart_wait
+gatesim       24 of 24        the bench on the synthesized and final netlists     passed
+equiv         5 of 6, error   the next states of 17 of 18,673 registers, in the   6 of 6
+                              receive lanes' syndrome, stayed undecided against
+                              the synthesis of the patched copy, so the check
+                              fails (irlc Verification, 12.4)
+rtl           7 of 7          compared with scan_en at 0 and without scan_out.    7 of 7, 243 of 62,805 points
+                              243 of 62,827 compare points rest on 20,000         on random cycles
                               random cycles, not a proof
-coverage      3 of 3          98.9% of lines and 97.1% of branches
-goals         7 of 7          1,505.9 Gb/s each way, latency 4 cycles outbound and 8
-                              inbound, channel change in 68 cycles (58 at the mirror)
-mutants       2 of 2          30 of 30 caught in the full set, with 2 more proved
-                              equivalent, and 20 of 20 in the control set, with 1 more
-                              proved equivalent
-============  ==============  ========================================================
+coverage      3 of 3          COVERAGE_FIGURE                                     98.9% and 97.1%
+mutants       2 of 2          30 of 30 caught in the full set, with 2 more        30 of 30 and 20 of 20
+                              proved equivalent, and 19 of 20 in the control
+                              set. Mutant 91 survives (section 8)
+power         5 of 5          POWER_FIGURE                                        422.7 mW at TT
+structure,    7, 7, 4, 2, 7   passed. The structure check lists the 53 lockup     passed
+placement,    and 7 of 7      latches and 5 unread inputs, and the design has
+size, grid,                   76,419 synthesized cells of the 170,000 planned
+macros
+============  ==============  ==================================================  ================================
 
-The DRC deck ran on 75 of the die's 372 windows, which its seed draws.
-There it found 72,590 markers in 15 rules that stock blocks break too,
-and the check does not judge them. The table gives the markers by rule,
-with those of route-09 for comparison.
+SIGNOFF_REST
+
+The DRC deck runs on 75 of the die's 372 windows, which its seed
+draws. In logic-01 it found 70,955 markers in 15 rules that stock
+blocks break too, and the check does not judge them. The run's log
+gives no split by rule, so the table gives route-10's markers by rule,
+72,590 in all, with those of route-09 for comparison.
 
 =================  ========  ========
 Rule               route-10  route-09
@@ -1038,19 +1048,39 @@ LIG.SDT.S.8        6         6
 route-09 left 71,549 such markers unjudged, and route-05 68,949. The
 other 297 windows were not checked.
 
-The ECO stage's own timing of route-10, which loads one corner at a
-time, read the slacks below in ps. They differ from sign-off's by up to
-10 ps, and the table gives them only to relate the flow's reports to
-the run above.
+The ECO stages' own timing, which loads one corner at a time, read the
+slacks below in ps, from the reports of logic-01's stage 5_4_logic,
+route-11's ECO stage (run record "APB held inputs on apb_clk, and the
+layout route-11") and route-10's. They differ from sign-off's by a few
+ps, and the table gives them only to relate the flow's reports to the
+runs above.
 
-======================  ========  ========  ========
-Slack                   SS        TT        FF
-======================  ========  ========  ========
-Functional setup        +0.6      +130.2    +194.5
-Functional hold         +24.6     +14.9     +7.0
-Shift hold              +24.6     +14.9     +4.0
-======================  ========  ========  ========
+======================  ===================  ===================  ===================
+Slack                   logic-01             route-11             route-10
+                        (SS / TT / FF)       (SS / FF)            (SS / TT / FF)
+======================  ===================  ===================  ===================
+Functional setup        +1.3 / +132.9 /      +0.9 / not given     +0.6 / +130.2 /
+                        +180.3                                    +194.5
+Functional hold         +19.0 / +13.1 /      +19.0 / +6.3         +24.6 / +14.9 /
+                        +6.3                                      +7.0
+Shift hold              +24.3 / +14.0 /      not given / +4.6     +24.6 / +14.9 /
+                        +4.6                                      +4.0
+======================  ===================  ===================  ===================
 
+The logic ECO left 26 ends short of SS setup after its change, at
+-24.7 ps, and gave 172 cells on those paths the next faster threshold
+voltage, which keeps their footprint and wires (161 to SLVT and 11 to
+LVT), as the run record "Logic ECO of the quiet time and the count
+edge, logic-01" gives.
+
+route-11 had no whole run of its own. Its crossings, electrical and
+slack checks passed or stayed open as in logic-01, with 442 and 443
+ends missing setup at FF (sign-off runs signoff-route11-a and
+signoff-route11-b), and its exceptions, constrained and sdc checks
+passed (section 1.2). route-10's whole run (``signoff run
+signoff/irlc.toml --record``, 50 minutes) ended with SIGNOFF OPEN: 27
+checks passed, slack stayed open on four lnk_tx rows, and frozen,
+antenna, rebuilt, levels, faults and record did not apply.
 route-09, the layout before the gate copies, also ended its whole run
 with SIGNOFF OPEN on the same four lnk_tx rows, at -6.2, -17.2 and
 -20.4 ps of setup and -18.5 ps of hold. route-08, the layout before the

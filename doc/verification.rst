@@ -1656,7 +1656,37 @@ Sign-off's own checks of the ECO level prove the final netlist equal
 to a synthesis of the patched copy (``make eco-synth``), which serves
 only as their reference (check equiv), and match the final netlist
 with the patched RTL by proof, and over random cycles where the proof
-is incomplete (check rtl). SIGNOFF_EQUIV_RESULT
+is incomplete (check rtl). Both compare with scan_en at 0 and without
+scan_out. The table gives their results in the whole run of logic-01
+and in that of the trial logic-t5, the ECO stage before link_clear
+gated the decode (run record "Logic ECO of the quiet time and the count
+edge, logic-01", section 2).
+
+=========  ===========  ===================================================  ====================================
+Check      Run          Result                                               Finished
+=========  ===========  ===================================================  ====================================
+rtl        logic-01     passed, 7 of 7 items. 243 of 62,827 compare points   1,153 s into the run
+                        rest on 20,000 random cycles, not a proof
+                        (g_ch[0].u_rx_lane.i2_syndrome[0] and 242 more)
+equiv      logic-01     error, 5 of 6 items. The next states of 17 of        1,155 s into the run
+                        18,673 registers stayed undecided
+                        (g_ch[0].u_rx_lane.i2_syndrome[0] to [4] and 12
+                        more)
+rtl        logic-t5     passed, 7 of 7 items, with the same 243 of 62,827    1,338 s into the run
+                        compare points on random cycles
+equiv      logic-t5     error, 5 of 6 items, 47 of 18,673 registers          1,017 s into the run
+                        undecided, the same syndrome registers first
+=========  ===========  ===================================================  ====================================
+
+An undecided proof is a failure, so sign-off's equivalence check of the
+ECO level fails on logic-01, and the run cannot end in a pass. The
+undecided registers lie in the receive lanes, which the patch does not
+change, and the reference is a synthesis of its own, not the frozen
+level's netlist, which route-10's run proved with 6 of 6 items. The
+project's two-step proof above takes logic-01's routed netlist to the
+patched RTL, but it does not stand in for sign-off's check, which
+compares the final netlist. In route-10's whole run the rtl check
+likewise rested 243 of 62,805 compare points on random cycles.
 
 13 Scan chains and shift simulation
 ===================================
