@@ -152,7 +152,7 @@ X-9    func   Maximum delay of 680 ps without clock         apb_clk is asynchron
               error of the register bus.                                                                  of 12 and rst_n in each of 10 apb_clk cycles of a
                                                                                                           write.
 X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of the routed netlist with both
-              The same pins as X-2.                         holds every regional gate open.               high, 16 of 16 chains (route-10). Shift setup and
+              The same pins as X-2.                         holds every regional gate open.               high, 16 of 16 chains (logic-01). Shift setup and
                                                                                                           hold met at SS, TT and FF in logic-01.
 X-11   shift  Case analysis, rx_clk 0 and apb_clk 0. The    The muxes deselect the functional clocks in   The shift simulation holds both low. A running
               unselected inputs of the two test muxes.      this mode, and the tester holds apb_clk low.  rx_clk in shift was neither simulated nor timed
@@ -831,9 +831,10 @@ timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
 and X-4). In logic-01's whole sign-off run the shift mode met setup
 with at least 551.6 ps (at SS) and hold with at least 4.5 ps (at FF,
 from lnk_rx_data[600] to g_ch[4].u_rx_lane.capture[52]). route-10's
-run read 593.9 ps and 6.9 ps, the latter on a scan link. In route-10
-all 16 chains shifted in the simulation of the routed netlist and
-matched the chain description of the views. scan_en reaches every scan
+run read 593.9 ps and 6.9 ps, the latter on a scan link. In logic-01
+all 16 chains shifted in the simulation of the routed netlist, with 16
+of the 32 regional gates made 100 ps late, and matched the chain
+description of the views (irlc Verification, 11.9). scan_en reaches every scan
 flop, regional gate and copy through a tree of 1,209 buffers in
 logic-01, 13 cells deep from the port at most, whose worst slew is 90.6
 ps at SS (at g_ch[0].u_tx_lane.lnk_word[10]), read by the shift
@@ -915,6 +916,10 @@ level                   (run signoff-eco-test and whole run logic-01)    SYNC, s
                                                                          10.6). Within the bar of 14 of 20
 Quiet-time flops        not on a scan chain                              neither controllable nor observable by scan
                                                                          (section 6)
+Route check of the ECO  fails on logic-01 with apb_pwdata[12] to [15]    the four bits are read by no logic, and since
+level                   as unconstrained ends (irlc Verification, 11.9)  route-11 X-6 bounds the held inputs only to the
+                                                                         registers that they load. Not in the pending
+                                                                         list
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
                                                                          real macro must replace it

@@ -1442,9 +1442,35 @@ them, and the scan description holds 16 chains with 18,535 flops and
 53 lockup latches, the same as the chains traced in the logic netlist.
 The bad-input run of the views check was not made on logic-01.
 
-SCAN_SHIFT_RESULT
+``make eco-scan-shift`` wrote the netlist of logic-01's routed
+database and passed. Its scan_en tree has 1,209 buffers, 13 deep, with
+a worst slew of 90.6 ps at g_ch[0].u_tx_lane.lnk_word[10], on wires
+estimated from placement. The links of 16 of 16 chains match the chain
+file with 53 lockup latches, and 16 of 16 chains match the scan
+description of the views (1,108 to 1,187 elements). With 16 of the 32
+regional gates 100 ps late, 216 of the 356 gates with their copies,
+all 16 chains shifted without a mismatch, comparing 578 to 580 bits on
+each core_clk chain and 728 to 730 on each rx_clk chain. The three
+quiet-time flops are on no chain and are not shifted (irlc Integration
+Notes, section 6). The bad-input runs of the shift simulation were not
+made on logic-01.
 
-ROUTE_CHECK_RESULT
+``make eco-check-route`` failed on logic-01 with four misses. The
+database has 110,466 signal nets and 32 macros, no illegal macro, no
+unconnected supply pin, no unrouted net and no router violation, and
+its slack reads +1.3 ps setup and +19.0 ps hold at SS and +180.3 ps and
++6.3 ps at FF. Six unconstrained ends are allowed by name, but
+apb_pwdata[12] to [15] are unconstrained ends that the check does not
+allow, so the check fails. These four bits are read by no logic (the
+structure check of sign-off lists them as unread inputs). Since
+route-11 the functional constraints give apb_pwdata a 4.5 ns input
+delay on apb_clk and bound it only to the registers that it loads
+(X-6 of irlc Integration Notes). With the earlier bound from the ports,
+the same check passed in CI on route-10 with six ends allowed and no
+miss. The check's allowed ends name tx_clk, apb_penable and the alarm
+synchronizers only. The failure stands until the check or the
+constraints account for the four bits. No route check of route-11 was
+read.
 
 12 Equivalence checking
 =======================
