@@ -1415,7 +1415,7 @@ lnk_tx change after tx_clk rise    188.3 to 326.8 /    188.3 to 326.8 /    200 t
                                    263.0 to 339.0      263.0 to 339.0
 =================================  ==================  ==================  ==============
 
-logic-01 counts 13,040 core_clk pins, three more than route-11, which
+logic-01 counts 13,040 core_clk pins. The three more than route-11
 are the quiet-time flops on the ungated net of rx_live[2]. The netlist
 part of the check found 32 regions on 356 gates with a driven enable,
 no logic between an enable flop and ENA, and 11,240 of 12,976 core_clk
