@@ -168,9 +168,12 @@ exception and fails one that matches no path, its sdc check and its
 constrained check passed on route-11's first build (sign-off run
 signoff-route11-a). That run counted 22 exceptions, one fewer than
 route-10 because the held inputs' hold now falls under X-9, and 2,559
-excepted endpoints, against 2,518 in route-10. The check leaves the
-multicycle paths of X-3 and X-4 to the project's assertion, which the
-testbench gives.
+excepted endpoints, against 2,518 in route-10. The early run of
+sign-off on logic-01's routed DEF (signoff-eco-early, with ideal clocks
+and no parasitics) passed the same three checks with the same 22
+exceptions and 2,559 excepted endpoints among 84,520 timed endpoints.
+The check leaves the multicycle paths of X-3 and X-4 to the project's
+assertion, which the testbench gives.
 
 The functional file applies X-1 whenever the Tcl variable
 clock_tree_built is unset or 0, so a chip-level session that reads it
