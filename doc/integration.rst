@@ -345,24 +345,26 @@ M8 and M9 carry supply alone, and signals use M1 to M7.
 3.3 Static drop and its supply assumption
 -----------------------------------------
 
-Sign-off's IR check of route-10 gave the static drop below at TT
-(0.7 V), against the specification's 3%. It feeds each net with an
-ideal supply over its pin shapes on M9 (30 for VDD, 33 for VSS) and
-draws the power of section 7, 423 mW. The worst drop of both nets
-lies at the clock buffer of an SRAM.
+Sign-off's IR check of logic-01 gave the static drop below at TT
+(0.7 V), against the specification's 3%, beside route-10's. It feeds
+each net with an ideal supply over its pin shapes on M9 (30 for VDD, 33
+for VSS) and draws the power of section 7, 422 mW in logic-01. In
+route-10 the worst drop of both nets lay at the clock buffer of an
+SRAM. The place of logic-01's worst drop was not read.
 
-======  ==========  ==========  ============  ===========
-Net     Worst drop  Share       Average drop  Limit
-======  ==========  ==========  ============  ===========
-VDD     14.7 mV     2.10%       3.2 mV        3%
-VSS     15.5 mV     2.22%       3.2 mV        3%
-======  ==========  ==========  ============  ===========
+======  ===================  ===================  ===================  ======
+Net     Worst drop,          Average drop,        Worst drop,          Limit
+        logic-01             logic-01             route-10
+======  ===================  ===================  ===================  ======
+VDD     13.0 mV (1.85%)      3.2 mV               14.7 mV (2.10%)      3%
+VSS     17.1 mV (2.45%)      3.2 mV               15.5 mV (2.22%)      3%
+======  ===================  ===================  ===================  ======
 
-That power includes 296 mW in the SRAMs from their typical-only
-Liberty view, to which the sign-off configuration's ``[power]`` table
-adds 1.2 mW per SRAM, an estimate. The drop is therefore an estimate
-too. route-09 gave 2.12% on VDD and 2.55% on VSS at 419 mW, and
-route-05 1.93% and 2.34% at 412 mW.
+That power includes about 296 mW in the SRAMs from their typical-only
+Liberty view (route-10's split, section 7), to which the sign-off
+configuration's ``[power]`` table adds 1.2 mW per SRAM, an estimate.
+The drop is therefore an estimate too. route-09 gave 2.12% on VDD and
+2.55% on VSS at 419 mW, and route-05 1.93% and 2.34% at 412 mW.
 
 The chip's supply must reach every M9 strap of both nets along its
 length, and the chip grid's own drop down to the straps adds to the
@@ -864,11 +866,12 @@ timed, and no test patterns have been generated.
 7 Power
 =======
 
-Sign-off's power check of route-10 gave the figures below, at TT, from
-the activity of the testbench's workload run (every channel at full
-rate both ways, 3,358 ns) on the final netlist with extracted wires.
-The activity comes from a run without cell delays, so glitch power is
-left out.
+Sign-off's power check of logic-01 passed 5 of 5 items, and its IR
+check drew 422 mW in all. The split below is that of route-10's power
+check, at TT, from the activity of the testbench's workload run (every
+channel at full rate both ways, 3,358 ns) on the final netlist with
+extracted wires. The activity comes from a run without cell delays, so
+glitch power is left out.
 
 ==========================  ==========  ======================================
 Part                        Power (mW)  Basis
@@ -884,7 +887,8 @@ Combinational logic         41.2
 Leakage                     4.4         part of the rows above
 ==========================  ==========  ======================================
 
-Over the die that is 11.9 W/mm2, and 3.6 W/mm2 without the SRAMs.
+Over the die that is 11.9 W/mm2, and 3.6 W/mm2 without the SRAMs
+(route-10).
 route-09 gave 419.1 mW in all, with 31.6 mW in the clock network, and
 route-05 412 mW. The SRAM figure belongs to the stand-in
 view and must be replaced by the real memory's.
@@ -1014,11 +1018,14 @@ equiv         5 of 6, error   the next states of 17 of 18,673 registers, in the 
 rtl           7 of 7          compared with scan_en at 0 and without scan_out.    7 of 7, 243 of 62,805 points
                               243 of 62,827 compare points rest on 20,000         on random cycles
                               random cycles, not a proof
-coverage      3 of 3          COVERAGE_FIGURE                                     98.9% and 97.1%
+coverage      3 of 3          445 of 457 branches (97.4%), the same 12 missed     98.9% and 97.1%
+                              as in the run signoff-eco-test, which read 98.9%
+                              of lines
 mutants       2 of 2          30 of 30 caught in the full set, with 2 more        30 of 30 and 20 of 20
                               proved equivalent, and 19 of 20 in the control
                               set. Mutant 91 survives (section 8)
-power         5 of 5          POWER_FIGURE                                        422.7 mW at TT
+power         5 of 5          422 mW at TT, as the IR check draws it (section 7)  422.7 mW at TT
+ir            2 of 2          1.85% on VDD and 2.45% on VSS (section 3.3)         2.10% and 2.22%
 structure,    7, 7, 4, 2, 7   passed. The structure check lists the 53 lockup     passed
 placement,    and 7 of 7      latches and 5 unread inputs, and the design has
 size, grid,                   76,419 synthesized cells of the 170,000 planned
