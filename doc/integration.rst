@@ -980,7 +980,13 @@ verification, among them a scan shift simulation without cell delays.
 configuration has the same limits as the frozen level, a [frozen]
 table that holds logic-01 to route-11's final DEF, and goals of its
 own, and it reads the patched copy of the RTL, bench and models. The block is not signed
-off. SIGNOFF_SUMMARY The table gives the checks that integration reads,
+off. When this was written the run had gone for 33 minutes. 22 checks
+had passed, slack stayed open on the three lnk_tx rows of the pending
+list, the equiv check had ended in an error, so the run cannot end in
+a pass, and antenna and rebuilt did not apply, the antenna check
+because the kit has no antenna rules. The clocks, sdc, constrained,
+exceptions, goals, levels and faults checks had not finished, and their
+results stand in the release record. The table gives the checks that integration reads,
 from the run's log and reports, with route-10's whole run beside them.
 
 ============  ==============  ==================================================  ================================
@@ -1032,7 +1038,9 @@ size, grid,                   76,419 synthesized cells of the 170,000 planned
 macros
 ============  ==============  ==================================================  ================================
 
-SIGNOFF_REST
+The parasitics check passed 3 of 3 items and the corners check 11 of
+11, with one set of RC rules for the slow and the fast corner, since
+the kit's extraction rules hold one corner.
 
 The DRC deck runs on 75 of the die's 372 windows, which its seed
 draws. In logic-01 it found 70,955 markers in 15 rules that stock
