@@ -29,9 +29,8 @@ moves no placed cell, routes 724 nets again and gives 172 cells a
 faster threshold voltage. The RTL of the ECO level is the frozen RTL
 with the ECO's patch applied to a copy.
 
-The whole sign-off run of logic-01 gives the figures of section 9, and
-its parts that had not finished when this was written stand in the
-release record. route-11 was checked by sign-off in part (crossings,
+The whole sign-off run of logic-01 ended with SIGNOFF FAIL, on its
+equivalence check and its record (section 9). route-11 was checked by sign-off in part (crossings,
 electrical, slack and the exception checks). Figures that neither
 logic-01 nor route-11 measured again keep the run that made them,
 mostly route-10, the layout before the held inputs' change, and
@@ -570,25 +569,27 @@ latest pin (mean 404.5 ps) and 57.3 ps of skew at SS, and route-05,
 which had no ECO stage, read 411.6 ps and 112.7 ps. The clock report
 does not cover the apb_clk tree.
 
-Sign-off's clocks check compares each port register's clock arrival
-with the mean arrival of the clock's registers. Its last finished run
-is that of route-10, where it passed 16 of 16 items, and the table
-gives the largest difference at each corner of the functional mode
-there, in ps, with the check's limit. The check of logic-01 belongs to
-the whole run of section 9.
+Sign-off's clocks check of logic-01 passed 16 of 16 items. It
+compares each port register's clock arrival with the mean arrival of
+the clock's registers. The table gives the largest difference at each
+corner of the functional mode, in ps, with route-10's and the check's
+limit.
 
-=========  ========  ========  ========  ========  ===============================
-Clock      SS        TT        FF        Limit     Port registers
-=========  ========  ========  ========  ========  ===============================
-core_clk   15.0      11.3      10.5      34        3,225 fabric port registers
-rx_clk     21.0      17.7      16.2      34        1,104 lnk_rx capture registers
-apb_clk    0.6       0.4       0.5       500       37 register bus port registers
-=========  ========  ========  ========  ========  ===============================
+=========  ====================  ====================  ========  ===============================
+Clock      logic-01 SS/TT/FF     route-10 SS/TT/FF     Limit     Port registers
+=========  ====================  ====================  ========  ===============================
+core_clk   26.4 / 18.4 / 16.0    15.0 / 11.3 / 10.5    34        3,225 fabric port registers
+rx_clk     20.3 / 17.0 / 15.7    21.0 / 17.7 / 16.2    34        1,104 lnk_rx capture registers
+apb_clk    0.6 / 0.8 / 0.9       0.6 / 0.4 / 0.5       500       37 register bus port registers
+=========  ====================  ====================  ========  ===============================
+
+In logic-01 the worst core_clk port register is
+g_ch[5].u_ib_slice.fab_valid, 26.4 ps after the mean at SS.
 
 The capture registers hang on a branch of their own in each stripe, on
 short leaves for their 185 ps insertion budget, so they arrive before
-the mean of all rx_clk registers, 188.8 ps at SS in logic-01 and
-191.2 ps in route-10. The
+the mean of all rx_clk registers, 190.7 ps at SS in logic-01's
+sign-off run and 191.2 ps in route-10's. The
 fabric port registers of core_clk read 15.0 ps at SS, against 29.1 ps
 in route-09. In route-08, before the capture pad, the worst
 (g_ch[3].u_rx_lane.capture[8]) was 37.9 ps early at SS, 755 of the
@@ -866,8 +867,8 @@ timed, and no test patterns have been generated.
 7 Power
 =======
 
-Sign-off's power check of logic-01 passed 5 of 5 items, and its IR
-check drew 422 mW in all. The split below is that of route-10's power
+Sign-off's power check of logic-01 passed 5 of 5 items with 422.3 mW
+in all. The split below is that of route-10's power
 check, at TT, from the activity of the testbench's workload run (every
 channel at full rate both ways, 3,358 ns) on the final netlist with
 extracted wires. The activity comes from a run without cell delays, so
@@ -941,8 +942,9 @@ level in sign-off       error, 17 of 18,673 registers undecided          copy do
                                                                          registers, which the ECO does not change. The
                                                                          project's two-step proof against the patched RTL
                                                                          passes. Not in the pending list
-Sign-off                logic-01 fails on the equiv check and stays      every other finished check passed or did not
-                        open on the pending lnk_tx rows (section 9)      apply
+Sign-off                SIGNOFF FAIL in logic-01, on the equiv check     every other check passed or did not apply
+                        and the record, with slack open on the pending
+                        lnk_tx rows (section 9)
 ======================  ===============================================  ==================================================
 
 The APB held inputs are no longer a miss. The locked limits now allow a
@@ -980,13 +982,13 @@ verification, among them a scan shift simulation without cell delays.
 configuration has the same limits as the frozen level, a [frozen]
 table that holds logic-01 to route-11's final DEF, and goals of its
 own, and it reads the patched copy of the RTL, bench and models. The block is not signed
-off. When this was written the run had gone for 33 minutes. 22 checks
-had passed, slack stayed open on the three lnk_tx rows of the pending
-list, the equiv check had ended in an error, so the run cannot end in
-a pass, and antenna and rebuilt did not apply, the antenna check
-because the kit has no antenna rules. The clocks, sdc, constrained,
-exceptions, goals, levels and faults checks had not finished, and their
-results stand in the release record. The table gives the checks that integration reads,
+off. The run took 59 minutes and ended with SIGNOFF FAIL. 27 checks
+passed, slack stayed open on the three lnk_tx rows of the pending list,
+the equiv check ended in an error, and the record check failed because
+the run was made without ``--record`` and runs/signoff.csv holds no
+row for the ECO level. antenna, rebuilt, levels and faults did not
+apply, the antenna check because the kit has no antenna rules. The
+table gives the checks that integration reads,
 from the run's log and reports, with route-10's whole run beside them.
 
 ============  ==============  ==================================================  ================================
@@ -1024,13 +1026,25 @@ equiv         5 of 6, error   the next states of 17 of 18,673 registers, in the 
 rtl           7 of 7          compared with scan_en at 0 and without scan_out.    7 of 7, 243 of 62,805 points
                               243 of 62,827 compare points rest on 20,000         on random cycles
                               random cycles, not a proof
-coverage      3 of 3          445 of 457 branches (97.4%), the same 12 missed     98.9% and 97.1%
-                              as in the run signoff-eco-test, which read 98.9%
-                              of lines
+coverage      3 of 3          98.9% of lines (1,223 of 1,237) and 97.4% of        98.9% and 97.1%
+                              branches (445 of 457)
+clocks        16 of 16        port register skew at most 26.4 ps on core_clk and  16 of 16, 15.0 and 21.0 ps
+                              20.3 ps on rx_clk, against 34 ps (section 4.2).
+                              Clock slew 27.2 ps at most at TT, against 60 ps
+exceptions,   3, 19 and 24    22 exceptions over 2,559 excepted endpoints,        passed, 23 exceptions
+constrained,  of 24           84,520 timed endpoints, both files read at three
+sdc                           corners
+goals         12 of 12        1,505.9 Gb/s each way, latency 4 cycles outbound    7 of 7
+                              and 8 inbound, channel change in 68 cycles (58 at
+                              the mirror). ECO bounds: no cell moved or
+                              removed, 385 cells added (at most 400), 172
+                              resized (at most 200), 1,369 nets rerouted (at
+                              most 1,500)
+record        error           no row for the ECO level in runs/signoff.csv        did not apply
 mutants       2 of 2          30 of 30 caught in the full set, with 2 more        30 of 30 and 20 of 20
                               proved equivalent, and 19 of 20 in the control
                               set. Mutant 91 survives (section 8)
-power         5 of 5          422 mW at TT, as the IR check draws it (section 7)  422.7 mW at TT
+power         5 of 5          422.3 mW at TT (section 7)                          422.7 mW at TT
 ir            2 of 2          1.85% on VDD and 2.45% on VSS (section 3.3)         2.10% and 2.22%
 structure,    7, 7, 4, 2, 7   passed. The structure check lists the 53 lockup     passed
 placement,    and 7 of 7      latches and 5 unread inputs, and the design has
