@@ -1384,6 +1384,94 @@ insertion (434.8 ps at SS) and the lnk_tx window at SS and FF. Skew is
 57.3 ps at SS and 44.7 ps at FF, and the capture registers reach 175.8
 ps at SS.
 
+11.9 Checks of the logic ECO level
+----------------------------------
+
+The logic ECO level has the same project checks, run on its own build
+under build/eco with the targets ``make eco-checks``, ``make
+eco-views-check``, ``make eco-scan-shift`` and ``make eco-check-route``.
+Each runs the frozen level's target with the ECO level's routed
+database (stage 5_4_logic), its SPEF, final DEF and netlist, and its
+views. They were run on logic-01, the ECO stage of commit 2109ed0 on
+route-11's final database, one after the other with ``THREADS=2``.
+The table gives the clock report of logic-01 beside that of route-11's
+ECO stage (``make checks``), in ps.
+
+=================================  ==================  ==================  ==============
+Figure                             logic-01 (SS / FF)  route-11 (SS / FF)  Limit
+=================================  ==================  ==================  ==============
+core_clk insertion, mean           345.1 / 233.9       345.0 / 233.8
+core_clk insertion, latest pin     369.7 / 258.6       369.6 / 258.9       380 at SS
+core_clk skew, all pins            44.7 / 38.6         44.8 / 39.0         60
+core_clk skew, worst region        39.2 / 38.0         39.2 / 38.4         60
+                                   (ungated / receive  (ungated / receive
+                                   lane 7)             lane 7)
+rx_clk capture, latest register    176.4 / 115.1       176.4 / 115.1       185 at SS
+rx_clk skew at capture             7.5 / 6.2           7.5 / 6.2           60
+lnk_tx register spread             13.3 / 10.1         13.3 / 10.1         none
+least enable setup slack           80.9 / 336.7        81.0 / 336.9        0
+least enable hold slack            135.3 / 65.3        135.3 / 65.2        0
+lnk_tx change after tx_clk rise    188.3 to 326.8 /    188.3 to 326.8 /    200 to 340
+                                   263.0 to 339.0      263.0 to 339.0
+=================================  ==================  ==================  ==============
+
+logic-01 counts 13,040 core_clk pins. The three more than route-11
+are the quiet-time flops on the ungated net of rx_live[2]. The netlist
+part of the check found 32 regions on 356 gates with a driven enable,
+no logic between an enable flop and ENA, and 11,240 of 12,976 core_clk
+flops (86.6%) behind the gates. The check printed the two
+lnk_tx_window misses at SS and FF, which the pending list holds, and
+no other, and so failed, as a listed miss still does (section 11.7).
+The same run passed ``check-vt`` with 7,728 of 106,160 logic cells SLVT
+(7.3%), and ``check-utilization`` with 68.3% of the core. Its
+``check-reset`` passed all three seeds, each with 458 to 464 core_clk
+and 28 apb_clk samples after the releases and no unknown bit, but it
+read the frozen RTL of design.json: only the equivalence targets and
+the ECO level's synthesis take the patched copy, so the four-state
+reset simulation has not been run on the RTL with the quiet-time
+flops. The check of the clock report on bad inputs was not run on
+logic-01.
+
+``make eco-views-check`` read every view of logic-01 back against its
+database and found them equal. The abstract and GDS carry the die of
+116.856 by 303.210 um and 4,424 ports, every port slack of the six
+timing models lies within 2 ps of the database's (8,819 in each
+functional and 8,818 in each shift model), the netlist holds 422,194
+instances, 316,002 of them fill, decap or taps, and 106,192 without
+them, and the scan description holds 16 chains with 18,535 flops and
+53 lockup latches, the same as the chains traced in the logic netlist.
+The bad-input run of the views check was not made on logic-01.
+
+``make eco-scan-shift`` wrote the netlist of logic-01's routed
+database and passed. Its scan_en tree has 1,209 buffers, 13 deep, with
+a worst slew of 90.6 ps at g_ch[0].u_tx_lane.lnk_word[10], on wires
+estimated from placement. The links of 16 of 16 chains match the chain
+file with 53 lockup latches, and 16 of 16 chains match the scan
+description of the views (1,108 to 1,187 elements). With 16 of the 32
+regional gates 100 ps late, 216 of the 356 gates with their copies,
+all 16 chains shifted without a mismatch, comparing 578 to 580 bits on
+each core_clk chain and 728 to 730 on each rx_clk chain. The three
+quiet-time flops are on no chain and are not shifted (irlc Integration
+Notes, section 6). The bad-input runs of the shift simulation were not
+made on logic-01.
+
+``make eco-check-route`` failed on logic-01 with four misses. The
+database has 110,466 signal nets and 32 macros, no illegal macro, no
+unconnected supply pin, no unrouted net and no router violation, and
+its slack reads +1.3 ps setup and +19.0 ps hold at SS and +180.3 ps and
++6.3 ps at FF. Six unconstrained ends are allowed by name, but
+apb_pwdata[12] to [15] are unconstrained ends that the check does not
+allow, so the check fails. These four bits are read by no logic (the
+structure check of sign-off lists them as unread inputs). Since
+route-11 the functional constraints give apb_pwdata a 4.5 ns input
+delay on apb_clk and bound it only to the registers that it loads
+(X-6 of irlc Integration Notes). With the earlier bound from the ports,
+the same check passed in CI on route-10 with six ends allowed and no
+miss. The check's allowed ends name tx_clk, apb_penable and the alarm
+synchronizers only. The failure stands until the check or the
+constraints account for the four bits. No route check of route-11 was
+read.
+
 12 Equivalence checking
 =======================
 
@@ -1557,6 +1645,74 @@ The points below stand.
 - The changed gate of the ``-bad`` targets is the first AND2x2 in the
   netlist's order, which differs between netlists. A netlist whose
   first such gate were redundant would fail that target.
+
+12.4 Logic ECO level
+--------------------
+
+The logic ECO level is proved against the patched RTL, the copy of the
+RTL with the ECO's patch applied under build/eco/source, in the same
+two steps (``make eco-equiv``). The ECO stage first runs its change
+once more on route-11's placed database and writes that database with
+the 385 new cells, before the clock stage. The first step proves the
+netlist of that database against the patched RTL, one way with
+registers free, as ``equiv-place`` does. The second proves the netlist
+of logic-01's routed database (stage 5_4_logic) against it, register by
+register. Both steps hold scan_en at 0 and remove scan_out, fill and
+taps, as in the table of section 12. The table gives the run on
+logic-01.
+
+=====================  ===========================================  ========  ==========
+Step                   Netlist and golden                           Result    Proof time
+=====================  ===========================================  ========  ==========
+placed, with the       99,763 instances, 9,149 taps removed,        proved    60 s
+change                 against the patched RTL
+routed                 logic-01, 422,194 instances, 316,002 fill,   proved    5 s
+                       decap and taps removed, against the placed
+                       netlist with the change
+=====================  ===========================================  ========  ==========
+
+The passes state what they let off, as in section 12.1: glitches on
+clocks and resets, 32 boxes compared at their pins and scan_en held at
+0 in both, and in the second step copies of a clock gate taken to power
+up alike. The final netlist of the ECO level was not proved by these
+targets. The bad-input targets of the ECO level were not run on
+logic-01.
+
+Sign-off's own checks of the ECO level prove the final netlist equal
+to a synthesis of the patched copy (``make eco-synth``), which serves
+only as their reference (check equiv), and match the final netlist
+with the patched RTL by proof, and over random cycles where the proof
+is incomplete (check rtl). Both compare with scan_en at 0 and without
+scan_out. The table gives their results in the whole run of logic-01
+and in that of the trial logic-t5, the ECO stage before link_clear
+gated the decode (run record "Logic ECO of the quiet time and the count
+edge, logic-01", section 2).
+
+=========  ===========  ===================================================  ====================================
+Check      Run          Result                                               Finished
+=========  ===========  ===================================================  ====================================
+rtl        logic-01     passed, 7 of 7 items. 243 of 62,827 compare points   1,153 s into the run
+                        rest on 20,000 random cycles, not a proof
+                        (g_ch[0].u_rx_lane.i2_syndrome[0] and 242 more)
+equiv      logic-01     error, 5 of 6 items. The next states of 17 of        1,155 s into the run
+                        18,673 registers stayed undecided
+                        (g_ch[0].u_rx_lane.i2_syndrome[0] to [4] and 12
+                        more)
+rtl        logic-t5     passed, 7 of 7 items, with the same 243 of 62,827    1,338 s into the run
+                        compare points on random cycles
+equiv      logic-t5     error, 5 of 6 items, 47 of 18,673 registers          1,017 s into the run
+                        undecided, the same syndrome registers first
+=========  ===========  ===================================================  ====================================
+
+An undecided proof is a failure, so sign-off's equivalence check of the
+ECO level fails on logic-01, and the run cannot end in a pass. The
+undecided registers lie in the receive lanes, which the patch does not
+change, and the reference is a synthesis of its own, not the frozen
+level's netlist, which route-10's run proved with 6 of 6 items. The
+project's two-step proof above takes logic-01's routed netlist to the
+patched RTL, but it does not stand in for sign-off's check, which
+compares the final netlist. In route-10's whole run the rtl check
+likewise rested 243 of 62,805 compare points on random cycles.
 
 13 Scan chains and shift simulation
 ===================================
