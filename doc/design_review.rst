@@ -199,14 +199,13 @@ route-10 come from its clock report and its whole sign-off run.
 ======  ============================================  ========  ==============================================  ==============================================
 Item    Failing case                                  Severity  Fix                                             Covered by
 ======  ============================================  ========  ==============================================  ==============================================
-S-1     The APB address, write data and direction     medium    The testbench checks in every access that the   The check passes in all nine bench runs and
-        are bounded as asynchronous inputs, so the              three inputs hold from the setup phase until    fails on the probes held_data, held_glitch
-        crossing check finds no qualifier for them              pready, with PSEL high as long. Timing them on  and held_psel. An ``--only crossings`` run on
-        and they stand under the scheme other, not              apb_clk lets the check judge them as qualified  the trial passed with 41 qualified crossings,
-        verified (whole run route-05).                          (trial apb-signoff-1), but their bound then     and ``--only sdc`` failed on the limit (run
-                                                                passes the 0.68 ns limit on maximum delays, so  record APB held inputs). Not covered by
-                                                                the SDC keeps the asynchronous bound with its   sign-off: a register on apb_clk, an RTL change
-                                                                reason written (specification section 14).      after the freeze, would be needed.
+S-1     The APB address, write data and direction     medium    The locked limits now allow 5.18 ns, so the     Crossing check of route-11 and logic-01: 10 of
+        are bounded as asynchronous inputs, so the              inputs carry the bus's 4.5 ns input delay on    10 items, the 41 held-input crossings
+        crossing check finds no qualifier for them              apb_clk and a bound of one core period after    qualified by the synchronized request (run
+        and they stand under the scheme other, not              it to the three registers that load them        record route-11). The bench's check that they
+        verified (whole run route-05).                          (specification section 14). The testbench       hold passes in every run and fails on the
+                                                                still checks in every access that they hold     probes held_data, held_glitch and held_psel.
+                                                                from the setup phase until pready.
 C-1     lnk_tx window against tx_clk: the sum of      high      Transmit tree of its own with tx_clk at its     Whole run route-10: SS setup -3.1 ps at one
         setup and hold slack at SS was about -30 ps             root and one uniform output stage (SDFHx4,      end, SS hold -10.8 ps, TT setup -11.7 ps, FF
         (whole run route-05: SS -48.3 and -37.9 ps).            INVx2, BUFx12f), the sideband padded to the     setup -17.6 ps. Listed miss after the redesign

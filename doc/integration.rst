@@ -924,10 +924,6 @@ level                   (run signoff-eco-test and whole run logic-01)    SYNC, s
                                                                          10.6). Within the bar of 14 of 20
 Quiet-time flops        not on a scan chain                              neither controllable nor observable by scan
                                                                          (section 6)
-Route check of the ECO  fails on logic-01 with apb_pwdata[12] to [15]    the four bits are read by no logic, and since
-level                   as unconstrained ends (irlc Verification, 11.9)  route-11 X-6 bounds the held inputs only to the
-                                                                         registers that they load. Not in the pending
-                                                                         list
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
                                                                          real macro must replace it
@@ -937,14 +933,15 @@ Link pair               window of one copy against the lnk_rx slack of   not com
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
 Liberty views           clock-to-output arcs without the 5% derate, no   the top must set the derates (section 3.5)
                         exceptions given with -to or -through
-Equivalence of the ECO  sign-off's equiv check of logic-01 ends in an    the proof against the synthesis of the patched
+Equivalence of the ECO  sign-off's equiv check of logic-01 ends in an    the check against the synthesis of the patched
 level in sign-off       error, 17 of 18,673 registers undecided          copy does not decide the receive lanes' syndrome
                                                                          registers, which the ECO does not change. The
                                                                          project's two-step proof against the patched RTL
-                                                                         passes. Not in the pending list
-Sign-off                SIGNOFF FAIL in logic-01, on the equiv check     every other check passed or did not apply
-                        and the record, with slack open on the pending
-                        lnk_tx rows (section 9)
+                                                                         passes and stands in. A pending row of the
+                                                                         command ('tool:')
+Sign-off                SIGNOFF FAIL in logic-01, on the equiv check     the equiv row of the pending list came after
+                        and the record, with slack open on the pending   the run, and the release runs record their
+                        lnk_tx rows (section 9)                          figures (section 9)
 ======================  ===============================================  ==================================================
 
 The APB held inputs are no longer a miss. The locked limits now allow a
@@ -985,8 +982,11 @@ own, and it reads the patched copy of the RTL, bench and models. The block is no
 off. The run took 59 minutes and ended with SIGNOFF FAIL. 27 checks
 passed, slack stayed open on the three lnk_tx rows of the pending list,
 the equiv check ended in an error, and the record check failed because
-the run was made without ``--record`` and runs/signoff.csv holds no
-row for the ECO level. antenna, rebuilt, levels and faults did not
+the run was made without ``--record`` and runs/signoff.csv held no
+row for the ECO level. The equiv error has stood in the pending list
+since, as a row of the command itself that the project's two-step proof
+stands in for, and the release runs of ``make signoff`` record their
+figures. antenna, rebuilt, levels and faults did not
 apply, the antenna check because the kit has no antenna rules. The
 table gives the checks that integration reads,
 from the run's log and reports, with route-10's whole run beside them.

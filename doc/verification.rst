@@ -1424,12 +1424,12 @@ lnk_tx_window misses at SS and FF, which the pending list holds, and
 no other, and so failed, as a listed miss still does (section 11.7).
 The same run passed ``check-vt`` with 7,728 of 106,160 logic cells SLVT
 (7.3%), and ``check-utilization`` with 68.3% of the core. Its
-``check-reset`` passed all three seeds, each with 458 to 464 core_clk
-and 28 apb_clk samples after the releases and no unknown bit, but it
-read the frozen RTL of design.json: only the equivalence targets and
-the ECO level's synthesis take the patched copy, so the four-state
-reset simulation has not been run on the RTL with the quiet-time
-flops. The check of the clock report on bad inputs was not run on
+``check-reset`` first read the frozen RTL of design.json, since only
+the equivalence targets and the ECO level's synthesis took the patched
+copy. ``make eco-checks`` now gives the reset simulation the patched
+copy, and on it all three seeds passed, with the quiet-time flops, 458
+to 464 core_clk and 28 apb_clk samples after the releases and no
+unknown bit. The check of the clock report on bad inputs was not run on
 logic-01.
 
 ``make eco-views-check`` read every view of logic-01 back against its
@@ -1455,22 +1455,17 @@ quiet-time flops are on no chain and are not shifted (irlc Integration
 Notes, section 6). The bad-input runs of the shift simulation were not
 made on logic-01.
 
-``make eco-check-route`` failed on logic-01 with four misses. The
-database has 110,466 signal nets and 32 macros, no illegal macro, no
-unconnected supply pin, no unrouted net and no router violation, and
-its slack reads +1.3 ps setup and +19.0 ps hold at SS and +180.3 ps and
-+6.3 ps at FF. Six unconstrained ends are allowed by name, but
-apb_pwdata[12] to [15] are unconstrained ends that the check does not
-allow, so the check fails. These four bits are read by no logic (the
-structure check of sign-off lists them as unread inputs). Since
-route-11 the functional constraints give apb_pwdata a 4.5 ns input
-delay on apb_clk and bound it only to the registers that it loads
-(X-6 of irlc Integration Notes). With the earlier bound from the ports,
-the same check passed in CI on route-10 with six ends allowed and no
-miss. The check's allowed ends name tx_clk, apb_penable and the alarm
-synchronizers only. The failure stands until the check or the
-constraints account for the four bits. No route check of route-11 was
-read.
+``make eco-check-route`` first failed on logic-01 with four misses:
+apb_pwdata[12] to [15] were unconstrained ends. These four bits are read
+by no logic (sign-off's structure check lists them as unread inputs),
+and since route-11 the functional constraints give apb_pwdata a 4.5 ns
+input delay on apb_clk and bound it only to the registers that it
+loads, where the earlier bound from the ports had covered them. The
+check now allows the four bits by name with that reason (commit
+8bf522b), and then passed on logic-01 and on route-11: 110,466 signal
+nets and 32 macros at the ECO level, no illegal macro, no unconnected
+supply pin, no unrouted net, no router violation, +1.3 ps setup and
++19.0 ps hold at SS and +180.3 ps and +6.3 ps at FF.
 
 12 Equivalence checking
 =======================

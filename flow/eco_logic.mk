@@ -111,8 +111,9 @@ eco-views-check: eco-views
 eco-check-route: $(ECO_DB)
 	$(MAKE) --no-print-directory $(ECO_LEVEL) check-route
 
-eco-checks: eco-final
-	$(MAKE) --no-print-directory $(ECO_LEVEL) checks
+# The reset simulation reads the patched copy of the RTL
+eco-checks: eco-final $(ECO_SOURCE)/.patched
+	$(MAKE) --no-print-directory $(ECO_LEVEL) RTL_FILES="$(ECO_RTL_FILES)" RESET_BUILD=$(ECO_BUILD)/checks/reset checks
 
 eco-scan-shift: eco-views
 	$(MAKE) --no-print-directory $(ECO_LEVEL) scan-shift-final

@@ -47,3 +47,10 @@ cts-14,2026-12-25,27a25ad,work tree after b1468a9 (not committed),cts,23.2,0.0,6
 cts-15,2026-12-25,27a25ad,work tree after b1468a9 (not committed),cts,22.7,0.0,6.0,22.7,-17.3,not run,not routed,13657.1,97668,76132,59.3,20_gate_copies.rst
 cts-16,2026-12-25,27a25ad,branch clone-leaves (not kept),cts,23.7,0.0,5.1,23.7,-19.2,not run,not routed,13723.1,98291,76132,59.3,20_gate_copies.rst
 eco-05,2026-12-25,27a25ad,work tree after b1468a9 (not committed),eco,4.9,0.0,6.1,4.9,-14.4,0,0,not read,not read,76132,59.3,20_gate_copies.rst
+route-11,2026-12-25,27a25ad,deca116 (constraints of f850b48),eco,3.1,0.0,0.9,3.1,-12.1,0,not run,not read,105807,76034,not read,21_route_11.rst
+logic-t1,2026-12-25,27a25ad with eco/irlc.patch,work tree after 6365673 on route-10 (not committed),logic eco,-308.6,not read,24.6,-308.6,not read,not read,0,not read,not read,not read,not read,22_logic_eco.rst
+logic-t2,2026-12-25,27a25ad with eco/irlc.patch,work tree after 6365673 on route-10 (not committed),logic eco,not read,not read,not read,not read,not read,not read,22,not read,not read,not read,not read,22_logic_eco.rst
+logic-t3,2026-12-25,27a25ad with eco/irlc.patch,work tree after 6365673 on route-11 (not committed),logic eco,-152.6,not read,19.0,-152.6,not read,not read,0,not read,not read,not read,not read,22_logic_eco.rst
+logic-t4,2026-12-25,27a25ad with eco/irlc.patch of 6365673,6365673 on route-11,logic eco,1.3,0.0,19.0,1.3,not read,not read,0,not read,106182,not read,not read,22_logic_eco.rst
+logic-t5,2026-12-25,27a25ad with eco/irlc.patch of 281fb00,84dbd96 on route-11,logic eco,1.2,0.0,19.0,1.2,not read,not read,0,not read,106192,76079,not read,22_logic_eco.rst
+logic-01,2026-12-25,27a25ad with eco/irlc.patch of e95ca16,2109ed0 on route-11,logic eco,3.4,0.0,0.3,3.4,-12.1,not read,0,not read,106192,76419,not read,22_logic_eco.rst

@@ -15,109 +15,114 @@ drain-then-reroute handshake over an 8-bit sideband, without losing,
 duplicating or reordering a flit. It is one flat ASAP7 block with 32
 SRAM macros.
 
-![Routed layout, run route-10](runs/route-10.png)
+![Layout of release 1.1, run logic-01: the 32 SRAMs in dark grey, every flip-flop in the colour of its clock region (the 32 regional gates with their copies), ungated core_clk flops grey, rx_clk flops steel blue](runs/logic-01.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the notes for
 chip integration in [doc/integration.rst](doc/integration.rst), the
 review findings and their covers in
-[doc/design_review.rst](doc/design_review.rst) and the testbench and the
-project's checks in [doc/verification.rst](doc/verification.rst). The
-runs are in [runs/](runs/runs.csv), with a record of each run that
-decided something.
+[doc/design_review.rst](doc/design_review.rst), the testbench and the
+project's checks in [doc/verification.rst](doc/verification.rst) and
+the releases in [doc/release.rst](doc/release.rst). The runs are in
+[runs/](runs/runs.csv), with a record of each run that decided
+something.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run,
-route-10, says SIGNOFF OPEN: 27 checks passed and only `slack` is
-open, on the four lnk_tx rows of the pending list. The lnk_tx output
-window against tx_clk misses at SS, TT and FF after the redesign of
-the transmit clock branch and two more attempts, and stands in
-[signoff/pending](signoff/pending) with its figures and cause, as does
-the conflict between the APB input budget and the locked limit on
-maximum delays. The hand-off clock report of route-10 meets every
-target but the lnk_tx window: core_clk insertion at the latest pin is
-351.8 ps at SS against 380 ps, since each regional gate is now copied
-by place (run record on the regional gate copies).
+The design is **not signed off**. It has two levels. The frozen level
+is the RTL frozen at 27a25ad, whose layout route-11 make rebuilds
+from rtl/ and flow/. The logic ECO level adds two rules of the link
+protocol that came after the freeze, a quiet time of the sideband
+after a reset or a link restart and a count difference of exactly 128
+read as ahead, as the patch [eco/irlc.patch](eco/irlc.patch) and as a
+scripted stage on route-11's final database ([eco/](eco/README.rst)).
+Its layout logic-01 is the hand-off.
 
-**Release 1.0** is commit b1468a9, with views and reports of route-09.
-Later commits are not a release.
+The whole sign-off run of the ECO level on logic-01 ended SIGNOFF
+FAIL on two items and left `slack` open on the lnk_tx rows of the
+pending list; 27 checks passed. The first item is sign-off's equiv
+check, which leaves 17 syndrome registers of the receive lanes
+undecided against the resynthesized patched copy. It now stands in the
+pending list as a row of the command itself ('tool:'), and the
+project's two-step proof (`make eco-equiv`), which proves every
+register, stands in for it. The second is the record check, since that
+run was made without `--record`. The frozen level lacks the two rules, so the bench runs
+stale_train, window_edge and restart_wait fail there, and coverage and
+mutants cannot run there; the pending list holds them, and the ECO
+level passes them all. The lnk_tx output window against tx_clk misses
+at SS, TT and FF at both levels after the redesign of the transmit
+clock branch and two more attempts. The clock report of logic-01 meets
+every target but that window.
 
-**RTL freeze** is declared at commit 27a25ad. The only later RTL change
-qualifies the assertions by an unknown reset, and leaves the
-synthesized netlist byte-identical.
+**Release 1.1** is the ECO level logic-01 (doc/release.rst). **Release
+1.0** is commit b1468a9, with views and reports of route-09.
 
-The figures below come from the commit and run named in each row. Run
-route-10 is the flow of commit 12f7ac5 built from a clean checkout to
-GDS, through the ECO stage, judged at that commit by
-`signoff run signoff/irlc.toml --record` (whole, both modes,
-[runs/signoff-route-10.txt](runs/signoff-route-10.txt)) and by the
-project's checks (`make clock-handoff`, `make check-route`,
-`make scan-shift-final`, `make views-check`, `make equiv-route`).
-All of those pass but the clock report, which fails on the lnk_tx
-window at SS and FF, as the pending list holds until it is met. The
-equivalence proof of route-10 was made at commit fc22192 on the same
-database: the one-step proof of the routed netlist against the RTL gave
-no answer once the regional gates were copied, and the proof now runs
-in two steps, the placed netlist against the RTL and the routed netlist
-against the placed one with each copy paired with its gate (irlc
-Verification, section 12). Later commits change the cell census
-script, the clock report's judge (a table column), the equivalence
-scripts and their make targets, CI, documents, run records, the
-generated clock report and the pending list only. Timing figures
+The figures below are those of logic-01 unless a row names another
+run. logic-01 is the ECO level built by the flow and the ECO stage of
+commit 2109ed0 on route-11 (the flow of deca116 with the constraints of
+f850b48), judged by `signoff run signoff/irlc_eco.toml` (whole, both
+modes, [runs/signoff-logic-01.txt](runs/signoff-logic-01.txt)) and by
+the project's checks of the ECO level (`make eco-checks`,
+`make eco-views-check`, `make eco-scan-shift`, `make eco-equiv`,
+`make eco-check-route`). All pass but the clock report, which fails on
+the lnk_tx window that the pending list holds. Timing and power figures
 rest on the SRAM's typical-only Liberty view (derated by 10%) and are
 estimates.
 
-| Target | Limit | Measured | Commit, run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outbound and inbound throughput | >= 1,500 Gb/s | 1,505.9 Gb/s each way | 12f7ac5, route-10 (bench) |
-| Outbound, inbound latency | <= 6, <= 10 cycles | 4, 8 cycles (fixed) | route-10 (bench) |
-| Channel change, own and mirror | <= 400 cycles | 68 and 58 cycles | route-10 (bench) |
-| Line, branch coverage | >= 90% | 98.9%, 97.1% | route-10 |
-| Mutants | caught | every drawn mutant caught | route-10 |
-| Setup slack, func SS / TT / FF | >= 0 | lnk_tx outputs -3.1 / -11.7 / -17.6 ps; all other ends +10.4 / +133.6 / +195.2 ps | route-10 |
-| Hold slack, func SS / TT / FF | >= 0 | lnk_tx outputs -10.8 ps at SS; all other ends +24.3 / +14.6 / +6.9 ps | route-10 |
-| Setup slack, shift SS / TT / FF | >= 0 | +593.9 / +625.4 / +640.4 ps | route-10 |
-| Hold slack, shift SS / TT / FF | >= 0 | +24.3 / +14.6 / +6.9 ps | route-10 |
-| lnk_tx change after a tx_clk rise | 200 to 340 ps | 186.9 to 335.1 ps at SS, 261.5 to 344.2 ps at FF | route-10, clock report |
-| core_clk insertion at SS | <= 380 ps | latest pin 351.8 ps, mean 323.6 ps | route-10, clock report |
-| core_clk skew, SS / FF | <= 60 ps | 47.4 / 30.8 ps over all flops and SRAM clock pins | route-10, clock report |
-| rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 175.3 ps, skew 6.4 ps | route-10, clock report |
-| Port-register skew to the mean arrival | <= 34 ps | core_clk 15.0 ps, rx_clk 21.0 ps (SS) | route-10 |
-| Regional gates, gated share | >= 16, >= 85% | 32 regions on 357 gates with their copies by place, 86.6% | route-10, clock report of the final netlist |
-| Enables | <= 2 gates, slack >= 0 | 0 cells from the enable flop; least slack 58.2 ps setup (SS), 59.2 ps hold (FF) | route-10, clock report |
-| SLVT share | <= 32% | 6.3% of cells | route-10, make checks |
-| Static IR drop | <= 3% | 2.10% VDD, 2.22% VSS | route-10 |
-| Power at TT (estimate) | | 422.7 mW | route-10 |
-| Router and deck DRC violations | 0 | 0 and 0 judged; 72,590 markers in 15 rules that stock blocks break too (run record on the regional gate copies, section 5) | route-10 |
-| LVS | pass | pass (SRAMs as LEF pins) | route-10 |
-| Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | route-10 |
-| Utilization | <= 70% | 68.3% (cells, taps, SRAMs) | route-10, make checks |
-| Placed cells | about 85,000 | 106,432 (75,365 synthesized logic, 10,341 hold delay, 3,056 clock tree, 325 gate copies) | route-10, make cell-census |
-| Scan | 16 chains | 16 chains of 1,106 to 1,182 flops and 53 lockup latches, all shift and match the chain description | route-10, make scan-shift-final |
-| Equivalence, routed netlist and RTL | proved | proved in two steps, 63 s and 2 s; sign-off's equiv and rtl checks pass | fc22192 on route-10, make equiv-route |
-| Hand-off views | read back | every view matches the database | route-10, make views-check |
+| Outbound and inbound throughput | >= 1,500 Gb/s | 1,505.9 Gb/s each way | logic-01 (bench) |
+| Outbound, inbound latency | <= 6, <= 10 cycles | 4, 8 cycles (fixed) | logic-01 (bench) |
+| Channel change, own and mirror | <= 400 cycles | 68 and 58 cycles in the workload, at most 99 over all runs | logic-01 (bench) |
+| Line, branch coverage | >= 90% | 98.9%, 97.4% | logic-01 |
+| Mutants | caught | 30 of 30 drawn and 19 of 20 control mutants caught; the survivor is unreachable (known weaknesses) | logic-01 |
+| Setup slack, func SS / TT / FF | >= 0 | lnk_tx outputs meet / -5.2 / -12.1 ps; all other ends +3.4 / +149.9 / +192.8 ps | logic-01 |
+| Hold slack, func SS / TT / FF | >= 0 | lnk_tx outputs -9.2 ps at SS; all other ends +23.6 / +9.4 / +0.3 ps | logic-01 |
+| Setup slack, shift SS / TT / FF | >= 0 | +551.6 / +594.7 / +619.6 ps | logic-01 |
+| Hold slack, shift SS / TT / FF | >= 0 | +23.6 / +13.6 / +4.5 ps | logic-01 |
+| lnk_tx change after a tx_clk rise | 200 to 340 ps | 188.3 to 326.8 ps at SS, 263.0 to 339.0 ps at FF | logic-01, clock report |
+| core_clk insertion at SS | <= 380 ps | latest pin 369.7 ps, mean 345.1 ps | logic-01, clock report |
+| core_clk skew, SS / FF | <= 60 ps | 44.7 / 38.6 ps over all 13,040 flop and SRAM clock pins | logic-01, clock report |
+| rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 176.4 ps, skew 7.5 ps | logic-01, clock report |
+| Port-register skew to the mean arrival | <= 34 ps | core_clk 26.4 ps, rx_clk 20.3 ps (SS) | logic-01 |
+| Regional gates, gated share | >= 16, >= 85% | 32 regions on 356 gates with their copies by place, 86.6% | logic-01, clock report |
+| Enables | <= 2 gates, slack >= 0 | 0 cells from the enable flop; least slack 80.9 ps setup (SS), 65.3 ps hold (FF) | logic-01, clock report |
+| SLVT share | <= 32% | 7.3% of cells | logic-01, make eco-checks |
+| Static IR drop | <= 3% | 1.85% VDD, 2.45% VSS | logic-01 |
+| Power at TT (estimate) | | 422.3 mW | logic-01 |
+| Router and deck DRC violations | 0 | 0 and 0 judged; 70,955 markers in 15 rules that stock blocks break too, on 75 windows | logic-01 |
+| LVS | pass | pass (SRAMs as LEF pins) | logic-01 |
+| Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | logic-01 |
+| Utilization | <= 70% | 68.3% (cells, taps, SRAMs) | logic-01, make eco-checks |
+| Placed cells | about 85,000 | 106,192 without fill and taps (105,807 of route-11 and 385 of the ECO) | logic-01 |
+| ECO | cells moved 0 | 385 cells added, 0 moved or removed, 172 given a faster threshold voltage, 1,369 nets rerouted | logic-01, frozen check |
+| Scan | 16 chains | 16 chains shift and match the chain description; the ECO's 3 flops are on none | logic-01, make eco-scan-shift |
+| Equivalence, routed netlist and patched RTL | proved | proved in two steps, 60 s and 5 s; sign-off's rtl check passes, its equiv check leaves 17 registers undecided ('tool:' row) | logic-01, make eco-equiv |
+| Hand-off views | read back | every view matches the database | logic-01, make eco-views-check |
 
 ## Closed and open
 
-Closed: the specification, interface, review table and integration
-notes; the RTL at full size (N = 8), frozen; the testbench with its
-behavioural mirror, line and branch coverage and every drawn mutant
-caught; synthesis, floorplan, scan chains (16, ordered by clock region
-with a lockup latch at each of the 53 region changes, shifted in
-simulation and compared with the chain description), designed clock
+Closed: the specification, with the quiet time and the reading of a
+count difference of 128 as ahead, the interface, the review table and
+the integration notes; the RTL at full size (N = 8), frozen, and the
+logic ECO patch; the protocol models with every fix that they propose;
+the testbench with its behavioural mirror, the counterexamples of the
+models as bench runs, line and branch coverage and the drawn mutants
+at the ECO level; synthesis, floorplan, scan chains, designed clock
 trunks with regional gates copied by place and a transmit tree of its
 own, global and detailed routing with no router violation, the ECO
-stage on the routed database, one corner and one mode a session; the
+stage on the routed database and the logic ECO on the final one; the
 GDS and the hand-off views with their read-back checks; core_clk
 insertion and skew, rx_clk insertion and skew at the capture
 registers, the gated share and the enables; the SLVT share and
 utilization; setup and hold in both modes at SS, TT and FF except the
-lnk_tx outputs.
+lnk_tx outputs; the APB held inputs, timed on apb_clk and verified as
+qualified by the crossing check.
 
 Open: the rows of signoff/pending (the lnk_tx output window against
-tx_clk, and the APB held inputs' budget against the locked limit) and
-the section "Known weaknesses" below.
+tx_clk at both levels; the frozen level's bench, coverage and mutants,
+which the ECO fixes; sign-off's undecided equiv points at the ECO
+level, a row of the command) and the section "Known weaknesses" below.
 
 ## Integration requirement
 
@@ -135,7 +140,7 @@ tool runs each step. The project needs the installed sign-off command
 
 | Command | What it does |
 |---|---|
-| `make test` | sign-off lock, design, bench, coverage and mutants checks (the test command) |
+| `make test` | sign-off lock, design, bench, coverage and mutants checks of the frozen level (the test command) |
 | `make synth floorplan place cts` | synthesis, floorplan with power grid and scan flops, placement with scan chains, clock trees |
 | `make route` | global routing, shift-mode hold repair with both modes loaded, detailed routing |
 | `make eco` | ECO stage on the routed database, one corner and one mode a session: branch and SRAM clock padding, SS setup given back by delay cells, FF hold repair in both modes |
@@ -147,7 +152,11 @@ tool runs each step. The project needs the installed sign-off command
 | `make checks` | clock report of the routed database, SLVT share, utilization, four-state reset simulation |
 | `make clock-handoff RUN=name` | the hand-off clock report, [scripts/clock_handoff.rst](scripts/clock_handoff.rst) |
 | `make early`, `make check-floorplan` | early sign-off run and floorplan and scan targets on the placed design |
-| `make signoff` | the level from a clean checkout to GDS, the whole sign-off run and the project's checks |
+| `make eco-logic`, `make eco-final` | the logic ECO level: the change on the final database, placed in free sites and routed, its slack at SS, TT and FF, then its final DEF, netlists and GDS ([eco/](eco/README.rst)) |
+| `make eco-views`, `make eco-views-check`, `make eco-checks`, `make eco-scan-shift`, `make eco-check-route` | the same views and checks at the ECO level |
+| `make eco-equiv` | equivalence of the ECO level's routed netlist with the patched RTL, in the same two steps |
+| `make eco-test`, `make eco-early` | sign-off's lock, design, bench, coverage and mutants checks and its early run at the ECO level |
+| `make signoff` | both levels from a clean checkout to GDS with their views, the frozen level's whole sign-off run and the ECO level's with the release bars, and the project's checks of both |
 | `make model` | the Murphi protocol models (outside CI) |
 
 `.ci/run` runs the test command, the bad inputs of the route check, the
@@ -164,53 +173,58 @@ rebuilds from the committed files.
 
 ## Known weaknesses
 
-- The lnk_tx window is not met: the sum of setup and hold slack at SS
-  is -13.9 ps in route-10 (-24.7 ps in route-09). The 5% derates on the
+- The lnk_tx window is not met at either level: at SS hold misses by
+  9.2 ps and at FF setup by 12.1 ps (logic-01). The 5% derates on the
   unshared register branch and tx_clk chain, the root's rise-to-fall
   offset and the output registers' spread take more than the window
   (run records on the transmit clock branch and on the regional gate
   copies).
+- The frozen level fails the bench runs stale_train, window_edge and
+  restart_wait by design, so its coverage and mutants are not measured;
+  the ECO level measures them (98.9% of lines, 97.4% of branches, 30 of
+  30 drawn mutants and 19 of 20 control mutants caught).
+- Control mutant 91 of the ECO level (the inbound slice's ahead term
+  stuck at 0) survives. No reachable state sets it, by the argument of
+  irlc Verification section 10.6, which sign-off's proof could not
+  finish; it rests on reasoning alone.
+- The quiet time rests on a bound of two cycles on the boundary wire
+  and forwarded clock delay beyond half a period (specification 7.8),
+  which was assumed and not measured.
+- The three flops of the quiet time are not on a scan chain. They are
+  set by the core reset and by a link restart and read by no chain.
+- The ECO stage gave 172 cells on paths short of SS setup a faster
+  threshold voltage, hold buffers among them; FF hold still meets in
+  both modes (+6.3 ps func, +4.6 ps shift, logic-01).
 - The equivalence proof of the routed netlist takes each copy of a
   regional gate to power up like its gate. That holds from the first
   low phase of core_clk, inside the 8-cycle rst_n, but the proof does
   not cover the state before it. In its second step a difference ends
   as no answer naming the register that differs, not as a trace.
+- Sign-off's equiv check leaves 17 syndrome registers of the ECO level
+  undecided (pending row starting 'tool:'); the project's two-step
+  proof stands in. Its rtl check rests 243 compare points of the same
+  syndrome bits on 20,000 random cycles rather than a proof.
 - Scan chains are stitched at placement, before the clock stage copies
   the regional gates, so links between two copies of one gate have no
   lockup latch. The shift simulation runs them at zero skew, and only
   sign-off's shift-mode hold checks cover the skew between copies.
-- The flow's last stage reads 0.6 ps of SS setup at its worst end
-  (g_ch[7].u_ib_slice.i4_data[51]); sign-off reads +10.4 ps on route-10.
 - The port paths' reference register is chosen at the mean clock
   arrival when the constraints are read, so any change of the clock
-  tree can move their slack by some 20 ps. The ECO stage measures them
-  one corner a session after its last clock change.
+  tree can move their slack by some 20 ps. The ECO stages measure them
+  one corner a session after their last change.
 - The route stages repair hold with both corners loaded and leave more
   delay cells on the fabric inputs than FF alone needs (4,016 cells in
-  route-09, not counted in route-10). The ECO stage gives delay back
-  only where SS setup is short.
-- The APB address, data and direction crossings are of the scheme
-  "other" at sign-off, taken on their reason, and the testbench checks
-  in every access that the bus holds them until pready. Timed on
-  apb_clk they pass the crossing check as qualified, but their bound
-  then exceeds the locked 0.68 ns limit on maximum delays (pending row
-  apb_held_inputs, run record APB held inputs).
-- The protocol models show that a count difference of exactly half the
-  range, taken as behind, can stall delivery at small size; the inbound
-  slice treats a difference of 128 so, and whether the RTL can reach it
-  is not shown (irlc Verification).
-- The models' stale_train counterexample (a side that takes sideband
-  messages sent before its own reset) has a fix, ignoring the sideband
-  after a reset until the far side has seen it, that is in neither the
-  specification nor the RTL (irlc Verification).
+  route-09, not counted since). The ECO stage gives delay back only
+  where SS setup is short.
+- The bench runs of the ECO's rules judge the block from its ports and
+  sideband, at one mirror clock phase and the shortest reset; the
+  checks that they leave loose are listed in irlc Verification,
+  section 10.
 - A two-state bench start from random register values can fire an
   assertion at time zero when the reset register starts low; sign-off
   starts from all ones and does not see it.
-- Sign-off's RTL-to-netlist check rests 243 of its 62,805 compare points
-  (syndrome bits of the receive lanes) on 20,000 random cycles rather
-  than a proof (route-10).
-- Sign-off's DRC deck ran on 75 of the die's 372 windows, so the
-  marker counts are those of that draw.
+- Sign-off's DRC deck checks a sample of the die's 372 windows a run;
+  the release record gives the windows checked with two more draws.
 - The scan shift simulation is two-state; the lockup latches of the
   rx_clk and apb_clk chains rest on timing analysis.
 - The Liberty views leave the 5% derate out of the clock-to-output arcs
