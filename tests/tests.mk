@@ -19,17 +19,16 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # Both levels from a clean checkout to GDS, with their views. The whole
-# sign-off runs follow one after the other, the frozen level's and then
-# the ECO level's with the release bars, while the project's checks of
-# both levels run beside them. Every step runs, and the target fails if
-# any one failed.
+# sign-off runs follow one after the other, each writing its figures to
+# runs/signoff.csv, while the project's checks of both levels run beside
+# them. Every step runs, and the target fails if any one failed.
 SIGNOFF_CHECKS := checks views-check scan-shift-final equiv-route eco-views-check eco-checks eco-scan-shift \
                   eco-equiv eco-check-route eco-picture
 
 signoff: final views eco-final eco-synth eco-views
 	@mkdir -p build/signoff-logs
 	@{ signoff run $(SIGNOFF_CONFIG) --record > build/signoff-logs/irlc.log 2>&1; echo $$? > build/signoff-logs/irlc.status; \
-	   signoff run $(ECO_CONFIG) --release --record > build/signoff-logs/irlc_eco.log 2>&1; \
+	   signoff run $(ECO_CONFIG) --record > build/signoff-logs/irlc_eco.log 2>&1; \
 	   echo $$? > build/signoff-logs/irlc_eco.status; } & \
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -42,3 +41,8 @@ signoff: final views eco-final eco-synth eco-views
 	    test "$$(cat build/signoff-logs/$$name.status)" = 0 || status=1; \
 	done; \
 	exit $$status
+
+# The release bars on the ECO level, which compare the figures with the
+# committed record of runs/signoff.csv
+release-check:
+	signoff run $(ECO_CONFIG) --release --out build/signoff-release
