@@ -156,20 +156,26 @@ tool runs each step. The project needs the installed sign-off command
 | `make eco-views`, `make eco-views-check`, `make eco-checks`, `make eco-scan-shift`, `make eco-check-route` | the same views and checks at the ECO level |
 | `make eco-equiv` | equivalence of the ECO level's routed netlist with the patched RTL, in the same two steps |
 | `make eco-test`, `make eco-early` | sign-off's lock, design, bench, coverage and mutants checks and its early run at the ECO level |
-| `make signoff` | both levels from a clean checkout to GDS with their views, the frozen level's whole sign-off run and the ECO level's with the release bars, and the project's checks of both |
+| `make signoff` | both levels from a clean checkout to GDS with their views, the whole sign-off run of each level with its figures recorded, and the project's checks of both |
+| `make release-check` | sign-off's release bars on the ECO level, against the committed record |
 | `make model` | the Murphi protocol models (outside CI) |
 
 `.ci/run` runs the test command, the bad inputs of the route check, the
 flow at full size through detailed routing and the ECO stage, the route
 check, the equivalence proof of the routed netlist and its bad inputs,
 the scan shift simulation, the hand-off views with their checks and bad
-inputs, the early sign-off run and the floorplan check. On a fresh clone
-of 9005dd2 with THREADS=8 and an empty HOME it passed all 13 steps in
-31 minutes (test 209 s, flow 516 s, ECO 128 s, views and their checks
-414 s, equivalence 103 s and its bad inputs 82 s, scan shift 253 s,
-early run 155 s). Later commits change documents, run records and the
-pending list only. build/ may be a link to a cache folder; every result
-rebuilds from the committed files.
+inputs, the early sign-off run and the floorplan check, and then at the
+ECO level the ECO stage, its route check, its equivalence proof,
+sign-off's bench, coverage and mutants and its early run. On a fresh
+clone of eab5d0d with THREADS=8 and an empty HOME it passed all 18 steps
+in 32 minutes (test 69 s, flow 358 s, ECO stage 53 s, views and their
+checks 362 s, equivalence 81 s and its bad inputs 72 s, scan shift
+273 s, early run 141 s, logic ECO stage 36 s, its route check 7 s, its
+equivalence 79 s, its bench, coverage and mutants 199 s and its early
+run 205 s). On a fresh clone of 47e590f, the release candidate, with
+THREADS=6 beside the release runs, it passed all 18 steps in 40
+minutes. build/ may be a link to a cache folder; every result rebuilds
+from the committed files.
 
 ## Known weaknesses
 
