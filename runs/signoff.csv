@@ -1,22 +1,43 @@
 name,figure,value
 irlc,bench_change_cycles,68
-irlc,bench_cycles,4375
+irlc,bench_cycles,4463
 irlc,bench_inbound_gbps,1505.9
 irlc,bench_inbound_latency_cycles,8
 irlc,bench_mirror_change_cycles,58
 irlc,bench_outbound_gbps,1505.9
 irlc,bench_outbound_latency_cycles,4
-irlc,cell_area_um2,14321.5
+irlc,cell_area_um2,14270.6
 irlc,core_area_um2,34529.2
 irlc,die_area_um2,35431.9
-irlc,excepted_endpoints,2518
-irlc,exceptions,23
-irlc,hold_slack_ns,-0.010812
-irlc,max_delays_ns,0.68
+irlc,excepted_endpoints,2559
+irlc,exceptions,22
+irlc,hold_slack_ns,-0.009168
+irlc,max_delays_ns,5.86
 irlc,multicycles,15
 irlc,period_ns,0.68
-irlc,power_mw,422.703
-irlc,setup_slack_ns,-0.017633
-irlc,synth_cells,76100
-irlc,timed_endpoints,84516
-irlc,wire_length_um,1.14952e+06
+irlc,power_mw,422.189
+irlc,setup_slack_ns,-0.012065
+irlc,synth_cells,76002
+irlc,timed_endpoints,84514
+irlc,wire_length_um,1.11371e+06
+irlc_eco,bench_change_cycles,68
+irlc_eco,bench_cycles,4463
+irlc_eco,bench_inbound_gbps,1505.9
+irlc_eco,bench_inbound_latency_cycles,8
+irlc_eco,bench_mirror_change_cycles,58
+irlc_eco,bench_outbound_gbps,1505.9
+irlc_eco,bench_outbound_latency_cycles,4
+irlc_eco,cell_area_um2,14318.7
+irlc_eco,core_area_um2,34529.2
+irlc_eco,die_area_um2,35431.9
+irlc_eco,excepted_endpoints,2559
+irlc_eco,exceptions,22
+irlc_eco,hold_slack_ns,-0.009178
+irlc_eco,max_delays_ns,5.86
+irlc_eco,multicycles,15
+irlc_eco,period_ns,0.68
+irlc_eco,power_mw,422.309
+irlc_eco,setup_slack_ns,-0.012067
+irlc_eco,synth_cells,76597
+irlc_eco,timed_endpoints,84520
+irlc_eco,wire_length_um,1.11567e+06
