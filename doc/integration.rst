@@ -975,6 +975,14 @@ verification, among them a scan shift simulation without cell delays.
 9 Sign-off run logic-01
 =======================
 
+In the release checkout of release 1.1, which rebuilt logic-01 byte
+for byte, the ECO level's whole run with its figures recorded ended
+SIGNOFF OPEN: 26 checks passed, slack stayed open on the lnk_tx rows
+and equiv on the command's row of the pending list, which the
+project's two-step proof stands in for (irlc Releases, section 2). The
+run described below is the first whole run of logic-01, made before
+that row and without the record.
+
 ``signoff run signoff/irlc_eco.toml`` ran on logic-01. The ECO level's
 configuration has the same limits as the frozen level, a [frozen]
 table that holds logic-01 to route-11's final DEF, and goals of its

@@ -20,3 +20,72 @@ notes of that layout. Its whole sign-off run ended SIGNOFF OPEN, with
 slack open on the lnk_tx window. core_clk insertion at the latest pin
 was 434.8 ps at SS against 380 ps, and the APB held inputs kept an
 asynchronous bound against the locked limit on maximum delays.
+
+2 Release 1.1
+=============
+
+Release 1.1 is commit 74303c1. Its layout is logic-01, the logic ECO
+level: route-11, the RTL frozen at 27a25ad built by the flow of
+deca116 with the constraints of f850b48, and on its final database the
+ECO stage 5_4_logic of flow/eco_logic.tcl, which adds the quiet time
+of the sideband and the reading of a count difference of 128 as ahead
+(eco/irlc.patch). ``make signoff`` built both levels from a clean
+checkout of 47e590f in an empty build folder, and the final DEF of
+both came out byte for byte as in route-11 and logic-01. The commits up
+to 74303c1 change the pending list, the make target of the release
+bars and the record of the two whole runs.
+
+2.1 Views
+---------
+
+The hand-off views are those of the ECO level (``make eco-views``,
+under build/eco/views): the GDS, the abstract, Liberty models at SS, TT
+and FF in the func and shift modes, the netlists with and without fill,
+SPEF, the constraint files of both modes and the scan chain
+description. The views check of the release checkout found every view
+equal to its database.
+
+2.2 Runs
+--------
+
+The table gives the runs of the release. The figures of the README's
+table are those of logic-01, which the release checkout rebuilt
+unchanged.
+
+===========================  ==================================================
+Run                          Result
+===========================  ==================================================
+Whole run, ECO level         SIGNOFF OPEN: 26 checks passed, frozen and goals
+(ddd0958, with the record)   among them; slack open on the lnk_tx rows and
+                             equiv on the command's row (runs/signoff-release-
+                             logic-01.txt)
+Whole run, frozen level      SIGNOFF FAIL on gatesim alone: the runs
+(47e590f, with the record)   stale_train, window_edge and restart_wait on the
+                             frozen level's netlists, whose pending rows came in
+                             194b511, where an ``--only gatesim`` run reads
+                             OPEN; bench, coverage, mutants and slack open on
+                             their rows; 22 checks passed (runs/signoff-release-
+                             route-11.txt)
+RELEASE_CHECK_ROW
+Project checks               both route checks, both views checks, both scan
+                             shifts, both equivalence proofs and the ECO
+                             level's picture passed; both clock reports fail on
+                             the lnk_tx window alone
+CI                           18 of 18 steps on a fresh clone of 47e590f in 40
+                             minutes, and of eab5d0d in 32 minutes
+DRC, two more draws          seeds 2 and 3 on logic-01: no violation judged,
+                             71,025 and 72,457 markers in the 15 rules that
+                             stock blocks break too. With the whole run's draw
+                             170 of the die's 372 windows were checked
+                             (scripts/drc_windows.py)
+===========================  ==================================================
+
+2.3 Open
+--------
+
+The design is not signed off. Open are the rows of signoff/pending: the
+lnk_tx window against tx_clk at both levels; the frozen level's bench
+runs, gate-level runs, coverage and mutants, which the ECO fixes; and
+sign-off's undecided equiv points at the ECO level, a row of the
+command that the project's two-step proof stands in for. The README's
+section Known weaknesses gives the rest.

@@ -38,33 +38,41 @@ read as ahead, as the patch [eco/irlc.patch](eco/irlc.patch) and as a
 scripted stage on route-11's final database ([eco/](eco/README.rst)).
 Its layout logic-01 is the hand-off.
 
-The whole sign-off run of the ECO level on logic-01 ended SIGNOFF
-FAIL on two items and left `slack` open on the lnk_tx rows of the
-pending list; 27 checks passed. The first item is sign-off's equiv
-check, which leaves 17 syndrome registers of the receive lanes
-undecided against the resynthesized patched copy. It now stands in the
-pending list as a row of the command itself ('tool:'), and the
-project's two-step proof (`make eco-equiv`), which proves every
-register, stands in for it. The second is the record check, since that
-run was made without `--record`. The frozen level lacks the two rules, so the bench runs
-stale_train, window_edge and restart_wait fail there, and coverage and
-mutants cannot run there; the pending list holds them, and the ECO
-level passes them all. The lnk_tx output window against tx_clk misses
+Release 1.1 was built by `make signoff` from a clean checkout in an
+empty build folder, which rebuilt the final DEF of both levels byte
+for byte. Its whole sign-off run of the ECO level says SIGNOFF OPEN
+([runs/signoff-release-logic-01.txt](runs/signoff-release-logic-01.txt)):
+26 checks passed, the frozen check among them, and two are open on
+rows of the pending list. `slack` is open on the lnk_tx rows. `equiv`
+is open on a row of the command itself ('tool:'): sign-off's equiv
+check leaves 17 syndrome registers of the receive lanes undecided
+against the resynthesized patched copy, and the project's two-step
+proof (`make eco-equiv`), which proves every register, stands in for
+it. The frozen level lacks the two rules, so the bench runs
+stale_train, window_edge and restart_wait fail there, on the RTL and
+on its netlists, and coverage and mutants cannot run there; the
+pending list holds them, and the ECO level passes them all. The
+frozen level's whole run in the release checkout ended SIGNOFF FAIL
+on those gate-level runs alone, whose pending rows came one commit
+later ([runs/signoff-release-route-11.txt](runs/signoff-release-route-11.txt)). The lnk_tx output window against tx_clk misses
 at SS, TT and FF at both levels after the redesign of the transmit
 clock branch and two more attempts. The clock report of logic-01 meets
 every target but that window.
 
-**Release 1.1** is the ECO level logic-01 (doc/release.rst). **Release
-1.0** is commit b1468a9, with views and reports of route-09.
+**Release 1.1** is commit 74303c1, the ECO level logic-01 with its
+views ([doc/release.rst](doc/release.rst)). **Release 1.0** is commit
+b1468a9, with views and reports of route-09. Later commits change
+documents and run records only.
 
 The figures below are those of logic-01 unless a row names another
-run. logic-01 is the ECO level built by the flow and the ECO stage of
-commit 2109ed0 on route-11 (the flow of deca116 with the constraints of
-f850b48), judged by `signoff run signoff/irlc_eco.toml` (whole, both
-modes, [runs/signoff-logic-01.txt](runs/signoff-logic-01.txt)) and by
-the project's checks of the ECO level (`make eco-checks`,
-`make eco-views-check`, `make eco-scan-shift`, `make eco-equiv`,
-`make eco-check-route`). All pass but the clock report, which fails on
+run. logic-01 is the ECO level built by the ECO stage of commit
+2109ed0 on route-11 (the flow of deca116 with the constraints of
+f850b48), which the release checkout of 47e590f rebuilt unchanged. It
+was judged by `signoff run signoff/irlc_eco.toml` (whole, both modes,
+[runs/signoff-logic-01.txt](runs/signoff-logic-01.txt), and again in
+the release checkout) and by the project's checks of the ECO level
+(`make eco-checks`, `make eco-views-check`, `make eco-scan-shift`,
+`make eco-equiv`, `make eco-check-route`, in the release checkout too). All pass but the clock report, which fails on
 the lnk_tx window that the pending list holds. Timing and power figures
 rest on the SRAM's typical-only Liberty view (derated by 10%) and are
 estimates.
@@ -90,7 +98,7 @@ estimates.
 | SLVT share | <= 32% | 7.3% of cells | logic-01, make eco-checks |
 | Static IR drop | <= 3% | 1.85% VDD, 2.45% VSS | logic-01 |
 | Power at TT (estimate) | | 422.3 mW | logic-01 |
-| Router and deck DRC violations | 0 | 0 and 0 judged; 70,955 markers in 15 rules that stock blocks break too, on 75 windows | logic-01 |
+| Router and deck DRC violations | 0 | 0 and 0 judged; 70,955 markers in 15 rules that stock blocks break too, on 75 windows; no violation judged on 170 of the 372 windows over three draws | logic-01, seeds 2 and 3 |
 | LVS | pass | pass (SRAMs as LEF pins) | logic-01 |
 | Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | logic-01 |
 | Utilization | <= 70% | 68.3% (cells, taps, SRAMs) | logic-01, make eco-checks |
