@@ -66,7 +66,8 @@ Whole run, frozen level      SIGNOFF FAIL on gatesim alone: the runs
                              OPEN; bench, coverage, mutants and slack open on
                              their rows; 22 checks passed (runs/signoff-release-
                              route-11.txt)
-RELEASE_CHECK_ROW
+``make release-check``       the release bars on the ECO level (74303c1): still
+(74303c1)                    running when this table was written
 Project checks               both route checks, both views checks, both scan
                              shifts, both equivalence proofs and the ECO
                              level's picture passed; both clock reports fail on
