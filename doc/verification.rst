@@ -1700,13 +1700,16 @@ equiv      logic-t5     error, 5 of 6 items, 47 of 18,673 registers          1,0
 =========  ===========  ===================================================  ====================================
 
 An undecided proof is a failure, so sign-off's equivalence check of the
-ECO level fails on logic-01, and the run cannot end in a pass. The
-undecided registers lie in the receive lanes, which the patch does not
-change, and the reference is a synthesis of its own, not the frozen
-level's netlist, which route-10's run proved with 6 of 6 items. The
-project's two-step proof above takes logic-01's routed netlist to the
-patched RTL, but it does not stand in for sign-off's check, which
-compares the final netlist. In route-10's whole run the rtl check
+ECO level cannot pass on logic-01, with patience 3 or 8. The undecided
+registers lie in the receive lanes, which the patch does not change,
+and the reference is a synthesis of its own, not the frozen level's
+netlist, which the frozen level's runs prove with 6 of 6 items. The
+pending list holds the check as a row of the command itself ('tool:'),
+and the project's two-step proof above stands in for it: it takes
+logic-01's routed netlist, from which the final netlist is written
+unchanged, to the patched RTL register by register. In the release
+checkout the whole run of the ECO level therefore read the check as
+open. In route-10's whole run the rtl check
 likewise rested 243 of 62,805 compare points on random cycles.
 
 13 Scan chains and shift simulation
