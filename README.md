@@ -72,8 +72,9 @@ was judged by `signoff run signoff/irlc_eco.toml` (whole, both modes,
 [runs/signoff-logic-01.txt](runs/signoff-logic-01.txt), and again in
 the release checkout) and by the project's checks of the ECO level
 (`make eco-checks`, `make eco-views-check`, `make eco-scan-shift`,
-`make eco-equiv`, `make eco-check-route`, in the release checkout too). All pass but the clock report, which fails on
-the lnk_tx window that the pending list holds. Timing and power figures
+`make eco-equiv`, `make eco-check-route`, in the release checkout
+too). All pass but the clock report, which fails on the lnk_tx window
+that the pending list holds. Timing and power figures
 rest on the SRAM's typical-only Liberty view (derated by 10%) and are
 estimates.
 
@@ -128,8 +129,8 @@ lnk_tx outputs; the APB held inputs, timed on apb_clk and verified as
 qualified by the crossing check.
 
 Open: the rows of signoff/pending (the lnk_tx output window against
-tx_clk at both levels; the frozen level's bench, coverage and mutants,
-which the ECO fixes; sign-off's undecided equiv points at the ECO
+tx_clk at both levels; the frozen level's bench runs, gate-level runs,
+coverage and mutants, which the ECO fixes; sign-off's undecided equiv points at the ECO
 level, a row of the command) and the section "Known weaknesses" below.
 
 ## Integration requirement
