@@ -66,8 +66,13 @@ Whole run, frozen level      SIGNOFF FAIL on gatesim alone: the runs
                              OPEN; bench, coverage, mutants and slack open on
                              their rows; 22 checks passed (runs/signoff-release-
                              route-11.txt)
-``make release-check``       the release bars on the ECO level (74303c1): still
-(74303c1)                    running when this table was written
+``make release-check``       SIGNOFF FAIL under the release bars, which let no
+(74303c1)                    pending row stand: 27 checks passed, the record
+                             among them (23 of 23 figures as recorded); slack
+                             fails on the three lnk_tx rows and equiv on the
+                             17 undecided syndrome registers, the two open
+                             items of the whole run (runs/signoff-release-
+                             check.txt)
 Project checks               both route checks, both views checks, both scan
                              shifts, both equivalence proofs and the ECO
                              level's picture passed; both clock reports fail on

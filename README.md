@@ -60,7 +60,14 @@ clock branch and two more attempts. The clock report of logic-01 meets
 every target but that window.
 
 **Release 1.1** is commit 74303c1, the ECO level logic-01 with its
-views ([doc/release.rst](doc/release.rst)). **Release 1.0** is commit
+views ([doc/release.rst](doc/release.rst)). Its run under the release
+bars (`make release-check`,
+[runs/signoff-release-check.txt](runs/signoff-release-check.txt))
+says SIGNOFF FAIL: 27 checks passed, the record's 23 figures among
+them, and the release bars let no pending row stand, so the two open
+items fail there: `slack` on the lnk_tx rows (SS hold -9.2 ps, TT
+setup -5.2 ps, FF setup -12.1 ps) and `equiv` on the 17 undecided
+syndrome registers. **Release 1.0** is commit
 b1468a9, with views and reports of route-09. Later commits change
 documents and run records only.
 
