@@ -132,18 +132,22 @@ module irlc_ib_slice
   logic                  taken;
   logic                  duplicate;
   logic                  ahead;
+  logic                  marker_behind;
 
   assign is_flit      = i4_class == WORD_FLIT;
   assign is_marker    = i4_class == WORD_MARKER;
   assign is_error     = i4_class == WORD_ERROR;
   assign marker_count = i4_data[COUNT_BITS-1:0];
 
-  // Behind means a difference of 128 to 255, ahead one of 1 to 127
+  // Behind means a difference of 129 to 255, ahead one of 1 to 128. A
+  // marker exactly 128 ahead comes from a full hold buffer whose NAK was
+  // lost, so it must raise DROP and a NAK rather than set incoming.
   assign lag        = incoming - expected;
   assign marker_lag = marker_count - expected;
   assign in_step    = lag == '0;
-  assign behind     = lag[COUNT_BITS-1];
-  assign marker_ok  = marker_lag == '0 || marker_lag[COUNT_BITS-1];
+  assign behind        = lag[COUNT_BITS-1] && |lag[COUNT_BITS-2:0];
+  assign marker_behind = marker_lag[COUNT_BITS-1] && |marker_lag[COUNT_BITS-2:0];
+  assign marker_ok     = marker_lag == '0 || marker_behind;
 
   assign taken     = is_flit & ~drop & in_step;
   assign duplicate = is_flit & ~drop & behind;
@@ -278,5 +282,9 @@ module irlc_ib_slice
   hold_buffer_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(taken && !direct && held[COUNT_BITS-1]));
   credits_bounded  : assert property (@(posedge clk_free) disable iff (rst_credit !== 1'b0) !(credit_q && !spend && credits == '1));
   entry_apart      : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(drain && taken && !direct && issued[ADDR_BITS-1:0] == expected[ADDR_BITS-1:0]));
+
+  // Incoming is set only by a marker that is not ahead and then counts up
+  // to expected, so a flit never meets a difference of exactly 128
+  flit_edge_unreached : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(is_flit && !drop && lag == {1'b1, {(COUNT_BITS-1){1'b0}}}));
 
 endmodule

@@ -28,6 +28,7 @@ module irlc_sideband
 
   // receive frame
   input  logic                   relock,           // link not ACTIVE
+  input  logic                   link_clear,       // registered, link restart
   output logic                   rx_lock,          // a TRAIN set the frame
   output logic                   rx_shifted,       // the mirror's frame has moved
 
@@ -175,7 +176,26 @@ module irlc_sideband
     end
   end
 
-  assign symbol_live = rx_live[2];
+  // After a core reset or a link restart the mirror may still send
+  // symbols of the old session until it has restarted too, so nothing is
+  // decoded until the third end of an odd frame, 8N + 1 to 12N cycles
+  // later. The frame counter is not cleared by a restart. link_clear
+  // rises at the edge after the restart and quiet one edge later, so
+  // link_clear also stops the decode in the cycle between.
+  logic       quiet;
+  logic [1:0] quiet_frames;
+
+  always_ff @(posedge clk) begin
+    if (rst || link_clear) begin
+      quiet        <= 1'b1;
+      quiet_frames <= '0;
+    end else if (quiet && prepare_cycle == LAST_CYCLE && prepare_odd_frame) begin
+      quiet        <= quiet_frames != 2'd2;
+      quiet_frames <= quiet_frames + 1'b1;
+    end
+  end
+
+  assign symbol_live = rx_live[2] && !quiet && !link_clear;
 
   // ----------------------------------------------------------------------
   // Decode

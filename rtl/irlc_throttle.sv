@@ -216,6 +216,7 @@ module irlc_throttle
     .rd_ptr           (elastic_rd_ptr),
     .running          (elastic_running),
     .relock           (!active),
+    .link_clear       (link_clear),
     .rx_lock          (rx_lock),
     .rx_shifted       (rx_shifted),
     .rx_valid         (rx_valid),
