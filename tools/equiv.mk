@@ -28,7 +28,7 @@ EQUIV_LAYOUT_EDITS   := --remove-port scan_out --drop-cells $(EQUIV_PHYSICAL_CEL
 # Bad input: one AND gate of the data logic made an OR
 EQUIV_MUTATION := AND2x2_ASAP7_75t_R=OR2x2_ASAP7_75t_R
 
-# The RTL that the proofs compare with, the ECO level's patched copy there
+# The RTL that the proofs compare with
 EQUIV_RTL_FILES ?= $(RTL_FILES)
 
 EQUIV_RUN := python3 tools/equiv/check.py --top $(DESIGN_TOP) --rtl $(EQUIV_RTL_FILES) \
