@@ -9,5 +9,4 @@ include flow/views.mk
 include tests/tests.mk
 include scripts/checks.mk
 include tools/equiv.mk
-include flow/eco_logic.mk
 include flow/picture.mk

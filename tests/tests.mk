@@ -18,31 +18,27 @@ model:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# Both levels from a clean checkout to GDS, with their views. The whole
-# sign-off runs follow one after the other, each writing its figures to
-# runs/signoff.csv, while the project's checks of both levels run beside
-# them. Every step runs, and the target fails if any one failed.
-SIGNOFF_CHECKS := checks views-check scan-shift-final equiv-route eco-views-check eco-checks eco-scan-shift \
-                  eco-equiv eco-check-route eco-picture
+# The block from a clean checkout to GDS, with its views. The whole
+# sign-off run writes its figures to runs/signoff.csv while the project's
+# checks run beside it. Every step runs, and the target fails if any one
+# failed.
+SIGNOFF_CHECKS := checks views-check scan-shift-final equiv-final check-route layout-picture
 
-signoff: final views eco-final eco-synth eco-views
+signoff: final views
 	@mkdir -p build/signoff-logs
-	@{ signoff run $(SIGNOFF_CONFIG) --record > build/signoff-logs/irlc.log 2>&1; echo $$? > build/signoff-logs/irlc.status; \
-	   signoff run $(ECO_CONFIG) --record > build/signoff-logs/irlc_eco.log 2>&1; \
-	   echo $$? > build/signoff-logs/irlc_eco.status; } & \
+	@{ signoff run $(SIGNOFF_CONFIG) --record > build/signoff-logs/irlc.log 2>&1; \
+	   echo $$? > build/signoff-logs/irlc.status; } & \
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory THREADS=2 $$check > build/signoff-logs/$$check.log 2>&1 \
 	        || { echo "signoff: $$check failed, see build/signoff-logs/$$check.log"; status=1; }; \
 	done; \
 	wait; \
-	for name in irlc irlc_eco; do \
-	    tail -1 build/signoff-logs/$$name.log; \
-	    test "$$(cat build/signoff-logs/$$name.status)" = 0 || status=1; \
-	done; \
+	tail -1 build/signoff-logs/irlc.log; \
+	test "$$(cat build/signoff-logs/irlc.status)" = 0 || status=1; \
 	exit $$status
 
-# The release bars on the ECO level, which compare the figures with the
-# committed record of runs/signoff.csv
+# The release bars, which compare the figures with the committed record
+# of runs/signoff.csv
 release-check:
-	signoff run $(ECO_CONFIG) --release --out build/signoff-release
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff-release
