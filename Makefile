@@ -10,3 +10,4 @@ include tests/tests.mk
 include scripts/checks.mk
 include tools/equiv.mk
 include flow/picture.mk
+include formal/formal.mk

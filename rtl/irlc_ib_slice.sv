@@ -287,4 +287,7 @@ module irlc_ib_slice
   // to expected, so a flit never meets a difference of exactly 128
   flit_edge_unreached : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(is_flit && !drop && lag == {1'b1, {(COUNT_BITS-1){1'b0}}}));
 
+  // Incoming equals expected or lies 1 to 127 behind it, in SYNC and in DROP
+  incoming_not_ahead : assert property (@(posedge clk) disable iff (rst !== 1'b0) lag == '0 || lag > {1'b1, {(COUNT_BITS-1){1'b0}}});
+
 endmodule
