@@ -842,9 +842,9 @@ status register and the monitor's input register. A slice may
 therefore have an event only in a cycle in which its gate's enable is
 high. An assertion at each slice gate checks this in simulation.
 
-In synthesis of this design, 11,240 of the 12,972 core_clk flip-flops
-(86.6%) are behind regional gates, counted by the net at each
-flip-flop's clock pin.
+At least 85% of the core_clk flip-flops must stand behind regional
+gates, counted by the net at each flip-flop's clock pin. In route-12
+the share is (figure of route-12).
 
 10 Latency
 ==========
@@ -928,7 +928,7 @@ Inbound data changes 200 to 340 ps after rx_clk rises at the pins, so
 the capture registers stand in a column at the east edge on their own
 rx_clk spine, with an insertion delay below about 185 ps at SS, test
 mux included. tx_clk is core_clk inverted, and its branch is described
-below (DR-7, DR-11).
+below (DR-7, C-1).
 
 The lnk_tx outputs must change 208 to 320 ps after each tx_clk rise at
 the pins, the window less the uncertainty. Let S be the delay from the
@@ -978,9 +978,9 @@ Sum of setup and hold slack, no spread    56          78
 The budget leaves out the kit's early and late pin capacitances and the
 part of the common path's early-late difference that pessimism removal
 does not credit, and C - S shrinks from SS to FF because S carries
-wire delay that does not scale with the corner. On the built branch the
-sum at SS is about 3 ps, so the window is not met at SS and FF together
-(DR-11, and the run record on the transmit clock branch).
+wire delay that does not scale with the corner. The sum on the built
+branch is a figure of the layout, (figure of route-12) at SS in
+route-12.
 
 Every crossing between asynchronous clocks has a maximum delay of one
 core period and no hold check. The crossings are the elastic buffer
@@ -995,9 +995,8 @@ phase until pready. The functional SDC bounds them like the
 asynchronous inputs, with one core period from the port and no hold
 check, and gives them no input delay on apb_clk. A maximum delay counts
 the input delay, so with the 4.5 ns budget of the table a bound of one
-core period would be short by about 4.2 ns (run record APB held
-inputs, section 3). The testbench checks in every access that the
-inputs are held.
+core period would be short by about 4.2 ns. The testbench checks in
+every access that the inputs are held.
 
 15 Verification plan
 ====================
@@ -1022,6 +1021,16 @@ resets        each reset alone in mid-traffic, at minimum length, alone
               transfer, and an access in the first cycle after each
               reset
 policy        droop alarms driving closes and moves, and register access
+restart_odd   a reset of the mirror that moves its frame by an odd number
+              of cycles, and a moved frame without a reset (7.8)
+restart_wait  link restarts while both sides wait to open (7.8)
+commands      software commands dropped by a link restart (7.8)
+lanes         every channel moved over every lane both ways, and every
+              channel closed and reopened
+stale_train   resets of one side alone while the mirror's old symbols
+              are in flight, against the quiet time (4.2, 7.8)
+window_edge   markers and flits exactly 128 from the expected count, and
+              a repeated NAK (7.2, 7.3)
 ============  ===========================================================
 
 Each review finding and each counterexample of the protocol models has
