@@ -62,15 +62,12 @@ two frames later. Its hold buffers, credit counts and the close window
 follow section 5. Its capture queue stands in for the elastic buffer
 and starts two entries behind its writer.
 
-Two rules of the mirror go beyond the present text of the
-specification and follow the ECO (section 10). After its own reset or
-its own link restart the mirror decodes no sideband symbol until the
-third end of an odd frame of its transmit frame counter, which a
-restart does not clear. That is 12N cycles (96 at N = 8) after a reset
-and 8N + 1 to 12N cycles after a restart, because the far side may
-still send symbols of the old session until it has restarted too. A
-count exactly 128 from the expected one is ahead of it, so a marker or
-a flit at that distance enters DROP.
+After its own reset or its own link restart the mirror decodes no
+sideband symbol for the quiet time of section 4.2, until the third end
+of an odd frame of its transmit frame counter, which a restart does
+not clear. It reads a count exactly 128 from the expected one as ahead
+of it (section 7.2), so a marker or a flit at that distance enters
+DROP.
 
 The bench controls the mirror by task calls. It arms single or double
 bit errors on the next word of a chosen class on a chosen lane, in
@@ -100,7 +97,7 @@ The self-test tests/unit/irlc_mirror_pair_tb.sv runs two mirrors back
 to back. It resets one side and releases it an odd and then an even
 number of cycles after its last release, and moves that side's frame
 by one cycle without a reset. The other side must restart once each
-time. It passes.
+time.
 
 2.2 Fabric and scoreboards
 --------------------------
@@ -121,6 +118,33 @@ A scoreboard takes every delivered flit in order, exactly once and
 intact. After a reset or a link restart, the flits presented before the
 channel opens again may be lost, and only those. At the end of every
 run the sources stop and every remaining flit must arrive.
+
+2.3 Unit testbenches
+--------------------
+
+Unit testbenches under tests/unit check single units of the RTL, and
+the mirror, more densely than the top-level testbench reaches them.
+Each is built by its script with Verilator and prints PASS or FAIL. They
+run by hand, outside CI and sign-off. The table lists them.
+
+=========================  ==========================  ==============================================
+Testbench                  Script                      Content
+=========================  ==========================  ==============================================
+irlc_rx_decode_tb          ``run.sh rx_decode``        the receive lane's decode of the idle word and
+                                                       of every marker with every single and double
+                                                       error, and of flits with single errors (DR-1)
+irlc_datapath_tb           ``run.sh datapath N``       outbound and inbound slices and lanes in a
+                                                       loopback, at the N given
+irlc_apb_regs_tb           ``run_control.sh            register file and bus crossing, with a slower
+                           registers``                 core clock on request
+irlc_monitor_tb            ``run_control.sh monitor    droop filters and occupancy windows with gated
+                           N``                         regions, window ends forced and missed,
+                                                       restarts and resets while gated (L-1)
+throttle_pair_tb           ``run_throttle_pair.sh N``  two throttles and sidebands back to back
+                                                       through a delay line, with behavioural slices
+                                                       and lanes: changes, policy, resets and restarts
+irlc_mirror_pair_tb        by hand                     two mirrors back to back (section 2.1)
+=========================  ==========================  ==============================================
 
 3 Checks
 ========
@@ -191,41 +215,23 @@ held_glitch   the address inverted for 1 ns between two   held bus inputs
 held_psel     PSEL dropped in the second wait cycle       held bus inputs, PSEL
 ============  ==========================================  ==========================
 
-The checks added for the mutants of section 9 (the first word read
-after rst_n, the lowest occupancy on each channel, the delay from the
-alarm to the close, and the three-ones set with its counter deltas)
-were seen to fail on those mutants, as section 9 gives. Those added for
-the mutants of the ECO level (the NAK_SENT delta after DROP at every
-cycle of a slot, the NAK after a marker ahead and the NAKs after a
-repeated NAK) failed on those mutants, as section 10.6 gives.
-
-The first run of the resets test on the RTL also failed on the
-register bus, before the interface document stated the refusal window,
-and the commands run failed on the RTL before a fix of the throttle
-(section 9), so those checks fired on the design itself. The check of the sideband in reset fired
-on the RTL while the bench still expected zero.
+The checks added for mutants (the first word read after rst_n, the
+lowest occupancy on each channel, the delay from the alarm to the
+close, the three-ones set with its counter deltas, the NAK_SENT delta
+after DROP at every cycle of a slot, the NAK after a marker ahead and
+the NAKs after a repeated NAK) were each seen to fail on their mutant
+(sections 9 and 10.6).
 
 The check of the held bus inputs covers what the sign-off crossing
 check leaves to the bench. The core loads apb_paddr, apb_pwdata and
 apb_pwrite from the ports once the synchronized request arrives, and
 that crossing is correct only while the master holds the inputs.
-Sign-off lists it under the scheme other and takes it on its reason
-(specification section 14), so this check is what stands behind it.
-The check samples at the falling edge of apb_clk and also records the
-time of every change, so a change that is undone between two samples
-fails too (probe held_glitch). Every run prints how many accesses it
-checked. The table gives the counts from Verilator builds of commit
-c21db44, where all nine runs pass.
-
-============  ========  ============  ========
-Run           Accesses  Run           Accesses
-============  ========  ============  ========
-workload      37        policy        275
-changes       83        restart_odd   70
-errors        92        commands      24
-credits       6         lanes         198
-resets        76
-============  ========  ============  ========
+Sign-off's crossing check takes the crossing as qualified by the
+synchronized request (specification section 14) and leaves the
+stability of the data to this check. The check samples at the falling
+edge of apb_clk and also records the time of every change, so a change
+that is undone between two samples fails too (probe held_glitch).
+Every run prints how many accesses it checked.
 
 4 Runs
 ======
@@ -355,36 +361,29 @@ window_edge   Channel 3, policy off (section 10.3). The mirror's hold buffer of
               (section 10.3).
 ============  ===================================================================
 
-Each run takes under two and a half seconds of simulation on this
-machine (policy 2.1 s, errors and lanes 1.7 s, the others under 1.1 s
-in Verilator builds of commit dd25fda). The bench run of sign-off on
-commit dd25fda built and ran all nine runs in the time given in
-section 9. In the bench runs of sign-off on commit fa872ea the eleven
-runs took 6.7 s together, stale_train 1.2 s and window_edge 0.5 s, and
-in the ECO level's run on commit 97f3350 5.7 s (section 10.6). In the
-bench run of sign-off on commit 56fea7a with the ECO the twelve runs
-took 8.2 s together, restart_wait 2.1 s, with a second sign-off run on
-the machine at the same time.
+The twelve runs took (figure of the bench run on revision 2) of
+simulation together in the bench run of sign-off.
 
 5 Figures
 =========
 
-The workload run with ``+seed=1`` gave the figures below, in the run of
-sign-off (``--only lock,design,bench,coverage,mutants``) on commit
-dd25fda. The run on commit 81a2cc9 gave the same figures.
+The workload run with ``+seed=1`` gives the figures below in the run of
+sign-off (``--only lock,design,bench,coverage,mutants``), and the
+whole run of route-12 reads them as its goals.
 
-==============================  ============  ============
-Figure                          Value         Limit
-==============================  ============  ============
-outbound_gbps                   1,505.9       at least 1,500
-inbound_gbps                    1,505.9       at least 1,500
-outbound_latency_cycles         4             at most 6
-inbound_latency_cycles          8             8 or 9
-==============================  ============  ============
+==============================  ==========================================  ==============
+Figure                          Value                                       Limit
+==============================  ==========================================  ==============
+outbound_gbps                   (figure of the bench run on revision 2)     at least 1,500
+inbound_gbps                    (figure of the bench run on revision 2)     at least 1,500
+outbound_latency_cycles         (figure of the bench run on revision 2)     at most 6
+inbound_latency_cycles          (figure of the bench run on revision 2)     8 or 9
+==============================  ==========================================  ==============
 
-The run changes gave a longest change of 68 cycles. This figure is the
-time from the mirror's receipt of the first request to its last GRANT,
-plus 30 cycles for the two link crossings, and is an estimate.
+The run changes gives the longest change, (figure of the bench run on
+revision 2), against the limit of 400 cycles. This figure is the time
+from the mirror's receipt of the first request to its last GRANT, plus
+30 cycles for the two link crossings, and is an estimate.
 
 6 Readings of the specification
 ===============================
@@ -399,17 +398,16 @@ take the reading below.
   ``fab_in_open``. The mirror's receive path is about ten cycles
   shorter than the design's, so the mirror becomes ACTIVE and opens
   about ten cycles earlier, and a flit sent at once would reach an
-  inbound channel of the design that has not opened yet. In one early
-  run, with the fabric started on the level of ``fab_in_open`` instead
-  of its rise, the design took the second flit after a restart as the
-  first and the first was lost without a NAK.
+  inbound channel of the design that has not opened yet.
 - Every start of sending, the first opening included, begins with a
   marker.
 - A TRAIN at the other byte phase (section 7.8) is a symbol with a zero
   syndrome, opcode 6 and bits 2 to 0 equal to 5. The block must restart
   within two frames of a move of the mirror's frame.
 - A flit in the cycle in which ``fab_out_ready`` first reads low is taken
-  by the fabric model, because the block still held its credit.
+  by the fabric model, because the block still held its credit. One
+  flit per channel can arrive so after rst_n is asserted, and it is not
+  counted as a failure.
 - The core domain leaves reset four core_clk cycles after rst_n rises
   (two synchronizer edges and two pipeline stages). An access phase
   that begins up to three apb_clk cycles after that, or within three
@@ -427,13 +425,11 @@ take the reading below.
 - A close that an alarm starts, with the maps still and the policy
   idle, lowers ``fab_in_open`` a fixed number of cycles after the alarm
   input rises. The bench does not fix that number, but requires the
-  same one for every such close in a run. The RTL gives 18 cycles.
+  same one for every such close in a run.
 - The policy wait is judged from the mirror's side, where the gap
   between its last GRANT of one change and the first request of the
   next adds a link crossing each way. The bench takes each crossing as
-  at least four cycles and requires 4N + 16 = 48 cycles. The shortest
-  gap in the policy run of the sign-off run of section 9 was 57 cycles,
-  and the block restarted 14 cycles after the mirror's frame moved.
+  at least four cycles and requires 4N + 16 = 48 cycles.
 
 7 Weaknesses found
 ==================
@@ -459,17 +455,14 @@ until the specification settles them.
   reply. The design replies no sooner than ten cycles after it. A
   design that trains on an old TRAIN and sends TRAIN with ready three
   to nine cycles after the first new symbol arrived passes the first
-  check, and fails only if it also became ACTIVE and so restarts. In a
-  build of the bench of commit e9920e5 with a print of every gap added,
-  12 of the 89 resets of the block gave such gaps of 3 to 5 cycles on
-  the frozen RTL.
+  check, and fails only if it also became ACTIVE and so restarts.
 - With the mirror's own short receive path the mirror restarts before
   the block's receive path runs after a reset at the minimum length,
   so no old symbol reaches the block's decoder. The block's part of
   stale_train therefore lengthens the mirror's receive path by ten
   cycles, which makes the mirror's reply 12 to 13 cycles against the
-  design's 10 to 11 in the same build. Without it, the frozen RTL
-  passes that part.
+  design's 10 to 11. Without it, a block without the quiet time would
+  pass that part.
 - Section 6.2 says that a single error is uncorrectable in a flit with
   fewer than four ones in bits 127 to 16. By the rule table a flit with
   three ones and an error in a check bit is corrected. The bench follows
@@ -495,11 +488,9 @@ The bench does not check the items below.
   only the bits that the flit pattern sets.
 - A random start state inside the run itself. The bench cannot reach
   inside the design, so each run starts from the simulator's initial
-  values. On commit dd25fda the nine runs were run by hand with
-  ``+seed`` and ``+verilator+seed`` both 1 to 4, from zeros, from
-  ``+verilator+rand+reset+2`` and from all ones. All 108 pass but the
-  nine from random values with seed 4, which stop at time zero on an
-  assertion of an outbound slice (section 11.7).
+  values, and sign-off runs it from all ones. Runs from random values
+  (``+verilator+rand+reset+2``) were not made on revision 2 (section
+  11.7).
 - The 400-cycle limit of the design's own changes is judged on the
   estimate of section 5, not on the design's internal times.
 - The policy wait has a lower bound only. An upper bound would need the
@@ -510,11 +501,11 @@ The bench does not check the items below.
 - A flit whose incoming count is ahead of the expected count, at a
   distance of exactly 128 or less. The incoming count is set only by a
   marker that is not ahead and then rises only while it is behind the
-  expected count, up to it, so no flit can be ahead (section 10.6).
-  This rests on that reasoning. No proof and no check at the ports
-  covers it, because the counts are inside the design, and the ECO's
-  assertion on the inbound slice checks only the distance of exactly
-  128, in every bench run.
+  expected count, up to it, so no flit can be ahead (section 10.6). No
+  check at the ports covers it, because the counts are inside the
+  design. The assertions of the inbound slice check it in every bench
+  run, and the invariant is the subject of the proof in formal/
+  (formal/README.rst).
 - DROP that ends in each cycle of a slot. The errors run moves the
   start of DROP over every cycle of the frame, but its end follows the
   NAK round trip and so keeps about one phase on each channel.
@@ -535,72 +526,43 @@ The bench does not check the items below.
 9 Results on the RTL
 ====================
 
-The sign-off run (``--only lock,design,bench,coverage,mutants``) on
-commit dd25fda passed all nine runs, coverage and both mutant bars, in
-the times of the table below with one core (``-j 1``). Coverage
-reached 98.9% of lines (1,216 of 1,230) and 97.1% of branches (441 of
-454). The table gives the mutant results of that run and of the same
-run on commit 6d75dca, before the bench's new checks.
+The run of sign-off ``--only lock,design,bench,coverage,mutants`` on
+revision 2 gives the figures below. Coverage needs every bench run to
+pass, and the mutants are drawn only when every run passes with no
+mutant on.
 
-=========  ====================  ====================  ========  ==================
-Draw       Caught, 6d75dca       Caught, dd25fda       Bar       Survivors, dd25fda
-=========  ====================  ====================  ========  ==================
-all        28 of 30              30 of 30              26 of 30  none
-control    19 of 20              20 of 20              14 of 20  none
-=========  ====================  ====================  ========  ==================
+===============================  ==========================================  ==================
+Figure                           Revision 2                                  Bar
+===============================  ==========================================  ==================
+bench runs passed                (figure of the bench run on revision 2)     all 12
+line coverage                    (figure of the bench run on revision 2)
+branch coverage                  (figure of the bench run on revision 2)
+mutants caught, full draw        (figure of the bench run on revision 2)     26 of 30
+mutants caught, control draw     (figure of the bench run on revision 2)     14 of 20
+survivors                        (figure of the bench run on revision 2)
+===============================  ==========================================  ==================
 
-=========  ==========
-Group      Time
-=========  ==========
-bench      308 s
-coverage   319 s
-mutants    1,050 s
-=========  ==========
+A surviving mutant gets a better test. The table gives the checks that
+were added for survivors of earlier draws, the run that holds each,
+and the mutant on which it was seen to fail. Section 10.6 gives those
+of the link protocol's rules.
 
-The draw of commit 6d75dca differs from that of commit 81a2cc9, whose
-survivors were 11, 23, 98 and 109, since the RTL changed in between.
-Three mutants survived it. 11 inverts bit 1 of the elastic read
-pointer while the buffer waits to start, 23 inverts bit 0 of the scan
-index in the comparator for channel 4 of the occupancy scan, so that
-channel 4 is never the minimum, and 99 inverts the register that
-holds the validity of the minimum. The mutant of the count of ones
-(109 before) was not drawn. Each got a test of its own.
-
-- The first word read after rst_n (runs, resets). Under mutant 11 the
-  read pointer toggles between 0 and 2 until the buffer starts, and
-  when it stands at 2 the first word read is not taken as valid, so an
-  error on it is not counted. That happens at two of the four phases,
-  and the run failed at 462 and 598 ps with the error at the fifth
-  edge counted 0 times. The bench's own phase with ``+seed=1``, 477 ps,
-  lies in the same half of the period, but no earlier run put an error
-  on that word.
-- The lowest occupancy on each channel (runs, policy). Mutant 23 closed
-  channel 3 where channel 4 had the lowest occupancy, and channel 4 was
-  never closed.
-- The delay from the alarm to the close (runs, policy). Mutant 99 makes
-  the minimum's validity alternate between cycles, so the close starts
-  one cycle late in every other cycle. The run failed with delays of 18
-  and 19 cycles.
-- Flits with three ones above bit 15 (runs, errors), for the former
-  mutant 109. It was not drawn, so it was made by hand in a copy of
-  the receive lane with data bit 67 left out of the count. The errors
-  run failed with LANE_CORRECTED and LANE_UNCORR off the injected
-  counts on lanes 0 to 7, and the three-ones set never completed.
-
-Mutants 11, 23 and 99 were run with the sign-off's own mutated netlist
-and a build of the new bench, each failing in the run named above, and
-the sign-off run of commit dd25fda caught all three again.
-
-The commands run failed on the RTL before the throttle dropped a
-pending command at a link restart. With ``+seed=1`` the close of
-channel 2 that waited behind a running close of channel 3 survived
-the restart at core cycle 938, the channels reopened at 986, and
-channel 2 closed again at 1,027 with CMD reading DONE and CHANGES at 1,
-against section 7.8 of the specification. It passes since then.
-
-``fab_out_ready`` falls one cycle before ``fab_out_valid`` stops when
-rst_n is asserted, so one flit per channel is delivered in a cycle in
-which ready reads low (section 6). This is not counted as a failure.
+=================================  ========  ===================================================
+Check                              Run       Mutant on which it failed
+=================================  ========  ===================================================
+an error on the first word read    resets    bit 1 of the elastic read pointer inverted while
+after rst_n, at four rx_clk                  the buffer waits to start, so that the first word
+phases                                       is not taken as valid at two of the four phases
+every channel in turn has the      policy    bit 0 of the scan index inverted in the comparator
+lowest occupancy                             for channel 4 of the occupancy scan, so that
+                                             channel 4 is never the minimum
+the same delay from the alarm to   policy    the register that holds the validity of the
+every close                                  minimum inverted, so that a close starts one cycle
+                                             late in every other cycle
+flits with three ones above bit    errors    data bit 67 left out of the receive lane's count
+15, each of bits 127 to 16 set               of ones, made by hand
+on every lane
+=================================  ========  ===================================================
 
 10 Cases from the protocol models
 =================================
@@ -613,13 +575,13 @@ switches and comments. The table gives the bench case for each. The
 models' counterexamples are listed in the models' README. Two of them,
 stale_train (training completed on symbols sent before the mirror saw
 the reset) and window_edge (a count exactly half the count range from
-the expected one taken as behind), rest on fixes that the frozen RTL
-does not have. Each has a bench run of its own name at full size
-(N = 8, 128 hold-buffer entries, counts modulo 256), described in
-sections 10.2 and 10.3. Both fail on the frozen RTL and pass with the
-ECO's two changes: a side decodes no sideband symbol for four frames
-after its core reset, and a count exactly 128 ahead of the expected
-one is ahead.
+the expected one taken as behind), are answered by the quiet time of
+the sideband (specification sections 4.2 and 7.8) and by the reading
+of a difference of 128 as ahead (sections 7.2 and 7.3). Each has a
+bench run of its own name at full size (N = 8, 128 hold-buffer
+entries, counts modulo 256), described in sections 10.2 and 10.3, and
+restart_wait (section 10.5) covers the quiet time after a link
+restart.
 
 ================================  ===========================================
 Decision in the models            Bench case
@@ -690,11 +652,11 @@ closes and reopens the channel from the mirror. The check that names
 the condition is that the reopen's marker lies exactly 128 ahead of the
 last ACK or NAK count that the mirror received for the channel, which
 is the block's expected count. The run then requires the 128 flits
-within 2,000 cycles of the reopen, each once and in order. In a copy
-of the bench with a single error on the first flit in place of the
-double one, run on the RTL with the ECO, the block corrected the flit
-and acknowledged all 128, and the run failed on the full hold buffer
-and on the marker's distance (0, where 128 was expected).
+within 2,000 cycles of the reopen, each once and in order. A copy of
+the bench with a single error on the first flit in place of the double
+one failed on the full hold buffer and on the marker's distance (0,
+where 128 was expected), since the block then corrects the flit and
+acknowledges all 128.
 
 Two further parts of the run cover the other markers of section 7.3
 on the same channel. In the first, the same sequence with 40 flits
@@ -720,70 +682,36 @@ of the distance. At least one such marker must be seen, every NAK of
 slot 3 until the 60 flits are delivered and acknowledged and for 47
 cycles after must carry the count of the flit in error, and the 60
 flits must follow within 2,000 cycles. A NAK with another count would
-mean that the block entered DROP on the marker behind. In the bench
-run of the ECO level's sign-off on commit 97f3350, the first part gave
-the NAK 14 cycles after the dropped NAKs ended, and the second part
-one marker behind by at least 7 and two NAKs of slot 3, both with the
-hit flit's count.
+mean that the block entered DROP on the marker behind.
 
-10.4 Outcome
-------------
+10.4 Bad inputs of the protocol runs
+------------------------------------
 
-Each case was run in the bench run of sign-off (``--only
-design,bench``) on the frozen RTL, and on a copy of the RTL with the
-ECO's two changes applied through a copy of the design description.
-The mirror first had neither of the rules of section 2.1 (commit
-e9920e5), then both (commit fa872ea). The table gives the outcome. A
-failure is given with the check that failed first and its core cycle.
+Each run that covers a rule of the link protocol was seen to fail, in
+bench runs of sign-off, on an RTL or a mirror without that rule. The
+table gives the bad inputs and the check that failed first.
 
-==============  ==========  ==========  ===============================================
-Run             Mirror      RTL         Outcome
-==============  ==========  ==========  ===============================================
-stale_train     e9920e5     frozen      fail at cycle 259: the block restarted in its
-                                        training after a reset alone. 9 of 89 resets
-                                        of the block failed (2 with TRAIN with ready
-                                        before any new symbol of the mirror had
-                                        arrived, 7 with a restart). The mirror's own
-                                        training failed after 14 of 89 of its resets
-stale_train     e9920e5     with ECO    fail at cycle 16,901 in the mirror's part, as
-                                        above. The block's part passed, its TRAIN with
-                                        ready at least 58 cycles after the mirror's
-                                        first new symbol
-stale_train     fa872ea     frozen      fail at cycle 303, the same 9 of 89 resets of
-                                        the block. The mirror's part passed
-stale_train     fa872ea     with ECO    pass
-window_edge     e9920e5     frozen      fail at cycle 3,073: marker 168 after the last
-                                        answer 40, exactly 128 ahead, and 128 of 128
-                                        flits of channel 3 undelivered 2,000 cycles
-                                        after the reopen
-window_edge     e9920e5     with ECO    pass, the 128 flits delivered 152 cycles after
-                                        the reopen
-window_edge     fa872ea     frozen      fail at cycle 3,073, as above
-window_edge     fa872ea     with ECO    pass, as above
-==============  ==========  ==========  ===============================================
-
-The other nine runs passed in all four sign-off runs. In the window_edge
-runs 13 NAKs of slot 3 were dropped, never more than one symbol in a
-row. With the mirror of commit fa872ea, on either RTL, the mirror's
-part of stale_train gave the mirror's first TRAIN with ready at least
-53 cycles after the block's first new symbol, and the block restarted
-after each of the 89 resets of the mirror (after 87 with the mirror
-of commit e9920e5).
-
-Mutants of the ECO's logic were made by hand in copies of the patched
-RTL and run through all eleven runs with the bench of commit fa872ea.
-The table gives what caught each.
-
-===============================================  ===================================
-Mutant                                           Caught by
-===============================================  ===================================
-quiet flag after the core reset stuck low        stale_train (cycle 303)
-exact-128 reading reverted for markers and       window_edge (cycle 3,073)
-flits
-exact-128 reading reverted for markers only      window_edge (cycle 3,073)
-exact-128 reading reverted for flits only        none, the distance cannot arise
-                                                 (section 8)
-===============================================  ===================================
+==========================================  ============  ==============================================
+Bad input                                   Run           Check that failed
+==========================================  ============  ==============================================
+block without the quiet time after a core   stale_train   the block restarted in its training after a
+reset                                                     reset alone
+block that reads a difference of 128 as     window_edge   marker exactly 128 ahead of the last answer,
+behind                                                    and the 128 flits of channel 3 undelivered
+                                                          2,000 cycles after the reopen
+block without the quiet time after a link   restart_wait  two restarts of the block for one drop run
+restart                                                   inside both waits
+mirror without the quiet time after a link  restart_wait  two restarts of the mirror for one drop run
+restart                                                   into it
+block and mirror without the quiet time     restart_wait  channels not open 300 cycles after the drops,
+after a link restart                                      the two sides restarting each other
+quiet flag after the core reset stuck low   stale_train   as the first row
+(made by hand)
+reading of 128 reverted for markers and     window_edge   as the second row
+flits, or for markers alone (by hand)
+reading of 128 reverted for flits alone     none          the distance cannot arise (section 10.6)
+(by hand)
+==========================================  ============  ==============================================
 
 10.5 Restart in the wait to open
 --------------------------------
@@ -792,10 +720,10 @@ A side that restarts its link while both sides are ACTIVE and neither
 has opened its channels still receives the other side's TRAINs with
 ready of the old session. Without a quiet time it becomes ACTIVE again
 on them, but it has already sent one TRAIN without ready, which
-restarts the other side in turn, and no channel opens. The ECO
-therefore also starts the quiet time at a link restart and ends it at
-the third end of an odd transmit frame, 8N + 1 to 12N cycles later
-(12N after a core reset). The mirror follows the same rule (section
+restarts the other side in turn, and no channel opens. The quiet time
+therefore also follows a link restart and ends at the third end of an
+odd transmit frame, 8N + 1 to 12N cycles after link_clear falls
+(specification section 4.2). The mirror follows the same rule (section
 2.1).
 
 The run restart_wait makes this case at full size. Each trial resets
@@ -824,50 +752,6 @@ drops into the block, and one restart of the mirror and at most one of
 the block for drops into the mirror. At least 2N trials of each
 direction must fall inside both waits.
 
-The run was made in the bench run of sign-off (``--only
-lock,design,bench``) on commit 56fea7a, on the frozen RTL and on the
-copy with the ECO. To see that the run finds the livelock, it was also
-made with a copy of that mirror without the quiet time after its own
-restart. The table gives the outcome.
-
-==============  ===============  ==========  =============================================
-Run             Mirror           RTL         Outcome
-==============  ===============  ==========  =============================================
-restart_wait    56fea7a          frozen      fail at cycle 9,684: drops into the block
-                                             gave 2 restarts of the block and 1 of the
-                                             mirror in all 26 trials inside both waits
-                                             and in 9 of the 54 outside. All 44 trials
-                                             inside and 20 outside with drops into the
-                                             mirror passed
-restart_wait    56fea7a          with ECO    pass. Inside both waits were 44 trials with
-                                             drops into the block and 48 with drops into
-                                             the mirror (36 and 16 outside), and both
-                                             sides were open at most 157 cycles after
-                                             the last drop
-restart_wait    no quiet time    frozen      fail at cycle 9,630: channels not open 300
-                after restart                cycles after the drops, with 18 or 19
-                                             restarts of the mirror in that time, in 17
-                                             trials with drops into the block and 23
-                                             with drops into the mirror
-restart_wait    no quiet time    with ECO    fail at cycle 18,831: drops into the mirror
-                after restart                gave 2 restarts of the mirror and 1 of the
-                                             block in 38 trials inside both waits and 2
-                                             outside. Drops into the block passed
-==============  ===============  ==========  =============================================
-
-On the frozen RTL the block therefore restarts twice when the mirror
-keeps the quiet time, and the link never opens when neither side keeps
-it. With the mirror of commit 56fea7a, drops into the mirror do not
-separate the two RTL levels, because the block then restarts on a
-symbol of the mirror's new session. The other eleven runs kept their
-outcome in both sign-off runs: stale_train and window_edge fail on the
-frozen RTL and every other run passes, and all pass with the ECO. The
-longer quiet time of the mirror after its reset moves every trial of
-stale_train, so on the frozen RTL it now fails at cycle 403 with 17 of
-the 89 resets of the block restarting in training (9 of 89 at cycle
-303 with the mirror of commit fa872ea), and window_edge fails at cycle
-3,105 rather than 3,073.
-
 The run has the weaknesses below.
 
 - The block's activation is not seen at its ports. For drops into the
@@ -877,8 +761,7 @@ The run has the weaknesses below.
   from 0 on.
 - The block's restart is read on the sideband a few cycles after it
   happens, so a restart just before an opening can count as outside
-  both waits and meet only the looser rule. On the frozen RTL 9 such
-  trials failed that rule as well.
+  both waits and meet only the looser rule.
 - A symbol takes two cycles, so two consecutive offsets drop the same
   symbols and repeat a trial. At each skew the restart falls on every
   second cycle, and the two skews place it at both parities against
@@ -888,57 +771,49 @@ The run has the weaknesses below.
 - Only the seed's mirror phase (480 ps) and the minimum reset length
   were run.
 
-10.6 Mutants of the ECO level
------------------------------
+10.6 Mutants of the protocol rules
+----------------------------------
 
-The mutants check of the ECO level's sign-off draws from the patched
-RTL. Its run on commit 88d4d43 (``--only
-lock,design,bench,coverage,mutants``) caught all 30 mutants of the
-full draw, two more having been proved equivalent and replaced, and 17
-of the 20 of the control draw, so both bars were met. The table lists
-the three survivors.
+The mutants check of sign-off draws from rtl/. The table lists three
+mutants of the inbound slice and the throttle that survived a draw
+from the RTL with the quiet time and the reading of 128 as ahead, and
+what answers each. The result of the draw on revision 2 is given in
+section 9.
 
-======  ================================================  =========================
-Mutant  Change                                            Test added
-======  ================================================  =========================
-91      ``ahead`` of inbound slice 0 stuck at 0, so that  none, no reachable state
-        a flit ahead of the expected count would not      sets it
-        enter DROP
+======  ================================================  ===========================
+Mutant  Change                                            Answer
+======  ================================================  ===========================
+91      ``ahead`` of inbound slice 0 stuck at 0, so that  no reachable state sets
+        a flit ahead of the expected count would not      it, and the proof in
+        enter DROP                                        formal/ (formal/README.rst)
 103     bit 7 of the marker's distance inverted in the    window_edge, a marker 40
-        ECO's marker rule of inbound slice 3, so that     ahead and a repeated NAK
-        markers 1 to 127 ahead are taken and markers
-        129 to 255 behind enter DROP
+        marker rule of inbound slice 3, so that markers   ahead and a repeated NAK
+        1 to 127 ahead are taken and markers 129 to 255
+        behind enter DROP
 108     the test of the composition cycle inverted in     errors, DROP from every
         the count of NAK_SENT, so that a NAK is counted   cycle of the frame
         in the second cycle of its slot
-======  ================================================  =========================
+======  ================================================  ===========================
 
 Mutant 108 changes only NAK_SENT at the ports. The throttle holds a
 slot's state for two cycles and composes the symbol in the first. The
 mutant counts in the second, so NAK_SENT still rises once for each NAK
-sent unless DROP begins or ends between the two cycles. The errors run
-compared NAK_SENT with the NAK symbols that the mirror saw, but only a
-DROP edge in that cycle shows the difference, and sign-off's build of
-the mutant reached none. The run now puts a double error on a flit of
-every lane once at each of the 16 cycles of the mirror's frame, with
-every channel at full rate, so that DROP begins at every cycle of
-every slot. In a copy of the patched RTL with the mutant made by hand,
-the errors run failed at core cycle 11,758 with NAK_SENT 185 above its
-base against 176 NAK symbols seen. The same copy with the bench of
-commit 88d4d43 read 49 against 48, one DROP edge in that cycle, while
-sign-off's build of the mutant passed that run.
+sent unless DROP begins or ends between the two cycles. Only a DROP
+edge in that cycle shows the difference, so the errors run puts a
+double error on a flit of every lane once at each of the 16 cycles of
+the mirror's frame, with every channel at full rate, and DROP begins at
+every cycle of every slot. With the mutant made by hand, the errors run
+failed with NAK_SENT above the count of NAK symbols that the mirror saw.
 
 Mutant 103 takes a marker ahead and refuses one behind. A refused
 marker behind costs a NAK round trip, and a marker ahead that a flit
-follows still ends in DROP, because the flit is then ahead, so the
-runs that check delivery passed. The two parts of window_edge added in
-section 10.3 reach both cases on channel 3, the marker ahead with no
-flit after it. In a copy of the patched RTL with the mutant made by
-hand in every inbound slice, window_edge failed at core cycle 1,760
-with no NAK within 47 cycles after the marker 40 ahead, and the 40
-flits stayed undelivered. In the part with the repeated NAK the block
-then sent NAKs with the counts 15, 30, 45 and 60, where only the hit
-flit's count 0 was allowed.
+follows still ends in DROP, because the flit is then ahead, so runs
+that check only delivery pass. The two further parts of window_edge
+(section 10.3) reach both cases on channel 3, the marker ahead with no
+flit after it. With the mutant made by hand in every inbound slice,
+window_edge failed with no NAK within 47 cycles after the marker 40
+ahead, and in the part with the repeated NAK the block sent NAKs with
+counts other than that of the hit flit.
 
 Mutant 91 cannot change an output. The incoming count of an inbound
 slice is set only by a marker that the marker rule takes, whose
@@ -950,34 +825,14 @@ them. The distance therefore stays at 0 or 129 to 255 in every state
 reached from reset, in SYNC and in DROP, and ``ahead``, which needs a
 flit in SYNC at a distance of 1 to 128, is never set. The rules of
 sections 7.2 and 7.3 of the specification give the same, so the row of
-section 7.3 for a flit ahead in SYNC is never used. The frozen RTL
-reads 128 as behind, and the argument holds there with 128 to 255.
-Sign-off's proof that the mutant changes no output ended undecided
-within its time limit in both runs, so the mutant stays a survivor.
-
-The mutants check of sign-off on commit 97f3350 drew the same
-mutants. The table gives both results.
-
-=========  ====================  ====================  ========  ==================
-Draw       Caught, 88d4d43       Caught, 97f3350       Bar       Survivors, 97f3350
-=========  ====================  ====================  ========  ==================
-all        30 of 30              30 of 30              26 of 30  none
-control    17 of 20              19 of 20              14 of 20  91
-=========  ====================  ====================  ========  ==================
-
-Coverage stayed at 98.9% of lines (1,223 of 1,237) and 97.2% of
-branches (444 of 457). With four cores (``-j 4``) the groups took 90 s
-(bench), 97 s (coverage) and 304 s (mutants). The eleven runs took
-5.7 s of simulation together (errors 0.68 s, window_edge 0.14 s),
-against 7.2 s in the run on commit 88d4d43.
-
-The bench run of the frozen level's sign-off on commit 97f3350
-(``--only lock,design,bench``) gave the outcomes of section 10.4. The
-nine other runs passed, stale_train failed first at cycle 303, and
-window_edge first at cycle 3,073 with the 128 flits undelivered.
-Channel 3 then stays stalled, so the part with 40 flits fails as well.
-The part with the repeated NAK, which follows a reset of the mirror,
-passes there.
+section 7.3 for a flit ahead in SYNC is never used. Two assertions of
+the inbound slice check this in every bench run: incoming_not_ahead
+(the distance is 0 or 129 to 255, in SYNC and in DROP) and
+flit_edge_unreached (no flit in SYNC at a distance of exactly 128). The
+invariant over every state reached from reset is the subject of the
+proof in formal/ (formal/README.rst). A mutant that sign-off's own
+proof shows within its time limit to change no output is replaced in
+the draw, and one whose proof stays undecided counts as a survivor.
 
 11 Project checks of the layout and the RTL
 ===========================================
@@ -1145,80 +1000,59 @@ assertions are on from time zero, and a failed one fails the run.
 Every assertion of the RTL is disabled while its reset is high or
 unknown (``disable iff (rst !== 1'b0)``). The reset of the slices and
 transmit lanes is a register that is unknown until the first core_clk
-edge of a four-state start, and under the plain ``disable iff (rst)``
-56 assertions (seven in each channel) failed at that edge, in the
-outbound and inbound slices and the transmit lanes. Synthesis ignores
-assertions, and the netlist of the qualified RTL is the same, byte for
-byte, as that of the RTL before (section 11.4).
+edge of a four-state start, and under a plain ``disable iff (rst)`` the
+assertions of the outbound and inbound slices and the transmit lanes
+fail at that edge. Synthesis ignores assertions.
 
 11.4 Results
 ------------
 
-The checks of commit c8efa76 were run with ``make checks THREADS=2`` on
-the routed database of the route stage of flow commit ecc477a, with
-the route stage's SPEF (0 router markers), and on the final DEF and
-netlist written from it. The run took 32 seconds and failed on
-check-clocks alone. The reset simulation ran on the RTL of commit
-c8efa76. The table gives the figures.
+``make checks THREADS=2`` runs the four checks on the routed database
+of route-12's ECO stage with its SPEF, and on the final DEF and netlist
+written from it, and the reset simulation on rtl/. The table gives the
+figures of route-12.
 
-=================================  ==================  ==================  ==============
-Figure                             SS                  FF                  Limit
-=================================  ==================  ==================  ==============
-core_clk insertion, mean           361.8 ps            242.4 ps
-core_clk insertion, latest pin     409.6 ps            274.3 ps            380 ps at SS
-core_clk skew, all pins            64.3 ps             48.4 ps             60 ps
-core_clk skew, worst region        48.2 ps (inbound    33.4 ps (inbound    60 ps
-                                   slice 5)            slice 7)
-rx_clk insertion at capture        208.9 ps            133.5 ps            185 ps at SS
-rx_clk skew at capture             18.0 ps             13.2 ps             60 ps
-lnk_tx register spread             8.2 ps              10.2 ps             none
-least enable slack                 240.9 ps            433.1 ps            0 ps
-lnk_tx change after tx_clk rise    175.1 to 342.3 ps   274.3 to 364.5 ps   200 to 340 ps
-regional gates                     32                                      at least 16
-gated share                        10,680 of 12,920                        at least 85%
-                                   (82.7%)
-SLVT share                         1,583 of 100,066                        at most 32%
-                                   cells (1.6%)
-utilization                        65.6% of 34,529                         at most 70%
-                                   um2
-unknown bits after reset           0 in each of 3                          0
-                                   seeds
-=================================  ==================  ==================  ==============
+=================================  ======================  ======================  ==============
+Figure                             SS                      FF                      Limit
+=================================  ======================  ======================  ==============
+core_clk insertion, mean           (figure of route-12)    (figure of route-12)
+core_clk insertion, latest pin     (figure of route-12)    (figure of route-12)    380 ps at SS
+core_clk skew, all pins            (figure of route-12)    (figure of route-12)    60 ps
+core_clk skew, worst region        (figure of route-12)    (figure of route-12)    60 ps
+rx_clk insertion at capture        (figure of route-12)    (figure of route-12)    185 ps at SS
+rx_clk skew at capture             (figure of route-12)    (figure of route-12)    60 ps
+lnk_tx register spread             (figure of route-12)    (figure of route-12)    none
+least enable setup slack           (figure of route-12)    (figure of route-12)    0 ps
+least enable hold slack            (figure of route-12)    (figure of route-12)    0 ps
+lnk_tx change after tx_clk rise    (figure of route-12)    (figure of route-12)    200 to 340 ps
+regional gates with copies         (figure of route-12)                            at least 16
+gated share                        (figure of route-12)                            at least 85%
+SLVT share                         (figure of route-12)                            at most 32%
+utilization                        (figure of route-12)                            at most 70%
+unknown bits after reset           (figure of route-12)                            0
+=================================  ======================  ======================  ==============
 
-The clock check printed six misses: clock_insertion, clock_skew at SS
-(which the pending list does not hold yet), rx_capture_insertion,
-lnk_tx_window at both corners, and gated_share. Each seed of the reset
-simulation sampled 458 to 464 core_clk and 28 apb_clk cycles after the
-releases, and the read of ID returned 0x49524C43 without PSLVERR. All
-timing figures rest on the SRAM's typical-only view and are estimates.
-
-The assertions were qualified by reset in commit 51bf009, and the
-harness keeps them on from time zero since commit d31ee53. ``make
-check-reset`` on commit d31ee53 passed all three seeds, each with 458
-to 464 core_clk and 28 apb_clk samples, no unknown bit and no failed
-assertion. The same harness on the RTL before 51bf009 failed seed 1
-with 56 failed assertions at the first core_clk edge, before rst_n
-rose. ``make synth THREADS=2`` on commit 51bf009 wrote a netlist of
-76,132 cells that ``cmp`` found identical, byte for byte, to the one
-that synthesis wrote from commit 6d75dca, the RTL before the change.
+Each seed of the reset simulation samples every checked output from
+the releases on, and the read of ID must return 0x49524C43 without
+PSLVERR. All timing figures rest on the SRAM's typical-only view and
+are estimates.
 
 11.5 Failing runs on bad inputs
 -------------------------------
 
 Each check was seen to fail on the bad inputs below, which stand in
 tests/checks/ or are made by the command given. The judge of the clock
-report was run by hand on the extra constraint file, with the reports
-and netlist of section 11.4 for its other inputs. ``make
+report was run by hand on the extra constraint file. ``make
 check-clocks-bad`` makes its bad inputs with the sed scripts of
 tests/checks/ from the SS report and the netlist of the last
 ``check-clocks`` run, and fails unless the judge fails on each one and
-names the fault. It was run on the two databases of section 11.8.
+names the fault.
 
 =====================  ==============================================  ==============================================
 Check                  Bad input                                       Result
 =====================  ==============================================  ==============================================
-``check-clocks``       the first routed database of the route stage,   the session stopped at extraction on 2,190
-                       with shorts and no SPEF                         faults of the layout, and the check failed
+``check-clocks``       a routed database with shorts and no SPEF       the session stopped at extraction, and the
+                                                                       check failed
 ``check-clocks``       ``CHECK_DB`` naming a missing database          failed, no routed database
 ``check-clocks-bad``   SS report through clock_report_bad.sed: skew    failed, MISS clock_skew in tx_lane 3, MISS
                        75 ps in transmit lane 3, -12 ps enable setup   gate_enable_slack at g_ch[2].u_cg_ob, FAIL no
@@ -1229,49 +1063,39 @@ Check                  Bad input                                       Result
                        scan_en
 ``check-clocks-bad``   clock_report_cut.rpt                            failed, no lnk_tx line, gate table or end of
                                                                        report
-judge of the report    clock_report_cut.rpt, a report cut after its    failed, no lnk_tx line, gate table or end of
-                       regions                                         report
 judge of the report    clock_slew_limit.sdc among the constraints      failed, slew limited and no slew section
 ``check-vt``           dense_slvt.def                                  miss, 40.0% of cells SLVT
 ``check-vt``           components_cut.def                              failed, COMPONENTS declares 7 and holds 3
 ``check-vt``           ``FINAL_DEF`` naming a missing file             failed, no such file
 ``check-utilization``  dense_slvt.def                                  miss, 92.5% of the core
 ``check-utilization``  components_cut.def                              failed, COMPONENTS declares 7 and holds 3
-``check-reset``        ``RESET_SED`` set to reset_open_unreset.sed,    failed on seed 1, fab_in_open unknown in 6
-                       which takes the reset value off fab_in_open     samples from the release at 6.12 ns to
-                       in every outbound slice                         9.52 ns
-``check-reset``        ``make reset-sim-assert-bad``, with             failed on seed 1, the transmit lane's
-                       reset_idle_marker.sed, which sets the marker    idle_is_zero fired in all 8 lanes from
-                       bit of every transmit lane's O3 register, so    9.18 ns, after the release at 6.12 ns,
-                       that an idle lane carries a marker              and in no cycle before it. The target
-                                                                       passes only on such a failure
+``check-reset``        ``RESET_SED`` set to reset_open_unreset.sed,    failed, fab_in_open unknown after the release
+                       which takes the reset value off fab_in_open
+                       in every outbound slice
+``check-reset``        ``make reset-sim-assert-bad``, with             failed, the transmit lane's idle_is_zero
+                       reset_idle_marker.sed, which sets the marker    fired in all 8 lanes after the release and in
+                       bit of every transmit lane's O3 register, so    no cycle before it. The target passes only
+                       that an idle lane carries a marker              on such a failure
 =====================  ==============================================  ==============================================
 
 11.6 ECO stage on the routed database
 -------------------------------------
 
 The ECO stage (``make eco``) times one corner and one mode a session, as
-sign-off does. With both corners loaded the port paths take one
-reference register for both, and their FF hold read up to 28 ps too
-good (run record on the one-corner ECO sessions). The sessions are, in
-order: FF measures each clock branch; SS pads early branches until
-core_clk skew is within 58 ps at SS and FF, and pads the SRAMs whose pins
-are more than 10 ps early where one buffer keeps them under their
-region's mean and the latest pin; a fresh SS session writes each
-functional end's setup slack; FF repairs hold in the functional and then
-the shift mode, first giving back delay cells on ends short of SS setup;
-SS, TT and FF then report the slack of both modes. The stage fails when
-hold is negative at FF in either mode, when a padded SRAM pin ends more
-than 10 ps late, or when a session finds no timing paths.
-
-The FF check was seen to fail on the routed database of commit 6d75dca
-(run eco-02): hold -13.9 ps at the chain head u_apb.group_data_q[192]
-from scan_in[1], with the stage's error message. Run eco-01 took the
-first version of the stage (SRAM pads only, commit aadc95f) over the
-routed database of flow commit 670d93b and brought core_clk skew from
-112.7 to 50.3 ps at SS. Route-08's stage read SS setup +3.8 ps, FF hold
-+13.1 ps (functional) and +7.4 ps (shift), and skew 57.3 ps at SS and
-44.7 ps at FF.
+sign-off does, because with both corners loaded the port paths take one
+reference register for both and their FF hold reads too good. The
+sessions are, in order: FF measures each clock branch; SS pads early
+branches until core_clk skew is within 58 ps at SS and FF, and pads the
+SRAMs whose pins are more than 10 ps early where one buffer keeps them
+under their region's mean and the latest pin; a fresh SS session writes
+each functional end's setup slack; FF repairs hold in the functional and
+then the shift mode, first giving back delay cells on ends short of SS
+setup; SS, TT and FF then report the slack of both modes. The stage
+fails when hold is negative at FF in either mode, when a padded SRAM
+pin ends more than 10 ps late, or when a session finds no timing paths.
+The FF hold check was seen to fail on a routed database (run eco-02, run
+record "One-corner ECO sessions and the closure layouts route-08 and
+route-09").
 
 11.7 Weaknesses and what is not checked
 ---------------------------------------
@@ -1281,13 +1105,10 @@ The points below stand.
 - The RTL's assertions are disabled while their reset is unknown, but
   not while it reads low before any reset has acted. A two-state start
   in Verilator with ``+verilator+rand+reset+2`` can give the registered
-  link reset a low value before the first edge. On the RTL before the
-  qualification, ``+verilator+seed+4`` to ``+verilator+seed+8`` (of 4 to
-  12 tried) each made an assertion of an outbound slice, a transmit
-  lane or a slice gate fail at the first edge, and on the qualified RTL
-  ``+verilator+seed+4`` did so in all nine runs. Sign-off runs the bench
-  from all ones, where the reset reads high, and its netlist runs carry
-  no assertions.
+  link reset a low value before the first edge, and some seeds then
+  make an assertion of an outbound slice, a transmit lane or a slice
+  gate fail at the first edge. Sign-off runs the bench from all ones,
+  where the reset reads high, and its netlist runs carry no assertions.
 - Skew is judged as the spread over all pins, as the target reads.
   The skew between registers joined by a path, which timing uses, is
   smaller.
@@ -1343,129 +1164,24 @@ committed but never passes for a met one. The lines and targets are
 those of the key table in section 11.1, with core_clk and rx_clk
 insertion also printed at FF without a target.
 
-The report was tried on two databases and not committed. The first was
-the route stage of the layout run of commit 6d75dca, whose ECO stage
-failed. The second was the ECO stage of the layout run of commit
-6052d66, with its SPEF and its final netlist, for which the two
-sessions and the judge took 26 seconds with ``THREADS=2``.
-``check-clocks-bad`` failed with every fault named on the reports and
-netlist of each. The table gives the figures of both.
+The committed report, scripts/clock_handoff.rst, names the run that
+made its database in its table of sources. The hand-off of revision 2
+carries the report of route-12 (``make clock-handoff RUN=route-12``).
 
-======================================  ===================  ===================  ==============
-Figure                                  6052d66, ECO stage   6d75dca, route       Target
-                                        (SS / FF)            stage (SS / FF)
-======================================  ===================  ===================  ==============
-core_clk insertion, latest pin          439.1 / 295.9 ps     445.2 / 300.5 ps     380 ps at SS
-core_clk skew, all pins                 61.5 / 44.7 ps       66.7 / 53.8 ps       60 ps
-core_clk skew, worst region             47.8 / 34.8 ps       43.5 / 45.8 ps       60 ps
-                                        (ungated)            (transmit lane 6)
-rx_clk insertion at capture, latest     156.8 / 104.0 ps     156.7 / 104.2 ps     185 ps at SS
-rx_clk skew at capture                  4.8 / 5.0 ps         6.4 / 6.2 ps         60 ps
-least enable setup slack                177.6 / 406.1 ps     145.9 / 389.1 ps     0 ps
-least enable hold slack                 243.3 / 119.2 ps     230.4 / 116.5 ps     0 ps
-lnk_tx change after a tx_clk rise       181.2 to 336.2 /     179.7 to 336.1 /     200 to 340 ps
-                                        257.8 to 345.8 ps    254.1 to 343.7 ps
-regional gates                          32                   32                   at least 16
-gated share                             11,240 of 12,973     11,240 of 12,973     at least 85%
-                                        (86.6%)              (86.6%)
-logic from the enable flop to ENA       0 at every gate      0 at every gate      at most 2
-logic before the enable flop            1 (lanes), 2         1 (lanes), 2         not judged
-                                        (slices)             (slices)
-======================================  ===================  ===================  ==============
+11.9 Route check
+----------------
 
-Both listed four misses: clock_insertion, clock_skew at SS, which the
-pending list does not hold, and lnk_tx_window at both corners. The
-latest core_clk pin of the ECO stage is in outbound slice 4. The figures
-rest on the SRAM's typical-only view and are estimates.
-
-The committed report, scripts/clock_handoff.rst, is that of route-09's
-ECO stage. It lists three misses, all in the pending list: core_clk
-insertion (434.8 ps at SS) and the lnk_tx window at SS and FF. Skew is
-57.3 ps at SS and 44.7 ps at FF, and the capture registers reach 175.8
-ps at SS.
-
-11.9 Checks of the logic ECO level
-----------------------------------
-
-The logic ECO level has the same project checks, run on its own build
-under build/eco with the targets ``make eco-checks``, ``make
-eco-views-check``, ``make eco-scan-shift`` and ``make eco-check-route``.
-Each runs the frozen level's target with the ECO level's routed
-database (stage 5_4_logic), its SPEF, final DEF and netlist, and its
-views. They were run on logic-01, the ECO stage of commit 2109ed0 on
-route-11's final database, one after the other with ``THREADS=2``.
-The table gives the clock report of logic-01 beside that of route-11's
-ECO stage (``make checks``), in ps.
-
-=================================  ==================  ==================  ==============
-Figure                             logic-01 (SS / FF)  route-11 (SS / FF)  Limit
-=================================  ==================  ==================  ==============
-core_clk insertion, mean           345.1 / 233.9       345.0 / 233.8
-core_clk insertion, latest pin     369.7 / 258.6       369.6 / 258.9       380 at SS
-core_clk skew, all pins            44.7 / 38.6         44.8 / 39.0         60
-core_clk skew, worst region        39.2 / 38.0         39.2 / 38.4         60
-                                   (ungated / receive  (ungated / receive
-                                   lane 7)             lane 7)
-rx_clk capture, latest register    176.4 / 115.1       176.4 / 115.1       185 at SS
-rx_clk skew at capture             7.5 / 6.2           7.5 / 6.2           60
-lnk_tx register spread             13.3 / 10.1         13.3 / 10.1         none
-least enable setup slack           80.9 / 336.7        81.0 / 336.9        0
-least enable hold slack            135.3 / 65.3        135.3 / 65.2        0
-lnk_tx change after tx_clk rise    188.3 to 326.8 /    188.3 to 326.8 /    200 to 340
-                                   263.0 to 339.0      263.0 to 339.0
-=================================  ==================  ==================  ==============
-
-logic-01 counts 13,040 core_clk pins. The three more than route-11
-are the quiet-time flops on the ungated net of rx_live[2]. The netlist
-part of the check found 32 regions on 356 gates with a driven enable,
-no logic between an enable flop and ENA, and 11,240 of 12,976 core_clk
-flops (86.6%) behind the gates. The check printed the two
-lnk_tx_window misses at SS and FF, which the pending list holds, and
-no other, and so failed, as a listed miss still does (section 11.7).
-The same run passed ``check-vt`` with 7,728 of 106,160 logic cells SLVT
-(7.3%), and ``check-utilization`` with 68.3% of the core. Its
-``check-reset`` first read the frozen RTL of design.json, since only
-the equivalence targets and the ECO level's synthesis took the patched
-copy. ``make eco-checks`` now gives the reset simulation the patched
-copy, and on it all three seeds passed, with the quiet-time flops, 458
-to 464 core_clk and 28 apb_clk samples after the releases and no
-unknown bit. The check of the clock report on bad inputs was not run on
-logic-01.
-
-``make eco-views-check`` read every view of logic-01 back against its
-database and found them equal. The abstract and GDS carry the die of
-116.856 by 303.210 um and 4,424 ports, every port slack of the six
-timing models lies within 2 ps of the database's (8,819 in each
-functional and 8,818 in each shift model), the netlist holds 422,194
-instances, 316,002 of them fill, decap or taps, and 106,192 without
-them, and the scan description holds 16 chains with 18,535 flops and
-53 lockup latches, the same as the chains traced in the logic netlist.
-The bad-input run of the views check was not made on logic-01.
-
-``make eco-scan-shift`` wrote the netlist of logic-01's routed
-database and passed. Its scan_en tree has 1,209 buffers, 13 deep, with
-a worst slew of 90.6 ps at g_ch[0].u_tx_lane.lnk_word[10], on wires
-estimated from placement. The links of 16 of 16 chains match the chain
-file with 53 lockup latches, and 16 of 16 chains match the scan
-description of the views (1,108 to 1,187 elements). With 16 of the 32
-regional gates 100 ps late, 216 of the 356 gates with their copies,
-all 16 chains shifted without a mismatch, comparing 578 to 580 bits on
-each core_clk chain and 728 to 730 on each rx_clk chain. The three
-quiet-time flops are on no chain and are not shifted (irlc Integration
-Notes, section 6). The bad-input runs of the shift simulation were not
-made on logic-01.
-
-``make eco-check-route`` first failed on logic-01 with four misses:
-apb_pwdata[12] to [15] were unconstrained ends. These four bits are read
-by no logic (sign-off's structure check lists them as unread inputs),
-and since route-11 the functional constraints give apb_pwdata a 4.5 ns
-input delay on apb_clk and bound it only to the registers that it
-loads, where the earlier bound from the ports had covered them. The
-check now allows the four bits by name with that reason (commit
-8bf522b), and then passed on logic-01 and on route-11: 110,466 signal
-nets and 32 macros at the ECO level, no illegal macro, no unconnected
-supply pin, no unrouted net, no router violation, +1.3 ps setup and
-+19.0 ps hold at SS and +180.3 ps and +6.3 ps at FF.
+``make check-route`` judges the routed database for CI: it fails on an
+unconstrained end, a constraint that matches nothing, an illegal macro,
+an unconnected supply pin, an unrouted net, a router violation or
+negative slack that signoff/pending does not list, and on a missing
+log, section or figure. A few ends are allowed by name with their
+reason, among them apb_pwdata[15:12], which reach no register because
+no register field lies in write data bits 15 to 12, so that no
+constraint ends at them. ``make check-route-bad`` runs the check on the logs of
+tests/route, which hold one fault of each kind, and passes only if the
+check fails and names each fault. For route-12 the check reads
+(figure of route-12).
 
 12 Equivalence checking
 =======================
@@ -1525,44 +1241,22 @@ guidance. Each proof runs on four threads with a budget of 600 s.
 12.1 Results
 ------------
 
-The runs below were made with the make targets of the table above,
-with the netlist and the RTL named in each row. The first routed
-database was built from the synthesized netlist of the RTL before the
-commit "Monitor: run each channel's counts and occupancy on its slice
-gates" (27a25ad), which is called the earlier RTL here. The final
-netlist written from that database is identical to the one that
-``equiv-route`` writes. Until route-09 the routed netlist was proved
-against the RTL in one step.
+A proof of the routed netlist against the RTL in one step gives no
+answer once the regional gates are copied by place, because each copy
+holds a latch of its own that the search cannot relate to the golden's
+gate (run record "Regional gates copied by place, and the layout
+route-10", section 6), so the layout is proved in two steps. CI runs
+``equiv-route`` on every landing and ``make signoff`` runs
+``equiv-final``. The table gives the proofs of route-12.
 
-The table gives each run and its result.
-
-=================  ===========================================  =======  ==========  ========
-Target             Netlist and RTL                              Result   Proof time  Run time
-=================  ===========================================  =======  ==========  ========
-``equiv-synth``    76,132 cells, synthesized from the RTL at    proved   13 s        28 s
-                   27a25ad with its stages
-``equiv-synth``    75,178 cells, synthesized from the earlier   proved   8 s         11 s
-                   RTL, without stages
-``equiv-route``    436,707 instances, of which 328,402 fill     proved   104 s       115 s
-(one step)         and tap, against the earlier RTL
-``equiv-final``    final netlist of the same database, against  proved   104 s       116 s
-(one step)         the earlier RTL
-``equiv-route``    route-10, 422,015 instances with 325 copies  no       600 s       619 s
-(one step)         of regional gates, against the RTL at        answer   (budget)
-                   27a25ad
-``equiv-place``    route-10's placed database, 99,627           proved   63 s        in the
-                   instances, against the RTL at 27a25ad                             next row
-``equiv-route``    route-10, routed netlist against its         proved   2 s         94 s,
-(two steps)        placed netlist (after ``equiv-place``)                            both steps
-``equiv-final``    route-10, final netlist against its placed   proved   2 s         94 s,
-(two steps)        netlist (after ``equiv-place``, 64 s)                             both steps
-=================  ===========================================  =======  ==========  ========
-
-The one-step proof of route-10 gave no answer: each copy of a regional
-gate holds a latch of its own, and nine job variants of up to 27
-minutes found no relation between those latches and the golden's gate
-(run record on the regional gate copies, section 6; Tools, section 4).
-The two-step proof replaced it.
+=================  ==========================================  ======================  ======================
+Target             Netlist and golden                          Result                  Proof time
+=================  ==========================================  ======================  ======================
+``equiv-synth``    synthesized netlist against rtl/            (figure of route-12)    (figure of route-12)
+``equiv-place``    placed database against rtl/                (figure of route-12)    (figure of route-12)
+``equiv-route``    routed netlist against the placed netlist   (figure of route-12)    (figure of route-12)
+``equiv-final``    final netlist against the placed netlist    (figure of route-12)    (figure of route-12)
+=================  ==========================================  ======================  ======================
 
 Each pass states what it lets off. The synthesized netlist's pass lets
 off glitches on clocks and resets and names 32 boxes compared at their
@@ -1575,46 +1269,36 @@ that copies of a clock gate power up alike.
 Each proof was seen to fail on the bad inputs below. A changed gate is
 made by the ``-bad`` targets, which change the first two-input AND
 cell of the regular Vt (AND2x2) in the netlist into an OR and pass only
-when the proof finds a difference. A stale netlist is one built before
-the commit 27a25ad, checked against the RTL of that commit, which
-moves 512 monitor flops onto the slice gates. In the second step of
-the layout proofs, where copies pair by their inputs rather than by
-name, a difference ends as no answer whose reason names the register
-that differs and whether its data or its clock differs; the ``-bad``
-targets of that step pass only on that reason, for the data or the
-clock as each expects.
+when the proof finds a difference. A stale netlist is one built from
+the RTL before the monitor's counts moved onto the slice gates, checked
+against the RTL after it, which moves 512 monitor flops onto the slice
+gates. In the second step of the layout proofs, where copies pair by
+their inputs rather than by name, a difference ends as no answer whose
+reason names the register that differs and whether its data or its
+clock differs; the ``-bad`` targets of that step pass only on that
+reason, for the data or the clock as each expects.
 
 =========================  ===========================================  ============================================
 Target                     Bad input                                    Result
 =========================  ===========================================  ============================================
-``equiv-synth-bad``        netlist of the RTL at 27a25ad, one AND       difference at apb_prdata[0] in 84 s, the
-                           made an OR                                   changed gate named as the suspect
-``equiv-synth-bad``        netlist of the earlier RTL, one AND made an  difference at the write data of inbound
-                           OR                                           slice 3's low SRAM, bit 25, in 117 s
-``equiv-route-bad``        routed netlist, one AND made an OR, against  difference at the write data of inbound
-(one step)                 the earlier RTL                              slice 3's low SRAM, bit 36, in 47 s
-``equiv-final-bad``        final netlist, one AND made an OR, against   the same difference in 65 s
-(one step)                 the earlier RTL
-``equiv-synth``            stale synthesized netlist                    no answer in 124 s, failed
-``equiv-route``            stale routed netlist                         no answer in 134 s, failed
-``equiv-final``            stale final netlist                          no answer in 159 s, failed
-``equiv-place-bad``        route-10's placed netlist, one AND made an   difference at apb_pready in 17 s
-                           OR, against the RTL at 27a25ad
-``equiv-route-bad``        route-10's routed netlist, one AND made an   no answer in 17 s, the data of
-(two steps)                OR, against its placed netlist               u_apb.abandoned_q named as different
-``equiv-final-bad``        route-10's final netlist, the same change    the same in 19 s
+``equiv-synth-bad``        synthesized netlist, one AND made an OR      difference found, the changed gate named as
+                                                                        the suspect
+``equiv-synth``            stale synthesized netlist                    no answer, failed
+``equiv-route``            stale routed netlist                         no answer, failed
+``equiv-final``            stale final netlist                          no answer, failed
+``equiv-place-bad``        placed netlist, one AND made an OR           difference found
+``equiv-route-bad``        routed netlist, one AND made an OR, against  no answer, the data of the changed register
+(two steps)                its placed netlist                           named as different
+``equiv-final-bad``        final netlist, the same change               the same
 (two steps)
-``equiv-route-copy-bad``   route-10's routed netlist with the copy      no answer in 21 s, the clock of
-                           g_ch_0__u_cg_ib_u_icg_copy_1 on the enable   g_ch[0].u_ib_slice.delivered_count[6]
-                           of channel 1's inbound gate                  named as different
+``equiv-route-copy-bad``   routed netlist with the copy                 no answer, the clock of a register below the
+                           g_ch_0__u_cg_ib_u_icg_copy_1 on the enable   copy named as different
+                           of channel 1's inbound gate
 =========================  ===========================================  ============================================
 
-A real difference can therefore end without an answer rather than with
-a trace. In one trial on the stale routed netlist with scan_mode also
-held at 0, the proof found the difference (the low SRAM clock of
-inbound slice 4, with the 512 moved flops named at their clocks) in
-354 s. Without scan_mode held, the same pair gave no answer after
-522 s when the earlier RTL's stages were given as guidance.
+A real difference can therefore end without an answer rather than
+with a trace. CI runs ``equiv-route-bad`` and ``equiv-route-copy-bad``
+on every landing.
 
 12.3 Weaknesses and what is not checked
 ---------------------------------------
@@ -1626,91 +1310,37 @@ The points below stand.
   clocks has to leave that rule off. The clock muxes and gates are
   compared as cells.
 - The layout proofs hold scan_en at 0. The shift path, the chain order
-  and scan_out are not proved. In the routed database that was checked,
-  the chains were not yet stitched (scan_in unconnected, and the scan
-  input joined to the data input on 17,622 of 18,482 scan flops).
+  and scan_out are not proved.
 - The SRAMs are compared at their pins only.
-- No layout netlist of the RTL at 27a25ad has been proved, since none
-  was built when these runs were made. The routed and final netlists in
-  the build fail against the current RTL, as stale netlists.
 - A proof that finds no answer gives no trace, so a real difference
-  can take the whole budget to show. The stale runs of section 12.2
-  named no suspect, or (in the 522 s trial) the register bus read data
-  rather than the monitor flops.
+  can take the whole budget to show, and the stale netlists named no
+  suspect or a wrong one.
 - The changed gate of the ``-bad`` targets is the first AND2x2 in the
   netlist's order, which differs between netlists. A netlist whose
   first such gate were redundant would fail that target.
 
-12.4 Logic ECO level
---------------------
+12.4 Sign-off's equivalence checks
+----------------------------------
 
-The logic ECO level is proved against the patched RTL, the copy of the
-RTL with the ECO's patch applied under build/eco/source, in the same
-two steps (``make eco-equiv``). The ECO stage first runs its change
-once more on route-11's placed database and writes that database with
-the 385 new cells, before the clock stage. The first step proves the
-netlist of that database against the patched RTL, one way with
-registers free, as ``equiv-place`` does. The second proves the netlist
-of logic-01's routed database (stage 5_4_logic) against it, register by
-register. Both steps hold scan_en at 0 and remove scan_out, fill and
-taps, as in the table of section 12. The table gives the run on
-logic-01.
+Sign-off's own checks prove the final netlist equal to a synthesis of
+rtl/ that serves only as their reference (check equiv), and match the
+final netlist with rtl/ by proof, and over random cycles where the
+proof is incomplete (check rtl). Both compare with scan_en at 0 and
+without scan_out. An undecided proof is a failure. The receive lanes'
+syndrome registers (I2) are wide XOR trees, and their next states have
+been left undecided by the equiv check against a synthesis that built
+those trees apart from the layout's netlist (run record "Logic ECO of
+the quiet time and the count edge, logic-01", section 3), and rested on
+random cycles in the rtl check. The table gives both checks in the
+whole run of route-12.
 
-=====================  ===========================================  ========  ==========
-Step                   Netlist and golden                           Result    Proof time
-=====================  ===========================================  ========  ==========
-placed, with the       99,763 instances, 9,149 taps removed,        proved    60 s
-change                 against the patched RTL
-routed                 logic-01, 422,194 instances, 316,002 fill,   proved    5 s
-                       decap and taps removed, against the placed
-                       netlist with the change
-=====================  ===========================================  ========  ==========
-
-The passes state what they let off, as in section 12.1: glitches on
-clocks and resets, 32 boxes compared at their pins and scan_en held at
-0 in both, and in the second step copies of a clock gate taken to power
-up alike. The final netlist of the ECO level was not proved by these
-targets. The bad-input targets of the ECO level were not run on
-logic-01.
-
-Sign-off's own checks of the ECO level prove the final netlist equal
-to a synthesis of the patched copy (``make eco-synth``), which serves
-only as their reference (check equiv), and match the final netlist
-with the patched RTL by proof, and over random cycles where the proof
-is incomplete (check rtl). Both compare with scan_en at 0 and without
-scan_out. The table gives their results in the whole run of logic-01
-and in that of the trial logic-t5, the ECO stage before link_clear
-gated the decode (run record "Logic ECO of the quiet time and the count
-edge, logic-01", section 2).
-
-=========  ===========  ===================================================  ====================================
-Check      Run          Result                                               Finished
-=========  ===========  ===================================================  ====================================
-rtl        logic-01     passed, 7 of 7 items. 243 of 62,827 compare points   1,153 s into the run
-                        rest on 20,000 random cycles, not a proof
-                        (g_ch[0].u_rx_lane.i2_syndrome[0] and 242 more)
-equiv      logic-01     error, 5 of 6 items. The next states of 17 of        1,155 s into the run
-                        18,673 registers stayed undecided
-                        (g_ch[0].u_rx_lane.i2_syndrome[0] to [4] and 12
-                        more)
-rtl        logic-t5     passed, 7 of 7 items, with the same 243 of 62,827    1,338 s into the run
-                        compare points on random cycles
-equiv      logic-t5     error, 5 of 6 items, 47 of 18,673 registers          1,017 s into the run
-                        undecided, the same syndrome registers first
-=========  ===========  ===================================================  ====================================
-
-An undecided proof is a failure, so sign-off's equivalence check of the
-ECO level cannot pass on logic-01, with patience 3 or 8. The undecided
-registers lie in the receive lanes, which the patch does not change,
-and the reference is a synthesis of its own, not the frozen level's
-netlist, which the frozen level's runs prove with 6 of 6 items. The
-pending list holds the check as a row of the command itself ('tool:'),
-and the project's two-step proof above stands in for it: it takes
-logic-01's routed netlist, from which the final netlist is written
-unchanged, to the patched RTL register by register. In the release
-checkout the whole run of the ECO level therefore read the check as
-open. In route-10's whole run the rtl check
-likewise rested 243 of 62,805 compare points on random cycles.
+=========  ===========================================================
+Check      Result in the whole run of route-12
+=========  ===========================================================
+equiv      (figure of route-12)
+rtl        (figure of route-12), compare points on random cycles
+           (figure of route-12)
+=========  ===========================================================
 
 13 Scan chains and shift simulation
 ===================================
@@ -1777,13 +1407,13 @@ end a chain, when a flop is on no chain or on two, when a chain holds a
 link from rx_clk to apb_clk or back, when the regions fit no 11 chains,
 or when a chain strays more than 10% from the mean length.
 
-scan_en reaches 18,567 pins, the SE pins of the 18,535 scan flops and
-the test pins of the 32 regional gates. Placement first removes the
-buffers that timing-driven placement put on the net, then builds a tree
-from the pins up. Each buffer drives a compact group of loads, split at
-the median of the longer side, and stands at the group's centre. The
-tree's cells and nets are kept from repair, which otherwise took the
-buffers out and rebuilt the net as chains 14 to 19 buffers deep.
+scan_en reaches the SE pins of every scan flop and the test pins of the
+32 regional gates. Placement first removes the buffers that
+timing-driven placement put on the net, then builds a tree from the
+pins up. Each buffer drives a compact group of loads, split at the
+median of the longer side, and stands at the group's centre. The
+tree's cells and nets are kept from repair, which would otherwise take
+the buffers out and rebuild the net as long chains of buffers.
 
 The tree groups the test pin of each regional gate and the SE pin of
 its enable flop at the median of the gate's sinks, where placement
@@ -1878,144 +1508,59 @@ the links and the description and runs no simulation.
 13.2 Results
 ------------
 
-The chains and latches below are those of run route-06, the flow from
-floorplan to detailed routing at commit 3c3e44e with ``THREADS=3``. The
-scan_en tree of that run's placement log is the same as below. The
-scan_en slews and the port slacks of this section and section 13.4 come
-from the run with the flow from synthesis to GDS at commit 5057026, in a
-clean worktree with ``THREADS=4``, from the sign-off groups slack and
-electrical with the sign-off extraction.
+The table gives the chains of route-12 from its chain file and the
+scan description of its views.
 
-The table gives the chains of route-06.
+=====================  ========  ======================  ======================================
+Chains                 Count     Flops a chain           Regions and changes
+=====================  ========  ======================  ======================================
+core_clk and apb_clk   10        (figure of route-12)    three or four gated regions, in one
+                                                         chain with the apb_clk run, and 4 or
+                                                         5 changes
+core_clk, ungated      1         (figure of route-12)    no change
+rx_clk                 5         (figure of route-12)    a band flop of core_clk at each end,
+                                                         2 changes
+all                    16        (figure of route-12)    (figure of route-12) changes, each
+                                                         with a lockup latch
+=====================  ========  ======================  ======================================
 
-=====================  ========  ================  ======================================
-Chains                 Count     Flops a chain     Regions and changes
-=====================  ========  ================  ======================================
-core_clk and apb_clk   10        1,182             three or four gated regions, in one
-                                                   chain with the apb_clk run, and 4 or
-                                                   5 changes
-core_clk, ungated      1         1,181             no change
-rx_clk                 5         1,106 to 1,107    a band flop of core_clk at each end,
-                                                   2 changes
-all                    16        mean 1,158.4      53 changes, each with a lockup latch
-=====================  ========  ================  ======================================
+The table gives the scan_en tree of route-12 and the shift runs on its
+netlists, each with 16 of the 32 regional gates 100 ps late.
 
-The 32 end flops are ``u_apb.group_data_q`` flops for every head but
-that of chain 0 (``u_monitor.deliver_q[0]``), and ``u_apb.group_data_q``
-or ``u_throttle.u_sideband.tx_symbol`` flops for the tails. The links add
-up to 47,557 um, measured between cell centres, and the longest is
-315.5 um. The 53 links between regions add up to 656 um, with a median
-of 6.7 um and a longest of 63.0 um. In shift-01, the flow of commit
-670d93b, the strips had 30,688 um of links, the longest 137.6 um, and
-3,236 links between regions.
+===================================  ======================================================
+Figure or run                        route-12
+===================================  ======================================================
+scan_en tree, buffers and depth      (figure of route-12)
+scan_en worst slew at SS, extracted  (figure of route-12)
+``make scan-shift`` (placed)         (figure of route-12)
+``make scan-shift-final`` (routed)   (figure of route-12)
+===================================  ======================================================
 
-The table gives the scan_en tree.
+The bad copies were seen to fail as the table gives, each on its chain
+alone, so that each target passed.
 
-======================  =========  ==================  =======================================
-Level                   Buffers    Cell                Loads
-======================  =========  ==================  =======================================
-root, at the port       1          BUFx12f             2 buffers
-2                       2          BUFx12f             8 buffers each
-3                       16         BUFx12f             8 buffers each
-4                       128        BUFx8               8 buffers each
-5, leaves               1,024      BUFx4               at most 24 pins each
-repeaters               40         BUFx12f             one buffer or pin each
-======================  =========  ==================  =======================================
-
-64 of the pins, those of the 32 gates and their enable flops, were
-grouped at the gates' sites. The placement estimate gives a worst slew
-of 78.5 ps at SS. The table gives the worst slew over all 20,989 pins of
-the routed tree, read with the case analysis on scan_en lifted. The
-electrical group passed 13 of 13 items. On the layout of commit c8063fc,
-before the gate sites and repeaters, the same reading gave 546.7 ps at
-SS, at the SE pin of ``g_ch[7].u_cg_ob.enable_q``.
-
-==========  ===============  =====================================
-Corner      Worst slew       Pin
-==========  ===============  =====================================
-SS          145.5 ps         A of ``scan_en_repeater_2_9_0_1``
-TT          132.4 ps         the same
-FF          128.5 ps         the same
-==========  ===============  =====================================
-
-The table gives the shift runs on the netlists of route-06, each with
-16 of the 32 regional gates 100 ps late.
-
-==============================  ==============================  ==============================================
-Run                             Netlist                         Result
-==============================  ==============================  ==============================================
-``make scan-shift``             placed                          16 of 16 chains pass, 543 to 652 captured bits
-                                                                a chain differ from a shift, links of 16 of 16
-                                                                chains match with 53 lockup latches
-``make scan-shift-broken``      placed, chain 5 link moved      chain 5 fails with 279 of 578 compared bits
-                                                                wrong and in the link check, the other 15
-                                                                pass, so the target passes
-``make scan-shift-lockup-bad``  placed, ``scan_lockup_0_699``   chain 0 fails with 284 of 578 compared bits
-                                a buffer                        wrong and in the link check, the other 15
-                                                                pass, so the target passes
-``make scan-shift-final``       routed                          16 of 16 chains pass, 543 to 652 captured bits
-                                                                a chain differ from a shift, links of 16 of 16
-                                                                chains match with 53 lockup latches
-==============================  ==============================  ==============================================
-
-The bypassed latch of chain 0 stood between ``g_ch[3].u_cg_ob``, on
-time, and ``g_ch[7].u_cg_rx``, late.
-
-The scan chain description was first checked on the layout that the
-flow of commit 6d75dca built, copied into a build of commit ba8d497: its placed database and chain file, and its ECO
-stage's routed database. The description that the hand-off views will
-carry was not yet written, so each run read one made for the test
-from the chain file of that placement, which is not committed. The
-table gives the runs.
-
-=========================================  ==============================================
-Run                                        Result
-=========================================  ==============================================
-``make scan-shift-final``, description     16 of 16 chains match the description (1,108
-made from the chain file                   to 1,187 elements), 16 of 16 chains pass the
-                                           shift, links of 16 chains match with 53
-                                           lockup latches
-``make scan-shift-final``, no description  failed, no scan chain description
-``make scan-shift`` with                   16 of 16 chains match the description, 16
-``SCAN_PLACE_DESCRIPTION``                 of 16 pass the shift
-``make scan-shift-description-bad``,       the chain at scan_out[5] fails at positions
-routed netlist                             593 and 594, 15 of 16 match, so the target
-                                           passes
-``make scan-shift-description-bad``,       the same on the placed netlist
-placed netlist
-=========================================  ==============================================
+======================================  ==============================  ==============================================
+Run                                     Netlist                         Result
+======================================  ==============================  ==============================================
+``make scan-shift-broken``              placed, chain 5 link moved      chain 5 fails with wrong bits and in the link
+                                                                        check, the other 15 pass
+``make scan-shift-lockup-bad``          placed, the first lockup latch  chain 0 fails with wrong bits and in the link
+                                        of chain 0 from an early to a   check, the other 15 pass
+                                        late region made a buffer
+``make scan-shift-description-bad``     placed and routed               the chain at scan_out[5] fails at the two
+                                                                        swapped positions, the other 15 match
+``make scan-shift-final`` without       routed                          failed, no scan chain description
+a description
+======================================  ==============================  ==============================================
 
 13.3 Lockup latches and shift hold
 ----------------------------------
 
 The shift hold stage repairs hold with both modes loaded, to 20 ps at
-every end. Its cells were sorted by the pins that they feed, in sessions
-outside the project's scripts, for shift-01 (the flow of commit 670d93b,
-before this ordering) and route-06. The table gives the counts.
-
-==========================================  ============  ============
-Cells of the shift hold stage               shift-01      route-06
-==========================================  ============  ============
-Links across regions                        3,236         53
-On SI pins of links across regions          1,432         0
-On SI pins of links within one region       769           804
-On ports                                    2             52
-On D pins and other logic                   2,791         3,105
-All                                         4,994         3,961
-Placed cells after the stage                106,143       103,376
-==========================================  ============  ============
-
-The core_clk trees have the same arrivals in both modes, so a link
-between two core_clk regions needs the same hold in both. At FF and on
-global routes, the latches' own D pins had 13.0 ps of hold slack at
-worst in both modes before the stage and 25.9 ps after it (two cells),
-and the SI pins that they drive 4,961.5 ps in the shift mode and
-308.7 ps in the functional one. The
-SI ends within one region that took a cell in route-06 met hold before
-the stage, all but 10 of them by 10 ps or more, so the cells there come
-from the stage's 20 ps margin and not from a miss. The run record "Scan
-chains by clock region, with lockup latches" gives the figures of every
-stage.
+every end. The core_clk trees have the same arrivals in both modes, so
+a link between two core_clk regions needs the same hold in both. The
+run record "Scan chains by clock region, with lockup latches" gives
+the cells of the stage by the pins that they feed.
 
 13.4 Scan ports in the functional mode
 --------------------------------------
@@ -2023,72 +1568,48 @@ stage.
 The functional constraints time scan_in and scan_out over 8 core
 periods with hold at the launch edge, since scan_en is low in that
 mode. Over 7 periods the chain heads' FF hold delay did not fit their
-SS setup (run eco-02, run record on the one-corner ECO sessions). The testbench fails any run in which scan_en is not low at a
-rising core_clk edge, and the shift simulation shows that SI is not
-taken while scan_en is low. The sign-off groups lock, design and bench
-passed with the check in place (14 of 14 bench items). On a copy of the
-testbench with scan_en driven high, the workload run ended with
-``BENCH FAIL 4394 errors``, one for each core_clk edge.
+SS setup (run record "One-corner ECO sessions and the closure layouts
+route-08 and route-09"). The testbench fails any run in which scan_en
+is not low at a rising core_clk edge, and the shift simulation shows
+that SI is not taken while scan_en is low. On a copy of the testbench
+with scan_en driven high, the workload run ended with ``BENCH FAIL``,
+one error for each core_clk edge.
 
-At placement, on estimated wires and ideal clocks at SS, the worst
-scan_in path had 124.1 ps of slack and the worst scan_out path 27.4 ps.
-The early sign-off run on the placed DEF passed lock, placement,
-exceptions, constrained and sdc. It had failed on an earlier stitching,
-whose rx_clk chains ended on rx_clk flops and needed a 4.76 ns bound to
-scan_out beyond the specification's one-period limit on set_max_delay.
-The early run judges no slack and takes no ``--only``, so it gives no
-figure for the shift mode. The flow's shift-mode stage on global routes
-read a hold WNS of -48.4 ps at SS and -50.5 ps at FF before its repair
-and +35.3 ps and +10.0 ps after it, with +590.9 ps of setup at SS.
+The early sign-off run on the placed DEF, in CI, checks the scan port
+constraints with the others (exceptions, constrained and sdc), and
+judges no slack. The table gives the worst scan port slacks of route-12
+from its whole sign-off run.
 
-The table gives the worst scan port slacks of the routed layout of
-commit 5057026, from the sign-off slack group. The functional scan_in
-setup misses at SS on all 16 heads, from -98.8 to about -95 ps.
+==========  ======  ======================  ======================  ======================  ======================
+Mode        Corner  scan_in setup           scan_in hold            scan_out setup          scan_out hold
+==========  ======  ======================  ======================  ======================  ======================
+functional  SS      (figure of route-12)    (figure of route-12)    (figure of route-12)    (figure of route-12)
+functional  FF      (figure of route-12)    (figure of route-12)    (figure of route-12)    (figure of route-12)
+shift       SS      (figure of route-12)    (figure of route-12)    (figure of route-12)    (figure of route-12)
+shift       FF      (figure of route-12)    (figure of route-12)    (figure of route-12)    (figure of route-12)
+==========  ======  ======================  ======================  ======================  ======================
 
-==========  ======  ===============  ==============  ================  ===============
-Mode        Corner  scan_in setup    scan_in hold    scan_out setup    scan_out hold
-==========  ======  ===============  ==============  ================  ===============
-functional  SS      -98.8 ps         +134.6 ps       +82.2 ps          +106.1 ps
-functional  TT      +15.1 ps         +83.7 ps        +134.6 ps         +66.6 ps
-functional  FF      +74.0 ps         +52.3 ps        +165.4 ps         +44.1 ps
-shift       SS      +5,145.6 ps      +131.1 ps       +5,317.9 ps       +109.7 ps
-shift       TT      +5,258.6 ps      +79.5 ps        +5,371.1 ps       +70.7 ps
-shift       FF      +5,317.5 ps      +48.7 ps        +5,401.9 ps       +47.7 ps
-==========  ======  ===============  ==============  ================  ===============
-
-On the layout of commit c8063fc the worst functional scan_in setup at SS
-was -220.6 ps, at the head of chain 5 (a gated monitor flop), with three
-heads failing. On that layout at SS, the ungated flops of the band sat
-7.9 to 12.5 ps before the mean core_clk arrival in both modes, against
-15.9 ps before to 37.3 ps after it for the gated flops, and 20.8 ps
-before to 88.1 ps after it for the flops on the test muxes in the shift
-mode. With band heads, the shift mode's hold repair on the layout of
-commit 5057026 put the same delay on every scan_in path, the port buffer
-and four delay cells, which still exceeds what that mode needs. The shift hold has
-48.7 ps of room at FF and 131.1 ps at SS, while the functional setup
-lacks 98.8 ps at SS.
+The shift mode's hold repair runs on both corners at once, so it can
+put more delay on a scan_in path than that mode needs, and the
+functional setup of scan_in at SS then takes the excess.
 
 13.5 Weaknesses and what is not checked
 ---------------------------------------
 
 The points below stand.
 
-- On the layout of commit 5057026 every scan_in path missed functional
-  setup at SS, by up to 98.8 ps, because the shift mode's hold repair,
-  run on both corners at once, put more delay on it than that mode
-  needs. On route-06 the sign-off slack group read +7.9 ps of functional
-  setup at SS on the worst scan_in path and +3.0 ps of shift hold at FF,
-  so both modes close there with less than 10 ps to spare. Keeping that
-  repair off the scan_in paths and inserting only the delay measured at
-  each corner in a session of its own was not tried.
+- The shift mode's hold repair, run on both corners at once, can put
+  more delay on the scan_in paths than that mode needs, at the cost of
+  functional setup at SS. Keeping that repair off the scan_in paths and
+  inserting only the delay measured at each corner in a session of its
+  own was not tried.
 - The simulation is two-state, and its only delay is the skew of the
   late gates. Unknown values and hold in the shift mode rest on timing
   analysis. A broken link shows as wrong bits, not as an X at
   scan_out. A four-state start of the chain contents was not tried.
-- The description check has run only on a description made for the
-  test from the chain file, not on the one that the hand-off views
-  will carry. Its clock domain of a flop is the chain file's, not one
-  traced through the clock tree.
+- The description check compares the netlist's chains with the
+  description of the views. Its clock domain of a flop is the chain
+  file's, not one traced through the clock tree.
 - Half of the regional gates are late in the simulation, and the rx_clk
   and apb_clk trees get no skew. The lockup latches between two early or
   two late regions, and those at the rx_clk and apb_clk trees, shift as
@@ -2098,25 +1619,10 @@ The points below stand.
   flop takes its D.
 - The clock gate model is the project's own latch, not a kit model.
 - A lockup latch stands beside the capturing flop, so a link between
-  regions draws the launching region's tree to it, up to 63.0 um in
-  route-06. The slowest branch of the clock stage at SS came out at
-  470.5 ps in route-06 against 460.3 ps in shift-01, and the routed
-  core_clk insertion at SS at 394.9 ps mean and 425.6 ps latest, against
-  377.6 ps and 411.6 ps on the layout of commit 670d93b. How much of that
-  the latches cause, and how much the new placement, was not separated.
-- The region order made the scan links longer, 47,557 um with the
-  longest at 315.5 um in route-06, against 30,688 um and 137.6 um for
-  the strips.
-- The hold cells were sorted by the pins that they feed in sessions
-  outside the project's scripts, which no make target repeats.
-- No whole sign-off ran on route-06. Of its checks, structure and
-  crossings ran on its final views and passed, with the 53 latches
-  listed. The slack group passed every shift item and failed the
-  functional setup at SS by 2.3 ps on 12 fab_in ends, a miss that
-  signoff/pending does not list, besides the listed lnk_tx rows.
-- The scan_en slews of section 13.2 and the band arrivals of section
-  13.4 were read in sessions outside the project's scripts, which no
-  make target repeats.
+  regions draws the launching region's tree to it, which lengthens
+  that region's branch.
+- The region order makes the scan links longer than strips of flops
+  by place would.
 
 14 Hand-off views
 =================
@@ -2223,31 +1729,32 @@ SS SPEF cut after 1 MB                 spef: irlc_SS.spef differs from the
 14.2 Results
 ------------
 
-``make views``, ``make views-check`` and ``make views-check-bad`` ran on
-the 5_3_eco database of the layout of commit 6d75dca, 4 threads, in
-7 minutes together. Every view matched the database, and the bad copy
-failed with all ten faults named. The views hold 427,546 instances,
-321,737 of them fill, decap or taps, and 16 chains of 18,535 flops and
-53 lockup latches (1,181 to 1,187 elements a chain). The traced chains
-give the same flops in the same order and clock as the placement's
-chain file. The table gives the worst port slack of each clock in the
-functional mode from the database, each within 1 ps of the model's.
+``make views``, ``make views-check`` and ``make views-check-bad`` run on
+the 5_3_eco database of route-12. The table gives the figures of
+route-12, and the worst port slack of each clock in the functional mode
+from the database, each of which must lie within 2 ps of the model's.
 
-==================================  =========  =========  =========  =========
-Ports, slack in ps at zero delay    SS setup   SS hold    FF setup   FF hold
-==================================  =========  =========  =========  =========
-inputs against core_clk             712.46     -285.00    759.97     -238.18
-inputs against rx_clk               504.96     -76.40     617.91     -73.98
-inputs against apb_clk              9464.34    282.07     9748.80    118.63
-outputs from core_clk               -50.84     405.51     234.84     264.14
-outputs from apb_clk                9610.84    236.41     9803.64    116.49
-tx_clk from core_clk                -266.93    455.11     -44.74     300.70
-==================================  =========  =========  =========  =========
+==================================  ======================================================
+Figure                              route-12
+==================================  ======================================================
+views check                         (figure of route-12)
+bad copy, faults named              (figure of route-12)
+instances, of them fill, decap      (figure of route-12)
+and taps
+chains, flops and lockup latches    (figure of route-12)
+in the scan description
+inputs against core_clk             (figure of route-12)
+inputs against rx_clk               (figure of route-12)
+inputs against apb_clk              (figure of route-12)
+outputs from core_clk               (figure of route-12)
+outputs from apb_clk                (figure of route-12)
+tx_clk from core_clk                (figure of route-12)
+==================================  ======================================================
 
-The slacks are those of the arcs alone, so a negative figure is no
-miss. The model of an input holds the clock insertion, so a hold slack
-of -285 ps says that the input must stay stable 285 ps after the
-core_clk edge at the pin.
+The slacks are those of the arcs alone, at zero port delay, so a
+negative figure is no miss. The model of an input holds the clock
+insertion, so a negative hold slack at an input says how long the
+input must stay stable after the core_clk edge at the pin.
 
 14.3 Weaknesses and what is not checked
 ---------------------------------------
@@ -2256,8 +1763,6 @@ core_clk edge at the pin.
   while the setup and hold arcs of the inputs include it. A top that
   reads the models must set the block's derates with
   set_timing_derate -cell_delay, or its output timing is 5% early.
-  Without them the check read the SS outputs of the 5_route database
-  26 to 35 ps better than the database.
 - The model writer leaves out exceptions with -through or -to (the
   multicycle paths to scan_out and the bounds between clocks), so the
   models are tighter there than the constraints.
