@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# irlc.common.toml   sign-off settings shared by both levels of irlc
+# irlc.common.toml   modes, macros, structure and crossings of irlc
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
