@@ -137,9 +137,10 @@ X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of t
 Sign-off's exceptions check asks for a comment at every exception and
 fails one that matches no path. With its sdc and constrained checks it
 runs in the early run of every CI landing and in the whole run of
-route-12, which counts (figure of route-12) exceptions over (figure of
-route-12) excepted endpoints. The check leaves the multicycle paths of
-X-3 and X-4 to the project's assertion, which the testbench gives.
+route-12, which counts (figure of route-12) exceptions over
+(figure of route-12) excepted endpoints. The check leaves the multicycle
+paths of X-3 and X-4 to the project's assertion, which the testbench
+gives.
 
 The functional file applies X-1 whenever the Tcl variable
 clock_tree_built is unset or 0, so a chip-level session that reads it

@@ -380,10 +380,11 @@ outbound_latency_cycles         (figure of the bench run on revision 2)     at m
 inbound_latency_cycles          (figure of the bench run on revision 2)     8 or 9
 ==============================  ==========================================  ==============
 
-The run changes gives the longest change, (figure of the bench run on
-revision 2), against the limit of 400 cycles. This figure is the time
-from the mirror's receipt of the first request to its last GRANT, plus
-30 cycles for the two link crossings, and is an estimate.
+The run changes gives the longest change,
+(figure of the bench run on revision 2), against the limit of 400
+cycles. This figure is the time from the mirror's receipt of the first
+request to its last GRANT, plus 30 cycles for the two link crossings,
+and is an estimate.
 
 6 Readings of the specification
 ===============================
