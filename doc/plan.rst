@@ -991,12 +991,10 @@ droop-alarm synchronizers.
 The APB address, write data and direction pass no apb_clk register.
 They go straight into core_clk registers, which load them once the
 synchronized request is seen, and the bus holds them from the setup
-phase until pready. The functional SDC bounds them like the
-asynchronous inputs, with one core period from the port and no hold
-check, and gives them no input delay on apb_clk. A maximum delay counts
-the input delay, so with the 4.5 ns budget of the table a bound of one
-core period would be short by about 4.2 ns. The testbench checks in
-every access that the inputs are held.
+phase until pready. The functional SDC gives them the bus's input delay
+of 4.5 ns on apb_clk and a maximum delay of 4.5 ns plus one core period
+to those registers, with no hold check. The testbench checks in every
+access that the inputs are held.
 
 15 Verification plan
 ====================
