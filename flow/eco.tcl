@@ -660,7 +660,7 @@ dict for {name row} $slow_rows {
         $stage $name [lindex $row 1] [llength $pads] $slack $count]
     if {$count > 0} {
         dict set shift $name [expr {-$count}]
-        dict set unpadded $name [lrange $pads 0 [expr {$count - 1}]]
+        dict set unpadded $name [lmap pad [lrange $pads 0 [expr {$count - 1}]] { $pad getName }]
     }
 }
 
@@ -692,10 +692,17 @@ puts [format "%s: core_clk skew %.1f ps at SS and %.1f ps at FF before, %.1f and
 remove_fillers
 global_route -start_incremental
 set new_cells {}
-set rerouted  {}
+
+# Late branches can share pads ahead of their roots. A shared pad is
+# removed once, and the nets to route are kept by name, since a later
+# removal upstream destroys the net that an earlier one joined.
+set removed        [dict create]
+set rerouted_names [dict create]
 dict for {name pads} $unpadded {
     set count [expr {max(0, -[dict get $shift $name])}]
-    foreach pad [lrange $pads 0 [expr {$count - 1}]] {
+    foreach pad_name $pads {
+        if {[dict exists $removed $pad_name]} continue
+        set pad    [$block findInst $pad_name]
         set input  [lindex [lmap term [$pad getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
         set output [[output_term $pad] getNet]
         set net    [$input getNet]
@@ -704,13 +711,16 @@ dict for {name pads} $unpadded {
             $term disconnect
             $term connect $net
         }
+        dict unset rerouted_names [$output getName]
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $output
-        lappend rerouted $net
+        dict set removed $pad_name 1
+        dict set rerouted_names [$net getName] 1
     }
     dict set shift $name [expr {[dict get $shift $name] + $count}]
 }
-puts "$stage: [llength $rerouted] pad cells removed at [dict size $unpadded] late branches"
+set rerouted [lmap net_name [dict keys $rerouted_names] { $block findNet $net_name }]
+puts "$stage: [dict size $removed] pad cells removed at [dict size $unpadded] late branches"
 dict for {name count} $shift {
     if {$count <= 0} continue
     set term [lindex [lmap root [branch_roots] { expr {[term_name $root] eq $name ? $root : [continue]} }] 0]
