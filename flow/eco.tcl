@@ -279,6 +279,42 @@ proc branch_setup_slack {root} {
     return $least
 }
 
+# Pads that a late branch can give back. Each pad takes its delay off the
+# setup slack of the paths into the branch. Hold delay cells on such a
+# path count for half their SS delay, since the hold step gives back
+# delay where SS setup is short and the earlier capture clock leaves FF
+# hold the room.
+proc branch_room {root wanted pad margin} {
+    set room $wanted
+    set ends {}
+    foreach term [sinks_below [root_output_net $root]] {
+        set data [[$term getInst] findITerm D]
+        if {$data ne "NULL"} { lappend ends [get_pins [term_name $data]] }
+    }
+    if {![llength $ends]} { return 0 }
+    set limit [expr {$wanted * $pad + $margin}]
+    foreach path [find_timing_paths -path_delay max -to $ends -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $limit] {
+        set slack [get_property $path slack]
+        set spare 0.0
+        set last ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] eq "output" && $last ne ""} {
+                set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+                if {[regexp {^(HB\dxp67|BUFx2)_ASAP7_75t_(R|L)$} $master] &&
+                    [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
+                    set spare [expr {$spare + ($arrival - $last) / 2.0}]
+                }
+            }
+            set last $arrival
+        }
+        set room [expr {min($room, int(floor(($slack + $spare - $margin) / $pad)))}]
+    }
+    expr {max($room, 0)}
+}
+
 proc skew_of {rows corner shift pad} {
     set least 1e9
     set most -1e9
@@ -640,7 +676,7 @@ if {[lsort [dict keys $slow_rows]] ne [lsort [dict keys $fast_rows]]} { error "e
 # clock stage pads on estimated wires, and the routed leaves of a large
 # group can leave a padded branch the latest. A pad goes only where
 # every flop of the branch keeps setup slack beyond its delay and
-# setup_margin.
+# setup_margin, with half the delay of the hold cells on its path.
 set late_aim     370.0
 set setup_margin 5.0
 
@@ -654,7 +690,7 @@ dict for {name row} $slow_rows {
     set pads   [pads_ahead $root]
     set wanted [expr {int(ceil(([lindex $row 1] - $late_aim) / $slow_pad))}]
     set slack  [branch_setup_slack $root]
-    set room   [expr {int(floor(($slack - $setup_margin) / $slow_pad))}]
+    set room   [branch_room $root $wanted $slow_pad $setup_margin]
     set count  [expr {max(0, min($wanted, $room, [llength $pads]))}]
     puts [format "%s: late branch %s, latest pin %.1f ps at SS, %d pads ahead, least setup slack %.1f ps, %d pads removed" \
         $stage $name [lindex $row 1] [llength $pads] $slack $count]
