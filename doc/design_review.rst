@@ -340,3 +340,168 @@ cycle before the quiet flag rises. The outbound slice takes an ACK or
 NAK whose count lies from the acked to the written count, both ends
 included, so a NAK with the written count of a full hold buffer is
 taken.
+
+9 Review of the transmit clock branch budget
+============================================
+
+The rows below come from a review of the budget in the run record
+"lnk_tx window budget against sign-off timing, logic-01", read with the
+requirements and the specification's clocking sections (4 and 14).
+
+======  ============================================  ========  ==============================================  ==============================================
+Item    Failing case                                  Severity  Fix                                             Covered by
+======  ============================================  ========  ==============================================  ==============================================
+TX-1    The duty cycle of core_clk at the block pin   high      The specification states the limit of the       Not covered. The change is not built and the
+        enters the lnk_tx window one for one, and no            core_clk high time at the pin. The functional   row is open. Sign-off slack of the lnk_tx
+        constraint or budget line carries it. After             constraints carry it on the lnk_tx outputs and  outputs at SS, TT and FF with the duty-cycle
+        the swap a high time of 340 - d ps launches             on the rise-to-fall paths (as clock             term in the constraints would cover it.
+        every one of the 1,104 outputs d ps earlier             uncertainty, or by timing both waveform
+        against tx_clk, which now comes from the                limits), and the budget subtracts it from
+        rising edge (today the error moves tx_clk               setup and hold at every corner before a
+        instead). The planned branch closes with                combination is called closed.
+        14.0 ps at SS hold and FF setup, so a 48/52
+        duty cycle (13.6 ps) leaves 0.4 ps. The
+        rise-to-fall path into the new stage loses
+        the same d from its high phase.
+TX-2    The short branch is priced as two stage       medium    The trunk is priced from a placed and           Not covered. The change is not built and the
+        delays removed, but its trunk is one wire               extracted trial at SS, TT and FF before the     row is open. A trial of the trunk timed at the
+        along the link column with the eight lane               branch is built, with its tap spread and the    three corners, then the clock report of the
+        gates and the sideband buffer on taps. The              pads that balance it, or the taps are fed       built branch with the spread of the 1,104
+        end taps stand at least 118 um (3.5 stripes)            through a balanced tree level. The balance      registers, would cover it.
+        from a root at the middle of the stack. On              target is 3 ps about one median of all 1,104
+        M4, with the run record's 18.0 ohm/um and               output registers, at every corner.
+        0.171 fF/um, they see about 16 ps of wire
+        delay (0.38 RC) that the middle taps do not,
+        and about 5 ps at the lone-wire capacitance.
+        The wire does not scale with the corner and
+        the chain that recentres it does, so about a
+        third of it comes off the 14.0 ps least
+        slack. Pads that balance the lanes within 3
+        ps at SS leave the near lanes about 6 ps
+        early at FF. "Within 3 ps of the median of
+        its branch" also lets the nine branch
+        medians differ.
+TX-3    The skew target leaves the output registers   medium    The specification defines the insertion and     Not covered. The change is not built and the
+        20.4 ps to move earlier (the latest core_clk            skew of a falling-edge clock pin (its falling   row is open. The clock report of the built
+        pin at 369.7 ps less 60 ps, against the                 arrival, counted from the falling edge at the   branch, with insertion and skew at SS and FF
+        earliest output register at 330.1 ps, SS,               core_clk pin), and the clock report reads it    over all flops and SRAM clock pins, would
+        logic-01), and the plan uses all of it. The             so. The pads above the root are sized from      cover it.
+        pads above the root must make up at least               that figure with a stated margin.
+        32.8 ps of the 53.2 ps removed below it, and
+        any shortfall, or a trunk tap that comes
+        early, takes the core_clk skew past 60 ps.
+        The figure is also read on the rising edge,
+        while the new registers act on the falling
+        edge, which reaches the root 18.7 to 20.9 ps
+        after the rise at SS. Whether the allowance
+        is about 20 or about 40 ps depends on how
+        the clock report reads a falling-edge pin,
+        and neither the specification nor the budget
+        says.
+TX-4    In a scan chain a rising-edge flop that       medium    A falling-edge flop takes its scan input only   Not covered. The change is not built and the
+        feeds a falling-edge flop directly passes               from a scan input port, another falling-edge    row is open. The scan shift simulation through
+        each bit through both in one shift cycle, so            flop or a lockup latch that is transparent      every chain, with each chain's length in bits
+        the chain is one bit shorter than its flop              while the clock is low. A falling-edge flop     checked against its flop count, and sign-off
+        count. The plan puts the falling-edge flops             may feed a rising-edge one without a latch.     slack in the shift mode would cover it.
+        at the head of the link column's chains, but            The shift constraints generate tx_clk without
+        the scan inputs stand on the south edge, and            inversion as the functional ones do, and the
+        a chain that reaches the link column after a            shift mode is timed with the new stage.
+        rising-edge flop makes exactly that link. In
+        the shift mode the falling-edge launch gives
+        the lnk_tx outputs and a head fed from a
+        scan input half of the 10 ns cycle against
+        4.5 ns of external delay, about 0.2 to 0.3
+        ns of slack at SS (estimated here) where
+        today leaves about 5 ns. The shift mode
+        constraints still generate tx_clk inverted.
+TX-5    The specification allows an output register   medium    Every feedback term and the idle test read      Not covered. The change is not built and the
+        a feedback term beside its port inverter,               lnk_word and lnk_tx_sb, which stay on the       row is open. The netlist check, seen to fail
+        and a lane is gated only while its output               rising edge. The new stage drives only its      once on a netlist with an extra load on one
+        register holds the idle word. If the new                port inverter and its scan successor, and a     output register, would cover it.
+        falling-edge stage becomes the register that            netlist check fails on any other load.
+        a feedback term or the idle test reads, that
+        term becomes a half-cycle path from the link
+        column to rising-edge logic in the lane or
+        the south band. The budget times no such
+        path, and from the link column of a north
+        stripe to the south band it would cross most
+        of the block's height in half a cycle.
+TX-6    The plan gives the transmit branch's leaves   medium    lnk_word and lnk_tx_sb move to the lane's       Not covered. The change is not built and the
+        to the new stage but does not say where the             core_clk gate copy and the ungated core_clk     row is open. The cell census, the SLVT share
+        1,104 lnk_word and lnk_tx_sb registers are              leaves, placed beside the new stage, and the    and the floorplan check in CI on the placed
+        clocked. Left on the branch, each of the 48             branch's leaves drive the new stage alone.      design with the new stage would cover it.
+        lane leaves drives twice its flops, which               lnk_word no longer drives a port and can leave
+        changes every stage delay that the budget               SLVT. The SLVT share and the cell count are
+        priced. The link column also takes 1,104                recounted and the floorplan check is run with
+        more x4 scan flops in SLVT, and neither its             the wider link column.
+        width nor the SLVT share of 32% nor the cell
+        count was checked with them.
+TX-7    The new stage adds half a cycle to every      medium    The new stage has no reset and copies lnk_word  Not covered. The change is not built and the
+        sideband crossing, since the mirror now                 and lnk_tx_sb, whose reset values are the idle  row is open. The bench runs resets and
+        takes a byte at the tx_clk rise one whole               word and all ones. The specification restates   stale_train and the four-state simulation
+        cycle after the rising-edge register loads              w from the rising tx_clk edge and the tables    after reset, on RTL with the new stage, would
+        it. After a reset the pins carry all ones               and bounds of 4.2, 7.7 and 7.8 with one more    cover it.
+        from edge 0.5 through edge 15.5, the                    half cycle per crossing.
+        mirror's capture in the quiet-time table of
+        7.8 moves from 8.5 + w to 9 + w, and the
+        last old symbol is decoded by edge 32, not
+        31 (27 + 2w becomes 28 + 2w). The margins
+        hold (75 of 96 quiet cycles at N = 8), but
+        the tables of 4.2 and 7.8 and the definition
+        of w, taken beyond the half period of an
+        inverted tx_clk, are wrong. A synchronous
+        reset on the new stage would add a
+        half-cycle path from the rising-edge reset
+        pipeline to 1,104 flops along the link
+        column. After power-up the pins stay unknown
+        until the first falling edge after the first
+        reset edge, half a cycle longer than today.
+TX-8    Synthesis must map the new stage to a         medium    The bar is lifted for the output registers      Not covered. The change is not built and the
+        falling-edge flop that the don't-use list               alone. A netlist check fails on any output      row is open. The netlist check and the
+        bars today, and the scan swap must take it              register that is not an SDFLx4 on a             equivalence check, each with its failing case,
+        to SDFLx4. A netlist in which the swap picks            transmit-branch leaf, and the equivalence       would cover it.
+        an SDFH, with or without an inverter on its             check compares clock edges. Each is seen to
+        clock pin, keeps the logic, and an                      fail once on a netlist with one SDFH in place
+        equivalence check that treats every flop as             of an SDFL.
+        one step regardless of its edge passes it.
+        The inverter would also break the 3 ps
+        balance.
+TX-9    The specification gives 4 cycles of outbound  low       Section 10 and the table of section 1 give 4.5  Not covered. The change is not built and the
+        latency, launched by the rising edge that               cycles, stated at the launching edge and at     row is open. The bench runs workload and
+        ends cycle t + 3 (sections 1 and 10). With              the mirror's capture edge. The testbench        changes, with a mutant that puts the new stage
+        the new stage the word is launched by the               checks that cycle for every flit.               on the rising edge, would cover it.
+        falling edge in cycle t + 4 and the mirror
+        takes it half a cycle later than today. That
+        is within the 6 cycles of the requirements,
+        but a testbench that expects the word at
+        today's tx_clk edge fails in the workload
+        and changes runs, and one that checks only
+        order and loss misses a rising-edge stage.
+TX-10   The wire's lengths come from the fitted       low       A wire is set only from a routed and extracted  Not covered. The change is not built and the
+        0.171 fF/um, while the same record finds                trial of the chain at every corner, with its    row is open. A trial of the chain with the
+        about a third of that on lone 40 um chain               driver and the slew at the next buffer. The     wire, timed at the three corners, would cover
+        wires. Delay goes with the square of the                chosen plan uses no wire.                       it.
+        length, so at 0.05 fF/um the 44 ps wire is
+        about 360 um long, not 194 um, and a length
+        10% off gives a delay 20% off. The slew
+        stays near 104 ps, since a distributed
+        wire's slew (0.9 RC) follows its delay (0.38
+        RC), and the driver's resistance, which
+        scales with the corner, is left out of both.
+======  ============================================  ========  ==============================================  ==============================================
+
+Other cases worked out. A gated transmit lane still sends idle,
+because the last pulse that the lane gate passes ends in a falling
+edge, so the new stage takes the idle word from lnk_word before the
+gate closes and holds it. The output delays need no change, since a
+falling-edge launch and the next rise of an uninverted tx_clk keep the
+340 ps relation of today's rising launch and inverted clock, and the
+rise-to-fall offset at the root moves from C to S. The path from
+lnk_word into the new stage has the high phase for setup and half a
+cycle for hold. The budget's tables were recomputed from its own
+figures. The costs of the window budget add up to its sums of setup
+and hold slack within rounding, the combination table follows from the
+candidates' setup and hold by the stated corner factors (0.747 and
+0.618) and derates to within 0.2 ps, and the wire table follows from
+its resistance and capacitance per um with 0.38 RC for delay and
+0.9 RC for slew.
