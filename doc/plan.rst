@@ -1015,9 +1015,8 @@ errors        single and double errors on lanes and sideband, during
 credits       reopen with a stalled far fabric (DR-3), credits returned
               while an inbound slice is gated (DR-4)
 resets        each reset alone in mid-traffic, at minimum length, alone
-              and together, from a random state, in each cycle of an APB
-              transfer, and an access in the first cycle after each
-              reset
+              and together, in each cycle of an APB transfer, and an
+              access in the first cycle after each reset
 policy        droop alarms driving closes and moves, and register access
 restart_odd   a reset of the mirror that moves its frame by an odd number
               of cycles, and a moved frame without a reset (7.8)

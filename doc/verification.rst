@@ -1118,8 +1118,8 @@ The points below stand.
   are not reported, and insertion is judged at SS only.
 - The spread of the lnk_tx output registers is not judged.
 - The reset simulation drives idle inputs and no traffic. A reset in
-  mid-traffic, each reset alone and a random start state are the
-  bench's resets run, not this check's. Outputs are judged from the
+  mid-traffic and each reset alone are the bench's resets run, not this
+  check's, and no run starts from a random state. Outputs are judged from the
   release of each reset, not in its last cycles.
 - The placed-tree figures of ``make clock-report`` are not judged.
 - The enable's logic is counted from the flop that drives ENA, which
