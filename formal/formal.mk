@@ -18,7 +18,7 @@ prove:
 	    || { echo "prove: no PASS status, see $$log"; exit 1; }
 
 # Bad input: a copy of the slice whose marker rule takes a marker exactly
-# 128 ahead, as the frozen level read it. The target passes only when the
+# 128 ahead, as revision 1 read it. The target passes only when the
 # proof fails on incoming_not_ahead.
 FORMAL_MUTANT := $(FORMAL_DIR)/mutant/irlc_ib_slice.sv
 
