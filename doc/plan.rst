@@ -204,7 +204,9 @@ restart arrive within the quiet time and are ignored (section 7.8).
 In the functional mode ``func``, ``scan_mode`` and ``scan_en`` are low.
 In the scan shift mode ``shift``, both are high. Every chain then
 shifts on core_clk at 100 MHz through the test muxes, and every
-regional clock gate is held open through its test pin.
+regional clock gate is held open through its test pin. Every flip-flop
+is on one of the 16 chains, except the stages of the three reset
+synchronizers, whose asynchronous set no scan cell of the kit has.
 
 5 Fabric interface
 ==================
