@@ -137,10 +137,9 @@ X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of t
 Sign-off's exceptions check asks for a comment at every exception and
 fails one that matches no path. With its sdc and constrained checks it
 runs in the early run of every CI landing and in the whole run of
-route-12, which counts (figure of route-12) exceptions over
-(figure of route-12) excepted endpoints. The check leaves the multicycle
-paths of X-3 and X-4 to the project's assertion, which the testbench
-gives.
+route-12, which counts 22 exceptions over 2,559 excepted endpoints. The
+check leaves the multicycle paths of X-3 and X-4 to the project's
+assertion, which the testbench gives.
 
 The functional file applies X-1 whenever the Tcl variable
 clock_tree_built is unset or 0, so a chip-level session that reads it
@@ -195,10 +194,10 @@ cells.
 =====================================  ======================  ===========
 Figure                                 route-12                Limit
 =====================================  ======================  ===========
-Cells besides fill, decap and taps,    (figure of route-12)
+Cells besides fill, decap and taps,    107,138
 SRAMs included (views check)
-Utilization of the core                (figure of route-12)    70%
-SLVT share of the logic cells          (figure of route-12)    32%
+Utilization of the core                68.5%                   70%
+SLVT share of the logic cells          6.8%                    32%
 =====================================  ======================  ===========
 
 2.2 Orientations
@@ -321,8 +320,8 @@ section 7. The table gives the figures of route-12.
 ======  ======================  ======================  ======
 Net     Worst drop              Average drop            Limit
 ======  ======================  ======================  ======
-VDD     (figure of route-12)    (figure of route-12)    3%
-VSS     (figure of route-12)    (figure of route-12)    3%
+VDD     14.7 mV (2.101%)        3.22 mV                 3%
+VSS     16.5 mV (2.351%)        3.20 mV                 3%
 ======  ======================  ======================  ======
 
 That power includes the SRAMs' power from their typical-only Liberty
@@ -383,7 +382,9 @@ irlc.scan              scan chains traced through the routed database
 The SRAM cells stay empty in the GDS, because the kit gives no layout
 for its stand-in macro, and LVS compares them at their LEF pins.
 ``make views-check`` reads every view back against the database (irlc
-Verification, 14.1). For route-12 its result is (figure of route-12).
+Verification, 14.1). The check passed on route-12, with every view
+matching the database. The final netlist holds 419,887 instances, and
+107,138 without fill, decap and taps.
 
 A chip-level timer that reads the Liberty views must allow for three
 things (irlc Verification, 14.3). The clock-to-output arcs leave out
@@ -445,8 +446,8 @@ Ungated registers are grouped in the same way too, each group on one
 BUFx16f buffer. Each copy, ungated buffer and gate other than a
 transmit-lane gate takes the nearest of its stripe's three taps, and
 the groups of the band take those of stripe 0. In route-12 the 32
-regions stand on (figure of route-12) gates, the regional gates with
-their copies (clock report).
+regions stand on 356 gates, the regional gates with their copies
+(clock report).
 
 Every branch below a tap, each copy included, is padded at SS to the
 slowest, and each SRAM's clock pins hang on the tree of the group of
@@ -476,20 +477,20 @@ capture registers.
 =================================  ======================  ======================  ==========
 Figure                             SS                      FF                      Target
 =================================  ======================  ======================  ==========
-core_clk mean insertion            (figure of route-12)    (figure of route-12)
-core_clk latest pin                (figure of route-12)    (figure of route-12)    380 at SS
-core_clk skew over all pins        (figure of route-12)    (figure of route-12)    60
-core_clk skew, worst region        (figure of route-12)    (figure of route-12)    60
-rx_clk mean insertion at capture   (figure of route-12)    (figure of route-12)
-rx_clk latest capture register     (figure of route-12)    (figure of route-12)    185 at SS
-rx_clk skew at capture             (figure of route-12)    (figure of route-12)    60
+core_clk mean insertion            352.3                   239.7
+core_clk latest pin                374.0                   267.8                   380 at SS
+core_clk skew over all pins        42.0                    42.1                    60
+core_clk skew, worst region        38.0 (rx_lane 7)        39.4 (rx_lane 7)        60
+rx_clk mean insertion at capture   173.5                   113.0
+rx_clk latest capture register     176.3                   115.5                   185 at SS
+rx_clk skew at capture             6.0                     5.9                     60
 =================================  ======================  ======================  ==========
 
 Each region has one enable flop driving ENA of its gate and copies
 with no logic between, and the report times the enable at every gate
-and copy. In route-12, (figure of route-12) of the core_clk flops are
-behind the regional gates, against a target of at least 85%. The clock
-report does not cover the apb_clk tree.
+and copy. In route-12, 86.6% of the core_clk flops (11,240 of 12,976)
+are behind the regional gates, against a target of at least 85%. The
+clock report does not cover the apb_clk tree.
 
 Sign-off's clocks check compares each port register's clock arrival
 with the mean arrival of the clock's registers. The table gives the
@@ -499,9 +500,9 @@ in ps, with the check's limit.
 =========  ===============================  ========  ===============================
 Clock      SS / TT / FF                     Limit     Port registers
 =========  ===============================  ========  ===============================
-core_clk   (figure of route-12)             34        3,225 fabric port registers
-rx_clk     (figure of route-12)             34        1,104 lnk_rx capture registers
-apb_clk    (figure of route-12)             500       37 register bus port registers
+core_clk   18.8 / 14.1 / 12.4               34        3,225 fabric port registers
+rx_clk     20.0 / 16.7 / 15.3               34        1,104 lnk_rx capture registers
+apb_clk    0.5 / 0.4 / 0.5                  500       37 register bus port registers
 =========  ===============================  ========  ===============================
 
 The capture registers hang on a branch of their own in each stripe, on
@@ -524,10 +525,10 @@ slacks from the whole sign-off run.
 ==========================================  ======================  ======================  ======================
 Figure                                      SS                      TT                      FF
 ==========================================  ======================  ======================  ======================
-Change after tx_clk rise                    (figure of route-12)    not read                (figure of route-12)
-Setup slack                                 (figure of route-12)    (figure of route-12)    (figure of route-12)
-Hold slack                                  (figure of route-12)    (figure of route-12)    (figure of route-12)
-Spread of the 1,104 output registers        (figure of route-12)    not read                (figure of route-12)
+Change after tx_clk rise                    191.4 to 313.2          not read                265.3 to 334.9
+Setup slack                                 18.6                    1.0                     -7.9
+Hold slack                                  -7.2                    38.3                    62.3
+Spread of the 1,104 output registers        12.8                    not read                9.8
 ==========================================  ======================  ======================  ======================
 
 Both copies are the same block, so the mirror's lnk_rx pins receive
@@ -658,20 +659,20 @@ database (section 3.5). The table gives the chains of route-12.
 =====================  ======  ======================  ======================================
 Chains                 Count   Flops a chain           Clock regions
 =====================  ======  ======================  ======================================
-core_clk and apb_clk   10      (figure of route-12)    three or four gated regions each, one
+core_clk and apb_clk   10      1,182 or 1,183          three or four gated regions each, one
                                                        with the apb_clk flops, and a lockup
                                                        latch at each change of region
-core_clk, ungated      1       (figure of route-12)    ungated flops only, no latch
-rx_clk                 5       (figure of route-12)    rx_clk flops between two band flops,
+core_clk, ungated      1       1,182                   ungated flops only, no latch
+rx_clk                 5       1,106 or 1,107          rx_clk flops between two band flops,
                                                        2 lockup latches
 =====================  ======  ======================  ======================================
 
 A full load takes as many shift cycles as the longest chain has flops,
-(figure of route-12) at 100 MHz. route-12 has (figure of route-12)
-lockup latches. The chains are stitched at placement, before the clock
-stage copies the gates, so a chain that walks a region passes between
-copies of its gate without a lockup latch, and those links are timed
-and repaired as shift-mode hold paths.
+1,183 cycles (11.83 us) at 100 MHz. route-12 has 53 lockup latches.
+The chains are stitched at placement, before the clock stage copies
+the gates, so a chain that walks a region passes between copies of its
+gate without a lockup latch, and those links are timed and repaired as
+shift-mode hold paths.
 
 In the shift mode scan_mode and scan_en are high and rx_clk and apb_clk
 low. Both scan controls are set by case analysis in each mode, so
@@ -681,16 +682,14 @@ of input and output delay against the mean core_clk arrival at 10 ns.
 In the functional mode the same ports keep the 4.5 ns budget and are
 timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
 and X-4). The least shift-mode slack of route-12's whole run is
-(figure of route-12) of setup at SS and (figure of route-12) of hold at
-FF.
+543.9 ps of setup at SS and 4.6 ps of hold at FF.
 
 scan_en reaches every scan flop, regional gate and copy through a tree
 of buffers built at placement. The test pin of each copy, and those of
 each gate and its enable flop once the clock stage has moved them, join
 the nearest last net of that tree, since the gate's own net would reach
-across its region. In route-12 the tree has (figure of route-12)
-buffers, and sign-off's electrical check judges its slew against the
-320 ps limit.
+across its region. In route-12 the tree has 1,211 buffers, and
+sign-off's electrical check judges its slew against the 320 ps limit.
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
 shift when the mirror shifts too. The test mux then selects core_clk
@@ -713,15 +712,15 @@ split of route-12.
 ==========================  ======================  ======================================
 Part                        Power (mW)              Basis
 ==========================  ======================  ======================================
-Total                       (figure of route-12)    all cells and SRAMs
-SRAMs                       (figure of route-12)    typical-only Liberty view of the kit's
+Total                       423.9                   all cells and SRAMs
+SRAMs                       295.7                   typical-only Liberty view of the kit's
                                                     stand-in macro, with the sign-off
                                                     limits' 1.2 mW per SRAM added. An
                                                     estimate
-Clock network               (figure of route-12)
-Registers                   (figure of route-12)
-Combinational logic         (figure of route-12)
-Leakage                     (figure of route-12)    part of the rows above
+Clock network               36.8
+Registers                   50.3
+Combinational logic         41.0
+Leakage                     4.4                     part of the rows above
 ==========================  ======================  ======================================
 
 The SRAM figure belongs to the stand-in view and must be replaced by
@@ -738,9 +737,9 @@ verification plan.
 Point                   Figure and run                                   Cause and state
 ======================  ===============================================  ==================================================
 lnk_tx window           change times and slacks of route-12 (section     the window of the specification's section 14,
-                        4.3), (figure of route-12)                       judged by sign-off's slack rows and by the clock
-                                                                         report. A miss stands in the pending list with
-                                                                         its figure
+                        4.3), a change from 191.4 ps after tx_clk at     judged by sign-off's slack rows and by the clock
+                        SS, hold slack -7.2 ps at SS and setup slack     report. A miss stands in the pending list with
+                        -7.9 ps at FF in the whole run                   its figure
 Duty cycle of core_clk  not modelled by either constraint file           an integration requirement (section 4.4)
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
@@ -752,11 +751,11 @@ Link pair               window of one copy against the lnk_rx slack of   not com
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
 Liberty views           clock-to-output arcs without the 5% derate, no   the top must set the derates (section 3.5)
                         exceptions given with -to or -through
-Mutant 91               (figure of the bench run on revision 2)          no state reached from reset sets a flit ahead in
-                                                                         SYNC, so it changes no output. The invariant has
+Mutant 91               survives the control draw of revision 2 (19 of   no state reached from reset sets a flit ahead in
+                        20 caught) in the bench run of sign-off          SYNC, so it changes no output. The invariant has
                                                                          the proof in formal/ (formal/README.rst) (irlc
                                                                          Verification, 10.6)
-Sign-off                (figure of route-12)                             the whole run of route-12 (section 9)
+Sign-off                OPEN, 28 checks passed, slack open               the whole run of route-12 (section 9)
 ======================  ===============================================  ==================================================
 
 The verification plan lists the weaknesses of verification (irlc
@@ -771,45 +770,73 @@ writes its figures to runs/signoff.csv, and runs the project's checks
 beside it (clock, SLVT, utilization and reset checks, views check,
 shift simulation of the routed netlist, equivalence proof of the final
 netlist, route check and layout picture). ``make release-check`` runs
-the release bars on the same layout. The whole run of route-12 ended
-with (figure of route-12). The table gives the checks that integration
-reads.
+the release bars on the same layout. The whole run of route-12 was
+made with ``signoff run signoff/irlc.toml`` on commit 51a1449, without
+``--record``, and ended with SIGNOFF OPEN. 28 checks passed, the slack
+check stayed open on its two lnk_tx rows, and frozen, antenna, rebuilt,
+levels and faults did not apply. The table gives the checks that
+integration reads.
 
 ============  ======================================================  ==========================================
 Check         What it judges                                          Result, route-12
 ============  ======================================================  ==========================================
-slack         setup and hold at SS, TT and FF in both modes, with     (figure of route-12)
-              extracted parasitics and 5% OCV
-crossings     every crossing between clocks against the listed        (figure of route-12)
+slack         setup and hold at SS, TT and FF in both modes, with     open, 40 of 42 items. lnk_tx output hold
+              extracted parasitics and 5% OCV                         at SS (-7.2 ps, 121 of 2,203 ends) and
+                                                                      output setup at FF (-7.9 ps, 465 ends)
+                                                                      fail, both in the pending list. Every
+                                                                      other row passes, the shift mode's with
+                                                                      543.9 ps of setup at SS and 4.6 ps of hold
+                                                                      at FF
+crossings     every crossing between clocks against the listed        passed, 10 of 10 items, 4,511 crossings
               schemes of the sign-off configuration (section 1.2)
-electrical    slew against 320 ps, capacitance and fanout             (figure of route-12)
-routing       opens and router violations                             (figure of route-12)
-drc           the DRC deck on the windows that its seed draws. The    (figure of route-12)
-              markers of the 15 rules that stock blocks break too
-              are not judged
-lvs           shorts and opens. The kit has no LVS deck, so the       (figure of route-12)
-              metal and vias are traced to the cells' pins, no
+electrical    slew against 320 ps, capacitance and fanout             passed, 13 of 13 items. Worst slew 297.3
+                                                                      ps, worst capacitance 12.52 fF against
+                                                                      23.04 fF
+routing       opens and router violations                             passed, 6 of 6 items. 0 of 111,502 signal
+                                                                      nets open, 0 router violations and 0
+                                                                      shorts
+drc           the DRC deck on the windows that its seed draws. The    passed, 3 of 3 items, 258 rules on 75 of
+              markers of the 15 rules that stock blocks break too     the die's 372 windows, 0 judged violations
+              are not judged                                          and 71,783 markers of the 15 stock rules
+lvs           shorts and opens. The kit has no LVS deck, so the       passed, 7 of 7 items, 0 shorts and 0 of
+              metal and vias are traced to the cells' pins, no        111,504 nets open
               device is extracted, and the SRAMs are taken at their
               LEF pins
-bench         the twelve bench runs on rtl/                           (figure of the bench run on revision 2)
-gatesim       the bench on the synthesized and final netlists         (figure of route-12)
-equiv         the final netlist against its reference synthesis       (figure of route-12)
-rtl           the final netlist against rtl/, with scan_en at 0 and   (figure of route-12)
-              without scan_out
-coverage      lines and branches of rtl/                              (figure of the bench run on revision 2)
-mutants       the full and the control draw against their bars        (figure of the bench run on revision 2)
-clocks        port register arrival against the mean, clock slew      (figure of route-12)
-exceptions,   comments and matches of the exceptions, constrained     (figure of route-12)
-constrained,  endpoints, both files read at three corners
-sdc
-goals         throughput, latency and channel change of the bench     (figure of the bench run on revision 2)
-record        the figures written to runs/signoff.csv                 (figure of route-12)
-power         power at TT (section 7)                                 (figure of route-12)
-ir            static drop (section 3.3)                               (figure of route-12)
-structure,    structure, placement, size, grid and macros             (figure of route-12)
-placement,
-size, grid,
-macros
+bench         the twelve bench runs on rtl/                           passed, 12 of 12 runs (17 of 17 items)
+gatesim       the bench on the synthesized and final netlists         passed, 24 of 24 items, each run on each
+                                                                      netlist from seed1, seed2, seed3 and all
+                                                                      ones
+equiv         the final netlist against its reference synthesis       passed, 6 of 6 items, 2,188 of 2,188
+                                                                      outputs and 18,670 of 18,670 registers
+                                                                      proved
+rtl           the final netlist against rtl/, with scan_en at 0 and   passed, 7 of 7 items. 18,539 of 18,782
+              without scan_out                                        registers proved, and 243 of 62,822
+                                                                      compare points on random cycles, with 0
+                                                                      differences in 64 runs of 20,000 cycles
+coverage      lines and branches of rtl/                              passed, lines 98.868% (1,223 of 1,237) and
+                                                                      branches 97.374% (445 of 457)
+mutants       the full and the control draw against their bars        passed, full draw 30 of 30 and control
+                                                                      draw 19 of 20, mutant 91 surviving
+clocks        port register arrival against the mean, clock slew      passed, 16 of 16 items (section 4.2),
+                                                                      clock slew at most 28.4 ps against 60 ps
+                                                                      at TT
+exceptions,   comments and matches of the exceptions, constrained     passed, 3, 19 and 24 items. 22 exceptions
+constrained,  endpoints, both files read at three corners             over 2,559 excepted endpoints, 84,526
+sdc                                                                   timed endpoints, none unconstrained
+goals         throughput, latency and channel change of the bench     passed, 7 of 7 items. 1,505.9 Gb/s each
+                                                                      way, latency 4 and 8 cycles, channel
+                                                                      changes of 68 and 58 cycles
+record        the figures written to runs/signoff.csv                 passed, 23 of 23 items, each figure within
+                                                                      the check's tolerance of the figures
+                                                                      already in runs/signoff.csv. The run was
+                                                                      made without --record and wrote none
+power         power at TT (section 7)                                 passed, 5 of 5 items, 423.9 mW
+ir            static drop (section 3.3)                               passed, 2 of 2 items, VDD 2.101% and VSS
+                                                                      2.351%
+structure,    structure, placement, size, grid and macros             passed, 7, 4, 2, 7 and 7 items. 76,419
+placement,                                                            synthesized cells (buffers and ties
+size, grid,                                                           aside), 107,106 placed cells, utilization
+macros                                                                68.5%
 ============  ======================================================  ==========================================
 
 The antenna check does not apply, because the kit has no antenna

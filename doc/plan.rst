@@ -846,7 +846,7 @@ high. An assertion at each slice gate checks this in simulation.
 
 At least 85% of the core_clk flip-flops must stand behind regional
 gates, counted by the net at each flip-flop's clock pin. In route-12
-the share is (figure of route-12).
+the share is 86.6% (11,240 of 12,976 flip-flops, clock report).
 
 10 Latency
 ==========
@@ -981,8 +981,9 @@ The budget leaves out the kit's early and late pin capacitances and the
 part of the common path's early-late difference that pessimism removal
 does not credit, and C - S shrinks from SS to FF because S carries
 wire delay that does not scale with the corner. The sum on the built
-branch is a figure of the layout, (figure of route-12) at SS in
-route-12.
+branch is a figure of the layout. In route-12's whole sign-off run the
+worst lnk_tx setup and hold slacks at SS are 18.6 and -7.2 ps, a sum of
+11.4 ps.
 
 Every crossing between asynchronous clocks has a maximum delay of one
 core period and no hold check. The crossings are the elastic buffer

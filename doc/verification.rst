@@ -361,8 +361,8 @@ window_edge   Channel 3, policy off (section 10.3). The mirror's hold buffer of
               (section 10.3).
 ============  ===================================================================
 
-The twelve runs took (figure of the bench run on revision 2) of
-simulation together in the bench run of sign-off.
+The twelve runs took 5.795 s of simulation together in the bench run
+of sign-off on revision 2 (commit 070aedb).
 
 5 Figures
 =========
@@ -374,17 +374,16 @@ whole run of route-12 reads them as its goals.
 ==============================  ==========================================  ==============
 Figure                          Value                                       Limit
 ==============================  ==========================================  ==============
-outbound_gbps                   (figure of the bench run on revision 2)     at least 1,500
-inbound_gbps                    (figure of the bench run on revision 2)     at least 1,500
-outbound_latency_cycles         (figure of the bench run on revision 2)     at most 6
-inbound_latency_cycles          (figure of the bench run on revision 2)     8 or 9
+outbound_gbps                   1,505.9                                     at least 1,500
+inbound_gbps                    1,505.9                                     at least 1,500
+outbound_latency_cycles         4                                           at most 6
+inbound_latency_cycles          8                                           8 or 9
 ==============================  ==========================================  ==============
 
-The run changes gives the longest change,
-(figure of the bench run on revision 2), against the limit of 400
-cycles. This figure is the time from the mirror's receipt of the first
-request to its last GRANT, plus 30 cycles for the two link crossings,
-and is an estimate.
+The run changes gives the longest change, 68 cycles, against the limit
+of 400 cycles. This figure is the time from the mirror's receipt of the
+first request to its last GRANT, plus 30 cycles for the two link
+crossings, and is an estimate.
 
 6 Readings of the specification
 ===============================
@@ -535,12 +534,12 @@ mutant on.
 ===============================  ==========================================  ==================
 Figure                           Revision 2                                  Bar
 ===============================  ==========================================  ==================
-bench runs passed                (figure of the bench run on revision 2)     all 12
-line coverage                    (figure of the bench run on revision 2)
-branch coverage                  (figure of the bench run on revision 2)
-mutants caught, full draw        (figure of the bench run on revision 2)     26 of 30
-mutants caught, control draw     (figure of the bench run on revision 2)     14 of 20
-survivors                        (figure of the bench run on revision 2)
+bench runs passed                12 of 12                                    all 12
+line coverage                    98.868% (1,223 of 1,237 lines)
+branch coverage                  97.374% (445 of 457 branches)
+mutants caught, full draw        30 of 30, 2 more proved equivalent          26 of 30
+mutants caught, control draw     19 of 20                                    14 of 20
+survivors                        mutant 91 of the control draw
 ===============================  ==========================================  ==================
 
 A surviving mutant gets a better test. The table gives the checks that
@@ -1016,21 +1015,21 @@ figures of route-12.
 =================================  ======================  ======================  ==============
 Figure                             SS                      FF                      Limit
 =================================  ======================  ======================  ==============
-core_clk insertion, mean           (figure of route-12)    (figure of route-12)
-core_clk insertion, latest pin     (figure of route-12)    (figure of route-12)    380 ps at SS
-core_clk skew, all pins            (figure of route-12)    (figure of route-12)    60 ps
-core_clk skew, worst region        (figure of route-12)    (figure of route-12)    60 ps
-rx_clk insertion at capture        (figure of route-12)    (figure of route-12)    185 ps at SS
-rx_clk skew at capture             (figure of route-12)    (figure of route-12)    60 ps
-lnk_tx register spread             (figure of route-12)    (figure of route-12)    none
-least enable setup slack           (figure of route-12)    (figure of route-12)    0 ps
-least enable hold slack            (figure of route-12)    (figure of route-12)    0 ps
-lnk_tx change after tx_clk rise    (figure of route-12)    (figure of route-12)    200 to 340 ps
-regional gates with copies         (figure of route-12)                            at least 16
-gated share                        (figure of route-12)                            at least 85%
-SLVT share                         (figure of route-12)                            at most 32%
-utilization                        (figure of route-12)                            at most 70%
-unknown bits after reset           (figure of route-12)                            0
+core_clk insertion, mean           352.3 ps                239.7 ps
+core_clk insertion, latest pin     374.0 ps                267.8 ps                380 ps at SS
+core_clk skew, all pins            42.0 ps                 42.1 ps                 60 ps
+core_clk skew, worst region        38.0 ps (rx_lane 7)     39.4 ps (rx_lane 7)     60 ps
+rx_clk insertion at capture        176.3 ps, mean 173.5    115.5 ps, mean 113.0    185 ps at SS
+rx_clk skew at capture             6.0 ps                  5.9 ps                  60 ps
+lnk_tx register spread             12.8 ps                 9.8 ps                  none
+least enable setup slack           47.5 ps                 318.8 ps                0 ps
+least enable hold slack            101.0 ps                42.1 ps                 0 ps
+lnk_tx change after tx_clk rise    191.4 to 313.2 (miss)   265.3 to 334.9 (miss)   200 to 340 ps
+regional gates with copies         32 regions, 356 gates                           at least 16
+gated share                        86.6%                                           at least 85%
+SLVT share                         6.8%                                            at most 32%
+utilization                        68.5%                                           at most 70%
+unknown bits after reset           0 in 3 seeds                                    0
 =================================  ======================  ======================  ==============
 
 Each seed of the reset simulation samples every checked output from
@@ -1181,8 +1180,12 @@ reason, among them apb_pwdata[15:12], which reach no register because
 no register field lies in write data bits 15 to 12, so that no
 constraint ends at them. ``make check-route-bad`` runs the check on the logs of
 tests/route, which hold one fault of each kind, and passes only if the
-check fails and names each fault. For route-12 the check reads
-(figure of route-12).
+check fails and names each fault. For route-12 the check passed on the
+ECO stage's database, with 10 unconstrained ends allowed by name, no
+illegal macro, unconnected supply pin, unrouted net or router violation
+over 111,373 signal nets and 32 macros, and WNS of 5.6 ps (setup) and
+23.8 ps (hold) at the slow corner and 184.5 and 5.5 ps at the fast
+corner.
 
 12 Equivalence checking
 =======================
@@ -1253,10 +1256,10 @@ route-10", section 6), so the layout is proved in two steps. CI runs
 =================  ==========================================  ======================  ======================
 Target             Netlist and golden                          Result                  Proof time
 =================  ==========================================  ======================  ======================
-``equiv-synth``    synthesized netlist against rtl/            (figure of route-12)    (figure of route-12)
-``equiv-place``    placed database against rtl/                (figure of route-12)    (figure of route-12)
-``equiv-route``    routed netlist against the placed netlist   (figure of route-12)    (figure of route-12)
-``equiv-final``    final netlist against the placed netlist    (figure of route-12)    (figure of route-12)
+``equiv-synth``    synthesized netlist against rtl/            not run on route-12     not run on route-12
+``equiv-place``    placed database against rtl/                proved, in equiv-final  56 s
+``equiv-route``    routed netlist against the placed netlist   not run on route-12     not run on route-12
+``equiv-final``    final netlist against the placed netlist    proved                  4 s
 =================  ==========================================  ======================  ======================
 
 Each pass states what it lets off. The synthesized netlist's pass lets
@@ -1338,9 +1341,12 @@ whole run of route-12.
 =========  ===========================================================
 Check      Result in the whole run of route-12
 =========  ===========================================================
-equiv      (figure of route-12)
-rtl        (figure of route-12), compare points on random cycles
-           (figure of route-12)
+equiv      passed, 6 of 6 items. 2,188 of 2,188 outputs and 18,670 of
+           18,670 registers' next states proved, none undecided
+rtl        passed, 7 of 7 items. 18,539 of 18,782 registers' next states
+           proved, compare points on random cycles 243 of 62,822
+           (g_ch[0].u_rx_lane.i2_syndrome[0] and 242 more), with 0
+           differences in 64 random runs of 20,000 cycles
 =========  ===========================================================
 
 13 Scan chains and shift simulation
@@ -1515,14 +1521,13 @@ scan description of its views.
 =====================  ========  ======================  ======================================
 Chains                 Count     Flops a chain           Regions and changes
 =====================  ========  ======================  ======================================
-core_clk and apb_clk   10        (figure of route-12)    three or four gated regions, in one
+core_clk and apb_clk   10        1,182 or 1,183          three or four gated regions, in one
                                                          chain with the apb_clk run, and 4 or
                                                          5 changes
-core_clk, ungated      1         (figure of route-12)    no change
-rx_clk                 5         (figure of route-12)    a band flop of core_clk at each end,
+core_clk, ungated      1         1,182                   no change
+rx_clk                 5         1,106 or 1,107          a band flop of core_clk at each end,
                                                          2 changes
-all                    16        (figure of route-12)    (figure of route-12) changes, each
-                                                         with a lockup latch
+all                    16        18,538 in all           53 changes, each with a lockup latch
 =====================  ========  ======================  ======================================
 
 The table gives the scan_en tree of route-12 and the shift runs on its
@@ -1531,10 +1536,13 @@ netlists, each with 16 of the 32 regional gates 100 ps late.
 ===================================  ======================================================
 Figure or run                        route-12
 ===================================  ======================================================
-scan_en tree, buffers and depth      (figure of route-12)
-scan_en worst slew at SS, extracted  (figure of route-12)
-``make scan-shift`` (placed)         (figure of route-12)
-``make scan-shift-final`` (routed)   (figure of route-12)
+scan_en tree, buffers and depth      1,211 buffers, depth 13, on the ECO stage's database
+scan_en worst slew at SS, extracted  not measured on route-12. The shift netlist step
+                                     reads 90.6 ps on estimated wires
+``make scan-shift`` (placed)         not run on route-12
+``make scan-shift-final`` (routed)   16 of 16 chains pass, 539 to 619 captured bits a
+                                     chain differ from a shift, links of 16 of 16 chains
+                                     match with 53 lockup latches
 ===================================  ======================================================
 
 The bad copies were seen to fail as the table gives, each on its chain
@@ -1579,15 +1587,15 @@ one error for each core_clk edge.
 The early sign-off run on the placed DEF, in CI, checks the scan port
 constraints with the others (exceptions, constrained and sdc), and
 judges no slack. The table gives the worst scan port slacks of route-12
-from its whole sign-off run.
+from its whole sign-off run, in ps.
 
 ==========  ======  ======================  ======================  ======================  ======================
 Mode        Corner  scan_in setup           scan_in hold            scan_out setup          scan_out hold
 ==========  ======  ======================  ======================  ======================  ======================
-functional  SS      (figure of route-12)    (figure of route-12)    (figure of route-12)    (figure of route-12)
-functional  FF      (figure of route-12)    (figure of route-12)    (figure of route-12)    (figure of route-12)
-shift       SS      (figure of route-12)    (figure of route-12)    (figure of route-12)    (figure of route-12)
-shift       FF      (figure of route-12)    (figure of route-12)    (figure of route-12)    (figure of route-12)
+functional  SS      562.9                   92.7                    725.8                   118.3
+functional  FF      753.2                   28.1                    827.6                   53.3
+shift       SS      5,117.3                 99.0                    5,291.4                 112.0
+shift       FF      5,307.8                 31.7                    5,393.0                 49.7
 ==========  ======  ======================  ======================  ======================  ======================
 
 The shift mode's hold repair runs on both corners at once, so it can
@@ -1730,26 +1738,27 @@ SS SPEF cut after 1 MB                 spef: irlc_SS.spef differs from the
 14.2 Results
 ------------
 
-``make views``, ``make views-check`` and ``make views-check-bad`` run on
-the 5_3_eco database of route-12. The table gives the figures of
+``make views`` and ``make views-check`` ran on the 5_3_eco database of
+route-12, and ``make views-check-bad`` was not run on it. The table gives the figures of
 route-12, and the worst port slack of each clock in the functional mode
-from the database, each of which must lie within 2 ps of the model's.
+from the database as setup / hold in ps, each of which must lie within
+2 ps of the model's.
 
 ==================================  ======================================================
 Figure                              route-12
 ==================================  ======================================================
-views check                         (figure of route-12)
-bad copy, faults named              (figure of route-12)
-instances, of them fill, decap      (figure of route-12)
+views check                         passed, every view matches the database
+bad copy, faults named              not run on route-12
+instances, of them fill, decap      419,887, of them 312,749, and 107,138 in irlc_logic.v
 and taps
-chains, flops and lockup latches    (figure of route-12)
+chains, flops and lockup latches    16 chains, 18,538 flops and 53 lockup latches
 in the scan description
-inputs against core_clk             (figure of route-12)
-inputs against rx_clk               (figure of route-12)
-inputs against apb_clk              (figure of route-12)
-outputs from core_clk               (figure of route-12)
-outputs from apb_clk                (figure of route-12)
-tx_clk from core_clk                (figure of route-12)
+inputs against core_clk             676.91 / -239.63 at SS, 741.54 / -193.07 at FF
+inputs against rx_clk               583.59 / -82.13 at SS, 657.72 / -74.94 at FF
+inputs against apb_clk              9,307.92 / 349.01 at SS, 9,682.33 / 153.33 at FF
+outputs from core_clk               15.65 / 367.77 at SS, 254.06 / 245.52 at FF
+outputs from apb_clk                9,612.21 / 236.00 at SS, 9,804.84 / 116.39 at FF
+tx_clk from core_clk                -223.65 / 421.47 at SS, -21.82 / 277.99 at FF
 ==================================  ======================================================
 
 The slacks are those of the arcs alone, at zero port delay, so a
