@@ -41,7 +41,9 @@ DR-4    Credits returned by the fabric while an       high      The fab_out_cred
         channel never delivered again.
 DR-5    The rx_clk and APB flops could not shift on   medium    Test clock muxes at the rx_clk and apb_clk      Sign-off slack of the shift mode in the whole
         core_clk, so scan needed the mirror's clock.            roots select core_clk under scan_mode (4.1).    run of route-12, and the scan shift simulation
-                                                                                                                of route-12's placed and routed netlists.
+                                                                                                                of route-12's routed netlist. The shift
+                                                                                                                simulation of route-12's placed netlist was not
+                                                                                                                run.
 DR-6    A break-then-make move parked 12 to 26        high      Moves are made before they break: the mirror    Bench runs changes and lanes, moves under full
         flits, and at full load the backlog never               takes the channel from both lanes, the sender   load with the latency of every flit. Pipeline
         drained, so every later flit took 18 to 32              switches between two flits (7.5, 7.6).          model configuration pipeline_move.
@@ -49,7 +51,11 @@ DR-6    A break-then-make move parked 12 to 26        high      Moves are made b
 DR-7    With tx_clk from one leaf and the output      high      tx_clk and the transmit-lane output registers   Sign-off slack of the lnk_tx outputs at SS, TT
         registers on others, a late register missed             share one east branch, and tx_clk is delayed    and FF in the whole run of route-12, and the
         the 340 ps edge of the window at FF.                    to centre the window (14).                      clock report of route-12 with the spread of the
-                                                                                                                output registers.
+                                                                                                                output registers. In the whole run the slack
+                                                                                                                check failed on the lnk_tx outputs, with -7.2
+                                                                                                                ps of output hold at SS and -7.9 ps of output
+                                                                                                                setup at FF, both listed misses in the pending
+                                                                                                                list.
 DR-8    Four upright macros filled a 35 um stripe     high      The plan's fix turned the macros by 90          Floorplan check in CI (orientation, keep-outs),
         and made a wall 280 um tall that blocked                degrees. That rotation is not allowed in a      and sign-off's placement, macros and routing
         M1 to M4.                                               FinFET process (case R-4 below), so the macros  checks in the whole run of route-12. Run record
@@ -154,13 +160,18 @@ Item    Failing case                                  Severity  Fix             
 T-1     The budget leaves out the early and late pin  high      S shortened by an SDFHx4 SLVT output register,  make tx-budget. Clock report of route-12 and
         capacitances and the uncredited part of the             an SLVT gate and BUFx12f SLVT port buffers.     sign-off slack of the lnk_tx outputs in the
         common path's early-late difference. The sum            Not met: copies of the lane gates that kept     whole run of route-12. Run record "Transmit
-        of setup and hold slack at SS is 4.3 ps in              the output registers on the short branch        clock branch against the lnk_tx window".
-        the model, and no whole chain length passes             reached an SS sum of 3.0 ps but fail the
-        SS and FF.                                              equivalence check, and were removed.
+        of setup and hold slack at SS is 4.3 ps in              the output registers on the short branch        clock branch against the lnk_tx window". In the
+        the model, and no whole chain length passes             reached an SS sum of 3.0 ps but fail the        whole run the slack check failed on the lnk_tx
+        SS and FF.                                              equivalence check, and were removed.            outputs, with -7.2 ps of output hold at SS and
+                                                                                                                -7.9 ps of output setup at FF, both listed
+                                                                                                                misses in the pending list.
 T-2     The sideband's registers on one buffer below  high      The sideband hangs on the lowest tap through a  Clock report of route-12, spread of the 1,104
         a tap are clocked 69 ps before the lanes'               buffer and a leaf, padded to the lanes' output  output registers, which holds the sideband's
         output registers: SS hold -47.2 ps.                     registers (plan, section 14).                   eight, and sign-off slack of lnk_tx_sb in the
-                                                                                                                whole run of route-12.
+                                                                                                                whole run of route-12. In the whole run
+                                                                                                                lnk_tx_sb[5] has the worst output hold at SS,
+                                                                                                                -7.2 ps, so the slack check failed there (a
+                                                                                                                listed miss in the pending list).
 T-3     The falling edge at the root, which becomes   medium    Pads that pass both edges alike halved the      Run record "Transmit clock branch against the
         tx_clk, lags the rising edge by 11.6 ps at              offset (cts-10), but their uncredited early-    lnk_tx window" for the offset at the root. No
         SS and 0.4 ps at FF, and a duty-cycle error             late difference lowered the SS sum by 8 ps, so  run covers a duty-cycle error of core_clk,
@@ -192,7 +203,11 @@ C-1     lnk_tx window against tx_clk: the sum of      high      Transmit tree of
         setup and hold slack at SS was about -30 ps             root and one uniform output stage (SDFHx4,      and FF in the whole run of route-12, and the
         (whole run route-05: SS -48.3 and -37.9 ps).            INVx2, BUFx12f), the sideband padded to the     clock report of route-12. Run records "tx_clk
                                                                 lanes (rows T-1 to T-4). Two more attempts,     chain against the lnk_tx window" and "Transmit
-                                                                cts-09 and cts-10.                              clock branch against the lnk_tx window".
+                                                                cts-09 and cts-10.                              clock branch against the lnk_tx window". In the
+                                                                                                                whole run the slack check failed on the lnk_tx
+                                                                                                                outputs, with -7.2 ps of output hold at SS and
+                                                                                                                -7.9 ps of output setup at FF, both listed
+                                                                                                                misses in the pending list.
 C-2     SRAM clock pins 30 to 80 ps early once        high      SRAM buffers at leaf depth and padded in the    Clock report of route-12, core_clk skew over
         routed, core_clk skew 112.7 and 83.5 ps at              clock stage; the ECO stage pads early branches  all flops and SRAM clock pins at SS and FF.
         SS and FF (route-05).                                   and SRAMs on the routed database.               The ECO stage of route-12, which fails on a
@@ -220,7 +235,11 @@ C-6     106,153 placed cells against about 85,000     medium    Chains ordered b
 C-7     Port paths' hold at FF read 28 ps too good    high      ECO stage one corner and one mode a session,    Sign-off slack in both modes at SS, TT and FF
         with both corners loaded (eco-02: -13.9 ps              SS setup recovered from delay cells, scan       in the whole run of route-12. The ECO stage of
         at FF alone).                                           ports over 8 core periods in the functional     route-12, which fails on negative FF hold in
-                                                                mode.                                           either mode.
+                                                                mode.                                           either mode. In the whole run the slack check
+                                                                                                                passed every row but the two lnk_tx rows
+                                                                                                                (output hold at SS -7.2 ps, output setup at FF
+                                                                                                                -7.9 ps), listed misses. FF hold passed in both
+                                                                                                                modes (4.6 ps).
 C-8     The capture registers arrived 37.9 ps before  medium    The ECO stage pads each stripe's capture        Sign-off's clocks check in the whole run of
         the mean rx_clk arrival at SS, against sign-            buffer on routed wires, keeping the latest      route-12, each port register's arrival against
         off's 34 ps for port registers (whole run               capture register 5 ps under 185 ps.             the mean at 34 ps.
@@ -246,7 +265,9 @@ G-1     A copy that takes its gate's enable a cycle   high      Copies stand on 
 G-2     Paths between registers of one region under   high      Every copy is a branch of its own, measured     Clock report of route-12, core_clk skew over
         two copies see the skew between the copies,             and padded to the slowest at SS, and skew is    all pins and in each region at SS and FF, and
         which one tree below one gate had bounded.              judged over every pin; the ECO stage pads       sign-off slack in both modes in the whole run
-                                                                early branches on routed wires.                 of route-12.
+                                                                early branches on routed wires.                 of route-12. In the whole run the slack check
+                                                                                                                passed every row but the two lnk_tx output
+                                                                                                                rows, listed misses.
 G-3     Scan chains are stitched at placement,        medium    Shift-mode hold repair in the route stages      Sign-off slack in the shift mode in the whole
         before the copies exist, so a chain that                and the ECO stage. The shift simulation makes   run of route-12. The scan shift simulation of
         walks a region passes between copies with no            every copy as late as its gate and checks each  route-12's routed netlist and its bad input
