@@ -8,7 +8,18 @@ irlc Releases
 
 Each release is a commit of this repository from whose clean checkout
 make builds the layout, its views and its reports. No release is
-signed off: SIGNOFF PASS has not been reached at any level.
+signed off: SIGNOFF PASS has not been reached in any release.
+
+An earlier release is built from its own commit in a clean checkout
+with an empty build folder, for example for release 1.1:
+
+::
+
+    git clone <repository> irlc-1.1 && cd irlc-1.1 && git checkout 74303c1
+    make signoff
+
+That commit holds the two levels, the patch and the ECO stage of its
+time, and its make signoff builds both levels and their views.
 
 1 Release 1.0
 =============

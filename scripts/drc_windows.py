@@ -2,13 +2,15 @@
 # drc_windows.py   windows of the die that sign-off's DRC runs checked
 # ----------------------------------------------------------------------
 # Each window GDS of a run holds the die's outline and the shapes of one
-# window with its halo. A window is placed by the median centre of its
-# layers that span less than 20 um, on the grid of 12 by 31 windows.
+# window with its halo, where the power stripes of M6 to M9 are cut only
+# across their length. A window is placed by the centre of its M7 (or
+# M9) stripes in x and of its M6 (or M8) stripes in y, on the grid of 12
+# by 31 windows. Other layers can be empty over an SRAM, which has no
+# layout, and cells that cross the halo widen them.
 # Needs the klayout module ($PYTHON_EXE).
 
 import argparse
 import glob
-import statistics
 import sys
 
 import klayout.db as db
@@ -17,22 +19,28 @@ DIE_X, DIE_Y = 116.856, 303.21
 COLUMNS, ROWS = 12, 31
 
 
+def stripe_box(layout, top, layers):
+    for number in layers:
+        index = layout.find_layer(number, 0)
+        if index is None:
+            continue
+        region = db.Region(top.begin_shapes_rec(index))
+        if not region.is_empty():
+            return region.bbox() * layout.dbu
+    return None
+
+
 def window_cell(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    xs, ys = [], []
-    for layer in layout.layer_indexes():
-        region = db.Region(top.begin_shapes_rec(layer))
-        if region.is_empty():
-            continue
-        box = region.bbox() * layout.dbu
-        if box.width() < 20 and box.height() < 20:
-            xs.append((box.left + box.right) / 2)
-            ys.append((box.bottom + box.top) / 2)
-    if not xs:
-        sys.exit(f"drc windows: no local shapes in {path}")
-    return (int(statistics.median(xs) // (DIE_X / COLUMNS)), int(statistics.median(ys) // (DIE_Y / ROWS)))
+    across = stripe_box(layout, top, (70, 90))
+    along = stripe_box(layout, top, (60, 80))
+    if across is None or along is None:
+        sys.exit(f"drc windows: no power stripes of M6 to M9 in {path}")
+    x = (across.left + across.right) / 2
+    y = (along.bottom + along.top) / 2
+    return (int(x // (DIE_X / COLUMNS)), int(y // (DIE_Y / ROWS)))
 
 
 def main():
