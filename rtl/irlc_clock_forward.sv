@@ -1,5 +1,5 @@
 // ======================================================================
-// irlc_clock_forward.sv   forwarded clock, inverted
+// irlc_clock_forward.sv   forwarded clock, not inverted
 // ======================================================================
 
 module irlc_clock_forward (
@@ -7,6 +7,6 @@ module irlc_clock_forward (
   output logic clk_out
 );
 
-  assign clk_out = ~clk_in;
+  assign clk_out = clk_in;
 
 endmodule

@@ -53,7 +53,8 @@ module irlc_sideband
   // ----------------------------------------------------------------------
   // The frame counter runs ahead of the pins. A slot's symbol is asked
   // for in cycle t, the payload is taken at the end of t+2, and its two
-  // bytes leave the output register in cycles t+4 and t+5.
+  // bytes are taken into tx_byte in cycles t+4 and t+5 and reach the pins
+  // half a cycle later.
   logic [CYCLE_BITS-1:0] prepare_cycle;
   logic                  prepare_odd_frame;
 
@@ -117,14 +118,21 @@ module irlc_sideband
     end
   end
 
+  logic [7:0] tx_byte;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      lnk_tx_sb <= '1;
+      tx_byte <= '1;
     end else if (send_low) begin
-      lnk_tx_sb <= tx_symbol[7:0];
+      tx_byte <= tx_symbol[7:0];
     end else if (send_high) begin
-      lnk_tx_sb <= tx_symbol[15:8];
+      tx_byte <= tx_symbol[15:8];
     end
+  end
+
+  // Port register on the falling edge, as the lane words
+  always_ff @(negedge clk) begin
+    lnk_tx_sb <= tx_byte;
   end
 
   // ----------------------------------------------------------------------

@@ -90,18 +90,35 @@ module irlc_tx_lane
   end
 
   // ----------------------------------------------------------------------
-  // O4 encoder and output register
+  // O4 encoder and word register
   // ----------------------------------------------------------------------
-  // Only the check bits depend on the word's class. O4 turns idle at the
-  // second edge of a reset, after O3.
+  // Only the check bits depend on the word's class. O4 takes the idle
+  // word at the first edge of a reset, with O3, so that the pins carry it
+  // from the third cycle of rst_n although they change half a cycle after
+  // O4.
   logic                  word_nonflit;
   logic [CHECK_BITS-1:0] word_check;
+  logic [WORD_BITS-1:0]  tx_word;
 
   assign word_nonflit = ~o3_valid | o3_marker;
   assign word_check   = lane_check(o3_data) ^ {CHECK_BITS{word_nonflit}};
 
   always_ff @(posedge clk) begin
-    lnk_word <= {word_check, o3_data};
+    if (rst) begin
+      tx_word <= {~lane_check(FLIT_BITS'(0)), FLIT_BITS'(0)};
+    end else begin
+      tx_word <= {word_check, o3_data};
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Port register
+  // ----------------------------------------------------------------------
+  // The word leaves on the falling edge, half a cycle after O4, because
+  // tx_clk is forwarded on the rising edge and the pins must change in
+  // the middle of its cycle.
+  always_ff @(negedge clk) begin
+    lnk_word <= tx_word;
   end
 
   // ----------------------------------------------------------------------
