@@ -256,12 +256,12 @@ module irlc_tb;
                fab_out_credit, lnk_tx_sb, apb_psel, apb_penable, apb_pready, apb_pslverr);
   end
 
-  // tx_clk is core_clk inverted
+  // tx_clk follows core_clk
   always @(posedge core_clk) begin
     #(period_ns / 4.0);
-    if (tx_clk !== 1'b0) fail("tx_clk is not low a quarter period after a rising core_clk");
+    if (tx_clk !== 1'b1) fail("tx_clk is not high a quarter period after a rising core_clk");
     #(period_ns / 2.0);
-    if (tx_clk !== 1'b1) fail("tx_clk is not high a quarter period after a falling core_clk");
+    if (tx_clk !== 1'b0) fail("tx_clk is not low a quarter period after a falling core_clk");
   end
 
   // The functional SDC times the scan ports over 7 cycles on the grounds
@@ -299,6 +299,12 @@ module irlc_tb;
     end
   end
 
+  // tx_clk rises with core_clk, so the monitor reads the cycle count
+  // taken at the falling edge before, not core_cycle as it is updated
+  longint tx_cycle;
+
+  always @(negedge core_clk) tx_cycle <= core_cycle;
+
   always @(posedge tx_clk) begin
     word_t  word;
     int     channel;
@@ -322,7 +328,7 @@ module irlc_tb;
       presented = present_cycle[channel].pop_front();
       was_open  = present_open[channel].pop_front();
       wire_next[channel]++;
-      latency = int'(core_cycle - presented);
+      latency = int'(tx_cycle - presented);
       if (was_open && last_fall[channel] < presented) begin
         outbound_latency_flits++;
         if (latency > outbound_latency_max) outbound_latency_max = latency;
