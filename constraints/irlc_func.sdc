@@ -17,15 +17,17 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_clk   -period $rx_period   [get_ports rx_clk]
 create_clock -name apb_clk  -period $apb_period  [get_ports apb_clk]
 
-# Forwarded clock, so that lnk_tx_* are timed from the pin that the mirror samples with
-create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 1 -invert [get_ports tx_clk]
+# Forwarded clock, so that lnk_tx_* are timed from the pin that the mirror
+# samples with. tx_clk rises with core_clk and the lnk_tx port registers
+# launch on the falling edge, half a cycle after the word registers, with
+# no exception on that half-cycle path.
+create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 1 [get_ports tx_clk]
 
 # Until the tree is built, tx_clk carries a designed delay beyond the
 # output registers' clock, so that placement times the outbound window that
-# the tree will give. The 230 ps (140 ps of data path plus 90 ps at SS) come
-# from the first tx_clk chain; the transmit branch now built gives about
-# 201 ps at SS. A latency cannot differ by corner, so hold at FF reads the
-# SS figure. Propagated clocks replace it once the tree is built.
+# the tree will give (140 ps of data path plus 90 ps at SS). A latency
+# cannot differ by corner, so hold at FF reads the SS figure. Propagated
+# clocks replace it once the tree is built.
 set tx_branch_delay 230
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_latency $tx_branch_delay [get_clocks tx_clk]

@@ -15,7 +15,8 @@ set shift_period 10000
 set async_bound  680
 
 create_clock -name core_clk -period $shift_period [get_ports core_clk]
-create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 1 -invert [get_ports tx_clk]
+# tx_clk rises with core_clk, as in the functional mode
+create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 1 [get_ports tx_clk]
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
