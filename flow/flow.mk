@@ -13,7 +13,7 @@ FLOW_SDC     := constraints/irlc_func.sdc
 SHIFT_SDC    := constraints/irlc_shift.sdc
 
 # Flops without a scan twin and cells that congest, never used
-DONT_USE_CELLS ?= *x1p*_ASAP7* *xp33*_ASAP7* DFFHQx4* DFFLQ* SDF* ICGx1_* ICGx3* ICGx4* ICGx5* \
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp33*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICGx1_* ICGx3* ICGx4* ICGx5* \
                   ICGx6* ICGx8* ICGx2p67* *DC_ASAP7*
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

@@ -68,7 +68,7 @@ set clone_groups_max 16
 set regional_gate_cell ICGx2_ASAP7_75t_SL
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 set link_output_buffer BUFx12f_ASAP7_75t_SL
-set link_output_register SDFHx4_ASAP7_75t_SL
+set link_output_register SDFLx4_ASAP7_75t_SL
 set link_output_inverter INVx2_ASAP7_75t_SL
 set link_load_buffer BUFx2_ASAP7_75t_R
 
@@ -89,6 +89,12 @@ set scan_twins {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFLQNx1_ASAP7_75t_R SDFLx1_ASAP7_75t_R
+    DFFLQNx2_ASAP7_75t_R SDFLx2_ASAP7_75t_R
+    DFFLQNx3_ASAP7_75t_R SDFLx3_ASAP7_75t_R
+    DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+    DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+    DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
 }
 
 # Reset synchronizer flops stay plain, as their clear is asynchronous
