@@ -198,28 +198,39 @@ puts "write-mask ties: $tie_count"
 # ----------------------------------------------------------------------
 # The lnk_tx output registers and the lnk_rx capture registers stand in a
 # fenced column at the east edge, next to their pins, so that each set
-# hangs on one short clock branch.
+# hangs on one short clock branch. The column is fenced by stripe, each
+# lane's registers beside their own pins and the sideband's in the band,
+# since the lnk_tx registers are otherwise drawn towards the word
+# registers that feed them, which stand west of the column and may lie
+# several stripes south.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set link_region [odb::dbRegion_create $block link_column]
-odb::dbBox_create $link_region \
-    [expr {round(($core_x1 - $link_column) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-    [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-$link_region setRegionType EXCLUSIVE
-set link_group [odb::dbGroup_create $link_region link_column]
+set link_groups {}
+for {set c -1} {$c < $channels} {incr c} {
+    set y0 [expr {$c < 0 ? $core_y0 : $core_y0 + $band_height + $c * $stripe_height}]
+    set y1 [expr {$core_y0 + $band_height + ($c + 1) * $stripe_height}]
+    set name [expr {$c < 0 ? "link_column_band" : "link_column_$c"}]
+    set link_region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $link_region \
+        [expr {round(($core_x1 - $link_column) * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($core_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $link_region setRegionType EXCLUSIVE
+    lappend link_groups [odb::dbGroup_create $link_region $name]
+}
 
 set link_count 0
 foreach inst [$block getInsts] {
     foreach pattern $link_registers {
         if {[string match $pattern [$inst getName]]} {
-            $link_group addInst $inst
+            set c [expr {[regexp {^g_ch\\?\[(\d+)\\?\]} [$inst getName] -> lane] ? $lane : -1}]
+            [lindex $link_groups [expr {$c + 1}]] addInst $inst
             incr link_count
             break
         }
     }
 }
-puts "link column: $link_count registers"
+puts "link column: $link_count registers in [llength $link_groups] fences"
 
 # ----------------------------------------------------------------------
 # Power grid
