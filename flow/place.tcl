@@ -29,6 +29,13 @@ report_scan_enable_tree 0
 # ----------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------
+# Each lnk_tx output is a register, an inverter and a port buffer, whose
+# window the clock stage sets. Global placement times the outputs, which
+# keeps the registers at their pins, but repair leaves them alone, as it
+# once rebuilt an output as an inverter chain that the clock stage could
+# not trace.
+
+set_false_path -to [get_ports {lnk_tx_data* lnk_tx_sb*}]
 
 estimate_parasitics -placement
 repair_design
