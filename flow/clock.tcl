@@ -112,17 +112,24 @@ proc grow_tree {tree x low high net} {
 # Sinks of each clock
 # ----------------------------------------------------------------------
 
+# tx_clk passes core_clk through its port buffer, and synthesis may put
+# a buffer of its own ahead of it
 set core_net [$block findNet core_clk]
+set tx_port_buffer [net_driver [[$block findBTerm tx_clk] getNet]]
+if {$tx_port_buffer eq "" || ![is_clock_buffer $tx_port_buffer]} { error "clock: tx_clk has no port buffer" }
+set tx_feed  [[input_term $tx_port_buffer] getNet]
 set gates    {}
 set tx_gates {}
 set muxes    {}
-set forward  ""
+set forward  {}
 set ungated  {}
 set sideband {}
 foreach term [$core_net getITerms] {
     set inst   [$term getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] && [string match *u_cg_tx* [$inst getName]]} {
+    if {$inst eq $tx_port_buffer || ($tx_feed ne $core_net && [[output_term $inst] getNet] eq $tx_feed)} {
+        lappend forward $inst
+    } elseif {[string match ICG* $master] && [string match *u_cg_tx* [$inst getName]]} {
         lappend tx_gates $inst
     } elseif {[string match ICG* $master]} {
         lappend gates $inst
@@ -130,8 +137,6 @@ foreach term [$core_net getITerms] {
         lappend sideband $term
     } elseif {[string match *clk_mux* [$inst getName]]} {
         lappend muxes $term
-    } elseif {[string match INV* $master]} {
-        set forward $inst
     } else {
         lappend ungated $term
     }
@@ -139,7 +144,7 @@ foreach term [$core_net getITerms] {
 if {[llength $gates] + [llength $tx_gates] != 4 * $channels} { error "clock: found [expr {[llength $gates] + [llength $tx_gates]}] regional gates, planned [expr {4 * $channels}]" }
 if {[llength $tx_gates] != $channels} { error "clock: found [llength $tx_gates] transmit-lane gates, planned $channels" }
 if {[llength $sideband] != 8} { error "clock: found [llength $sideband] lnk_tx_sb registers, planned 8" }
-if {$forward eq ""} { error "clock: no tx_clk forwarding inverter on core_clk" }
+if {[llength $forward] != 1} { error "clock: [llength $forward] cells forward core_clk to the tx_clk port buffer, 1 expected" }
 puts "clock: [llength $gates] gates, [llength $tx_gates] transmit-lane gates, [llength $ungated] ungated core_clk sinks"
 
 # The enable flop of a gate, and the inverter between them
@@ -556,7 +561,10 @@ puts "clock: $resized lnk_tx and tx_clk port buffers set to $link_output_buffer"
 
 # Every lnk_tx register drives its own inverter of one cell and, through
 # it, the port buffer. Any other load, and a scan successor out of reach,
-# moves behind a buffer, so that every output sees the same stage.
+# moves behind a buffer, so that every output sees the same stage. Both
+# nets of the stage are cleared so and then kept from repair, which would
+# otherwise rebuffer a register's output for its far scan link and put the
+# inverter behind the new buffer.
 proc bypass_buffer {inst} {
     set input  [[input_term $inst] getNet]
     set output [[output_term $inst] getNet]
@@ -581,6 +589,7 @@ proc stage_driver {inst} {
 
 set isolated 0
 set stage_cells {}
+set stage_nets {}
 foreach port [get_ports {lnk_tx_data* lnk_tx_sb*}] {
     set buffer   [net_driver [[$block findBTerm [get_name $port]] getNet]]
     set inverter [stage_driver $buffer]
@@ -590,29 +599,32 @@ foreach port [get_ports {lnk_tx_data* lnk_tx_sb*}] {
     $register swapMaster [find_master $link_output_register]
     $inverter swapMaster [find_master $link_output_inverter]
     lappend stage_cells $register $inverter
-    set output [[input_term $inverter] getNet]
-    set others {}
-    foreach term [$output getITerms] {
-        if {![$term isInputSignal] || [$term getInst] eq $inverter} continue
-        if {[[$term getMTerm] getName] eq "SI"} {
-            lassign [inst_xy $register] x0 y0
-            lassign [inst_xy [$term getInst]] x1 y1
-            if {abs($x1 - $x0) + abs($y1 - $y0) <= $link_scan_reach} continue
+    foreach {output kept} [list [[input_term $inverter] getNet] $inverter [[output_term $inverter] getNet] $buffer] {
+        lappend stage_nets $output
+        set others {}
+        foreach term [$output getITerms] {
+            if {![$term isInputSignal] || [$term getInst] eq $kept} continue
+            if {[[$term getMTerm] getName] eq "SI" && $kept eq $inverter} {
+                lassign [inst_xy $register] x0 y0
+                lassign [inst_xy [$term getInst]] x1 y1
+                if {abs($x1 - $x0) + abs($y1 - $y0) <= $link_scan_reach} continue
+            }
+            lappend others $term
         }
-        lappend others $term
+        if {![llength $others]} continue
+        lassign [inst_xy $register] x y
+        set inst [odb::dbInst_create $block [find_master $link_load_buffer] link_load_$isolated]
+        place_at $inst $x $y
+        [input_term $inst] connect $output
+        set net [odb::dbNet_create $block link_load_${isolated}_net]
+        [output_term $inst] connect $net
+        foreach term $others { move_term $term $net }
+        incr isolated
     }
-    if {![llength $others]} continue
-    lassign [inst_xy $register] x y
-    set inst [odb::dbInst_create $block [find_master $link_load_buffer] link_load_$isolated]
-    place_at $inst $x $y
-    [input_term $inst] connect $output
-    set net [odb::dbNet_create $block link_load_${isolated}_net]
-    [output_term $inst] connect $net
-    foreach term $others { move_term $term $net }
-    incr isolated
 }
 foreach cell [concat $stage_cells $port_buffers] { $cell setDoNotTouch 1 }
-puts "clock: lnk_tx registers set to $link_output_register, inverters to $link_output_inverter, $isolated registers' other loads buffered"
+foreach net $stage_nets { $net setDoNotTouch 1 }
+puts "clock: lnk_tx registers set to $link_output_register, inverters to $link_output_inverter, $isolated registers' and inverters' other loads buffered"
 
 # Ungated sinks by place, the band's and each stripe's apart, placed
 # after the gates and their enable flops
@@ -812,10 +824,10 @@ proc term_name {term} {
     string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
 
-proc pin_arrival {term side} {
+proc pin_arrival {term side {edge rise}} {
     set name [term_name $term]
     set vertex [lindex [[sta::find_pin $name] vertices] 0]
-    set path   [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    set path   [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
     if {$path eq "NULL" || $path eq ""} { error "clock: no clock arrival at $name" }
     sta::time_sta_ui [$path arrival]
 }
@@ -932,6 +944,55 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
 }
 
 # ----------------------------------------------------------------------
+# Sideband registers against the lane output registers
+# ----------------------------------------------------------------------
+# Every lnk_tx register launches on the falling edge. Pads of whole cells
+# leave the sideband's branch up to half a pad from the lanes' registers,
+# so its buffer is sized, with pads added ahead of it while it stays
+# early, until the sideband's mean falling arrival lies within
+# sideband_tolerance of the lanes' median at SS.
+
+set sideband_tolerance 3.0
+set sideband_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set word_pins {}
+dict for {c net} $tx_word_nets { set word_pins [concat $word_pins [sinks_below $net]] }
+set sideband_buffer [net_driver $sideband_net]
+
+proc sideband_offset {} {
+    global word_pins sideband_net
+    set median [median [lmap term $word_pins { pin_arrival $term max fall }]]
+    expr {$median - [mean_arrival_fall [sinks_below $sideband_net]]}
+}
+
+proc mean_arrival_fall {terms} {
+    set total 0.0
+    foreach term $terms { set total [expr {$total + [pin_arrival $term max fall]}] }
+    expr {$total / [llength $terms]}
+}
+
+for {set pads 0} {$pads <= 2} {incr pads} {
+    set best ""
+    foreach cell $sideband_cells {
+        $sideband_buffer swapMaster [find_master $cell]
+        set offset [sideband_offset]
+        if {$best eq "" || abs($offset) < abs([lindex $best 1])} { set best [list $cell $offset] }
+    }
+    lassign $best cell offset
+    $sideband_buffer swapMaster [find_master $cell]
+    puts [format "clock: sideband buffer %s with %d pads added, %.1f ps before the lanes' median at SS" $cell $pads $offset]
+    if {abs($offset) <= $sideband_tolerance || $offset < 0 || $pads == 2} break
+    pad_term [input_term $sideband_buffer] 1 sideband_pad
+    detailed_placement
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+set offset [sideband_offset]
+if {abs($offset) > $sideband_tolerance} {
+    puts [format "clock: sideband registers %.1f ps from the lanes' median at SS, beyond %.1f ps" $offset $sideband_tolerance]
+}
+
+# ----------------------------------------------------------------------
 # SRAM clock pins against their region
 # ----------------------------------------------------------------------
 # An SRAM's clock pins load its buffer unlike a leaf's registers, so each
@@ -1006,14 +1067,20 @@ puts [format "clock: rx_clk test mux fed from the east root, %d pad cells, tree 
 # ----------------------------------------------------------------------
 # tx_clk branch
 # ----------------------------------------------------------------------
-# tx_clk leaves the root of the transmit tree for the forwarding
-# inverter beside the tx_clk pin. flow/clock_tx.tcl puts the delay chain
-# between them, timing one corner a session.
+# tx_clk leaves the root of the transmit tree, not inverted, for its
+# port buffer beside the pin, and a buffer that synthesis put ahead of it
+# is removed. flow/clock_tx.tcl puts the delay chain between them, timing
+# one corner a session.
 
 set tx_pin_y [expr {$core_y0 + $core_height / 2 + 0.64}]
-place_at $forward [expr {$core_x1 - 2.0}] $tx_pin_y
-move_term [input_term $forward] [[output_term $tx_root] getNet]
-$forward setDoNotTouch 1
+$tx_port_buffer setDoNotTouch 0
+move_term [input_term $tx_port_buffer] [[output_term $tx_root] getNet]
+if {$forward ne $tx_port_buffer} {
+    odb::dbInst_destroy $forward
+    odb::dbNet_destroy $tx_feed
+}
+place_at $tx_port_buffer [expr {$core_x1 - 2.0}] $tx_pin_y
+$tx_port_buffer setDoNotTouch 1
 detailed_placement
 estimate_parasitics -placement
 
