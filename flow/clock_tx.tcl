@@ -1,13 +1,14 @@
 # ----------------------------------------------------------------------
 # clock_tx.tcl   tx_clk delay chain tracking the lnk_tx data path
 # ----------------------------------------------------------------------
-# The chain from the transmit tree root to the forwarding inverter is made of
-# clock buffers, which scale between corners least of the kit's cells
+# The chain from the transmit tree root to the tx_clk port buffer is made
+# of clock buffers, which scale between corners least of the kit's cells
 # (about 1.6 from SS to FF, as the register branch does), and BUFx2 pads
-# that trim. Their counts give the largest least slack of the lnk_tx
+# that trim. tx_clk is not inverted, and the lnk_tx registers launch on
+# the falling edge. The counts give the largest least slack of the lnk_tx
 # outputs over setup and hold at SS and FF. Each corner is timed in a
 # session of its own, since a generated clock mixes the corners of one
-# session. The stages stand together beside the inverter, because the
+# session. The stages stand together beside the port buffer, because the
 # placement estimate priced long chain wires at half a stage each, and
 # routed they cost nothing.
 
@@ -15,6 +16,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set measuring [info exists ::env(TX_CORNER)]
 set corner    [expr {$measuring ? $::env(TX_CORNER) : "slow"}]
+set session_corner $corner
 set database  [expr {$measuring ? $::env(TX_DATABASE) : "$build_dir/4_cts.odb"}]
 
 read_design_libraries [list $corner] $clock_vts
@@ -55,12 +57,34 @@ proc net_driver_pin {net_name} {
     error "clock tx: no driver of $net_name"
 }
 
+# The router's timer credits only the derate of the common clock path,
+# where sign-off's OpenSTA credits the whole difference of late and early
+# arrival at the transmit root, the lesser of its two edges. The rest is
+# added to both checks, so that the counts follow sign-off's figures.
+proc missing_credit {} {
+    global outputs root_net
+    set vertex [lindex [[sta::find_pin [net_driver_pin $root_net]] vertices] 0]
+    set spreads {}
+    foreach edge {rise fall} {
+        set late  [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+        set early [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+        lappend spreads [expr {[sta::time_sta_ui [$late arrival]] - [sta::time_sta_ui [$early arrival]]}]
+    }
+    with_output_to_variable text { report_checks -path_delay max -to $outputs -format full_clock_expanded }
+    if {![regexp -line {^\s*([-\d.]+)\s+[-\d.]+\s+clock reconvergence pessimism} $text -> credit]} {
+        error "clock tx: no reconvergence line in the router's path report"
+    }
+    expr {[tcl::mathfunc::min {*}$spreads] - abs($credit)}
+}
+
 # Window slacks, and the mean delay of a stage of each kind
 proc measure {} {
-    global outputs root_net kinds
+    global outputs root_net kinds session_corner
     estimate_parasitics -placement
-    set setup [get_property [lindex [find_timing_paths -path_delay max -to $outputs] 0] slack]
-    set hold  [get_property [lindex [find_timing_paths -path_delay min -to $outputs] 0] slack]
+    set extra [missing_credit]
+    set setup [expr {[get_property [lindex [find_timing_paths -path_delay max -to $outputs] 0] slack] + $extra}]
+    set hold  [expr {[get_property [lindex [find_timing_paths -path_delay min -to $outputs] 0] slack] + $extra}]
+    puts [format "clock tx: %s, %.1f ps of common path credit added to both checks" $session_corner $extra]
     set figures [list $setup $hold]
     set start [fall_arrival [net_driver_pin $root_net]]
     foreach kind $kinds {
@@ -108,18 +132,13 @@ proc term_of {inst output} {
     error "clock tx: [$inst getName] has no [expr {$output ? "output" : "input"}]"
 }
 
-# The forwarding inverter drives the tx_clk port buffer
+# The chain ends at the tx_clk port buffer
 set forward ""
 set port_net [[$block findBTerm tx_clk] getNet]
-set port_buffer ""
 foreach term [$port_net getITerms] {
-    if {[$term isOutputSignal]} { set port_buffer [$term getInst] }
-}
-if {$port_buffer eq ""} { error "clock tx: tx_clk has no port buffer" }
-foreach term [[[term_of $port_buffer 0] getNet] getITerms] {
     if {[$term isOutputSignal]} { set forward [$term getInst] }
 }
-if {$forward eq "" || ![string match INV* [[$forward getMaster] getName]]} { error "clock tx: no forwarding inverter before the tx_clk port buffer" }
+if {$forward eq "" || ![regexp {^(BUF|HB)} [[$forward getMaster] getName]]} { error "clock tx: tx_clk has no port buffer" }
 
 set box [$forward getBBox]
 set forward_x [expr {[$box xMin] / double($dbu)}]
@@ -208,8 +227,8 @@ proc measure_fast {} {
 # checks and both corners is largest are built and measured again, until
 # they stay the same. A kind with no stage keeps the delay last measured.
 
-set counts {12 1}
-set limits {40 8}
+set counts {13 4}
+set limits {48 8}
 set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
     build_chain $counts
