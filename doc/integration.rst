@@ -34,9 +34,9 @@ of each.
 Mode   File             Clocks                                      Case analysis
 =====  ===============  ==========================================  ==============================
 func   irlc_func.sdc    core_clk and rx_clk 680 ps, apb_clk 10 ns,  scan_mode 0, scan_en 0
-                        tx_clk generated from core_clk, inverted
+                        tx_clk generated from core_clk
 shift  irlc_shift.sdc   core_clk 10 ns (the tester's 100 MHz),      scan_mode 1, scan_en 1,
-                        tx_clk generated from core_clk, inverted    rx_clk 0, apb_clk 0
+                        tx_clk generated from core_clk              rx_clk 0, apb_clk 0
 =====  ===============  ==========================================  ==============================
 
 Both files set 20 ps of setup and 8 ps of hold uncertainty, 5% early
@@ -80,7 +80,8 @@ X-2    func   Case analysis, scan_mode 0 and scan_en 0.     The test muxes pass 
 X-3    func   Multicycle, setup 8 and hold 7, from          scan_en is low in this mode, so no chain      The testbench's scan_en check of X-2 (message
               scan_in[15:0]. The 16 paths from the scan_in  head captures its SI. The 4.5 ns budget is    "scan_en is not low in a functional run"), at every
               port buffers to the SI pins of the chain      kept and timed over 8 core periods (5.44      rising core_clk edge of every run. A copy of the
-              heads, ungated flops of the south band.       ns), with hold at the launch edge. Over 7     testbench with scan_en driven high fails the
+              heads, ungated flops of the south band or     ns), with hold at the launch edge. Over 7     testbench with scan_en driven high fails the
+              falling-edge lnk_tx port registers.
                                                             periods the 260 ps left inside the block did  workload run. The shift simulation shows that no
                                                             not hold the chain heads' FF hold delay at    flop takes SI while scan_en is low (irlc
                                                             SS, 2.5 times as long, beside the derated     Verification, 13.1).
@@ -422,10 +423,10 @@ rx_clk     east, M6, y = 150.992  680 ps       core_clk      test mux at the pin
 apb_clk    south, M5, x = 3.372   10 ns        core_clk      test mux, tree below it
                                                through the
                                                test mux
-tx_clk     east, M6, y = 152.272  680 ps       10 ns         output. core_clk inverted, from the transmit
-                                                             tree's root through a chain of clock buffers,
-                                                             the forwarding inverter and the same BUFx12f
-                                                             port buffer as the lnk_tx outputs
+tx_clk     east, M6, y = 152.272  680 ps       10 ns         output. core_clk not inverted, from the
+                                                             transmit tree's root through a chain of clock
+                                                             buffers and pads and the same BUFx12f port
+                                                             buffer as the lnk_tx outputs
 =========  =====================  ===========  ============  ==================================================
 
 The clock stage splits each regional gate's registers into groups by
@@ -542,12 +543,12 @@ matched.
 4.4 Duty cycle of core_clk
 --------------------------
 
-tx_clk is core_clk inverted. The lnk_tx outputs launch on the rising
-edge of core_clk and tx_clk rises on its falling edge, so the lnk_tx
-change moves against tx_clk one for one with the difference between the
-high phase of core_clk and 340 ps. A shorter high phase moves the
-change later, toward the 340 ps edge, and a longer one earlier, toward
-the 200 ps edge. Both constraint files take core_clk at 50% and model
+tx_clk is core_clk, not inverted. The lnk_tx outputs launch on the
+falling edge of core_clk and tx_clk rises on its rising edge, so the
+lnk_tx change moves against tx_clk one for one with the difference
+between the high phase of core_clk and 340 ps. A longer high phase
+moves the change later, toward the 340 ps edge, and a shorter one
+earlier, toward the 200 ps edge. Both constraint files take core_clk at 50% and model
 no duty-cycle error, so the duty-cycle error of core_clk at the block's
 pin is an integration requirement (irlc Design Review, item T-3). It
 must be counted in the link budget of each pair of copies, for this
@@ -647,9 +648,13 @@ held on that side and retrains, and LINK_RESTARTS counts it.
 
 The block has 16 scan chains that shift on core_clk at the tester's
 100 MHz through the test muxes. Chain k runs from scan_in[k] to
-scan_out[k], and each chain starts and ends on an ungated core_clk flop
-of the south band. A lockup latch (DLLx1) stands at each link between
-clock regions. Every link runs from QN to the next SI, so a chain of
+scan_out[k], and each chain ends on an ungated core_clk flop of the
+south band. Nine chains start on a run of falling-edge flops, the
+lnk_tx port registers of one lane or of the sideband, which stands
+ahead of every rising-edge flop of the chain and is followed by the
+ungated core_clk flop nearest to it, and the other seven start on an
+ungated core_clk flop of the south band. A lockup latch (DLLx1) stands
+at each link between clock regions. Every link runs from QN to the next SI, so a chain of
 odd length delivers its bits inverted. Placement stitches every scan flop
 onto a chain and writes the chain file that gives each chain's order,
 and the hand-off views carry the chains traced through the routed

@@ -42,7 +42,7 @@ Port                    Dir    Width     Function
 ======================  =====  ========  ==================================
 lnk_tx_data             out    N*137     outbound lane words
 lnk_tx_sb               out    8         outbound sideband
-tx_clk                  out    1         forwarded clock, core_clk inverted
+tx_clk                  out    1         forwarded clock, core_clk not inverted
 lnk_rx_data             in     N*137     inbound lane words
 lnk_rx_sb               in     8         inbound sideband
 rx_clk                  in     1         mirror's forwarded clock

@@ -30,7 +30,7 @@ Channels per direction            8 logical, 8 physical lanes
 Flit                              128 bits
 Lane word                         137 bits (128 data, 9 check)
 Throughput per direction          1,505 Gb/s at 680 ps
-Outbound latency                  4 core cycles
+Outbound latency                  4.5 core cycles
 Inbound latency                   8 or 9 core cycles, fixed after training
 Hold buffer                       128 flits per channel and direction
 Sideband                          8 bits per cycle each way
@@ -122,7 +122,7 @@ Clock      Source                                func         shift
 core_clk   south-edge port, middle               680 ps       10 ns
 rx_clk     east-edge port, middle                680 ps       core_clk
 apb_clk    south-edge port                       10 ns        core_clk
-tx_clk     core_clk inverted, east-edge port     680 ps       10 ns
+tx_clk     core_clk, east-edge port              680 ps       10 ns
 =========  ====================================  ===========  ===========
 
 rx_clk is the mirror's tx_clk. It has the frequency of core_clk and an
@@ -927,8 +927,8 @@ west edge, 15 fF on the east edge and 5 fF on the south edge.
 Inbound data changes 200 to 340 ps after rx_clk rises at the pins, so
 the capture registers stand in a column at the east edge on their own
 rx_clk spine, with an insertion delay below about 185 ps at SS, test
-mux included. tx_clk is core_clk inverted, and its branch is described
-below (DR-7, C-1).
+mux included. tx_clk is core_clk, not inverted, and its branch is
+described below (DR-7, C-1).
 
 The lnk_tx outputs must change 208 to 320 ps after each tx_clk rise at
 the pins, the window less the uncertainty. Let S be the delay from the
@@ -936,9 +936,10 @@ point where tx_clk leaves the output registers' clock to an output pin,
 and C that from the same point to the tx_clk pin. Setup then needs
 0.95 C - 1.05 S of at least 20 ps and hold needs 1.05 C - 0.95 S of at
 most 132 ps, so the sum of setup and hold slack is 112 ps less a tenth
-of C + S and less the spread of S over the 1,104 outputs. The half
-period of the inverted clock gives 340 ps of the offset at every
-corner, and only C - S (about 76 ps) is left to the branch.
+of C + S and less the spread of S over the 1,104 outputs. The output
+registers launch on the falling edge, half a period after the edge that
+tx_clk forwards, which gives 340 ps of the offset at every corner, and
+only C - S is left to the branch.
 
 S and C are therefore kept short and alike. A transmit tree of its own
 (tx tree) leaves the core_clk trunk at the middle of the stripe stack
@@ -951,12 +952,13 @@ the link column. The rest of the lane is grouped by place like a
 region, on copies of the lane's gate fed from the core_clk taps (9
 Clock gating). The sideband's eight output registers hang on the lowest tap
 through a buffer in place of a gate, padded to the lanes' arrival.
-Every output register is an SDFHx4 SLVT cell that drives one INVx2 SLVT
-inverter and, through it, a BUFx12f SLVT port buffer, and any other
-load on its output (a feedback term, or a scan successor more than
-3 um away) stands behind a buffer. tx_clk leaves the tree's root
-through a chain of clock buffers, the forwarding inverter and the same
-port buffer as the outputs. The chain is counted so that the least
+Every output register is a falling-edge SDFLx4 SLVT cell, which takes
+the word half a cycle after the rising-edge word register behind the
+encoder. It drives one INVx2 SLVT inverter and, through it, a BUFx12f
+SLVT port buffer, and any other load on its output or the inverter's (a
+feedback term, or a scan successor more than 3 um away) stands behind a
+buffer. tx_clk leaves the tree's root through a chain of clock buffers
+and pads and the same port buffer as the outputs. The chain is counted so that the least
 slack over SS and FF is largest.
 
 The table gives the budget at SS and FF from the kit's Liberty tables at

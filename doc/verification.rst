@@ -162,8 +162,8 @@ free lanes                                  idle word only
 outputs in reset                            closed ports, idle lanes, sideband all
                                             ones in every cycle of rst_n from the
                                             third (section 4.2)
-tx_clk                                      low a quarter period after each rising
-                                            core_clk, high after each falling one
+tx_clk                                      high a quarter period after each rising
+                                            core_clk, low after each falling one
 fabric credits at the end                   128 for every open channel once every
                                             flit is acknowledged (section 5.1)
 sideband after activation                   TRAIN only for 4N - 4 cycles (7.1)
