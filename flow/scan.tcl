@@ -79,8 +79,9 @@ proc swap_scan_flops {} {
 # its flop nearest to the next run, so that the links between regions
 # stay short.
 #
-# Every chain starts and ends on an ungated core_clk flop of the south
-# band, the nearest free one to its scan_in or scan_out pin. The scan ports
+# Every chain ends on an ungated core_clk flop of the south band, the
+# nearest free one to its scan_out pin, and starts on the nearest free one
+# to its scan_in pin, or ahead of it on a run of falling-edge flops. The scan ports
 # are timed from the mean core_clk arrival in both modes, and the band's
 # own branch is padded to that mean, while a gated or rx_clk flop can sit
 # far from it in one mode and not the other. Hold delay that the shift
@@ -88,6 +89,17 @@ proc swap_scan_flops {} {
 # The clock gates' enable flops are left out, as the clock stage moves
 # them, and so are the link port registers, whose outputs keep the lnk_tx
 # window.
+#
+# The falling-edge flops, the lnk_tx port registers, form one run a clock
+# region, and each run stands at the head of its own chain, ahead of every
+# rising-edge flop. A bit then moves one place a cycle: a falling-edge
+# flop that followed a rising-edge one would take the bit that the rising
+# edge had just launched. The longest runs go first, each to the shortest
+# chain left. A run is walked from its scan_in pin and ends on its flop
+# nearest to the chain's first rising-edge flop, the flop of the run's
+# own clock region nearest to the run. That link is timed over half a
+# cycle in the functional mode, so it is kept short and within the
+# region, and the chain goes on from there to its head in the south band.
 #
 # Where a link passes from one region to another, a lockup latch stands
 # beside the capturing flop. It is clocked from the launching flop's clock
@@ -501,20 +513,26 @@ proc scan_west_first {a b} {
 
 proc stitch_scan_chains {chain_file} {
     global scan_chain_count scan_input_buffer scan_end_clearance scan_band_top core_margin band_height
-    global scan_lockup_cell scan_lockup_pattern
+    global scan_lockup_cell scan_lockup_pattern scan_sync_pattern scan_enable_pattern link_registers
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
 
-    # Flops by place, clock and region
+    # Flops by place, clock, region and edge
     set flops   {}
     set clocks  [dict create]
     set regions [dict create]
+    set falling [dict create]
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^SDF[HL]} $master]} continue
         lassign [scan_centre $inst] x y
         lappend flops [list $inst $x $y]
         dict set clocks  $inst [scan_clock_source $inst]
         dict set regions $inst [scan_clock_region $inst]
+        if {[string match SDFL* $master]} { dict lappend falling [dict get $regions $inst] [list $inst $x $y] }
+    }
+    if {[dict size $falling] > $scan_chain_count} {
+        error "scan: falling-edge flops in [dict size $falling] regions, more than the $scan_chain_count chains"
     }
     set total [llength $flops]
     if {$total < $scan_chain_count} { error "scan: $total flops for $scan_chain_count chains" }
@@ -544,12 +562,44 @@ proc stitch_scan_chains {chain_file} {
         }
     }
 
+    # Falling-edge runs, each with the free rising-edge flop of its own
+    # region nearest to it
+    set followers [dict create]
+    foreach item $flops {
+        set inst [lindex $item 0]
+        if {[string match SDFL* [[$inst getMaster] getName]] || [dict get $clocks $inst] ne "core_clk"} continue
+        set allowed 1
+        foreach pattern [concat $scan_sync_pattern $scan_enable_pattern $link_registers] {
+            if {[string match $pattern [$inst getName]]} { set allowed 0 }
+        }
+        if {$allowed} { dict lappend followers [dict get $regions $inst] $item }
+    }
+    set falling_runs {}
+    dict for {region items} $falling {
+        set x [scan_mean $items 1]
+        set y [scan_mean $items 2]
+        set best ""
+        set best_distance -1
+        foreach item [expr {[dict exists $followers $region] ? [dict get $followers $region] : {}}] {
+            lassign $item inst fx fy
+            if {[dict exists $taken $inst]} continue
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $item
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "scan: no free rising-edge flop of $region to follow its falling-edge flops" }
+        dict set taken [lindex $best 0] 1
+        lappend falling_runs [list $y $items $best]
+    }
+
     # rx_clk chains in proportion to their flops, the rest by region
     set rx_flops   {}
     set core_flops {}
     foreach item $flops {
         set inst [lindex $item 0]
-        if {[dict exists $taken $inst]} continue
+        if {[dict exists $taken $inst] || [string match SDFL* [[$inst getMaster] getName]]} continue
         if {[dict get $clocks $inst] eq "rx_clk"} { lappend rx_flops $item } else { lappend core_flops $item }
     }
     set rx_chains [expr {round(double($scan_chain_count) * [llength $rx_flops] / ($total - [dict size $taken]))}]
@@ -583,6 +633,37 @@ proc stitch_scan_chains {chain_file} {
             }
         }
         lappend chains [concat $chain [list $tail]]
+    }
+
+    # Each falling-edge run and the flop after it, the longest runs first,
+    # ahead of the shortest chain that has none, so that the chains stay
+    # near their mean length
+    set headed [dict create]
+    foreach entry [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} \
+                       [lsort -real -index 0 $falling_runs]] {
+        lassign $entry y items bridge
+        set best ""
+        for {set index 0} {$index < $scan_chain_count} {incr index} {
+            if {[dict exists $headed $index]} continue
+            if {$best eq "" || [llength [lindex $chains $index]] < [llength [lindex $chains $best]]} { set best $index }
+        }
+        set index $best
+        dict set headed $index 1
+        set last [scan_exit $items [list $bridge]]
+        lassign [scan_pin_location [$block findBTerm "scan_in\[$index\]"]] x y
+        lset chains $index [concat [scan_walk $items $x $y $last] [lindex $bridge 0] [lindex $chains $index]]
+    }
+
+    # Every falling-edge flop ahead of the chain's rising-edge flops
+    foreach chain $chains {
+        set rising ""
+        foreach inst $chain {
+            if {![string match SDFL* [[$inst getMaster] getName]]} {
+                set rising $inst
+            } elseif {$rising ne ""} {
+                error "scan: falling-edge flop [$inst getName] follows the rising-edge flop [$rising getName]"
+            }
+        }
     }
 
     # Clock changes along each chain

@@ -11,7 +11,7 @@ import sys
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 UPRIGHT = {"N", "S", "FN", "FS"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
-SCAN_FLOP = re.compile(r"^SDFH")
+SCAN_FLOP = re.compile(r"^SDF[HL]")
 CLOCK_GATE = re.compile(r"^ICG")
 LATCH_LOW = re.compile(r"^DLL")
 

@@ -17,7 +17,8 @@ CLOCK_GATE = os.path.join(SCRIPTS, "scan_shift_cells.sv")
 # Cells with no logic, which get empty models
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 ICG = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
-SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_\w+$")
+SCAN_FLOP = re.compile(r"^SDF[HL]\w+_ASAP7_75t_\w+$")
+FALLING_FLOP = re.compile(r"^SDFL\w+_ASAP7_75t_\w+$")
 LATCH_LOW = re.compile(r"^DLLx\w+_ASAP7_75t_\w+$")
 PASSING = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_\w+$")
 INVERTING = re.compile(r"^INVx\w+_ASAP7_75t_\w+$")
@@ -332,10 +333,15 @@ def check_links(netlist, chains):
     for index, chain in chains.items():
         found = []
         flops = [plain_name(name) for name in chain["flops"]]
+        rising = None
         for position, flop in enumerate(flops):
             if flop not in instances or not SCAN_FLOP.match(instances[flop][0]):
                 found.append(f"position {position}: {flop} is no scan flop of the netlist")
                 continue
+            if not FALLING_FLOP.match(instances[flop][0]):
+                rising = position
+            elif rising is not None:
+                found.append(f"position {position}: falling-edge {flop} follows the rising-edge flop at {rising}")
             source, pin, inversions = trace_back(instances[flop][1].get("SI", ""), instances, drivers)
             if position in chain["lockups"]:
                 latch = plain_name(chain["lockups"][position])

@@ -83,8 +83,12 @@ module scan_shift_tb;
   // ----------------------------------------------------------------------
   // Shift and compare
   // ----------------------------------------------------------------------
-  // scan_in changes at the falling edge. After edge e the last flop of a
-  // chain of length L holds the bit given before edge e - L + 1, and each
+  // scan_in changes a quarter period after the falling edge, so that a
+  // falling-edge flop at a chain's head takes it at the next falling edge,
+  // after the rising edge that would take it into a rising-edge head.
+  // A chain's falling-edge flops all stand ahead of its rising-edge ones,
+  // so either way after edge e the last flop of a chain of length L holds
+  // the bit given before edge e - L + 1, and each
   // link inverts, so scan_out reads that bit inverted when L is odd. Every
   // bit must come out so, but for the L bits that stood in the chain at the
   // capture edge. Those come from the flops' D inputs, and at least a tenth
@@ -104,6 +108,7 @@ module scan_shift_tb;
       captured[chain]   = 0;
     end
 
+    #(2.5);
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[INPUT_BIT[chain]] = stream[chain][cycle];
@@ -111,6 +116,7 @@ module scan_shift_tb;
       scan_en = (cycle != CAPTURE);
       @(posedge core_clk);
       @(negedge core_clk);
+      #(2.5);
       for (int chain = 0; chain < CHAINS; chain++) begin
         int edges;
         int entered;
