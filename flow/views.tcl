@@ -88,7 +88,7 @@ proc net_driver_term {net} {
     return ""
 }
 
-proc is_repeater {master} { regexp {^(BUF|HB|INV)} [$master getName] }
+proc is_repeater {master} { regexp {^(BUF|HB|INV|CKINV)} [$master getName] }
 proc is_latch {master}    { regexp {^DLL|^DHL} [$master getName] }
 proc is_scan_flop {master} { string match SDF* [$master getName] }
 

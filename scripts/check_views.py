@@ -23,7 +23,7 @@ GRID_UM = 0.001
 # in ps, since the model interpolates its tables
 FIGURE_TOLERANCE_PS = 2.0
 
-REPEATER = re.compile(r"^(BUF|HB|INV)")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 LATCH = re.compile(r"^(DLL|DHL)")
 SCAN_CLOCKS = ("core_clk", "rx_clk", "apb_clk")

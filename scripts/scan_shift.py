@@ -21,7 +21,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]\w+_ASAP7_75t_\w+$")
 FALLING_FLOP = re.compile(r"^SDFL\w+_ASAP7_75t_\w+$")
 LATCH_LOW = re.compile(r"^DLLx\w+_ASAP7_75t_\w+$")
 PASSING = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_\w+$")
-INVERTING = re.compile(r"^INVx\w+_ASAP7_75t_\w+$")
+INVERTING = re.compile(r"^(INVx|CKINVDCx)\w+_ASAP7_75t_\w+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
