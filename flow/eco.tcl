@@ -451,9 +451,11 @@ proc delay_cells_on {path} {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
-        if {[get_property $pin direction] eq "output" && $last ne ""} {
-            set inst [get_cells -of_objects $pin]
-            set master [get_property [get_lib_cells -of_objects $inst] name]
+        # An output port ends a path to the pins, with no library cell
+        set inst [get_cells -of_objects $pin]
+        set cell [get_lib_cells -quiet -of_objects $inst]
+        if {[get_property $pin direction] eq "output" && $last ne "" && [llength $cell]} {
+            set master [get_property $cell name]
             set net [get_nets -of_objects $pin]
             if {[llength [smaller_delay_cells $master]] &&
                 [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
@@ -571,8 +573,22 @@ if {$step eq "hold"} {
                     break
                 }
                 if {[incr count] > 3} { error "eco: hold at $pin still under $hold_margin ps after 3 delay cells" }
+
+                # An lnk_tx port register and its output net are kept from
+                # repair, so a scan link between two of them is released for
+                # the insertion alone
+                set load_pin [get_pins $pin]
+                set released {}
+                foreach object [list [sta::sta_to_db_inst [get_cells -of_objects $load_pin]] \
+                                    [sta::sta_to_db_net [get_nets -of_objects $load_pin]]] {
+                    if {[$object isDoNotTouch]} {
+                        $object setDoNotTouch 0
+                        lappend released $object
+                    }
+                }
                 set cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
                     -buffer_name ${base}_eco_hold -net_name ${base}_eco_hold_net]
+                foreach object $released { $object setDoNotTouch 1 }
                 foreach master $hold_cells {
                     replace_cell $cell $master
                     if {[hold_slack $pin] >= $hold_margin} break
