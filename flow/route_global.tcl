@@ -25,6 +25,7 @@ set_false_path -to [get_ports {lnk_tx_data* lnk_tx_sb*}]
 # afford
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match scan_in_buffer_* [$inst getName]]} continue
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
     $inst setDoNotTouch 1
 }

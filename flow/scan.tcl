@@ -705,6 +705,9 @@ proc stitch_scan_chains {chain_file} {
         [$buffer findITerm Y] connect $buffered
         lassign [scan_pin_location $in_port] x y
         scan_place_cell $buffer $x $y
+        # Kept from repair, which took out the port buffer of chains whose
+        # head stands far from the pin
+        $buffer setDoNotTouch 1
 
         set previous_net $buffered
         set previous ""
