@@ -54,3 +54,4 @@ logic-t3,2026-12-25,27a25ad with eco/irlc.patch,work tree after 6365673 on route
 logic-t4,2026-12-25,27a25ad with eco/irlc.patch of 6365673,6365673 on route-11,logic eco,1.3,0.0,19.0,1.3,not read,not read,0,not read,106182,not read,not read,22_logic_eco.rst
 logic-t5,2026-12-25,27a25ad with eco/irlc.patch of 281fb00,84dbd96 on route-11,logic eco,1.2,0.0,19.0,1.2,not read,not read,0,not read,106192,76079,not read,22_logic_eco.rst
 logic-01,2026-12-25,27a25ad with eco/irlc.patch of e95ca16,2109ed0 on route-11,logic eco,3.4,0.0,0.3,3.4,-12.1,not read,0,not read,106192,76419,not read,22_logic_eco.rst
+swap-01,2026-12-25,a03606b,9ed22ec,eco,13.6,0.0,4.0,13.6,6.1,0,0,14741.0,106930,79012,not read,24_tx_swap.rst
