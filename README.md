@@ -135,15 +135,16 @@ utilization; setup and hold in both modes at SS, TT and FF except the
 lnk_tx outputs; the APB held inputs, timed on apb_clk and verified as
 qualified by the crossing check.
 
-Open: the rows of signoff/pending (the lnk_tx output window against
-tx_clk at both levels; the frozen level's bench runs, gate-level runs,
+Open: the lnk_tx output window against tx_clk at both released levels,
+which swap-01 meets and whose pending rows it removes; the frozen level's bench runs, gate-level runs,
 coverage and mutants, which the ECO fixes; sign-off's undecided equiv points at the ECO
 level, a row of the command) and the section "Known weaknesses" below.
 
 ## Integration requirement
 
-tx_clk is core_clk inverted, so a duty-cycle error of core_clk at the
-block's pin moves the lnk_tx change against tx_clk one for one. The
+tx_clk is core_clk, and the lnk_tx registers launch on its falling
+edge, so a duty-cycle error of core_clk at the block's pin moves the
+lnk_tx change against tx_clk one for one. The
 constraints take core_clk at 50%, and the duty-cycle error must be
 counted in the link budget of each pair of copies (integration notes,
 section 4.4).
@@ -195,8 +196,11 @@ from the committed files.
 
 ## Known weaknesses
 
-- The lnk_tx window is not met at either level: at SS hold misses by
-  9.2 ps and at FF setup by 12.1 ps (logic-01). The 5% derates on the
+- The lnk_tx window is not met at either released level: at SS hold
+  misses by 9.2 ps and at FF setup by 12.1 ps (logic-01). Run swap-01,
+  with falling-edge lnk_tx registers, tx_clk not inverted and the
+  output stage balanced, meets it in sign-off's slack, least +6.1 ps
+  (FF setup), and has not had a whole sign-off run. The 5% derates on the
   unshared register branch and tx_clk chain, the root's rise-to-fall
   offset and the output registers' spread take more than the window
   (run records on the transmit clock branch and on the regional gate
