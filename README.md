@@ -138,7 +138,7 @@ qualified by the crossing check.
 Open: the lnk_tx output window against tx_clk at both released levels,
 which swap-01 meets and whose pending rows it removes; the frozen level's bench runs, gate-level runs,
 coverage and mutants, which the ECO fixes; sign-off's undecided equiv points at the ECO
-level, a row of the command) and the section "Known weaknesses" below.
+level, a row of the command; and the section "Known weaknesses" below.
 
 ## Integration requirement
 
