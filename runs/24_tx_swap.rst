@@ -105,6 +105,10 @@ follows.
   --only slack run passed 42 of 42. Least setup 14.6 ps at SS
   (tx_word[135], behind the encoder), least hold 3.8 ps at FF (a scan
   link between two falling-edge registers).
+- Sign-off, --only rtl,structure,crossings,equiv: all four passed
+  (structure 7 of 7 with the 61 lockup latches listed, crossings 10 of
+  10, equiv 6 of 6, rtl 7 of 7 with 245 of 66,181 compare points of the
+  receive syndrome resting on random cycles).
 - make checks passed (clock report, SLVT share 6.4%, utilization 69.5%,
   reset check with three seeds). make check-route passed with 0 router
   violations.
@@ -123,8 +127,8 @@ follows.
 5 Not checked
 -------------
 
-Sign-off's other checks (DRC, LVS, antenna, power, IR, bench on the
-netlists, equivalence of its own) were not run on swap-01, and the
+Sign-off's other checks (DRC, LVS, antenna, power, IR, the bench on
+the netlists) were not run on swap-01, and the
 router reports 16 violations among cells and supplies that it does not
 count (DRT-9916). The pulse width
 of tx_clk, hold in the shift mode beyond sign-off's rows and the
