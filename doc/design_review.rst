@@ -12,12 +12,15 @@ irlc Design Review
 The plan was reviewed before design work by working concrete cases
 through it. The table lists each fault that a case showed, its
 severity, the fix that the specification carries and what covers it.
-Every row is covered by runs of revision 2: the bench runs of sign-off
+Each row names what covers it: the bench runs of sign-off
 (specification section 15), the unit tests under tests/unit, the
 protocol models under model/, the checks of the whole sign-off run of
-route-12 and the project's checks of route-12 (irlc Verification), and
-the run records under runs/ where a row rests on a trial. A row that no
-run covers says so.
+route-13, the release layout, and the project's checks of route-13
+(irlc Verification), and the run records under runs/ where a row rests
+on a trial. Figures of route-13 are given with its run. A row that
+rests on a run of the falling-edge output stage before route-13 names
+run swap-01 (run record "Falling-edge lnk_tx registers and balance,
+swap-01"). A row that no run covers says so.
 
 ======  ============================================  ========  ==============================================  ===============================================
 Item    Failing case                                  Severity  Fix                                             Covered by
@@ -40,32 +43,31 @@ DR-4    Credits returned by the fabric while an       high      The fab_out_cred
         inbound slice is gated were lost, and the               run on the ungated clock (5.2, 9).              inbound slice is gated, then reopen.
         channel never delivered again.
 DR-5    The rx_clk and APB flops could not shift on   medium    Test clock muxes at the rx_clk and apb_clk      Sign-off slack of the shift mode in the whole
-        core_clk, so scan needed the mirror's clock.            roots select core_clk under scan_mode (4.1).    run of route-12, and the scan shift simulation
-                                                                                                                of route-12's routed netlist. The shift
-                                                                                                                simulation of route-12's placed netlist was not
-                                                                                                                run.
+        core_clk, so scan needed the mirror's clock.            roots select core_clk under scan_mode (4.1).    sign-off run of route-13, and the scan shift
+                                                                                                                simulation of route-13's routed netlist. make
+                                                                                                                scan-shift-final passed 16 of 16 chains on
+                                                                                                                swap-01's routed netlist.
 DR-6    A break-then-make move parked 12 to 26        high      Moves are made before they break: the mirror    Bench runs changes and lanes, moves under full
         flits, and at full load the backlog never               takes the channel from both lanes, the sender   load with the latency of every flit. Pipeline
         drained, so every later flit took 18 to 32              switches between two flits (7.5, 7.6).          model configuration pipeline_move.
         cycles against 6.
 DR-7    With tx_clk from one leaf and the output      high      tx_clk and the transmit-lane output registers   Sign-off slack of the lnk_tx outputs at SS, TT
-        registers on others, a late register missed             share one east branch, and tx_clk is delayed    and FF in the whole run of route-12, and the
-        the 340 ps edge of the window at FF.                    to centre the window (14).                      clock report of route-12 with the spread of the
-                                                                                                                output registers. In the whole run the slack
-                                                                                                                check failed on the lnk_tx outputs, with -7.2
-                                                                                                                ps of output hold at SS and -7.9 ps of output
-                                                                                                                setup at FF, both listed misses in the pending
-                                                                                                                list.
+        registers on others, a late register missed             share one east branch, and tx_clk is delayed    and FF and the clock report with the spread of
+        the 340 ps edge of the window at FF.                    to centre the window (14).                      the output registers, in the whole sign-off
+                                                                                                                run of route-13 (figure of route-13). Run
+                                                                                                                record "Falling-edge lnk_tx registers and
+                                                                                                                balance, swap-01", in which sign-off's slack
+                                                                                                                meets the window at every corner.
 DR-8    Four upright macros filled a 35 um stripe     high      The plan's fix turned the macros by 90          Floorplan check in CI (orientation, keep-outs),
         and made a wall 280 um tall that blocked                degrees. That rotation is not allowed in a      and sign-off's placement, macros and routing
-        M1 to M4.                                               FinFET process (case R-4 below), so the macros  checks in the whole run of route-12. Run record
+        M1 to M4.                                               FinFET process (case R-4 below), so the macros  checks in the whole run of route-13. Run record
                                                                 stand upright in columns with channels          Routing for the M5 blockage over each SRAM pin
                                                                 between them (13).                              edge.
-DR-9    The tree builder left gated and ungated       medium    SRAM clock pins hang on their region's tree,    Clock report of route-12 over all flops and
+DR-9    The tree builder left gated and ungated       medium    SRAM clock pins hang on their region's tree,    Clock report of route-13 over all flops and
         branches and a separate macro tree about 80             ungated leaves are balanced against gated       SRAM clock pins at SS and FF, and sign-off's
-        ps apart, against 60 ps of allowed skew.                ones, every branch is padded to the slowest.    clocks check in the whole run of route-12.
+        ps apart, against 60 ps of allowed skew.                ones, every branch is padded to the slowest.    clocks check in the whole run of route-13.
 DR-10   The plan's grid would drop 5.6 to 6.6% at     medium    The supply is fed under the pads of an assumed  Sign-off's power and ir checks in the whole run
-        3.5 W/mm2 against 3%.                                   bump array and the upper straps are sized for   of route-12, with the supply fed at the M9 pin
+        3.5 W/mm2 against 3%.                                   bump array and the upper straps are sized for   of route-13, with the supply fed at the M9 pin
                                                                 about 2%.                                       shapes. A supply at an assumed bump array is
                                                                                                                 not covered by any run.
 ======  ============================================  ========  ==============================================  ===============================================
@@ -96,7 +98,7 @@ R-4     The plan turned all 32 SRAMs by 90 degrees,   high      Macros stand upr
                                                                 are crossed on M6 (13).                         degrees (bad input
                                                                                                                 tests/cases/floorplan_rotated_macro.def, run
                                                                                                                 record Floorplan check), and sign-off's macros
-                                                                                                                check in the whole run of route-12.
+                                                                                                                check in the whole run of route-13.
 R-5     Credits that the fabric returns while irlc    high      A registered output fab_out_ready stays low     Bench runs credits and resets, credits offered
         is still in reset are lost, and a reset of              until the credit counters leave reset. After    before and after fab_out_ready rises and a
         irlc alone leaves the fabric with no reason             each rise the fabric returns one credit per     reset of the block alone in mid-traffic.
@@ -143,7 +145,7 @@ L-1     The clock report of the placed trees (run     medium    The monitor's co
         on the ungated clock.                                   for window ends and after restarts, and each    bench run with assertions on, the slice gate
                                                                 region keeps copies of the clearing and         assertion among them. The bench never gates a
                                                                 publishing counts that cover a missed edge      region across a restart. Clock report of
-                                                                (9).                                            route-12 for the gated share in the final
+                                                                (9).                                            route-13 for the gated share in the final
                                                                                                                 netlist.
 ======  ============================================  ========  ==============================================  ==============================================
 
@@ -157,30 +159,30 @@ was timed on a model of one lane and one tap with the kit's Liberty.
 ======  ============================================  ========  ==============================================  ==============================================
 Item    Failing case                                  Severity  Fix                                             Covered by
 ======  ============================================  ========  ==============================================  ==============================================
-T-1     The budget leaves out the early and late pin  high      S shortened by an SDFHx4 SLVT output register,  make tx-budget. Clock report of route-12 and
-        capacitances and the uncredited part of the             an SLVT gate and BUFx12f SLVT port buffers.     sign-off slack of the lnk_tx outputs in the
-        common path's early-late difference. The sum            Not met: copies of the lane gates that kept     whole run of route-12. Run record "Transmit
-        of setup and hold slack at SS is 4.3 ps in              the output registers on the short branch        clock branch against the lnk_tx window". In the
-        the model, and no whole chain length passes             reached an SS sum of 3.0 ps but fail the        whole run the slack check failed on the lnk_tx
-        SS and FF.                                              equivalence check, and were removed.            outputs, with -7.2 ps of output hold at SS and
-                                                                                                                -7.9 ps of output setup at FF, both listed
-                                                                                                                misses in the pending list.
-T-2     The sideband's registers on one buffer below  high      The sideband hangs on the lowest tap through a  Clock report of route-12, spread of the 1,104
-        a tap are clocked 69 ps before the lanes'               buffer and a leaf, padded to the lanes' output  output registers, which holds the sideband's
-        output registers: SS hold -47.2 ps.                     registers (plan, section 14).                   eight, and sign-off slack of lnk_tx_sb in the
-                                                                                                                whole run of route-12. In the whole run
-                                                                                                                lnk_tx_sb[5] has the worst output hold at SS,
-                                                                                                                -7.2 ps, so the slack check failed there (a
-                                                                                                                listed miss in the pending list).
+T-1     The budget leaves out the early and late pin  high      S shortened by an SLVT output register, now     make tx-budget. The clock report and sign-off
+        capacitances and the uncredited part of the             the falling-edge SDFLx4 (section 9), an SLVT    slack of the lnk_tx outputs in the whole
+        common path's early-late difference. The sum            gate and BUFx12f SLVT port buffers. Not met:    sign-off run of route-13 (figure of route-13).
+        of setup and hold slack at SS is 4.3 ps in              copies of the lane gates that kept the output   Run records "Transmit clock branch against the
+        the model, and no whole chain length passes             registers on the short branch reached an SS     lnk_tx window" and "Falling-edge lnk_tx
+        SS and FF.                                              sum of 3.0 ps but fail the equivalence check,   registers and balance, swap-01".
+                                                                and were removed.
+T-2     The sideband's registers on one buffer below  high      The sideband hangs on the lowest tap through a  The clock report's spread of the 1,104 output
+        a tap are clocked 69 ps before the lanes'               buffer and a leaf, padded to the lanes' output  registers, which holds the sideband's eight,
+        output registers: SS hold -47.2 ps.                     registers (plan, section 14).                   and sign-off slack of lnk_tx_sb in the whole
+                                                                                                                sign-off run of route-13 (figure of route-13).
+                                                                                                                In swap-01 the sideband's branch buffer is
+                                                                                                                sized to the lanes' median falling arrival.
 T-3     The falling edge at the root, which becomes   medium    Pads that pass both edges alike halved the      Run record "Transmit clock branch against the
-        tx_clk, lags the rising edge by 11.6 ps at              offset (cts-10), but their uncredited early-    lnk_tx window" for the offset at the root. No
-        SS and 0.4 ps at FF, and a duty-cycle error             late difference lowered the SS sum by 8 ps, so  run covers a duty-cycle error of core_clk,
-        of core_clk moves the window one for one.               they were not kept. The SDC models no duty-     which the constraints do not model. It is an
-                                                                cycle error.                                    integration requirement (integration notes,
-                                                                                                                section 4.4).
-T-4     A root halfway up the block is not halfway    low       The root stands at the middle of the stripe     Clock stage of route-12, where flow/clock.tcl
+        tx_clk, lags the rising edge by 11.6 ps at              offset (cts-10), but their uncredited           lnk_tx window" for the offset at the root. No
+        SS and 0.4 ps at FF, and a duty-cycle error             early-late difference lowered the SS sum by 8   run covers a duty-cycle error of core_clk,
+        of core_clk moves the window one for one.               ps, so they were not kept. The SDC models no    which the constraints do not model. Since
+                                                                duty-cycle error.                               swap-01 the falling edge launches the outputs
+                                                                                                                and the offset lies in S. The error is an
+                                                                                                                integration requirement (irlc Integration
+                                                                                                                Notes, section 4.4, and row TX-1).
+T-4     A root halfway up the block is not halfway    low       The root stands at the middle of the stripe     Clock stage of route-13, where flow/clock.tcl
         up the stripes, so its taps are unequal.                stack.                                          places the root tx_tree_0_8, and the clock
-                                                                                                                report of route-12.
+                                                                                                                report of route-13.
 ======  ============================================  ========  ==============================================  ==============================================
 
 6 Sign-off findings
@@ -193,55 +195,51 @@ below. The table gives each fix and the run that covers it.
 Item    Failing case                                  Severity  Fix                                             Covered by
 ======  ============================================  ========  ==============================================  ==============================================
 S-1     The APB address, write data and direction     medium    The locked limits now allow 5.18 ns, so the     Sign-off's crossings check in the whole run of
-        are bounded as asynchronous inputs, so the              inputs carry the bus's 4.5 ns input delay on    route-12, with the held inputs qualified by
+        are bounded as asynchronous inputs, so the              inputs carry the bus's 4.5 ns input delay on    route-13, with the held inputs qualified by
         crossing check finds no qualifier for them              apb_clk and a bound of one core period after    the synchronized request. The bench's check
         and they stand under the scheme other, not              it to the three registers that load them        that they hold, in every bench run, seen to
         verified (whole run route-05).                          (specification section 14). The testbench       fail on the probes held_data, held_glitch and
                                                                 still checks in every access that they hold     held_psel.
                                                                 from the setup phase until pready.
 C-1     lnk_tx window against tx_clk: the sum of      high      Transmit tree of its own with tx_clk at its     Sign-off slack of the lnk_tx outputs at SS, TT
-        setup and hold slack at SS was about -30 ps             root and one uniform output stage (SDFHx4,      and FF in the whole run of route-12, and the
-        (whole run route-05: SS -48.3 and -37.9 ps).            INVx2, BUFx12f), the sideband padded to the     clock report of route-12. Run records "tx_clk
-                                                                lanes (rows T-1 to T-4). Two more attempts,     chain against the lnk_tx window" and "Transmit
-                                                                cts-09 and cts-10.                              clock branch against the lnk_tx window". In the
-                                                                                                                whole run the slack check failed on the lnk_tx
-                                                                                                                outputs, with -7.2 ps of output hold at SS and
-                                                                                                                -7.9 ps of output setup at FF, both listed
-                                                                                                                misses in the pending list.
-C-2     SRAM clock pins 30 to 80 ps early once        high      SRAM buffers at leaf depth and padded in the    Clock report of route-12, core_clk skew over
+        setup and hold slack at SS was about -30 ps             root and one uniform output stage (SDFLx4 on    and FF and the clock report in the whole
+        (whole run route-05: SS -48.3 and -37.9 ps).            the falling edge since swap-01, INVx2,          sign-off run of route-13 (figure of route-13).
+                                                                BUFx12f), the sideband padded to the lanes      Run records "tx_clk chain against the lnk_tx
+                                                                (rows T-1 to T-4, section 9). Two more          window", "Transmit clock branch against the
+                                                                attempts, cts-09 and cts-10.                    lnk_tx window" and "Falling-edge lnk_tx
+                                                                                                                registers and balance, swap-01".
+C-2     SRAM clock pins 30 to 80 ps early once        high      SRAM buffers at leaf depth and padded in the    Clock report of route-13, core_clk skew over
         routed, core_clk skew 112.7 and 83.5 ps at              clock stage; the ECO stage pads early branches  all flops and SRAM clock pins at SS and FF.
-        SS and FF (route-05).                                   and SRAMs on the routed database.               The ECO stage of route-12, which fails on a
+        SS and FF (route-05).                                   and SRAMs on the routed database.               The ECO stage of route-13, which fails on a
                                                                                                                 padded SRAM pin more than 10 ps late.
-C-3     core_clk insertion 411.6 ps at the latest     high      Each region's registers grouped by place on     Clock report of route-12, core_clk insertion
+C-3     core_clk insertion 411.6 ps at the latest     high      Each region's registers grouped by place on     Clock report of route-13, core_clk insertion
         pin at SS against 380 ps (route-05), 434.8              copies of its gate, ungated registers on        at the latest pin at SS. Run record "Regional
         ps in route-09: every gate drove 32 to 36               buffers by place, SLVT gates and a third        gates copied by place, and the layout
         registers in the band, 200 um away and more.            trunk tree (section 8). Region bounds and       route-10".
                                                                 trees by place alone were tried first and not
                                                                 kept.
-C-4     rx_clk insertion 209.7 ps at the capture      medium    Capture registers on six leaves per stripe and  Clock report of route-12, rx_clk insertion at
+C-4     rx_clk insertion 209.7 ps at the capture      medium    Capture registers on six leaves per stripe and  Clock report of route-13, rx_clk insertion at
         registers against 185 ps, with delay on the             an AO22x2 SLVT test mux.                        the capture registers, and sign-off slack of
         lnk_rx data (route-05).                                                                                 the lnk_rx inputs in the whole run of
-                                                                                                                route-12.
+                                                                                                                route-13.
 C-5     APB address, data and direction bounded as    medium    Trial on apb_clk (row S-1): the crossing check  The fix of row S-1 replaced this one once the
         asynchronous inputs, not timed on apb_clk.              qualifies them, but the locked 0.68 ns limit    locked limits allowed 5.18 ns: sign-off's
-                                                                on maximum delays fails their bound.            crossings check in the whole run of route-12,
+                                                                on maximum delays fails their bound.            crossings check in the whole run of route-13,
                                                                                                                 and the bench's check of the held inputs with
                                                                                                                 the probes held_data, held_glitch and
                                                                                                                 held_psel.
-C-6     106,153 placed cells against about 85,000     medium    Chains ordered by clock region with 53 lockup   Cell census of route-12 (make cell-census) and
-        (route-05).                                             latches, no lnk_rx delay in the functional      sign-off's size check in the whole run of
-                                                                mode, and 8 ps of shift hold in hand on global  route-12.
+C-6     106,153 placed cells against about 85,000     medium    Chains ordered by clock region with 53 lockup   Cell census of route-13 (make cell-census) and
+        (route-05).                                             latches (61 since the falling-edge runs of      sign-off's size check in the whole run of
+                                                                swap-01), no lnk_rx delay in the functional     route-13.
+                                                                mode, and 8 ps of shift hold in hand on global
                                                                 routes.
 C-7     Port paths' hold at FF read 28 ps too good    high      ECO stage one corner and one mode a session,    Sign-off slack in both modes at SS, TT and FF
-        with both corners loaded (eco-02: -13.9 ps              SS setup recovered from delay cells, scan       in the whole run of route-12. The ECO stage of
-        at FF alone).                                           ports over 8 core periods in the functional     route-12, which fails on negative FF hold in
-                                                                mode.                                           either mode. In the whole run the slack check
-                                                                                                                passed every row but the two lnk_tx rows
-                                                                                                                (output hold at SS -7.2 ps, output setup at FF
-                                                                                                                -7.9 ps), listed misses. FF hold passed in both
-                                                                                                                modes (4.6 ps).
+        with both corners loaded (eco-02: -13.9 ps              SS setup recovered from delay cells, scan       in the whole sign-off run of route-13
+        at FF alone).                                           ports over 8 core periods in the functional     (figure of route-13). The ECO stage of
+                                                                mode.                                           route-13, which fails on negative FF hold in
+                                                                                                                either mode.
 C-8     The capture registers arrived 37.9 ps before  medium    The ECO stage pads each stripe's capture        Sign-off's clocks check in the whole run of
-        the mean rx_clk arrival at SS, against sign-            buffer on routed wires, keeping the latest      route-12, each port register's arrival against
+        the mean rx_clk arrival at SS, against sign-            buffer on routed wires, keeping the latest      route-13, each port register's arrival against
         off's 34 ps for port registers (whole run               capture register 5 ps under 185 ps.             the mean at 34 ps.
         route-08).
 ======  ============================================  ========  ==============================================  ==============================================
@@ -258,36 +256,34 @@ route-10").
 ======  ============================================  ========  ==============================================  ==============================================
 Item    Failing case                                  Severity  Fix                                             Covered by
 ======  ============================================  ========  ==============================================  ==============================================
-G-1     A copy that takes its gate's enable a cycle   high      Copies stand on the gate's own enable net, and  Clock report of route-12, enable setup and
+G-1     A copy that takes its gate's enable a cycle   high      Copies stand on the gate's own enable net, and  Clock report of route-13, enable setup and
         late opens or closes a cycle apart from the             the clock report times the enable at every      hold slack at every gate and copy at SS and
         gate, and a region's registers then see two             gate and copy at SS and FF; the judge fails a   FF, which the judge fails when negative.
         enables. The enable net now spans a region.             negative slack at any of them.
-G-2     Paths between registers of one region under   high      Every copy is a branch of its own, measured     Clock report of route-12, core_clk skew over
+G-2     Paths between registers of one region under   high      Every copy is a branch of its own, measured     Clock report of route-13, core_clk skew over
         two copies see the skew between the copies,             and padded to the slowest at SS, and skew is    all pins and in each region at SS and FF, and
-        which one tree below one gate had bounded.              judged over every pin; the ECO stage pads       sign-off slack in both modes in the whole run
-                                                                early branches on routed wires.                 of route-12. In the whole run the slack check
-                                                                                                                passed every row but the two lnk_tx output
-                                                                                                                rows, listed misses.
+        which one tree below one gate had bounded.              judged over every pin; the ECO stage pads       sign-off slack in both modes in the whole
+                                                                early branches on routed wires.                 sign-off run of route-13 (figure of route-13).
 G-3     Scan chains are stitched at placement,        medium    Shift-mode hold repair in the route stages      Sign-off slack in the shift mode in the whole
-        before the copies exist, so a chain that                and the ECO stage. The shift simulation makes   run of route-12. The scan shift simulation of
-        walks a region passes between copies with no            every copy as late as its gate and checks each  route-12's routed netlist and its bad input
+        before the copies exist, so a chain that                and the ECO stage. The shift simulation makes   run of route-13. The scan shift simulation of
+        walks a region passes between copies with no            every copy as late as its gate and checks each  route-13's routed netlist and its bad input
         lockup latch, and its links see their skew.             lockup latch against the launching region.      make scan-shift-lockup-bad (irlc Verification,
                                                                                                                 13.1).
 G-4     A copy's test pin on its gate's scan_en net   medium    Each copy's test pin, and those of each gate    Sign-off's electrical check in the whole run
-        made that net reach across the region: 553              and its enable flop once moved, join the        of route-12.
+        made that net reach across the region: 553              and its enable flop once moved, join the        of route-13.
         SE pins over the 320 ps slew limit, worst               nearest last net of the scan_en tree.
         748 ps at SS (first routed trial).
 G-5     The final netlist clocks registers through    medium    None in the design: copies take their gate's    Sign-off's equiv and rtl checks in the whole
-        gate instances that the synthesized netlist             clock, enable and test enable through           run of route-12. make equiv-route in CI and
-        lacks, and the project's one-step proof of              buffers. The layout is proved in two steps:     make equiv-final on route-12, with the bad
+        gate instances that the synthesized netlist             clock, enable and test enable through           run of route-13. make equiv-route in CI and
+        lacks, and the project's one-step proof of              buffers. The layout is proved in two steps:     make equiv-final on route-13, with the bad
         the routed netlist against the RTL gave no              the placed netlist against the RTL, then the    inputs equiv-route-bad and equiv-route-copy-
         answer on route-10.                                     routed one against the placed one with each     bad in CI (irlc Verification, section 12).
                                                                 copy paired with its gate.
-G-6     A lockup latch far from its region's flops    low       A group of fewer than 4 registers joins the     The ECO stage (5_3_eco) of route-12, which
+G-6     A lockup latch far from its region's flops    low       A group of fewer than 4 registers joins the     The ECO stage (5_3_eco) of route-13, which
         formed a group, and a copy, of its own; the             nearest group.                                  stops on a branch with no register below it.
         ECO stage stopped on a branch with no
         register below it (first routed trial).
-G-7     Counting copies as regional gates would       low       The judge counts the 32 regions against the     Clock report of route-12, whose judge counts
+G-7     Counting copies as regional gates would       low       The judge counts the 32 regions against the     Clock report of route-13, whose judge counts
         meet the specification's 16 gates with fewer            specification's 16 and names the gates with     the 32 regions against the specification's 16
         regions.                                                their copies beside them.                       gates and the gates with their copies beside
                                                                                                                 them.
@@ -367,31 +363,36 @@ taken.
 
 The rows below come from a review of the budget in the run record
 "lnk_tx window budget against sign-off timing, logic-01", read with the
-requirements and the specification's clocking sections (4 and 14).
+requirements and the specification's clocking sections (4 and 14),
+before the change was built. Run swap-01 then built the swap with the
+balance of the output registers, without the short branch and without
+a wire. The Fix column gives what the built change does about each
+row, and Covered by the checks of swap-01 that bear on it and the run
+that covers it for the release.
 
 ======  ============================================  ========  ==============================================  ==============================================
 Item    Failing case                                  Severity  Fix                                             Covered by
 ======  ============================================  ========  ==============================================  ==============================================
-TX-1    The duty cycle of core_clk at the block pin   high      The specification states the limit of the       Not covered. The change is not built and the
-        enters the lnk_tx window one for one, and no            core_clk high time at the pin. The functional   row is open. Sign-off slack of the lnk_tx
-        constraint or budget line carries it. After             constraints carry it on the lnk_tx outputs and  outputs at SS, TT and FF with the duty-cycle
-        the swap a high time of 340 - d ps launches             on the rise-to-fall paths (as clock             term in the constraints would cover it.
-        every one of the 1,104 outputs d ps earlier             uncertainty, or by timing both waveform
-        against tx_clk, which now comes from the                limits), and the budget subtracts it from
-        rising edge (today the error moves tx_clk               setup and hold at every corner before a
-        instead). The planned branch closes with                combination is called closed.
-        14.0 ps at SS hold and FF setup, so a 48/52
-        duty cycle (13.6 ps) leaves 0.4 ps. The
+TX-1    The duty cycle of core_clk at the block pin   high      Not addressed by the built change. Neither      Open. No run covers a duty-cycle error, and
+        enters the lnk_tx window one for one, and no            constraint file carries a duty-cycle term, and  the limit at the block's pin stays an
+        constraint or budget line carries it. After             the budget subtracts none. With the swap a      integration requirement (irlc Integration
+        the swap a high time of 340 - d ps launches             high phase of 340 + d ps launches every lnk_tx  Notes, section 4.4). In sign-off's slack of
+        every one of the 1,104 outputs d ps earlier             output d ps later against the tx_clk rise and   swap-01 the least lnk_tx setup slack is 6.1 ps
+        against tx_clk, which now comes from the                takes setup slack, a high phase of 340 - d ps   (FF) and the least hold slack 11.6 ps (SS), so
+        rising edge (today the error moves tx_clk               takes hold slack, and the half cycle from       a 48/52 duty cycle (13.6 ps) would not be met
+        instead). The planned branch closes with                tx_word and tx_byte into the output registers   in either direction. The margins of the
+        14.0 ps at SS hold and FF setup, so a 48/52             changes by d.                                   release come from the whole sign-off run of
+        duty cycle (13.6 ps) leaves 0.4 ps. The                                                                 route-13 (figure of route-13).
         rise-to-fall path into the new stage loses
         the same d from its high phase.
-TX-2    The short branch is priced as two stage       medium    The trunk is priced from a placed and           Not covered. The change is not built and the
-        delays removed, but its trunk is one wire               extracted trial at SS, TT and FF before the     row is open. A trial of the trunk timed at the
-        along the link column with the eight lane               branch is built, with its tap spread and the    three corners, then the clock report of the
-        gates and the sideband buffer on taps. The              pads that balance it, or the taps are fed       built branch with the spread of the 1,104
-        end taps stand at least 118 um (3.5 stripes)            through a balanced tree level. The balance      registers, would cover it.
-        from a root at the middle of the stack. On              target is 3 ps about one median of all 1,104
-        M4, with the run record's 18.0 ohm/um and               output registers, at every corner.
-        0.171 fF/um, they see about 16 ps of wire
+TX-2    The short branch is priced as two stage       medium    The short branch was not built. swap-01 builds  No longer applies to the built branch. The
+        delays removed, but its trunk is one wire               the swap with the balance of the output         clock report of swap-01 (make checks) reads a
+        along the link column with the eight lane               registers alone, which the budget's             spread of 8.5 ps over the 1,104 output
+        gates and the sideband buffer on taps. The              combination table closes without a trunk, so    registers at SS, and sign-off's slack of
+        end taps stand at least 118 um (3.5 stripes)            no trunk or taps on it were placed.             swap-01 meets the lnk_tx window at SS, TT and
+        from a root at the middle of the stack. On                                                              FF. For the release, the clock report and the
+        M4, with the run record's 18.0 ohm/um and                                                               whole sign-off run of route-13
+        0.171 fF/um, they see about 16 ps of wire                                                               (figure of route-13).
         delay (0.38 RC) that the middle taps do not,
         and about 5 ps at the lone-wire capacitance.
         The wire does not scale with the corner and
@@ -402,15 +403,15 @@ TX-2    The short branch is priced as two stage       medium    The trunk is pri
         early at FF. "Within 3 ps of the median of
         its branch" also lets the nine branch
         medians differ.
-TX-3    The skew target leaves the output registers   medium    The specification defines the insertion and     Not covered. The change is not built and the
-        20.4 ps to move earlier (the latest core_clk            skew of a falling-edge clock pin (its falling   row is open. The clock report of the built
-        pin at 369.7 ps less 60 ps, against the                 arrival, counted from the falling edge at the   branch, with insertion and skew at SS and FF
-        earliest output register at 330.1 ps, SS,               core_clk pin), and the clock report reads it    over all flops and SRAM clock pins, would
-        logic-01), and the plan uses all of it. The             so. The pads above the root are sized from      cover it.
-        pads above the root must make up at least               that figure with a stated margin.
-        32.8 ps of the 53.2 ps removed below it, and
-        any shortfall, or a trunk tap that comes
-        early, takes the core_clk skew past 60 ps.
+TX-3    The skew target leaves the output registers   medium    Without the short branch the output registers   Partly. The clock report of swap-01 reads
+        20.4 ps to move earlier (the latest core_clk            did not move earlier, and no pads were sized    core_clk skew 50.9 ps over 14,144 flop and
+        pin at 369.7 ps less 60 ps, against the                 against the skew target. The clock report       SRAM clock pins and a latest insertion of
+        earliest output register at 330.1 ps, SS,               reads every clock pin at its rising arrival,    347.0 ps at SS, both met, on rising arrivals.
+        logic-01), and the plan uses all of it. The             and the specification does not define the       The falling arrivals at the 1,104 output
+        pads above the root must make up at least               insertion and skew of a falling-edge clock      registers are judged only through sign-off's
+        32.8 ps of the 53.2 ps removed below it, and            pin. That definition stays open.                slack against tx_clk. For the release, the
+        any shortfall, or a trunk tap that comes                                                                clock report and the whole sign-off run of
+        early, takes the core_clk skew past 60 ps.                                                              route-13 (figure of route-13).
         The figure is also read on the rising edge,
         while the new registers act on the falling
         edge, which reaches the root 18.7 to 20.9 ps
@@ -419,55 +420,55 @@ TX-3    The skew target leaves the output registers   medium    The specificatio
         the clock report reads a falling-edge pin,
         and neither the specification nor the budget
         says.
-TX-4    In a scan chain a rising-edge flop that       medium    A falling-edge flop takes its scan input only   Not covered. The change is not built and the
-        feeds a falling-edge flop directly passes               from a scan input port, another falling-edge    row is open. The scan shift simulation through
-        each bit through both in one shift cycle, so            flop or a lockup latch that is transparent      every chain, with each chain's length in bits
-        the chain is one bit shorter than its flop              while the clock is low. A falling-edge flop     checked against its flop count, and sign-off
-        count. The plan puts the falling-edge flops             may feed a rising-edge one without a latch.     slack in the shift mode would cover it.
-        at the head of the link column's chains, but            The shift constraints generate tx_clk without
-        the scan inputs stand on the south edge, and            inversion as the functional ones do, and the
-        a chain that reaches the link column after a            shift mode is timed with the new stage.
-        rising-edge flop makes exactly that link. In
-        the shift mode the falling-edge launch gives
+TX-4    In a scan chain a rising-edge flop that       medium    Built as proposed. The 1,104 falling-edge       make scan-shift-final on swap-01's routed
+        feeds a falling-edge flop directly passes               flops form nine runs, one a clock region, each  netlist, 16 of 16 chains with their links
+        each bit through both in one shift cycle, so            at the head of its own chain behind its scan    matching the chain file and 61 lockup latches.
+        the chain is one bit shorter than its flop              input port and ahead of every rising-edge       Sign-off's structure check (the 61 latches
+        count. The plan puts the falling-edge flops             flop, and followed by the nearest rising-edge   listed) and slack in both modes (42 of 42) on
+        at the head of the link column's chains, but            flop of its region. The shift constraints       swap-01. The shift script's check of the chain
+        the scan inputs stand on the south edge, and            generate tx_clk without inversion, as the       order was seen to fail on a chain file with a
+        a chain that reaches the link column after a            functional ones do.                             rising-edge flop moved ahead of a run, and is
+        rising-edge flop makes exactly that link. In                                                            not part of a make target. For the release,
+        the shift mode the falling-edge launch gives                                                            the whole sign-off run of route-13.
         the lnk_tx outputs and a head fed from a
         scan input half of the 10 ns cycle against
         4.5 ns of external delay, about 0.2 to 0.3
         ns of slack at SS (estimated here) where
         today leaves about 5 ns. The shift mode
         constraints still generate tx_clk inverted.
-TX-5    The specification allows an output register   medium    Every feedback term and the idle test read      Not covered. The change is not built and the
-        a feedback term beside its port inverter,               lnk_word and lnk_tx_sb, which stay on the       row is open. The netlist check, seen to fail
-        and a lane is gated only while its output               rising edge. The new stage drives only its      once on a netlist with an extra load on one
-        register holds the idle word. If the new                port inverter and its scan successor, and a     output register, would cover it.
-        falling-edge stage becomes the register that            netlist check fails on any other load.
-        a feedback term or the idle test reads, that
-        term becomes a half-cycle path from the link
-        column to rising-edge logic in the lane or
-        the south band. The budget times no such
+TX-5    The specification allows an output register   medium    Built as proposed. The lane and the sideband    Partly. A script on swap-01's routed database
+        a feedback term beside its port inverter,               read tx_word and tx_byte, which stay on the     found each of the 1,104 output registers with
+        and a lane is gated only while its output               rising edge, and the falling-edge lnk_word and  two loads and each port inverter driving the
+        register holds the idle word. If the new                lnk_tx_sb drive only their port inverter and    port buffer alone. That script is not
+        falling-edge stage becomes the register that            their scan successor. The nets of each output   committed and was not seen to fail on a bad
+        a feedback term or the idle test reads, that            stage are kept from repair.                     netlist, so no project check fails an extra
+        term becomes a half-cycle path from the link                                                            load. Sign-off's rtl and equiv checks and make
+        column to rising-edge logic in the lane or                                                              equiv-route passed on swap-01. For the
+        the south band. The budget times no such                                                                release, the whole sign-off run of route-13.
         path, and from the link column of a north
         stripe to the south band it would cross most
         of the block's height in half a cycle.
-TX-6    The plan gives the transmit branch's leaves   medium    lnk_word and lnk_tx_sb move to the lane's       Not covered. The change is not built and the
-        to the new stage but does not say where the             core_clk gate copy and the ungated core_clk     row is open. The cell census, the SLVT share
-        1,104 lnk_word and lnk_tx_sb registers are              leaves, placed beside the new stage, and the    and the floorplan check in CI on the placed
-        clocked. Left on the branch, each of the 48             branch's leaves drive the new stage alone.      design with the new stage would cover it.
-        lane leaves drives twice its flops, which               lnk_word no longer drives a port and can leave
-        changes every stage delay that the budget               SLVT. The SLVT share and the cell count are
-        priced. The link column also takes 1,104                recounted and the floorplan check is run with
-        more x4 scan flops in SLVT, and neither its             the wider link column.
+TX-6    The plan gives the transmit branch's leaves   medium    lnk_word and lnk_tx_sb are now the              Partly. make checks on swap-01 gives an SLVT
+        to the new stage but does not say where the             falling-edge stage on the branch's leaves, and  share of 6.4% against 32% and a utilization of
+        1,104 lnk_word and lnk_tx_sb registers are              the rising-edge tx_word and tx_byte carry the   69.5% against 70%. The run record of swap-01
+        clocked. Left on the branch, each of the 48             encoder and the sideband byte. Synthesis maps   gives no cell census or floorplan check and
+        lane leaves drives twice its flops, which               the stage to DFFLQN, the scan swap takes it to  does not say where tx_word and tx_byte are
+        changes every stage delay that the budget               SDFL and the clock stage sets SDFLx4 SLVT.      clocked. For the release, the cell census, the
+        priced. The link column also takes 1,104                                                                floorplan check in CI and the whole sign-off
+        more x4 scan flops in SLVT, and neither its                                                             run of route-13 (figure of route-13).
         width nor the SLVT share of 32% nor the cell
         count was checked with them.
-TX-7    The new stage adds half a cycle to every      medium    The new stage has no reset and copies lnk_word  Not covered. The change is not built and the
-        sideband crossing, since the mirror now                 and lnk_tx_sb, whose reset values are the idle  row is open. The bench runs resets and
-        takes a byte at the tx_clk rise one whole               word and all ones. The specification restates   stale_train and the four-state simulation
-        cycle after the rising-edge register loads              w from the rising tx_clk edge and the tables    after reset, on RTL with the new stage, would
-        it. After a reset the pins carry all ones               and bounds of 4.2, 7.7 and 7.8 with one more    cover it.
-        from edge 0.5 through edge 15.5, the                    half cycle per crossing.
-        mirror's capture in the quiet-time table of
-        7.8 moves from 8.5 + w to 9 + w, and the
-        last old symbol is decoded by edge 32, not
-        31 (27 + 2w becomes 28 + 2w). The margins
-        hold (75 of 96 quiet cycles at N = 8), but
+TX-7    The new stage adds half a cycle to every      medium    Built as proposed. The output registers have    make test on swap-01's RTL, with the bench
+        sideband crossing, since the mirror now                 no reset and copy tx_word and tx_byte, which    runs resets and stale_train and the check of
+        takes a byte at the tx_clk rise one whole               take the idle word and all ones at the first    idle lanes and an all-ones sideband from the
+        cycle after the rising-edge register loads              edge of a reset, so the pins carry them from    third cycle of rst_n, and the four-state reset
+        it. After a reset the pins carry all ones               the first falling edge after it. The            simulation of make checks on swap-01 with
+        from edge 0.5 through edge 15.5, the                    specification counts w from the tx_clk rise     three seeds. For the release, the whole
+        mirror's capture in the quiet-time table of             that follows the falling-edge launch, and its   sign-off run of route-13.
+        7.8 moves from 8.5 + w to 9 + w, and the                tables and bounds of sections 4.2 and 7.8
+        last old symbol is decoded by edge 32, not              carry the extra half cycle (last old symbol
+        31 (27 + 2w becomes 28 + 2w). The margins               decoded by edge 32, 75 of 96 quiet cycles left
+        hold (75 of 96 quiet cycles at N = 8), but              at N = 8).
         the tables of 4.2 and 7.8 and the definition
         of w, taken beyond the half period of an
         inverted tx_clk, are wrong. A synchronous
@@ -477,31 +478,31 @@ TX-7    The new stage adds half a cycle to every      medium    The new stage ha
         column. After power-up the pins stay unknown
         until the first falling edge after the first
         reset edge, half a cycle longer than today.
-TX-8    Synthesis must map the new stage to a         medium    The bar is lifted for the output registers      Not covered. The change is not built and the
-        falling-edge flop that the don't-use list               alone. A netlist check fails on any output      row is open. The netlist check and the
-        bars today, and the scan swap must take it              register that is not an SDFLx4 on a             equivalence check, each with its failing case,
-        to SDFLx4. A netlist in which the swap picks            transmit-branch leaf, and the equivalence       would cover it.
-        an SDFH, with or without an inverter on its             check compares clock edges. Each is seen to
-        clock pin, keeps the logic, and an                      fail once on a netlist with one SDFH in place
-        equivalence check that treats every flop as             of an SDFL.
-        one step regardless of its edge passes it.
-        The inverter would also break the 3 ps
+TX-8    Synthesis must map the new stage to a         medium    The stage maps to DFFLQN in synthesis, the      Partly. A script on swap-01's routed database
+        falling-edge flop that the don't-use list               scan swap takes it to SDFL and the clock stage  found all 1,104 output registers to be SDFL,
+        bars today, and the scan swap must take it              sets every output register to SDFLx4 SLVT. The  and is not committed. Sign-off's equiv and rtl
+        to SDFLx4. A netlist in which the swap picks            clock stage stops on an output without a scan   checks and make equiv-route passed on swap-01,
+        an SDFH, with or without an inverter on its             flop behind its inverter, but it would also     but no netlist with an SDFH in place of an
+        clock pin, keeps the logic, and an                      set an SDFH to SDFLx4, and no project check     SDFL was run through the equivalence check, so
+        equivalence check that treats every flop as             fails a netlist with an SDFH in place of an     whether it tells the edges apart is open. For
+        one step regardless of its edge passes it.              SDFL.                                           the release, the whole sign-off run of
+        The inverter would also break the 3 ps                                                                  route-13.
         balance.
-TX-9    The specification gives 4 cycles of outbound  low       Section 10 and the table of section 1 give 4.5  Not covered. The change is not built and the
-        latency, launched by the rising edge that               cycles, stated at the launching edge and at     row is open. The bench runs workload and
-        ends cycle t + 3 (sections 1 and 10). With              the mirror's capture edge. The testbench        changes, with a mutant that puts the new stage
-        the new stage the word is launched by the               checks that cycle for every flit.               on the rising edge, would cover it.
-        falling edge in cycle t + 4 and the mirror
-        takes it half a cycle later than today. That
-        is within the 6 cycles of the requirements,
-        but a testbench that expects the word at
+TX-9    The specification gives 4 cycles of outbound  low       The specification (sections 1 and 10) gives 4   make test on swap-01's RTL, the runs workload
+        latency, launched by the rising edge that               cycles, counted to the cycle t + 4 in which     and changes with an outbound latency of 4
+        ends cycle t + 3 (sections 1 and 10). With              the word leaves, and 4.5 cycles to the pins.    cycles as the bench counts it. No mutant puts
+        the new stage the word is launched by the               The word is launched at the falling edge in     the output stage on the rising edge, so a
+        falling edge in cycle t + 4 and the mirror              that cycle and taken by the mirror at the       rising-edge stage has not been seen to fail
+        takes it half a cycle later than today. That            tx_clk rise that ends it. The bench's latency   the bench. For the release, the whole sign-off
+        is within the 6 cycles of the requirements,             monitor reads the cycle count taken at that     run of route-13.
+        but a testbench that expects the word at                falling edge and expects 4 for every flit.
         today's tx_clk edge fails in the workload
         and changes runs, and one that checks only
         order and loss misses a rising-edge stage.
-TX-10   The wire's lengths come from the fitted       low       A wire is set only from a routed and extracted  Not covered. The change is not built and the
-        0.171 fF/um, while the same record finds                trial of the chain at every corner, with its    row is open. A trial of the chain with the
-        about a third of that on lone 40 um chain               driver and the slew at the next buffer. The     wire, timed at the three corners, would cover
-        wires. Delay goes with the square of the                chosen plan uses no wire.                       it.
+TX-10   The wire's lengths come from the fitted       low       The built branch uses no wire, as the plan      No longer applies. The chain of swap-01 holds
+        0.171 fF/um, while the same record finds                chose.                                          13 buffers and 4 pads and no wire. A wire
+        about a third of that on lone 40 um chain                                                               would first need a routed and extracted trial
+        wires. Delay goes with the square of the                                                                at every corner.
         length, so at 0.05 fF/um the 44 ps wire is
         about 360 um long, not 194 um, and a length
         10% off gives a delay 20% off. The slew
@@ -513,13 +514,13 @@ TX-10   The wire's lengths come from the fitted       low       A wire is set on
 
 Other cases worked out. A gated transmit lane still sends idle,
 because the last pulse that the lane gate passes ends in a falling
-edge, so the new stage takes the idle word from lnk_word before the
-gate closes and holds it. The output delays need no change, since a
-falling-edge launch and the next rise of an uninverted tx_clk keep the
-340 ps relation of today's rising launch and inverted clock, and the
-rise-to-fall offset at the root moves from C to S. The path from
-lnk_word into the new stage has the high phase for setup and half a
-cycle for hold. The budget's tables were recomputed from its own
+edge, so the falling-edge lnk_word takes the idle word from tx_word
+before the gate closes and holds it. The output delays need no change,
+since a falling-edge launch and the next rise of tx_clk keep the 340 ps
+relation that the rising launch and the inverted tx_clk of route-12
+had, and the rise-to-fall offset at the root moves from C to S. The
+path from tx_word into lnk_word has the high phase for setup and half
+a cycle for hold. The budget's tables were recomputed from its own
 figures. The costs of the window budget add up to its sums of setup
 and hold slack within rounding, the combination table follows from the
 candidates' setup and hold by the stated corner factors (0.747 and
