@@ -12,9 +12,9 @@ side of a reticle boundary, and each copy talks to its mirror over 1,096
 lane wires and 8 sideband wires in each direction and a forwarded clock.
 It runs on core_clk at 1.47 GHz (680 ps) and holds 32 SRAM macros.
 
-The layout is route-12, which the flow builds from rtl/ and a clean
+The layout is route-13, which the flow builds from rtl/ and a clean
 checkout to GDS, with the timing ECO stage (5_3_eco) on the routed
-database. Layout figures below are those of route-12 and of its whole
+database. Layout figures below are those of route-13 and of its whole
 sign-off run (section 9), and section 8 lists the points that
 integration must know. Timing, power and drop figures rest on the
 SRAM's typical-only Liberty view, which the kit provides for a
@@ -91,7 +91,7 @@ X-4    func   Multicycle, setup 8 and hold 7, to            scan_en is low, so s
               flop of each chain, an ungated flop of the
               south band, to its port.
 X-5    func   Maximum delay of 680 ps without clock         Resets are asserted at once and released      Sign-off's crossing check (schemes reset and
-              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser) in the whole run of route-12. The
+              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser) in the whole run of route-13. The
               apb_rst_n and droop_alarm[3:0]. The paths to  alarms enter through 2-flop synchronizers.    bench run resets (each reset alone at its minimum
               the first stages of the core_clk, rx_clk and  Each keeps a bound of one core period to its  length in mid-traffic, both together, in every
               apb_clk reset synchronizers and of the        first stage and has no hold relation to any   apb_clk cycle of a write). The four-state reset
@@ -101,46 +101,47 @@ X-6    func   Input delay of 4.5 ns on apb_clk, as the      The core samples the
               bus's other inputs, and a maximum delay of    only after the synchronized request, and the  every access of every bench run, seen to fail on
               5,180 ps (4,500 + 680) without clock latency  bus holds them from the setup phase until     the probes held_data, held_glitch and held_psel.
               from apb_clk to the core_clk registers        pready. They keep the bus's input delay, and  Sign-off's crossing check in the whole run of
-              u_apb.write_q, address_q and write_data_q.    the crossing takes one core period after it.  route-12 takes the crossing as qualified by the
+              u_apb.write_q, address_q and write_data_q.    the crossing takes one core period after it.  route-13 takes the crossing as qualified by the
               The paths from apb_pwrite, apb_paddr[11:0]    The bound is set to the registers, because a  synchronized request and checks its structure. The
               and apb_pwdata[31:0] to those registers.      bound from the ports made them asynchronous   data's stability is left to the testbench. The first
               Hold is left to the false path of X-9.        to the crossing check.                        half apb_clk cycle of an access is not checked (irlc
                                                                                                           Verification, 8).
 X-7    func   Maximum delay of 680 ps without clock         rx_clk is mesochronous with an unknown        Sign-off's crossing check in the whole run of
-              latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    route-12 (the entries as qualified behind the
+              latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    route-13 (the entries as qualified behind the
               core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       synchronized Gray pointer, the pointer as
               eight lanes and of the sideband, and the                                                    synchroniser). Every bench run sets the mirror's
               Gray write pointer into its synchronizer.                                                   clock to a phase drawn by the seed, and the workload
                                                                                                           run checks one inbound latency for every flit.
 X-8    func   Maximum delay of 680 ps without clock         The only such paths are the scan links that   Sign-off's crossing and structure checks in the
-              latency, and no hold check, from core_clk to  open the rx_clk chains, each launched by a    whole run of route-12, the latter listing the
+              latency, and no hold check, from core_clk to  open the rx_clk chains, each launched by a    whole run of route-13, the latter listing the
               rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             lockup latches. The shift simulation checks each
               the rx_clk chains.                                                                          latch's kind and clock (irlc Verification, 13.1).
 X-9    func   Maximum delay of 680 ps without clock         apb_clk is asynchronous to core_clk. Writes   Sign-off's crossing check in the whole run of
-              latency, and no hold check, both ways         and reads cross by request and acknowledge    route-12 (request and acknowledge as synchronisers,
+              latency, and no hold check, both ways         and reads cross by request and acknowledge    route-13 (request and acknowledge as synchronisers,
               between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  read data and error as qualified). The testbench's
               acknowledge, core-ready level, read data and  stable while the request is up.               register bus check in every run, and the bench run
               error of the register bus.                                                                  resets with apb_rst_n in each of 12 and rst_n in
                                                                                                           each of 10 apb_clk cycles of a write.
-X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of route-12's routed netlist with
+X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of route-13's routed netlist with
               The same pins as X-2.                         holds every regional gate open.               both high. Sign-off's shift-mode slack at SS, TT and
-                                                                                                          FF in the whole run of route-12.
+                                                                                                          FF in the whole run of route-13.
 X-11   shift  Case analysis, rx_clk 0 and apb_clk 0. The    The muxes deselect the functional clocks in   The shift simulation holds both low. A running
               unselected inputs of the two test muxes.      this mode, and the tester holds apb_clk low.  rx_clk in shift is neither simulated nor timed
                                                             At the chip rx_clk is the mirror's tx_clk,    (section 6).
                                                             which runs while the mirror shifts. It
                                                             reaches only the mux and is not timed.
 X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Sign-off's shift-mode slack in the whole run of
-                                                                                                          route-12. The crossing check does not search the
+                                                                                                          route-13. The crossing check does not search the
                                                                                                           shift mode.
 =====  =====  ============================================  ============================================  ====================================================
 
 Sign-off's exceptions check asks for a comment at every exception and
 fails one that matches no path. With its sdc and constrained checks it
 runs in the early run of every CI landing and in the whole run of
-route-12, which counts 22 exceptions over 2,559 excepted endpoints. The
-check leaves the multicycle paths of X-3 and X-4 to the project's
-assertion, which the testbench gives.
+route-13, which counts (figure of route-13) exceptions over
+(figure of route-13) excepted endpoints. The check leaves the multicycle
+paths of X-3 and X-4 to the project's assertion, which the testbench
+gives.
 
 The functional file applies X-1 whenever the Tcl variable
 clock_tree_built is unset or 0, so a chip-level session that reads it
@@ -188,17 +189,17 @@ The channel order runs from south to north, and in every stripe the
 outbound pins of each edge sit below the inbound ones. Every figure
 of this table is fixed by the floorplan script and its settings.
 
-The table gives the figures of the placed cells of route-12, against
+The table gives the figures of the placed cells of route-13, against
 the flow's utilization limit and the specification's limit on SLVT
 cells.
 
 =====================================  ======================  ===========
-Figure                                 route-12                Limit
+Figure                                 route-13                Limit
 =====================================  ======================  ===========
-Cells besides fill, decap and taps,    107,138
+Cells besides fill, decap and taps,    (figure of route-13)
 SRAMs included (views check)
-Utilization of the core                68.5%                   70%
-SLVT share of the logic cells          6.8%                    32%
+Utilization of the core                (figure of route-13)    70%
+SLVT share of the logic cells          (figure of route-13)    32%
 =====================================  ======================  ===========
 
 2.2 Orientations
@@ -316,13 +317,13 @@ M8 and M9 carry supply alone, and signals use M1 to M7.
 Sign-off's IR check gives the static drop at TT (0.7 V) against the
 specification's 3%. It feeds each net with an ideal supply over its
 pin shapes on M9 (30 for VDD, 33 for VSS) and draws the power of
-section 7. The table gives the figures of route-12.
+section 7. The table gives the figures of route-13.
 
 ======  ======================  ======================  ======
 Net     Worst drop              Average drop            Limit
 ======  ======================  ======================  ======
-VDD     14.7 mV (2.101%)        3.22 mV                 3%
-VSS     16.5 mV (2.351%)        3.20 mV                 3%
+VDD     (figure of route-13)    (figure of route-13)    3%
+VSS     (figure of route-13)    (figure of route-13)    3%
 ======  ======================  ======================  ======
 
 That power includes the SRAMs' power from their typical-only Liberty
@@ -383,9 +384,7 @@ irlc.scan              scan chains traced through the routed database
 The SRAM cells stay empty in the GDS, because the kit gives no layout
 for its stand-in macro, and LVS compares them at their LEF pins.
 ``make views-check`` reads every view back against the database (irlc
-Verification, 14.1). The check passed on route-12, with every view
-matching the database. The final netlist holds 419,887 instances, and
-107,138 without fill, decap and taps.
+Verification, 14.1). For route-13 its result is (figure of route-13).
 
 A chip-level timer that reads the Liberty views must allow for three
 things (irlc Verification, 14.3). The clock-to-output arcs leave out
@@ -446,9 +445,9 @@ lane is grouped in the same way on copies fed from the core_clk taps.
 Ungated registers are grouped in the same way too, each group on one
 BUFx16f buffer. Each copy, ungated buffer and gate other than a
 transmit-lane gate takes the nearest of its stripe's three taps, and
-the groups of the band take those of stripe 0. In route-12 the 32
-regions stand on 356 gates, the regional gates with their copies
-(clock report).
+the groups of the band take those of stripe 0. In route-13 the 32
+regions stand on (figure of route-13) gates, the regional gates with
+their copies (clock report).
 
 Every branch below a tap, each copy included, is padded at SS to the
 slowest, and each SRAM's clock pins hang on the tree of the group of
@@ -470,7 +469,7 @@ The fabric router on the west edge sees core_clk through the fabric
 port registers. Their port delays are referred to the mean core_clk
 arrival, so the fabric router's own clock must reach its registers with
 that insertion. The table gives insertion and skew from the clock
-report of route-12 (``make checks``), in ps. Latency is the midpoint of
+report of route-13 (``make checks``), in ps. Latency is the midpoint of
 the early and late arrival with the functional derates. core_clk is
 read over every flop and SRAM clock pin, and rx_clk over the 1,104
 capture registers.
@@ -478,32 +477,32 @@ capture registers.
 =================================  ======================  ======================  ==========
 Figure                             SS                      FF                      Target
 =================================  ======================  ======================  ==========
-core_clk mean insertion            352.3                   239.7
-core_clk latest pin                374.0                   267.8                   380 at SS
-core_clk skew over all pins        42.0                    42.1                    60
-core_clk skew, worst region        38.0 (rx_lane 7)        39.4 (rx_lane 7)        60
-rx_clk mean insertion at capture   173.5                   113.0
-rx_clk latest capture register     176.3                   115.5                   185 at SS
-rx_clk skew at capture             6.0                     5.9                     60
+core_clk mean insertion            (figure of route-13)    (figure of route-13)
+core_clk latest pin                (figure of route-13)    (figure of route-13)    380 at SS
+core_clk skew over all pins        (figure of route-13)    (figure of route-13)    60
+core_clk skew, worst region        (figure of route-13)    (figure of route-13)    60
+rx_clk mean insertion at capture   (figure of route-13)    (figure of route-13)
+rx_clk latest capture register     (figure of route-13)    (figure of route-13)    185 at SS
+rx_clk skew at capture             (figure of route-13)    (figure of route-13)    60
 =================================  ======================  ======================  ==========
 
 Each region has one enable flop driving ENA of its gate and copies
 with no logic between, and the report times the enable at every gate
-and copy. In route-12, 86.6% of the core_clk flops (11,240 of 12,976)
-are behind the regional gates, against a target of at least 85%. The
-clock report does not cover the apb_clk tree.
+and copy. In route-13, (figure of route-13) of the core_clk flops are
+behind the regional gates, against a target of at least 85%. The clock
+report does not cover the apb_clk tree.
 
 Sign-off's clocks check compares each port register's clock arrival
 with the mean arrival of the clock's registers. The table gives the
-largest difference at each corner of the functional mode in route-12,
+largest difference at each corner of the functional mode in route-13,
 in ps, with the check's limit.
 
 =========  ===============================  ========  ===============================
 Clock      SS / TT / FF                     Limit     Port registers
 =========  ===============================  ========  ===============================
-core_clk   18.8 / 14.1 / 12.4               34        3,225 fabric port registers
-rx_clk     20.0 / 16.7 / 15.3               34        1,104 lnk_rx capture registers
-apb_clk    0.5 / 0.4 / 0.5                  500       37 register bus port registers
+core_clk   (figure of route-13)             34        3,225 fabric port registers
+rx_clk     (figure of route-13)             34        1,104 lnk_rx capture registers
+apb_clk    (figure of route-13)             500       37 register bus port registers
 =========  ===============================  ========  ===============================
 
 The capture registers hang on a branch of their own in each stripe, on
@@ -519,17 +518,17 @@ routed wires (section 4.1).
 The mirror sees this block through the lnk_tx and tx_clk pins. Each
 lnk_tx output must change 200 to 340 ps after each tx_clk rise at the
 pins, and the block needs the same window on lnk_rx against rx_clk
-(specification, section 14). The table gives what route-12 reads on the
+(specification, section 14). The table gives what route-13 reads on the
 lnk_tx side, in ps. The change times come from the clock report, the
 slacks from the whole sign-off run.
 
 ==========================================  ======================  ======================  ======================
 Figure                                      SS                      TT                      FF
 ==========================================  ======================  ======================  ======================
-Change after tx_clk rise                    191.4 to 313.2          not read                265.3 to 334.9
-Setup slack                                 18.6                    1.0                     -7.9
-Hold slack                                  -7.2                    38.3                    62.3
-Spread of the 1,104 output registers        12.8                    not read                9.8
+Change after tx_clk rise                    (figure of route-13)    not read                (figure of route-13)
+Setup slack                                 (figure of route-13)    (figure of route-13)    (figure of route-13)
+Hold slack                                  (figure of route-13)    (figure of route-13)    (figure of route-13)
+Spread of the 1,104 output registers        (figure of route-13)    not read                (figure of route-13)
 ==========================================  ======================  ======================  ======================
 
 Both copies are the same block, so the mirror's lnk_rx pins receive
@@ -544,18 +543,26 @@ matched.
 4.4 Duty cycle of core_clk
 --------------------------
 
-tx_clk is core_clk, not inverted. The lnk_tx outputs launch on the
-falling edge of core_clk and tx_clk rises on its rising edge, so the
-lnk_tx change moves against tx_clk one for one with the difference
-between the high phase of core_clk and 340 ps. A longer high phase
-moves the change later, toward the 340 ps edge, and a shorter one
-earlier, toward the 200 ps edge. Both constraint files take core_clk at 50% and model
-no duty-cycle error, so the duty-cycle error of core_clk at the block's
-pin is an integration requirement (irlc Design Review, item T-3). It
-must be counted in the link budget of each pair of copies, for this
-block's outputs and for the mirror's. Inside the block, timing includes
-the offset between the falling and the rising edge at the transmit
-root.
+tx_clk is core_clk without inversion. The lnk_tx output registers
+launch on the falling edge of core_clk, and tx_clk rises with its
+rising edge, so a duty-cycle error moves the launch against tx_clk one
+for one with the difference between the high phase of core_clk and
+340 ps. A longer high phase moves the change later, toward the 340 ps
+edge of the window, and takes lnk_tx setup slack. A shorter one moves
+it earlier, toward the 200 ps edge, and takes hold slack. It also
+shortens the half cycle from the rising-edge word registers to the
+falling-edge output registers.
+
+Both constraint files take core_clk at 50% and model no duty-cycle
+error, so the duty-cycle error of core_clk at the block's pin is an
+integration requirement (irlc Design Review, items TX-1 and T-3). The
+block tolerates a longer high phase up to its least lnk_tx setup slack
+and a shorter one up to its least lnk_tx hold slack, which the whole
+run of route-13 gives as (figure of route-13) and
+(figure of route-13). The error must be counted in the link budget of
+each pair of copies, for this block's outputs and for the mirror's. Inside the block, timing
+includes the offset between the falling and the rising edge at the
+transmit root.
 
 5 Resets and bring-up
 =====================
@@ -581,9 +588,13 @@ running, whatever the mirror's own reset does. The core domain leaves
 reset four core_clk cycles after rst_n rises (two synchronizer edges
 and two pipeline stages). From the third cycle of rst_n the block
 holds its ports closed, every lane carries the idle word and the
-sideband sends all ones. A reset of one side alone loses the flits that
-cross the link at that moment in both directions, and both sides
-resume on the identity map (specification, section 7.8).
+sideband sends all ones. The lane and sideband pins take these values
+from the first falling edge of core_clk after the first edge of the
+reset, since their output registers copy the word and byte registers
+on the falling edge, and are unknown before it after power-up. A reset
+of one side alone loses the flits that cross the link at that moment
+in both directions, and both sides resume on the identity map
+(specification, section 7.8).
 
 5.2 Fabric ports and fab_out_ready
 ----------------------------------
@@ -659,25 +670,26 @@ at each link between clock regions. Every link runs from QN to the next SI, so a
 odd length delivers its bits inverted. Placement stitches every scan flop
 onto a chain and writes the chain file that gives each chain's order,
 and the hand-off views carry the chains traced through the routed
-database (section 3.5). The table gives the chains of route-12.
+database (section 3.5). The table gives the chains of route-13.
 
 =====================  ======  ======================  ======================================
 Chains                 Count   Flops a chain           Clock regions
 =====================  ======  ======================  ======================================
-core_clk and apb_clk   10      1,182 or 1,183          three or four gated regions each, one
+core_clk and apb_clk   10      (figure of route-13)    three or four gated regions each, one
                                                        with the apb_clk flops, and a lockup
                                                        latch at each change of region
-core_clk, ungated      1       1,182                   ungated flops only, no latch
-rx_clk                 5       1,106 or 1,107          rx_clk flops between two band flops,
+core_clk, ungated      1       (figure of route-13)    ungated flops only, no latch
+rx_clk                 5       (figure of route-13)    rx_clk flops between two band flops,
                                                        2 lockup latches
 =====================  ======  ======================  ======================================
 
-A full load takes as many shift cycles as the longest chain has flops,
-1,183 cycles (11.83 us) at 100 MHz. route-12 has 53 lockup latches.
-The chains are stitched at placement, before the clock stage copies
-the gates, so a chain that walks a region passes between copies of its
-gate without a lockup latch, and those links are timed and repaired as
-shift-mode hold paths.
+A falling-edge run opens nine of these chains ahead of the regions
+that the table gives. A full load takes as many shift cycles as the
+longest chain has flops, (figure of route-13) at 100 MHz. route-13 has
+(figure of route-13) lockup latches, against 61 in run swap-01. The chains are stitched at placement, before the clock
+stage copies the gates, so a chain that walks a region passes between
+copies of its gate without a lockup latch, and those links are timed
+and repaired as shift-mode hold paths.
 
 In the shift mode scan_mode and scan_en are high and rx_clk and apb_clk
 low. Both scan controls are set by case analysis in each mode, so
@@ -686,15 +698,17 @@ before the first edge of a shift. scan_in and scan_out have 0 to 4.5 ns
 of input and output delay against the mean core_clk arrival at 10 ns.
 In the functional mode the same ports keep the 4.5 ns budget and are
 timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
-and X-4). The least shift-mode slack of route-12's whole run is
-543.9 ps of setup at SS and 4.6 ps of hold at FF.
+and X-4). The least shift-mode slack of route-13's whole run is
+(figure of route-13) of setup at SS and (figure of route-13) of hold at
+FF.
 
 scan_en reaches every scan flop, regional gate and copy through a tree
 of buffers built at placement. The test pin of each copy, and those of
 each gate and its enable flop once the clock stage has moved them, join
 the nearest last net of that tree, since the gate's own net would reach
-across its region. In route-12 the tree has 1,211 buffers, and
-sign-off's electrical check judges its slew against the 320 ps limit.
+across its region. In route-13 the tree has (figure of route-13)
+buffers, and sign-off's electrical check judges its slew against the
+320 ps limit.
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
 shift when the mirror shifts too. The test mux then selects core_clk
@@ -712,20 +726,20 @@ Sign-off's power check gives the power at TT from the activity of the
 testbench's workload run (every channel at full rate both ways) on the
 final netlist with extracted wires. The activity comes from a run
 without cell delays, so glitch power is left out. The table gives the
-split of route-12.
+split of route-13.
 
 ==========================  ======================  ======================================
 Part                        Power (mW)              Basis
 ==========================  ======================  ======================================
-Total                       423.9                   all cells and SRAMs
-SRAMs                       295.7                   typical-only Liberty view of the kit's
+Total                       (figure of route-13)    all cells and SRAMs
+SRAMs                       (figure of route-13)    typical-only Liberty view of the kit's
                                                     stand-in macro, with the sign-off
                                                     limits' 1.2 mW per SRAM added. An
                                                     estimate
-Clock network               36.8
-Registers                   50.3
-Combinational logic         41.0
-Leakage                     4.4                     part of the rows above
+Clock network               (figure of route-13)
+Registers                   (figure of route-13)
+Combinational logic         (figure of route-13)
+Leakage                     (figure of route-13)    part of the rows above
 ==========================  ======================  ======================================
 
 The SRAM figure belongs to the stand-in view and must be replaced by
@@ -735,16 +749,16 @@ the real memory's.
 ==============================
 
 The table gives every point that integration must know, from the
-pending list, the whole run of route-12, the project's checks and the
+pending list, the whole run of route-13, the project's checks and the
 verification plan.
 
 ======================  ===============================================  ==================================================
 Point                   Figure and run                                   Cause and state
 ======================  ===============================================  ==================================================
-lnk_tx window           change times and slacks of route-12 (section     the window of the specification's section 14,
-                        4.3), a change from 191.4 ps after tx_clk at     judged by sign-off's slack rows and by the clock
-                        SS, hold slack -7.2 ps at SS and setup slack     report. A miss stands in the pending list with
-                        -7.9 ps at FF in the whole run                   its figure
+lnk_tx window           change times and slacks of route-13 (section     the window of the specification's section 14,
+                        4.3), (figure of route-13)                       judged by sign-off's slack rows and by the clock
+                                                                         report. A miss stands in the pending list with
+                                                                         its figure
 Duty cycle of core_clk  not modelled by either constraint file           an integration requirement (section 4.4)
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
@@ -756,92 +770,64 @@ Link pair               window of one copy against the lnk_rx slack of   not com
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
 Liberty views           clock-to-output arcs without the 5% derate, no   the top must set the derates (section 3.5)
                         exceptions given with -to or -through
-Mutant 91               survives the control draw of revision 2 (19 of   no state reached from reset sets a flit ahead in
-                        20 caught) in the bench run of sign-off          SYNC, so it changes no output. The invariant has
-                                                                         the proof in formal/ (formal/README.rst) (irlc
+Mutant 91               the one survivor in make test of swap-01, and    no state reached from reset sets a flit ahead in
+                        (figure of route-13) in the whole run of         SYNC, so it changes no output. The invariant has
+                        route-13                                         the proof in formal/ (formal/README.rst) (irlc
                                                                          Verification, 10.6)
-Sign-off                OPEN, 28 checks passed, slack open               the whole run of route-12 (section 9)
+Sign-off                (figure of route-13)                             the whole run of route-13 (section 9)
 ======================  ===============================================  ==================================================
 
 The verification plan lists the weaknesses of verification (irlc
 Verification, sections 7, 8, 11.7, 12.3, 13.5 and 14.3).
 
-9 Sign-off run route-12
+9 Sign-off run route-13
 =======================
 
-``make signoff`` builds route-12 from a clean checkout to GDS with its
+``make signoff`` builds route-13 from a clean checkout to GDS with its
 views, runs ``signoff run signoff/irlc.toml --record`` on it, which
 writes its figures to runs/signoff.csv, and runs the project's checks
 beside it (clock, SLVT, utilization and reset checks, views check,
 shift simulation of the routed netlist, equivalence proof of the final
 netlist, route check and layout picture). ``make release-check`` runs
-the release bars on the same layout. The whole run of route-12 was
-made with ``signoff run signoff/irlc.toml`` on commit 51a1449, without
-``--record``, and ended with SIGNOFF OPEN. 28 checks passed, the slack
-check stayed open on its two lnk_tx rows, and frozen, antenna, rebuilt,
-levels and faults did not apply. The table gives the checks that
-integration reads.
+the release bars on the same layout. The whole run of route-13 ended
+with (figure of route-13). The table gives the checks that integration
+reads.
 
 ============  ======================================================  ==========================================
-Check         What it judges                                          Result, route-12
+Check         What it judges                                          Result, route-13
 ============  ======================================================  ==========================================
-slack         setup and hold at SS, TT and FF in both modes, with     open, 40 of 42 items. lnk_tx output hold
-              extracted parasitics and 5% OCV                         at SS (-7.2 ps, 121 of 2,203 ends) and
-                                                                      output setup at FF (-7.9 ps, 465 ends)
-                                                                      fail, both in the pending list. Every
-                                                                      other row passes, the shift mode's with
-                                                                      543.9 ps of setup at SS and 4.6 ps of hold
-                                                                      at FF
-crossings     every crossing between clocks against the listed        passed, 10 of 10 items, 4,511 crossings
+slack         setup and hold at SS, TT and FF in both modes, with     (figure of route-13)
+              extracted parasitics and 5% OCV
+crossings     every crossing between clocks against the listed        (figure of route-13)
               schemes of the sign-off configuration (section 1.2)
-electrical    slew against 320 ps, capacitance and fanout             passed, 13 of 13 items. Worst slew 297.3
-                                                                      ps, worst capacitance 12.52 fF against
-                                                                      23.04 fF
-routing       opens and router violations                             passed, 6 of 6 items. 0 of 111,502 signal
-                                                                      nets open, 0 router violations and 0
-                                                                      shorts
-drc           the DRC deck on the windows that its seed draws. The    passed, 3 of 3 items, 258 rules on 75 of
-              markers of the 15 rules that stock blocks break too     the die's 372 windows, 0 judged violations
-              are not judged                                          and 71,783 markers of the 15 stock rules
-lvs           shorts and opens. The kit has no LVS deck, so the       passed, 7 of 7 items, 0 shorts and 0 of
-              metal and vias are traced to the cells' pins, no        111,504 nets open
+electrical    slew against 320 ps, capacitance and fanout             (figure of route-13)
+routing       opens and router violations                             (figure of route-13)
+drc           the DRC deck on the windows that its seed draws. The    (figure of route-13)
+              markers of the 15 rules that stock blocks break too
+              are not judged
+lvs           shorts and opens. The kit has no LVS deck, so the       (figure of route-13)
+              metal and vias are traced to the cells' pins, no
               device is extracted, and the SRAMs are taken at their
               LEF pins
-bench         the twelve bench runs on rtl/                           passed, 12 of 12 runs (17 of 17 items)
-gatesim       the bench on the synthesized and final netlists         passed, 24 of 24 items, each run on each
-                                                                      netlist from seed1, seed2, seed3 and all
-                                                                      ones
-equiv         the final netlist against its reference synthesis       passed, 6 of 6 items, 2,188 of 2,188
-                                                                      outputs and 18,670 of 18,670 registers
-                                                                      proved
-rtl           the final netlist against rtl/, with scan_en at 0 and   passed, 7 of 7 items. 18,539 of 18,782
-              without scan_out                                        registers proved, and 243 of 62,822
-                                                                      compare points on random cycles, with 0
-                                                                      differences in 64 runs of 20,000 cycles
-coverage      lines and branches of rtl/                              passed, lines 98.868% (1,223 of 1,237) and
-                                                                      branches 97.374% (445 of 457)
-mutants       the full and the control draw against their bars        passed, full draw 30 of 30 and control
-                                                                      draw 19 of 20, mutant 91 surviving
-clocks        port register arrival against the mean, clock slew      passed, 16 of 16 items (section 4.2),
-                                                                      clock slew at most 28.4 ps against 60 ps
-                                                                      at TT
-exceptions,   comments and matches of the exceptions, constrained     passed, 3, 19 and 24 items. 22 exceptions
-constrained,  endpoints, both files read at three corners             over 2,559 excepted endpoints, 84,526
-sdc                                                                   timed endpoints, none unconstrained
-goals         throughput, latency and channel change of the bench     passed, 7 of 7 items. 1,505.9 Gb/s each
-                                                                      way, latency 4 and 8 cycles, channel
-                                                                      changes of 68 and 58 cycles
-record        the figures written to runs/signoff.csv                 passed, 23 of 23 items, each figure within
-                                                                      the check's tolerance of the figures
-                                                                      already in runs/signoff.csv. The run was
-                                                                      made without --record and wrote none
-power         power at TT (section 7)                                 passed, 5 of 5 items, 423.9 mW
-ir            static drop (section 3.3)                               passed, 2 of 2 items, VDD 2.101% and VSS
-                                                                      2.351%
-structure,    structure, placement, size, grid and macros             passed, 7, 4, 2, 7 and 7 items. 76,419
-placement,                                                            synthesized cells (buffers and ties
-size, grid,                                                           aside), 107,106 placed cells, utilization
-macros                                                                68.5%
+bench         the twelve bench runs on rtl/                           (figure of route-13)
+gatesim       the bench on the synthesized and final netlists         (figure of route-13)
+equiv         the final netlist against its reference synthesis       (figure of route-13)
+rtl           the final netlist against rtl/, with scan_en at 0 and   (figure of route-13)
+              without scan_out
+coverage      lines and branches of rtl/                              (figure of route-13)
+mutants       the full and the control draw against their bars        (figure of route-13)
+clocks        port register arrival against the mean, clock slew      (figure of route-13)
+exceptions,   comments and matches of the exceptions, constrained     (figure of route-13)
+constrained,  endpoints, both files read at three corners
+sdc
+goals         throughput, latency and channel change of the bench     (figure of route-13)
+record        the figures written to runs/signoff.csv                 (figure of route-13)
+power         power at TT (section 7)                                 (figure of route-13)
+ir            static drop (section 3.3)                               (figure of route-13)
+structure,    structure, placement, size, grid and macros             (figure of route-13)
+placement,
+size, grid,
+macros
 ============  ======================================================  ==========================================
 
 The antenna check does not apply, because the kit has no antenna

@@ -48,6 +48,13 @@ lnk_rx_sb               in     8         inbound sideband
 rx_clk                  in     1         mirror's forwarded clock
 ======================  =====  ========  ==================================
 
+lnk_tx_data and lnk_tx_sb are driven by falling-edge flip-flops, which
+take the word and the sideband byte half a core_clk cycle after the
+rising-edge registers that form them. They change 200 to 340 ps after
+each tx_clk rise at the pins (specification, section 14). In a reset
+they carry the idle word and all ones from the falling edge of core_clk
+that follows its first rising edge after rst_n falls.
+
 1.3 South edge
 --------------
 

@@ -30,7 +30,7 @@ Channels per direction            8 logical, 8 physical lanes
 Flit                              128 bits
 Lane word                         137 bits (128 data, 9 check)
 Throughput per direction          1,505 Gb/s at 680 ps
-Outbound latency                  4.5 core cycles
+Outbound latency                  4 core cycles, 4.5 to the pins
 Inbound latency                   8 or 9 core cycles, fixed after training
 Hold buffer                       128 flits per channel and direction
 Sideband                          8 bits per cycle each way
@@ -169,13 +169,16 @@ apb_rst_n    4 apb_clk cycles, apb_clk running      The bus interface returns to
 While rst_n is low and until the core domain has left reset, the
 block accepts no transfer. ``fab_in_open`` and ``fab_in_credit`` are
 low, ``fab_out_valid`` and ``fab_out_ready`` are low, every lane
-carries the idle word and the sideband carries all ones. The all-ones
-bytes continue for four cycles after the release, while the first
-symbol passes the transmit pipeline. All ones is the reserved opcode
+carries the idle word and the sideband carries all ones. The word and
+byte registers take these values at the first edge of the reset, and
+the falling-edge output registers copy them to the pins from the first
+falling edge after it. The all-ones bytes continue for four cycles
+after the release, while the first symbol passes the transmit
+pipeline. All ones is the reserved opcode
 with good check bits, so an ACTIVE mirror drops four symbols and
 restarts its link within 17 + w core cycles of the start of the reset
 (w is defined in section 7.8). At the shortest reset this can be up to
-4.5 + w cycles after this side has left reset, and the quiet time
+5 + w cycles after this side has left reset, and the quiet time
 below keeps this side from decoding the symbols that the mirror sent
 before its restart. The fabric ports then follow their rules for a
 closed channel (section 5). An APB access that starts while the core
@@ -423,12 +426,12 @@ Case                                Later quiet time ends     Training by   N = 
 ==================================  ========================  ============  =====  ======
 Both sides reset, same release      release + 12N             release +     121    145
                                                               12N + 25
-One side reset, mirror ACTIVE       release + 12N + 13.5 + w  release +     137    161
+One side reset, mirror ACTIVE       release + 12N + 14 + w    release +     137    161
                                                               12N + 41
 Link restart of one side            R + 12N + 27              R + 12N + 52  148    172
 ==================================  ========================  ============  =====  ======
 
-The second row takes w at its bound of two cycles and rounds up.
+The second row takes w at its bound of two cycles.
 
 7.2 Sequence numbers and acknowledgements
 -----------------------------------------
@@ -661,30 +664,35 @@ ignoring them only delays training (section 7.1).
 The table gives the worst case in core cycles from edge 0, the first
 core_clk edge after rst_n falls. The sideband runs on the ungated core
 clock and the reset synchronizer sets its stages asynchronously, so the
-output register loads all ones at that edge, with no synchronizer or
-pipeline edge in the assertion path. w is the delay of the forwarded
-clock, the boundary wires and the capture spine beyond the half period
-of tx_clk, and the elastic read register takes a byte at most four
-cycles after it was written (two to three and a fraction by design,
+byte register loads all ones at that edge, with no synchronizer or
+pipeline edge in the assertion path, and the output register copies
+them at the falling edge half a cycle later. A byte therefore crosses
+the link one cycle and w after its byte register loads it. w is the
+delay of the forwarded clock, the boundary wires and the capture spine
+beyond the tx_clk rise that follows the falling-edge launch, and the
+elastic read register takes a byte at most four cycles after it was
+written (two to three and a fraction by design,
 section 10).
 
 ========================================================  ==============
 Event                                                     Edge
 ========================================================  ==============
-Sideband output register loads all ones                   0
-Second byte of the fourth whole all-ones symbol leaves    8
-Mirror's capture register takes it                        8.5 + w
-Mirror's elastic entry is written                         9.5 + w
-Mirror's read register takes it                           13.5 + w
-Mirror's symbol register (syndrome)                       14.5 + w
-Mirror's event register, fourth dropped symbol            15.5 + w
-Mirror restarts, last payload of the old session          16.5 + w
-Second byte of that symbol leaves                         19.5 + w
-This side's capture register takes it                     20 + 2w
-Elastic entry is written                                  21 + 2w
-Read register takes it                                    25 + 2w
-Symbol register                                           26 + 2w
-Event register, gated by the quiet time                   27 + 2w
+Sideband byte register loads all ones                     0
+Output register launches them                             0.5
+Second byte of the fourth whole all-ones symbol loaded    8
+Output register launches it                               8.5
+Mirror's capture register takes it                        9 + w
+Mirror's elastic entry is written                         10 + w
+Mirror's read register takes it                           14 + w
+Mirror's symbol register (syndrome)                       15 + w
+Mirror's event register, fourth dropped symbol            16 + w
+Mirror restarts, last payload of the old session          17 + w
+Mirror launches the second byte of that symbol            20.5 + w
+This side's capture register takes it                     21 + 2w
+Elastic entry is written                                  22 + 2w
+Read register takes it                                    26 + 2w
+Symbol register                                           27 + 2w
+Event register, gated by the quiet time                   28 + 2w
 ========================================================  ==============
 
 The fourth whole symbol ends at edge 8 rather than 7 when edge 0 would
@@ -695,18 +703,19 @@ the old session, since the link state changes at that edge.
 
 The shortest reset holds the sideband in reset for edges 0 to 11, which
 are the eight edges of rst_n low, two synchronizer edges and two
-pipeline edges. The output register then carries all ones through
-edge 15, because the first symbol after the release leaves four cycles
-after it. These 16 bytes hold at least seven whole symbols in either
+pipeline edges. The byte register then holds all ones through edge
+15, because the first symbol after the release reaches it four cycles
+after the release, and the pins carry them from edge 0.5 through edge
+15.5. These 16 bytes hold at least seven whole symbols in either
 byte phase, so the four drops of the table never rest on a half
 symbol. The quiet time gates the event register at edges 12 to
-11 + 12N, so it covers the window while 27 + 2w is at most 11 + 12N,
-that is for w up to 6N - 8 cycles (40 at N = 8). The specification
+11 + 12N, so it covers the window while 28 + 2w is at most 11 + 12N,
+that is for w up to 6N - 8.5 cycles (39.5 at N = 8). The specification
 assumes that w is at most two cycles. The last old symbol is then
-decoded by edge 31, in the 20th cycle after the release, which leaves
-76 of the 96 quiet cycles at N = 8 as margin, and 40 of 60 at N = 5.
+decoded by edge 32, in the 21st cycle after the release, which leaves
+75 of the 96 quiet cycles at N = 8 as margin, and 39 of 60 at N = 5.
 The same assumption bounds a crossing from a composed payload to its
-decode at 10.5 + w cycles, within the 15 cycles of section 7.7.
+decode at 11 + w cycles, within the 15 cycles of section 7.7.
 
 A link restart needs a quiet time for the same reason. A side that
 restarts while the mirror is ACTIVE and still in its two-frame wait
@@ -845,15 +854,20 @@ therefore have an event only in a cycle in which its gate's enable is
 high. An assertion at each slice gate checks this in simulation.
 
 At least 85% of the core_clk flip-flops must stand behind regional
-gates, counted by the net at each flip-flop's clock pin. In route-12
-the share is 86.6% (11,240 of 12,976 flip-flops, clock report).
+gates, counted by the net at each flip-flop's clock pin. In route-13
+the share is (figure of route-13).
 
 10 Latency
 ==========
 
 A flit that the fabric presents in cycle t on an open channel with
-nothing waiting leaves on ``lnk_tx_data`` in cycle t + 4 (launched by the
-core_clk edge that ends cycle t + 3).
+nothing waiting leaves on ``lnk_tx_data`` in cycle t + 4. The word
+register behind the encoder loads it at the core_clk edge that ends
+cycle t + 3, the output register launches it at the falling edge in
+cycle t + 4, and the mirror takes it at the tx_clk rise that ends cycle
+t + 4. The latency is 4 cycles, counted to the cycle in which the word
+leaves, and 4.5 cycles to the pins, within the 6 cycles of the
+requirements.
 
 The elastic buffer starts reading two entries behind its writer at
 training and then runs freely, since rx_clk and core_clk have the
@@ -956,15 +970,22 @@ Clock gating). The sideband's eight output registers hang on the lowest tap
 through a buffer in place of a gate, padded to the lanes' arrival.
 Every output register is a falling-edge SDFLx4 SLVT cell, which takes
 the word half a cycle after the rising-edge word register behind the
-encoder. It drives one INVx2 SLVT inverter and, through it, a BUFx12f
-SLVT port buffer, and any other load on its output or the inverter's (a
-feedback term, or a scan successor more than 3 um away) stands behind a
-buffer. tx_clk leaves the tree's root through a chain of clock buffers
-and pads and the same port buffer as the outputs. The chain is counted so that the least
-slack over SS and FF is largest.
+encoder. It drives one INVx2 SLVT inverter and its scan successor, and
+the inverter drives a BUFx12f SLVT port buffer alone. No logic reads
+the output register, since the lane and the sideband read their
+rising-edge registers. The nets of each output stage are kept from
+repair, and the sideband's branch buffer is sized to the lanes' median
+falling arrival. tx_clk leaves the tree's root through a chain of
+clock buffers and pads and the same port buffer as the outputs, with no
+inverter. The chain is counted so that the least slack over SS and FF
+is largest.
 
 The table gives the budget at SS and FF from the kit's Liberty tables at
-the planned loads, with the mean of rise and fall.
+the planned loads, with the mean of rise and fall. It was drawn up for
+rising-edge output registers and a forwarding inverter in the chain,
+before the swap. The run record "lnk_tx window budget against sign-off
+timing, logic-01" prices the swap, and the built branch's figures are
+those of the layout.
 
 ========================================  ==========  ==========
 Part of the path (ps)                     SS          FF
@@ -983,9 +1004,15 @@ The budget leaves out the kit's early and late pin capacitances and the
 part of the common path's early-late difference that pessimism removal
 does not credit, and C - S shrinks from SS to FF because S carries
 wire delay that does not scale with the corner. The sum on the built
-branch is a figure of the layout. In route-12's whole sign-off run the
-worst lnk_tx setup and hold slacks at SS are 18.6 and -7.2 ps, a sum of
-11.4 ps.
+branch is a figure of the layout, (figure of route-13) at SS in
+route-13.
+
+A duty-cycle error of core_clk moves the falling edge that launches
+the outputs against the tx_clk rise. A high phase longer than half the
+period moves the change later and takes setup slack, and a shorter one
+moves it earlier and takes hold slack. The constraints model no duty
+cycle, so the limit at the block's pin is an integration requirement
+(irlc Integration Notes, section 4.4).
 
 Every crossing between asynchronous clocks has a maximum delay of one
 core period and no hold check. The crossings are the elastic buffer

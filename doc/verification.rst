@@ -183,7 +183,26 @@ watchdog                                    per run, in core cycles
 
 The runs add the checks of section 4. In the runs workload and changes,
 every flit that the fabric presents on an open channel must leave on
-``lnk_tx_data`` exactly four cycles later (section 10).
+``lnk_tx_data`` exactly four cycles later (section 10). The output
+registers launch the word on the falling edge, so it reaches the pins
+4.5 cycles after it was presented. The monitor counts the cycle of that
+falling edge, which gives 4, and the tx_clk rise that follows takes
+the word.
+
+The bench was changed twice for the falling-edge output stage. The
+table gives each change with its reason.
+
+==========================  ==============================================
+Change in tb/irlc_tb.sv     Reason
+==========================  ==============================================
+tx_clk check                tx_clk is core_clk without inversion, so it
+                            must be high a quarter period after a rising
+                            core_clk and low after a falling one
+outbound latency monitor    a tx_clk rise now coincides with the core_clk
+reads the cycle count       rise that advances the cycle count, so the
+taken at the falling edge   monitor reads the count taken at the falling
+                            edge before, at which the word was launched
+==========================  ==============================================
 
 Each check below was seen to fail on a bad input. The script
 tests/unit/bench_probes.py changes one line of a copy of the models or
@@ -361,15 +380,21 @@ window_edge   Channel 3, policy off (section 10.3). The mirror's hold buffer of
               (section 10.3).
 ============  ===================================================================
 
-The twelve runs took 5.795 s of simulation together in the bench run
-of sign-off on revision 2 (commit 070aedb).
+The twelve runs take (figure of route-13) of simulation together in
+the bench run of sign-off.
 
 5 Figures
 =========
 
 The workload run with ``+seed=1`` gives the figures below in the run of
 sign-off (``--only lock,design,bench,coverage,mutants``), and the
-whole run of route-12 reads them as its goals.
+whole run of route-13 reads them as its goals. The throughput and the
+inbound latency come from the bench run of sign-off on revision 2
+(commit 070aedb). The falling-edge output stage adds half a cycle at
+the pins and changes neither the words sent a cycle nor the receive
+path, so these figures are kept until the whole run of route-13 gives
+them again. The outbound latency is that of ``make test`` on the RTL of
+run swap-01.
 
 ==============================  ==========================================  ==============
 Figure                          Value                                       Limit
@@ -380,10 +405,12 @@ outbound_latency_cycles         4                                           at m
 inbound_latency_cycles          8                                           8 or 9
 ==============================  ==========================================  ==============
 
-The run changes gives the longest change, 68 cycles, against the limit
-of 400 cycles. This figure is the time from the mirror's receipt of the
-first request to its last GRANT, plus 30 cycles for the two link
-crossings, and is an estimate.
+The run changes gives the longest change, (figure of route-13),
+against the limit of 400 cycles. This figure is the time from the
+mirror's receipt of the first request to its last GRANT, plus 30
+cycles for the two link crossings, and is an estimate. Revision 2 gave
+68 cycles, before the output stage added half a cycle to every
+sideband crossing.
 
 6 Readings of the specification
 ===============================
@@ -527,19 +554,24 @@ The bench does not check the items below.
 ====================
 
 The run of sign-off ``--only lock,design,bench,coverage,mutants`` on
-revision 2 gives the figures below. Coverage needs every bench run to
+the RTL of the release gives the figures below. ``make test`` on the
+RTL of run swap-01 passed every bench run with mutant 91 as the one
+survivor, and the counts of the release stand with the whole run of
+route-13. Coverage needs every bench run to
 pass, and the mutants are drawn only when every run passes with no
 mutant on.
 
 ===============================  ==========================================  ==================
-Figure                           Revision 2                                  Bar
+Figure                           Release RTL                                 Bar
 ===============================  ==========================================  ==================
-bench runs passed                12 of 12                                    all 12
-line coverage                    98.868% (1,223 of 1,237 lines)
-branch coverage                  97.374% (445 of 457 branches)
-mutants caught, full draw        30 of 30, 2 more proved equivalent          26 of 30
-mutants caught, control draw     19 of 20                                    14 of 20
-survivors                        mutant 91 of the control draw
+bench runs passed                12 of 12 (17 of 17 items), make test of     all 12
+                                 swap-01
+line coverage                    (figure of route-13)
+branch coverage                  (figure of route-13)
+mutants caught, full draw        (figure of route-13)                        26 of 30
+mutants caught, control draw     (figure of route-13)                        14 of 20
+survivors                        mutant 91 in make test of swap-01,
+                                 (figure of route-13)
 ===============================  ==========================================  ==================
 
 A surviving mutant gets a better test. The table gives the checks that
@@ -1008,28 +1040,28 @@ fail at that edge. Synthesis ignores assertions.
 ------------
 
 ``make checks THREADS=2`` runs the four checks on the routed database
-of route-12's ECO stage with its SPEF, and on the final DEF and netlist
+of route-13's ECO stage with its SPEF, and on the final DEF and netlist
 written from it, and the reset simulation on rtl/. The table gives the
-figures of route-12.
+figures of route-13.
 
 =================================  ======================  ======================  ==============
 Figure                             SS                      FF                      Limit
 =================================  ======================  ======================  ==============
-core_clk insertion, mean           352.3 ps                239.7 ps
-core_clk insertion, latest pin     374.0 ps                267.8 ps                380 ps at SS
-core_clk skew, all pins            42.0 ps                 42.1 ps                 60 ps
-core_clk skew, worst region        38.0 ps (rx_lane 7)     39.4 ps (rx_lane 7)     60 ps
-rx_clk insertion at capture        176.3 ps, mean 173.5    115.5 ps, mean 113.0    185 ps at SS
-rx_clk skew at capture             6.0 ps                  5.9 ps                  60 ps
-lnk_tx register spread             12.8 ps                 9.8 ps                  none
-least enable setup slack           47.5 ps                 318.8 ps                0 ps
-least enable hold slack            101.0 ps                42.1 ps                 0 ps
-lnk_tx change after tx_clk rise    191.4 to 313.2 (miss)   265.3 to 334.9 (miss)   200 to 340 ps
-regional gates with copies         32 regions, 356 gates                           at least 16
-gated share                        86.6%                                           at least 85%
-SLVT share                         6.8%                                            at most 32%
-utilization                        68.5%                                           at most 70%
-unknown bits after reset           0 in 3 seeds                                    0
+core_clk insertion, mean           (figure of route-13)    (figure of route-13)
+core_clk insertion, latest pin     (figure of route-13)    (figure of route-13)    380 ps at SS
+core_clk skew, all pins            (figure of route-13)    (figure of route-13)    60 ps
+core_clk skew, worst region        (figure of route-13)    (figure of route-13)    60 ps
+rx_clk insertion at capture        (figure of route-13)    (figure of route-13)    185 ps at SS
+rx_clk skew at capture             (figure of route-13)    (figure of route-13)    60 ps
+lnk_tx register spread             (figure of route-13)    (figure of route-13)    none
+least enable setup slack           (figure of route-13)    (figure of route-13)    0 ps
+least enable hold slack            (figure of route-13)    (figure of route-13)    0 ps
+lnk_tx change after tx_clk rise    (figure of route-13)    (figure of route-13)    200 to 340 ps
+regional gates with copies         (figure of route-13)                            at least 16
+gated share                        (figure of route-13)                            at least 85%
+SLVT share                         (figure of route-13)                            at most 32%
+utilization                        (figure of route-13)                            at most 70%
+unknown bits after reset           (figure of route-13)                            0
 =================================  ======================  ======================  ==============
 
 Each seed of the reset simulation samples every checked output from
@@ -1116,6 +1148,10 @@ The points below stand.
 - The clock report covers the functional mode. The shift mode's clocks
   are not reported, and insertion is judged at SS only.
 - The spread of the lnk_tx output registers is not judged.
+- Every clock pin is read at its rising arrival, the 1,104 falling-edge
+  lnk_tx output registers included, whose active edge is the falling
+  one. Their falling arrival enters only the lnk_tx window, through the
+  setup and hold slack against tx_clk.
 - The reset simulation drives idle inputs and no traffic. A reset in
   mid-traffic and each reset alone are the bench's resets run, not this
   check's, and no run starts from a random state. Outputs are judged from the
@@ -1166,7 +1202,7 @@ insertion also printed at FF without a target.
 
 The committed report, scripts/clock_handoff.rst, names the run that
 made its database in its table of sources. The hand-off of revision 2
-carries the report of route-12 (``make clock-handoff RUN=route-12``).
+carries the report of route-13 (``make clock-handoff RUN=route-13``).
 
 11.9 Route check
 ----------------
@@ -1180,12 +1216,8 @@ reason, among them apb_pwdata[15:12], which reach no register because
 no register field lies in write data bits 15 to 12, so that no
 constraint ends at them. ``make check-route-bad`` runs the check on the logs of
 tests/route, which hold one fault of each kind, and passes only if the
-check fails and names each fault. For route-12 the check passed on the
-ECO stage's database, with 10 unconstrained ends allowed by name, no
-illegal macro, unconnected supply pin, unrouted net or router violation
-over 111,373 signal nets and 32 macros, and WNS of 5.6 ps (setup) and
-23.8 ps (hold) at the slow corner and 184.5 and 5.5 ps at the fast
-corner.
+check fails and names each fault. For route-13 the check reads
+(figure of route-13).
 
 12 Equivalence checking
 =======================
@@ -1251,15 +1283,15 @@ holds a latch of its own that the search cannot relate to the golden's
 gate (run record "Regional gates copied by place, and the layout
 route-10", section 6), so the layout is proved in two steps. CI runs
 ``equiv-route`` on every landing and ``make signoff`` runs
-``equiv-final``. The table gives the proofs of route-12.
+``equiv-final``. The table gives the proofs of route-13.
 
 =================  ==========================================  ======================  ======================
 Target             Netlist and golden                          Result                  Proof time
 =================  ==========================================  ======================  ======================
-``equiv-synth``    synthesized netlist against rtl/            not run on route-12     not run on route-12
-``equiv-place``    placed database against rtl/                proved, in equiv-final  56 s
-``equiv-route``    routed netlist against the placed netlist   not run on route-12     not run on route-12
-``equiv-final``    final netlist against the placed netlist    proved                  4 s
+``equiv-synth``    synthesized netlist against rtl/            (figure of route-13)    (figure of route-13)
+``equiv-place``    placed database against rtl/                (figure of route-13)    (figure of route-13)
+``equiv-route``    routed netlist against the placed netlist   (figure of route-13)    (figure of route-13)
+``equiv-final``    final netlist against the placed netlist    (figure of route-13)    (figure of route-13)
 =================  ==========================================  ======================  ======================
 
 Each pass states what it lets off. The synthesized netlist's pass lets
@@ -1316,6 +1348,12 @@ The points below stand.
 - The layout proofs hold scan_en at 0. The shift path, the chain order
   and scan_out are not proved.
 - The SRAMs are compared at their pins only.
+- No proof was run on a netlist with a rising-edge flop in place of a
+  falling-edge lnk_tx output register, so whether the proofs tell the
+  two edges apart has not been seen. The clock stage sets every lnk_tx
+  output register to the falling-edge cell it is given, and no check
+  of the project fails a rising-edge cell there (irlc Design Review,
+  item TX-8).
 - A proof that finds no answer gives no trace, so a real difference
   can take the whole budget to show, and the stale netlists named no
   suspect or a wrong one.
@@ -1336,17 +1374,14 @@ been left undecided by the equiv check against a synthesis that built
 those trees apart from the layout's netlist (run record "Logic ECO of
 the quiet time and the count edge, logic-01", section 3), and rested on
 random cycles in the rtl check. The table gives both checks in the
-whole run of route-12.
+whole run of route-13.
 
 =========  ===========================================================
-Check      Result in the whole run of route-12
+Check      Result in the whole run of route-13
 =========  ===========================================================
-equiv      passed, 6 of 6 items. 2,188 of 2,188 outputs and 18,670 of
-           18,670 registers' next states proved, none undecided
-rtl        passed, 7 of 7 items. 18,539 of 18,782 registers' next states
-           proved, compare points on random cycles 243 of 62,822
-           (g_ch[0].u_rx_lane.i2_syndrome[0] and 242 more), with 0
-           differences in 64 random runs of 20,000 cycles
+equiv      (figure of route-13)
+rtl        (figure of route-13), compare points on random cycles
+           (figure of route-13)
 =========  ===========================================================
 
 13 Scan chains and shift simulation
@@ -1377,9 +1412,10 @@ to north and closes with its ungated flops above the band. Each run is
 walked from the flop nearest to where the last one ended and ends on its
 flop nearest to the next run.
 
-Every chain starts and ends on an ungated core_clk flop of the south
-band, the free one nearest to its scan_in or scan_out pin, taken out
-before the chains are drawn. scan_in and scan_out are timed from the
+Every chain ends on an ungated core_clk flop of the south band, the
+free one nearest to its scan_out pin, and starts on the free one
+nearest to its scan_in pin or on a run of falling-edge flops ahead of
+it. The band flops are taken out before the chains are drawn. scan_in and scan_out are timed from the
 mean core_clk arrival in both modes, and the band's branch of the tree
 is padded to that mean. A flop behind a regional gate, or an rx_clk flop
 on its test mux, can sit tens of picoseconds off the mean in one mode
@@ -1396,6 +1432,18 @@ one. The least count is then the runs of other regions plus the chains
 that hold one. With 33 such regions, the rx_clk flops split over at
 least five chains by the 10% length rule, and at most one chain of
 ungated flops alone, that is 38 runs on 15 chains, or 53 changes.
+
+The 1,104 lnk_tx port registers are falling-edge flops (SDFL), and form
+one run a clock region, nine in all. Each run stands at the head of its
+own chain, taken by the longest runs first from the shortest chains
+left, so that it takes its bits from the scan_in port buffer and stands
+ahead of every rising-edge flop. A falling-edge flop behind a
+rising-edge one would take the bit that the rising edge had just
+launched, and the chain would be one bit short. Each run ends on the
+rising-edge flop of its own region nearest to it, over a link that is
+timed over half a cycle in the functional mode, and the chain goes on
+to its ungated flop of the band. The runs add the changes of region
+that bring the count to 61 lockup latches in run swap-01.
 
 Each link that passes from one region to another gets a lockup latch
 (``scan_lockup_<chain>_<position>``, DLLx1) beside the capturing flop.
@@ -1469,10 +1517,16 @@ low), its D must come from the launching QN, and its clock must come
 through the tree's buffers from the same regional gate (or a copy of it), test mux or
 port as the launching flop's. The chain file must list a latch at each
 change of region and nowhere else, and the netlist must hold no latch
-that the file does not list. A chain that fails these checks fails the
-run, even when it shifts.
+that the file does not list. The script also fails a falling-edge flop
+that follows a rising-edge one in a chain, and was seen to fail on a
+chain file with a rising-edge flop moved ahead of a run. No make target
+runs that bad input. A chain that fails these checks fails the run,
+even when it shifts.
 
-Each chain gets its own pseudo-random stream. Every bit must come out
+Each chain gets its own pseudo-random stream. The bench changes
+scan_in a quarter period after the falling edge of core_clk, so that a
+falling-edge flop at a chain's head takes it at the next falling edge.
+Every bit must come out
 of scan_out after as many edges as the chain has flops, inverted when
 the chain's length is odd. After the chains are loaded, one edge is
 given with scan_en low, and the bits that stood in the chain at that
@@ -1515,34 +1569,33 @@ the links and the description and runs no simulation.
 13.2 Results
 ------------
 
-The table gives the chains of route-12 from its chain file and the
-scan description of its views.
+The table gives the chains of route-13 from its chain file and the
+scan description of its views. Nine of them open on a falling-edge run
+ahead of the regions that the table gives.
 
 =====================  ========  ======================  ======================================
 Chains                 Count     Flops a chain           Regions and changes
 =====================  ========  ======================  ======================================
-core_clk and apb_clk   10        1,182 or 1,183          three or four gated regions, in one
+core_clk and apb_clk   10        (figure of route-13)    three or four gated regions, in one
                                                          chain with the apb_clk run, and 4 or
                                                          5 changes
-core_clk, ungated      1         1,182                   no change
-rx_clk                 5         1,106 or 1,107          a band flop of core_clk at each end,
+core_clk, ungated      1         (figure of route-13)    no change
+rx_clk                 5         (figure of route-13)    a band flop of core_clk at each end,
                                                          2 changes
-all                    16        18,538 in all           53 changes, each with a lockup latch
+all                    16        (figure of route-13)    (figure of route-13) changes, each
+                                                         with a lockup latch
 =====================  ========  ======================  ======================================
 
-The table gives the scan_en tree of route-12 and the shift runs on its
+The table gives the scan_en tree of route-13 and the shift runs on its
 netlists, each with 16 of the 32 regional gates 100 ps late.
 
 ===================================  ======================================================
-Figure or run                        route-12
+Figure or run                        route-13
 ===================================  ======================================================
-scan_en tree, buffers and depth      1,211 buffers, depth 13, on the ECO stage's database
-scan_en worst slew at SS, extracted  not measured on route-12. The shift netlist step
-                                     reads 90.6 ps on estimated wires
-``make scan-shift`` (placed)         not run on route-12
-``make scan-shift-final`` (routed)   16 of 16 chains pass, 539 to 619 captured bits a
-                                     chain differ from a shift, links of 16 of 16 chains
-                                     match with 53 lockup latches
+scan_en tree, buffers and depth      (figure of route-13)
+scan_en worst slew at SS, extracted  (figure of route-13)
+``make scan-shift`` (placed)         (figure of route-13)
+``make scan-shift-final`` (routed)   (figure of route-13)
 ===================================  ======================================================
 
 The bad copies were seen to fail as the table gives, each on its chain
@@ -1586,16 +1639,16 @@ one error for each core_clk edge.
 
 The early sign-off run on the placed DEF, in CI, checks the scan port
 constraints with the others (exceptions, constrained and sdc), and
-judges no slack. The table gives the worst scan port slacks of route-12
+judges no slack. The table gives the worst scan port slacks of route-13
 from its whole sign-off run, in ps.
 
 ==========  ======  ======================  ======================  ======================  ======================
 Mode        Corner  scan_in setup           scan_in hold            scan_out setup          scan_out hold
 ==========  ======  ======================  ======================  ======================  ======================
-functional  SS      562.9                   92.7                    725.8                   118.3
-functional  FF      753.2                   28.1                    827.6                   53.3
-shift       SS      5,117.3                 99.0                    5,291.4                 112.0
-shift       FF      5,307.8                 31.7                    5,393.0                 49.7
+functional  SS      (figure of route-13)    (figure of route-13)    (figure of route-13)    (figure of route-13)
+functional  FF      (figure of route-13)    (figure of route-13)    (figure of route-13)    (figure of route-13)
+shift       SS      (figure of route-13)    (figure of route-13)    (figure of route-13)    (figure of route-13)
+shift       FF      (figure of route-13)    (figure of route-13)    (figure of route-13)    (figure of route-13)
 ==========  ======  ======================  ======================  ======================  ======================
 
 The shift mode's hold repair runs on both corners at once, so it can
@@ -1616,6 +1669,9 @@ The points below stand.
   late gates. Unknown values and hold in the shift mode rest on timing
   analysis. A broken link shows as wrong bits, not as an X at
   scan_out. A four-state start of the chain contents was not tried.
+- The check that no falling-edge flop follows a rising-edge one in a
+  chain was seen to fail once on a bad chain file, and no make target
+  runs that bad input.
 - The description check compares the netlist's chains with the
   description of the views. Its clock domain of a flop is the chain
   file's, not one traced through the clock tree.
@@ -1738,27 +1794,27 @@ SS SPEF cut after 1 MB                 spef: irlc_SS.spef differs from the
 14.2 Results
 ------------
 
-``make views`` and ``make views-check`` ran on the 5_3_eco database of
-route-12, and ``make views-check-bad`` was not run on it. The table gives the figures of
-route-12, and the worst port slack of each clock in the functional mode
+``make views``, ``make views-check`` and ``make views-check-bad`` run on
+the 5_3_eco database of route-13. The table gives the figures of
+route-13, and the worst port slack of each clock in the functional mode
 from the database as setup / hold in ps, each of which must lie within
 2 ps of the model's.
 
 ==================================  ======================================================
-Figure                              route-12
+Figure                              route-13
 ==================================  ======================================================
-views check                         passed, every view matches the database
-bad copy, faults named              not run on route-12
-instances, of them fill, decap      419,887, of them 312,749, and 107,138 in irlc_logic.v
+views check                         (figure of route-13)
+bad copy, faults named              (figure of route-13)
+instances, of them fill, decap      (figure of route-13)
 and taps
-chains, flops and lockup latches    16 chains, 18,538 flops and 53 lockup latches
+chains, flops and lockup latches    (figure of route-13)
 in the scan description
-inputs against core_clk             676.91 / -239.63 at SS, 741.54 / -193.07 at FF
-inputs against rx_clk               583.59 / -82.13 at SS, 657.72 / -74.94 at FF
-inputs against apb_clk              9,307.92 / 349.01 at SS, 9,682.33 / 153.33 at FF
-outputs from core_clk               15.65 / 367.77 at SS, 254.06 / 245.52 at FF
-outputs from apb_clk                9,612.21 / 236.00 at SS, 9,804.84 / 116.39 at FF
-tx_clk from core_clk                -223.65 / 421.47 at SS, -21.82 / 277.99 at FF
+inputs against core_clk             (figure of route-13)
+inputs against rx_clk               (figure of route-13)
+inputs against apb_clk              (figure of route-13)
+outputs from core_clk               (figure of route-13)
+outputs from apb_clk                (figure of route-13)
+tx_clk from core_clk                (figure of route-13)
 ==================================  ======================================================
 
 The slacks are those of the arcs alone, at zero port delay, so a
