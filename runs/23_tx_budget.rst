@@ -245,6 +245,12 @@ The candidate to build is swap, short and balance, without a wire.
   the lnk_tx slack in an OpenSTA session with sign-off's method, or add
   the missing credit, so that their figures match sign-off's.
 
+The change that was built is the swap with the balance, without the
+short branch and without a wire, since that combination closes with
+6.1 ps in this budget and leaves the clock stage's tree as it is. Its
+run record is "Falling-edge lnk_tx registers and balance, swap-01",
+where sign-off reads the window met at every corner.
+
 6 Scripts and figures
 ---------------------
 
