@@ -4,7 +4,9 @@
 # Runs in OpenSTA's own session (openroad), never in the router, whose
 # pessimism removal credits only the derate of the common clock path.
 # TX_SWAP=1 times the falling-edge output registers and a tx_clk forwarded
-# without its inverter, on the same wires.
+# without its inverter, on the same wires. It rebuilds that change on a
+# layout with rising-edge output registers and an inverted tx_clk, such
+# as logic-01, and stops on a layout that already has it.
 
 set corner  $::env(TX_CORNER)
 set out     $::env(TX_OUT)
