@@ -295,7 +295,8 @@ def check_gds(path, technology, facts):
 
 def liberty_groups(path):
     """Ports of each clock and side: inputs by their setup and hold arcs,
-    outputs by their clocked arcs, and outputs that a clock reaches through
+    outputs by their clocked arcs on either edge (the lnk_tx registers
+    launch on the falling one), and outputs that a clock reaches through
     combinational arcs alone (a forwarded clock)."""
     groups = {}
     combinational = set()
@@ -315,7 +316,9 @@ def liberty_groups(path):
             match = re.match(r"\s*timing_type : (\w+);", line)
             if match and pin and related:
                 kinds = {"setup_rising": [("input", "max")], "hold_rising": [("input", "min")],
-                         "rising_edge": [("output", "max"), ("output", "min")]}
+                         "setup_falling": [("input", "max")], "hold_falling": [("input", "min")],
+                         "rising_edge": [("output", "max"), ("output", "min")],
+                         "falling_edge": [("output", "max"), ("output", "min")]}
                 for kind, side in kinds.get(match.group(1), []):
                     groups.setdefault((kind, related, side), set()).add(pin)
                 if match.group(1) == "combinational":
