@@ -136,3 +136,27 @@ power of the 1,104 added flops were not looked at. The check of the
 chain order in the shift script was seen to fail once on a chain file
 with a rising-edge flop moved ahead of a run, and is not part of a
 make target.
+
+6 Release build route-13
+------------------------
+
+The merge of the change into main rebuilt the flow at 8 threads as
+route-13, and the clean checkout of 38530a5 rebuilt it again from an
+empty build folder. Both final DEFs are byte-identical to swap-01's,
+which the branch built at 6 threads, so every figure of swap-01 above
+is route-13's. The project's checks on route-13 pass: the clock report
+meets every target (core_clk latest pin 347.0 ps at SS, skew 50.9 and
+30.3 ps, lnk_tx change 209.0 to 315.5 ps at SS and 250.9 to 317.9 ps
+at FF), SLVT share 6.4%, utilization 69.5%, the reset check with three
+seeds, and the views check once it compared the falling-edge outputs
+too (section 7).
+
+7 Views check
+-------------
+
+CI on 38530a5 failed views-check-bad: the bad copy's slower
+lnk_tx_data[7] was not named. The views check grouped output arcs of
+the rising edge alone, so the 1,104 lnk_tx outputs, whose arcs are now
+of the falling edge, had dropped out of its comparison. It now groups
+both edges: 2,169 outputs of core_clk against 1,065 before, every view
+matches route-13's database, and each fault of the bad copy is named.

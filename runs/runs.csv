@@ -56,3 +56,4 @@ logic-t5,2026-12-25,27a25ad with eco/irlc.patch of 281fb00,84dbd96 on route-11,l
 logic-01,2026-12-25,27a25ad with eco/irlc.patch of e95ca16,2109ed0 on route-11,logic eco,3.4,0.0,0.3,3.4,-12.1,not read,0,not read,106192,76419,not read,22_logic_eco.rst
 route-12,2026-12-25,7b43d22 (revision 2),51a1449,eco,5.6,0.0,5.5,5.6,-7.9,0,0,14407.9,107106,76629,not read,24_route_12.rst
 swap-01,2026-12-25,a03606b,9ed22ec,eco,13.6,0.0,4.0,13.6,6.1,0,0,14741.0,106930,79012,not read,25_tx_swap.rst
+route-13,2026-12-26,a03606b (revision 2),38530a5,eco,13.6,0.0,4.0,13.6,6.1,0,0,14741.6,106938,79012,not read,25_tx_swap.rst
