@@ -53,11 +53,15 @@ DR-6    A break-then-make move parked 12 to 26        high      Moves are made b
         cycles against 6.
 DR-7    With tx_clk from one leaf and the output      high      tx_clk and the transmit-lane output registers   Sign-off slack of the lnk_tx outputs at SS, TT
         registers on others, a late register missed             share one east branch, and tx_clk is delayed    and FF and the clock report with the spread of
-        the 340 ps edge of the window at FF.                    to centre the window (14).                      the output registers, in the whole sign-off
-                                                                                                                run of route-13 (figure of route-13). Run
-                                                                                                                record "Falling-edge lnk_tx registers and
-                                                                                                                balance, swap-01", in which sign-off's slack
-                                                                                                                meets the window at every corner.
+        the 340 ps edge of the window at FF.                    to centre the window (14).                      the output registers, in the whole sign-off run
+                                                                                                                of route-13 (passed, with lnk_tx setup slack of
+                                                                                                                12.4, 8.0 and 6.1 ps and hold slack of 11.6,
+                                                                                                                37.0 and 49.6 ps at SS, TT and FF, and a spread
+                                                                                                                of 8.5 ps at SS and 7.1 ps at FF in the clock
+                                                                                                                report). Run record "Falling-edge lnk_tx
+                                                                                                                registers and balance, swap-01", in which
+                                                                                                                sign-off's slack meets the window at every
+                                                                                                                corner.
 DR-8    Four upright macros filled a 35 um stripe     high      The plan's fix turned the macros by 90          Floorplan check in CI (orientation, keep-outs),
         and made a wall 280 um tall that blocked                degrees. That rotation is not allowed in a      and sign-off's placement, macros and routing
         M1 to M4.                                               FinFET process (case R-4 below), so the macros  checks in the whole run of route-13. Run record
@@ -161,17 +165,22 @@ Item    Failing case                                  Severity  Fix             
 ======  ============================================  ========  ==============================================  ==============================================
 T-1     The budget leaves out the early and late pin  high      S shortened by an SLVT output register, now     make tx-budget. The clock report and sign-off
         capacitances and the uncredited part of the             the falling-edge SDFLx4 (section 9), an SLVT    slack of the lnk_tx outputs in the whole
-        common path's early-late difference. The sum            gate and BUFx12f SLVT port buffers. Not met:    sign-off run of route-13 (figure of route-13).
-        of setup and hold slack at SS is 4.3 ps in              copies of the lane gates that kept the output   Run records "Transmit clock branch against the
-        the model, and no whole chain length passes             registers on the short branch reached an SS     lnk_tx window" and "Falling-edge lnk_tx
-        SS and FF.                                              sum of 3.0 ps but fail the equivalence check,   registers and balance, swap-01".
-                                                                and were removed.
+        common path's early-late difference. The sum            gate and BUFx12f SLVT port buffers. Not met:    sign-off run of route-13 (passed, with lnk_tx
+        of setup and hold slack at SS is 4.3 ps in              copies of the lane gates that kept the output   setup and hold slack of 12.4 and 11.6 ps at
+        the model, and no whole chain length passes             registers on the short branch reached an SS     SS, a sum of 24.0 ps, and 6.1 and 49.6 ps at
+        SS and FF.                                              sum of 3.0 ps but fail the equivalence check,   FF). Run records "Transmit clock branch
+                                                                and were removed.                               against the lnk_tx window" and "Falling-edge
+                                                                                                                lnk_tx registers and balance, swap-01".
 T-2     The sideband's registers on one buffer below  high      The sideband hangs on the lowest tap through a  The clock report's spread of the 1,104 output
         a tap are clocked 69 ps before the lanes'               buffer and a leaf, padded to the lanes' output  registers, which holds the sideband's eight,
         output registers: SS hold -47.2 ps.                     registers (plan, section 14).                   and sign-off slack of lnk_tx_sb in the whole
-                                                                                                                sign-off run of route-13 (figure of route-13).
-                                                                                                                In swap-01 the sideband's branch buffer is
-                                                                                                                sized to the lanes' median falling arrival.
+                                                                                                                sign-off run of route-13 (passed, with
+                                                                                                                lnk_tx_sb setup slack of 21.3, 17.8 and 16.7
+                                                                                                                ps and hold slack of 15.6, 38.3 and 49.6 ps at
+                                                                                                                SS, TT and FF, and a spread of 8.5 ps at SS in
+                                                                                                                the clock report). In swap-01 the sideband's
+                                                                                                                branch buffer is sized to the lanes' median
+                                                                                                                falling arrival.
 T-3     The falling edge at the root, which becomes   medium    Pads that pass both edges alike halved the      Run record "Transmit clock branch against the
         tx_clk, lags the rising edge by 11.6 ps at              offset (cts-10), but their uncredited           lnk_tx window" for the offset at the root. No
         SS and 0.4 ps at FF, and a duty-cycle error             early-late difference lowered the SS sum by 8   run covers a duty-cycle error of core_clk,
@@ -203,11 +212,15 @@ S-1     The APB address, write data and direction     medium    The locked limit
                                                                 from the setup phase until pready.
 C-1     lnk_tx window against tx_clk: the sum of      high      Transmit tree of its own with tx_clk at its     Sign-off slack of the lnk_tx outputs at SS, TT
         setup and hold slack at SS was about -30 ps             root and one uniform output stage (SDFLx4 on    and FF and the clock report in the whole
-        (whole run route-05: SS -48.3 and -37.9 ps).            the falling edge since swap-01, INVx2,          sign-off run of route-13 (figure of route-13).
-                                                                BUFx12f), the sideband padded to the lanes      Run records "tx_clk chain against the lnk_tx
-                                                                (rows T-1 to T-4, section 9). Two more          window", "Transmit clock branch against the
-                                                                attempts, cts-09 and cts-10.                    lnk_tx window" and "Falling-edge lnk_tx
-                                                                                                                registers and balance, swap-01".
+        (whole run route-05: SS -48.3 and -37.9 ps).            the falling edge since swap-01, INVx2,          sign-off run of route-13 (passed, with least
+                                                                BUFx12f), the sideband padded to the lanes      lnk_tx setup slack 6.1 ps at FF and hold slack
+                                                                (rows T-1 to T-4, section 9). Two more          11.6 ps at SS, and changes 209.0 to 317.9 ps
+                                                                attempts, cts-09 and cts-10.                    after the tx_clk rise over SS and FF in the
+                                                                                                                clock report). Run records "tx_clk chain
+                                                                                                                against the lnk_tx window", "Transmit clock
+                                                                                                                branch against the lnk_tx window" and
+                                                                                                                "Falling-edge lnk_tx registers and balance,
+                                                                                                                swap-01".
 C-2     SRAM clock pins 30 to 80 ps early once        high      SRAM buffers at leaf depth and padded in the    Clock report of route-13, core_clk skew over
         routed, core_clk skew 112.7 and 83.5 ps at              clock stage; the ECO stage pads early branches  all flops and SRAM clock pins at SS and FF.
         SS and FF (route-05).                                   and SRAMs on the routed database.               The ECO stage of route-13, which fails on a
@@ -234,10 +247,12 @@ C-6     106,153 placed cells against about 85,000     medium    Chains ordered b
                                                                 mode, and 8 ps of shift hold in hand on global
                                                                 routes.
 C-7     Port paths' hold at FF read 28 ps too good    high      ECO stage one corner and one mode a session,    Sign-off slack in both modes at SS, TT and FF
-        with both corners loaded (eco-02: -13.9 ps              SS setup recovered from delay cells, scan       in the whole sign-off run of route-13
-        at FF alone).                                           ports over 8 core periods in the functional     (figure of route-13). The ECO stage of
-                                                                mode.                                           route-13, which fails on negative FF hold in
-                                                                                                                either mode.
+        with both corners loaded (eco-02: -13.9 ps              SS setup recovered from delay cells, scan       in the whole sign-off run of route-13 (passed,
+        at FF alone).                                           ports over 8 core periods in the functional     42 of 42 items, least setup 6.1 ps and least
+                                                                mode.                                           hold 3.8 ps, both at FF, and FF hold 3.8 ps in
+                                                                                                                the shift mode). The ECO stage of route-13,
+                                                                                                                which fails on negative FF hold in either
+                                                                                                                mode.
 C-8     The capture registers arrived 37.9 ps before  medium    The ECO stage pads each stripe's capture        Sign-off's clocks check in the whole run of
         the mean rx_clk arrival at SS, against sign-            buffer on routed wires, keeping the latest      route-13, each port register's arrival against
         off's 34 ps for port registers (whole run               capture register 5 ps under 185 ps.             the mean at 34 ps.
@@ -263,7 +278,10 @@ G-1     A copy that takes its gate's enable a cycle   high      Copies stand on 
 G-2     Paths between registers of one region under   high      Every copy is a branch of its own, measured     Clock report of route-13, core_clk skew over
         two copies see the skew between the copies,             and padded to the slowest at SS, and skew is    all pins and in each region at SS and FF, and
         which one tree below one gate had bounded.              judged over every pin; the ECO stage pads       sign-off slack in both modes in the whole
-                                                                early branches on routed wires.                 sign-off run of route-13 (figure of route-13).
+                                                                early branches on routed wires.                 sign-off run of route-13 (passed, 42 of 42
+                                                                                                                items, with core_clk skew 50.9 ps over all
+                                                                                                                pins and at most 43.2 ps in a region at SS in
+                                                                                                                the clock report).
 G-3     Scan chains are stitched at placement,        medium    Shift-mode hold repair in the route stages      Sign-off slack in the shift mode in the whole
         before the copies exist, so a chain that                and the ECO stage. The shift simulation makes   run of route-13. The scan shift simulation of
         walks a region passes between copies with no            every copy as late as its gate and checks each  route-13's routed netlist and its bad input
@@ -382,8 +400,8 @@ TX-1    The duty cycle of core_clk at the block pin   high      Not addressed by
         rising edge (today the error moves tx_clk               takes hold slack, and the half cycle from       a 48/52 duty cycle (13.6 ps) would not be met
         instead). The planned branch closes with                tx_word and tx_byte into the output registers   in either direction. The margins of the
         14.0 ps at SS hold and FF setup, so a 48/52             changes by d.                                   release come from the whole sign-off run of
-        duty cycle (13.6 ps) leaves 0.4 ps. The                                                                 route-13 (figure of route-13).
-        rise-to-fall path into the new stage loses
+        duty cycle (13.6 ps) leaves 0.4 ps. The                                                                 route-13 (6.1 ps of setup at FF and 11.6 ps of
+        rise-to-fall path into the new stage loses                                                              hold at SS, as in swap-01).
         the same d from its high phase.
 TX-2    The short branch is priced as two stage       medium    The short branch was not built. swap-01 builds  No longer applies to the built branch. The
         delays removed, but its trunk is one wire               the swap with the balance of the output         clock report of swap-01 (make checks) reads a
@@ -391,10 +409,10 @@ TX-2    The short branch is priced as two stage       medium    The short branch
         gates and the sideband buffer on taps. The              combination table closes without a trunk, so    registers at SS, and sign-off's slack of
         end taps stand at least 118 um (3.5 stripes)            no trunk or taps on it were placed.             swap-01 meets the lnk_tx window at SS, TT and
         from a root at the middle of the stack. On                                                              FF. For the release, the clock report and the
-        M4, with the run record's 18.0 ohm/um and                                                               whole sign-off run of route-13
-        0.171 fF/um, they see about 16 ps of wire                                                               (figure of route-13).
-        delay (0.38 RC) that the middle taps do not,
-        and about 5 ps at the lone-wire capacitance.
+        M4, with the run record's 18.0 ohm/um and                                                               whole sign-off run of route-13 (a spread of
+        0.171 fF/um, they see about 16 ps of wire                                                               8.5 ps at SS in the clock report, and
+        delay (0.38 RC) that the middle taps do not,                                                            sign-off's slack meeting the window at SS, TT
+        and about 5 ps at the lone-wire capacitance.                                                            and FF).
         The wire does not scale with the corner and
         the chain that recentres it does, so about a
         third of it comes off the 14.0 ps least
@@ -411,10 +429,10 @@ TX-3    The skew target leaves the output registers   medium    Without the shor
         pads above the root must make up at least               insertion and skew of a falling-edge clock      registers are judged only through sign-off's
         32.8 ps of the 53.2 ps removed below it, and            pin. That definition stays open.                slack against tx_clk. For the release, the
         any shortfall, or a trunk tap that comes                                                                clock report and the whole sign-off run of
-        early, takes the core_clk skew past 60 ps.                                                              route-13 (figure of route-13).
-        The figure is also read on the rising edge,
-        while the new registers act on the falling
-        edge, which reaches the root 18.7 to 20.9 ps
+        early, takes the core_clk skew past 60 ps.                                                              route-13 (core_clk skew 50.9 ps and latest
+        The figure is also read on the rising edge,                                                             insertion 347.0 ps at SS in the clock report,
+        while the new registers act on the falling                                                              both met, and sign-off's lnk_tx slack met at
+        edge, which reaches the root 18.7 to 20.9 ps                                                            SS, TT and FF).
         after the rise at SS. Whether the allowance
         is about 20 or about 40 ps depends on how
         the clock report reads a falling-edge pin,
@@ -453,11 +471,13 @@ TX-6    The plan gives the transmit branch's leaves   medium    lnk_word and lnk
         1,104 lnk_word and lnk_tx_sb registers are              the rising-edge tx_word and tx_byte carry the   69.5% against 70%. The run record of swap-01
         clocked. Left on the branch, each of the 48             encoder and the sideband byte. Synthesis maps   gives no cell census or floorplan check and
         lane leaves drives twice its flops, which               the stage to DFFLQN, the scan swap takes it to  does not say where tx_word and tx_byte are
-        changes every stage delay that the budget               SDFL and the clock stage sets SDFLx4 SLVT.      clocked. For the release, the cell census, the
-        priced. The link column also takes 1,104                                                                floorplan check in CI and the whole sign-off
-        more x4 scan flops in SLVT, and neither its                                                             run of route-13 (figure of route-13).
-        width nor the SLVT share of 32% nor the cell
-        count was checked with them.
+        changes every stage delay that the budget               SDFL and the clock stage sets SDFLx4 SLVT.      clocked. For the release, the whole sign-off
+        priced. The link column also takes 1,104                                                                run of route-13 (size, placement and structure
+        more x4 scan flops in SLVT, and neither its                                                             passed, 106,945 placed cells and a utilization
+        width nor the SLVT share of 32% nor the cell                                                            of 69.5%, and an SLVT share of 6.4% in make
+        count was checked with them.                                                                            checks). The cell census and the floorplan
+                                                                                                                check were not run on route-13.
+
 TX-7    The new stage adds half a cycle to every      medium    Built as proposed. The output registers have    make test on swap-01's RTL, with the bench
         sideband crossing, since the mirror now                 no reset and copy tx_word and tx_byte, which    runs resets and stale_train and the check of
         takes a byte at the tx_clk rise one whole               take the idle word and all ones at the first    idle lanes and an all-ones sideband from the

@@ -138,10 +138,9 @@ X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of t
 Sign-off's exceptions check asks for a comment at every exception and
 fails one that matches no path. With its sdc and constrained checks it
 runs in the early run of every CI landing and in the whole run of
-route-13, which counts (figure of route-13) exceptions over
-(figure of route-13) excepted endpoints. The check leaves the multicycle
-paths of X-3 and X-4 to the project's assertion, which the testbench
-gives.
+route-13, which counts 22 exceptions over 2,559 excepted endpoints. The
+check leaves the multicycle paths of X-3 and X-4 to the project's
+assertion, which the testbench gives.
 
 The functional file applies X-1 whenever the Tcl variable
 clock_tree_built is unset or 0, so a chip-level session that reads it
@@ -196,10 +195,10 @@ cells.
 =====================================  ======================  ===========
 Figure                                 route-13                Limit
 =====================================  ======================  ===========
-Cells besides fill, decap and taps,    (figure of route-13)
+Cells besides fill, decap and taps,    106,977
 SRAMs included (views check)
-Utilization of the core                (figure of route-13)    70%
-SLVT share of the logic cells          (figure of route-13)    32%
+Utilization of the core                69.5%                   70%
+SLVT share of the logic cells          6.4%                    32%
 =====================================  ======================  ===========
 
 2.2 Orientations
@@ -322,8 +321,8 @@ section 7. The table gives the figures of route-13.
 ======  ======================  ======================  ======
 Net     Worst drop              Average drop            Limit
 ======  ======================  ======================  ======
-VDD     (figure of route-13)    (figure of route-13)    3%
-VSS     (figure of route-13)    (figure of route-13)    3%
+VDD     15 mV (2.140%)          3.25 mV                 3%
+VSS     17.7 mV (2.522%)        3.24 mV                 3%
 ======  ======================  ======================  ======
 
 That power includes the SRAMs' power from their typical-only Liberty
@@ -384,7 +383,9 @@ irlc.scan              scan chains traced through the routed database
 The SRAM cells stay empty in the GDS, because the kit gives no layout
 for its stand-in macro, and LVS compares them at their LEF pins.
 ``make views-check`` reads every view back against the database (irlc
-Verification, 14.1). For route-13 its result is (figure of route-13).
+Verification, 14.1). The check passed on route-13, with every view
+matching the database. The final netlist holds 407,724 instances, and
+106,977 without fill, decap and taps.
 
 A chip-level timer that reads the Liberty views must allow for three
 things (irlc Verification, 14.3). The clock-to-output arcs leave out
@@ -446,7 +447,7 @@ Ungated registers are grouped in the same way too, each group on one
 BUFx16f buffer. Each copy, ungated buffer and gate other than a
 transmit-lane gate takes the nearest of its stripe's three taps, and
 the groups of the band take those of stripe 0. In route-13 the 32
-regions stand on (figure of route-13) gates, the regional gates with
+regions stand on 395 gates, the regional gates with
 their copies (clock report).
 
 Every branch below a tap, each copy included, is padded at SS to the
@@ -477,19 +478,19 @@ capture registers.
 =================================  ======================  ======================  ==========
 Figure                             SS                      FF                      Target
 =================================  ======================  ======================  ==========
-core_clk mean insertion            (figure of route-13)    (figure of route-13)
-core_clk latest pin                (figure of route-13)    (figure of route-13)    380 at SS
-core_clk skew over all pins        (figure of route-13)    (figure of route-13)    60
-core_clk skew, worst region        (figure of route-13)    (figure of route-13)    60
-rx_clk mean insertion at capture   (figure of route-13)    (figure of route-13)
-rx_clk latest capture register     (figure of route-13)    (figure of route-13)    185 at SS
-rx_clk skew at capture             (figure of route-13)    (figure of route-13)    60
+core_clk mean insertion            314.0                   213.6
+core_clk latest pin                347.0                   231.5                   380 at SS
+core_clk skew over all pins        50.9                    30.3                    60
+core_clk skew, worst region        43.2 (ib_slice 2)       28.1 (rx_lane 7)        60
+rx_clk mean insertion at capture   173.5                   113.0
+rx_clk latest capture register     176.5                   115.7                   185 at SS
+rx_clk skew at capture             7.1                     6.8                     60
 =================================  ======================  ======================  ==========
 
 Each region has one enable flop driving ENA of its gate and copies
 with no logic between, and the report times the enable at every gate
-and copy. In route-13, (figure of route-13) of the core_clk flops are
-behind the regional gates, against a target of at least 85%. The clock
+and copy. In route-13, 87.6% of the core_clk flops (12,336 of 14,080)
+are behind the regional gates, against a target of at least 85%. The clock
 report does not cover the apb_clk tree.
 
 Sign-off's clocks check compares each port register's clock arrival
@@ -500,9 +501,9 @@ in ps, with the check's limit.
 =========  ===============================  ========  ===============================
 Clock      SS / TT / FF                     Limit     Port registers
 =========  ===============================  ========  ===============================
-core_clk   (figure of route-13)             34        3,225 fabric port registers
-rx_clk     (figure of route-13)             34        1,104 lnk_rx capture registers
-apb_clk    (figure of route-13)             500       37 register bus port registers
+core_clk   24.5 / 16.3 / 16.0               34        3,216 port registers
+rx_clk     20.9 / 17.8 / 16.5               34        1,104 lnk_rx capture registers
+apb_clk    0.7 / 0.9 / 0.9                  500       37 register bus port registers
 =========  ===============================  ========  ===============================
 
 The capture registers hang on a branch of their own in each stripe, on
@@ -525,10 +526,10 @@ slacks from the whole sign-off run.
 ==========================================  ======================  ======================  ======================
 Figure                                      SS                      TT                      FF
 ==========================================  ======================  ======================  ======================
-Change after tx_clk rise                    (figure of route-13)    not read                (figure of route-13)
-Setup slack                                 (figure of route-13)    (figure of route-13)    (figure of route-13)
-Hold slack                                  (figure of route-13)    (figure of route-13)    (figure of route-13)
-Spread of the 1,104 output registers        (figure of route-13)    not read                (figure of route-13)
+Change after tx_clk rise                    209.0 to 315.5          not read                250.9 to 317.9
+Setup slack                                 12.4                    8.0                     6.1
+Hold slack                                  11.6                    37.0                    49.6
+Spread of the 1,104 output registers        8.5                     not read                7.1
 ==========================================  ======================  ======================  ======================
 
 Both copies are the same block, so the mirror's lnk_rx pins receive
@@ -558,8 +559,8 @@ error, so the duty-cycle error of core_clk at the block's pin is an
 integration requirement (irlc Design Review, items TX-1 and T-3). The
 block tolerates a longer high phase up to its least lnk_tx setup slack
 and a shorter one up to its least lnk_tx hold slack, which the whole
-run of route-13 gives as (figure of route-13) and
-(figure of route-13). The error must be counted in the link budget of
+run of route-13 gives as 6.1 ps (setup at FF) and 11.6 ps (hold at
+SS). The error must be counted in the link budget of
 each pair of copies, for this block's outputs and for the mirror's. Inside the block, timing
 includes the offset between the falling and the rising edge at the
 transmit root.
@@ -675,21 +676,21 @@ database (section 3.5). The table gives the chains of route-13.
 =====================  ======  ======================  ======================================
 Chains                 Count   Flops a chain           Clock regions
 =====================  ======  ======================  ======================================
-core_clk and apb_clk   10      (figure of route-13)    three or four gated regions each, one
+core_clk and apb_clk   10      1,181 to 1,319          three or four gated regions each, one
                                                        with the apb_clk flops, and a lockup
                                                        latch at each change of region
-core_clk, ungated      1       (figure of route-13)    ungated flops only, no latch
-rx_clk                 5       (figure of route-13)    rx_clk flops between two band flops,
+core_clk, ungated      1       1,319                   ungated flops only, no latch
+rx_clk                 5       1,244 or 1,245          rx_clk flops between two band flops,
                                                        2 lockup latches
 =====================  ======  ======================  ======================================
 
 A falling-edge run opens nine of these chains ahead of the regions
 that the table gives. A full load takes as many shift cycles as the
-longest chain has flops, (figure of route-13) at 100 MHz. route-13 has
-(figure of route-13) lockup latches, against 61 in run swap-01. The chains are stitched at placement, before the clock
-stage copies the gates, so a chain that walks a region passes between
-copies of its gate without a lockup latch, and those links are timed
-and repaired as shift-mode hold paths.
+longest chain has flops, 1,319 cycles (13.19 us) at 100 MHz. route-13
+has 61 lockup latches, as run swap-01 has. The chains are stitched at
+placement, before the clock stage copies the gates, so a chain that
+walks a region passes between copies of its gate without a lockup
+latch, and those links are timed and repaired as shift-mode hold paths.
 
 In the shift mode scan_mode and scan_en are high and rx_clk and apb_clk
 low. Both scan controls are set by case analysis in each mode, so
@@ -699,16 +700,15 @@ of input and output delay against the mean core_clk arrival at 10 ns.
 In the functional mode the same ports keep the 4.5 ns budget and are
 timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
 and X-4). The least shift-mode slack of route-13's whole run is
-(figure of route-13) of setup at SS and (figure of route-13) of hold at
-FF.
+210.0 ps of setup at SS and 3.8 ps of hold at FF.
 
 scan_en reaches every scan flop, regional gate and copy through a tree
 of buffers built at placement. The test pin of each copy, and those of
 each gate and its enable flop once the clock stage has moved them, join
 the nearest last net of that tree, since the gate's own net would reach
-across its region. In route-13 the tree has (figure of route-13)
-buffers, and sign-off's electrical check judges its slew against the
-320 ps limit.
+across its region. In route-13 the tree has 1,211 buffers and a depth
+of 14 on the ECO stage's database, and sign-off's electrical check
+judges its slew against the 320 ps limit.
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
 shift when the mirror shifts too. The test mux then selects core_clk
@@ -731,15 +731,15 @@ split of route-13.
 ==========================  ======================  ======================================
 Part                        Power (mW)              Basis
 ==========================  ======================  ======================================
-Total                       (figure of route-13)    all cells and SRAMs
-SRAMs                       (figure of route-13)    typical-only Liberty view of the kit's
+Total                       426.5                   all cells and SRAMs
+SRAMs                       295.7                   typical-only Liberty view of the kit's
                                                     stand-in macro, with the sign-off
                                                     limits' 1.2 mW per SRAM added. An
                                                     estimate
-Clock network               (figure of route-13)
-Registers                   (figure of route-13)
-Combinational logic         (figure of route-13)
-Leakage                     (figure of route-13)    part of the rows above
+Clock network               36.9
+Registers                   53.7
+Combinational logic         40.2
+Leakage                     4.4                     part of the rows above
 ==========================  ======================  ======================================
 
 The SRAM figure belongs to the stand-in view and must be replaced by
@@ -756,9 +756,10 @@ verification plan.
 Point                   Figure and run                                   Cause and state
 ======================  ===============================================  ==================================================
 lnk_tx window           change times and slacks of route-13 (section     the window of the specification's section 14,
-                        4.3), (figure of route-13)                       judged by sign-off's slack rows and by the clock
-                                                                         report. A miss stands in the pending list with
-                                                                         its figure
+                        4.3), met: a change 209.0 to 317.9 ps after      judged by sign-off's slack rows and by the clock
+                        tx_clk over SS and FF, least setup slack 6.1     report. A miss stands in the pending list with
+                        ps at FF and least hold slack 11.6 ps at SS in   its figure
+                        the whole run
 Duty cycle of core_clk  not modelled by either constraint file           an integration requirement (section 4.4)
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
@@ -771,10 +772,10 @@ Supply at bumps         drop with the supply at bumps only               not com
 Liberty views           clock-to-output arcs without the 5% derate, no   the top must set the derates (section 3.5)
                         exceptions given with -to or -through
 Mutant 91               the one survivor in make test of swap-01, and    no state reached from reset sets a flit ahead in
-                        (figure of route-13) in the whole run of         SYNC, so it changes no output. The invariant has
-                        route-13                                         the proof in formal/ (formal/README.rst) (irlc
+                        of the control draw (19 of 20 caught) in the     SYNC, so it changes no output. The invariant has
+                        whole run of route-13                            the proof in formal/ (formal/README.rst) (irlc
                                                                          Verification, 10.6)
-Sign-off                (figure of route-13)                             the whole run of route-13 (section 9)
+Sign-off                SIGNOFF PASS, 28 checks passed                   the whole run of route-13 (section 9)
 ======================  ===============================================  ==================================================
 
 The verification plan lists the weaknesses of verification (irlc
@@ -790,44 +791,67 @@ beside it (clock, SLVT, utilization and reset checks, views check,
 shift simulation of the routed netlist, equivalence proof of the final
 netlist, route check and layout picture). ``make release-check`` runs
 the release bars on the same layout. The whole run of route-13 ended
-with (figure of route-13). The table gives the checks that integration
+with SIGNOFF PASS. 28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record did not apply. Every one of the project's
+checks beside it passed. The table gives the checks that integration
 reads.
 
 ============  ======================================================  ==========================================
 Check         What it judges                                          Result, route-13
 ============  ======================================================  ==========================================
-slack         setup and hold at SS, TT and FF in both modes, with     (figure of route-13)
-              extracted parasitics and 5% OCV
-crossings     every crossing between clocks against the listed        (figure of route-13)
+slack         setup and hold at SS, TT and FF in both modes, with     passed, 42 of 42 items. lnk_tx output setup
+              extracted parasitics and 5% OCV                         12.4, 8.0 and 6.1 ps and hold 11.6, 37.0 and
+                                                                      49.6 ps at SS, TT and FF. Least hold 3.8 ps
+                                                                      at FF. The shift mode has 210.0 ps of setup
+                                                                      at SS and 3.8 ps of hold at FF
+crossings     every crossing between clocks against the listed        passed, 10 of 10 items, 4,511 crossings
               schemes of the sign-off configuration (section 1.2)
-electrical    slew against 320 ps, capacitance and fanout             (figure of route-13)
-routing       opens and router violations                             (figure of route-13)
-drc           the DRC deck on the windows that its seed draws. The    (figure of route-13)
-              markers of the 15 rules that stock blocks break too
-              are not judged
-lvs           shorts and opens. The kit has no LVS deck, so the       (figure of route-13)
-              metal and vias are traced to the cells' pins, no
+electrical    slew against 320 ps, capacitance and fanout             passed, 13 of 13 items. Worst slew 284.9
+                                                                      ps, worst capacitance 12.5 fF against
+                                                                      23.04 fF
+routing       opens and router violations                             passed, 6 of 6 items. 0 of 111,399 signal
+                                                                      nets open, 0 router violations and 0
+                                                                      shorts
+drc           the DRC deck on the windows that its seed draws. The    passed, 3 of 3 items, 258 rules on 75 of
+              markers of the 15 rules that stock blocks break too     the die's 372 windows, 0 judged violations
+              are not judged                                          and 70,510 markers of the 15 stock rules
+lvs           shorts and opens. The kit has no LVS deck, so the       passed, 7 of 7 items, 0 shorts and 0 of
+              metal and vias are traced to the cells' pins, no        111,401 nets open
               device is extracted, and the SRAMs are taken at their
               LEF pins
-bench         the twelve bench runs on rtl/                           (figure of route-13)
-gatesim       the bench on the synthesized and final netlists         (figure of route-13)
-equiv         the final netlist against its reference synthesis       (figure of route-13)
-rtl           the final netlist against rtl/, with scan_en at 0 and   (figure of route-13)
-              without scan_out
-coverage      lines and branches of rtl/                              (figure of route-13)
-mutants       the full and the control draw against their bars        (figure of route-13)
-clocks        port register arrival against the mean, clock slew      (figure of route-13)
-exceptions,   comments and matches of the exceptions, constrained     (figure of route-13)
-constrained,  endpoints, both files read at three corners
-sdc
-goals         throughput, latency and channel change of the bench     (figure of route-13)
-record        the figures written to runs/signoff.csv                 (figure of route-13)
-power         power at TT (section 7)                                 (figure of route-13)
-ir            static drop (section 3.3)                               (figure of route-13)
-structure,    structure, placement, size, grid and macros             (figure of route-13)
-placement,
-size, grid,
-macros
+bench         the twelve bench runs on rtl/                           passed, 12 of 12 runs (17 of 17 items)
+gatesim       the bench on the synthesized and final netlists         passed, 24 of 24 items, each run on each
+                                                                      netlist from seed1, seed2, seed3 and all
+                                                                      ones
+equiv         the final netlist against its reference synthesis       passed, 6 of 6 items, 2,188 of 2,188
+                                                                      outputs and 19,795 of 19,795 registers
+                                                                      proved
+rtl           the final netlist against rtl/, with scan_en at 0 and   passed, 7 of 7 items. 19,662 of 19,907
+              without scan_out                                        registers proved, and 245 of 66,181
+                                                                      compare points on random cycles, with 0
+                                                                      differences in 64 runs of 20,000 cycles
+coverage      lines and branches of rtl/                              passed, lines 98.875% (1,230 of 1,244) and
+                                                                      branches 97.386% (447 of 459)
+mutants       the full and the control draw against their bars        passed, full draw 30 of 30 and control
+                                                                      draw 19 of 20, mutant 91 surviving
+clocks        port register arrival against the mean, clock slew      passed, 16 of 16 items (section 4.2),
+                                                                      clock slew at most 27.5 ps against 60 ps
+                                                                      at TT
+exceptions,   comments and matches of the exceptions, constrained     passed, 3, 19 and 24 items. 22 exceptions
+constrained,  endpoints, both files read at three corners             over 2,559 excepted endpoints, 89,036
+sdc                                                                   timed endpoints, none unconstrained
+goals         throughput, latency and channel change of the bench     passed, 7 of 7 items. 1,505.9 Gb/s each
+                                                                      way, latency 4 and 8 cycles, channel
+                                                                      changes of 67 and 59 cycles
+record        the figures written to runs/signoff.csv                 not applicable. 21 figures were written
+                                                                      to runs/signoff.csv and not compared
+power         power at TT (section 7)                                 passed, 5 of 5 items, 426.5 mW
+ir            static drop (section 3.3)                               passed, 2 of 2 items, VDD 2.140% and VSS
+                                                                      2.522%
+structure,    structure, placement, size, grid and macros             passed, 7, 4, 2, 7 and 7 items. 78,798
+placement,                                                            synthesized cells (buffers and ties
+size, grid,                                                           aside), 106,945 placed cells, utilization
+macros                                                                69.5%
 ============  ======================================================  ==========================================
 
 The antenna check does not apply, because the kit has no antenna

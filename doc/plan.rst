@@ -855,7 +855,7 @@ high. An assertion at each slice gate checks this in simulation.
 
 At least 85% of the core_clk flip-flops must stand behind regional
 gates, counted by the net at each flip-flop's clock pin. In route-13
-the share is (figure of route-13).
+the share is 87.6% (12,336 of 14,080 flip-flops, clock report).
 
 10 Latency
 ==========
@@ -1004,8 +1004,9 @@ The budget leaves out the kit's early and late pin capacitances and the
 part of the common path's early-late difference that pessimism removal
 does not credit, and C - S shrinks from SS to FF because S carries
 wire delay that does not scale with the corner. The sum on the built
-branch is a figure of the layout, (figure of route-13) at SS in
-route-13.
+branch is a figure of the layout. In route-13's whole sign-off run the
+worst lnk_tx setup and hold slacks at SS are 12.4 and 11.6 ps, a sum of
+24.0 ps.
 
 A duty-cycle error of core_clk moves the falling edge that launches
 the outputs against the tx_clk rise. A high phase longer than half the

@@ -380,21 +380,19 @@ window_edge   Channel 3, policy off (section 10.3). The mirror's hold buffer of
               (section 10.3).
 ============  ===================================================================
 
-The twelve runs take (figure of route-13) of simulation together in
-the bench run of sign-off.
+The twelve runs take 6.288 s of simulation together in the bench run
+of the whole sign-off run of route-13.
 
 5 Figures
 =========
 
-The workload run with ``+seed=1`` gives the figures below in the run of
-sign-off (``--only lock,design,bench,coverage,mutants``), and the
-whole run of route-13 reads them as its goals. The throughput and the
-inbound latency come from the bench run of sign-off on revision 2
-(commit 070aedb). The falling-edge output stage adds half a cycle at
-the pins and changes neither the words sent a cycle nor the receive
-path, so these figures are kept until the whole run of route-13 gives
-them again. The outbound latency is that of ``make test`` on the RTL of
-run swap-01.
+The workload run with ``+seed=1`` gives the figures below in the whole
+sign-off run of route-13, which reads them as its goals. The
+throughput and the inbound latency are those of the bench run of
+sign-off on revision 2 (commit 070aedb), since the falling-edge output
+stage adds half a cycle at the pins and changes neither the words sent
+a cycle nor the receive path. The outbound latency is that of ``make
+test`` on the RTL of run swap-01.
 
 ==============================  ==========================================  ==============
 Figure                          Value                                       Limit
@@ -405,8 +403,8 @@ outbound_latency_cycles         4                                           at m
 inbound_latency_cycles          8                                           8 or 9
 ==============================  ==========================================  ==============
 
-The run changes gives the longest change, (figure of route-13),
-against the limit of 400 cycles. This figure is the time from the
+The run changes gives the longest change, 67 cycles in the whole run
+of route-13, against the limit of 400 cycles. This figure is the time from the
 mirror's receipt of the first request to its last GRANT, plus 30
 cycles for the two link crossings, and is an estimate. Revision 2 gave
 68 cycles, before the output stage added half a cycle to every
@@ -553,25 +551,24 @@ The bench does not check the items below.
 9 Results on the RTL
 ====================
 
-The run of sign-off ``--only lock,design,bench,coverage,mutants`` on
-the RTL of the release gives the figures below. ``make test`` on the
-RTL of run swap-01 passed every bench run with mutant 91 as the one
-survivor, and the counts of the release stand with the whole run of
-route-13. Coverage needs every bench run to
-pass, and the mutants are drawn only when every run passes with no
-mutant on.
+The whole sign-off run of route-13 gives the figures below for the RTL
+of the release. ``make test`` on the RTL of run swap-01 also passed
+every bench run with mutant 91 as the one survivor. Coverage needs
+every bench run to pass, and the mutants are drawn only when every run
+passes with no mutant on.
 
 ===============================  ==========================================  ==================
 Figure                           Release RTL                                 Bar
 ===============================  ==========================================  ==================
-bench runs passed                12 of 12 (17 of 17 items), make test of     all 12
-                                 swap-01
-line coverage                    (figure of route-13)
-branch coverage                  (figure of route-13)
-mutants caught, full draw        (figure of route-13)                        26 of 30
-mutants caught, control draw     (figure of route-13)                        14 of 20
+bench runs passed                12 of 12 (17 of 17 items), also in make     all 12
+                                 test of swap-01
+line coverage                    98.875% (1,230 of 1,244 lines)
+branch coverage                  97.386% (447 of 459 branches)
+mutants caught, full draw        30 of 30, 2 more proved equivalent          26 of 30
+mutants caught, control draw     19 of 20                                    14 of 20
 survivors                        mutant 91 in make test of swap-01,
-                                 (figure of route-13)
+                                 mutant 91 of the control draw in the whole
+                                 run of route-13
 ===============================  ==========================================  ==================
 
 A surviving mutant gets a better test. The table gives the checks that
@@ -1047,21 +1044,21 @@ figures of route-13.
 =================================  ======================  ======================  ==============
 Figure                             SS                      FF                      Limit
 =================================  ======================  ======================  ==============
-core_clk insertion, mean           (figure of route-13)    (figure of route-13)
-core_clk insertion, latest pin     (figure of route-13)    (figure of route-13)    380 ps at SS
-core_clk skew, all pins            (figure of route-13)    (figure of route-13)    60 ps
-core_clk skew, worst region        (figure of route-13)    (figure of route-13)    60 ps
-rx_clk insertion at capture        (figure of route-13)    (figure of route-13)    185 ps at SS
-rx_clk skew at capture             (figure of route-13)    (figure of route-13)    60 ps
-lnk_tx register spread             (figure of route-13)    (figure of route-13)    none
-least enable setup slack           (figure of route-13)    (figure of route-13)    0 ps
-least enable hold slack            (figure of route-13)    (figure of route-13)    0 ps
-lnk_tx change after tx_clk rise    (figure of route-13)    (figure of route-13)    200 to 340 ps
-regional gates with copies         (figure of route-13)                            at least 16
-gated share                        (figure of route-13)                            at least 85%
-SLVT share                         (figure of route-13)                            at most 32%
-utilization                        (figure of route-13)                            at most 70%
-unknown bits after reset           (figure of route-13)                            0
+core_clk insertion, mean           314.0 ps                213.6 ps
+core_clk insertion, latest pin     347.0 ps                231.5 ps                380 ps at SS
+core_clk skew, all pins            50.9 ps                 30.3 ps                 60 ps
+core_clk skew, worst region        43.2 ps (ib_slice 2)    28.1 ps (rx_lane 7)     60 ps
+rx_clk insertion at capture        176.5 ps, mean 173.5    115.7 ps, mean 113.0    185 ps at SS
+rx_clk skew at capture             7.1 ps                  6.8 ps                  60 ps
+lnk_tx register spread             8.5 ps                  7.1 ps                  none
+least enable setup slack           55.0 ps                 301.6 ps                0 ps
+least enable hold slack            114.8 ps                56.2 ps                 0 ps
+lnk_tx change after tx_clk rise    209.0 to 315.5 ps       250.9 to 317.9 ps       200 to 340 ps
+regional gates with copies         32 regions, 395 gates                           at least 16
+gated share                        87.6%                                           at least 85%
+SLVT share                         6.4%                                            at most 32%
+utilization                        69.5%                                           at most 70%
+unknown bits after reset           0 in 3 seeds                                    0
 =================================  ======================  ======================  ==============
 
 Each seed of the reset simulation samples every checked output from
@@ -1216,8 +1213,12 @@ reason, among them apb_pwdata[15:12], which reach no register because
 no register field lies in write data bits 15 to 12, so that no
 constraint ends at them. ``make check-route-bad`` runs the check on the logs of
 tests/route, which hold one fault of each kind, and passes only if the
-check fails and names each fault. For route-13 the check reads
-(figure of route-13).
+check fails and names each fault. For route-13 the check passed on the
+ECO stage's database, with 10 unconstrained ends allowed by name, no
+illegal macro, unconnected supply pin, unrouted net or router violation
+over 111,244 signal nets and 32 macros, and WNS of 13.6 ps (setup) and
+12.5 ps (hold) at the slow corner and 177.0 and 4.0 ps at the fast
+corner.
 
 12 Equivalence checking
 =======================
@@ -1288,11 +1289,15 @@ route-10", section 6), so the layout is proved in two steps. CI runs
 =================  ==========================================  ======================  ======================
 Target             Netlist and golden                          Result                  Proof time
 =================  ==========================================  ======================  ======================
-``equiv-synth``    synthesized netlist against rtl/            (figure of route-13)    (figure of route-13)
-``equiv-place``    placed database against rtl/                (figure of route-13)    (figure of route-13)
-``equiv-route``    routed netlist against the placed netlist   (figure of route-13)    (figure of route-13)
-``equiv-final``    final netlist against the placed netlist    (figure of route-13)    (figure of route-13)
+``equiv-synth``    synthesized netlist against rtl/            not run on route-13     not run on route-13
+``equiv-place``    placed database against rtl/                proved, in equiv-final  61 s
+``equiv-route``    routed netlist against the placed netlist   not run on route-13     not run on route-13
+``equiv-final``    final netlist against the placed netlist    proved                  2 s
 =================  ==========================================  ======================  ======================
+
+``make equiv-route`` was run on swap-01, whose final DEF route-13
+repeats byte for byte, and proved the placed netlist against rtl/ in
+43 s and the routed netlist against the placed one in 1.5 s.
 
 Each pass states what it lets off. The synthesized netlist's pass lets
 off glitches on clocks and resets and names 32 boxes compared at their
@@ -1379,9 +1384,12 @@ whole run of route-13.
 =========  ===========================================================
 Check      Result in the whole run of route-13
 =========  ===========================================================
-equiv      (figure of route-13)
-rtl        (figure of route-13), compare points on random cycles
-           (figure of route-13)
+equiv      passed, 6 of 6 items. 2,188 of 2,188 outputs and 19,795 of
+           19,795 registers' next states proved, none undecided
+rtl        passed, 7 of 7 items. 19,662 of 19,907 registers' next states
+           proved, compare points on random cycles 245 of 66,181
+           (g_ch[0].u_rx_lane.i2_syndrome[0] and 244 more), with 0
+           differences in 64 random runs of 20,000 cycles
 =========  ===========================================================
 
 13 Scan chains and shift simulation
@@ -1576,13 +1584,13 @@ ahead of the regions that the table gives.
 =====================  ========  ======================  ======================================
 Chains                 Count     Flops a chain           Regions and changes
 =====================  ========  ======================  ======================================
-core_clk and apb_clk   10        (figure of route-13)    three or four gated regions, in one
+core_clk and apb_clk   10        1,181 to 1,319          three or four gated regions, in one
                                                          chain with the apb_clk run, and 4 or
                                                          5 changes
-core_clk, ungated      1         (figure of route-13)    no change
-rx_clk                 5         (figure of route-13)    a band flop of core_clk at each end,
+core_clk, ungated      1         1,319                   no change
+rx_clk                 5         1,244 or 1,245          a band flop of core_clk at each end,
                                                          2 changes
-all                    16        (figure of route-13)    (figure of route-13) changes, each
+all                    16        19,642 in all           61 changes, each
                                                          with a lockup latch
 =====================  ========  ======================  ======================================
 
@@ -1592,10 +1600,13 @@ netlists, each with 16 of the 32 regional gates 100 ps late.
 ===================================  ======================================================
 Figure or run                        route-13
 ===================================  ======================================================
-scan_en tree, buffers and depth      (figure of route-13)
-scan_en worst slew at SS, extracted  (figure of route-13)
-``make scan-shift`` (placed)         (figure of route-13)
-``make scan-shift-final`` (routed)   (figure of route-13)
+scan_en tree, buffers and depth      1,211 buffers, depth 14, on the ECO stage's database
+scan_en worst slew at SS, extracted  not measured on route-13. The shift netlist step
+                                     reads 94.8 ps on estimated wires
+``make scan-shift`` (placed)         not run on route-13
+``make scan-shift-final`` (routed)   16 of 16 chains pass, 593 to 679 captured bits a
+                                     chain differ from a shift, links of 16 of 16 chains
+                                     match with 61 lockup latches
 ===================================  ======================================================
 
 The bad copies were seen to fail as the table gives, each on its chain
@@ -1645,10 +1656,10 @@ from its whole sign-off run, in ps.
 ==========  ======  ======================  ======================  ======================  ======================
 Mode        Corner  scan_in setup           scan_in hold            scan_out setup          scan_out hold
 ==========  ======  ======================  ======================  ======================  ======================
-functional  SS      (figure of route-13)    (figure of route-13)    (figure of route-13)    (figure of route-13)
-functional  FF      (figure of route-13)    (figure of route-13)    (figure of route-13)    (figure of route-13)
-shift       SS      (figure of route-13)    (figure of route-13)    (figure of route-13)    (figure of route-13)
-shift       FF      (figure of route-13)    (figure of route-13)    (figure of route-13)    (figure of route-13)
+functional  SS      318.3                   83.9                    730.4                   130.4
+functional  FF      426.7                   23.5                    828.1                   60.4
+shift       SS      210.0                   92.0                    5,298.7                 122.3
+shift       FF      320.7                   29.3                    5,394.2                 54.6
 ==========  ======  ======================  ======================  ======================  ======================
 
 The shift mode's hold repair runs on both corners at once, so it can
@@ -1794,27 +1805,27 @@ SS SPEF cut after 1 MB                 spef: irlc_SS.spef differs from the
 14.2 Results
 ------------
 
-``make views``, ``make views-check`` and ``make views-check-bad`` run on
-the 5_3_eco database of route-13. The table gives the figures of
-route-13, and the worst port slack of each clock in the functional mode
-from the database as setup / hold in ps, each of which must lie within
-2 ps of the model's.
+``make views`` and ``make views-check`` ran on the 5_3_eco database of
+route-13 in its ``make signoff``, and ``make views-check-bad`` was not
+run on it. The table gives the figures of route-13, and the worst port
+slack of each clock in the functional mode from the database as setup /
+hold in ps, each of which must lie within 2 ps of the model's.
 
 ==================================  ======================================================
 Figure                              route-13
 ==================================  ======================================================
-views check                         (figure of route-13)
-bad copy, faults named              (figure of route-13)
-instances, of them fill, decap      (figure of route-13)
+views check                         passed, every view matches the database
+bad copy, faults named              not run on route-13
+instances, of them fill, decap      407,724, of them 300,747, and 106,977 in irlc_logic.v
 and taps
-chains, flops and lockup latches    (figure of route-13)
+chains, flops and lockup latches    16 chains, 19,642 flops and 61 lockup latches
 in the scan description
-inputs against core_clk             (figure of route-13)
-inputs against rx_clk               (figure of route-13)
-inputs against apb_clk              (figure of route-13)
-outputs from core_clk               (figure of route-13)
-outputs from apb_clk                (figure of route-13)
-tx_clk from core_clk                (figure of route-13)
+inputs against core_clk             657.69 / -220.07 at SS, 731.10 / -178.77 at FF
+inputs against rx_clk               583.62 / -83.33 at SS, 658.56 / -76.98 at FF
+inputs against apb_clk              9,477.34 / 280.92 at SS, 9,762.33 / 117.39 at FF
+outputs from core_clk               34.70 / 418.16 at SS, 293.75 / 256.15 at FF
+outputs from apb_clk                9,612.85 / 236.44 at SS, 9,800.52 / 119.40 at FF
+tx_clk from core_clk                -232.50 / 432.47 at SS, -30.77 / 289.26 at FF
 ==================================  ======================================================
 
 The slacks are those of the arcs alone, at zero port delay, so a
