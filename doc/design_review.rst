@@ -241,10 +241,10 @@ C-5     APB address, data and direction bounded as    medium    Trial on apb_clk
                                                                                                                 and the bench's check of the held inputs with
                                                                                                                 the probes held_data, held_glitch and
                                                                                                                 held_psel.
-C-6     106,153 placed cells against about 85,000     medium    Chains ordered by clock region with 53 lockup   Cell census of route-13 (make cell-census) and
-        (route-05).                                             latches (61 since the falling-edge runs of      sign-off's size check in the whole run of
-                                                                swap-01), no lnk_rx delay in the functional     route-13.
-                                                                mode, and 8 ps of shift hold in hand on global
+C-6     106,153 placed cells against about 85,000     medium    Chains ordered by clock region with 53 lockup   Cell census of route-13 (make cell-census:
+        (route-05).                                             latches (61 since the falling-edge runs of      116,126 cells with taps, 78,259 of synthesis,
+                                                                swap-01), no lnk_rx delay in the functional     9,935 hold cells) and sign-off's size check in
+                                                                mode, and 8 ps of shift hold in hand on global  the whole run of route-13 (passed).
                                                                 routes.
 C-7     Port paths' hold at FF read 28 ps too good    high      ECO stage one corner and one mode a session,    Sign-off slack in both modes at SS, TT and FF
         with both corners loaded (eco-02: -13.9 ps              SS setup recovered from delay cells, scan       in the whole sign-off run of route-13 (passed,
