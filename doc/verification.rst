@@ -1291,13 +1291,14 @@ Target             Netlist and golden                          Result           
 =================  ==========================================  ======================  ======================
 ``equiv-synth``    synthesized netlist against rtl/            not run on route-13     not run on route-13
 ``equiv-place``    placed database against rtl/                proved, in equiv-final  61 s
-``equiv-route``    routed netlist against the placed netlist   not run on route-13     not run on route-13
+``equiv-route``    routed netlist against the placed netlist   proved, in CI           3 s
 ``equiv-final``    final netlist against the placed netlist    proved                  2 s
 =================  ==========================================  ======================  ======================
 
-``make equiv-route`` was run on swap-01, whose final DEF route-13
-repeats byte for byte, and proved the placed netlist against rtl/ in
-43 s and the routed netlist against the placed one in 1.5 s.
+``make equiv-route`` ran in CI on a fresh clone of 3e5f121, whose
+flow rebuilds route-13, and proved the placed netlist against rtl/ in
+55 s and the routed netlist against the placed one in 3 s.
+``equiv-synth`` was not run on route-13.
 
 Each pass states what it lets off. The synthesized netlist's pass lets
 off glitches on clocks and resets and names 32 boxes compared at their
@@ -1603,7 +1604,8 @@ Figure or run                        route-13
 scan_en tree, buffers and depth      1,211 buffers, depth 14, on the ECO stage's database
 scan_en worst slew at SS, extracted  not measured on route-13. The shift netlist step
                                      reads 94.8 ps on estimated wires
-``make scan-shift`` (placed)         not run on route-13
+``make scan-shift`` (placed)         16 of 16 chains pass, links of 16 of 16 chains match
+                                     with 61 lockup latches (CI on 3e5f121)
 ``make scan-shift-final`` (routed)   16 of 16 chains pass, 593 to 679 captured bits a
                                      chain differ from a shift, links of 16 of 16 chains
                                      match with 61 lockup latches
@@ -1815,7 +1817,8 @@ hold in ps, each of which must lie within 2 ps of the model's.
 Figure                              route-13
 ==================================  ======================================================
 views check                         passed, every view matches the database
-bad copy, faults named              not run on route-13
+bad copy, faults named              each fault named (views-check-bad in CI on 3e5f121
+                                    and in the release checkout)
 instances, of them fill, decap      407,724, of them 300,747, and 106,977 in irlc_logic.v
 and taps
 chains, flops and lockup latches    16 chains, 19,642 flops and 61 lockup latches
