@@ -117,8 +117,10 @@ follows.
 - make scan-shift-final passed all 16 chains of swap-01's routed
   netlist, its links matching the chain file with 61 lockup latches and
   the views' chain description matching the netlist. The placed shift
-  passed too, on the run before swap-01, whose chains differed only in
-  the flop after each falling-edge run (an ungated one).
+  was not run on swap-01 itself (its log in the branch's build is of an
+  earlier run and ends on a link check failure that b6f41a0 mended); CI
+  on a fresh clone of 3e5f121, which rebuilds the same layout, passed
+  it on all 16 chains with 61 lockup latches.
 - Every one of the 1,104 lnk_tx outputs is an SDFL register, an
   inverter whose output net holds the port buffer alone, and the port
   buffer, and each register's output has two loads (a script on the
