@@ -7,8 +7,8 @@ irlc Releases
 =========================
 
 Each release is a commit of this repository from whose clean checkout
-make builds the layout, its views and its reports. No release is
-signed off: SIGNOFF PASS has not been reached in any release.
+make builds the layout, its views and its reports. Release 2.0 is the
+first whose whole sign-off run says SIGNOFF PASS.
 
 An earlier release is built from its own commit in a clean checkout
 with an empty build folder, for example for release 1.1:
@@ -106,3 +106,89 @@ runs, gate-level runs, coverage and mutants, which the ECO fixes; and
 sign-off's undecided equiv points at the ECO level, a row of the
 command that the project's two-step proof stands in for. The README's
 section Known weaknesses gives the rest.
+
+3 Release 2.0
+=============
+
+Release 2.0 is commit 22319f1. Its layout is route-13: revision 2
+of the RTL, frozen at a03606b, built at one level by the flow of
+38530a5 to GDS, with the timing ECO stage on the routed database.
+Revision 2 holds the sideband's quiet time after a core reset and after
+a link restart, the reading of a count difference of exactly 128 as
+ahead, and the lnk_tx port registers on the falling edge behind the
+rising-edge word registers, with tx_clk forwarded without inversion.
+``make signoff`` built it from a clean checkout of 38530a5 in an empty
+build folder, and its final DEF came out byte for byte as in the
+branch run swap-01 and in the main build. The commits after 38530a5
+change the views check, which now compares the outputs that launch on
+the falling edge, the record of the whole run, the run records and the
+documents; none changes the RTL, the constraints, the flow or the
+sign-off configuration.
+
+3.1 Views
+---------
+
+The hand-off views (``make views``, under build/flow/views) are the
+GDS, the abstract, Liberty models at SS, TT and FF in the func and
+shift modes, the netlists with and without fill, SPEF, the constraint
+files of both modes and the scan chain description. The views check
+of the release checkout found every view equal to its database, and
+again with the views check of 3e5f121, which compares the 1,104
+falling-edge outputs as well.
+
+3.2 Runs
+--------
+
+The table gives the runs of the release.
+
+===========================  ==================================================
+Run                          Result
+===========================  ==================================================
+Whole run with the record    SIGNOFF PASS: 28 checks passed, none open; slack
+(make signoff, 38530a5)      42 of 42 items, the lnk_tx window met at SS, TT
+                             and FF (least setup 6.1 ps and least hold 3.8 ps,
+                             both at FF); 21 figures written to the record
+                             (runs/signoff-release-route-13.txt)
+``make release-check``       SIGNOFF PASS under the release bars: 29 checks
+(3e5f121)                    passed, the lock and the record among them (23
+                             of 23 figures as recorded) (runs/signoff-release-
+                             check-2.0.txt)
+Project checks               clock report (every target met), SLVT share,
+(make signoff, 38530a5)      utilization, reset check, views check, routed
+                             scan shift, two-step equivalence of the final
+                             netlist and route check all passed
+Views check and its bad      every view matches; the bad copy fails with each
+copy (3e5f121)               fault named, the slower lnk_tx_data[7] among them
+CI                           14 of 14 steps on a fresh clone of 3e5f121 with
+                             an empty HOME, 32 minutes beside the release runs.
+                             The first CI run, on 38530a5, failed the views
+                             check's bad copy, which the fix of the views check
+                             mends (run record on swap-01, section 7)
+DRC, 22 more draws           seeds 5 to 84 (``--only drc --seed``) on route-13:
+                             all passed, no violation judged, 70,691 to 75,872
+                             markers in the rules that stock blocks break too.
+                             With the whole run's draw, 355 of the die's 372
+                             windows were checked (scripts/drc_windows.py)
+===========================  ==================================================
+
+3.3 Open
+--------
+
+The pending list is empty. Sign-off's DRC deck checks 75 windows a draw,
+and the 23 draws of route-13 checked 355 of the 372; 17 windows fell in
+no draw: (1, 26) and, in column 4 (x 39.0 to 48.7 um, over the SRAM
+column), rows 5, 7 to 12, 14, 18, 19, 21, 23 to 26 and 29 (column, row
+on the grid of 12 by 31). The seeds were chosen from the draws of seeds
+4 to 88, whose window clips were written on route-12 and read before the
+run was stopped, so that each run added the most windows not yet
+checked. The window count above comes from the full runs on route-13
+alone. The README's section Known weaknesses gives what the checks leave
+uncovered.
+
+3.4 Building release 1.1
+------------------------
+
+Release 1.1 (74303c1) is built as the introduction gives: its
+``make signoff`` builds the frozen level route-11 and the logic ECO
+level logic-01 with their views, and runs the whole sign-off run of
+each.

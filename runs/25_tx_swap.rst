@@ -162,3 +162,16 @@ the rising edge alone, so the 1,104 lnk_tx outputs, whose arcs are now
 of the falling edge, had dropped out of its comparison. It now groups
 both edges: 2,169 outputs of core_clk against 1,065 before, every view
 matches route-13's database, and each fault of the bad copy is named.
+
+8 DRC windows
+-------------
+
+Sign-off's DRC deck checks 75 of the die's 372 windows a draw. Besides
+the whole run's draw, 22 more draws ran on route-13
+(``signoff run signoff/irlc.toml --only drc --seed N``), each chosen from
+the window clips of seeds 4 to 88 for the windows it added. All 23
+passed with no violation judged (70,691 to 75,872 markers in the rules
+that stock blocks break too), and scripts/drc_windows.py counts 355 of
+the 372 windows checked. The 17 left are (1, 26) and 16 windows of
+column 4, over the SRAM column at x 39.0 to 48.7 um, which few draws
+reach.
