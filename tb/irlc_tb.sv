@@ -779,10 +779,19 @@ module irlc_tb;
     u_inbound.enable  = 1'b1;
   endfunction
 
-  // Power-up from whatever state the simulator starts in
+  // Power-up from whatever state the simulator starts in. The block's
+  // resets start high and fall 1 ps later, before any clock edge, so that
+  // its asynchronous sets and resets, which act on the level in silicon,
+  // get the falling edge that an event simulator needs. Driven low from
+  // the simulator's start alone, a block that starts in two states at
+  // random sees no edge, and the reset synchronizers keep their random
+  // state until the first clock edge.
   task automatic power_up();
     int core_length;
     int mirror_length;
+    rst_n        = 1'b1;
+    apb_rst_n    = 1'b1;
+    #1ps;
     rst_n        = 1'b0;
     apb_rst_n    = 1'b0;
     mirror_rst_n = 1'b0;
