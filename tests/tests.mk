@@ -22,7 +22,7 @@ signoff-function:
 # sign-off run writes its figures to runs/signoff.csv while the project's
 # checks run beside it. Every step runs, and the target fails if any one
 # failed.
-SIGNOFF_CHECKS := checks views-check scan-shift-final equiv-final check-route layout-picture
+SIGNOFF_CHECKS := checks views-check scan-shift-final random-start-final equiv-final check-route layout-picture
 
 signoff: final views
 	@mkdir -p build/signoff-logs
