@@ -37,7 +37,38 @@ Sideband                          8 bits per cycle each way
 Change of a channel               at most 400 core cycles
 Regional clock gates              4N = 32
 SRAM macros                       4N = 32 fakeregfile_128x64
+Cells of synthesis                78,980 standard cells, 32 SRAMs
+Placed cells                      106,945 standard cells, 32 SRAMs
+Hold delay cells                  9,935 of the placed cells
+Clock tree cells                  3,140 buffers and 363 copies of
+                                  the regional gates
+Fill and taps                     291,598 fill and 9,149 taps
 ================================  ===============================
+
+The cell counts are those of route-13, the layout of release 2.0, and
+are the block's planned size. The statement of work estimated about
+85,000 placed instances before the first synthesis; the block has
+106,945 placed standard cells besides its 32 SRAMs. N is not changed to
+come nearer that estimate, because N = 8 is the only value that meets
+the throughput target with the SRAM count: N lanes of 128 bits at
+1.47 GHz carry 1,505 Gb/s at N = 8 and 1,317 Gb/s at N = 7, under
+1.5 Tb/s, and N = 9 or 10 would give 36 or 40 SRAMs and more cells
+still. Most of the size follows from the 19,654 registers that
+sign-off counts at N = 8, of which 19,642 are scan flops and 12 the
+stages of the reset synchronizers, and from the flit-wide paths between
+them.
+
+The counts were taken once, from these sources of route-13: the cells
+of synthesis from sign-off's synthesis count in its whole run (the
+32 SRAMs aside); the placed, hold and clock tree cells from the cell
+census of the ECO stage (make cell-census, 116,126 cells with taps);
+the fill and taps from the components of the final DEF (407,724
+instances in all). Of the placed standard cells, 78,227 are cells of
+synthesis that remain after repair, 9,578 repair buffers, 4,380 port
+buffers, 1,211 scan-enable buffers, 61 lockup latches and 50 link-stage
+cells, besides the hold and clock tree cells above. Sign-off's size
+check counts 78,798 synthesized logic cells against its ceiling of
+170,000.
 
 2 Terms
 =======
@@ -1048,8 +1079,9 @@ errors        single and double errors on lanes and sideband, during
 credits       reopen with a stalled far fabric (DR-3), credits returned
               while an inbound slice is gated (DR-4)
 resets        each reset alone in mid-traffic, at minimum length, alone
-              and together, in each cycle of an APB transfer, and an
-              access in the first cycle after each reset
+              and together, from a random start state, in each cycle of
+              an APB transfer, and an access in the first cycle after
+              each reset
 policy        droop alarms driving closes and moves, and register access
 restart_odd   a reset of the mirror that moves its frame by an odd number
               of cycles, and a moved frame without a reset (7.8)
@@ -1062,6 +1094,14 @@ stale_train   resets of one side alone while the mirror's old symbols
 window_edge   markers and flits exactly 128 from the expected count, and
               a repeated NAK (7.2, 7.3)
 ============  ===========================================================
+
+The reset runs (resets, stale_train, restart_odd and restart_wait) are
+also made from a random start state, with their checks unchanged:
+every register, latch and SRAM word of the block starts from random
+two-state values drawn from the run's seed, while the mirror and the
+fabric models start as in every other run. On the RTL each of the four
+runs is made at 8 seeds or more, and on the final netlist of the ECO
+stage the resets run at 2 seeds or more.
 
 Each review finding and each counterexample of the protocol models has
 a directed test, listed in the design review table.
