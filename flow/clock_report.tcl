@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 # One corner a session, so that the generated tx_clk takes that corner's
 # latency alone. Latency of a pin is the midpoint of its early and late
-# arrival, with derates. The kit's extraction rules hold one corner, so
+# arrival at its active edge, with derates, less the arrival of the same
+# edge at the clock port. The kit's extraction rules hold one corner, so
 # both corners of a routed database read the same wires.
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -59,11 +60,33 @@ set block [ord::get_db_block]
 # Latency of clock pins
 # ----------------------------------------------------------------------
 
-proc arrival {pin side} {
+proc arrival {pin edge side} {
     set vertex [lindex [$pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
     if {$path eq "NULL" || $path eq ""} { return "" }
     sta::time_sta_ui [$path arrival]
+}
+
+# The edge at which the cell launches or samples, from the Liberty arcs
+# of the pin. SRAM write clocks have setup arcs only.
+proc active_edge {pin} {
+    set port [$pin liberty_port]
+    set cell [[$pin instance] liberty_cell]
+    if {$port eq "NULL" || $cell eq "NULL"} { error "clock report: no Liberty view of [get_full_name $pin]" }
+    set key "[$cell name]/[$port name]"
+    if {![info exists ::active_edges($key)]} {
+        set edges {}
+        foreach arc_set [$cell timing_arc_sets] {
+            set from [$arc_set from]
+            if {$from eq "NULL" || [$from name] ne [$port name]} continue
+            if {[$arc_set role] ni {{Reg Clk to Q} setup}} continue
+            foreach arc [$arc_set timing_arcs] { lappend edges [$arc from_edge_name] }
+        }
+        set edges [lsort -unique $edges]
+        if {[llength $edges] != 1} { error "clock report: no single active edge at $key ($edges)" }
+        set ::active_edges($key) $edges
+    }
+    return $::active_edges($key)
 }
 
 proc timer_pin {inst pin_name} {
@@ -105,21 +128,36 @@ proc driven_net {inst_name} {
     }
 }
 
-proc latency {pin} {
-    set early [arrival $pin min]
-    set late  [arrival $pin max]
-    if {$early eq "" || $late eq ""} { error "clock report: no clock arrival at [get_full_name $pin]" }
-    expr {($early + $late) / 2.0}
+proc latency {pin source} {
+    set edge   [active_edge $pin]
+    set root   [sta::find_pin $source]
+    set values {}
+    foreach side {min max} {
+        set at    [arrival $pin $edge $side]
+        set start [arrival $root $edge $side]
+        if {$at eq "" || $start eq ""} { error "clock report: no $edge arrival from $source at [get_full_name $pin]" }
+        lappend values [expr {$at - $start}]
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
 }
 
-proc summary {label pins} {
+proc edge_name {pins} {
+    set edges [lsort -unique [lmap pin $pins { active_edge $pin }]]
+    dict get {rise rise fall fall {fall rise} rise/fall} $edges
+}
+
+proc summary {label pins source} {
     if {![llength $pins]} { error "clock report: no clock pins in $label" }
-    set values [lmap pin $pins { latency $pin }]
+    set values [lmap pin $pins { latency $pin $source }]
     set count  [llength $values]
     set low    [tcl::mathfunc::min {*}$values]
     set high   [tcl::mathfunc::max {*}$values]
     set mean   [expr {[tcl::mathop::+ {*}$values] / $count}]
-    list $label $count $mean $low $high [expr {$high - $low}]
+    list $label [edge_name $pins] $count $mean $low $high [expr {$high - $low}]
+}
+
+proc pins_at_edge {pins edge} {
+    lmap pin $pins { expr {[active_edge $pin] eq $edge ? $pin : [continue]} }
 }
 
 proc pins_matching {pins pattern} {
@@ -133,10 +171,14 @@ set rows {}
 # ----------------------------------------------------------------------
 
 # A region is the set of pins below one regional gate, named by the
-# gate's unit and channel
+# gate's unit and channel. Latches and clock gates are not counted.
 set core_sinks [sinks_below [$block findNet core_clk]]
 set core_pins  [lmap sink $core_sinks { lindex $sink 0 }]
-lappend rows [summary core_clk $core_pins]
+lappend rows [summary core_clk $core_pins core_clk]
+
+# Rising and falling-edge pins apart
+lappend rows [summary core_clk_rising  [pins_at_edge $core_pins rise] core_clk]
+lappend rows [summary core_clk_falling [pins_at_edge $core_pins fall] core_clk]
 
 set by_region [dict create]
 foreach sink $core_sinks {
@@ -154,15 +196,15 @@ foreach sink $core_sinks {
 # ----------------------------------------------------------------------
 
 set rx_pins [lmap sink [sinks_below [driven_net u_rx_clk_mux.u_ao]] { lindex $sink 0 }]
-lappend rows [summary rx_clk $rx_pins]
-lappend rows [summary rx_capture [pins_matching $rx_pins {capture}]]
+lappend rows [summary rx_clk $rx_pins rx_clk]
+lappend rows [summary rx_capture [pins_matching $rx_pins {capture}] rx_clk]
 
 # ----------------------------------------------------------------------
 # lnk_tx output registers
 # ----------------------------------------------------------------------
 
 set link_pattern {^(g_ch\[\d+\]\.u_tx_lane\.lnk_word|u_throttle\.u_sideband\.lnk_tx_sb)}
-lappend rows [summary lnk_tx_registers [pins_matching $core_pins $link_pattern]]
+lappend rows [summary lnk_tx_registers [pins_matching $core_pins $link_pattern] core_clk]
 
 # ----------------------------------------------------------------------
 # Regional gates, latency at the clock pin and enable slack
@@ -178,7 +220,7 @@ set gate_rows {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set enable [timer_pin $inst ENA]
-    lappend gate_rows [list [string map {\\ {}} [$inst getName]] [latency [timer_pin $inst CLK]] \
+    lappend gate_rows [list [string map {\\ {}} [$inst getName]] [latency [timer_pin $inst CLK] core_clk] \
         [worst_slack max $enable] [worst_slack min $enable]]
 }
 if {![llength $gate_rows]} { error "clock report: no clock gates" }
@@ -206,17 +248,17 @@ puts $file "database $database"
 puts $file "wires    $wires"
 
 puts $file ""
-puts $file "Insertion in ps, latency as the midpoint of early and late arrival"
-puts $file [format "%-20s %6s %8s %8s %8s %8s" Sinks Count Mean Least Most Spread]
+puts $file "Insertion in ps, latency as the midpoint of early and late arrival at each pin's active edge"
+puts $file [format "%-20s %-9s %6s %8s %8s %8s %8s" Sinks Edge Count Mean Least Most Spread]
 foreach row $rows {
-    puts $file [format "%-20s %6d %8.1f %8.1f %8.1f %8.1f" {*}$row]
+    puts $file [format "%-20s %-9s %6d %8.1f %8.1f %8.1f %8.1f" {*}$row]
 }
 
 puts $file ""
 puts $file "core_clk by region"
-puts $file [format "%-20s %6s %8s %8s %8s %8s" Region Count Mean Least Most Spread]
+puts $file [format "%-20s %-9s %6s %8s %8s %8s %8s" Region Edge Count Mean Least Most Spread]
 foreach region [lsort -dictionary [dict keys $by_region]] {
-    puts $file [format "%-20s %6d %8.1f %8.1f %8.1f %8.1f" {*}[summary $region [dict get $by_region $region]]]
+    puts $file [format "%-20s %-9s %6d %8.1f %8.1f %8.1f %8.1f" {*}[summary $region [dict get $by_region $region] core_clk]]
 }
 
 puts $file ""
@@ -243,8 +285,9 @@ puts $file "end of report"
 close $file
 
 foreach row $rows {
-    puts [format "clock report %s: %s insertion mean %.1f ps, %.1f to %.1f ps, spread %.1f ps over %d pins" \
-        $corner [lindex $row 0] [lindex $row 2] [lindex $row 3] [lindex $row 4] [lindex $row 5] [lindex $row 1]]
+    lassign $row label edge count mean low high spread
+    puts [format "clock report %s: %s insertion mean %.1f ps, %.1f to %.1f ps, spread %.1f ps over %d pins at %s" \
+        $corner $label $mean $low $high $spread $count $edge]
 }
 set worst_setup [lindex [lsort -real -index 2 $gate_rows] 0]
 set worst_hold  [lindex [lsort -real -index 3 $gate_rows] 0]

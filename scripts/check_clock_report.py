@@ -23,7 +23,8 @@ GATED_SHARE_MIN  = 0.85
 ENABLE_SLACK_MIN = 0.0       # setup and hold at each gate's enable, each corner
 ENABLE_GATES_MAX = 2         # logic cells from the driving flop to a gate's enable
 
-SINK_ROWS   = ("core_clk", "rx_clk", "rx_capture", "lnk_tx_registers")
+SINK_ROWS   = ("core_clk", "core_clk_rising", "core_clk_falling", "rx_clk", "rx_capture", "lnk_tx_registers")
+EDGES       = ("rise", "fall", "rise/fall")
 UNIT_REGION = {"ob": "ob_slice", "ib": "ib_slice", "tx": "tx_lane", "rx": "rx_lane"}
 CORNER_NAME = {"slow": "SS", "fast": "FF"}
 NUMBER      = r"(-?\d+(?:\.\d+)?)"
@@ -32,6 +33,7 @@ NUMBER      = r"(-?\d+(?:\.\d+)?)"
 PASS_CELL   = re.compile(r"^(BUF|HB|INV|CKINV)")
 GATE_CELL   = re.compile(r"^ICG")
 FLOP_CELL   = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+FALLING     = re.compile(r"^(DFFL|SDFL)")
 LATCH_CELL  = re.compile(r"^(DHL|DLL)")
 TIE_HIGH    = re.compile(r"^TIEHI")
 TIE_CELL    = re.compile(r"^TIE")
@@ -78,13 +80,15 @@ def read_report(path):
         if table and re.match(r"(Sinks|Region|Gate)\s", line):
             continue
         if table in ("sinks", "regions"):
-            found = re.match(rf"(\S.*?)\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$", line)
+            edges = "|".join(re.escape(edge) for edge in EDGES)
+            found = re.match(rf"(\S.*?)\s+({edges})\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$", line)
             if not found:
-                raise CheckError(f"{where}: unparsed {table} row: {line}")
-            label = found.group(1)
-            count = int(found.group(2))
-            mean, least, most, spread = (float(value) for value in found.groups()[2:])
-            report[table][label] = {"count": count, "mean": mean, "least": least, "most": most, "spread": spread}
+                raise CheckError(f"{where}: unparsed {table} row, or a row without its edge: {line}")
+            label, edge = found.group(1), found.group(2)
+            count = int(found.group(3))
+            mean, least, most, spread = (float(value) for value in found.groups()[3:])
+            report[table][label] = {"edge": edge, "count": count, "mean": mean, "least": least, "most": most,
+                                    "spread": spread}
             continue
         if table == "gates":
             found = re.match(rf"(\S+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$", line)
@@ -245,6 +249,7 @@ def gated_share(path, root="core_clk"):
         return bool(driver and TIE_HIGH.match(driver[1]))
 
     flops = {}
+    falling = 0
     latches = 0
     sram_pins = 0
     srams = {}
@@ -274,6 +279,8 @@ def gated_share(path, root="core_clk"):
                 queue.extend((out, below) for out in pins.get("GCLK", []))
             elif FLOP_CELL.match(master) and pin == "CLK":
                 flops[name] = gate
+                if FALLING.match(master):
+                    falling += 1
             elif LATCH_CELL.match(master) and pin == "CLK":
                 latches += 1
             elif not master.endswith(("_R", "_L", "_SL")) and "clk" in pin.lower():
@@ -289,7 +296,7 @@ def gated_share(path, root="core_clk"):
             gates[gate] += 1
     gated = sum(1 for gate in flops.values() if gate is not None)
     all_flops = {name for name, (master, _) in instances.items() if FLOP_CELL.match(master)}
-    return {"flops": len(flops), "latches": latches, "gated": gated, "gates": gates, "always_on": always_on,
+    return {"flops": len(flops), "falling": falling, "latches": latches, "gated": gated, "gates": gates, "always_on": always_on,
             "all_flops": all_flops,
             "sram_pins": sram_pins, "srams": srams, "stops": stops,
             "enables": {gate: enable_cone(instances, drivers, gate) for gate in gates}}
@@ -453,6 +460,29 @@ def main():
         if report["sinks"]["core_clk"]["count"] != pins:
             raise CheckError(f"the {corner} report counts {report['sinks']['core_clk']['count']} core_clk pins "
                              f"and the netlist {pins}, so they describe different layouts")
+
+    # Rows by active edge
+    # The all-pins row must be its rising and falling rows together, so
+    # that no pin is judged at the wrong edge
+    for corner, report in reports.items():
+        core, rising, falling = (report["sinks"][row] for row in SINK_ROWS[:3])
+        if (rising["edge"], falling["edge"]) != ("rise", "fall"):
+            gaps.append(f"the {corner} report reads its rising-edge row at {rising['edge']} and its "
+                        f"falling-edge row at {falling['edge']}")
+        if falling["count"] != share["falling"]:
+            gaps.append(f"the {corner} report reads {falling['count']} core_clk pins at the falling edge "
+                        f"and the netlist has {share['falling']} falling-edge flops (DFFL, SDFL) on core_clk")
+        count = rising["count"] + falling["count"]
+        union = {"edge": "rise/fall" if rising["count"] and falling["count"] else rising["edge"], "count": count,
+                 "least": min(rising["least"], falling["least"]), "most": max(rising["most"], falling["most"]),
+                 "mean": (rising["mean"] * rising["count"] + falling["mean"] * falling["count"]) / count}
+        if core["edge"] != union["edge"] or core["count"] != count \
+                or abs(core["least"] - union["least"]) > 0.05 or abs(core["most"] - union["most"]) > 0.05 \
+                or abs(core["mean"] - union["mean"]) > 0.1:
+            gaps.append(f"the {corner} report's core_clk row ({core['count']} pins at {core['edge']}, "
+                        f"{core['least']:.1f} to {core['most']:.1f} ps, mean {core['mean']:.1f} ps) is not its "
+                        f"rising and falling-edge rows together ({count} pins, {union['least']:.1f} to "
+                        f"{union['most']:.1f} ps, mean {union['mean']:.1f} ps)")
     region_of = {gate: gate_region(gate) for gate in share["gates"]}
     channels = sorted({int(region.rsplit(" ", 1)[1]) for region in region_of.values()})
     expected = {f"{unit} {channel}" for unit in UNIT_REGION.values() for channel in range(channels[-1] + 1)} \
@@ -488,20 +518,30 @@ def main():
     # Insertion and skew
     region_tables = {}
     for corner, report in reports.items():
-        core = report["sinks"]["core_clk"]
+        core, rising, falling = (report["sinks"][row] for row in SINK_ROWS[:3])
         capture = report["sinks"]["rx_capture"]
         link = report["sinks"]["lnk_tx_registers"]
         slow = corner == "slow"
-        line("core_clk insertion, latest flop or SRAM clock pin", corner,
+
+        def edge_of(key):
+            """The edge rows that hold the all-pins extreme."""
+            names = [name for name, row in (("rising-edge", rising), ("falling-edge", falling))
+                     if abs(row[key] - core[key]) <= 0.05]
+            return " and ".join(names) or "no edge row"
+        line("core_clk insertion, latest flop or SRAM clock pin at its active edge", corner,
              f"{core['most']:.1f} ps (mean {core['mean']:.1f} ps)", "380 ps" if slow else "none at FF",
              judge("clock_insertion", core["most"] > INSERTION_MAX,
-                   f"core_clk insertion {core['most']:.1f} ps at the latest pin at SS "
+                   f"core_clk insertion {core['most']:.1f} ps at the latest pin at SS, a {edge_of('most')} pin "
                    f"(mean {core['mean']:.1f} ps), against {INSERTION_MAX:.0f} ps") if slow else "not judged")
-        line("core_clk skew, all flops and SRAM clock pins", corner,
+        line("core_clk skew, all flops and SRAM clock pins at their active edges", corner,
              f"{core['spread']:.1f} ps over {core['count']:,} pins", f"{SKEW_MAX:.0f} ps",
              judge("clock_skew", core["spread"] > SKEW_MAX,
-                   f"core_clk skew {core['spread']:.1f} ps at {CORNER_NAME[corner]} over all flops and SRAM clock pins, "
-                   f"against {SKEW_MAX:.0f} ps"))
+                   f"core_clk skew {core['spread']:.1f} ps at {CORNER_NAME[corner]} over all flops and SRAM clock pins "
+                   f"at their active edges, from {core['least']:.1f} ps ({edge_of('least')}) to {core['most']:.1f} ps "
+                   f"({edge_of('most')}), against {SKEW_MAX:.0f} ps"))
+        line("core_clk falling-edge registers at the falling edge", corner,
+             f"latest {falling['most']:.1f} ps, mean {falling['mean']:.1f} ps, skew {falling['spread']:.1f} ps "
+             f"over {falling['count']:,} registers", "none of its own", "in the all-pins figures")
         line("rx_clk insertion, latest lnk_rx capture register", corner,
              f"{capture['most']:.1f} ps (mean {capture['mean']:.1f} ps)", "185 ps" if slow else "none at FF",
              judge("rx_capture_insertion", capture["most"] > RX_INSERTION_MAX,
@@ -518,7 +558,7 @@ def main():
         for region in regions:
             row = report["regions"].get(region)
             if row is None:
-                rows.append([region, "no row in the report"] + [""] * 7 + ["FAIL"])
+                rows.append([region, "no row in the report"] + [""] * 8 + ["FAIL"])
                 continue
             names = gates_of.get(region, [])
             found = {name: report["gates"][name] for name in names if name in report["gates"]}
@@ -543,7 +583,7 @@ def main():
                 timing = ["no row"] * 4
                 results.append("FAIL")
             failed = sorted({result for result in results if result != "met"})
-            rows.append([region, f"{row['count']:,}", f"{row['mean']:.1f}", f"{row['most']:.1f}",
+            rows.append([region, f"{row['count']:,}", row["edge"], f"{row['mean']:.1f}", f"{row['most']:.1f}",
                          f"{row['spread']:.1f}"] + timing + [", ".join(failed) or "met"])
         region_tables[corner] = rows
         present = [(region, report["regions"][region]) for region in regions if region in report["regions"]]
@@ -617,7 +657,8 @@ def main():
 
     for figure, corner, value, target, result in lines:
         print(f"{corner}: {figure} {value} (target {target}) {result}")
-    print(f"netlist: {share['sram_pins']} SRAM clock pins, {share['latches']} scan lockup latches")
+    print(f"netlist: {share['sram_pins']} SRAM clock pins, {share['falling']:,} falling-edge flops, "
+          f"{share['latches']} scan lockup latches not counted")
     for stop in share["stops"]:
         print(f"netlist: core_clk also reaches {stop}")
 
@@ -684,7 +725,7 @@ def write_handoff(options, reports, share, lines, region_tables, netlist_rows, m
     listed = sum(1 for key, _ in misses if key in pending)
     result = f"{len(misses)} misses, {listed} of them listed as pending" if misses else "every target met"
     if gaps:
-        result += f", and {len(gaps)} {'region or gate' if len(gaps) == 1 else 'regions or gates'} not reported"
+        result += f", and {len(gaps)} {'gap' if len(gaps) == 1 else 'gaps'} in the reports"
     name = os.path.basename(options.handoff)
     text = [
         ".. " + "=" * 70,
@@ -720,15 +761,18 @@ def write_handoff(options, reports, share, lines, region_tables, netlist_rows, m
         "1 Targets",
         "=========",
         "",
-        "Latency is the midpoint of the early and late arrival at a clock",
-        "pin, with the derates of the functional constraints, and skew is the",
-        "largest latency less the smallest over a group of pins. The targets",
-        "are the specification's. The table gives each figure against its",
-        "target, with the key under which a miss is listed as pending.",
-        "",
     ]
+    text += textwrap.wrap(
+        "Latency is the midpoint of the early and late arrival at a clock pin's active edge, with the derates "
+        "of the functional constraints, less the arrival of the same edge at the clock port. The active edge "
+        "comes from the cell's Liberty arcs: the falling edge for the falling-edge flops (the lnk_tx port "
+        "registers), the rising edge for every other flop, SRAM clock pin and clock gate. Skew is the largest "
+        "latency less the smallest over a group of pins. The scan lockup latches and the clock gates are not "
+        "counted among the pins. The targets are the specification's. The table gives each figure against "
+        "its target, with the key under which a miss is listed as pending.", width=72, break_on_hyphens=False)
+    text.append("")
     text += rst_table(["Figure", "Corner", "Measured", "Target", "Result"], [list(row) for row in lines])
-    headers = ["Region", "Pins", "Mean", "Latest", "Skew", "Gates", "Gate CLK", "Setup", "Hold", "Result"]
+    headers = ["Region", "Pins", "Edge", "Mean", "Latest", "Skew", "Gates", "Gate CLK", "Setup", "Hold", "Result"]
     for number, corner in enumerate(("slow", "fast"), 2):
         title = f"{number} Regions at {CORNER_NAME[corner]}"
         text += ["", title, "=" * len(title), ""]
@@ -736,10 +780,11 @@ def write_handoff(options, reports, share, lines, region_tables, netlist_rows, m
             text += [
                 "Each region is the set of core_clk flops and SRAM clock pins below one",
                 "regional gate and its copies by place, found by following the tree in",
-                "the database. Latency, skew and the gates' latency at CLK (least to",
-                "most) are in ps, as are the least setup and hold slack at their",
-                f"enables (ENA). Skew must stay within {SKEW_MAX:.0f} ps and both slacks at or",
-                "above 0 ps at every gate. The table gives the regions at SS.",
+                "the database. The edge column gives the active edges of its pins.",
+                "Latency, skew and the gates' latency at CLK (least to most) are in ps,",
+                "as are the least setup and hold slack at their enables (ENA). Skew",
+                f"must stay within {SKEW_MAX:.0f} ps and both slacks at or above 0 ps at every",
+                "gate. The table gives the regions at SS.",
             ]
         else:
             text += ["The table gives the regions at FF, with the columns of section 2."]
@@ -755,8 +800,9 @@ def write_handoff(options, reports, share, lines, region_tables, netlist_rows, m
     text += textwrap.wrap(
         "The final netlist is followed from the core_clk port through buffers, inverters and clock gates. "
         "A flop below a gate with a driven enable is gated, and the SRAM pins below a gate are part of its "
-        f"region. {share['sram_pins']} SRAM clock pins and {share['latches']} scan lockup latches hang on "
-        "core_clk in all. The gate of region ob_slice c is g_ch[c].u_cg_ob.u_icg, and its copies by place, "
+        f"region. {share['sram_pins']} SRAM clock pins, {share['falling']:,} falling-edge flops and "
+        f"{share['latches']} scan lockup latches hang on core_clk in all, and the latches are counted in no "
+        "region. The gate of region ob_slice c is g_ch[c].u_cg_ob.u_icg, and its copies by place, "
         "on the same enable net, are g_ch_c__u_cg_ob_u_icg_copy_k; those of ib_slice, tx_lane and rx_lane "
         "are named the same way.", width=72, break_on_hyphens=False)
     text.append("")
@@ -776,12 +822,14 @@ def write_handoff(options, reports, share, lines, region_tables, netlist_rows, m
         for key, message in misses:
             text.append(f"- {key}: {message} ({'listed' if key in pending else 'not listed'} as pending).")
         for message in gaps:
-            text.append(f"- Not reported: {message}.")
+            text.append(f"- Gap in the reports: {message}.")
         text.append("")
     text += [
         "The shift mode's clocks are not reported. The slew at clock pins is",
         "not measured, because neither the constraints nor the sign-off limits",
-        "limit it. Insertion is judged at SS only.",
+        "limit it. Insertion is judged at SS only. The falling-edge registers'",
+        "own figures are printed but not judged alone, since the all-pins",
+        "figures hold them.",
     ]
     directory = os.path.dirname(options.handoff)
     if directory:
