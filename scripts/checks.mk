@@ -68,9 +68,11 @@ clock-handoff:
 	        $(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))"
 
 # The judge must fail on a region over its target, a negative enable
-# slack and a missing region, made from the last SS report, on a gate
-# enable driven from a port, made from the final netlist, and on a
-# report cut short
+# slack, a missing region and falling-edge pins that take skew over its
+# target, made from the last SS report, on a report without its
+# falling-edge row or edge column or with an all-pins row at the rising
+# edge alone, on a gate enable driven from a port, made from the final
+# netlist, and on a report cut short
 CLOCK_BAD := $(CHECKS_BUILD)/bad
 
 check-clocks-bad:
@@ -83,11 +85,22 @@ check-clocks-bad:
 	status=$$?; echo "$$out"; \
 	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed a bad input"; exit 1; }; \
 	for fault in "MISS  clock_skew .* in tx_lane 3," "MISS  gate_enable_slack .*g_ch\[2\]\.u_cg_ob\..* setup" \
-	    "FAIL  the slow report has no row for region ib_slice 5"; do \
+	    "FAIL  the slow report has no row for region ib_slice 5" \
+	    "MISS  clock_skew  *core_clk skew 76.0 ps at SS over all flops and SRAM clock pins .* to 372.0 ps (falling-edge)"; do \
 	    echo "$$out" | grep -q "$$fault" || { echo "check-clocks-bad: fault not named: $$fault"; exit 1; }; \
 	done
 	@for row in "^tx_lane 3 .*MISS clock_skew" "^ob_slice 2 .*MISS gate_enable_slack" "^ib_slice 5 .*no row.*FAIL"; do \
 	    grep -q "$$row" $(CLOCK_BAD)/clock_handoff.rst || { echo "check-clocks-bad: hand-off row not marked: $$row"; exit 1; }; \
+	done
+	@for case in "clock_report_no_falling.sed|clock report cannot be judged: .*no sinks row core_clk_falling" \
+	    "clock_report_no_edge.sed|clock report cannot be judged: .*row without its edge" \
+	    "clock_report_rise_only.sed|the slow report's core_clk row (.* at rise,.*) is not its rising and falling-edge rows"; do \
+	    sed=$${case%%|*}; fault=$${case#*|}; \
+	    sed -E -f tests/checks/$$sed $(call CLOCK_REPORT,slow) > $(CLOCK_BAD)/clock_slow_edge.rpt; \
+	    out=$$($(CLOCK_JUDGE) --slow $(CLOCK_BAD)/clock_slow_edge.rpt --fast $(call CLOCK_REPORT,fast) \
+	        --pending /dev/null 2>&1); status=$$?; echo "$$out" | grep -E "^(MISS|FAIL)"; \
+	    test $$status -ne 0 || { echo "check-clocks-bad: the judge passed the report of $$sed"; exit 1; }; \
+	    echo "$$out" | grep -q "FAIL  $$fault" || { echo "check-clocks-bad: fault of $$sed not named"; exit 1; }; \
 	done
 	sed -E -f tests/checks/enable_from_port.sed $(FINAL_NETLIST) > $(CLOCK_BAD)/netlist.v
 	@out=$$(python3 scripts/check_clock_report.py --netlist $(CLOCK_BAD)/netlist.v --sdc $(FLOW_SDC) $(SHIFT_SDC) \
