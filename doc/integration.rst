@@ -470,18 +470,24 @@ The fabric router on the west edge sees core_clk through the fabric
 port registers. Their port delays are referred to the mean core_clk
 arrival, so the fabric router's own clock must reach its registers with
 that insertion. The table gives insertion and skew from the clock
-report of route-13 (``make checks``), in ps. Latency is the midpoint of
-the early and late arrival with the functional derates. core_clk is
-read over every flop and SRAM clock pin, and rx_clk over the 1,104
-capture registers.
+report of route-13 at commit 15b8cac (``make check-clocks``), in ps.
+Latency is the midpoint of the early and late arrival at the pin's
+active edge with the functional derates, taken from the same edge at
+the clock port. core_clk is read over every flop and SRAM clock pin,
+the 1,104 lnk_tx port registers at the falling edge and the rest at the
+rising edge, and rx_clk over the 1,104 capture registers. The scan
+lockup latches and the clock gates are not counted among the pins.
 
 =================================  ======================  ======================  ==========
 Figure                             SS                      FF                      Target
 =================================  ======================  ======================  ==========
-core_clk mean insertion            314.0                   213.6
+core_clk mean insertion            315.6                   214.4
 core_clk latest pin                347.0                   231.5                   380 at SS
 core_clk skew over all pins        50.9                    30.3                    60
 core_clk skew, worst region        43.2 (ib_slice 2)       28.1 (rx_lane 7)        60
+lnk_tx port registers, mean        323.2                   218.4
+lnk_tx port registers, range       318.4 to 326.7          213.9 to 221.4
+lnk_tx port registers, skew        8.3                     7.5
 rx_clk mean insertion at capture   173.5                   113.0
 rx_clk latest capture register     176.5                   115.7                   185 at SS
 rx_clk skew at capture             7.1                     6.8                     60

@@ -895,15 +895,26 @@ generated tx_clk mixes their latencies. It reads the routed database
 with the route stage's SPEF, or extracts the wires itself when there
 is no SPEF. The kit's extraction rules hold one corner, so both corners
 read the same wires. The latency of a clock pin is the midpoint of its
-early and late arrival, with the derates of the constraints, and skew
-is the largest latency less the smallest over a group of pins.
+early and late arrival at the pin's active edge, with the derates of
+the constraints, less the arrival of the same edge at the clock port.
+Skew is the largest latency less the smallest over a group of pins.
+
+The active edge comes from the Liberty arcs of the pin's cell, the
+edge of its clock-to-output and setup arcs. The 1,104 lnk_tx port
+registers (SDFL cells of lnk_word and lnk_tx_sb) are read at the
+falling edge of core_clk, and every other flop and each SRAM clock pin
+at the rising edge. The scan lockup latches (55 of the 61 hang on
+core_clk) are not counted among the pins. The walk passes through the
+clock gates to the pins below them, and a gate's own latency at CLK is
+read at the rising edge, against which its enable is checked.
 
 The report gives the insertion and skew of core_clk over every flop and
-SRAM clock pin and in each of its 33 regions, rx_clk at the 1,104
-capture registers, the spread of the lnk_tx output registers, the
-latency and the enable setup and hold slack of every regional gate and
-of each of its copies by place, and the lnk_tx window from the setup
-and hold slack against tx_clk. A region is the set of pins below one of
+SRAM clock pin and in each of its 33 regions, each row with the edges
+that it reads, the rising and falling-edge pins of core_clk apart,
+rx_clk at the 1,104 capture registers, the spread of the lnk_tx output
+registers, the latency and the enable setup and hold slack of every
+regional gate and of each of its copies by place, and the lnk_tx window
+from the setup and hold slack against tx_clk. A region is the set of pins below one of
 the 32 regional gates and its copies (g_ch_c__u_cg_ob_u_icg_copy_k for
 the gate g_ch[c].u_cg_ob.u_icg), found by following the tree in the
 database, and the 33rd holds the pins below no regional gate. The monitor's counts of a channel therefore stand in
@@ -917,8 +928,15 @@ whose enable is tied high counts as ungated. The test clock muxes end
 the walk, so the rx_clk and apb_clk flops are left out. The report's
 count of core_clk pins must equal the netlist's flops and SRAM clock
 pins, so that a report and a netlist of two different layouts are never
-judged together. Each region's count of pins must also equal the flops
-and SRAM pins below its gate and copies in the netlist. Every gate and
+judged together. A report without the edge column or the falling-edge
+row cannot be judged and fails. The all-pins row must be its rising and
+falling-edge rows together in count, least, latest and mean latency,
+and the count of falling-edge pins must equal the falling-edge flops
+(DFFL and SDFL cells) below core_clk in the netlist. The falling-edge
+registers' own figures are printed beside the all-pins figures and not
+judged alone, because the all-pins figures hold them. Each region's
+count of pins must also equal the flops and SRAM pins below its gate
+and copies in the netlist. Every gate and
 copy of the netlist must have its gate row, and every region its row, in
 both reports, and the regions must cover the four units of every
 channel. The judge counts the regions against the specification's 16
@@ -1039,18 +1057,23 @@ fail at that edge. Synthesis ignores assertions.
 ``make checks THREADS=2`` runs the four checks on the routed database
 of route-13's ECO stage with its SPEF, and on the final DEF and netlist
 written from it, and the reset simulation on rtl/. The table gives the
-figures of route-13.
+figures of route-13. The clock rows down to the enable slack are those
+of ``make check-clocks THREADS=4`` at commit 15b8cac, which reads each
+pin at its active edge.
 
 =================================  ======================  ======================  ==============
 Figure                             SS                      FF                      Limit
 =================================  ======================  ======================  ==============
-core_clk insertion, mean           314.0 ps                213.6 ps
+core_clk insertion, mean           315.6 ps                214.4 ps
 core_clk insertion, latest pin     347.0 ps                231.5 ps                380 ps at SS
 core_clk skew, all pins            50.9 ps                 30.3 ps                 60 ps
 core_clk skew, worst region        43.2 ps (ib_slice 2)    28.1 ps (rx_lane 7)     60 ps
+falling-edge registers, mean       323.2 ps                218.4 ps
+falling-edge registers, range      318.4 to 326.7 ps       213.9 to 221.4 ps
+falling-edge registers, skew       8.3 ps                  7.5 ps                  in all pins
 rx_clk insertion at capture        176.5 ps, mean 173.5    115.7 ps, mean 113.0    185 ps at SS
 rx_clk skew at capture             7.1 ps                  6.8 ps                  60 ps
-lnk_tx register spread             8.5 ps                  7.1 ps                  none
+lnk_tx register spread             8.3 ps                  7.5 ps                  none
 least enable setup slack           55.0 ps                 301.6 ps                0 ps
 least enable hold slack            114.8 ps                56.2 ps                 0 ps
 lnk_tx change after tx_clk rise    209.0 to 315.5 ps       250.9 to 317.9 ps       200 to 340 ps
@@ -1065,6 +1088,17 @@ Each seed of the reset simulation samples every checked output from
 the releases on, and the read of ID must return 0x49524C43 without
 PSLVERR. All timing figures rest on the SRAM's typical-only view and
 are estimates.
+
+Read at the rising edge alone, as the report did up to commit 1467bf1,
+the same layout gave the falling-edge registers 297.6 to 306.1 ps at SS
+(mean 302.5 ps) and 203.0 to 210.1 ps at FF, and core_clk a mean of
+314.0 ps at SS and 213.6 ps at FF. The earliest and the latest pin
+are rising-edge pins at both readings, so the latest pin and the skew
+over all pins did not change. Only the transmit lanes and the ungated
+pins hold falling-edge registers. Their region skew fell by as much as
+10.1 ps (tx_lane 2 at SS, 28.0 to 17.9 ps) and rose by at most 1.2 ps
+(tx_lane 3 at FF, 16.9 to 18.1 ps), and the worst regions stayed as
+they were.
 
 11.5 Failing runs on bad inputs
 -------------------------------
@@ -1086,7 +1120,17 @@ Check                  Bad input                                       Result
 ``check-clocks-bad``   SS report through clock_report_bad.sed: skew    failed, MISS clock_skew in tx_lane 3, MISS
                        75 ps in transmit lane 3, -12 ps enable setup   gate_enable_slack at g_ch[2].u_cg_ob, FAIL no
                        slack at outbound slice 2, the row of inbound   row for ib_slice 5, and the same rows marked
-                       slice 5 deleted                                 in the hand-off report it wrote
+                       slice 5 deleted, the falling-edge registers     in the hand-off report it wrote; MISS
+                       late at 372 ps, so that core_clk skew over      clock_skew of 76.0 ps over all pins, from
+                       all pins is 76 ps                               296.0 ps (rising-edge) to 372.0 ps
+                                                                       (falling-edge)
+``check-clocks-bad``   SS report through clock_report_no_falling.sed,  failed, no sinks row core_clk_falling
+                       the falling-edge row deleted
+``check-clocks-bad``   SS report through clock_report_no_edge.sed,     failed, unparsed sinks row, or a row without
+                       the edge column taken out                       its edge
+``check-clocks-bad``   SS report through clock_report_rise_only.sed,   failed, the core_clk row is not its rising
+                       the all-pins row at the rising edge with the    and falling-edge rows together
+                       figures of commit 1467bf1
 ``check-clocks-bad``   final netlist through enable_from_port.sed,     failed, MISS gate_enable_depth, enable from
                        the enable of transmit lane 0's gate on         port or undriven net scan_en
                        scan_en
@@ -1145,10 +1189,16 @@ The points below stand.
 - The clock report covers the functional mode. The shift mode's clocks
   are not reported, and insertion is judged at SS only.
 - The spread of the lnk_tx output registers is not judged.
-- Every clock pin is read at its rising arrival, the 1,104 falling-edge
-  lnk_tx output registers included, whose active edge is the falling
-  one. Their falling arrival enters only the lnk_tx window, through the
-  setup and hold slack against tx_clk.
+- The falling-edge registers are read from the falling edge at the
+  core_clk port, which the constraints place at half the period. A
+  duty-cycle error at the source moves them against the rising-edge
+  pins, and neither the skew nor the insertion figures show it.
+- The falling-edge registers have no target of their own. Their figures
+  are judged only within the all-pins insertion and skew, and the mean
+  over all pins mixes the two edges.
+- The report takes each pin's edge from the Liberty arcs, and the judge
+  compares only the number of falling-edge pins with the netlist's DFFL
+  and SDFL cells, not their names.
 - The reset simulation drives idle inputs and no traffic. A reset in
   mid-traffic and each reset alone are the bench's resets run, not this
   check's, and no run starts from a random state. Outputs are judged from the
@@ -1163,8 +1213,8 @@ The points below stand.
   only marks it, so ``make signoff`` fails until every clock target is
   met.
 - The judge's reading of the netlist knows the kit's cell names (BUF,
-  HB, INV, ICG, DFF, SDF, DHL, DLL, TIE) and treats a cell without a
-  threshold suffix as an SRAM.
+  HB, INV, ICG, DFF, SDF, DFFL, SDFL, DHL, DLL, TIE) and treats a cell
+  without a threshold suffix as an SRAM.
 - check-clocks-bad is made from the reports and netlist of the last
   check, so it cannot run before a routed database exists, and does not
   run in CI.
@@ -1186,8 +1236,9 @@ is kept out of the repository.
 
 The report has four tables. The first gives every figure of the judge
 with its corner, its target and its result. Two tables give each of the
-33 regions at SS and FF, with its pin count, mean and latest latency,
-skew, the gate's latency at CLK, and the setup and hold slack at ENA.
+33 regions at SS and FF, with its pin count, the edges read, mean and
+latest latency, skew, the gate's latency at CLK, and the setup and
+hold slack at ENA.
 The last gives each gate's flops and SRAM pins from the final netlist,
 its enable flop and the logic before and after it. Every miss is listed
 at the end with its key and whether the pending list holds it, followed
@@ -1195,11 +1246,13 @@ by what is not measured. The target fails exactly as ``check-clocks``
 does, after the report is written, so a report with misses can be
 committed but never passes for a met one. The lines and targets are
 those of the key table in section 11.1, with core_clk and rx_clk
-insertion also printed at FF without a target.
+insertion also printed at FF without a target, and the falling-edge
+registers' latest, mean and skew printed beside the all-pins figures.
 
 The committed report, scripts/clock_handoff.rst, names the run that
 made its database in its table of sources. The hand-off of revision 2
-carries the report of route-13 (``make clock-handoff RUN=route-13``).
+carries the report of route-13 (``make clock-handoff RUN=route-13``
+at commit 15b8cac).
 
 11.9 Route check
 ----------------

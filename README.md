@@ -79,8 +79,8 @@ and are estimates.
 | Setup slack, shift SS / TT / FF | >= 0 | +210.0 / +281.5 / +320.7 ps | route-13 |
 | Hold slack, shift SS / TT / FF | >= 0 | +12.4 / +8.3 / +3.8 ps | route-13 |
 | lnk_tx change after a tx_clk rise | 200 to 340 ps | 209.0 to 315.5 ps at SS, 250.9 to 317.9 ps at FF | route-13, clock report |
-| core_clk insertion at SS | <= 380 ps | latest pin 347.0 ps, mean 314.0 ps | route-13, clock report |
-| core_clk skew, SS / FF | <= 60 ps | 50.9 / 30.3 ps over all 14,144 flop and SRAM clock pins | route-13, clock report |
+| core_clk insertion at SS | <= 380 ps | latest pin 347.0 ps, mean 315.6 ps, each pin at its active edge | route-13, clock report at 15b8cac |
+| core_clk skew, SS / FF | <= 60 ps | 50.9 / 30.3 ps over all 14,144 flop and SRAM clock pins at their active edges; the 1,104 falling-edge lnk_tx port registers among them at 318.4 to 326.7 ps (SS) and 213.9 to 221.4 ps (FF) | route-13, clock report at 15b8cac |
 | rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 176.5 ps, skew 7.1 ps | route-13, clock report |
 | Port-register skew to the mean arrival | <= 34 ps | core_clk 24.5 ps, rx_clk 20.9 ps (SS) | route-13 |
 | Regional gates, gated share | >= 16, >= 85% | 32 regions on 395 gates with their copies by place, 87.6% | route-13, clock report |
@@ -188,10 +188,12 @@ earlier one).
   hold (route-13). The constraints take core_clk at a 50% duty cycle,
   and a duty-cycle error moves the window one for one (integration
   requirement above).
-- The clock report reads every clock pin at its rising arrival, the
-  1,104 falling-edge port registers too, so their insertion and skew
-  figures are those of the rising edge. The specification defines no
-  insertion for a falling-edge pin.
+- The clock report reads the 1,104 falling-edge port registers at the
+  falling edge, from the falling edge at the core_clk port, so their
+  latency takes the constraints' 50% duty cycle. A duty-cycle error
+  moves them against the rising-edge pins, and the skew figure does not
+  show it. The specification defines no insertion for a falling-edge
+  pin, and the report counts them in the all-pins figures.
 - The project's equivalence proofs were not seen to fail on a netlist
   with a rising-edge flop in place of an lnk_tx port register. Sign-off's
   rtl check proves the clock and edge of every register (19,707) equal
