@@ -421,18 +421,18 @@ TX-2    The short branch is priced as two stage       medium    The short branch
         early at FF. "Within 3 ps of the median of
         its branch" also lets the nine branch
         medians differ.
-TX-3    The skew target leaves the output registers   medium    Without the short branch the output registers   Partly. The clock report of swap-01 reads
-        20.4 ps to move earlier (the latest core_clk            did not move earlier, and no pads were sized    core_clk skew 50.9 ps over 14,144 flop and
-        pin at 369.7 ps less 60 ps, against the                 against the skew target. The clock report       SRAM clock pins and a latest insertion of
-        earliest output register at 330.1 ps, SS,               reads every clock pin at its rising arrival,    347.0 ps at SS, both met, on rising arrivals.
-        logic-01), and the plan uses all of it. The             and the specification does not define the       The falling arrivals at the 1,104 output
-        pads above the root must make up at least               insertion and skew of a falling-edge clock      registers are judged only through sign-off's
-        32.8 ps of the 53.2 ps removed below it, and            pin. That definition stays open.                slack against tx_clk. For the release, the
-        any shortfall, or a trunk tap that comes                                                                clock report and the whole sign-off run of
-        early, takes the core_clk skew past 60 ps.                                                              route-13 (core_clk skew 50.9 ps and latest
-        The figure is also read on the rising edge,                                                             insertion 347.0 ps at SS in the clock report,
-        while the new registers act on the falling                                                              both met, and sign-off's lnk_tx slack met at
-        edge, which reaches the root 18.7 to 20.9 ps                                                            SS, TT and FF).
+TX-3    The skew target leaves the output registers   medium    Without the short branch the output registers   The clock report of route-13 at 15b8cac, each
+        20.4 ps to move earlier (the latest core_clk            did not move earlier, and no pads were sized    pin at its active edge: core_clk skew 50.9 ps
+        pin at 369.7 ps less 60 ps, against the                 against the skew target. The clock report       over all 14,144 flop and SRAM clock pins and
+        earliest output register at 330.1 ps, SS,               reads each flop and SRAM clock pin at its       latest insertion 347.0 ps at SS, both met; the
+        logic-01), and the plan uses all of it. The             active edge, the 1,104 output registers at the  output registers at 318.4 to 326.7 ps (SS),
+        pads above the root must make up at least               falling edge from the falling edge at the       8.3 ps among themselves. Sign-off's lnk_tx
+        32.8 ps of the 53.2 ps removed below it, and            core_clk port, and gives them a row of their    slack met at SS, TT and FF in the whole run of
+        any shortfall, or a trunk tap that comes                own. The specification defines no separate      route-13. A duty-cycle error is not in the
+        early, takes the core_clk skew past 60 ps.              insertion target for a falling-edge pin; they   skew figure.
+        The figure is also read on the rising edge,             count in the all-pins figures.
+        while the new registers act on the falling
+        edge, which reaches the root 18.7 to 20.9 ps
         after the rise at SS. Whether the allowance
         is about 20 or about 40 ps depends on how
         the clock report reads a falling-edge pin,
@@ -547,3 +547,38 @@ candidates' setup and hold by the stated corner factors (0.747 and
 0.618) and derates to within 0.2 ps, and the wire table follows from
 its resistance and capacitance per um with 0.38 RC for delay and
 0.9 RC for slew.
+
+10 Review of the hand-off for release 2.1
+=========================================
+
+The rows below come from reading release 2.0 as a hand-off to chip
+integration, against the requirements. The Covered by column names the
+run that covers each row.
+
+======  ============================================  ========  ==============================================  ==============================================
+Item    Failing case                                  Severity  Fix                                             Covered by
+======  ============================================  ========  ==============================================  ==============================================
+RS-1    The reset runs started from the simulator's   high      The four reset runs are made from a random      make random-start in CI, 4 runs at seeds 1 to
+        initial values only, and the specification's            start of every register, latch and SRAM word    8, and seeds 1 to 40 once (128 runs passed,
+        list of runs had dropped the random start               of the block, with their checks unchanged       commit db5eaf3); make random-start-final in
+        state that the requirements ask for. A                  (specification section 15). The first runs      make signoff, the resets run on the ECO
+        register that needs its reset but reads a               showed that the bench's resets had no falling   stage's netlist of route-13 at seeds 1 and 2
+        safe value at the start, or an assertion                edge in a block started in two states, so the   (passed); make random-start-bad, both bad
+        that judges state before the reset acts,                synchronized resets kept a random low value     inputs failed (irlc Verification, 11.10).
+        stays unseen.                                           until the first edge and the assertions fired
+                                                                at 340 ps. The bench now drives the resets
+                                                                high at the start and low 1 ps later.
+CR-1    The clock report read every clock pin at its  medium    Each flop and SRAM clock pin is read at its     Clock report of route-13 at 15b8cac: latest
+        rising arrival, the 1,104 falling-edge                  active edge, taken from its cell's Liberty      347.0 ps at SS, skew 50.9/30.3 ps over all
+        lnk_tx port registers too, so their                     arcs, as latency from the same edge at the      14,144 pins, the falling-edge registers 318.4
+        insertion and skew were those of an edge at             core_clk port, with rows for the rising and     to 326.7 ps at SS, all targets met. make
+        which they do not act.                                  the falling-edge pins beside the all-pins       check-clocks-bad names a falling-edge skew
+                                                                figures. The targets are unchanged.             miss and fails a report without the edge rows
+                                                                                                                (irlc Verification, 11.5).
+SZ-1    The specification gave no cell count, and     low       N stays 8, the only value that meets 1.5 Tb/s   Sign-off's synthesis count and size check in
+        the statement of work's estimate of about               with 32 SRAMs. The specification's main table   the whole run of route-13, the cell census of
+        85,000 placed instances stood nowhere                   gives route-13's cells of synthesis, placed,    its ECO stage (116,126 cells with taps) and
+        against route-13's 106,945 placed standard              hold delay and clock tree cells, fill and       the components of its final DEF (407,724).
+        cells.                                                  taps, taken once, with the reason
+                                                                (specification section 1).
+======  ============================================  ========  ==============================================  ==============================================

@@ -52,8 +52,9 @@ Both files source sdc.tcl of the sign-off command. Its
 ``at_mean_arrival`` refers the fabric, APB and scan port delays to the
 clock pin nearest the mean arrival of the built tree, and to the clock
 port while the clocks are ideal. A chip-level timer without that file
-must name the reference pin itself or give the ports the mean
-insertion of section 4.2 as latency.
+must name the reference pin itself, or give the ports the mean
+insertion of section 4.2 as latency, which was not compared with that
+pin's arrival.
 
 1.2 Exceptions
 --------------
@@ -467,9 +468,11 @@ every flop of the branch keeps setup slack beyond the pad's delay and
 ----------------------
 
 The fabric router on the west edge sees core_clk through the fabric
-port registers. Their port delays are referred to the mean core_clk
-arrival, so the fabric router's own clock must reach its registers with
-that insertion. The table gives insertion and skew from the clock
+port registers. Their port delays are referred to the clock pin nearest
+the mean arrival of the built tree (section 1.1), so the fabric
+router's own clock must reach its registers with that pin's insertion.
+The mean of the table below is taken over the pins of both edges and
+is not the figure that the constraints use; the two were not compared. The table gives insertion and skew from the clock
 report of route-13 at commit 15b8cac (``make check-clocks``), in ps.
 Latency is the midpoint of the early and late arrival at the pin's
 active edge with the functional derates, taken from the same edge at

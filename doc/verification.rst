@@ -511,11 +511,10 @@ The bench does not check the items below.
   run samples 25 double errors on idle words, and the unit test of the
   receive lane covers every one. Single errors on sparse flits reach
   only the bits that the flit pattern sets.
-- A random start state inside the run itself. The bench cannot reach
-  inside the design, so each run starts from the simulator's initial
-  values, and sign-off runs it from all ones. Runs from random values
-  (``+verilator+rand+reset+2``) were not made on revision 2 (section
-  11.7).
+- A random start state in the runs other than the four reset runs.
+  Sign-off runs the bench from its simulator's initial values. The
+  reset runs are also made from a random start state of the block
+  (section 11.10).
 - The 400-cycle limit of the design's own changes is judged on the
   estimate of section 5, not on the design's internal times.
 - The policy wait has a lower bound only. An upper bound would need the
@@ -1175,13 +1174,12 @@ route-09").
 
 The points below stand.
 
-- The RTL's assertions are disabled while their reset is unknown, but
-  not while it reads low before any reset has acted. A two-state start
-  in Verilator with ``+verilator+rand+reset+2`` can give the registered
-  link reset a low value before the first edge, and some seeds then
-  make an assertion of an outbound slice, a transmit lane or a slice
-  gate fail at the first edge. Sign-off runs the bench from all ones,
-  where the reset reads high, and its netlist runs carry no assertions.
+- The RTL's assertions are disabled while their reset is high or
+  unknown. Before the first edge of a run the block's resets must have
+  had a falling edge, or a random start leaves the synchronized resets
+  low until the first edge, and the assertions of the slices and the
+  transmit lanes fail there (section 11.10). The bench therefore drives
+  the resets high at the start and low 1 ps later.
 - Skew is judged as the spread over all pins, as the target reads.
   The skew between registers joined by a path, which timing uses, is
   smaller.
@@ -1201,8 +1199,9 @@ The points below stand.
   and SDFL cells, not their names.
 - The reset simulation drives idle inputs and no traffic. A reset in
   mid-traffic and each reset alone are the bench's resets run, not this
-  check's, and no run starts from a random state. Outputs are judged from the
-  release of each reset, not in its last cycles.
+  check's, and the reset runs from a random start are those of section
+  11.10. Outputs are judged from the release of each reset, not in its
+  last cycles.
 - The placed-tree figures of ``make clock-report`` are not judged.
 - The enable's logic is counted from the flop that drives ENA, which
   is the gate's own enable flop. The logic before that flop is printed
@@ -1272,6 +1271,66 @@ illegal macro, unconnected supply pin, unrouted net or router violation
 over 111,244 signal nets and 32 macros, and WNS of 13.6 ps (setup) and
 12.5 ps (hold) at the slow corner and 177.0 and 4.0 ps at the fast
 corner.
+
+11.10 Reset runs from a random start state
+------------------------------------------
+
+The bench's four reset runs, resets, stale_train, restart_odd and
+restart_wait (section 4), are made with every register, latch and SRAM
+word of the block starting from random two-state values drawn from the
+run's seed, while the mirror, the fabric models and the rest of the
+bench start as in every other run. The checks are those of the runs,
+unchanged, with the RTL's assertions on. The seed is also the bench's
+seed and each log names it. ``make random-start`` runs the four runs at
+seeds 1 to 8 on the RTL in the simulator, ``make random-start-run
+TEST=name SEED=n`` makes one run again, and ``make random-start-final``
+runs the resets run at seeds 1 and 2 on the ECO stage's netlist, with
+cell models from the kit's slow Liberty and the project's SRAM model
+(scripts/netlist_models.py). The first two are steps of CI, and the
+last is one of the project's checks in ``make signoff``.
+
+A run passes only when the simulator exits with 0, no ERROR line
+stands in its log, its last verdict is BENCH PASS, and a second top,
+half a picosecond into the run and before any edge, prints part of
+the block's start state without an unknown bit: the reset synchronizers,
+throttle registers and SRAM words on the RTL (tb/irlc_start_probe.sv),
+and 64 flip-flops spread over the netlist, 4 lockup latches and two
+SRAM words on the netlist. The runs together fail when every seed
+shows the same start state.
+
+``make random-start-bad`` must see two bad inputs fail: the RTL with
+fab_in_open without its reset value (tests/checks/reset_open_unreset.sed),
+whose resets run fails on the open outputs in the third cycle of
+rst_n, and runs without the random start, whose start state is
+unknown and alike at both seeds. Both failed as they should (run on
+commit db5eaf3). The first bad input also fails from the four-state
+start, so it shows that a bench failure fails the target, not that the
+random start finds more.
+
+The first runs from a random start failed. At seeds 2, 6 and 8 of
+every reset run, the assertions idle_is_zero, credits_bounded and
+incoming_not_ahead of the slices and transmit lanes fired at 340 ps,
+the first core_clk edge, and the bench's own checks passed. The bench
+drove rst_n and apb_rst_n low from the simulator's start, which in a
+four-state start is a fall from the unknown value, but in a block that
+starts in two states is no edge at all, so the asynchronous set of the
+reset synchronizers did not act before the first clock edge, the
+synchronized resets kept their random low value, and the assertions,
+disabled only while their reset is high, judged the random state. In
+silicon the asynchronous set acts on the level. The bench was wrong:
+its power-up now drives the block's resets high at the start and low
+1 ps later, before any clock edge, and no check changed.
+
+With that change, the four runs passed at seeds 1 to 40 (128 runs,
+every start state distinct between seeds) on commit db5eaf3, and the
+resets run on the ECO stage's netlist of route-13 passed at seeds 1
+and 2. No run failed, so no seed is listed as a miss.
+
+Not covered: the eight other bench runs start from the simulator's
+initial values, the netlist runs carry no RTL assertions, and the
+netlist runs make only the resets run. A random start between the
+resets of a run, such as a register upset in mid-traffic, is not
+modelled.
 
 12 Equivalence checking
 =======================
