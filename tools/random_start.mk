@@ -13,13 +13,13 @@
 #   make random-start                   RTL, every run and seed below
 #   make random-start-run TEST=T SEED=S one run of the RTL, to reproduce a seed
 #   make random-start-bad               bad inputs, which must fail
-#   make random-start-final             the resets run on the ECO stage's
+#   make random-start-final             the reset runs on the ECO stage's
 #                                       netlist, seeds RANDOM_FINAL_SEEDS
 
 RANDOM_BUILD       := build/checks/random_start
 RANDOM_TESTS       ?= resets stale_train restart_odd restart_wait
 RANDOM_SEEDS       ?= 1 2 3 4 5 6 7 8
-RANDOM_FINAL_TESTS ?= resets
+RANDOM_FINAL_TESTS ?= $(RANDOM_TESTS)
 RANDOM_FINAL_SEEDS ?= 1 2
 RANDOM_FINAL_THREADS ?= 2
 RANDOM_SED         ?=
