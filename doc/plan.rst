@@ -1101,7 +1101,7 @@ every register, latch and SRAM word of the block starts from random
 two-state values drawn from the run's seed, while the mirror and the
 fabric models start as in every other run. On the RTL each of the four
 runs is made at 8 seeds or more, and on the final netlist of the ECO
-stage the resets run at 2 seeds or more.
+stage each at 2 seeds or more.
 
 Each review finding and each counterexample of the protocol models has
 a directed test, listed in the design review table.

@@ -1284,7 +1284,7 @@ unchanged, with the RTL's assertions on. The seed is also the bench's
 seed and each log names it. ``make random-start`` runs the four runs at
 seeds 1 to 8 on the RTL in the simulator, ``make random-start-run
 TEST=name SEED=n`` makes one run again, and ``make random-start-final``
-runs the resets run at seeds 1 and 2 on the ECO stage's netlist, with
+makes the four runs at seeds 1 and 2 on the ECO stage's netlist, with
 cell models from the kit's slow Liberty and the project's SRAM model
 (scripts/netlist_models.py). The first two are steps of CI, and the
 last is one of the project's checks in ``make signoff``.
@@ -1323,12 +1323,12 @@ its power-up now drives the block's resets high at the start and low
 
 With that change, the four runs passed at seeds 1 to 40 (128 runs,
 every start state distinct between seeds) on commit db5eaf3, and the
-resets run on the ECO stage's netlist of route-13 passed at seeds 1
-and 2. No run failed, so no seed is listed as a miss.
+four runs on the ECO stage's netlist of route-13 passed at seeds 1
+and 2 (8 runs in 94 s). No run failed, so no seed is listed as a miss.
 
 Not covered: the eight other bench runs start from the simulator's
-initial values, the netlist runs carry no RTL assertions, and the
-netlist runs make only the resets run. A random start between the
+initial values, and the netlist runs carry no RTL assertions. A
+random start between the
 resets of a run, such as a register upset in mid-traffic, is not
 modelled.
 
