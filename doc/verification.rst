@@ -1327,10 +1327,9 @@ four runs on the ECO stage's netlist of route-13 passed at seeds 1
 and 2 (8 runs in 94 s). No run failed, so no seed is listed as a miss.
 
 Not covered: the eight other bench runs start from the simulator's
-initial values, and the netlist runs carry no RTL assertions. A
-random start between the
-resets of a run, such as a register upset in mid-traffic, is not
-modelled.
+initial values, and the netlist runs carry no RTL assertions. A random
+state between the resets of a run, such as a register upset in
+mid-traffic, is not modelled.
 
 12 Equivalence checking
 =======================
