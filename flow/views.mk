@@ -76,22 +76,25 @@ $(VIEWS_DIR)/irlc_%.lib: $(FLOW_BUILD)/views.inputs $(VIEWS_WORK)/irlc_func.sdc 
 # ----------------------------------------------------------------------
 # Read-back checks
 # ----------------------------------------------------------------------
-# The database is timed again in a session a model, at the model's corner
-# and mode with each port at zero delay against the clock of its arcs.
-# OpenSTA then times the model the same way, KLayout reads the abstract
-# and the GDS, and Yosys the netlists, whose chains are traced again.
+# The final DEF is timed in openroad, the sign-off timer, in a session a
+# model, at the model's corner and mode with the mode's derates and each
+# port at zero delay against one clock at a time. OpenSTA then times the
+# model as it is, KLayout reads the abstract and the GDS, and Yosys the
+# netlists, whose chains are traced again.
 
+VIEWS_STA       := openroad -no_init -exit -threads $(THREADS)
+VIEWS_DEF       := $(FINAL_DIR)/irlc.def
 VIEWS_CELL_LIBS := $(SCAN_SHIFT_LIBS) $(MACRO_SLOW_LIB_FILES)
 VIEWS_CHECK := python3 scripts/check_views.py check --facts $(VIEWS_FACTS) --technology $(KLAYOUT_TECH) \
                --models $(VIEWS_MODELS) --sdc $(foreach mode,$(VIEWS_MODES),$(mode)=$(VIEWS_WORK)/irlc_$(mode).sdc) \
                --project-sdc $(FLOW_SDC) $(SHIFT_SDC) --spef $(VIEWS_SPEF) --cell-libraries $(VIEWS_CELL_LIBS)
 
-$(VIEWS_WORK)/figures_%.log: $(VIEWS_DIR)/irlc_%.lib scripts/check_views.py
-	python3 scripts/check_views.py probe --liberty $< --out $(VIEWS_WORK)/probe_$*.tcl
-	$(VIEWS_ENV) CORNER=$(CORNER_$(word 2,$(subst _, ,$*))) MODE=$(word 1,$(subst _, ,$*)) \
-	    VIEWS_SDC=$(VIEWS_WORK)/irlc_$(word 1,$(subst _, ,$*)).sdc \
-	    VIEWS_PROBE=$(VIEWS_WORK)/probe_$*.tcl $(PNR_RUN) flow/views_timing.tcl > $@.new 2>&1 \
-	    || { tail -20 $@.new; exit 1; }
+$(VIEWS_WORK)/figures_%.log: $(VIEWS_DEF) $(VIEWS_SPEF) scripts/views_database.tcl scripts/views_arcs.tcl \
+                             $(VIEWS_WORK)/irlc_func.sdc $(VIEWS_WORK)/irlc_shift.sdc
+	CORNER=$(CORNER_$(word 2,$(subst _, ,$*))) VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(VIEWS_SPEF) \
+	    VIEWS_LIBERTY=$(VIEWS_WORK)/liberty_$* VIEWS_SDC=$(VIEWS_WORK)/irlc_$(word 1,$(subst _, ,$*)).sdc \
+	    $(VIEWS_STA) scripts/views_database.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@grep -E "^figures" $@.new
 	mv $@.new $@
 
 views-check: $(VIEWS_FILES) $(foreach model,$(VIEWS_MODELS),$(VIEWS_WORK)/figures_$(model).log)
@@ -101,13 +104,15 @@ views-check: $(VIEWS_FILES) $(foreach model,$(VIEWS_MODELS),$(VIEWS_WORK)/figure
 VIEWS_BAD_FAULTS := "lef: size" "lef: pin fab_in_data[5] moved" "lef: port apb_pready missing" \
                     "gds: pin fab_in_data[5] moved" "gds: port apb_pready missing" \
                     "liberty irlc_func_SS.lib: port apb_pready missing" \
-                    "liberty irlc_func_SS.lib: output lnk_tx_data[7] against core_clk max" \
+                    "liberty irlc_func_SS.lib: output lnk_tx_data[7] against core_clk min" \
+                    "liberty irlc_func_FF.lib: output fab_out_valid[3] against core_clk min" \
+                    "liberty irlc_func_FF.lib: output apb_prdata[5] against apb_clk max" \
                     "netlist irlc_logic.v: port apb_pready missing" "scan: chain 3 differs from the netlist at position 10" \
                     "spef: irlc_SS.spef differs from the database's extraction"
 
-views-check-bad: $(VIEWS_FILES) $(VIEWS_WORK)/figures_func_SS.log
+views-check-bad: $(VIEWS_FILES) $(VIEWS_WORK)/figures_func_SS.log $(VIEWS_WORK)/figures_func_FF.log
 	python3 scripts/check_views.py mutate --views $(VIEWS_DIR) --out $(VIEWS_WORK)/bad
-	@out=$$($(VIEWS_CHECK) --models func_SS --views $(VIEWS_WORK)/bad --work $(VIEWS_WORK) \
+	@out=$$($(VIEWS_CHECK) --models func_SS func_FF --views $(VIEWS_WORK)/bad --work $(VIEWS_WORK) \
 	    2>&1); status=$$?; echo "$$out"; \
 	test $$status -ne 0 || { echo "views-check-bad: the check passed bad views"; exit 1; }; \
 	for fault in $(VIEWS_BAD_FAULTS); do \

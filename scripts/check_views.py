@@ -19,9 +19,11 @@ import tempfile
 # Pin shapes may differ by rounding to the database grid
 GRID_UM = 0.001
 
-# Timing figures of a model may differ from the database's by this much,
-# in ps, since the model interpolates its tables
-FIGURE_TOLERANCE_PS = 2.0
+# A model arc may be optimistic by this much, in ps, since Liberty values
+# are written to 0.01 ps and the slacks are read in single precision
+TOLERANCE_PS = 0.01
+
+ARCS_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_arcs.tcl")
 
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -293,103 +295,22 @@ def check_gds(path, technology, facts):
 # Liberty, read by OpenSTA
 # ----------------------------------------------------------------------
 
-def liberty_groups(path):
-    """Ports of each clock and side: inputs by their setup and hold arcs,
-    outputs by their clocked arcs on either edge (the lnk_tx registers
-    launch on the falling one), and outputs that a clock reaches through
-    combinational arcs alone (a forwarded clock)."""
-    groups = {}
-    combinational = set()
-    pin = None
-    related = None
-    opener = gzip.open if path.endswith(".gz") else open
-    with opener(need(path), "rt") as text:
-        for line in text:
-            match = re.match(r'\s*pin\("([^"]+)"\)', line)
-            if match:
-                pin = match.group(1)
-                continue
-            match = re.match(r'\s*related_pin : "([^"]+)";', line)
-            if match:
-                related = match.group(1)
-                continue
-            match = re.match(r"\s*timing_type : (\w+);", line)
-            if match and pin and related:
-                kinds = {"setup_rising": [("input", "max")], "hold_rising": [("input", "min")],
-                         "setup_falling": [("input", "max")], "hold_falling": [("input", "min")],
-                         "rising_edge": [("output", "max"), ("output", "min")],
-                         "falling_edge": [("output", "max"), ("output", "min")]}
-                for kind, side in kinds.get(match.group(1), []):
-                    groups.setdefault((kind, related, side), set()).add(pin)
-                if match.group(1) == "combinational":
-                    combinational.add((pin, related))
-                related = None
-    clocks = {clock for _, clock, _ in groups}
-    for pin, related in combinational:
-        if related in clocks:
-            for side in ("max", "min"):
-                groups.setdefault(("forwarded", related, side), set()).add(pin)
-    return {key: sorted(value) for key, value in sorted(groups.items())}
-
-
-def write_probe(liberty, path):
-    groups = liberty_groups(liberty)
-    if not groups:
-        sys.exit(f"check_views: no clocked arcs in {liberty}")
-    with open(path, "w") as out:
-        out.write(f"# Timing probe from {os.path.basename(liberty)}, written by check_views.py\n")
-        out.write("set probe_groups {\n")
-        for (kind, clock, side), ports in groups.items():
-            out.write(f"    {kind} {clock} {side} {{{' '.join(ports)}}}\n")
-        out.write("}\n")
-        out.write(PROBE_BODY)
-    print(f"probe {path}: " + ", ".join(f"{kind}s of {clock} {side} {len(ports)}"
-                                        for (kind, clock, side), ports in groups.items()))
-
-
-# Each port at zero delay against the clock of its arcs, and the worst
-# setup and hold slack from or to it, one line a port. A forwarded clock's
-# port is timed as data from the clock that it is generated from.
-PROBE_BODY = r"""
-foreach {kind clock side ports} $probe_groups {
-    foreach port $ports {
-        set object [get_ports -quiet [list $port]]
-        if {![llength $object]} continue
-        if {$kind eq "input"} {
-            set_input_delay 0 -clock $clock -$side -add_delay $object
-        } else {
-            set_output_delay 0 -clock $clock -$side -add_delay $object
-        }
-    }
-}
-foreach {kind clock side ports} $probe_groups {
-    foreach port $ports {
-        if {![llength [get_ports -quiet [list $port]]]} {
-            puts "figure $kind $clock $port $side none"
-            continue
-        }
-        if {$kind eq "input"} {
-            set paths [find_timing_paths -from [get_ports [list $port]] -to [get_clocks $clock] -path_delay $side]
-        } else {
-            set paths [find_timing_paths -from [get_clocks $clock] -to [get_ports [list $port]] -path_delay $side]
-        }
-        if {![llength $paths]} {
-            puts "figure $kind $clock $port $side none"
-        } else {
-            puts [format "figure %s %s %s %s %.2f" $kind $clock $port $side [get_property [lindex $paths 0] slack]]
-        }
-    }
-}
-"""
+KIND_WORDS = {("input", "max"): "setup", ("input", "min"): "hold",
+              ("output", "max"): "late clock-to-output", ("output", "min"): "early clock-to-output"}
 
 
 def read_figures(text):
+    """{(kind, clock, port, side, edge): slack in ps} and the count that
+    the session says it wrote."""
     figures = {}
+    written = None
     for line in text.splitlines():
         words = line.split()
-        if len(words) == 6 and words[0] == "figure":
-            figures[tuple(words[1:5])] = None if words[5] == "none" else float(words[5])
-    return figures
+        if len(words) == 7 and words[0] == "figure":
+            figures[tuple(words[1:6])] = float(words[6])
+        elif len(words) == 2 and words[0] == "figures":
+            written = int(words[1])
+    return figures, written
 
 
 def wrapper(pins, path):
@@ -429,36 +350,24 @@ def liberty_pins(path):
     return pins
 
 
-def check_liberty(path, sdc, probe, database_log, facts, work):
+def check_liberty(path, sdc, database_log, facts, work):
+    """Every port arc of the model, read as it is, against the database's
+    with the mode's derates. The slack of each side is compared, so that a
+    model slack above the database's is an optimistic arc: a shorter late
+    or setup arc, or a longer early or hold arc."""
     view = f"liberty {os.path.basename(path)}"
     base = os.path.splitext(os.path.basename(path))[0]
     wrapper(liberty_pins(path), os.path.join(work, f"{base}.wrapper.v"))
 
-    # Clocks, case analysis, loads and derates of the mode, as in the
-    # database's session. The derates of the SRAM's cells, which lie
-    # inside the model, are left out.
     script = os.path.join(work, f"{base}.sta.tcl")
     with open(script, "w") as out:
         out.write(f"""read_liberty {os.path.abspath(path)}
 read_verilog {os.path.abspath(os.path.join(work, base + '.wrapper.v'))}
 link_design irlc_view
 foreach pin [get_pins u_block/*] {{ puts "port [get_property $pin lib_pin_name] [get_property $pin direction]" }}
-foreach command {{set_input_delay set_output_delay set_false_path set_max_delay set_min_delay set_multicycle_path
-                 set_timing_derate create_generated_clock}} {{
-    rename $command views_$command
-    proc $command {{args}} {{}}
-}}
-proc set_timing_derate {{args}} {{
-    if {{[lindex $args end] ne ""}} {{ views_set_timing_derate {{*}}$args }}
-}}
-read_sdc {os.path.abspath(sdc)}
-foreach command {{set_input_delay set_output_delay set_false_path set_max_delay set_min_delay set_multicycle_path
-                 set_timing_derate create_generated_clock}} {{
-    rename $command {{}}
-    rename views_$command $command
-}}
-set_propagated_clock [all_clocks]
-source {os.path.abspath(probe)}
+source {os.path.abspath(ARCS_SCRIPT)}
+views_read_constraints {os.path.abspath(sdc)} 0
+views_port_slacks
 """)
     output = run(["sta", "-no_init", "-exit", script], os.path.join(work, f"{base}.sta.log"))
     ports = {}
@@ -468,34 +377,43 @@ source {os.path.abspath(probe)}
             ports[words[1]] = words[2]
     compare_ports(view, set(ports), signal_ports(facts), ports)
 
-    model = read_figures(output)
+    model, model_count = read_figures(output)
     with open(need(database_log)) as text:
-        database = read_figures(text.read())
-    if not database:
-        miss(view, "no timing figures from the database", database_log)
+        database, database_count = read_figures(text.read())
+    if not database or database_count != len(database):
+        miss(view, "no complete timing figures from the database", database_log)
         return
+    if not model or model_count != len(model):
+        miss(view, "no complete timing figures from the model", os.path.join(work, f"{base}.sta.log"))
+        return
+
     worst = {}
     bad = 0
     for key in sorted(set(model) | set(database)):
-        kind, clock, port, side = key
-        ours, theirs = model.get(key, "absent"), database.get(key, "absent")
-        if ours is None or theirs is None or ours == "absent" or theirs == "absent":
-            if ours != theirs:
-                bad += 1
-                miss(view, f"{kind} {port} against {clock} {side}", f"model {ours}, database {theirs}")
-            continue
-        if abs(ours - theirs) > FIGURE_TOLERANCE_PS:
+        kind, clock, port, side, edge = key
+        fault = f"{kind} {port} against {clock} {side}"
+        if key not in model:
             bad += 1
-            miss(view, f"{kind} {port} against {clock} {side}", f"model {ours:.2f} ps, database {theirs:.2f} ps")
-        group = (kind, clock, side, port if kind == "forwarded" else "")
-        if group not in worst or theirs < worst[group][1]:
-            worst[group] = (port, theirs, ours)
-    for (kind, clock, side, _), (port, theirs, ours) in sorted(worst.items()):
-        what = f"{port} forwarded from {clock}" if kind == "forwarded" else f"{kind}s of {clock}"
-        print(f"figure {base}: {what} {'setup' if side == 'max' else 'hold'} worst {port} "
-              f"database {theirs:.2f} ps, model {ours:.2f} ps")
+            miss(view, fault, f"{edge}: no arc in the model, database slack {database[key]:.4f} ps")
+            continue
+        if key not in database:
+            bad += 1
+            miss(view, fault, f"{edge}: no path in the database, model slack {model[key]:.4f} ps")
+            continue
+        margin = database[key] - model[key]
+        if margin < -TOLERANCE_PS:
+            bad += 1
+            miss(view, fault, f"{edge}: {KIND_WORDS[(kind, side)]} optimistic by {-margin:.4f} ps, "
+                 f"slack model {model[key]:.4f} ps, database {database[key]:.4f} ps")
+        group = (KIND_WORDS[(kind, side)], clock)
+        if group not in worst or margin < worst[group][0]:
+            worst[group] = (margin, port, edge, model[key], database[key])
+    for (words, clock), (margin, port, edge, ours, theirs) in sorted(worst.items()):
+        print(f"figure {base}: {words} against {clock} worst margin {margin:.4f} ps at {port} {edge} "
+              f"(slack model {ours:.4f}, database {theirs:.4f})")
     if not bad:
-        passed(view, f"{len(database)} port slacks within {FIGURE_TOLERANCE_PS} ps of the database's")
+        passed(view, f"{len(database)} port arcs, none more optimistic than the database's by over "
+               f"{TOLERANCE_PS} ps")
 
 
 # ----------------------------------------------------------------------
@@ -757,12 +675,16 @@ def check_copies(views, spef, sdcs, corners):
 # One copy of the views with known faults, which the check must name:
 # the abstract's size, a moved pin and a dropped port in the abstract and
 # the GDS, a dropped port and a slower output in the slow functional
-# model, a dropped port in the logic netlist, two elements of a chain
-# swapped, and a cut SPEF.
+# model, an early arc made later and a late arc made earlier in the fast
+# functional model, a dropped port in the logic netlist, two elements of
+# a chain swapped, and a cut SPEF.
 
 MOVED_PIN = "fab_in_data[5]"
 DROPPED_PORT = "apb_pready"
 SLOWER_OUTPUT = "lnk_tx_data[7]"
+LATER_EARLY_OUTPUT = "fab_out_valid[3]"
+EARLIER_LATE_OUTPUT = "apb_prdata[5]"
+SHIFT_PS = 20.0
 SWAPPED_CHAIN = 3
 SWAPPED_POSITION = 10
 
@@ -845,6 +767,38 @@ def mutate(views, out):
     with open(os.path.join(out, "irlc_func_SS.lib"), "w") as text:
         text.write("\n".join(result))
 
+    # Fast functional model: the early group of one output and the late
+    # group of another moved by SHIFT_PS to the optimistic side
+    with open(need(os.path.join(views, "irlc_func_FF.lib"))) as text:
+        lines = text.read().split("\n")
+    result = []
+    pin = None
+    early = False
+    table = None
+    changed = 0
+    for line in lines:
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+        if re.match(r"\s*timing\s*\(\s*\)", line):
+            early = False
+            table = None
+        if re.match(r'\s*sdf_cond : "1\'b1";', line):
+            early = True
+        match = re.match(r"\s*(\w+)\(template", line)
+        if match:
+            table = match.group(1)
+        shift = SHIFT_PS if pin == LATER_EARLY_OUTPUT and early else \
+            -SHIFT_PS if pin == EARLIER_LATE_OUTPUT and not early else 0.0
+        if shift and table in ("cell_rise", "cell_fall") and (line.startswith(' "') or line.startswith(" values(")):
+            line = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + shift:.2f}", line)
+            changed += 1
+        result.append(line)
+    if not changed:
+        sys.exit(f"check_views: no arcs of {LATER_EARLY_OUTPUT} or {EARLIER_LATE_OUTPUT} in irlc_func_FF.lib")
+    with open(os.path.join(out, "irlc_func_FF.lib"), "w") as text:
+        text.write("\n".join(result))
+
     # Logic netlist
     with open(need(os.path.join(views, "irlc_logic.v"))) as text:
         netlist = text.read()
@@ -875,7 +829,7 @@ def mutate(views, out):
     with open(os.path.join(out, "irlc_SS.spef"), "wb") as data:
         data.write(head)
     for name in os.listdir(views):
-        if name.endswith(".sdc"):
+        if name.endswith(".sdc") or name.endswith(".spef") and name != "irlc_SS.spef":
             os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(out, name))
     print(f"mutate: bad views in {out}")
 
@@ -887,10 +841,6 @@ def mutate(views, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-
-    probe = commands.add_parser("probe", help="write the timing probe of a Liberty model")
-    probe.add_argument("--liberty", required=True)
-    probe.add_argument("--out", required=True)
 
     bad = commands.add_parser("mutate", help="write a copy of the views with known faults")
     bad.add_argument("--views", required=True)
@@ -909,9 +859,6 @@ def main():
     check.add_argument("--only", nargs="*", default=[], help="lef gds liberty netlist scan copies")
     args = parser.parse_args()
 
-    if args.command == "probe":
-        write_probe(args.liberty, args.out)
-        return
     if args.command == "mutate":
         mutate(args.views, args.out)
         return
@@ -930,7 +877,6 @@ def main():
         for model in args.models:
             mode, kit = model.split("_")
             check_liberty(os.path.join(views, f"irlc_{model}.lib"), sdcs[mode],
-                          os.path.join(args.work, f"probe_{model}.tcl"),
                           os.path.join(args.work, f"figures_{model}.log"), facts, args.work)
     if "netlist" in only or "scan" in only:
         logic = yosys_netlist(os.path.join(views, "irlc_logic.v"), args.cell_libraries, args.work)
