@@ -65,13 +65,26 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 
 # One corner and mode a session, so that the fast model does not take the
 # slow corner's clock-to-output of the generated tx_clk
-$(VIEWS_DIR)/irlc_%.lib: $(FLOW_BUILD)/views.inputs $(VIEWS_WORK)/irlc_func.sdc $(VIEWS_WORK)/irlc_shift.sdc
-	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+$(VIEWS_WORK)/irlc_%.model.lib: $(FLOW_BUILD)/views.inputs $(VIEWS_WORK)/irlc_func.sdc $(VIEWS_WORK)/irlc_shift.sdc
+	@mkdir -p $(VIEWS_WORK) $(LOG_DIR)
 	$(VIEWS_ENV) CORNER=$(CORNER_$(word 2,$(subst _, ,$*))) MODE=$(word 1,$(subst _, ,$*)) \
-	    VIEWS_SDC=$(VIEWS_WORK)/irlc_$(word 1,$(subst _, ,$*)).sdc \
+	    VIEWS_SDC=$(VIEWS_WORK)/irlc_$(word 1,$(subst _, ,$*)).sdc VIEWS_MODEL=$@ \
 	    $(PNR_RUN) flow/views_timing.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/views_$*.log; rm -f $@; exit 1; }
 	@grep -E "^views" $(LOG_DIR)/views_$*.log
+
+# The model writer leaves the mode's derates out of the delay arcs, and
+# its timer reads the rx_clk inputs' hold up to 1.28 ps shorter than
+# sign-off's on route-13 (irlc Verification, 14.2). The hand-off view gets
+# the derates, and this margin in ps on every delay, setup and hold arc.
+VIEWS_TIMER_MARGIN := 2
+
+.SECONDARY: $(foreach model,$(VIEWS_MODELS),$(VIEWS_WORK)/irlc_$(model).model.lib)
+
+$(VIEWS_DIR)/irlc_%.lib: $(VIEWS_WORK)/irlc_%.model.lib scripts/derate_views.py flow/views.mk $(FLOW_SDC) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/derate_views.py --model $< --sdc constraints/irlc_$(word 1,$(subst _, ,$*)).sdc \
+	    --margin $(VIEWS_TIMER_MARGIN) --out $@
 
 # ----------------------------------------------------------------------
 # Read-back checks
