@@ -47,6 +47,11 @@ read_def $::env(VIEWS_DEF)
 set ::clock_tree_built 1
 views_read_constraints $::env(VIEWS_SDC) 1
 
+# Analysis settings of sign-off's timing
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
 set spef $::env(VIEWS_SPEF)
 if {![file exists $spef]} { error "views: no SPEF $spef" }
 read_spef $spef
