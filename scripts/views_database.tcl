@@ -12,7 +12,7 @@ set corner $::env(CORNER)
 # The clock gates' clock arcs carry a condition on their test enable,
 # under which OpenSTA drops the rising clock through every gate once
 # scan_en is held high. The session reads a copy of the sequential cells
-# without it, as sign-off's timer does.
+# without it on those arcs, as sign-off's timer does.
 set liberty_copies $::env(VIEWS_LIBERTY)
 file mkdir $liberty_copies
 rename corner_libs kit_corner_libs
@@ -28,7 +28,8 @@ proc corner_libs {kit vts} {
         set in [open $file]
         set text [read $in]
         close $in
-        set removed [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+        set removed [regsub -all {(timing_type : combinational\w*;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+                         $text {\1} text]
         if {!$removed} { error "views: no clock gate condition in $file" }
         set out [open $copy w]
         puts -nonewline $out $text
