@@ -3,10 +3,11 @@
 # derate_views.py   mode derates on the timing models' delay arcs
 # ----------------------------------------------------------------------
 """Writes a hand-off timing model from the one that the router wrote,
-with the mode's set_timing_derate figures applied to every delay arc.
-The model writer leaves them out of the clock-to-output and forwarded
-clock arcs, while its setup and hold arcs hold them already, so those
-are copied as they are."""
+with the mode's set_timing_derate figures applied to every delay arc
+and a margin on every delay, setup and hold arc. The model writer
+leaves the derates out of the clock-to-output and forwarded clock arcs,
+while its setup and hold arcs hold them already, so those get the
+margin alone."""
 
 import argparse
 import decimal
