@@ -387,17 +387,27 @@ Verification, 14.1). The check passed on route-13, with every view
 matching the database. The final netlist holds 407,724 instances, and
 106,977 without fill, decap and taps.
 
-A chip-level timer that reads the Liberty views must allow for three
-things (irlc Verification, 14.3). The clock-to-output arcs leave out
-the 5% derate, while the setup and hold arcs of the inputs include it,
-so the top must set the block's derates with set_timing_derate
--cell_delay, or its output timing is 5% early. The model writer also
-drops exceptions given with -to or -through, which are the multicycle
-paths to scan_out (X-4) and the bounds between clocks (X-6 to X-9), so
-the models are tighter there than the constraints. The port budgets
-are referred to the mean register arrival (section 1.1), which a model
-cannot hold, so budgets read against a model are set against the ideal
-clock edge.
+The Liberty views are read as they are, with no derate set by the top.
+Each model is written from the routed database at its corner and mode,
+and a generator then applies the mode's derates to the clock-to-output
+and forwarded clock arcs (1.05 late, 0.95 early) and moves every delay,
+setup and hold arc 2 ps to the pessimistic side. On route-13 no arc of
+the six models is more optimistic than sign-off's timer on the routed
+database with its derates, and the least margin is 0.72 ps (irlc
+Verification, 14.2). A top that derates every cell must leave the
+block's cell out, or it counts the derates twice.
+
+A chip-level timer that reads the views must allow for three things
+(irlc Verification, 14.3). The model writer drops exceptions given with
+-to or -through, which are the multicycle paths to scan_out (X-4) and
+the bounds between clocks (X-6 to X-9), so the models are tighter there
+than the constraints. It also drops the bound of one core period on the
+asynchronous inputs (rst_n, apb_rst_n and droop_alarm), whose setup arcs
+are therefore looser than the constraints, by 258 ps at rst_n against
+core_clk and 9,395 ps at apb_rst_n at SS. The top must hold those inputs
+to the bound itself. The port budgets are referred to the mean register
+arrival (section 1.1), which a model cannot hold, so budgets read against
+a model are set against the ideal clock edge.
 
 4 Clocks
 ========

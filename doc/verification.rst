@@ -1716,7 +1716,7 @@ irlc.gds               the final GDS of ``make final``, copied
 irlc.lef               abstract: size, signal pins with layers and places, VDD
                        and VSS on M8 and M9, obstructions over every layer in use
 irlc_MODE_KIT.lib      timing model at SS, TT and FF, in the functional (func)
-                       and scan shift (shift) modes
+                       and scan shift (shift) modes, with the mode's derates
 irlc.v, irlc_logic.v   final netlist, with and without fill, decap and taps
 irlc_KIT.spef          parasitics for each corner
 irlc_func.sdc,         constraints of both modes, copied
@@ -1732,6 +1732,25 @@ set_driving_cell, which the build makes in its own folder, because the
 model counts the driver of a clock port into every arc. The kit's
 extraction rules hold one corner, so the three SPEF files are copies of
 the one extraction of the routed stage.
+
+The router's model writer leaves the mode's derates out of the
+clock-to-output and forwarded clock arcs, while its setup and hold arcs
+hold them. Its file stays in the build's work folder, and
+scripts/derate_views.py writes the hand-off model from it, with a
+comment that says so. The generator reads the mode's set_timing_derate
+lines and multiplies the delay tables of every late group by the late
+derate (1.05) and those of every early group, the one with sdf_cond
+"1'b1", by the early derate (0.95). A clock-to-output arc sums cell and
+net delays, so where the two derates differed the generator would take
+the more pessimistic one; in both modes they are equal. It then moves
+every delay table and every setup and hold table 2 ps to the
+pessimistic side, for the difference between the router's timer and
+sign-off's (14.2), and rounds late values up and early values down to
+0.01 ps. Transitions, pulse widths and clock tree paths are copied as
+written. The SRAM's own derate (1.10 and 0.90) names a cell inside the
+block and is not applied. A line of set_timing_derate that the generator
+does not understand, a negative delay or a file without early or late
+delay arcs ends it with an error.
 
 The scan file has a header that names the database, scan_en and
 scan_mode, then one block a chain. A block opens with ``chain N head
@@ -1760,8 +1779,9 @@ LEF               KLayout     size, ports, pin layers and boxes to 1 nm, supply 
                               from the LEF text
 GDS               KLayout     die area, a label for each port lying on a pin shape of
                               the port's layer and box
-Liberty           OpenSTA     ports and directions, and the slack of every port
-                              against its clock (below), within 2 ps
+Liberty           OpenSTA     ports and directions, and every port arc against the
+                              database's with the mode's derates (below), none more
+                              optimistic by over 0.01 ps
 netlists          Yosys       ports and directions, instance count, fill, decap and
                               taps only in irlc.v
 scan file         Yosys       format, every scan flop once, and each chain element by
@@ -1769,16 +1789,39 @@ scan file         Yosys       format, every scan flop once, and each chain eleme
 SPEF, SDC         checksum    each file equal to the stage's SPEF or the project's SDC
 ================  ==========  ========================================================
 
-The timing figures are taken from each Liberty model in turn. For every
-port and clock that the model has an arc for, the port is set to zero
-input or output delay against that clock, and the worst setup and hold
-slack to or from it is read, once from the model in OpenSTA and once
-from the database with its SPEF in the router, at the model's corner
-and mode. Both sessions take the clocks, case analysis, loads and
-derates of the mode's constraints, and leave out its port delays,
-exceptions and the generated tx_clk, whose port is then timed as data
-from core_clk. The database side is the flow's own one-corner timing of
-the same database, not a sign-off run.
+The timing check compares every port arc of each model with the routed
+database at the model's corner and mode. The database side runs in
+openroad, the timer that sign-off runs, on the final DEF with the kit's
+LEFs, the SRAM's LEF and Liberty, the kit's Liberty at the corner and
+the SPEF that the views ship. The model side runs in OpenSTA on the
+model as it is, with no derate. Both sides read the mode's constraints
+without set_driving_cell, port delays, path exceptions other than the
+false paths, and the generated tx_clk, whose port is then timed as data
+from core_clk. The database side keeps the mode's derates. Paths between
+clocks are left out on both sides (set_clock_groups -asynchronous),
+since each arc of a model is related to one clock.
+
+For one clock at a time every data port is set to zero input or output
+delay against it, and the worst setup (max) and hold (min) slack
+through the port is read for a rising and for a falling transition at
+the port. At an input these are the setup and hold arcs, at an output
+the late clock-to-output arc (setup slack) and the early one (hold
+slack). The margin of an arc is the database's slack less the model's,
+which is the model's delay or check less the database's, so a negative
+margin is an optimistic arc. An arc fails below -0.01 ps, which allows
+for the Liberty values' rounding to 0.01 ps and for the single-precision
+slacks that the timer reports, and for nothing else. A database arc
+that the model lacks and a model arc without a database path are
+misses too. Ports without a load (apb_penable and apb_pwdata[12] to
+[15], whose bits the design does not use) are left out, since the timer
+reads them as a slack of 0 with no path.
+
+The database side reads a copy of the sequential cells' Liberty that
+the check makes in its work folder, without the condition on the test
+enable (``(ENA) + (!ENA * SE)``) of the clock gates' clock arcs. Under
+that condition OpenSTA drops the rising clock through every clock gate
+once scan_en is held high, so no output of the shift mode had a path.
+Sign-off's timer reads the clock gates without it as well.
 
 ``make views-check-bad`` writes a copy of the views with the faults
 below and fails unless the check fails and names each of them.
@@ -1795,7 +1838,11 @@ GDS without the apb_pready label       gds: port apb_pready missing
 SS model without apb_pready            liberty irlc_func_SS.lib: port apb_pready
                                        missing
 SS model, lnk_tx_data[7] 30 ps later   liberty irlc_func_SS.lib: output
-                                       lnk_tx_data[7] against core_clk max
+in its late and early arcs             lnk_tx_data[7] against core_clk min
+FF model, early arc of                 liberty irlc_func_FF.lib: output
+fab_out_valid[3] 20 ps later           fab_out_valid[3] against core_clk min
+FF model, late arc of apb_prdata[5]    liberty irlc_func_FF.lib: output
+20 ps earlier                          apb_prdata[5] against apb_clk max
 logic netlist without apb_pready       netlist irlc_logic.v: port apb_pready
                                        missing
 elements 10 and 11 of chain 3 swapped  scan: chain 3 differs from the netlist at
@@ -1807,55 +1854,98 @@ SS SPEF cut after 1 MB                 spef: irlc_SS.spef differs from the
 14.2 Results
 ------------
 
-``make views`` and ``make views-check`` ran on the 5_3_eco database of
-route-13 in its ``make signoff``, and ``make views-check-bad`` was not
-run on it. The table gives the figures of route-13, and the worst port
-slack of each clock in the functional mode from the database as setup /
-hold in ps, each of which must lie within 2 ps of the model's.
+The views of route-13 were written again from a copy of its routed
+database (5_3_eco), final DEF and SPEF, and the layout was not rebuilt.
+``make views`` ran with the views folders emptied at commit 028f425 of
+the views branch, ``make views-check`` at 1c83a16, which changed the
+check alone, and ``make views-check-bad`` at 1eb7263, which wrote the
+six models again after a change to the generator's description. A
+second ``make views-check`` at 1eb7263, with the database figures kept,
+gave the same result. Each ran alone with THREADS=2. The table gives
+the figures of these runs.
 
 ==================================  ======================================================
 Figure                              route-13
 ==================================  ======================================================
 views check                         passed, every view matches the database
-bad copy, faults named              each fault named (views-check-bad in CI on 3e5f121
-                                    and in the release checkout)
+port arcs compared                  17,635 in each func model and 17,634 in each shift
+                                    model, none more optimistic than the database's
+bad copy, faults named              each of the 12 faults named, 19 misses
 instances, of them fill, decap      407,724, of them 300,747, and 106,977 in irlc_logic.v
 and taps
 chains, flops and lockup latches    16 chains, 19,642 flops and 61 lockup latches
 in the scan description
-inputs against core_clk             657.69 / -220.07 at SS, 731.10 / -178.77 at FF
-inputs against rx_clk               583.62 / -83.33 at SS, 658.56 / -76.98 at FF
-inputs against apb_clk              9,477.34 / 280.92 at SS, 9,762.33 / 117.39 at FF
-outputs from core_clk               34.70 / 418.16 at SS, 293.75 / 256.15 at FF
-outputs from apb_clk                9,612.85 / 236.44 at SS, 9,800.52 / 119.40 at FF
-tx_clk from core_clk                -232.50 / 432.47 at SS, -30.77 / 289.26 at FF
+run time, views                     78 s (abstract, netlists, scan file, six models)
+run time, views check               494 s, of which 63 to 80 s each of the six database
+                                    sessions, and 60 s with the database figures kept
+run time, bad copy                  74 s
 ==================================  ======================================================
 
-The slacks are those of the arcs alone, at zero port delay, so a
-negative figure is no miss. The model of an input holds the clock
-insertion, so a negative hold slack at an input says how long the
-input must stay stable after the core_clk edge at the pin.
+The next table gives the worst margin of each kind of arc over the
+ports and clocks of each model, in ps, as the model's delay or check
+less the database's, so that 0 or more is safe. The first figure of a
+pair is that of the model as the writer leaves it, which is byte for
+byte the view that release 2.0 shipped (func SS and shift FF were
+compared), and the second that of the hand-off view.
+
+=============  ===============  ===============  =================  =================
+Model          Setup            Hold             Late clock-to-     Early clock-to-
+                                                 output             output
+=============  ===============  ===============  =================  =================
+func SS        -0.14 / 1.86     -1.28 / 0.72     -29.29 / 1.44      -28.67 / 1.90
+func TT        -0.10 / 1.90     -0.56 / 1.44     -21.51 / 1.62      -21.01 / 1.82
+func FF        -0.05 / 1.95     -0.52 / 1.48     -17.10 / 1.85      -16.93 / 1.89
+shift SS       -0.17 / 1.83     -1.17 / 0.83     -32.36 / 1.48      -31.75 / 1.86
+shift TT       -0.11 / 1.89     -0.49 / 1.51     -23.94 / 1.63      -23.34 / 1.81
+shift FF       -0.06 / 1.94     -0.45 / 1.55     -19.10 / 1.84      -18.65 / 1.88
+=============  ===============  ===============  =================  =================
+
+The clock-to-output figures of the writer's models are the 5% that it
+leaves out (fab_out_valid[0] at func SS: 569.23 ps late and 524.49 ps
+early in the model, 597.08 and 498.53 ps in the database). With the
+derates alone, in the same run's models and database, the worst arcs
+were the hold of the rx_clk inputs (-1.28 ps at func SS, at
+lnk_rx_data[758]) and the late clock-to-output of the fabric outputs
+(-0.56 ps at func SS). The router's timer gives the rx_clk test mux a
+faster output slew than sign-off's, which reads the hold 1.28 ps longer.
+The 2 ps margin covers both, and the least margin left is 0.72 ps, at
+the same hold arc.
 
 14.3 Weaknesses and what is not checked
 ---------------------------------------
 
-- The models' clock-to-output arcs hold delays without the 5% derate,
-  while the setup and hold arcs of the inputs include it. A top that
-  reads the models must set the block's derates with
-  set_timing_derate -cell_delay, or its output timing is 5% early.
-- The model writer leaves out exceptions with -through or -to (the
+- The 2 ps margin is the difference between the router's timer and
+  sign-off's as measured on route-13, with 0.72 ps to spare. It is no
+  bound, and another layout may differ by more, which the check then
+  fails.
+- The check reads each arc at one point of its tables, at the clock
+  port's slew of 0 and the mode's loads. The other points, which a top
+  with other slews and loads reads, are not compared.
+- The model writer drops exceptions given with -to or -through (the
   multicycle paths to scan_out and the bounds between clocks), so the
   models are tighter there than the constraints.
+- The model writer also drops the bound of one core period on the
+  asynchronous inputs (set_max_delay -ignore_clock_latency from rst_n,
+  apb_rst_n and droop_alarm), in both modes. Their setup arcs are those
+  of the clock's registers, with the clock insertion, so they are looser
+  than the constraints. In one session of the check's database script
+  at func SS with the bound added, outside the check, the bound cut the
+  setup slack of rst_n from 855.5 to 597.1 ps against core_clk and from
+  756.7 to 601.0 ps against rx_clk, and that of apb_rst_n from 10,050.5
+  to 655.0 ps against apb_clk. The check times the ports without
+  exceptions and does not see it.
 - The port budgets of the constraints are set against the mean register
   arrival (at_mean_arrival with a reference pin). A model has no
   registers, so the same file read against a model sets them against
   the ideal clock edge. The check times the arcs and not the budgets.
-- A port that has a setup arc but no hold arc in the model (the inputs
-  under set_false_path -hold) is compared for setup alone, so a hold arc
-  dropped from the model at another port is not seen.
-- The database side of the timing check is the router's own timer,
-  which also wrote the models. No sign-off run of this database was
-  compared.
+- The check is no sign-off run. It reads the SPEF that the views ship,
+  not sign-off's own extraction, and the kit's Liberty with the clock
+  gates' test-enable condition left out. No sign-off run of this
+  database was compared.
+- The clock tree path tables of the models are neither derated nor
+  compared, and the derate of the SRAM's cells is not applied. With the
+  derates alone no clock-to-output arc was more than 0.56 ps short, so
+  no port arc's worst path takes a large delay through the SRAM.
 - KLayout reads the abstract's geometry only. Its pin directions are
   read from the LEF text, and the GDS carries none.
 - Both traces of the chains pass only buffers, inverters and HB cells

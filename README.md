@@ -234,9 +234,14 @@ earlier one).
   (release notes, section 3.3).
 - The scan shift simulation is two-state; the lockup latches of the
   rx_clk and apb_clk chains rest on timing analysis.
-- The Liberty views leave the 5% derate out of the clock-to-output arcs
-  and drop the exceptions that use -to or -through (integration notes,
-  section 3.5).
+- The Liberty views hold the 5% derate and a 2 ps margin on every arc.
+  On route-13, make views-check found no port arc more optimistic than
+  sign-off's timer on the routed database, with 0.72 ps least margin,
+  at one point of each table (irlc Verification, section 14.2). The margin rests on that one
+  layout. The views drop the exceptions that use -to or -through, and the
+  one-period bound on the asynchronous inputs, whose setup arcs are
+  therefore looser than the constraints (integration notes, section
+  3.5).
 
 ## Layout of the repository
 
