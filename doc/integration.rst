@@ -788,8 +788,11 @@ rx_clk in shift         a running rx_clk in the shift mode               neither
 Link pair               window of one copy against the lnk_rx slack of   not computed
                         the other
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
-Liberty views           clock-to-output arcs without the 5% derate, no   the top must set the derates (section 3.5)
-                        exceptions given with -to or -through
+Liberty views           derates and a 2 ps margin in every arc, least    read as they are, with no derate set by the top.
+                        margin 0.72 ps against the database with its     The model writer drops exceptions given with -to
+                        derates (views check of route-13)                or -through and the one-period bound on the
+                                                                         asynchronous inputs, whose setup arcs are then
+                                                                         looser than the constraints (section 3.5)
 Mutant 91               the one survivor in make test of swap-01, and    no state reached from reset sets a flit ahead in
                         of the control draw (19 of 20 caught) in the     SYNC, so it changes no output. The invariant has
                         whole run of route-13                            the proof in formal/ (formal/README.rst) (irlc
