@@ -559,13 +559,13 @@ run that covers each row.
 Item    Failing case                                  Severity  Fix                                             Covered by
 ======  ============================================  ========  ==============================================  ==============================================
 RS-1    The reset runs started from the simulator's   high      The four reset runs are made from a random      make random-start in CI, 4 runs at seeds 1 to
-        initial values only, and the specification's            start of every register, latch and SRAM word    8, and seeds 1 to 40 once (128 runs passed,
-        list of runs had dropped the random start               of the block, with their checks unchanged       commit db5eaf3); make random-start-final in
-        state that the requirements ask for. A                  (specification section 15). The first runs      make signoff, the four runs on the ECO stage's
-        register that needs its reset but reads a               showed that the bench's resets had no falling   netlist of route-13 at seeds 1 and 2 (8 runs
-        safe value at the start, or an assertion                edge in a block started in two states, so the   passed); make random-start-bad, both bad
-        that judges state before the reset acts,                synchronized resets kept a random low value     inputs failed (irlc Verification, 11.10).
-        stays unseen.                                           until the first edge and the assertions fired
+        initial values only, and the specification's            start of every register, latch and SRAM word    8, and seeds 9 to 40 once (160 runs passed at
+        list of runs had dropped the random start               of the block, with their checks unchanged       seeds 1 to 40, commit db5eaf3); make random-
+        state that the requirements ask for. A                  (specification section 15). The first runs      start-final in make signoff, the four runs on
+        register that needs its reset but reads a               showed that the bench's resets had no falling   the ECO stage's netlist of route-13 at seeds 1
+        safe value at the start, or an assertion                edge in a block started in two states, so the   and 2 (8 runs passed); make random-start-bad,
+        that judges state before the reset acts,                synchronized resets kept a random low value     both bad inputs failed (irlc Verification,
+        stays unseen.                                           until the first edge and the assertions fired   11.10).
                                                                 at 340 ps. The bench now drives the resets
                                                                 high at the start and low 1 ps later.
 CR-1    The clock report read every clock pin at its  medium    Each flop and SRAM clock pin is read at its     Clock report of route-13 at 15b8cac: latest

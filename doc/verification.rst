@@ -1321,8 +1321,9 @@ silicon the asynchronous set acts on the level. The bench was wrong:
 its power-up now drives the block's resets high at the start and low
 1 ps later, before any clock edge, and no check changed.
 
-With that change, the four runs passed at seeds 1 to 40 (128 runs,
-every start state distinct between seeds) on commit db5eaf3, and the
+With that change, the four runs passed at seeds 1 to 40 (160 runs in
+batches of seeds 1 to 8 and 9 to 40, with a distinct start state at
+every seed of a batch) on commit db5eaf3, and the
 four runs on the ECO stage's netlist of route-13 passed at seeds 1
 and 2 (8 runs in 94 s). No run failed, so no seed is listed as a miss.
 
