@@ -15,7 +15,7 @@ irlc,hold_slack_ns,0.003836
 irlc,max_delays_ns,5.86
 irlc,multicycles,15
 irlc,period_ns,0.68
-irlc,power_mw,426.452
+irlc,power_mw,426.453
 irlc,setup_slack_ns,0.006132
 irlc,synth_cells,78980
 irlc,timed_endpoints,89036
