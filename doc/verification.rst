@@ -2023,6 +2023,12 @@ faster output slew than sign-off's, which reads the hold 1.28 ps longer.
 The 2 ps margin covers both, and the least margin left is 0.72 ps, at
 the same hold arc.
 
+For release 2.1, ``make signoff`` in a clean checkout of 360fede wrote
+the views again from the rebuilt route-13, and its views check passed
+with every view matching the database and no port arc more optimistic
+than it; the least margin was again 0.72 ps, at the hold of
+lnk_rx_data[758] against rx_clk in the func SS model.
+
 14.3 Weaknesses and what is not checked
 ---------------------------------------
 
