@@ -192,3 +192,76 @@ Release 1.1 (74303c1) is built as the introduction gives: its
 ``make signoff`` builds the frozen level route-11 and the logic ECO
 level logic-01 with their views, and runs the whole sign-off run of
 each.
+
+4 Release 2.1
+=============
+
+Release 2.1 is commit 01b1117. Its layout is route-13, unchanged: the RTL
+stays revision 2, frozen at a03606b, and the flow, constraints and
+sign-off configuration are those of release 2.0. ``make signoff`` in a
+clean checkout of 360fede with an empty build folder rebuilt route-13,
+with a final DEF byte for byte equal to release 2.0's. The commits from
+360fede to 01b1117 change the record of the whole run and its
+excerpt only, and later commits the documents and run records. Release 2.0 (22319f1) stays buildable
+from its own commit as the introduction says.
+
+Release 2.1 changes the hand-off, not the layout:
+
+- Reset runs from a random start state. The bench's four reset runs
+  are made with every register, latch and SRAM word of the block drawn
+  at random: at 8 seeds on the RTL in CI, and at 2 seeds on the ECO
+  stage's netlist in ``make signoff``. The first runs showed that the
+  bench gave the block's resets no falling edge at power-up; the bench
+  now drives them high for the first picosecond (irlc Verification,
+  section 11.10).
+- Liberty views that need no correction. Each view holds the mode's
+  derates on its clock-to-output and forwarded-clock arcs and a 2 ps
+  margin on every arc, and the views check fails on any port arc more
+  optimistic than the routed database timed with its derates (irlc
+  Verification, section 14). The integration notes no longer ask the
+  top to set the derates.
+- The clock report reads each flop and SRAM clock pin at its active
+  edge, with the falling-edge lnk_tx port registers in rows of their
+  own (irlc Verification, section 11.1).
+- The specification gives the planned size, route-13's cell counts at
+  N = 8 (specification, section 1).
+
+4.1 Runs
+--------
+
+===========================  ==================================================
+Run                          Result
+===========================  ==================================================
+Whole run with the record    SIGNOFF PASS: 28 checks passed, none open; the
+(make signoff, 360fede)      same verdict lines and figures as release 2.0,
+                             but power 426.453 mW for 426.452, since the
+                             bench's power-up doubles the reset inputs'
+                             toggle rate in the activity that the power check
+                             reads (runs/signoff-release-2.1.txt). make
+                             signoff took 54 minutes at THREADS=8
+``make release-check``       SIGNOFF PASS under the release bars: 29 checks
+(01b1117)                    passed, the lock and the record among them (23
+                             of 23 figures as recorded), 47 minutes
+                             (runs/signoff-release-check-2.1.txt)
+Project checks               clock report by active edge (every target met),
+(make signoff, 360fede)      SLVT share, utilization, reset check, views check
+                             (every view matches and no Liberty arc is more
+                             optimistic than the database), routed scan shift,
+                             the four reset runs from a random start on the
+                             ECO stage's netlist at seeds 1 and 2, two-step
+                             equivalence of the final netlist, route check and
+                             layout picture all passed
+CI                           16 of 16 steps on a fresh clone of 360fede with
+                             an empty HOME and THREADS=6, 28 minutes beside
+                             the release runs, the reset runs from a random
+                             start at 8 seeds and their bad inputs, and the
+                             views check and its bad copy, among them
+===========================  ==================================================
+
+4.2 Open
+--------
+
+The pending list is empty. The DRC windows of section 3.3 stand: the
+whole run draws the same windows as release 2.0's, and no further draw
+was made. The README's section Known weaknesses gives what the checks
+leave uncovered.

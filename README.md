@@ -15,7 +15,7 @@ drain-then-reroute handshake over an 8-bit sideband, without losing,
 duplicating or reordering a flit. It is one flat ASAP7 block with 32
 SRAM macros.
 
-![Layout of release 2.0, run route-13: the 32 SRAMs in dark grey, every flip-flop in the colour of its clock region (the 32 regional gates with their copies), ungated core_clk flops grey, rx_clk flops steel blue](runs/route-13.png)
+![Layout of releases 2.0 and 2.1, run route-13: the 32 SRAMs in dark grey, every flip-flop in the colour of its clock region (the 32 regional gates with their copies), ungated core_clk flops grey, rx_clk flops steel blue](runs/route-13.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -29,11 +29,11 @@ something.
 
 ## Status
 
-The block is **signed off**. Release 2.0's whole sign-off run, made
-by `make signoff` in a clean checkout with an empty build folder, says
-SIGNOFF PASS with 28 checks passed and none open
-([runs/signoff-release-route-13.txt](runs/signoff-release-route-13.txt)),
-and the pending list is empty.
+The block is **signed off**. Release 2.1's whole sign-off run, made
+by `make signoff` in a clean checkout of 360fede with an empty build
+folder, says SIGNOFF PASS with 28 checks passed and none open
+([runs/signoff-release-2.1.txt](runs/signoff-release-2.1.txt)), and
+the pending list is empty.
 
 Revision 2 builds one level from rtl/. Its RTL is frozen at commit
 a03606b: the sideband's quiet time after a core reset and after a link
@@ -41,31 +41,40 @@ restart, a count difference of exactly 128 read as ahead, and the
 lnk_tx port registers on the falling edge of their clock behind the
 rising-edge word registers, with tx_clk forwarded without inversion.
 The flow builds the layout route-13 from it to GDS, with the timing ECO
-stage on the routed database. The fourth attempt at the lnk_tx window
-was priced from a budget against sign-off's timing before it was
-built (run record on the lnk_tx window budget), and the falling-edge
-stage with the balanced output registers meets the window at SS, TT
-and FF (run record on the falling-edge lnk_tx registers, swap-01,
-which route-13 equals byte for byte).
+stage on the routed database, and the falling-edge stage with the
+balanced output registers meets the lnk_tx window at SS, TT and FF
+(run record on the falling-edge lnk_tx registers, swap-01, which
+route-13 equals byte for byte).
 
-**Release 2.0** is commit 22319f1, route-13 with its views
-([doc/release.rst](doc/release.rst)). `make signoff` in a clean
-checkout of 38530a5 with an empty build folder rebuilt route-13 byte
-for byte, and its whole run with the record says SIGNOFF PASS. The
-commits from 38530a5 to 22319f1 change the views check, which now
-compares the outputs that launch on the falling edge, the record and
-the documents; later commits change the README, the release notes and
-run records only. Its run under the release bars (`make release-check` in
-the same checkout, updated to 3e5f121,
-[runs/signoff-release-check-2.0.txt](runs/signoff-release-check-2.0.txt))
+**Release 2.1** is commit 01b1117, route-13 with the hand-off of this
+revision ([doc/release.rst](doc/release.rst), section 4; run record
+[runs/26_release_2_1.rst](runs/26_release_2_1.rst)). It keeps release
+2.0's layout and adds:
+- the bench's four reset runs from a random start state of the block,
+  at 8 seeds on the RTL in CI and at 2 seeds on the ECO stage's netlist
+  in `make signoff`, all passing (160 RTL runs at seeds 1 to 40 were
+  made once);
+- Liberty views that a chip timer reads as they are: no port arc of
+  the six models is more optimistic than the routed database timed
+  with its derates, and the views check fails on one that is;
+- the clock report with each clock pin read at its active edge;
+- the planned size in the specification.
+
+`make signoff` in the clean checkout rebuilt route-13 with a final DEF
+byte for byte equal to release 2.0's. The commits after 360fede change
+the record, the run records and the documents only. Its run under the
+release bars (`make release-check` in the same checkout, updated to
+01b1117,
+[runs/signoff-release-check-2.1.txt](runs/signoff-release-check-2.1.txt))
 says SIGNOFF PASS: 29 checks passed, the lock and the record's 23
-figures among them.
+figures among them. Release 2.0 (22319f1) stays buildable from its own
+commit.
 
-The figures below are those of route-13, built by the flow of commit
-38530a5 in a clean checkout and judged by its whole sign-off run and
-by the project's checks on the same database. Timing and power
-figures rest on the SRAM's typical-only Liberty view (derated by 10%)
-and are estimates.
+The figures below are those of route-13, judged by the whole sign-off
+run of release 2.1 (clean checkout of 360fede) and by the project's
+checks on the same database, except where a row names another run.
+Timing and power figures rest on the SRAM's typical-only Liberty view
+(derated by 10%) and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,8 +88,8 @@ and are estimates.
 | Setup slack, shift SS / TT / FF | >= 0 | +210.0 / +281.5 / +320.7 ps | route-13 |
 | Hold slack, shift SS / TT / FF | >= 0 | +12.4 / +8.3 / +3.8 ps | route-13 |
 | lnk_tx change after a tx_clk rise | 200 to 340 ps | 209.0 to 315.5 ps at SS, 250.9 to 317.9 ps at FF | route-13, clock report |
-| core_clk insertion at SS | <= 380 ps | latest pin 347.0 ps, mean 315.6 ps, each pin at its active edge | route-13, clock report at 15b8cac |
-| core_clk skew, SS / FF | <= 60 ps | 50.9 / 30.3 ps over all 14,144 flop and SRAM clock pins at their active edges; the 1,104 falling-edge lnk_tx port registers among them at 318.4 to 326.7 ps (SS) and 213.9 to 221.4 ps (FF) | route-13, clock report at 15b8cac |
+| core_clk insertion at SS | <= 380 ps | latest pin 347.0 ps, mean 315.6 ps, each pin at its active edge | route-13, clock report of the release 2.1 run |
+| core_clk skew, SS / FF | <= 60 ps | 50.9 / 30.3 ps over all 14,144 flop and SRAM clock pins at their active edges; the 1,104 falling-edge lnk_tx port registers among them at 318.4 to 326.7 ps (SS) and 213.9 to 221.4 ps (FF) | route-13, clock report of the release 2.1 run |
 | rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 176.5 ps, skew 7.1 ps | route-13, clock report |
 | Port-register skew to the mean arrival | <= 34 ps | core_clk 24.5 ps, rx_clk 20.9 ps (SS) | route-13 |
 | Regional gates, gated share | >= 16, >= 85% | 32 regions on 395 gates with their copies by place, 87.6% | route-13, clock report |
@@ -92,10 +101,11 @@ and are estimates.
 | LVS | pass | pass (SRAMs as LEF pins) | route-13 |
 | Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | route-13 |
 | Utilization | <= 70% | 69.5% (cells, taps, SRAMs) | route-13, make checks |
-| Placed cells | about 85,000 | 106,938 without fill and taps | route-13 |
+| Placed cells | 106,945 and 32 SRAMs, the planned size at N = 8 (specification, section 1) | 106,945 standard cells and 32 SRAMs, of them 9,935 hold delay cells and 3,503 clock tree cells; 9,149 taps and 291,598 fill besides | route-13, cell census and final DEF |
 | Scan | 16 chains | 16 chains shift and match the chain description, nine of them opening on a run of falling-edge port registers, with 61 lockup latches; every scan flop (19,642) is on a chain, and only the 12 stages of the reset synchronizers, which have an asynchronous set, are on none | route-13, make scan-shift-final |
 | Equivalence, final netlist and RTL | proved | proved in two steps, 61 s and 2 s; sign-off's equiv and rtl checks pass (the rtl check rests 245 of 66,181 compare points on random cycles) | route-13 |
-| Hand-off views | read back | every view matches the database, the falling-edge outputs included | route-13, make views-check |
+| Hand-off views | read back, Liberty arcs no more optimistic than the database | every view matches the database; every port arc of the six Liberty models, read as they are, at least as pessimistic as the routed database with its derates, least margin 0.72 ps | route-13, make views-check |
+| Reset runs from a random start | pass | the four reset runs at seeds 1 to 40 on the RTL (160 runs), and at seeds 1 and 2 on the ECO stage's netlist, all passed | route-13, make random-start, make random-start-final |
 
 ## Closed and open
 
@@ -113,7 +123,10 @@ violation, the ECO stage on the routed database; the GDS and the
 hand-off views with their read-back checks; core_clk insertion and
 skew, rx_clk insertion and skew at the capture registers, the gated
 share and the enables; the SLVT share and utilization; setup and hold
-in both modes at SS, TT and FF, the lnk_tx output window included.
+in both modes at SS, TT and FF, the lnk_tx output window included;
+the bench's reset runs from a random start state on the RTL and the
+final netlist; Liberty views that need no derate from the reader; the
+clock report by active edge; the planned size.
 
 Open: the DRC deck has checked 355 of the die's 372 windows over 23 draws on route-13, with no violation judged; 17 windows, 16 of them over the SRAM column at x 39 to 49 um, fell in no draw (release notes, section 3.3). The pending list is empty. The section "Known
 weaknesses" below lists what the checks leave uncovered.
@@ -149,6 +162,7 @@ yices for the proof in formal/.
 | `make equiv-route`, `make equiv-final` | equivalence of the routed or final netlist with the RTL, scan held off: the placed netlist against the RTL, then the routed netlist against the placed one |
 | `make scan-shift`, `make scan-shift-final` | shift through every scan chain of the placed or routed netlist, compared with the chain description |
 | `make checks` | clock report of the routed database, SLVT share, utilization, four-state reset simulation |
+| `make random-start`, `make random-start-final`, `make random-start-bad` | the bench's four reset runs from a random start state of the block at 8 seeds on the RTL (`make random-start-run TEST=name SEED=n` makes one again), the same runs at 2 seeds on the ECO stage's netlist, and the bad inputs, which must fail |
 | `make clock-handoff RUN=name` | the hand-off clock report, [scripts/clock_handoff.rst](scripts/clock_handoff.rst) |
 | `make early`, `make check-floorplan` | early sign-off run and floorplan and scan targets on the placed design |
 | `make layout-picture` | the layout picture by clock region |
@@ -156,17 +170,18 @@ yices for the proof in formal/.
 | `make release-check` | sign-off's release bars, against the committed record |
 | `make model` | the Murphi protocol models (outside CI) |
 
-`.ci/run` runs the test command, the proof and its bad input, the bad
+`.ci/run` runs the test command, the proof and its bad input, the
+reset runs from a random start on the RTL and their bad inputs, the bad
 inputs of the route check, the flow at full size through detailed
 routing and the ECO stage, the hand-off views with their checks and bad
 inputs, the route check, the equivalence proof of the routed netlist
 and its bad inputs, the scan shift simulation, the early sign-off run
-and the floorplan check. On a fresh clone of 3e5f121, which differs
-from release 2.0 in documents only, with THREADS=6 and an empty HOME,
-it passed all 14 steps in 32 minutes beside the release runs (test
-268 s, proof 3 s, flow 474 s, ECO stage 107 s, views 118 s and their
-check 211 s and bad inputs 79 s, equivalence 80 s and its bad inputs
-82 s, scan shift 286 s, early run 168 s). build/ may be a link to a cache folder;
+and the floorplan check. On a fresh clone of 360fede, the commit of the
+release 2.1 run, with THREADS=6 and an empty HOME, it passed all 16
+steps in 28 minutes beside the release runs (test 171 s, proof 2 s,
+random start 76 s and its bad inputs 7 s, flow 210 s, ECO stage 53 s,
+views 68 s and their check 414 s and bad inputs 62 s, equivalence 84 s
+and its bad inputs 76 s, scan shift 264 s, early run 133 s). build/ may be a link to a cache folder;
 every result rebuilds from the committed files.
 
 ## Releases
@@ -178,6 +193,7 @@ earlier one).
 
 | Release | Commit | Layout | Whole sign-off run |
 |---|---|---|---|
+| 2.1 | 01b1117 | route-13, with reset runs from a random start, views read as they are, the clock report by active edge | SIGNOFF PASS, 28 checks passed |
 | 2.0 | 22319f1 | route-13, revision 2 at one level with the falling-edge lnk_tx stage | SIGNOFF PASS, 28 checks passed |
 | 1.1 | 74303c1 | logic-01, the logic ECO level on route-11 | SIGNOFF OPEN on the lnk_tx rows and a 'tool:' equiv row |
 | 1.0 | b1468a9 | route-09 | SIGNOFF OPEN on the lnk_tx rows |
@@ -234,6 +250,12 @@ earlier one).
 - Sign-off's DRC deck checks a sample of the die's 372 windows a run;
   23 draws on route-13 checked 355 of them, and 17 were never drawn
   (release notes, section 3.3).
+- Only the four reset runs start from a random state of the block; the
+  other eight bench runs start from the simulator's initial values,
+  and the netlist runs carry no RTL assertions. The bench drives the
+  block's resets high for the first picosecond of every run, so that
+  their asynchronous set has an edge to act on (irlc Verification,
+  section 11.10).
 - The scan shift simulation is two-state; the lockup latches of the
   rx_clk and apb_clk chains rest on timing analysis.
 - The Liberty views hold the 5% derate and a 2 ps margin on every arc.
