@@ -201,8 +201,9 @@ stays revision 2, frozen at a03606b, and the flow, constraints and
 sign-off configuration are those of release 2.0. ``make signoff`` in a
 clean checkout of 360fede with an empty build folder rebuilt route-13,
 with a final DEF byte for byte equal to release 2.0's. The commits from
-360fede to 01b1117 change the record of the whole run and its
-excerpt only, and later commits the documents and run records. Release 2.0 (22319f1) stays buildable
+360fede to 01b1117 change the verification plan, the review table,
+the record of the whole run and its excerpt only, and later commits the
+documents and run records. Release 2.0 (22319f1) stays buildable
 from its own commit as the introduction says.
 
 Release 2.1 changes the hand-off, not the layout:
