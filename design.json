@@ -5,6 +5,7 @@
     "rtl/irlc_sync.sv",
     "rtl/irlc_reset_sync.sv",
     "rtl/irlc_clock_gate.sv",
+    "rtl/irlc_port_gate.sv",
     "rtl/irlc_clock_mux.sv",
     "rtl/irlc_clock_forward.sv",
     "rtl/irlc_hold_buffer.sv",

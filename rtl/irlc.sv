@@ -249,6 +249,7 @@ module irlc
     irlc_ob_slice u_ob_slice (
       .clk             (clk_ob),
       .rst             (link_rst_q),
+      .scan_en         (scan_en),
       .fab_valid       (fab_in_valid[c]),
       .fab_data        (fab_in_data[c*FLIT_BITS +: FLIT_BITS]),
       .fab_credit      (fab_in_credit[c]),
@@ -273,6 +274,7 @@ module irlc
       .clk             (clk_ib),
       .clk_free        (core_clk),
       .rst             (link_rst_q),
+      .scan_en         (scan_en),
       .rst_credit      (core_rst),
       .lane_class      (lane_class),
       .lane_data       (lane_data),

@@ -10,6 +10,7 @@ module irlc_ib_slice
   input  logic                   clk,              // gated region clock
   input  logic                   clk_free,         // ungated core clock
   input  logic                   rst,              // link reset, synchronous
+  input  logic                   scan_en,          // holds the SRAM port gates open in shift
   input  logic                   rst_credit,       // core reset, for the credit counter
 
   // I3 of every receive lane
@@ -226,6 +227,7 @@ module irlc_ib_slice
 
   irlc_hold_buffer u_hold (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (taken & ~direct),
     .write_address (expected[ADDR_BITS-1:0]),
     .write_data    (i4_data),

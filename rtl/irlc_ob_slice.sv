@@ -7,6 +7,7 @@ module irlc_ob_slice
 (
   input  logic                   clk,              // gated region clock
   input  logic                   rst,              // link reset, synchronous
+  input  logic                   scan_en,          // holds the SRAM port gates open in shift
 
   // fabric, west edge
   input  logic                   fab_valid,
@@ -209,6 +210,7 @@ module irlc_ob_slice
 
   irlc_hold_buffer u_hold (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (o1_valid),
     .write_address (written[ADDR_BITS-1:0]),
     .write_data    (o1_data),
