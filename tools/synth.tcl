@@ -25,6 +25,8 @@ link_design $top
 
 # Regional clock gates and their enable flops are placed by hand
 set_dont_touch [get_cells -hierarchical {*u_cg_*.u_icg *u_cg_*.enable_q*}]
+# and so are the SRAM port gates, whose enables stay as the RTL has them
+set_dont_touch [get_cells -hierarchical {*u_port_*.u_icg}]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
