@@ -289,10 +289,14 @@ proc split_by_place {items} {
         set centres [concat [lmap group $groups { lindex $group 0 }] [list [lrange $item 1 2]]]
     }
     # A group of fewer than clone_size_min joins the nearest larger one
+    # within clone_reach. One farther out keeps a copy of its own, since
+    # a register far from its group's gate draws that group's tree out
+    # to it and makes it the latest branch.
     global clone_size_min
     set small [lmap group $groups { expr {[llength [lindex $group 1]] < $clone_size_min ? $group : [continue]} }]
     set groups [lmap group $groups { expr {[llength [lindex $group 1]] >= $clone_size_min ? $group : [continue]} }]
     if {![llength $groups]} { return [list [list [lindex $small 0 0] [concat {*}[lmap group $small { lindex $group 1 }]]]] }
+    set far {}
     foreach group $small {
         lassign [lindex $group 0] sx sy
         set best 0
@@ -307,9 +311,13 @@ proc split_by_place {items} {
             }
             incr g
         }
+        if {$best_distance > $clone_reach} {
+            lappend far $group
+            continue
+        }
         lset groups $best 1 [concat [lindex $groups $best 1] [lindex $group 1]]
     }
-    return $groups
+    return [concat $groups $far]
 }
 
 # A region's registers in the band, from clone_band_min on, and those
@@ -395,6 +403,42 @@ proc tap_at {x y} {
 
 proc clean_name {name} { string map {\\ {} \[ _ \] _ . _} $name }
 
+# An SRAM port gate, which clocks one port of a slice's SRAM pair
+proc is_port_gate {inst} {
+    expr {[string match ICG* [[$inst getMaster] getName]] && [string match *u_port_* [$inst getName]]}
+}
+
+# SRAM clock pins behind a port gate's output
+proc port_gate_pins {gate} {
+    set pins {}
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock]} { lappend pins $term }
+    }
+    if {![llength $pins]} { error "clock: port gate [$gate getName] clocks no SRAM pin" }
+    return $pins
+}
+
+proc term_xy {term} {
+    global dbu
+    set box [$term getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Centre of the SRAM clock pins that a clock pin of an SRAM, or a port
+# gate's clock input, leads to
+proc sram_pin_xy {term} {
+    set inst [$term getInst]
+    if {![is_port_gate $inst]} { return [term_xy $term] }
+    set xs {}
+    set ys {}
+    foreach pin [port_gate_pins $inst] {
+        lassign [term_xy $pin] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 set gated_nets {}
 set macro_pins {}
 set gate_copies {}
@@ -405,13 +449,14 @@ foreach gate $gates {
     set name  [$gate getName]
     set gated [[$gate findITerm GCLK] getNet]
 
-    # SRAM clock pins leave the gated net until the tree below it is built
+    # SRAM clock pins and the SRAM port gates leave the gated net until
+    # the tree below it is built
     set items {}
     set srams {}
     foreach term [$gated getITerms] {
         set sink [$term getInst]
         if {$sink eq $gate || ![$term isInputSignal]} continue
-        if {[[$sink getMaster] isBlock]} {
+        if {[[$sink getMaster] isBlock] || [is_port_gate $sink]} {
             lappend srams $term
             continue
         }
@@ -448,9 +493,10 @@ foreach gate $gates {
         lappend group_nets [list $centre $net]
         incr k
     }
-    # Each SRAM joins the group whose centre is nearest its clock pins
+    # Each SRAM, or port gate, joins the group whose centre is nearest
+    # its clock pins
     foreach term $srams {
-        lassign [inst_xy [$term getInst]] sx sy
+        lassign [sram_pin_xy $term] sx sy
         set best ""
         set best_distance 1e18
         foreach entry $group_nets {
@@ -463,11 +509,16 @@ foreach gate $gates {
             }
         }
         lappend macro_pins $term $best
+        dict set sram_gate $term $gate
     }
+    dict set next_copy [$gate getName] $k
 }
 foreach {term gated} $macro_pins { $term disconnect }
+set port_gate_count 0
+foreach {term gated} $macro_pins { if {[is_port_gate [$term getInst]]} { incr port_gate_count } }
+if {$port_gate_count != 4 * $channels} { error "clock: found $port_gate_count SRAM port gates, planned [expr {4 * $channels}]" }
 puts "clock: [llength $gate_copies] copies of [llength $gates] regional gates, by place within $clone_reach um"
-puts "clock: [expr {[llength $macro_pins] / 2}] SRAM clock pins held back"
+puts "clock: $port_gate_count SRAM port gates held back"
 
 # ----------------------------------------------------------------------
 # Transmit lanes and sideband
@@ -740,55 +791,43 @@ clock_tree_synthesis -clk_nets $tree_names -buf_list $clock_tree_cells -root_buf
 # ----------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------
-# Each SRAM's clock pins join the last level of its region's register
-# tree, rather than a tree of their own.
+# The SRAM pins take the core clock through the port gates of their
+# pair, below the region's gate.
 
-# Nets of the tree below net that drive registers
-proc leaf_nets {net} {
-    set leaves {}
-    set feeds_register 0
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set inst [$term getInst]
-        if {[is_clock_buffer $inst]} {
-            set leaves [concat $leaves [leaf_nets [[output_term $inst] getNet]]]
-        } else {
-            set feeds_register 1
-        }
-    }
-    if {$feeds_register} { lappend leaves $net }
-    return $leaves
-}
-
-# A buffer at each SRAM's clock pins, fed from the tree above the nearest
-# leaf buffer
-set macro_nets {}
+# Each SRAM pair's port gates stand beside the pair's clock pins. They take
+# the clock from a copy of their region's gate there, on the stripe's tap
+# like every other copy, so that they stand one gate below the tap and
+# lead the region's leaves, which lie below the gate's tree, by at least
+# their own delay. Each port gate drives one buffer at the two SRAM clock
+# pins of its port. The copy is a branch, padded with the others below,
+# and pad cells ahead of a port gate then bring its pins to the region's
+# mean.
+set port_gates {}
+set pair_feeds {}
 foreach {term gated} $macro_pins {
-    dict lappend macro_nets [[$term getInst] getName] $term
-    dict set macro_gated [[$term getInst] getName] $gated
-}
-dict for {macro terms} $macro_nets {
-    set box [[lindex $terms 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set best ""
-    set best_distance 1e9
-    foreach leaf [leaf_nets [dict get $macro_gated $macro]] {
-        lassign [inst_xy [net_driver $leaf]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
+    set gate [$term getInst]
+    if {![is_port_gate $gate]} { error "clock: SRAM clock pin of [$gate getName] outside a port gate" }
+    set pair [regsub {\.u_port_(read|write)\.u_icg$} [$gate getName] {}]
+    lassign [sram_pin_xy $term] px py
+    if {![dict exists $pair_feeds $pair]} {
+        set regional [dict get $sram_gate $term]
+        set k [dict get $next_copy [$regional getName]]
+        dict incr next_copy [$regional getName]
+        set copy [copy_gate $regional [$regional getMaster] [clean_name [$regional getName]]_copy_$k $px $py]
+        [$copy findITerm CLK] connect [tap_at $px $py]
+        lappend gate_copies $copy
+        dict set pair_feeds $pair [[$copy findITerm GCLK] getNet]
     }
-    # The SRAM's buffer stands at leaf depth, beside the leaf buffers
-    set feed [[input_term [net_driver $best]] getNet]
-    # The buffer's name keeps no bracket or dot of the hierarchy, which
-    # netlists and SPEF would escape differently
-    set buffer_name [string map {\\ {} \[ _ \] _ . _} $macro]_clock
-    set net  [add_buffer $buffer_name $macro_clock_buffer $pin_x $pin_y $feed]
-    foreach term $terms { $term connect $net }
+    $gate swapMaster [find_master $regional_gate_cell]
+    place_at $gate $px $py
+    $term connect [dict get $pair_feeds $pair]
+    connect_scan_en [$gate findITerm SE] $px $py
+    set pins [port_gate_pins $gate]
+    set net [add_buffer [clean_name [$gate getName]]_clock $macro_clock_buffer $px $py [[$gate findITerm GCLK] getNet]]
+    foreach pin $pins { move_term $pin $net }
+    lappend port_gates [list $gate $gated $net]
 }
+puts "clock: [llength $port_gates] SRAM port gates on [dict size $pair_feeds] copies of their regions' gates"
 
 detailed_placement
 estimate_parasitics -placement
@@ -995,37 +1034,36 @@ if {abs($offset) > $sideband_tolerance} {
 # ----------------------------------------------------------------------
 # SRAM clock pins against their region
 # ----------------------------------------------------------------------
-# An SRAM's clock pins load its buffer unlike a leaf's registers, so each
-# buffer is padded until the pins meet the mean of the region's registers.
-# A buffer whose pins come more than half a pad late moves one level up
-# the tree first, and is padded from there.
+# The SRAM pins behind each port gate are padded, ahead of the gate, until
+# they meet the mean of the region's registers. Pads there also give the
+# gate's enable the time that they add.
 
 for {set round 1} {$round <= 3} {incr round} {
     set added  0
     set offsets {}
-    dict for {macro terms} $macro_nets {
+    foreach entry $port_gates {
+        lassign $entry gate gated net
         set registers {}
-        foreach term [sinks_below [dict get $macro_gated $macro]] {
+        foreach term [sinks_below $gated] {
             if {![[[$term getInst] getMaster] isBlock]} { lappend registers $term }
         }
-        set offset [expr {[mean_arrival $registers max] - [mean_arrival $terms max]}]
+        set pins {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} { lappend pins $term }
+        }
+        set offset [expr {[mean_arrival $registers max] - [mean_arrival $pins max]}]
         lappend offsets $offset
-        set buffer [net_driver [[lindex $terms 0] getNet]]
         if {$round == 1 && $offset < -$pad_delay / 2} {
-            set upper [net_driver [[input_term $buffer] getNet]]
-            if {$upper ne "" && [is_clock_buffer $upper]} {
-                move_term [input_term $buffer] [[input_term $upper] getNet]
-                incr added
-            }
+            puts [format "clock: SRAM pins of %s %.1f ps after their region at SS, before padding" [$gate getName] [expr {-$offset}]]
             continue
         }
         set count [expr {int($offset / $pad_delay + 0.25)}]
         if {$count > 0} {
-            pad_term [input_term $buffer] $count
+            pad_term [$gate findITerm CLK] $count
             incr added $count
         }
     }
-    puts [format "clock: SRAM round %d, pins %.1f to %.1f ps before their region at SS, %d cells added or moved" \
+    puts [format "clock: SRAM round %d, pins %.1f to %.1f ps before their region at SS, %d cells added" \
         $round [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $added]
     if {!$added} break
     detailed_placement
