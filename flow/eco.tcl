@@ -189,7 +189,7 @@ proc branch_roots {} {
     set gates 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[string match ICG* [[$inst getMaster] getName]] && ![regexp {u_cg_tx\.u_icg$} $name]} {
+        if {[string match ICG* [[$inst getMaster] getName]] && ![regexp {u_cg_tx\.u_icg$|u_port_(read|write)\.u_icg$} $name]} {
             lappend roots [$inst findITerm CLK]
             incr gates
         } elseif {[regexp {^(core_free_(band|\d+)_\d+|tx_tree_0_8)$} $name]} {
@@ -199,7 +199,9 @@ proc branch_roots {} {
         }
     }
     # The regional gates but the transmit lanes', their copies, the
-    # ungated buffers of the band and of each stripe, and the transmit root
+    # ungated buffers of the band and of each stripe, and the transmit root.
+    # The SRAM port gates stand below copies, and their pins are padded
+    # apart.
     if {$gates < 24 || [llength $roots] - $gates < 10} {
         error "eco: found $gates gates and [expr {[llength $roots] - $gates}] other clock branches, planned 24 and 10 or more"
     }
@@ -830,22 +832,23 @@ set before_hold  [corner_slack slow min]
 puts "$stage: before, SS SRAM pins [offset_range $before] from their regions' flop means"
 puts "$stage: before, SS alone, setup WNS $before_setup ps, hold WNS $before_hold ps"
 
-# Both clock pins of an SRAM share its buffer, so the SRAM is padded
-# as a whole when either pin is early. In the latest regions the aim stays
-# below the latest pin, so that padding does not widen the skew.
+# The clock pins of one SRAM port, one on each SRAM of the pair, share
+# the buffer behind their port gate, so they are padded as a whole when
+# either pin is early. In the latest regions the aim stays below the
+# latest pin, so that padding does not widen the skew.
 set early [dict create]
 foreach row $before {
     lassign $row term region value region_mean
-    if {$region_mean - $value > $eco_tolerance} { dict set early [[$term getInst] getName] {} }
+    if {$region_mean - $value > $eco_tolerance} { dict set early [[$term getNet] getName] {} }
 }
 foreach row $before {
     lassign $row term region value region_mean
-    set macro [[$term getInst] getName]
+    set macro [[$term getNet] getName]
     if {![dict exists $early $macro]} continue
     dict lappend early $macro $term
     dict set target $macro [expr {min($region_mean, $slow_most - $eco_tolerance)}]
 }
-puts "$stage: [dict size $early] SRAMs early by more than $eco_tolerance ps"
+puts "$stage: [dict size $early] SRAM ports early by more than $eco_tolerance ps"
 
 # ----------------------------------------------------------------------
 # Padding
