@@ -95,8 +95,21 @@ proc timer_pin {inst pin_name} {
     return $pin
 }
 
+# Clock gates by instance path. A port gate clocks one SRAM port from its
+# region's tree, so its pins stay in the region of the regional gate above.
+proc gate_kind {name} {
+    if {[regexp {^g_ch\[\d+\]\.u_cg_(ob|ib|tx|rx)\.u_icg$} $name] ||
+        [regexp {^g_ch_\d+__u_cg_(ob|ib|tx|rx)_u_icg_copy_\d+$} $name]} {
+        return regional
+    }
+    if {[regexp {^g_ch\[\d+\]\.u_(ob|ib)_slice\.u_hold\.u_port_(read|write)\.u_icg$} $name]} {
+        return port
+    }
+    error "clock report: clock gate $name is neither a regional gate nor a port gate"
+}
+
 # Register and SRAM clock pins below a net, through clock buffers and
-# gates, each with the nearest gate above it
+# gates, each with the nearest regional gate above it
 proc sinks_below {net {gate ungated}} {
     set sinks {}
     foreach term [$net getITerms] {
@@ -111,6 +124,10 @@ proc sinks_below {net {gate ungated}} {
         } elseif {[string match ICG* $name]} {
             if {[[$term getMTerm] getName] eq "CLK"} {
                 set below [string map {\\ {}} [$inst getName]]
+                if {[gate_kind $below] eq "port"} {
+                    set ::port_gate_above($below) $gate
+                    set below $gate
+                }
                 set sinks [concat $sinks [sinks_below [[$inst findITerm GCLK] getNet] $below]]
             }
         } elseif {[$master isBlock] || [regexp {^(SDF|DFF)} $name]} {
@@ -207,7 +224,7 @@ set link_pattern {^(g_ch\[\d+\]\.u_tx_lane\.lnk_word|u_throttle\.u_sideband\.lnk
 lappend rows [summary lnk_tx_registers [pins_matching $core_pins $link_pattern] core_clk]
 
 # ----------------------------------------------------------------------
-# Regional gates, latency at the clock pin and enable slack
+# Regional and port gates, latency at the clock pin and enable slack
 # ----------------------------------------------------------------------
 
 proc worst_slack {side pin} {
@@ -216,15 +233,25 @@ proc worst_slack {side pin} {
     get_property [lindex $paths 0] slack
 }
 
+# A port gate that core_clk does not reach has no regional gate above it
 set gate_rows {}
+set port_rows {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name   [string map {\\ {}} [$inst getName]]
     set enable [timer_pin $inst ENA]
-    lappend gate_rows [list [string map {\\ {}} [$inst getName]] [latency [timer_pin $inst CLK] core_clk] \
-        [worst_slack max $enable] [worst_slack min $enable]]
+    set timing [list [latency [timer_pin $inst CLK] core_clk] [worst_slack max $enable] [worst_slack min $enable]]
+    if {[gate_kind $name] eq "regional"} {
+        lappend gate_rows [list $name {*}$timing]
+    } elseif {[info exists port_gate_above($name)]} {
+        lappend port_rows [list $name $port_gate_above($name) {*}$timing]
+    } else {
+        error "clock report: port gate $name is not below core_clk"
+    }
 }
-if {![llength $gate_rows]} { error "clock report: no clock gates" }
+if {![llength $gate_rows]} { error "clock report: no regional gates" }
 set gate_rows [lsort -index 0 $gate_rows]
+set port_rows [lsort -index 0 $port_rows]
 
 # ----------------------------------------------------------------------
 # lnk_tx window
@@ -268,6 +295,15 @@ foreach row $gate_rows {
     puts $file [format "%-28s %8.1f %8.1f %8.1f" {*}$row]
 }
 
+# The regional gate above may be one of its copies by place
+puts $file ""
+puts $file "Port gates, regional gate above, latency at CLK and setup and hold slack at ENA in ps"
+puts $file [format "%-46s %-30s %8s %8s %8s" Gate Above Latency Setup Hold]
+foreach row $port_rows {
+    puts $file [format "%-46s %-30s %8.1f %8.1f %8.1f" {*}$row]
+}
+if {![llength $port_rows]} { puts $file "none" }
+
 puts $file ""
 puts $file [format "lnk_tx setup WNS %.1f ps, hold WNS %.1f ps, data changes %.1f to %.1f ps after tx_clk rises" \
     $setup $hold [expr {$hold + 208.0}] [expr {320.0 - $setup}]]
@@ -294,5 +330,14 @@ set worst_hold  [lindex [lsort -real -index 3 $gate_rows] 0]
 puts [format "clock report %s: %d gates, least enable setup slack %.1f ps at %s, hold %.1f ps at %s" \
     $corner [llength $gate_rows] [lindex $worst_setup 2] [lindex $worst_setup 0] \
     [lindex $worst_hold 3] [lindex $worst_hold 0]]
+if {[llength $port_rows]} {
+    set worst_setup [lindex [lsort -real -index 3 $port_rows] 0]
+    set worst_hold  [lindex [lsort -real -index 4 $port_rows] 0]
+    puts [format "clock report %s: %d port gates, least enable setup slack %.1f ps at %s, hold %.1f ps at %s" \
+        $corner [llength $port_rows] [lindex $worst_setup 3] [lindex $worst_setup 0] \
+        [lindex $worst_hold 4] [lindex $worst_hold 0]]
+} else {
+    puts "clock report $corner: no port gates"
+}
 puts [format "clock report %s: lnk_tx setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
 puts "clock report $corner: $report_file"

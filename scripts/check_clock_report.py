@@ -29,6 +29,12 @@ UNIT_REGION = {"ob": "ob_slice", "ib": "ib_slice", "tx": "tx_lane", "rx": "rx_la
 CORNER_NAME = {"slow": "SS", "fast": "FF"}
 NUMBER      = r"(-?\d+(?:\.\d+)?)"
 
+# Clock gates by instance path: a regional gate and its copies by place,
+# and the read and write gates of a slice's SRAM pair
+REGIONAL_GATE = (re.compile(r"g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.u_icg$"),
+                 re.compile(r"g_ch_(\d+)__u_cg_(ob|ib|tx|rx)_u_icg_copy_\d+$"))
+PORT_GATE     = re.compile(r"g_ch\[(\d+)\]\.u_(ob|ib)_slice\.u_hold\.u_port_(read|write)\.u_icg$")
+
 # Cells of the clock network in the netlist
 PASS_CELL   = re.compile(r"^(BUF|HB|INV|CKINV)")
 GATE_CELL   = re.compile(r"^ICG")
@@ -49,7 +55,7 @@ class CheckError(Exception):
 # ----------------------------------------------------------------------
 
 def read_report(path):
-    report = {"sinks": {}, "regions": {}, "gates": {}, "wns": {}, "ended": False}
+    report = {"sinks": {}, "regions": {}, "gates": {}, "ports": {}, "wns": {}, "ended": False}
     table = None
     with open(path) as text:
         lines = text.read().splitlines()
@@ -77,6 +83,10 @@ def read_report(path):
         if line.startswith("Regional gates,"):
             table = "gates"
             continue
+        if line.startswith("Port gates,"):
+            table = "ports"
+            report["port_table"] = "open"
+            continue
         if table and re.match(r"(Sinks|Region|Gate)\s", line):
             continue
         if table in ("sinks", "regions"):
@@ -96,6 +106,17 @@ def read_report(path):
                 raise CheckError(f"{where}: unparsed gate row: {line}")
             latency, setup, hold = (float(value) for value in found.groups()[1:])
             report["gates"][found.group(1)] = {"latency": latency, "setup": setup, "hold": hold}
+            continue
+        if table == "ports":
+            found = re.match(rf"(\S+)\s+(\S+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$", line)
+            if line == "none" and report["port_table"] == "open":
+                report["port_table"] = "none"
+            elif found and report["port_table"] != "none":
+                latency, setup, hold = (float(value) for value in found.groups()[2:])
+                report["ports"][found.group(1)] = {"above": found.group(2), "latency": latency, "setup": setup,
+                                                   "hold": hold}
+            else:
+                raise CheckError(f"{where}: unparsed port gate row: {line}")
             continue
         found = re.match(rf"lnk_tx setup WNS {NUMBER} ps, hold WNS {NUMBER} ps, "
                          rf"data changes {NUMBER} to {NUMBER} ps after tx_clk rises$", line)
@@ -118,6 +139,10 @@ def read_report(path):
         missing.append("region table")
     if not report["gates"]:
         missing.append("gate table")
+    if "port_table" not in report:
+        missing.append("port gate table")
+    elif report["port_table"] == "open" and not report["ports"]:
+        missing.append("port gate rows")
     if not report["ended"]:
         missing.append("end of report")
     if missing:
@@ -126,13 +151,29 @@ def read_report(path):
     return report
 
 
+def gate_kind(gate):
+    if any(pattern.match(gate) for pattern in REGIONAL_GATE):
+        return "regional"
+    if PORT_GATE.match(gate):
+        return "port"
+    return None
+
+
 def gate_region(gate):
     """Region of a regional gate, g_ch[c].u_cg_ob.u_icg, or of one of its
     copies by place, g_ch_c__u_cg_ob_u_icg_copy_k."""
-    found = re.match(r"g_ch\[(\d+)\]\.u_cg_(ob|ib|tx|rx)\.u_icg$", gate) \
-        or re.match(r"g_ch_(\d+)__u_cg_(ob|ib|tx|rx)_u_icg_copy_\d+$", gate)
+    for pattern in REGIONAL_GATE:
+        found = pattern.match(gate)
+        if found:
+            return f"{UNIT_REGION[found.group(2)]} {found.group(1)}"
+    raise CheckError(f"gate {gate} belongs to no region")
+
+
+def port_region(gate):
+    """Region whose tree must clock a port gate, from its slice."""
+    found = PORT_GATE.match(gate)
     if not found:
-        raise CheckError(f"gate {gate} belongs to no region")
+        raise CheckError(f"gate {gate} is no port gate")
     return f"{UNIT_REGION[found.group(2)]} {found.group(1)}"
 
 
@@ -254,12 +295,17 @@ def gated_share(path, root="core_clk"):
     sram_pins = 0
     srams = {}
     gates = {}
+    ports = {}
+    nested = {}
     always_on = []
     stops = []
     seen = set()
-    queue = [(root, None)]
+
+    # Each net carries the nearest regional gate above it and the port
+    # gate, if any, between that gate and the net
+    queue = [(root, None, None)]
     while queue:
-        net, gate = queue.pop()
+        net, gate, port = queue.pop()
         if net in seen:
             continue
         seen.add(net)
@@ -268,17 +314,27 @@ def gated_share(path, root="core_clk"):
             if pin in OUTPUT_PINS:
                 continue
             if PASS_CELL.match(master) and pin == "A":
-                queue.extend((out, gate) for out in pins.get("Y", []))
+                queue.extend((out, gate, port) for out in pins.get("Y", []))
             elif GATE_CELL.match(master) and pin == "CLK":
-                if tied_high(pins.get("ENA", [])):
+                kind = gate_kind(name)
+                if kind == "port":
+                    ports[name] = {"above": gate, "port_above": port, "srams": 0, "flops": 0}
+                    queue.extend((out, gate, name) for out in pins.get("GCLK", []))
+                elif tied_high(pins.get("ENA", [])):
                     always_on.append(name)
-                    below = gate
-                else:
+                    queue.extend((out, gate, port) for out in pins.get("GCLK", []))
+                elif kind == "regional":
                     gates.setdefault(name, 0)
-                    below = name
-                queue.extend((out, below) for out in pins.get("GCLK", []))
+                    if gate is not None or port is not None:
+                        nested[name] = port or gate
+                    queue.extend((out, name, None) for out in pins.get("GCLK", []))
+                else:
+                    raise CheckError(f"{path}: clock gate {name} with a driven enable is named neither as a "
+                                     f"regional gate nor as a port gate")
             elif FLOP_CELL.match(master) and pin == "CLK":
                 flops[name] = gate
+                if port:
+                    ports[port]["flops"] += 1
                 if FALLING.match(master):
                     falling += 1
             elif LATCH_CELL.match(master) and pin == "CLK":
@@ -286,6 +342,8 @@ def gated_share(path, root="core_clk"):
             elif not master.endswith(("_R", "_L", "_SL")) and "clk" in pin.lower():
                 sram_pins += 1
                 srams[gate] = srams.get(gate, 0) + 1
+                if port:
+                    ports[port]["srams"] += 1
             else:
                 stops.append(f"{master} {name} pin {pin}")
 
@@ -297,7 +355,7 @@ def gated_share(path, root="core_clk"):
     gated = sum(1 for gate in flops.values() if gate is not None)
     all_flops = {name for name, (master, _) in instances.items() if FLOP_CELL.match(master)}
     return {"flops": len(flops), "falling": falling, "latches": latches, "gated": gated, "gates": gates, "always_on": always_on,
-            "all_flops": all_flops,
+            "ports": ports, "nested": nested, "all_flops": all_flops,
             "sram_pins": sram_pins, "srams": srams, "stops": stops,
             "enables": {gate: enable_cone(instances, drivers, gate) for gate in gates}}
 
@@ -509,7 +567,36 @@ def main():
         for gate in sorted(set(share["gates"]) - set(report["gates"])):
             gaps.append(f"the {corner} report has no enable slack for gate {gate}")
         for gate in sorted(set(report["gates"]) - set(share["gates"])):
-            gaps.append(f"the {corner} report has gate {gate}, which is no regional gate in the netlist")
+            if gate in share["ports"] or gate_kind(gate) == "port":
+                gaps.append(f"the {corner} report names port gate {gate} as a regional gate")
+            else:
+                gaps.append(f"the {corner} report has gate {gate}, which is no regional gate in the netlist")
+
+        # Port gates in rows of their own, each below its regional gate
+        for gate in sorted(set(share["ports"]) - set(report["ports"])):
+            gaps.append(f"the {corner} report has no row for port gate {gate}")
+        for gate, row in sorted(report["ports"].items()):
+            if gate in share["gates"] or gate_kind(gate) == "regional":
+                gaps.append(f"the {corner} report names regional gate {gate} as a port gate")
+            elif gate not in share["ports"]:
+                gaps.append(f"the {corner} report has port gate {gate}, which is no port gate in the netlist")
+            elif row["above"] != (share["ports"][gate]["above"] or "ungated"):
+                gaps.append(f"the {corner} report puts port gate {gate} below {row['above']} and the netlist "
+                            f"below {share['ports'][gate]['above'] or 'no regional gate'}")
+
+    # A gate below a regional gate clocks part of that region: it may be
+    # a port gate, never a regional gate of its own
+    for gate, above in sorted(share["nested"].items()):
+        gaps.append(f"the netlist names {gate} as a regional gate, but it stands below gate {above}, "
+                    f"as a port gate does")
+    for gate, port in sorted(share["ports"].items()):
+        if port["above"] is None:
+            gaps.append(f"port gate {gate} has no regional gate above it in the netlist")
+        elif region_of[port["above"]] != port_region(gate):
+            gaps.append(f"port gate {gate} stands below {port['above']} of region {region_of[port['above']]}, "
+                        f"not of {port_region(gate)}")
+        if port["port_above"]:
+            gaps.append(f"port gate {gate} stands below port gate {port['port_above']}")
 
     print(f"database {reports['slow']['database']}")
     for corner, report in reports.items():
@@ -517,6 +604,7 @@ def main():
 
     # Insertion and skew
     region_tables = {}
+    port_rows = {}
     for corner, report in reports.items():
         core, rising, falling = (report["sinks"][row] for row in SINK_ROWS[:3])
         capture = report["sinks"]["rx_capture"]
@@ -597,6 +685,23 @@ def main():
                  f"{least[1][side]:.1f} ps ({region_of.get(least[0], least[0])})", "0 ps",
                  "met" if least[1][side] >= ENABLE_SLACK_MIN else "MISS gate_enable_slack")
 
+        # Port gates, judged apart from the regions
+        ports = report["ports"]
+        for name, gate in sorted(ports.items()):
+            results = [judge("port_enable_slack", gate[side] < ENABLE_SLACK_MIN,
+                             f"enable of port gate {name} misses {side} by {-gate[side]:.1f} ps "
+                             f"at {CORNER_NAME[corner]}") for side in ("setup", "hold")]
+            port_rows.setdefault(name, {})[corner] = (gate, [result for result in results if result != "met"])
+        for side in ("setup", "hold"):
+            if ports:
+                least = min(ports.items(), key=lambda item: item[1][side])
+                line(f"Port gate enable {side} slack, least of {len(ports)} port gates", corner,
+                     f"{least[1][side]:.1f} ps ({least[0]})", "0 ps",
+                     "met" if least[1][side] >= ENABLE_SLACK_MIN else "MISS port_enable_slack")
+            else:
+                line(f"Port gate enable {side} slack", corner, "no port gates in the report or the netlist",
+                     "0 ps", "none to judge")
+
         # lnk_tx window
         window = report["lnk_tx"]
         line("lnk_tx change after a tx_clk rise", corner, f"{window['early']:.1f} to {window['late']:.1f} ps",
@@ -613,7 +718,8 @@ def main():
     fraction = share["gated"] / share["flops"]
     line("Regional gates with a driven enable", "netlist",
          f"{regional} regions on {len(share['gates'])} gates, copies by place included "
-         f"({len(share['always_on'])} more held open)", f"at least {GATES_MIN}",
+         f"({len(share['always_on'])} more held open, {len(share['ports'])} port gates not counted)",
+         f"at least {GATES_MIN}",
          judge("regional_gates", regional < GATES_MIN, f"{regional} regions with a gate, against at least {GATES_MIN}"))
     line("core_clk flops behind regional gates", "netlist",
          f"{share['gated']:,} of {share['flops']:,} ({fraction:.1%})", f"at least {GATED_SHARE_MIN:.0%}",
@@ -659,6 +765,8 @@ def main():
         print(f"{corner}: {figure} {value} (target {target}) {result}")
     print(f"netlist: {share['sram_pins']} SRAM clock pins, {share['falling']:,} falling-edge flops, "
           f"{share['latches']} scan lockup latches not counted")
+    print(f"netlist: {len(share['ports'])} port gates, {sum(port['srams'] for port in share['ports'].values())} "
+          f"SRAM clock pins behind them, counted in the region of the regional gate above")
     for stop in share["stops"]:
         print(f"netlist: core_clk also reaches {stop}")
 
@@ -674,7 +782,8 @@ def main():
         print(f"FAIL  {text}")
 
     if options.handoff:
-        write_handoff(options, reports, share, lines, region_tables, netlist_rows, misses, gaps, pending)
+        write_handoff(options, reports, share, lines, region_tables, netlist_rows, port_rows, misses, gaps,
+                      pending)
         print(f"hand-off report {options.handoff}")
 
     if misses or gaps:
@@ -720,7 +829,7 @@ def source_commit(report_path):
     return commit
 
 
-def write_handoff(options, reports, share, lines, region_tables, netlist_rows, misses, gaps, pending):
+def write_handoff(options, reports, share, lines, region_tables, netlist_rows, port_rows, misses, gaps, pending):
     database = reports["slow"]["database"]
     listed = sum(1 for key, _ in misses if key in pending)
     result = f"{len(misses)} misses, {listed} of them listed as pending" if misses else "every target met"
@@ -799,8 +908,9 @@ def write_handoff(options, reports, share, lines, region_tables, netlist_rows, m
     ]
     text += textwrap.wrap(
         "The final netlist is followed from the core_clk port through buffers, inverters and clock gates. "
-        "A flop below a gate with a driven enable is gated, and the SRAM pins below a gate are part of its "
-        f"region. {share['sram_pins']} SRAM clock pins, {share['falling']:,} falling-edge flops and "
+        "A flop below a regional gate with a driven enable is gated, and the SRAM pins below a regional gate, "
+        "through a port gate or not, are part of its region. Port gates are not counted as gates. "
+        f"{share['sram_pins']} SRAM clock pins, {share['falling']:,} falling-edge flops and "
         f"{share['latches']} scan lockup latches hang on core_clk in all, and the latches are counted in no "
         "region. The gate of region ob_slice c is g_ch[c].u_cg_ob.u_icg, and its copies by place, "
         "on the same enable net, are g_ch_c__u_cg_ob_u_icg_copy_k; those of ib_slice, tx_lane and rx_lane "
@@ -815,7 +925,40 @@ def write_handoff(options, reports, share, lines, region_tables, netlist_rows, m
     text.append("")
     text += rst_table(["Region", "Gates", "Flops", "SRAM pins", "Enable flop", "Logic", "Result",
                        "Logic before it", "Its inputs from"], netlist_rows)
-    title = "5 Misses and what is not measured"
+    title = "5 Port gates"
+    text += ["", title, "=" * len(title), ""]
+    if port_rows or share["ports"]:
+        text += textwrap.wrap(
+            "A port gate (g_ch[c].u_ob_slice.u_hold.u_port_read.u_icg, u_port_write and the same under "
+            "u_ib_slice) clocks one port of a slice's SRAM pair from its region's tree. It is told from the "
+            "regional gates by its instance path. The table gives each port gate with the regional gate or "
+            "copy above it and the SRAM clock pins below it in the final netlist, and its latency at CLK and "
+            "the setup and hold slack at ENA at SS and FF in ps, from the reports. Both slacks must stay at or "
+            "above 0 ps. The enable is the same-cycle port enable, so the enable depth of the regional gates "
+            "does not apply.", width=72, break_on_hyphens=False)
+        text.append("")
+        table = []
+        for name in sorted(set(port_rows) | set(share["ports"])):
+            port = share["ports"].get(name)
+            cells = [name, port_region(name) if gate_kind(name) == "port" else "none",
+                     (port["above"] or "none") if port else "not in the netlist", f"{port['srams']}" if port else ""]
+            failed = set()
+            for corner in ("slow", "fast"):
+                if corner in port_rows.get(name, {}):
+                    gate, results = port_rows[name][corner]
+                    cells += [f"{gate['latency']:.1f}", f"{gate['setup']:.1f}", f"{gate['hold']:.1f}"]
+                    failed.update(results)
+                else:
+                    cells += ["no row"] * 3
+                    failed.add("FAIL")
+            if not port:
+                failed.add("FAIL")
+            table.append(cells + [", ".join(sorted(failed)) or "met"])
+        text += rst_table(["Port gate", "Region", "Above", "SRAM pins", "SS CLK", "SS setup", "SS hold",
+                           "FF CLK", "FF setup", "FF hold", "Result"], table)
+    else:
+        text += ["The final netlist and the reports have no port gates."]
+    title = "6 Misses and what is not measured"
     text += ["", title, "=" * len(title), ""]
     if misses or gaps:
         text += ["The misses are listed below, each with its pending key.", ""]
