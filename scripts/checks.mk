@@ -72,8 +72,12 @@ clock-handoff:
 # target, made from the last SS report, on a report without its
 # falling-edge row or edge column or with an all-pins row at the rising
 # edge alone, on a gate enable driven from a port, made from the final
-# netlist, and on a report cut short
+# netlist, and on a report cut short. It must also fail on a port gate
+# filed as a regional gate, in the SS report and in the final netlist, and
+# on a port gate's negative enable slack. A layout without port gates
+# cannot give those faults, so the target fails on it.
 CLOCK_BAD := $(CHECKS_BUILD)/bad
+PORT_GATE_ROW := ^g_ch\[[0-9]+\]\.u_(ob|ib)_slice\.u_hold\.u_port_(read|write)\.u_icg
 
 check-clocks-bad:
 	@test -f $(call CLOCK_REPORT,slow) -a -f $(call CLOCK_REPORT,fast) \
@@ -114,6 +118,26 @@ check-clocks-bad:
 	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed a cut report"; exit 1; }; \
 	echo "$$out" | grep -q "FAIL  clock report cannot be judged: .*no lnk_tx" \
 	    || { echo "check-clocks-bad: cut report not named"; exit 1; }
+	@grep -Eq "$(PORT_GATE_ROW)" $(call CLOCK_REPORT,slow) \
+	    || { echo "check-clocks-bad: the SS report of $(CHECK_STAGE) has no port gates, so their faults cannot be made"; exit 1; }
+	sed -E -f tests/checks/clock_report_port_gates.sed $(call CLOCK_REPORT,slow) > $(CLOCK_BAD)/clock_slow_port.rpt
+	@out=$$($(CLOCK_JUDGE) --slow $(CLOCK_BAD)/clock_slow_port.rpt --fast $(call CLOCK_REPORT,fast) --pending /dev/null \
+	    --handoff $(CLOCK_BAD)/clock_handoff_port.rst --run bad-input --command "make check-clocks-bad" 2>&1); \
+	status=$$?; echo "$$out" | grep -E "^(MISS|FAIL)"; \
+	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed the port gate faults"; exit 1; }; \
+	for fault in "FAIL  the slow report names port gate g_ch\[3\]\.u_ib_slice\.u_hold\.u_port_write\.u_icg as a regional gate" \
+	    "MISS  port_enable_slack .*g_ch\[1\]\.u_ob_slice\.u_hold\.u_port_read\.u_icg misses setup by 9.0 ps at SS"; do \
+	    echo "$$out" | grep -q "$$fault" || { echo "check-clocks-bad: fault not named: $$fault"; exit 1; }; \
+	done; \
+	grep -q "^g_ch\[1\]\.u_ob_slice\.u_hold\.u_port_read\.u_icg .*MISS port_enable_slack" $(CLOCK_BAD)/clock_handoff_port.rst \
+	    || { echo "check-clocks-bad: hand-off port gate row not marked"; exit 1; }
+	sed -E -f tests/checks/port_gate_as_regional.sed $(FINAL_NETLIST) > $(CLOCK_BAD)/netlist_port.v
+	@out=$$(python3 scripts/check_clock_report.py --netlist $(CLOCK_BAD)/netlist_port.v --sdc $(FLOW_SDC) $(SHIFT_SDC) \
+	    --slow $(call CLOCK_REPORT,slow) --fast $(call CLOCK_REPORT,fast) --pending /dev/null 2>&1); \
+	status=$$?; echo "$$out" | grep -E "^(MISS|FAIL)"; \
+	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed a port gate named as a regional gate"; exit 1; }; \
+	echo "$$out" | grep -q "FAIL  the netlist names g_ch_3__u_cg_ib_u_icg_copy_90 as a regional gate, but it stands below gate" \
+	    || { echo "check-clocks-bad: port gate named as a regional gate in the netlist not found"; exit 1; }
 	@echo "check-clocks-bad: each fault named"
 
 # ----------------------------------------------------------------------
