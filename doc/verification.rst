@@ -919,6 +919,17 @@ the gate g_ch[c].u_cg_ob.u_icg), found by following the tree in the
 database, and the 33rd holds the pins below no regional gate. The monitor's counts of a channel therefore stand in
 its slice regions.
 
+The clock gates are told apart by instance path. A regional gate is
+g_ch[c].u_cg_ob.u_icg (ob, ib, tx or rx) or one of its copies. A port
+gate is g_ch[c].u_ob_slice.u_hold.u_port_read.u_icg, u_port_write, or
+the same under u_ib_slice, and clocks one port of a slice's SRAM pair
+from its region's tree. The walk passes through a port gate as through a
+buffer, so the SRAM clock pins behind it count in the all-pins figures
+and in the region of the regional gate above. The port gates have a
+table of their own, with the regional gate or copy above each one, its
+latency at CLK and the setup and hold slack at its enable. A clock gate
+whose path is of neither form stops the session.
+
 The judge then counts the regional gates and the gated share in the
 final netlist. It follows core_clk from its port through buffers,
 inverters and clock gates to the clock pin of every flop, and counts a
@@ -951,6 +962,16 @@ starts at a port, a tie cell or an SRAM is a miss. The logic before
 the enable flop's data input is counted the same way and printed, but
 not judged.
 
+Port gates are left out of the gate count, the gated share and the
+enable count, because a port gate's enable is the same-cycle port
+enable, with no flop of its own. Their enable slack is judged in rows of
+their own. The judge fails a report that lists a port gate among the
+regional gates or has no row for one, a port gate row whose regional
+gate differs from the netlist's, a port gate below no regional gate,
+below the gate of another region or below another port gate, and a
+regional gate that stands below another gate, which is how a port gate
+renamed in the netlist shows.
+
 Each miss is printed under the key that the pending list uses. The
 table gives the keys and limits.
 
@@ -964,11 +985,14 @@ rx_capture_insertion   rx_clk insertion at the latest capture      185 ps       
                        register
 rx_capture_skew        rx_clk skew at the capture registers        60 ps         SS, FF
 gate_enable_slack      setup and hold slack at the enable of each  0 ps          SS, FF
-                       gate
+                       regional gate and copy
+port_enable_slack      setup and hold slack at the enable of each  0 ps          SS, FF
+                       port gate
 gate_enable_depth      logic cells from a flop to a gate's enable  at most 2
 lnk_tx_window          setup and hold slack of lnk_tx against      0 ps          SS, FF
                        tx_clk
-regional_gates         clock gates with a driven enable            at least 16
+regional_gates         regional gates with a driven enable, port   at least 16
+                       gates left out
 gated_share            core_clk flops behind those gates           at least 85%
 =====================  ==========================================  ============  ==========
 
@@ -1108,7 +1132,11 @@ report was run by hand on the extra constraint file. ``make
 check-clocks-bad`` makes its bad inputs with the sed scripts of
 tests/checks/ from the SS report and the netlist of the last
 ``check-clocks`` run, and fails unless the judge fails on each one and
-names the fault.
+names the fault. route-13 has no port gates, so the port gate faults
+cannot be made from it, and there the target fails after every earlier
+fault is named. They were made from the clock reports of the placed
+trees (4_cts) of the first layout with port gates, on estimated wires,
+and from a netlist written from that database.
 
 =====================  ==============================================  ==============================================
 Check                  Bad input                                       Result
@@ -1133,8 +1161,18 @@ Check                  Bad input                                       Result
 ``check-clocks-bad``   final netlist through enable_from_port.sed,     failed, MISS gate_enable_depth, enable from
                        the enable of transmit lane 0's gate on         port or undriven net scan_en
                        scan_en
-``check-clocks-bad``   clock_report_cut.rpt                            failed, no lnk_tx line, gate table or end of
-                                                                       report
+``check-clocks-bad``   clock_report_cut.rpt                            failed, no lnk_tx line, gate table, port gate
+                                                                       table or end of report
+``check-clocks-bad``   SS report through clock_report_port_gates.sed,  failed, the slow report names port gate
+                       the write port gate of inbound slice 3 moved    g_ch[3].u_ib_slice.u_hold.u_port_write.u_icg
+                       into the regional gate table, the read port     as a regional gate and has no port gate row
+                       gate of outbound slice 1 at -9 ps setup slack   for it, MISS port_enable_slack, setup missed
+                                                                       by 9.0 ps at SS, and the row marked in the
+                                                                       hand-off report
+``check-clocks-bad``   netlist through port_gate_as_regional.sed,      failed, the netlist names
+                       that write port gate renamed                    g_ch_3__u_cg_ib_u_icg_copy_90 as a regional
+                       g_ch_3__u_cg_ib_u_icg_copy_90                   gate below g_ch_3__u_cg_ib_u_icg_copy_5, and
+                                                                       MISS gate_enable_depth, 6 logic cells
 judge of the report    clock_slew_limit.sdc among the constraints      failed, slew limited and no slew section
 ``check-vt``           dense_slvt.def                                  miss, 40.0% of cells SLVT
 ``check-vt``           components_cut.def                              failed, COMPONENTS declares 7 and holds 3
@@ -1203,6 +1241,13 @@ The points below stand.
   11.10. Outputs are judged from the release of each reset, not in its
   last cycles.
 - The placed-tree figures of ``make clock-report`` are not judged.
+- Port gates are known by instance path alone. A layout that lost its
+  port gates is judged with none and passes, with "none to judge" in
+  the port gate lines, and the SRAM pins then count below the regional
+  gate as before.
+- The port gates' enable is not traced through the netlist, and the
+  number of SRAM pins behind each port gate is printed in the hand-off
+  report but not judged.
 - The enable's logic is counted from the flop that drives ENA, which
   is the gate's own enable flop. The logic before that flop is printed
   and not judged, because the target counts gates up to the enable and
@@ -1233,13 +1278,16 @@ first sentence. The report is generated from the final layout and
 committed beside its generator. A report made from any other database
 is kept out of the repository.
 
-The report has four tables. The first gives every figure of the judge
+The report has five tables. The first gives every figure of the judge
 with its corner, its target and its result. Two tables give each of the
 33 regions at SS and FF, with its pin count, the edges read, mean and
 latest latency, skew, the gate's latency at CLK, and the setup and
 hold slack at ENA.
-The last gives each gate's flops and SRAM pins from the final netlist,
-its enable flop and the logic before and after it. Every miss is listed
+The fourth gives each gate's flops and SRAM pins from the final netlist,
+its enable flop and the logic before and after it. The last gives each
+port gate with its region, the regional gate above it and its SRAM pins
+in the netlist, and its latency at CLK and enable setup and hold slack at
+SS and FF, or says that there are no port gates. Every miss is listed
 at the end with its key and whether the pending list holds it, followed
 by what is not measured. The target fails exactly as ``check-clocks``
 does, after the report is written, so a report with misses can be
@@ -1251,7 +1299,8 @@ registers' latest, mean and skew printed beside the all-pins figures.
 The committed report, scripts/clock_handoff.rst, names the run that
 made its database in its table of sources. The hand-off of revision 2
 carries the report of route-13 (``make clock-handoff RUN=route-13``
-at commit 15b8cac).
+at commit 15b8cac). It was written again at commit 160c621, when the
+port gate table was added, with every figure and region row unchanged.
 
 11.9 Route check
 ----------------
