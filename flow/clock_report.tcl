@@ -109,7 +109,8 @@ proc gate_kind {name} {
 }
 
 # Register and SRAM clock pins below a net, through clock buffers and
-# gates, each with the nearest regional gate above it
+# gates, each with the nearest regional gate above it and whether it is
+# an SRAM pin
 proc sinks_below {net {gate ungated}} {
     set sinks {}
     foreach term [$net getITerms] {
@@ -131,7 +132,7 @@ proc sinks_below {net {gate ungated}} {
                 set sinks [concat $sinks [sinks_below [[$inst findITerm GCLK] getNet] $below]]
             }
         } elseif {[$master isBlock] || [regexp {^(SDF|DFF)} $name]} {
-            lappend sinks [list [timer_pin $inst [[$term getMTerm] getName]] $gate]
+            lappend sinks [list [timer_pin $inst [[$term getMTerm] getName]] $gate [$master isBlock]]
         }
     }
     return $sinks
@@ -196,6 +197,10 @@ lappend rows [summary core_clk $core_pins core_clk]
 # Rising and falling-edge pins apart
 lappend rows [summary core_clk_rising  [pins_at_edge $core_pins rise] core_clk]
 lappend rows [summary core_clk_falling [pins_at_edge $core_pins fall] core_clk]
+
+# SRAM clock pins, behind port gates or not
+set sram_pins [lmap sink $core_sinks { expr {[lindex $sink 2] ? [lindex $sink 0] : [continue]} }]
+lappend rows [summary sram_clock_pins $sram_pins core_clk]
 
 set by_region [dict create]
 foreach sink $core_sinks {

@@ -23,7 +23,8 @@ GATED_SHARE_MIN  = 0.85
 ENABLE_SLACK_MIN = 0.0       # setup and hold at each gate's enable, each corner
 ENABLE_GATES_MAX = 2         # logic cells from the driving flop to a gate's enable
 
-SINK_ROWS   = ("core_clk", "core_clk_rising", "core_clk_falling", "rx_clk", "rx_capture", "lnk_tx_registers")
+SINK_ROWS   = ("core_clk", "core_clk_rising", "core_clk_falling", "sram_clock_pins", "rx_clk", "rx_capture",
+               "lnk_tx_registers")
 EDGES       = ("rise", "fall", "rise/fall")
 UNIT_REGION = {"ob": "ob_slice", "ib": "ib_slice", "tx": "tx_lane", "rx": "rx_lane"}
 CORNER_NAME = {"slow": "SS", "fast": "FF"}
@@ -530,6 +531,9 @@ def main():
         if falling["count"] != share["falling"]:
             gaps.append(f"the {corner} report reads {falling['count']} core_clk pins at the falling edge "
                         f"and the netlist has {share['falling']} falling-edge flops (DFFL, SDFL) on core_clk")
+        if report["sinks"]["sram_clock_pins"]["count"] != share["sram_pins"]:
+            gaps.append(f"the {corner} report reads {report['sinks']['sram_clock_pins']['count']} SRAM clock pins "
+                        f"on core_clk and the netlist has {share['sram_pins']}")
         count = rising["count"] + falling["count"]
         union = {"edge": "rise/fall" if rising["count"] and falling["count"] else rising["edge"], "count": count,
                  "least": min(rising["least"], falling["least"]), "most": max(rising["most"], falling["most"]),
@@ -630,6 +634,10 @@ def main():
         line("core_clk falling-edge registers at the falling edge", corner,
              f"latest {falling['most']:.1f} ps, mean {falling['mean']:.1f} ps, skew {falling['spread']:.1f} ps "
              f"over {falling['count']:,} registers", "none of its own", "in the all-pins figures")
+        sram = report["sinks"]["sram_clock_pins"]
+        line("SRAM clock pins, behind port gates or not", corner,
+             f"latest {sram['most']:.1f} ps, mean {sram['mean']:.1f} ps, skew {sram['spread']:.1f} ps "
+             f"over {sram['count']:,} pins", "none of their own", "in the all-pins figures")
         line("rx_clk insertion, latest lnk_rx capture register", corner,
              f"{capture['most']:.1f} ps (mean {capture['mean']:.1f} ps)", "185 ps" if slow else "none at FF",
              judge("rx_capture_insertion", capture["most"] > RX_INSERTION_MAX,

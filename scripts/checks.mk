@@ -68,14 +68,15 @@ clock-handoff:
 	        $(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))"
 
 # The judge must fail on a region over its target, a negative enable
-# slack, a missing region and falling-edge pins that take skew over its
-# target, made from the last SS report, on a report without its
-# falling-edge row or edge column or with an all-pins row at the rising
-# edge alone, on a gate enable driven from a port, made from the final
-# netlist, and on a report cut short. It must also fail on a port gate
-# filed as a regional gate, in the SS report and in the final netlist, and
-# on a port gate's negative enable slack. A layout without port gates
-# cannot give those faults, so the target fails on it.
+# slack, a missing region, falling-edge pins that take skew over its
+# target and an SRAM row short of the netlist's pins, made from the last
+# SS report, on a report without its falling-edge row or edge column or
+# with an all-pins row at the rising edge alone, on a gate enable driven
+# from a port, made from the final netlist, and on a report cut short.
+# It must also fail on a port gate filed as a regional gate, in the SS
+# report and in the final netlist, and on a port gate's negative enable
+# slack. A layout without port gates cannot give those faults, so the
+# target fails on it.
 CLOCK_BAD := $(CHECKS_BUILD)/bad
 PORT_GATE_ROW := ^g_ch\[[0-9]+\]\.u_(ob|ib)_slice\.u_hold\.u_port_(read|write)\.u_icg
 
@@ -90,6 +91,7 @@ check-clocks-bad:
 	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed a bad input"; exit 1; }; \
 	for fault in "MISS  clock_skew .* in tx_lane 3," "MISS  gate_enable_slack .*g_ch\[2\]\.u_cg_ob\..* setup" \
 	    "FAIL  the slow report has no row for region ib_slice 5" \
+	    "FAIL  the slow report reads 60 SRAM clock pins on core_clk and the netlist has 64" \
 	    "MISS  clock_skew  *core_clk skew 76.0 ps at SS over all flops and SRAM clock pins .* to 372.0 ps (falling-edge)"; do \
 	    echo "$$out" | grep -q "$$fault" || { echo "check-clocks-bad: fault not named: $$fault"; exit 1; }; \
 	done

@@ -11,3 +11,6 @@ s/^(g_ch\[2\]\.u_cg_ob\.u_icg +[-0-9.]+) +[-0-9.]+/\1    -12.0/
 s/^(core_clk +rise\/fall +[0-9]+) .*$/\1    320.0    296.0    372.0     76.0/
 s/^(core_clk_rising +rise +[0-9]+) .*$/\1    320.0    296.0    347.0     51.0/
 s/^(core_clk_falling +fall +[0-9]+) .*$/\1    320.0    318.0    372.0     54.0/
+
+# Four SRAM clock pins lost from their row
+s/^(sram_clock_pins +rise +)64 /\160 /
