@@ -909,7 +909,8 @@ read at the rising edge, against which its enable is checked.
 
 The report gives the insertion and skew of core_clk over every flop and
 SRAM clock pin and in each of its 33 regions, each row with the edges
-that it reads, the rising and falling-edge pins of core_clk apart,
+that it reads, the rising and falling-edge pins of core_clk apart, the
+SRAM clock pins apart,
 rx_clk at the 1,104 capture registers, the spread of the lnk_tx output
 registers, the latency and the enable setup and hold slack of every
 regional gate and of each of its copies by place, and the lnk_tx window
@@ -942,7 +943,8 @@ judged together. A report without the edge column or the falling-edge
 row cannot be judged and fails. The all-pins row must be its rising and
 falling-edge rows together in count, least, latest and mean latency,
 and the count of falling-edge pins must equal the falling-edge flops
-(DFFL and SDFL cells) below core_clk in the netlist. The falling-edge
+(DFFL and SDFL cells) below core_clk in the netlist, and the count of
+SRAM clock pins the netlist's. The falling-edge
 registers' own figures are printed beside the all-pins figures and not
 judged alone, because the all-pins figures hold them. Each region's
 count of pins must also equal the flops and SRAM pins below its gate
@@ -1082,7 +1084,9 @@ of route-13's ECO stage with its SPEF, and on the final DEF and netlist
 written from it, and the reset simulation on rtl/. The table gives the
 figures of route-13. The clock rows down to the enable slack are those
 of ``make check-clocks THREADS=4`` at commit 15b8cac, which reads each
-pin at its active edge.
+pin at its active edge. The SRAM rows are those of ``make check-clocks
+THREADS=2`` at commit df7c314, which gave every other clock figure
+unchanged.
 
 =================================  ======================  ======================  ==============
 Figure                             SS                      FF                      Limit
@@ -1094,6 +1098,8 @@ core_clk skew, worst region        43.2 ps (ib_slice 2)    28.1 ps (rx_lane 7)  
 falling-edge registers, mean       323.2 ps                218.4 ps
 falling-edge registers, range      318.4 to 326.7 ps       213.9 to 221.4 ps
 falling-edge registers, skew       8.3 ps                  7.5 ps                  in all pins
+SRAM clock pins, range             317.2 to 347.0 ps       211.8 to 231.5 ps       in all pins
+SRAM clock pins, skew              29.9 ps                 19.7 ps                 in all pins
 rx_clk insertion at capture        176.5 ps, mean 173.5    115.7 ps, mean 113.0    185 ps at SS
 rx_clk skew at capture             7.1 ps                  6.8 ps                  60 ps
 lnk_tx register spread             8.3 ps                  7.5 ps                  none
@@ -1149,8 +1155,9 @@ Check                  Bad input                                       Result
                        slack at outbound slice 2, the row of inbound   row for ib_slice 5, and the same rows marked
                        slice 5 deleted, the falling-edge registers     in the hand-off report it wrote; MISS
                        late at 372 ps, so that core_clk skew over      clock_skew of 76.0 ps over all pins, from
-                       all pins is 76 ps                               296.0 ps (rising-edge) to 372.0 ps
-                                                                       (falling-edge)
+                       all pins is 76 ps, the SRAM row at 60 pins      296.0 ps (rising-edge) to 372.0 ps
+                                                                       (falling-edge), FAIL 60 SRAM clock pins
+                                                                       against the netlist's 64
 ``check-clocks-bad``   SS report through clock_report_no_falling.sed,  failed, no sinks row core_clk_falling
                        the falling-edge row deleted
 ``check-clocks-bad``   SS report through clock_report_no_edge.sed,     failed, unparsed sinks row, or a row without
@@ -1299,8 +1306,9 @@ registers' latest, mean and skew printed beside the all-pins figures.
 The committed report, scripts/clock_handoff.rst, names the run that
 made its database in its table of sources. The hand-off of revision 2
 carries the report of route-13 (``make clock-handoff RUN=route-13``
-at commit 15b8cac). It was written again at commit 160c621, when the
-port gate table was added, with every figure and region row unchanged.
+at commit 15b8cac). It was written again at commit df7c314, with the
+SRAM clock pin lines and the port gate table, and every earlier figure
+and region row unchanged.
 
 11.9 Route check
 ----------------
