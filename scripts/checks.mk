@@ -68,12 +68,17 @@ clock-handoff:
 	        $(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))"
 
 # The judge must fail on a region over its target, a negative enable
-# slack, a missing region and falling-edge pins that take skew over its
-# target, made from the last SS report, on a report without its
-# falling-edge row or edge column or with an all-pins row at the rising
-# edge alone, on a gate enable driven from a port, made from the final
-# netlist, and on a report cut short
+# slack, a missing region, falling-edge pins that take skew over its
+# target and an SRAM row short of the netlist's pins, made from the last
+# SS report, on a report without its falling-edge row or edge column or
+# with an all-pins row at the rising edge alone, on a gate enable driven
+# from a port, made from the final netlist, and on a report cut short.
+# It must also fail on a port gate filed as a regional gate, in the SS
+# report and in the final netlist, and on a port gate's negative enable
+# slack. A layout without port gates cannot give those faults, so the
+# target fails on it.
 CLOCK_BAD := $(CHECKS_BUILD)/bad
+PORT_GATE_ROW := ^g_ch\[[0-9]+\]\.u_(ob|ib)_slice\.u_hold\.u_port_(read|write)\.u_icg
 
 check-clocks-bad:
 	@test -f $(call CLOCK_REPORT,slow) -a -f $(call CLOCK_REPORT,fast) \
@@ -86,6 +91,7 @@ check-clocks-bad:
 	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed a bad input"; exit 1; }; \
 	for fault in "MISS  clock_skew .* in tx_lane 3," "MISS  gate_enable_slack .*g_ch\[2\]\.u_cg_ob\..* setup" \
 	    "FAIL  the slow report has no row for region ib_slice 5" \
+	    "FAIL  the slow report reads 60 SRAM clock pins on core_clk and the netlist has 64" \
 	    "MISS  clock_skew  *core_clk skew 76.0 ps at SS over all flops and SRAM clock pins .* to 372.0 ps (falling-edge)"; do \
 	    echo "$$out" | grep -q "$$fault" || { echo "check-clocks-bad: fault not named: $$fault"; exit 1; }; \
 	done
@@ -114,6 +120,26 @@ check-clocks-bad:
 	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed a cut report"; exit 1; }; \
 	echo "$$out" | grep -q "FAIL  clock report cannot be judged: .*no lnk_tx" \
 	    || { echo "check-clocks-bad: cut report not named"; exit 1; }
+	@grep -Eq "$(PORT_GATE_ROW)" $(call CLOCK_REPORT,slow) \
+	    || { echo "check-clocks-bad: the SS report of $(CHECK_STAGE) has no port gates, so their faults cannot be made"; exit 1; }
+	sed -E -f tests/checks/clock_report_port_gates.sed $(call CLOCK_REPORT,slow) > $(CLOCK_BAD)/clock_slow_port.rpt
+	@out=$$($(CLOCK_JUDGE) --slow $(CLOCK_BAD)/clock_slow_port.rpt --fast $(call CLOCK_REPORT,fast) --pending /dev/null \
+	    --handoff $(CLOCK_BAD)/clock_handoff_port.rst --run bad-input --command "make check-clocks-bad" 2>&1); \
+	status=$$?; echo "$$out" | grep -E "^(MISS|FAIL)"; \
+	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed the port gate faults"; exit 1; }; \
+	for fault in "FAIL  the slow report names port gate g_ch\[3\]\.u_ib_slice\.u_hold\.u_port_write\.u_icg as a regional gate" \
+	    "MISS  port_enable_slack .*g_ch\[1\]\.u_ob_slice\.u_hold\.u_port_read\.u_icg misses setup by 9.0 ps at SS"; do \
+	    echo "$$out" | grep -q "$$fault" || { echo "check-clocks-bad: fault not named: $$fault"; exit 1; }; \
+	done; \
+	grep -q "^g_ch\[1\]\.u_ob_slice\.u_hold\.u_port_read\.u_icg .*MISS port_enable_slack" $(CLOCK_BAD)/clock_handoff_port.rst \
+	    || { echo "check-clocks-bad: hand-off port gate row not marked"; exit 1; }
+	sed -E -f tests/checks/port_gate_as_regional.sed $(FINAL_NETLIST) > $(CLOCK_BAD)/netlist_port.v
+	@out=$$(python3 scripts/check_clock_report.py --netlist $(CLOCK_BAD)/netlist_port.v --sdc $(FLOW_SDC) $(SHIFT_SDC) \
+	    --slow $(call CLOCK_REPORT,slow) --fast $(call CLOCK_REPORT,fast) --pending /dev/null 2>&1); \
+	status=$$?; echo "$$out" | grep -E "^(MISS|FAIL)"; \
+	test $$status -ne 0 || { echo "check-clocks-bad: the judge passed a port gate named as a regional gate"; exit 1; }; \
+	echo "$$out" | grep -q "FAIL  the netlist names g_ch_3__u_cg_ib_u_icg_copy_90 as a regional gate, but it stands below gate" \
+	    || { echo "check-clocks-bad: port gate named as a regional gate in the netlist not found"; exit 1; }
 	@echo "check-clocks-bad: each fault named"
 
 # ----------------------------------------------------------------------
