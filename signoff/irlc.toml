@@ -10,3 +10,20 @@ patience = 3
 synth = "build/flow/synth/irlc_synth.v"
 def   = "build/flow/final/irlc.def"
 gds   = "build/flow/final/irlc.gds"
+
+# Targets of revision 3: power at TT on the unchanged workload run at
+# most 320 mW, the standard cells' share of it (power_mw less
+# macro_power_mw) no more than route-13's 130.8 mW, and cell area below
+# route-13's 14,742 um2
+[[goal]]
+figure = "power_mw"
+max    = 320
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 130.8
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 14742.0
