@@ -290,8 +290,8 @@ proc split_by_place {items} {
     }
     # A group of fewer than clone_size_min joins the nearest larger one
     # within clone_reach. One farther out keeps a copy of its own, since
-    # a register far from its group's gate draws that group's tree out
-    # to it and makes it the latest branch.
+    # a register or lockup latch far from its group's gate draws that
+    # group's tree out to it and makes it the latest branch.
     global clone_size_min
     set small [lmap group $groups { expr {[llength [lindex $group 1]] < $clone_size_min ? $group : [continue]} }]
     set groups [lmap group $groups { expr {[llength [lindex $group 1]] >= $clone_size_min ? $group : [continue]} }]

@@ -208,6 +208,23 @@ proc branch_roots {} {
     return $roots
 }
 
+# Whether a net clocks lockup latches, through buffers
+proc latches_below {net} {
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $name]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [latches_below [$out getNet]]} { return 1 }
+            }
+        } elseif {[string match DLL* $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc root_output_net {term} {
     set inst [$term getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} { return [[$inst findITerm GCLK] getNet] }
@@ -226,7 +243,11 @@ proc branch_latencies {} {
             lappend values [latency $term]
             dict unset all [term_name $term]
         }
-        if {![llength $values]} { error "eco: no sinks below [term_name $root]" }
+        if {![llength $values]} {
+            # A copy that clocks lockup latches alone has no flop to time
+            if {[latches_below [root_output_net $root]]} continue
+            error "eco: no sinks below [term_name $root]"
+        }
         dict set rows [term_name $root] [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
     set values [lmap term [dict values $all] { latency $term }]
