@@ -14,7 +14,7 @@ depth 8
 smtbmc yices
 
 [script]
-read_slang irlc_pkg.sv irlc_ib_slice.sv irlc_hold_buffer.sv fakeregfile_128x64.sv ib_slice_formal.sv --top ib_slice_formal
+read_slang irlc_pkg.sv irlc_ib_slice.sv irlc_hold_buffer.sv irlc_port_gate.sv icg_open.sv fakeregfile_128x64.sv ib_slice_formal.sv --top ib_slice_formal
 
 # Checks that need the link's window and the fabric's credits
 delete ib_slice_formal/c:u_slice.hold_buffer_free
@@ -35,5 +35,7 @@ rtl/irlc_pkg.sv
 prove: rtl/irlc_ib_slice.sv
 bad: build/formal/mutant/irlc_ib_slice.sv
 rtl/irlc_hold_buffer.sv
+rtl/irlc_port_gate.sv
+formal/icg_open.sv
 macros/fakeregfile_128x64.sv
 formal/ib_slice_formal.sv
