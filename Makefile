@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
 include tools/random_start.mk
+include tools/port_gates.mk
 include flow/views.mk
 include tests/tests.mk
 include scripts/checks.mk
