@@ -16,8 +16,8 @@
 #
 #   make port-gate-faults       each fault fails, the unchanged RTL passes
 #   make port-gate-power        workload run, edges and power of every SRAM
-#   make port-gate-power-bad    read gates held open, and a registered
-#                               enable, which must both fail
+#   make port-gate-power-bad    read gates held open, one held open, and
+#                               a registered enable, which must all fail
 
 PORT_BUILD      := build/checks/port_gates
 PORT_FAULT_RUNS ?= errors:outbound credits:inbound
@@ -56,9 +56,10 @@ define port-files
 	fi
 endef
 
-# $(call port-run,DIR,TEST): one bench run with the probe
+# $(call port-run,DIR,TEST,TOPS): one bench run with the probe, and with
+# the modules TOPS of DIR/files.f as further tops
 define port-run
-	timeout $(PORT_TIMEOUT) $(SIM) sim -f $(1)/files.f --top irlc_tb --top irlc_port_probe \
+	timeout $(PORT_TIMEOUT) $(SIM) sim -f $(1)/files.f --top irlc_tb --top irlc_port_probe $(addprefix --top ,$(3)) \
 	    --seed $(PORT_SEED) +test=$(2) --threads 1 > $(1)/$(2).log 2>&1; echo "exit $$?" >> $(1)/$(2).log
 endef
 
@@ -122,8 +123,10 @@ port-gate-power:
 
 # Bad inputs: the read port gates held open, where the check must fail
 # on the bound and on the read pins' edges, and those pins must show
-# every edge of the slice clock; and the enable registered, where the
-# write pins of the outbound SRAMs must take edges in idle cycles.
+# every edge of the slice clock; the read gate of inbound slice 3 alone
+# held open, which stays within the bound, so the read pins of that
+# pair alone must fail; and the enable registered, where the write pins
+# of the outbound SRAMs must take edges in idle cycles.
 port-gate-power-bad:
 	$(call port-files,$(PORT_BUILD)/power_bad,tests/checks/port_read_open.sed,1)
 	@$(call port-run,$(PORT_BUILD)/power_bad,workload)
@@ -138,6 +141,17 @@ port-gate-power-bad:
 	open=$$(awk '/^port power: sram / && $$8 == 0 && $$10 == $$6 && $$6 > 0' $$log | wc -l); \
 	test "$$open" = 32 || { echo "port-gate-power-bad: $$open of 32 SRAMs show every slice clock edge at rclk, see $$log"; exit 1; }; \
 	echo "port-gate-power-bad: the check failed on read gates held open, as expected"
+	$(call port-files,$(PORT_BUILD)/power_ib3,)
+	@echo tests/checks/port_read_open_ib3.sv >> $(PORT_BUILD)/power_ib3/files.f
+	@$(call port-run,$(PORT_BUILD)/power_ib3,workload,port_read_open_ib3)
+	@log=$(PORT_BUILD)/power_ib3/workload.log; result=$(PORT_BUILD)/power_ib3/check.log; \
+	python3 scripts/check_port_power.py $$log > $$result 2>&1; status=$$?; \
+	grep -E "FAIL|stand-in" $$result | head -3; \
+	test $$status -ne 0 || { echo "port-gate-power-bad: the check passed a read gate held open"; exit 1; }; \
+	test "$$(grep -c "port power: FAIL" $$result)" = 4 \
+	    && test "$$(grep -c "port power: FAIL g_ch\[3\].u_ib_slice.u_hold.u_ram_.. rclk" $$result)" = 4 \
+	    || { echo "port-gate-power-bad: the failures are not those of inbound slice 3's read pins, see $$result"; exit 1; }; \
+	echo "port-gate-power-bad: the check failed on one read gate held open, as expected"
 	$(call port-files,$(PORT_BUILD)/power_late,tests/checks/port_enable_late.sed,2)
 	@$(call port-run,$(PORT_BUILD)/power_late,workload)
 	@log=$(PORT_BUILD)/power_late/workload.log; result=$(PORT_BUILD)/power_late/check.log; \
