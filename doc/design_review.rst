@@ -582,3 +582,43 @@ SZ-1    The specification gave no cell count, and     low       N stays 8, the o
         cells.                                                  taps, taken once, with the reason
                                                                 (specification section 1).
 ======  ============================================  ========  ==============================================  ==============================================
+
+11 Review of revision 3
+=======================
+
+Revision 3 adds the SRAM port gates for power. Its review read the
+plan against the requirements, the RTL, the constraints and the
+stand-in SRAM's Liberty view. The rows below are those of the port
+gates and of the clock check that classifies them. The rows on the
+port gates' place in the clock tree and on hold cell removal rest on a
+revision 3 layout, which has not been built, and are not listed yet.
+The Covered by column names the run that covers each row.
+
+======  ============================================  ========  ==============================================  ==============================================
+Item    Failing case                                  Severity  Fix                                             Covered by
+======  ============================================  ========  ==============================================  ==============================================
+R3-1    A port gate behind the regional gates'        high      Each port has a gate of its own                 make port-gate-faults in CI. Copies with the
+        wrapper, whose enable flip-flop opens the               (irlc_port_gate), the kit's ICG with no         read or the write gates held closed, or with
+        gate one cycle after its enable, clocks an              register in front, enabled by the read or       the enable through a flip-flop as in the
+        SRAM port a cycle late. The first flit                  write enable of the same cycle and held open    wrapper, fail errors and credits on a
+        written after an idle cycle is lost, and an             by scan_en (specification section 9).           scoreboard error, and rtl/ passes both. The
+        inbound drain of one cycle reads nothing, so                                                            registered enable repeats one flit and loses
+        I5 loads the previous flit again. One flit                                                              the next in credits. make port-gate-power in
+        is repeated and one lost.                                                                               CI, two edges at every SRAM clock pin in each
+                                                                                                                enabled cycle and none in an idle one, which
+                                                                                                                the registered enable fails. Sign-off's bench,
+                                                                                                                coverage and mutants checks on the RTL of
+                                                                                                                360b8b4 (12 of 12 runs, mutants 29 of 30 and
+                                                                                                                19 of 20) and make random-start (32 runs
+                                                                                                                passed). Runs on commit 9603b73 (irlc
+                                                                                                                Verification, 11.11 to 11.13).
+R3-4    The project's clock check names every ICG     medium    Port gates are not regional gates and are not   In simulation, make port-gate-power names each
+        with a live enable as a regional gate. It               counted among the 4N, and the enable rule and   of the 32 SRAMs by its slice's path, counts
+        stops on a name outside the 32 regional                 the gated share apply to the regional gates     its pins' edges under its port gates and reads
+        gates, would hold the port gates' enables to            alone (specification section 9). The clock      the slice clock of the regional gate above
+        the regional gates' enable rule, and would              check must classify ICGs by instance path,      (commit 9603b73). The clock report and its
+        file the SRAM clock pins under their port               count the SRAM pins under the regional gate     check on a revision 3 layout, with a bad input
+        gate.                                                   above and give the port gates' enable slack     that names a port gate as a regional gate,
+                                                                rows of its own. That change to the check is    have not been run, because no revision 3
+                                                                not made yet.                                   layout exists.
+======  ============================================  ========  ==============================================  ==============================================

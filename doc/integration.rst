@@ -461,6 +461,14 @@ the groups of the band take those of stripe 0. In route-13 the 32
 regions stand on 395 gates, the regional gates with
 their copies (clock report).
 
+Each slice's SRAM pair takes its read clock and its write clock through
+two port gates of its own, u_port_read and u_port_write in the slice's
+hold buffer (32 port gates in all). A port gate is the kit's ICGx2 cell
+alone, enabled by the read or write enable of the same cycle and held
+open by ``scan_en``, so an SRAM clock pin sees an edge only in a cycle
+that reads or writes its port. The port gates are not regional gates
+and are not copied by place.
+
 Every branch below a tap, each copy included, is padded at SS to the
 slowest, and each SRAM's clock pins hang on the tree of the group of
 its region nearest to them. The ECO stage then works on the routed
@@ -763,6 +771,19 @@ Leakage                     4.4                     part of the rows above
 
 The SRAM figure belongs to the stand-in view and must be replaced by
 the real memory's.
+
+The stand-in view charges 1.345 pJ at every rising and every falling
+edge of each SRAM clock pin, whether its port is enabled or not, which
+at 1.47 GHz is 7.9 mW an SRAM with both pins clocked in every cycle.
+The port gates of revision 3 remove the edges of idle ports. In the
+workload run of the RTL with the gates (``make port-gate-power``, irlc
+Verification, section 11.12) the 32 SRAMs' clock pins take edges worth
+54.0 mW in the stand-in view, against 253.1 mW for every edge of the
+slice clocks. That saving is the stand-in memory's. A real
+memory's clock power at an idle port is lower than at an active one,
+so the port gates save less there. These figures count edges in a
+simulation of the RTL. The figure that counts is that of sign-off's
+power check on the layout, which has not been run on revision 3.
 
 8 Known misses and open points
 ==============================

@@ -36,6 +36,8 @@ Hold buffer                       128 flits per channel and direction
 Sideband                          8 bits per cycle each way
 Change of a channel               at most 400 core cycles
 Regional clock gates              4N = 32
+SRAM port clock gates             4N = 32, a read and a write gate
+                                  for each slice
 SRAM macros                       4N = 32 fakeregfile_128x64
 Cells of synthesis                78,980 standard cells, 32 SRAMs
 Placed cells                      106,945 standard cells, 32 SRAMs
@@ -238,9 +240,10 @@ restart arrive within the quiet time and are ignored (section 7.8).
 In the functional mode ``func``, ``scan_mode`` and ``scan_en`` are low.
 In the scan shift mode ``shift``, both are high. Every chain then
 shifts on core_clk at 100 MHz through the test muxes, and every
-regional clock gate is held open through its test pin. Every flip-flop
-is on one of the 16 chains, except the stages of the three reset
-synchronizers, whose asynchronous set no scan cell of the kit has.
+regional clock gate and SRAM port gate is held open through its test
+pin. Every flip-flop is on one of the 16 chains, except the stages of
+the three reset synchronizers, whose asynchronous set no scan cell of
+the kit has.
 
 5 Fabric interface
 ==================
@@ -888,6 +891,33 @@ At least 85% of the core_clk flip-flops must stand behind regional
 gates, counted by the net at each flip-flop's clock pin. In route-13
 the share is 87.6% (12,336 of 14,080 flip-flops, clock report).
 
+Below its slice's regional gate, each hold buffer has two port gates
+(irlc_port_gate), one for the read clock pins and one for the write
+clock pins of its SRAM pair. A port gate is the kit's ICG cell with no
+logic around it. Its enable is the port enable of the same cycle, which
+also drives the SRAMs' ``ren_in`` or ``wen_in``, and its test pin is
+``scan_en``. The table gives the enables.
+
+==============  ============================  ===============================
+Port gate       Clocks                        Enabled while
+==============  ============================  ===============================
+u_port_read     rclk of both SRAMs            ``read_enable`` is high
+u_port_write    wclk of both SRAMs            ``write_enable`` is high
+==============  ============================  ===============================
+
+The ICG's latch takes the enable while the slice clock is low, so the
+SRAM port sees the rising edge at which it reads or writes and no
+other. An idle port takes no clock edge. The port gates do not use the
+regional gates' wrapper, whose enable flip-flop would open the gate one
+cycle after the enable. The first flit written after an idle cycle
+would then be lost, and a drain of one cycle would read nothing, so I5
+would load the previous flit again. The read data of an idle read port holds
+its last value, as with an ungated clock.
+
+The port gates are not regional gates. They are not counted among the
+4N gates, and the rules above on enables and on the gated share apply
+to the regional gates alone.
+
 10 Latency
 ==========
 
@@ -913,9 +943,10 @@ empty.
 
 Each slice holds 128 flits in two fakeregfile_128x64 macros, one for
 data bits 63 to 0 and one for bits 127 to 64, so the block has 4N = 32
-macros. Each macro has a write port and a read port on the slice's
-gated clock. Write masks are tied high. A read returns the entry as it
-was before a write to the same address in the same cycle, and the
+macros. Each macro has a write port and a read port, each on the
+slice's gated clock through a port gate of its own (section 9). Write
+masks are tied high. A read returns the entry as it was before a write
+to the same address in the same cycle, and the
 slices never rely on that case. The kit's model of this macro has
 other ports, so the project uses its own model. The macro's Liberty
 view is typical only (218 ps read) and is derated by 10%, so figures
@@ -1102,6 +1133,12 @@ two-state values drawn from the run's seed, while the mirror and the
 fabric models start as in every other run. On the RTL each of the four
 runs is made at 8 seeds or more, and on the final netlist of the ECO
 stage each at 2 seeds or more.
+
+The port gates are also checked outside these runs. Copies of the RTL
+with the read or the write gates held closed, or with the enable
+registered as in the regional gates' wrapper, must fail the errors and
+credits runs, and the workload run must show two edges at every SRAM
+clock pin in each cycle that enables its port and none in any other.
 
 Each review finding and each counterexample of the protocol models has
 a directed test, listed in the design review table.

@@ -1332,6 +1332,199 @@ initial values, and the netlist runs carry no RTL assertions. A random
 state between the resets of a run, such as a register upset in
 mid-traffic, is not modelled.
 
+11.11 SRAM port gate faults
+---------------------------
+
+Revision 3 clocks the read and the write port of each slice's SRAM pair
+through a port gate of its own (specification, section 9). The bench
+sees a port gate only through the data that the SRAMs return, so three
+checks of the project and the proof of formal/ cover the gates besides
+the bench runs of sign-off. The runs below were made on commit 9603b73
+at seed 1, with the RTL of 360b8b4.
+
+``make port-gate-faults`` makes three copies of rtl/ with the sed
+scripts of tests/checks/ and checks that each copy differs from rtl/ in
+the number of lines given. The simulator builds each copy and rtl/ in
+its Verilator-compatible mode, and each build runs errors, which
+replays flits from the outbound hold buffers, and credits, which fills
+the inbound hold buffers and drains them. The target passes only when
+rtl/ passes both runs and each copy fails both, with its first error
+from the outbound scoreboard in errors and from the inbound scoreboard
+in credits. Its four builds and eight runs take 13 s on three cores.
+The table gives the copies and the first error of each run.
+
+=====================  ==============================  ==========================================
+Copy                   Change                          First error (errors, then credits)
+=====================  ==============================  ==========================================
+port_read_closed.sed   enable of every u_port_read     ``ERROR outbound cycle 6706: channel 0
+                       tied to 0 (1 line)              flit 8192 delivered, only 6548 sent``,
+                                                       ``ERROR inbound cycle 681: channel 0 flit
+                                                       0 delivered again, 8 expected``
+port_write_closed.sed  enable of every u_port_write    the same two errors
+                       tied to 0 (1 line)
+port_enable_late.sed   enable of every port gate       the same two errors, and in credits the
+                       taken through a flip-flop, as   next one is ``channel 0 flits 8 to 8
+                       in the regional gates'          lost``: one flit repeated and one lost,
+                       wrapper (2 lines)               the failing case of review finding R3-1
+=====================  ==============================  ==========================================
+
+rtl/ passed both runs. The copies ended with BENCH FAIL and 116,883
+errors in errors and 15,522 in credits for each closed gate, and 208
+and 175 for the registered enable. With the workload run in place of
+the two runs (``PORT_FAULT_RUNS=workload:outbound``) every copy passed
+and the target failed, as it must. The workload run reads no hold
+buffer and writes no inbound one (section 11.12), so it cannot see a
+closed gate.
+
+The event-driven simulator fails the credits run of rtl/ itself, at
+360b8b4 and at 157e7a8 before the port gates, on the credits that the
+near fabric sends while fab_out_ready is low (Tools, section 3).
+Sign-off's bench check and the Verilator-compatible build pass it. The
+fault runs are therefore built in that mode, and no check runs credits
+in the event-driven simulator.
+
+11.12 SRAM clock edges and stand-in power
+-----------------------------------------
+
+``make port-gate-power`` runs the workload in the event-driven
+simulator with tb/irlc_port_probe.sv as a second top. For each of the
+32 SRAMs the probe counts the edges between 0 and 1 at its rclk and
+wclk pins, the rising edges of each pin in a cycle whose port enable is
+low, the edges of its slice clock, and the rising edges of the slice
+clock with read_enable or write_enable high. scripts/check_port_power.py
+reads its lines and fails on a missing or unread line, on fewer than 32
+distinct SRAMs and on a verdict other than BENCH PASS. It then requires
+the following.
+
+- Each clock pin takes twice as many edges as its port has enabled
+  cycles, within one edge for a run that ends between the two.
+- No rising edge at a clock pin falls in a cycle in which its port is
+  idle.
+- The stand-in clock power of the 32 SRAMs is at most a quarter of the
+  ungated figure.
+
+The stand-in memory's view charges 1.345 pJ at every edge of each clock
+pin, enabled or not. The power is the energy of the edges counted over
+the whole run, from power-up to the end of the drain, divided by its
+length (3,418.7 ns, 5,027 core_clk cycles, 1.4704 GHz). The ungated
+figure charges every edge of the slice clock at both pins. In the
+workload run no flit is replayed and the fabric never stalls, so only
+the outbound write ports can be enabled, at most once a cycle: 16 SRAMs
+with one pin clocked in every cycle, which is a quarter of the ungated
+figure when every slice clock runs.
+
+The table gives the figures of the run. Every slice clock ran in every
+cycle (10,053 edges).
+
+===============================  ===================  ===================  =================
+SRAMs                            Enabled cycles       Edges at rclk/wclk   Power, gated
+                                                                           (ungated)
+===============================  ===================  ===================  =================
+16 outbound, each                read 0, write 4,291  0 / 8,582            3.376 mW
+                                                                           (7.910 mW)
+16 inbound, each                 read 0, write 0      0 / 0                0 mW (7.910 mW)
+all 32                                                                     54.022 mW
+                                                                           (253.126 mW),
+                                                                           bound 63.282 mW
+===============================  ===================  ===================  =================
+
+No rising edge fell in an idle cycle, and the check passed in 3 s.
+These figures are the stand-in view's and come from edges counted in a
+simulation of the RTL without delays. Sign-off's power check on the
+layout gives the figure that counts, and it has not been run on
+revision 3.
+
+``make port-gate-power-bad`` must see the check fail on three bad
+inputs, all on the workload run, whose bench verdict stayed BENCH PASS
+in each. All three failed as they should.
+
+==========================  ===========================================  ===========================
+Bad input                   Change                                       Check's result
+==========================  ===========================================  ===========================
+port_read_open.sed          test pin of every u_port_read inverted, so   every read pin took all
+                            that the read gates are open while scan_en   10,053 slice clock edges,
+                            is low                                       180.585 mW above the
+                                                                         bound, 65 failures
+port_read_open_ib3.sv       a third top forces the read clock of         61.932 mW, within the
+                            inbound slice 3's SRAM pair to its slice     bound. The four failures
+                            clock, the effect of surviving mutant 12     of that pair's read pins
+                                                                         alone
+port_enable_late.sed        enable of every port gate through a          one rising edge at the
+                            flip-flop                                    write pin of each
+                                                                         outbound SRAM in an idle
+                                                                         cycle, 16 failures
+==========================  ===========================================  ===========================
+
+The second row shows that the bound alone would pass one gate held
+open. The rules on each pin catch it.
+
+11.13 Proof, random start and mutants of revision 3
+---------------------------------------------------
+
+The proof of the inbound slice now reads the port gates with a model of
+the kit's ICG that passes every edge. ``make prove`` ended in PASS and
+``make prove-bad`` in FAIL on incoming_not_ahead, 1 s each (formal/,
+README, sections 2 and 4, which say what the open gate leaves out).
+``make random-start`` passed its 32 runs (four reset runs at seeds 1 to
+8, 8 distinct start states, 165 s on three cores).
+
+Sign-off's run with ``--only lock,design,bench,coverage,mutants`` on
+the RTL of 360b8b4 gave the figures below. The lock was not compared,
+because the working tree had no copy of the lock beside it.
+
+=============================  ==========================================
+Figure                         Revision 3 RTL
+=============================  ==========================================
+bench runs passed              12 of 12 (17 of 17 items)
+line coverage                  98.875% (1,230 of 1,244 lines)
+branch coverage                97.386% (447 of 459 branches)
+mutants caught, full draw      29 of 30, 2 more proved equivalent
+mutants caught, control draw   19 of 20
+survivors                      12 of the full draw, 91 of the control draw
+=============================  ==========================================
+
+Four mutants of the draw lie on the port gates or their enables. Three
+were caught: 9 (write clock of inbound slice 1's low SRAM stuck at 0,
+by credits), 18 (a term of outbound slice 0's read enable stuck at 0,
+by lanes) and 94 (a term of inbound slice 2's drain stuck at 1, by
+workload). Mutant 12 survived. It inverts the test pin of the read gate
+of inbound slice 3, which holds that gate open in the functional mode.
+The SRAM model then sees read clock edges with ``ren_in`` low and does
+nothing on them, so no output of the SRAMs or of the block changes.
+The bench checks the block at its ports and may not reach inside it,
+so no bench run can catch the mutant. Its test is the port power
+check, whose bad input port_read_open_ib3.sv makes the same change and
+fails on that pair's read pins. Sign-off still counts the mutant as a
+survivor, because it counts only the bench runs. Mutant 91 is the
+survivor of earlier draws (section 10.6).
+
+11.14 Port gates: weaknesses and what is not checked
+----------------------------------------------------
+
+The points below stand.
+
+- The fault copies change every gate of a kind at once. A fault in one
+  slice's gate alone is covered by runs that use that slice's buffer
+  (errors uses all eight outbound slices, credits the inbound slices
+  that it stalls).
+- Each fault run is judged by its first error alone.
+- The power figures cover the workload run only, which reads no hold
+  buffer and writes no inbound one. The read ports and the inbound
+  write ports are checked for edges only in a run where they stay
+  idle, and the bound rests on that property of the run.
+- The figures cover the whole run, power-up, training and drain
+  included, not the steady window alone.
+- The probe reads each enable at the clock edge in the same time step,
+  before the registers behind the edge load. A simulator that ordered
+  these otherwise would show rising edges in idle cycles.
+- The runs are on the RTL without delays. The gate's timing (the
+  enable's setup and hold at its latch) and the clock tree below it
+  are matters of the layout and are not checked here. So is any run
+  on the netlist.
+- The gates with scan_en high, which must be open in the shift mode,
+  are not simulated by these checks.
+- The proof holds the gates open.
+
 12 Equivalence checking
 =======================
 

@@ -163,6 +163,7 @@ yices for the proof in formal/.
 | `make scan-shift`, `make scan-shift-final` | shift through every scan chain of the placed or routed netlist, compared with the chain description |
 | `make checks` | clock report of the routed database, SLVT share, utilization, four-state reset simulation |
 | `make random-start`, `make random-start-final`, `make random-start-bad` | the bench's four reset runs from a random start state of the block at 8 seeds on the RTL (`make random-start-run TEST=name SEED=n` makes one again), the same runs at 2 seeds on the ECO stage's netlist, and the bad inputs, which must fail |
+| `make port-gate-faults`, `make port-gate-power`, `make port-gate-power-bad` | copies of the RTL with the SRAM port gates held closed or their enable registered, each of which must fail the errors and credits runs while the RTL passes; the clock edges at every SRAM pin in the workload run and their stand-in power; and the power check's bad inputs, which must fail |
 | `make clock-handoff RUN=name` | the hand-off clock report, [scripts/clock_handoff.rst](scripts/clock_handoff.rst) |
 | `make early`, `make check-floorplan` | early sign-off run and floorplan and scan targets on the placed design |
 | `make layout-picture` | the layout picture by clock region |
@@ -171,7 +172,8 @@ yices for the proof in formal/.
 | `make model` | the Murphi protocol models (outside CI) |
 
 `.ci/run` runs the test command, the proof and its bad input, the
-reset runs from a random start on the RTL and their bad inputs, the bad
+reset runs from a random start on the RTL and their bad inputs, the
+SRAM port gate faults and power check with its bad inputs, the bad
 inputs of the route check, the flow at full size through detailed
 routing and the ECO stage, the hand-off views with their checks and bad
 inputs, the route check, the equivalence proof of the routed netlist
@@ -181,7 +183,8 @@ release 2.1 run, with THREADS=6 and an empty HOME, it passed all 16
 steps in 28 minutes beside the release runs (test 171 s, proof 2 s,
 random start 76 s and its bad inputs 7 s, flow 210 s, ECO stage 53 s,
 views 68 s and their check 414 s and bad inputs 62 s, equivalence 84 s
-and its bad inputs 76 s, scan shift 264 s, early run 133 s). build/ may be a link to a cache folder;
+and its bad inputs 76 s, scan shift 264 s, early run 133 s). The two
+port gate steps came later and have not yet run in CI. build/ may be a link to a cache folder;
 every result rebuilds from the committed files.
 
 ## Releases
