@@ -64,19 +64,23 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # One corner and mode a session, so that the fast model does not take the
-# slow corner's clock-to-output of the generated tx_clk
+# slow corner's clock-to-output of the generated tx_clk. The session also
+# writes the setup figures of the inputs that the constraints bound.
 $(VIEWS_WORK)/irlc_%.model.lib: $(FLOW_BUILD)/views.inputs $(VIEWS_WORK)/irlc_func.sdc $(VIEWS_WORK)/irlc_shift.sdc
 	@mkdir -p $(VIEWS_WORK) $(LOG_DIR)
 	$(VIEWS_ENV) CORNER=$(CORNER_$(word 2,$(subst _, ,$*))) MODE=$(word 1,$(subst _, ,$*)) \
 	    VIEWS_SDC=$(VIEWS_WORK)/irlc_$(word 1,$(subst _, ,$*)).sdc VIEWS_MODEL=$@ \
+	    VIEWS_BOUNDS=$(VIEWS_WORK)/irlc_$*.bounds \
 	    $(PNR_RUN) flow/views_timing.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/views_$*.log; rm -f $@; exit 1; }
+	    || { tail -20 $(LOG_DIR)/views_$*.log; rm -f $@ $(VIEWS_WORK)/irlc_$*.bounds; exit 1; }
 	@grep -E "^views" $(LOG_DIR)/views_$*.log
 
-# The model writer leaves the mode's derates out of the delay arcs, and
-# its timer reads the rx_clk inputs' hold up to 1.28 ps shorter than
-# sign-off's on route-13 (irlc Verification, 14.2). The hand-off view gets
-# the derates, and this margin in ps on every delay, setup and hold arc.
+# The model writer leaves the mode's derates out of the delay arcs and
+# drops the bound on the asynchronous inputs, and its timer reads the
+# rx_clk inputs' hold up to 1.28 ps shorter than sign-off's on route-13
+# (irlc Verification, 14.2). The hand-off view gets the derates, the
+# bound on those inputs' setup arcs, and this margin in ps on every
+# delay, setup and hold arc.
 VIEWS_TIMER_MARGIN := 2
 
 .SECONDARY: $(foreach model,$(VIEWS_MODELS),$(VIEWS_WORK)/irlc_$(model).model.lib)
@@ -84,7 +88,7 @@ VIEWS_TIMER_MARGIN := 2
 $(VIEWS_DIR)/irlc_%.lib: $(VIEWS_WORK)/irlc_%.model.lib scripts/derate_views.py flow/views.mk $(FLOW_SDC) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	python3 scripts/derate_views.py --model $< --sdc constraints/irlc_$(word 1,$(subst _, ,$*)).sdc \
-	    --margin $(VIEWS_TIMER_MARGIN) --out $@
+	    --margin $(VIEWS_TIMER_MARGIN) --bounds $(VIEWS_WORK)/irlc_$*.bounds --out $@
 
 # ----------------------------------------------------------------------
 # Read-back checks
