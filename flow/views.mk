@@ -124,6 +124,7 @@ VIEWS_BAD_FAULTS := "lef: size" "lef: pin fab_in_data[5] moved" "lef: port apb_p
                     "liberty irlc_func_SS.lib: output lnk_tx_data[7] against core_clk min" \
                     "liberty irlc_func_FF.lib: output fab_out_valid[3] against core_clk min" \
                     "liberty irlc_func_FF.lib: output apb_prdata[5] against apb_clk max" \
+                    "liberty irlc_func_SS.lib: input rst_n against core_clk bound" \
                     "netlist irlc_logic.v: port apb_pready missing" "scan: chain 3 differs from the netlist at position 10" \
                     "spef: irlc_SS.spef differs from the database's extraction"
 

@@ -299,18 +299,22 @@ KIND_WORDS = {("input", "max"): "setup", ("input", "min"): "hold",
               ("output", "max"): "late clock-to-output", ("output", "min"): "early clock-to-output"}
 
 
-def read_figures(text):
+def read_figures(text, head="figure"):
     """{(kind, clock, port, side, edge): slack in ps} and the count that
-    the session says it wrote."""
+    the session says it wrote, of the port arcs (figure) or of the
+    bounded inputs (bound)."""
     figures = {}
     written = None
+    ports = None
     for line in text.splitlines():
         words = line.split()
-        if len(words) == 7 and words[0] == "figure":
+        if len(words) == 7 and words[0] == head:
             figures[tuple(words[1:6])] = float(words[6])
-        elif len(words) == 2 and words[0] == "figures":
+        elif len(words) == 2 and words[0] == head + "s":
             written = int(words[1])
-    return figures, written
+        elif len(words) == 4 and words[0] == head + "s" and words[2] == "ports":
+            written, ports = int(words[1]), int(words[3])
+    return figures, written, ports
 
 
 def wrapper(pins, path):
@@ -368,6 +372,7 @@ foreach pin [get_pins u_block/*] {{ puts "port [get_property $pin lib_pin_name] 
 source {os.path.abspath(ARCS_SCRIPT)}
 views_read_constraints {os.path.abspath(sdc)} 0
 views_port_slacks
+views_bound_slacks 0
 """)
     output = run(["sta", "-no_init", "-exit", script], os.path.join(work, f"{base}.sta.log"))
     ports = {}
@@ -377,15 +382,18 @@ views_port_slacks
             ports[words[1]] = words[2]
     compare_ports(view, set(ports), signal_ports(facts), ports)
 
-    model, model_count = read_figures(output)
+    model, model_count, _ = read_figures(output)
     with open(need(database_log)) as text:
-        database, database_count = read_figures(text.read())
+        database_text = text.read()
+    database, database_count, _ = read_figures(database_text)
     if not database or database_count != len(database):
         miss(view, "no complete timing figures from the database", database_log)
         return
     if not model or model_count != len(model):
         miss(view, "no complete timing figures from the model", os.path.join(work, f"{base}.sta.log"))
         return
+    check_bounds(view, base, read_figures(output, "bound"), read_figures(database_text, "bound"),
+                 os.path.join(work, f"{base}.sta.log"), database_log)
 
     worst = {}
     bad = 0
@@ -414,6 +422,48 @@ views_port_slacks
     if not bad:
         passed(view, f"{len(database)} port arcs, none more optimistic than the database's by over "
                f"{TOLERANCE_PS} ps")
+
+
+def check_bounds(view, base, model_figures, database_figures, model_log, database_log):
+    """The setup arcs of the inputs that the constraints bound with
+    set_max_delay from ports, against the bound. Both sides are read at
+    zero input delay and zero clock uncertainty, the database with the
+    bound in force, so that a model slack above the bound's is a setup
+    arc looser than the constraints."""
+    model, model_count, model_ports = model_figures
+    database, database_count, database_ports = database_figures
+    if not database_ports or not database or database_count != len(database):
+        miss(view, "no complete bound figures from the database", database_log)
+        return
+    if model_ports != database_ports or model_count != len(model):
+        miss(view, "no complete bound figures from the model", model_log)
+        return
+    worst = {}
+    bad = 0
+    for key in sorted(set(model) | set(database)):
+        kind, clock, port, side, edge = key
+        fault = f"input {port} against {clock} bound"
+        if key not in model:
+            bad += 1
+            miss(view, fault, f"{edge}: no setup arc in the model, bound slack {database[key]:.4f} ps")
+            continue
+        if key not in database:
+            bad += 1
+            miss(view, fault, f"{edge}: no bounded path in the database, model slack {model[key]:.4f} ps")
+            continue
+        margin = database[key] - model[key]
+        if margin < -TOLERANCE_PS:
+            bad += 1
+            miss(view, fault, f"{edge}: setup looser than the constraints' bound by {-margin:.4f} ps, "
+                 f"slack model {model[key]:.4f} ps, bound {database[key]:.4f} ps")
+        if clock not in worst or margin < worst[clock][0]:
+            worst[clock] = (margin, port, edge, model[key], database[key])
+    for clock, (margin, port, edge, ours, theirs) in sorted(worst.items()):
+        print(f"figure {base}: setup against the bound, {clock}, worst margin {margin:.4f} ps at {port} {edge} "
+              f"(slack model {ours:.4f}, bound {theirs:.4f})")
+    if not bad:
+        passed(view, f"{len(database)} setup arcs of {database_ports} bounded inputs, none looser than the "
+               f"constraints' bound by over {TOLERANCE_PS} ps")
 
 
 # ----------------------------------------------------------------------
@@ -676,6 +726,7 @@ def check_copies(views, spef, sdcs, corners):
 # the abstract's size, a moved pin and a dropped port in the abstract and
 # the GDS, a dropped port and a slower output in the slow functional
 # model, an early arc made later and a late arc made earlier in the fast
+# functional model, a bounded input's setup arc made looser in the slow
 # functional model, a dropped port in the logic netlist, two elements of
 # a chain swapped, and a cut SPEF.
 
@@ -685,6 +736,9 @@ SLOWER_OUTPUT = "lnk_tx_data[7]"
 LATER_EARLY_OUTPUT = "fab_out_valid[3]"
 EARLIER_LATE_OUTPUT = "apb_prdata[5]"
 SHIFT_PS = 20.0
+LOOSER_BOUND_PORT = "rst_n"
+LOOSER_BOUND_CLOCK = "core_clk"
+LOOSER_BOUND_PS = 30.0
 SWAPPED_CHAIN = 3
 SWAPPED_POSITION = 10
 
@@ -747,6 +801,8 @@ def mutate(views, out):
     skip = 0
     pin = None
     table = None
+    related = None
+    loosened = 0
     for line in lines:
         if re.match(rf'\s*pin\("{re.escape(DROPPED_PORT)}"\)', line):
             skip = 1
@@ -757,13 +813,22 @@ def mutate(views, out):
         match = re.match(r'\s*pin\("([^"]+)"\)', line)
         if match:
             pin = match.group(1)
+        match = re.match(r'\s*related_pin : "([^"]+)";', line)
+        if match:
+            related = match.group(1)
         match = re.match(r"\s*(\w+)\(template", line)
         if match:
             table = match.group(1)
         if pin == SLOWER_OUTPUT and table in ("cell_rise", "cell_fall") and line.startswith(' "') \
                 or pin == SLOWER_OUTPUT and table in ("cell_rise", "cell_fall") and line.startswith(" values("):
             line = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + 30.0:g}", line)
+        if pin == LOOSER_BOUND_PORT and related == LOOSER_BOUND_CLOCK and table == "rise_constraint" \
+                and (line.startswith(' "') or line.startswith(" values(")):
+            line = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) - LOOSER_BOUND_PS:.2f}", line)
+            loosened += 1
         result.append(line)
+    if not loosened:
+        sys.exit(f"check_views: no setup arc of {LOOSER_BOUND_PORT} against {LOOSER_BOUND_CLOCK} in irlc_func_SS.lib")
     with open(os.path.join(out, "irlc_func_SS.lib"), "w") as text:
         text.write("\n".join(result))
 

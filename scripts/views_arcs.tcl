@@ -6,14 +6,30 @@
 
 # Mode constraints without port delays, path exceptions other than false
 # paths, and the generated tx_clk, whose port is then timed as data from
-# core_clk. The derates are kept only where asked for.
+# core_clk. The derates are kept only where asked for. A set_max_delay
+# from input ports alone is kept aside for views_bound_slacks.
 proc views_read_constraints {sdc keep_derates} {
+    global views_bounds views_bounded_ports
+    set views_bounds {}
+    set views_bounded_ports {}
     set skipped {set_input_delay set_output_delay set_max_delay set_min_delay set_multicycle_path
                  create_generated_clock}
     if {!$keep_derates} { lappend skipped set_timing_derate }
     foreach command $skipped {
         rename $command views_$command
         proc $command {args} {}
+    }
+    proc set_max_delay {args} {
+        global views_bounds views_bounded_ports
+        set from [lsearch -exact $args -from]
+        if {$from < 0} return
+        set objects [lindex $args $from+1]
+        if {[lsort -unique [lmap object $objects { sta::object_type $object }]] ne "Port"} return
+        if {[lsearch -regexp $args {^-(to|through|rise_|fall_)}] >= 0} {
+            error "views: bound from ports not understood: $args"
+        }
+        lappend views_bounds $args
+        lappend views_bounded_ports {*}$objects
     }
     read_sdc $sdc
     foreach command $skipped {
@@ -69,4 +85,34 @@ proc views_port_slacks {} {
         unset_output_delay -clock $name $outputs
     }
     puts "figures $arcs"
+}
+
+# Setup slack of each bounded input at zero delay against one clock at a
+# time, with no clock uncertainty. On the database the bounds are put
+# back, and the slack is what they leave. On a model, which holds no
+# bound, it is the time from the launch edge by which the setup arc asks
+# the input to arrive.
+proc views_bound_slacks {apply_bounds} {
+    global views_bounds views_bounded_ports
+    if {$apply_bounds} {
+        foreach bound $views_bounds { set_max_delay {*}$bound }
+    }
+    set_clock_uncertainty -setup 0 [all_clocks]
+    set ports [lsort -unique $views_bounded_ports]
+    set arcs 0
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        if {![llength $ports]} break
+        set_input_delay 0 -clock $name $ports
+        foreach port $ports {
+            foreach edge {rise fall} {
+                set slack [get_property $port slack_max_$edge]
+                if {$slack eq "INF" || abs($slack) > 1e20} continue
+                puts [format "bound input %s %s max %s %.4f" $name [get_full_name $port] $edge $slack]
+                incr arcs
+            }
+        }
+        unset_input_delay -clock $name $ports
+    }
+    puts "bounds $arcs ports [llength $ports]"
 }

@@ -59,3 +59,4 @@ read_spef $spef
 
 puts "database $::env(VIEWS_DEF) $corner $::env(VIEWS_SDC) $spef"
 views_port_slacks
+views_bound_slacks 1
