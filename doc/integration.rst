@@ -391,22 +391,44 @@ matching the database. The final netlist holds 407,724 instances, and
 The Liberty views are read as they are, with no derate set by the top.
 Each model is written from the routed database at its corner and mode,
 and a generator then applies the mode's derates to the clock-to-output
-and forwarded clock arcs (1.05 late, 0.95 early) and moves every delay,
-setup and hold arc 2 ps to the pessimistic side. On route-13 no arc of
+and forwarded clock arcs (1.05 late, 0.95 early), moves every delay,
+setup and hold arc 2 ps to the pessimistic side, and sets the setup
+arcs of the asynchronous inputs to their bound. On route-13 no arc of
 the six models is more optimistic than sign-off's timer on the routed
-database with its derates, and the least margin is 0.72 ps (irlc
-Verification, 14.2). A top that derates every cell must leave the
-block's cell out, or it counts the derates twice.
+database with its derates, with a least margin of 0.72 ps, and no
+setup arc of an asynchronous input is looser than the bound, with a
+least margin of 1.96 ps (irlc Verification, 14.2). A top that derates
+every cell must leave the block's cell out, or it counts the derates
+twice.
 
-A chip-level timer that reads the views must allow for three things
+Both modes bound rst_n, apb_rst_n and droop_alarm[3:0] to 680 ps from
+the port to their first register, without clock latency (X-5 and
+X-12). In every view the setup arc of each such input against each
+clock of its first registers is the clock period less the time that
+the bound leaves after the launch edge, plus the 2 ps margin. An input
+delay given against that clock is then held to the same 680 ps as in
+the constraints, input delay included. The arcs carry no clock
+uncertainty, as the bound carries none, and these inputs have no hold
+arcs, as they have no hold check. The table gives the arcs of the SS
+views at zero slews.
+
+==============  ==========================  ===================  ===================
+Input           Clock                       func SS setup (ps)   shift SS setup (ps)
+==============  ==========================  ===================  ===================
+rst_n           core_clk                    84.87                9,404.87
+rst_n           rx_clk (func only)          81.01
+apb_rst_n       apb_clk, core_clk in shift  9,347.00             9,347.00
+droop_alarm     core_clk, rise and fall     58.59 to 124.70      9,378.59 to 9,444.70
+==============  ==========================  ===================  ===================
+
+A top that leaves these inputs without an input delay times no arc
+from them, as with any input of a model, and must bound them itself.
+
+A chip-level timer that reads the views must allow for two more things
 (irlc Verification, 14.3). The model writer drops exceptions given with
 -to or -through, which are the multicycle paths to scan_out (X-4) and
 the bounds between clocks (X-6 to X-9), so the models are tighter there
-than the constraints. It also drops the bound of one core period on the
-asynchronous inputs (rst_n, apb_rst_n and droop_alarm), whose setup arcs
-are therefore looser than the constraints, by 258 ps at rst_n against
-core_clk and 9,395 ps at apb_rst_n at SS. The top must hold those inputs
-to the bound itself. The port budgets are referred to the mean register
+than the constraints. The port budgets are referred to the mean register
 arrival (section 1.1), which a model cannot hold, so budgets read against
 a model are set against the ideal clock edge.
 
@@ -788,11 +810,12 @@ rx_clk in shift         a running rx_clk in the shift mode               neither
 Link pair               window of one copy against the lnk_rx slack of   not computed
                         the other
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
-Liberty views           derates and a 2 ps margin in every arc, least    read as they are, with no derate set by the top.
-                        margin 0.72 ps against the database with its     The model writer drops exceptions given with -to
-                        derates (views check of route-13)                or -through and the one-period bound on the
-                                                                         asynchronous inputs, whose setup arcs are then
-                                                                         looser than the constraints (section 3.5)
+Liberty views           derates and a 2 ps margin in every arc, and the  read as they are, with no derate set by the top.
+                        680 ps bound in the setup arcs of the            The model writer drops exceptions given with -to
+                        asynchronous inputs. Least margin 0.72 ps        or -through, so the models are tighter there than
+                        against the database with its derates and 1.96   the constraints. An asynchronous input without an
+                        ps against the bound (views check of route-13    input delay at the top is not timed against the
+                        at db16f84, section 3.5)                         bound (section 3.5)
 Mutant 91               the one survivor in make test of swap-01, and    no state reached from reset sets a flit ahead in
                         of the control draw (19 of 20 caught) in the     SYNC, so it changes no output. The invariant has
                         whole run of route-13                            the proof in formal/ (formal/README.rst) (irlc

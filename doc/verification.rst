@@ -1829,6 +1829,7 @@ irlc.lef               abstract: size, signal pins with layers and places, VDD
                        and VSS on M8 and M9, obstructions over every layer in use
 irlc_MODE_KIT.lib      timing model at SS, TT and FF, in the functional (func)
                        and scan shift (shift) modes, with the mode's derates
+                       and the asynchronous inputs' bound
 irlc.v, irlc_logic.v   final netlist, with and without fill, decap and taps
 irlc_KIT.spef          parasitics for each corner
 irlc_func.sdc,         constraints of both modes, copied
@@ -1864,6 +1865,53 @@ block and is not applied. A line of set_timing_derate that the generator
 does not understand, a negative delay or a file without early or late
 delay arcs ends it with an error.
 
+The model writer also drops the bound of 680 ps that both modes set
+with set_max_delay -ignore_clock_latency from rst_n, apb_rst_n and
+droop_alarm[3:0] (irlc Integration Notes, section 1.2, X-5 and X-12), so its
+setup arcs for these inputs are those of their first registers with
+the clock latency counted. The session that writes the model therefore
+records every set_max_delay from input ports alone as the constraints
+are read, and after writing the model sets each such port to zero
+input delay against one clock at a time, with the other clocks
+asynchronous, and reads the worst setup slack of a rising and of a
+falling input with the bound in force. In the timer the bound's
+required time is the launch edge plus 680 ps less the register's setup
+or recovery time, with no clock latency and no clock uncertainty, as
+the path report of rst_n at func SS shows. An input delay d, a path
+delay D and a setup time Su therefore meet it when d + D + Su <= 680
+ps. A setup arc S against a clock of period T checks d + S <= T, which
+is the same condition for every d when S = T - 680 + D + Su, that is T
+less the bound's slack at d = 0. The generator sets
+the first value of each such table (zero clock and data slew, as in the
+session) to that figure plus the 2 ps margin. Along the data slew the
+table keeps the writer's differences from the first value, and every
+row of the clock slew takes the first row, because the bound leaves the
+clock latency out and the rows vary only that. No value is lowered. A
+setup table of a bounded input without a figure, a figure without a
+table, a setup_falling arc on such an input, a table that is not indexed
+by clock and data slew from 0, or a bound from ports that also has -to
+or -through ends the generator with an error. The table gives the
+arcs of the SS views as written by the generator, at zero slews.
+
+=================  =====  ==========  =================  ===========  =========  ===========
+Input              Edge   Clock       Before (360b8b4)   Bound slack  func SS    shift SS
+=================  =====  ==========  =================  ===========  =========  ===========
+rst_n              rise   core_clk    -193.57            597.14       84.87      9,404.87
+rst_n              rise   rx_clk      -94.73             601.00       81.01      none
+apb_rst_n          rise   apb_clk     -68.51             655.01       9,347.00   9,347.00
+droop_alarm[0]     rise   core_clk    -156.65            557.30       124.70     9,444.70
+droop_alarm[0]     fall   core_clk    -182.13            582.77       99.23      9,419.23
+droop_alarm[3:1]   both   core_clk    -220.27 to         600.39 to    58.59 to   9,378.59 to
+                                      -197.12            623.41       81.61      9,401.61
+=================  =====  ==========  =================  ===========  =========  ===========
+
+The column before is the func SS view that the generator of 360b8b4
+writes from the same model (the writer's arc and the 2 ps margin), and
+the bound slack is that of the func SS session, in ps. In the shift mode core_clk clocks every first
+register, so rst_n has one arc, whose bound slack is that of the
+core_clk synchronizer, and apb_rst_n is timed against core_clk, with the
+period of 10,000 ps in both modes.
+
 The scan file has a header that names the database, scan_en and
 scan_mode, then one block a chain. A block opens with ``chain N head
 scan_in[N] tail scan_out[N] length L`` and lists each element from
@@ -1891,9 +1939,11 @@ LEF               KLayout     size, ports, pin layers and boxes to 1 nm, supply 
                               from the LEF text
 GDS               KLayout     die area, a label for each port lying on a pin shape of
                               the port's layer and box
-Liberty           OpenSTA     ports and directions, and every port arc against the
+Liberty           OpenSTA     ports and directions, every port arc against the
                               database's with the mode's derates (below), none more
-                              optimistic by over 0.01 ps
+                              optimistic by over 0.01 ps, and the setup arcs of the
+                              asynchronous inputs against their bound, none looser
+                              by over 0.01 ps
 netlists          Yosys       ports and directions, instance count, fill, decap and
                               taps only in irlc.v
 scan file         Yosys       format, every scan flop once, and each chain element by
@@ -1928,6 +1978,19 @@ misses too. Ports without a load (apb_penable and apb_pwdata[12] to
 [15], whose bits the design does not use) are left out, since the timer
 reads them as a slack of 0 with no path.
 
+The setup arcs of the asynchronous inputs are compared with their bound
+as well. Both sessions record each set_max_delay from input ports alone
+as they read the constraints, set the clock uncertainty to 0, and read
+the worst setup slack of each bounded input at zero input delay against
+one clock at a time, for a rising and a falling input. The database
+side first puts the bounds back, so that its slack is what the bound
+leaves after the launch edge. The model holds no bound, so its slack
+is the period less the setup arc. A model slack above the bound's by
+over 0.01 ps is a setup arc looser than the constraints, and a miss,
+as is an arc on one side only. Missing figures, or a different number
+of bounded inputs on the two sides, fail the check. The comparison of
+these arcs with the database without exceptions applies as before.
+
 The database side reads a copy of the sequential cells' Liberty that
 the check makes in its work folder, without the condition on the test
 enable (``(ENA) + (!ENA * SE)``) of the clock gates' clock arcs. Under
@@ -1955,6 +2018,8 @@ FF model, early arc of                 liberty irlc_func_FF.lib: output
 fab_out_valid[3] 20 ps later           fab_out_valid[3] against core_clk min
 FF model, late arc of apb_prdata[5]    liberty irlc_func_FF.lib: output
 20 ps earlier                          apb_prdata[5] against apb_clk max
+SS model, setup arc of rst_n against   liberty irlc_func_SS.lib: input rst_n
+core_clk 30 ps lower                   against core_clk bound
 logic netlist without apb_pready       netlist irlc_logic.v: port apb_pready
                                        missing
 elements 10 and 11 of chain 3 swapped  scan: chain 3 differs from the netlist at
@@ -2029,6 +2094,48 @@ with every view matching the database and no port arc more optimistic
 than it; the least margin was again 0.72 ps, at the hold of
 lnk_rx_data[758] against rx_clk in the func SS model.
 
+The bound on the asynchronous inputs was added to the views at commit
+81a5e7d of the views3 branch and to the check at db16f84. At db16f84,
+on a copy of route-13's database, final DEF and SPEF and without
+rebuilding the layout, ``make views`` wrote the six models again (98
+s), ``make views-check`` passed with every view matching the database
+(522 s, the six database sessions run again), and ``make
+views-check-bad`` named each of the 13 faults with 20 misses (60 s),
+among them::
+
+    MISS liberty irlc_func_SS.lib: input rst_n against core_clk bound rise: setup looser than
+    the constraints' bound by 28.0137 ps, slack model 625.1300 ps, bound 597.1163 ps
+
+Each ran alone with THREADS=2. The six models differ only in the 63
+setup tables of the asynchronous inputs from the views that the
+generator of 360b8b4 writes from the same models, which the build
+folder held, byte for byte, before the run. The port arcs gave the
+margins of the table above again, with the least margin 0.72 ps. The
+views of 360b8b4 were also read by ``check_views.py check --only
+liberty`` against the same run's database figures, outside make, and
+failed at all 63 arcs. The table gives the
+least margin against the bound in each model, in ps, as the bound's
+slack less the model's at zero uncertainty, so that 0 or more is safe.
+
+=============  ====  ========================  ================================
+Model          Arcs  Views of 360b8b4          Views of db16f84
+=============  ====  ========================  ================================
+func SS        11    -9,413.51 at apb_rst_n    1.96 at rst_n against rx_clk
+func TT        11    -9,387.58 at apb_rst_n    2.00 at apb_rst_n
+func FF        11    -9,373.94 at apb_rst_n    2.00 at droop_alarm[0] rise
+shift SS       10    -9,699.02 at apb_rst_n    1.99 at rst_n
+shift TT       10    -9,616.02 at apb_rst_n    2.00 at apb_rst_n
+shift FF       10    -9,573.00 at apb_rst_n    2.00 at droop_alarm[0] rise
+=============  ====  ========================  ================================
+
+In the func views of 360b8b4 the worst arc against core_clk was looser
+than the bound by 279.4 ps at SS, 223.8 ps at TT and 195.1 ps at FF, and
+the worst against rx_clk by 173.8, 135.9 and 116.5 ps. The margins of
+the new arcs are the 2 ps margin less the difference between the two
+timers' bound slacks, which was at most 0.06 ps over the 63 arcs
+(597.1357 ps for rst_n against core_clk at func SS in the model's
+session, 597.1163 ps in the database's).
+
 14.3 Weaknesses and what is not checked
 ---------------------------------------
 
@@ -2042,16 +2149,25 @@ lnk_rx_data[758] against rx_clk in the func SS model.
 - The model writer drops exceptions given with -to or -through (the
   multicycle paths to scan_out and the bounds between clocks), so the
   models are tighter there than the constraints.
-- The model writer also drops the bound of one core period on the
-  asynchronous inputs (set_max_delay -ignore_clock_latency from rst_n,
-  apb_rst_n and droop_alarm), in both modes. Their setup arcs are those
-  of the clock's registers, with the clock insertion, so they are looser
-  than the constraints. In one session of the check's database script
-  at func SS with the bound added, outside the check, the bound cut the
-  setup slack of rst_n from 855.5 to 597.1 ps against core_clk and from
-  756.7 to 601.0 ps against rx_clk, and that of apb_rst_n from 10,050.5
-  to 655.0 ps against apb_clk. The check times the ports without
-  exceptions and does not see it.
+- The setup arcs of the asynchronous inputs hold the bound at the one
+  point that the session times, zero slew at the data and clock ports.
+  Along the data slew they keep the writer's differences, and every
+  clock-slew row takes the first row's values. In a probe at func SS,
+  outside the check, the bound's slack of rst_n, apb_rst_n and
+  droop_alarm[0] did not change by 0.0001 ps with the clock port's slew
+  set to 0, 80 and 319.3 ps, while the latency of a fabric input's
+  register changed by 23 ps. The other corners and inputs were not
+  probed, and the check compares the first point alone.
+- These arcs carry no clock uncertainty, as the bound carries none, so
+  a top that applies its own reads them more pessimistic by that much.
+  A model checks them only where the top gives the input an arrival
+  against the arc's clock. An asynchronous input that the top leaves
+  without an input delay is not timed against the bound.
+- The generator and the check take as a bound every set_max_delay whose
+  -from names input ports alone. One given another way (-rise_from,
+  or from a register to the port's first stage) is not carried into the
+  views or compared, and the generator stops at a bound from ports that
+  also has -to or -through.
 - The port budgets of the constraints are set against the mean register
   arrival (at_mean_arrival with a reference pin). A model has no
   registers, so the same file read against a model sets them against
