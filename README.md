@@ -262,10 +262,11 @@ earlier one).
   On route-13, make views-check found no port arc more optimistic than
   sign-off's timer on the routed database, with 0.72 ps least margin,
   at one point of each table (irlc Verification, section 14.2). The margin rests on that one
-  layout. The views drop the exceptions that use -to or -through, and the
-  one-period bound on the asynchronous inputs, whose setup arcs are
-  therefore looser than the constraints (integration notes, section
-  3.5).
+  layout. The views drop the exceptions that use -to or -through
+  (integration notes, section 3.5). The setup arcs of the asynchronous
+  inputs carry the one-period bound, which the check compares at zero
+  slews alone, and a top that gives those inputs no input delay does
+  not time them against it (irlc Verification, section 14.3).
 
 ## Layout of the repository
 
