@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/hold_cells.tcl
 
 read_design_libraries {slow} $clock_vts
 read_db $build_dir/$::env(STAGE).odb
@@ -44,3 +45,18 @@ dict for {kind count} $counts {
     puts [format "cells %s %-12s %7d" $::env(STAGE) $kind $count]
 }
 puts [format "cells %s %-12s %7d" $::env(STAGE) total $total]
+
+# Hold delay cells by the checks that they serve
+set classes [dict create]
+foreach class $hold_classes { dict set classes $class 0 }
+set wide 0
+foreach inst [hold_cell_list] {
+    set ends [cone_ends $inst]
+    if {$ends eq "wide"} { incr wide }
+    dict incr classes [hold_class $inst $ends]
+}
+dict for {class count} $classes {
+    puts [format "hold cells %s %-12s %7d" $::env(STAGE) $class $count]
+}
+puts [format "hold cells %s %-12s %7d" $::env(STAGE) total [tcl::mathop::+ {*}[dict values $classes]]]
+puts [format "hold cells %s %-12s %7d" $::env(STAGE) wide_cone $wide]

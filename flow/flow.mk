@@ -246,5 +246,5 @@ cell-census:
 	for stage in $(sort $(CENSUS_STAGES)); do \
 	    STAGE=$$stage $(PNR_RUN) flow/cell_census.tcl > $(LOG_DIR)/census_$$stage.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/census_$$stage.log; exit 1; }; \
-	    grep -E "^cells" $(LOG_DIR)/census_$$stage.log; \
+	    grep -E "^cells|^hold cells" $(LOG_DIR)/census_$$stage.log; \
 	done
