@@ -10,6 +10,8 @@
 #                   pins, routes 5_route into 5_3_eco
 #   ECO_STEP setup  SS: writes each func end's setup slack for the hold step
 #   ECO_STEP hold   FF: repairs hold of the mode with delay cells, routes them
+#   ECO_STEP delays, trim, recheck, restore   keep a hold delay cell only
+#                   where a hold check needs it (eco_hold.tcl)
 #   ECO_STEP check  any corner: reports the slack of 5_3_eco in the mode
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -19,12 +21,12 @@ set corner $::env(CORNER)
 set step   $::env(ECO_STEP)
 set mode   [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set stage  5_3_eco
-if {$step ni {branches pad setup hold check} || $mode ni {func shift} || $corner ni {slow typical fast}} {
+if {$step ni {branches pad setup hold delays trim recheck restore check} || $mode ni {func shift} || $corner ni {slow typical fast}} {
     error "eco: no session for step $step, mode $mode, corner $corner"
 }
 if {$step eq "pad" && ($corner ne "slow" || $mode ne "func")} { error "eco: padding is measured at SS in the func mode" }
 if {$step eq "setup" && ($corner ne "slow" || $mode ne "func")} { error "eco: setup slack is written at SS in the func mode" }
-if {$step in {branches hold} && $corner ne "fast"} { error "eco: the $step step runs at FF" }
+if {$step in {branches hold trim restore} && $corner ne "fast"} { error "eco: the $step step runs at FF" }
 
 if {$step in {branches pad}} {
     set database $build_dir/5_route.odb
@@ -379,6 +381,11 @@ proc route_changes {changed {extra_nets {}}} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/$stage.spef
     read_spef $build_dir/$stage.spef
+}
+
+if {$step in {delays trim recheck restore}} {
+    source $flow_dir/eco_hold.tcl
+    error "eco: no $step session in eco_hold.tcl"
 }
 
 set setup_file $report_dir/$stage.slow_setup.txt

@@ -55,8 +55,8 @@ INPUTS_cts       := $(FLOW_BUILD)/3_place.odb $(FLOW_TCL) flow/clock.tcl flow/cl
 INPUTS_grt       := $(FLOW_BUILD)/4_cts.odb $(FLOW_TCL) flow/route_global.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_shift     := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_TCL) flow/route_shift.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)
 INPUTS_route     := $(FLOW_BUILD)/5_1_shift.odb $(FLOW_TCL) flow/route.tcl flow/report.tcl $(FLOW_SDC)
-INPUTS_eco       := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl flow/report.tcl \
-                    $(FLOW_SDC)
+INPUTS_eco       := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl flow/eco_hold.tcl \
+                    flow/hold_cells.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)
 INPUTS_final     := $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
@@ -169,14 +169,19 @@ $(FINAL_DIR)/irlc.gds: $(FINAL_DIR)/irlc.def $(KLAYOUT_TECH)
 # One corner and one mode a session, as sign-off times them: FF measures
 # the clock branches, SS pads early branches, the capture registers and
 # SRAM clock pins, SS writes each end's setup slack before each of the FF
-# hold repairs, one a mode, and every corner reports the slack of each
-# mode. A failed session removes the database, so that the next call
-# runs the stage again.
+# hold repairs, one a mode. Each scene then writes the hold delay cells'
+# delays and their ends' slack, the FF shift session, which binds most
+# removals, takes out the cells that no check needs, each scene reads the
+# new routes, and an FF session puts back the cells on any end that
+# missed. Every corner reports the slack of each mode. A failed session
+# removes the database, so that the next call runs the stage again.
 
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
 ECO_LOG      := $(LOG_DIR)/5_3_eco.log
+ECO_SCENES   := slow:func typical:func fast:func slow:shift typical:shift fast:shift
 ECO_SESSIONS := branches:fast:func pad:slow:func setup:slow:func hold:fast:func setup:slow:func hold:fast:shift \
+                $(addprefix delays:,$(ECO_SCENES)) trim:fast:shift $(addprefix recheck:,$(ECO_SCENES)) restore:fast:shift \
                 check:slow:func check:typical:func check:fast:func check:slow:shift check:typical:shift check:fast:shift
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
