@@ -61,7 +61,7 @@ INPUTS_final     := $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
 .PHONY: synth floorplan place cts clock-report cell-census tx-budget global-route route final eco picture route-picture \
-        region-report check-route check-route-bad check-floorplan early clean-flow FORCE
+        region-report check-route check-route-bad check-floorplan early clean-flow eco-hold-bad FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -253,3 +253,27 @@ cell-census:
 	        || { tail -20 $(LOG_DIR)/census_$$stage.log; exit 1; }; \
 	    grep -E "^cells|^hold cells" $(LOG_DIR)/census_$$stage.log; \
 	done
+
+# ----------------------------------------------------------------------
+# Hold trim judged cell by cell
+# ----------------------------------------------------------------------
+# With HOLD_TRIM_ALONE=1 each hold delay cell is judged on its own slack,
+# so every cell of a chain can go. On a copy of the database before the
+# trim, the recheck must then report hold misses, the put-back must act,
+# and a second recheck must find none, or the target fails.
+
+ECO_BAD := build/eco_hold_bad
+
+eco-hold-bad: $(FLOW_BUILD)/5_3_eco.odb
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)/reports
+	cp $(FLOW_BUILD)/5_3_eco_before_trim.odb $(ECO_BAD)/5_3_eco.odb
+	cp $(FLOW_BUILD)/5_3_eco_before_trim.spef $(ECO_BAD)/5_3_eco.spef
+	cp $(FLOW_BUILD)/reports/5_3_eco.hold_delays.*.txt $(ECO_BAD)/reports/
+	@set -e; run() { FLOW_BUILD=$(ECO_BAD) ECO_STEP=$$1 CORNER=$$2 ECO_MODE=$$3 $(PNR_RUN) flow/eco.tcl \
+	        >> $(ECO_BAD)/eco.log 2>&1 || { tail -20 $(ECO_BAD)/eco.log; exit 1; }; }; \
+	HOLD_TRIM_ALONE=1 run trim fast shift; \
+	for scene in $(ECO_SCENES); do run recheck $$(echo $$scene | tr : ' '); done; \
+	run restore fast shift; \
+	for scene in $(ECO_SCENES); do run recheck $$(echo $$scene | tr : ' '); done
+	@grep -E "^5_3_eco: hold trim" $(ECO_BAD)/eco.log
+	@python3 scripts/check_hold_trim.py $(ECO_BAD)/eco.log
