@@ -155,9 +155,10 @@ yices for the proof in formal/.
 | `make prove`, `make prove-bad` | induction proof of the inbound slice's count invariant, and its bad input, which must fail |
 | `make synth floorplan place cts` | synthesis, floorplan with power grid and scan flops, placement with scan chains, clock trees |
 | `make route` | global routing, shift-mode hold repair with both modes loaded, detailed routing |
-| `make eco` | ECO stage on the routed database, one corner and one mode a session: pads off late branches, branch and SRAM clock padding, SS setup given back by delay cells, FF hold repair in both modes |
+| `make eco` | ECO stage on the routed database, one corner and one mode a session: pads off late branches, branch and SRAM clock padding, SS setup given back by delay cells, FF hold repair in both modes, hold delay cells kept only where a check of some mode and corner needs them |
 | `make final` | final DEF, netlists, SDC and the GDS merged with KLayout, from the ECO stage |
 | `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty at SS, TT and FF in both modes, netlists, SPEF, SDC, scan chain description) and their read-back checks |
+| `make eco-hold-bad` | the hold trim with each cell judged alone, which must leave hold misses that the put-back clears |
 | `make check-route` | constraints, macros, supply, wiring, router violations and slack of the ECO stage |
 | `make equiv-route`, `make equiv-final` | equivalence of the routed or final netlist with the RTL, scan held off: the placed netlist against the RTL, then the routed netlist against the placed one |
 | `make scan-shift`, `make scan-shift-final` | shift through every scan chain of the placed or routed netlist, compared with the chain description |
@@ -242,7 +243,11 @@ earlier one).
   one corner a session after its last change.
 - The route stages repair hold with both corners loaded and leave more
   delay cells on the fabric inputs than FF alone needs. The ECO stage
-  gives delay back only where SS setup is short.
+  removes or downsizes every delay cell that no hold check needs, on a
+  bound of the delay given back (run hold-trim-01, 9,935 to 5,336 cells
+  on a copy of route-13, not yet signed off). Its put-back runs once:
+  with each cell judged alone, one end stayed at 1.98 ps, under the 2 ps
+  floor, so `make eco-hold-bad` fails.
 - The bench runs of the quiet time and the count edge judge the block
   from its ports and sideband, at one mirror clock phase and the
   shortest reset; the checks that they leave loose are listed in irlc
