@@ -55,13 +55,13 @@ INPUTS_cts       := $(FLOW_BUILD)/3_place.odb $(FLOW_TCL) flow/clock.tcl flow/cl
 INPUTS_grt       := $(FLOW_BUILD)/4_cts.odb $(FLOW_TCL) flow/route_global.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_shift     := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_TCL) flow/route_shift.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)
 INPUTS_route     := $(FLOW_BUILD)/5_1_shift.odb $(FLOW_TCL) flow/route.tcl flow/report.tcl $(FLOW_SDC)
-INPUTS_eco       := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl flow/report.tcl \
-                    $(FLOW_SDC)
+INPUTS_eco       := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl flow/eco_hold.tcl \
+                    flow/hold_cells.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)
 INPUTS_final     := $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 
 .PHONY: synth floorplan place cts clock-report cell-census tx-budget global-route route final eco picture route-picture \
-        region-report check-route check-route-bad check-floorplan early clean-flow FORCE
+        region-report check-route check-route-bad check-floorplan early clean-flow eco-hold-bad FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -169,14 +169,19 @@ $(FINAL_DIR)/irlc.gds: $(FINAL_DIR)/irlc.def $(KLAYOUT_TECH)
 # One corner and one mode a session, as sign-off times them: FF measures
 # the clock branches, SS pads early branches, the capture registers and
 # SRAM clock pins, SS writes each end's setup slack before each of the FF
-# hold repairs, one a mode, and every corner reports the slack of each
-# mode. A failed session removes the database, so that the next call
-# runs the stage again.
+# hold repairs, one a mode. Each scene then writes the hold delay cells'
+# delays and their ends' slack, the FF shift session, which binds most
+# removals, takes out the cells that no check needs, each scene reads the
+# new routes, and an FF session puts back the cells on any end that
+# missed. Every corner reports the slack of each mode. A failed session
+# removes the database, so that the next call runs the stage again.
 
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
 ECO_LOG      := $(LOG_DIR)/5_3_eco.log
+ECO_SCENES   := slow:func typical:func fast:func slow:shift typical:shift fast:shift
 ECO_SESSIONS := branches:fast:func pad:slow:func setup:slow:func hold:fast:func setup:slow:func hold:fast:shift \
+                $(addprefix delays:,$(ECO_SCENES)) trim:fast:shift $(addprefix recheck:,$(ECO_SCENES)) restore:fast:shift \
                 check:slow:func check:typical:func check:fast:func check:slow:shift check:typical:shift check:fast:shift
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
@@ -246,5 +251,29 @@ cell-census:
 	for stage in $(sort $(CENSUS_STAGES)); do \
 	    STAGE=$$stage $(PNR_RUN) flow/cell_census.tcl > $(LOG_DIR)/census_$$stage.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/census_$$stage.log; exit 1; }; \
-	    grep -E "^cells" $(LOG_DIR)/census_$$stage.log; \
+	    grep -E "^cells|^hold cells" $(LOG_DIR)/census_$$stage.log; \
 	done
+
+# ----------------------------------------------------------------------
+# Hold trim judged cell by cell
+# ----------------------------------------------------------------------
+# With HOLD_TRIM_ALONE=1 each hold delay cell is judged on its own slack,
+# so every cell of a chain can go. On a copy of the database before the
+# trim, the recheck must then report hold misses, the put-back must act,
+# and a second recheck must find none, or the target fails.
+
+ECO_BAD := build/eco_hold_bad
+
+eco-hold-bad: $(FLOW_BUILD)/5_3_eco.odb
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)/reports
+	cp $(FLOW_BUILD)/5_3_eco_before_trim.odb $(ECO_BAD)/5_3_eco.odb
+	cp $(FLOW_BUILD)/5_3_eco_before_trim.spef $(ECO_BAD)/5_3_eco.spef
+	cp $(FLOW_BUILD)/reports/5_3_eco.hold_delays.*.txt $(ECO_BAD)/reports/
+	@set -e; run() { FLOW_BUILD=$(ECO_BAD) ECO_STEP=$$1 CORNER=$$2 ECO_MODE=$$3 $(PNR_RUN) flow/eco.tcl \
+	        >> $(ECO_BAD)/eco.log 2>&1 || { tail -20 $(ECO_BAD)/eco.log; exit 1; }; }; \
+	HOLD_TRIM_ALONE=1 run trim fast shift; \
+	for scene in $(ECO_SCENES); do run recheck $$(echo $$scene | tr : ' '); done; \
+	run restore fast shift; \
+	for scene in $(ECO_SCENES); do run recheck $$(echo $$scene | tr : ' '); done
+	@grep -E "^5_3_eco: hold trim" $(ECO_BAD)/eco.log
+	@python3 scripts/check_hold_trim.py $(ECO_BAD)/eco.log
