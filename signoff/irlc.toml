@@ -27,3 +27,13 @@ max    = 130.8
 [[goal]]
 figure = "cell_area_um2"
 max    = 14742.0
+
+# Faults of the SRAM port gates: a read gate and a write gate held
+# closed must each fail the bench
+[[fault]]
+patch = "tests/faults/port_read_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/port_write_closed.patch"
+fails = "bench"
