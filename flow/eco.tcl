@@ -21,11 +21,12 @@ set corner $::env(CORNER)
 set step   $::env(ECO_STEP)
 set mode   [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set stage  5_3_eco
-if {$step ni {branches pad setup hold delays trim recheck restore check} || $mode ni {func shift} || $corner ni {slow typical fast}} {
+if {$step ni {branches pad setup hold delays trim recheck restore mend check} || $mode ni {func shift} || $corner ni {slow typical fast}} {
     error "eco: no session for step $step, mode $mode, corner $corner"
 }
 if {$step eq "pad" && ($corner ne "slow" || $mode ne "func")} { error "eco: padding is measured at SS in the func mode" }
 if {$step eq "setup" && ($corner ne "slow" || $mode ne "func")} { error "eco: setup slack is written at SS in the func mode" }
+if {$step eq "mend" && ($corner ne "slow" || $mode ne "func")} { error "eco: the setup mend runs at SS in the func mode" }
 if {$step in {branches hold trim restore} && $corner ne "fast"} { error "eco: the $step step runs at FF" }
 
 if {$step in {branches pad}} {
@@ -406,7 +407,7 @@ proc route_changes {changed {extra_nets {}}} {
     read_spef $build_dir/$stage.spef
 }
 
-if {$step in {delays trim recheck restore}} {
+if {$step in {delays trim recheck restore mend}} {
     source $flow_dir/eco_hold.tcl
     error "eco: no $step session in eco_hold.tcl"
 }

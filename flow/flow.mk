@@ -181,7 +181,7 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 ECO_LOG      := $(LOG_DIR)/5_3_eco.log
 ECO_SCENES   := slow:func typical:func fast:func slow:shift typical:shift fast:shift
 ECO_SESSIONS := branches:fast:func pad:slow:func setup:slow:func hold:fast:func setup:slow:func hold:fast:shift \
-                $(addprefix delays:,$(ECO_SCENES)) trim:fast:shift $(addprefix recheck:,$(ECO_SCENES)) restore:fast:shift \
+                $(addprefix delays:,$(ECO_SCENES)) trim:fast:shift $(addprefix recheck:,$(ECO_SCENES)) restore:fast:shift mend:slow:func \
                 check:slow:func check:typical:func check:fast:func check:slow:shift check:typical:shift check:fast:shift
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
