@@ -11,8 +11,9 @@
 #                     the new routes
 #   ECO_STEP restore  FF: puts back the cells on every end that missed, and
 #                     routes again the nets of SS setup paths under the floor
-#   ECO_STEP mend     SS: resizes the cells of func setup paths that the new
-#                     routes left under the floor, and routes their nets
+#   ECO_STEP mend     SS: repairs slew and capacitance, resizes the cells of
+#                     func setup paths that the new routes left under the
+#                     floor, and routes their nets
 #
 # A session with two corners loaded reads port hold at FF 28 ps too good,
 # so no decision rests on one. Each scene session writes, for every hold
@@ -40,10 +41,13 @@
 # wires: the SS sessions list the nets of every setup path under
 # setup_floor, and the put-back routes them again. Routing those nets again
 # can leave a path short once more (fab_out_data[520] at -37.6 ps SS on the
-# first revision 3 layout, through a longer port wire). The mend session
-# at SS resizes the data cells of each func path still under mend_floor,
-# with cell sizing alone (no buffers, no moves, no SLVT), and routes the
-# resized cells' nets. The check sessions that follow read hold in both
+# first revision 3 layout, through a longer port wire), and a removed
+# delay cell leaves its driver the wire and loads that stood behind it
+# (34 pins over the slew limit and one over the capacitance limit at SS
+# there). The mend session at SS repairs slew and capacitance, then
+# resizes the data cells of each func path still under mend_floor, with
+# cell sizing alone (no buffers, no moves, no SLVT), and routes the
+# changed cells' nets. The check sessions that follow read hold in both
 # modes at every corner on the result.
 
 source $flow_dir/hold_cells.tcl
@@ -585,28 +589,36 @@ if {$step eq "mend"} {
         -slack_max $mend_floor -sort_by_slack]
     puts [format "%s: setup mend, %d func SS ends under %.1f ps, setup WNS %.1f ps" \
         $stage [llength $short] $mend_floor [corner_slack slow max]]
-    if {![llength $short]} { exit }
 
     remove_fillers
     global_route -start_incremental
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
     set_dont_use {*_ASAP7_75t_SL}
-    repair_timing -setup -setup_margin $mend_floor -skip_pin_swap -skip_buffering -skip_buffer_removal \
-        -skip_cell_moves -skip_placing_again -skip_remap -skip_gate_cloning -skip_last_gasp
-    set resized {}
+    # A removed delay cell leaves its driver the wire and loads behind it,
+    # which can pass the slew and capacitance limits: repair them first
+    repair_design
+    if {[llength $short]} {
+        repair_timing -setup -setup_margin $mend_floor -skip_pin_swap -skip_buffering -skip_buffer_removal \
+            -skip_cell_moves -skip_placing_again -skip_remap -skip_gate_cloning -skip_last_gasp
+    }
+    set changed {}
+    set added 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name]} { error "eco: the setup mend added $name" }
-        if {[dict get $before $name] ne [[$inst getMaster] getName]} { lappend resized $inst }
+        if {![dict exists $before $name]} {
+            lappend changed $inst
+            incr added
+            puts [format "%s: setup mend, %s added, %s" $stage $name [[$inst getMaster] getName]]
+        } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+            puts [format "%s: setup mend, %s from %s to %s" $stage $name [dict get $before $name] [[$inst getMaster] getName]]
+        }
     }
-    if {[dict size $before] != [llength [$block getInsts]]} { error "eco: the setup mend removed cells" }
-    puts "$stage: setup mend, [llength $resized] cells resized"
-    foreach inst $resized {
-        puts [format "%s: setup mend, %s from %s to %s" $stage [$inst getName] [dict get $before [$inst getName]] \
-            [[$inst getMaster] getName]]
-    }
-    route_changes $resized
+    if {[dict size $before] + $added != [llength [$block getInsts]]} { error "eco: the setup mend removed cells" }
+    puts "$stage: setup mend, [llength $changed] cells resized or added"
+    if {![llength $changed]} { exit }
+    route_changes $changed
     puts [format "%s: setup mend, after routing, func SS setup WNS %.1f ps, hold WNS %.1f ps" \
         $stage [corner_slack slow max] [corner_slack slow min]]
     exit

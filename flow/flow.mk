@@ -59,6 +59,8 @@ INPUTS_eco       := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_
                     flow/hold_cells.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)
 INPUTS_final     := $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
+# The ECO stage's sessions are part of its inputs
+SETTINGS_eco      = $(ECO_SESSIONS)
 
 .PHONY: synth floorplan place cts clock-report cell-census tx-budget global-route route final eco picture route-picture \
         region-report check-route check-route-bad check-floorplan early clean-flow eco-hold-bad FORCE
@@ -73,7 +75,7 @@ place:     $(FLOW_BUILD)/3_place.odb
 
 $(FLOW_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D) $(LOG_DIR)
-	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS)'; } | sha256sum > $@.new
+	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS)'; $(if $(SETTINGS_$*),echo '$(SETTINGS_$*)';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(FLOW_BUILD)/floorplan.inputs: $(SYNTH_NETLIST)
@@ -173,15 +175,20 @@ $(FINAL_DIR)/irlc.gds: $(FINAL_DIR)/irlc.def $(KLAYOUT_TECH)
 # delays and their ends' slack, the FF shift session, which binds most
 # removals, takes out the cells that no check needs, each scene reads the
 # new routes, and an FF session puts back the cells on any end that
-# missed. Every corner reports the slack of each mode. A failed session
-# removes the database, so that the next call runs the stage again.
+# missed. An SS session then mends slew, capacitance and setup that the
+# new routes broke, and the hold steps run once more on the result, since
+# the mend's larger cells shorten paths (FF hold fell from 2.6 to 0.2 ps
+# on the first revision 3 layout). Every corner reports the slack of each
+# mode. A failed session removes the database, so that the next call runs
+# the stage again.
 
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
 ECO_LOG      := $(LOG_DIR)/5_3_eco.log
 ECO_SCENES   := slow:func typical:func fast:func slow:shift typical:shift fast:shift
+ECO_AFTER_TRIM := restore:fast:shift mend:slow:func setup:slow:func hold:fast:func setup:slow:func hold:fast:shift
 ECO_SESSIONS := branches:fast:func pad:slow:func setup:slow:func hold:fast:func setup:slow:func hold:fast:shift \
-                $(addprefix delays:,$(ECO_SCENES)) trim:fast:shift $(addprefix recheck:,$(ECO_SCENES)) restore:fast:shift mend:slow:func \
+                $(addprefix delays:,$(ECO_SCENES)) trim:fast:shift $(addprefix recheck:,$(ECO_SCENES)) $(ECO_AFTER_TRIM) \
                 check:slow:func check:typical:func check:fast:func check:slow:shift check:typical:shift check:fast:shift
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
@@ -260,7 +267,8 @@ cell-census:
 # With HOLD_TRIM_ALONE=1 each hold delay cell is judged on its own slack,
 # so every cell of a chain can go. On a copy of the database before the
 # trim, the recheck must then report hold misses, the put-back must act,
-# and a second recheck must find none, or the target fails.
+# and after the stage's later sessions (put-back, mend and hold repair) a
+# second recheck must find none, or the target fails.
 
 ECO_BAD := build/eco_hold_bad
 
@@ -273,7 +281,7 @@ eco-hold-bad: $(FLOW_BUILD)/5_3_eco.odb
 	        >> $(ECO_BAD)/eco.log 2>&1 || { tail -20 $(ECO_BAD)/eco.log; exit 1; }; }; \
 	HOLD_TRIM_ALONE=1 run trim fast shift; \
 	for scene in $(ECO_SCENES); do run recheck $$(echo $$scene | tr : ' '); done; \
-	run restore fast shift; \
+	for session in $(ECO_AFTER_TRIM); do run $$(echo $$session | tr : ' '); done; \
 	for scene in $(ECO_SCENES); do run recheck $$(echo $$scene | tr : ' '); done
 	@grep -E "^5_3_eco: hold trim" $(ECO_BAD)/eco.log
 	@python3 scripts/check_hold_trim.py $(ECO_BAD)/eco.log
