@@ -1207,7 +1207,9 @@ SRAMs whose pins are more than 10 ps early where one buffer keeps them
 under their region's mean and the latest pin; a fresh SS session writes
 each functional end's setup slack; FF repairs hold in the functional and
 then the shift mode, first giving back delay cells on ends short of SS
-setup; SS, TT and FF then report the slack of both modes. The stage
+setup; the sessions of the hold trim then keep only the hold delay
+cells that a check needs (section 11.15); SS, TT and FF then report the
+slack of both modes. The stage
 fails when hold is negative at FF in either mode, when a padded SRAM
 pin ends more than 10 ps late, or when a session finds no timing paths.
 The FF hold check was seen to fail on a routed database (run eco-02, run
@@ -1267,8 +1269,9 @@ The points below stand.
   HB, INV, ICG, DFF, SDF, DFFL, SDFL, DHL, DLL, TIE) and treats a cell
   without a threshold suffix as an SRAM.
 - check-clocks-bad is made from the reports and netlist of the last
-  check, so it cannot run before a routed database exists, and does not
-  run in CI.
+  check, so it cannot run before a routed database exists. CI runs it
+  after its own route and ECO steps, and it has not been run on the
+  reports of route-14 (section 11.16).
 
 11.8 Hand-off clock report
 --------------------------
@@ -1581,6 +1584,251 @@ The points below stand.
 - The gates with scan_en high, which must be open in the shift mode,
   are not simulated by these checks.
 - The proof holds the gates open.
+
+11.15 Hold delay cells kept by need
+-----------------------------------
+
+The route stages repair hold with both corners loaded, where port hold
+at FF reads about 28 ps too good, so they leave more hold delay cells
+than any check needs. The ECO stage therefore keeps a hold delay cell
+only where a hold check of some mode and corner needs it. Its sessions
+after the FF hold repairs run one scene (mode and corner) each, as
+sign-off times them, in the order of the table.
+
+===========  ============  ====================================================
+Session      Scenes        Action
+===========  ============  ====================================================
+delays       all six       writes each hold delay cell's delay at each load and
+                           the hold slack of every end in its fan-out
+trim         FF shift      removes or downsizes the cells one at a time on the
+                           bound below, then its own timer reads all changes,
+                           and the changed nets are routed and extracted
+recheck      all six       reads the slack of the changed cells' ends on the
+                           new routes, and lists SS setup paths under 5 ps
+restore      FF shift      undoes each change with an end under 2 ps in any
+                           scene, and routes again the listed setup nets
+mend         SS func       repairs slew and capacitance, then resizes the data
+                           cells of func paths under 2 ps of setup (sizing
+                           alone, no buffers, moves or SLVT), and routes them
+setup, hold  SS, FF        the setup give-back and FF hold repair of func, then
+                           of shift, as before the trim
+check        all six       setup and hold slack of both modes
+===========  ============  ====================================================
+
+The trim takes the cells in order of their FF delay, smallest first. A
+cell is removed, or else replaced by the smallest delay cell that fits,
+only if every end in its fan-out keeps 5 ps of hold slack in all six
+scenes after that end's slack is lowered by the delay given back. An
+accepted change lowers its ends' slack in every scene, so the cells of
+one chain share the chain's slack and are never judged all at once
+(design review, item R3-3). The delay given back is the cell's delay
+over the arrival at its driver, an upper bound, because the new wire
+has a delay of its own. The 5 ps margin covers the driver's changed
+load and the new wire, which the bound leaves out. The 2 ps floor of
+the put-back stays above zero because sign-off's extraction reads
+within a few ps of the stage's. The shift mode's hold checks at the
+functional inputs and D pins stand for capture, which no mode times, so
+they count like every other check.
+
+Two faults were found on the first revision 3 layout and are handled
+by sessions of their own.
+
+1. The trim's routing of 5,426 changed nets took untouched nets round
+   the new wires and left func SS setup at -205.5 ps. The put-back
+   routes the nets of every SS setup path under 5 ps again, which left
+   one port path (fab_out_data[520]) at -37.6 ps on a longer port wire.
+   The mend session was added for it. Sizing alone, one flop given an
+   LVT cell, brought SS setup to +2.0 ps.
+2. Sign-off's electrical check then failed at SS: 34 pins over the
+   320 ps slew limit and the output of rebuffer6472 at 29.58 fF against
+   23.04 fF, from drivers that had taken over the wire and loads behind
+   removed delay cells. The mend session now repairs slew and
+   capacitance before it resizes. Its larger cells shorten paths, and
+   func FF hold fell from 2.6 to 0.2 ps, so the setup and FF hold
+   sessions of both modes run once more after it.
+
+The table gives the stage's figures on route-14 (``make eco`` at commit
+ac90d76, stage log). The trim refused removals in every scene, most in
+the shift mode at FF (4,903 refusals) and least in func at SS (1,166).
+A cell can be refused by several scenes.
+
+=====================================  ===================================
+Figure                                 Route-14
+=====================================  ===================================
+hold delay cells before the trim       10,194, with 8,724 ends in their
+                                       fan-out
+changes of the trim                    5,219 removed, 911 made smaller,
+                                       0 undone by its own timer
+nets routed after the trim             5,426, 0 router violations
+least hold slack after routing         -7.0 ps (func SS), -5.9 (func FF),
+                                       -5.4 (shift TT), one end under 2 ps
+put-back                               1 cell given its size back, 104 SS
+                                       setup nets routed again
+mend                                   func SS setup -37.6 ps at 2 ends,
+                                       33 cells resized or added, +2.0 ps
+hold repair after the mend             func FF hold 0.2 ps at 6 ends under
+                                       4 ps, 6 delay cells added, 4.0 ps
+hold delay cells at the end            4,981 (cell census)
+=====================================  ===================================
+
+The cell census of the ECO stage counts the hold delay cells by class,
+by the port that a chain stands on and the ends in its fan-out. The
+table gives route-14's classes before and after the trim from the
+stage log, and at the end of the stage from the census.
+
+==========================  ==========  ==========  ==========
+Class                       Before      After trim  End
+==========================  ==========  ==========  ==========
+Fabric inputs               3,198       1,323       1,324
+Scan inputs                 525         146         146
+lnk_rx capture registers    2,379       1,358       1,358
+SRAM inputs                 2,271       1,534       1,539
+Other                       1,821       614         614
+Total                       10,194      4,975       4,981
+==========================  ==========  ==========  ==========
+
+The check sessions at the end of the stage read the least slack below,
+in ps. The figures before the trim are those of the trim's own scene
+sessions.
+
+===============  =============  =============  =============
+Scene            SS             TT             FF
+===============  =============  =============  =============
+func, before     0.4 / 12.8     100.2 / 8.3    153.2 / 4.0
+func, end        2.0 / 12.8     100.2 / 8.3    153.1 / 4.0
+shift, before    239.3 / 12.8   302.3 / 8.3    324.7 / 4.0
+shift, end       239.0 / 12.8   302.1 / 7.2    324.4 / 4.0
+===============  =============  =============  =============
+
+Each figure is setup / hold. Sign-off's slack check of route-14 is
+given in section 11.17.
+
+``make eco-hold-bad`` is the bad input. It copies the database before
+the trim and runs the trim with each cell judged on its own slack
+(HOLD_TRIM_ALONE=1), so that every cell of a chain can go, then the
+rechecks and the stage's later sessions. It fails unless the first
+recheck finds hold misses, the put-back changes cells and the second
+recheck finds none.
+
+On route-14 (``make eco-hold-bad`` at commit ac90d76) the trim judged
+alone removed 6,411 cells and made 2,337 smaller. The first recheck
+read -59.8 ps of hold at func SS, -40.1 ps at func FF and -49.6 ps at
+shift SS, with 1,807 ends under 2 ps, 7,560 misses counted over the
+six scenes.
+The put-back undid 5,173 changes (3,784 cells put back and 1,389 given
+their size back) and left shift FF hold at 1.5 ps. The FF hold repairs
+after the mend added 27 delay cells in func and 267 in shift, and the
+second recheck found no end under 2 ps, so the target passed. The
+put-back alone therefore did not clear this input's misses. On a copy
+of route-13, before the later sessions were added, the same input left
+one end at 1.98 ps and the target failed.
+
+The points below stand.
+
+- The bound decides which cells stay. A kept cell is one whose removal
+  the bound refused in some scene, which need not mean that the removal
+  would have failed that scene after routing.
+- The put-back runs once. It does not see a driver's load that a
+  removal on a sibling net changed.
+- The cells added by the hold repair after the mend are not trimmed
+  again.
+- The stage's figures come from its own timer and extraction. Sign-off's
+  slack and electrical checks read the result separately (section
+  11.17).
+
+11.16 Clock report of route-14
+------------------------------
+
+``make check-clocks THREADS=2`` at commit ac90d76 read the routed
+database of route-14's ECO stage with its SPEF and the final netlist,
+and passed with every target met. The table gives its figures.
+
+=================================  ======================  ======================  ==============
+Figure                             SS                      FF                      Limit
+=================================  ======================  ======================  ==============
+core_clk insertion, mean           309.7 ps                211.2 ps
+core_clk insertion, latest pin     332.5 ps                226.8 ps                380 ps at SS
+core_clk skew, all pins            43.2 ps                 28.6 ps                 60 ps
+core_clk skew, worst region        36.3 ps (tx_lane 0)     24.0 ps (tx_lane 5)     60 ps
+falling-edge registers, range      323.0 to 329.6 ps       216.8 to 223.9 ps       in all pins
+falling-edge registers, skew       6.6 ps                  7.2 ps                  in all pins
+SRAM clock pins, range             304.3 to 321.1 ps       203.1 to 217.8 ps       in all pins
+SRAM clock pins, skew              16.8 ps                 14.7 ps                 in all pins
+rx_clk insertion at capture        176.0 ps, mean 173.5    115.3 ps, mean 113.0    185 ps at SS
+rx_clk skew at capture             6.3 ps                  6.2 ps                  60 ps
+regional gate enable setup slack   39.8 ps                 325.6 ps                0 ps
+regional gate enable hold slack    124.2 ps                57.6 ps                 0 ps
+port gate enable setup slack       68.6 ps                 353.0 ps                0 ps
+port gate enable hold slack        182.4 ps                92.9 ps                 0 ps
+lnk_tx change after tx_clk rise    208.9 to 314.3 ps       248.6 to 316.7 ps       200 to 340 ps
+regional gates with copies         32 regions, 445 gates                           at least 16
+gated share                        87.6%                                           at least 85%
+enable logic depth                 0 cells                                         at most 2
+=================================  ======================  ======================  ==============
+
+The gated share is 12,336 of 14,080 core_clk flops. The 32 port gates
+are not counted among the 445 gates. The 14,144
+core_clk pins are the 14,080 flops and the 64 SRAM clock pins, which the report counts in the region of the regional gate above
+their port gate. The least port gate setup slack at SS is at the read
+gate of outbound slice 0. In the clock stage a lone lockup latch of
+receive lane 7, 235 um from its group, had joined that group and drawn
+its tree out, and the slowest unpadded branch was 443.5 ps at SS. A
+small group that far from every larger group now keeps a gate copy of
+its own (irlc Integration Notes, section 4.1). The slowest unpadded
+branch was then 408.7 ps, and the padded branch means 370.0 to
+386.8 ps at SS, against 376.0 to 392.8 ps in route-13. ``make check-clocks-bad`` has not been
+run on route-14's reports. It stands in CI (``.ci/run``, step
+clock-check), after the flow's route and ECO steps, and CI has not been
+run on commit ac90d76.
+
+11.17 Sign-off goals and faults of revision 3
+---------------------------------------------
+
+The sign-off configuration holds the targets of revision 3 as goals,
+beside the bench's throughput, latency and change figures. The table
+lists them.
+
+===========================  ==========================================  =============
+Figure                       Value                                       Limit
+===========================  ==========================================  =============
+power_mw                     power at TT on the workload run             at most 320
+standard_cell_power_mw       power_mw less macro_power_mw                at most 130.8
+cell_area_um2                standard cell area                          at most 14,742
+===========================  ==========================================  =============
+
+The limits are route-13's standard cell power (130.8 mW) and cell area
+(14,742 um2). The faults check applies two patches to copies of the
+project, the read gates and the write gates of the SRAM ports held
+closed, and each copy must fail the bench.
+
+``signoff run signoff/irlc.toml --only
+slack,electrical,power,placement,goals,faults`` ran on route-14 at
+commit ac90d76. The table gives its results.
+
+===========  ==================  ==================================================
+Check        Result              Figures
+===========  ==================  ==================================================
+placement    passed, 4 of 4      102,501 placed cells, utilization 68.7%
+electrical   passed, 13 of 13    worst slew 309.4 ps against 320 ps, worst
+                                 capacitance 16.41 fF against 23.04 fF
+slack        passed, 42 of 42    least setup 6.3 ps (lnk_tx at FF), least hold
+                                 1.6 ps (func FF, fab_in_data[556]); shift mode
+                                 220.0 ps setup at SS and 3.8 ps hold at FF
+power        passed, 5 of 5      225.6 mW at TT, standard cells 129.1 mW
+goals        failed, 4 of 10     power_mw 225.63, standard_cell_power_mw 129.08,
+                                 cell_area_um2 14,463 and die_area_um2 35,432 met.
+                                 The six bench figures are measured only in the
+                                 whole run, so each was an error here
+faults       passed, 2 of 2      read and write port gates held closed each
+                                 failed the bench's changes run (35 errors)
+===========  ==================  ==================================================
+
+The goals check therefore fails in this run because the bench figures
+were not measured, not on a miss of the revision's targets. The whole
+run, with the bench, DRC, LVS, equivalence and the other checks, has
+not been run on route-14. The least hold slack of sign-off at func FF,
+1.6 ps, lies under the stage's own 4.0 ps, since sign-off extracts the
+wires itself.
 
 12 Equivalence checking
 =======================
