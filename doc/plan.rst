@@ -39,38 +39,42 @@ Regional clock gates              4N = 32
 SRAM port clock gates             4N = 32, a read and a write gate
                                   for each slice
 SRAM macros                       4N = 32 fakeregfile_128x64
-Cells of synthesis                78,980 standard cells, 32 SRAMs
-Placed cells                      106,945 standard cells, 32 SRAMs
-Hold delay cells                  9,935 of the placed cells
-Clock tree cells                  3,140 buffers and 363 copies of
+Cells of synthesis                79,134 standard cells, 32 SRAMs
+Placed cells                      102,501 standard cells, 32 SRAMs
+Hold delay cells                  4,981 of the placed cells
+Clock tree cells                  3,069 buffers and 413 copies of
                                   the regional gates
-Fill and taps                     291,598 fill and 9,149 taps
+Fill and taps                     301,619 fill and 9,149 taps
 ================================  ===============================
 
-The cell counts are those of route-13, the layout of release 2.0, and
+The cell counts are those of route-14, the layout of revision 3, and
 are the block's planned size. The statement of work estimated about
 85,000 placed instances before the first synthesis; the block has
-106,945 placed standard cells besides its 32 SRAMs. N is not changed to
+102,501 placed standard cells besides its 32 SRAMs. N is not changed to
 come nearer that estimate, because N = 8 is the only value that meets
 the throughput target with the SRAM count: N lanes of 128 bits at
 1.47 GHz carry 1,505 Gb/s at N = 8 and 1,317 Gb/s at N = 7, under
 1.5 Tb/s, and N = 9 or 10 would give 36 or 40 SRAMs and more cells
-still. Most of the size follows from the 19,654 registers that
-sign-off counts at N = 8, of which 19,642 are scan flops and 12 the
-stages of the reset synchronizers, and from the flit-wide paths between
-them.
+still. Most of the size follows from the 19,654 registers of
+synthesis at N = 8, of which 19,642 are scan flops and 12 the stages
+of the reset synchronizers, and from the flit-wide paths between them.
 
-The counts were taken once, from these sources of route-13: the cells
-of synthesis from sign-off's synthesis count in its whole run (the
-32 SRAMs aside); the placed, hold and clock tree cells from the cell
-census of the ECO stage (make cell-census, 116,126 cells with taps);
-the fill and taps from the components of the final DEF (407,724
-instances in all). Of the placed standard cells, 78,227 are cells of
-synthesis that remain after repair, 9,578 repair buffers, 4,380 port
-buffers, 1,211 scan-enable buffers, 61 lockup latches and 50 link-stage
-cells, besides the hold and clock tree cells above. Sign-off's size
-check counts 78,798 synthesized logic cells against its ceiling of
-170,000.
+The counts were taken once, from these sources of route-14: the cells
+of synthesis from the synthesized netlist (79,166 instances, the
+32 SRAMs among them, with the 32 port gates); the placed, hold and
+clock tree cells from the cell census of the ECO stage (make
+cell-census, 111,682 cells with taps); the fill and taps from the
+components of the final DEF (413,301 instances in all, 102,501 of them
+standard cells). Of the placed standard cells, 78,261 are cells of
+synthesis that remain after repair, 10,153 repair buffers, 4,319
+port buffers, 1,207 scan-enable buffers, 61 lockup latches and
+37 link-stage cells, besides the hold and clock tree cells above.
+Route-13, the layout of release 2.0, had 106,945 placed standard cells,
+9,935 of them hold delay cells, so the hold repair by need of the ECO
+stage (irlc Verification, section 11.15) accounts for most of the
+difference. Sign-off's size check has not been run on route-14. On
+route-13 it counted 78,798 synthesized logic cells against its ceiling
+of 170,000.
 
 2 Terms
 =======
@@ -879,7 +883,10 @@ holds 4 to 50 of them. The largest group keeps the gate and its enable
 flip-flop; every other group gets a copy of the gate: the same cell,
 on the same enable net and the same test pin, at the group's median.
 A region therefore still has one enable and one enable flip-flop, and
-every copy opens and closes with its gate. Ungated flip-flops are
+every copy opens and closes with its gate. A group of fewer than 4
+joins the nearest larger group within 40 um, and one farther out keeps
+a copy of its own, because a lone register or lockup latch far from its
+group's gate draws that group's tree out to it. Ungated flip-flops are
 grouped the same way, on a buffer a group.
 
 A slice event reaches the counts two edges late, through the slice's
@@ -889,7 +896,8 @@ high. An assertion at each slice gate checks this in simulation.
 
 At least 85% of the core_clk flip-flops must stand behind regional
 gates, counted by the net at each flip-flop's clock pin. In route-13
-the share is 87.6% (12,336 of 14,080 flip-flops, clock report).
+and in route-14 the share is 87.6% (12,336 of 14,080 flip-flops, clock
+report).
 
 Below its slice's regional gate, each hold buffer has two port gates
 (irlc_port_gate), one for the read clock pins and one for the write
@@ -917,6 +925,21 @@ its last value, as with an ungated clock.
 The port gates are not regional gates. They are not counted among the
 4N gates, and the rules above on enables and on the gated share apply
 to the regional gates alone.
+
+In the layout the two port gates of each SRAM pair are placed beside
+the pair's clock pins. They take the slice clock from a copy of their
+region's gate placed there, which hangs on the stripe's tap like every
+other copy, so the port gate's own delay falls within the depth of the
+region's tree. Each port gate drives one BUFx16f buffer at the two SRAM
+clock pins of its port. The copy is padded with the other branches of
+its tap, and pad cells ahead of a port gate bring its pins to the mean
+of its region's flip-flops. The 16 copies at the SRAM pairs are counted
+among the copies of section 1. A port gate fed through one more buffer
+from its regional gate's output, at the leaves of the region's tree,
+put the SRAM pins 31.3 to 55.5 ps after their region's mean at SS in
+the clock stage. Pad cells only add delay, so the region's other pins
+would have had to be delayed by as much, against the 380 ps insertion
+target.
 
 10 Latency
 ==========
