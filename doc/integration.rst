@@ -479,9 +479,10 @@ lane is grouped in the same way on copies fed from the core_clk taps.
 Ungated registers are grouped in the same way too, each group on one
 BUFx16f buffer. Each copy, ungated buffer and gate other than a
 transmit-lane gate takes the nearest of its stripe's three taps, and
-the groups of the band take those of stripe 0. In route-13 the 32
-regions stand on 395 gates, the regional gates with
-their copies (clock report).
+the groups of the band take those of stripe 0. A group of fewer than
+4 registers farther than 40 um from every larger group keeps a copy of
+its own. In route-14 the 32 regions stand on 445 gates, the regional
+gates with their copies (clock report), against 395 in route-13.
 
 Each slice's SRAM pair takes its read clock and its write clock through
 two port gates of its own, u_port_read and u_port_write in the slice's
@@ -489,15 +490,19 @@ hold buffer (32 port gates in all). A port gate is the kit's ICGx2 cell
 alone, enabled by the read or write enable of the same cycle and held
 open by ``scan_en``, so an SRAM clock pin sees an edge only in a cycle
 that reads or writes its port. The port gates are not regional gates
-and are not copied by place.
+and are not copied by place. The two port gates of an SRAM pair are
+placed beside the pair's clock pins and take the slice clock from a
+copy of their region's gate placed there on the stripe's tap (16 such
+copies). Each port gate drives one BUFx16f buffer at the two clock pins
+of its port, and pad cells ahead of it bring those pins to the mean of
+the region's registers.
 
 Every branch below a tap, each copy included, is padded at SS to the
-slowest, and each SRAM's clock pins hang on the tree of the group of
-its region nearest to them. The ECO stage then works on the routed
-database. It pads early branches until core_clk skew is within 58 ps,
-and pads an early SRAM clock pin where one buffer keeps it under its
-region's mean and the latest pin. It pads the rx_clk capture buffer of
-each stripe with one buffer, because the lnk_rx port budget refers to
+slowest. The ECO stage then works on the routed database. It pads early
+branches until core_clk skew is within 58 ps, and pads the two clock
+pins of an early port, ahead of its port gate, where one buffer keeps
+them under their region's mean and the latest pin. It pads the rx_clk
+capture buffer of each stripe with one buffer, because the lnk_rx port budget refers to
 the mean arrival of all rx_clk registers (section 4.2). The clock
 stage pads on estimated wires, so the ECO stage also takes a pad cell
 off each branch whose latest pin at SS lies beyond 370 ps, as long as
@@ -512,8 +517,10 @@ port registers. Their port delays are referred to the clock pin nearest
 the mean arrival of the built tree (section 1.1), so the fabric
 router's own clock must reach its registers with that pin's insertion.
 The mean of the table below is taken over the pins of both edges and
-is not the figure that the constraints use; the two were not compared. The table gives insertion and skew from the clock
-report of route-13 at commit 15b8cac (``make check-clocks``), in ps.
+is not the figure that the constraints use; the two were not compared.
+The table gives insertion and skew from the clock report of route-14
+(``make check-clocks`` at commit ac90d76), in ps, with route-13's
+figures at SS for comparison.
 Latency is the midpoint of the early and late arrival at the pin's
 active edge with the functional derates, taken from the same edge at
 the clock port. core_clk is read over every flop and SRAM clock pin,
@@ -521,31 +528,44 @@ the 1,104 lnk_tx port registers at the falling edge and the rest at the
 rising edge, and rx_clk over the 1,104 capture registers. The scan
 lockup latches and the clock gates are not counted among the pins.
 
-=================================  ======================  ======================  ==========
-Figure                             SS                      FF                      Target
-=================================  ======================  ======================  ==========
-core_clk mean insertion            315.6                   214.4
-core_clk latest pin                347.0                   231.5                   380 at SS
-core_clk skew over all pins        50.9                    30.3                    60
-core_clk skew, worst region        43.2 (ib_slice 2)       28.1 (rx_lane 7)        60
-lnk_tx port registers, mean        323.2                   218.4
-lnk_tx port registers, range       318.4 to 326.7          213.9 to 221.4
-lnk_tx port registers, skew        8.3                     7.5
-rx_clk mean insertion at capture   173.5                   113.0
-rx_clk latest capture register     176.5                   115.7                   185 at SS
-rx_clk skew at capture             7.1                     6.8                     60
-=================================  ======================  ======================  ==========
+=================================  ======================  ======================  ======================  ==========
+Figure                             SS                      FF                      SS, route-13            Target
+=================================  ======================  ======================  ======================  ==========
+core_clk mean insertion            309.7                   211.2                   315.6
+core_clk latest pin                332.5                   226.8                   347.0                   380 at SS
+core_clk skew over all pins        43.2                    28.6                    50.9                    60
+core_clk skew, worst region        36.3 (tx_lane 0)        24.0 (tx_lane 5)        43.2 (ib_slice 2)       60
+lnk_tx port registers, mean        326.2                   220.4                   323.2
+lnk_tx port registers, range       323.0 to 329.6          216.8 to 223.9          318.4 to 326.7
+lnk_tx port registers, skew        6.6                     7.2                     8.3
+SRAM clock pins, mean              313.5                   211.2                   not read
+SRAM clock pins, range             304.3 to 321.1          203.1 to 217.8          317.2 to 347.0
+SRAM clock pins, skew              16.8                    14.7                    29.9
+rx_clk mean insertion at capture   173.5                   113.0                   173.5
+rx_clk latest capture register     176.0                   115.3                   176.5                   185 at SS
+rx_clk skew at capture             6.3                     6.2                     7.1                     60
+=================================  ======================  ======================  ======================  ==========
+
+The 64 SRAM clock pins stand behind the port gates and are counted in
+the all-pins figures and in the region of the regional gate above. In
+the padding sessions of route-14's ECO stage they lie -9.7 to +7.0 ps
+from the mean of their region's registers at SS and -6.9 to +3.5 ps at
+FF (stage log).
 
 Each region has one enable flop driving ENA of its gate and copies
 with no logic between, and the report times the enable at every gate
-and copy. In route-13, 87.6% of the core_clk flops (12,336 of 14,080)
-are behind the regional gates, against a target of at least 85%. The clock
-report does not cover the apb_clk tree.
+and copy. In route-14, as in route-13, 87.6% of the core_clk flops
+(12,336 of 14,080) are behind the regional gates, against a target of
+at least 85%. The least enable slack of the 445 regional gates and
+copies is 39.8 ps (setup, SS) and 57.6 ps (hold, FF), and that of the
+32 port gates 68.6 ps (setup, SS, the read gate of outbound slice 0)
+and 92.9 ps (hold, FF). The clock report does not cover the apb_clk
+tree.
 
 Sign-off's clocks check compares each port register's clock arrival
 with the mean arrival of the clock's registers. The table gives the
 largest difference at each corner of the functional mode in route-13,
-in ps, with the check's limit.
+in ps, with the check's limit. The check has not been run on route-14.
 
 =========  ===============================  ========  ===============================
 Clock      SS / TT / FF                     Limit     Port registers
@@ -580,6 +600,14 @@ Setup slack                                 12.4                    8.0         
 Hold slack                                  11.6                    37.0                    49.6
 Spread of the 1,104 output registers        8.5                     not read                7.1
 ==========================================  ======================  ======================  ======================
+
+In route-14 the clock report reads the change 208.9 to 314.3 ps after
+the tx_clk rise at SS and 248.6 to 316.7 ps at FF, with a spread of 6.6
+and 7.2 ps over the output registers. Its lnk_tx slack, which takes the
+uncertainty off the window, is 5.7 ps (setup) and 0.9 ps (hold) at SS
+and 3.3 and 40.6 ps at FF. Sign-off's slack check of route-14, in a
+run with ``--only``, reads lnk_tx output setup slack of 12.7, 7.9 and
+6.3 ps and hold slack of 11.9, 36.5 and 48.3 ps at SS, TT and FF.
 
 Both copies are the same block, so the mirror's lnk_rx pins receive
 this window less any difference in the boundary wires. The lnk_rx
@@ -775,37 +803,40 @@ Sign-off's power check gives the power at TT from the activity of the
 testbench's workload run (every channel at full rate both ways) on the
 final netlist with extracted wires. The activity comes from a run
 without cell delays, so glitch power is left out. The table gives the
-split of route-13.
+split of route-14 from sign-off's power check in a run with ``--only``
+(placement, electrical, slack, power, goals and faults) at commit
+ac90d76, beside that of route-13 from its whole run.
 
-==========================  ======================  ======================================
-Part                        Power (mW)              Basis
-==========================  ======================  ======================================
-Total                       426.5                   all cells and SRAMs
-SRAMs                       295.7                   typical-only Liberty view of the kit's
-                                                    stand-in macro, with the sign-off
-                                                    limits' 1.2 mW per SRAM added. An
-                                                    estimate
-Clock network               36.9
-Registers                   53.7
-Combinational logic         40.2
-Leakage                     4.4                     part of the rows above
-==========================  ======================  ======================================
+==========================  ==============  ==============  ======================================
+Part                        route-14 (mW)   route-13 (mW)   Basis
+==========================  ==============  ==============  ======================================
+Total                       225.6           426.5           all cells and SRAMs
+SRAMs                       96.6            295.7           typical-only Liberty view of the kit's
+                                                            stand-in macro, with the sign-off
+                                                            limits' 1.2 mW per SRAM (38.4 mW)
+                                                            added. An estimate
+Standard cells              129.1           130.8           total less the SRAMs
+Clock network               35.6            36.9
+Registers                   54.2            53.7
+Combinational logic         39.4            40.2
+Leakage                     4.4             4.4             part of the rows above
+==========================  ==============  ==============  ======================================
 
-The SRAM figure belongs to the stand-in view and must be replaced by
-the real memory's.
+The revision's limits are 320 mW in all and 130.8 mW for the standard
+cells, and both are met. The SRAM figure belongs to the stand-in view
+and must be replaced by the real memory's.
 
 The stand-in view charges 1.345 pJ at every rising and every falling
 edge of each SRAM clock pin, whether its port is enabled or not, which
 at 1.47 GHz is 7.9 mW an SRAM with both pins clocked in every cycle.
-The port gates of revision 3 remove the edges of idle ports. In the
-workload run of the RTL with the gates (``make port-gate-power``, irlc
-Verification, section 11.12) the 32 SRAMs' clock pins take edges worth
-54.0 mW in the stand-in view, against 253.1 mW for every edge of the
-slice clocks. That saving is the stand-in memory's. A real
-memory's clock power at an idle port is lower than at an active one,
-so the port gates save less there. These figures count edges in a
-simulation of the RTL. The figure that counts is that of sign-off's
-power check on the layout, which has not been run on revision 3.
+The port gates of revision 3 remove the edges of idle ports. Without
+the limits' 38.4 mW the SRAMs take 58.2 mW in route-14 against
+257.3 mW in route-13. In the workload run of the RTL with the gates
+(``make port-gate-power``, irlc Verification, section 11.12) the
+32 SRAMs' clock pins take edges worth 54.0 mW in the stand-in view,
+against 253.1 mW for every edge of the slice clocks. That saving is
+the stand-in memory's. A real memory's clock power at an idle port is
+lower than at an active one, so the port gates save less there.
 
 8 Known misses and open points
 ==============================
@@ -842,6 +873,12 @@ Mutant 91               the one survivor in make test of swap-01, and    no stat
                         whole run of route-13                            the proof in formal/ (formal/README.rst) (irlc
                                                                          Verification, 10.6)
 Sign-off                SIGNOFF PASS, 28 checks passed                   the whole run of route-13 (section 9)
+Sign-off of route-14    a run with --only of placement, electrical,      the bench figures are measured only in the whole
+                        slack, power, goals and faults at ac90d76: all   run, which has not been run on route-14. Its other
+                        passed but goals, which failed on the six bench  checks (DRC, LVS, crossings, IR drop, equivalence
+                        figures alone, and met power_mw,                 and the rest) have been run on route-13 only
+                        standard_cell_power_mw, cell_area_um2 and
+                        die_area_um2
 ======================  ===============================================  ==================================================
 
 The verification plan lists the weaknesses of verification (irlc
