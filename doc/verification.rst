@@ -1767,19 +1767,22 @@ enable logic depth                 0 cells                                      
 =================================  ======================  ======================  ==============
 
 The gated share is 12,336 of 14,080 core_clk flops. The 32 port gates
-are not counted among the 445 gates. The 14,144
-core_clk pins are the 14,080 flops and the 64 SRAM clock pins, which the report counts in the region of the regional gate above
-their port gate. The least port gate setup slack at SS is at the read
-gate of outbound slice 0. In the clock stage a lone lockup latch of
-receive lane 7, 235 um from its group, had joined that group and drawn
-its tree out, and the slowest unpadded branch was 443.5 ps at SS. A
-small group that far from every larger group now keeps a gate copy of
-its own (irlc Integration Notes, section 4.1). The slowest unpadded
-branch was then 408.7 ps, and the padded branch means 370.0 to
-386.8 ps at SS, against 376.0 to 392.8 ps in route-13. ``make check-clocks-bad`` has not been
-run on route-14's reports. It stands in CI (``.ci/run``, step
-clock-check), after the flow's route and ECO steps, and CI has not been
-run on commit ac90d76.
+are not counted among the 445 gates. The 14,144 core_clk pins are the
+14,080 flops and the 64 SRAM clock pins, which the report counts in the
+region of the regional gate above their port gate. The least port gate
+setup slack at SS is at the read gate of outbound slice 0.
+
+In the clock stage a lone lockup latch of receive lane 7, 235 um from
+its group, had joined that group and drawn its tree out, and the
+slowest unpadded branch was 443.5 ps at SS. A small group that far
+from every larger group now keeps a gate copy of its own (irlc
+Integration Notes, section 4.1). The slowest unpadded branch was then
+408.7 ps, and the padded branch means 370.0 to 386.8 ps at SS, against
+376.0 to 392.8 ps in route-13.
+
+``make check-clocks-bad`` has not been run on route-14's reports. CI
+runs it in its clock-check step, after its own route and ECO steps,
+and CI has not been run on commit ac90d76.
 
 11.17 Sign-off goals and faults of revision 3
 ---------------------------------------------
@@ -1812,8 +1815,9 @@ placement    passed, 4 of 4      102,501 placed cells, utilization 68.7%
 electrical   passed, 13 of 13    worst slew 309.4 ps against 320 ps, worst
                                  capacitance 16.41 fF against 23.04 fF
 slack        passed, 42 of 42    least setup 6.3 ps (lnk_tx at FF), least hold
-                                 1.6 ps (func FF, fab_in_data[556]); shift mode
-                                 220.0 ps setup at SS and 3.8 ps hold at FF
+                                 1.6 ps (func FF, fab_in_data[556]). The shift
+                                 mode has 220.0 ps setup at SS and 3.8 ps hold
+                                 at FF
 power        passed, 5 of 5      225.6 mW at TT, standard cells 129.1 mW
 goals        failed, 4 of 10     power_mw 225.63, standard_cell_power_mw 129.08,
                                  cell_area_um2 14,463 and die_area_um2 35,432 met.
