@@ -1633,8 +1633,8 @@ they count like every other check.
 Two faults were found on the first revision 3 layout and are handled
 by sessions of their own.
 
-1. The trim's routing of 5,426 changed nets took untouched nets round
-   the new wires and left func SS setup at -205.5 ps. The put-back
+1. After the trim's routing of 5,426 changed nets, func SS setup read
+   -205.5 ps. The put-back
    routes the nets of every SS setup path under 5 ps again, which left
    one port path (fab_out_data[520]) at -37.6 ps on a longer port wire.
    The mend session was added for it. Sizing alone, one flop given an
