@@ -199,7 +199,12 @@ passed (0 unrouted nets, 0 router violations, 106,800 signal nets),
 ``make views-check`` passed with every view matching the database
 (least margin 0.37 ps, hold of lnk_rx_data[779] against rx_clk at func
 SS, against 0.72 ps on route-13), and ``make random-start-final`` passed 8 of 8
-runs (four reset runs at seeds 1 and 2).
+runs (four reset runs at seeds 1 and 2). ``make scan-shift-final``
+passed all 16 chains of the routed netlist with 0 mismatches, and
+``make equiv-final`` proved the placed netlist equivalent to the RTL
+(85 s, with scan_en held at 0 and the 32 SRAMs compared at their pins)
+and the final netlist equivalent to the placed one, register by
+register (3 s).
 
 4 Layout picture
 ----------------
@@ -221,10 +226,6 @@ pixels.
 - ``make check-clocks-bad`` has not been run on route-14's reports.
 - ``make check-vt`` and ``make check-utilization`` have not been run
   on route-14. Sign-off's placement check reads a utilization of 68.7%.
-- The routed scan shift simulation (``make scan-shift-final``) and the
-  equivalence proof of the final netlist (``make equiv-final``) had not
-  ended when this record was written, and their results are not given
-  here.
 - The least hold slack in sign-off's slack check, 1.6 ps at func FF, is
   under the ECO stage's 4.0 ps floor at FF, since sign-off extracts the
   wires itself. It is positive.
