@@ -393,11 +393,13 @@ Each model is written from the routed database at its corner and mode,
 and a generator then applies the mode's derates to the clock-to-output
 and forwarded clock arcs (1.05 late, 0.95 early), moves every delay,
 setup and hold arc 2 ps to the pessimistic side, and sets the setup
-arcs of the asynchronous inputs to their bound. On route-13 no arc of
+arcs of the asynchronous inputs to their bound. On route-14 no arc of
 the six models is more optimistic than sign-off's timer on the routed
-database with its derates, with a least margin of 0.72 ps, and no
-setup arc of an asynchronous input is looser than the bound, with a
-least margin of 1.96 ps (irlc Verification, 14.2). A top that derates
+database with its derates, with a least margin of 0.37 ps (the hold of
+lnk_rx_data[779] against rx_clk in the func SS model; 0.72 ps on
+route-13), and no setup arc of an asynchronous input is looser than the
+bound, with a least margin of 2.00 ps (views check of the release 3.0
+build, irlc Verification, 14.2). A top that derates
 every cell must leave the block's cell out, or it counts the derates
 twice.
 
@@ -864,10 +866,10 @@ Link pair               window of one copy against the lnk_rx slack of   not com
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
 Liberty views           derates and a 2 ps margin in every arc, and the  read as they are, with no derate set by the top.
                         680 ps bound in the setup arcs of the            The model writer drops exceptions given with -to
-                        asynchronous inputs. Least margin 0.72 ps        or -through, so the models are tighter there than
-                        against the database with its derates and 1.96   the constraints. An asynchronous input without an
-                        ps against the bound (views check of route-13    input delay at the top is not timed against the
-                        at db16f84, section 3.5)                         bound (section 3.5)
+                        asynchronous inputs. Least margin 0.37 ps        or -through, so the models are tighter there than
+                        against the database with its derates and 2.00   the constraints. An asynchronous input without an
+                        ps against the bound (views check of route-14    input delay at the top is not timed against the
+                        in the release 3.0 build, section 3.5)           bound (section 3.5)
 Mutant 91               the one survivor in make test of swap-01, and    no state reached from reset sets a flit ahead in
                         of the control draw (19 of 20 caught) in the     SYNC, so it changes no output. The invariant has
                         whole run of route-13                            the proof in formal/ (formal/README.rst) (irlc

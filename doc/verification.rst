@@ -2615,7 +2615,13 @@ folder held, byte for byte, before the run. The port arcs gave the
 margins of the table above again, with the least margin 0.72 ps. The
 views of 360b8b4 were also read by ``check_views.py check --only
 liberty`` against the same run's database figures, outside make, and
-failed at all 63 arcs. The table gives the
+failed at all 63 arcs. On route-14, the layout of revision 3, the views
+check of the release 3.0 build (``make signoff`` in a clean checkout of
+ac90d76) passed with every view matching the database; the least margin
+of the port arcs fell to 0.37 ps, at the hold of lnk_rx_data[779]
+against rx_clk in the func SS model (0.49 ps in shift SS, 1.26 ps or
+more at TT and FF), and the least margin against the bound was 2.00 ps.
+The table gives the
 least margin against the bound in each model, in ps, as the bound's
 slack less the model's at zero uncertainty, so that 0 or more is safe.
 
@@ -2642,9 +2648,9 @@ session, 597.1163 ps in the database's).
 ---------------------------------------
 
 - The 2 ps margin is the difference between the router's timer and
-  sign-off's as measured on route-13, with 0.72 ps to spare. It is no
-  bound, and another layout may differ by more, which the check then
-  fails.
+  sign-off's as measured on route-13, with 0.72 ps to spare there and
+  0.37 ps on route-14. It is no bound, and another layout may differ by
+  more, which the check then fails.
 - The check reads each arc at one point of its tables, at the clock
   port's slew of 0 and the mode's loads. The other points, which a top
   with other slews and loads reads, are not compared.
