@@ -618,26 +618,27 @@ R3-2    An ICG that drives two 25 fF SRAM clock pins  high      Each SRAM pair's
         port gate at the leaves of the tree takes               the stripe's tap, so the gate's delay falls     and SRAM pins, SRAM pins 304.3 to 321.1 ps at
         core_clk skew from 50.9 to about 75 ps, and             within the depth of the region's tree. Each     SS, port gate enable slack at least 68.6 ps
         padding the flops to match takes insertion              port gate drives one BUFx16f at its two pins,   (setup, SS) and 92.9 ps (hold, FF), every
-        to about 412 ps against 380.                            and pad cells ahead of it bring them to the     target met. Sign-off's slack check of route-14
-                                                                region's mean (specification section 9). A      in a run with --only passed 42 of 42 items in
-                                                                first tree, with the port gates fed through     both modes at SS, TT and FF, least setup 6.3
-                                                                one more buffer below the regional gate, put    ps and least hold 1.6 ps, both at FF (irlc
-                                                                the pins 31.3 to 55.5 ps after their region's   Verification, 11.15 to 11.17).
-                                                                mean at SS in the clock stage and was not
-                                                                kept.
+        to about 412 ps against 380.                            and pad cells ahead of it bring them to the     target met. Sign-off's whole run of release
+                                                                region's mean (specification section 9). A      3.0 (make signoff in a clean checkout of
+                                                                first tree, with the port gates fed through     ac90d76) passed its slack check, 42 of 42
+                                                                one more buffer below the regional gate, put    items in both modes at SS, TT and FF, least
+                                                                the pins 31.3 to 55.5 ps after their region's   setup 6.3 ps and least hold 1.6 ps, both at
+                                                                mean at SS in the clock stage and was not       FF, and its clocks check, 16 of 16 items (irlc
+                                                                kept.                                           Verification, 11.15 to 11.17).
 R3-3    A fabric input with four delay cells of       high      The ECO stage removes or downsizes the cells    make eco on route-14 (ac90d76): 10,194 hold
         about 36 ps and 57.6 ps of FF hold slack                one at a time, and each accepted change lowers  delay cells before the trim and 4,981 after
         passes a test of each cell alone, and                   the slack of its ends in all six scenes by the  (cell census), least hold slack 12.8, 8.3 and
         removing all four leaves about -88 ps.                  delay given back, with a 5 ps margin. The       4.0 ps in func and 12.8, 7.2 and 4.0 ps in
-                                                                changed nets are routed and extracted, every    shift at SS, TT and FF. Sign-off's slack check
-                                                                scene reads them again, and changes with an     of route-14 in a run with --only passed 42 of
-                                                                end under 2 ps are put back. A mend session     42 items in both modes at SS, TT and FF, least
-                                                                then repairs slew, capacitance and setup that   setup 6.3 ps and least hold 1.6 ps, both at
-                                                                the new routes broke, and FF hold is repaired   FF. make eco-hold-bad, the trim with each cell
-                                                                once more (irlc Verification, 11.15).           judged alone: 1,807 ends under 2 ps (7,560
-                                                                                                                misses over the six scenes), 5,173 changes
-                                                                                                                undone, none left after the later sessions, so
-                                                                                                                the target passed (irlc Verification, 11.15).
+                                                                changed nets are routed and extracted, every    shift at SS, TT and FF. Sign-off's whole run
+                                                                scene reads them again, and changes with an     of release 3.0 passed its slack check, 42 of
+                                                                end under 2 ps are put back. A mend session     42 items, in both modes at SS, TT and FF,
+                                                                then repairs slew, capacitance and setup that   least setup 6.3 ps and least hold 1.6 ps, both
+                                                                the new routes broke, and FF hold is repaired   at FF. make eco-hold-bad, the trim with each
+                                                                once more (irlc Verification, 11.15).           cell judged alone: 1,807 ends under 2 ps
+                                                                                                                (7,560 misses over the six scenes), 5,173
+                                                                                                                changes undone, none left after the later
+                                                                                                                sessions, so the target passed (irlc
+                                                                                                                Verification, 11.15).
 R3-4    The project's clock check names every ICG     medium    Port gates are not regional gates and are not   make check-clocks on route-14 at ac90d76
         with a live enable as a regional gate. It               counted among the 4N, and the enable rule and   passed: 32 regions on 445 gates with the 32
         stops on a name outside the 32 regional                 the gated share apply to the regional gates     port gates left out, port gate enable slack at
@@ -647,10 +648,10 @@ R3-4    The project's clock check names every ICG     medium    Port gates are n
         gate.                                                   and gives the port gates' enable slack rows of  into the regional gate table and one renamed
                                                                 their own (irlc Verification, 11.1).            as a regional gate copy (made from the placed
                                                                                                                 trees of the first layout with port gates). It
-                                                                                                                runs in CI, and has not been run on route-14's
-                                                                                                                reports. In simulation, make port-gate-power
-                                                                                                                names each of the 32 SRAMs by its slice's
-                                                                                                                path, counts its pins' edges under its port
-                                                                                                                gates and reads the slice clock of the
-                                                                                                                regional gate above (commit 9603b73).
+                                                                                                                runs in CI, and passed on route-14's reports,
+                                                                                                                each fault named. In simulation, make
+                                                                                                                port-gate-power names each of the 32 SRAMs by
+                                                                                                                its slice's path, counts its pins' edges under
+                                                                                                                its port gates and reads the slice clock of
+                                                                                                                the regional gate above (commit 9603b73).
 ======  ============================================  ========  ==============================================  ==============================================

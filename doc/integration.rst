@@ -566,15 +566,19 @@ tree.
 
 Sign-off's clocks check compares each port register's clock arrival
 with the mean arrival of the clock's registers. The table gives the
-largest difference at each corner of the functional mode in route-13,
-in ps, with the check's limit. The check has not been run on route-14.
+largest difference at each corner of the functional mode in route-14,
+in ps, with the check's limit, from the whole run of release 3.0
+(route-13's in brackets).
 
 =========  ===============================  ========  ===============================
 Clock      SS / TT / FF                     Limit     Port registers
 =========  ===============================  ========  ===============================
-core_clk   24.5 / 16.3 / 16.0               34        3,216 port registers
-rx_clk     20.9 / 17.8 / 16.5               34        1,104 lnk_rx capture registers
-apb_clk    0.7 / 0.9 / 0.9                  500       37 register bus port registers
+core_clk   20.8 / 16.1 / 13.2               34        3,216 port registers
+           (24.5 / 16.3 / 16.0)
+rx_clk     21.8 / 18.5 / 17.0               34        1,104 lnk_rx capture registers
+           (20.9 / 17.8 / 16.5)
+apb_clk    0.4 / 0.5 / 0.6                  500       37 register bus port registers
+           (0.7 / 0.9 / 0.9)
 =========  ===============================  ========  ===============================
 
 The capture registers hang on a branch of their own in each stripe, on
@@ -874,13 +878,11 @@ Mutant 91               the one survivor in make test of swap-01, and    no stat
                         of the control draw (19 of 20 caught) in the     SYNC, so it changes no output. The invariant has
                         whole run of route-13                            the proof in formal/ (formal/README.rst) (irlc
                                                                          Verification, 10.6)
-Sign-off                SIGNOFF PASS, 28 checks passed                   the whole run of route-13 (section 9)
-Sign-off of route-14    a run with --only of placement, electrical,      the bench figures are measured only in the whole
-                        slack, power, goals and faults at ac90d76: all   run, which has not been run on route-14. Its other
-                        passed but goals, which failed on the six bench  checks (DRC, LVS, crossings, IR drop, equivalence
-                        figures alone, and met power_mw,                 and the rest) have been run on route-13 only
-                        standard_cell_power_mw, cell_area_um2 and
-                        die_area_um2
+Sign-off of route-13    SIGNOFF PASS, 28 checks passed                   the whole run of release 2.1 (section 9)
+Sign-off of route-14    the whole run of release 3.0 (make signoff in a  the SRAM figures of timing and power rest on the
+                        clean checkout of ac90d76): SIGNOFF PASS, 29     stand-in macro's typical-only view (section 7)
+                        checks passed, the revision 3 goals and the
+                        port gate faults among them
 ======================  ===============================================  ==================================================
 
 The verification plan lists the weaknesses of verification (irlc
