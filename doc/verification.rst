@@ -1270,8 +1270,8 @@ The points below stand.
   without a threshold suffix as an SRAM.
 - check-clocks-bad is made from the reports and netlist of the last
   check, so it cannot run before a routed database exists. CI runs it
-  after its own route and ECO steps, and it has not been run on the
-  reports of route-14 (section 11.16).
+  after its own route and ECO steps, and it passed on the reports of
+  route-14, each fault named (section 11.16).
 
 11.8 Hand-off clock report
 --------------------------
@@ -1491,8 +1491,9 @@ all 32                                                                     54.02
 No rising edge fell in an idle cycle, and the check passed in 3 s.
 These figures are the stand-in view's and come from edges counted in a
 simulation of the RTL without delays. Sign-off's power check on the
-layout gives the figure that counts, and it has not been run on
-revision 3.
+layout gives the figure that counts: in the whole run of release 3.0
+on route-14 it gave 96.6 mW for the 32 SRAMs, against 295.7 mW on
+route-13 (section 11.17).
 
 ``make port-gate-power-bad`` must see the check fail on three bad
 inputs, all on the workload run, whose bench verdict stayed BENCH PASS
@@ -1556,7 +1557,11 @@ so no bench run can catch the mutant. Its test is the port power
 check, whose bad input port_read_open_ib3.sv makes the same change and
 fails on that pair's read pins. Sign-off still counts the mutant as a
 survivor, because it counts only the bench runs. Mutant 91 is the
-survivor of earlier draws (section 10.6).
+survivor of earlier draws (section 10.6). The whole run of release 3.0
+(make signoff in a clean checkout of ac90d76) drew the same mutants
+and gave the same figures: 29 of 30 caught with 2 proved equivalent,
+19 of 20 control mutants caught, survivors 12 and 91, line and branch
+coverage 98.9% and 97.4%.
 
 11.14 Port gates: weaknesses and what is not checked
 ----------------------------------------------------
@@ -1780,9 +1785,9 @@ Integration Notes, section 4.1). The slowest unpadded branch was then
 408.7 ps, and the padded branch means 370.0 to 386.8 ps at SS, against
 376.0 to 392.8 ps in route-13.
 
-``make check-clocks-bad`` has not been run on route-14's reports. CI
-runs it in its clock-check step, after its own route and ECO steps,
-and CI has not been run on commit ac90d76.
+``make check-clocks-bad`` passed on route-14's reports, each fault
+named. CI runs it in its clock-check step, after its own route and ECO
+steps.
 
 11.17 Sign-off goals and faults of revision 3
 ---------------------------------------------
@@ -1829,8 +1834,11 @@ faults       passed, 2 of 2      read and write port gates held closed each
 
 The goals check therefore fails in this run because the bench figures
 were not measured, not on a miss of the revision's targets. The whole
-run, with the bench, DRC, LVS, equivalence and the other checks, has
-not been run on route-14. The least hold slack of sign-off at func FF,
+run of release 3.0 (``make signoff`` in a clean checkout of ac90d76)
+then passed all 10 goals and both faults among its 29 checks, with the
+same layout figures: power_mw 225.635, standard_cell_power_mw 129.075
+and cell_area_um2 14,463.4 (runs/signoff-release-3.0.txt). The least
+hold slack of sign-off at func FF,
 1.6 ps, lies under the stage's own 4.0 ps, since sign-off extracts the
 wires itself.
 
