@@ -12,11 +12,14 @@ side of a reticle boundary, and each copy talks to its mirror over 1,096
 lane wires and 8 sideband wires in each direction and a forwarded clock.
 It runs on core_clk at 1.47 GHz (680 ps) and holds 32 SRAM macros.
 
-The layout is route-13, which the flow builds from rtl/ and a clean
-checkout to GDS, with the timing ECO stage (5_3_eco) on the routed
-database. Layout figures below are those of route-13 and of its whole
-sign-off run (section 9), and section 8 lists the points that
-integration must know. Timing, power and drop figures rest on the
+The layout is route-14, that of revision 3 with the SRAM port gates,
+which the flow builds from rtl/ and a clean checkout to GDS, with the
+timing ECO stage (5_3_eco) on the routed database. Layout figures below
+are those of route-14 from the release 3.0 build, ``make signoff`` in a
+clean checkout of commit ac90d76, and of its whole sign-off run
+(section 9). Figures of route-13, the layout of releases 2.0 and 2.1,
+are given for comparison where marked so. Section 8 lists the points
+that integration must know. Timing, power and drop figures rest on the
 SRAM's typical-only Liberty view, which the kit provides for a
 stand-in macro, and are estimates.
 
@@ -92,7 +95,7 @@ X-4    func   Multicycle, setup 8 and hold 7, to            scan_en is low, so s
               flop of each chain, an ungated flop of the
               south band, to its port.
 X-5    func   Maximum delay of 680 ps without clock         Resets are asserted at once and released      Sign-off's crossing check (schemes reset and
-              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser) in the whole run of route-13. The
+              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser) in the whole run of route-14. The
               apb_rst_n and droop_alarm[3:0]. The paths to  alarms enter through 2-flop synchronizers.    bench run resets (each reset alone at its minimum
               the first stages of the core_clk, rx_clk and  Each keeps a bound of one core period to its  length in mid-traffic, both together, in every
               apb_clk reset synchronizers and of the        first stage and has no hold relation to any   apb_clk cycle of a write). The four-state reset
@@ -102,46 +105,46 @@ X-6    func   Input delay of 4.5 ns on apb_clk, as the      The core samples the
               bus's other inputs, and a maximum delay of    only after the synchronized request, and the  every access of every bench run, seen to fail on
               5,180 ps (4,500 + 680) without clock latency  bus holds them from the setup phase until     the probes held_data, held_glitch and held_psel.
               from apb_clk to the core_clk registers        pready. They keep the bus's input delay, and  Sign-off's crossing check in the whole run of
-              u_apb.write_q, address_q and write_data_q.    the crossing takes one core period after it.  route-13 takes the crossing as qualified by the
+              u_apb.write_q, address_q and write_data_q.    the crossing takes one core period after it.  route-14 takes the crossing as qualified by the
               The paths from apb_pwrite, apb_paddr[11:0]    The bound is set to the registers, because a  synchronized request and checks its structure. The
               and apb_pwdata[31:0] to those registers.      bound from the ports made them asynchronous   data's stability is left to the testbench. The first
               Hold is left to the false path of X-9.        to the crossing check.                        half apb_clk cycle of an access is not checked (irlc
                                                                                                           Verification, 8).
 X-7    func   Maximum delay of 680 ps without clock         rx_clk is mesochronous with an unknown        Sign-off's crossing check in the whole run of
-              latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    route-13 (the entries as qualified behind the
+              latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    route-14 (the entries as qualified behind the
               core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       synchronized Gray pointer, the pointer as
               eight lanes and of the sideband, and the                                                    synchroniser). Every bench run sets the mirror's
               Gray write pointer into its synchronizer.                                                   clock to a phase drawn by the seed, and the workload
                                                                                                           run checks one inbound latency for every flit.
 X-8    func   Maximum delay of 680 ps without clock         The only such paths are the scan links that   Sign-off's crossing and structure checks in the
-              latency, and no hold check, from core_clk to  open the rx_clk chains, each launched by a    whole run of route-13, the latter listing the
+              latency, and no hold check, from core_clk to  open the rx_clk chains, each launched by a    whole run of route-14, the latter listing the
               rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             lockup latches. The shift simulation checks each
               the rx_clk chains.                                                                          latch's kind and clock (irlc Verification, 13.1).
 X-9    func   Maximum delay of 680 ps without clock         apb_clk is asynchronous to core_clk. Writes   Sign-off's crossing check in the whole run of
-              latency, and no hold check, both ways         and reads cross by request and acknowledge    route-13 (request and acknowledge as synchronisers,
+              latency, and no hold check, both ways         and reads cross by request and acknowledge    route-14 (request and acknowledge as synchronisers,
               between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  read data and error as qualified). The testbench's
               acknowledge, core-ready level, read data and  stable while the request is up.               register bus check in every run, and the bench run
               error of the register bus.                                                                  resets with apb_rst_n in each of 12 and rst_n in
                                                                                                           each of 10 apb_clk cycles of a write.
-X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of route-13's routed netlist with
+X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of route-14's routed netlist with
               The same pins as X-2.                         holds every regional gate open.               both high. Sign-off's shift-mode slack at SS, TT and
-                                                                                                          FF in the whole run of route-13.
+                                                                                                          FF in the whole run of route-14.
 X-11   shift  Case analysis, rx_clk 0 and apb_clk 0. The    The muxes deselect the functional clocks in   The shift simulation holds both low. A running
               unselected inputs of the two test muxes.      this mode, and the tester holds apb_clk low.  rx_clk in shift is neither simulated nor timed
                                                             At the chip rx_clk is the mirror's tx_clk,    (section 6).
                                                             which runs while the mirror shifts. It
                                                             reaches only the mux and is not timed.
 X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Sign-off's shift-mode slack in the whole run of
-                                                                                                          route-13. The crossing check does not search the
+                                                                                                          route-14. The crossing check does not search the
                                                                                                           shift mode.
 =====  =====  ============================================  ============================================  ====================================================
 
 Sign-off's exceptions check asks for a comment at every exception and
 fails one that matches no path. With its sdc and constrained checks it
 runs in the early run of every CI landing and in the whole run of
-route-13, which counts 22 exceptions over 2,559 excepted endpoints. The
-check leaves the multicycle paths of X-3 and X-4 to the project's
-assertion, which the testbench gives.
+route-14, which counts 22 exceptions over 2,559 excepted endpoints, as
+that of route-13 does. The check leaves the multicycle paths of X-3
+and X-4 to the project's assertion, which the testbench gives.
 
 The functional file applies X-1 whenever the Tcl variable
 clock_tree_built is unset or 0, so a chip-level session that reads it
@@ -189,17 +192,18 @@ The channel order runs from south to north, and in every stripe the
 outbound pins of each edge sit below the inbound ones. Every figure
 of this table is fixed by the floorplan script and its settings.
 
-The table gives the figures of the placed cells of route-13, against
-the flow's utilization limit and the specification's limit on SLVT
-cells.
+The table gives the figures of the placed cells of route-14 from the
+views, utilization and SLVT checks of the release 3.0 build, with
+route-13's in brackets, against the flow's utilization limit and the
+specification's limit on SLVT cells.
 
 =====================================  ======================  ===========
-Figure                                 route-13                Limit
+Figure                                 route-14                Limit
 =====================================  ======================  ===========
-Cells besides fill, decap and taps,    106,977
+Cells besides fill, decap and taps,    102,533 (106,977)
 SRAMs included (views check)
-Utilization of the core                69.5%                   70%
-SLVT share of the logic cells          6.4%                    32%
+Utilization of the core                68.7% (69.5%)           70%
+SLVT share of the logic cells          6.7% (6.4%)             32%
 =====================================  ======================  ===========
 
 2.2 Orientations
@@ -317,13 +321,16 @@ M8 and M9 carry supply alone, and signals use M1 to M7.
 Sign-off's IR check gives the static drop at TT (0.7 V) against the
 specification's 3%. It feeds each net with an ideal supply over its
 pin shapes on M9 (30 for VDD, 33 for VSS) and draws the power of
-section 7. The table gives the figures of route-13.
+section 7. The table gives the figures of route-14 from the whole run
+of release 3.0, with route-13's below them in brackets.
 
 ======  ======================  ======================  ======
 Net     Worst drop              Average drop            Limit
 ======  ======================  ======================  ======
-VDD     15 mV (2.140%)          3.25 mV                 3%
-VSS     17.7 mV (2.522%)        3.24 mV                 3%
+VDD     11.1 mV (1.591%)        2.57 mV                 3%
+        (15 mV, 2.140%)         (3.25 mV)
+VSS     11.5 mV (1.650%)        2.61 mV                 3%
+        (17.7 mV, 2.522%)       (3.24 mV)
 ======  ======================  ======================  ======
 
 That power includes the SRAMs' power from their typical-only Liberty
@@ -384,9 +391,10 @@ irlc.scan              scan chains traced through the routed database
 The SRAM cells stay empty in the GDS, because the kit gives no layout
 for its stand-in macro, and LVS compares them at their LEF pins.
 ``make views-check`` reads every view back against the database (irlc
-Verification, 14.1). The check passed on route-13, with every view
-matching the database. The final netlist holds 407,724 instances, and
-106,977 without fill, decap and taps.
+Verification, 14.1). The check passed on route-14 in the release 3.0
+build, with every view matching the database. The final netlist holds
+413,301 instances, and 102,533 without fill, decap and taps (407,724
+and 106,977 on route-13).
 
 The Liberty views are read as they are, with no derate set by the top.
 Each model is written from the routed database at its corner and mode,
@@ -412,15 +420,19 @@ delay given against that clock is then held to the same 680 ps as in
 the constraints, input delay included. The arcs carry no clock
 uncertainty, as the bound carries none, and these inputs have no hold
 arcs, as they have no hold check. The table gives the arcs of the SS
-views at zero slews.
+views of route-14 at zero slews, read from the views of the release 3.0
+build, with route-13's in brackets.
 
 ==============  ==========================  ===================  ===================
 Input           Clock                       func SS setup (ps)   shift SS setup (ps)
 ==============  ==========================  ===================  ===================
-rst_n           core_clk                    84.87                9,404.87
-rst_n           rx_clk (func only)          81.01
-apb_rst_n       apb_clk, core_clk in shift  9,347.00             9,347.00
-droop_alarm     core_clk, rise and fall     58.59 to 124.70      9,378.59 to 9,444.70
+rst_n           core_clk                    66.64 (84.87)        9,386.64
+                                                                 (9,404.87)
+rst_n           rx_clk (func only)          63.58 (81.01)
+apb_rst_n       apb_clk, core_clk in shift  9,350.12             9,350.12
+                                            (9,347.00)           (9,347.00)
+droop_alarm     core_clk, rise and fall     58.20 to 76.27       9,378.20 to 9,396.27
+                                            (58.59 to 124.70)    (9,378.59 to 9,444.70)
 ==============  ==========================  ===================  ===================
 
 A top that leaves these inputs without an input delay times no arc
@@ -521,8 +533,8 @@ router's own clock must reach its registers with that pin's insertion.
 The mean of the table below is taken over the pins of both edges and
 is not the figure that the constraints use; the two were not compared.
 The table gives insertion and skew from the clock report of route-14
-(``make check-clocks`` at commit ac90d76), in ps, with route-13's
-figures at SS for comparison.
+(``make check-clocks`` in the release 3.0 build), in ps, with
+route-13's figures at SS for comparison.
 Latency is the midpoint of the early and late arrival at the pin's
 active edge with the functional derates, taken from the same edge at
 the clock port. core_clk is read over every flop and SRAM clock pin,
@@ -552,7 +564,7 @@ The 64 SRAM clock pins stand behind the port gates and are counted in
 the all-pins figures and in the region of the regional gate above. In
 the padding sessions of route-14's ECO stage they lie -9.7 to +7.0 ps
 from the mean of their region's registers at SS and -6.9 to +3.5 ps at
-FF (stage log).
+FF (stage log of the release 3.0 build).
 
 Each region has one enable flop driving ENA of its gate and copies
 with no logic between, and the report times the enable at every gate
@@ -562,7 +574,8 @@ at least 85%. The least enable slack of the 445 regional gates and
 copies is 39.8 ps (setup, SS) and 57.6 ps (hold, FF), and that of the
 32 port gates 68.6 ps (setup, SS, the read gate of outbound slice 0)
 and 92.9 ps (hold, FF). The clock report does not cover the apb_clk
-tree.
+tree. Sign-off's clocks check reads a clock slew of at most 26.9 ps at
+TT against its 60 ps limit (27.5 ps on route-13).
 
 Sign-off's clocks check compares each port register's clock arrival
 with the mean arrival of the clock's registers. The table gives the
@@ -583,10 +596,11 @@ apb_clk    0.4 / 0.5 / 0.6                  500       37 register bus port regis
 
 The capture registers hang on a branch of their own in each stripe, on
 short leaves for their 185 ps insertion budget, so they arrive before
-the mean of all rx_clk registers. Placement wires read them about 20 ps
-later than the routed ones, which leaves a pad in the clock stage no
-room under 185 ps, so the ECO stage places the capture pad on the
-routed wires (section 4.1).
+the mean of all rx_clk registers. On route-08, where this was found,
+placement wires read them about 20 ps later than the routed ones, which
+left a pad in the clock stage no room under 185 ps, so the ECO stage
+places the capture pad on the routed wires (section 4.1). No such
+comparison was made on route-14.
 
 4.3 Link window at the pins
 ---------------------------
@@ -594,26 +608,24 @@ routed wires (section 4.1).
 The mirror sees this block through the lnk_tx and tx_clk pins. Each
 lnk_tx output must change 200 to 340 ps after each tx_clk rise at the
 pins, and the block needs the same window on lnk_rx against rx_clk
-(specification, section 14). The table gives what route-13 reads on the
-lnk_tx side, in ps. The change times come from the clock report, the
-slacks from the whole sign-off run.
+(specification, section 14). The table gives what route-14 reads on the
+lnk_tx side, in ps, with route-13's in brackets. The change times and
+the spread come from the clock report of the release 3.0 build, the
+slacks from its whole sign-off run.
 
 ==========================================  ======================  ======================  ======================
 Figure                                      SS                      TT                      FF
 ==========================================  ======================  ======================  ======================
-Change after tx_clk rise                    209.0 to 315.5          not read                250.9 to 317.9
-Setup slack                                 12.4                    8.0                     6.1
-Hold slack                                  11.6                    37.0                    49.6
-Spread of the 1,104 output registers        8.5                     not read                7.1
+Change after tx_clk rise                    208.9 to 314.3          not read                248.6 to 316.7
+                                            (209.0 to 315.5)                                (250.9 to 317.9)
+Setup slack                                 12.7 (12.4)             7.9 (8.0)               6.3 (6.1)
+Hold slack                                  11.9 (11.6)             36.5 (37.0)             48.3 (49.6)
+Spread of the 1,104 output registers        6.6 (8.5)               not read                7.2 (7.1)
 ==========================================  ======================  ======================  ======================
 
-In route-14 the clock report reads the change 208.9 to 314.3 ps after
-the tx_clk rise at SS and 248.6 to 316.7 ps at FF, with a spread of 6.6
-and 7.2 ps over the output registers. Its lnk_tx slack, which takes the
-uncertainty off the window, is 5.7 ps (setup) and 0.9 ps (hold) at SS
-and 3.3 and 40.6 ps at FF. Sign-off's slack check of route-14, in a
-run with ``--only``, reads lnk_tx output setup slack of 12.7, 7.9 and
-6.3 ps and hold slack of 11.9, 36.5 and 48.3 ps at SS, TT and FF.
+The clock report's own lnk_tx slack, which takes the uncertainty off
+the window, is 5.7 ps (setup) and 0.9 ps (hold) at SS and 3.3 and
+40.6 ps at FF on route-14.
 
 Both copies are the same block, so the mirror's lnk_rx pins receive
 this window less any difference in the boundary wires. The lnk_rx
@@ -642,11 +654,12 @@ error, so the duty-cycle error of core_clk at the block's pin is an
 integration requirement (irlc Design Review, items TX-1 and T-3). The
 block tolerates a longer high phase up to its least lnk_tx setup slack
 and a shorter one up to its least lnk_tx hold slack, which the whole
-run of route-13 gives as 6.1 ps (setup at FF) and 11.6 ps (hold at
-SS). The error must be counted in the link budget of
-each pair of copies, for this block's outputs and for the mirror's. Inside the block, timing
-includes the offset between the falling and the rising edge at the
-transmit root.
+run of route-14 (release 3.0) gives as 6.3 ps (setup at FF) and
+11.9 ps (hold at SS), against 6.1 and 11.6 ps on route-13. The error
+must be counted in the link budget of each pair of copies, for this
+block's outputs and for the mirror's. Inside the block, timing includes
+the offset between the falling and the rising edge at the transmit
+root.
 
 5 Resets and bring-up
 =====================
@@ -754,7 +767,9 @@ at each link between clock regions. Every link runs from QN to the next SI, so a
 odd length delivers its bits inverted. Placement stitches every scan flop
 onto a chain and writes the chain file that gives each chain's order,
 and the hand-off views carry the chains traced through the routed
-database (section 3.5). The table gives the chains of route-13.
+database (section 3.5). The table gives the chains of route-14 from
+the chain file of the release 3.0 build. Route-13's chains have the
+same counts, lengths and latches.
 
 =====================  ======  ======================  ======================================
 Chains                 Count   Flops a chain           Clock regions
@@ -769,8 +784,9 @@ rx_clk                 5       1,244 or 1,245          rx_clk flops between two 
 
 A falling-edge run opens nine of these chains ahead of the regions
 that the table gives. A full load takes as many shift cycles as the
-longest chain has flops, 1,319 cycles (13.19 us) at 100 MHz. route-13
-has 61 lockup latches, as run swap-01 has. The chains are stitched at
+longest chain has flops, 1,319 cycles (13.19 us) at 100 MHz. Route-14
+has 61 lockup latches, as route-13 has (sign-off's structure check and
+the views check of the release 3.0 build). The chains are stitched at
 placement, before the clock stage copies the gates, so a chain that
 walks a region passes between copies of its gate without a lockup
 latch, and those links are timed and repaired as shift-mode hold paths.
@@ -782,16 +798,19 @@ before the first edge of a shift. scan_in and scan_out have 0 to 4.5 ns
 of input and output delay against the mean core_clk arrival at 10 ns.
 In the functional mode the same ports keep the 4.5 ns budget and are
 timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
-and X-4). The least shift-mode slack of route-13's whole run is
-210.0 ps of setup at SS and 3.8 ps of hold at FF.
+and X-4). The least shift-mode slack of route-14's whole run is
+220.0 ps of setup at SS and 3.8 ps of hold at FF (210.0 and 3.8 ps on
+route-13).
 
 scan_en reaches every scan flop, regional gate and copy through a tree
 of buffers built at placement. The test pin of each copy, and those of
 each gate and its enable flop once the clock stage has moved them, join
 the nearest last net of that tree, since the gate's own net would reach
-across its region. In route-13 the tree has 1,211 buffers and a depth
-of 14 on the ECO stage's database, and sign-off's electrical check
-judges its slew against the 320 ps limit.
+across its region. In route-14 the tree has 1,207 buffers and a depth
+of 14 on the ECO stage's database, with a worst slew of 94.8 ps (shift
+simulation of the release 3.0 build, against 1,211 buffers on
+route-13), and sign-off's electrical check judges its slew against the
+320 ps limit.
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
 shift when the mirror shifts too. The test mux then selects core_clk
@@ -809,9 +828,8 @@ Sign-off's power check gives the power at TT from the activity of the
 testbench's workload run (every channel at full rate both ways) on the
 final netlist with extracted wires. The activity comes from a run
 without cell delays, so glitch power is left out. The table gives the
-split of route-14 from sign-off's power check in a run with ``--only``
-(placement, electrical, slack, power, goals and faults) at commit
-ac90d76, beside that of route-13 from its whole run.
+split of route-14 from sign-off's power check in the whole run of
+release 3.0, beside that of route-13 from the whole run of release 2.1.
 
 ==========================  ==============  ==============  ======================================
 Part                        route-14 (mW)   route-13 (mW)   Basis
