@@ -866,17 +866,17 @@ lower than at an active one, so the port gates save less there.
 ==============================
 
 The table gives every point that integration must know, from the
-pending list, the whole run of route-13, the project's checks and the
-verification plan.
+pending list, the whole run of route-14 (release 3.0), the project's
+checks and the verification plan.
 
 ======================  ===============================================  ==================================================
 Point                   Figure and run                                   Cause and state
 ======================  ===============================================  ==================================================
-lnk_tx window           change times and slacks of route-13 (section     the window of the specification's section 14,
-                        4.3), met: a change 209.0 to 317.9 ps after      judged by sign-off's slack rows and by the clock
-                        tx_clk over SS and FF, least setup slack 6.1     report. A miss stands in the pending list with
-                        ps at FF and least hold slack 11.6 ps at SS in   its figure
-                        the whole run
+lnk_tx window           change times and slacks of route-14 (section     the window of the specification's section 14,
+                        4.3), met: a change 208.9 to 316.7 ps after      judged by sign-off's slack rows and by the clock
+                        tx_clk over SS and FF, least setup slack 6.3     report. A miss stands in the pending list with
+                        ps at FF and least hold slack 11.9 ps at SS in   its figure
+                        the whole run of release 3.0
 Duty cycle of core_clk  not modelled by either constraint file           an integration requirement (section 4.4)
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
@@ -892,92 +892,132 @@ Liberty views           derates and a 2 ps margin in every arc, and the  read as
                         against the database with its derates and 2.00   the constraints. An asynchronous input without an
                         ps against the bound (views check of route-14    input delay at the top is not timed against the
                         in the release 3.0 build, section 3.5)           bound (section 3.5)
-Mutant 91               the one survivor in make test of swap-01, and    no state reached from reset sets a flit ahead in
-                        of the control draw (19 of 20 caught) in the     SYNC, so it changes no output. The invariant has
-                        whole run of route-13                            the proof in formal/ (formal/README.rst) (irlc
+Mutant 91               the survivor of the control draw (19 of 20       no state reached from reset sets a flit ahead in
+                        caught) in the whole run of release 3.0, as in   SYNC, so it changes no output. The invariant has
+                        that of release 2.1                              the proof in formal/ (its README) (irlc
                                                                          Verification, 10.6)
-Sign-off of route-13    SIGNOFF PASS, 28 checks passed                   the whole run of release 2.1 (section 9)
+Mutant 12               the survivor of the full draw (29 of 30 caught,  it inverts the test pin of inbound slice 3's read
+                        2 more proved equivalent) in the whole run of    port gate, which holds that gate open in the
+                        release 3.0                                      functional mode. No output of the block changes,
+                                                                         so no bench run can catch it. The port power
+                                                                         check fails on the same change (irlc
+                                                                         Verification, 11.13)
+Sign-off of route-13    SIGNOFF PASS, 28 checks passed                   the whole run of release 2.1
 Sign-off of route-14    the whole run of release 3.0 (make signoff in a  the SRAM figures of timing and power rest on the
-                        clean checkout of ac90d76): SIGNOFF PASS, 29     stand-in macro's typical-only view (section 7)
-                        checks passed, the revision 3 goals and the
+                        clean checkout of ac90d76): SIGNOFF PASS, 29     stand-in macro's typical-only view (sections 7
+                        checks passed, the revision 3 goals and the      and 9)
                         port gate faults among them
 ======================  ===============================================  ==================================================
 
 The verification plan lists the weaknesses of verification (irlc
-Verification, sections 7, 8, 11.7, 12.3, 13.5 and 14.3).
+Verification, sections 7, 8, 11.7, 11.14, 12.3, 13.5 and 14.3).
 
-9 Sign-off run route-13
+9 Sign-off run route-14
 =======================
 
-``make signoff`` builds route-13 from a clean checkout to GDS with its
+``make signoff`` builds the layout from a clean checkout to GDS with its
 views, runs ``signoff run signoff/irlc.toml --record`` on it, which
 writes its figures to runs/signoff.csv, and runs the project's checks
 beside it (clock, SLVT, utilization and reset checks, views check,
-shift simulation of the routed netlist, equivalence proof of the final
-netlist, route check and layout picture). ``make release-check`` runs
-the release bars on the same layout. The whole run of route-13 ended
-with SIGNOFF PASS. 28 checks passed, and frozen, antenna, rebuilt,
-levels, faults and record did not apply. Every one of the project's
-checks beside it passed. The table gives the checks that integration
-reads.
+shift simulation of the routed netlist, reset runs of the final netlist
+from a random start, equivalence proof of the final netlist, route
+check and layout picture). ``make release-check`` runs the release bars
+on the same layout. For release 3.0 it ran in a clean checkout of
+commit ac90d76 with an empty build folder at THREADS=8 and took 63 min.
+It built route-14, and the whole run ended with SIGNOFF PASS. 29 checks
+passed, and frozen, antenna, rebuilt, levels and record did not apply.
+Every one of the project's checks beside it passed. The whole run of
+route-13 (release 2.1) also ended with SIGNOFF PASS, with 28 checks
+passed and the faults check not applicable, since no fault was listed
+then. The table gives the checks that
+integration reads, with the time that the run's log gives for each and
+route-13's figures in brackets where they differ.
 
 ============  ======================================================  ==========================================
-Check         What it judges                                          Result, route-13
+Check         What it judges                                          Result, route-14
 ============  ======================================================  ==========================================
-slack         setup and hold at SS, TT and FF in both modes, with     passed, 42 of 42 items. lnk_tx output setup
-              extracted parasitics and 5% OCV                         12.4, 8.0 and 6.1 ps and hold 11.6, 37.0 and
-                                                                      49.6 ps at SS, TT and FF. Least hold 3.8 ps
-                                                                      at FF. The shift mode has 210.0 ps of setup
-                                                                      at SS and 3.8 ps of hold at FF
-crossings     every crossing between clocks against the listed        passed, 10 of 10 items, 4,511 crossings
-              schemes of the sign-off configuration (section 1.2)
-electrical    slew against 320 ps, capacitance and fanout             passed, 13 of 13 items. Worst slew 284.9
-                                                                      ps, worst capacitance 12.5 fF against
-                                                                      23.04 fF
-routing       opens and router violations                             passed, 6 of 6 items. 0 of 111,399 signal
-                                                                      nets open, 0 router violations and 0
-                                                                      shorts
-drc           the DRC deck on the windows that its seed draws. The    passed, 3 of 3 items, 258 rules on 75 of
-              markers of the 15 rules that stock blocks break too     the die's 372 windows, 0 judged violations
-              are not judged                                          and 70,510 markers of the 15 stock rules
-lvs           shorts and opens. The kit has no LVS deck, so the       passed, 7 of 7 items, 0 shorts and 0 of
-              metal and vias are traced to the cells' pins, no        111,401 nets open
+slack         setup and hold at SS, TT and FF in both modes, with     passed, 42 of 42 items, 311 s. lnk_tx
+              extracted parasitics and 5% OCV                         output setup 12.7, 7.9 and 6.3 ps (12.4,
+                                                                      8.0 and 6.1) and hold 11.9, 36.5 and 48.3
+                                                                      ps (11.6, 37.0 and 49.6) at SS, TT and FF.
+                                                                      Least setup between registers 7.5 ps at
+                                                                      SS. Least hold 1.6 ps at FF, from input
+                                                                      fab_in_data[556] (3.8). The shift mode has
+                                                                      220.0 ps of setup at SS (210.0) and 3.8
+                                                                      ps of hold at FF
+crossings     every crossing between clocks against the listed        passed, 10 of 10 items, 178 s, 4,511
+              schemes of the sign-off configuration (section 1.2)     crossings
+electrical    slew against 320 ps, capacitance and fanout             passed, 13 of 13 items, 306 s. Worst slew
+                                                                      309.4 ps at SS (284.9), worst capacitance
+                                                                      16.4 fF (12.5) against 23.04 fF
+routing       opens and router violations                             passed, 6 of 6 items, 724 s. 0 of 106,910
+                                                                      signal nets open, 0 router violations and
+                                                                      0 shorts
+drc           the DRC deck on the windows that its seed draws. The    passed, 3 of 3 items, 873 s, 258 rules on
+              markers of the 15 rules that stock blocks break too     75 of the die's 372 windows, 0 judged
+              are not judged                                          violations and 68,860 markers of the 15
+                                                                      stock rules (70,510)
+lvs           shorts and opens. The kit has no LVS deck, so the       passed, 7 of 7 items, 372 s, 0 shorts and
+              metal and vias are traced to the cells' pins, no        0 of 106,912 nets open
               device is extracted, and the SRAMs are taken at their
               LEF pins
-bench         the twelve bench runs on rtl/                           passed, 12 of 12 runs (17 of 17 items)
-gatesim       the bench on the synthesized and final netlists         passed, 24 of 24 items, each run on each
-                                                                      netlist from seed1, seed2, seed3 and all
-                                                                      ones
-equiv         the final netlist against its reference synthesis       passed, 6 of 6 items, 2,188 of 2,188
-                                                                      outputs and 19,795 of 19,795 registers
-                                                                      proved
-rtl           the final netlist against rtl/, with scan_en at 0 and   passed, 7 of 7 items. 19,662 of 19,907
-              without scan_out                                        registers proved, and 245 of 66,181
-                                                                      compare points on random cycles, with 0
-                                                                      differences in 64 runs of 20,000 cycles
-coverage      lines and branches of rtl/                              passed, lines 98.875% (1,230 of 1,244) and
-                                                                      branches 97.386% (447 of 459)
-mutants       the full and the control draw against their bars        passed, full draw 30 of 30 and control
-                                                                      draw 19 of 20, mutant 91 surviving
-clocks        port register arrival against the mean, clock slew      passed, 16 of 16 items (section 4.2),
-                                                                      clock slew at most 27.5 ps against 60 ps
-                                                                      at TT
-exceptions,   comments and matches of the exceptions, constrained     passed, 3, 19 and 24 items. 22 exceptions
-constrained,  endpoints, both files read at three corners             over 2,559 excepted endpoints, 89,036
-sdc                                                                   timed endpoints, none unconstrained
-goals         throughput, latency and channel change of the bench     passed, 7 of 7 items. 1,505.9 Gb/s each
-                                                                      way, latency 4 and 8 cycles, channel
-                                                                      changes of 67 and 59 cycles
-record        the figures written to runs/signoff.csv                 not applicable. 21 figures were written
-                                                                      to runs/signoff.csv and not compared
-power         power at TT (section 7)                                 passed, 5 of 5 items, 426.5 mW
-ir            static drop (section 3.3)                               passed, 2 of 2 items, VDD 2.140% and VSS
-                                                                      2.522%
-structure,    structure, placement, size, grid and macros             passed, 7, 4, 2, 7 and 7 items. 78,798
-placement,                                                            synthesized cells (buffers and ties
-size, grid,                                                           aside), 106,945 placed cells, utilization
-macros                                                                69.5%
+bench         the twelve bench runs on rtl/                           passed, 12 of 12 runs (17 of 17 items),
+                                                                      92 s
+gatesim       the bench on the synthesized and final netlists         passed, 24 of 24 items, 936 s, each run on
+                                                                      each netlist from seed1, seed2, seed3 and
+                                                                      all ones
+equiv         the final netlist against its reference synthesis       passed, 6 of 6 items, 537 s, 2,188 of
+                                                                      2,188 outputs and 19,823 of 19,823
+                                                                      registers proved
+rtl           the final netlist against rtl/, with scan_en at 0 and   passed, 7 of 7 items, 891 s. 19,695 of
+              without scan_out                                        19,940 registers proved, and 245 of
+                                                                      66,214 compare points on random cycles,
+                                                                      with 0 differences in 64 runs of 20,000
+                                                                      cycles
+coverage      lines and branches of rtl/                              passed, 108 s, lines 98.875% (1,230 of
+                                                                      1,244) and branches 97.386% (447 of 459)
+mutants       the full and the control draw against their bars        passed, 844 s, full draw 29 of 30 (30 of
+                                                                      30) and control draw 19 of 20, mutants 12
+                                                                      and 91 surviving (section 8)
+clocks        port register arrival against the mean, clock slew      passed, 16 of 16 items, 3,129 s (section
+                                                                      4.2), clock slew at most 26.9 ps (27.5)
+                                                                      against 60 ps at TT
+exceptions,   comments and matches of the exceptions, constrained     passed, 3, 19 and 24 items, 3,129, 3,129
+constrained,  endpoints, both files read at three corners             and 3,132 s. 22 exceptions over 2,559
+sdc                                                                   excepted endpoints, 89,200 timed
+                                                                      endpoints (89,036), none unconstrained
+goals         throughput, latency and channel change of the bench,    passed, 10 of 10 items (7 of 7), 0 s.
+              and the revision's limits on power, standard cell       1,505.9 Gb/s each way, latency 4 and 8
+              power, cell area and die area                           cycles, channel changes of 67 and 59
+                                                                      cycles, 225.6 mW (at most 320), standard
+                                                                      cells 129.1 mW (at most 130.8), cell area
+                                                                      14,463 um2 (at most 14,742), die area
+                                                                      35,432 um2 (at most 35,500)
+faults        the bench on copies of the design with a port gate      passed, 2 of 2 items, 161 s. Read gates
+              fault applied, each of which the bench must fail        held closed and write gates held closed,
+                                                                      each caught by the changes run (not
+                                                                      listed for route-13)
+record        the figures written to runs/signoff.csv                 not applicable. 22 figures (21) were
+                                                                      written to runs/signoff.csv and not
+                                                                      compared
+power         power at TT (section 7)                                 passed, 5 of 5 items, 893 s, 225.6 mW
+                                                                      (426.5)
+ir            static drop (section 3.3)                               passed, 2 of 2 items, 1,126 s, VDD 1.591%
+                                                                      and VSS 1.650% (2.140% and 2.522%)
+structure,    structure, placement, size, grid and macros             passed, 7, 4, 2, 7 and 7 items, 71, 44,
+placement,                                                            54, 87 and 107 s. 78,943 synthesized
+size, grid,                                                           cells, buffers and ties aside (78,798),
+macros                                                                102,501 placed cells (106,945),
+                                                                      utilization 68.7% (69.5%)
 ============  ======================================================  ==========================================
+
+The lock, design, parasitics and corners checks passed too, with 3, 14,
+3 and 11 items in 0, 65, 304 and 312 s.
+
+Two figures lie near their limits. The least hold slack, 1.6 ps at
+func FF, is under the ECO stage's own 4.0 ps floor at FF, because
+sign-off extracts the wires itself, and it is positive. The worst slew,
+309.4 ps at func and shift SS, leaves 10.6 ps under the 320 ps limit.
 
 The antenna check does not apply, because the kit has no antenna
 rules. The parasitics check uses one set of RC rules for the slow and
