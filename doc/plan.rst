@@ -72,9 +72,11 @@ port buffers, 1,207 scan-enable buffers, 61 lockup latches and
 Route-13, the layout of release 2.0, had 106,945 placed standard cells,
 9,935 of them hold delay cells, so the hold repair by need of the ECO
 stage (irlc Verification, section 11.15) accounts for most of the
-difference. Sign-off's size check has not been run on route-14. On
-route-13 it counted 78,798 synthesized logic cells against its ceiling
-of 170,000.
+difference. Sign-off's size check passed on route-14 in the whole run
+of release 3.0, where the design has 78,943 of the 170,000 cells
+planned in the sign-off limits. It counts synthesized logic cells,
+buffers and ties aside, and bounds them at 255,000. On route-13 it
+counted 78,798.
 
 2 Terms
 =======
