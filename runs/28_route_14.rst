@@ -218,14 +218,12 @@ pixels.
 5 Not run or not met
 --------------------
 
-- The whole sign-off run has not been run on route-14, so the bench,
-  gate-level simulation, equivalence, DRC, LVS, crossings, IR drop and
-  clocks checks of sign-off and the record are not available for it.
-  The goals check fails in the ``--only`` run for want of the bench
-  figures.
-- ``make check-clocks-bad`` has not been run on route-14's reports.
-- ``make check-vt`` and ``make check-utilization`` have not been run
-  on route-14. Sign-off's placement check reads a utilization of 68.7%.
+The whole sign-off run of route-14 was made later, by ``make signoff``
+in a clean checkout of ac90d76 for release 3.0, and passed every check
+(run record on release 3.0). ``make check-clocks-bad`` passed on
+route-14's reports, each fault named, and ``make checks`` in that
+build passed (SLVT share 6.7%, utilization 68.7%). What stays:
+
 - The least hold slack in sign-off's slack check, 1.6 ps at func FF, is
   under the ECO stage's 4.0 ps floor at FF, since sign-off extracts the
   wires itself. It is positive.
