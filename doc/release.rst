@@ -8,7 +8,8 @@ irlc Releases
 
 Each release is a commit of this repository from whose clean checkout
 make builds the layout, its views and its reports. Release 2.0 is the
-first whose whole sign-off run says SIGNOFF PASS.
+first whose whole sign-off run says SIGNOFF PASS, and release 3.0 the
+latest (section 5).
 
 An earlier release is built from its own commit in a clean checkout
 with an empty build folder, for example for release 1.1:
@@ -266,3 +267,110 @@ The pending list is empty. The DRC windows of section 3.3 stand: the
 whole run draws the same windows as release 2.0's, and no further draw
 was made. The README's section Known weaknesses gives what the checks
 leave uncovered.
+
+5 Release 3.0
+=============
+
+Release 3.0 is commit 1d05e44. Its layout is route-14, built from the RTL
+of revision 3, frozen at e5dcd40, by the flow of ac90d76. ``make
+signoff`` in a clean checkout of ac90d76 with an empty build folder
+built route-14 with a final DEF byte for byte equal to the one that the
+project's checks of route-14 read (run record on route-14). The commits
+from ac90d76 to 1d05e44 change the documents, the run records, the clock
+hand-off report, the layout picture and the record of the whole run
+only.
+
+Revision 3 recovers power and area on the function, ports, outline and
+targets of revision 2:
+
+- SRAM port clock gates. Each slice's SRAM pair takes its read clock
+  and its write clock through a port gate of its own, 32 at N = 8,
+  enabled by the same-cycle read or write enable and held open by
+  scan_en (specification, section 9). The regional gates' wrapper
+  registers its enable and would clock the port a cycle late, so the
+  port gate is the kit's clock gate alone. In the clock tree each pair's
+  port gates take the clock from a copy of their region's gate at the
+  pair's pins, and each drives one buffer at its two SRAM clock pins.
+  The clock report and its check tell port gates from regional gates by
+  instance path (irlc Verification, section 11).
+- Hold delay cells by need. The ECO stage keeps a hold delay cell only
+  where a hold check of either mode at SS, TT or FF needs it, and then
+  mends slew, capacitance, setup and hold that the new routes broke
+  (irlc Verification, section 11.15). Route-14 holds 4,981 hold delay
+  cells against route-13's 9,935.
+- Views with the asynchronous inputs' bound. The setup arcs of rst_n,
+  apb_rst_n and droop_alarm in the Liberty views carry the constraints'
+  680 ps bound, and the views check compares them with it (integration
+  notes, section 3.5).
+
+Sign-off gained three goals, power_mw at most 320, the standard cells'
+power (power_mw less macro_power_mw) at most route-13's 130.8 mW and
+cell_area_um2 below route-13's 14,742, and two faults, a read gate and
+a write gate held closed, each of which must fail the bench.
+
+5.1 Runs
+--------
+
+===========================  ==================================================
+Run                          Result
+===========================  ==================================================
+Whole run with the record    SIGNOFF PASS: 29 checks passed, none open, the
+(make signoff, ac90d76)      three revision 3 goals (power_mw 225.635,
+                             standard cells 129.075 mW, cell_area_um2
+                             14,463.4) and the two port gate faults among
+                             them (runs/signoff-release-3.0.txt). make
+                             signoff took 63 minutes at THREADS=8
+``make release-check``       SIGNOFF PASS under the release bars: 30 checks
+(1d05e44)                    passed, the lock and the record among them (24
+                             of 24 figures as recorded), 55 minutes
+                             (runs/signoff-release-check-3.0.txt)
+Project checks               clock report by active edge with the port gates
+(make signoff, ac90d76)      (every target met), SLVT share, utilization,
+                             reset check, views check (every view matches, no
+                             Liberty arc more optimistic than the database or
+                             looser than the asynchronous inputs' bound),
+                             routed scan shift, the four reset runs from a
+                             random start on the ECO stage's netlist at seeds
+                             1 and 2, two-step equivalence of the final
+                             netlist, route check and layout picture all
+                             passed
+CI                           19 of 19 steps on a fresh clone of 1f5cdbb (the
+                             flow, checks and CI script of ac90d76) with an
+                             empty HOME and THREADS=6, 35 minutes beside the
+                             release runs, the port gate faults and power
+                             check and the clock check with its bad inputs
+                             among them
+DRC draws                    the whole run's draw and 13 draws with --seed
+                             (5, 12, 13, 15, 17, 23, 27, 37, 38, 40, 49, 54,
+                             56), each ``signoff run --only drc``: all
+                             passed with no violation judged, 330 of the 372
+                             windows checked
+===========================  ==================================================
+
+5.2 Open
+--------
+
+The pending list is empty. Sign-off's DRC deck checks 75 windows a draw.
+On route-14 the whole run's draw and 13 draws with ``--seed`` (the seeds
+chosen for route-13, section 3.3) checked 330 of the 372 windows with
+no violation judged; 42 fell in no draw: in column 4 (x 39.0 to 48.7
+um, over the SRAM column) rows 4 to 14, 18 to 20, 23, 24, 26, 27, 29
+and 30, and (0, 18), (1, 5), (1, 11), (1, 15), (1, 18), (1, 23),
+(1, 30), (3, 3), (3, 4), (3, 11), (3, 14), (3, 18), (3, 29), (6, 3),
+(6, 4), (6, 13), (7, 5), (7, 26), (8, 28), (9, 21), (10, 1) and
+(11, 14) (column, row on the grid of 12 by 31). The window count comes
+from scripts/drc_windows.py on the 14 runs' window files. The
+README's section Known weaknesses gives what the checks leave uncovered.
+
+5.3 Building release 2.1
+------------------------
+
+Release 2.1 (01b1117, route-13 of revision 2) is built as the
+introduction gives, in a clean checkout of its own commit with an empty
+build folder::
+
+    git clone <repository> irlc-2.1 && cd irlc-2.1 && git checkout 01b1117
+    make signoff
+
+Its ``make signoff`` builds route-13 with its views and runs its whole
+sign-off run, as section 4 gives.

@@ -59,3 +59,4 @@ swap-01,2026-12-25,a03606b,9ed22ec,eco,13.6,0.0,4.0,13.6,6.1,0,0,14741.0,106930,
 route-13,2026-12-26,a03606b (revision 2),38530a5,eco,13.6,0.0,4.0,13.6,6.1,0,0,14741.6,106938,79012,not read,25_tx_swap.rst
 route-13 (release 2.1),2026-12-26,a03606b (revision 2),360fede,eco,13.6,0.0,4.0,13.6,6.1,0,0,14741.6,106938,79012,not read,26_release_2_1.rst
 route-14,2026-12-26,e5dcd40 (revision 3),ac90d76,eco,2.0,0.0,4.0,not read,6.3,not read,0,14463.4,102501,79166,not read,28_route_14.rst
+route-14 (release 3.0),2026-12-26,e5dcd40 (revision 3),ac90d76,eco,2.0,0.0,4.0,not read,6.3,not read,0,14463.4,102501,79166,not read,29_release_3_0.rst

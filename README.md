@@ -15,7 +15,7 @@ drain-then-reroute handshake over an 8-bit sideband, without losing,
 duplicating or reordering a flit. It is one flat ASAP7 block with 32
 SRAM macros.
 
-![Layout of releases 2.0 and 2.1, run route-13: the 32 SRAMs in dark grey, every flip-flop in the colour of its clock region (the 32 regional gates with their copies), ungated core_clk flops grey, rx_clk flops steel blue](runs/route-13.png)
+![Layout of release 3.0, run route-14: the 32 SRAMs in dark grey, every flip-flop in the colour of its clock region (the 32 regional gates with their copies), ungated core_clk flops grey, rx_clk flops steel blue](runs/route-14.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -29,107 +29,121 @@ something.
 
 ## Status
 
-The block is **signed off**. Release 2.1's whole sign-off run, made
-by `make signoff` in a clean checkout of 360fede with an empty build
-folder, says SIGNOFF PASS with 28 checks passed and none open
-([runs/signoff-release-2.1.txt](runs/signoff-release-2.1.txt)), and
+The block is **signed off** at revision 3. Release 3.0's whole sign-off
+run, made by `make signoff` in a clean checkout of ac90d76 with an empty
+build folder, says SIGNOFF PASS with 29 checks passed and none open
+([runs/signoff-release-3.0.txt](runs/signoff-release-3.0.txt)), and
 the pending list is empty.
 
-Revision 2 builds one level from rtl/. Its RTL is frozen at commit
-a03606b: the sideband's quiet time after a core reset and after a link
-restart, a count difference of exactly 128 read as ahead, and the
-lnk_tx port registers on the falling edge of their clock behind the
-rising-edge word registers, with tx_clk forwarded without inversion.
-The flow builds the layout route-13 from it to GDS, with the timing ECO
-stage on the routed database, and the falling-edge stage with the
-balanced output registers meets the lnk_tx window at SS, TT and FF
-(run record on the falling-edge lnk_tx registers, swap-01, which
-route-13 equals byte for byte).
+Revision 3 recovers power and area on the function, outline and
+targets of revision 2:
+- **SRAM port clock gates.** Each slice's SRAM pair takes its read clock
+  and its write clock through a port gate of its own (32 at N = 8),
+  enabled by the same-cycle read or write enable and held open by
+  scan_en (specification, section 9). The RTL is frozen again at
+  e5dcd40, the commit that added them. Each pair's port gates take the
+  clock from a copy of their region's gate at the pair's pins, and each
+  drives one buffer at its two SRAM clock pins.
+- **Hold delay cells by need.** The ECO stage removes or downsizes the
+  hold delay cells that no hold check of either mode at SS, TT or FF
+  needs, one at a time on a bound carried over every end in their
+  fan-out, routes and extracts the changes, rechecks every scene and
+  puts back what missed, then mends slew, capacitance and setup that
+  the new routes broke and repairs hold once more (irlc Verification,
+  section 11.15): 4,981 hold delay cells against route-13's 9,935.
+- **Views with the asynchronous inputs' bound.** The Liberty views'
+  setup arcs of rst_n, apb_rst_n and droop_alarm carry the constraints'
+  680 ps bound, and the views check compares them with it.
 
-**Release 2.1** is commit 01b1117, route-13 with the hand-off of this
-revision ([doc/release.rst](doc/release.rst), section 4; run record
-[runs/26_release_2_1.rst](runs/26_release_2_1.rst)). It keeps release
-2.0's layout and adds:
-- the bench's four reset runs from a random start state of the block,
-  at 8 seeds on the RTL in CI and at 2 seeds on the ECO stage's netlist
-  in `make signoff`, all passing (160 RTL runs at seeds 1 to 40 were
-  made once);
-- Liberty views that a chip timer reads as they are: no port arc of
-  the six models is more optimistic than the routed database timed
-  with its derates, and the views check fails on one that is;
-- the clock report with each clock pin read at its active edge;
-- the planned size in the specification.
+The flow builds the layout route-14 from it to GDS (run record
+[runs/28_route_14.rst](runs/28_route_14.rst)). Power at TT in sign-off's
+power check falls from 426.5 to 225.6 mW, of which the standard
+cells take 129.1 mW against route-13's 130.8, and cell area from 14,742
+to 14,463 um2. The saving in the SRAMs is that of the stand-in memory's
+view, which charges every clock edge at its pins; a real memory's idle
+clock power is lower (integration notes, section 7).
 
-`make signoff` in the clean checkout rebuilt route-13 with a final DEF
-byte for byte equal to release 2.0's. The commits after 360fede change
-the record, the run records and the documents only. Its run under the
-release bars (`make release-check` in the same checkout, updated to
-01b1117,
-[runs/signoff-release-check-2.1.txt](runs/signoff-release-check-2.1.txt))
-says SIGNOFF PASS: 29 checks passed, the lock and the record's 23
-figures among them. Release 2.0 (22319f1) stays buildable from its own
-commit.
+**Release 3.0** is commit 1d05e44, route-14 ([doc/release.rst](doc/release.rst),
+section 5). Its run under the release bars (`make release-check` in the
+same checkout, updated to 1d05e44,
+[runs/signoff-release-check-3.0.txt](runs/signoff-release-check-3.0.txt))
+says SIGNOFF PASS: 30 checks passed, the lock and the record's 24 figures among them. The commits after ac90d76 change the record, the run
+records, the clock hand-off report, the layout picture and the
+documents only. Release 2.1 (01b1117) stays buildable
+from its own commit.
 
-The figures below are those of route-13, judged by the whole sign-off
-run of release 2.1 (clean checkout of 360fede) and by the project's
+The figures below are those of route-14, judged by the whole sign-off
+run of release 3.0 (clean checkout of ac90d76) and by the project's
 checks on the same database, except where a row names another run.
 Timing and power figures rest on the SRAM's typical-only Liberty view
 (derated by 10%) and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outbound and inbound throughput | >= 1,500 Gb/s | 1,505.9 Gb/s each way | route-13 (bench) |
-| Outbound, inbound latency | <= 6, <= 10 cycles | 4 cycles to the word leaving (4.5 to the pins), 8 cycles (fixed) | route-13 (bench) |
-| Channel change, own and mirror | <= 400 cycles | 67 and 59 cycles in the workload | route-13 (bench) |
-| Line, branch coverage | >= 90% | 98.9%, 97.4% | route-13 |
-| Mutants | caught | 30 of 30 drawn and 19 of 20 control mutants caught; the survivor (91) cannot be reached, proved by induction in formal/ | route-13, make prove |
-| Setup slack, func SS / TT / FF | >= 0 | lnk_tx outputs +12.4 / +8.0 / +6.1 ps; all other ends +14.6 / +125.9 / +177.6 ps | route-13 |
-| Hold slack, func SS / TT / FF | >= 0 | lnk_tx outputs +11.6 / +37.0 / +49.6 ps; all other ends +12.4 / +8.3 / +3.8 ps | route-13 |
-| Setup slack, shift SS / TT / FF | >= 0 | +210.0 / +281.5 / +320.7 ps | route-13 |
-| Hold slack, shift SS / TT / FF | >= 0 | +12.4 / +8.3 / +3.8 ps | route-13 |
-| lnk_tx change after a tx_clk rise | 200 to 340 ps | 209.0 to 315.5 ps at SS, 250.9 to 317.9 ps at FF | route-13, clock report |
-| core_clk insertion at SS | <= 380 ps | latest pin 347.0 ps, mean 315.6 ps, each pin at its active edge | route-13, clock report of the release 2.1 run |
-| core_clk skew, SS / FF | <= 60 ps | 50.9 / 30.3 ps over all 14,144 flop and SRAM clock pins at their active edges; the 1,104 falling-edge lnk_tx port registers among them at 318.4 to 326.7 ps (SS) and 213.9 to 221.4 ps (FF) | route-13, clock report of the release 2.1 run |
-| rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 176.5 ps, skew 7.1 ps | route-13, clock report |
-| Port-register skew to the mean arrival | <= 34 ps | core_clk 24.5 ps, rx_clk 20.9 ps (SS) | route-13 |
-| Regional gates, gated share | >= 16, >= 85% | 32 regions on 395 gates with their copies by place, 87.6% | route-13, clock report |
-| Enables | <= 2 gates, slack >= 0 | 0 cells from the enable flop; least slack 55.0 ps setup (SS), 56.2 ps hold (FF) | route-13, clock report |
-| SLVT share | <= 32% | 6.4% of cells | route-13, make checks |
-| Static IR drop | <= 3% | 2.14% VDD, 2.52% VSS | route-13 |
-| Power at TT (estimate) | | 426.5 mW | route-13 |
-| Router and deck DRC violations | 0 | 0 and 0 judged; no violation judged in any of 23 draws, which checked 355 of the 372 windows | route-13 |
-| LVS | pass | pass (SRAMs as LEF pins) | route-13 |
-| Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | route-13 |
-| Utilization | <= 70% | 69.5% (cells, taps, SRAMs) | route-13, make checks |
-| Placed cells | 106,945 and 32 SRAMs, the planned size at N = 8 (specification, section 1) | 106,945 standard cells and 32 SRAMs, of them 9,935 hold delay cells and 3,503 clock tree cells; 9,149 taps and 291,598 fill besides | route-13, cell census and final DEF |
-| Scan | 16 chains | 16 chains shift and match the chain description, nine of them opening on a run of falling-edge port registers, with 61 lockup latches; every scan flop (19,642) is on a chain, and only the 12 stages of the reset synchronizers, which have an asynchronous set, are on none | route-13, make scan-shift-final |
-| Equivalence, final netlist and RTL | proved | proved in two steps, 61 s and 2 s; sign-off's equiv and rtl checks pass (the rtl check rests 245 of 66,181 compare points on random cycles) | route-13 |
-| Hand-off views | read back, Liberty arcs no more optimistic than the database | every view matches the database; every port arc of the six Liberty models, read as they are, at least as pessimistic as the routed database with its derates, least margin 0.72 ps | route-13, make views-check |
-| Reset runs from a random start | pass | the four reset runs at seeds 1 to 40 on the RTL (160 runs), and at seeds 1 and 2 on the ECO stage's netlist, all passed | route-13, make random-start, make random-start-final |
+| Outbound and inbound throughput | >= 1,500 Gb/s | 1,505.9 Gb/s each way | release 3.0 (bench) |
+| Outbound, inbound latency | <= 6, <= 10 cycles | 4 cycles to the word leaving (4.5 to the pins), 8 cycles (fixed) | release 3.0 (bench) |
+| Channel change, own and mirror | <= 400 cycles | 67 and 59 cycles in the workload | release 3.0 (bench) |
+| Line, branch coverage | >= 90% | 98.9%, 97.4% | release 3.0 |
+| Mutants | caught | 29 of 30 drawn (2 more proved equivalent) and 19 of 20 control mutants caught; survivor 12 holds a port gate open, which changes no output and which the port gate power check catches, and survivor 91 cannot be reached, proved by induction in formal/ | release 3.0, make prove |
+| Setup slack, func SS / TT / FF | >= 0 | lnk_tx outputs +12.7 / +7.9 / +6.3 ps; all other ends +7.5 / +106.5 / +158.2 ps | release 3.0 |
+| Hold slack, func SS / TT / FF | >= 0 | lnk_tx outputs +11.9 / +36.5 / +48.3 ps; all other ends +12.6 / +8.4 / +1.6 ps | release 3.0 |
+| Setup slack, shift SS / TT / FF | >= 0 | +220.0 / +285.9 / +322.6 ps | release 3.0 |
+| Hold slack, shift SS / TT / FF | >= 0 | +12.6 / +8.4 / +3.8 ps | release 3.0 |
+| lnk_tx change after a tx_clk rise | 200 to 340 ps | 208.9 to 314.3 ps at SS, 248.6 to 316.7 ps at FF | route-14, clock report |
+| core_clk insertion at SS | <= 380 ps | latest pin 332.5 ps, mean 309.7 ps, each pin at its active edge | route-14, clock report of the release 3.0 run |
+| core_clk skew, SS / FF | <= 60 ps | 43.2 / 28.6 ps over all 14,144 flop and SRAM clock pins at their active edges; the 64 SRAM clock pins behind the port gates at 304.3 to 321.1 ps (SS) | route-14, clock report of the release 3.0 run |
+| rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 176.0 ps, skew 6.3 ps | route-14, clock report |
+| Port-register skew to the mean arrival | <= 34 ps | core_clk 20.8 ps, rx_clk 21.8 ps (SS) | release 3.0 |
+| Regional gates, gated share | >= 16, >= 85% | 32 regions on 445 gates with their copies, 87.6%; the 32 SRAM port gates not counted | route-14, clock report |
+| Enables | <= 2 gates, slack >= 0 | regional gates 0 cells from the enable flop, least slack 39.8 ps setup (SS), 57.6 ps hold (FF); port gates least 68.6 ps setup (SS), 92.9 ps hold (FF) | route-14, clock report |
+| SLVT share | <= 32% | 6.7% of cells | release 3.0, make checks |
+| Static IR drop | <= 3% | 1.59% VDD, 1.65% VSS | release 3.0 |
+| Power at TT (estimate) | at most 320 mW, standard cells at most 130.8 mW | 225.6 mW: SRAMs 96.6 mW, standard cells 129.1 mW (route-13: 426.5, 295.7 and 130.8) | release 3.0 (goals) |
+| Cell area | below 14,742 um2 | 14,463 um2 | release 3.0 (goals) |
+| Hold delay cells | fewer than 9,935, each needed by a check | 4,981: fabric inputs 1,324, scan inputs 146, lnk_rx capture registers 1,358, SRAM inputs 1,539, other 614 | route-14, cell census |
+| Router and deck DRC violations | 0 | 0 and 0 judged; no violation judged in any of 14 draws, which checked 330 of the 372 windows | release 3.0 |
+| LVS | pass | pass (SRAMs as LEF pins) | release 3.0 |
+| Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | release 3.0 |
+| Utilization | <= 70% | 68.7% (cells, taps, SRAMs) | release 3.0, make checks |
+| Placed cells | the planned size at N = 8 (specification, section 1) | 102,501 standard cells and 32 SRAMs, of them 4,981 hold delay cells, 3,069 clock tree buffers and 413 gate copies; 9,149 taps and 301,619 fill besides | route-14, cell census and final DEF |
+| Scan | 16 chains | 16 chains shift and match the chain description, with 61 lockup latches; every scan flop (19,642) is on a chain, and only the 12 stages of the reset synchronizers, which have an asynchronous set, are on none | release 3.0, make scan-shift-final |
+| Equivalence, final netlist and RTL | proved | proved in two steps; sign-off's equiv and rtl checks pass (the rtl check rests 245 of 66,214 compare points on random cycles) | release 3.0 |
+| Hand-off views | read back, Liberty arcs no more optimistic than the database or the bound | every view matches the database; every port arc of the six Liberty models, read as they are, at least as pessimistic as the routed database with its derates (least margin 0.37 ps), and no setup arc of an asynchronous input looser than the 680 ps bound (least margin 2.00 ps) | release 3.0, make views-check |
+| Reset runs from a random start | pass | the four reset runs at seeds 1 and 2 on the ECO stage's netlist, 8 of 8 passed; at 8 seeds on the RTL in CI | release 3.0, make random-start-final |
+| SRAM port gates | a gate held closed fails the bench; a gate held open shows in the power | sign-off's faults check: a read gate and a write gate held closed each fail the bench; make port-gate-faults and make port-gate-power with their bad inputs pass | release 3.0 (faults), CI |
 
 ## Closed and open
 
 Closed: the specification with the quiet time, the reading of a count
-difference of 128 as ahead and the falling-edge lnk_tx stage, the
-interface, the review table and the integration notes; the RTL of
-revision 2 at full size (N = 8); the protocol models; the testbench
-with its behavioural mirror, all twelve bench runs, line and branch
-coverage and the drawn mutants; the induction proof of the inbound
-slice's count invariant, which shows that control mutant 91 cannot be
-reached; synthesis, floorplan, scan chains holding every scan flop,
-designed clock trunks with regional gates copied by place and a
+difference of 128 as ahead, the falling-edge lnk_tx stage and the SRAM
+port gates, the interface, the review table and the integration notes;
+the RTL of revision 3 at full size (N = 8); the protocol models; the
+testbench with its behavioural mirror, all twelve bench runs, line and
+branch coverage and the drawn mutants; the induction proof of the
+inbound slice's count invariant; synthesis, floorplan, scan chains
+holding every scan flop, designed clock trunks with regional gates
+copied by place, the port gates on copies at their SRAM pairs and a
 transmit tree of its own, global and detailed routing with no router
-violation, the ECO stage on the routed database; the GDS and the
-hand-off views with their read-back checks; core_clk insertion and
-skew, rx_clk insertion and skew at the capture registers, the gated
-share and the enables; the SLVT share and utilization; setup and hold
-in both modes at SS, TT and FF, the lnk_tx output window included;
-the bench's reset runs from a random start state on the RTL and the
-final netlist; Liberty views that need no derate from the reader; the
-clock report by active edge; the planned size.
+violation, the ECO stage on the routed database with hold delay cells
+kept only where a check needs them; the GDS and the hand-off views
+with their read-back checks; core_clk insertion and skew over every
+flop and SRAM clock pin, rx_clk insertion and skew at the capture
+registers, the gated share and the enables of the regional and port
+gates; the SLVT share and utilization; setup and hold in both modes at
+SS, TT and FF, the lnk_tx output window included; power at TT at most
+320 mW with the standard cells at most route-13's; cell area below
+route-13's; the bench's reset runs from a random start state on the RTL
+and the final netlist; Liberty views that need no derate from the
+reader and carry the asynchronous inputs' bound; the clock report by
+active edge with the port gates in rows of their own; the planned size.
 
-Open: the DRC deck has checked 355 of the die's 372 windows over 23 draws on route-13, with no violation judged; 17 windows, 16 of them over the SRAM column at x 39 to 49 um, fell in no draw (release notes, section 3.3). The pending list is empty. The section "Known
-weaknesses" below lists what the checks leave uncovered.
+Open: sign-off's DRC deck checks a sample of the die's 372 windows a
+run; on route-14 the whole run's own draw and 13 more draws with
+`--seed` checked 330 of the 372 windows with no violation judged, and
+42 windows, 20 of them over the SRAM column at x 39 to 49 um, fell in
+no draw (release notes, section 5.2).
+The pending list is empty. The section "Known weaknesses" below lists
+what the checks leave uncovered.
 
 ## Integration requirement
 
@@ -138,7 +152,7 @@ registers launch on the falling edge of core_clk. A duty-cycle error of
 core_clk at the block's pin therefore moves the lnk_tx change against
 the tx_clk rise one for one: a longer high phase moves it later. The
 constraints take core_clk at 50%, and the least lnk_tx slack of
-route-13 is 6.1 ps (FF setup), so the duty-cycle error must be counted
+route-14 is 6.3 ps (FF setup), so the duty-cycle error must be counted
 in the link budget of each pair of copies (integration notes, section
 4.4).
 
@@ -155,16 +169,17 @@ yices for the proof in formal/.
 | `make prove`, `make prove-bad` | induction proof of the inbound slice's count invariant, and its bad input, which must fail |
 | `make synth floorplan place cts` | synthesis, floorplan with power grid and scan flops, placement with scan chains, clock trees |
 | `make route` | global routing, shift-mode hold repair with both modes loaded, detailed routing |
-| `make eco` | ECO stage on the routed database, one corner and one mode a session: pads off late branches, branch and SRAM clock padding, SS setup given back by delay cells, FF hold repair in both modes, hold delay cells kept only where a check of some mode and corner needs them |
+| `make eco` | ECO stage on the routed database, one corner and one mode a session: pads off late branches, branch and SRAM clock padding, SS setup given back by delay cells, FF hold repair in both modes, hold delay cells kept only where a check of some mode and corner needs them, then slew, capacitance, setup and hold mended on the new routes |
 | `make final` | final DEF, netlists, SDC and the GDS merged with KLayout, from the ECO stage |
 | `make views`, `make views-check` | hand-off views (GDS, LEF, Liberty at SS, TT and FF in both modes, netlists, SPEF, SDC, scan chain description) and their read-back checks |
-| `make eco-hold-bad` | the hold trim with each cell judged alone, which must leave hold misses that the put-back clears |
+| `make eco-hold-bad` | the hold trim with each cell judged alone, which must leave hold misses that the put-back and the stage's later sessions clear (on route-14: 7,560 ends under the floor, none after) |
 | `make check-route` | constraints, macros, supply, wiring, router violations and slack of the ECO stage |
 | `make equiv-route`, `make equiv-final` | equivalence of the routed or final netlist with the RTL, scan held off: the placed netlist against the RTL, then the routed netlist against the placed one |
 | `make scan-shift`, `make scan-shift-final` | shift through every scan chain of the placed or routed netlist, compared with the chain description |
 | `make checks` | clock report of the routed database, SLVT share, utilization, four-state reset simulation |
 | `make random-start`, `make random-start-final`, `make random-start-bad` | the bench's four reset runs from a random start state of the block at 8 seeds on the RTL (`make random-start-run TEST=name SEED=n` makes one again), the same runs at 2 seeds on the ECO stage's netlist, and the bad inputs, which must fail |
 | `make port-gate-faults`, `make port-gate-power`, `make port-gate-power-bad` | copies of the RTL with the SRAM port gates held closed or their enable registered, each of which must fail the errors and credits runs while the RTL passes; the clock edges at every SRAM pin in the workload run and their stand-in power; and the power check's bad inputs, which must fail |
+| `make check-clocks`, `make check-clocks-bad` | the clock report of the routed database at SS and FF and its judge, with the port gates in rows of their own, and the judge's bad inputs, which must fail |
 | `make clock-handoff RUN=name` | the hand-off clock report, [scripts/clock_handoff.rst](scripts/clock_handoff.rst) |
 | `make early`, `make check-floorplan` | early sign-off run and floorplan and scan targets on the placed design |
 | `make layout-picture` | the layout picture by clock region |
@@ -176,16 +191,18 @@ yices for the proof in formal/.
 reset runs from a random start on the RTL and their bad inputs, the
 SRAM port gate faults and power check with its bad inputs, the bad
 inputs of the route check, the flow at full size through detailed
-routing and the ECO stage, the hand-off views with their checks and bad
-inputs, the route check, the equivalence proof of the routed netlist
-and its bad inputs, the scan shift simulation, the early sign-off run
-and the floorplan check. On a fresh clone of 360fede, the commit of the
-release 2.1 run, with THREADS=6 and an empty HOME, it passed all 16
-steps in 28 minutes beside the release runs (test 171 s, proof 2 s,
-random start 76 s and its bad inputs 7 s, flow 210 s, ECO stage 53 s,
-views 68 s and their check 414 s and bad inputs 62 s, equivalence 84 s
-and its bad inputs 76 s, scan shift 264 s, early run 133 s). The two
-port gate steps came later and have not yet run in CI. build/ may be a link to a cache folder;
+routing and the ECO stage with its hold trim, the hand-off views with
+their checks and bad inputs, the route check, the clock report with its
+judge and bad inputs, the equivalence proof of the routed netlist and
+its bad inputs, the scan shift simulation, the early sign-off run and
+the floorplan check. On a fresh clone of 1f5cdbb, whose flow, checks and CI script are
+those of the release run's commit ac90d76, with THREADS=6 and an empty
+HOME, it passed all 19 steps in 35 minutes beside the release runs
+(test 200 s, proof 2 s, random start 103 s and its bad inputs 11 s,
+port gate faults 10 s and power check 11 s, flow 262 s, ECO stage
+206 s, views 84 s and their check 457 s and bad inputs 64 s, clock
+check and its bad inputs 43 s, equivalence 87 s and its bad inputs
+87 s, scan shift 284 s, early run 149 s). build/ may be a link to a cache folder;
 every result rebuilds from the committed files.
 
 ## Releases
@@ -197,6 +214,7 @@ earlier one).
 
 | Release | Commit | Layout | Whole sign-off run |
 |---|---|---|---|
+| 3.0 | 1d05e44 | route-14, revision 3: SRAM port gates, hold delay cells by need, views with the asynchronous inputs' bound | SIGNOFF PASS, 29 checks passed |
 | 2.1 | 01b1117 | route-13, with reset runs from a random start, views read as they are, the clock report by active edge | SIGNOFF PASS, 28 checks passed |
 | 2.0 | 22319f1 | route-13, revision 2 at one level with the falling-edge lnk_tx stage | SIGNOFF PASS, 28 checks passed |
 | 1.1 | 74303c1 | logic-01, the logic ECO level on route-11 | SIGNOFF OPEN on the lnk_tx rows and a 'tool:' equiv row |
@@ -204,8 +222,8 @@ earlier one).
 
 ## Known weaknesses
 
-- The lnk_tx window is met with 6.1 ps at FF setup and 11.6 ps at SS
-  hold (route-13). The constraints take core_clk at a 50% duty cycle,
+- The lnk_tx window is met with 6.3 ps at FF setup and 11.9 ps at SS
+  hold (route-14). The constraints take core_clk at a 50% duty cycle,
   and a duty-cycle error moves the window one for one (integration
   requirement above).
 - The clock report reads the 1,104 falling-edge port registers at the
@@ -244,20 +262,30 @@ earlier one).
   arrival when the constraints are read, so any change of the clock
   tree can move their slack by some 20 ps. The ECO stage measures them
   one corner a session after its last change.
-- The route stages repair hold with both corners loaded and leave more
-  delay cells on the fabric inputs than FF alone needs. The ECO stage
-  removes or downsizes every delay cell that no hold check needs, on a
-  bound of the delay given back (run hold-trim-01, 9,935 to 5,336 cells
-  on a copy of route-13, not yet signed off). Its put-back runs once:
-  with each cell judged alone, one end stayed at 1.98 ps, under the 2 ps
-  floor, so `make eco-hold-bad` fails.
+- The route stages repair hold with both corners loaded and insert
+  10,194 hold delay cells on route-14; the ECO stage keeps 4,981. Its
+  trim rests on a bound of the delay that each cell gives back, with a
+  5 ps margin and a 2 ps floor after routing that were chosen, not
+  derived, and the timer reads the changes in one scene (shift FF)
+  before routing. The rerouting of 5,426 nets moved untouched nets:
+  func SS setup fell to -205.5 ps after the trim's routing and to
+  -37.6 ps at one port after the put-back's, and a driver took the wire
+  of removed cells past the slew and capacitance limits; the mend
+  session then repaired both, and the hold repair that follows it added
+  6 delay cells back. Sign-off reads the least hold slack as 1.6 ps at
+  func FF (fab_in_data[556] to g_ch[4].u_ob_slice.o1_data[44]), under
+  the stage's own 4.0 ps, since its extraction differs by a few ps.
+  The reason that each remaining class of hold delay cells is needed is
+  given by the scenes that refused removals, not cell by cell (irlc
+  Verification, section 11.15).
 - The bench runs of the quiet time and the count edge judge the block
   from its ports and sideband, at one mirror clock phase and the
   shortest reset; the checks that they leave loose are listed in irlc
   Verification, section 10.
 - Sign-off's DRC deck checks a sample of the die's 372 windows a run;
-  23 draws on route-13 checked 355 of them, and 17 were never drawn
-  (release notes, section 3.3).
+  14 draws on route-14 checked 330 of them, and 42 were never drawn,
+  20 of those over the SRAM column (release notes, section 5.2).
+  Route-13's 23 draws had checked 355.
 - Only the four reset runs start from a random state of the block; the
   other eight bench runs start from the simulator's initial values,
   and the netlist runs carry no RTL assertions. The bench drives the
@@ -267,14 +295,39 @@ earlier one).
 - The scan shift simulation is two-state; the lockup latches of the
   rx_clk and apb_clk chains rest on timing analysis.
 - The Liberty views hold the 5% derate and a 2 ps margin on every arc.
-  On route-13, make views-check found no port arc more optimistic than
-  sign-off's timer on the routed database, with 0.72 ps least margin,
-  at one point of each table (irlc Verification, section 14.2). The margin rests on that one
-  layout. The views drop the exceptions that use -to or -through
+  On route-14, make views-check found no port arc more optimistic than
+  sign-off's timer on the routed database, with 0.37 ps least margin
+  (0.72 ps on route-13), at one point of each table (irlc Verification,
+  section 14.2). The margin is no bound, and another layout may need
+  more. The views drop the exceptions that use -to or -through
   (integration notes, section 3.5). The setup arcs of the asynchronous
   inputs carry the one-period bound, which the check compares at zero
   slews alone, and a top that gives those inputs no input delay does
   not time them against it (irlc Verification, section 14.3).
+- The standard cells draw 129.1 mW at TT against the 130.8 mW target,
+  1.7 mW to spare, and the SRAMs' figure is that of the stand-in
+  memory's view, which charges every clock edge at its pins; the port
+  gates' saving on a real memory is smaller (integration notes,
+  section 7).
+- Sign-off's mutant draw holds one survivor on the port gates (mutant
+  12, the read gate of inbound slice 3 with its test pin inverted,
+  which holds the gate open): no output changes, so no bench run can
+  catch it. The project's stand-in power check of the port gates
+  catches its effect, but sign-off does not count that check (irlc
+  Verification, section 11.14). The port-gate power check covers the
+  workload run alone, in which no SRAM port is read.
+- The induction proof reads each port gate through a model that passes
+  every edge; the gating itself rests on the bench runs, the faults and
+  the edge counts of the stand-in power check.
+- The simulator's event-driven mode fails the bench's credits run on
+  the RTL of revisions 2 and 3 (a sink holding 32 flits where 8 are
+  expected), where sign-off's Verilator and the simulator's
+  Verilator-compatible build pass it. The cause was not found; the
+  port-gate checks use the Verilator-compatible build (tools/README.rst,
+  section 3).
+- Each SRAM pair's port gates hang on a copy of their region's gate at
+  the pair, one of 16 such copies; the equivalence proof's power-up
+  assumption for copies covers these as well.
 
 ## Layout of the repository
 
