@@ -23,18 +23,18 @@ placement wires after the clock stage of cts-09, each as the midpoint of
 early and late arrival. The offset is the later arrival of the falling
 edge, which becomes tx_clk, at the root.
 
-===========================  ==========  ==========  ==========  ==========
-Figure (ps)                  Plan SS     cts-09 SS   cts-09 TT   cts-09 FF
-===========================  ==========  ==========  ==========  ==========
-S, mean over 1,104 outputs   240         201.3       155.4       131.2
-S, least to most             not given   189.7-206.9 146.8-161.3 124.1-137.2
-C                            316         265.6       195.8       160.2
-C - S                        76          64.4        40.4        29.0
-Rise-fall offset at root     not given   20.7        11.7        7.3
-A tenth of C + S             56          46.7        35.1        29.1
-Setup / hold WNS             centred     +12.5/-9.5  -8.3/+38.3  -17.9/+61.7
-Sum of setup and hold        56          3.0         30.0        43.8
-===========================  ==========  ==========  ==========  ==========
+==========================  =========  ===========  ===========  ===========
+Figure (ps)                 Plan SS    cts-09 SS    cts-09 TT    cts-09 FF
+==========================  =========  ===========  ===========  ===========
+S, mean over 1,104 outputs  240        201.3        155.4        131.2
+S, least to most            not given  189.7-206.9  146.8-161.3  124.1-137.2
+C                           316        265.6        195.8        160.2
+C - S                       76         64.4         40.4         29.0
+Rise-fall offset at root    not given  20.7         11.7         7.3
+A tenth of C + S            56         46.7         35.1         29.1
+Setup / hold WNS            centred    +12.5/-9.5   -8.3/+38.3   -17.9/+61.7
+Sum of setup and hold       56         3.0          30.0         43.8
+==========================  =========  ===========  ===========  ===========
 
 S came out 39 ps shorter than planned, from the SDFHx4 SLVT output
 register, the SLVT gate and the BUFx12f SLVT port buffers. The sum at SS
@@ -77,14 +77,14 @@ cts-10        cts-09 with HB1xp67 SLVT pads above the root, which pass
 
 The table gives the lnk_tx slack and the core_clk spread of each run.
 
-==========================  ==========  ==========  ==========  ==========
-Figure (ps)                 cts-06      cts-08      cts-09      cts-10
-==========================  ==========  ==========  ==========  ==========
-SS setup / hold             -47.1/-46.5 -1.9/-23.8  +12.5/-9.5  +10.1/-15.5
-FF setup / hold             -25.8/+26.9 -26.3/+52.9 -17.9/+61.7 -16.7/+57.0
-Least                       -47.1       -26.3       -17.9       -16.7
-core_clk spread SS / FF     96.0/70.9   54.4/36.4   36.8/30.5   47.0/38.2
-==========================  ==========  ==========  ==========  ==========
+=======================  ===========  ===========  ===========  ===========
+Figure (ps)              cts-06       cts-08       cts-09       cts-10
+=======================  ===========  ===========  ===========  ===========
+SS setup / hold          -47.1/-46.5  -1.9/-23.8   +12.5/-9.5   +10.1/-15.5
+FF setup / hold          -25.8/+26.9  -26.3/+52.9  -17.9/+61.7  -16.7/+57.0
+Least                    -47.1        -26.3        -17.9        -16.7
+core_clk spread SS / FF  96.0/70.9    54.4/36.4    36.8/30.5    47.0/38.2
+=======================  ===========  ===========  ===========  ===========
 
 cts-10 halved the rise-fall offset at the root (20.7 to 11.8 ps at SS),
 but its pads have larger early-late differences that pessimism removal

@@ -148,12 +148,12 @@ The wire ends at a buffer input, not at a register clock pin, so
 sign-off's 60 ps clock-pin slew limit does not apply to it. The
 Liberty limit there is 320 ps, and the limits file sets no clock slew.
 
-=========================  ===========  ===========  ==========  ==============
-Wire delay wanted (ps)     M4 length    R, C         RC (ps)     Slew, 10-90%
-=========================  ===========  ===========  ==========  ==============
-23.5 (with all others)     142 um       2.6 k, 24 fF 62          56 ps
-44.0 (with short branch)   194 um       3.5 k, 33 fF 116         104 ps
-=========================  ===========  ===========  ==========  ==============
+========================  =========  ============  =======  ============
+Wire delay wanted (ps)    M4 length  R, C          RC (ps)  Slew, 10-90%
+========================  =========  ============  =======  ============
+23.5 (with all others)    142 um     2.6 k, 24 fF  62       56 ps
+44.0 (with short branch)  194 um     3.5 k, 33 fF  116      104 ps
+========================  =========  ============  =======  ============
 
 The slow edge adds some delay to the next stage that scales with the
 corner, and the capacitance of a lone wire is uncertain: the clock

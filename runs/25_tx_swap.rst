@@ -70,13 +70,13 @@ stage's database, in OpenSTA with sign-off's method
 then by sign-off on the routed database. The table gives both, in ps,
 with the slack of logic-01 from its record for comparison.
 
-==============================  ============  ============  ============
-Setup / hold of lnk_tx (ps)     SS            TT            FF
-==============================  ============  ============  ============
-logic-01, sign-off              +6.0 / -9.2   -5.2 / +36.8  -12.1 / +60.8
-swap-01, placement wires        +15.4 / +9.0  +11.1 / +34.1 +9.5 / +46.6
-swap-01, sign-off, routed       +12.4 / +11.6 +8.0 / +37.0  +6.1 / +49.6
-==============================  ============  ============  ============
+===========================  =============  =============  =============
+Setup / hold of lnk_tx (ps)  SS             TT             FF
+===========================  =============  =============  =============
+logic-01, sign-off           +6.0 / -9.2    -5.2 / +36.8   -12.1 / +60.8
+swap-01, placement wires     +15.4 / +9.0   +11.1 / +34.1  +9.5 / +46.6
+swap-01, sign-off, routed    +12.4 / +11.6  +8.0 / +37.0   +6.1 / +49.6
+===========================  =============  =============  =============
 
 The budget script reads, on the placement wires, a spread of S beyond
 the mean early-late gap of 9.1 ps at SS, against 42.9 ps for logic-01,
