@@ -114,7 +114,6 @@ module irlc
   logic [N-1:0]            ob_ack_valid;
   logic [N-1:0]            ob_nak_valid;
   logic [COUNT_BITS-1:0]   ob_count;
-  logic [N-1:0]            ob_parked_empty;
   logic [N-1:0]            ob_idle;
   logic [N-1:0]            ob_accept;
 
@@ -263,7 +262,6 @@ module irlc
       .out_marker      (ob_out_marker[c]),
       .out_data        (ob_out_data[c*FLIT_BITS +: FLIT_BITS]),
       .st_accept       (ob_accept[c]),
-      .st_parked_empty (ob_parked_empty[c]),
       .st_idle         (ob_idle[c])
     );
 
@@ -354,7 +352,6 @@ module irlc
     .ob_ack_valid       (ob_ack_valid),
     .ob_nak_valid       (ob_nak_valid),
     .ob_count           (ob_count),
-    .ob_parked_empty    (ob_parked_empty),
     .ob_idle            (ob_idle),
     .tx_sel_valid       (tx_sel_valid),
     .tx_sel_channel     (tx_sel_channel),

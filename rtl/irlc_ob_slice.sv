@@ -31,7 +31,6 @@ module irlc_ob_slice
 
   // status
   output logic                   st_accept,        // O1 holds an accepted flit
-  output logic                   st_parked_empty,  // nothing waits to be sent
   output logic                   st_idle           // region may be gated
 );
 
@@ -297,25 +296,21 @@ module irlc_ob_slice
     end
   end
 
-  // Registered here and again in the throttle, since they cross the
+  // Registered here and again in the throttle, since it crosses the
   // block. Idleness holds once reached until the throttle opens the
   // channel, so the throttle may act on it a few cycles late.
-  logic parked_empty_q;
   logic idle_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      parked_empty_q <= 1'b1;
-      idle_q         <= 1'b0;
+      idle_q <= 1'b0;
     end else begin
-      parked_empty_q <= ~parked & ~marker_pending;
-      idle_q         <= ~fab_open & closed_cycles[3] & (acked == sent) & ~o1_valid & ~out_valid;
+      idle_q <= ~fab_open & closed_cycles[3] & (acked == sent) & ~o1_valid & ~out_valid;
     end
   end
 
-  assign st_accept       = o1_valid;
-  assign st_parked_empty = parked_empty_q;
-  assign st_idle         = idle_q;
+  assign st_accept = o1_valid;
+  assign st_idle   = idle_q;
 
   // ----------------------------------------------------------------------
   // Assertions

@@ -28,7 +28,6 @@ module irlc_throttle
   output logic [N-1:0]            ob_ack_valid,
   output logic [N-1:0]            ob_nak_valid,
   output logic [COUNT_BITS-1:0]   ob_count,
-  input  logic [N-1:0]            ob_parked_empty,
   input  logic [N-1:0]            ob_idle,
 
   // transmit lanes
@@ -156,7 +155,6 @@ module irlc_throttle
   // Slice status and counts cross the block from the stripes, where they
   // leave a flop, and are registered again here. The gate enables allow
   // for the two cycles of age.
-  logic [N-1:0]            parked_empty_q;
   logic [N-1:0]            idle_q;
   logic [N-1:0]            empty_q;
   logic [N-1:0]            drop_q;
@@ -165,14 +163,12 @@ module irlc_throttle
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      parked_empty_q <= '1;
       idle_q         <= '0;
       empty_q        <= '1;
       drop_q         <= '0;
       delivered_q    <= '0;
       expected_q     <= '0;
     end else begin
-      parked_empty_q <= ob_parked_empty;
       idle_q         <= ob_idle;
       empty_q        <= ib_empty;
       drop_q         <= ib_drop;
@@ -603,7 +599,6 @@ module irlc_throttle
   logic [1:0]           proposal_kind;
   logic [LANE_BITS-1:0] proposal_channel;
   logic [LANE_BITS-1:0] proposal_lane;
-  logic                 replay_busy;
   logic                 min_valid;
   logic [LANE_BITS-1:0] min_channel;
 
@@ -632,7 +627,6 @@ module irlc_throttle
       free_unmarked <= '0;
       force_open    <= '0;
       want_open     <= '0;
-      replay_busy   <= 1'b0;
     end else begin
       for (int c = 0; c < N; c++) begin
         on_marked[c] <= tx_open[c] && pick_bit(marked, tx_lane[c]);
@@ -640,7 +634,6 @@ module irlc_throttle
       free_unmarked <= ~sel_valid & ~marked;
       force_open    <= tx_open & force_q;
       want_open     <= ~tx_open & ~force_q;
-      replay_busy   <= |(tx_open & ~parked_empty_q);
     end
   end
 
@@ -765,8 +758,10 @@ module irlc_throttle
     end
   end
 
-  // A reopened channel sends its parked flits before the policy moves on.
-  assign take_policy = take_allowed && !cmd_pending && policy_on && proposal_valid && !replay_busy;
+  // Section 8 of the specification: the policy acts while it is enabled,
+  // the link is ACTIVE and no change or software command is pending, once
+  // the maps have been still for SETTLE_CYCLES (take_allowed).
+  assign take_policy = take_allowed && !cmd_pending && policy_on && proposal_valid;
 
   // ----------------------------------------------------------------------
   // Start of a change

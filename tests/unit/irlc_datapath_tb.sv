@@ -100,7 +100,6 @@ module irlc_datapath_tb
   logic [N-1:0]           ob_marker;
   logic [N*FLIT_BITS-1:0] ob_data;
   logic [N-1:0]           ob_accept;
-  logic [N-1:0]           ob_parked_empty;
   logic [N-1:0]           ob_idle;
 
   logic [N-1:0]           sel_valid;
@@ -160,7 +159,6 @@ module irlc_datapath_tb
       .out_marker      (ob_marker[c]),
       .out_data        (ob_data[c*FLIT_BITS +: FLIT_BITS]),
       .st_accept       (ob_accept[c]),
-      .st_parked_empty (ob_parked_empty[c]),
       .st_idle         (ob_idle[c])
     );
 
@@ -708,7 +706,7 @@ module irlc_datapath_tb
   // ----------------------------------------------------------------------
   always @(posedge core_clk) begin
     if (!rst && cycle > 16) begin
-      if ($isunknown({fab_in_credit, fab_in_open, ob_valid, ob_parked_empty, ob_idle, ob_accept, lnk_tx,
+      if ($isunknown({fab_in_credit, fab_in_open, ob_valid, ob_idle, ob_accept, lnk_tx,
                       fab_out_valid, delivered, expected, drop, ib_empty, ib_deliver, running, rd_ptr,
                       lane_corrected, lane_uncorrectable})) begin
         $error("control output unknown after reset");
@@ -732,7 +730,7 @@ module irlc_datapath_tb
           $error("channel %0d: inbound slice not in its reset state after reset", c);
           errors++;
         end
-        if (!ob_parked_empty[c] || ob_accept[c] || fab_in_open[c] || fab_in_credit[c] || ob_valid[c]) begin
+        if (ob_accept[c] || fab_in_open[c] || fab_in_credit[c] || ob_valid[c]) begin
           $error("channel %0d: outbound slice not in its reset state after reset", c);
           errors++;
         end

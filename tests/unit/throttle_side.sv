@@ -54,7 +54,6 @@ module throttle_side
   logic [N-1:0]            ob_ack_valid;
   logic [N-1:0]            ob_nak_valid;
   logic [7:0]              ob_count;
-  logic [N-1:0]            ob_parked_empty;
   logic [N-1:0]            ob_idle;
   logic [N-1:0]            tx_sel_valid;
   logic [N-1:0][3:0]       tx_sel_channel;
@@ -107,7 +106,6 @@ module throttle_side
     .ob_ack_valid       (ob_ack_valid),
     .ob_nak_valid       (ob_nak_valid),
     .ob_count           (ob_count),
-    .ob_parked_empty    (ob_parked_empty),
     .ob_idle            (ob_idle),
     .tx_sel_valid       (tx_sel_valid),
     .tx_sel_channel     (tx_sel_channel),
@@ -337,12 +335,10 @@ module throttle_side
   always_ff @(posedge clk) begin
     for (int c = 0; c < N; c++) begin
       if (slice_rst) begin
-        ob_parked_empty[c] <= 1'b1;
-        ob_idle[c]         <= 1'b0;
+        ob_idle[c] <= 1'b0;
       end else if (enable_ob[c]) begin
-        ob_parked_empty[c] <= sent[c] == written[c] && !marker_due[c];
-        ob_idle[c]         <= !slice_open[c] && !fab_open[c] && acked[c] == sent[c] &&
-                              closed_cycles[c] >= 8 && !o1_valid[c] && o2[c][9:8] == KIND_IDLE;
+        ob_idle[c] <= !slice_open[c] && !fab_open[c] && acked[c] == sent[c] &&
+                      closed_cycles[c] >= 8 && !o1_valid[c] && o2[c][9:8] == KIND_IDLE;
       end
     end
   end
