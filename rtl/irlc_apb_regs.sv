@@ -9,7 +9,7 @@ module irlc_apb_regs
 ) (
   // bus side
   input  logic                    apb_clk,
-  input  logic                    apb_rst,         // bus reset, synchronous
+  input  logic                    apb_rst,         // bus reset, set at once, released on apb_clk
   input  logic                    apb_psel,
   input  logic                    apb_penable,
   input  logic                    apb_pwrite,
@@ -148,6 +148,15 @@ module irlc_apb_regs
   // served again on the reset values. An access whose request falls
   // before it is finished, after a bus reset, gets no acknowledge, so
   // that no late acknowledge can complete the next access.
+  //
+  // The request flip-flop takes the bus reset only at an apb_clk edge, so
+  // until the bus interface has seen one under reset it holds its
+  // power-up value. The bus reset level, set at once by apb_rst_n, is
+  // therefore synchronized here, and no access is captured while it is
+  // high. The bus interface clears the request at least three apb_clk
+  // edges before its reset output falls, so the request's synchronizer
+  // shows it low before the reset's does.
+  logic bus_reset_sync;
   logic request_sync;
   logic capture;
   logic answer;
@@ -163,7 +172,13 @@ module irlc_apb_regs
     .q   (request_sync)
   );
 
-  assign capture = request_sync && !busy_q;
+  irlc_sync u_bus_reset_sync (
+    .clk (clk),
+    .d   (apb_rst),
+    .q   (bus_reset_sync)
+  );
+
+  assign capture = request_sync && !bus_reset_sync && !busy_q;
   assign answer  = step_read_q && request_sync && !abandoned_q;
 
   always_ff @(posedge clk) begin

@@ -75,6 +75,12 @@ to     = ["u_rst_apb.stage_q"]
 reason = "apb_clk reset, asserted at once and released through its reset synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_apb.stage_q"]
+to     = ["u_apb.u_bus_reset_sync.stage_q"]
+reason = "bus-interface reset level, set at once by apb_rst_n, that holds the core side's capture off until the bus interface has been reset, taken through a synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from   = ["u_apb.core_ready_q"]
 reason = "core-ready level that holds the APB side's register access off until the core is out of reset, taken through a synchronizer"
