@@ -920,7 +920,8 @@ proc build_scan_enable_tree {} {
     set net   [$port getNet]
 
     # Buffers and inverter pairs that timing-driven placement put on the
-    # net give way
+    # net give way. Its rebuffering may take clock inverters (CKINVDC)
+    # as well as INV cells.
     set nets    [list $net 0]
     set pins    {}
     set removed 0
@@ -933,7 +934,7 @@ proc build_scan_enable_tree {} {
                 set master [[$inst getMaster] getName]
                 if {[string match BUF* $master] || [string match HB* $master]} {
                     lappend next [[$inst findITerm Y] getNet] $inverted
-                } elseif {[string match INV* $master]} {
+                } elseif {[string match INV* $master] || [string match CKINV* $master]} {
                     lappend next [[$inst findITerm Y] getNet] [expr {!$inverted}]
                 } elseif {$inverted} {
                     error "scan: [$inst getName] takes scan_en inverted"
