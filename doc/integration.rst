@@ -685,10 +685,9 @@ running, whatever the mirror's own reset does. The core domain leaves
 reset four core_clk cycles after rst_n rises (two synchronizer edges
 and two pipeline stages). From the third cycle of rst_n the block
 holds its ports closed, every lane carries the idle word and the
-sideband sends all ones. The lane and sideband pins take these values
-from the first falling edge of core_clk after the first edge of the
-reset, since their output registers copy the word and byte registers
-on the falling edge, and are unknown before it after power-up. A reset
+sideband sends all ones. The specification, section 4.2, gives the
+edges at which the lane and sideband pins take these values. After
+power-up they are unknown before then. A reset
 of one side alone loses the flits that cross the link at that moment
 in both directions, and both sides resume on the identity map
 (specification, section 7.8).

@@ -51,9 +51,9 @@ rx_clk                  in     1         mirror's forwarded clock
 lnk_tx_data and lnk_tx_sb are driven by falling-edge flip-flops, which
 take the word and the sideband byte half a core_clk cycle after the
 rising-edge registers that form them. They change 200 to 340 ps after
-each tx_clk rise at the pins (specification, section 14). In a reset
-they carry the idle word and all ones from the falling edge of core_clk
-that follows its first rising edge after rst_n falls.
+each tx_clk rise at the pins (specification, section 14). The
+specification, section 4.2, gives the edges at which they take the idle
+word and all ones in a reset.
 
 1.3 South edge
 --------------

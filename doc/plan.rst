@@ -208,15 +208,20 @@ apb_rst_n    4 apb_clk cycles, apb_clk running      The bus interface returns to
 While rst_n is low and until the core domain has left reset, the
 block accepts no transfer. ``fab_in_open`` and ``fab_in_credit`` are
 low, ``fab_out_valid`` and ``fab_out_ready`` are low, every lane
-carries the idle word and the sideband carries all ones. The word and
-byte registers take these values at the first edge of the reset, and
-the falling-edge output registers copy them to the pins from the first
-falling edge after it. The all-ones bytes continue for four cycles
-after the release, while the first symbol passes the transmit
-pipeline. All ones is the reserved opcode
-with good check bits, so an ACTIVE mirror drops four symbols and
-restarts its link within 17 + w core cycles of the start of the reset
-(w is defined in section 7.8). At the shortest reset this can be up to
+carries the idle word and the sideband carries all ones. The sideband
+byte register takes all ones at the first edge of the reset, and its
+falling-edge output register copies them to the pins from the first
+falling edge after it. The lane word registers stand behind the
+transmit lanes' regional gates and take the link reset, which is
+registered once more from the core reset, so they take the idle word
+one edge later. A lane that carries a channel therefore sends one more
+word of the old session, the next word of its channel, and every lane
+carries idle from the falling edge one cycle after the sideband's first
+all-ones byte. The all-ones bytes continue for four cycles after the
+release, while the first symbol passes the transmit pipeline. All ones
+is the reserved opcode with good check bits, so an ACTIVE mirror drops
+four symbols and restarts its link within 17 + w core cycles of the
+start of the reset (w is defined in section 7.8). At the shortest reset this can be up to
 5 + w cycles after this side has left reset, and the quiet time
 below keeps this side from decoding the symbols that the mirror sent
 before its restart. The fabric ports then follow their rules for a
