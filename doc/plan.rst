@@ -821,11 +821,16 @@ channel and the lowest lane.
 3. A closed channel without its FORCE_CLOSE bit is opened on the lowest
    free unmarked lane.
 
-After each change the policy waits 4N + 8 cycles, so that the
-occupancy and lane state that it reads are current. A software command
-written to CMD is executed before any policy change. A move or open is rejected unless the lane is free, and a
-close is rejected unless the channel is open. The policy may undo a
-software change, so directed tests clear POLICY_EN.
+After each change the throttle starts no other, of the policy or of a
+software command, for 4N + 8 cycles, so that the occupancy and lane
+state that the policy reads are current. The wait counts from the end
+of the change, its last GRANT, and starts again at a link restart. The
+opening of every outbound channel after training (section 7.1) counts
+as a change, so the first policy change comes no sooner than 4N + 8
+cycles after it. A software command written to CMD is executed before
+any policy change. A move or open is rejected unless the lane is free,
+and a close is rejected unless the channel is open. The policy may
+undo a software change, so directed tests clear POLICY_EN.
 
 9 Clock gating
 ==============
