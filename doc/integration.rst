@@ -123,9 +123,11 @@ X-8    func   Maximum delay of 680 ps without clock         The only such paths 
 X-9    func   Maximum delay of 680 ps without clock         apb_clk is asynchronous to core_clk. Writes   Sign-off's crossing check in the whole run of
               latency, and no hold check, both ways         and reads cross by request and acknowledge    route-14 (request and acknowledge as synchronisers,
               between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  read data and error as qualified). The testbench's
-              acknowledge, core-ready level, read data and  stable while the request is up.               register bus check in every run, and the bench run
-              error of the register bus.                                                                  resets with apb_rst_n in each of 12 and rst_n in
-                                                                                                          each of 10 apb_clk cycles of a write.
+              acknowledge, core-ready level, read data and  stable while the request is up. The bus       register bus check in every run, and the bench run
+              error of the register bus, and the bus reset  reset level, which holds the core side's      resets with apb_rst_n in each of 12 and rst_n in
+              level into its 2-flop synchronizer on         capture off, crosses through a 2-flop         each of 10 apb_clk cycles of a write. Route-14
+              core_clk.                                     synchronizer.                                 predates the bus reset level's synchronizer, so
+                                                                                                          its crossing check did not see that crossing.
 X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of route-14's routed netlist with
               The same pins as X-2.                         holds every regional gate open.               both high. Sign-off's shift-mode slack at SS, TT and
                                                                                                           FF in the whole run of route-14.
@@ -668,9 +670,9 @@ root.
 ----------
 
 Both resets are asserted at once and released through a synchronizer
-in each clock domain that they reset. They may be asserted in either
-order and alone. The table gives their minimum lengths (specification,
-section 4.2).
+in each clock domain that they reset. After power-up they may be
+asserted in either order and alone. The table gives their minimum
+lengths (specification, section 4.2).
 
 ===========  ======================================  ============================================
 Reset        Minimum low time                        Clears
@@ -687,10 +689,15 @@ and two pipeline stages). From the third cycle of rst_n the block
 holds its ports closed, every lane carries the idle word and the
 sideband sends all ones. The specification, section 4.2, gives the
 edges at which the lane and sideband pins take these values. After
-power-up they are unknown before then. A reset
-of one side alone loses the flits that cross the link at that moment
-in both directions, and both sides resume on the identity map
-(specification, section 7.8).
+power-up they are unknown before then. A reset of one side alone loses
+the flits that cross the link at that moment in both directions, and
+both sides resume on the identity map (specification, section 7.8).
+
+At power-up, apb_rst_n must be asserted before rst_n is released, so
+that the core side takes no request from the power-up state of the bus
+interface (specification, section 4.2). apb_clk may be stopped
+whenever no access is in progress, from power-up on as well, because
+the link and the policy need only core_clk and rx_clk.
 
 5.2 Fabric ports and fab_out_ready
 ----------------------------------

@@ -106,9 +106,14 @@ An access that has started its handshake when rst_n falls waits for
 the core domain to leave reset and then completes. It takes effect
 either before the reset, which then clears it, or after it on the
 reset values. ``apb_rst_n`` alone abandons an access in progress, whose
-write may or may not have taken effect. After the bus interface leaves
-reset it completes no access until the acknowledge of an abandoned
-access has fallen.
+write may or may not have taken effect. While the bus interface is in
+reset the core side takes no access (specification, section 4.2).
+
+The bus interface leaves reset four apb_clk edges after apb_rst_n
+rises. An access whose setup phase comes earlier is taken then, and is
+judged as an access that begins at that point. After the bus interface
+leaves reset it completes no access until the acknowledge of an
+abandoned access has fallen.
 
 3 Register map
 ==============

@@ -188,6 +188,13 @@ gate's enable flop opens the gate at that first edge. All regional
 clock gates are held open during a reset, so the synchronous resets
 reach every region.
 
+The core side of the register bus takes no access while the bus
+interface is in reset. The bus reset level, which apb_rst_n sets at
+once, passes a two-flop synchronizer into core_clk and holds the
+capture of a request off. The bus interface's own flip-flops take the
+reset only at an apb_clk edge, so this also holds before apb_clk has
+run.
+
 The table gives each reset's minimum length and what a reset of that
 domain alone does.
 
@@ -1115,7 +1122,8 @@ cycle, so the limit at the block's pin is an integration requirement
 Every crossing between asynchronous clocks has a maximum delay of one
 core period and no hold check. The crossings are the elastic buffer
 (data held behind synchronized Gray pointers), the reset
-synchronizers, the APB request and acknowledge handshake and the
+synchronizers, the APB request and acknowledge handshake, the bus
+reset level from apb_clk to core_clk (a 2-flop synchronizer) and the
 droop-alarm synchronizers.
 
 The APB address, write data and direction pass no apb_clk register.
