@@ -171,12 +171,18 @@ open, TX_CHANNEL[c] and RX_CHANNEL[c] read OPEN with LANE c.
 ------------
 
 A write to CMD with OP 1 moves an open channel to LANE, or opens a
-closed one there. OP 2 closes the channel. OP 0 and 3 do nothing. A
-command is taken when no change is running, before any policy change.
-A write while a command is pending replaces it. PENDING is set by the
-write and cleared when the command is taken. DONE is set when it
-completes and REJECTED when it is refused (section 8 of the
-specification). Both are cleared by the next write.
+closed one there. OP 2 closes the channel. A write with OP 0 or 3
+starts nothing. It clears DONE and REJECTED and leaves PENDING clear.
+
+A command is taken when no change is running and the wait after the
+last change has passed (section 8 of the specification), before any
+policy change. A command written while the link is not ACTIVE stays
+PENDING and is taken once the channels have opened and that wait has
+passed. A write while a command is pending replaces it. PENDING is set
+by the write and cleared when the command is taken. DONE is set when
+it completes and REJECTED when it is refused, by the rules of section 8
+of the specification or because its CHANNEL, or the LANE of a move or
+open, is N or more. Both are cleared by the next write.
 
 4 Requests that meet
 ====================
@@ -187,7 +193,8 @@ address or resource.
 ==========================================  =====================================================
 Requests                                    Outcome
 ==========================================  =====================================================
-APB write to CMD while a change runs        held as PENDING and taken when the change ends
+APB write to CMD while a change runs        held as PENDING and taken after the change
+                                            (section 3.3)
 APB write to CMD while PENDING              the new command replaces the pending one
 Software command and policy change          the software command is taken first
 Mirror's request and own change in one      GRANT goes first, then requests and ACK or NAK
