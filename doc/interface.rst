@@ -128,11 +128,14 @@ Address        Name              Type  Reset         Fields
 0x000          ID                RO    0x49524C43    identifier
 0x004          PARAM             RO    N             3:0 N
 0x008          CTRL              RW    0x00000001    0 POLICY_EN
-0x00C          ALARM_FILTER      RW    0x04000008    7:0 ASSERT, 31:16 RELEASE (cycles)
+0x00C          ALARM_FILTER      RW    0x04000008    7:0 ASSERT, 31:16 RELEASE (cycles, zero
+                                                     acts as one)
 0x010+4k       ALARM_LANES[k]    RW    see 3.1       N-1:0 lanes marked by alarm k, k = 0 to 3
 0x020          FORCE_CLOSE       RW    0             N-1:0 channels kept closed by the policy
 0x024          WINDOW            RW    8             3:0 log2 of the occupancy window
-0x030          STATUS            RO    0             0 LINK_ACTIVE, 1 CHANGE_BUSY,
+0x030          STATUS            RO    0             0 LINK_ACTIVE, 1 CHANGE_BUSY (a change of
+                                                     this side's outbound channels runs, from
+                                                     its start to its last GRANT),
                                                      2 ELASTIC_RUNNING, 3 FAB_OUT_READY
 0x034          CMD               RW    0             write: 1:0 OP, 7:4 CHANNEL, 11:8 LANE.
                                                      read: 0 PENDING, 1 DONE, 2 REJECTED
@@ -150,7 +153,8 @@ Address        Name              Type  Reset         Fields
 0x204          SB_DROPPED        RO    0             15:0 dropped sideband symbols
 0x208          NAK_SENT          RO    0             15:0 NAK symbols sent
 0x20C          NAK_RECEIVED      RO    0             15:0 NAK symbols received
-0x210          CHANGES           RO    0             15:0 changes completed
+0x210          CHANGES           RO    0             15:0 changes of this side's outbound
+                                                     channels that ended with their last GRANT
 0x214          LINK_RESTARTS     RO    0             15:0 link restarts
 =============  ================  ====  ============  =========================================
 
@@ -160,12 +164,15 @@ Address        Name              Type  Reset         Fields
 ALARM_LANES[k] resets to the lanes l for which 4l/N, rounded down,
 equals k. At N = 8 the reset values are 0x03, 0x0C, 0x30 and 0xC0.
 
-3.2 Status after reset
-----------------------
+3.2 Channel status
+------------------
 
-Until the link is ACTIVE, every channel reads closed with LANE equal
-to its own number, and every region and lane reads on. Once channels
-open, TX_CHANNEL[c] and RX_CHANNEL[c] read OPEN with LANE c.
+After a reset or a link restart, and until the link is ACTIVE, every
+channel reads closed with LANE equal to its own number, and every
+region and lane reads on. Once channels open, TX_CHANNEL[c] and
+RX_CHANNEL[c] read OPEN with LANE c. A channel closed after that reads
+the lane that it last used. A closed channel keeps its DROP bit until
+it takes a word again, which is normally the marker of its reopen.
 
 3.3 Commands
 ------------
