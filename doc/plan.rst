@@ -110,8 +110,11 @@ O4      irlc_tx_lane l        encoded output register at the east edge
 O1 writes each accepted flit into the channel's hold buffer at the
 address given by its sequence number. O2 takes the flit of O1 directly
 when nothing is waiting to be sent, and otherwise reads the hold
-buffer, so a flit waits only behind a replay or a reopen. The hold
-buffer keeps a flit until the mirror acknowledges its delivery.
+buffer, so a flit waits only behind a replay or a reopen. Flits
+accepted while others wait queue behind them, and the queue shrinks
+only in cycles in which the fabric sends no flit on that channel. At a
+sustained full rate the wait therefore lasts. The hold buffer keeps a
+flit until the mirror acknowledges its delivery.
 
 3.2 Inbound
 -----------
@@ -381,7 +384,9 @@ j set.
 A syndrome of zero gives a good symbol. A syndrome equal to a payload
 column corrects that bit, and one of weight one corrects a check bit.
 Every other syndrome drops the symbol. Corrected and dropped symbols
-are counted.
+are counted in SB_CORRECTED and SB_DROPPED. Only symbols at the slots
+of the locked receive frame (section 7.1) and outside the quiet time
+(section 4.2) are counted, in training as in the ACTIVE state.
 
 6.4 Frame
 ---------
@@ -523,8 +528,9 @@ reading both ends as ahead loses and repeats no flit.
 7.3 Errors, NAK and replay
 --------------------------
 
-Each inbound channel is in the state SYNC or DROP, and handles each
-word that arrives on its lanes as follows.
+Each inbound channel is in the state SYNC or DROP, and starts each
+session in SYNC with every count at zero. It handles each word that
+arrives on its lanes as follows.
 
 ===============  ===========================================================
 Word             Action
@@ -635,7 +641,8 @@ to its last GRANT, with any one symbol dropped each way (section
 
 The receiver keeps, for each inbound channel, its lane and, during a
 move, a second lane. It answers each request in slot s by GRANT with
-the request's opcode and lane.
+the request's opcode and bits 3 to 0 of its argument, so GRANT(CLOSE)
+carries lane 0.
 
 =======  ==================  ==============================================
 Request  Inbound channel s   Action before the GRANT
@@ -662,14 +669,16 @@ is gated, and its words are ignored.
 ----------------------
 
 A request waits up to two frames (4N cycles) for a request frame's
-slot. A symbol crosses the link in at most 15 cycles from the
-composition of its payload (output register, boundary, capture, elastic
-buffer, decode, section 7.8). The mirror answers in its
-next slot s, within one frame plus one symbol. One handshake therefore
-takes at most about 4N + 15 + 2N + 2 + 15, or 80 cycles at N = 8. A
-move has two handshakes and a short drain, about 165 cycles, and one
-dropped symbol adds two frames. A change thus ends well within the
-400-cycle limit.
+slot, and longer while that slot carries GRANTs for the mirror's change
+of the same channel (section 7.4, rule 1). The 400 cycles of section
+7.5 still count from the first request symbol. A symbol crosses the
+link in at most 15 cycles from the composition of its payload (output
+register, boundary, capture, elastic buffer, decode, section 7.8). The
+mirror answers in its next slot s, within one frame plus one symbol.
+One handshake therefore takes at most about 4N + 15 + 2N + 2 + 15, or
+80 cycles at N = 8. A move has two handshakes and a short drain, about
+165 cycles, and one dropped symbol adds two frames. A change thus ends
+well within the 400-cycle limit.
 
 7.8 Link restart
 ----------------
