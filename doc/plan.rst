@@ -671,10 +671,11 @@ is gated, and its words are ignored.
 A request waits up to two frames (4N cycles) for a request frame's
 slot, and longer while that slot carries GRANTs for the mirror's change
 of the same channel (section 7.4, rule 1). The 400 cycles of section
-7.5 still count from the first request symbol. A symbol crosses the
-link in at most 15 cycles from the composition of its payload (output
-register, boundary, capture, elastic buffer, decode, section 7.8). The
-mirror answers in its next slot s, within one frame plus one symbol.
+7.5 count from the first request symbol in this case too. A symbol
+crosses the link in at most 15 cycles from the composition of its
+payload (output register, boundary, capture, elastic buffer, decode,
+section 7.8). The mirror answers in its next slot s, within one frame
+plus one symbol.
 One handshake therefore takes at most about 4N + 15 + 2N + 2 + 15, or
 80 cycles at N = 8. A move has two handshakes and a short drain, about
 165 cycles, and one dropped symbol adds two frames. A change thus ends
