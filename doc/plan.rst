@@ -231,12 +231,13 @@ all-ones byte. The all-ones bytes continue for four cycles after the
 release, while the first symbol passes the transmit pipeline. All ones
 is the reserved opcode with good check bits, so an ACTIVE mirror drops
 four symbols and restarts its link within 17 + w core cycles of the
-start of the reset (w is defined in section 7.8). At the shortest reset this can be up to
-5 + w cycles after this side has left reset, and the quiet time
-below keeps this side from decoding the symbols that the mirror sent
-before its restart. The fabric ports then follow their rules for a
-closed channel (section 5). An APB access that starts while the core
-domain is in reset ends with PSLVERR and has no effect.
+start of the reset (w is defined in section 7.8). At the shortest
+reset this can be up to 5 + w cycles after this side has left reset,
+and the quiet time below keeps this side from decoding the symbols
+that the mirror sent before its restart. The fabric ports then follow
+their rules for a closed channel (section 5). An APB access that
+starts while the core domain is in reset ends with PSLVERR and has no
+effect.
 
 At the 8-cycle minimum of rst_n, a flip-flop on the ungated core clock
 sees 12 edges of reset, and one behind a regional clock gate at least
@@ -675,11 +676,10 @@ of the same channel (section 7.4, rule 1). The 400 cycles of section
 crosses the link in at most 15 cycles from the composition of its
 payload (output register, boundary, capture, elastic buffer, decode,
 section 7.8). The mirror answers in its next slot s, within one frame
-plus one symbol.
-One handshake therefore takes at most about 4N + 15 + 2N + 2 + 15, or
-80 cycles at N = 8. A move has two handshakes and a short drain, about
-165 cycles, and one dropped symbol adds two frames. A change thus ends
-well within the 400-cycle limit.
+plus one symbol. One handshake therefore takes at most about 4N + 15 +
+2N + 2 + 15, or 80 cycles at N = 8. A move has two handshakes and a
+short drain, about 165 cycles, and one dropped symbol adds two frames.
+A change thus ends well within the 400-cycle limit.
 
 7.8 Link restart
 ----------------
