@@ -51,9 +51,9 @@ rx_clk                  in     1         mirror's forwarded clock
 lnk_tx_data and lnk_tx_sb are driven by falling-edge flip-flops, which
 take the word and the sideband byte half a core_clk cycle after the
 rising-edge registers that form them. They change 200 to 340 ps after
-each tx_clk rise at the pins (specification, section 14). In a reset
-they carry the idle word and all ones from the falling edge of core_clk
-that follows its first rising edge after rst_n falls.
+each tx_clk rise at the pins (specification, section 14). The
+specification, section 4.2, gives the edges at which they take the idle
+word and all ones in a reset.
 
 1.3 South edge
 --------------
@@ -106,9 +106,14 @@ An access that has started its handshake when rst_n falls waits for
 the core domain to leave reset and then completes. It takes effect
 either before the reset, which then clears it, or after it on the
 reset values. ``apb_rst_n`` alone abandons an access in progress, whose
-write may or may not have taken effect. After the bus interface leaves
-reset it completes no access until the acknowledge of an abandoned
-access has fallen.
+write may or may not have taken effect. While the bus interface is in
+reset the core side takes no access (specification, section 4.2).
+
+The bus interface leaves reset four apb_clk edges after apb_rst_n
+rises. An access whose setup phase comes earlier is taken then, and is
+judged as an access that begins at that point. After the bus interface
+leaves reset it completes no access until the acknowledge of an
+abandoned access has fallen.
 
 3 Register map
 ==============
@@ -123,11 +128,14 @@ Address        Name              Type  Reset         Fields
 0x000          ID                RO    0x49524C43    identifier
 0x004          PARAM             RO    N             3:0 N
 0x008          CTRL              RW    0x00000001    0 POLICY_EN
-0x00C          ALARM_FILTER      RW    0x04000008    7:0 ASSERT, 31:16 RELEASE (cycles)
+0x00C          ALARM_FILTER      RW    0x04000008    7:0 ASSERT, 31:16 RELEASE (cycles, zero
+                                                     acts as one)
 0x010+4k       ALARM_LANES[k]    RW    see 3.1       N-1:0 lanes marked by alarm k, k = 0 to 3
 0x020          FORCE_CLOSE       RW    0             N-1:0 channels kept closed by the policy
 0x024          WINDOW            RW    8             3:0 log2 of the occupancy window
-0x030          STATUS            RO    0             0 LINK_ACTIVE, 1 CHANGE_BUSY,
+0x030          STATUS            RO    0             0 LINK_ACTIVE, 1 CHANGE_BUSY (a change of
+                                                     this side's outbound channels runs, from
+                                                     its start to its last GRANT),
                                                      2 ELASTIC_RUNNING, 3 FAB_OUT_READY
 0x034          CMD               RW    0             write: 1:0 OP, 7:4 CHANNEL, 11:8 LANE.
                                                      read: 0 PENDING, 1 DONE, 2 REJECTED
@@ -145,7 +153,8 @@ Address        Name              Type  Reset         Fields
 0x204          SB_DROPPED        RO    0             15:0 dropped sideband symbols
 0x208          NAK_SENT          RO    0             15:0 NAK symbols sent
 0x20C          NAK_RECEIVED      RO    0             15:0 NAK symbols received
-0x210          CHANGES           RO    0             15:0 changes completed
+0x210          CHANGES           RO    0             15:0 changes of this side's outbound
+                                                     channels that ended with their last GRANT
 0x214          LINK_RESTARTS     RO    0             15:0 link restarts
 =============  ================  ====  ============  =========================================
 
@@ -155,23 +164,32 @@ Address        Name              Type  Reset         Fields
 ALARM_LANES[k] resets to the lanes l for which 4l/N, rounded down,
 equals k. At N = 8 the reset values are 0x03, 0x0C, 0x30 and 0xC0.
 
-3.2 Status after reset
-----------------------
+3.2 Channel status
+------------------
 
-Until the link is ACTIVE, every channel reads closed with LANE equal
-to its own number, and every region and lane reads on. Once channels
-open, TX_CHANNEL[c] and RX_CHANNEL[c] read OPEN with LANE c.
+After a reset or a link restart, and until the link is ACTIVE, every
+channel reads closed with LANE equal to its own number, and every
+region and lane reads on. Once channels open, TX_CHANNEL[c] and
+RX_CHANNEL[c] read OPEN with LANE c. A channel closed after that reads
+the lane that it last used. A closed channel keeps its DROP bit until
+it takes a word again, which is normally the marker of its reopen.
 
 3.3 Commands
 ------------
 
 A write to CMD with OP 1 moves an open channel to LANE, or opens a
-closed one there. OP 2 closes the channel. OP 0 and 3 do nothing. A
-command is taken when no change is running, before any policy change.
-A write while a command is pending replaces it. PENDING is set by the
-write and cleared when the command is taken. DONE is set when it
-completes and REJECTED when it is refused (section 8 of the
-specification). Both are cleared by the next write.
+closed one there. OP 2 closes the channel. A write with OP 0 or 3
+starts nothing. It clears DONE and REJECTED and leaves PENDING clear.
+
+A command is taken when no change is running and the wait after the
+last change has passed (section 8 of the specification), before any
+policy change. A command written while the link is not ACTIVE stays
+PENDING and is taken once the channels have opened and that wait has
+passed. A write while a command is pending replaces it. PENDING is set
+by the write and cleared when the command is taken. DONE is set when
+it completes and REJECTED when it is refused, by the rules of section 8
+of the specification or because its CHANNEL, or the LANE of a move or
+open, is N or more. Both are cleared by the next write.
 
 4 Requests that meet
 ====================
@@ -182,7 +200,8 @@ address or resource.
 ==========================================  =====================================================
 Requests                                    Outcome
 ==========================================  =====================================================
-APB write to CMD while a change runs        held as PENDING and taken when the change ends
+APB write to CMD while a change runs        held as PENDING and taken after the change
+                                            (section 3.3)
 APB write to CMD while PENDING              the new command replaces the pending one
 Software command and policy change          the software command is taken first
 Mirror's request and own change in one      GRANT goes first, then requests and ACK or NAK

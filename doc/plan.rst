@@ -110,8 +110,11 @@ O4      irlc_tx_lane l        encoded output register at the east edge
 O1 writes each accepted flit into the channel's hold buffer at the
 address given by its sequence number. O2 takes the flit of O1 directly
 when nothing is waiting to be sent, and otherwise reads the hold
-buffer, so a flit waits only behind a replay or a reopen. The hold
-buffer keeps a flit until the mirror acknowledges its delivery.
+buffer, so a flit waits only behind a replay or a reopen. Flits
+accepted while others wait queue behind them, and the queue shrinks
+only in cycles in which the fabric sends no flit on that channel. At a
+sustained full rate the wait therefore lasts. The hold buffer keeps a
+flit until the mirror acknowledges its delivery.
 
 3.2 Inbound
 -----------
@@ -188,6 +191,13 @@ gate's enable flop opens the gate at that first edge. All regional
 clock gates are held open during a reset, so the synchronous resets
 reach every region.
 
+The core side of the register bus takes no access while the bus
+interface is in reset. The bus reset level, which apb_rst_n sets at
+once, passes a two-flop synchronizer into core_clk and holds the
+capture of a request off. The bus interface's own flip-flops take the
+reset only at an apb_clk edge, so this also holds before apb_clk has
+run.
+
 The table gives each reset's minimum length and what a reset of that
 domain alone does.
 
@@ -208,20 +218,26 @@ apb_rst_n    4 apb_clk cycles, apb_clk running      The bus interface returns to
 While rst_n is low and until the core domain has left reset, the
 block accepts no transfer. ``fab_in_open`` and ``fab_in_credit`` are
 low, ``fab_out_valid`` and ``fab_out_ready`` are low, every lane
-carries the idle word and the sideband carries all ones. The word and
-byte registers take these values at the first edge of the reset, and
-the falling-edge output registers copy them to the pins from the first
-falling edge after it. The all-ones bytes continue for four cycles
-after the release, while the first symbol passes the transmit
-pipeline. All ones is the reserved opcode
-with good check bits, so an ACTIVE mirror drops four symbols and
-restarts its link within 17 + w core cycles of the start of the reset
-(w is defined in section 7.8). At the shortest reset this can be up to
-5 + w cycles after this side has left reset, and the quiet time
-below keeps this side from decoding the symbols that the mirror sent
-before its restart. The fabric ports then follow their rules for a
-closed channel (section 5). An APB access that starts while the core
-domain is in reset ends with PSLVERR and has no effect.
+carries the idle word and the sideband carries all ones. The sideband
+byte register takes all ones at the first edge of the reset, and its
+falling-edge output register copies them to the pins from the first
+falling edge after it. The lane word registers stand behind the
+transmit lanes' regional gates and take the link reset, which is
+registered once more from the core reset, so they take the idle word
+one edge later. A lane that carries a channel therefore sends one more
+word of the old session, the next word of its channel, and every lane
+carries idle from the falling edge one cycle after the sideband's first
+all-ones byte. The all-ones bytes continue for four cycles after the
+release, while the first symbol passes the transmit pipeline. All ones
+is the reserved opcode with good check bits, so an ACTIVE mirror drops
+four symbols and restarts its link within 17 + w core cycles of the
+start of the reset (w is defined in section 7.8). At the shortest
+reset this can be up to 5 + w cycles after this side has left reset,
+and the quiet time below keeps this side from decoding the symbols
+that the mirror sent before its restart. The fabric ports then follow
+their rules for a closed channel (section 5). An APB access that
+starts while the core domain is in reset ends with PSLVERR and has no
+effect.
 
 At the 8-cycle minimum of rst_n, a flip-flop on the ungated core clock
 sees 12 edges of reset, and one behind a regional clock gate at least
@@ -369,7 +385,9 @@ j set.
 A syndrome of zero gives a good symbol. A syndrome equal to a payload
 column corrects that bit, and one of weight one corrects a check bit.
 Every other syndrome drops the symbol. Corrected and dropped symbols
-are counted.
+are counted in SB_CORRECTED and SB_DROPPED. Only symbols at the slots
+of the locked receive frame (section 7.1) and outside the quiet time
+(section 4.2) are counted, in training as in the ACTIVE state.
 
 6.4 Frame
 ---------
@@ -511,8 +529,9 @@ reading both ends as ahead loses and repeats no flit.
 7.3 Errors, NAK and replay
 --------------------------
 
-Each inbound channel is in the state SYNC or DROP, and handles each
-word that arrives on its lanes as follows.
+Each inbound channel is in the state SYNC or DROP, and starts each
+session in SYNC with every count at zero. It handles each word that
+arrives on its lanes as follows.
 
 ===============  ===========================================================
 Word             Action
@@ -623,7 +642,8 @@ to its last GRANT, with any one symbol dropped each way (section
 
 The receiver keeps, for each inbound channel, its lane and, during a
 move, a second lane. It answers each request in slot s by GRANT with
-the request's opcode and lane.
+the request's opcode and bits 3 to 0 of its argument, so GRANT(CLOSE)
+carries lane 0.
 
 =======  ==================  ==============================================
 Request  Inbound channel s   Action before the GRANT
@@ -650,14 +670,16 @@ is gated, and its words are ignored.
 ----------------------
 
 A request waits up to two frames (4N cycles) for a request frame's
-slot. A symbol crosses the link in at most 15 cycles from the
-composition of its payload (output register, boundary, capture, elastic
-buffer, decode, section 7.8). The mirror answers in its
-next slot s, within one frame plus one symbol. One handshake therefore
-takes at most about 4N + 15 + 2N + 2 + 15, or 80 cycles at N = 8. A
-move has two handshakes and a short drain, about 165 cycles, and one
-dropped symbol adds two frames. A change thus ends well within the
-400-cycle limit.
+slot, and longer while that slot carries GRANTs for the mirror's change
+of the same channel (section 7.4, rule 1). The 400 cycles of section
+7.5 count from the first request symbol in this case too. A symbol
+crosses the link in at most 15 cycles from the composition of its
+payload (output register, boundary, capture, elastic buffer, decode,
+section 7.8). The mirror answers in its next slot s, within one frame
+plus one symbol. One handshake therefore takes at most about 4N + 15 +
+2N + 2 + 15, or 80 cycles at N = 8. A move has two handshakes and a
+short drain, about 165 cycles, and one dropped symbol adds two frames.
+A change thus ends well within the 400-cycle limit.
 
 7.8 Link restart
 ----------------
@@ -816,11 +838,16 @@ channel and the lowest lane.
 3. A closed channel without its FORCE_CLOSE bit is opened on the lowest
    free unmarked lane.
 
-After each change the policy waits 4N + 8 cycles, so that the
-occupancy and lane state that it reads are current. A software command
-written to CMD is executed before any policy change. A move or open is rejected unless the lane is free, and a
-close is rejected unless the channel is open. The policy may undo a
-software change, so directed tests clear POLICY_EN.
+After each change the throttle starts no other, of the policy or of a
+software command, for 4N + 8 cycles, so that the occupancy and lane
+state that the policy reads are current. The wait counts from the end
+of the change, its last GRANT, and starts again at a link restart. The
+opening of every outbound channel after training (section 7.1) counts
+as a change, so the first policy change comes no sooner than 4N + 8
+cycles after it. A software command written to CMD is executed before
+any policy change. A move or open is rejected unless the lane is free,
+and a close is rejected unless the channel is open. The policy may
+undo a software change, so directed tests clear POLICY_EN.
 
 9 Clock gating
 ==============
@@ -1105,7 +1132,8 @@ cycle, so the limit at the block's pin is an integration requirement
 Every crossing between asynchronous clocks has a maximum delay of one
 core period and no hold check. The crossings are the elastic buffer
 (data held behind synchronized Gray pointers), the reset
-synchronizers, the APB request and acknowledge handshake and the
+synchronizers, the APB request and acknowledge handshake, the bus
+reset level from apb_clk to core_clk (a 2-flop synchronizer) and the
 droop-alarm synchronizers.
 
 The APB address, write data and direction pass no apb_clk register.
