@@ -479,17 +479,17 @@ TX-6    The plan gives the transmit branch's leaves   medium    lnk_word and lnk
                                                                                                                 check were not run on route-13.
 
 TX-7    The new stage adds half a cycle to every      medium    Built as proposed. The output registers have    make test on swap-01's RTL, with the bench
-        sideband crossing, since the mirror now                 no reset and copy tx_word and tx_byte, which    runs resets and stale_train and the check of
-        takes a byte at the tx_clk rise one whole               take the idle word and all ones at the first    idle lanes and an all-ones sideband from the
-        cycle after the rising-edge register loads              edge of a reset, so the pins carry them from    third cycle of rst_n, and the four-state reset
-        it. After a reset the pins carry all ones               the first falling edge after it. The            simulation of make checks on swap-01 with
-        from edge 0.5 through edge 15.5, the                    specification counts w from the tx_clk rise     three seeds. For the release, the whole
-        mirror's capture in the quiet-time table of             that follows the falling-edge launch, and its   sign-off run of route-13.
-        7.8 moves from 8.5 + w to 9 + w, and the                tables and bounds of sections 4.2 and 7.8
-        last old symbol is decoded by edge 32, not              carry the extra half cycle (last old symbol
-        31 (27 + 2w becomes 28 + 2w). The margins               decoded by edge 32, 75 of 96 quiet cycles left
-        hold (75 of 96 quiet cycles at N = 8), but              at N = 8).
-        the tables of 4.2 and 7.8 and the definition
+        sideband crossing, since the mirror now                 no reset and copy tx_word and tx_byte. tx_byte  runs resets and stale_train and the check of
+        takes a byte at the tx_clk rise one whole               takes all ones at the first edge of a reset     idle lanes and an all-ones sideband from the
+        cycle after the rising-edge register loads              and tx_word, behind the lane's regional gate,   third cycle of rst_n, and the four-state reset
+        it. After a reset the pins carry all ones               the idle word one edge later (specification,    simulation of make checks on swap-01 with
+        from edge 0.5 through edge 15.5, the                    section 4.2), and the pins carry each from the  three seeds. For the release, the whole
+        mirror's capture in the quiet-time table of             first falling edge after it. The specification  sign-off run of route-13.
+        7.8 moves from 8.5 + w to 9 + w, and the                counts w from the tx_clk rise that follows the
+        last old symbol is decoded by edge 32, not              falling-edge launch, and its tables and bounds
+        31 (27 + 2w becomes 28 + 2w). The margins               of sections 4.2 and 7.8 carry the extra half
+        hold (75 of 96 quiet cycles at N = 8), but              cycle (last old symbol decoded by edge 32, 75
+        the tables of 4.2 and 7.8 and the definition            of 96 quiet cycles left at N = 8).
         of w, taken beyond the half period of an
         inverted tx_clk, are wrong. A synchronous
         reset on the new stage would add a

@@ -93,9 +93,9 @@ module irlc_tx_lane
   // O4 encoder and word register
   // ----------------------------------------------------------------------
   // Only the check bits depend on the word's class. O4 takes the idle
-  // word at the first edge of a reset, with O3, so that the pins carry it
-  // from the third cycle of rst_n although they change half a cycle after
-  // O4.
+  // word from the link reset, which the top registers once more, so one
+  // edge after the sideband's byte register, and the pins carry it half
+  // a cycle after O4.
   logic                  word_nonflit;
   logic [CHECK_BITS-1:0] word_check;
   logic [WORD_BITS-1:0]  tx_word;
