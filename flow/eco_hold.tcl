@@ -45,10 +45,13 @@
 # delay cell leaves its driver the wire and loads that stood behind it
 # (34 pins over the slew limit and one over the capacitance limit at SS
 # there). The mend session at SS repairs slew and capacitance, then
-# resizes the data cells of each func path still under mend_floor, with
-# cell sizing alone (no buffers, no moves, no SLVT), and routes the
-# changed cells' nets. The check sessions that follow read hold in both
-# modes at every corner on the result.
+# resizes the data cells of each func path under mend_margin, with cell
+# sizing alone (no buffers, no moves, no SLVT), and routes the changed
+# cells' nets. The incremental router takes untouched nets round the
+# congestion as well, which left a reset path at -77.2 ps after one
+# round on route-15, so the session repeats, up to mend_rounds, until
+# the SS setup WNS is at least mend_floor. The check sessions that follow
+# read hold in both modes at every corner on the result.
 
 source $flow_dir/hold_cells.tcl
 
@@ -61,6 +64,8 @@ set hold_margin   5.0
 set restore_floor 2.0
 set setup_floor   5.0
 set mend_floor    2.0
+set mend_margin   5.0
+set mend_rounds   4
 set scenes        {func slow func typical func fast shift slow shift typical shift fast}
 
 # Smaller delay cells of the same Vt, the smallest first
@@ -585,41 +590,50 @@ if {$step eq "restore"} {
 }
 
 if {$step eq "mend"} {
-    set short [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $mend_floor -sort_by_slack]
-    puts [format "%s: setup mend, %d func SS ends under %.1f ps, setup WNS %.1f ps" \
-        $stage [llength $short] $mend_floor [corner_slack slow max]]
-
-    remove_fillers
-    global_route -start_incremental
-    set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
     set_dont_use {*_ASAP7_75t_SL}
-    # A removed delay cell leaves its driver the wire and loads behind it,
-    # which can pass the slew and capacitance limits: repair them first
-    repair_design
-    if {[llength $short]} {
-        repair_timing -setup -setup_margin $mend_floor -skip_pin_swap -skip_buffering -skip_buffer_removal \
-            -skip_cell_moves -skip_placing_again -skip_remap -skip_gate_cloning -skip_last_gasp
-    }
-    set changed {}
-    set added 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} {
-            lappend changed $inst
-            incr added
-            puts [format "%s: setup mend, %s added, %s" $stage $name [[$inst getMaster] getName]]
-        } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-            puts [format "%s: setup mend, %s from %s to %s" $stage $name [dict get $before $name] [[$inst getMaster] getName]]
+    for {set round 1} {$round <= $mend_rounds} {incr round} {
+        set short [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $mend_margin -sort_by_slack]
+        set worst [corner_slack slow max]
+        puts [format "%s: setup mend, round %d, %d func SS ends under %.1f ps, setup WNS %.1f ps" \
+            $stage $round [llength $short] $mend_margin $worst]
+        if {$round > 1 && $worst ne "none" && $worst >= $mend_floor} break
+
+        remove_fillers
+        global_route -start_incremental
+        set before [dict create]
+        foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+        # A removed delay cell leaves its driver the wire and loads behind it,
+        # which can pass the slew and capacitance limits: repair them first
+        repair_design
+        if {[llength $short]} {
+            repair_timing -setup -setup_margin $mend_margin -skip_pin_swap -skip_buffering -skip_buffer_removal \
+                -skip_cell_moves -skip_placing_again -skip_remap -skip_gate_cloning -skip_last_gasp
         }
+        set changed {}
+        set added 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name]} {
+                lappend changed $inst
+                incr added
+                puts [format "%s: setup mend, %s added, %s" $stage $name [[$inst getMaster] getName]]
+            } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+                lappend changed $inst
+                puts [format "%s: setup mend, %s from %s to %s" $stage $name [dict get $before $name] [[$inst getMaster] getName]]
+            }
+        }
+        if {[dict size $before] + $added != [llength [$block getInsts]]} { error "eco: the setup mend removed cells" }
+        puts "$stage: setup mend, round $round, [llength $changed] cells resized or added"
+        if {![llength $changed]} {
+            global_route -end_incremental
+            filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+            global_connect
+            break
+        }
+        route_changes $changed
+        puts [format "%s: setup mend, round %d routed, func SS setup WNS %.1f ps, hold WNS %.1f ps" \
+            $stage $round [corner_slack slow max] [corner_slack slow min]]
     }
-    if {[dict size $before] + $added != [llength [$block getInsts]]} { error "eco: the setup mend removed cells" }
-    puts "$stage: setup mend, [llength $changed] cells resized or added"
-    if {![llength $changed]} { exit }
-    route_changes $changed
-    puts [format "%s: setup mend, after routing, func SS setup WNS %.1f ps, hold WNS %.1f ps" \
-        $stage [corner_slack slow max] [corner_slack slow min]]
     exit
 }
