@@ -227,6 +227,11 @@ module irlc_tb;
   bit     far_channel_on [N];
   int     apb_wait_max;
   int     apb_wait_limit;
+  bit     apb_clock_on;
+  bit     apb_clock_idle;
+  real    apb_start_ns;
+  int     apb_phase_seed;
+  int     apb_phase_ps;
   int     dut_changes_done;
 
   function automatic void fail(string text);
@@ -2599,6 +2604,10 @@ module irlc_tb;
   int           policy_lane [N];    // outbound lanes, as the mirror's requests left them
   longint       open_since [N];
   int           policy_changes;
+  int           requests_seen;           // first requests of changes, as the mirror takes them
+  longint       request_seen_at;
+  int           request_seen_channel;
+  int           request_seen_opcode;
 
   // Lanes surely marked, and lanes that may be marked near a transition
   function automatic void marked_lanes(output logic [N-1:0] sure, output logic [N-1:0] maybe);
@@ -2630,6 +2639,10 @@ module irlc_tb;
       was_open = u_mirror.far_request_open.pop_front();
       from     = u_mirror.far_request_from.pop_front();
       used     = u_mirror.far_request_used.pop_front();
+      requests_seen++;
+      request_seen_at      = core_cycle;
+      request_seen_channel = channel;
+      request_seen_opcode  = opcode;
       if (policy_check) begin
         check_policy_change(channel, opcode, lane, was_open, from, used);
         if (last_end >= 0) check_policy_wait(int'(start - last_end));
@@ -2978,6 +2991,173 @@ module irlc_tb;
     note($sformatf("%0d policy changes checked, CHANGES reads %0d, shortest gap %0d cycles", policy_changes,
                    data[15:0], policy_gap_min));
     $display("FIGURE change_cycles %0d", u_mirror.far_change_cycles_max + 30);
+
+    // The policy under a replay, from the registers' reset values
+    policy_check = 1'b0;
+    core_reset(8, 1'b0);
+    wait_training("rst_n before the replay");
+    policy_replay_cases();
+  endtask
+
+  // ====================================================================
+  // Run: policy_replay
+  // ====================================================================
+
+  // Channel REPLAY_CHANNEL runs at full rate and every other channel in 5
+  // of 16 cycles. A double error on one of its words from the block
+  // brings a NAK and a replay, and the flits that the fabric presents
+  // meanwhile wait in the hold buffer for as long as the full rate lasts
+  // (section 3.1). Section 8 gives no condition on such flits, so the
+  // policy must act on FORCE_CLOSE and on an alarm all the same.
+  localparam int REPLAY_CHANNEL = 2;
+  localparam int REPLAY_CLOSED  = 5;
+  localparam int REPLAY_GAP     = 11;
+  localparam int REPLAY_HELD    = 24;    // unsent flits that show the replay still queued
+  localparam int POLICY_LIMIT   = 1000;
+
+  // Bounds of section 8 and 7.7. The policy starts a change within 4N + 8
+  // cycles of its cause. A close then lowers fab_in_open at once, and the
+  // fabric may still send for 3 cycles (section 5.1), which reach the lane
+  // 4 cycles later (section 10). Two cycles after the last word the channel
+  // leaves its lane, idle follows two cycles later, and CLOSE waits up to
+  // 4N cycles for a request frame's slot, takes 2 cycles and crosses the
+  // link in at most 15. An alarm is active 2 + ASSERT cycles after it rises.
+  localparam int START_BOUND = 4 * N + 8;
+  localparam int CLOSE_BOUND = 3 + 4 + 2 + 2 + 4 * N + 2 + 15;
+  localparam int MOVE_BOUND  = 4 * N + 2 + 15;
+
+  // Flits presented and not yet seen on lnk_tx_data
+  function automatic int unsent_flits(int channel);
+    return present_cycle[channel].size();
+  endfunction
+
+  function automatic void check_replay_held(string what);
+    if (unsent_flits(REPLAY_CHANNEL) < REPLAY_HELD)
+      fail($sformatf("%s: %0d flits of channel %0d wait to be sent, the replay is no longer held up (%0d expected)",
+                     what, unsent_flits(REPLAY_CHANNEL), REPLAY_CHANNEL, REPLAY_HELD));
+  endfunction
+
+  // The next change's first request at the mirror, after the cycle given
+  task automatic wait_request(input longint after, output longint seen_at, output int channel, output int opcode);
+    while (!(requests_seen != 0 && request_seen_at > after) && core_cycle - after < POLICY_LIMIT) cycles(1);
+    seen_at = -1;
+    channel = -1;
+    opcode  = -1;
+    if (requests_seen != 0 && request_seen_at > after) begin
+      seen_at = request_seen_at;
+      channel = request_seen_channel;
+      opcode  = request_seen_opcode;
+    end
+  endtask
+
+  task automatic policy_replay_cases();
+    int           near_gap [N];
+    int           far_gap  [N];
+    int           lane;
+    int           naks;
+    int           held;
+    int           channel;
+    int           opcode;
+    longint       write_start;
+    longint       write_end;
+    longint       fall_at;
+    longint       seen_at;
+    longint       alarm_at;
+    logic [31:0]  data;
+
+    for (int c = 0; c < N; c++) begin
+      near_gap[c] = c == REPLAY_CHANNEL ? 0 : REPLAY_GAP;
+      far_gap[c]  = REPLAY_GAP;
+    end
+    set_gaps(near_gap, far_gap);
+    alarm_release = 1024;
+    for (int k = 0; k < 4; k++) alarm_lanes[k] = N'(3 << (2 * k));
+    traffic(1'b1);
+    cycles(700);
+    policy_check = 1'b1;
+    reg_expect(REG_CTRL, 32'd1, 32'hFFFF_FFFF, "CTRL before the replay");
+    reg_expect(REG_FORCE_CLOSE, 32'd0, 32'hFFFF_FFFF, "FORCE_CLOSE before the replay");
+
+    // Double error on a flit of the channel, on its way to the mirror
+    lane = u_mirror.rx_lane_of(REPLAY_CHANNEL);
+    naks = u_mirror.naks_sent;
+    @(negedge mirror_clk);
+    u_mirror.inject_rx_word(lane, CLASS_FLIT, 21, 96);
+    wait_injections(400);
+    cycles(100);
+    if (u_mirror.naks_sent == naks) fail("the mirror sent no NAK after a double error on the replayed channel");
+    held = unsent_flits(REPLAY_CHANNEL);
+    note($sformatf("replay of channel %0d on lane %0d: %0d flits wait to be sent", REPLAY_CHANNEL, lane, held));
+    check_replay_held("after the NAK");
+    cycles(400);
+    check_replay_held("400 cycles after the NAK");
+
+    // FORCE_CLOSE of another channel: rule 1
+    force_close = N'(1 << REPLAY_CLOSED);
+    write_start = core_cycle;
+    reg_write(REG_FORCE_CLOSE, 32'(force_close));
+    write_end = core_cycle;
+    while (fab_in_open[REPLAY_CLOSED] && core_cycle - write_end < POLICY_LIMIT) cycles(1);
+    if (fab_in_open[REPLAY_CLOSED]) begin
+      fail($sformatf("FORCE_CLOSE of channel %0d started no change within %0d cycles, with %0d flits of channel %0d waiting",
+                     REPLAY_CLOSED, POLICY_LIMIT, unsent_flits(REPLAY_CHANNEL), REPLAY_CHANNEL));
+    end else begin
+      fall_at = last_fall[REPLAY_CLOSED];
+      held    = unsent_flits(REPLAY_CHANNEL);
+      check_replay_held("at the close");
+      if (fall_at - write_end > START_BOUND)
+        fail($sformatf("fab_in_open[%0d] fell %0d cycles after the FORCE_CLOSE write ended, at most %0d expected",
+                       REPLAY_CLOSED, fall_at - write_end, START_BOUND));
+      wait_request(fall_at - 1, seen_at, channel, opcode);
+      if (seen_at < 0 || channel != REPLAY_CLOSED || opcode != OP_CLOSE)
+        fail($sformatf("no CLOSE of channel %0d reached the mirror within %0d cycles of its close (channel %0d, opcode %0d)",
+                       REPLAY_CLOSED, POLICY_LIMIT, channel, opcode));
+      else if (seen_at - fall_at > CLOSE_BOUND)
+        fail($sformatf("CLOSE of channel %0d reached the mirror %0d cycles after fab_in_open fell, at most %0d expected",
+                       REPLAY_CLOSED, seen_at - fall_at, CLOSE_BOUND));
+      else
+        note($sformatf("FORCE_CLOSE: the write took cycles %0d to %0d, fab_in_open[%0d] fell at %0d and CLOSE reached the mirror at %0d, with %0d flits of channel %0d waiting",
+                       write_start, write_end, REPLAY_CLOSED, fall_at, seen_at, held, REPLAY_CHANNEL));
+    end
+    wait_policy_quiet(200, 3000);
+    check_replay_held("after the close");
+
+    // An alarm on lanes 0 and 1: rule 2, a move to the free lane
+    set_alarm(0, 1'b1);
+    alarm_at = core_cycle;
+    wait_request(alarm_at, seen_at, channel, opcode);
+    held = unsent_flits(REPLAY_CHANNEL);
+    if (seen_at < 0) begin
+      fail($sformatf("alarm 0 started no change within %0d cycles, with %0d flits of channel %0d waiting",
+                     POLICY_LIMIT, held, REPLAY_CHANNEL));
+    end else begin
+      check_replay_held("at the alarm's change");
+      if (seen_at - alarm_at > 2 + alarm_assert + START_BOUND + MOVE_BOUND)
+        fail($sformatf("the alarm's first change reached the mirror %0d cycles after the alarm rose, at most %0d expected",
+                       seen_at - alarm_at, 2 + alarm_assert + START_BOUND + MOVE_BOUND));
+      else
+        note($sformatf("alarm 0: change %0d of channel %0d reached the mirror %0d cycles after the alarm rose, with %0d flits of channel %0d waiting",
+                       opcode, channel, seen_at - alarm_at, held, REPLAY_CHANNEL));
+    end
+    wait_policy_quiet(400, 4000);
+
+    // Release, FORCE_CLOSE cleared, and every flit delivered
+    set_alarm(0, 1'b0);
+    cycles(alarm_release);
+    wait_policy_quiet(400, 4000);
+    force_close = '0;
+    reg_write(REG_FORCE_CLOSE, 32'd0);
+    wait_policy_quiet(400, 4000);
+    if (fab_in_open != ALL) fail($sformatf("open %b after the alarm fell and FORCE_CLOSE was cleared", fab_in_open));
+    drain(4000);
+    policy_check = 1'b0;
+    reg_read(REG_NAK_RECEIVED, data);
+    note($sformatf("policy under a replay: %0d changes checked, NAK_RECEIVED reads %0d", policy_changes, data[15:0]));
+  endtask
+
+  task automatic run_policy_replay();
+    start_link("power-up");
+    policy_replay_cases();
   endtask
 
   // ====================================================================
@@ -3024,6 +3204,7 @@ module irlc_tb;
     dut_changes_done = 0;
     policy_check   = 1'b0;
     policy_changes = 0;
+    requests_seen  = 0;
     policy_gap_min = 1000000;
     far_start_at_mirror = 1'b0;
     block_watch     = 1'b0;
@@ -3075,8 +3256,17 @@ module irlc_tb;
     mirror_phase_ps = 68 + (seed * 7919) % 545;
     if (mirror_phase_ps > 290 && mirror_phase_ps < 390) mirror_phase_ps += 120;
     if ((mirror_phase_ps - 137) % 20 == 0) mirror_phase_ps += 3;
-    $display("NOTE tb: test %s, seed %0d, period %0.3f ns, mirror phase %0d ps", test_name, seed, period_ns,
-             mirror_phase_ps);
+    // apb_clk first rises 5.137 ns in, or at a phase drawn from
+    // +apb_phase_seed, away from the core_clk edges
+    apb_clock_on = 1'b1;
+    apb_start_ns = 5.137;
+    if ($value$plusargs("apb_phase_seed=%d", apb_phase_seed)) begin
+      apb_phase_ps = (apb_phase_seed * 7907 + 3371) % 10000;
+      if (apb_phase_ps % 340 < 25 || apb_phase_ps % 340 > 315) apb_phase_ps += 50;
+      apb_start_ns = 0.1 + apb_phase_ps * 0.001;
+    end
+    $display("NOTE tb: test %s, seed %0d, period %0.3f ns, mirror phase %0d ps, first apb_clk rise at %0.3f ns",
+             test_name, seed, period_ns, mirror_phase_ps, apb_start_ns);
 
     fork
       forever #(period_ns / 2.0) core_clk = ~core_clk;
@@ -3091,9 +3281,19 @@ module irlc_tb;
           end
         end
       end
-      begin
-        #(0.137);
-        forever #(5.0) apb_clk = ~apb_clk;
+      // apb_clk stops low once apb_clock_on is cleared, and its first rise
+      // after a start comes apb_start_ns later
+      forever begin
+        apb_clock_idle = 1'b1;
+        wait (apb_clock_on);
+        apb_clock_idle = 1'b0;
+        #(apb_start_ns);
+        while (apb_clock_on) begin
+          apb_clk = 1'b1;
+          #(APB_PERIOD_NS / 2.0);
+          apb_clk = 1'b0;
+          #(APB_PERIOD_NS / 2.0);
+        end
       end
     join_none
 
@@ -3110,6 +3310,7 @@ module irlc_tb;
       "lanes":       begin watchdog_cycles = 80000;  run_lanes();       end
       "stale_train": begin watchdog_cycles = 60000;  run_stale_train(); end
       "window_edge": begin watchdog_cycles = 20000;  run_window_edge(); end
+      "policy_replay": begin watchdog_cycles = 20000; run_policy_replay(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
