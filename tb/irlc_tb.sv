@@ -1680,6 +1680,10 @@ module irlc_tb;
     // The first word read after rst_n, with no traffic
     check_elastic_start();
     wait_training("the last start of the elastic buffer");
+
+    // The bus interface's request left high in a bus reset (bus_late_clock,
+    // bus_late_reset and bus_stopped)
+    bus_reset_cases();
   endtask
 
   // ====================================================================
@@ -3012,7 +3016,7 @@ module irlc_tb;
   localparam int REPLAY_CHANNEL = 2;
   localparam int REPLAY_CLOSED  = 5;
   localparam int REPLAY_GAP     = 11;
-  localparam int REPLAY_HELD    = 24;    // unsent flits that show the replay still queued
+  localparam int REPLAY_HELD    = 12;    // unsent flits that show the replay still queued, three times the path
   localparam int POLICY_LIMIT   = 1000;
 
   // Bounds of section 8 and 7.7. The policy starts a change within 4N + 8
@@ -3161,6 +3165,215 @@ module irlc_tb;
   endtask
 
   // ====================================================================
+  // Runs: bus_late_clock, bus_late_reset, bus_stopped
+  // ====================================================================
+
+  // The bus interface's request flip-flop takes apb_rst_n only at an
+  // apb_clk edge, so until it has seen one under reset it holds whatever
+  // it started with. No access may come of it (interface section 2): the
+  // registers keep their reset values (section 4.2) whatever stands on
+  // the idle bus. The idle bus here holds a write of zero to WINDOW, which
+  // APB allows while PSEL is low.
+  localparam real APB_LATE_NS = 9.8;     // first apb_clk rise after the core leaves reset
+  localparam int  BUS_RESET_CYCLES = 6;
+
+  task automatic bus_idle();
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = REG_WINDOW;
+    apb_pwdata  = 32'd0;
+  endtask
+
+  // First apb_clk rise from the seed, or from +apb_phase_seed, between
+  // low_ns and low_ns + span_ns and away from the core_clk edges
+  function automatic real apb_start_between(real low_ns, real span_ns);
+    int draw;
+    int step_ps;
+    draw    = apb_phase_seed > 0 ? apb_phase_seed : seed;
+    step_ps = (draw * 7907 + 3371) % int'(span_ns * 1000.0);
+    if ((int'(low_ns * 1000.0) + step_ps) % 340 < 25) step_ps += 40;
+    if ((int'(low_ns * 1000.0) + step_ps) % 340 > 315) step_ps -= 40;
+    return low_ns + step_ps * 0.001;
+  endfunction
+
+  task automatic check_bus_reset_values(input string what);
+    wait_bus_window();
+    reg_expect(REG_WINDOW, 32'd8, 32'hFFFF_FFFF, {"WINDOW ", what});
+    reg_expect(REG_CTRL, 32'd1, 32'hFFFF_FFFF, {"CTRL ", what});
+    reg_expect(REG_FORCE_CLOSE, 32'd0, 32'hFFFF_FFFF, {"FORCE_CLOSE ", what});
+    reg_expect(REG_ALARM_FILTER, 32'h0400_0008, 32'hFFFF_FFFF, {"ALARM_FILTER ", what});
+    reg_expect(REG_CMD, 32'd0, 32'hFFFF_FFFF, {"CMD ", what});
+    reg_expect(REG_CHANGES, 32'd0, 32'hFFFF, {"CHANGES ", what});
+  endtask
+
+  // Power-up with rst_n for 8 cycles. apb_rst_n falls with rst_n, or
+  // apb_fall core cycles later, and rises after BUS_RESET_CYCLES apb_clk
+  // cycles, or stays low with release 0.
+  task automatic power_up_bus(input int apb_fall, input bit release_bus);
+    int mirror_length;
+    bus_idle();
+    rst_n        = 1'b1;
+    apb_rst_n    = 1'b1;
+    #1ps;
+    rst_n        = 1'b0;
+    mirror_rst_n = 1'b0;
+    if (apb_fall == 0) apb_rst_n = 1'b0;
+    mirror_length = 8 + $urandom_range(0, 8);
+    fork
+      begin
+        repeat (8) @(negedge core_clk);
+        enable_models();
+        rst_n        = 1'b1;
+        last_release = core_cycle;
+      end
+      begin
+        repeat (mirror_length) @(negedge mirror_clk);
+        mirror_rst_n = 1'b1;
+        mirror_last_release = core_cycle;
+      end
+      begin
+        if (apb_fall > 0) begin
+          repeat (apb_fall) @(negedge core_clk);
+          apb_rst_n = 1'b0;
+        end
+        if (release_bus) begin
+          repeat (BUS_RESET_CYCLES) @(negedge apb_clk);
+          apb_rst_n = 1'b1;
+        end
+      end
+    join
+    later_release = last_release > mirror_last_release ? last_release : mirror_last_release;
+  endtask
+
+  // apb_clk restarted, with its first rise start_ns later, and apb_rst_n
+  // released after BUS_RESET_CYCLES of its cycles
+  task automatic restart_bus(input real start_ns);
+    apb_start_ns = start_ns;
+    apb_clock_on = 1'b1;
+    repeat (BUS_RESET_CYCLES) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // A read of ID whose request has reached the core when apb_rst_n falls.
+  // The request rises at the third apb_clk edge after the setup phase,
+  // and the bus reset follows six core cycles later, before the next
+  // edge. With stop set, apb_clk then stops low, so that the request
+  // flip-flop stays high, as at a power-up in which it starts high. The
+  // bus goes idle after the falling edge.
+  task automatic bus_reset_in_request(input bit stop);
+    repeat (4) @(posedge apb_clk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+    apb_paddr   <= REG_ID;
+    apb_pwdata  <= 32'd0;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    repeat (2) @(posedge apb_clk);
+    repeat (6) @(negedge core_clk);
+    apb_rst_n = 1'b0;
+    if (stop) apb_clock_on = 1'b0;
+    @(negedge apb_clk);
+    #0.5;
+    bus_idle();
+    if (stop) wait (apb_clock_idle);
+  endtask
+
+  // Case A: apb_clk first rises after the core has left reset
+  task automatic bus_late_clock_case();
+    bus_reset_in_request(1'b1);
+    fork
+      core_reset(8, 1'b0);
+      begin
+        @(negedge rst_n);
+        restart_bus(apb_start_between(APB_LATE_NS, 0.2));
+      end
+    join
+    wait_training("a bus reset in a request, apb_clk stopped until after the core's reset");
+    check_bus_reset_values("after a request left high and apb_clk's first rise after the core's reset");
+  endtask
+
+  // Case B: apb_rst_n falls while rst_n is low, after an apb_clk rise,
+  // and the next rise comes after the core has left reset
+  task automatic bus_late_reset_case();
+    repeat (4) @(posedge apb_clk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+    apb_paddr   <= REG_ID;
+    apb_pwdata  <= 32'd0;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    repeat (2) @(posedge apb_clk);
+    fork
+      core_reset(8, 1'b0);
+      begin
+        @(negedge rst_n);
+        repeat (3) @(negedge core_clk);
+        apb_rst_n = 1'b0;
+        @(negedge apb_clk);
+        #0.5;
+        bus_idle();
+        repeat (BUS_RESET_CYCLES) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+      end
+    join
+    wait_training("rst_n and then apb_rst_n in a request");
+    check_bus_reset_values("after apb_rst_n fell in rst_n with a request high");
+  endtask
+
+  // Case C: apb_clk stopped and apb_rst_n low while the core is reset,
+  // trains and carries traffic
+  task automatic bus_stopped_case();
+    bus_reset_in_request(1'b1);
+    core_reset(8, 1'b0);
+    wait_training("rst_n with apb_clk stopped in the bus reset");
+    traffic(1'b1);
+    cycles(600);
+    traffic(1'b0);
+    restart_bus(3.3);
+    check_bus_reset_values("after a core reset with apb_clk stopped in the bus reset");
+  endtask
+
+  task automatic bus_reset_cases();
+    bus_late_clock_case();
+    bus_late_reset_case();
+    bus_stopped_case();
+    drain(4000);
+  endtask
+
+  // From the simulator's start: A, B and C at power-up, each then once
+  // more from a request left high
+  task automatic run_bus_late_clock();
+    power_up_bus(0, 1'b1);
+    wait_training("power-up with apb_clk's first rise after the core's reset");
+    check_bus_reset_values("after power-up with apb_clk's first rise after the core's reset");
+    bus_late_clock_case();
+    drain(4000);
+  endtask
+
+  task automatic run_bus_late_reset();
+    power_up_bus(3, 1'b1);
+    wait_training("power-up with apb_rst_n after apb_clk's first rise");
+    check_bus_reset_values("after power-up with apb_rst_n after apb_clk's first rise");
+    bus_late_reset_case();
+    drain(4000);
+  endtask
+
+  task automatic run_bus_stopped();
+    power_up_bus(0, 1'b0);
+    wait_training("power-up with apb_clk stopped");
+    traffic(1'b1);
+    cycles(600);
+    traffic(1'b0);
+    restart_bus(apb_start_between(0.5, 9.5));
+    check_bus_reset_values("after power-up with apb_clk stopped in the bus reset");
+    bus_stopped_case();
+    drain(4000);
+  endtask
+
+  // ====================================================================
   // Main
   // ====================================================================
 
@@ -3260,13 +3473,18 @@ module irlc_tb;
     // +apb_phase_seed, away from the core_clk edges
     apb_clock_on = 1'b1;
     apb_start_ns = 5.137;
+    apb_phase_seed = 0;
     if ($value$plusargs("apb_phase_seed=%d", apb_phase_seed)) begin
       apb_phase_ps = (apb_phase_seed * 7907 + 3371) % 10000;
       if (apb_phase_ps % 340 < 25 || apb_phase_ps % 340 > 315) apb_phase_ps += 50;
       apb_start_ns = 0.1 + apb_phase_ps * 0.001;
     end
-    $display("NOTE tb: test %s, seed %0d, period %0.3f ns, mirror phase %0d ps, first apb_clk rise at %0.3f ns",
-             test_name, seed, period_ns, mirror_phase_ps, apb_start_ns);
+    // The bus power-up runs start apb_clk late, early, or not at all
+    if (test_name == "bus_late_clock") apb_start_ns = apb_start_between(APB_LATE_NS, 0.2);
+    if (test_name == "bus_late_reset") apb_start_ns = apb_start_between(0.4, 1.5);
+    if (test_name == "bus_stopped") apb_clock_on = 1'b0;
+    $display("NOTE tb: test %s, seed %0d, period %0.3f ns, mirror phase %0d ps, %s", test_name, seed, period_ns,
+             mirror_phase_ps, apb_clock_on ? $sformatf("first apb_clk rise at %0.3f ns", apb_start_ns) : "apb_clk stopped");
 
     fork
       forever #(period_ns / 2.0) core_clk = ~core_clk;
@@ -3311,6 +3529,9 @@ module irlc_tb;
       "stale_train": begin watchdog_cycles = 60000;  run_stale_train(); end
       "window_edge": begin watchdog_cycles = 20000;  run_window_edge(); end
       "policy_replay": begin watchdog_cycles = 20000; run_policy_replay(); end
+      "bus_late_clock": begin watchdog_cycles = 20000; run_bus_late_clock(); end
+      "bus_late_reset": begin watchdog_cycles = 20000; run_bus_late_reset(); end
+      "bus_stopped":   begin watchdog_cycles = 20000; run_bus_stopped(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
