@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------
 # random_start.mk   reset runs of the bench from a random start state
 # ----------------------------------------------------------------------
-# The bench's reset runs, with their checks unchanged, while every
-# register, latch and SRAM word of the block starts from random two-state
-# values. poppy's --two-state=random:SEED with --two-state-module irlc
-# draws them for the block alone; the bench's mirror and fabric start as
-# in every other run. SEED is also the bench's seed, and each log names
-# it. A second top prints part of the block's start state before the
-# first edge, and each run must show it free of X, and the seeds not all
-# alike.
+# The bench's reset runs and its bus power-up runs, with their checks
+# unchanged, while every register, latch and SRAM word of the block
+# starts from random two-state values. poppy's --two-state=random:SEED
+# with --two-state-module irlc draws them for the block alone; the
+# bench's mirror and fabric start as in every other run. SEED also sets
+# the phase of apb_clk (+apb_phase_seed), and each log names it. A second
+# top prints part of the block's start state before the first edge, and
+# each run must show it free of X, and the seeds not all alike.
 #
 #   make random-start                   RTL, every run and seed below
 #   make random-start-run TEST=T SEED=S one run of the RTL, to reproduce a seed
@@ -17,9 +17,9 @@
 #                                       netlist, seeds RANDOM_FINAL_SEEDS
 
 RANDOM_BUILD       := build/checks/random_start
-RANDOM_TESTS       ?= resets stale_train restart_odd restart_wait
+RANDOM_TESTS       ?= resets stale_train restart_odd restart_wait bus_late_clock bus_late_reset bus_stopped
 RANDOM_SEEDS       ?= 1 2 3 4 5 6 7 8
-RANDOM_FINAL_TESTS ?= $(RANDOM_TESTS)
+RANDOM_FINAL_TESTS ?= resets stale_train restart_odd restart_wait
 RANDOM_FINAL_SEEDS ?= 1 2
 RANDOM_FINAL_THREADS ?= 2
 RANDOM_SED         ?=
@@ -40,9 +40,9 @@ RANDOM_CELLS := $(foreach group,INVBUF_RVT_TT_201020 AO_RVT_TT_201020 SEQ_RVT_TT
 define random-runs
 	@for test in $(3); do for seed in $(4); do echo "$$test $$seed"; done; done \
 	| xargs -P $(5) -n 2 sh -c 'test=$$0; seed=$$1; log=$(1)/$${test}_$${seed}.log; \
-	    echo "run $$test seed $$seed: $(SIM) sim -f $(2) --top irlc_tb --top irlc_start_probe --seed $$seed +test=$$test $(RANDOM_OPTS)" > $$log; \
+	    echo "run $$test seed $$seed: $(SIM) sim -f $(2) --top irlc_tb --top irlc_start_probe --seed $$seed +test=$$test +apb_phase_seed=$$seed $(RANDOM_OPTS)" > $$log; \
 	    timeout $(RANDOM_TIMEOUT) $(SIM) sim -f $(2) --top irlc_tb --top irlc_start_probe --seed $$seed +test=$$test \
-	        $(RANDOM_OPTS) --threads $(6) >> $$log 2>&1; echo "exit $$?" >> $$log'
+	        +apb_phase_seed=$$seed $(RANDOM_OPTS) --threads $(6) >> $$log 2>&1; echo "exit $$?" >> $$log'
 	@failed=0; states=""; \
 	for test in $(3); do for seed in $(4); do \
 	    log=$(1)/$${test}_$${seed}.log; \
