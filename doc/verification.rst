@@ -13,9 +13,9 @@ The top-level testbench ``irlc_tb`` holds one copy of the design as
 ``dut`` at N = 8 and surrounds it with models written from the
 specification (irlc Inter-Reticle Link Throttling Controller) and the
 interface document (irlc Interface) alone. It runs in Verilator with
-``--binary --timing``, once per run, and reads ``+test``, ``+seed`` and
-``+period_ns``. A run ends with ``BENCH PASS`` only when no check of the
-bench or of a model has failed.
+``--binary --timing``, once per run, and reads ``+test``, ``+seed``,
+``+period_ns`` and ``+apb_phase_seed``. A run ends with ``BENCH PASS``
+only when no check of the bench or of a model has failed.
 
 The parts of the bench are listed below.
 
@@ -39,7 +39,10 @@ The design's core_clk runs at ``+period_ns``. The mirror runs on its own
 clock of the same period with a phase set by the seed, between 10% and
 90% of the period and away from every core_clk edge. Its forwarded clock
 is the design's rx_clk, and the design's tx_clk clocks the mirror's
-capture. apb_clk runs at 10 ns with its own offset. In the resets run
+capture. apb_clk runs at 10 ns and first rises 5.137 ns into the run,
+or at a phase drawn from ``+apb_phase_seed`` (section 11.10). The bench
+can stop apb_clk low between accesses and start it again with a chosen
+delay to its first rise. In the resets run
 the mirror's clock also steps to four other phases, each time by one
 longer low half period while rst_n is low. The bench never overrides a
 parameter, reaches inside ``dut``, uses DPI or writes a file.
@@ -258,130 +261,175 @@ Every run prints how many accesses it checked.
 The runs are selected by ``+test``. The table gives what each run does
 and checks.
 
-============  ===================================================================
-Run           Content and checks
-============  ===================================================================
-workload      Full rate on every channel both ways. Throughput over a window of
-              about 3,000 cycles (128 bits times flits over time), the worst
-              outbound and inbound latency, inbound latency one value of 8 or 9
-              for every flit, training within 300 cycles of the later reset
-              release, STATUS, LANE_GATES, TX_CHANNEL, RX_CHANNEL, OB_OCC and
-              IB_OCC at full rate (256 in a window of 256 cycles), no NAK and no
-              restart.
-changes       Full load, policy off. Close, two moves and a reopen on each side
-              at once, then closes, moves and reopens of one channel on both
-              sides at once. A move to a busy lane and a close of a closed
-              channel are rejected. A command written while another runs waits,
-              and a newer write replaces it. Channel maps checked through the
-              registers and the mirror, latency 4 for every flit, CHANGES equal
-              to the changes made, each change within 400 cycles.
-errors        Double errors on idle words (the DR-1 pair, data bits 0 and 19, and
-              random pairs), single errors on idle words, single and double
-              errors on flits, on markers during a replay and on sparse flits,
-              each way. Single and double errors on ACK and NAK symbols each way.
-              LANE_CORRECTED, LANE_UNCORR, SB_CORRECTED, SB_DROPPED, NAK_SENT
-              and NAK_RECEIVED must rise by exactly the counts that the mirror
-              injected and sent. Then dropped GRANT, MOVE and CLOSE symbols and
-              lane errors during changes of both sides, and a replay hit again
-              (its marker, its NAK, a replayed flit). Before the symbols, with
-              every channel at full rate, single errors below bit 16 or in a
-              check bit of flits with three ones above bit 15 (corrected by
-              rules 5 and 6), each lane armed again after every hit, until each
-              of bits 127 to 16 has been one of the three on every lane. After
-              the symbols, double errors on a flit of every lane at each of the
-              16 cycles of the mirror's frame, so that DROP begins in every
-              cycle of every slot before the counters are compared.
-credits       Credits sent while ``fab_out_ready`` is low are ignored, after
-              power-up and after rst_n. DR-3: the far fabric stalls channel 5
-              until its hold buffer is full, the channel closes and reopens, and
-              no credit is returned. DR-4: four flits fill the fabric's buffers
-              of inbound channel 2, the mirror closes the channel, RX_CHANNEL
-              shows it closed and gated, the fabric returns its credits, the
-              channel reopens and delivers. Every near sink then stalls for 300
-              cycles, so that every inbound hold buffer fills and drains.
-resets        rst_n alone at its minimum length in mid-traffic with the outputs
-              checked in every cycle, and a write as it ends. A long rst_n with
-              a write inside it (PSLVERR, no effect) and a read as it ends. Each
-              first access may be refused only inside the refusal window, and an
-              access after the window must complete. apb_rst_n alone at its
-              minimum length in each of 12 apb_clk cycles of a write, traffic
-              going on. rst_n in each of 10 apb_clk cycles of a write, where a
-              refused write leaves the reset value. Both resets at once. The
-              inbound latency after two of the resets. A reset of the mirror
-              alone: link restart counted, ``fab_out_ready`` held, registers
-              kept, identity map. Then, with no traffic, 12 resets of rst_n
-              alone at four rx_clk phases (18%, 38%, 68% and 88% of the
-              period), each with a single error on the lane 2 word captured at
-              the fourth, fifth or sixth rising rx_clk edge after rst_n rises.
-              Only the errors at the fifth and sixth edges may be counted
-              (section 6).
-policy        Register reset values with the link held in training, read and
-              write masks, PSLVERR on writes to every read-only register, on
-              addresses outside the map and on misaligned ones. OB_OCC and IB_OCC
-              at rates below full on both sides, each alarm alone and all four
-              in ALARMS with the policy off. Then a short alarm glitch, an alarm
-              that forces two closes (the lowest occupancy first, a tie to the
-              lower channel) and two moves, its release, FORCE_CLOSE on two
-              channels set and cleared, and a software command with the policy
-              off. Then alarm 0 marks lane 0 alone with every lane in use, and
-              each channel in turn has the lowest occupancy, so the policy must
-              close it and reopen it after the release. The alarm rises in
-              even and odd cycles, and every close must lower ``fab_in_open``
-              the same number of cycles after the alarm rises. Every change the
-              design starts is checked against the rules of section 8, and
-              each one at least 4N + 8 cycles after the one before.
-restart_odd   A reset of the mirror that moves its frame by an odd number of
-              cycles, with every occupancy register read for three windows of
-              2,048 cycles after it. Then the mirror's frame moves by one cycle
-              without a reset, and the block must restart within two frames.
-restart_wait  Link restarts in the wait to open (section 10.5). Both sides are
-              reset together at two release skews and train, and four
-              consecutive symbols are then dropped with double errors, into the
-              block from 3N cycles before the mirror's activation to 2N after
-              it, and into the mirror from its activation to its opening, at
-              every cycle. A restart inside both waits must give exactly one
-              restart on each side (LINK_RESTARTS and the mirror's count), both
-              sides open within 300 cycles of the last drop, and flits on every
-              channel both ways within 120 cycles after.
-commands      A close runs while the mirror leaves it unanswered and a second
-              command waits. A reset of the mirror must drop both, with CMD
-              reading zero, CHANGES unchanged and the identity map (section
-              7.8). A later command completes.
-lanes         Policy off, full load. Channel 0 closes on both sides, and 49
-              moves on each side walk the free lane round the ring, so that
-              channels 1 to 7 use every lane in both directions. Then every
-              channel closes on both sides (every region and lane off) and
-              reopens on the identity map. Latency 4 for every flit, CHANGES,
-              no NAK, no uncorrectable word and no restart.
-stale_train   Resets of one side alone at the minimum length (section 10.2).
-              rst_n alone at each cycle from 0 to 55 after the mirror's
-              activation, with a new activation before each, and at 32
-              consecutive cycles in mid-traffic. The mirror's receive path is
-              ten cycles longer, as long as the design's, and the far fabric
-              starts on the mirror's own opening. Then the mirror's reset alone
-              at the same offsets from its activation, on its own short receive
-              path. After each reset the reset side must not send TRAIN with
-              ready until two cycles after the other side's first symbol after
-              its restart has reached its pins, nor TRAIN without ready after
-              TRAIN with ready in the same training. LINK_RESTARTS reads zero
-              after the resets of the block.
-window_edge   Channel 3, policy off (section 10.3). The mirror's hold buffer of
-              the channel fills with 128 flits past the acknowledged count. The
-              first is uncorrectable on its lane, so the block discards the rest
-              in DROP, and every NAK of slot 3 reaches the mirror with a double
-              error until the mirror has closed and reopened the channel, with
-              fewer than four dropped symbols in a row. The reopen's marker must
-              lie exactly 128 ahead of the last ACK or NAK count that the mirror
-              received, and the 128 flits must be delivered once and in order
-              within 2,000 cycles of the reopen. The same with 40 flits, whose
-              reopen marker lies 40 ahead, must bring a NAK with the expected
-              count. Then a NAK repeated before its marker arrives, after which
-              every NAK of slot 3 must carry the count of the flit in error
-              (section 10.3).
-============  ===================================================================
+==============  ===================================================================
+Run             Content and checks
+==============  ===================================================================
+workload        Full rate on every channel both ways. Throughput over a window of
+                about 3,000 cycles (128 bits times flits over time), the worst
+                outbound and inbound latency, inbound latency one value of 8 or 9
+                for every flit, training within 300 cycles of the later reset
+                release, STATUS, LANE_GATES, TX_CHANNEL, RX_CHANNEL, OB_OCC and
+                IB_OCC at full rate (256 in a window of 256 cycles), no NAK and no
+                restart.
+changes         Full load, policy off. Close, two moves and a reopen on each side
+                at once, then closes, moves and reopens of one channel on both
+                sides at once. A move to a busy lane and a close of a closed
+                channel are rejected. A command written while another runs waits,
+                and a newer write replaces it. Channel maps checked through the
+                registers and the mirror, latency 4 for every flit, CHANGES equal
+                to the changes made, each change within 400 cycles.
+errors          Double errors on idle words (the DR-1 pair, data bits 0 and 19, and
+                random pairs), single errors on idle words, single and double
+                errors on flits, on markers during a replay and on sparse flits,
+                each way. Single and double errors on ACK and NAK symbols each way.
+                LANE_CORRECTED, LANE_UNCORR, SB_CORRECTED, SB_DROPPED, NAK_SENT
+                and NAK_RECEIVED must rise by exactly the counts that the mirror
+                injected and sent. Then dropped GRANT, MOVE and CLOSE symbols and
+                lane errors during changes of both sides, and a replay hit again
+                (its marker, its NAK, a replayed flit). Before the symbols, with
+                every channel at full rate, single errors below bit 16 or in a
+                check bit of flits with three ones above bit 15 (corrected by
+                rules 5 and 6), each lane armed again after every hit, until each
+                of bits 127 to 16 has been one of the three on every lane. After
+                the symbols, double errors on a flit of every lane at each of the
+                16 cycles of the mirror's frame, so that DROP begins in every
+                cycle of every slot before the counters are compared.
+credits         Credits sent while ``fab_out_ready`` is low are ignored, after
+                power-up and after rst_n. DR-3: the far fabric stalls channel 5
+                until its hold buffer is full, the channel closes and reopens, and
+                no credit is returned. DR-4: four flits fill the fabric's buffers
+                of inbound channel 2, the mirror closes the channel, RX_CHANNEL
+                shows it closed and gated, the fabric returns its credits, the
+                channel reopens and delivers. Every near sink then stalls for 300
+                cycles, so that every inbound hold buffer fills and drains.
+resets          rst_n alone at its minimum length in mid-traffic with the outputs
+                checked in every cycle, and a write as it ends. A long rst_n with
+                a write inside it (PSLVERR, no effect) and a read as it ends. Each
+                first access may be refused only inside the refusal window, and an
+                access after the window must complete. apb_rst_n alone at its
+                minimum length in each of 12 apb_clk cycles of a write, traffic
+                going on. rst_n in each of 10 apb_clk cycles of a write, where a
+                refused write leaves the reset value. Both resets at once. The
+                inbound latency after two of the resets. A reset of the mirror
+                alone: link restart counted, ``fab_out_ready`` held, registers
+                kept, identity map. Then, with no traffic, 12 resets of rst_n
+                alone at four rx_clk phases (18%, 38%, 68% and 88% of the
+                period), each with a single error on the lane 2 word captured at
+                the fourth, fifth or sixth rising rx_clk edge after rst_n rises.
+                Only the errors at the fifth and sixth edges may be counted
+                (section 6). Last, the cases of bus_late_clock, bus_late_reset and
+                bus_stopped from a request left high.
+policy          Register reset values with the link held in training, read and
+                write masks, PSLVERR on writes to every read-only register, on
+                addresses outside the map and on misaligned ones. OB_OCC and IB_OCC
+                at rates below full on both sides, each alarm alone and all four
+                in ALARMS with the policy off. Then a short alarm glitch, an alarm
+                that forces two closes (the lowest occupancy first, a tie to the
+                lower channel) and two moves, its release, FORCE_CLOSE on two
+                channels set and cleared, and a software command with the policy
+                off. Then alarm 0 marks lane 0 alone with every lane in use, and
+                each channel in turn has the lowest occupancy, so the policy must
+                close it and reopen it after the release. The alarm rises in
+                even and odd cycles, and every close must lower ``fab_in_open``
+                the same number of cycles after the alarm rises. Every change the
+                design starts is checked against the rules of section 8, and
+                each one at least 4N + 8 cycles after the one before. Last, rst_n
+                and the cases of policy_replay.
+restart_odd     A reset of the mirror that moves its frame by an odd number of
+                cycles, with every occupancy register read for three windows of
+                2,048 cycles after it. Then the mirror's frame moves by one cycle
+                without a reset, and the block must restart within two frames.
+restart_wait    Link restarts in the wait to open (section 10.5). Both sides are
+                reset together at two release skews and train, and four
+                consecutive symbols are then dropped with double errors, into the
+                block from 3N cycles before the mirror's activation to 2N after
+                it, and into the mirror from its activation to its opening, at
+                every cycle. A restart inside both waits must give exactly one
+                restart on each side (LINK_RESTARTS and the mirror's count), both
+                sides open within 300 cycles of the last drop, and flits on every
+                channel both ways within 120 cycles after.
+commands        A close runs while the mirror leaves it unanswered and a second
+                command waits. A reset of the mirror must drop both, with CMD
+                reading zero, CHANGES unchanged and the identity map (section
+                7.8). A later command completes.
+lanes           Policy off, full load. Channel 0 closes on both sides, and 49
+                moves on each side walk the free lane round the ring, so that
+                channels 1 to 7 use every lane in both directions. Then every
+                channel closes on both sides (every region and lane off) and
+                reopens on the identity map. Latency 4 for every flit, CHANGES,
+                no NAK, no uncorrectable word and no restart.
+stale_train     Resets of one side alone at the minimum length (section 10.2).
+                rst_n alone at each cycle from 0 to 55 after the mirror's
+                activation, with a new activation before each, and at 32
+                consecutive cycles in mid-traffic. The mirror's receive path is
+                ten cycles longer, as long as the design's, and the far fabric
+                starts on the mirror's own opening. Then the mirror's reset alone
+                at the same offsets from its activation, on its own short receive
+                path. After each reset the reset side must not send TRAIN with
+                ready until two cycles after the other side's first symbol after
+                its restart has reached its pins, nor TRAIN without ready after
+                TRAIN with ready in the same training. LINK_RESTARTS reads zero
+                after the resets of the block.
+window_edge     Channel 3, policy off (section 10.3). The mirror's hold buffer of
+                the channel fills with 128 flits past the acknowledged count. The
+                first is uncorrectable on its lane, so the block discards the rest
+                in DROP, and every NAK of slot 3 reaches the mirror with a double
+                error until the mirror has closed and reopened the channel, with
+                fewer than four dropped symbols in a row. The reopen's marker must
+                lie exactly 128 ahead of the last ACK or NAK count that the mirror
+                received, and the 128 flits must be delivered once and in order
+                within 2,000 cycles of the reopen. The same with 40 flits, whose
+                reopen marker lies 40 ahead, must bring a NAK with the expected
+                count. Then a NAK repeated before its marker arrives, after which
+                every NAK of slot 3 must carry the count of the flit in error
+                (section 10.3).
+policy_replay   The policy while flits wait behind a replay, from the registers'
+                reset values. Channel 2 at full rate, the others in 5 of 16
+                cycles. A double error on a channel 2 word toward the mirror
+                brings a NAK and a replay, and at least 12 flits of channel 2
+                must then wait to be sent, 400 cycles later and at each change
+                below. FORCE_CLOSE of channel 5 must lower ``fab_in_open[5]``
+                within 4N + 8 cycles of the end of the write, and its CLOSE
+                must reach the mirror within 3 + 4 + 2 + 2 + 4N + 2 + 15 cycles
+                of that (sections 5.1, 10, 7.5 and 7.7). Alarm 0 must then
+                start a move (section 8, rule 2) whose first request reaches
+                the mirror within 2 + ASSERT + 4N + 8 + 4N + 2 + 15 cycles of
+                the alarm's rise. Every change is checked against section 8,
+                and every flit is delivered after the alarm falls and
+                FORCE_CLOSE is cleared.
+bus_late_clock  Power-up with a write of zero to WINDOW on the idle bus. rst_n
+                and apb_rst_n fall together, rst_n rises after 8 cycles, and
+                apb_clk first rises 9.8 to 10.0 ns after power-up, after the
+                core has left reset. apb_rst_n rises after 6 apb_clk cycles.
+                WINDOW, CTRL, FORCE_CLOSE, ALARM_FILTER, CMD and CHANGES must
+                then read their reset values (interface section 2,
+                specification section 4.2). Then the same from a request left
+                high: a read of ID whose request has reached the core when
+                apb_rst_n falls, with apb_clk stopped before its next rise,
+                then rst_n for 8 cycles and apb_clk's first rise 9.8 to 10.0 ns
+                after rst_n falls.
+bus_late_reset  As bus_late_clock, but apb_clk first rises 0.4 to 1.9 ns after
+                power-up and apb_rst_n falls 3 core cycles after rst_n, so that
+                the next apb_clk rise comes after the core has left reset. Then
+                the same from a request left high, with apb_clk running and
+                rst_n falling within one core cycle of the request's apb_clk
+                edge.
+bus_stopped     As bus_late_clock, but apb_clk is stopped from power-up and
+                apb_rst_n stays low while the link trains and carries traffic
+                for 600 cycles. apb_clk then starts and apb_rst_n rises after 6
+                of its cycles. Then the same from a request left high.
+==============  ===================================================================
 
-The twelve runs take 6.288 s of simulation together in the bench run
-of the whole sign-off run of route-13.
+Sign-off takes at most twelve runs of a bench, and design.json lists
+the twelve runs from workload to window_edge. The runs policy_replay,
+bus_late_clock, bus_late_reset and bus_stopped are selected by name and
+by the random-start runs (section 11.10). Their cases that need no
+particular start state end the runs policy and resets, so that
+sign-off's bench holds them. The twelve runs of design.json took 13.4 s
+of simulation together, policy 2.8 s and resets 1.1 s of it, in the
+bench check of ``signoff run signoff/irlc.toml --only lock,design,bench``
+on commit 9ee2cd5. Section 11.18 gives the runs on the RTL whose faults
+they find.
 
 5 Figures
 =========
@@ -492,6 +540,20 @@ until the specification settles them.
   fewer than four ones in bits 127 to 16. By the rule table a flit with
   three ones and an error in a check bit is corrected. The bench follows
   the table.
+- The cases from a request left high rely on the design raising its
+  request at the third rising apb_clk edge after the setup phase and
+  taking it into the core within six core cycles. The bench cannot see
+  the request, so a design that raised it later would pass these cases
+  without the request high. The power-up cases from a random start do
+  not rely on this.
+- The register write's own effect is not seen at the ports, so the
+  policy_replay bound on the fall of ``fab_in_open`` runs from the end
+  of the FORCE_CLOSE write, 100 to 120 cycles after its setup phase, and
+  is loose by as much. In the runs the channel closed before the write
+  ended.
+- The replay of policy_replay kept 24 flits waiting in Verilator and 31
+  to 32 in the event-driven simulator. The policy is not run with more
+  flits waiting.
 
 8 Not checked
 =============
@@ -511,10 +573,12 @@ The bench does not check the items below.
   run samples 25 double errors on idle words, and the unit test of the
   receive lane covers every one. Single errors on sparse flits reach
   only the bits that the flit pattern sets.
-- A random start state in the runs other than the four reset runs.
-  Sign-off runs the bench from its simulator's initial values. The
-  reset runs are also made from a random start state of the block
-  (section 11.10).
+- A random start state in the runs other than the four reset runs and
+  the three bus power-up runs. Sign-off runs the bench from its
+  simulator's initial values, in which the bus interface's request
+  flip-flop starts low, so the power-up cases of the bus runs reach a
+  request that starts high only from a random start (section 11.10).
+  Their cases from a request left high need no particular start state.
 - The 400-cycle limit of the design's own changes is judged on the
   estimate of section 5, not on the design's internal times.
 - The policy wait has a lower bound only. An upper bound would need the
@@ -1336,15 +1400,22 @@ corner.
 ------------------------------------------
 
 The bench's four reset runs, resets, stale_train, restart_odd and
-restart_wait (section 4), are made with every register, latch and SRAM
-word of the block starting from random two-state values drawn from the
-run's seed, while the mirror, the fabric models and the rest of the
-bench start as in every other run. The checks are those of the runs,
-unchanged, with the RTL's assertions on. The seed is also the bench's
-seed and each log names it. ``make random-start`` runs the four runs at
-seeds 1 to 8 on the RTL in the simulator, ``make random-start-run
-TEST=name SEED=n`` makes one run again, and ``make random-start-final``
-makes the four runs at seeds 1 and 2 on the ECO stage's netlist, with
+restart_wait, and its three bus power-up runs, bus_late_clock,
+bus_late_reset and bus_stopped (section 4), are made with every
+register, latch and SRAM word of the block starting from random
+two-state values drawn from the run's seed, while the mirror, the
+fabric models and the rest of the bench start as in every other run.
+The checks are those of the runs, unchanged, with the RTL's assertions
+on. The seed also sets the phase of apb_clk through
+``+apb_phase_seed``, and each log names it. apb_clk then first rises
+between 0.1 and 10.2 ns into the run, at least 25 ps from a core_clk
+edge, so that in some runs the bus interface sees its first apb_clk
+edge only after the core has left reset. The bus runs keep their own
+windows for the first rise (section 4) and draw within them. ``make
+random-start`` runs the seven runs at seeds 1 to 8 on the RTL in the
+simulator, ``make random-start-run TEST=name SEED=n`` makes one run
+again, and ``make random-start-final`` makes the four reset runs at
+seeds 1 and 2 on the ECO stage's netlist, with
 cell models from the kit's slow Liberty and the project's SRAM model
 (scripts/netlist_models.py). The first two are steps of CI, and the
 last is one of the project's checks in ``make signoff``.
@@ -1387,10 +1458,26 @@ every seed of a batch) on commit db5eaf3, and the
 four runs on the ECO stage's netlist of route-13 passed at seeds 1
 and 2 (8 runs in 94 s). No run failed, so no seed is listed as a miss.
 
-Not covered: the eight other bench runs start from the simulator's
-initial values, and the netlist runs carry no RTL assertions. A random
-state between the resets of a run, such as a register upset in
-mid-traffic, is not modelled.
+On commit 9ee2cd5 ``make random-start`` passed 56 of 56 runs in
+2 min 53 s, four at a time, with first apb_clk rises from 0.9 to
+9.9 ns. The same bench and make target on the RTL of commit 6e9008a,
+whose core side takes an access from a bus interface still in reset,
+failed 32 of the 56 runs. Every resets run failed on its three cases
+from a request left high (``WINDOW after a request left high and
+apb_clk's first rise after the core's reset (0x024) reads 0x00000000,
+0x00000008 expected``), every bus run on its case from a request left
+high, and the power-up cases alone at seeds 2, 3, 4 and 6 of
+bus_late_clock, 6 and 8 of bus_late_reset, and 2, 3, 4 and 6 of
+bus_stopped. The runs stale_train, restart_odd and restart_wait passed
+there at every seed and apb_clk phase. The three bus runs made one by
+one with the target's options at seeds 1 to 16 failed their power-up
+case on that RTL at 6, 3 and 6 of the 16 seeds, and passed at all 16 on
+commit ac8be5f.
+
+Not covered: the other bench runs start from the simulator's initial
+values, and the netlist runs carry no RTL assertions and none of the
+bus runs. A random state between the resets of a run, such as a
+register upset in mid-traffic, is not modelled.
 
 11.11 SRAM port gate faults
 ---------------------------
@@ -1841,6 +1928,59 @@ and cell_area_um2 14,463.4 (runs/signoff-release-3.0.txt). The least
 hold slack of sign-off at func FF,
 1.6 ps, lies under the stage's own 4.0 ps, since sign-off extracts the
 wires itself.
+
+11.18 Policy under a replay and bus interface in reset
+------------------------------------------------------
+
+The runs policy_replay, bus_late_clock, bus_late_reset and bus_stopped
+and the cases that end the runs policy and resets (section 4) were seen
+to fail on the RTL of commit 6e9008a, which has two faults. Its policy
+starts no change while any open channel has a flit waiting behind a
+replay, a condition that specification section 8 does not give, and
+its core side takes an access from the bus interface's request while
+the bus interface is still in reset. The same bench passed on the RTL
+of commit 9a7f9f8. The table gives sign-off's bench check, ``signoff
+run signoff/irlc.toml --only design,bench``, on both, with the bench of
+commit 9ee2cd5 copied beside the older RTL. The lock check had no
+shared lock to compare with in the working copy and gave N/A. Its
+locked files (model/, macros/ and signoff/irlc.limits.toml) were
+compared with the lock by hand and are equal.
+
+==========  =======================  ==============================================
+Run         RTL of 6e9008a           RTL of 9a7f9f8
+==========  =======================  ==============================================
+policy      BENCH FAIL, 2 errors:    BENCH PASS. 24 flits of channel 2 waiting,
+            ``FORCE_CLOSE of         ``fab_in_open[5]`` fell 56 cycles after the
+            channel 5 started no     FORCE_CLOSE write began and 46 before it
+            change within 1000       ended, CLOSE reached the mirror 31 cycles
+            cycles, with 24 flits    after the fall (bound 60), and the alarm's
+            of channel 2 waiting``,  move 53 cycles after the alarm rose (bound
+            and the same for         99)
+            alarm 0
+resets      BENCH FAIL, 3 errors:    BENCH PASS
+            WINDOW reads 0 after
+            each of the three cases
+            from a request left
+            high
+other ten   BENCH PASS               BENCH PASS
+==========  =======================  ==============================================
+
+In the event-driven simulator, at seed 1, policy_replay failed the same
+two checks on the RTL of 6e9008a, no change in 1,000 cycles with 32
+flits waiting, and passed on the RTL of 9a7f9f8, where the channel
+closed 71 cycles after the write began and the alarm's move reached
+the mirror 51 cycles after the alarm rose. bus_late_clock,
+bus_late_reset and bus_stopped each failed on the RTL of 6e9008a on
+their case from a request left high and passed on the RTL of 9a7f9f8.
+The power-up cases from a random start are given in section 11.10.
+
+Sign-off's bench starts the block from zeros, so it reaches the fault
+of the bus interface only through the cases from a request left high.
+From an all-ones start (``--two-state=1 --two-state-module irlc``),
+which sign-off's netlist simulation also uses, the power-up cases of
+bus_late_clock and bus_stopped failed on the RTL of 6e9008a and that of
+bus_late_reset passed. In that case apb_clk first rises before
+apb_rst_n falls, and the cause was not traced further.
 
 12 Equivalence checking
 =======================
