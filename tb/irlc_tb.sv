@@ -231,7 +231,6 @@ module irlc_tb;
   bit     apb_clock_idle;
   real    apb_start_ns;
   int     apb_phase_seed;
-  int     apb_phase_ps;
   int     dut_changes_done;
 
   function automatic void fail(string text);
@@ -3189,12 +3188,14 @@ module irlc_tb;
   // low_ns and low_ns + span_ns and away from the core_clk edges
   function automatic real apb_start_between(real low_ns, real span_ns);
     int draw;
-    int step_ps;
-    draw    = apb_phase_seed > 0 ? apb_phase_seed : seed;
-    step_ps = (draw * 7907 + 3371) % int'(span_ns * 1000.0);
-    if ((int'(low_ns * 1000.0) + step_ps) % 340 < 25) step_ps += 40;
-    if ((int'(low_ns * 1000.0) + step_ps) % 340 > 315) step_ps -= 40;
-    return low_ns + step_ps * 0.001;
+    int half_ps;
+    int start_ps;
+    draw     = apb_phase_seed > 0 ? apb_phase_seed : seed;
+    half_ps  = int'(period_ns * 500.0);
+    start_ps = int'(low_ns * 1000.0) + (draw * 7907 + 3371) % int'(span_ns * 1000.0);
+    if (start_ps % half_ps < 25) start_ps += 40;
+    else if (start_ps % half_ps > half_ps - 25) start_ps += 65;
+    return start_ps * 0.001;
   endfunction
 
   task automatic check_bus_reset_values(input string what);
@@ -3474,11 +3475,7 @@ module irlc_tb;
     apb_clock_on = 1'b1;
     apb_start_ns = 5.137;
     apb_phase_seed = 0;
-    if ($value$plusargs("apb_phase_seed=%d", apb_phase_seed)) begin
-      apb_phase_ps = (apb_phase_seed * 7907 + 3371) % 10000;
-      if (apb_phase_ps % 340 < 25 || apb_phase_ps % 340 > 315) apb_phase_ps += 50;
-      apb_start_ns = 0.1 + apb_phase_ps * 0.001;
-    end
+    if ($value$plusargs("apb_phase_seed=%d", apb_phase_seed)) apb_start_ns = apb_start_between(0.1, 10.0);
     // The bus power-up runs start apb_clk late, early, or not at all
     if (test_name == "bus_late_clock") apb_start_ns = apb_start_between(APB_LATE_NS, 0.2);
     if (test_name == "bus_late_reset") apb_start_ns = apb_start_between(0.4, 1.5);
