@@ -634,6 +634,14 @@ survivors                        mutant 91 in make test of swap-01,
                                  run of route-13
 ===============================  ==========================================  ==================
 
+With the runs of section 4 as they stand, ``signoff run
+signoff/irlc.toml --only coverage,mutants -j 4`` on commit 9ee2cd5
+passed in 8 min 12 s. It gave 98.869% of lines (1,224 of 1,238),
+97.386% of branches (447 of 459), 29 of 30 mutants caught in the full
+draw with 2 more proved equivalent, and 19 of 20 in the control draw.
+The survivors were mutant 12 of the full draw (the scan enable of a
+port gate inverted) and mutant 91 of the control draw.
+
 A surviving mutant gets a better test. The table gives the checks that
 were added for survivors of earlier draws, the run that holds each,
 and the mutant on which it was seen to fail. Section 10.6 gives those
@@ -1458,9 +1466,10 @@ every seed of a batch) on commit db5eaf3, and the
 four runs on the ECO stage's netlist of route-13 passed at seeds 1
 and 2 (8 runs in 94 s). No run failed, so no seed is listed as a miss.
 
-On commit 9ee2cd5 ``make random-start`` passed 56 of 56 runs in
-2 min 53 s, four at a time, with first apb_clk rises from 0.9 to
-9.9 ns. The same bench and make target on the RTL of commit 6e9008a,
+On commit ae237a2 ``make random-start`` passed 56 of 56 runs in
+3 min 4 s, four at a time, with the first apb_clk rise of the reset
+runs from 0.9 to 9.3 ns, and ``make random-start-bad`` passed. The
+same bench and make target on the RTL of commit 6e9008a,
 whose core side takes an access from a bus interface still in reset,
 failed 32 of the 56 runs. Every resets run failed on its three cases
 from a request left high (``WINDOW after a request left high and
@@ -1941,7 +1950,7 @@ its core side takes an access from the bus interface's request while
 the bus interface is still in reset. The same bench passed on the RTL
 of commit 9a7f9f8. The table gives sign-off's bench check, ``signoff
 run signoff/irlc.toml --only design,bench``, on both, with the bench of
-commit 9ee2cd5 copied beside the older RTL. The lock check had no
+commit ae237a2 copied beside the older RTL. The lock check had no
 shared lock to compare with in the working copy and gave N/A. Its
 locked files (model/, macros/ and signoff/irlc.limits.toml) were
 compared with the lock by hand and are equal.
