@@ -56,7 +56,7 @@ INPUTS_grt       := $(FLOW_BUILD)/4_cts.odb $(FLOW_TCL) flow/route_global.tcl fl
 INPUTS_shift     := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_TCL) flow/route_shift.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)
 INPUTS_route     := $(FLOW_BUILD)/5_1_shift.odb $(FLOW_TCL) flow/route.tcl flow/report.tcl $(FLOW_SDC)
 INPUTS_eco       := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_TCL) flow/eco.tcl flow/eco_hold.tcl \
-                    flow/hold_cells.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)
+                    flow/eco_tx.tcl flow/hold_cells.tcl flow/report.tcl $(FLOW_SDC) $(SHIFT_SDC)
 INPUTS_final     := $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl $(FLOW_SDC)
 SETTINGS         := $(FLOW_VTS) | $(DONT_USE_CELLS) | $(PLATFORM_DIR)
 # The ECO stage's sessions are part of its inputs
@@ -178,9 +178,12 @@ $(FINAL_DIR)/irlc.gds: $(FINAL_DIR)/irlc.def $(KLAYOUT_TECH)
 # missed. An SS session then mends slew, capacitance and setup that the
 # new routes broke, and the hold steps run once more on the result, since
 # the mend's larger cells shorten paths (FF hold fell from 2.6 to 0.2 ps
-# on the first revision 3 layout). Every corner reports the slack of each
-# mode. A failed session removes the database, so that the next call runs
-# the stage again.
+# on the first revision 3 layout). Two sessions (tx-) then move the
+# earliest lnk_tx ports' output buffers to a slower Vt, within the FF
+# setup slack of each, so that the window holds by the clock report's
+# timer too. Every corner reports the slack of each mode. A failed
+# session removes the database, so that the next call runs the stage
+# again.
 
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
@@ -189,14 +192,19 @@ ECO_SCENES   := slow:func typical:func fast:func slow:shift typical:shift fast:s
 ECO_AFTER_TRIM := restore:fast:shift mend:slow:func setup:slow:func hold:fast:func setup:slow:func hold:fast:shift
 ECO_SESSIONS := branches:fast:func pad:slow:func setup:slow:func hold:fast:func setup:slow:func hold:fast:shift \
                 $(addprefix delays:,$(ECO_SCENES)) trim:fast:shift $(addprefix recheck:,$(ECO_SCENES)) $(ECO_AFTER_TRIM) \
+                tx-slack:fast:func tx-balance:slow:func tx-check:slow:func tx-check:fast:func \
                 check:slow:func check:typical:func check:fast:func check:slow:shift check:typical:shift check:fast:shift
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.inputs
 	@rm -f $(ECO_LOG)
 	@for session in $(ECO_SESSIONS); do \
 	    set -- $$(echo $$session | tr : ' '); \
-	    echo "ECO_STEP=$$1 CORNER=$$2 ECO_MODE=$$3 $(PNR_RUN) flow/eco.tcl"; \
-	    ECO_STEP=$$1 CORNER=$$2 ECO_MODE=$$3 $(PNR_RUN) flow/eco.tcl >> $(ECO_LOG) 2>&1 \
+	    case $$1 in \
+	        tx-*) script=flow/eco_tx.tcl; step=TX_STEP=$${1#tx-} ;; \
+	        *)    script=flow/eco.tcl;    step=ECO_STEP=$$1 ;; \
+	    esac; \
+	    echo "$$step CORNER=$$2 ECO_MODE=$$3 $(PNR_RUN) $$script"; \
+	    env $$step CORNER=$$2 ECO_MODE=$$3 $(PNR_RUN) $$script >> $(ECO_LOG) 2>&1 \
 	        || { tail -20 $(ECO_LOG); rm -f $@; exit 1; }; \
 	done
 	@grep -E "^5_3_eco" $(ECO_LOG)
