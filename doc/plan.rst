@@ -39,44 +39,44 @@ Regional clock gates              4N = 32
 SRAM port clock gates             4N = 32, a read and a write gate
                                   for each slice
 SRAM macros                       4N = 32 fakeregfile_128x64
-Cells of synthesis                79,134 standard cells, 32 SRAMs
-Placed cells                      102,501 standard cells, 32 SRAMs
-Hold delay cells                  4,981 of the placed cells
-Clock tree cells                  3,069 buffers and 413 copies of
+Cells of synthesis                78,952 standard cells, 32 SRAMs
+Placed cells                      105,051 standard cells, 32 SRAMs
+Hold delay cells                  6,780 of the placed cells
+Clock tree cells                  3,089 buffers and 405 copies of
                                   the regional gates
-Fill and taps                     301,619 fill and 9,149 taps
+Fill and taps                     299,170 fill and 9,149 taps
 ================================  ===============================
 
-The cell counts are those of route-14, the layout of revision 3, and
+The cell counts are those of route-15, the layout of revision 3.1, and
 are the block's planned size. The statement of work estimated about
 85,000 placed instances before the first synthesis; the block has
-102,501 placed standard cells besides its 32 SRAMs. N is not changed to
+105,051 placed standard cells besides its 32 SRAMs. N is not changed to
 come nearer that estimate, because N = 8 is the only value that meets
 the throughput target with the SRAM count: N lanes of 128 bits at
 1.47 GHz carry 1,505 Gb/s at N = 8 and 1,317 Gb/s at N = 7, under
 1.5 Tb/s, and N = 9 or 10 would give 36 or 40 SRAMs and more cells
-still. Most of the size follows from the 19,654 registers of
-synthesis at N = 8, of which 19,642 are scan flops and 12 the stages
+still. Most of the size follows from the 19,639 registers of
+synthesis at N = 8, of which 19,627 are scan flops and 12 the stages
 of the reset synchronizers, and from the flit-wide paths between them.
 
-The counts were taken once, from these sources of route-14: the cells
-of synthesis from the synthesized netlist (79,166 instances, the
+The counts were taken once, from these sources of route-15: the cells
+of synthesis from the synthesized netlist (78,984 instances, the
 32 SRAMs among them, with the 32 port gates); the placed, hold and
 clock tree cells from the cell census of the ECO stage (make
-cell-census, 111,682 cells with taps); the fill and taps from the
-components of the final DEF (413,301 instances in all, 102,501 of them
-standard cells). Of the placed standard cells, 78,261 are cells of
-synthesis that remain after repair, 10,153 repair buffers, 4,319
-port buffers, 1,207 scan-enable buffers, 61 lockup latches and
-37 link-stage cells, besides the hold and clock tree cells above.
+cell-census, 114,232 cells with taps); the fill and taps from the
+components of the final DEF (413,402 instances in all, 105,051 of them
+standard cells). Of the placed standard cells, 77,944 are cells of
+synthesis that remain after repair, 11,196 repair buffers, 4,321
+port buffers, 1,206 scan-enable buffers, 61 lockup latches and
+49 link-stage cells, besides the hold and clock tree cells above.
 Route-13, the layout of release 2.0, had 106,945 placed standard cells,
 9,935 of them hold delay cells, so the hold repair by need of the ECO
 stage (irlc Verification, section 11.15) accounts for most of the
-difference. Sign-off's size check passed on route-14 in the whole run
-of release 3.0, where the design has 78,943 of the 170,000 cells
+difference. Sign-off's size check passed on route-15 in the whole run
+of release 3.1, where the design has 78,818 of the 170,000 cells
 planned in the sign-off limits. It counts synthesized logic cells,
-buffers and ties aside, and bounds them at 255,000. On route-13 it
-counted 78,798.
+buffers and ties aside, and bounds them at 255,000. On route-14 it
+counted 78,943.
 
 2 Terms
 =======
@@ -924,9 +924,9 @@ therefore have an event only in a cycle in which its gate's enable is
 high. An assertion at each slice gate checks this in simulation.
 
 At least 85% of the core_clk flip-flops must stand behind regional
-gates, counted by the net at each flip-flop's clock pin. In route-13
-and in route-14 the share is 87.6% (12,336 of 14,080 flip-flops, clock
-report).
+gates, counted by the net at each flip-flop's clock pin. In route-15
+the share is 87.7% (12,328 of 14,065 flip-flops, clock report of make
+checks).
 
 Below its slice's regional gate, each hold buffer has two port gates
 (irlc_port_gate), one for the read clock pins and one for the write
