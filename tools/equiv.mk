@@ -106,11 +106,15 @@ equiv-final: equiv-place $(EQUIV_FINAL_NETLIST) $(EQUIV_PLACE_NETLIST)
 
 # Bad inputs of the second step. With copies paired by their inputs
 # rather than by name, eqcheck gives a difference as no answer (exit 2)
-# that names the register whose data differs; a copy on another region's
-# enable makes the clock of its registers differ.
+# that names the register whose data differs (NAME:data differs) or the
+# SRAM input pin that differs (NAME differs, since a box is compared at
+# its pins); a copy on another region's enable makes the clock of its
+# registers differ (NAME:clock differs). The mutation takes the first
+# AND2 of the netlist, which drives an SRAM address pin on route-15.
+EQUIV_DATA_DIFFERS := (data differs|^[^ :]+ differs)
 equiv-route-bad: $(EQUIV_ROUTE_NETLIST) $(EQUIV_PLACE_NETLIST)
 	$(EQUIV_STEP_RUN) --name route-bad --work $(EQUIV_DIR)/route-bad --netlist $(EQUIV_ROUTE_NETLIST) \
-	    --mutate $(EQUIV_MUTATION) --expect 2 --expect-reason unmatched-registers --expect-detail "data differs"
+	    --mutate $(EQUIV_MUTATION) --expect 2 --expect-reason unmatched-registers --expect-detail "$(EQUIV_DATA_DIFFERS)"
 
 equiv-route-copy-bad: $(EQUIV_ROUTE_NETLIST) $(EQUIV_PLACE_NETLIST)
 	$(EQUIV_STEP_RUN) --name route-copy-bad --work $(EQUIV_DIR)/route-copy-bad \
@@ -119,4 +123,4 @@ equiv-route-copy-bad: $(EQUIV_ROUTE_NETLIST) $(EQUIV_PLACE_NETLIST)
 
 equiv-final-bad: $(EQUIV_FINAL_NETLIST) $(EQUIV_PLACE_NETLIST)
 	$(EQUIV_STEP_RUN) --name final-bad --work $(EQUIV_DIR)/final-bad --netlist $(EQUIV_FINAL_NETLIST) \
-	    --mutate $(EQUIV_MUTATION) --expect 2 --expect-reason unmatched-registers --expect-detail "data differs"
+	    --mutate $(EQUIV_MUTATION) --expect 2 --expect-reason unmatched-registers --expect-detail "$(EQUIV_DATA_DIFFERS)"

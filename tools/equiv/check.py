@@ -12,6 +12,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -73,7 +74,7 @@ def main():
                         "for a bad input")
     parser.add_argument("--expect", type=int, default=0)
     parser.add_argument("--expect-reason", help="reason code that the report must give, for a bad input")
-    parser.add_argument("--expect-detail", help="text that the reason's detail must hold, for a bad input")
+    parser.add_argument("--expect-detail", help="pattern (Python re) that the reason's detail must match, for a bad input")
     arguments = parser.parse_args()
     name = arguments.name
 
@@ -197,7 +198,7 @@ def main():
     if arguments.expect_reason:
         if arguments.expect_reason not in reasons:
             fail(name, f"reason {arguments.expect_reason} not in the report")
-        if arguments.expect_detail and arguments.expect_detail not in reasons[arguments.expect_reason]:
+        if arguments.expect_detail and not re.search(arguments.expect_detail, reasons[arguments.expect_reason]):
             fail(name, f"reason {arguments.expect_reason} without '{arguments.expect_detail}'")
     print(f"equivalence {name}: PASS")
 
