@@ -56,6 +56,9 @@ def main():
         union |= cells
         print(f"drc windows: {run}: {len(paths)} windows, {len(cells)} grid cells")
     print(f"drc windows: {len(union)} of {COLUMNS * ROWS} grid cells checked in {len(args.runs)} runs")
+    missing = [(column, row) for column in range(COLUMNS) for row in range(ROWS) if (column, row) not in union]
+    if missing:
+        print("drc windows: never drawn (column, row): " + ", ".join(f"({c}, {r})" for c, r in missing))
 
 
 if __name__ == "__main__":
