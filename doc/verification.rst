@@ -1709,8 +1709,10 @@ recheck      all six       reads the slack of the changed cells' ends on the
 restore      FF shift      undoes each change with an end under 2 ps in any
                            scene, and routes again the listed setup nets
 mend         SS func       repairs slew and capacitance, then resizes the data
-                           cells of func paths under 2 ps of setup (sizing
-                           alone, no buffers, moves or SLVT), and routes them
+                           cells of func paths under 5 ps of setup (sizing
+                           alone, no buffers, moves or SLVT), and routes them,
+                           in up to four rounds until func SS setup is at least
+                           2 ps
 setup, hold  SS, FF        the setup give-back and FF hold repair of func, then
                            of shift, as before the trim
 check        all six       setup and hold slack of both modes
@@ -1731,8 +1733,8 @@ within a few ps of the stage's. The shift mode's hold checks at the
 functional inputs and D pins stand for capture, which no mode times, so
 they count like every other check.
 
-Two faults were found on the first revision 3 layout and are handled
-by sessions of their own.
+The faults below were found on the first layouts of revisions 3 and
+3.1 and are handled by the sessions.
 
 1. After the trim's routing of 5,426 changed nets, func SS setup read
    -205.5 ps. The put-back
@@ -1747,45 +1749,57 @@ by sessions of their own.
    capacitance before it resizes. Its larger cells shorten paths, and
    func FF hold fell from 2.6 to 0.2 ps, so the setup and FF hold
    sessions of both modes run once more after it.
+3. On the first layout of revision 3.1 one mend left -77.2 ps on a
+   reset path whose net the incremental router had taken round the
+   congestion while it routed the mend's changes (57 um for a distance
+   of 12 um), with neither of its cells changed. The mend therefore
+   repeats until func SS setup reaches 2 ps, at most four times, and
+   sizes every path under 5 ps (run record "Layout route-15",
+   section 2).
 
-The table gives the stage's figures on route-14 (``make eco`` at commit
-ac90d76, stage log). The trim refused removals in every scene, most in
-the shift mode at FF (4,903 refusals) and least in func at SS (1,166).
-A cell can be refused by several scenes.
+The table gives the stage's figures on route-15 (``make eco`` in the
+release 3.1 build, a clean checkout of 4d794fa, stage log). The trim
+refused removals in every scene, most in the shift mode at FF (5,441
+refusals) and least in func at SS (514). A cell can be refused by
+several scenes.
 
 =====================================  ===================================
-Figure                                 Route-14
+Figure                                 Route-15
 =====================================  ===================================
-hold delay cells before the trim       10,194, with 8,724 ends in their
+hold delay cells before the trim       9,849, with 9,901 ends in their
                                        fan-out
-changes of the trim                    5,219 removed, 911 made smaller,
-                                       0 undone by its own timer
-nets routed after the trim             5,426, 0 router violations
-least hold slack after routing         -7.0 ps (func SS), -5.9 (func FF),
-                                       -5.4 (shift TT), one end under 2 ps
-put-back                               1 cell given its size back, 104 SS
-                                       setup nets routed again
-mend                                   func SS setup -37.6 ps at 2 ends,
-                                       33 cells resized or added, +2.0 ps
-hold repair after the mend             func FF hold 0.2 ps at 6 ends under
-                                       4 ps, 6 delay cells added, 4.0 ps
-hold delay cells at the end            4,981 (cell census)
+changes of the trim                    3,083 removed, 581 made smaller,
+                                       1 undone by its own timer
+nets routed after the trim             3,595, 0 router violations
+least hold slack after routing         2.0 ps (func FF), 2.5 (shift TT),
+                                       4.4 (shift FF), no end under 2 ps.
+                                       func SS setup -82.9 ps
+put-back                               no cell put back or given its size
+                                       back, 20 SS setup nets routed
+                                       again, func SS setup -26.7 ps
+mend                                   round 1 at 3 ends under 5 ps, 65
+                                       cells resized or added, -53.6 ps;
+                                       round 2, 5 cells, +4.9 ps
+hold repair after the mend             func FF hold -3.3 ps at 14 ends
+                                       under 4 ps, 14 delay cells added,
+                                       4.0 ps
+hold delay cells at the end            6,780 (cell census)
 =====================================  ===================================
 
 The cell census of the ECO stage counts the hold delay cells by class,
 by the port that a chain stands on and the ends in its fan-out. The
-table gives route-14's classes before and after the trim from the
+table gives route-15's classes before and after the trim from the
 stage log, and at the end of the stage from the census.
 
 ==========================  ==========  ==========  ==========
 Class                       Before      After trim  End
 ==========================  ==========  ==========  ==========
-Fabric inputs               3,198       1,323       1,324
-Scan inputs                 525         146         146
-lnk_rx capture registers    2,379       1,358       1,358
-SRAM inputs                 2,271       1,534       1,539
-Other                       1,821       614         614
-Total                       10,194      4,975       4,981
+Fabric inputs               2,072       2,058       2,064
+Scan inputs                 678         155         155
+lnk_rx capture registers    2,316       2,046       2,046
+SRAM inputs                 2,396       1,751       1,759
+Other                       2,387       756         756
+Total                       9,849       6,766       6,780
 ==========================  ==========  ==========  ==========
 
 The check sessions at the end of the stage read the least slack below,
@@ -1795,13 +1809,13 @@ sessions.
 ===============  =============  =============  =============
 Scene            SS             TT             FF
 ===============  =============  =============  =============
-func, before     0.4 / 12.8     100.2 / 8.3    153.2 / 4.0
-func, end        2.0 / 12.8     100.2 / 8.3    153.1 / 4.0
-shift, before    239.3 / 12.8   302.3 / 8.3    324.7 / 4.0
-shift, end       239.0 / 12.8   302.1 / 7.2    324.4 / 4.0
+func, before     5.3 / 12.6     92.5 / 8.5     139.6 / 4.0
+func, end        4.9 / 12.6     92.6 / 8.5     139.7 / 4.0
+shift, before    226.1 / 12.6   294.3 / 4.6    317.2 / 4.0
+shift, end       226.0 / 12.6   294.3 / 2.5    317.0 / 4.0
 ===============  =============  =============  =============
 
-Each figure is setup / hold. Sign-off's slack check of route-14 is
+Each figure is setup / hold. Sign-off's slack check of route-15 is
 given in section 11.17.
 
 ``make eco-hold-bad`` is the bad input. It copies the database before
@@ -1837,49 +1851,59 @@ The points below stand.
   slack and electrical checks read the result separately (section
   11.17).
 
-11.16 Clock report of route-14
+11.16 Clock report of route-15
 ------------------------------
 
-``make check-clocks THREADS=2`` at commit ac90d76 read the routed
-database of route-14's ECO stage with its SPEF and the final netlist,
-and passed with every target met. The table gives its figures.
+``make check-clocks THREADS=2`` in the release 3.1 build (``make
+signoff`` in a clean checkout of 4d794fa) read the routed database of
+route-15's ECO stage with its SPEF and the final netlist, and passed
+with every target met. The table gives its figures.
 
 =================================  ======================  ======================  ==============
 Figure                             SS                      FF                      Limit
 =================================  ======================  ======================  ==============
-core_clk insertion, mean           309.7 ps                211.2 ps
-core_clk insertion, latest pin     332.5 ps                226.8 ps                380 ps at SS
-core_clk skew, all pins            43.2 ps                 28.6 ps                 60 ps
-core_clk skew, worst region        36.3 ps (tx_lane 0)     24.0 ps (tx_lane 5)     60 ps
-falling-edge registers, range      323.0 to 329.6 ps       216.8 to 223.9 ps       in all pins
-falling-edge registers, skew       6.6 ps                  7.2 ps                  in all pins
-SRAM clock pins, range             304.3 to 321.1 ps       203.1 to 217.8 ps       in all pins
-SRAM clock pins, skew              16.8 ps                 14.7 ps                 in all pins
-rx_clk insertion at capture        176.0 ps, mean 173.5    115.3 ps, mean 113.0    185 ps at SS
-rx_clk skew at capture             6.3 ps                  6.2 ps                  60 ps
-regional gate enable setup slack   39.8 ps                 325.6 ps                0 ps
-regional gate enable hold slack    124.2 ps                57.6 ps                 0 ps
-port gate enable setup slack       68.6 ps                 353.0 ps                0 ps
-port gate enable hold slack        182.4 ps                92.9 ps                 0 ps
-lnk_tx change after tx_clk rise    208.9 to 314.3 ps       248.6 to 316.7 ps       200 to 340 ps
-regional gates with copies         32 regions, 445 gates                           at least 16
-gated share                        87.6%                                           at least 85%
+core_clk insertion, mean           325.5 ps                223.3 ps
+core_clk insertion, latest pin     346.9 ps                235.8 ps                380 ps at SS
+core_clk skew, all pins            43.9 ps                 28.1 ps                 60 ps
+core_clk skew, worst region        39.2 ps (ungated)       23.3 ps (rx_lane 2)     60 ps
+falling-edge registers, range      328.5 to 337.4 ps       222.1 to 231.0 ps       in all pins
+falling-edge registers, skew       8.9 ps                  8.8 ps                  in all pins
+SRAM clock pins, range             322.3 to 338.9 ps       218.3 to 230.9 ps       in all pins
+SRAM clock pins, skew              16.6 ps                 12.5 ps                 in all pins
+rx_clk insertion at capture        175.4 ps, mean 173.1    114.8 ps, mean 112.8    185 ps at SS
+rx_clk skew at capture             5.8 ps                  5.8 ps                  60 ps
+regional gate enable setup slack   58.7 ps                 313.0 ps                0 ps
+regional gate enable hold slack    112.3 ps                55.7 ps                 0 ps
+port gate enable setup slack       48.7 ps                 332.5 ps                0 ps
+port gate enable hold slack        175.5 ps                85.2 ps                 0 ps
+lnk_tx change after tx_clk rise    210.1 to 314.5 ps       250.3 to 318.2 ps       200 to 340 ps
+regional gates with copies         32 regions, 437 gates                           at least 16
+gated share                        87.7%                                           at least 85%
 enable logic depth                 0 cells                                         at most 2
 =================================  ======================  ======================  ==============
 
-The gated share is 12,336 of 14,080 core_clk flops. The 32 port gates
-are not counted among the 445 gates. The 14,144 core_clk pins are the
-14,080 flops and the 64 SRAM clock pins, which the report counts in the
+The gated share is 12,328 of 14,065 core_clk flops. The 32 port gates
+are not counted among the 437 gates. The 14,129 core_clk pins are the
+14,065 flops and the 64 SRAM clock pins, which the report counts in the
 region of the regional gate above their port gate. The least port gate
-setup slack at SS is at the read gate of outbound slice 0.
+setup slack at SS is at the read gate of outbound slice 2.
 
-In the clock stage a lone lockup latch of receive lane 7, 235 um from
-its group, had joined that group and drawn its tree out, and the
-slowest unpadded branch was 443.5 ps at SS. A small group that far
-from every larger group now keeps a gate copy of its own (irlc
-Integration Notes, section 4.1). The slowest unpadded branch was then
-408.7 ps, and the padded branch means 370.0 to 386.8 ps at SS, against
-376.0 to 392.8 ps in route-13.
+The lnk_tx window is judged from the report's own lnk_tx slack, 5.5 ps
+(setup) and 2.1 ps (hold) at SS and 1.8 and 42.3 ps at FF. Before the
+ECO stage's last sessions moved 97 lnk_tx port buffers from SLVT to LVT
+(irlc Integration Notes, section 4.1), the same check on that database
+failed at SS with a change from 207.0 ps and -1.0 ps of hold slack,
+while sign-off's slack check read +9.5 ps there (run record "Layout
+route-15", section 3).
+
+In the clock stage of route-14 a lone lockup latch of receive lane 7,
+235 um from its group, had joined that group and drawn its tree out,
+and the slowest unpadded branch was 443.5 ps at SS. A small group that
+far from every larger group now keeps a gate copy of its own (irlc
+Integration Notes, section 4.1). On route-15 the slowest unpadded
+branch was 425.6 ps (ungated_band_6), and the padded branch means 371.9
+to 388.2 ps at SS (clock stage log of the release 3.1 build), against
+370.0 to 386.8 ps in route-14.
 
 ``make check-clocks-bad`` passed on route-14's reports, each fault
 named. CI runs it in its clock-check step, after its own route and ECO
