@@ -2802,20 +2802,27 @@ ac90d76) passed with every view matching the database; the least margin
 of the port arcs fell to 0.37 ps, at the hold of lnk_rx_data[779]
 against rx_clk in the func SS model (0.49 ps in shift SS, 1.26 ps or
 more at TT and FF), and the least margin against the bound was 2.00 ps.
-The table gives the
-least margin against the bound in each model, in ps, as the bound's
-slack less the model's at zero uncertainty, so that 0 or more is safe.
+On route-15, the layout of revision 3.1, the views check of the release
+3.1 build (``make signoff`` in a clean checkout of 4d794fa) passed with
+every view matching the database; the least margin of the port arcs
+fell to 0.28 ps, at the hold of lnk_rx_data[863] against rx_clk in the
+func SS model (0.40 ps in shift SS, 1.20 ps or more at TT and FF), and
+the least margin against the bound was 1.98 ps, at apb_rst_n in the
+func and shift SS models. The table gives the least margin against the
+bound in each model, in ps, as the bound's slack less the model's at
+zero uncertainty, so that 0 or more is safe. The views of 360b8b4 and
+db16f84 are those of route-13.
 
-=============  ====  ========================  ================================
-Model          Arcs  Views of 360b8b4          Views of db16f84
-=============  ====  ========================  ================================
-func SS        11    -9,413.51 at apb_rst_n    1.96 at rst_n against rx_clk
-func TT        11    -9,387.58 at apb_rst_n    2.00 at apb_rst_n
-func FF        11    -9,373.94 at apb_rst_n    2.00 at droop_alarm[0] rise
-shift SS       10    -9,699.02 at apb_rst_n    1.99 at rst_n
-shift TT       10    -9,616.02 at apb_rst_n    2.00 at apb_rst_n
-shift FF       10    -9,573.00 at apb_rst_n    2.00 at droop_alarm[0] rise
-=============  ====  ========================  ================================
+=============  ====  ========================  ================================  ================================
+Model          Arcs  Views of 360b8b4          Views of db16f84                  Views of route-15, release 3.1
+=============  ====  ========================  ================================  ================================
+func SS        11    -9,413.51 at apb_rst_n    1.96 at rst_n against rx_clk      1.98 at apb_rst_n
+func TT        11    -9,387.58 at apb_rst_n    2.00 at apb_rst_n                 2.00 at apb_rst_n
+func FF        11    -9,373.94 at apb_rst_n    2.00 at droop_alarm[0] rise       2.00 at droop_alarm[1] rise
+shift SS       10    -9,699.02 at apb_rst_n    1.99 at rst_n                     1.98 at apb_rst_n
+shift TT       10    -9,616.02 at apb_rst_n    2.00 at apb_rst_n                 2.00 at droop_alarm[1] rise
+shift FF       10    -9,573.00 at apb_rst_n    2.00 at droop_alarm[0] rise       2.00 at droop_alarm[1] rise
+=============  ====  ========================  ================================  ================================
 
 In the func views of 360b8b4 the worst arc against core_clk was looser
 than the bound by 279.4 ps at SS, 223.8 ps at TT and 195.1 ps at FF, and
@@ -2829,9 +2836,9 @@ session, 597.1163 ps in the database's).
 ---------------------------------------
 
 - The 2 ps margin is the difference between the router's timer and
-  sign-off's as measured on route-13, with 0.72 ps to spare there and
-  0.37 ps on route-14. It is no bound, and another layout may differ by
-  more, which the check then fails.
+  sign-off's as measured on route-13, with 0.72 ps to spare there,
+  0.37 ps on route-14 and 0.28 ps on route-15. It is no bound, and
+  another layout may differ by more, which the check then fails.
 - The check reads each arc at one point of its tables, at the clock
   port's slew of 0 and the mode's loads. The other points, which a top
   with other slews and loads reads, are not compared.
