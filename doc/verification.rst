@@ -2373,37 +2373,44 @@ the links and the description and runs no simulation.
 13.2 Results
 ------------
 
-The table gives the chains of route-13 from its chain file and the
-scan description of its views. Nine of them open on a falling-edge run
-ahead of the regions that the table gives.
+The table gives the chains of route-15 from its chain file and the
+scan description of its views in the release 3.1 build (a clean
+checkout of 4d794fa). Nine of them open on a falling-edge run ahead of
+the regions that the table gives, and the changes count the one after
+that run.
 
 =====================  ========  ======================  ======================================
 Chains                 Count     Flops a chain           Regions and changes
 =====================  ========  ======================  ======================================
-core_clk and apb_clk   10        1,181 to 1,319          three or four gated regions, in one
-                                                         chain with the apb_clk run, and 4 or
-                                                         5 changes
-core_clk, ungated      1         1,319                   no change
+core_clk and apb_clk   10        1,180 to 1,318          three or four gated regions, in one
+                                                         chain with the apb_clk run, and 4 to
+                                                         6 changes
+core_clk, ungated      1         1,180                   no change
 rx_clk                 5         1,244 or 1,245          a band flop of core_clk at each end,
-                                                         2 changes
-all                    16        19,642 in all           61 changes, each
+                                                         3 changes
+all                    16        19,627 in all           61 changes, each
                                                          with a lockup latch
 =====================  ========  ======================  ======================================
 
-The table gives the scan_en tree of route-13 and the shift runs on its
-netlists, each with 16 of the 32 regional gates 100 ps late.
+The table gives the scan_en tree of route-15 and the shift runs on its
+netlists, each with 16 of the 32 regional gates 100 ps late. The late
+set is every other clock gate by name, so it also holds the 16 read
+port gates, which clock no scan flop, and the log counts all 32 late
+gates as regional gates.
 
 ===================================  ======================================================
-Figure or run                        route-13
+Figure or run                        route-15
 ===================================  ======================================================
-scan_en tree, buffers and depth      1,211 buffers, depth 14, on the ECO stage's database
-scan_en worst slew at SS, extracted  not measured on route-13. The shift netlist step
-                                     reads 94.8 ps on estimated wires
+scan_en tree, buffers and depth      1,206 buffers, depth 14, on the ECO stage's database
+scan_en worst slew at SS, extracted  not measured. The shift netlist step reads 94.8 ps on
+                                     estimated wires
 ``make scan-shift`` (placed)         16 of 16 chains pass, links of 16 of 16 chains match
-                                     with 61 lockup latches (CI on 3e5f121)
-``make scan-shift-final`` (routed)   16 of 16 chains pass, 593 to 679 captured bits a
+                                     with 61 lockup latches (working build of route-15,
+                                     same inputs as the release build)
+``make scan-shift-final`` (routed)   16 of 16 chains pass, 559 to 702 captured bits a
                                      chain differ from a shift, links of 16 of 16 chains
-                                     match with 61 lockup latches
+                                     match with 61 lockup latches, 16 of 16 chains match
+                                     the description (release 3.1 build)
 ===================================  ======================================================
 
 The bad copies were seen to fail as the table gives, each on its chain
