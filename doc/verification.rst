@@ -1397,12 +1397,12 @@ reason, among them apb_pwdata[15:12], which reach no register because
 no register field lies in write data bits 15 to 12, so that no
 constraint ends at them. ``make check-route-bad`` runs the check on the logs of
 tests/route, which hold one fault of each kind, and passes only if the
-check fails and names each fault. For route-13 the check passed on the
-ECO stage's database, with 10 unconstrained ends allowed by name, no
-illegal macro, unconnected supply pin, unrouted net or router violation
-over 111,244 signal nets and 32 macros, and WNS of 13.6 ps (setup) and
-12.5 ps (hold) at the slow corner and 177.0 and 4.0 ps at the fast
-corner.
+check fails and names each fault. For route-15 the check passed on the
+ECO stage's database in the release 3.1 build (a clean checkout of
+4d794fa), with 10 unconstrained ends allowed by name, no illegal macro,
+unconnected supply pin, unrouted net or router violation over 109,326
+signal nets and 32 macros, and WNS of 4.9 ps (setup) and 12.6 ps (hold)
+at the slow corner and 139.7 and 4.0 ps at the fast corner.
 
 11.10 Reset runs from a random start state
 ------------------------------------------
@@ -1465,6 +1465,8 @@ batches of seeds 1 to 8 and 9 to 40, with a distinct start state at
 every seed of a batch) on commit db5eaf3, and the
 four runs on the ECO stage's netlist of route-13 passed at seeds 1
 and 2 (8 runs in 94 s). No run failed, so no seed is listed as a miss.
+In the release 3.1 build ``make random-start-final`` passed the 8 runs
+on the ECO stage's netlist of route-15, with 2 distinct start states.
 
 On commit ae237a2 ``make random-start`` passed 56 of 56 runs in
 3 min 4 s, four at a time, with the first apb_clk rise of the reset
@@ -2079,21 +2081,23 @@ holds a latch of its own that the search cannot relate to the golden's
 gate (run record "Regional gates copied by place, and the layout
 route-10", section 6), so the layout is proved in two steps. CI runs
 ``equiv-route`` on every landing and ``make signoff`` runs
-``equiv-final``. The table gives the proofs of route-13.
+``equiv-final``. The table gives the proofs of route-15 in the release
+3.1 build (``make signoff`` in a clean checkout of 4d794fa).
 
 =================  ==========================================  ======================  ======================
 Target             Netlist and golden                          Result                  Proof time
 =================  ==========================================  ======================  ======================
-``equiv-synth``    synthesized netlist against rtl/            not run on route-13     not run on route-13
-``equiv-place``    placed database against rtl/                proved, in equiv-final  61 s
-``equiv-route``    routed netlist against the placed netlist   proved, in CI           3 s
-``equiv-final``    final netlist against the placed netlist    proved                  2 s
+``equiv-synth``    synthesized netlist against rtl/            not run                 not run
+``equiv-place``    placed database against rtl/                proved, in equiv-final  88 s
+``equiv-route``    routed netlist against the placed netlist   not run in the release  not run
+                                                               build, CI runs it
+``equiv-final``    final netlist against the placed netlist    proved                  3 s
 =================  ==========================================  ======================  ======================
 
-``make equiv-route`` ran in CI on a fresh clone of 3e5f121, whose
-flow rebuilds route-13, and proved the placed netlist against rtl/ in
-55 s and the routed netlist against the placed one in 3 s.
-``equiv-synth`` was not run on route-13.
+On route-13, ``make equiv-route`` ran in CI on a fresh clone of
+3e5f121 and proved the placed netlist against rtl/ in 55 s and the
+routed netlist against the placed one in 3 s. ``equiv-synth`` was run
+on neither layout.
 
 Each pass states what it lets off. The synthesized netlist's pass lets
 off glitches on clocks and resets and names 32 boxes compared at their
