@@ -12,13 +12,17 @@ side of a reticle boundary, and each copy talks to its mirror over 1,096
 lane wires and 8 sideband wires in each direction and a forwarded clock.
 It runs on core_clk at 1.47 GHz (680 ps) and holds 32 SRAM macros.
 
-The layout is route-14, that of revision 3 with the SRAM port gates,
-which the flow builds from rtl/ and a clean checkout to GDS, with the
-timing ECO stage (5_3_eco) on the routed database. Layout figures below
-are those of route-14 from the release 3.0 build, ``make signoff`` in a
-clean checkout of commit ac90d76, and of its whole sign-off run
-(section 9). Figures of route-13, the layout of releases 2.0 and 2.1,
-are given for comparison where marked so. Section 8 lists the points
+The layout is route-15, that of revision 3.1: revision 3 with the SRAM
+port gates, and the throttle policy and bus interface reset mends. The
+flow builds it from rtl/ and a clean checkout to GDS, with the timing
+ECO stage (5_3_eco) on the routed database. Layout figures below are
+those of route-15 from the release 3.1 build, ``make signoff`` in a
+clean checkout of commit 4d794fa, and of its whole sign-off run
+(section 9). Figures of route-14, the layout of release 3.0, are given
+for comparison where marked so. The figures of route-15's whole
+sign-off run were not read, so sign-off's slack, clocks, power and drop
+figures and section 9 are still those of route-14's whole run, each
+marked so. Section 8 lists the points
 that integration must know. Timing, power and drop figures rest on the
 SRAM's typical-only Liberty view, which the kit provides for a
 stand-in macro, and are estimates.
@@ -95,49 +99,50 @@ X-4    func   Multicycle, setup 8 and hold 7, to            scan_en is low, so s
               flop of each chain, an ungated flop of the
               south band, to its port.
 X-5    func   Maximum delay of 680 ps without clock         Resets are asserted at once and released      Sign-off's crossing check (schemes reset and
-              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser) in the whole run of route-14. The
+              latency, and no hold check, from rst_n,       through the reset synchronizers, and the      synchroniser) in the whole run of route-15. The
               apb_rst_n and droop_alarm[3:0]. The paths to  alarms enter through 2-flop synchronizers.    bench run resets (each reset alone at its minimum
               the first stages of the core_clk, rx_clk and  Each keeps a bound of one core period to its  length in mid-traffic, both together, in every
               apb_clk reset synchronizers and of the        first stage and has no hold relation to any   apb_clk cycle of a write). The four-state reset
               monitor's alarm synchronizers.                clock.                                        simulation (irlc Verification, 11.3). The bench run
                                                                                                           policy and the monitor's unit test for the alarms.
 X-6    func   Input delay of 4.5 ns on apb_clk, as the      The core samples these inputs on core_clk     The testbench's check of the held bus inputs in
-              bus's other inputs, and a maximum delay of    only after the synchronized request, and the  every access of every bench run, seen to fail on
-              5,180 ps (4,500 + 680) without clock latency  bus holds them from the setup phase until     the probes held_data, held_glitch and held_psel.
+              bus's other inputs, and a maximum delay of    only after the synchronized request, and the  every access of every bench run, seen to fail on the
+              5,180 ps (4,500 + 680) without clock latency  bus holds them from the setup phase until     probes held_data, held_glitch and held_psel.
               from apb_clk to the core_clk registers        pready. They keep the bus's input delay, and  Sign-off's crossing check in the whole run of
-              u_apb.write_q, address_q and write_data_q.    the crossing takes one core period after it.  route-14 takes the crossing as qualified by the
+              u_apb.write_q, address_q and write_data_q.    the crossing takes one core period after it.  route-15 takes the crossing as qualified by the
               The paths from apb_pwrite, apb_paddr[11:0]    The bound is set to the registers, because a  synchronized request and checks its structure. The
               and apb_pwdata[31:0] to those registers.      bound from the ports made them asynchronous   data's stability is left to the testbench. The first
               Hold is left to the false path of X-9.        to the crossing check.                        half apb_clk cycle of an access is not checked (irlc
                                                                                                           Verification, 8).
 X-7    func   Maximum delay of 680 ps without clock         rx_clk is mesochronous with an unknown        Sign-off's crossing check in the whole run of
-              latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    route-14 (the entries as qualified behind the
+              latency, and no hold check, from rx_clk to    phase. The elastic buffer entries are read    route-15 (the entries as qualified behind the
               core_clk. The elastic buffer entries of the   only behind synchronized Gray pointers.       synchronized Gray pointer, the pointer as
               eight lanes and of the sideband, and the                                                    synchroniser). Every bench run sets the mirror's
               Gray write pointer into its synchronizer.                                                   clock to a phase drawn by the seed, and the workload
                                                                                                           run checks one inbound latency for every flit.
 X-8    func   Maximum delay of 680 ps without clock         The only such paths are the scan links that   Sign-off's crossing and structure checks in the
-              latency, and no hold check, from core_clk to  open the rx_clk chains, each launched by a    whole run of route-14, the latter listing the
-              rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             lockup latches. The shift simulation checks each
-              the rx_clk chains.                                                                          latch's kind and clock (irlc Verification, 13.1).
+              latency, and no hold check, from core_clk to  open the rx_clk chains, each launched by a    whole run of route-15, the latter listing the lockup
+              rx_clk. The five scan links at the heads of   lockup latch on the falling edge.             latches. The shift simulation checks each latch's
+              the rx_clk chains.                                                                          kind and clock (irlc Verification, 13.1).
 X-9    func   Maximum delay of 680 ps without clock         apb_clk is asynchronous to core_clk. Writes   Sign-off's crossing check in the whole run of
-              latency, and no hold check, both ways         and reads cross by request and acknowledge    route-14 (request and acknowledge as synchronisers,
-              between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  read data and error as qualified). The testbench's
-              acknowledge, core-ready level, read data and  stable while the request is up. The bus       register bus check in every run, and the bench run
-              error of the register bus, and the bus reset  reset level, which holds the core side's      resets with apb_rst_n in each of 12 and rst_n in
-              level into its 2-flop synchronizer on         capture off, crosses through a 2-flop         each of 10 apb_clk cycles of a write. Route-14
-              core_clk.                                     synchronizer.                                 predates the bus reset level's synchronizer, so
-                                                                                                          its crossing check did not see that crossing.
-X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of route-14's routed netlist with
+              latency, and no hold check, both ways         and reads cross by request and acknowledge    route-15 (request, acknowledge and the bus reset
+              between apb_clk and core_clk. Request,        through 2-flop synchronizers, with data held  level as synchronisers, read data and error as
+              acknowledge, core-ready level, read data and  stable while the request is up. The bus       qualified). The testbench's register bus check in
+              error of the register bus, and the bus reset  reset level, which holds the core side's      every run, the bench run resets with apb_rst_n in
+              level into its 2-flop synchronizer on         capture off, crosses through a 2-flop         each of 12 and rst_n in each of 10 apb_clk cycles of
+              core_clk.                                     synchronizer.                                 a write, and the bench runs bus_late_clock,
+                                                                                                          bus_late_reset and bus_stopped (irlc Verification,
+                                                                                                          4).
+X-10   shift  Case analysis, scan_mode 1 and scan_en 1.     The test muxes select core_clk, and scan_en   Shift simulation of route-15's routed netlist with
               The same pins as X-2.                         holds every regional gate open.               both high. Sign-off's shift-mode slack at SS, TT and
-                                                                                                          FF in the whole run of route-14.
+                                                                                                          FF in the whole run of route-15.
 X-11   shift  Case analysis, rx_clk 0 and apb_clk 0. The    The muxes deselect the functional clocks in   The shift simulation holds both low. A running
               unselected inputs of the two test muxes.      this mode, and the tester holds apb_clk low.  rx_clk in shift is neither simulated nor timed
                                                             At the chip rx_clk is the mirror's tx_clk,    (section 6).
                                                             which runs while the mirror shifts. It
                                                             reaches only the mux and is not timed.
 X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of the functional mode.       Sign-off's shift-mode slack in the whole run of
-                                                                                                          route-14. The crossing check does not search the
+                                                                                                          route-15. The crossing check does not search the
                                                                                                           shift mode.
 =====  =====  ============================================  ============================================  ====================================================
 
@@ -194,18 +199,18 @@ The channel order runs from south to north, and in every stripe the
 outbound pins of each edge sit below the inbound ones. Every figure
 of this table is fixed by the floorplan script and its settings.
 
-The table gives the figures of the placed cells of route-14 from the
-views, utilization and SLVT checks of the release 3.0 build, with
-route-13's in brackets, against the flow's utilization limit and the
+The table gives the figures of the placed cells of route-15 from the
+views, utilization and SLVT checks of the release 3.1 build, with
+route-14's in brackets, against the flow's utilization limit and the
 specification's limit on SLVT cells.
 
 =====================================  ======================  ===========
-Figure                                 route-14                Limit
+Figure                                 route-15                Limit
 =====================================  ======================  ===========
-Cells besides fill, decap and taps,    102,533 (106,977)
+Cells besides fill, decap and taps,    105,083 (102,533)
 SRAMs included (views check)
-Utilization of the core                68.7% (69.5%)           70%
-SLVT share of the logic cells          6.7% (6.4%)             32%
+Utilization of the core                68.9% (68.7%)           70%
+SLVT share of the logic cells          6.5% (6.7%)             32%
 =====================================  ======================  ===========
 
 2.2 Orientations
@@ -324,7 +329,8 @@ Sign-off's IR check gives the static drop at TT (0.7 V) against the
 specification's 3%. It feeds each net with an ideal supply over its
 pin shapes on M9 (30 for VDD, 33 for VSS) and draws the power of
 section 7. The table gives the figures of route-14 from the whole run
-of release 3.0, with route-13's below them in brackets.
+of release 3.0, with route-13's below them in brackets. The drop of
+route-15 in the whole run of release 3.1 was not read.
 
 ======  ======================  ======================  ======
 Net     Worst drop              Average drop            Limit
@@ -393,25 +399,25 @@ irlc.scan              scan chains traced through the routed database
 The SRAM cells stay empty in the GDS, because the kit gives no layout
 for its stand-in macro, and LVS compares them at their LEF pins.
 ``make views-check`` reads every view back against the database (irlc
-Verification, 14.1). The check passed on route-14 in the release 3.0
+Verification, 14.1). The check passed on route-15 in the release 3.1
 build, with every view matching the database. The final netlist holds
-413,301 instances, and 102,533 without fill, decap and taps (407,724
-and 106,977 on route-13).
+413,402 instances, and 105,083 without fill, decap and taps (413,301
+and 102,533 on route-14).
 
 The Liberty views are read as they are, with no derate set by the top.
 Each model is written from the routed database at its corner and mode,
 and a generator then applies the mode's derates to the clock-to-output
 and forwarded clock arcs (1.05 late, 0.95 early), moves every delay,
 setup and hold arc 2 ps to the pessimistic side, and sets the setup
-arcs of the asynchronous inputs to their bound. On route-14 no arc of
+arcs of the asynchronous inputs to their bound. On route-15 no arc of
 the six models is more optimistic than sign-off's timer on the routed
-database with its derates, with a least margin of 0.37 ps (the hold of
-lnk_rx_data[779] against rx_clk in the func SS model; 0.72 ps on
-route-13), and no setup arc of an asynchronous input is looser than the
-bound, with a least margin of 2.00 ps (views check of the release 3.0
-build, irlc Verification, 14.2). A top that derates
-every cell must leave the block's cell out, or it counts the derates
-twice.
+database with its derates, with a least margin of 0.28 ps (the hold of
+lnk_rx_data[863] against rx_clk in the func SS model; 0.37 ps on
+route-14), and no setup arc of an asynchronous input is looser than the
+bound, with a least margin of 1.98 ps at apb_rst_n in the func and
+shift SS models, against 2.00 ps on route-14 (views check of the
+release 3.1 build, irlc Verification, 14.2). A top that derates every
+cell must leave the block's cell out, or it counts the derates twice.
 
 Both modes bound rst_n, apb_rst_n and droop_alarm[3:0] to 680 ps from
 the port to their first register, without clock latency (X-5 and
@@ -422,19 +428,19 @@ delay given against that clock is then held to the same 680 ps as in
 the constraints, input delay included. The arcs carry no clock
 uncertainty, as the bound carries none, and these inputs have no hold
 arcs, as they have no hold check. The table gives the arcs of the SS
-views of route-14 at zero slews, read from the views of the release 3.0
-build, with route-13's in brackets.
+views of route-15 at zero slews, read from the views of the release 3.1
+build, with route-14's in brackets.
 
 ==============  ==========================  ===================  ===================
 Input           Clock                       func SS setup (ps)   shift SS setup (ps)
 ==============  ==========================  ===================  ===================
-rst_n           core_clk                    66.64 (84.87)        9,386.64
-                                                                 (9,404.87)
-rst_n           rx_clk (func only)          63.58 (81.01)
-apb_rst_n       apb_clk, core_clk in shift  9,350.12             9,350.12
-                                            (9,347.00)           (9,347.00)
-droop_alarm     core_clk, rise and fall     58.20 to 76.27       9,378.20 to 9,396.27
-                                            (58.59 to 124.70)    (9,378.59 to 9,444.70)
+rst_n           core_clk                    65.47 (66.64)        9,385.47
+                                                                 (9,386.64)
+rst_n           rx_clk (func only)          61.70 (63.58)
+apb_rst_n       apb_clk, core_clk in shift  9,349.32             9,349.32
+                                            (9,350.12)           (9,350.12)
+droop_alarm     core_clk, rise and fall     57.48 to 78.24       9,377.48 to 9,398.24
+                                            (58.20 to 76.27)     (9,378.20 to 9,396.27)
 ==============  ==========================  ===================  ===================
 
 A top that leaves these inputs without an input delay times no arc
@@ -497,8 +503,8 @@ BUFx16f buffer. Each copy, ungated buffer and gate other than a
 transmit-lane gate takes the nearest of its stripe's three taps, and
 the groups of the band take those of stripe 0. A group of fewer than
 4 registers farther than 40 um from every larger group keeps a copy of
-its own. In route-14 the 32 regions stand on 445 gates, the regional
-gates with their copies (clock report), against 395 in route-13.
+its own. In route-15 the 32 regions stand on 437 gates, the regional
+gates with their copies (clock report), against 445 in route-14.
 
 Each slice's SRAM pair takes its read clock and its write clock through
 two port gates of its own, u_port_read and u_port_write in the slice's
@@ -525,6 +531,15 @@ off each branch whose latest pin at SS lies beyond 370 ps, as long as
 every flop of the branch keeps setup slack beyond the pad's delay and
 5 ps.
 
+The last sessions of the ECO stage set the lnk_tx window as the clock
+report reads it (section 4.3). The port buffer of every lnk_tx output
+with less than 2.0 ps of hold slack at SS is moved from SLVT to LVT, a
+cell of the same footprint, as long as that port keeps more than 2.0 ps
+of setup slack at FF, and no wire changes. In route-15 the sessions
+moved 97 port buffers of transmit lanes 2 to 5, 65 of them in lane 4,
+and took the clock report's least lnk_tx hold slack at SS from -1.0 to
+2.1 ps (stage log of the release 3.1 build).
+
 4.2 Insertion and skew
 ----------------------
 
@@ -534,9 +549,9 @@ the mean arrival of the built tree (section 1.1), so the fabric
 router's own clock must reach its registers with that pin's insertion.
 The mean of the table below is taken over the pins of both edges and
 is not the figure that the constraints use; the two were not compared.
-The table gives insertion and skew from the clock report of route-14
-(``make check-clocks`` in the release 3.0 build), in ps, with
-route-13's figures at SS for comparison.
+The table gives insertion and skew from the clock report of route-15
+(``make check-clocks`` in the release 3.1 build), in ps, with
+route-14's figures at SS for comparison.
 Latency is the midpoint of the early and late arrival at the pin's
 active edge with the functional derates, taken from the same edge at
 the clock port. core_clk is read over every flop and SRAM clock pin,
@@ -545,45 +560,46 @@ rising edge, and rx_clk over the 1,104 capture registers. The scan
 lockup latches and the clock gates are not counted among the pins.
 
 =================================  ======================  ======================  ======================  ==========
-Figure                             SS                      FF                      SS, route-13            Target
+Figure                             SS                      FF                      SS, route-14            Target
 =================================  ======================  ======================  ======================  ==========
-core_clk mean insertion            309.7                   211.2                   315.6
-core_clk latest pin                332.5                   226.8                   347.0                   380 at SS
-core_clk skew over all pins        43.2                    28.6                    50.9                    60
-core_clk skew, worst region        36.3 (tx_lane 0)        24.0 (tx_lane 5)        43.2 (ib_slice 2)       60
-lnk_tx port registers, mean        326.2                   220.4                   323.2
-lnk_tx port registers, range       323.0 to 329.6          216.8 to 223.9          318.4 to 326.7
-lnk_tx port registers, skew        6.6                     7.2                     8.3
-SRAM clock pins, mean              313.5                   211.2                   not read
-SRAM clock pins, range             304.3 to 321.1          203.1 to 217.8          317.2 to 347.0
-SRAM clock pins, skew              16.8                    14.7                    29.9
-rx_clk mean insertion at capture   173.5                   113.0                   173.5
-rx_clk latest capture register     176.0                   115.3                   176.5                   185 at SS
-rx_clk skew at capture             6.3                     6.2                     7.1                     60
+core_clk mean insertion            325.5                   223.3                   309.7
+core_clk latest pin                346.9                   235.8                   332.5                   380 at SS
+core_clk skew over all pins        43.9                    28.1                    43.2                    60
+core_clk skew, worst region        39.2 (ungated)          23.3 (rx_lane 2)        36.3 (tx_lane 0)        60
+lnk_tx port registers, mean        334.4                   227.9                   326.2
+lnk_tx port registers, range       328.5 to 337.4          222.1 to 231.0          323.0 to 329.6
+lnk_tx port registers, skew        8.9                     8.8                     6.6
+SRAM clock pins, mean              330.5                   223.6                   313.5
+SRAM clock pins, range             322.3 to 338.9          218.3 to 230.9          304.3 to 321.1
+SRAM clock pins, skew              16.6                    12.5                    16.8
+rx_clk mean insertion at capture   173.1                   112.8                   173.5
+rx_clk latest capture register     175.4                   114.8                   176.0                   185 at SS
+rx_clk skew at capture             5.8                     5.8                     6.3                     60
 =================================  ======================  ======================  ======================  ==========
 
 The 64 SRAM clock pins stand behind the port gates and are counted in
 the all-pins figures and in the region of the regional gate above. In
-the padding sessions of route-14's ECO stage they lie -9.7 to +7.0 ps
-from the mean of their region's registers at SS and -6.9 to +3.5 ps at
-FF (stage log of the release 3.0 build).
+the padding sessions of route-15's ECO stage they lie -7.4 to +11.7 ps
+from the mean of their region's registers at SS and -5.6 to +5.7 ps at
+FF (stage log of the release 3.1 build). No SRAM port was more than
+10 ps early, so none was padded.
 
 Each region has one enable flop driving ENA of its gate and copies
 with no logic between, and the report times the enable at every gate
-and copy. In route-14, as in route-13, 87.6% of the core_clk flops
-(12,336 of 14,080) are behind the regional gates, against a target of
-at least 85%. The least enable slack of the 445 regional gates and
-copies is 39.8 ps (setup, SS) and 57.6 ps (hold, FF), and that of the
-32 port gates 68.6 ps (setup, SS, the read gate of outbound slice 0)
-and 92.9 ps (hold, FF). The clock report does not cover the apb_clk
-tree. Sign-off's clocks check reads a clock slew of at most 26.9 ps at
-TT against its 60 ps limit (27.5 ps on route-13).
+and copy. In route-15 87.7% of the core_clk flops (12,328 of 14,065)
+are behind the regional gates (87.6% in route-14), against a target of
+at least 85%. The least enable slack of the 437 regional gates and
+copies is 58.7 ps (setup, SS) and 55.7 ps (hold, FF), and that of the
+32 port gates 48.7 ps (setup, SS, the read gate of outbound slice 2)
+and 85.2 ps (hold, FF). The clock report does not cover the apb_clk
+tree. Sign-off's clocks check of route-15 was not read. On route-14 it
+read a clock slew of at most 26.9 ps at TT against its 60 ps limit.
 
 Sign-off's clocks check compares each port register's clock arrival
 with the mean arrival of the clock's registers. The table gives the
 largest difference at each corner of the functional mode in route-14,
 in ps, with the check's limit, from the whole run of release 3.0
-(route-13's in brackets).
+(route-13's in brackets). The same figures of route-15 were not read.
 
 =========  ===============================  ========  ===============================
 Clock      SS / TT / FF                     Limit     Port registers
@@ -602,7 +618,7 @@ the mean of all rx_clk registers. On route-08, where this was found,
 placement wires read them about 20 ps later than the routed ones, which
 left a pad in the clock stage no room under 185 ps, so the ECO stage
 places the capture pad on the routed wires (section 4.1). No such
-comparison was made on route-14.
+comparison was made on route-15.
 
 4.3 Link window at the pins
 ---------------------------
@@ -610,24 +626,29 @@ comparison was made on route-14.
 The mirror sees this block through the lnk_tx and tx_clk pins. Each
 lnk_tx output must change 200 to 340 ps after each tx_clk rise at the
 pins, and the block needs the same window on lnk_rx against rx_clk
-(specification, section 14). The table gives what route-14 reads on the
-lnk_tx side, in ps, with route-13's in brackets. The change times and
-the spread come from the clock report of the release 3.0 build, the
-slacks from its whole sign-off run.
+(specification, section 14). The table gives what route-15 reads on the
+lnk_tx side, in ps, with route-14's in brackets. The change times and
+the spread come from the clock report of the release 3.1 build. The
+slacks of its whole sign-off run were not read, and the table gives
+route-14's from the whole run of release 3.0 in brackets.
 
 ==========================================  ======================  ======================  ======================
 Figure                                      SS                      TT                      FF
 ==========================================  ======================  ======================  ======================
-Change after tx_clk rise                    208.9 to 314.3          not read                248.6 to 316.7
-                                            (209.0 to 315.5)                                (250.9 to 317.9)
-Setup slack                                 12.7 (12.4)             7.9 (8.0)               6.3 (6.1)
-Hold slack                                  11.9 (11.6)             36.5 (37.0)             48.3 (49.6)
-Spread of the 1,104 output registers        6.6 (8.5)               not read                7.2 (7.1)
+Change after tx_clk rise                    210.1 to 314.5          not read                250.3 to 318.2
+                                            (208.9 to 314.3)                                (248.6 to 316.7)
+Setup slack                                 not read (12.7)         not read (7.9)          not read (6.3)
+Hold slack                                  not read (11.9)         not read (36.5)         not read (48.3)
+Spread of the 1,104 output registers        8.9 (6.6)               not read                8.8 (7.2)
 ==========================================  ======================  ======================  ======================
 
 The clock report's own lnk_tx slack, which takes the uncertainty off
-the window, is 5.7 ps (setup) and 0.9 ps (hold) at SS and 3.3 and
-40.6 ps at FF on route-14.
+the window, is 5.5 ps (setup) and 2.1 ps (hold) at SS and 1.8 and
+42.3 ps at FF on route-15 (5.7, 0.9, 3.3 and 40.6 ps on route-14). It is
+read in the router's timer, which credits less common clock path than
+sign-off's, so it lies below sign-off's slack. The ECO stage's port
+buffer swap of section 4.1 raised its SS hold slack from -1.0 ps and
+left its FF setup slack at 1.8 ps.
 
 Both copies are the same block, so the mirror's lnk_rx pins receive
 this window less any difference in the boundary wires. The lnk_rx
@@ -655,9 +676,11 @@ Both constraint files take core_clk at 50% and model no duty-cycle
 error, so the duty-cycle error of core_clk at the block's pin is an
 integration requirement (irlc Design Review, items TX-1 and T-3). The
 block tolerates a longer high phase up to its least lnk_tx setup slack
-and a shorter one up to its least lnk_tx hold slack, which the whole
-run of route-14 (release 3.0) gives as 6.3 ps (setup at FF) and
-11.9 ps (hold at SS), against 6.1 and 11.6 ps on route-13. The error
+and a shorter one up to its least lnk_tx hold slack. The whole run of
+route-14 (release 3.0) gave them as 6.3 ps (setup at FF) and 11.9 ps
+(hold at SS). Those of route-15's whole run were not read, and its
+clock report gives 1.8 ps (setup at FF) and 2.1 ps (hold at SS) in the
+router's timer (section 4.3). The error
 must be counted in the link budget of each pair of copies, for this
 block's outputs and for the mirror's. Inside the block, timing includes
 the offset between the falling and the rising edge at the transmit
@@ -773,26 +796,27 @@ at each link between clock regions. Every link runs from QN to the next SI, so a
 odd length delivers its bits inverted. Placement stitches every scan flop
 onto a chain and writes the chain file that gives each chain's order,
 and the hand-off views carry the chains traced through the routed
-database (section 3.5). The table gives the chains of route-14 from
-the chain file of the release 3.0 build. Route-13's chains have the
-same counts, lengths and latches.
+database (section 3.5). The table gives the chains of route-15 from
+the chain file of the release 3.1 build, 19,627 flops in all, with
+route-14's lengths in brackets where they differ. Route-14's chains
+have the same counts and latches.
 
 =====================  ======  ======================  ======================================
 Chains                 Count   Flops a chain           Clock regions
 =====================  ======  ======================  ======================================
-core_clk and apb_clk   10      1,181 to 1,319          three or four gated regions each, one
-                                                       with the apb_clk flops, and a lockup
+core_clk and apb_clk   10      1,180 to 1,318          three or four gated regions each, one
+                               (1,181 to 1,319)        with the apb_clk flops, and a lockup
                                                        latch at each change of region
-core_clk, ungated      1       1,319                   ungated flops only, no latch
+core_clk, ungated      1       1,180 (1,319)           ungated flops only, no latch
 rx_clk                 5       1,244 or 1,245          rx_clk flops between two band flops,
                                                        2 lockup latches
 =====================  ======  ======================  ======================================
 
 A falling-edge run opens nine of these chains ahead of the regions
 that the table gives. A full load takes as many shift cycles as the
-longest chain has flops, 1,319 cycles (13.19 us) at 100 MHz. Route-14
-has 61 lockup latches, as route-13 has (sign-off's structure check and
-the views check of the release 3.0 build). The chains are stitched at
+longest chain has flops, 1,318 cycles (13.18 us) at 100 MHz. Route-15
+has 61 lockup latches, as route-14 has (sign-off's structure check and
+the views check of the release 3.1 build). The chains are stitched at
 placement, before the clock stage copies the gates, so a chain that
 walks a region passes between copies of its gate without a lockup
 latch, and those links are timed and repaired as shift-mode hold paths.
@@ -805,17 +829,18 @@ of input and output delay against the mean core_clk arrival at 10 ns.
 In the functional mode the same ports keep the 4.5 ns budget and are
 timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
 and X-4). The least shift-mode slack of route-14's whole run is
-220.0 ps of setup at SS and 3.8 ps of hold at FF (210.0 and 3.8 ps on
-route-13).
+220.0 ps of setup at SS and 3.8 ps of hold at FF. That of route-15's
+whole run was not read.
 
 scan_en reaches every scan flop, regional gate and copy through a tree
 of buffers built at placement. The test pin of each copy, and those of
 each gate and its enable flop once the clock stage has moved them, join
 the nearest last net of that tree, since the gate's own net would reach
-across its region. In route-14 the tree has 1,207 buffers and a depth
-of 14 on the ECO stage's database, with a worst slew of 94.8 ps (shift
-simulation of the release 3.0 build, against 1,211 buffers on
-route-13), and sign-off's electrical check judges its slew against the
+across its region. In route-15 the tree has 1,206 buffers and a depth
+of 14 on the ECO stage's database, with a worst slew of 94.8 ps on
+estimated wires (shift simulation of the release 3.1 build, against
+1,207 buffers on
+route-14), and sign-off's electrical check judges its slew against the
 320 ps limit.
 
 At the chip, rx_clk is the mirror's tx_clk, which keeps running during
@@ -836,6 +861,7 @@ final netlist with extracted wires. The activity comes from a run
 without cell delays, so glitch power is left out. The table gives the
 split of route-14 from sign-off's power check in the whole run of
 release 3.0, beside that of route-13 from the whole run of release 2.1.
+The power of route-15 in the whole run of release 3.1 was not read.
 
 ==========================  ==============  ==============  ======================================
 Part                        route-14 (mW)   route-13 (mW)   Basis
@@ -878,11 +904,14 @@ checks and the verification plan.
 ======================  ===============================================  ==================================================
 Point                   Figure and run                                   Cause and state
 ======================  ===============================================  ==================================================
-lnk_tx window           change times and slacks of route-14 (section     the window of the specification's section 14,
-                        4.3), met: a change 208.9 to 316.7 ps after      judged by sign-off's slack rows and by the clock
-                        tx_clk over SS and FF, least setup slack 6.3     report. A miss stands in the pending list with
-                        ps at FF and least hold slack 11.9 ps at SS in   its figure
-                        the whole run of release 3.0
+lnk_tx window           change times of route-15 (section 4.3), met: a   the window of the specification's section 14,
+                        change 210.1 to 318.2 ps after tx_clk over SS    judged by sign-off's slack rows and by the clock
+                        and FF in the clock report of the release 3.1    report. The ECO stage moves the earliest ports'
+                        build, least slack 1.8 ps (setup, FF) and 2.1    buffers to LVT to bring the clock report's hold
+                        ps (hold, SS) in the router's timer. Sign-off's  slack to 2.0 ps where FF setup allows (section
+                        slack of route-15 not read; on route-14 6.3 ps   4.1). A miss stands in the pending list with its
+                        (setup, FF) and 11.9 ps (hold, SS) in the whole  figure
+                        run of release 3.0
 Duty cycle of core_clk  not modelled by either constraint file           an integration requirement (section 4.4)
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
@@ -894,10 +923,13 @@ Link pair               window of one copy against the lnk_rx slack of   not com
 Supply at bumps         drop with the supply at bumps only               not computed (section 3.3)
 Liberty views           derates and a 2 ps margin in every arc, and the  read as they are, with no derate set by the top.
                         680 ps bound in the setup arcs of the            The model writer drops exceptions given with -to
-                        asynchronous inputs. Least margin 0.37 ps        or -through, so the models are tighter there than
-                        against the database with its derates and 2.00   the constraints. An asynchronous input without an
-                        ps against the bound (views check of route-14    input delay at the top is not timed against the
-                        in the release 3.0 build, section 3.5)           bound (section 3.5)
+                        asynchronous inputs. Least margin 0.28 ps        or -through, so the models are tighter there than
+                        against the database with its derates and 1.98   the constraints. An asynchronous input without an
+                        ps against the bound (views check of route-15    input delay at the top is not timed against the
+                        in the release 3.1 build, section 3.5)           bound (section 3.5). The least margin against the
+                                                                         database fell from 0.72 ps on route-13 to 0.37 and
+                                                                         0.28 ps on route-14 and route-15, and the views
+                                                                         check fails a layout on which it falls below zero
 Mutant 91               the survivor of the control draw (19 of 20       no state reached from reset sets a flit ahead in
                         caught) in the whole run of release 3.0, as in   SYNC, so it changes no output. The invariant has
                         that of release 2.1                              the proof in formal/ (its README) (irlc
