@@ -1397,12 +1397,12 @@ reason, among them apb_pwdata[15:12], which reach no register because
 no register field lies in write data bits 15 to 12, so that no
 constraint ends at them. ``make check-route-bad`` runs the check on the logs of
 tests/route, which hold one fault of each kind, and passes only if the
-check fails and names each fault. For route-13 the check passed on the
-ECO stage's database, with 10 unconstrained ends allowed by name, no
-illegal macro, unconnected supply pin, unrouted net or router violation
-over 111,244 signal nets and 32 macros, and WNS of 13.6 ps (setup) and
-12.5 ps (hold) at the slow corner and 177.0 and 4.0 ps at the fast
-corner.
+check fails and names each fault. For route-15 the check passed on the
+ECO stage's database in the release 3.1 build (a clean checkout of
+4d794fa), with 10 unconstrained ends allowed by name, no illegal macro,
+unconnected supply pin, unrouted net or router violation over 109,326
+signal nets and 32 macros, and WNS of 4.9 ps (setup) and 12.6 ps (hold)
+at the slow corner and 139.7 and 4.0 ps at the fast corner.
 
 11.10 Reset runs from a random start state
 ------------------------------------------
@@ -1465,6 +1465,8 @@ batches of seeds 1 to 8 and 9 to 40, with a distinct start state at
 every seed of a batch) on commit db5eaf3, and the
 four runs on the ECO stage's netlist of route-13 passed at seeds 1
 and 2 (8 runs in 94 s). No run failed, so no seed is listed as a miss.
+In the release 3.1 build ``make random-start-final`` passed the 8 runs
+on the ECO stage's netlist of route-15, with 2 distinct start states.
 
 On commit ae237a2 ``make random-start`` passed 56 of 56 runs in
 3 min 4 s, four at a time, with the first apb_clk rise of the reset
@@ -1709,8 +1711,10 @@ recheck      all six       reads the slack of the changed cells' ends on the
 restore      FF shift      undoes each change with an end under 2 ps in any
                            scene, and routes again the listed setup nets
 mend         SS func       repairs slew and capacitance, then resizes the data
-                           cells of func paths under 2 ps of setup (sizing
-                           alone, no buffers, moves or SLVT), and routes them
+                           cells of func paths under 5 ps of setup (sizing
+                           alone, no buffers, moves or SLVT), and routes them,
+                           in up to four rounds until func SS setup is at least
+                           2 ps
 setup, hold  SS, FF        the setup give-back and FF hold repair of func, then
                            of shift, as before the trim
 check        all six       setup and hold slack of both modes
@@ -1731,8 +1735,8 @@ within a few ps of the stage's. The shift mode's hold checks at the
 functional inputs and D pins stand for capture, which no mode times, so
 they count like every other check.
 
-Two faults were found on the first revision 3 layout and are handled
-by sessions of their own.
+The faults below were found on the first layouts of revisions 3 and
+3.1 and are handled by the sessions.
 
 1. After the trim's routing of 5,426 changed nets, func SS setup read
    -205.5 ps. The put-back
@@ -1747,45 +1751,57 @@ by sessions of their own.
    capacitance before it resizes. Its larger cells shorten paths, and
    func FF hold fell from 2.6 to 0.2 ps, so the setup and FF hold
    sessions of both modes run once more after it.
+3. On the first layout of revision 3.1 one mend left -77.2 ps on a
+   reset path whose net the incremental router had taken round the
+   congestion while it routed the mend's changes (57 um for a distance
+   of 12 um), with neither of its cells changed. The mend therefore
+   repeats until func SS setup reaches 2 ps, at most four times, and
+   sizes every path under 5 ps (run record "Layout route-15",
+   section 2).
 
-The table gives the stage's figures on route-14 (``make eco`` at commit
-ac90d76, stage log). The trim refused removals in every scene, most in
-the shift mode at FF (4,903 refusals) and least in func at SS (1,166).
-A cell can be refused by several scenes.
+The table gives the stage's figures on route-15 (``make eco`` in the
+release 3.1 build, a clean checkout of 4d794fa, stage log). The trim
+refused removals in every scene, most in the shift mode at FF (5,441
+refusals) and least in func at SS (514). A cell can be refused by
+several scenes.
 
 =====================================  ===================================
-Figure                                 Route-14
+Figure                                 Route-15
 =====================================  ===================================
-hold delay cells before the trim       10,194, with 8,724 ends in their
+hold delay cells before the trim       9,849, with 9,901 ends in their
                                        fan-out
-changes of the trim                    5,219 removed, 911 made smaller,
-                                       0 undone by its own timer
-nets routed after the trim             5,426, 0 router violations
-least hold slack after routing         -7.0 ps (func SS), -5.9 (func FF),
-                                       -5.4 (shift TT), one end under 2 ps
-put-back                               1 cell given its size back, 104 SS
-                                       setup nets routed again
-mend                                   func SS setup -37.6 ps at 2 ends,
-                                       33 cells resized or added, +2.0 ps
-hold repair after the mend             func FF hold 0.2 ps at 6 ends under
-                                       4 ps, 6 delay cells added, 4.0 ps
-hold delay cells at the end            4,981 (cell census)
+changes of the trim                    3,083 removed, 581 made smaller,
+                                       1 undone by its own timer
+nets routed after the trim             3,595, 0 router violations
+least hold slack after routing         2.0 ps (func FF), 2.5 (shift TT),
+                                       4.4 (shift FF), no end under 2 ps.
+                                       func SS setup -82.9 ps
+put-back                               no cell put back or given its size
+                                       back, 20 SS setup nets routed
+                                       again, func SS setup -26.7 ps
+mend                                   round 1 at 3 ends under 5 ps, 65
+                                       cells resized or added, -53.6 ps;
+                                       round 2, 5 cells, +4.9 ps
+hold repair after the mend             func FF hold -3.3 ps at 14 ends
+                                       under 4 ps, 14 delay cells added,
+                                       4.0 ps
+hold delay cells at the end            6,780 (cell census)
 =====================================  ===================================
 
 The cell census of the ECO stage counts the hold delay cells by class,
 by the port that a chain stands on and the ends in its fan-out. The
-table gives route-14's classes before and after the trim from the
+table gives route-15's classes before and after the trim from the
 stage log, and at the end of the stage from the census.
 
 ==========================  ==========  ==========  ==========
 Class                       Before      After trim  End
 ==========================  ==========  ==========  ==========
-Fabric inputs               3,198       1,323       1,324
-Scan inputs                 525         146         146
-lnk_rx capture registers    2,379       1,358       1,358
-SRAM inputs                 2,271       1,534       1,539
-Other                       1,821       614         614
-Total                       10,194      4,975       4,981
+Fabric inputs               2,072       2,058       2,064
+Scan inputs                 678         155         155
+lnk_rx capture registers    2,316       2,046       2,046
+SRAM inputs                 2,396       1,751       1,759
+Other                       2,387       756         756
+Total                       9,849       6,766       6,780
 ==========================  ==========  ==========  ==========
 
 The check sessions at the end of the stage read the least slack below,
@@ -1795,13 +1811,13 @@ sessions.
 ===============  =============  =============  =============
 Scene            SS             TT             FF
 ===============  =============  =============  =============
-func, before     0.4 / 12.8     100.2 / 8.3    153.2 / 4.0
-func, end        2.0 / 12.8     100.2 / 8.3    153.1 / 4.0
-shift, before    239.3 / 12.8   302.3 / 8.3    324.7 / 4.0
-shift, end       239.0 / 12.8   302.1 / 7.2    324.4 / 4.0
+func, before     5.3 / 12.6     92.5 / 8.5     139.6 / 4.0
+func, end        4.9 / 12.6     92.6 / 8.5     139.7 / 4.0
+shift, before    226.1 / 12.6   294.3 / 4.6    317.2 / 4.0
+shift, end       226.0 / 12.6   294.3 / 2.5    317.0 / 4.0
 ===============  =============  =============  =============
 
-Each figure is setup / hold. Sign-off's slack check of route-14 is
+Each figure is setup / hold. Sign-off's slack check of route-15 is
 given in section 11.17.
 
 ``make eco-hold-bad`` is the bad input. It copies the database before
@@ -1837,49 +1853,59 @@ The points below stand.
   slack and electrical checks read the result separately (section
   11.17).
 
-11.16 Clock report of route-14
+11.16 Clock report of route-15
 ------------------------------
 
-``make check-clocks THREADS=2`` at commit ac90d76 read the routed
-database of route-14's ECO stage with its SPEF and the final netlist,
-and passed with every target met. The table gives its figures.
+``make check-clocks THREADS=2`` in the release 3.1 build (``make
+signoff`` in a clean checkout of 4d794fa) read the routed database of
+route-15's ECO stage with its SPEF and the final netlist, and passed
+with every target met. The table gives its figures.
 
 =================================  ======================  ======================  ==============
 Figure                             SS                      FF                      Limit
 =================================  ======================  ======================  ==============
-core_clk insertion, mean           309.7 ps                211.2 ps
-core_clk insertion, latest pin     332.5 ps                226.8 ps                380 ps at SS
-core_clk skew, all pins            43.2 ps                 28.6 ps                 60 ps
-core_clk skew, worst region        36.3 ps (tx_lane 0)     24.0 ps (tx_lane 5)     60 ps
-falling-edge registers, range      323.0 to 329.6 ps       216.8 to 223.9 ps       in all pins
-falling-edge registers, skew       6.6 ps                  7.2 ps                  in all pins
-SRAM clock pins, range             304.3 to 321.1 ps       203.1 to 217.8 ps       in all pins
-SRAM clock pins, skew              16.8 ps                 14.7 ps                 in all pins
-rx_clk insertion at capture        176.0 ps, mean 173.5    115.3 ps, mean 113.0    185 ps at SS
-rx_clk skew at capture             6.3 ps                  6.2 ps                  60 ps
-regional gate enable setup slack   39.8 ps                 325.6 ps                0 ps
-regional gate enable hold slack    124.2 ps                57.6 ps                 0 ps
-port gate enable setup slack       68.6 ps                 353.0 ps                0 ps
-port gate enable hold slack        182.4 ps                92.9 ps                 0 ps
-lnk_tx change after tx_clk rise    208.9 to 314.3 ps       248.6 to 316.7 ps       200 to 340 ps
-regional gates with copies         32 regions, 445 gates                           at least 16
-gated share                        87.6%                                           at least 85%
+core_clk insertion, mean           325.5 ps                223.3 ps
+core_clk insertion, latest pin     346.9 ps                235.8 ps                380 ps at SS
+core_clk skew, all pins            43.9 ps                 28.1 ps                 60 ps
+core_clk skew, worst region        39.2 ps (ungated)       23.3 ps (rx_lane 2)     60 ps
+falling-edge registers, range      328.5 to 337.4 ps       222.1 to 231.0 ps       in all pins
+falling-edge registers, skew       8.9 ps                  8.8 ps                  in all pins
+SRAM clock pins, range             322.3 to 338.9 ps       218.3 to 230.9 ps       in all pins
+SRAM clock pins, skew              16.6 ps                 12.5 ps                 in all pins
+rx_clk insertion at capture        175.4 ps, mean 173.1    114.8 ps, mean 112.8    185 ps at SS
+rx_clk skew at capture             5.8 ps                  5.8 ps                  60 ps
+regional gate enable setup slack   58.7 ps                 313.0 ps                0 ps
+regional gate enable hold slack    112.3 ps                55.7 ps                 0 ps
+port gate enable setup slack       48.7 ps                 332.5 ps                0 ps
+port gate enable hold slack        175.5 ps                85.2 ps                 0 ps
+lnk_tx change after tx_clk rise    210.1 to 314.5 ps       250.3 to 318.2 ps       200 to 340 ps
+regional gates with copies         32 regions, 437 gates                           at least 16
+gated share                        87.7%                                           at least 85%
 enable logic depth                 0 cells                                         at most 2
 =================================  ======================  ======================  ==============
 
-The gated share is 12,336 of 14,080 core_clk flops. The 32 port gates
-are not counted among the 445 gates. The 14,144 core_clk pins are the
-14,080 flops and the 64 SRAM clock pins, which the report counts in the
+The gated share is 12,328 of 14,065 core_clk flops. The 32 port gates
+are not counted among the 437 gates. The 14,129 core_clk pins are the
+14,065 flops and the 64 SRAM clock pins, which the report counts in the
 region of the regional gate above their port gate. The least port gate
-setup slack at SS is at the read gate of outbound slice 0.
+setup slack at SS is at the read gate of outbound slice 2.
 
-In the clock stage a lone lockup latch of receive lane 7, 235 um from
-its group, had joined that group and drawn its tree out, and the
-slowest unpadded branch was 443.5 ps at SS. A small group that far
-from every larger group now keeps a gate copy of its own (irlc
-Integration Notes, section 4.1). The slowest unpadded branch was then
-408.7 ps, and the padded branch means 370.0 to 386.8 ps at SS, against
-376.0 to 392.8 ps in route-13.
+The lnk_tx window is judged from the report's own lnk_tx slack, 5.5 ps
+(setup) and 2.1 ps (hold) at SS and 1.8 and 42.3 ps at FF. Before the
+ECO stage's last sessions moved 97 lnk_tx port buffers from SLVT to LVT
+(irlc Integration Notes, section 4.1), the same check on that database
+failed at SS with a change from 207.0 ps and -1.0 ps of hold slack,
+while sign-off's slack check read +9.5 ps there (run record "Layout
+route-15", section 3).
+
+In the clock stage of route-14 a lone lockup latch of receive lane 7,
+235 um from its group, had joined that group and drawn its tree out,
+and the slowest unpadded branch was 443.5 ps at SS. A small group that
+far from every larger group now keeps a gate copy of its own (irlc
+Integration Notes, section 4.1). On route-15 the slowest unpadded
+branch was 425.6 ps (ungated_band_6), and the padded branch means 371.9
+to 388.2 ps at SS (clock stage log of the release 3.1 build), against
+370.0 to 386.8 ps in route-14.
 
 ``make check-clocks-bad`` passed on route-14's reports, each fault
 named. CI runs it in its clock-check step, after its own route and ECO
@@ -2055,21 +2081,23 @@ holds a latch of its own that the search cannot relate to the golden's
 gate (run record "Regional gates copied by place, and the layout
 route-10", section 6), so the layout is proved in two steps. CI runs
 ``equiv-route`` on every landing and ``make signoff`` runs
-``equiv-final``. The table gives the proofs of route-13.
+``equiv-final``. The table gives the proofs of route-15 in the release
+3.1 build (``make signoff`` in a clean checkout of 4d794fa).
 
 =================  ==========================================  ======================  ======================
 Target             Netlist and golden                          Result                  Proof time
 =================  ==========================================  ======================  ======================
-``equiv-synth``    synthesized netlist against rtl/            not run on route-13     not run on route-13
-``equiv-place``    placed database against rtl/                proved, in equiv-final  61 s
-``equiv-route``    routed netlist against the placed netlist   proved, in CI           3 s
-``equiv-final``    final netlist against the placed netlist    proved                  2 s
+``equiv-synth``    synthesized netlist against rtl/            not run                 not run
+``equiv-place``    placed database against rtl/                proved, in equiv-final  88 s
+``equiv-route``    routed netlist against the placed netlist   not run in the release  not run
+                                                               build, CI runs it
+``equiv-final``    final netlist against the placed netlist    proved                  3 s
 =================  ==========================================  ======================  ======================
 
-``make equiv-route`` ran in CI on a fresh clone of 3e5f121, whose
-flow rebuilds route-13, and proved the placed netlist against rtl/ in
-55 s and the routed netlist against the placed one in 3 s.
-``equiv-synth`` was not run on route-13.
+On route-13, ``make equiv-route`` ran in CI on a fresh clone of
+3e5f121 and proved the placed netlist against rtl/ in 55 s and the
+routed netlist against the placed one in 3 s. ``equiv-synth`` was run
+on neither layout.
 
 Each pass states what it lets off. The synthesized netlist's pass lets
 off glitches on clocks and resets and names 32 boxes compared at their
@@ -2349,37 +2377,44 @@ the links and the description and runs no simulation.
 13.2 Results
 ------------
 
-The table gives the chains of route-13 from its chain file and the
-scan description of its views. Nine of them open on a falling-edge run
-ahead of the regions that the table gives.
+The table gives the chains of route-15 from its chain file and the
+scan description of its views in the release 3.1 build (a clean
+checkout of 4d794fa). Nine of them open on a falling-edge run ahead of
+the regions that the table gives, and the changes count the one after
+that run.
 
 =====================  ========  ======================  ======================================
 Chains                 Count     Flops a chain           Regions and changes
 =====================  ========  ======================  ======================================
-core_clk and apb_clk   10        1,181 to 1,319          three or four gated regions, in one
-                                                         chain with the apb_clk run, and 4 or
-                                                         5 changes
-core_clk, ungated      1         1,319                   no change
+core_clk and apb_clk   10        1,180 to 1,318          three or four gated regions, in one
+                                                         chain with the apb_clk run, and 4 to
+                                                         6 changes
+core_clk, ungated      1         1,180                   no change
 rx_clk                 5         1,244 or 1,245          a band flop of core_clk at each end,
-                                                         2 changes
-all                    16        19,642 in all           61 changes, each
+                                                         3 changes
+all                    16        19,627 in all           61 changes, each
                                                          with a lockup latch
 =====================  ========  ======================  ======================================
 
-The table gives the scan_en tree of route-13 and the shift runs on its
-netlists, each with 16 of the 32 regional gates 100 ps late.
+The table gives the scan_en tree of route-15 and the shift runs on its
+netlists, each with 16 of the 32 regional gates 100 ps late. The late
+set is every other clock gate by name, so it also holds the 16 read
+port gates, which clock no scan flop, and the log counts all 32 late
+gates as regional gates.
 
 ===================================  ======================================================
-Figure or run                        route-13
+Figure or run                        route-15
 ===================================  ======================================================
-scan_en tree, buffers and depth      1,211 buffers, depth 14, on the ECO stage's database
-scan_en worst slew at SS, extracted  not measured on route-13. The shift netlist step
-                                     reads 94.8 ps on estimated wires
+scan_en tree, buffers and depth      1,206 buffers, depth 14, on the ECO stage's database
+scan_en worst slew at SS, extracted  not measured. The shift netlist step reads 94.8 ps on
+                                     estimated wires
 ``make scan-shift`` (placed)         16 of 16 chains pass, links of 16 of 16 chains match
-                                     with 61 lockup latches (CI on 3e5f121)
-``make scan-shift-final`` (routed)   16 of 16 chains pass, 593 to 679 captured bits a
+                                     with 61 lockup latches (working build of route-15,
+                                     same inputs as the release build)
+``make scan-shift-final`` (routed)   16 of 16 chains pass, 559 to 702 captured bits a
                                      chain differ from a shift, links of 16 of 16 chains
-                                     match with 61 lockup latches
+                                     match with 61 lockup latches, 16 of 16 chains match
+                                     the description (release 3.1 build)
 ===================================  ======================================================
 
 The bad copies were seen to fail as the table gives, each on its chain
@@ -2778,20 +2813,27 @@ ac90d76) passed with every view matching the database; the least margin
 of the port arcs fell to 0.37 ps, at the hold of lnk_rx_data[779]
 against rx_clk in the func SS model (0.49 ps in shift SS, 1.26 ps or
 more at TT and FF), and the least margin against the bound was 2.00 ps.
-The table gives the
-least margin against the bound in each model, in ps, as the bound's
-slack less the model's at zero uncertainty, so that 0 or more is safe.
+On route-15, the layout of revision 3.1, the views check of the release
+3.1 build (``make signoff`` in a clean checkout of 4d794fa) passed with
+every view matching the database; the least margin of the port arcs
+fell to 0.28 ps, at the hold of lnk_rx_data[863] against rx_clk in the
+func SS model (0.40 ps in shift SS, 1.20 ps or more at TT and FF), and
+the least margin against the bound was 1.98 ps, at apb_rst_n in the
+func and shift SS models. The table gives the least margin against the
+bound in each model, in ps, as the bound's slack less the model's at
+zero uncertainty, so that 0 or more is safe. The views of 360b8b4 and
+db16f84 are those of route-13.
 
-=============  ====  ========================  ================================
-Model          Arcs  Views of 360b8b4          Views of db16f84
-=============  ====  ========================  ================================
-func SS        11    -9,413.51 at apb_rst_n    1.96 at rst_n against rx_clk
-func TT        11    -9,387.58 at apb_rst_n    2.00 at apb_rst_n
-func FF        11    -9,373.94 at apb_rst_n    2.00 at droop_alarm[0] rise
-shift SS       10    -9,699.02 at apb_rst_n    1.99 at rst_n
-shift TT       10    -9,616.02 at apb_rst_n    2.00 at apb_rst_n
-shift FF       10    -9,573.00 at apb_rst_n    2.00 at droop_alarm[0] rise
-=============  ====  ========================  ================================
+=============  ====  ========================  ================================  ================================
+Model          Arcs  Views of 360b8b4          Views of db16f84                  Views of route-15, release 3.1
+=============  ====  ========================  ================================  ================================
+func SS        11    -9,413.51 at apb_rst_n    1.96 at rst_n against rx_clk      1.98 at apb_rst_n
+func TT        11    -9,387.58 at apb_rst_n    2.00 at apb_rst_n                 2.00 at apb_rst_n
+func FF        11    -9,373.94 at apb_rst_n    2.00 at droop_alarm[0] rise       2.00 at droop_alarm[1] rise
+shift SS       10    -9,699.02 at apb_rst_n    1.99 at rst_n                     1.98 at apb_rst_n
+shift TT       10    -9,616.02 at apb_rst_n    2.00 at apb_rst_n                 2.00 at droop_alarm[1] rise
+shift FF       10    -9,573.00 at apb_rst_n    2.00 at droop_alarm[0] rise       2.00 at droop_alarm[1] rise
+=============  ====  ========================  ================================  ================================
 
 In the func views of 360b8b4 the worst arc against core_clk was looser
 than the bound by 279.4 ps at SS, 223.8 ps at TT and 195.1 ps at FF, and
@@ -2805,9 +2847,9 @@ session, 597.1163 ps in the database's).
 ---------------------------------------
 
 - The 2 ps margin is the difference between the router's timer and
-  sign-off's as measured on route-13, with 0.72 ps to spare there and
-  0.37 ps on route-14. It is no bound, and another layout may differ by
-  more, which the check then fails.
+  sign-off's as measured on route-13, with 0.72 ps to spare there,
+  0.37 ps on route-14 and 0.28 ps on route-15. It is no bound, and
+  another layout may differ by more, which the check then fails.
 - The check reads each arc at one point of its tables, at the clock
   port's slew of 0 and the mode's loads. The other points, which a top
   with other slews and loads reads, are not compared.
