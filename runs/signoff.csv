@@ -6,21 +6,21 @@ irlc,bench_inbound_latency_cycles,8
 irlc,bench_mirror_change_cycles,59
 irlc,bench_outbound_gbps,1505.9
 irlc,bench_outbound_latency_cycles,4
-irlc,cell_area_um2,14463.4
+irlc,cell_area_um2,14531.9
 irlc,core_area_um2,34529.2
 irlc,die_area_um2,35431.9
-irlc,excepted_endpoints,2559
+irlc,excepted_endpoints,2561
 irlc,exceptions,22
-irlc,hold_slack_ns,0.001599
+irlc,hold_slack_ns,0.00126
 irlc,max_delays_ns,5.86
 irlc,multicycles,15
 irlc,period_ns,0.68
-irlc,power_mw,225.635
-irlc,setup_slack_ns,0.00632
-irlc,standard_cell_power_mw,129.075
-irlc,synth_cells,79134
-irlc,timed_endpoints,89200
-irlc,wire_length_um,1.13424e+06
+irlc,power_mw,225.399
+irlc,setup_slack_ns,0.005742
+irlc,standard_cell_power_mw,128.839
+irlc,synth_cells,78952
+irlc,timed_endpoints,89124
+irlc,wire_length_um,1.13887e+06
 irlc_eco,bench_change_cycles,68
 irlc_eco,bench_cycles,4463
 irlc_eco,bench_inbound_gbps,1505.9
