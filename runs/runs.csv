@@ -60,3 +60,5 @@ route-13,2026-12-26,a03606b (revision 2),38530a5,eco,13.6,0.0,4.0,13.6,6.1,0,0,1
 route-13 (release 2.1),2026-12-26,a03606b (revision 2),360fede,eco,13.6,0.0,4.0,13.6,6.1,0,0,14741.6,106938,79012,not read,26_release_2_1.rst
 route-14,2026-12-26,e5dcd40 (revision 3),ac90d76,eco,2.0,0.0,4.0,not read,6.3,not read,0,14463.4,102501,79166,not read,28_route_14.rst
 route-14 (release 3.0),2026-12-26,e5dcd40 (revision 3),ac90d76,eco,2.0,0.0,4.0,not read,6.3,not read,0,14463.4,102501,79166,not read,29_release_3_0.rst
+route-15,2026-12-27,23ca4c9 (revision 3.1),4d794fa,eco,4.9,0.0,2.5,not read,5.7,not read,0,14531.9,105051,78984,not read,30_route_15.rst
+route-15 (release 3.1),2026-12-27,23ca4c9 (revision 3.1),4d794fa,eco,4.9,0.0,2.5,not read,5.7,not read,0,14531.9,105051,78984,not read,30_route_15.rst
