@@ -19,10 +19,7 @@ ECO stage (5_3_eco) on the routed database. Layout figures below are
 those of route-15 from the release 3.1 build, ``make signoff`` in a
 clean checkout of commit 4d794fa, and of its whole sign-off run
 (section 9). Figures of route-14, the layout of release 3.0, are given
-for comparison where marked so. The figures of route-15's whole
-sign-off run were not read, so sign-off's slack, clocks, power and drop
-figures and section 9 are still those of route-14's whole run, each
-marked so. Section 8 lists the points
+for comparison where marked so. Section 8 lists the points
 that integration must know. Timing, power and drop figures rest on the
 SRAM's typical-only Liberty view, which the kit provides for a
 stand-in macro, and are estimates.
@@ -149,8 +146,8 @@ X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of t
 Sign-off's exceptions check asks for a comment at every exception and
 fails one that matches no path. With its sdc and constrained checks it
 runs in the early run of every CI landing and in the whole run of
-route-14, which counts 22 exceptions over 2,559 excepted endpoints, as
-that of route-13 does. The check leaves the multicycle paths of X-3
+route-15, which counts 22 exceptions over 2,561 excepted endpoints
+(2,559 on route-14). The check leaves the multicycle paths of X-3
 and X-4 to the project's assertion, which the testbench gives.
 
 The functional file applies X-1 whenever the Tcl variable
@@ -328,18 +325,21 @@ M8 and M9 carry supply alone, and signals use M1 to M7.
 Sign-off's IR check gives the static drop at TT (0.7 V) against the
 specification's 3%. It feeds each net with an ideal supply over its
 pin shapes on M9 (30 for VDD, 33 for VSS) and draws the power of
-section 7. The table gives the figures of route-14 from the whole run
-of release 3.0, with route-13's below them in brackets. The drop of
-route-15 in the whole run of release 3.1 was not read.
+section 7. The table gives the figures of route-15 from the whole run
+of release 3.1, with route-14's from the whole run of release 3.0 below
+them in brackets.
 
 ======  ======================  ======================  ======
 Net     Worst drop              Average drop            Limit
 ======  ======================  ======================  ======
-VDD     11.1 mV (1.591%)        2.57 mV                 3%
-        (15 mV, 2.140%)         (3.25 mV)
-VSS     11.5 mV (1.650%)        2.61 mV                 3%
-        (17.7 mV, 2.522%)       (3.24 mV)
+VDD     12.0 mV (1.710%)        2.57 mV                 3%
+        (11.1 mV, 1.591%)       (2.57 mV)
+VSS     11.3 mV (1.618%)        2.61 mV                 3%
+        (11.5 mV, 1.650%)       (2.61 mV)
 ======  ======================  ======================  ======
+
+The worst VDD drop lies at west_tree_0_8 (20.142, 161.73) and the worst
+VSS drop at _131977_ (18.954, 267.3) on route-15.
 
 That power includes the SRAMs' power from their typical-only Liberty
 view, to which the sign-off limits' ``[power]`` table adds 1.2 mW per
@@ -592,25 +592,30 @@ at least 85%. The least enable slack of the 437 regional gates and
 copies is 58.7 ps (setup, SS) and 55.7 ps (hold, FF), and that of the
 32 port gates 48.7 ps (setup, SS, the read gate of outbound slice 2)
 and 85.2 ps (hold, FF). The clock report does not cover the apb_clk
-tree. Sign-off's clocks check of route-15 was not read. On route-14 it
-read a clock slew of at most 26.9 ps at TT against its 60 ps limit.
+tree. Sign-off's clocks check of route-15 in the whole run of release
+3.1 reads a clock slew of at most 29.9 ps at TT over 19,700 clock pins,
+against its 60 ps limit (26.9 ps on route-14).
 
 Sign-off's clocks check compares each port register's clock arrival
 with the mean arrival of the clock's registers. The table gives the
-largest difference at each corner of the functional mode in route-14,
-in ps, with the check's limit, from the whole run of release 3.0
-(route-13's in brackets). The same figures of route-15 were not read.
+largest difference at each corner of the functional mode in route-15,
+in ps, with the check's limit, from the whole run of release 3.1
+(route-14's from the whole run of release 3.0 in brackets).
 
 =========  ===============================  ========  ===============================
 Clock      SS / TT / FF                     Limit     Port registers
 =========  ===============================  ========  ===============================
-core_clk   20.8 / 16.1 / 13.2               34        3,216 port registers
-           (24.5 / 16.3 / 16.0)
-rx_clk     21.8 / 18.5 / 17.0               34        1,104 lnk_rx capture registers
-           (20.9 / 17.8 / 16.5)
-apb_clk    0.4 / 0.5 / 0.6                  500       37 register bus port registers
-           (0.7 / 0.9 / 0.9)
+core_clk   22.0 / 13.9 / 11.4               34        3,216 port registers
+           (20.8 / 16.1 / 13.2)
+rx_clk     19.6 / 16.7 / 15.5               34        1,104 lnk_rx capture registers
+           (21.8 / 18.5 / 17.0)
+apb_clk    0.4 / 0.4 / 0.4                  500       37 register bus port registers
+           (0.4 / 0.5 / 0.6)
 =========  ===============================  ========  ===============================
+
+In the shift mode the same check reads core_clk over 4,398 port
+registers against a limit of 500 ps, with a largest difference of
+93.8, 70.6 and 58.7 ps at SS, TT and FF on route-15.
 
 The capture registers hang on a branch of their own in each stripe, on
 short leaves for their 185 ps insertion budget, so they arrive before
@@ -628,19 +633,24 @@ lnk_tx output must change 200 to 340 ps after each tx_clk rise at the
 pins, and the block needs the same window on lnk_rx against rx_clk
 (specification, section 14). The table gives what route-15 reads on the
 lnk_tx side, in ps, with route-14's in brackets. The change times and
-the spread come from the clock report of the release 3.1 build. The
-slacks of its whole sign-off run were not read, and the table gives
-route-14's from the whole run of release 3.0 in brackets.
+the spread come from the clock report of the release 3.1 build, which
+reads SS and FF only. The slacks are sign-off's output setup and hold
+slacks of the functional mode in the whole run of release 3.1, with
+route-14's from the whole run of release 3.0.
 
 ==========================================  ======================  ======================  ======================
 Figure                                      SS                      TT                      FF
 ==========================================  ======================  ======================  ======================
-Change after tx_clk rise                    210.1 to 314.5          not read                250.3 to 318.2
+Change after tx_clk rise                    210.1 to 314.5          not in the report       250.3 to 318.2
                                             (208.9 to 314.3)                                (248.6 to 316.7)
-Setup slack                                 not read (12.7)         not read (7.9)          not read (6.3)
-Hold slack                                  not read (11.9)         not read (36.5)         not read (48.3)
-Spread of the 1,104 output registers        8.9 (6.6)               not read                8.8 (7.2)
+Setup slack                                 13.7 (12.7)             8.2 (7.9)               5.7 (6.3)
+Hold slack                                  12.4 (11.9)             37.3 (36.5)             49.0 (48.3)
+Spread of the 1,104 output registers        8.9 (6.6)               not in the report       8.8 (7.2)
 ==========================================  ======================  ======================  ======================
+
+The least setup slack, 5.7 ps at FF, is that of lnk_tx_data[173]
+from g_ch[1].u_tx_lane.lnk_word[36], and the least hold slack, 12.4 ps
+at SS, that of lnk_tx_data[528] from g_ch[3].u_tx_lane.lnk_word[117].
 
 The clock report's own lnk_tx slack, which takes the uncertainty off
 the window, is 5.5 ps (setup) and 2.1 ps (hold) at SS and 1.8 and
@@ -677,10 +687,10 @@ error, so the duty-cycle error of core_clk at the block's pin is an
 integration requirement (irlc Design Review, items TX-1 and T-3). The
 block tolerates a longer high phase up to its least lnk_tx setup slack
 and a shorter one up to its least lnk_tx hold slack. The whole run of
-route-14 (release 3.0) gave them as 6.3 ps (setup at FF) and 11.9 ps
-(hold at SS). Those of route-15's whole run were not read, and its
-clock report gives 1.8 ps (setup at FF) and 2.1 ps (hold at SS) in the
-router's timer (section 4.3). The error
+route-15 (release 3.1) gives them as 5.7 ps (setup at FF) and 12.4 ps
+(hold at SS), against 6.3 and 11.9 ps on route-14 (release 3.0). The
+clock report of route-15 gives 1.8 ps (setup at FF) and 2.1 ps (hold
+at SS) in the router's timer (section 4.3). The error
 must be counted in the link budget of each pair of copies, for this
 block's outputs and for the mirror's. Inside the block, timing includes
 the offset between the falling and the rising edge at the transmit
@@ -828,9 +838,11 @@ before the first edge of a shift. scan_in and scan_out have 0 to 4.5 ns
 of input and output delay against the mean core_clk arrival at 10 ns.
 In the functional mode the same ports keep the 4.5 ns budget and are
 timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
-and X-4). The least shift-mode slack of route-14's whole run is
-220.0 ps of setup at SS and 3.8 ps of hold at FF. That of route-15's
-whole run was not read.
+and X-4). The least shift-mode slack of route-15's whole run (release
+3.1) is 209.7 ps of setup at SS, from scan_in[2] to the SI pin of
+g_ch[7].u_tx_lane.lnk_word[1], and 1.3 ps of hold at FF, from
+lnk_rx_data[378] to g_ch[2].u_rx_lane.capture[104] (220.0 and 3.8 ps
+on route-14).
 
 scan_en reaches every scan flop, regional gate and copy through a tree
 of buffers built at placement. The test pin of each copy, and those of
@@ -859,22 +871,21 @@ Sign-off's power check gives the power at TT from the activity of the
 testbench's workload run (every channel at full rate both ways) on the
 final netlist with extracted wires. The activity comes from a run
 without cell delays, so glitch power is left out. The table gives the
-split of route-14 from sign-off's power check in the whole run of
-release 3.0, beside that of route-13 from the whole run of release 2.1.
-The power of route-15 in the whole run of release 3.1 was not read.
+split of route-15 from sign-off's power check in the whole run of
+release 3.1, beside that of route-14 from the whole run of release 3.0.
 
 ==========================  ==============  ==============  ======================================
-Part                        route-14 (mW)   route-13 (mW)   Basis
+Part                        route-15 (mW)   route-14 (mW)   Basis
 ==========================  ==============  ==============  ======================================
-Total                       225.6           426.5           all cells and SRAMs
-SRAMs                       96.6            295.7           typical-only Liberty view of the kit's
+Total                       225.4           225.6           all cells and SRAMs
+SRAMs                       96.6            96.6            typical-only Liberty view of the kit's
                                                             stand-in macro, with the sign-off
                                                             limits' 1.2 mW per SRAM (38.4 mW)
                                                             added. An estimate
-Standard cells              129.1           130.8           total less the SRAMs
-Clock network               35.6            36.9
-Registers                   54.2            53.7
-Combinational logic         39.4            40.2
+Standard cells              128.8           129.1           total less the SRAMs
+Clock network               34.9            35.6
+Registers                   53.3            54.2
+Combinational logic         40.6            39.4
 Leakage                     4.4             4.4             part of the rows above
 ==========================  ==============  ==============  ======================================
 
@@ -886,8 +897,8 @@ The stand-in view charges 1.345 pJ at every rising and every falling
 edge of each SRAM clock pin, whether its port is enabled or not, which
 at 1.47 GHz is 7.9 mW an SRAM with both pins clocked in every cycle.
 The port gates of revision 3 remove the edges of idle ports. Without
-the limits' 38.4 mW the SRAMs take 58.2 mW in route-14 against
-257.3 mW in route-13. In the workload run of the RTL with the gates
+the limits' 38.4 mW the SRAMs take 58.2 mW in route-15, as in
+route-14, against 257.3 mW in route-13 before the port gates. In the workload run of the RTL with the gates
 (``make port-gate-power``, irlc Verification, section 11.12) the
 32 SRAMs' clock pins take edges worth 54.0 mW in the stand-in view,
 against 253.1 mW for every edge of the slice clocks. That saving is
