@@ -909,7 +909,7 @@ lower than at an active one, so the port gates save less there.
 ==============================
 
 The table gives every point that integration must know, from the
-pending list, the whole run of route-14 (release 3.0), the project's
+pending list, the whole run of route-15 (release 3.1), the project's
 checks and the verification plan.
 
 ======================  ===============================================  ==================================================
@@ -920,9 +920,8 @@ lnk_tx window           change times of route-15 (section 4.3), met: a   the win
                         and FF in the clock report of the release 3.1    report. The ECO stage moves the earliest ports'
                         build, least slack 1.8 ps (setup, FF) and 2.1    buffers to LVT to bring the clock report's hold
                         ps (hold, SS) in the router's timer. Sign-off's  slack to 2.0 ps where FF setup allows (section
-                        slack of route-15 not read; on route-14 6.3 ps   4.1). A miss stands in the pending list with its
-                        (setup, FF) and 11.9 ps (hold, SS) in the whole  figure
-                        run of release 3.0
+                        least lnk_tx slack 5.7 ps (setup, FF) and 12.4   4.1). A miss stands in the pending list with its
+                        ps (hold, SS) in the whole run of release 3.1    figure
 Duty cycle of core_clk  not modelled by either constraint file           an integration requirement (section 4.4)
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
@@ -942,18 +941,18 @@ Liberty views           derates and a 2 ps margin in every arc, and the  read as
                                                                          0.28 ps on route-14 and route-15, and the views
                                                                          check fails a layout on which it falls below zero
 Mutant 91               the survivor of the control draw (19 of 20       no state reached from reset sets a flit ahead in
-                        caught) in the whole run of release 3.0, as in   SYNC, so it changes no output. The invariant has
-                        that of release 2.1                              the proof in formal/ (its README) (irlc
+                        caught) in the whole run of release 3.1, as in   SYNC, so it changes no output. The invariant has
+                        those of releases 3.0 and 2.1                    the proof in formal/ (its README) (irlc
                                                                          Verification, 10.6)
 Mutant 12               the survivor of the full draw (29 of 30 caught,  it inverts the test pin of inbound slice 3's read
                         2 more proved equivalent) in the whole run of    port gate, which holds that gate open in the
-                        release 3.0                                      functional mode. No output of the block changes,
+                        release 3.1, as in that of release 3.0           functional mode. No output of the block changes,
                                                                          so no bench run can catch it. The port power
                                                                          check fails on the same change (irlc
                                                                          Verification, 11.13)
-Sign-off of route-13    SIGNOFF PASS, 28 checks passed                   the whole run of release 2.1
-Sign-off of route-14    the whole run of release 3.0 (make signoff in a  the SRAM figures of timing and power rest on the
-                        clean checkout of ac90d76): SIGNOFF PASS, 29     stand-in macro's typical-only view (sections 7
+Sign-off of route-14    SIGNOFF PASS, 29 checks passed                   the whole run of release 3.0
+Sign-off of route-15    the whole run of release 3.1 (make signoff in a  the SRAM figures of timing and power rest on the
+                        clean checkout of 4d794fa): SIGNOFF PASS, 29     stand-in macro's typical-only view (sections 7
                         checks passed, the revision 3 goals and the      and 9)
                         port gate faults among them
 ======================  ===============================================  ==================================================
