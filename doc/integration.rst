@@ -898,8 +898,8 @@ edge of each SRAM clock pin, whether its port is enabled or not, which
 at 1.47 GHz is 7.9 mW an SRAM with both pins clocked in every cycle.
 The port gates of revision 3 remove the edges of idle ports. Without
 the limits' 38.4 mW the SRAMs take 58.2 mW in route-15, as in
-route-14, against 257.3 mW in route-13 before the port gates. In the workload run of the RTL with the gates
-(``make port-gate-power``, irlc Verification, section 11.12) the
+route-14, against 257.3 mW in route-13 before the port gates. In the
+workload run of the RTL with the gates (``make port-gate-power``, irlc Verification, section 11.12) the
 32 SRAMs' clock pins take edges worth 54.0 mW in the stand-in view,
 against 253.1 mW for every edge of the slice clocks. That saving is
 the stand-in memory's. A real memory's clock power at an idle port is
@@ -960,7 +960,7 @@ Sign-off of route-15    the whole run of release 3.1 (make signoff in a  the SRA
 The verification plan lists the weaknesses of verification (irlc
 Verification, sections 7, 8, 11.7, 11.14, 12.3, 13.5 and 14.3).
 
-9 Sign-off run route-14
+9 Sign-off run route-15
 =======================
 
 ``make signoff`` builds the layout from a clean checkout to GDS with its
@@ -970,102 +970,116 @@ beside it (clock, SLVT, utilization and reset checks, views check,
 shift simulation of the routed netlist, reset runs of the final netlist
 from a random start, equivalence proof of the final netlist, route
 check and layout picture). ``make release-check`` runs the release bars
-on the same layout. For release 3.0 it ran in a clean checkout of
-commit ac90d76 with an empty build folder at THREADS=8 and took 63 min.
-It built route-14, and the whole run ended with SIGNOFF PASS. 29 checks
-passed, and frozen, antenna, rebuilt, levels and record did not apply.
-Every one of the project's checks beside it passed. The whole run of
-route-13 (release 2.1) also ended with SIGNOFF PASS, with 28 checks
-passed and the faults check not applicable, since no fault was listed
-then. The table gives the checks that
-integration reads, with the time that the run's log gives for each and
-route-13's figures in brackets where they differ.
+on the same layout. For release 3.1 it ran in a clean checkout of
+commit 4d794fa with an empty build folder at THREADS=8 and took
+162 min, against 63 min for release 3.0. Other runs shared the machine
+during the whole of it, so its times and those of the table below are
+long and say little about the checks themselves. It built route-15,
+whose final DEF equals byte for byte that of a build of the same
+inputs made before it, and the whole run ended with SIGNOFF PASS.
+29 checks passed, and frozen, antenna, rebuilt, levels and record did
+not apply. Every one of the project's checks beside it passed. The
+whole run of route-14 (release 3.0) also ended with SIGNOFF PASS, with
+29 checks passed and the same five not applicable. The table gives
+the checks that integration reads, with the time that the run's log
+gives for each and route-14's figures in brackets where they differ.
 
 ============  ======================================================  ==========================================
-Check         What it judges                                          Result, route-14
+Check         What it judges                                          Result, route-15
 ============  ======================================================  ==========================================
-slack         setup and hold at SS, TT and FF in both modes, with     passed, 42 of 42 items, 311 s. lnk_tx
-              extracted parasitics and 5% OCV                         output setup 12.7, 7.9 and 6.3 ps (12.4,
-                                                                      8.0 and 6.1) and hold 11.9, 36.5 and 48.3
-                                                                      ps (11.6, 37.0 and 49.6) at SS, TT and FF.
-                                                                      Least setup between registers 7.5 ps at
-                                                                      SS. Least hold 1.6 ps at FF, from input
-                                                                      fab_in_data[556] (3.8). The shift mode has
-                                                                      220.0 ps of setup at SS (210.0) and 3.8
-                                                                      ps of hold at FF
-crossings     every crossing between clocks against the listed        passed, 10 of 10 items, 178 s, 4,511
-              schemes of the sign-off configuration (section 1.2)     crossings
-electrical    slew against 320 ps, capacitance and fanout             passed, 13 of 13 items, 306 s. Worst slew
-                                                                      309.4 ps at SS (284.9), worst capacitance
-                                                                      16.4 fF (12.5) against 23.04 fF
-routing       opens and router violations                             passed, 6 of 6 items, 724 s. 0 of 106,910
-                                                                      signal nets open, 0 router violations and
-                                                                      0 shorts
-drc           the DRC deck on the windows that its seed draws. The    passed, 3 of 3 items, 873 s, 258 rules on
-              markers of the 15 rules that stock blocks break too     75 of the die's 372 windows, 0 judged
-              are not judged                                          violations and 68,860 markers of the 15
-                                                                      stock rules (70,510)
-lvs           shorts and opens. The kit has no LVS deck, so the       passed, 7 of 7 items, 372 s, 0 shorts and
-              metal and vias are traced to the cells' pins, no        0 of 106,912 nets open
-              device is extracted, and the SRAMs are taken at their
+slack         setup and hold at SS, TT and FF in both modes, with     passed, 42 of 42 items, 1,078 s (311).
+              extracted parasitics and 5% OCV                         lnk_tx output setup 13.7, 8.2 and 5.7 ps
+                                                                      (12.7, 7.9 and 6.3) and hold 12.4, 37.3
+                                                                      and 49.0 ps (11.9, 36.5 and 48.3) at SS,
+                                                                      TT and FF. Least setup between registers
+                                                                      6.9 ps at SS (7.5). Least hold of the
+                                                                      functional mode 3.0 ps at FF, to the
+                                                                      write data of an SRAM (1.6, from input
+                                                                      fab_in_data[556]). The shift mode has
+                                                                      209.7 ps of setup at SS (220.0) and 1.3
+                                                                      ps of hold at FF (3.8), from input
+                                                                      lnk_rx_data[378]
+crossings     every crossing between clocks against the listed        passed, 11 of 11 items (10 of 10), 284 s
+              schemes of the sign-off configuration (section 1.2)     (178), 4,512 crossings (4,511)
+electrical    slew against 320 ps, capacitance and fanout             passed, 13 of 13 items, 1,070 s (306).
+                                                                      Worst slew 304.9 ps at SS (309.4), worst
+                                                                      capacitance 15.4 fF (16.4) against 23.04
+                                                                      fF
+routing       opens and router violations                             passed, 6 of 6 items, 3,275 s (724). 0 of
+                                                                      109,432 signal nets open (106,910), 0
+                                                                      router violations and 0 shorts
+drc           the DRC deck on the windows that its seed draws. The    passed, 3 of 3 items, 2,842 s (873), 258
+              markers of the rules that stock blocks break too are    rules on 75 of the die's 372 windows, 0
+              not judged                                              judged violations and 71,210 markers in
+                                                                      13 stock rules (68,860 in 15)
+lvs           shorts and opens. The kit has no LVS deck, so the       passed, 7 of 7 items, 1,017 s (372), 0
+              metal and vias are traced to the cells' pins, no        shorts and 0 of 109,434 nets open
+              device is extracted, and the SRAMs are taken at their   (106,912)
               LEF pins
 bench         the twelve bench runs on rtl/                           passed, 12 of 12 runs (17 of 17 items),
-                                                                      92 s
-gatesim       the bench on the synthesized and final netlists         passed, 24 of 24 items, 936 s, each run on
-                                                                      each netlist from seed1, seed2, seed3 and
-                                                                      all ones
-equiv         the final netlist against its reference synthesis       passed, 6 of 6 items, 537 s, 2,188 of
-                                                                      2,188 outputs and 19,823 of 19,823
-                                                                      registers proved
-rtl           the final netlist against rtl/, with scan_en at 0 and   passed, 7 of 7 items, 891 s. 19,695 of
-              without scan_out                                        19,940 registers proved, and 245 of
-                                                                      66,214 compare points on random cycles,
-                                                                      with 0 differences in 64 runs of 20,000
-                                                                      cycles
-coverage      lines and branches of rtl/                              passed, 108 s, lines 98.875% (1,230 of
+                                                                      158 s (92)
+gatesim       the bench on the synthesized and final netlists         passed, 24 of 24 items, 3,244 s (936),
+                                                                      each run on each netlist from seed1,
+                                                                      seed2, seed3 and all ones
+equiv         the final netlist against its reference synthesis       passed, 6 of 6 items, 552 s (537), 2,188
+                                                                      of 2,188 outputs and 19,805 of 19,805
+                                                                      registers proved (19,823)
+rtl           the final netlist against rtl/, with scan_en at 0 and   passed, 7 of 7 items, 3,453 s (891).
+              without scan_out                                        19,540 of 19,782 registers proved
+                                                                      (19,695 of 19,940), and 242 of 65,754
+                                                                      compare points on random cycles (245 of
+                                                                      66,214), with 0 differences in 64 runs
+                                                                      of 20,000 cycles
+coverage      lines and branches of rtl/                              passed, 217 s (108), lines 98.869%
+                                                                      (1,224 of 1,238) (98.875%, 1,230 of
                                                                       1,244) and branches 97.386% (447 of 459)
-mutants       the full and the control draw against their bars        passed, 844 s, full draw 29 of 30 (30 of
-                                                                      30) and control draw 19 of 20, mutants 12
-                                                                      and 91 surviving (section 8)
-clocks        port register arrival against the mean, clock slew      passed, 16 of 16 items, 3,129 s (section
-                                                                      4.2), clock slew at most 26.9 ps (27.5)
-                                                                      against 60 ps at TT
-exceptions,   comments and matches of the exceptions, constrained     passed, 3, 19 and 24 items, 3,129, 3,129
-constrained,  endpoints, both files read at three corners             and 3,132 s. 22 exceptions over 2,559
-sdc                                                                   excepted endpoints, 89,200 timed
-                                                                      endpoints (89,036), none unconstrained
-goals         throughput, latency and channel change of the bench,    passed, 10 of 10 items (7 of 7), 0 s.
-              and the revision's limits on power, standard cell       1,505.9 Gb/s each way, latency 4 and 8
-              power, cell area and die area                           cycles, channel changes of 67 and 59
-                                                                      cycles, 225.6 mW (at most 320), standard
-                                                                      cells 129.1 mW (at most 130.8), cell area
-                                                                      14,463 um2 (at most 14,742), die area
-                                                                      35,432 um2 (at most 35,500)
-faults        the bench on copies of the design with a port gate      passed, 2 of 2 items, 161 s. Read gates
-              fault applied, each of which the bench must fail        held closed and write gates held closed,
-                                                                      each caught by the changes run (not
-                                                                      listed for route-13)
-record        the figures written to runs/signoff.csv                 not applicable. 22 figures (21) were
-                                                                      written to runs/signoff.csv and not
-                                                                      compared
-power         power at TT (section 7)                                 passed, 5 of 5 items, 893 s, 225.6 mW
-                                                                      (426.5)
-ir            static drop (section 3.3)                               passed, 2 of 2 items, 1,126 s, VDD 1.591%
-                                                                      and VSS 1.650% (2.140% and 2.522%)
-structure,    structure, placement, size, grid and macros             passed, 7, 4, 2, 7 and 7 items, 71, 44,
-placement,                                                            54, 87 and 107 s. 78,943 synthesized
-size, grid,                                                           cells, buffers and ties aside (78,798),
-macros                                                                102,501 placed cells (106,945),
-                                                                      utilization 68.7% (69.5%)
+mutants       the full and the control draw against their bars        passed, 3,324 s (844), full draw 29 of
+                                                                      30 and control draw 19 of 20, mutants
+                                                                      12 and 91 surviving (section 8)
+clocks        port register arrival against the mean, clock slew      passed, 16 of 16 items, 6,657 s (3,129)
+                                                                      (section 4.2), clock slew at most 29.9
+                                                                      ps (26.9) against 60 ps at TT
+exceptions,   comments and matches of the exceptions, constrained     passed, 3, 19 and 24 items, 6,656, 6,658
+constrained,  endpoints, both files read at three corners             and 6,663 s (3,129, 3,129 and 3,132). 22
+sdc                                                                   exceptions over 2,561 excepted endpoints
+                                                                      (2,559), 89,124 timed endpoints
+                                                                      (89,200), none unconstrained
+goals         throughput, latency and channel change of the bench,    passed, 10 of 10 items, 0 s. 1,505.9
+              and the revision's limits on power, standard cell       Gb/s each way, latency 4 and 8 cycles,
+              power, cell area and die area                           channel changes of 67 and 59 cycles,
+                                                                      225.4 mW (225.6) at most 320, standard
+                                                                      cells 128.8 mW (129.1) at most 130.8,
+                                                                      cell area 14,532 um2 (14,463) at most
+                                                                      14,742, die area 35,432 um2 at most
+                                                                      35,500
+faults        the bench on copies of the design with a port gate      passed, 2 of 2 items, 296 s (161). Read
+              fault applied, each of which the bench must fail        gates held closed and write gates held
+                                                                      closed, each caught by the changes run
+record        the figures written to runs/signoff.csv                 not applicable. 22 figures were written
+                                                                      to runs/signoff.csv and not compared
+power         power at TT (section 7)                                 passed, 5 of 5 items, 2,234 s (893),
+                                                                      225.4 mW (225.6)
+ir            static drop (section 3.3)                               passed, 2 of 2 items, 3,493 s (1,126),
+                                                                      VDD 1.710% and VSS 1.618% (1.591% and
+                                                                      1.650%)
+structure,    structure, placement, size, grid and macros             passed, 7, 4, 2, 7 and 7 items, 104, 83,
+placement,                                                            61, 176 and 1,021 s (71, 44, 54, 87 and
+size, grid,                                                           107). 78,818 synthesized cells, buffers
+macros                                                                and ties aside (78,943), 105,051 placed
+                                                                      cells (102,501), utilization 68.9%
+                                                                      (68.7%)
 ============  ======================================================  ==========================================
 
 The lock, design, parasitics and corners checks passed too, with 3, 14,
-3 and 11 items in 0, 65, 304 and 312 s.
+3 and 11 items in 0, 106, 1,070 and 1,079 s (0, 65, 304 and 312 s).
 
-Two figures lie near their limits. The least hold slack, 1.6 ps at
-func FF, is under the ECO stage's own 4.0 ps floor at FF, because
-sign-off extracts the wires itself, and it is positive. The worst slew,
-309.4 ps at func and shift SS, leaves 10.6 ps under the 320 ps limit.
+Two figures lie near their limits. The least hold slack, 1.3 ps at
+shift FF from lnk_rx_data[378] to g_ch[2].u_rx_lane.capture[104], is
+under the ECO stage's own 4.0 ps floor at FF, because sign-off extracts
+the wires itself, and it is positive. The least hold slack of the
+functional mode, 3.0 ps at FF, lies under that floor too. The worst
+slew, 304.9 ps at func and shift SS, leaves 15.1 ps under the 320 ps
+limit.
 
 The antenna check does not apply, because the kit has no antenna
 rules. The parasitics check uses one set of RC rules for the slow and
