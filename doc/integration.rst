@@ -899,9 +899,10 @@ at 1.47 GHz is 7.9 mW an SRAM with both pins clocked in every cycle.
 The port gates of revision 3 remove the edges of idle ports. Without
 the limits' 38.4 mW the SRAMs take 58.2 mW in route-15, as in
 route-14, against 257.3 mW in route-13 before the port gates. In the
-workload run of the RTL with the gates (``make port-gate-power``, irlc Verification, section 11.12) the
-32 SRAMs' clock pins take edges worth 54.0 mW in the stand-in view,
-against 253.1 mW for every edge of the slice clocks. That saving is
+workload run of the RTL with the gates (``make port-gate-power``, irlc
+Verification, section 11.12) the 32 SRAMs' clock pins take edges worth
+54.0 mW in the stand-in view, against 253.1 mW for every edge of the
+slice clocks. That saving is
 the stand-in memory's. A real memory's clock power at an idle port is
 lower than at an active one, so the port gates save less there.
 
