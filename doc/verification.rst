@@ -1590,7 +1590,8 @@ No rising edge fell in an idle cycle, and the check passed in 3 s.
 These figures are the stand-in view's and come from edges counted in a
 simulation of the RTL without delays. Sign-off's power check on the
 layout gives the figure that counts: in the whole run of release 3.0
-on route-14 it gave 96.6 mW for the 32 SRAMs, against 295.7 mW on
+on route-15 it gave 96.6 mW for the 32 SRAMs in the whole run of
+release 3.1, as on route-14 in that of release 3.0, against 295.7 mW on
 route-13 (section 11.17).
 
 ``make port-gate-power-bad`` must see the check fail on three bad
@@ -1655,11 +1656,13 @@ so no bench run can catch the mutant. Its test is the port power
 check, whose bad input port_read_open_ib3.sv makes the same change and
 fails on that pair's read pins. Sign-off still counts the mutant as a
 survivor, because it counts only the bench runs. Mutant 91 is the
-survivor of earlier draws (section 10.6). The whole run of release 3.0
-(make signoff in a clean checkout of ac90d76) drew the same mutants
-and gave the same figures: 29 of 30 caught with 2 proved equivalent,
-19 of 20 control mutants caught, survivors 12 and 91, line and branch
-coverage 98.9% and 97.4%.
+survivor of earlier draws (section 10.6). The whole runs of release 3.0
+(make signoff in a clean checkout of ac90d76) and release 3.1 (the same
+in a clean checkout of 4d794fa) gave the same mutant figures: 29 of 30
+caught with 2 proved equivalent, 19 of 20 control mutants caught, and
+survivors 12 and 91 with the same changes. Line and branch coverage
+were 98.875% and 97.386% in release 3.0, and 98.869% (1,224 of 1,238
+lines) and 97.386% (447 of 459 branches) in release 3.1.
 
 11.14 Port gates: weaknesses and what is not checked
 ----------------------------------------------------
@@ -1931,38 +1934,44 @@ The limits are route-13's standard cell power (130.8 mW) and cell area
 project, the read gates and the write gates of the SRAM ports held
 closed, and each copy must fail the bench.
 
-``signoff run signoff/irlc.toml --only
-slack,electrical,power,placement,goals,faults`` ran on route-14 at
-commit ac90d76. The table gives its results.
+The whole run of release 3.1 (``make signoff`` in a clean checkout of
+4d794fa, route-15) passed all 10 goals and both faults among its 29
+checks. The table gives the results of the checks that bear on the
+goals, with route-14's figures from the whole run of release 3.0 in
+brackets where they differ.
 
 ===========  ==================  ==================================================
 Check        Result              Figures
 ===========  ==================  ==================================================
-placement    passed, 4 of 4      102,501 placed cells, utilization 68.7%
-electrical   passed, 13 of 13    worst slew 309.4 ps against 320 ps, worst
-                                 capacitance 16.41 fF against 23.04 fF
-slack        passed, 42 of 42    least setup 6.3 ps (lnk_tx at FF), least hold
-                                 1.6 ps (func FF, fab_in_data[556]). The shift
-                                 mode has 220.0 ps setup at SS and 3.8 ps hold
-                                 at FF
-power        passed, 5 of 5      225.6 mW at TT, standard cells 129.1 mW
-goals        failed, 4 of 10     power_mw 225.63, standard_cell_power_mw 129.08,
-                                 cell_area_um2 14,463 and die_area_um2 35,432 met.
-                                 The six bench figures are measured only in the
-                                 whole run, so each was an error here
+placement    passed, 4 of 4      105,051 placed cells (102,501), utilization
+                                 68.9% (68.7%)
+electrical   passed, 13 of 13    worst slew 304.9 ps (309.4) against 320 ps,
+                                 worst capacitance 15.39 fF (16.41) against
+                                 23.04 fF
+slack        passed, 42 of 42    least setup 5.7 ps (6.3), lnk_tx at FF. Least
+                                 hold 1.3 ps at shift FF from lnk_rx_data[378]
+                                 (1.6 ps at func FF from fab_in_data[556]), and
+                                 3.0 ps at func FF. The shift mode has 209.7 ps
+                                 setup at SS (220.0)
+power        passed, 5 of 5      225.4 mW at TT (225.6), standard cells 128.8 mW
+                                 (129.1)
+goals        passed, 10 of 10    power_mw 225.399 (225.635),
+                                 standard_cell_power_mw 128.839 (129.075),
+                                 cell_area_um2 14,531.9 (14,463.4) and
+                                 die_area_um2 35,432 met, and the six bench
+                                 figures of section 5
 faults       passed, 2 of 2      read and write port gates held closed each
                                  failed the bench's changes run (35 errors)
 ===========  ==================  ==================================================
 
-The goals check therefore fails in this run because the bench figures
-were not measured, not on a miss of the revision's targets. The whole
-run of release 3.0 (``make signoff`` in a clean checkout of ac90d76)
-then passed all 10 goals and both faults among its 29 checks, with the
-same layout figures: power_mw 225.635, standard_cell_power_mw 129.075
-and cell_area_um2 14,463.4 (runs/signoff-release-3.0.txt). The least
-hold slack of sign-off at func FF,
-1.6 ps, lies under the stage's own 4.0 ps, since sign-off extracts the
-wires itself.
+The bench figures are measured only in a whole run. A run with
+``--only`` that names goals without bench fails the goals check on
+them, as ``signoff run signoff/irlc.toml --only
+slack,electrical,power,placement,goals,faults`` on route-14 at commit
+ac90d76 did, with the four layout goals met. The least hold slack of
+sign-off on route-15, 1.3 ps at shift FF and 3.0 ps at func FF, lies
+under the ECO stage's own 4.0 ps, since sign-off extracts the wires
+itself.
 
 11.18 Policy under a replay and bus interface in reset
 ------------------------------------------------------
@@ -2179,17 +2188,18 @@ been left undecided by the equiv check against a synthesis that built
 those trees apart from the layout's netlist (run record "Logic ECO of
 the quiet time and the count edge, logic-01", section 3), and rested on
 random cycles in the rtl check. The table gives both checks in the
-whole run of route-13.
+whole run of route-15 (release 3.1).
 
 =========  ===========================================================
-Check      Result in the whole run of route-13
+Check      Result in the whole run of route-15
 =========  ===========================================================
-equiv      passed, 6 of 6 items. 2,188 of 2,188 outputs and 19,795 of
-           19,795 registers' next states proved, none undecided
-rtl        passed, 7 of 7 items. 19,662 of 19,907 registers' next states
-           proved, compare points on random cycles 245 of 66,181
-           (g_ch[0].u_rx_lane.i2_syndrome[0] and 244 more), with 0
-           differences in 64 random runs of 20,000 cycles
+equiv      passed, 6 of 6 items, 552 s. 2,188 of 2,188 outputs and
+           19,805 of 19,805 registers' next states proved, none
+           undecided
+rtl        passed, 7 of 7 items, 3,453 s. 19,540 of 19,782 registers'
+           next states proved, compare points on random cycles 242 of
+           65,754 (g_ch[0].u_rx_lane.i2_syndrome[0] and 241 more), with
+           0 differences in 64 random runs of 20,000 cycles
 =========  ===========================================================
 
 13 Scan chains and shift simulation
@@ -2458,17 +2468,24 @@ one error for each core_clk edge.
 
 The early sign-off run on the placed DEF, in CI, checks the scan port
 constraints with the others (exceptions, constrained and sdc), and
-judges no slack. The table gives the worst scan port slacks of route-13
-from its whole sign-off run, in ps.
+judges no slack. The table gives the worst scan port slacks of route-15
+from the whole sign-off run of release 3.1, in ps, read from the
+timer's table of endpoint slacks at each mode and corner of that run.
 
 ==========  ======  ======================  ======================  ======================  ======================
 Mode        Corner  scan_in setup           scan_in hold            scan_out setup          scan_out hold
 ==========  ======  ======================  ======================  ======================  ======================
-functional  SS      318.3                   83.9                    730.4                   130.4
-functional  FF      426.7                   23.5                    828.1                   60.4
-shift       SS      210.0                   92.0                    5,298.7                 122.3
-shift       FF      320.7                   29.3                    5,394.2                 54.6
+functional  SS      318.3                   92.9                    715.7                   129.8
+functional  FF      423.0                   22.6                    819.8                   62.9
+shift       SS      209.7                   101.5                   5,284.3                 121.1
+shift       FF      316.8                   28.2                    5,386.0                 57.3
 ==========  ======  ======================  ======================  ======================  ======================
+
+The setup paths of scan_in end at the SI pin of
+g_ch[7].u_tx_lane.lnk_word[1] from scan_in[2], and the hold paths at
+u_apb.group_data_q[189] from scan_in[5]. The least scan_out hold is at
+scan_out[15] in every mode and corner. Route-14's figures were not
+read.
 
 The shift mode's hold repair runs on both corners at once, so it can
 put more delay on a scan_in path than that mode needs, and the
