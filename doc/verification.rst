@@ -435,12 +435,8 @@ they find.
 =========
 
 The workload run with ``+seed=1`` gives the figures below in the whole
-sign-off run of route-13, which reads them as its goals. The
-throughput and the inbound latency are those of the bench run of
-sign-off on revision 2 (commit 070aedb), since the falling-edge output
-stage adds half a cycle at the pins and changes neither the words sent
-a cycle nor the receive path. The outbound latency is that of ``make
-test`` on the RTL of run swap-01.
+sign-off run of release 3.1 (route-15), which reads them as its goals.
+The whole runs of route-13 and route-14 gave the same figures.
 
 ==============================  ==========================================  ==============
 Figure                          Value                                       Limit
@@ -452,9 +448,10 @@ inbound_latency_cycles          8                                           8 or
 ==============================  ==========================================  ==============
 
 The run changes gives the longest change, 67 cycles in the whole run
-of route-13, against the limit of 400 cycles. This figure is the time from the
-mirror's receipt of the first request to its last GRANT, plus 30
-cycles for the two link crossings, and is an estimate. Revision 2 gave
+of release 3.1 as in those of route-13 and route-14, against the limit
+of 400 cycles, and the mirror's change takes 59 cycles. This figure is
+the time from the mirror's receipt of the first request to its last
+GRANT, plus 30 cycles for the two link crossings, and is an estimate. Revision 2 gave
 68 cycles, before the output stage added half a cycle to every
 sideband crossing.
 
@@ -614,24 +611,22 @@ The bench does not check the items below.
 9 Results on the RTL
 ====================
 
-The whole sign-off run of route-13 gives the figures below for the RTL
-of the release. ``make test`` on the RTL of run swap-01 also passed
-every bench run with mutant 91 as the one survivor. Coverage needs
-every bench run to pass, and the mutants are drawn only when every run
-passes with no mutant on.
+The whole sign-off run of release 3.1 (route-15) gives the figures
+below for the RTL of the release. Coverage needs every bench run to
+pass, and the mutants are drawn only when every run passes with no
+mutant on.
 
 ===============================  ==========================================  ==================
 Figure                           Release RTL                                 Bar
 ===============================  ==========================================  ==================
-bench runs passed                12 of 12 (17 of 17 items), also in make     all 12
-                                 test of swap-01
-line coverage                    98.875% (1,230 of 1,244 lines)
+bench runs passed                12 of 12 (17 of 17 items)                   all 12
+line coverage                    98.869% (1,224 of 1,238 lines)
 branch coverage                  97.386% (447 of 459 branches)
-mutants caught, full draw        30 of 30, 2 more proved equivalent          26 of 30
+mutants caught, full draw        29 of 30, 2 more proved equivalent          26 of 30
 mutants caught, control draw     19 of 20                                    14 of 20
-survivors                        mutant 91 in make test of swap-01,
-                                 mutant 91 of the control draw in the whole
-                                 run of route-13
+survivors                        mutant 12 of the full draw and mutant 91
+                                 of the control draw (sections 10.6 and
+                                 11.13)
 ===============================  ==========================================  ==================
 
 With the runs of section 4 as they stand, ``signoff run
