@@ -1584,10 +1584,9 @@ all 32                                                                     54.02
 No rising edge fell in an idle cycle, and the check passed in 3 s.
 These figures are the stand-in view's and come from edges counted in a
 simulation of the RTL without delays. Sign-off's power check on the
-layout gives the figure that counts: in the whole run of release 3.0
-on route-15 it gave 96.6 mW for the 32 SRAMs in the whole run of
-release 3.1, as on route-14 in that of release 3.0, against 295.7 mW on
-route-13 (section 11.17).
+layout gives the figure that counts. On route-15 it gave 96.6 mW for
+the 32 SRAMs in the whole run of release 3.1, as on route-14 in that of
+release 3.0, against 295.7 mW on route-13 in that of release 2.1.
 
 ``make port-gate-power-bad`` must see the check fail on three bad
 inputs, all on the workload run, whose bench verdict stayed BENCH PASS
