@@ -19,10 +19,7 @@ ECO stage (5_3_eco) on the routed database. Layout figures below are
 those of route-15 from the release 3.1 build, ``make signoff`` in a
 clean checkout of commit 4d794fa, and of its whole sign-off run
 (section 9). Figures of route-14, the layout of release 3.0, are given
-for comparison where marked so. The figures of route-15's whole
-sign-off run were not read, so sign-off's slack, clocks, power and drop
-figures and section 9 are still those of route-14's whole run, each
-marked so. Section 8 lists the points
+for comparison where marked so. Section 8 lists the points
 that integration must know. Timing, power and drop figures rest on the
 SRAM's typical-only Liberty view, which the kit provides for a
 stand-in macro, and are estimates.
@@ -149,8 +146,8 @@ X-12   shift  As X-5, with the bound of 680 ps.             Keeps the bound of t
 Sign-off's exceptions check asks for a comment at every exception and
 fails one that matches no path. With its sdc and constrained checks it
 runs in the early run of every CI landing and in the whole run of
-route-14, which counts 22 exceptions over 2,559 excepted endpoints, as
-that of route-13 does. The check leaves the multicycle paths of X-3
+route-15, which counts 22 exceptions over 2,561 excepted endpoints
+(2,559 on route-14). The check leaves the multicycle paths of X-3
 and X-4 to the project's assertion, which the testbench gives.
 
 The functional file applies X-1 whenever the Tcl variable
@@ -328,18 +325,21 @@ M8 and M9 carry supply alone, and signals use M1 to M7.
 Sign-off's IR check gives the static drop at TT (0.7 V) against the
 specification's 3%. It feeds each net with an ideal supply over its
 pin shapes on M9 (30 for VDD, 33 for VSS) and draws the power of
-section 7. The table gives the figures of route-14 from the whole run
-of release 3.0, with route-13's below them in brackets. The drop of
-route-15 in the whole run of release 3.1 was not read.
+section 7. The table gives the figures of route-15 from the whole run
+of release 3.1, with route-14's from the whole run of release 3.0 below
+them in brackets.
 
 ======  ======================  ======================  ======
 Net     Worst drop              Average drop            Limit
 ======  ======================  ======================  ======
-VDD     11.1 mV (1.591%)        2.57 mV                 3%
-        (15 mV, 2.140%)         (3.25 mV)
-VSS     11.5 mV (1.650%)        2.61 mV                 3%
-        (17.7 mV, 2.522%)       (3.24 mV)
+VDD     12.0 mV (1.710%)        2.57 mV                 3%
+        (11.1 mV, 1.591%)       (2.57 mV)
+VSS     11.3 mV (1.618%)        2.61 mV                 3%
+        (11.5 mV, 1.650%)       (2.61 mV)
 ======  ======================  ======================  ======
+
+The worst VDD drop lies at west_tree_0_8 (20.142, 161.73) and the worst
+VSS drop at _131977_ (18.954, 267.3) on route-15.
 
 That power includes the SRAMs' power from their typical-only Liberty
 view, to which the sign-off limits' ``[power]`` table adds 1.2 mW per
@@ -592,25 +592,30 @@ at least 85%. The least enable slack of the 437 regional gates and
 copies is 58.7 ps (setup, SS) and 55.7 ps (hold, FF), and that of the
 32 port gates 48.7 ps (setup, SS, the read gate of outbound slice 2)
 and 85.2 ps (hold, FF). The clock report does not cover the apb_clk
-tree. Sign-off's clocks check of route-15 was not read. On route-14 it
-read a clock slew of at most 26.9 ps at TT against its 60 ps limit.
+tree. Sign-off's clocks check of route-15 in the whole run of release
+3.1 reads a clock slew of at most 29.9 ps at TT over 19,700 clock pins,
+against its 60 ps limit (26.9 ps on route-14).
 
 Sign-off's clocks check compares each port register's clock arrival
 with the mean arrival of the clock's registers. The table gives the
-largest difference at each corner of the functional mode in route-14,
-in ps, with the check's limit, from the whole run of release 3.0
-(route-13's in brackets). The same figures of route-15 were not read.
+largest difference at each corner of the functional mode in route-15,
+in ps, with the check's limit, from the whole run of release 3.1
+(route-14's from the whole run of release 3.0 in brackets).
 
 =========  ===============================  ========  ===============================
 Clock      SS / TT / FF                     Limit     Port registers
 =========  ===============================  ========  ===============================
-core_clk   20.8 / 16.1 / 13.2               34        3,216 port registers
-           (24.5 / 16.3 / 16.0)
-rx_clk     21.8 / 18.5 / 17.0               34        1,104 lnk_rx capture registers
-           (20.9 / 17.8 / 16.5)
-apb_clk    0.4 / 0.5 / 0.6                  500       37 register bus port registers
-           (0.7 / 0.9 / 0.9)
+core_clk   22.0 / 13.9 / 11.4               34        3,216 port registers
+           (20.8 / 16.1 / 13.2)
+rx_clk     19.6 / 16.7 / 15.5               34        1,104 lnk_rx capture registers
+           (21.8 / 18.5 / 17.0)
+apb_clk    0.4 / 0.4 / 0.4                  500       37 register bus port registers
+           (0.4 / 0.5 / 0.6)
 =========  ===============================  ========  ===============================
+
+In the shift mode the same check reads core_clk over 4,398 port
+registers against a limit of 500 ps, with a largest difference of
+93.8, 70.6 and 58.7 ps at SS, TT and FF on route-15.
 
 The capture registers hang on a branch of their own in each stripe, on
 short leaves for their 185 ps insertion budget, so they arrive before
@@ -628,19 +633,24 @@ lnk_tx output must change 200 to 340 ps after each tx_clk rise at the
 pins, and the block needs the same window on lnk_rx against rx_clk
 (specification, section 14). The table gives what route-15 reads on the
 lnk_tx side, in ps, with route-14's in brackets. The change times and
-the spread come from the clock report of the release 3.1 build. The
-slacks of its whole sign-off run were not read, and the table gives
-route-14's from the whole run of release 3.0 in brackets.
+the spread come from the clock report of the release 3.1 build, which
+reads SS and FF only. The slacks are sign-off's output setup and hold
+slacks of the functional mode in the whole run of release 3.1, with
+route-14's from the whole run of release 3.0.
 
 ==========================================  ======================  ======================  ======================
 Figure                                      SS                      TT                      FF
 ==========================================  ======================  ======================  ======================
-Change after tx_clk rise                    210.1 to 314.5          not read                250.3 to 318.2
+Change after tx_clk rise                    210.1 to 314.5          not in the report       250.3 to 318.2
                                             (208.9 to 314.3)                                (248.6 to 316.7)
-Setup slack                                 not read (12.7)         not read (7.9)          not read (6.3)
-Hold slack                                  not read (11.9)         not read (36.5)         not read (48.3)
-Spread of the 1,104 output registers        8.9 (6.6)               not read                8.8 (7.2)
+Setup slack                                 13.7 (12.7)             8.2 (7.9)               5.7 (6.3)
+Hold slack                                  12.4 (11.9)             37.3 (36.5)             49.0 (48.3)
+Spread of the 1,104 output registers        8.9 (6.6)               not in the report       8.8 (7.2)
 ==========================================  ======================  ======================  ======================
+
+The least setup slack, 5.7 ps at FF, is that of lnk_tx_data[173]
+from g_ch[1].u_tx_lane.lnk_word[36], and the least hold slack, 12.4 ps
+at SS, that of lnk_tx_data[528] from g_ch[3].u_tx_lane.lnk_word[117].
 
 The clock report's own lnk_tx slack, which takes the uncertainty off
 the window, is 5.5 ps (setup) and 2.1 ps (hold) at SS and 1.8 and
@@ -677,10 +687,10 @@ error, so the duty-cycle error of core_clk at the block's pin is an
 integration requirement (irlc Design Review, items TX-1 and T-3). The
 block tolerates a longer high phase up to its least lnk_tx setup slack
 and a shorter one up to its least lnk_tx hold slack. The whole run of
-route-14 (release 3.0) gave them as 6.3 ps (setup at FF) and 11.9 ps
-(hold at SS). Those of route-15's whole run were not read, and its
-clock report gives 1.8 ps (setup at FF) and 2.1 ps (hold at SS) in the
-router's timer (section 4.3). The error
+route-15 (release 3.1) gives them as 5.7 ps (setup at FF) and 12.4 ps
+(hold at SS), against 6.3 and 11.9 ps on route-14 (release 3.0). The
+clock report of route-15 gives 1.8 ps (setup at FF) and 2.1 ps (hold
+at SS) in the router's timer (section 4.3). The error
 must be counted in the link budget of each pair of copies, for this
 block's outputs and for the mirror's. Inside the block, timing includes
 the offset between the falling and the rising edge at the transmit
@@ -828,9 +838,11 @@ before the first edge of a shift. scan_in and scan_out have 0 to 4.5 ns
 of input and output delay against the mean core_clk arrival at 10 ns.
 In the functional mode the same ports keep the 4.5 ns budget and are
 timed over 8 core periods (5.44 ns) with hold at the launch edge (X-3
-and X-4). The least shift-mode slack of route-14's whole run is
-220.0 ps of setup at SS and 3.8 ps of hold at FF. That of route-15's
-whole run was not read.
+and X-4). The least shift-mode slack of route-15's whole run (release
+3.1) is 209.7 ps of setup at SS, from scan_in[2] to the SI pin of
+g_ch[7].u_tx_lane.lnk_word[1], and 1.3 ps of hold at FF, from
+lnk_rx_data[378] to g_ch[2].u_rx_lane.capture[104] (220.0 and 3.8 ps
+on route-14).
 
 scan_en reaches every scan flop, regional gate and copy through a tree
 of buffers built at placement. The test pin of each copy, and those of
@@ -859,22 +871,21 @@ Sign-off's power check gives the power at TT from the activity of the
 testbench's workload run (every channel at full rate both ways) on the
 final netlist with extracted wires. The activity comes from a run
 without cell delays, so glitch power is left out. The table gives the
-split of route-14 from sign-off's power check in the whole run of
-release 3.0, beside that of route-13 from the whole run of release 2.1.
-The power of route-15 in the whole run of release 3.1 was not read.
+split of route-15 from sign-off's power check in the whole run of
+release 3.1, beside that of route-14 from the whole run of release 3.0.
 
 ==========================  ==============  ==============  ======================================
-Part                        route-14 (mW)   route-13 (mW)   Basis
+Part                        route-15 (mW)   route-14 (mW)   Basis
 ==========================  ==============  ==============  ======================================
-Total                       225.6           426.5           all cells and SRAMs
-SRAMs                       96.6            295.7           typical-only Liberty view of the kit's
+Total                       225.4           225.6           all cells and SRAMs
+SRAMs                       96.6            96.6            typical-only Liberty view of the kit's
                                                             stand-in macro, with the sign-off
                                                             limits' 1.2 mW per SRAM (38.4 mW)
                                                             added. An estimate
-Standard cells              129.1           130.8           total less the SRAMs
-Clock network               35.6            36.9
-Registers                   54.2            53.7
-Combinational logic         39.4            40.2
+Standard cells              128.8           129.1           total less the SRAMs
+Clock network               34.9            35.6
+Registers                   53.3            54.2
+Combinational logic         40.6            39.4
 Leakage                     4.4             4.4             part of the rows above
 ==========================  ==============  ==============  ======================================
 
@@ -886,11 +897,12 @@ The stand-in view charges 1.345 pJ at every rising and every falling
 edge of each SRAM clock pin, whether its port is enabled or not, which
 at 1.47 GHz is 7.9 mW an SRAM with both pins clocked in every cycle.
 The port gates of revision 3 remove the edges of idle ports. Without
-the limits' 38.4 mW the SRAMs take 58.2 mW in route-14 against
-257.3 mW in route-13. In the workload run of the RTL with the gates
-(``make port-gate-power``, irlc Verification, section 11.12) the
-32 SRAMs' clock pins take edges worth 54.0 mW in the stand-in view,
-against 253.1 mW for every edge of the slice clocks. That saving is
+the limits' 38.4 mW the SRAMs take 58.2 mW in route-15, as in
+route-14, against 257.3 mW in route-13 before the port gates. In the
+workload run of the RTL with the gates (``make port-gate-power``, irlc
+Verification, section 11.12) the 32 SRAMs' clock pins take edges worth
+54.0 mW in the stand-in view, against 253.1 mW for every edge of the
+slice clocks. That saving is
 the stand-in memory's. A real memory's clock power at an idle port is
 lower than at an active one, so the port gates save less there.
 
@@ -898,7 +910,7 @@ lower than at an active one, so the port gates save less there.
 ==============================
 
 The table gives every point that integration must know, from the
-pending list, the whole run of route-14 (release 3.0), the project's
+pending list, the whole run of route-15 (release 3.1), the project's
 checks and the verification plan.
 
 ======================  ===============================================  ==================================================
@@ -909,9 +921,8 @@ lnk_tx window           change times of route-15 (section 4.3), met: a   the win
                         and FF in the clock report of the release 3.1    report. The ECO stage moves the earliest ports'
                         build, least slack 1.8 ps (setup, FF) and 2.1    buffers to LVT to bring the clock report's hold
                         ps (hold, SS) in the router's timer. Sign-off's  slack to 2.0 ps where FF setup allows (section
-                        slack of route-15 not read; on route-14 6.3 ps   4.1). A miss stands in the pending list with its
-                        (setup, FF) and 11.9 ps (hold, SS) in the whole  figure
-                        run of release 3.0
+                        least lnk_tx slack 5.7 ps (setup, FF) and 12.4   4.1). A miss stands in the pending list with its
+                        ps (hold, SS) in the whole run of release 3.1    figure
 Duty cycle of core_clk  not modelled by either constraint file           an integration requirement (section 4.4)
 Reticle row boundaries  no legal orientation (section 2.2)               open, for the chip plan to settle
 SRAM                    typical-only stand-in with no layout             timing, power and drop figures are estimates. The
@@ -931,18 +942,18 @@ Liberty views           derates and a 2 ps margin in every arc, and the  read as
                                                                          0.28 ps on route-14 and route-15, and the views
                                                                          check fails a layout on which it falls below zero
 Mutant 91               the survivor of the control draw (19 of 20       no state reached from reset sets a flit ahead in
-                        caught) in the whole run of release 3.0, as in   SYNC, so it changes no output. The invariant has
-                        that of release 2.1                              the proof in formal/ (its README) (irlc
+                        caught) in the whole run of release 3.1, as in   SYNC, so it changes no output. The invariant has
+                        those of releases 3.0 and 2.1                    the proof in formal/ (its README) (irlc
                                                                          Verification, 10.6)
 Mutant 12               the survivor of the full draw (29 of 30 caught,  it inverts the test pin of inbound slice 3's read
                         2 more proved equivalent) in the whole run of    port gate, which holds that gate open in the
-                        release 3.0                                      functional mode. No output of the block changes,
+                        release 3.1, as in that of release 3.0           functional mode. No output of the block changes,
                                                                          so no bench run can catch it. The port power
                                                                          check fails on the same change (irlc
                                                                          Verification, 11.13)
-Sign-off of route-13    SIGNOFF PASS, 28 checks passed                   the whole run of release 2.1
-Sign-off of route-14    the whole run of release 3.0 (make signoff in a  the SRAM figures of timing and power rest on the
-                        clean checkout of ac90d76): SIGNOFF PASS, 29     stand-in macro's typical-only view (sections 7
+Sign-off of route-14    SIGNOFF PASS, 29 checks passed                   the whole run of release 3.0
+Sign-off of route-15    the whole run of release 3.1 (make signoff in a  the SRAM figures of timing and power rest on the
+                        clean checkout of 4d794fa): SIGNOFF PASS, 29     stand-in macro's typical-only view (sections 7
                         checks passed, the revision 3 goals and the      and 9)
                         port gate faults among them
 ======================  ===============================================  ==================================================
@@ -950,7 +961,7 @@ Sign-off of route-14    the whole run of release 3.0 (make signoff in a  the SRA
 The verification plan lists the weaknesses of verification (irlc
 Verification, sections 7, 8, 11.7, 11.14, 12.3, 13.5 and 14.3).
 
-9 Sign-off run route-14
+9 Sign-off run route-15
 =======================
 
 ``make signoff`` builds the layout from a clean checkout to GDS with its
@@ -960,102 +971,116 @@ beside it (clock, SLVT, utilization and reset checks, views check,
 shift simulation of the routed netlist, reset runs of the final netlist
 from a random start, equivalence proof of the final netlist, route
 check and layout picture). ``make release-check`` runs the release bars
-on the same layout. For release 3.0 it ran in a clean checkout of
-commit ac90d76 with an empty build folder at THREADS=8 and took 63 min.
-It built route-14, and the whole run ended with SIGNOFF PASS. 29 checks
-passed, and frozen, antenna, rebuilt, levels and record did not apply.
-Every one of the project's checks beside it passed. The whole run of
-route-13 (release 2.1) also ended with SIGNOFF PASS, with 28 checks
-passed and the faults check not applicable, since no fault was listed
-then. The table gives the checks that
-integration reads, with the time that the run's log gives for each and
-route-13's figures in brackets where they differ.
+on the same layout. For release 3.1 it ran in a clean checkout of
+commit 4d794fa with an empty build folder at THREADS=8 and took
+162 min, against 63 min for release 3.0. Other runs shared the machine
+during the whole of it, so its times and those of the table below are
+long and say little about the checks themselves. It built route-15,
+whose final DEF equals byte for byte that of a build of the same
+inputs made before it, and the whole run ended with SIGNOFF PASS.
+29 checks passed, and frozen, antenna, rebuilt, levels and record did
+not apply. Every one of the project's checks beside it passed. The
+whole run of route-14 (release 3.0) also ended with SIGNOFF PASS, with
+29 checks passed and the same five not applicable. The table gives
+the checks that integration reads, with the time that the run's log
+gives for each and route-14's figures in brackets where they differ.
 
 ============  ======================================================  ==========================================
-Check         What it judges                                          Result, route-14
+Check         What it judges                                          Result, route-15
 ============  ======================================================  ==========================================
-slack         setup and hold at SS, TT and FF in both modes, with     passed, 42 of 42 items, 311 s. lnk_tx
-              extracted parasitics and 5% OCV                         output setup 12.7, 7.9 and 6.3 ps (12.4,
-                                                                      8.0 and 6.1) and hold 11.9, 36.5 and 48.3
-                                                                      ps (11.6, 37.0 and 49.6) at SS, TT and FF.
-                                                                      Least setup between registers 7.5 ps at
-                                                                      SS. Least hold 1.6 ps at FF, from input
-                                                                      fab_in_data[556] (3.8). The shift mode has
-                                                                      220.0 ps of setup at SS (210.0) and 3.8
-                                                                      ps of hold at FF
-crossings     every crossing between clocks against the listed        passed, 10 of 10 items, 178 s, 4,511
-              schemes of the sign-off configuration (section 1.2)     crossings
-electrical    slew against 320 ps, capacitance and fanout             passed, 13 of 13 items, 306 s. Worst slew
-                                                                      309.4 ps at SS (284.9), worst capacitance
-                                                                      16.4 fF (12.5) against 23.04 fF
-routing       opens and router violations                             passed, 6 of 6 items, 724 s. 0 of 106,910
-                                                                      signal nets open, 0 router violations and
-                                                                      0 shorts
-drc           the DRC deck on the windows that its seed draws. The    passed, 3 of 3 items, 873 s, 258 rules on
-              markers of the 15 rules that stock blocks break too     75 of the die's 372 windows, 0 judged
-              are not judged                                          violations and 68,860 markers of the 15
-                                                                      stock rules (70,510)
-lvs           shorts and opens. The kit has no LVS deck, so the       passed, 7 of 7 items, 372 s, 0 shorts and
-              metal and vias are traced to the cells' pins, no        0 of 106,912 nets open
-              device is extracted, and the SRAMs are taken at their
+slack         setup and hold at SS, TT and FF in both modes, with     passed, 42 of 42 items, 1,078 s (311).
+              extracted parasitics and 5% OCV                         lnk_tx output setup 13.7, 8.2 and 5.7 ps
+                                                                      (12.7, 7.9 and 6.3) and hold 12.4, 37.3
+                                                                      and 49.0 ps (11.9, 36.5 and 48.3) at SS,
+                                                                      TT and FF. Least setup between registers
+                                                                      6.9 ps at SS (7.5). Least hold of the
+                                                                      functional mode 3.0 ps at FF, to the
+                                                                      write data of an SRAM (1.6, from input
+                                                                      fab_in_data[556]). The shift mode has
+                                                                      209.7 ps of setup at SS (220.0) and 1.3
+                                                                      ps of hold at FF (3.8), from input
+                                                                      lnk_rx_data[378]
+crossings     every crossing between clocks against the listed        passed, 11 of 11 items (10 of 10), 284 s
+              schemes of the sign-off configuration (section 1.2)     (178), 4,512 crossings (4,511)
+electrical    slew against 320 ps, capacitance and fanout             passed, 13 of 13 items, 1,070 s (306).
+                                                                      Worst slew 304.9 ps at SS (309.4), worst
+                                                                      capacitance 15.4 fF (16.4) against 23.04
+                                                                      fF
+routing       opens and router violations                             passed, 6 of 6 items, 3,275 s (724). 0 of
+                                                                      109,432 signal nets open (106,910), 0
+                                                                      router violations and 0 shorts
+drc           the DRC deck on the windows that its seed draws. The    passed, 3 of 3 items, 2,842 s (873), 258
+              markers of the rules that stock blocks break too are    rules on 75 of the die's 372 windows, 0
+              not judged                                              judged violations and 71,210 markers in
+                                                                      13 stock rules (68,860 in 15)
+lvs           shorts and opens. The kit has no LVS deck, so the       passed, 7 of 7 items, 1,017 s (372), 0
+              metal and vias are traced to the cells' pins, no        shorts and 0 of 109,434 nets open
+              device is extracted, and the SRAMs are taken at their   (106,912)
               LEF pins
 bench         the twelve bench runs on rtl/                           passed, 12 of 12 runs (17 of 17 items),
-                                                                      92 s
-gatesim       the bench on the synthesized and final netlists         passed, 24 of 24 items, 936 s, each run on
-                                                                      each netlist from seed1, seed2, seed3 and
-                                                                      all ones
-equiv         the final netlist against its reference synthesis       passed, 6 of 6 items, 537 s, 2,188 of
-                                                                      2,188 outputs and 19,823 of 19,823
-                                                                      registers proved
-rtl           the final netlist against rtl/, with scan_en at 0 and   passed, 7 of 7 items, 891 s. 19,695 of
-              without scan_out                                        19,940 registers proved, and 245 of
-                                                                      66,214 compare points on random cycles,
-                                                                      with 0 differences in 64 runs of 20,000
-                                                                      cycles
-coverage      lines and branches of rtl/                              passed, 108 s, lines 98.875% (1,230 of
+                                                                      158 s (92)
+gatesim       the bench on the synthesized and final netlists         passed, 24 of 24 items, 3,244 s (936),
+                                                                      each run on each netlist from seed1,
+                                                                      seed2, seed3 and all ones
+equiv         the final netlist against its reference synthesis       passed, 6 of 6 items, 552 s (537), 2,188
+                                                                      of 2,188 outputs and 19,805 of 19,805
+                                                                      registers proved (19,823)
+rtl           the final netlist against rtl/, with scan_en at 0 and   passed, 7 of 7 items, 3,453 s (891).
+              without scan_out                                        19,540 of 19,782 registers proved
+                                                                      (19,695 of 19,940), and 242 of 65,754
+                                                                      compare points on random cycles (245 of
+                                                                      66,214), with 0 differences in 64 runs
+                                                                      of 20,000 cycles
+coverage      lines and branches of rtl/                              passed, 217 s (108), lines 98.869%
+                                                                      (1,224 of 1,238) (98.875%, 1,230 of
                                                                       1,244) and branches 97.386% (447 of 459)
-mutants       the full and the control draw against their bars        passed, 844 s, full draw 29 of 30 (30 of
-                                                                      30) and control draw 19 of 20, mutants 12
-                                                                      and 91 surviving (section 8)
-clocks        port register arrival against the mean, clock slew      passed, 16 of 16 items, 3,129 s (section
-                                                                      4.2), clock slew at most 26.9 ps (27.5)
-                                                                      against 60 ps at TT
-exceptions,   comments and matches of the exceptions, constrained     passed, 3, 19 and 24 items, 3,129, 3,129
-constrained,  endpoints, both files read at three corners             and 3,132 s. 22 exceptions over 2,559
-sdc                                                                   excepted endpoints, 89,200 timed
-                                                                      endpoints (89,036), none unconstrained
-goals         throughput, latency and channel change of the bench,    passed, 10 of 10 items (7 of 7), 0 s.
-              and the revision's limits on power, standard cell       1,505.9 Gb/s each way, latency 4 and 8
-              power, cell area and die area                           cycles, channel changes of 67 and 59
-                                                                      cycles, 225.6 mW (at most 320), standard
-                                                                      cells 129.1 mW (at most 130.8), cell area
-                                                                      14,463 um2 (at most 14,742), die area
-                                                                      35,432 um2 (at most 35,500)
-faults        the bench on copies of the design with a port gate      passed, 2 of 2 items, 161 s. Read gates
-              fault applied, each of which the bench must fail        held closed and write gates held closed,
-                                                                      each caught by the changes run (not
-                                                                      listed for route-13)
-record        the figures written to runs/signoff.csv                 not applicable. 22 figures (21) were
-                                                                      written to runs/signoff.csv and not
-                                                                      compared
-power         power at TT (section 7)                                 passed, 5 of 5 items, 893 s, 225.6 mW
-                                                                      (426.5)
-ir            static drop (section 3.3)                               passed, 2 of 2 items, 1,126 s, VDD 1.591%
-                                                                      and VSS 1.650% (2.140% and 2.522%)
-structure,    structure, placement, size, grid and macros             passed, 7, 4, 2, 7 and 7 items, 71, 44,
-placement,                                                            54, 87 and 107 s. 78,943 synthesized
-size, grid,                                                           cells, buffers and ties aside (78,798),
-macros                                                                102,501 placed cells (106,945),
-                                                                      utilization 68.7% (69.5%)
+mutants       the full and the control draw against their bars        passed, 3,324 s (844), full draw 29 of
+                                                                      30 and control draw 19 of 20, mutants
+                                                                      12 and 91 surviving (section 8)
+clocks        port register arrival against the mean, clock slew      passed, 16 of 16 items, 6,657 s (3,129)
+                                                                      (section 4.2), clock slew at most 29.9
+                                                                      ps (26.9) against 60 ps at TT
+exceptions,   comments and matches of the exceptions, constrained     passed, 3, 19 and 24 items, 6,656, 6,658
+constrained,  endpoints, both files read at three corners             and 6,663 s (3,129, 3,129 and 3,132). 22
+sdc                                                                   exceptions over 2,561 excepted endpoints
+                                                                      (2,559), 89,124 timed endpoints
+                                                                      (89,200), none unconstrained
+goals         throughput, latency and channel change of the bench,    passed, 10 of 10 items, 0 s. 1,505.9
+              and the revision's limits on power, standard cell       Gb/s each way, latency 4 and 8 cycles,
+              power, cell area and die area                           channel changes of 67 and 59 cycles,
+                                                                      225.4 mW (225.6) at most 320, standard
+                                                                      cells 128.8 mW (129.1) at most 130.8,
+                                                                      cell area 14,532 um2 (14,463) at most
+                                                                      14,742, die area 35,432 um2 at most
+                                                                      35,500
+faults        the bench on copies of the design with a port gate      passed, 2 of 2 items, 296 s (161). Read
+              fault applied, each of which the bench must fail        gates held closed and write gates held
+                                                                      closed, each caught by the changes run
+record        the figures written to runs/signoff.csv                 not applicable. 22 figures were written
+                                                                      to runs/signoff.csv and not compared
+power         power at TT (section 7)                                 passed, 5 of 5 items, 2,234 s (893),
+                                                                      225.4 mW (225.6)
+ir            static drop (section 3.3)                               passed, 2 of 2 items, 3,493 s (1,126),
+                                                                      VDD 1.710% and VSS 1.618% (1.591% and
+                                                                      1.650%)
+structure,    structure, placement, size, grid and macros             passed, 7, 4, 2, 7 and 7 items, 104, 83,
+placement,                                                            61, 176 and 1,021 s (71, 44, 54, 87 and
+size, grid,                                                           107). 78,818 synthesized cells, buffers
+macros                                                                and ties aside (78,943), 105,051 placed
+                                                                      cells (102,501), utilization 68.9%
+                                                                      (68.7%)
 ============  ======================================================  ==========================================
 
 The lock, design, parasitics and corners checks passed too, with 3, 14,
-3 and 11 items in 0, 65, 304 and 312 s.
+3 and 11 items in 0, 106, 1,070 and 1,079 s (0, 65, 304 and 312 s).
 
-Two figures lie near their limits. The least hold slack, 1.6 ps at
-func FF, is under the ECO stage's own 4.0 ps floor at FF, because
-sign-off extracts the wires itself, and it is positive. The worst slew,
-309.4 ps at func and shift SS, leaves 10.6 ps under the 320 ps limit.
+Two figures lie near their limits. The least hold slack, 1.3 ps at
+shift FF from lnk_rx_data[378] to g_ch[2].u_rx_lane.capture[104], is
+under the ECO stage's own 4.0 ps floor at FF, because sign-off extracts
+the wires itself, and it is positive. The least hold slack of the
+functional mode, 3.0 ps at FF, lies under that floor too. The worst
+slew, 304.9 ps at func and shift SS, leaves 15.1 ps under the 320 ps
+limit.
 
 The antenna check does not apply, because the kit has no antenna
 rules. The parasitics check uses one set of RC rules for the slow and
