@@ -8,8 +8,8 @@ irlc Releases
 
 Each release is a commit of this repository from whose clean checkout
 make builds the layout, its views and its reports. Release 2.0 is the
-first whose whole sign-off run says SIGNOFF PASS, and release 3.0 the
-latest (section 5).
+first whose whole sign-off run says SIGNOFF PASS, and release 3.1 the
+latest (section 6).
 
 An earlier release is built from its own commit in a clean checkout
 with an empty build folder, for example for release 1.1:
@@ -374,3 +374,104 @@ build folder::
 
 Its ``make signoff`` builds route-13 with its views and runs its whole
 sign-off run, as section 4 gives.
+
+6 Release 3.1
+=============
+
+Release 3.1 is commit 9bb27cb. Its layout is route-15, built from the
+RTL of revision 3.1, frozen at 23ca4c9, by the flow of 4d794fa. ``make
+signoff`` in a clean checkout of 4d794fa with an empty build folder
+built route-15 with a final DEF byte for byte equal to the one that the
+project's checks of route-15 read (run record on route-15). The commits
+from 4d794fa to 9bb27cb change the documents, the clock hand-off
+report, the DRC window script, the bad inputs of the equivalence check
+(which CI runs) and the record of the whole run only.
+
+Revision 3.1 is revision 3 with two mends of the RTL, at the same ports,
+outline and targets:
+
+- Throttle policy. The policy starts a change on the conditions of the
+  specification, section 8, alone, and no longer waits while an open
+  channel has an unsent flit.
+- Register access in a bus reset. The core side captures no access
+  while the bus interface is in reset: the bus reset level passes a
+  two-flop synchronizer into core_clk and holds the capture off
+  (specification, section 4.2). The synchronizer is listed as a
+  crossing of the sign-off configuration.
+
+The testbench gained the runs policy_replay, bus_late_clock,
+bus_late_reset and bus_stopped, each failing on the RTL before its mend,
+and the random-start runs draw apb_clk's phase from the seed (irlc
+Verification, section 11.18). The flow gained the clock inverters in
+the scan enable tree's clean-up, the setup mend in rounds and the
+lnk_tx balance of the ECO stage (run record on route-15).
+
+6.1 Runs
+--------
+
+===========================  ==================================================
+Run                          Result
+===========================  ==================================================
+Whole run with the record    SIGNOFF PASS: 29 checks passed, none open, the
+(make signoff, 4d794fa)      three revision 3 goals (power_mw 225.399,
+                             standard cells 128.839 mW, cell_area_um2
+                             14,531.9) and the two port gate faults among
+                             them (runs/signoff-release-3.1.txt). make
+                             signoff took 162 minutes at THREADS=8 with CI
+                             and DRC draws on the same machine
+``make release-check``       SIGNOFF PASS under the release bars: 30 checks
+                             passed, the lock and the record among them (24
+                             of 24 items as recorded), 92 minutes beside a CI
+                             run (runs/signoff-release-check-3.1.txt)
+(9bb27cb)
+Project checks               clock report by active edge with the port gates
+(make signoff, 4d794fa)      (every target met), SLVT share, utilization,
+                             reset check, views check (every view matches, no
+                             Liberty arc more optimistic than the database or
+                             looser than the asynchronous inputs' bound),
+                             routed scan shift, the four reset runs from a
+                             random start on the ECO stage's netlist at seeds
+                             1 and 2, two-step equivalence of the final
+                             netlist, route check and layout picture all
+                             passed
+CI                           19 of 19 steps on a fresh clone of 9bb27cb with
+                             an empty HOME and THREADS=6, 80 minutes beside
+                             the release bars' run; an earlier run on 4d794fa
+                             failed the equivalence bad input step alone,
+                             whose expected detail was then made a pattern
+                             (a data difference at a register or an SRAM
+                             input pin)
+DRC draws                    the whole run's draw and 13 draws with --seed
+                             (5, 12, 13, 15, 17, 23, 27, 37, 38, 40, 49, 54,
+                             56), each ``signoff run --only drc``: all
+                             passed with no violation judged, 333 of the 372
+                             windows checked
+===========================  ==================================================
+
+6.2 Open
+--------
+
+The pending list is empty. Sign-off's DRC deck checks 75 windows a draw.
+On route-15 the whole run's draw and 13 draws with ``--seed`` (the seeds
+of route-14, section 5.1) checked 333 of the 372 windows with no
+violation judged; 39 fell in no draw: in column 4 (x 39.0 to 48.7 um,
+over the SRAM column) rows 4 to 13, 18 to 20, 23, 24, 26, 27, 29 and
+30, and (0, 18), (1, 5), (1, 11), (1, 18), (1, 23), (1, 26), (1, 30),
+(3, 3), (3, 4), (3, 14), (3, 18), (6, 3), (6, 4), (6, 13), (7, 5),
+(7, 26), (8, 27), (8, 28), (9, 21) and (11, 14) (column, row on the
+grid of 12 by 31). The window count and list come from
+scripts/drc_windows.py on the 14 runs' window files. The README's
+section Known weaknesses gives what the checks leave uncovered.
+
+6.3 Building release 3.0
+------------------------
+
+Release 3.0 (1d05e44, route-14 of revision 3) is built as the
+introduction gives, in a clean checkout of its own commit with an empty
+build folder::
+
+    git clone <repository> irlc-3.0 && cd irlc-3.0 && git checkout 1d05e44
+    make signoff
+
+Its ``make signoff`` builds route-14 with its views and runs its whole
+sign-off run, as section 5 gives.
