@@ -15,7 +15,7 @@ drain-then-reroute handshake over an 8-bit sideband, without losing,
 duplicating or reordering a flit. It is one flat ASAP7 block with 32
 SRAM macros.
 
-![Layout of release 3.0, run route-14: the 32 SRAMs in dark grey, every flip-flop in the colour of its clock region (the 32 regional gates with their copies), ungated core_clk flops grey, rx_clk flops steel blue](runs/route-14.png)
+![Layout of release 3.1, run route-15: the 32 SRAMs in dark grey, every flip-flop in the colour of its clock region (the 32 regional gates with their copies), ungated core_clk flops grey, rx_clk flops steel blue](runs/route-15.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -29,97 +29,104 @@ something.
 
 ## Status
 
-The block is **signed off** at revision 3. Release 3.0's whole sign-off
-run, made by `make signoff` in a clean checkout of ac90d76 with an empty
-build folder, says SIGNOFF PASS with 29 checks passed and none open
-([runs/signoff-release-3.0.txt](runs/signoff-release-3.0.txt)), and
-the pending list is empty.
+The block is **signed off** at revision 3.1. Release 3.1's whole
+sign-off run, made by `make signoff` in a clean checkout of 4d794fa with
+an empty build folder, says SIGNOFF PASS with 29 checks passed and
+none open ([runs/signoff-release-3.1.txt](runs/signoff-release-3.1.txt)),
+and the pending list is empty.
 
-Revision 3 recovers power and area on the function, outline and
-targets of revision 2:
-- **SRAM port clock gates.** Each slice's SRAM pair takes its read clock
-  and its write clock through a port gate of its own (32 at N = 8),
-  enabled by the same-cycle read or write enable and held open by
-  scan_en (specification, section 9). The RTL is frozen again at
-  e5dcd40, the commit that added them. Each pair's port gates take the
-  clock from a copy of their region's gate at the pair's pins, and each
-  drives one buffer at its two SRAM clock pins.
-- **Hold delay cells by need.** The ECO stage removes or downsizes the
-  hold delay cells that no hold check of either mode at SS, TT or FF
-  needs, one at a time on a bound carried over every end in their
-  fan-out, routes and extracts the changes, rechecks every scene and
-  puts back what missed, then mends slew, capacitance and setup that
-  the new routes broke and repairs hold once more (irlc Verification,
-  section 11.15): 4,981 hold delay cells against route-13's 9,935.
-- **Views with the asynchronous inputs' bound.** The Liberty views'
-  setup arcs of rst_n, apb_rst_n and droop_alarm carry the constraints'
-  680 ps bound, and the views check compares them with it.
+Revision 3.1 is revision 3 with two mends of the RTL, at the function,
+outline and targets of revision 3:
+- **Throttle policy.** The policy starts a change on the conditions of
+  the specification, section 8, alone. It no longer waits while an open
+  channel has an unsent flit, which after a replay under sustained
+  traffic had held every policy change, a droop alarm's among them.
+- **Register access in a bus reset.** The core side captures no
+  register access while the bus interface is in reset: the bus reset
+  level, which apb_rst_n sets at once, passes a two-flop synchronizer
+  into core_clk and holds the capture off (specification, section
+  4.2). Before, a request flip-flop that still held its power-up value
+  could write a register from the idle bus when apb_clk's first edge
+  came after the core had left reset, or with apb_clk stopped.
 
-The flow builds the layout route-14 from it to GDS (run record
-[runs/28_route_14.rst](runs/28_route_14.rst)). Power at TT in sign-off's
-power check falls from 426.5 to 225.6 mW, of which the standard
-cells take 129.1 mW against route-13's 130.8, and cell area from 14,742
-to 14,463 um2. The saving in the SRAMs is that of the stand-in memory's
-view, which charges every clock edge at its pins; a real memory's idle
-clock power is lower (integration notes, section 7).
+The RTL is frozen again at 23ca4c9 (the logic of 9a7f9f8 with a
+corrected comment). The testbench has a run for each fault (policy_replay, bus_late_clock, bus_late_reset, bus_stopped), each
+failing on the RTL before the mend and passing after it; their cases
+that do not depend on the start state also end the policy and resets
+runs, which sign-off's bench holds, and the random-start runs draw
+apb_clk's phase from the seed (irlc Verification, section 11.18).
 
-**Release 3.0** is commit 1d05e44, route-14 ([doc/release.rst](doc/release.rst),
-section 5). Its run under the release bars (`make release-check` in the
-same checkout, updated to 1d05e44,
-[runs/signoff-release-check-3.0.txt](runs/signoff-release-check-3.0.txt))
-says SIGNOFF PASS: 30 checks passed, the lock and the record's 24 figures among them. The commits after ac90d76 change the record, the run
-records, the clock hand-off report, the layout picture and the
-documents only. Release 2.1 (01b1117) stays buildable
-from its own commit.
+The flow builds the layout route-15 from it to GDS (run record
+[runs/30_route_15.rst](runs/30_route_15.rst)). On the way, the ECO
+stage's setup mend runs in rounds until SS setup holds, and two ECO
+sessions move the earliest lnk_tx ports' output buffers to a slower Vt
+so that the project's clock report, whose timer credits less common
+clock path than sign-off's, reads the lnk_tx window as met too. No ECO
+of route-14 was made, so no ECO script or patch of an earlier layout
+is left over. Route-15 meets every target (table below).
 
-The figures below are those of route-14, judged by the whole sign-off
-run of release 3.0 (clean checkout of ac90d76) and by the project's
+**Release 3.1** is commit 9bb27cb, route-15 ([doc/release.rst](doc/release.rst),
+section 6). Its run under the release bars (`make release-check` in the
+same checkout, updated to 9bb27cb,
+[runs/signoff-release-check-3.1.txt](runs/signoff-release-check-3.1.txt))
+says SIGNOFF PASS: 30 checks passed, the lock and the record's 24 items among
+them, in 92 minutes. The commits after 4d794fa change the record, the run
+records, the clock hand-off report, the layout picture, the documents
+and the equivalence check's bad inputs (CI) only. Release 3.0 (1d05e44)
+stays buildable from its own commit.
+
+The figures below are those of route-15, judged by the whole sign-off
+run of release 3.1 (clean checkout of 4d794fa) and by the project's
 checks on the same database, except where a row names another run.
 Timing and power figures rest on the SRAM's typical-only Liberty view
 (derated by 10%) and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outbound and inbound throughput | >= 1,500 Gb/s | 1,505.9 Gb/s each way | release 3.0 (bench) |
-| Outbound, inbound latency | <= 6, <= 10 cycles | 4 cycles to the word leaving (4.5 to the pins), 8 cycles (fixed) | release 3.0 (bench) |
-| Channel change, own and mirror | <= 400 cycles | 67 and 59 cycles in the workload | release 3.0 (bench) |
-| Line, branch coverage | >= 90% | 98.9%, 97.4% | release 3.0 |
-| Mutants | caught | 29 of 30 drawn (2 more proved equivalent) and 19 of 20 control mutants caught; survivor 12 holds a port gate open, which changes no output and which the port gate power check catches, and survivor 91 cannot be reached, proved by induction in formal/ | release 3.0, make prove |
-| Setup slack, func SS / TT / FF | >= 0 | lnk_tx outputs +12.7 / +7.9 / +6.3 ps; all other ends +7.5 / +106.5 / +158.2 ps | release 3.0 |
-| Hold slack, func SS / TT / FF | >= 0 | lnk_tx outputs +11.9 / +36.5 / +48.3 ps; all other ends +12.6 / +8.4 / +1.6 ps | release 3.0 |
-| Setup slack, shift SS / TT / FF | >= 0 | +220.0 / +285.9 / +322.6 ps | release 3.0 |
-| Hold slack, shift SS / TT / FF | >= 0 | +12.6 / +8.4 / +3.8 ps | release 3.0 |
-| lnk_tx change after a tx_clk rise | 200 to 340 ps | 208.9 to 314.3 ps at SS, 248.6 to 316.7 ps at FF | route-14, clock report |
-| core_clk insertion at SS | <= 380 ps | latest pin 332.5 ps, mean 309.7 ps, each pin at its active edge | route-14, clock report of the release 3.0 run |
-| core_clk skew, SS / FF | <= 60 ps | 43.2 / 28.6 ps over all 14,144 flop and SRAM clock pins at their active edges; the 64 SRAM clock pins behind the port gates at 304.3 to 321.1 ps (SS) | route-14, clock report of the release 3.0 run |
-| rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 176.0 ps, skew 6.3 ps | route-14, clock report |
-| Port-register skew to the mean arrival | <= 34 ps | core_clk 20.8 ps, rx_clk 21.8 ps (SS) | release 3.0 |
-| Regional gates, gated share | >= 16, >= 85% | 32 regions on 445 gates with their copies, 87.6%; the 32 SRAM port gates not counted | route-14, clock report |
-| Enables | <= 2 gates, slack >= 0 | regional gates 0 cells from the enable flop, least slack 39.8 ps setup (SS), 57.6 ps hold (FF); port gates least 68.6 ps setup (SS), 92.9 ps hold (FF) | route-14, clock report |
-| SLVT share | <= 32% | 6.7% of cells | release 3.0, make checks |
-| Static IR drop | <= 3% | 1.59% VDD, 1.65% VSS | release 3.0 |
-| Power at TT (estimate) | at most 320 mW, standard cells at most 130.8 mW | 225.6 mW: SRAMs 96.6 mW, standard cells 129.1 mW (route-13: 426.5, 295.7 and 130.8) | release 3.0 (goals) |
-| Cell area | below 14,742 um2 | 14,463 um2 | release 3.0 (goals) |
-| Hold delay cells | fewer than 9,935, each needed by a check | 4,981: fabric inputs 1,324, scan inputs 146, lnk_rx capture registers 1,358, SRAM inputs 1,539, other 614 | route-14, cell census |
-| Router and deck DRC violations | 0 | 0 and 0 judged; no violation judged in any of 14 draws, which checked 330 of the 372 windows | release 3.0 |
-| LVS | pass | pass (SRAMs as LEF pins) | release 3.0 |
-| Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | release 3.0 |
-| Utilization | <= 70% | 68.7% (cells, taps, SRAMs) | release 3.0, make checks |
-| Placed cells | the planned size at N = 8 (specification, section 1) | 102,501 standard cells and 32 SRAMs, of them 4,981 hold delay cells, 3,069 clock tree buffers and 413 gate copies; 9,149 taps and 301,619 fill besides | route-14, cell census and final DEF |
-| Scan | 16 chains | 16 chains shift and match the chain description, with 61 lockup latches; every scan flop (19,642) is on a chain, and only the 12 stages of the reset synchronizers, which have an asynchronous set, are on none | release 3.0, make scan-shift-final |
-| Equivalence, final netlist and RTL | proved | proved in two steps; sign-off's equiv and rtl checks pass (the rtl check rests 245 of 66,214 compare points on random cycles) | release 3.0 |
-| Hand-off views | read back, Liberty arcs no more optimistic than the database or the bound | every view matches the database; every port arc of the six Liberty models, read as they are, at least as pessimistic as the routed database with its derates (least margin 0.37 ps), and no setup arc of an asynchronous input looser than the 680 ps bound (least margin 2.00 ps) | release 3.0, make views-check |
-| Reset runs from a random start | pass | the four reset runs at seeds 1 and 2 on the ECO stage's netlist, 8 of 8 passed; at 8 seeds on the RTL in CI | release 3.0, make random-start-final |
-| SRAM port gates | a gate held closed fails the bench; a gate held open shows in the power | sign-off's faults check: a read gate and a write gate held closed each fail the bench; make port-gate-faults and make port-gate-power with their bad inputs pass | release 3.0 (faults), CI |
+| Outbound and inbound throughput | >= 1,500 Gb/s | 1,505.9 Gb/s each way | release 3.1 (bench) |
+| Outbound, inbound latency | <= 6, <= 10 cycles | 4 cycles to the word leaving (4.5 to the pins), 8 cycles (fixed) | release 3.1 (bench) |
+| Channel change, own and mirror | <= 400 cycles | 67 and 59 cycles in the workload | release 3.1 (bench) |
+| Line, branch coverage | >= 90% | 98.9%, 97.4% | release 3.1 |
+| Mutants | caught | 29 of 30 drawn (2 more proved equivalent) and 19 of 20 control mutants caught; survivor 12 holds a port gate open, which changes no output and which the port gate power check catches, and survivor 91 cannot be reached, proved by induction in formal/ | release 3.1, make prove |
+| Setup slack, func SS / TT / FF | >= 0 | lnk_tx outputs +13.7 / +8.2 / +5.7 ps; all other ends +6.9 / +125.7 / +174.0 ps | release 3.1 |
+| Hold slack, func SS / TT / FF | >= 0 | lnk_tx outputs +12.4 / +37.3 / +49.0 ps; all other ends +12.4 / +8.3 / +3.0 ps | release 3.1 |
+| Setup slack, shift SS / TT / FF | >= 0 | +209.7 / +278.3 / +316.8 ps | release 3.1 |
+| Hold slack, shift SS / TT / FF | >= 0 | +12.4 / +8.3 / +1.3 ps | release 3.1 |
+| lnk_tx change after a tx_clk rise | 200 to 340 ps | 210.1 to 314.5 ps at SS, 250.3 to 318.2 ps at FF | route-15, clock report of the release 3.1 run |
+| core_clk insertion at SS | <= 380 ps | latest pin 346.9 ps, mean 325.5 ps, each pin at its active edge | route-15, clock report of the release 3.1 run |
+| core_clk skew, SS / FF | <= 60 ps | 43.9 / 28.1 ps over all 14,129 flop and SRAM clock pins at their active edges; the 64 SRAM clock pins behind the port gates at 322.3 to 338.9 ps (SS) | route-15, clock report of the release 3.1 run |
+| rx_clk at the capture registers, SS | <= 185 ps, skew <= 60 ps | 175.4 ps, skew 5.8 ps | route-15, clock report of the release 3.1 run |
+| Port-register skew to the mean arrival | <= 34 ps | core_clk 22.0 ps, rx_clk 19.6 ps (SS) | release 3.1 |
+| Regional gates, gated share | >= 16, >= 85% | 32 regions on 437 gates with their copies, 87.7%; the 32 SRAM port gates not counted | route-15, clock report of the release 3.1 run |
+| Enables | <= 2 gates, slack >= 0 | regional gates 0 cells from the enable flop, least slack 58.7 ps setup (SS), 55.7 ps hold (FF); port gates least 48.7 ps setup (SS), 85.2 ps hold (FF) | route-15, clock report of the release 3.1 run |
+| SLVT share | <= 32% | 6.5% of cells | release 3.1, make checks |
+| Static IR drop | <= 3% | 1.71% VDD, 1.62% VSS | release 3.1 |
+| Power at TT (estimate) | at most 320 mW, standard cells at most 130.8 mW | 225.4 mW: SRAMs 96.6 mW, standard cells 128.8 mW (route-14: 225.6, 96.6 and 129.1) | release 3.1 (goals) |
+| Cell area | below 14,742 um2 | 14,532 um2 (route-14: 14,463) | release 3.1 (goals) |
+| Hold delay cells | fewer than 9,935, each needed by a check | 6,780: fabric inputs 2,064, scan inputs 155, lnk_rx capture registers 2,046, SRAM inputs 1,759, other 756 (route-14: 4,981) | route-15, cell census |
+| Router and deck DRC violations | 0 | 0 and 0 judged; no violation judged in any of 14 draws, which checked 333 of the 372 windows | release 3.1 and 13 draws with --seed |
+| LVS | pass | pass (SRAMs as LEF pins) | release 3.1 |
+| Die, core | <= 35,500 um2 | 116.856 x 303.21 um (35,432 um2), core 34,529 um2 | release 3.1 |
+| Utilization | <= 70% | 68.9% (cells, taps, SRAMs) | release 3.1, make checks |
+| Placed cells | the planned size at N = 8 (specification, section 1) | 105,051 standard cells and 32 SRAMs, of them 6,780 hold delay cells, 3,089 clock tree buffers and 405 gate copies; 9,149 taps and 299,170 fill besides | route-15, cell census and final DEF |
+| Scan | 16 chains | 16 chains shift and match the chain description, with 61 lockup latches; every scan flop (19,627) is on a chain, and only the 12 stages of the reset synchronizers, which have an asynchronous set, are on none | release 3.1, make scan-shift-final |
+| Equivalence, final netlist and RTL | proved | proved in two steps; sign-off's equiv and rtl checks pass (the rtl check rests 242 of 65,754 compare points on random cycles) | release 3.1 |
+| Hand-off views | read back, Liberty arcs no more optimistic than the database or the bound | every view matches the database; every port arc of the six Liberty models, read as they are, at least as pessimistic as the routed database with its derates (least margin 0.28 ps), and no setup arc of an asynchronous input looser than the 680 ps bound (least margin 1.98 ps) | release 3.1, make views-check |
+| Reset runs from a random start | pass | the four reset runs at seeds 1 and 2 on the ECO stage's netlist, 8 of 8 passed; the four reset runs and the three bus power-up runs at 8 seeds, with apb_clk's phase drawn from the seed, on the RTL in CI | release 3.1, make random-start-final |
+| SRAM port gates | a gate held closed fails the bench; a gate held open shows in the power | sign-off's faults check: a read gate and a write gate held closed each fail the bench; make port-gate-faults and make port-gate-power with their bad inputs pass | release 3.1 (faults), CI |
+| Throttle policy under a replay | acts on section 8's conditions alone | FORCE_CLOSE and a droop alarm each start their change within the bound with flits of another channel waiting behind a replay at full rate | release 3.1 (bench, policy run) |
+| No register access from a bus interface in reset | reset values kept | WINDOW, CTRL, FORCE_CLOSE, ALARM_FILTER, CMD and CHANGES keep their reset values with apb_clk's first edge after the core leaves reset and with apb_clk stopped, from a request left high | release 3.1 (bench, resets run), make random-start |
 
 ## Closed and open
 
 Closed: the specification with the quiet time, the reading of a count
 difference of 128 as ahead, the falling-edge lnk_tx stage and the SRAM
 port gates, the interface, the review table and the integration notes;
-the RTL of revision 3 at full size (N = 8); the protocol models; the
-testbench with its behavioural mirror, all twelve bench runs, line and
-branch coverage and the drawn mutants; the induction proof of the
+the RTL of revision 3.1 at full size (N = 8), with the throttle policy
+on the conditions of section 8 alone and no register access from a bus
+interface in reset; the protocol models; the testbench with its
+behavioural mirror, all twelve bench runs of sign-off and the four runs
+of the two mends, line and branch coverage and the drawn mutants; the induction proof of the
 inbound slice's count invariant; synthesis, floorplan, scan chains
 holding every scan flop, designed clock trunks with regional gates
 copied by place, the port gates on copies at their SRAM pairs and a
@@ -132,16 +139,16 @@ registers, the gated share and the enables of the regional and port
 gates; the SLVT share and utilization; setup and hold in both modes at
 SS, TT and FF, the lnk_tx output window included; power at TT at most
 320 mW with the standard cells at most route-13's; cell area below
-route-13's; the bench's reset runs from a random start state on the RTL
-and the final netlist; Liberty views that need no derate from the
+route-13's; the bench's reset runs and bus power-up runs from a random
+start state on the RTL, and the reset runs on the final netlist; Liberty views that need no derate from the
 reader and carry the asynchronous inputs' bound; the clock report by
 active edge with the port gates in rows of their own; the planned size.
 
 Open: sign-off's DRC deck checks a sample of the die's 372 windows a
-run; on route-14 the whole run's own draw and 13 more draws with
-`--seed` checked 330 of the 372 windows with no violation judged, and
-42 windows, 20 of them over the SRAM column at x 39 to 49 um, fell in
-no draw (release notes, section 5.2).
+run; on route-15 the whole run's own draw and 13 more draws with
+`--seed` checked 333 of the 372 windows with no violation judged, and
+39 windows, 19 of them over the SRAM column at x 39 to 49 um, fell in
+no draw (release notes, section 6.2).
 The pending list is empty. The section "Known weaknesses" below lists
 what the checks leave uncovered.
 
@@ -152,7 +159,7 @@ registers launch on the falling edge of core_clk. A duty-cycle error of
 core_clk at the block's pin therefore moves the lnk_tx change against
 the tx_clk rise one for one: a longer high phase moves it later. The
 constraints take core_clk at 50%, and the least lnk_tx slack of
-route-14 is 6.3 ps (FF setup), so the duty-cycle error must be counted
+route-15 is 5.7 ps (FF setup), so the duty-cycle error must be counted
 in the link budget of each pair of copies (integration notes, section
 4.4).
 
@@ -188,21 +195,23 @@ yices for the proof in formal/.
 | `make model` | the Murphi protocol models (outside CI) |
 
 `.ci/run` runs the test command, the proof and its bad input, the
-reset runs from a random start on the RTL and their bad inputs, the
-SRAM port gate faults and power check with its bad inputs, the bad
-inputs of the route check, the flow at full size through detailed
-routing and the ECO stage with its hold trim, the hand-off views with
-their checks and bad inputs, the route check, the clock report with its
-judge and bad inputs, the equivalence proof of the routed netlist and
-its bad inputs, the scan shift simulation, the early sign-off run and
-the floorplan check. On a fresh clone of 1f5cdbb, whose flow, checks and CI script are
-those of the release run's commit ac90d76, with THREADS=6 and an empty
-HOME, it passed all 19 steps in 35 minutes beside the release runs
-(test 200 s, proof 2 s, random start 103 s and its bad inputs 11 s,
-port gate faults 10 s and power check 11 s, flow 262 s, ECO stage
-206 s, views 84 s and their check 457 s and bad inputs 64 s, clock
-check and its bad inputs 43 s, equivalence 87 s and its bad inputs
-87 s, scan shift 284 s, early run 149 s). build/ may be a link to a cache folder;
+reset runs and bus power-up runs from a random start on the RTL and
+their bad inputs, the SRAM port gate faults and power check with its
+bad inputs, the bad inputs of the route check, the flow at full size
+through detailed routing and the ECO stage with its hold trim and
+lnk_tx balance, the hand-off views with their checks and bad inputs,
+the route check, the clock report with its judge and bad inputs, the
+equivalence proof of the routed netlist and its bad inputs, the scan
+shift simulation, the early sign-off run and the floorplan check.
+On a fresh clone of 9bb27cb, the release commit, with THREADS=6 and
+an empty HOME, it passed all 19 steps in 80 minutes beside the release
+bars' run (test 422 s, proof 6 s, random start 252 s and its bad inputs
+28 s, port gate faults 27 s and power check 30 s, flow 1,241 s, ECO
+stage 637 s, views 124 s and their check 736 s and bad inputs 86 s,
+clock check and its bad inputs 71 s, equivalence 122 s and its bad
+inputs 166 s, scan shift 458 s, early run 197 s). An earlier run on
+4d794fa failed only the equivalence bad input step, since fixed
+(tools/README.rst, section 4). build/ may be a link to a cache folder;
 every result rebuilds from the committed files.
 
 ## Releases
@@ -214,6 +223,7 @@ earlier one).
 
 | Release | Commit | Layout | Whole sign-off run |
 |---|---|---|---|
+| 3.1 | 9bb27cb | route-15, revision 3.1: the throttle policy on section 8's conditions alone, no register access from a bus interface in reset | SIGNOFF PASS, 29 checks passed |
 | 3.0 | 1d05e44 | route-14, revision 3: SRAM port gates, hold delay cells by need, views with the asynchronous inputs' bound | SIGNOFF PASS, 29 checks passed |
 | 2.1 | 01b1117 | route-13, with reset runs from a random start, views read as they are, the clock report by active edge | SIGNOFF PASS, 28 checks passed |
 | 2.0 | 22319f1 | route-13, revision 2 at one level with the falling-edge lnk_tx stage | SIGNOFF PASS, 28 checks passed |
@@ -222,8 +232,8 @@ earlier one).
 
 ## Known weaknesses
 
-- The lnk_tx window is met with 6.3 ps at FF setup and 11.9 ps at SS
-  hold (route-14). The constraints take core_clk at a 50% duty cycle,
+- The lnk_tx window is met with 5.7 ps at FF setup and 12.4 ps at SS
+  hold in sign-off (route-15). The constraints take core_clk at a 50% duty cycle,
   and a duty-cycle error moves the window one for one (integration
   requirement above).
 - The clock report reads the 1,104 falling-edge port registers at the
@@ -240,7 +250,12 @@ earlier one).
   whose common path pessimism removal credits 10.2 ps less than
   sign-off's on the lnk_tx ends at SS (tools/README.rst, section 3).
   The tx_clk chain solver adds that credit; the clock report's lnk_tx
-  figures read worse than sign-off's.
+  figures read worse than sign-off's. On route-15 the report read SS
+  hold -1.0 ps where sign-off read +9.5 ps, and the ECO stage moved 97
+  port buffers of the earliest ports from SLVT to LVT, after which the
+  report reads 2.1 ps of SS hold and 1.8 ps of FF setup. The balance
+  takes a swap at FF to add at most 2.0 ps, a figure measured on
+  route-15 alone (1.1 to 1.3 ps).
 - The quiet time rests on a bound of two cycles on the boundary wire
   and forwarded clock delay beyond half a period (specification 7.8),
   which was assumed and not measured.
@@ -263,18 +278,19 @@ earlier one).
   tree can move their slack by some 20 ps. The ECO stage measures them
   one corner a session after its last change.
 - The route stages repair hold with both corners loaded and insert
-  10,194 hold delay cells on route-14; the ECO stage keeps 4,981. Its
-  trim rests on a bound of the delay that each cell gives back, with a
-  5 ps margin and a 2 ps floor after routing that were chosen, not
-  derived, and the timer reads the changes in one scene (shift FF)
-  before routing. The rerouting of 5,426 nets moved untouched nets:
-  func SS setup fell to -205.5 ps after the trim's routing and to
-  -37.6 ps at one port after the put-back's, and a driver took the wire
-  of removed cells past the slew and capacitance limits; the mend
-  session then repaired both, and the hold repair that follows it added
-  6 delay cells back. Sign-off reads the least hold slack as 1.6 ps at
-  func FF (fab_in_data[556] to g_ch[4].u_ob_slice.o1_data[44]), under
-  the stage's own 4.0 ps, since its extraction differs by a few ps.
+  9,849 hold delay cells on route-15; the ECO stage keeps 6,780
+  (route-14: 10,194 and 4,981). Its trim rests on a bound of the delay
+  that each cell gives back, with a 5 ps margin and a 2 ps floor after
+  routing that were chosen, not derived, and the timer reads the
+  changes in one scene (shift FF) before routing. The rerouting of
+  3,595 nets moved untouched nets: func SS setup fell to -82.9 ps after
+  the trim's routing, and the incremental router took a net round the
+  congestion near (15, 140) um during the mend itself (-53.6 ps after
+  its first round); the mend now repeats until SS setup reaches its
+  floor, which took two rounds. Sign-off reads the least hold slack as
+  1.3 ps at shift FF (g_ch[2].u_rx_lane.capture[104]) and 3.0 ps at
+  func FF, under the stage's own 4.0 ps, since its extraction differs
+  by a few ps, and the stage itself ends shift TT hold at 2.5 ps.
   The reason that each remaining class of hold delay cells is needed is
   given by the scenes that refused removals, not cell by cell (irlc
   Verification, section 11.15).
@@ -283,11 +299,12 @@ earlier one).
   shortest reset; the checks that they leave loose are listed in irlc
   Verification, section 10.
 - Sign-off's DRC deck checks a sample of the die's 372 windows a run;
-  14 draws on route-14 checked 330 of them, and 42 were never drawn,
-  20 of those over the SRAM column (release notes, section 5.2).
+  14 draws on route-15 checked 333 of them, and 39 were never drawn,
+  19 of those over the SRAM column (release notes, section 6.2).
   Route-13's 23 draws had checked 355.
-- Only the four reset runs start from a random state of the block; the
-  other eight bench runs start from the simulator's initial values,
+- Only the four reset runs and the three bus power-up runs start from
+  a random state of the block; the other bench runs start from the
+  simulator's initial values,
   and the netlist runs carry no RTL assertions. The bench drives the
   block's resets high for the first picosecond of every run, so that
   their asynchronous set has an edge to act on (irlc Verification,
@@ -299,13 +316,14 @@ earlier one).
   sign-off's timer on the routed database, with 0.37 ps least margin
   (0.72 ps on route-13), at one point of each table (irlc Verification,
   section 14.2). The margin is no bound, and another layout may need
-  more. The views drop the exceptions that use -to or -through
+  more; on route-15 the least margin was 0.28 ps, and 1.98 ps against
+  the asynchronous inputs' bound. The views drop the exceptions that use -to or -through
   (integration notes, section 3.5). The setup arcs of the asynchronous
   inputs carry the one-period bound, which the check compares at zero
   slews alone, and a top that gives those inputs no input delay does
   not time them against it (irlc Verification, section 14.3).
-- The standard cells draw 129.1 mW at TT against the 130.8 mW target,
-  1.7 mW to spare, and the SRAMs' figure is that of the stand-in
+- The standard cells draw 128.8 mW at TT against the 130.8 mW target,
+  2.0 mW to spare, and the SRAMs' figure is that of the stand-in
   memory's view, which charges every clock edge at its pins; the port
   gates' saving on a real memory is smaller (integration notes,
   section 7).
@@ -328,6 +346,32 @@ earlier one).
 - Each SRAM pair's port gates hang on a copy of their region's gate at
   the pair, one of 16 such copies; the equivalence proof's power-up
   assumption for copies covers these as well.
+
+- Sign-off's bench takes at most twelve runs, and design.json lists
+  twelve, so the runs policy_replay, bus_late_clock, bus_late_reset and
+  bus_stopped are not sign-off runs. Their cases that do not depend on
+  the start state end the policy and resets runs, which sign-off runs;
+  the bus power-up cases from a random start run only in make
+  random-start (CI), on the RTL and not on the final netlist.
+- The policy run under a replay keeps about 24 flits of the replayed
+  channel waiting, not the 80 of a long full-rate run, and its
+  FORCE_CLOSE bound counts from the end of the register write, so it
+  allows up to about 120 cycles more than the design takes.
+- The bus cases from a request left high rest on the design's timing
+  (the request rises at the third apb_clk edge and the core takes it
+  within six core cycles); the bench cannot see the request itself.
+  The other reset runs do not notice a register write at power-up.
+- The core side holds its capture off until the synchronized bus reset
+  falls, and the bus interface clears its request at least three
+  apb_clk edges before its reset falls. That order holds through the
+  two synchronizers while apb_clk is slower than core_clk (10 ns
+  against 680 ps); a faster apb_clk is outside the specification.
+- A write to CMD while a command runs clears the record that it runs,
+  so DONE is never set for that command; no document states this
+  (found by reading the RTL, not by a run).
+- The 400-cycle bound of a change (specification 7.7) is worked out
+  without the GRANTs of a mirror's change of the same channel that can
+  displace a request's repeats; it is not proved for that case.
 
 ## Layout of the repository
 
