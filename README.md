@@ -71,8 +71,8 @@ same checkout, updated to 9bb27cb,
 [runs/signoff-release-check-3.1.txt](runs/signoff-release-check-3.1.txt))
 says SIGNOFF PASS: 30 checks passed, the lock and the record's 24 items among
 them, in 92 minutes. The commits after 4d794fa change the record, the run
-records, the clock hand-off report, the layout picture, the documents
-and the equivalence check's bad inputs (CI) only. Release 3.0 (1d05e44)
+records, the clock hand-off report, the layout picture, the documents,
+the DRC window script and the equivalence check's bad inputs (CI) only. Release 3.0 (1d05e44)
 stays buildable from its own commit.
 
 The figures below are those of route-15, judged by the whole sign-off
