@@ -189,7 +189,10 @@ passed. A write while a command is pending replaces it. PENDING is set
 by the write and cleared when the command is taken. DONE is set when
 it completes and REJECTED when it is refused, by the rules of section 8
 of the specification or because its CHANNEL, or the LANE of a move or
-open, is N or more. Both are cleared by the next write.
+open, is N or more. Both are cleared by the next write. A write while
+a command runs clears that command's record. The command runs to its
+end with neither DONE nor REJECTED set, so DONE and REJECTED report the
+command written last.
 
 4 Requests that meet
 ====================

@@ -366,9 +366,6 @@ earlier one).
   apb_clk edges before its reset falls. That order holds through the
   two synchronizers while apb_clk is slower than core_clk (10 ns
   against 680 ps); a faster apb_clk is outside the specification.
-- A write to CMD while a command runs clears the record that it runs,
-  so DONE is never set for that command; no document states this
-  (found by reading the RTL, not by a run).
 - The 400-cycle bound of a change (specification 7.7) is worked out
   without the GRANTs of a mirror's change of the same channel that can
   displace a request's repeats; it is not proved for that case.
